@@ -1,0 +1,64 @@
+// Core datapath: two channelizers and transform units feeding four reassembly units and framers
+module das_core import das_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  logic pps,
+  output grid_t grid,
+  input  logic [N_BANDS-1:0] band_valid,
+  input  adc_sample_t [N_BANDS-1:0][1:0] band_sample,
+  input  plan_t plan,
+  input  logic [15:0] pps_offset,
+  input  logic align_request,
+  output logic pps_alarm,
+  output logic [N_PORTS-1:0][15:0] link_word
+);
+
+  logic aligned;
+  plan_t plan_frame;
+  chan_stream_t [N_BANDS-1:0] chan;
+  xform_stream_t [N_BANDS-1:0] xf;
+  slot_stream_t [N_PORTS-1:0] slots;
+
+  frame_timer timer (
+    .clk, .rst, .pps, .pps_offset, .align_request,
+    .grid, .pps_alarm, .aligned
+  );
+
+  // plan changes only between frames
+  always_ff @(posedge clk) begin
+    if (rst)
+      plan_frame <= '0;
+    else if (grid.cycle == 5'd31)
+      plan_frame <= plan;
+  end
+
+  for (genvar b = 0; b < N_BANDS; b++) begin : band
+    channelizer chan_unit (
+      .clk, .rst, .grid,
+      .sample_valid(band_valid[b]),
+      .sample(band_sample[b]),
+      .chan(chan[b])
+    );
+
+    band_xform #(.BAND(b)) xform_unit (
+      .clk, .rst, .grid, .plan(plan_frame),
+      .chan(chan[b]),
+      .xf(xf[b])
+    );
+  end
+
+  for (genvar p = 0; p < N_PORTS; p++) begin : port
+    reassembly #(.PORT(p)) reasm_unit (
+      .clk, .rst, .grid, .plan(plan_frame),
+      .xf0(xf[0]), .xf1(xf[1]),
+      .slots(slots[p])
+    );
+
+    framer #(.PORT(p)) framer_unit (
+      .clk, .rst, .grid, .plan(plan_frame),
+      .slots(slots[p]),
+      .word(link_word[p])
+    );
+  end
+
+endmodule
