@@ -40,8 +40,9 @@ module das_core import das_pkg::*; (
       .chan(chan[b])
     );
 
-    band_xform #(.BAND(b)) xform_unit (
+    band_xform xform_unit (
       .clk, .rst, .grid, .plan(plan_frame),
+      .band(1'(b)),
       .chan(chan[b]),
       .xf(xf[b])
     );
@@ -51,13 +52,13 @@ module das_core import das_pkg::*; (
     reassembly #(.PORT(p)) reasm_unit (
       .clk, .rst, .grid, .plan(plan_frame),
       .xf0(xf[0]), .xf1(xf[1]),
-      .slots(slots[p])
+      .slot_out(slots[p])
     );
 
     framer #(.PORT(p)) framer_unit (
       .clk, .rst, .grid, .plan(plan_frame),
-      .slots(slots[p]),
-      .word(link_word[p])
+      .slot(slots[p]),
+      .link_word(link_word[p])
     );
   end
 

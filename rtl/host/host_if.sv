@@ -1,14 +1,16 @@
 // Host register bus: quad SPI slave on the host clock and the register file on the core clock.
 // A transfer is a command byte, a 16-bit register address and, for a write, 32 data bits, all
 // four bits per SCK edge. The SCK side hands the access to the core with a toggle and holds
-// its operands until the next transfer; read data are fetched by the core during the eight
-// dummy cycles and shifted out on falling SCK edges.
+// its operands until the next transfer. The core fetches read data during the eight dummy
+// cycles.
 module host_if import das_pkg::*; (
   input  logic clk,
   input  logic rst,
   input  logic qspi_sck,
   input  logic qspi_cs_n,
-  inout  wire  [3:0] qspi_io,
+  input  logic [3:0] qspi_io_in,
+  output logic [3:0] qspi_io_out,
+  output logic       qspi_io_oe,
   output plan_t plan,
   output logic [15:0] pps_offset,
   output logic align_request,
@@ -49,11 +51,11 @@ module host_if import das_pkg::*; (
       if (edge_count != 6'd63)
         edge_count <= edge_count + 6'd1;
       if (edge_count < 6'd2)
-        command <= {command[3:0], qspi_io};
+        command <= {command[3:0], qspi_io_in};
       else if (edge_count < 6'd6)
-        address <= {address[11:0], qspi_io};
+        address <= {address[11:0], qspi_io_in};
       else if (edge_count < 6'd14)
-        write_data <= {write_data[23:0], qspi_io};
+        write_data <= {write_data[23:0], qspi_io_in};
     end
   end
 
@@ -62,23 +64,25 @@ module host_if import das_pkg::*; (
     if (!qspi_cs_n && edge_count == 6'd5 && command == CMD_READ) begin
       request_toggle <= ~request_toggle;
       request_write <= 1'b0;
-      request_address <= {address[11:0], qspi_io};
+      request_address <= {address[11:0], qspi_io_in};
     end else if (!qspi_cs_n && edge_count == 6'd13 && command == CMD_WRITE) begin
       request_toggle <= ~request_toggle;
       request_write <= 1'b1;
       request_address <= address;
-      request_data <= {write_data[27:0], qspi_io};
+      request_data <= {write_data[27:0], qspi_io_in};
     end
   end
 
-  // read data out on falling edges after the dummy cycles
+  // Read data go out on rising edges, one SCK period ahead of the host's sampling edge, so
+  // that the clock insertion delay of SCK (general routing from bank 4) comes out of a full
+  // period rather than a half period.
   logic [31:0] read_value;
 
-  always_ff @(negedge qspi_sck or posedge qspi_cs_n) begin
+  always_ff @(posedge qspi_sck or posedge qspi_cs_n) begin
     if (qspi_cs_n) begin
       read_shift <= '0;
       output_enable <= 1'b0;
-    end else if (command == CMD_READ && edge_count == 6'(6 + DUMMY_CYCLES)) begin
+    end else if (command == CMD_READ && edge_count == 6'(5 + DUMMY_CYCLES)) begin
       read_shift <= read_value;
       output_enable <= 1'b1;
     end else if (output_enable) begin
@@ -86,7 +90,8 @@ module host_if import das_pkg::*; (
     end
   end
 
-  assign qspi_io = output_enable ? read_shift[31:28] : 4'bz;
+  assign qspi_io_out = read_shift[31:28];
+  assign qspi_io_oe = output_enable;
 
   // core side
   logic [2:0] toggle_sync;

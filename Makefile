@@ -1,0 +1,114 @@
+# Build, test and implementation targets of the downlink image. Every target runs from the
+# repository root and writes only below build/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+YOSYS ?= yosys
+NEXTPNR ?= nextpnr-ecp5
+ECPPACK ?= ecppack
+VERILATOR ?= verilator
+JOBS ?= 8
+
+DEVICE_FLAGS := --85k --package CABGA756 --speed 8
+SEED ?= 1                 # committed seed of the release place and route
+SEEDS ?= 1 2 3 4
+
+RTL_SOURCES := $(shell cat rtl/sources.f)
+SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
+GENERATED := $(wildcard rtl/gen/*)
+
+.PHONY: FORCE all ci lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release \
+        check-lpf check-generated mutate mutants-draw units help
+
+all: synth
+
+help:
+	@echo "ci          lint, model and unit tests, short top-level test, synthesis, pack, checks, mutants"
+	@echo "release     full place and route on four seeds, bitstream, long tests, coverage"
+	@grep -hE '^[a-z-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
+
+# lint
+lint: lint-verilator lint-slang ## Verilator and slang lint of the whole design
+
+lint-verilator:
+	mkdir -p $(BUILD)/lint
+	$(VERILATOR) --lint-only -Wall --timing -Wno-UNUSEDPARAM flow/verilator.vlt \
+	  $(SIM_PRIMITIVES) $(RTL_SOURCES) --top-module das_top 2>&1 | tee $(BUILD)/lint/verilator.log
+
+lint-slang:
+	mkdir -p $(BUILD)/lint
+	$(YOSYS) -q -l $(BUILD)/lint/slang.log -p "read_slang --top das_top $(RTL_SOURCES); hierarchy -check -top das_top"
+
+# Stages are redone when the content of their inputs changes, not their dates, because the
+# checkout is laid anew each session while build/ is kept.
+define content_stamp
+	mkdir -p $(@D)
+	cat $^ | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+endef
+
+$(BUILD)/synth/inputs.sha: $(RTL_SOURCES) $(GENERATED) flow/synth.tcl rtl/sources.f FORCE
+	$(content_stamp)
+
+$(BUILD)/synth/das_top.json: $(BUILD)/synth/inputs.sha
+	mkdir -p $(@D)
+	SOURCES="$(RTL_SOURCES)" OUT=$(@D) $(YOSYS) -l $(@D)/yosys.log -c flow/synth.tcl > /dev/null
+	$(PYTHON) tools/utilization.py $(@D)/stat.json > $(@D)/utilization.md
+
+synth: $(BUILD)/synth/das_top.json ## synthesize das_top with synth_ecp5
+
+check-lpf: $(BUILD)/synth/das_top.json ## every top-level port has its pin and IO_TYPE
+	$(PYTHON) tools/check_lpf.py --lpf constr/das.lpf --netlist $(BUILD)/synth/das_top.json
+
+pack: $(BUILD)/synth/das_top.json check-lpf ## pack the netlist against the real LPF
+	mkdir -p $(BUILD)/pack
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf constr/das.lpf --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log
+
+# full-size place and route, one folder per seed
+$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf FORCE
+	$(content_stamp)
+
+$(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
+	mkdir -p $(@D)
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
+	  --placer static --seed $* --textcfg $@.part --report $(@D)/report.json \
+	  --detailed-timing-report --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log
+	mv $@.part $@
+	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
+
+pnr: $(BUILD)/pnr/seed$(SEED)/das_top.config ## place and route on the committed seed
+
+pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/das_top.config) ## four seeds, run with -j4
+
+$(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
+	$(ECPPACK) --compress $< --bit $@
+
+bitstream: $(BUILD)/pnr/seed$(SEED)/das_top.bit ## pack the bitstream of the committed seed
+
+FORCE:
+
+check-generated: ## generators reproduce the committed tables
+	$(PYTHON) tools/check_generated.py
+
+include model/model.mk
+include tb/top/top.mk
+-include analysis/analysis.mk
+-include formal/model.mk
+-include tb/unit/chan/chan.mk
+-include tb/unit/xform/xform.mk
+-include tb/unit/reasm/reasm.mk
+-include tb/unit/framer/framer.mk
+-include tb/unit/timing/timing.mk
+-include tb/unit/io/io.mk
+include tools/mutate.mk
+
+units: ## every unit testbench
+	$(MAKE) test-chan test-xform test-reasm test-framer test-timing test-io
+
+ci: lint check-generated model-test units test-short synth check-lpf pack mutate ## the CI sequence

@@ -1,0 +1,167 @@
+// Bit-exact model of the downlink path
+#pragma once
+
+#include <array>
+#include <cstddef>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace das {
+
+struct cplx { int32_t re, im; };
+struct iq15 { int16_t i, q; };
+
+// mirrored from rtl/das_pkg.sv
+constexpr int CYCLES_PER_FRAME = 32;
+constexpr int CYCLES_PER_BLOCK = 16;
+constexpr int N_BANDS = 2;
+constexpr int N_PORTS = 4;
+constexpr int N_CHANNELS = 32;
+constexpr int N_SUBBANDS = 8;
+constexpr int N_CONTEXTS = N_BANDS * N_SUBBANDS;
+constexpr int N_SLOTS = 16;
+constexpr int K_MAX = 16;
+constexpr int ADC_BITS = 14;
+constexpr int DATA_BITS = 18;
+constexpr int OUT_BITS = 15;
+constexpr int L_LINK = 6, N_FILL = 32, T_V = 128, T_C_MAX = 48;
+
+// link frame layout
+constexpr int FRAME_WORDS = 32;
+constexpr uint16_t FRAME_SYNC = 0x2D;       // 101101
+constexpr uint16_t MESSAGE_START = 0xA;     // 1010
+constexpr int PFB_TAPS = 448;
+
+// arithmetic operators
+inline int64_t rnd(int64_t v, int s)
+{
+    return s > 0 ? (v + (int64_t(1) << (s - 1))) >> s : v;
+}
+
+// round half to even, used by the sub-band transform
+inline int64_t rnde(int64_t v, int s)
+{
+    return s > 0 ? (v + (int64_t(1) << (s - 1)) - 1 + ((v >> s) & 1)) >> s : v;
+}
+
+inline int64_t sat(int64_t v, int bits)
+{
+    const int64_t hi = (int64_t(1) << (bits - 1)) - 1;
+    const int64_t lo = -(int64_t(1) << (bits - 1));
+    return v > hi ? hi : (v < lo ? lo : v);
+}
+
+inline int32_t sat18(int64_t v) { return int32_t(sat(v, DATA_BITS)); }
+
+// stage functions
+void pfb_block(const int16_t window[448], int32_t u[64]);      // window[i] = x[32m+31-i]
+void fft_block(const int32_t u[64], uint32_t m, cplx X[32]);    // X_m[c], block phase removed
+enum class EdgeKind { interior, lower, upper, one };
+cplx condition(const cplx* hist, EdgeKind kind);                 // hist[i] = X_(m-i)[c], i = 0..N_E-1
+void transform(int k, const cplx* w, cplx* V);                   // w[0..k-1] to V[0..k-1]
+iq15 synth_sample(int k, uint64_t n, const cplx* vhist);         // vhist[b] = V_(mt-b)[n mod k], b = 0..B-1
+uint16_t crc16(const uint16_t* words, int count);                // words most significant bit first
+
+// CRC-16 of a byte string with the same polynomial and start value
+uint16_t crc16_bytes(const uint8_t* bytes, size_t count);
+
+// band plan
+struct SubbandCfg { bool enable = false; int first = 0; int width = 1; };
+struct SlotCfg { bool valid = false; int context = 0; bool fresh = false; };
+struct Plan {
+    int version = 0;
+    SubbandCfg subband[16];
+    SlotCfg slot[4][16];
+};
+std::string check_plan(const Plan& plan);                        // empty when valid, else the first rule broken
+
+// edge role of channel c in band b, or false when it is in no enabled sub-band
+bool channel_role(const Plan& plan, int band, int channel, EdgeKind& kind);
+
+// first slot of the container of a context in a port, -1 when there is none
+int container_start(const Plan& plan, int port, int context);
+
+// link frame
+using LinkFrame = std::array<uint16_t, 32>;
+using Message = std::array<uint16_t, 16>;
+
+uint16_t control_word0(int version, uint32_t frame);
+Message map_message(const Plan& plan, int port, int type, int superframes_left, uint32_t switch_frame);
+void pack_slots(const iq15 slots[16], LinkFrame& frame);
+void unpack_slots(const LinkFrame& frame, iq15 slots[16]);
+
+// generated tables in the form the stage functions use
+struct Xform {
+    int m = 0, sa = 0, sc = 0;
+    std::vector<cplx> a;             // m rows of k, entries 0, +-1, +-j
+    std::vector<cplx> d;             // m constants, scale 2^17 unless trivial
+    std::vector<uint8_t> trivial;    // d[i] is +-1 or +-j (stored as a unit value)
+    std::vector<cplx> c;             // k rows of m, entries 0, +-1, +-j
+
+    // nonzero entries of a and c, row by row
+    struct Term { int index; cplx unit; };
+    std::vector<std::vector<Term>> a_rows, c_rows;
+};
+
+struct Tables {
+    int s_pfb = 0;
+    int32_t hq[PFB_TAPS];
+    cplx pre_twiddle[32];
+    cplx twiddle[16];
+    int n_e = 0, d_e = 0, s_e = 0;
+    std::vector<cplx> el, eo;
+    int span = 0;                          // B
+    int s_g = 0, s_r = 0;
+    std::vector<int32_t> g[K_MAX + 1];     // g[k][phase + k * b]
+    std::vector<cplx> rot[K_MAX + 1];      // rot[k][n mod 2k]
+    Xform xform[K_MAX + 1];
+};
+const Tables& tables();
+
+class Model {
+public:
+    Model();
+    void reset();
+    void set_plan(const Plan& plan);
+    // consumes x[64F .. 64F+63] of both bands, a band that is not valid is taken as zero
+    void step(const int16_t band0[64], const int16_t band1[64], bool band0_valid = true, bool band1_valid = true);
+    const LinkFrame& link(int port) const;
+    uint32_t frame() const;
+
+    // taps of block 2F + half of the last step()
+    const cplx* channels(int band, int half) const;
+    const cplx* conditioned(int band, int half) const;
+    const cplx* transformed(int band, int half) const;             // enabled contexts in order, concatenated
+    iq15 output(int context, uint64_t n) const;                    // output frames F-31 .. F
+
+    const Plan& plan() const { return plan_; }
+    const Message& message(int port) const { return message_[port]; }
+
+private:
+    static constexpr int SAMPLE_RING = 512;
+    static constexpr int BLOCK_RING = 32;
+    static constexpr int OUTPUT_RING = 32;
+
+    void run_block(int band, int half, uint64_t m);
+    void build_links(uint32_t frame);
+
+    Plan plan_;
+    uint32_t switch_frame_ = 0;
+    uint32_t frame_ = 0;
+    bool stepped_ = false;
+    Message message_[N_PORTS];
+
+    int16_t samples_[N_BANDS][SAMPLE_RING];
+    cplx xhist_[N_BANDS][BLOCK_RING][N_CHANNELS];
+    cplx vhist_[N_CONTEXTS][BLOCK_RING][K_MAX];
+    iq15 out_[N_CONTEXTS][OUTPUT_RING][K_MAX];
+
+    cplx x_tap_[N_BANDS][2][N_CHANNELS];
+    cplx w_tap_[N_BANDS][2][N_CHANNELS];
+    cplx v_tap_[N_BANDS][2][N_CHANNELS];
+
+    LinkFrame links_[N_PORTS];
+};
+
+}

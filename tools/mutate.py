@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+"""Planted faults: draw rows into tests/mutations.tsv, then check that the tests catch each one.
+
+draw  appends rows. Lines are drawn at random (seeded) from the design, constraint and flow
+      files, and each row's fault is picked from the fixed operator list below. Rows are never
+      removed or rewritten by this script.
+run   copies the tracked files into build/mutants/<id>, plants the row's fault at the line that
+      matches its anchor (the same text, or the closest line of the same file when it has been
+      rewritten), runs the row's check in the copy and expects it to fail.
+"""
+import argparse
+import concurrent.futures
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+TABLE = "tests/mutations.tsv"
+COLUMNS = ["id", "file", "anchor", "operator", "occurrence", "check", "status"]
+
+# fixed operator list: name -> (pattern, replacement function)
+OPERATORS = {
+    "equal-to-unequal": (re.compile(r"(?<![=!<>])==(?!=)"), lambda m: "!="),
+    "unequal-to-equal": (re.compile(r"!=(?!=)"), lambda m: "=="),
+    "less-to-greater-equal": (re.compile(r"(?<![<=!])<(?![<=])"), lambda m: ">="),
+    "greater-to-less-equal": (re.compile(r"(?<![>=-])>(?![>=])"), lambda m: "<="),
+    "plus-to-minus": (re.compile(r"(?<=[\w\])] )\+(?= [\w(\[])"), lambda m: "-"),
+    "minus-to-plus": (re.compile(r"(?<=[\w\])] )-(?= [\w(\[])"), lambda m: "+"),
+    "constant-plus-one": (re.compile(r"(?<![\w'.])(\d+)(?![\w'.])"), lambda m: str(int(m.group(1)) + 1)),
+    "bit-flip": (re.compile(r"1'b([01])"), lambda m: "1'b" + ("1" if m.group(1) == "0" else "0")),
+    "lpf-io-type": (re.compile(r"IO_TYPE=LVDS\b"), lambda m: "IO_TYPE=LVCMOS25"),
+    "lpf-frequency": (re.compile(r"FREQUENCY (PORT|NET) (\S+) ([0-9.]+) (MHZ|MHz)"),
+                      lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} {m.group(4)}"),
+}
+
+DESIGN_OPERATORS = ["equal-to-unequal", "unequal-to-equal", "less-to-greater-equal",
+                    "greater-to-less-equal", "plus-to-minus", "minus-to-plus",
+                    "constant-plus-one", "bit-flip"]
+CONSTRAINT_OPERATORS = ["lpf-io-type", "lpf-frequency"]
+
+# the check that must catch a fault in each area
+CHECKS = [
+    ("rtl/chan/", "test-chan"),
+    ("rtl/xform/", "test-xform"),
+    ("rtl/reasm/", "test-reasm"),
+    ("rtl/framer/", "test-framer"),
+    ("rtl/timing/", "test-timing"),
+    ("rtl/io/", "test-io"),
+    ("constr/", "check-lpf"),
+]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    with open(TABLE) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            sys.exit(f"mutate: unexpected header in {TABLE}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(COLUMNS):
+                sys.exit(f"mutate: {TABLE}:{number} has {len(fields)} fields")
+            rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_rows(rows):
+    exists = os.path.exists(TABLE)
+    with open(TABLE, "a") as handle:
+        if not exists:
+            handle.write("\t".join(COLUMNS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+
+
+def check_for(path):
+    for prefix, check in CHECKS:
+        if path.startswith(prefix):
+            return check
+    return None
+
+
+def is_code(line):
+    text = line.strip()
+    return bool(text) and not text.startswith("//") and not text.startswith("#")
+
+
+def candidates(path, operators):
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            if not is_code(line):
+                continue
+            code = line.split("//")[0]
+            for name in operators:
+                count = len(OPERATORS[name][0].findall(code))
+                for occurrence in range(count):
+                    found.append((line.rstrip("\n"), name, occurrence))
+    return found
+
+
+def draw(args):
+    rows = read_table()
+    taken = {(row["file"], row["anchor"], row["operator"], row["occurrence"]) for row in rows}
+    generator = random.Random(args.seed)
+    next_id = 1 + max([int(row["id"]) for row in rows] or [0])
+    new_rows = []
+
+    pools = []
+    for prefix, check in CHECKS:
+        operators = CONSTRAINT_OPERATORS if prefix == "constr/" else DESIGN_OPERATORS
+        files = sorted(path for path in tracked_files() if path.startswith(prefix)
+                       and path.endswith((".sv", ".lpf")))
+        for path in files:
+            for line, name, occurrence in candidates(path, operators):
+                pools.append((prefix, path, line, name, occurrence, check))
+
+    areas = args.areas.split(",")
+    for area in areas:
+        pool = [entry for entry in pools if entry[0] == area
+                and (entry[1], entry[2], entry[3], str(entry[4])) not in taken]
+        if not pool:
+            sys.exit(f"mutate: nothing to draw in {area}")
+        prefix, path, line, name, occurrence, check = generator.choice(pool)
+        new_rows.append({"id": str(next_id), "file": path, "anchor": line, "operator": name,
+                         "occurrence": str(occurrence), "check": check, "status": "drawn"})
+        taken.add((path, line, name, str(occurrence)))
+        next_id += 1
+
+    write_rows(new_rows)
+    for row in new_rows:
+        print(f"drew {row['id']}: {row['file']}: {row['operator']} in '{row['anchor'].strip()}'")
+
+
+def tracked_files():
+    result = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True)
+    return result.stdout.split()
+
+
+def locate(lines, anchor):
+    for index, line in enumerate(lines):
+        if line.rstrip("\n") == anchor:
+            return index
+    stripped = anchor.strip()
+    scored = [(difflib.SequenceMatcher(None, line.strip(), stripped).ratio(), index)
+              for index, line in enumerate(lines) if is_code(line)]
+    if not scored:
+        return None
+    ratio, index = max(scored)
+    return index if ratio >= 0.6 else None
+
+
+def plant(root, row):
+    path = os.path.join(root, row["file"])
+    if not os.path.exists(path):
+        return f"file {row['file']} no longer exists"
+    with open(path) as handle:
+        lines = handle.readlines()
+    index = locate(lines, row["anchor"])
+    if index is None:
+        return "anchor line not found"
+    pattern, replace = OPERATORS[row["operator"]]
+    code, sep, comment = lines[index].partition("//")
+    matches = list(pattern.finditer(code))
+    occurrence = int(row["occurrence"])
+    if not matches:
+        return "operator does not apply to the located line"
+    match = matches[min(occurrence, len(matches) - 1)]
+    code = code[:match.start()] + replace(match) + code[match.end():]
+    lines[index] = code + sep + comment
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    return None
+
+
+def run_one(row, build, timeout):
+    root = os.path.join(build, "mutants", row["id"])
+    shutil.rmtree(root, ignore_errors=True)
+    for path in tracked_files():
+        if os.path.islink(path):
+            continue
+        target = os.path.join(root, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    problem = plant(root, row)
+    if problem:
+        return row, f"cannot plant ({problem})", False
+    log_path = os.path.join(root, "check.log")
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(["make", "-C", root, row["check"], "BUILD=build"],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return row, f"time-out of {row['check']}", False
+    if result.returncode == 0:
+        return row, f"SURVIVED {row['check']}", False
+    return row, f"caught by {row['check']}", True
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        sys.exit(f"mutate: {TABLE} has no rows")
+    selected = [row for row in rows if not args.only or row["id"] in args.only.split(",")]
+    active = []
+    for row in selected:
+        if row["status"] == "equivalent":
+            print(f"mutant {row['id']}: listed as equivalent, not run")
+        else:
+            active.append(row)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_one(row, args.build, args.timeout), active))
+
+    failed = 0
+    for row, verdict, caught in results:
+        print(f"mutant {row['id']}: {verdict} ({row['file']}, {row['operator']})")
+        failed += 0 if caught else 1
+    print(f"mutants: {len(results) - failed} passed, {failed} failed")
+    if failed:
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--areas", required=True,
+                             help="comma-separated area prefixes, one row each, for example rtl/framer/,constr/")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--build", default="build")
+    run_parser.add_argument("--only", default="")
+    run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+    else:
+        run(args)
+
+
+if __name__ == "__main__":
+    main()
