@@ -1,0 +1,76 @@
+# Model check of the plan switch
+
+rumur 2025.02.02 (Debian package), generated C built with `cc -O2 -mcx16`, 3 verifier threads. Every run below was started with `make -f formal/model.mk` from the repository root, which is what `make model` runs once the top Makefile includes the fragment.
+
+## Models as specified
+
+`make -f formal/model.mk model` passes (exit 0, 1 min 48 s wall clock):
+
+```
+model plan_switch: 198630 states, 3158663 rules fired in 5s.
+model allocator: 5675380 states, 11872043 rules fired in 92s.
+model toggle: 249 states, 1011 rules fired in 0s.
+```
+
+Each log ends in `No error found.`, including the liveness properties. The plan-switch model was also run with `REPEAT` set to 1, 2 and 3 in a scratch copy. All pass (29,895, 70,900 and 127,145 states), which backs the statement in the specification that safety does not depend on the number of repetitions.
+
+## Planted faults
+
+Each planted fault was run with `make -f formal/model.mk model-<name> BUG_<name>=<n>`. Every one failed with exit 2 from make and the error below. State counts at the failure vary from run to run because the verifier is multi-threaded.
+
+| Model | n | Error reported | Trace length (steps) |
+|---|---|---|---|
+| plan_switch | 1 | corrupted control word 0 plays another map | 13 |
+| plan_switch | 2 | active map while a switch is scheduled | 18 |
+| plan_switch | 3 | next map changed under its version | 13 |
+| plan_switch | 4 | corrupted control word 0 plays another map | 14 |
+| allocator | 1 | slot given to two sub-bands | 24 |
+| allocator | 2 | sub-band without its slots | 29 |
+| allocator | 3 | reassembly and framer use different maps | 16 |
+| toggle | 1 | sender idle with a request outstanding | 5 |
+| toggle | 2 | sender idle with a request outstanding | 5 |
+| toggle | 3 | dropped request never made | 8 |
+
+For toggle faults 1 and 2 the shortest failure is the sender losing track of its own request. With that one assertion taken out in a scratch copy, both faults give the false request of the earlier rule in 6 steps: a request, a sender reset that clears the toggle, and the receiver serving the request and then a second one that was never made.
+
+Fault 4 of the plan-switch model is the fix first suggested for the single announcement (repeat the next map, send the active map afterwards, version in every frame, mute while the version is missing). Its counterexample is a remote that loses all four next-map messages and then meets one corrupted control word 0 showing the old version after `F`. That is why the remote's choice of map rests on the horizon and not on control word 0.
+
+## Checks that must fail
+
+| Case | Command | Result |
+|---|---|---|
+| rumur missing | `PATH=/nonexistent /usr/bin/make -f formal/model.mk model` | exit 2, `model: rumur not found, install the rumur package` |
+| time-out | `make -f formal/model.mk model-allocator MODEL_TIMEOUT=5` | exit 2, `model allocator: timed out after 5 s` |
+| unknown fault | `make -f formal/model.mk model-toggle BUG_toggle=7` | exit 2, `no such planted fault` |
+
+## Allocator model cut
+
+The first version of the allocator model let the host write any sub-band of the plan registers in every cycle, interleaved with the build. It was stopped after 30 minutes at 250 million states and 14 GB with 10 million states still queued and no error. The plan registers are copied into the pending plan table in the commit cycle, so those writes cannot reach the build. We removed them, let the commit choose the whole plan, limited frame steps to the pending switch and undefined the bank left behind by a switch.
+
+| Allocator model | States | Time |
+|---|---|---|
+| host writes in every cycle | over 250,000,000 (stopped) | over 1800 s |
+| commit chooses the plan, frames only while pending | 12,125,834 | 259 s |
+| and the idle bank undefined, generation kept as one bit | 5,675,380 | 92 s |
+
+## Scenarios
+
+Every counterexample above is kept in `tests/cases/protocol/`. The scenarios use full-size plans, so a failure of the model at 4 slots becomes the same case at 16.
+
+| Scenario | Counterexample |
+|---|---|
+| cw0_version_corrupt | plan_switch 1 |
+| core_reset_pending | plan_switch 2 |
+| commit_while_pending | plan_switch 3 |
+| missed_announcement | plan_switch 4, and the single announcement of the earlier plan |
+| remote_restart | restart of the remote before and after `F` (the second case of the earlier plan) |
+| place_same_run | allocator 1 |
+| defragment_full_port | allocator 2 |
+| switch_lead | allocator 3 |
+| toggle_host_reset | toggle 1 and 2 |
+| toggle_core_reset | toggle 1, receiver side |
+| toggle_first_cycle | toggle 3, and a request held across a receiver reset |
+
+## Not checked
+
+The scenarios have not been replayed, because the top-level testbench and the allocator RTL do not exist yet. Their syntax was checked against the format in the specification with a scratch script only. The plan-switch model trusts the CRC and does not model the frame-number check of control word 0 or the remote's recovery from a contradicting message, which it reports as an error instead. The allocator model has one port, 4 slots and 3 contexts.
