@@ -1,0 +1,211 @@
+ADC capture
+===========
+
+Each ADC sends its samples on seven LVDS pairs and a 240 MHz clock pair. The capture unit
+(``rtl/io/adc_capture.sv``) deserializes the pairs on the ADC's own edge clock, aligns the
+lanes, and moves the samples into the 120 MHz core clock through an elastic buffer. It hands
+the core two samples per cycle on the frame grid, with a delay from the pins that does not
+change across resets, clock losses and relocks. There is one unit per band, and the two units
+share nothing but the core clock and the phase clocks, so a fault in one band leaves the other
+untouched.
+
+Pin format
+----------
+
+We assume the following format at the ADC pins. A sample of 14 bits lasts one period of the
+240 MHz ADC clock (4.17 ns). Pair ``d`` (``d = 0..6``) carries bit ``2d + 1`` of the sample while
+the clock is high and bit ``2d`` while it is low, so the rising clock edge starts a sample and
+each pair runs at 480 Mb/s. The clock is edge aligned with the data at the ADC. The lane skew
+on the board and inside the FPGA is taken out by training, so the clock may also be centre
+aligned.
+
+Deserialization
+---------------
+
+The clock pair enters on the PCLK input of its bank and drives an ECLKSYNCB, which gives the
+edge clock of that bank (``adcN_eclk``), and a CLKDIVF, which divides it by two into the word
+clock (``adcN_word_clk``). Each data pair passes a DELAYF and an IDDRX2F. The IDDRX2F takes one
+bit on each edge of the edge clock and delivers four bits per word clock cycle, oldest first,
+which is two samples. ADC 1 enters its ECLKSYNCB through the left edge clock bridge (see
+``doc/clocks_resets.rst``).
+
+The lane logic keeps the last two words of every lane. A per-lane shift of 0 to 3 bits picks
+four consecutive bits out of those eight, so that the first bit of the picked group is the odd
+bit of a sample. The first sample in time becomes lane 0 of the word.
+
+Test pattern
+------------
+
+Training needs the ADC to send a user pattern that alternates between two samples,
+``0x2AAA`` and ``0x0000``. Every pair then carries the repeating sequence 1, 0, 0, 0, which
+has a transition in every word and a single one bit whose position gives the word alignment.
+The host switches the ADC to this pattern before it starts training and back to normal data
+after ``capture_locked`` is set.
+
+Training
+--------
+
+Training starts on a rising edge of ``capture_train`` for the ADC, or at once if the band has
+never been trained and the bit is already set when the lanes leave reset. The lane logic
+sweeps the DELAYF of one lane at a time over all 128 taps. At each tap it waits 8 words and
+then checks 16 words. A tap passes when every word of the lane equals the previous one and
+holds exactly one set bit. The centre of the widest run of passing taps is the lane's delay.
+A lane whose widest run is shorter than 8 taps fails training.
+
+With every delay at its centre, the position of the set bit in lane 0 gives a base shift of 1
+or 2 bits that puts the one bit at an even position. Every other lane gets the base shift plus
+its offset to lane 0, which must be -1, 0 or +1 bits. A larger offset fails training. The
+delays and shifts are stored outside the word clock reset and are reloaded at every release,
+so a relock needs no host action. A full training run takes about 24,000 word clock cycles
+(0.2 ms).
+
+========================  =========================================================
+Training result           Meaning
+========================  =========================================================
+``capture_locked`` set    the band is trained, running and aligned to the frame grid
+alarm bit of the ADC set  training failed, the band is muted, or the phase is out of
+                          tolerance (see below)
+========================  =========================================================
+
+Word clock phase
+----------------
+
+The word clock can start in either of two phases, one edge clock period apart, and the two
+phases group the samples into words differently. The choice must be the same after every
+lock, or the delay moves by one sample. We therefore measure the phase of the word clock
+against the core clock to an eighth of a period and compare it with a stored phase.
+
+A toggle flop on the word clock is sampled on both edges of four clocks: the core clock and
+three PLL A outputs at nominally 45, 90 and 135 degrees after it (``phase_detect.sv``). For
+each clock, one bit says whether the toggle changed between its rising and its falling edge.
+These bits are static while the phase is, and together they form a Johnson code.
+
+==========================  =========================================
+Bits (135, 90, 45, core)    Phase reading, eighths of a core period
+==========================  =========================================
+0001                        0
+0011                        1
+0111                        2
+1111                        3
+1110                        4
+1100                        5
+1000                        6
+0000                        7
+==========================  =========================================
+
+A phase on the border between two readings makes one bit flicker, so the reading flickers
+between neighbours and never jumps further. Other codes are invalid.
+
+Slip decision
+~~~~~~~~~~~~~
+
+The host writes a calibrated target phase for each ADC before the first lock (the phase that
+``phase`` shows on a reference board, or on this board at installation). The stored phase is
+loaded from it whenever the host writes a new value, and is otherwise kept, through core
+resets too, so that drift followed before a reset still counts after it. After the word clock
+appears, the lanes are held in reset, and the unit reads the phase for windows of 64 core
+cycles. A reading is near when it lies within one eighth of the stored phase and far when it
+lies three to five eighths away.
+
+* If every valid reading of a window is near, the lanes are released.
+* If every reading is far, the CLKDIVF is slipped once with ALIGNWD, and the decision is
+  repeated. A second slip is never taken.
+* Any other window (a reading two eighths away, an invalid code, near and far mixed) is
+  repeated. After 16 windows without a decision the band goes to fault.
+
+The same decision is taken at the first lock, after a clock loss, after a core reset and
+after a board reset. A reading error of one step on a border leaves the reading near for the
+right phase and far for the wrong one, so it cannot change the decision.
+
+Drift tracking
+~~~~~~~~~~~~~~
+
+While the band runs, a reading that stays one eighth above or below the stored phase for
+4096 consecutive cycles moves the stored phase one eighth in that direction. The stored phase
+also counts how often it has wrapped past a full period. The count enters the buffer depth at
+the next restart, so a board whose phase drifts across the core clock edge keeps its delay.
+
+Elastic buffer
+--------------
+
+The buffer (``elastic_buffer.sv``) holds 16 words of two samples in distributed RAM. The word
+clock side writes one word per cycle at a binary pointer and publishes the pointer in Gray
+code. The core side samples the Gray pointer twice on its rising edge, or once on its falling
+edge and then on its rising edge, whichever edge is at least a quarter period away from the
+word clock edge of the stored phase (falling for stored phases 6, 7, 0 and 1).
+
+The buffer restarts once per lock. In core cycle 28 of a frame, the read pointer is set to the
+sampled write pointer plus an offset that depends only on the stored phase:
+
+``offset = wraps - (1 if phase is 0 or 1) - 6`` (modulo 16)
+
+The first word comes out of the sample register in cycle 0 of the next frame, which is also
+the first cycle with ``band_valid`` set. While the band runs, the difference between the
+sampled write pointer and the read pointer must stay within one word of its value after the
+restart, or the band is taken down and relocks.
+
+Delay from the pins
+-------------------
+
+We define ``D_CAP`` as the time from the rising ADC clock edge at the pins that starts sample
+``x[64F + 2t]`` to the core clock edge that starts cycle ``t`` of frame ``F``, in which the
+sample is on lane 0 of ``band_sample``. In the unit testbench, with the behavioural primitive
+models, ``D_CAP`` lies between 15.5 and 17.0 core cycles (129 to 142 ns), depending on the
+board phase of the ADC clock. For one board and one calibrated phase it is fixed: the
+testbench checks that it does not move by more than 0.1 ns across clock losses, core resets,
+board resets and 2.6 ns of drift. The delay on silicon is this figure plus the routed
+differences between the data and clock paths, which training absorbs.
+
+Clock loss and rejoin
+---------------------
+
+The word clock toggle is also a heartbeat. It is synchronized on both core edges, and at
+least one of the two copies moves every cycle or every other cycle while the clock runs. Two
+cycles without movement of either copy mean the clock is lost. The band is muted in the next
+cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbeat before it
+measures the phase again. Samples in the buffer lag the write side by about eight words, so
+no word written after the loss reaches the core before ``band_valid`` falls.
+
+The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
+action. The other band is not touched at any point. A band also leaves the running state when
+its reading stays far from the stored phase for 64 cycles, or when the lanes drop their ready
+flag because the host started a new training run.
+
+Ports
+-----
+
+==================  =====  ======  ==================================================
+Port                Dir    Width   Use
+==================  =====  ======  ==================================================
+core_clk, core_rst  in     1       core clock and core reset
+phase45_clk         in     1       PLL A, 45 degrees after the core clock
+phase90_clk         in     1       PLL A, 90 degrees
+phase135_clk        in     1       PLL A, 135 degrees
+word_clk, eclk      in     1       word clock and edge clock of the ADC
+pad                 in     7       data pairs
+grid                in     37      frame timer of the core
+target_phase        in     3       calibrated phase in eighths, core domain
+train               in     1       training request, level, core domain
+slip                out    1       ALIGNWD of the ADC's CLKDIVF
+band_valid          out    1       samples valid and on the grid
+band_sample         out    2x14    lane 0 = x[64F + 2t], lane 1 = x[64F + 2t + 1]
+alarm               out    1       fault, training error, or a trained band muted
+phase               out    3       last valid phase reading, for calibration
+==================  =====  ======  ==================================================
+
+Size and timing
+---------------
+
+Out of context, one capture unit takes about 1,000 LUTs, 500 flip-flops and 7 distributed RAM
+blocks, and meets 160 MHz on every clock on three seeds (``runs/ooc-io.md``). The LUT count is
+above the 600 of the unit budget.
+
+Open points
+-----------
+
+* The host interface has no register yet for the target phase or for the phase reading.
+  Until it has, das_top sets the target phases by the parameters ``TARGET_PHASE0`` and
+  ``TARGET_PHASE1``.
+* The target phase register must survive a core reset. If it returned to a default value,
+  the stored phase would be reloaded from that default.
+* The tap size of DELAYF in the models (25 ps) is an assumed figure.

@@ -1,0 +1,337 @@
+// Capture of one ADC into the core clock with a fixed delay from the pins.
+// After the word clock appears we hold the lanes in reset, read the word clock phase to an
+// eighth of a period and slip the divider once if the nearer of the two possible phases is
+// the other one. The lanes then reload their trained delays and alignment, and the elastic
+// buffer restarts at a frame boundary with a depth that depends only on the stored phase, so
+// the delay is the same after every relock and every reset. A lost clock mutes this band alone.
+module adc_capture import das_pkg::*; #(
+  parameter int LANES = 7,
+  parameter int DEPTH = 6,
+  parameter int TRACK_CYCLES = 4096,
+  parameter int RETRY_CYCLES = 1 << 20
+) (
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic phase45_clk,
+  input  logic phase90_clk,
+  input  logic phase135_clk,
+  input  logic word_clk,
+  input  logic eclk,
+  input  logic [LANES-1:0] pad,
+  input  grid_t grid,
+  input  logic [2:0] target_phase,
+  input  logic train,
+  output logic slip,
+  output logic band_valid,
+  output adc_sample_t [1:0] band_sample,
+  output logic alarm,
+  output logic [2:0] phase
+);
+
+  // word clock domain
+  logic hold;
+  logic word_rst;
+  adc_sample_t [1:0] word_sample;
+  logic word_ready;
+  logic word_trained;
+  logic word_error;
+
+  reset_sync word_reset (.clk(word_clk), .async_rst(hold), .rst(word_rst));
+
+  adc_lanes #(.LANES(LANES)) lanes (
+    .clk(word_clk), .eclk, .rst(word_rst), .pad,
+    .train_request(train),
+    .sample(word_sample), .ready(word_ready), .trained(word_trained), .train_error(word_error)
+  );
+
+  // phase and elastic buffer
+  logic [3:0] code;
+  logic [1:0] beat;
+
+  phase_detect detector (
+    .word_clk, .core_clk, .phase45_clk, .phase90_clk, .phase135_clk,
+    .code, .beat
+  );
+
+  logic falling_select;
+  logic restart;
+  logic [3:0] restart_offset;
+  logic [3:0] fill;
+  logic [2*ADC_BITS-1:0] read_data;
+
+  elastic_buffer #(.WIDTH(2 * ADC_BITS)) buffer (
+    .wclk(word_clk), .wrst(word_rst), .wdata(word_sample),
+    .rclk(core_clk), .falling_select, .restart, .restart_offset,
+    .rdata(read_data), .fill
+  );
+
+  // status from the word clock
+  logic ready;
+  logic trained;
+  logic train_error;
+
+  sync_level #(.WIDTH(3)) status_sync (
+    .clk(core_clk), .in({word_ready, word_trained, word_error}), .out({ready, trained, train_error})
+  );
+
+  // phase reading
+  logic reading_valid;
+  logic [2:0] reading;
+
+  always_comb begin
+    reading_valid = 1'b1;
+    case (code)
+      4'b0001: reading = 3'd0;
+      4'b0011: reading = 3'd1;
+      4'b0111: reading = 3'd2;
+      4'b1111: reading = 3'd3;
+      4'b1110: reading = 3'd4;
+      4'b1100: reading = 3'd5;
+      4'b1000: reading = 3'd6;
+      4'b0000: reading = 3'd7;
+      default: begin
+        reading = 3'd0;
+        reading_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // Stored phase in eighths with a wrap count above. It follows drift while the band runs and
+  // stays out of the core reset, and the wrap count enters the restart depth, so neither drift
+  // across the core edge nor a reset moves the delay.
+  /* verilator lint_off PROCASSINIT */
+  logic signed [5:0] stored = '0;
+  logic [2:0] target_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [2:0] distance;
+
+  assign distance = reading - stored[2:0];
+
+  logic near;
+  logic far;
+  logic [3:0] fill_ref;
+  logic fill_ok;
+  logic [3:0] fill_change;
+
+  assign near = distance == 3'd0 || distance == 3'd1 || distance == 3'd7;
+  assign far = distance == 3'd3 || distance == 3'd4 || distance == 3'd5;
+  assign fill_change = fill - fill_ref;
+  assign fill_ok = fill_change == 4'd15 || fill_change == 4'd0 || fill_change == 4'd1;
+
+  // The pointer is sampled on the core edge at least a quarter period from the word edge of
+  // the stored phase. At phases 0 and 1 the falling edge sees one more word than the rising
+  // edge does at phase 2, so one is taken off to keep the depth continuous over the phase.
+  always_comb begin
+    falling_select = stored[2:1] == 2'b11 || stored[2:1] == 2'b00;
+    restart_offset = {stored[5], stored[5:3]} - (stored[2:1] == 2'b00 ? 4'd1 : 4'd0) - 4'(DEPTH);
+  end
+
+  logic tracked_up;
+  logic tracked_down;
+
+  typedef enum logic [2:0] {DOWN, SETTLE, MEASURE, RELEASE, ARMED, RUN, FAULT} state_t;
+
+  state_t state;
+  logic [20:0] count;
+  logic [12:0] track_count;
+  logic [5:0] alive_count;
+  logic [3:0] attempts;
+  logic mixed;
+  logic seen_near;
+  logic seen_far;
+  logic [2:0] stall_count;
+  logic slipped;
+  logic [1:0] beat_seen;
+  logic fill_checked;
+  logic [5:0] jump_count;
+
+  assign tracked_up = state == RUN && !core_rst && reading_valid && distance == 3'd1 &&
+                      track_count == 13'(TRACK_CYCLES - 1);
+  assign tracked_down = state == RUN && !core_rst && reading_valid && distance == 3'd7 &&
+                        track_count == 13'(TRACK_CYCLES - 1);
+
+  // The restart passes four registers (restart, read pointer, read data, sample) before the
+  // first sample leaves, so it is issued in cycle 28 for a band that starts in cycle 0.
+  logic frame_restart;
+  logic frame_start;
+  logic restarted;
+
+  assign frame_restart = grid.cycle == 5'd28;
+  assign frame_start = grid.cycle == 5'd31;
+
+  always_ff @(posedge core_clk) begin
+    beat_seen <= beat;
+    slip <= 1'b0;
+    restart <= 1'b0;
+
+    // Clock presence: a clock that runs moves at least one of the two heartbeat copies in
+    // every cycle or every other cycle, whatever its phase.
+    if (beat[0] != beat_seen[0] || beat[1] != beat_seen[1])
+      stall_count <= '0;
+    else if (stall_count != '1)
+      stall_count <= stall_count + 3'd1;
+
+    if (stall_count >= 3'd2)
+      alive_count <= '0;
+    else if (alive_count != '1)
+      alive_count <= alive_count + 6'd1;
+
+    if (core_rst) begin
+      alive_count <= '0;
+      stall_count <= '0;
+      state <= DOWN;
+      hold <= 1'b1;
+      band_valid <= 1'b0;
+      count <= '0;
+      slipped <= 1'b0;
+      phase <= '0;
+      track_count <= '0;
+      attempts <= '0;
+      jump_count <= '0;
+      fill_checked <= 1'b0;
+      restarted <= 1'b0;
+    end else begin
+      count <= count + 21'd1;
+      if (reading_valid)
+        phase <= reading;
+
+      case (state)
+        DOWN: begin
+          hold <= 1'b1;
+          band_valid <= 1'b0;
+          slipped <= 1'b0;
+          attempts <= '0;
+          count <= '0;
+          if (alive_count == '1)
+            state <= SETTLE;
+        end
+
+        SETTLE: begin
+          mixed <= 1'b0;
+          seen_near <= 1'b0;
+          seen_far <= 1'b0;
+          if (count == 21'd255) begin
+            count <= '0;
+            state <= MEASURE;
+          end
+        end
+
+        // Slip decision, the same at first lock and after every reset. A phase on a bin
+        // border makes the reading flicker between two neighbours, and both neighbours then
+        // give the same answer, so a window only has to agree on near or far.
+        MEASURE: begin
+          if (!reading_valid || !(near || far))
+            mixed <= 1'b1;
+          else if (near)
+            seen_near <= 1'b1;
+          else
+            seen_far <= 1'b1;
+
+          if (count == 21'd63) begin
+            count <= '0;
+            mixed <= 1'b0;
+            seen_near <= 1'b0;
+            seen_far <= 1'b0;
+            attempts <= attempts + 4'd1;
+            if (!mixed && seen_near && !seen_far) begin
+              hold <= 1'b0;
+              state <= RELEASE;
+            end else if (!mixed && seen_far && !seen_near && !slipped) begin
+              slip <= 1'b1;
+              slipped <= 1'b1;
+              state <= SETTLE;
+            end else if (attempts == 4'd15) begin
+              state <= FAULT;
+            end
+          end
+        end
+
+        RELEASE: begin
+          restarted <= 1'b0;
+          if (ready && count >= 21'd32)
+            state <= ARMED;
+        end
+
+        ARMED: begin
+          if (!ready) begin
+            restarted <= 1'b0;
+            state <= RELEASE;
+          end else if (frame_restart) begin
+            restart <= 1'b1;
+            restarted <= 1'b1;
+          end else if (frame_start && restarted) begin
+            band_valid <= 1'b1;
+            fill_checked <= 1'b0;
+            track_count <= '0;
+            jump_count <= '0;
+            state <= RUN;
+          end
+        end
+
+        RUN: begin
+          fill_checked <= 1'b1;
+          if (!fill_checked)
+            fill_ref <= fill;
+
+          // drift tracking with hysteresis
+          if (reading_valid && (distance == 3'd1 || distance == 3'd7)) begin
+            track_count <= track_count + 13'd1;
+            if (track_count == 13'(TRACK_CYCLES - 1))
+              track_count <= '0;
+          end else begin
+            track_count <= '0;
+          end
+
+          if (reading_valid && far)
+            jump_count <= jump_count + 6'd1;
+          else
+            jump_count <= '0;
+
+          if (stall_count >= 3'd2 || jump_count == '1 ||
+              (fill_checked && !fill_ok)) begin
+            band_valid <= 1'b0;
+            state <= DOWN;
+          end else if (!ready) begin
+            band_valid <= 1'b0;
+            count <= '0;
+            state <= RELEASE;
+          end
+        end
+
+        FAULT: begin
+          hold <= 1'b1;
+          band_valid <= 1'b0;
+          if (count == 21'(RETRY_CYCLES - 1))
+            state <= DOWN;
+        end
+
+        default: state <= DOWN;
+      endcase
+
+      // clock loss before the band runs
+      if (state != DOWN && state != RUN && state != FAULT && stall_count >= 3'd2) begin
+        band_valid <= 1'b0;
+        state <= DOWN;
+      end
+    end
+  end
+
+  // a new calibrated phase from the host replaces the tracked one
+  always_ff @(posedge core_clk) begin
+    target_seen <= target_phase;
+    if (target_phase != target_seen)
+      stored <= {3'b000, target_phase};
+    else if (tracked_up)
+      stored <= stored + 6'sd1;
+    else if (tracked_down)
+      stored <= stored - 6'sd1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    band_sample[0] <= read_data[ADC_BITS-1:0];
+    band_sample[1] <= read_data[2*ADC_BITS-1:ADC_BITS];
+  end
+
+  assign alarm = state == FAULT || train_error || (trained && !band_valid);
+
+endmodule

@@ -1,0 +1,21 @@
+// Reset asserted asynchronously and released on the clock
+module reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic async_rst,
+  output logic rst
+);
+
+  (* keep *) logic [STAGES-1:0] chain = '1;
+
+  always_ff @(posedge clk or posedge async_rst) begin
+    if (async_rst)
+      chain <= '1;
+    else
+      chain <= {chain[STAGES-2:0], 1'b0};
+  end
+
+  assign rst = chain[STAGES-1];
+
+endmodule

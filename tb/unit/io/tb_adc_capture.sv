@@ -1,0 +1,437 @@
+// Capture of both ADCs through the clock plan: calibration, training, loss, resets, relock, drift
+`timescale 1ns / 1fs
+module tb_adc_capture;
+  import das_pkg::*;
+
+  // board
+  localparam real T_REF = 1000.0 / 30.0;
+  localparam real T_SAMPLE = T_REF / 8.0;
+  localparam real T_CORE = T_REF / 4.0;
+  localparam int LANES = 7;
+
+  real theta [2];
+  real skew [2][LANES];
+  real drift_total = 0.0;
+  real jitter = 0.0;
+  int  seed = 1;
+  int  errors = 0;
+
+  logic ref_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic tb_core_rst = 1'b0;
+  logic [1:0] adc_clk = '0;
+  logic [1:0][LANES-1:0] adc_d = '0;
+  logic [1:0] lost = '0;
+  logic [1:0] pattern = '0;
+  logic [1:0] train = '0;
+  logic [1:0][2:0] target = '0;
+
+  initial begin
+    real value;
+    if (!$value$plusargs("theta0=%f", value)) value = 0.30;
+    theta[0] = value;
+    if (!$value$plusargs("theta1=%f", value)) value = 2.35;
+    theta[1] = value;
+    if (!$value$plusargs("drift=%f", drift_total)) drift_total = 2.6;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("jitter=%f", jitter)) jitter = 0.02;
+    void'($urandom(seed));
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < LANES; i++)
+        skew[b][i] = 0.1 + ($urandom % 1700) / 1000.0;
+  end
+
+  // reference on an absolute time grid
+  initial begin
+    longint k = 0;
+    forever begin
+      #(k * T_REF / 2.0 - $realtime);
+      ref_clk = ~k[0];
+      k++;
+    end
+  end
+
+  // ADC n: clock at theta, data edge aligned with lane skew, a ramp or the test pattern
+  real pin_time [2][16384];
+
+  for (genvar b = 0; b < 2; b++) begin : adc
+    logic [13:0] word = '0;
+    logic rising = 1'b0;
+
+    initial begin
+      longint k = 1;
+      forever begin
+        real noise;
+        noise = jitter * (($urandom % 2001) - 1000.0) / 1000.0;
+        #(theta[b] + noise + k * T_SAMPLE / 2.0 - $realtime);
+        if (!lost[b]) begin
+          adc_clk[b] = ~k[0];
+          if (!k[0]) begin
+            longint n;
+            n = k / 2;
+            word = pattern[b] ? (n[0] ? 14'h0000 : 14'h2AAA) : 14'(n);
+            pin_time[b][n[13:0]] = $realtime;
+          end
+          rising = ~k[0];
+        end
+        k++;
+      end
+    end
+
+    for (genvar i = 0; i < LANES; i++) begin : lane
+      always @(adc_clk[b]) begin
+        logic bit_value;
+        bit_value = adc_clk[b] ? word[2*i+1] : word[2*i];
+        #(skew[b][i]);
+        adc_d[b][i] = bit_value;
+      end
+    end
+  end
+
+  // PLL A, link edge clock and core clock, as in das_top
+  logic pll_clkop;
+  logic pll_lock;
+  logic phase45_clk;
+  logic phase90_clk;
+  logic phase135_clk;
+  logic link_eclk;
+  logic core_clk;
+  logic core_align;
+  logic core_ready;
+  logic core_rst;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(8), .CLKOP_DIV(2), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(4), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(3), .CLKOS2_FPHASE(4),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(4), .CLKOS3_CPHASE(4), .CLKOS3_FPHASE(4)
+  ) pll_a (
+    .CLKI(ref_clk), .CLKFB(pll_clkop), .RST(~rst_n), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(pll_clkop), .CLKOS(phase90_clk), .CLKOS2(phase45_clk), .CLKOS3(phase135_clk),
+    .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  ECLKSYNCB link_sync (.ECLKI(pll_clkop), .STOP(1'b0), .ECLKO(link_eclk));
+  CLKDIVF core_divider (.CLKI(link_eclk), .RST(1'b0), .ALIGNWD(core_align), .CDIVX(core_clk));
+
+  core_clock_align clock_align (
+    .phase90_clk, .core_clk, .async_rst(~rst_n | ~pll_lock), .align(core_align), .done(core_ready)
+  );
+
+  reset_sync core_reset (.clk(core_clk), .async_rst(~rst_n | ~pll_lock | ~core_ready | tb_core_rst),
+                         .rst(core_rst));
+
+  // frame timer
+  grid_t grid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      grid <= '0;
+    end else begin
+      grid.cycle <= grid.cycle + 5'd1;
+      if (grid.cycle == 5'd31)
+        grid.frame <= grid.frame + 32'd1;
+    end
+  end
+
+  // capture of both bands
+  logic [1:0] eclk;
+  logic [1:0] word_clk;
+  logic [1:0] slip;
+  logic [1:0] band_valid;
+  adc_sample_t [1:0][1:0] band_sample;
+  logic [1:0] alarm;
+  logic [1:0][2:0] phase;
+
+  for (genvar b = 0; b < 2; b++) begin : band
+    ECLKSYNCB sync (.ECLKI(adc_clk[b]), .STOP(1'b0), .ECLKO(eclk[b]));
+    CLKDIVF divider (.CLKI(eclk[b]), .RST(1'b0), .ALIGNWD(slip[b]), .CDIVX(word_clk[b]));
+
+    adc_capture #(.TRACK_CYCLES(512), .RETRY_CYCLES(4096)) capture (
+      .core_clk, .core_rst, .phase45_clk, .phase90_clk, .phase135_clk,
+      .word_clk(word_clk[b]), .eclk(eclk[b]), .pad(adc_d[b]), .grid,
+      .target_phase(target[b]), .train(train[b]), .slip(slip[b]),
+      .band_valid(band_valid[b]), .band_sample(band_sample[b]), .alarm(alarm[b]),
+      .phase(phase[b])
+    );
+  end
+
+  int slips [2];
+  initial begin
+    slips[0] = 0;
+    slips[1] = 0;
+  end
+  always @(posedge slip[0]) slips[0]++;
+  always @(posedge slip[1]) slips[1]++;
+
+  // Checks: while checking, every valid cycle carries two consecutive ramp samples, the next
+  // cycle follows on, a band turns valid only in cycle 0, and the distance between the core
+  // edge and the sample index (in time) never changes.
+  logic [1:0] checking = '0;
+  logic [1:0] have_reference = '0;
+  logic [1:0] was_valid = '0;
+  logic [1:0][13:0] expected;
+  real reference [2];
+  int valid_cycles [2];
+  int rejoins [2];
+  int invalid_cycles [2];
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      valid_cycles[b] = 0;
+      rejoins[b] = 0;
+      invalid_cycles[b] = 0;
+    end
+
+  for (genvar b = 0; b < 2; b++) begin : check
+    always @(posedge core_clk) begin
+      if (band_valid[b] && !was_valid[b]) begin
+        rejoins[b]++;
+        if (grid.cycle != 5'd0) begin
+          $display("%t band %0d: valid rose in cycle %0d", $realtime, b, grid.cycle);
+          errors++;
+        end
+      end
+      if (!band_valid[b] && checking[b])
+        invalid_cycles[b]++;
+      if (band_valid[b] && checking[b]) begin
+        real offset;
+        real period;
+        real now;
+        real index;
+        int  sample_value;
+        logic [13:0] first;
+        logic [13:0] second;
+        first = band_sample[b][0];
+        second = band_sample[b][1];
+        now = $realtime;
+        sample_value = first;
+        index = sample_value;
+        valid_cycles[b]++;
+        if (second != first + 14'd1) begin
+          $display("%t band %0d: lanes %h %h not consecutive", $realtime, b, first, second);
+          errors++;
+        end
+        if (was_valid[b] && first != expected[b]) begin
+          $display("%t band %0d: sample %h after %h", $realtime, b, first, expected[b] - 14'd2);
+          errors++;
+        end
+        period = 16384.0 * T_SAMPLE;
+        offset = now - index * T_SAMPLE;
+        offset = offset - period * $floor(offset / period);
+        if (!have_reference[b]) begin
+          reference[b] = offset;
+          have_reference[b] = 1'b1;
+          $display("%t band %0d: first sample, D_CAP %.3f ns from the pins (%.2f core cycles)",
+                   now, b, now - pin_time[b][sample_value],
+                   (now - pin_time[b][sample_value]) / T_CORE);
+        end else if (offset - reference[b] > 0.1 || offset - reference[b] < -0.1) begin
+          $display("%t band %0d: delay moved by %.3f ns", $realtime, b, offset - reference[b]);
+          errors++;
+          reference[b] = offset;
+        end
+      end
+      expected[b] = band_sample[b][0] + 14'd2;
+      was_valid[b] = band_valid[b];
+    end
+  end
+
+  // state trace with +verbose
+  logic verbose = 1'b0;
+  initial verbose = $test$plusargs("verbose");
+
+  always @(core_rst or pll_lock or core_ready)
+    if (verbose)
+      $display("%t PLL lock %b, core divider aligned %b, core reset %b", $realtime, pll_lock,
+               core_ready, core_rst);
+
+  for (genvar b = 0; b < 2; b++) begin : trace
+    always @(band[b].capture.state or band[b].capture.lanes.state)
+      if (verbose)
+        $display("%t band %0d: control %s, lanes %s, reading %0d valid %0d, stored %0d, fill %0d/%0d, stall %0d", $realtime, b,
+                 band[b].capture.state.name(), band[b].capture.lanes.state.name(),
+                 band[b].capture.reading, band[b].capture.reading_valid, band[b].capture.stored,
+                 band[b].capture.fill, band[b].capture.fill_ref, band[b].capture.stall_count);
+  end
+
+  // training runs, counted at the start of the sweep of lane 0
+  int trainings [2];
+  initial begin
+    trainings[0] = 0;
+    trainings[1] = 0;
+  end
+  always @(posedge word_clk[0])
+    if (band[0].capture.lanes.sweep_start) trainings[0]++;
+  always @(posedge word_clk[1])
+    if (band[1].capture.lanes.sweep_start) trainings[1]++;
+
+  // trained delays and shifts, printed at the end
+  event report;
+
+  for (genvar b = 0; b < 2; b++) begin : trained
+    for (genvar i = 0; i < LANES; i++) begin : lane
+      always @(report)
+        $display("band %0d lane %0d: skew %.3f ns, tap %0d, shift %0d", b, i, skew[b][i],
+                 band[b].capture.lanes.track[i].tap_store, band[b].capture.lanes.track[i].shift_store);
+    end
+  end
+
+  // stimulus
+  task automatic wait_valid(input int b, input real limit);
+    real start;
+    start = $realtime;
+    while (!band_valid[b]) begin
+      #(T_CORE);
+      if ($realtime - start > limit) begin
+        $display("%t band %0d: no rejoin within %.0f ns", $realtime, b, limit);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_for(input real time_ns);
+    #(time_ns);
+  endtask
+
+  initial begin
+    int rejoin_before;
+
+    run_for(200.0);
+    rst_n = 1'b1;
+    wait (!core_rst);
+
+    // calibration: store the phase each ADC shows, then restart the core with it
+    run_for(20000.0);
+    target[0] = phase[0];
+    target[1] = phase[1];
+    $display("%t calibrated phases %0d and %0d", $realtime, target[0], target[1]);
+    tb_core_rst = 1'b1;
+    run_for(500.0);
+    tb_core_rst = 1'b0;
+
+    // training on the test pattern
+    pattern = '1;
+    run_for(5000.0);
+    train = '1;
+    wait_valid(0, 400000.0);
+    wait_valid(1, 400000.0);
+    train = '0;
+    pattern = '0;
+    run_for(2000.0);
+    checking = '1;
+    run_for(5000.0);
+
+    // clock loss of ADC 0 alone: band 1 must run on untouched
+    $display("%t ADC 0 clock lost", $realtime);
+    checking[0] = 1'b0;
+    lost[0] = 1'b1;
+    run_for(5000.0);
+    lost[0] = 1'b0;
+    wait_valid(0, 30000.0);
+    checking[0] = 1'b1;
+    run_for(5000.0);
+
+    // and the same for ADC 1, with a training request raised while its lanes are in reset,
+    // which must be dropped
+    $display("%t ADC 1 clock lost", $realtime);
+    checking[1] = 1'b0;
+    lost[1] = 1'b1;
+    run_for(1000.0);
+    train[1] = 1'b1;
+    run_for(2000.0);
+    lost[1] = 1'b0;
+    wait_valid(1, 30000.0);
+    checking[1] = 1'b1;
+    run_for(5000.0);
+    train[1] = 1'b0;
+
+    // core reset alone, and a training request in the first cycle after it
+    $display("%t core reset", $realtime);
+    checking = '0;
+    tb_core_rst = 1'b1;
+    run_for(300.0);
+    tb_core_rst = 1'b0;
+    @(posedge core_clk);
+    train[0] = 1'b1;
+    wait_valid(0, 30000.0);
+    wait_valid(1, 30000.0);
+    checking = '1;
+    run_for(5000.0);
+    train[0] = 1'b0;
+
+    // board reset: PLL relock, new core divider phase
+    $display("%t board reset", $realtime);
+    checking = '0;
+    rst_n = 1'b0;
+    run_for(1000.0);
+    rst_n = 1'b1;
+    wait (core_rst);
+    wait (!core_rst);
+    #(T_CORE * 4);
+    wait_valid(0, 60000.0);
+    wait_valid(1, 60000.0);
+    checking = '1;
+    run_for(5000.0);
+
+    // slow drift of ADC 0 while it runs, then a loss and rejoin at the drifted phase
+    $display("%t ADC 0 drifts by %.2f ns", $realtime, drift_total);
+    for (int step = 0; step < 200; step++) begin
+      theta[0] = theta[0] + drift_total / 200.0;
+      run_for(300.0);
+    end
+    run_for(2000.0);
+    checking[0] = 1'b0;
+    lost[0] = 1'b1;
+    run_for(2000.0);
+    lost[0] = 1'b0;
+    wait_valid(0, 30000.0);
+    checking[0] = 1'b1;
+    run_for(5000.0);
+
+    // a core reset at the drifted phase
+    $display("%t core reset after the drift", $realtime);
+    checking = '0;
+    tb_core_rst = 1'b1;
+    run_for(300.0);
+    tb_core_rst = 1'b0;
+    wait_valid(0, 30000.0);
+    wait_valid(1, 30000.0);
+    checking = '1;
+    run_for(5000.0);
+
+    for (int b = 0; b < 2; b++)
+      $display("band %0d: %0d valid cycles checked, %0d joins, %0d slips, %0d muted cycles while checked",
+               b, valid_cycles[b], rejoins[b], slips[b], invalid_cycles[b]);
+    -> report;
+    #(1.0);
+    $display("stored phases at the end: %0d and %0d (calibrated %0d and %0d)",
+             band[0].capture.stored, band[1].capture.stored, target[0], target[1]);
+    $display("training runs: %0d and %0d", trainings[0], trainings[1]);
+    if (trainings[0] != 1 || trainings[1] != 1) begin
+      $display("a training request during a reset was taken");
+      errors++;
+    end
+    if (rejoins[0] < 6 || rejoins[1] < 5) begin
+      $display("too few rejoins");
+      errors++;
+    end
+    if (invalid_cycles[1] != 0 || invalid_cycles[0] != 0) begin
+      $display("a band was muted while it was checked");
+      errors++;
+    end
+    if (errors != 0)
+      $fatal(1, "tb_adc_capture: %0d errors", errors);
+    $display("tb_adc_capture: PASS");
+    $finish;
+  end
+
+  initial begin
+    #(3_000_000.0);
+    $fatal(1, "tb_adc_capture: time-out");
+  end
+
+endmodule

@@ -1,0 +1,98 @@
+# Out-of-context timing of the ADC capture and the link serializer
+
+The capture unit (`adc_capture` with its lanes, phase detector and elastic buffer) and the link
+serializer were placed and routed alone at 160 MHz, a third above the 120 MHz of their clocks,
+on seeds 1, 2 and 3. Out of context nextpnr has no pins, so the I/O primitives that need a
+pin-constrained PIO (DELAYF, IDDRX2F, ODDRX2F) were cut out after flattening and their fabric
+sides made into ports. The paths through those primitives are therefore not in these figures.
+
+Commands, from the repository root:
+
+```
+yosys -p "read_slang rtl/das_pkg.sv rtl/io/reset_sync.sv rtl/io/sync_level.sv rtl/io/adc_lanes.sv \
+  rtl/io/phase_detect.sv rtl/io/elastic_buffer.sv rtl/io/adc_capture.sv sim/ecp5/DELAYF.sv \
+  sim/ecp5/IDDRX2F.sv --top adc_capture -DSYNTHESIS --blackboxed-module DELAYF --blackboxed-module IDDRX2F; \
+  hierarchy -top adc_capture; flatten; expose -input w:lanes.gear; expose w:lanes.move w:lanes.loadn; \
+  delete t:DELAYF t:IDDRX2F; synth_ecp5 -top adc_capture -json build/io/ooc/capture.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160 \
+  --json build/io/ooc/capture.json --seed N --report build/io/ooc/capture_sN.json
+
+yosys -p "read_slang rtl/das_pkg.sv rtl/io/link_serializer.sv sim/ecp5/ODDRX2F.sv --top link_serializer \
+  -DSYNTHESIS --blackboxed-module ODDRX2F; hierarchy -top link_serializer; flatten; expose w:held; \
+  delete t:ODDRX2F; synth_ecp5 -top link_serializer -json build/io/ooc/link.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap --freq 160 \
+  --json build/io/ooc/link.json --seed N
+```
+
+## Capture unit
+
+The first version trained all seven lanes at once, each with its own eye search registers. It
+took 1,473 LUTs and 662 flip-flops, and the word clock closed at 164 to 168 MHz after routing.
+Training one lane at a time with a single eye search cut it to 1,041 LUTs, but seed 2 then
+missed on the word clock:
+
+```
+ERROR: Max frequency for clock     'word_clk': 156.84 MHz (FAIL at 160.00 MHz)
+```
+
+The critical path ran from the lane words through the one-hot and position decode of all
+seven lanes into the alignment commit. The per-lane stability and bit position are now
+registered, which costs 21 flip-flops and one word clock cycle in the training schedule.
+
+| Version | LUTs | FFs | word_clk MHz (seeds 1, 2, 3) | core_clk MHz (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| parallel training | 1,473 | 662 | 166.3, 164.5, 167.6 | 188.8, 199.9, 193.9 |
+| one lane at a time | 1,041 | 479 | 162.3, 156.8 (fail), 166.2 | 187.2, 190.2, 188.3 |
+| registered lane decode | 1,001 | 500 | 183.3, 191.1, 185.0 | 193.7, 192.1, 202.4 |
+| stored phase kept through core resets (final) | 977 | 500 | 179.4, 189.8, 194.4 | 181.9, 198.3, 195.1 |
+
+The phase clocks reach 340 MHz or more on every seed, since each drives only a few sampling
+flops. Distributed RAM: 7 TRELLIS_RAMW (the 16 by 28 bit buffer).
+
+The unit is still above its budget of 600 LUTs. The remaining bulk is the training sequencer
+and its counters, the per-lane delay targets and comparators, the bit shift multiplexers and
+the capture control with its 21-bit timer.
+
+## Link serializer
+
+Without the ODDRX2F the serializer is its 64-bit word register and nothing else, with no
+register-to-register path, so nextpnr reports no clock figure for it. With `--placer static`
+the run did not finish within 30 minutes on any seed (the placer iterated with zero wire
+length, because the design has no internal nets) and was stopped. With `--placer heap` it
+routes on all three seeds. The timing of the ODDRX2F inputs is covered by the routed top level
+instead, where the core clock met 120 MHz with the serializer in place.
+
+## Top level against the LPF
+
+das_top was also packed, placed and routed with `constr/das.lpf` and no option that relaxes
+constraints, on seed 1. The core datapath was a stand-in with the das_core ports (a frame
+timer and a link word counter), because the core units do not synthesize yet, so only the
+clock tree, the pins and the I/O units are representative. Three runs failed before the
+clock tree took its present form:
+
+```
+ERROR: failed to route bank 7 ECLK0 to X0/Y46/CLKDIV0.CLKI
+ERROR: Unable to route edge clock source 'link_eclk' to pin 'link_bridge.CLK0' using dedicated routing.
+ERROR: Unable to route edge clock source '$PACKER_GND_NET' to pin 'link_bridge.CLK1' using dedicated routing.
+```
+
+The first came from both ADC banks taking edge clock 0, and with it the same left CLKDIVF.
+ADC 1 now enters through the left ECLKBRIDGECS, which nextpnr gives edge clock 1. The second
+came from feeding the right bridge from the bank 3 ECLKSYNCB output; it now takes PLL A CLKOP
+directly and has its own ECLKSYNCB for bank 2. The third came from the unused bridge input tied
+low; both bridge inputs now carry the same clock. The final run routes and meets every clock
+at seed 1, and ecppack writes the bitstream:
+
+```
+Info: Max frequency for clock          '$glbnet$adc1_word_clk': 182.42 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock          '$glbnet$adc0_word_clk': 173.79 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock               '$glbnet$core_clk': 145.58 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock            '$glbnet$phase90_clk': 247.65 MHz (PASS at 120.00 MHz)
+```
+
+It uses 2 PLLs, 4 ECLKSYNCB, both ECLKBRIDGECS, 3 of 4 CLKDIVF, 34 IOLOGIC and 7 DCCA.
+
+## Not checked
+
+The paths through DELAYF, IDDRX2F and ODDRX2F, the routed skew of the Gray pointer and of the
+phase bits, and hold, are not covered by these runs.
