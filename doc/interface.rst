@@ -44,6 +44,9 @@ Address        Name           Type  Content
                                     8 commit the shadow plan
 0x0004         PPS_OFFSET     RW    15:0 frame 0 offset from the PPS edge, in core cycles
 0x0005         PLAN_VERSION   RW    1:0 map version of the shadow plan (reads the plan in force)
+0x0006         CAPTURE_PHASE  RW    2:0 and 6:4 target word-clock phase of ADC 0 and 1 in eighths
+                                    (3 after configuration, kept through a core reset),
+                                    10:8 and 14:12 phase measured by ADC 0 and 1 (read only)
 0x0010-0x001F  SUBBAND[c]     RW    context ``c``: 0 enable, 12:8 first channel, 20:16 width k
 0x0020-0x005F  SLOT[p][s]     RW    address ``0x20 + 16p + s``: 0 valid, 7:4 context, 8 fresh
 =============  =============  ====  ====================================================
@@ -88,8 +91,10 @@ operands it hands over are left out of every reset. After a core reset the core
 loads its last-seen toggle from the synchronized request level, so no earlier
 transfer is taken again. While the core is in reset, transfers are accepted on
 the bus but have no effect, and reads return zero. The registers return to
-zero after a core reset, which also clears the plan in force (every slot of every
-port carries zeros until a plan is committed again).
+zero after a core reset, except CAPTURE_PHASE, which keeps its value so that
+the capture reloads the same calibrated phase. A core reset also clears the
+plan in force, so every slot of every port carries zeros until a plan is
+committed again.
 
 Link ports
 ----------

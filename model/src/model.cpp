@@ -59,8 +59,6 @@ void Model::set_plan(const Plan& plan)
     }
     plan_ = plan;
     switch_frame_ = frame_;
-    for (int port = 0; port < N_PORTS; port++)
-        message_[port] = map_message(plan_, port, 0, 0, switch_frame_);
 }
 
 void Model::step(const int16_t band0[64], const int16_t band1[64], bool band0_valid, bool band1_valid)
@@ -174,6 +172,9 @@ void Model::build_links(uint32_t frame)
         LinkFrame& link = links_[port];
         pack_slots(slots, link);
         link[0] = control_word0(plan_.version, frame);
+        // the message of a superframe is latched at its first frame
+        if (frame % 16 == 0)
+            message_[port] = map_message(plan_, port, 0, 0, switch_frame_);
         link[1] = message_[port][frame % 16];
     }
 }

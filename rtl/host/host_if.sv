@@ -16,6 +16,8 @@ module host_if import das_pkg::*; (
   output logic align_request,
   output logic [N_BANDS-1:0] capture_train,
   input  logic [N_BANDS-1:0] capture_locked,
+  output logic [N_BANDS-1:0][2:0] target_phase,
+  input  logic [N_BANDS-1:0][2:0] capture_phase,
   input  logic [2:0] alarm_status
 );
 
@@ -113,6 +115,19 @@ module host_if import das_pkg::*; (
 
   assign access = !rst && (toggle_sync[2] != toggle_seen);
 
+  // The calibrated word-clock phases survive a core reset, because the capture reloads its
+  // stored phase from them and a default would move the band by one sample.
+  /* verilator lint_off PROCASSINIT */
+  logic [N_BANDS-1:0][2:0] target_phase_store = {N_BANDS{3'd3}};
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (access && request_write && request_address == 16'h0006)
+      target_phase_store <= {request_data[6:4], request_data[2:0]};
+  end
+
+  assign target_phase = target_phase_store;
+
   // register file
   logic [2:0] slot_port_wide;
   logic [1:0] slot_port;
@@ -169,6 +184,8 @@ module host_if import das_pkg::*; (
           16'h0003: read_value <= {29'd0, capture_train, 1'b0};
           16'h0004: read_value <= {16'd0, pps_offset};
           16'h0005: read_value <= {30'd0, plan.version};
+          16'h0006: read_value <= {17'd0, capture_phase[1], 1'b0, capture_phase[0], 1'b0,
+                                   target_phase_store[1], 1'b0, target_phase_store[0]};
           16'h001?: read_value <= {11'd0, plan.subband[request_address[3:0]].width, 3'd0,
                                    plan.subband[request_address[3:0]].first, 7'd0,
                                    plan.subband[request_address[3:0]].enable};

@@ -1,9 +1,5 @@
 // Downlink image top level: clocks, resets, ADC capture, link serializers, core and host bus
-module das_top import das_pkg::*; #(
-  // calibrated word clock phases in eighths, until the host bus carries them
-  parameter logic [2:0] TARGET_PHASE0 = 3'd3,
-  parameter logic [2:0] TARGET_PHASE1 = 3'd3
-) (
+module das_top import das_pkg::*; (
   input  logic ref_clk,
   input  logic rst_n,
 
@@ -134,6 +130,8 @@ module das_top import das_pkg::*; #(
   logic [N_BANDS-1:0] capture_alarm;
   logic [2:0] alarm_status;
   logic [3:0] qspi_out;
+  logic [N_BANDS-1:0][2:0] target_phase;
+  logic [N_BANDS-1:0][2:0] adc_phase;
   logic qspi_drive;
 
   das_core core (
@@ -146,18 +144,17 @@ module das_top import das_pkg::*; #(
     .clk(core_clk), .rst(core_rst), .qspi_sck, .qspi_cs_n,
     .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_drive),
     .plan, .pps_offset, .align_request, .capture_train,
-    .capture_locked(band_valid), .alarm_status
+    .capture_locked(band_valid), .target_phase, .capture_phase(adc_phase), .alarm_status
   );
 
   assign qspi_io = qspi_drive ? qspi_out : 4'bz;
 
   // ADC capture
-  logic [N_BANDS-1:0][2:0] adc_phase;
 
   adc_capture capture0 (
     .core_clk, .core_rst, .phase45_clk, .phase90_clk, .phase135_clk,
     .word_clk(adc0_word_clk), .eclk(adc0_eclk), .pad(adc0_d), .grid,
-    .target_phase(TARGET_PHASE0), .train(capture_train[0]), .slip(adc_slip[0]),
+    .target_phase(target_phase[0]), .train(capture_train[0]), .slip(adc_slip[0]),
     .band_valid(band_valid[0]), .band_sample(band_sample[0]), .alarm(capture_alarm[0]),
     .phase(adc_phase[0])
   );
@@ -165,7 +162,7 @@ module das_top import das_pkg::*; #(
   adc_capture capture1 (
     .core_clk, .core_rst, .phase45_clk, .phase90_clk, .phase135_clk,
     .word_clk(adc1_word_clk), .eclk(adc1_eclk), .pad(adc1_d), .grid,
-    .target_phase(TARGET_PHASE1), .train(capture_train[1]), .slip(adc_slip[1]),
+    .target_phase(target_phase[1]), .train(capture_train[1]), .slip(adc_slip[1]),
     .band_valid(band_valid[1]), .band_sample(band_sample[1]), .alarm(capture_alarm[1]),
     .phase(adc_phase[1])
   );
