@@ -97,18 +97,23 @@ check-generated: ## generators reproduce the committed tables
 	$(PYTHON) tools/check_generated.py
 
 include model/model.mk
+include analysis/analysis.mk
+include formal/model.mk
 include tb/top/top.mk
--include analysis/analysis.mk
--include formal/model.mk
--include tb/unit/chan/chan.mk
+include tb/unit/chan/chan.mk
+include tb/unit/reasm/reasm.mk
+include tb/unit/framer/framer.mk
+include tb/unit/timing/timing.mk
+include tb/unit/io/io.mk
 -include tb/unit/xform/xform.mk
--include tb/unit/reasm/reasm.mk
--include tb/unit/framer/framer.mk
--include tb/unit/timing/timing.mk
--include tb/unit/io/io.mk
+-include tb/unit/xfc/xfc.mk
+-include tb/unit/host/host.mk
 include tools/mutate.mk
 
-units: ## every unit testbench
-	$(MAKE) test-chan test-xform test-reasm test-framer test-timing test-io
+UNITS := test-chan test-xform test-reasm test-framer test-timing test-io test-host
 
-ci: lint check-generated model-test units test-short synth check-lpf pack mutate ## the CI sequence
+units: ## every unit testbench
+	$(MAKE) $(UNITS)
+
+ci: ## the CI checks, with one verdict each (tools/run_checks.sh)
+	UNITS="$(UNITS)" BUILD=$(BUILD) tools/run_checks.sh
