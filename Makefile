@@ -13,6 +13,7 @@ ECPPACK ?= ecppack
 VERILATOR ?= verilator
 JOBS ?= 8
 
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 SEED ?= 1                 # committed seed of the release place and route
 SEEDS ?= 1 2 3 4
@@ -41,7 +42,7 @@ lint-verilator:
 
 lint-slang:
 	mkdir -p $(BUILD)/lint
-	$(YOSYS) -q -l $(BUILD)/lint/slang.log -p "read_slang --top das_top $(RTL_SOURCES); hierarchy -check -top das_top"
+	$(YOSYS) -q -l $(BUILD)/lint/slang.log -p "read_slang -v $(ECP5_CELLS) --top das_top $(RTL_SOURCES); hierarchy -check -top das_top"
 
 # Stages are redone when the content of their inputs changes, not their dates, because the
 # checkout is laid anew each session while build/ is kept.

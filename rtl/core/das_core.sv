@@ -13,7 +13,6 @@ module das_core import das_pkg::*; (
   output logic [N_PORTS-1:0][15:0] link_word
 );
 
-  logic aligned;
   plan_t plan_frame;
   chan_stream_t [N_BANDS-1:0] chan;
   xform_stream_t [N_BANDS-1:0] xf;
@@ -21,7 +20,7 @@ module das_core import das_pkg::*; (
 
   frame_timer timer (
     .clk, .rst, .pps, .pps_offset, .align_request,
-    .grid, .pps_alarm, .aligned
+    .grid, .pps_alarm, .aligned()
   );
 
   // plan changes only between frames
