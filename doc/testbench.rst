@@ -1,0 +1,360 @@
+Top-level testbench
+===================
+
+The top-level testbench runs the real ``das_top`` with the behavioural models
+of the ECP5 primitives in ``sim/ecp5/`` (PLL, edge clock buffers and dividers,
+DELAYF, IDDRX2F and ODDRX2F) under Verilator 5 in timing mode. A C++ harness
+(``tb/top/harness.cpp``) owns every pin. It steps the simulation from event to
+event with a resolution of 1 ps, drives the reference, the ADC pairs, the PPS,
+the board reset and the host QSPI, and receives the four link ports with a
+model of the remote depacker. Every link frame is compared bit for bit with
+the frame that the bit-exact model (``build/model/libdasmodel.a``) builds from
+the same ADC samples. ``tb/top/tb_top.sv`` only flattens the pins of
+``das_top`` into vectors and adds the pull resistors of the board.
+
+Clocks and pins
+---------------
+
+All times are integers in ps. The reference half period is 16,664 ps
+(30.006 MHz instead of 30 MHz), so the 240 MHz bit time of the PLL model comes
+out at exactly 2,083 ps and the ADC models, which run on the same grid, never
+drift against the core by rounding. One core cycle is then 8,332 ps and one
+frame 266,624 ps.
+
+============  ==========================================================
+Pin           Driven or received by the harness
+============  ==========================================================
+ref_clk       free-running reference, stopped for a core domain reset
+rst_n         low for the first 2 µs and for a board reset
+adcN_clk      240 MHz ADC clock with its own phase, drift and outages
+adcN_d        7 data pairs per ADC, format below
+pps           pulses of 1 µs, see `PPS`_
+qspi_*        host master of ``doc/interface.rst``, lines pulled up
+linkN_*       remote depacker of port N
+alarm         ADC alarms checked against clock loss, timing alarm logged
+hr_*          must stay idle (CS# high, RESET# low, clock low, DQ and RWDS
+              not driven, which the pull-downs make visible)
+============  ==========================================================
+
+Five internal signals of ``das_top`` are brought out of ``tb_top`` as probes:
+the core reset, the end of the core clock alignment (``core_ready``), the
+frame timer's start of frame 0, the band valid flags and the ADC phase
+readings. No data check depends on them. The
+band valid probe tells the harness when a band that lost its clock is back, so
+that its containers are compared again once their history is entirely new,
+and ``core_ready`` is used to place a register access in the first core cycle
+after a reset (see `Resets`_).
+
+CS# starts low and rises 100 ns after power-up. The clear of the QSPI shift
+logic is level sensitive in the device, but in a two-state simulation it needs
+that edge, or the first transfer would start from random register contents.
+
+ADC model
+---------
+
+Each converter sends one 14-bit two's complement sample per 240 MHz clock
+period on 7 pairs, in the pin format of ``doc/capture.rst``: pair ``d``
+carries sample bit ``2d + 1`` while the clock is high and bit ``2d`` while it
+is low, and the rising edge starts a sample. Data edges sit on the clock edge
+of the same bit (``adc B data PS`` moves them), shifted by a per-lane skew. The clock phase can wander
+as a triangle of a given amplitude and period, and the clock can stop and
+return with a phase step.
+
+While the host trains the lanes, both converters send the test pattern
+``0x2AAA``, ``0x0000`` on alternate samples, so that each lane carries exactly
+one 1 in the four bits of a word clock, which is what the lane training looks
+for. A corrupted lane is replaced by random bits until the first training has
+failed.
+
+The band signal is a sum of components evaluated per sample index: tones, and
+band-limited noise carriers built as combs of one tone per 50 kHz with random
+phases across their width. A dither of ±2 LSB is always added, so the sample
+sequence has no short period and the search for ``x[0]`` below has one answer.
+Every sample is rounded and must stay within 14 bits, and any clipped sample
+fails the run.
+
+Mapping pin samples to the model
+--------------------------------
+
+The model is fed ``x[64F .. 64F + 63]`` for each frame ``F`` after an
+alignment. Pin sample ``s0 + n`` of a band is ``x[n]``. ``doc/capture.rst``
+gives ``D_CAP`` only as a range of 1.5 core cycles (three samples), so after
+each alignment the harness finds ``s0`` per band. It runs the model from each
+candidate offset over the first ten frames that carry data (frames ``N_FILL``
+to ``N_FILL + 9``) and keeps the first candidate that matches every slot of
+that band. The previous offset is tried first, then every pin sample from 64
+after the start of link frame 0 back to 1,200 before it. When no candidate
+matches every slot, the best one that matches at least three quarters is kept
+and the calibration fails, so a fault in a few slots is still reported slot by
+slot. The latency from the ADC pin of ``x[0]`` to the pin start of link frame
+0 must then be the same at every later alignment.
+
+With ``s0`` known, the harness measures ``D_CAP`` as the time from the rising
+ADC clock edge of ``x[0]`` to the core clock edge that starts cycle 0 of frame
+0 (seen through a probe of the frame timer). Without drift it must not move by
+more than 0.1 ns between alignments. The measured values lie between 14.9 and
+15.3 core cycles over the ADC phases that lock with ``TARGET_PHASE`` 3, below
+the 15.5 to 17.0 cycles of ``doc/capture.rst``. Counted to the edge that ends
+cycle 0 they would fall inside that range. The log notes every value outside
+it.
+
+Host programme
+--------------
+
+The band plan is loaded through the register bus, not through a
+testbench-only path, because ``rtl/host/host_if.sv`` exists. After the board
+reset the host polls ``ID`` until it reads ``0x5D450100``, writes
+``PPS_OFFSET``, every enabled ``SUBBAND``, every used ``SLOT`` and
+``PLAN_VERSION``, starts lane training on both ADCs through ``CONTROL``, polls
+``STATUS`` until both ADCs are locked, then commits the plan, turns the test
+pattern off, reads the plan back and clears ``ALARM``. After a board or core
+reset the registers are zero, so the host writes the plan again, commits it
+and requests a realignment.
+
+When ``STATUS`` does not show both ADCs locked within 400 µs, the host starts
+training again, three times at most, and the run fails after that. In a
+scenario with a corrupted lane the first training must not lock, and the lane
+is cleaned before the second. A training run of ``rtl/io/adc_lanes.sv`` takes
+about 210 µs of simulated time, which is most of a short scenario. The
+calibrated ADC phase is still a parameter of ``das_top`` (``TARGET_PHASE0``
+and ``TARGET_PHASE1``).
+
+PPS
+---
+
+The first PPS edge follows the end of the host programme. It is placed a
+quarter of a core cycle after a rising edge of the reference, as the board's
+PPS is disciplined with the reference, so its phase to the core clock is the
+same in every run and frame 0 must appear a fixed number of core cycles after
+it. Later pulses follow at a period given in frames (64 frames when the scenario
+gives none), with a jitter of whole core cycles per pulse, optional missing
+pulses, a ``PPS_OFFSET`` write before a given pulse and a realign request
+before a given pulse. In a ``random-start`` scenario the first pulse waits for
+the next multiple of 100 µs, so that both runs see the same ADC samples.
+
+``frame_timer`` expects one pulse per 120,000,000 core cycles and
+``das_top`` does not pass a shorter second down, so in simulation every pulse
+after an alignment falls outside the ±2 cycle window and raises the timing
+alarm. The free-running frame grid is checked, the window itself is not.
+
+Remote depacker
+---------------
+
+Each port is received as a remote unit would do it. The four pairs are
+sampled half a bit time after every edge of the forwarded clock, the bits are
+put in word order (pair 0 is bit ``15 - 4b`` at bit time ``b``), and the frame
+sync ``101101`` is hunted at every bit time. Lock needs two frames 512 bits
+apart with consecutive frame numbers. The control word 1 of 16 frames forms
+one message, which is accepted only with a good CRC and zero reserved words.
+The active-map message gives the slot map, from which every container is cut
+into samples: slot ``s`` of a container of width ``k`` starting at slot ``s0``
+in link frame ``F`` is sample ``k(F - L_LINK) + s - s0``. A next-map message
+is held and applied at its switch frame. After a loss of sync or of the
+forwarded clock the map is learnt again from the next whole message. The
+depacker knows only the 8 frame number bits of control word 0, and the harness
+gives it the full number from the pin time of the frame.
+
+Checks
+------
+
+==================  ====================================================================
+Check               Passes when
+==================  ====================================================================
+link frame          all 32 words of every frame of every port after the alignment equal
+                    the model's ``LinkFrame`` of the same frame number, including the
+                    fill frames. Slots of a band whose clock was lost are left out from
+                    the loss until ``N_FILL + 4`` frames after it is back.
+frame timing        link frame ``F`` starts on the pins exactly ``F`` x 266,624 ps after
+                    frame 0, and its number agrees with its time
+pps timing          frame 0 starts the same time after the aligning PPS edge at every
+                    alignment, plus the change of ``PPS_OFFSET`` in core cycles, and
+                    the whole cycles equal the scenario's ``expect pps`` value when given
+pin latency         the ADC pin to link pin latency of each band is the same at every
+                    alignment, which makes the sub-band latency identical to the cycle
+capture delay       ``D_CAP`` is the same at every alignment to 0.1 ns, without drift
+latency bound       from the ADC pin of ``x[64f]`` to the pin start of link frame
+                    ``f + L_LINK`` is under 10 µs. The group delay of the filters comes
+                    on top and is the model's figure.
+sample latency      every container sample that the depacker cuts out equals the model's
+                    ``y[n]`` of its context, where ``n`` follows from the link frame number
+                    and the slot, so the frame carrying sample ``n`` is
+                    ``floor(n/k) + L_LINK`` for every context
+continuity          frame numbers and the samples of every container follow without a gap
+multicast           every port carrying one sub-band sends the same sample values
+slot map            the active map received on each port equals the plan
+message channel     every message has a good CRC and the map version in control word 0
+                    agrees with it
+frame sync          no loss of frame sync outside a reset or realignment
+link clock          forwarded clock edges exactly one bit time apart while running
+link timing         no data edge closer than 400 ps to a sampling instant
+alarm               the alarm of an ADC rises while its clock is lost and is low in every
+                    checked frame while its band runs
+rejoin              a band whose clock was lost comes back without host action
+register read-back  the plan registers read back the plan in force after the commit
+training            both ADCs lock on a clean pattern and not on a corrupted lane
+host reset          a write cut by CS# one nibble early has no effect, and the next
+                    transfer works
+idle pins           HyperRAM pins idle after the board reset
+random start        in a ``random-start`` scenario two runs from different random
+                    power-up states (Verilator ``--x-initial unique``) give the same
+                    trace of the link, QSPI and HyperRAM pins from link frame 0 of the
+                    first alignment up to the first reset. This is the two-state
+                    substitute for the check that no output is unknown. The alarms are
+                    left out, because the ADC dividers start in a random phase and the
+                    slip that corrects it moves the alarm edges.
+coverage            every port with containers has carried the requested number of
+                    checked frames, and container samples were extracted
+stimulus            no ADC sample clipped
+==================  ====================================================================
+
+Scenarios
+---------
+
+Scenario files are plain text in ``tests/cases/top/short/`` (CI) and
+``tests/cases/top/long/``. Each line is a keyword and its values, and ``#``
+starts a comment. A file that does not parse, or whose plan breaks the band
+plan rules, fails.
+
+===============================  ===========================================================
+Keyword                          Meaning
+===============================  ===========================================================
+``frames N``                     checked link frames after the fill of the last alignment
+``seed N``                       stimulus seed
+``version V``                    map version of the plan
+``subband B S C0 K``             sub-band S of band B on channels C0 to C0 + K - 1
+``container P S0 B S``           container of sub-band S of band B in port P from slot S0
+``tone B MHZ DB``                tone at a frequency and a level in dBFS
+``seam B C DB [KHZ]``            tone on the seam at C x 3.75 MHz, optionally offset
+``carrier B MHZ WIDTH DB``       noise carrier, centre, width and total level
+``adc B phase PS``               ADC clock phase
+``adc B data PS``                data edges after the clock edge of the same bit
+``adc B skew LANE PS``           lane skew
+``adc B drift PS US``            triangular phase wander, amplitude and period
+``adc B loss FRAME N [PS]``      clock stops at a frame for N frames, returns with a step
+``adc B corrupt LANE``           lane corrupted during the first training
+``pps offset N``                 ``PPS_OFFSET`` in core cycles
+``pps period N pulses M``        M pulses N frames apart
+``pps jitter J...``              jitter in core cycles per pulse, repeated
+``pps missing I``                pulse I left out
+``pps rewrite I N``              ``PPS_OFFSET`` written with N before pulse I
+``pps realign I``                realign request before pulse I
+``reset D FRAME N [access]``     reset of domain D (``board``, ``core``, ``adc0``, ``adc1``,
+                                 ``host``) at a frame for N core cycles, optionally with a
+                                 read in the first core cycle after it
+``host delay US``                the host waits before it programmes again after a reset
+``random-start``                 run twice from different random power-up states
+``expect failure``               the run must fail (planted fault)
+``expect pps N``                 whole core cycles from the PPS edge to frame 0
+``tamper F W B``                 flip bit B of word W of the model's frame F of port 0
+===============================  ===========================================================
+
+Resets
+------
+
+A core domain reset is made the way it happens on the board: the reference
+stops for the given time, PLL A loses lock, and the core restarts while the
+ADC clocks keep running. A reset of ADC n is a stop of its clock. A host reset
+is the CS# clear of the QSPI shift logic, tested with a write cut one nibble
+before its hand-over, followed by a read. Each reset counts its frame from the
+alignment that followed the previous one. The design has no stalls: every
+unit runs on the fixed frame schedule, so there is no back-pressure to
+exercise.
+
+With ``access`` after a board or core reset, and once after power-up, a read
+of ``ID`` is started before the reset ends and SCK stops before its hand-over
+edge. ``core_ready`` rises on the 90 degree PLL clock, a quarter cycle after a
+core edge, and the reset synchronizer releases the core at the second core
+edge after the next one. The harness places the hand-over edge half a cycle
+before that next core edge, so the synchronized request toggle changes in the
+first core cycle without reset, and checks that the release came at the
+predicted edge. The read must return ``0x5D450100``. Before such a reset the
+request toggle is left at 1 with a write of ``0x0ABC`` to ``PPS_OFFSET`` as
+the held request, and a read of ``PPS_OFFSET`` after the reset must give 0,
+so a receiver that replayed the held request would be seen.
+
+=========================  ======================================================================
+Short scenario             Content
+=========================  ======================================================================
+even_k_port                port 0 full of even-k containers (4, 6, 2, 4) from both bands, seam
+                           tones, two random starts
+odd_k                      k = 1, 3 and 13 beside 16, two sub-bands multicast to a second port
+partition_11_11_10         11 + 11 + 10 on band 0 and 13 + 13 + 6 on band 1, carriers and seams
+partition_7x4_16           7 + 7 + 7 + 7 + 4 on band 0 and 16 + 16 on band 1
+pps_free_run               PPS jitter of ±1 cycle, a missing pulse, an offset write, a realign
+one_band_ports             ports fed from one band each, ADC 1 clock lost and back
+resets                     host CS# cut, board reset in mid-traffic with a read in the first
+                           cycle, and a host that programmes the plan only after the frames
+                           have been aligned again
+core_reset                 reference stopped twice, core domain reset alone, the second time
+                           with a read in the first cycle
+adc_training               lane skew, a corrupted lane in the first training, drifting phase
+tamper_expected            one wrong expected bit, must fail
+=========================  ======================================================================
+
+The long scenarios (``sweep`` and ``noise_wide``) run 1,000 to 1,500 frames
+with tones across every channel and seam, wide carriers in all ports, drift
+and PPS pulses.
+
+Running
+-------
+
+=========================  ================================================================
+Target                     What it runs
+=========================  ================================================================
+``make test-tb-self``      the testbench's own models against each other, without the design
+``make test-short``        the self-test and every short scenario, for CI
+``make test-long``         the self-test, the short and the long scenarios
+``make test-tb-planted``   a copy of the design with one slot bit flipped in the framer,
+                           which must fail
+=========================  ================================================================
+
+Each scenario runs in its own process, three at a time, with its log in
+``build/tb/short/`` or ``build/tb/long/``. A fresh build of the harness takes
+about 2.5 minutes on three cores and a short scenario between 15 and 60
+seconds, so ``make test-short`` takes about 5 minutes. A failing link frame
+is listed word by word, pins against model, the first time it occurs. The run ends with a line
+``N passed, N failed`` and exits non-zero on any failure, on a time-out, on a
+scenario that cannot run, or when no scenario is given. A build that cannot
+find the design or the model library fails the target.
+
+The self-test checks the CRC against the standard check value, the message
+layout under every single-bit error, the depacker behind a framer written in
+C++ from the link frame section (lock from any bit, relock after a restart of
+the frame numbers, containers of k = 1 to 16, and planted slot, message, sync
+and version faults), the ADC serializer into a reference deserializer with its
+own lane training (skew up to 900 ps, a corrupted lane, drift and clock loss),
+and that every scenario file parses and is refused when broken.
+
+Test plan
+---------
+
+=====================================  =================================  ==================
+Design review row or requirement       Scenario                           State
+=====================================  =================================  ==================
+1, a port of even-k containers         even_k_port                        runnable
+2, odd k                               odd_k                              runnable
+3, worst partitions                    partition_11_11_10,                runnable
+                                       partition_7x4_16
+4, PPS jitter, missing PPS, offset     pps_free_run                       runnable, window
+                                                                          not checked
+5, moved containers at a switch        plan change scenarios              not yet runnable
+                                                                          (allocator)
+6, reset with an access after it       resets, core_reset, every run      runnable
+7, 12, 13, relock phase                one_band_ports (one relock)        partly, phase
+                                                                          sweep not yet
+8, new sub-band beside a carrier       plan change scenarios              not yet runnable
+9, a port fed from one band            one_band_ports                     runnable
+10, QSPI reset                         resets (CS# cut)                   runnable
+11, lost next-map message              plan change scenarios              not yet runnable
+16, snapshot overflow                  none                               not yet runnable
+seam tones and 5 to 20 MHz carriers    every scenario, sweep, noise_wide  runnable
+latency identical, under 10 µs         every scenario (pin latency,       runnable
+                                       latency bound)
+one ADC lost, other band untouched     one_band_ports                     runnable
+rejoin without host action             one_band_ports                     runnable
+add, remove, widen, move, defragment   plan change scenarios              not yet runnable
+resets of each domain alone            resets, core_reset,                runnable
+                                       one_band_ports (ADC 1)
+drifting clocks                        adc_training, sweep                runnable
+no unknown output after reset          even_k_port (random start)         runnable
+=====================================  =================================  ==================

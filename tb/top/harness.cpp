@@ -1,0 +1,1338 @@
+// Top-level testbench harness: drives the pins of das_top in Verilator timing mode and checks
+// every link frame against the bit-exact model
+#include <sys/resource.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
+#include <algorithm>
+#include <chrono>
+#include <climits>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "adc.h"
+#include "das_model.h"
+#include "host.h"
+#include "link.h"
+#include "scenario.h"
+#include "verilated.h"
+
+using namespace tb;
+
+namespace {
+
+// Clocks in ps. A reference half period of 16664 ps keeps the 240 MHz bit time at exactly
+// 2083 ps, so the PLL model and the ADC models never drift against each other by rounding.
+constexpr int64_t REF_HALF = 16664;
+constexpr int64_t CORE_PERIOD = 8332;
+constexpr int64_t BIT_TIME = 2083;
+constexpr int64_t FRAME_PERIOD = 32 * CORE_PERIOD;
+constexpr int64_t US = 1000000;
+
+// registers of doc/interface.rst
+constexpr uint16_t REG_ID = 0x0000, REG_STATUS = 0x0001, REG_ALARM = 0x0002, REG_CONTROL = 0x0003,
+                   REG_PPS_OFFSET = 0x0004, REG_PLAN_VERSION = 0x0005, REG_SUBBAND = 0x0010,
+                   REG_SLOT = 0x0020;
+constexpr uint32_t ID_VALUE = 0x5d450100;
+constexpr uint32_t CONTROL_ALIGN = 1, CONTROL_TRAIN = 6, CONTROL_COMMIT = 0x100;
+
+// Check bookkeeping: the first few messages of each kind are printed, all are counted.
+class Checks {
+ public:
+  void fail(const std::string& kind, const std::string& text) {
+    int& count = failures_[kind];
+    count++;
+    if (count <= 5) printf("  FAIL %s: %s\n", kind.c_str(), text.c_str());
+    if (count == 5) printf("  (further %s failures counted only)\n", kind.c_str());
+  }
+  void pass(const std::string& kind) { passes_[kind]++; }
+  int failures() const {
+    int total = 0;
+    for (auto& [kind, count] : failures_) total += count;
+    return total;
+  }
+  void summary() const {
+    std::set<std::string> kinds;
+    for (auto& [kind, count] : failures_) kinds.insert(kind);
+    for (auto& [kind, count] : passes_) kinds.insert(kind);
+    for (const std::string& kind : kinds) {
+      auto f = failures_.find(kind);
+      auto p = passes_.find(kind);
+      printf("  %-22s %10llu good %8d bad\n", kind.c_str(),
+             (unsigned long long)(p == passes_.end() ? 0 : p->second), f == failures_.end() ? 0 : f->second);
+    }
+  }
+
+ private:
+  std::map<std::string, int> failures_;
+  std::map<std::string, uint64_t> passes_;
+};
+
+struct Alignment {
+  int64_t pps_time = 0;     // rising PPS edge that aligned the frames
+  bool checked = false;     // the plan was in force, so its frames are compared
+  int offset_change = 0;    // PPS_OFFSET now less PPS_OFFSET at the first alignment
+  int64_t frame0 = -1;      // pin time of link frame 0
+  int64_t sample0[2] = {INT64_MIN, INT64_MIN};  // pin sample index of x[0], per band
+  bool calibrated = false;
+};
+
+class Bench {
+ public:
+  explicit Bench(const Scenario& scenario) : scenario_(scenario) {}
+  int run();
+
+ private:
+  // setup
+  void build_plan();
+  void build_stimulus();
+  void host_setup(bool first);
+  void schedule_pps(int64_t first);
+  void schedule_resets();
+  void prepare_toggle();
+  void first_cycle_access(bool now);
+
+  // event loop
+  int64_t next_event() const;
+  void apply_inputs(int64_t t);
+  void observe_outputs(int64_t t);
+
+  // checking
+  void on_frame(int port, const ReceivedFrame& frame);
+  void on_sample(int port, const ContainerSample& sample);
+  uint64_t resolve(int port, uint64_t low, uint64_t guess, int64_t start);
+  void calibrate();
+  void compare(int port, const ReceivedFrame& frame, bool report);
+  const das::LinkFrame& expected(uint64_t number, int port);
+  void realign(int64_t pps_time);
+  bool band_checked(int band, uint64_t frame) const;
+  void finish();
+
+  Scenario scenario_;
+  Checks checks_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vtb_top> top_;
+
+  das::Plan plan_;
+  BandSignal signal_[2];
+  AdcPins adc_[2];
+  Depacker depacker_[4] = {Depacker(0), Depacker(1), Depacker(2), Depacker(3)};
+  LinkReceiver receiver_[4];
+  QspiHost host_;
+  QspiPins qspi_;
+
+  // pins
+  bool ref_level_ = false;
+  int64_t ref_next_ = REF_HALF;
+  int64_t ref_stop_from_ = INT64_MAX, ref_stop_to_ = INT64_MAX;
+  bool rst_n_ = false;
+  uint8_t adc_clk_ = 0;
+  uint16_t adc_d_ = 0;
+  std::vector<std::pair<int64_t, bool>> pps_edges_;
+  size_t pps_index_ = 0;
+  std::vector<std::pair<int64_t, std::function<void(int64_t)>>> timeline_;
+  size_t timeline_index_ = 0;
+  uint8_t link_clk_seen_ = 0;
+  uint16_t link_d_seen_ = 0;
+  uint8_t alarm_seen_ = 0;
+
+  uint8_t core_rst_seen_ = 2;
+  uint8_t core_ready_seen_ = 0;
+  uint8_t frame_start_seen_ = 0;
+  int64_t frame_start_time_ = -1;   // core edge that started cycle 0 of frame 0, from the probe
+  uint8_t band_valid_seen_ = 0;
+  uint64_t outputs_seen_ = 0;
+  bool hr_reported_ = false;
+
+  // host and resets
+  bool setup_done_ = false;
+  int64_t setup_time_ = 0;
+  uint32_t offset_shadow_ = 0;   // PPS_OFFSET as last written
+  int offset_register_ = 0;      // PPS_OFFSET in force for the next alignment
+  int first_offset_ = -1;
+  size_t next_reset_ = 0;
+  bool access_pending_ = false;
+  int64_t release_due_ = -1;
+
+  // alignments
+  std::vector<Alignment> alignments_;
+  bool align_armed_ = true;
+  size_t checked_alignments_ = 0;
+  size_t expected_alignments_ = 1;
+  int64_t pin_latency_[2] = {INT64_MIN, INT64_MIN};
+  int64_t capture_delay_[2] = {INT64_MIN, INT64_MIN};
+  int64_t pps_delay_ = INT64_MIN;
+  std::vector<std::pair<int64_t, int64_t>> quiet_;   // windows where a sync loss is expected
+  bool quiet(int64_t t) const {
+    for (auto& [from, to] : quiet_)
+      if (t >= from && t <= to) return true;
+    return false;
+  }
+
+  // model and comparison
+  std::unique_ptr<das::Model> model_;
+  uint64_t model_frames_ = 0;
+  std::map<uint64_t, std::array<das::LinkFrame, 4>> expected_;
+  std::vector<std::pair<int, ReceivedFrame>> stored_;
+  std::map<std::pair<int, int>, int64_t> next_n_;                          // (port, context) -> next n
+  std::map<std::pair<int, int64_t>, std::pair<int, uint32_t>> multicast_;  // (context, n) -> (port, value)
+  std::set<int> multicast_contexts_;
+  uint64_t checked_frames_[4] = {};
+  uint64_t last_frame_[4] = {};
+  int64_t lost_from_[2] = {INT64_MAX, INT64_MAX};  // pin time from which a band is not compared
+  uint64_t resume_frame_[2] = {UINT64_MAX, UINT64_MAX};
+  int64_t band_back_[2] = {-1, -1};
+  bool alarm_in_loss_[2] = {false, false};
+  bool finished_ = false;
+  bool listed_frame_ = false;
+  uint64_t trace_edges_ = 0;
+
+ public:
+  uint64_t trace_hash_ = 0xcbf29ce484222325ull;
+  int random_seed_ = 1;
+};
+
+// plan
+
+void Bench::build_plan() {
+  plan_ = das::Plan();
+  plan_.version = scenario_.map_version;
+  for (const SubbandSpec& s : scenario_.subbands) plan_.subband[s.context()] = {true, s.first, s.width};
+  for (const ContainerSpec& c : scenario_.containers) {
+    int k = scenario_.width_of(c.context);
+    for (int i = 0; i < k; i++) plan_.slot[c.port][c.slot + i] = {true, c.context, false};
+  }
+  std::map<int, int> ports_of;
+  for (const ContainerSpec& c : scenario_.containers) ports_of[c.context]++;
+  for (auto& [context, count] : ports_of)
+    if (count > 1) multicast_contexts_.insert(context);
+}
+
+void Bench::build_stimulus() {
+  for (int b = 0; b < 2; b++) {
+    signal_[b].set_seed(scenario_.seed * 2 + uint64_t(b));
+    adc_[b].signal = &signal_[b];
+    const AdcSpec& spec = scenario_.adc[b];
+    adc_[b].phase = spec.phase;
+    adc_[b].data_delay = spec.data_delay;
+    for (int d = 0; d < ADC_LANES; d++) adc_[b].skew[d] = spec.skew[d];
+    adc_[b].drift_amplitude = spec.drift_amplitude;
+    adc_[b].drift_period = int64_t(spec.drift_period_us * US);
+    adc_[b].pattern_windows.push_back({0, INT64_MAX});
+    adc_[b].corrupt_lane = spec.corrupt_lane;
+    adc_[b].corrupt_from = 0;
+    adc_[b].corrupt_to = spec.corrupt_lane >= 0 ? INT64_MAX : 0;
+  }
+  uint64_t key = scenario_.seed * 1000;
+  for (const ToneSpec& tone : scenario_.tones)
+    signal_[tone.band].add_tone(tone.frequency, tone.level, 2 * M_PI * double(mix64(key++) % 1000) / 1000);
+  for (const CarrierSpec& carrier : scenario_.carriers)
+    signal_[carrier.band].add_carrier(carrier.centre, carrier.width, carrier.level, key++);
+}
+
+// host programme: identity, plan, training, commit and read-back
+
+void Bench::host_setup(bool first) {
+  if (!first && scenario_.host_delay_us) host_.wait(int64_t(scenario_.host_delay_us) * US);
+  auto poll_id = std::make_shared<std::function<void(uint32_t)>>();
+  auto tries = std::make_shared<int>(0);
+  *poll_id = [this, poll_id, tries](uint32_t value) {
+    if (value == ID_VALUE) return;
+    if (++*tries > 200) {
+      checks_.fail("host", "ID never read back, last value " + std::to_string(value));
+      finished_ = true;
+      return;
+    }
+    QspiHost::Step again{QspiHost::Step::read};
+    again.address = REG_ID;
+    again.done = *poll_id;
+    host_.push_front(again);
+  };
+  host_.read(REG_ID, *poll_id);
+
+  host_.write(REG_PPS_OFFSET, uint32_t(scenario_.pps.offset),
+              [this](uint32_t) { offset_shadow_ = uint32_t(scenario_.pps.offset); });
+  for (const SubbandSpec& s : scenario_.subbands)
+    host_.write(uint16_t(REG_SUBBAND + s.context()),
+                1u | (uint32_t(s.first) << 8) | (uint32_t(s.width) << 16));
+  for (int p = 0; p < 4; p++)
+    for (int s = 0; s < 16; s++)
+      if (plan_.slot[p][s].valid)
+        host_.write(uint16_t(REG_SLOT + 16 * p + s), 1u | (uint32_t(plan_.slot[p][s].context) << 4));
+  host_.write(REG_PLAN_VERSION, uint32_t(scenario_.map_version));
+
+  // Training runs on the test pattern. A corrupted lane must fail it, so the lane is cleaned
+  // and training is started again.
+  auto train_round = std::make_shared<int>(0);
+  auto poll_lock = std::make_shared<std::function<void(uint32_t)>>();
+  auto polls = std::make_shared<int>(0);
+  auto start_training = [this]() {
+    host_.write(REG_CONTROL, 0);
+    host_.write(REG_CONTROL, CONTROL_TRAIN);
+  };
+  if (first) {
+    start_training();
+    *poll_lock = [this, poll_lock, polls, train_round, start_training](uint32_t status) {
+      if ((status & 3) == 3) {
+        bool corrupt = scenario_.adc[0].corrupt_lane >= 0 || scenario_.adc[1].corrupt_lane >= 0;
+        if (corrupt && *train_round == 0)
+          checks_.fail("training", "both ADCs report locked with a corrupted lane");
+        else
+          checks_.pass("training");
+        return;
+      }
+      // no lock after 400 us: training again, three times at most
+      ++*polls;
+      if (*polls % 160 == 0) {
+        bool corrupt = scenario_.adc[0].corrupt_lane >= 0 || scenario_.adc[1].corrupt_lane >= 0;
+        if (corrupt && *train_round == 0) {
+          checks_.pass("training");
+          int64_t now = int64_t(context_->time());
+          for (int b = 0; b < 2; b++) adc_[b].corrupt_to = now;
+          printf("  training failed on the corrupted lane as it should, retraining\n");
+        } else if (*train_round >= 3) {
+          checks_.fail("training", "ADCs not locked after " + std::to_string(*train_round) +
+                                       " training runs, STATUS " + std::to_string(status));
+          finished_ = true;
+          return;
+        } else {
+          printf("  STATUS %u after training, training again\n", status);
+        }
+        *train_round += 1;
+        QspiHost::Step again{QspiHost::Step::read};
+        again.address = REG_STATUS;
+        again.done = *poll_lock;
+        host_.push_front(again);
+        QspiHost::Step train_write{QspiHost::Step::write};
+        train_write.address = REG_CONTROL;
+        train_write.data = CONTROL_TRAIN;
+        host_.push_front(train_write);
+        QspiHost::Step clear{QspiHost::Step::write};
+        clear.address = REG_CONTROL;
+        clear.data = 0;
+        host_.push_front(clear);
+        return;
+      }
+      QspiHost::Step wait{QspiHost::Step::wait};
+      wait.delay = 2 * US;
+      QspiHost::Step again{QspiHost::Step::read};
+      again.address = REG_STATUS;
+      again.done = *poll_lock;
+      host_.push_front(again);
+      host_.push_front(wait);
+    };
+    host_.read(REG_STATUS, *poll_lock);
+  }
+
+  // commit, then the pattern goes off and the plan in force is read back
+  host_.write(REG_CONTROL, CONTROL_COMMIT);
+  host_.call([this]() {
+    int64_t now = int64_t(context_->time());
+    for (int b = 0; b < 2; b++)
+      if (adc_[b].pattern_windows.back().second == INT64_MAX) adc_[b].pattern_windows.back().second = now;
+  });
+  host_.wait(2 * US);
+  for (const SubbandSpec& s : scenario_.subbands) {
+    uint32_t want = 1u | (uint32_t(s.first) << 8) | (uint32_t(s.width) << 16);
+    host_.read(uint16_t(REG_SUBBAND + s.context()), [this, want, s](uint32_t value) {
+      if (value == want)
+        checks_.pass("register read-back");
+      else
+        checks_.fail("register read-back", "SUBBAND " + std::to_string(s.context()) + " reads " +
+                                               std::to_string(value) + ", wrote " + std::to_string(want));
+    });
+  }
+  host_.read(REG_PLAN_VERSION, [this](uint32_t value) {
+    if (value == uint32_t(scenario_.map_version))
+      checks_.pass("register read-back");
+    else
+      checks_.fail("register read-back", "PLAN_VERSION reads " + std::to_string(value));
+  });
+  host_.write(REG_ALARM, 7);
+  host_.call([this, first]() {
+    setup_done_ = true;
+    setup_time_ = int64_t(context_->time());
+    offset_register_ = scenario_.pps.offset;
+    // A random start moves the end of the setup, so the PPS then waits for the next 100 us
+    // mark and both runs see the same ADC samples.
+    int64_t pps = setup_time_ + 3 * US;
+    if (scenario_.random_start) pps = (pps / (100 * US) + 1) * 100 * US;
+    if (first) schedule_pps(pps);
+  });
+
+  // after a reset the plan is in force only now, so the frames are aligned again
+  if (!first) {
+    host_.write(REG_CONTROL, CONTROL_ALIGN);
+    host_.call([this]() { align_armed_ = true; });
+  }
+}
+
+// PPS: pulses of 1 us. The first rising edge is placed a quarter of a core clock period
+// after a rising edge of the reference, as the PPS is disciplined with the reference, so its
+// phase to every core clock edge is the same in every run.
+void Bench::schedule_pps(int64_t first) {
+  int64_t ref_rise = REF_HALF + ((first - REF_HALF) / (2 * REF_HALF) + 1) * 2 * REF_HALF;
+  first = ref_rise + BIT_TIME;
+  const PpsSpec& pps = scenario_.pps;
+  // without a period the pulses come every 64 frames, so resets find a PPS to align to
+  int period = pps.period_frames ? pps.period_frames : 64;
+  int pulses = pps.period_frames ? pps.pulses : 400;
+  for (int i = 0; i < pulses; i++) {
+    if (pps.missing.count(i)) continue;
+    int jitter = pps.jitter.empty() || i == 0 ? 0 : pps.jitter[size_t(i) % pps.jitter.size()];
+    int64_t t = first + int64_t(i) * period * FRAME_PERIOD + jitter * CORE_PERIOD;
+    pps_edges_.push_back({t, true});
+    pps_edges_.push_back({t + US, false});
+  }
+  if (pps.realign_pulse > 0) {
+    int64_t t = first + int64_t(pps.realign_pulse) * pps.period_frames * FRAME_PERIOD - 2 * US;
+    timeline_.push_back({t, [this](int64_t) {
+                           host_.write(REG_CONTROL, CONTROL_ALIGN, [this](uint32_t) { align_armed_ = true; });
+                         }});
+  }
+  if (pps.rewrite_pulse > 0) {
+    int64_t t = first + int64_t(pps.rewrite_pulse) * pps.period_frames * FRAME_PERIOD - 4 * US;
+    timeline_.push_back({t, [this](int64_t) {
+                           host_.write(REG_PPS_OFFSET, uint32_t(scenario_.pps.rewrite_value), [this](uint32_t) {
+                             offset_register_ = scenario_.pps.rewrite_value;
+                             offset_shadow_ = uint32_t(scenario_.pps.rewrite_value);
+                           });
+                           host_.read(REG_PPS_OFFSET, [this](uint32_t value) {
+                             if (value == uint32_t(scenario_.pps.rewrite_value))
+                               checks_.pass("register read-back");
+                             else
+                               checks_.fail("register read-back", "PPS_OFFSET reads " + std::to_string(value));
+                           });
+                         }});
+  }
+  std::sort(pps_edges_.begin(), pps_edges_.end());
+}
+
+// Before a reset with an access after it, the request toggle is left at 1 with a write to
+// PPS_OFFSET as the held request, which a receiver that forgot the toggle level would replay.
+void Bench::prepare_toggle() {
+  if (host_.handovers() % 2 == 0) host_.read(REG_ID, nullptr);
+  host_.write(REG_PPS_OFFSET, 0x0abc, [this](uint32_t) { offset_shadow_ = 0x0abc; });
+}
+
+// A read of ID is started before the core reset ends and its SCK stops before the hand-over
+// edge. Once the core clock alignment reports done, the reset synchronizer releases the core
+// at the second core edge after the next one. The hand-over edge goes half a cycle before
+// that next edge, so the synchronized toggle changes in the first core cycle without reset.
+void Bench::first_cycle_access(bool now) {
+  QspiHost::Step id{QspiHost::Step::read};
+  id.address = REG_ID;
+  id.pause = 5;
+  id.done = [this](uint32_t value) {
+    if (value == ID_VALUE)
+      checks_.pass("reset access");
+    else
+      checks_.fail("reset access", "ID read in the first cycle after the reset gives " + std::to_string(value));
+  };
+  QspiHost::Step zero{QspiHost::Step::read};
+  zero.address = REG_PPS_OFFSET;
+  zero.done = [this](uint32_t value) {
+    if (value == 0)
+      checks_.pass("reset access");
+    else
+      checks_.fail("reset access", "PPS_OFFSET reads " + std::to_string(value) +
+                                       " after the reset, so a held request was taken again");
+  };
+  if (now) {
+    host_.push_front(zero);
+    host_.push_front(id);
+  } else {
+    host_.push_back(id);
+    host_.push_back(zero);
+  }
+  access_pending_ = true;
+}
+
+// resets in mid-traffic
+void Bench::schedule_resets() {
+  // each reset counts its frame from the alignment that followed the previous one
+  while (next_reset_ < scenario_.resets.size()) {
+    const ResetSpec& reset = scenario_.resets[next_reset_++];
+    int64_t at = alignments_.back().frame0 + int64_t(reset.at_frame) * FRAME_PERIOD + FRAME_PERIOD / 3;
+    int64_t length = int64_t(reset.cycles) * CORE_PERIOD;
+    bool access = reset.access_after;
+    if (access)
+      timeline_.push_back({at - 6 * US, [this](int64_t) { prepare_toggle(); }});
+    if (reset.domain == "board") {
+      timeline_.push_back({at, [this, length, access](int64_t t) {
+                             rst_n_ = false;
+                             quiet_.push_back({t, INT64_MAX});
+                             if (access) first_cycle_access(true);
+                             printf("  board reset at %lld ps for %lld ps\n", (long long)t, (long long)length);
+                           }});
+      timeline_.push_back({at + length, [this](int64_t) {
+                             rst_n_ = true;
+                             setup_done_ = false;
+                             offset_register_ = 0;
+                             host_setup(false);
+                           }});
+    } else if (reset.domain == "core") {
+      // The core domain alone restarts when its PLL loses the reference: the reference stops
+      // for the given time and the ADC clocks keep running.
+      timeline_.push_back({at, [this, length, access](int64_t t) {
+                             if (access) first_cycle_access(true);
+                             ref_stop_from_ = t;
+                             ref_stop_to_ = t + length;
+                             quiet_.push_back({t, INT64_MAX});
+                             printf("  reference stopped at %lld ps for %lld ps\n", (long long)t, (long long)length);
+                           }});
+      timeline_.push_back({at + length + 4 * US, [this](int64_t) {
+                             setup_done_ = false;
+                             offset_register_ = 0;
+                             host_setup(false);
+                           }});
+    } else if (reset.domain == "host") {
+      // The QSPI shift logic is cleared by CS#: a write cut one nibble short must leave the
+      // register as it was, and the next transfer must work from its first edge.
+      timeline_.push_back({at, [this](int64_t) {
+                             host_.cut_write(REG_PPS_OFFSET, 0x1111, 13);
+                             host_.read(REG_PPS_OFFSET, [this](uint32_t value) {
+                               if (value == offset_shadow_)
+                                 checks_.pass("host reset");
+                               else
+                                 checks_.fail("host reset", "PPS_OFFSET reads " + std::to_string(value) +
+                                                                " after a cut write");
+                             });
+                             host_.read(REG_ID, [this](uint32_t value) {
+                               if (value == ID_VALUE)
+                                 checks_.pass("host reset");
+                               else
+                                 checks_.fail("host reset", "ID reads " + std::to_string(value));
+                             });
+                           }});
+    } else {
+      int band = reset.domain == "adc0" ? 0 : 1;
+      timeline_.push_back({at, [this, band, length](int64_t t) {
+                             adc_[band].outages.push_back({t, t + length, 0});
+                             lost_from_[band] = std::min(lost_from_[band], t);
+                             printf("  ADC %d clock stopped at %lld ps for %lld ps\n", band, (long long)t,
+                                    (long long)length);
+                           }});
+    }
+    if (reset.domain == "board" || reset.domain == "core") break;
+  }
+  if (checked_alignments_ > 1) {
+    std::sort(timeline_.begin() + long(timeline_index_), timeline_.end(),
+              [](const auto& a, const auto& b) { return a.first < b.first; });
+    return;
+  }
+  for (int b = 0; b < 2; b++)
+    for (const OutageSpec& outage : scenario_.adc[b].outages) {
+      int64_t at = alignments_.front().frame0 + int64_t(outage.from_frame) * FRAME_PERIOD;
+      int64_t to = at + int64_t(outage.frames) * FRAME_PERIOD;
+      adc_[b].outages.push_back({at, to, outage.phase_step});
+      lost_from_[b] = std::min(lost_from_[b], at);
+    }
+  std::sort(timeline_.begin() + long(timeline_index_), timeline_.end(),
+            [](const auto& a, const auto& b) { return a.first < b.first; });
+}
+
+// event loop
+
+int64_t Bench::next_event() const {
+  int64_t t = INT64_MAX;
+  auto low = [&t](int64_t v) { t = std::min(t, v); };
+  low(ref_next_);
+  for (int b = 0; b < 2; b++)
+    for (int p = 0; p <= ADC_LANES; p++)
+      if (!adc_[b].pin[p].empty()) low(adc_[b].pin[p].front().time);
+  if (pps_index_ < pps_edges_.size()) low(pps_edges_[pps_index_].first);
+  if (timeline_index_ < timeline_.size()) low(timeline_[timeline_index_].first);
+  low(host_.next_time());
+  for (int p = 0; p < 4; p++) low(receiver_[p].next_sample());
+  return t;
+}
+
+void Bench::apply_inputs(int64_t t) {
+  while (ref_next_ <= t) {
+    bool stopped = ref_next_ >= ref_stop_from_ && ref_next_ < ref_stop_to_;
+    ref_level_ = stopped ? false : !ref_level_;
+    ref_next_ += REF_HALF;
+  }
+  for (int b = 0; b < 2; b++) {
+    adc_[b].generate(t + 20000);
+    for (int p = 0; p <= ADC_LANES; p++) {
+      auto& queue = adc_[b].pin[p];
+      while (!queue.empty() && queue.front().time <= t) {
+        uint8_t value = queue.front().value;
+        if (p == ADC_LANES)
+          adc_clk_ = uint8_t((adc_clk_ & ~(1u << b)) | (value << b));
+        else
+          adc_d_ = uint16_t((adc_d_ & ~(1u << (7 * b + p))) | (value << (7 * b + p)));
+        queue.pop_front();
+      }
+    }
+  }
+  while (pps_index_ < pps_edges_.size() && pps_edges_[pps_index_].first <= t) {
+    bool rising = pps_edges_[pps_index_].second;
+    top_->pps = rising;
+    pps_index_++;
+    if (rising && align_armed_) {
+      align_armed_ = false;
+      realign(t);
+    }
+  }
+  while (timeline_index_ < timeline_.size() && timeline_[timeline_index_].first <= t) {
+    auto action = timeline_[timeline_index_].second;
+    timeline_index_++;
+    action(t);
+  }
+  host_.advance(t, qspi_, top_->qspi_seen);
+
+  top_->ref_clk = ref_level_;
+  top_->rst_n = rst_n_;
+  top_->adc_clk = adc_clk_;
+  top_->adc_d = adc_d_;
+  top_->qspi_sck = qspi_.sck;
+  top_->qspi_cs_n = qspi_.cs_n;
+  top_->qspi_drive = qspi_.drive;
+  top_->qspi_drive_en = qspi_.drive_en;
+}
+
+void Bench::observe_outputs(int64_t t) {
+  for (int p = 0; p < 4; p++) {
+    uint8_t data = uint8_t((top_->link_d >> (4 * p)) & 15);
+    if (data != ((link_d_seen_ >> (4 * p)) & 15)) receiver_[p].data_edge(t);
+    while (receiver_[p].next_sample() <= t) receiver_[p].sample(receiver_[p].next_sample(), data);
+    bool clock = (top_->link_clk >> p) & 1;
+    if (clock != bool((link_clk_seen_ >> p) & 1)) {
+      receiver_[p].clock_edge(t);
+    }
+  }
+  // Trace of the output pins from link frame 0 of the first alignment up to the first reset,
+  // for the random-start check. The alarms are left out because the ADC dividers start in a
+  // random phase and the slip that corrects it moves the alarm edges.
+  uint64_t outputs = uint64_t(top_->link_d) | (uint64_t(top_->link_clk) << 16) |
+                     (uint64_t(top_->qspi_seen) << 23) | (uint64_t(top_->hr_seen) << 27) |
+                     (uint64_t(top_->hr_ck) << 36) | (uint64_t(top_->hr_ck_n) << 37) |
+                     (uint64_t(top_->hr_cs_n) << 38) | (uint64_t(top_->hr_reset_n) << 39);
+  if (outputs != outputs_seen_) {
+    outputs_seen_ = outputs;
+    if (!alignments_.empty() && alignments_.front().frame0 >= 0 && t >= alignments_.front().frame0 &&
+        checked_alignments_ == 1 && quiet_.size() == 1) {
+      for (uint64_t word : {uint64_t(t - alignments_.front().frame0), outputs}) {
+        trace_hash_ ^= word;
+        trace_hash_ *= 0x100000001b3ull;
+      }
+      trace_edges_++;
+    }
+  }
+  link_d_seen_ = top_->link_d;
+  link_clk_seen_ = top_->link_clk;
+
+  // HyperRAM pins are idle in this release
+  if (rst_n_ && t > 5 * US && (top_->hr_cs_n != 1 || top_->hr_ck != 0 || top_->hr_reset_n != 0 || top_->hr_seen != 0)) {
+    if (!hr_reported_) checks_.fail("idle pins", "HyperRAM pins not idle at " + std::to_string(t) + " ps");
+    hr_reported_ = true;
+  }
+
+  if (top_->probe_core_rst != core_rst_seen_) {
+    core_rst_seen_ = top_->probe_core_rst;
+    printf("  core reset %s at %lld ps\n", core_rst_seen_ ? "asserted" : "released", (long long)t);
+    if (!core_rst_seen_) {
+      if (release_due_ >= 0 && t != release_due_)
+        checks_.fail("reset access", "core reset released at " + std::to_string(t) + " ps, not three cycles after "
+                                     "the clock alignment");
+      release_due_ = -1;
+      // the frame timer is armed by the reset, so the next PPS edge aligns
+      align_armed_ = true;
+    }
+  }
+  // The frame timer's start goes high for the cycle before frame 0, cycle 0.
+  if (top_->probe_frame_start != frame_start_seen_) {
+    frame_start_seen_ = top_->probe_frame_start;
+    if (frame_start_seen_) frame_start_time_ = t + CORE_PERIOD;
+  }
+  if (top_->probe_core_ready != core_ready_seen_) {
+    core_ready_seen_ = top_->probe_core_ready;
+    if (core_ready_seen_ && access_pending_) {
+      access_pending_ = false;
+      // core_ready comes from the 90 degree clock, a quarter cycle after a core edge
+      if (host_.paused()) {
+        int64_t next_edge = t + 3 * CORE_PERIOD / 4;
+        host_.resume(next_edge - CORE_PERIOD / 2);
+        release_due_ = next_edge + 2 * CORE_PERIOD;
+        printf("  core clock alignment done at %lld ps, ID read handed over at %lld ps\n", (long long)t,
+               (long long)(next_edge - CORE_PERIOD / 2));
+      } else {
+        checks_.fail("reset access", "the paused read was not ready when the core clock alignment ended");
+      }
+    }
+  }
+  if (top_->probe_band_valid != band_valid_seen_) {
+    // A band that comes back is compared again once its whole history is new, which needs
+    // no knowledge of the frames the design muted.
+    for (int b = 0; b < 2; b++) {
+      bool rose = ((top_->probe_band_valid >> b) & 1) && !((band_valid_seen_ >> b) & 1);
+      if (rose && lost_from_[b] < t && !alignments_.empty() && alignments_.back().frame0 >= 0) {
+        int64_t frame = (t - alignments_.back().frame0) / FRAME_PERIOD;
+        resume_frame_[b] = uint64_t(frame + das::N_FILL + 4);
+        band_back_[b] = t;
+        printf("  band %d back at frame %lld, compared again from frame %llu\n", b, (long long)frame,
+               (unsigned long long)resume_frame_[b]);
+      }
+    }
+    band_valid_seen_ = top_->probe_band_valid;
+    printf("  band valid %u, ADC phases %u %u at %lld ps\n", band_valid_seen_, top_->probe_adc_phase & 7,
+           (top_->probe_adc_phase >> 3) & 7, (long long)t);
+  }
+
+  // ADC alarms: high at some time while a band is lost, low whenever frames of a running
+  // band are checked
+  for (int b = 0; b < 2; b++)
+    if (((top_->alarm >> b) & 1) && t >= lost_from_[b] && band_back_[b] < 0) alarm_in_loss_[b] = true;
+
+  if (top_->alarm != alarm_seen_) {
+    printf("  alarm %u -> %u at %lld ps\n", alarm_seen_, top_->alarm, (long long)t);
+    alarm_seen_ = top_->alarm;
+  }
+}
+
+// frames and samples
+
+uint64_t Bench::resolve(int port, uint64_t low, uint64_t guess, int64_t start) {
+  (void)guess;
+  if (alignments_.empty()) return low;
+  Alignment& a = alignments_.back();
+  if (a.frame0 < 0) {
+    // the first frames after an aligning PPS number from zero
+    if (start < a.pps_time) return low;
+    a.frame0 = start - int64_t(low) * FRAME_PERIOD;
+    printf("  port %d: link frame 0 on the pins %lld ps (%.3f core cycles) after the PPS edge\n", port,
+           (long long)(a.frame0 - a.pps_time), double(a.frame0 - a.pps_time) / CORE_PERIOD);
+    if (a.checked) {
+      checked_alignments_++;
+      schedule_resets();
+    }
+    return low;
+  }
+  int64_t offset = start - a.frame0;
+  int64_t number = (offset + FRAME_PERIOD / 2) / FRAME_PERIOD;
+  if (offset < 0 || uint64_t(number & 0xff) != low) {
+    checks_.fail("frame number", "port " + std::to_string(port) + " frame with number " + std::to_string(low) +
+                                     " at " + std::to_string(start) + " ps, grid says " + std::to_string(number));
+    return low;
+  }
+  return uint64_t(number);
+}
+
+const das::LinkFrame& Bench::expected(uint64_t number, int port) {
+  while (model_frames_ <= number) {
+    int16_t band[2][64];
+    bool valid[2];
+    for (int b = 0; b < 2; b++) {
+      int64_t base = alignments_.back().sample0[b] + int64_t(model_frames_) * 64;
+      for (int i = 0; i < 64; i++) band[b][i] = signal_[b].sample(base + i);
+      valid[b] = true;
+    }
+    model_->step(band[0], band[1], valid[0], valid[1]);
+    std::array<das::LinkFrame, 4> frames;
+    for (int p = 0; p < 4; p++) frames[size_t(p)] = model_->link(p);
+    if (int64_t(model_frames_) == scenario_.tamper_frame)
+      frames[0][size_t(scenario_.tamper_word)] ^= uint16_t(1u << scenario_.tamper_bit);
+    expected_[model_frames_] = frames;
+    expected_.erase(expected_.begin(), expected_.lower_bound(model_frames_ > 64 ? model_frames_ - 64 : 0));
+    model_frames_++;
+  }
+  return expected_.at(number)[size_t(port)];
+}
+
+bool Bench::band_checked(int band, uint64_t frame) const {
+  // A band that lost its clock is not compared until its history is new again.
+  const Alignment& a = alignments_.back();
+  int64_t carried = a.frame0 + int64_t(frame) * FRAME_PERIOD;
+  return carried < lost_from_[band] || frame >= resume_frame_[band];
+}
+
+void Bench::compare(int port, const ReceivedFrame& frame, bool report) {
+  const das::LinkFrame& want = expected(frame.number, port);
+  int bad = 0;
+  std::string first;
+  for (int w = 0; w < FRAME_WORDS; w++) {
+    if (frame.words[size_t(w)] == want[size_t(w)]) continue;
+    // slots of a band that is not compared are skipped
+    if (w >= 2) {
+      bool skip = true;
+      for (int s = 0; s < 16; s++) {
+        int lo = 30 * s / 16 + 2, hi = (30 * s + 29) / 16 + 2;
+        if (w < lo || w > hi) continue;
+        const das::SlotCfg& cfg = plan_.slot[port][s];
+        bool checked = !cfg.valid || band_checked(cfg.context / 8, frame.number);
+        uint32_t got = get_slot(frame.words, s);
+        Frame model_frame;
+        std::copy(want.begin(), want.end(), model_frame.begin());
+        if (checked && got != get_slot(model_frame, s)) skip = false;
+      }
+      if (skip) continue;
+    }
+    if (!bad) {
+      char text[160];
+      snprintf(text, sizeof text, "word %d is %04x, model %04x", w, frame.words[size_t(w)], want[size_t(w)]);
+      first = text;
+    }
+    bad++;
+  }
+  if (!report) return;
+  if (bad) {
+    checks_.fail("link frame", "port " + std::to_string(port) + " frame " + std::to_string(frame.number) + ": " +
+                                   std::to_string(bad) + " words differ, first " + first);
+    // the first bad frame of a run is listed whole, pins against model
+    if (!listed_frame_) {
+      listed_frame_ = true;
+      for (int w = 0; w < FRAME_WORDS; w++)
+        printf("    word %2d  %04x  %04x%s\n", w, frame.words[size_t(w)], want[size_t(w)],
+               frame.words[size_t(w)] == want[size_t(w)] ? "" : "  *");
+    }
+  }
+  else
+    checks_.pass("link frame");
+  checked_frames_[port]++;
+}
+
+void Bench::on_frame(int port, const ReceivedFrame& frame) {
+  if (alignments_.empty() || alignments_.back().frame0 < 0 || !alignments_.back().checked) return;
+  Alignment& a = alignments_.back();
+
+  for (int b = 0; b < 2; b++) {
+    bool running = frame.start_time < lost_from_[b] || (band_back_[b] >= 0 && frame.start_time > band_back_[b]);
+    if (running && ((top_->alarm >> b) & 1))
+      checks_.fail("alarm", "ADC " + std::to_string(b) + " alarm high in frame " + std::to_string(frame.number) +
+                                " of port " + std::to_string(port) + " while the band runs");
+  }
+
+  // the frame grid runs free from frame 0
+  int64_t due = a.frame0 + int64_t(frame.number) * FRAME_PERIOD;
+  if (frame.start_time != due)
+    checks_.fail("frame timing", "port " + std::to_string(port) + " frame " + std::to_string(frame.number) +
+                                     " starts " + std::to_string(frame.start_time - due) + " ps off the grid");
+  else
+    checks_.pass("frame timing");
+
+  if (last_frame_[port] && frame.number != last_frame_[port] + 1 && frame.number != 0)
+    checks_.fail("continuity", "port " + std::to_string(port) + " frame " + std::to_string(frame.number) +
+                                   " follows " + std::to_string(last_frame_[port]));
+  last_frame_[port] = frame.number;
+
+  if (frame.map_known) {
+    SlotMap want;
+    want.version = scenario_.map_version;
+    for (int s = 0; s < 16; s++) {
+      want.valid[s] = plan_.slot[port][s].valid;
+      want.context[s] = want.valid[s] ? plan_.slot[port][s].context : 0;
+    }
+    if (!(frame.map == want))
+      checks_.fail("slot map", "port " + std::to_string(port) + " announces " + frame.map.describe() + ", plan is " +
+                                   want.describe());
+    else
+      checks_.pass("slot map");
+  }
+  if (!a.calibrated) {
+    stored_.push_back({port, frame});
+    if (frame.number >= uint64_t(das::N_FILL + 12)) calibrate();
+    return;
+  }
+  compare(port, frame, true);
+  uint64_t needed = uint64_t(das::N_FILL + scenario_.frames);
+  bool done = true;
+  for (int p = 0; p < 4; p++)
+    if (last_frame_[p] < needed) done = false;
+  if (done && checked_alignments_ >= expected_alignments_) finished_ = true;
+}
+
+void Bench::on_sample(int port, const ContainerSample& sample) {
+  if (alignments_.empty() || !alignments_.back().calibrated) return;
+  auto key = std::make_pair(port, sample.context);
+  auto it = next_n_.find(key);
+  if (it != next_n_.end() && it->second != sample.n)
+    checks_.fail("continuity", "port " + std::to_string(port) + " context " + std::to_string(sample.context) +
+                                   " sample " + std::to_string(sample.n) + " follows " + std::to_string(it->second - 1));
+  next_n_[key] = sample.n + 1;
+
+  // The value must be the model's y[n]: the slot that the depacker takes for sample n must sit
+  // in link frame floor(n / k) + L_LINK, counted from the ADC samples on the grid.
+  if (model_ && band_checked(sample.context / 8, last_frame_[port])) {
+    das::iq15 y = model_->output(sample.context, uint64_t(sample.n));
+    uint32_t want = (uint32_t(uint16_t(y.i) & 0x7fff) << 15) | (uint16_t(y.q) & 0x7fff);
+    if (sample.value != want)
+      checks_.fail("sample latency", "port " + std::to_string(port) + " context " + std::to_string(sample.context) +
+                                         " sample " + std::to_string(sample.n) + " in frame " +
+                                         std::to_string(last_frame_[port]) + " is not the model's y[n]");
+    else
+      checks_.pass("sample latency");
+  }
+
+  // every port of a multicast sub-band carries the same samples
+  if (multicast_contexts_.count(sample.context)) {
+    auto m = multicast_.find({sample.context, sample.n});
+    if (m == multicast_.end()) {
+      multicast_[{sample.context, sample.n}] = {port, sample.value};
+    } else {
+      if (m->second.second != sample.value)
+        checks_.fail("multicast", "context " + std::to_string(sample.context) + " sample " + std::to_string(sample.n) +
+                                      " differs between ports " + std::to_string(m->second.first) + " and " +
+                                      std::to_string(port));
+      else
+        checks_.pass("multicast");
+    }
+    if (multicast_.size() > 20000) multicast_.erase(multicast_.begin());
+  }
+}
+
+// The pin sample that becomes x[0] of each band is found once per alignment by running the
+// model from each candidate over the first frames that carry data. The latency from the ADC
+// pin to the link pin must come out the same at every alignment.
+void Bench::calibrate() {
+  Alignment& a = alignments_.back();
+  std::vector<std::pair<int, ReceivedFrame>> data;
+  for (auto& item : stored_)
+    if (item.second.number >= uint64_t(das::N_FILL) && item.second.number < uint64_t(das::N_FILL + 10))
+      data.push_back(item);
+
+  for (int b = 0; b < 2; b++) {
+    das::Plan plan = plan_;
+    bool used = false;
+    for (int c = 0; c < 16; c++)
+      if (c / 8 != b) plan.subband[c].enable = false;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 16; s++) {
+        if (plan.slot[p][s].valid && plan.slot[p][s].context / 8 != b) plan.slot[p][s] = das::SlotCfg();
+        if (plan.slot[p][s].valid) used = true;
+      }
+    if (!used) {
+      a.sample0[b] = adc_[b].sample_at(a.frame0);
+      continue;
+    }
+
+    // candidates: the previous latency first, then a window before frame 0 on the pins
+    std::vector<int64_t> candidates;
+    if (alignments_.size() > 1 && pin_latency_[b] != INT64_MIN)
+      candidates.push_back(adc_[b].sample_at(a.frame0 - pin_latency_[b]));
+    int64_t centre = adc_[b].sample_at(a.frame0);
+    for (int64_t d = 0; d <= 1200; d++) candidates.push_back(centre - d);
+    for (int64_t d = 1; d <= 64; d++) candidates.push_back(centre + d);
+
+    // The first candidate that matches every slot wins. Failing that, the best one with three
+    // quarters of the slots right is kept, so that a fault in a few slots is reported as such.
+    std::vector<std::pair<int, ReceivedFrame>> sorted = data;
+    std::sort(sorted.begin(), sorted.end(),
+              [](const auto& x, const auto& y) { return x.second.number < y.second.number; });
+    int total = 0;
+    for (const auto& [port, frame] : sorted)
+      for (int s = 0; s < 16; s++) total += plan.slot[port][s].valid ? 1 : 0;
+    int64_t found = INT64_MIN;
+    int best = -1;
+    int64_t best_s0 = INT64_MIN;
+    for (int64_t s0 : candidates) {
+      das::Model model;
+      model.set_plan(plan);
+      int wrong = 0;
+      size_t index = 0;
+      for (uint64_t f = 0; f < uint64_t(das::N_FILL + 10) && 4 * wrong <= total; f++) {
+        int16_t band[2][64] = {};
+        for (int i = 0; i < 64; i++) band[b][i] = signal_[b].sample(s0 + int64_t(f) * 64 + i);
+        model.step(band[0], band[1]);
+        while (index < sorted.size() && sorted[index].second.number == f) {
+          const auto& [port, frame] = sorted[index];
+          Frame want;
+          std::copy(model.link(port).begin(), model.link(port).end(), want.begin());
+          for (int s = 0; s < 16; s++)
+            if (plan.slot[port][s].valid && get_slot(frame.words, s) != get_slot(want, s)) wrong++;
+          index++;
+        }
+      }
+      if (wrong == 0) {
+        found = s0;
+        break;
+      }
+      if (4 * wrong <= total && total - wrong > best) {
+        best = total - wrong;
+        best_s0 = s0;
+      }
+    }
+    if (found == INT64_MIN && best_s0 != INT64_MIN) {
+      checks_.fail("calibration", "band " + std::to_string(b) + ": best ADC sample offset matches " +
+                                      std::to_string(best) + " of " + std::to_string(total) + " slots");
+      found = best_s0;
+    }
+    if (found == INT64_MIN) {
+      checks_.fail("calibration", "band " + std::to_string(b) +
+                                      ": no ADC sample offset makes the link frames match the model");
+      a.sample0[b] = centre;
+      continue;
+    }
+    a.sample0[b] = found;
+    int64_t latency = a.frame0 - adc_[b].sample_time(found);
+    printf("  band %d: x[0] is pin sample %lld, ADC pin to link frame latency %lld ps\n", b, (long long)found,
+           (long long)latency);
+    // D_CAP of doc/capture.rst, ADC clock edge of x[0] to the core edge that starts cycle 0 of
+    // frame 0. It must not move between alignments unless the ADC clock drifts. The range
+    // that the document gives is only reported, because it counts from another edge.
+    if (frame_start_time_ > 0) {
+      int64_t capture = frame_start_time_ - adc_[b].sample_time(found);
+      bool inside = 2 * capture >= 31 * CORE_PERIOD && capture <= 17 * CORE_PERIOD;
+      printf("  band %d: D_CAP %lld ps (%.3f core cycles)%s\n", b, (long long)capture, double(capture) / CORE_PERIOD,
+             inside ? "" : ", outside the 15.5 to 17.0 cycles of doc/capture.rst");
+      bool drifting = scenario_.adc[b].drift_amplitude != 0;
+      if (capture_delay_[b] != INT64_MIN && !drifting) {
+        if (std::llabs(capture - capture_delay_[b]) > 100)
+          checks_.fail("capture delay", "band " + std::to_string(b) + " D_CAP " + std::to_string(capture) +
+                                            " ps after realignment, was " + std::to_string(capture_delay_[b]));
+        else
+          checks_.pass("capture delay");
+      }
+      capture_delay_[b] = capture;
+    }
+
+    // The requirement's 10 us bound, without the filter group delay that the model adds
+    int64_t frame_latency = latency + das::L_LINK * FRAME_PERIOD;
+    if (frame_latency < 10 * US)
+      checks_.pass("latency bound");
+    else
+      checks_.fail("latency bound", "band " + std::to_string(b) + ": ADC pin of x[64f] to link frame f + L_LINK is " +
+                                        std::to_string(frame_latency) + " ps");
+    if (pin_latency_[b] == INT64_MIN) {
+      pin_latency_[b] = latency;
+    } else if (std::llabs(latency - pin_latency_[b]) > 2 * BIT_TIME) {
+      checks_.fail("pin latency", "band " + std::to_string(b) + " latency " + std::to_string(latency) +
+                                      " ps after realignment, was " + std::to_string(pin_latency_[b]));
+    } else {
+      checks_.pass("pin latency");
+    }
+  }
+
+  // the PPS to frame 0 delay is fixed
+  int64_t pps_delay = a.frame0 - a.pps_time;
+  if (pps_delay_ == INT64_MIN) pps_delay_ = pps_delay;
+  if (pps_delay != pps_delay_ + int64_t(a.offset_change) * CORE_PERIOD)
+    checks_.fail("pps timing", "frame 0 " + std::to_string(pps_delay) + " ps after the PPS, first alignment gave " +
+                                   std::to_string(pps_delay_));
+  else
+    checks_.pass("pps timing");
+  if (scenario_.expect_pps_cycles >= 0) {
+    int64_t cycles = pps_delay / CORE_PERIOD;
+    if (cycles != scenario_.expect_pps_cycles)
+      checks_.fail("pps timing", "frame 0 " + std::to_string(cycles) + " whole core cycles after the PPS, expected " +
+                                     std::to_string(scenario_.expect_pps_cycles));
+  }
+
+  a.calibrated = true;
+  model_ = std::make_unique<das::Model>();
+  model_->set_plan(plan_);
+  model_frames_ = 0;
+  expected_.clear();
+  std::vector<std::pair<int, ReceivedFrame>> stored;
+  stored.swap(stored_);
+  for (auto& [port, frame] : stored) {
+    compare(port, frame, true);
+  }
+}
+
+void Bench::realign(int64_t pps_time) {
+  Alignment a;
+  a.pps_time = pps_time;
+  a.checked = setup_done_;
+  if (first_offset_ < 0 && a.checked) first_offset_ = offset_register_;
+  a.offset_change = a.checked ? offset_register_ - first_offset_ : 0;
+  quiet_.push_back({pps_time, pps_time + int64_t(offset_register_ + 200) * CORE_PERIOD + 3 * FRAME_PERIOD});
+  for (auto& window : quiet_)
+    if (window.second == INT64_MAX) window.second = quiet_.back().second;
+  printf("  %s alignment at the PPS edge of %lld ps\n", a.checked ? "checked" : "unchecked", (long long)pps_time);
+  alignments_.push_back(a);
+  stored_.clear();
+  next_n_.clear();
+  multicast_.clear();
+  for (int p = 0; p < 4; p++) last_frame_[p] = 0;
+}
+
+void Bench::finish() {
+  for (int p = 0; p < 4; p++) {
+    bool used = false;
+    for (int s = 0; s < 16; s++) used = used || plan_.slot[p][s].valid;
+    if (!used) continue;
+    if (checked_frames_[p] < uint64_t(scenario_.frames))
+      checks_.fail("coverage", "port " + std::to_string(p) + " delivered " + std::to_string(checked_frames_[p]) +
+                                   " checked frames of " + std::to_string(scenario_.frames));
+    else
+      checks_.pass("coverage");
+    if (receiver_[p].worst_margin() < receiver_[p].margin)
+      checks_.fail("link timing", "port " + std::to_string(p) + " data edge " +
+                                      std::to_string(receiver_[p].worst_margin()) + " ps from a sampling instant");
+    else
+      checks_.pass("link timing");
+  }
+  for (int b = 0; b < 2; b++) {
+    if (lost_from_[b] == INT64_MAX) continue;
+    if (!alarm_in_loss_[b])
+      checks_.fail("alarm", "ADC " + std::to_string(b) + " alarm never rose while its clock was lost");
+    else
+      checks_.pass("alarm");
+    if (band_back_[b] < 0) checks_.fail("rejoin", "band " + std::to_string(b) + " did not come back after its clock");
+  }
+  for (int b = 0; b < 2; b++)
+    if (signal_[b].clipped()) checks_.fail("stimulus", "band " + std::to_string(b) + " clipped " +
+                                                          std::to_string(signal_[b].clipped()) + " samples");
+  bool sampled = false;
+  for (auto& item : next_n_) sampled = sampled || item.second > 0;
+  if (!sampled) checks_.fail("coverage", "no container sample was extracted");
+}
+
+int Bench::run() {
+  context_ = std::make_unique<VerilatedContext>();
+  context_->randReset(2);
+  context_->randSeed(random_seed_);
+  top_ = std::make_unique<Vtb_top>(context_.get(), "tb");
+
+  build_plan();
+  std::string fault = das::check_plan(plan_);
+  if (!fault.empty()) {
+    printf("  plan refused by the model: %s\n", fault.c_str());
+    return 2;
+  }
+  build_stimulus();
+  expected_alignments_ = 1 + (scenario_.pps.realign_pulse > 0 ? 1 : 0);
+  for (const ResetSpec& reset : scenario_.resets)
+    if (reset.domain == "board" || reset.domain == "core") expected_alignments_++;
+
+  for (int p = 0; p < 4; p++) {
+    receiver_[p].bit_time = BIT_TIME;
+    receiver_[p].sample_delay = BIT_TIME / 2;
+    receiver_[p].depacker = &depacker_[p];
+    receiver_[p].on_error = [this](const std::string& text) {
+      if (!quiet(int64_t(context_->time()))) checks_.fail("link clock", text);
+    };
+    depacker_[p].set_latency_frames(das::L_LINK);
+    depacker_[p].on_frame = [this, p](const ReceivedFrame& frame) { on_frame(p, frame); };
+    depacker_[p].on_sample = [this, p](const ContainerSample& sample) { on_sample(p, sample); };
+    depacker_[p].on_error = [this](const std::string& text) {
+      bool checked = !alignments_.empty() && alignments_.back().checked;
+      if (checked && !quiet(int64_t(context_->time()))) checks_.fail("message channel", text);
+    };
+    depacker_[p].on_event = [this](const std::string& text) {
+      int64_t now = int64_t(context_->time());
+      if (text.find("lost") != std::string::npos && !quiet(now)) checks_.fail("frame sync", text);
+      if (getenv("TB_VERBOSE")) printf("  %lld: %s\n", (long long)now, text.c_str());
+    };
+    depacker_[p].resolve_number = [this, p](uint64_t low, uint64_t guess, int64_t start) {
+      return resolve(p, low, guess, start);
+    };
+  }
+
+  timeline_.push_back({2 * US, [this](int64_t) { rst_n_ = true; }});
+  // CS# starts low and rises after 100 ns: the clear of the QSPI shift logic is level
+  // sensitive in the device, and in a two-state simulation it needs that edge.
+  qspi_.cs_n = false;
+  timeline_.push_back({100000, [this](int64_t) { qspi_.cs_n = true; }});
+  host_.wait(6 * US);
+  first_cycle_access(false);
+  host_setup(true);
+
+  // The run ends when every port has carried the checked frames of the last alignment.
+  const int64_t limit = int64_t(scenario_.frames + das::N_FILL + 200) * FRAME_PERIOD *
+                            int64_t(1 + scenario_.resets.size()) + 2000 * US;
+  auto begin = std::chrono::steady_clock::now();
+  top_->pps = 0;
+  apply_inputs(0);
+  top_->eval();
+  while (!finished_ && !context_->gotFinish()) {
+    int64_t t = next_event();
+    if (top_->eventsPending()) t = std::min<int64_t>(t, int64_t(top_->nextTimeSlot()));
+    if (t > limit) break;
+    context_->time(uint64_t(t));
+    apply_inputs(t);
+    top_->eval();
+    observe_outputs(t);
+  }
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+  int64_t now = int64_t(context_->time());
+  printf("  simulated %.1f us in %.1f s\n", double(now) / US, seconds);
+
+  if (!finished_) checks_.fail("run", "stopped at " + std::to_string(now / US) + " us before every port was checked");
+  finish();
+  top_->final();
+  checks_.summary();
+  printf("  output trace from the first frame 0: %llu changes, hash %016llx\n",
+         (unsigned long long)trace_edges_, (unsigned long long)trace_hash_);
+  printf("  %d check failures\n", checks_.failures());
+  return checks_.failures() ? 1 : 0;
+}
+
+}  // namespace
+
+// Runner: each scenario in its own process, at most --jobs at a time.
+
+struct Job {
+  std::string name, log;
+  bool expect_failure = false;
+  pid_t pid = 0;
+  std::chrono::steady_clock::time_point start;
+  bool done = false, timed_out = false;
+  int status = 0;
+};
+
+static int run_child(const std::string& path, const std::string& log) {
+  if (!log.empty()) {
+    FILE* out = freopen(log.c_str(), "w", stdout);
+    if (!out) return 2;
+    dup2(fileno(stdout), 2);
+  }
+  setvbuf(stdout, nullptr, _IOLBF, 0);
+  Scenario scenario;
+  std::string fault = load_scenario(path, scenario);
+  if (!fault.empty()) {
+    printf("%s\n", fault.c_str());
+    return 2;
+  }
+  printf("scenario %s\n", scenario.name.c_str());
+  try {
+    Bench bench(scenario);
+    int code = bench.run();
+    if (!scenario.random_start) return code;
+
+    // The same run from another random power-up state must give the same pins, otherwise an
+    // output depends on a flop that the reset does not reach.
+    Bench again(scenario);
+    again.random_seed_ = 977;
+    printf("scenario %s again from another random start\n", scenario.name.c_str());
+    int second = again.run();
+    if (again.trace_hash_ != bench.trace_hash_) {
+      printf("  FAIL random start: output trace differs between two random power-up states\n");
+      return 1;
+    }
+    printf("  random start: output traces agree\n");
+    return std::max(code, second);
+  } catch (const std::exception& error) {
+    printf("could not run: %s\n", error.what());
+    return 2;
+  }
+}
+
+static std::string tail(const std::string& path, int lines) {
+  FILE* in = fopen(path.c_str(), "r");
+  if (!in) return "";
+  std::vector<std::string> kept;
+  char buffer[512];
+  while (fgets(buffer, sizeof buffer, in)) {
+    kept.push_back(buffer);
+    if (int(kept.size()) > lines) kept.erase(kept.begin());
+  }
+  fclose(in);
+  std::string text;
+  for (auto& line : kept) text += line;
+  return text;
+}
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::vector<std::string> cases;
+  std::string selftest, log_folder = "build/tb/log", single;
+  int jobs = 3;
+  double timeout = 480;
+  for (int i = 1; i < argc; i++) {
+    std::string arg = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) {
+        fprintf(stderr, "%s needs a value\n", arg.c_str());
+        exit(2);
+      }
+      return argv[++i];
+    };
+    if (arg == "--selftest") selftest = value();
+    else if (arg == "--jobs") jobs = std::max(1, atoi(value().c_str()));
+    else if (arg == "--timeout") timeout = atof(value().c_str());
+    else if (arg == "--log") log_folder = value();
+    else if (arg == "--single") single = value();
+    else if (arg.rfind("+", 0) == 0) continue;
+    else cases.push_back(arg);
+  }
+  if (!single.empty()) return run_child(single, "");
+
+  int passed = 0, failed = 0;
+  if (system(("mkdir -p " + log_folder).c_str()) != 0) return 2;
+
+  if (!selftest.empty()) {
+    std::string log = log_folder + "/selftest.log";
+    int code = system((selftest + " > " + log + " 2>&1").c_str());
+    std::string last = tail(log, 1);
+    int p = 0, f = 0;
+    if (sscanf(last.c_str(), "%d passed, %d failed", &p, &f) == 2 && code == 0 && f == 0) {
+      printf("PASS selftest (%d models checks)\n", p);
+      passed++;
+    } else {
+      printf("FAIL selftest\n%s", tail(log, 20).c_str());
+      failed++;
+    }
+  }
+
+  if (cases.empty()) {
+    printf("FAIL no scenario given\n");
+    failed++;
+  }
+
+  std::vector<Job> all;
+  for (const std::string& path : cases) {
+    Job job;
+    Scenario scenario;
+    std::string fault = load_scenario(path, scenario);
+    job.name = fault.empty() ? scenario.name : path;
+    job.log = log_folder + "/" + job.name + ".log";
+    job.expect_failure = scenario.expect_failure;
+    if (!fault.empty()) {
+      printf("FAIL %s: %s\n", path.c_str(), fault.c_str());
+      failed++;
+      continue;
+    }
+    job.name = path;
+    all.push_back(job);
+  }
+
+  size_t next = 0, running = 0;
+  while (next < all.size() || running > 0) {
+    while (running < size_t(jobs) && next < all.size()) {
+      Job& job = all[next++];
+      fflush(stdout);
+      job.start = std::chrono::steady_clock::now();
+      job.pid = fork();
+      if (job.pid == 0) _exit(run_child(job.name, job.log));
+      running++;
+    }
+    usleep(100000);
+    for (Job& job : all) {
+      if (!job.pid || job.done) continue;
+      int status = 0;
+      pid_t got = waitpid(job.pid, &status, WNOHANG);
+      double age = std::chrono::duration<double>(std::chrono::steady_clock::now() - job.start).count();
+      if (got == 0 && age > timeout) {
+        kill(job.pid, SIGKILL);
+        waitpid(job.pid, &status, 0);
+        job.timed_out = true;
+        got = job.pid;
+      }
+      if (got != job.pid) continue;
+      job.done = true;
+      job.status = status;
+      running--;
+      int code = WIFEXITED(status) ? WEXITSTATUS(status) : -1;
+      bool ok = job.expect_failure ? code == 1 : code == 0;
+      const char* why = job.timed_out ? " (time-out)" : code < 0 ? " (crashed)" : code == 2 ? " (could not run)" : "";
+      printf("%s %s%s%s, %.0f s\n", ok ? "PASS" : "FAIL", job.name.c_str(),
+             job.expect_failure ? (code == 1 ? " (planted fault caught)" : " (planted fault missed)") : "", why, age);
+      if (!ok) printf("%s", tail(job.log, 25).c_str());
+      (ok ? passed : failed)++;
+    }
+  }
+  printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}

@@ -1,0 +1,73 @@
+# Top-level testbench: Verilator build of das_top with the ECP5 primitive models and the C++ harness
+
+TB_BUILD ?= $(BUILD)/tb
+TB_CXX ?= g++
+TB_CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
+TB_JOBS ?= 3
+TB_RTL_SOURCES ?= $(RTL_SOURCES)
+TB_PRIMITIVES ?= $(SIM_PRIMITIVES)
+# C++ behind a stand-in unit, linked into the harness
+TB_EXTRA_CXX ?=
+TB_SHORT_TIMEOUT ?= 480
+TB_LONG_TIMEOUT ?= 7200
+
+TB_COMMON := tb/top/link.cpp tb/top/adc.cpp tb/top/scenario.cpp tb/top/host.cpp
+TB_HEADERS := $(wildcard tb/top/*.h)
+TB_SELF := $(TB_BUILD)/selftest
+TB_TOP := $(TB_BUILD)/top/Vtb_top
+TB_SHORT_CASES := $(sort $(wildcard tests/cases/top/short/*.scn))
+TB_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.scn))
+
+.PHONY: test-tb-self test-short test-long tb-top test-tb-planted
+
+$(TB_SELF): tb/top/selftest.cpp $(TB_COMMON) $(TB_HEADERS)
+	@mkdir -p $(@D)
+	$(TB_CXX) $(TB_CXXFLAGS) -Itb/top tb/top/selftest.cpp $(filter-out tb/top/host.cpp,$(TB_COMMON)) -o $@
+
+test-tb-self: $(TB_SELF) ## the testbench's own models against each other, without the design
+	$(TB_SELF)
+
+# The harness links the bit-exact model, so the model library is built first.
+$(TB_BUILD)/top/inputs.sha: tb/top/top.mk tb/top/tb_top.sv tb/top/harness.cpp $(TB_COMMON) $(TB_HEADERS) \
+    $(TB_RTL_SOURCES) $(TB_PRIMITIVES) $(GENERATED) $(MODEL_LIB) FORCE
+	mkdir -p $(@D)
+	cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+# The generated C++ is compiled with -O1: gcc 12 at -O2 takes over five minutes on some of the
+# larger generated files, and -O1 runs the simulation nearly as fast.
+$(TB_TOP): $(TB_BUILD)/top/inputs.sha
+	$(VERILATOR) --cc --exe --build --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique -O3 --top-module tb_top --Mdir $(TB_BUILD)/top \
+	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/tb/top -I$(CURDIR)/model/include -I$(CURDIR)/$(MODEL_GEN)" \
+	  -LDFLAGS "$(CURDIR)/$(MODEL_LIB)" flow/verilator.vlt \
+	  $(TB_PRIMITIVES) $(TB_RTL_SOURCES) tb/top/tb_top.sv \
+	  $(CURDIR)/tb/top/harness.cpp $(addprefix $(CURDIR)/,$(TB_COMMON) $(TB_EXTRA_CXX)) > $(TB_BUILD)/top/build.log 2>&1 \
+	  || { tail -40 $(TB_BUILD)/top/build.log; exit 1; }
+
+tb-top: $(TB_TOP)
+
+test-short: $(TB_SELF) $(TB_TOP) ## self-checking top-level test for CI
+	$(TB_TOP) --selftest $(TB_SELF) --jobs $(TB_JOBS) --timeout $(TB_SHORT_TIMEOUT) \
+	  --log $(TB_BUILD)/short $(TB_SHORT_CASES)
+
+test-long: $(TB_SELF) $(TB_TOP) ## long form of the top-level test, outside CI
+	$(TB_TOP) --selftest $(TB_SELF) --jobs $(TB_JOBS) --timeout $(TB_LONG_TIMEOUT) \
+	  --log $(TB_BUILD)/long $(TB_SHORT_CASES) $(TB_LONG_CASES)
+
+# A copy of the framer that flips bit 8 of slot 5 in every frame. The scenario must fail on it.
+TB_PLANTED := $(TB_BUILD)/planted
+TB_PLANTED_FRAMER := $(TB_PLANTED)/rtl/framer.sv
+
+test-tb-planted: $(TB_SELF) ## a planted slot bit error in a copy of the framer must be caught
+	mkdir -p $(TB_PLANTED)/rtl
+	sed 's/frame_slots\[s\] <= next_slots\[s\];/frame_slots[s] <= next_slots[s] ^ (s == 5 ? 30'"'"'h100 : 30'"'"'h0);/' \
+	  rtl/framer/framer.sv > $(TB_PLANTED_FRAMER)
+	! cmp -s rtl/framer/framer.sv $(TB_PLANTED_FRAMER)
+	$(MAKE) tb-top TB_BUILD=$(TB_PLANTED) \
+	  TB_RTL_SOURCES="$(patsubst rtl/framer/framer.sv,$(TB_PLANTED_FRAMER),$(TB_RTL_SOURCES))"
+	code=0; $(TB_PLANTED)/top/Vtb_top --jobs 1 --timeout $(TB_SHORT_TIMEOUT) --log $(TB_PLANTED)/log \
+	  tests/cases/top/short/even_k_port.scn || code=$$?; \
+	grep -q "FAIL link frame" $(TB_PLANTED)/log/even_k_port.log && test $$code -eq 1
+	@echo "planted framer fault caught"
