@@ -15,7 +15,8 @@ JOBS ?= 8
 
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
-SEED ?= 1                 # committed seed of the release place and route
+# committed seed of the release place and route
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 
 RTL_SOURCES := $(shell cat rtl/sources.f)
@@ -48,7 +49,7 @@ lint-slang:
 # checkout is laid anew each session while build/ is kept.
 define content_stamp
 	mkdir -p $(@D)
-	cat $^ | sha256sum > $@.new
+	cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 endef

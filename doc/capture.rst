@@ -151,7 +151,9 @@ We define ``D_CAP`` as the time from the rising ADC clock edge at the pins that 
 ``x[64F + 2t]`` to the core clock edge that starts cycle ``t`` of frame ``F``, in which the
 sample is on lane 0 of ``band_sample``. In the unit testbench, with the behavioural primitive
 models, ``D_CAP`` lies between 15.5 and 17.0 core cycles (129 to 142 ns), depending on the
-board phase of the ADC clock. For one board and one calibrated phase it is fixed: the
+board phase of the ADC clock. The top-level testbench, which counts to the edge that starts
+the cycle as defined here, measures 14.9 to 15.3 core cycles over the phases that lock, and the
+unit testbench counts one edge later. For one board and one calibrated phase it is fixed: the
 testbench checks that it does not move by more than 0.1 ns across clock losses, core resets,
 board resets and 2.6 ns of drift. The delay on silicon is this figure plus the routed
 differences between the data and clock paths, which training absorbs.

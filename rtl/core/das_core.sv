@@ -1,5 +1,7 @@
 // Core datapath: two channelizers and transform units feeding four reassembly units and framers
-module das_core import das_pkg::*; (
+module das_core import das_pkg::*; #(
+  parameter int PPS_SECOND = 120_000_000
+) (
   input  logic clk,
   input  logic rst,
   input  logic pps,
@@ -18,7 +20,7 @@ module das_core import das_pkg::*; (
   xform_stream_t [N_BANDS-1:0] xf;
   slot_stream_t [N_PORTS-1:0] slots;
 
-  frame_timer timer (
+  frame_timer #(.SECOND(PPS_SECOND)) timer (
     .clk, .rst, .pps, .pps_offset, .align_request,
     .grid, .pps_alarm, .aligned()
   );

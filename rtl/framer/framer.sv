@@ -61,17 +61,22 @@ module framer import das_pkg::*; #(
       map_changed <= plan_map != map;
     end
 
+  // A frame alignment restarts the count, and the map in force then counts from frame 0.
+  wire realigned = frame_start && grid.frame == '0;
+
   always_ff @(posedge clk)
     if (rst)
       switch_frame <= '0;
-    else if (frame_start && map_changed)
+    else if (frame_start && (map_changed || realigned))
       switch_frame <= grid.frame[15:0];
 
   // slot buffers
   logic [N_SLOTS-1:0][29:0] next_slots, frame_slots;
 
   always_ff @(posedge clk)
-    if (slot.valid && !rst)
+    if (rst)
+      next_slots <= '0;
+    else if (slot.valid)
       next_slots[slot.slot] <= slot.data;
 
   always_ff @(posedge clk)
@@ -102,7 +107,7 @@ module framer import das_pkg::*; #(
     else if ((frame_start && message_word == 4'd0) || after_reset) begin
       message <= '0;
       message[0] <= {MESSAGE_START, 2'd0, map.version, 8'd0};
-      message[1] <= map_changed ? grid.frame[15:0] : switch_frame;
+      message[1] <= map_changed || realigned ? grid.frame[15:0] : switch_frame;
       for (int w = 0; w < 5; w++)
         message[2 + w] <= map.entries[79 - 16*w -: 16];
       message[7] <= map.fresh;

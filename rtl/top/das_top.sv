@@ -1,5 +1,8 @@
 // Downlink image top level: clocks, resets, ADC capture, link serializers, core and host bus
-module das_top import das_pkg::*; (
+module das_top import das_pkg::*; #(
+  // core cycles between PPS pulses; simulations of many seconds may shorten it
+  parameter int PPS_SECOND = 120_000_000
+) (
   input  logic ref_clk,
   input  logic rst_n,
 
@@ -134,7 +137,7 @@ module das_top import das_pkg::*; (
   logic [N_BANDS-1:0][2:0] adc_phase;
   logic qspi_drive;
 
-  das_core core (
+  das_core #(.PPS_SECOND(PPS_SECOND)) core (
     .clk(core_clk), .rst(core_rst), .pps,
     .grid, .band_valid, .band_sample, .plan, .pps_offset, .align_request,
     .pps_alarm, .link_word
