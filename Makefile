@@ -64,8 +64,11 @@ $(BUILD)/synth/das_top.json: $(BUILD)/synth/inputs.sha
 
 synth: $(BUILD)/synth/das_top.json ## synthesize das_top with synth_ecp5
 
-check-lpf: $(BUILD)/synth/das_top.json ## every top-level port has its pin and IO_TYPE
-	$(PYTHON) tools/check_lpf.py --lpf constr/das.lpf --netlist $(BUILD)/synth/das_top.json
+# the port list does not depend on the LPF, so a copy of the tree may check against another netlist
+NETLIST ?= $(BUILD)/synth/das_top.json
+
+check-lpf: $(NETLIST) ## every top-level port has its pin and IO_TYPE
+	$(PYTHON) tools/check_lpf.py --lpf constr/das.lpf --netlist $(NETLIST)
 
 pack: $(BUILD)/synth/das_top.json check-lpf ## pack the netlist against the real LPF
 	mkdir -p $(BUILD)/pack

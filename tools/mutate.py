@@ -193,8 +193,10 @@ def run_one(row, build, timeout):
     log_path = os.path.join(root, "check.log")
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(["make", "-C", root, row["check"], "BUILD=build"],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            command = ["make", "-C", root, row["check"], "BUILD=build"]
+            if row["check"] == "check-lpf":
+                command.append("NETLIST=" + os.path.abspath(os.path.join(build, "synth", "das_top.json")))
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         return row, f"time-out of {row['check']}", False
     if result.returncode == 0:

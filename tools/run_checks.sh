@@ -38,8 +38,8 @@ for check in lint check-generated model-test test-tb-self $UNITS; do
 done
 wait "${functional[@]}"
 run test-short make test-short
-run mutate make mutate
 wait $implementation
+run mutate make mutate
 
 passed=0
 failed=0
