@@ -1,0 +1,351 @@
+// Unit test of band_xform against the bit-exact model's condition() and transform()
+#include "Vband_xform.h"
+#include "das_model.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <map>
+#include <random>
+#include <string>
+#include <tuple>
+#include <vector>
+
+namespace {
+
+constexpr int T_C = 48;          // the latest channel stream the schedule allows
+constexpr int T_V = das::T_V;
+
+template <typename W>
+void set_bits(W& word, int low, int width, uint64_t value)
+{
+    for (int b = 0; b < width; b++) {
+        const int bit = low + b;
+        const uint32_t mask = 1u << (bit % 32);
+        if ((value >> b) & 1)
+            word[bit / 32] |= mask;
+        else
+            word[bit / 32] &= ~mask;
+    }
+}
+
+template <typename W>
+uint64_t get_bits(const W& word, int low, int width)
+{
+    uint64_t value = 0;
+    for (int b = 0; b < width; b++)
+        value |= uint64_t((word[(low + b) / 32] >> ((low + b) % 32)) & 1) << b;
+    return value;
+}
+
+int32_t sign18(uint64_t v)
+{
+    const int32_t x = int32_t(v & 0x3ffff);
+    return x & 0x20000 ? x - 0x40000 : x;
+}
+
+struct Expected {
+    int context, index, block;
+    das::cplx value;
+};
+
+struct Subband { bool enable; int first, width; };
+using BandPlan = std::array<Subband, 8>;
+
+std::string describe(const BandPlan& plan)
+{
+    std::string text;
+    for (int s = 0; s < 8; s++)
+        if (plan[s].enable)
+            text += " s" + std::to_string(s) + ":" + std::to_string(plan[s].first) + "+" + std::to_string(plan[s].width);
+    return text;
+}
+
+// widths laid out from a start channel with the given gaps, sub-band indices shuffled
+BandPlan layout(const std::vector<int>& widths, std::mt19937& rng, bool gaps, bool shuffle)
+{
+    BandPlan plan{};
+    for (auto& s : plan)
+        s = { false, int(rng() % 32), int(rng() % 16) + 1 };   // disabled entries hold junk
+    int used = 0;
+    for (int w : widths)
+        used += w;
+    int spare = 32 - used;
+    std::vector<int> index(8);
+    for (int s = 0; s < 8; s++)
+        index[s] = s;
+    if (shuffle)
+        std::shuffle(index.begin(), index.end(), rng);
+    int c = 0;
+    for (size_t i = 0; i < widths.size(); i++) {
+        if (gaps && spare > 0) {
+            const int gap = int(rng() % (spare + 1));
+            c += gap;
+            spare -= gap;
+        }
+        plan[index[i]] = { true, c, widths[i] };
+        c += widths[i];
+    }
+    return plan;
+}
+
+std::vector<int> random_widths(std::mt19937& rng)
+{
+    std::vector<int> widths;
+    int left = 32;
+    const int count = int(rng() % 8) + 1;
+    for (int i = 0; i < count && left > 0; i++) {
+        const int w = int(rng() % std::min(16, left)) + 1;
+        widths.push_back(w);
+        left -= w;
+    }
+    std::shuffle(widths.begin(), widths.end(), rng);
+    return widths;
+}
+
+}
+
+int main(int argc, char** argv)
+{
+    Verilated::commandArgs(argc, argv);
+    int band = 0;
+    uint32_t seed = 1;
+    int blocks_per_plan = 24;
+    for (int i = 1; i < argc; i++) {
+        const std::string arg = argv[i];
+        if (arg == "--band" && i + 1 < argc)
+            band = std::atoi(argv[++i]);
+        else if (arg == "--seed" && i + 1 < argc)
+            seed = uint32_t(std::atoi(argv[++i]));
+        else if (arg == "--blocks" && i + 1 < argc)
+            blocks_per_plan = std::atoi(argv[++i]);
+    }
+    std::mt19937 rng(seed);
+
+    // plans in order: every k alone, the named worst partitions, the engine's
+    // longest stages, then random partitions
+    std::vector<BandPlan> plans;
+    std::vector<std::string> names;
+    for (int k = 1; k <= 16; k++) {
+        plans.push_back(layout({ k }, rng, true, true));
+        names.push_back("k=" + std::to_string(k));
+    }
+    const std::vector<std::vector<int>> named = {
+        { 11, 11, 10 }, { 13, 13, 6 }, { 7, 7, 7, 7, 4 }, { 16, 16 },
+        { 16, 10, 1, 1, 1, 1, 1, 1 }, { 15, 15, 2 }, { 11, 11, 2, 2, 2, 2, 2 }, { 3, 3, 3, 3, 3, 3, 3, 11 },
+        { 1, 1, 1, 1, 1, 1, 1, 1 }, { 2, 2, 2, 2, 2, 2, 2, 2 }, { 15, 11, 1, 1, 1, 1, 1, 1 },
+    };
+    for (const auto& w : named) {
+        plans.push_back(layout(w, rng, false, true));
+        std::string n = "partition";
+        for (int x : w)
+            n += " " + std::to_string(x);
+        names.push_back(n);
+    }
+    for (int i = 0; i < 24; i++) {
+        plans.push_back(layout(random_widths(rng), rng, true, true));
+        names.push_back("random " + std::to_string(i));
+    }
+
+    // channel order in the stream: a fixed shuffle of the 32 channels over 16 cycles and 2 lanes
+    std::vector<int> order(32);
+    for (int c = 0; c < 32; c++)
+        order[c] = c;
+    std::shuffle(order.begin(), order.end(), rng);
+
+    Vband_xform dut;
+    dut.band = band;
+    dut.rst = 1;
+    dut.clk = 0;
+    for (int i = 0; i < 4; i++) {
+        dut.clk = 0;
+        dut.eval();
+        dut.clk = 1;
+        dut.eval();
+    }
+    dut.rst = 0;
+
+    // each plan is in force for a whole number of frames, switched at cycle 0 of a frame
+    const int frames_per_plan = (blocks_per_plan + 1) / 2;
+    const int total_frames = frames_per_plan * int(plans.size()) + 8;
+    const long cycles = 32L * total_frames;
+
+    std::vector<std::array<das::cplx, 32>> x;   // X_m for every block sent
+    std::map<std::tuple<int, int, int>, std::vector<std::pair<int, das::cplx>>> pending;
+    std::map<int, int> block_plan;
+    std::vector<int> plan_at_cycle_block;
+    long errors = 0, checked = 0, expected_total = 0, latest = 0;
+    int tone_rate[32];
+    for (int c = 0; c < 32; c++)
+        tone_rate[c] = int(rng() % 997);
+    // the expected outputs of block m, keyed by (context, index, m mod 16)
+    std::map<std::tuple<int, int, int>, std::pair<long, das::cplx>> expect;
+
+    auto plan_of_cycle = [&](long n) { return int(std::min<long>(n / 32 / frames_per_plan, long(plans.size()) - 1)); };
+
+    auto apply_plan = [&](int p) {
+        for (int c = 0; c < 16; c++) {
+            const bool own = c / 8 == band;
+            const Subband s = own ? plans[p][c % 8] : Subband{ bool(rng() & 1), int(rng() % 32), int(rng() % 16) + 1 };
+            const int low = 384 + 11 * c;
+            set_bits(dut.plan, low + 10, 1, s.enable);
+            set_bits(dut.plan, low + 5, 5, uint64_t(s.first));
+            set_bits(dut.plan, low, 5, uint64_t(s.width & 31));
+        }
+    };
+
+    auto make_block = [&](int m) {
+        std::array<das::cplx, 32> v{};
+        const int mode = (m / 7) % 3;
+        for (int c = 0; c < 32; c++) {
+            if (mode == 0) {
+                v[c] = { int32_t(rng() % 262144) - 131072, int32_t(rng() % 262144) - 131072 };
+            }
+            else if (mode == 1) {
+                const double phase = 2 * 3.14159265358979 * tone_rate[c] * m / 997.0;
+                v[c] = { int32_t(std::lround(131071 * std::cos(phase))), int32_t(std::lround(131071 * std::sin(phase))) };
+            }
+            else {
+                // full-scale corners, where every saturation shows
+                const int32_t corners[4] = { -131072, 131071, -131071, 0 };
+                v[c] = { corners[rng() % 4], corners[rng() % 4] };
+            }
+        }
+        return v;
+    };
+
+    auto predict = [&](int m, int p) {
+        const BandPlan& plan = plans[p];
+        for (int s = 0; s < 8; s++) {
+            if (!plan[s].enable)
+                continue;
+            const int k = plan[s].width, c0 = plan[s].first;
+            das::cplx w[16], V[16];
+            for (int i = 0; i < k; i++) {
+                const int c = c0 + i;
+                const int taps = das::tables().n_e;
+                std::vector<das::cplx> hist(size_t(taps), das::cplx{ 0, 0 });
+                for (int t = 0; t < taps && t <= m; t++)
+                    hist[size_t(t)] = x[size_t(m - t)][c];
+                das::EdgeKind kind = das::EdgeKind::interior;
+                if (k == 1)
+                    kind = das::EdgeKind::one;
+                else if (i == 0)
+                    kind = das::EdgeKind::lower;
+                else if (i == k - 1)
+                    kind = das::EdgeKind::upper;
+                w[i] = das::condition(hist.data(), kind);
+            }
+            das::transform(k, w, V);
+            for (int r = 0; r < k; r++) {
+                const auto key = std::make_tuple(8 * band + s, r, m % 16);
+                if (expect.count(key)) {
+                    std::printf("FAIL: block %d context %d index %d still expected from an older block\n", m, 8 * band + s, r);
+                    errors++;
+                }
+                expect[key] = { long(m), V[r] };
+                expected_total++;
+            }
+        }
+    };
+
+    int last_plan = -1;
+    int next_block = 0;
+    for (long n = 0; n < cycles; n++) {
+        dut.grid = (uint64_t(n / 32) << 5) | uint64_t(n % 32);
+        const int p = plan_of_cycle(n);
+        if (p != last_plan) {
+            apply_plan(p);
+            last_plan = p;
+        }
+
+        // channel stream of block m in cycles 16m + T_C .. + 15
+        const long rel = n - T_C;
+        const long last_block = (cycles - 200 - T_C) / 16;
+        const bool streaming = rel >= 0 && rel / 16 < last_block;
+        if (streaming) {
+            const int m = int(rel / 16), beat = int(rel % 16);
+            if (beat == 0) {
+                if (m != next_block) {
+                    std::printf("FAIL: block sequence\n");
+                    return 1;
+                }
+                x.push_back(make_block(m));
+                block_plan[m] = p;
+                predict(m, p);
+                next_block++;
+            }
+            set_bits(dut.chan, 86, 1, 1);
+            set_bits(dut.chan, 82, 4, uint64_t(m % 16));
+            for (int l = 0; l < 2; l++) {
+                const int c = order[size_t(2 * beat + l)];
+                set_bits(dut.chan, 72 + 5 * l, 5, uint64_t(c));
+                const das::cplx v = x[size_t(m)][c];
+                set_bits(dut.chan, 36 * l + 18, 18, uint64_t(uint32_t(v.re) & 0x3ffff));
+                set_bits(dut.chan, 36 * l, 18, uint64_t(uint32_t(v.im) & 0x3ffff));
+            }
+        }
+        else {
+            set_bits(dut.chan, 86, 1, 0);
+        }
+
+        dut.clk = 0;
+        dut.eval();
+        dut.clk = 1;
+        dut.eval();
+
+        // outputs after this edge are delivered in cycle n + 1
+        const uint64_t valid = get_bits(dut.xf, 96, 2);
+        for (int l = 0; l < 2; l++) {
+            if (!((valid >> l) & 1))
+                continue;
+            const int context = int(get_bits(dut.xf, 88 + 4 * l, 4));
+            const int index = int(get_bits(dut.xf, 80 + 4 * l, 4));
+            const int block = int(get_bits(dut.xf, 72 + 4 * l, 4));
+            const das::cplx got = { sign18(get_bits(dut.xf, 36 * l + 18, 18)), sign18(get_bits(dut.xf, 36 * l, 18)) };
+            const auto key = std::make_tuple(context, index, block);
+            checked++;
+            if ((index + block) % 2 != l) {
+                std::printf("FAIL: cycle %ld lane %d carries context %d index %d block %d\n", n + 1, l, context, index, block);
+                errors++;
+            }
+            auto it = expect.find(key);
+            if (it == expect.end()) {
+                std::printf("FAIL: cycle %ld lane %d unexpected context %d index %d block %d (%s in force, plan%s)\n", n + 1, l,
+                            context, index, block, names[size_t(p)].c_str(), describe(plans[size_t(p)]).c_str());
+                errors++;
+                continue;
+            }
+            const long m = it->second.first;
+            const das::cplx want = it->second.second;
+            if (got.re != want.re || got.im != want.im) {
+                if (errors < 20)
+                    std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] = %d%+dj, model %d%+dj\n", m,
+                                names[size_t(block_plan[int(m)])].c_str(), describe(plans[size_t(block_plan[int(m)])]).c_str(),
+                                context, index, got.re, got.im, want.re, want.im);
+                errors++;
+            }
+            latest = std::max(latest, n + 1 - 16 * m);
+            if (n + 1 >= 16 * m + T_V) {
+                std::printf("FAIL: block %ld context %d V[%d] delivered in cycle %ld, after 16m + T_V\n", m, context, index, n + 1);
+                errors++;
+            }
+            expect.erase(it);
+        }
+        if (errors > 200)
+            break;
+    }
+    for (const auto& [key, value] : expect) {
+        if (errors < 220)
+            std::printf("FAIL: block %ld context %d V[%d] never delivered\n", value.first, std::get<0>(key), std::get<1>(key));
+        errors++;
+    }
+    std::printf("xform_tb: band %d, %d blocks, %zu plans, %ld values checked of %ld expected, latest V_m in cycle "
+                "16m + %ld (T_C = %d, T_V = %d), %ld errors\n", band, next_block, plans.size(), checked, expected_total,
+                latest, T_C, T_V, errors);
+    return errors == 0 && checked == expected_total && checked > 0 ? 0 : 1;
+}
