@@ -14,8 +14,8 @@ namespace das::xform {
 constexpr int K_MAX = 16;
 constexpr int M_MAX = 28;
 constexpr int M[K_MAX + 1] = { 0, 1, 2, 4, 4, 7, 8, 10, 8, 13, 14, 23, 16, 22, 20, 28, 16 };
-constexpr int SA[K_MAX + 1] = { 0, 0, 1, 2, 1, 3, 3, 3, 2, 4, 4, 4, 3, 4, 4, 4, 3 };
-constexpr int SC[K_MAX + 1] = { 0, 0, 0, 0, 2, 0, 0, 1, 2, 0, 0, 0, 1, 1, 1, 1, 2 };
+constexpr int SA[K_MAX + 1] = { 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0 };
+constexpr int SC[K_MAX + 1] = { 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0 };
 
 constexpr int A_OFFSET[K_MAX + 1] = { 0, 0, 1, 5, 17, 33, 68, 116, 186, 250, 367, 507, 760, 952, 1238, 1518, 1938 };
 constexpr int A_WORDS = 2194;

@@ -19,16 +19,10 @@ int main(int argc, char** argv)
         const das::Xform& x = das::tables().xform[k];
         const double scale = std::ldexp(1.0, -(x.sa + x.sc));
 
-        // largest input that keeps every pre-addition inside 18 bits
-        int row_weight = 1;
-        for (int i = 0; i < x.m; i++) {
-            int weight = 0;
-            for (int c = 0; c < k; c++)
-                weight += x.a[size_t(i) * k + c].re != 0 || x.a[size_t(i) * k + c].im != 0;
-            row_weight = std::max(row_weight, weight);
-        }
-        const int level = int(std::min(131000.0, 0.7 * 131072.0 * std::ldexp(1.0, x.sa) / row_weight));
-        const double a_max = std::sqrt(2.0) * level * row_weight * std::ldexp(1.0, -x.sa);
+        // Inputs within the transform's scaling bound, the sum over c of |re| + |im| at most
+        // 2^16 (gen/xformgen.py, INPUT_L1), reached when every part is at its level.
+        const int level = 65536 / (2 * k);
+        const double a_max = std::sqrt(2.0) * 65536.0 * std::ldexp(1.0, -x.sa);
 
         // error bound per output from the rounding after A, D and C
         std::vector<double> p_error(x.m);

@@ -18,7 +18,7 @@ package das_coef_pkg;
   localparam logic [N_E*18-1:0] EO_IM = {18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000};
 
   localparam int B = 8;
-  localparam int S_G = 13;
+  localparam int S_G = 18;
   localparam int G_WORDS = 1088;
   localparam logic [17*16-1:0] G_OFFSET = {16'h03c0, 16'h0348, 16'h02d8, 16'h0270, 16'h0210, 16'h01b8, 16'h0168, 16'h0120, 16'h00e0, 16'h00a8, 16'h0078, 16'h0050, 16'h0030, 16'h0018, 16'h0008, 16'h0000, 16'h0000};
 

@@ -9,8 +9,8 @@ package das_xform_pkg;
 
   // flat vectors with the entry of size k in bits [w*k +: w], index 0 unused
   localparam logic [17*8-1:0] XF_M = {8'h10, 8'h1c, 8'h14, 8'h16, 8'h10, 8'h17, 8'h0e, 8'h0d, 8'h08, 8'h0a, 8'h08, 8'h07, 8'h04, 8'h04, 8'h02, 8'h01, 8'h00};
-  localparam logic [17*4-1:0] XF_SA = {4'h3, 4'h4, 4'h4, 4'h4, 4'h3, 4'h4, 4'h4, 4'h4, 4'h2, 4'h3, 4'h3, 4'h3, 4'h1, 4'h2, 4'h1, 4'h0, 4'h0};
-  localparam logic [17*4-1:0] XF_SC = {4'h2, 4'h1, 4'h1, 4'h1, 4'h1, 4'h0, 4'h0, 4'h0, 4'h2, 4'h1, 4'h0, 4'h0, 4'h2, 4'h0, 4'h0, 4'h0, 4'h0};
+  localparam logic [17*4-1:0] XF_SA = {4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0};
+  localparam logic [17*4-1:0] XF_SC = {4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0, 4'h0};
   localparam logic [17*16-1:0] XF_A_OFFSET = {16'h0792, 16'h05ee, 16'h04d6, 16'h03b8, 16'h02f8, 16'h01fb, 16'h016f, 16'h00fa, 16'h00ba, 16'h0074, 16'h0044, 16'h0021, 16'h0011, 16'h0005, 16'h0001, 16'h0000, 16'h0000};
   localparam logic [17*16-1:0] XF_C_OFFSET = {16'h0792, 16'h05ee, 16'h04d6, 16'h03b8, 16'h02f8, 16'h01fb, 16'h016f, 16'h00fa, 16'h00ba, 16'h0074, 16'h0044, 16'h0021, 16'h0011, 16'h0005, 16'h0001, 16'h0000, 16'h0000};
   localparam logic [17*16-1:0] XF_D_OFFSET = {16'h00b4, 16'h0098, 16'h0084, 16'h006e, 16'h005e, 16'h0047, 16'h0039, 16'h002c, 16'h0024, 16'h001a, 16'h0012, 16'h000b, 16'h0007, 16'h0003, 16'h0001, 16'h0000, 16'h0000};

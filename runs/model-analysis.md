@@ -92,3 +92,24 @@ in floating point (`python3 gen/coefgen.py --optimize --span 8 --edge-taps 11 --
 of rejection at k = 1, images of -68.2 dB at k = 3 and 0.099 dB of ripple, so it was dropped.
 
 Not checked: there is one tone per band in every run, so two-tone intermodulation was not measured.
+
+## The transform rescaled for real-signal inputs, every case passes
+
+The transform's shifts were chosen for every input part at full scale at once, a load that a real
+ADC signal cannot produce: a full-scale sine gives a sum of |re| + |im| over the channel values of
+44,531 on a channel centre and under 63,000 split over two channels on a seam. `gen/xformgen.py` now
+scales for inputs whose sum of |re| + |im| is at most 2^16 (INPUT_L1), which gives SA = SC = 0 for
+every k. Broadband noise at full scale can exceed that bound and then saturates in the transform,
+as it would at the ADC. The tables were regenerated (`python3 gen/xformgen.py`, then
+`python3 gen/coefgen.py`, which folds the shifts into G_k) and `make analysis` was run again.
+
+| Worst over all cases | Shifts for full scale on every input | Shifts for real-signal inputs | Target |
+|---|---|---|---|
+| rejection | -66.01 dB (k = 13) | -70.38 dB (k = 1) | -70 dB |
+| image of a passband tone | -62.43 dB (k = 13) | -73.47 dB (k = 3, 6, 26 to 31) | -70 dB |
+| ripple, peak to peak | 0.0598 dB | 0.0598 dB | 0.1 dB |
+| delay of every sub-band | 545.000 samples | 545.000 samples | equal |
+| rounding noise | -64.54 dB (k = 13) | -81.28 dB (k = 2) | -70 dB |
+
+Every case of `build/analysis/report.md` passes, and the driver exits 0 ("Result: every case passes").
+The margin at k = 1 is 0.38 dB. Intermodulation between several tones was not measured.
