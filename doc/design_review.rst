@@ -24,30 +24,34 @@ First review
        needs 10 multipliers per reassembly unit. A per-context rotator coefficient cannot remove the
        half-channel offset, which steps every sample.
      - high
-     - The synthesis span B is fixed in the model (``B`` in ``rtl/gen/das_coef_pkg.sv``) and a unit is
-       budgeted at B + 2 multipliers. The rotator reads a table of period 2k per ``k``.
-     - ``make analysis`` (``runs/model-analysis.md``), synthesis utilization (``runs/``),
-       top-level scenario with a port of even-k containers
+     - The synthesis span B is fixed in the model at 8 (B = 6 missed the images) and a unit takes
+       B + 2 = 10 multipliers. The rotator reads a table of period 2k per ``k``.
+     - ``make analysis`` (``runs/model-analysis.md``: B = 6 missed the image figure, B = 8 meets
+       every figure, so a unit takes 10 multipliers), ``runs/ooc-reasm.md``, top-level scenario
+       ``even_k_port``
    * - 2
      - For odd k a block lasts k/2 output periods, so coefficients sampled at kΔ misplace every other
        block by 44 ns (a -17 dBc spur for k = 3).
      - high
      - The prototype is sampled at 2kΔ and the phase ``2n mod k`` selects the coefficient set. With the
        heterodyne referenced to absolute time no sign term is needed.
-     - ``make analysis`` tone sweeps for every k, top-level scenarios with k = 1, 3 and 13
+     - ``make analysis`` tone sweeps for every k, ``make test-reasm`` (every k), top-level
+       scenario ``odd_k`` (k = 1, 3 and 13)
    * - 3
      - Rader on a two-value-per-cycle engine cannot keep up with 11 + 11 + 10 (25 cycles of 16) or
        7 + 7 + 7 + 7 + 4.
      - high
      - Fast bilinear algorithms for every k (Winograd for 7, 11 and 13, prime factor mapping for the
        composites) on one engine with 8 multipliers per band.
-     - ``gen/xformgen.py`` budget table, ``make test-xform``, top-level partition scenarios
+     - ``gen/xformgen.py`` budget table (all 19,237 partitions within 128 products, worst 100),
+       ``make test-xform``, top-level scenarios ``partition_11_11_10`` and ``partition_7x4_16``
    * - 4
      - PPS jitter re-places frame 0 every second, giving 31- or 33-cycle frames and a latency step.
      - high
      - Align once, then free-run. Each PPS is checked in a ±2-cycle window with an alarm. Offsets apply
        at the next alignment.
-     - ``make test-timing``, top-level PPS scenario
+     - ``make test-timing`` (±1 cycle jitter, missing PPS, offset write), top-level scenario
+       ``pps_free_run`` (the ±2-cycle window alarm is checked in the unit test only)
    * - 5
      - A defragmentation swaps two containers at frame F while reassembly computes frame F under the
        old map, so two unchanged sub-bands lose a frame.
@@ -58,13 +62,15 @@ First review
      - After an odd number of QSPI accesses a core reset alone makes the core see a false request.
      - high
      - The receiver loads its last-seen flop from the synchronized sender level on release.
-     - ``make model`` (toggle handshake), host reset scenario (not run yet)
+     - ``make model`` (toggle model), ``make test-io`` (training request around a reset),
+       ``make test-host``, top-level scenario ``resets``
    * - 7
      - At rejoin the phase reading falls in a neighbouring quarter and the band never rejoins, or
        rejoins one sample off.
      - medium
      - Phase measured to an eighth of a period, nearest candidate taken, at most one slip.
-     - ``make test-io`` relock cases (see ``doc/capture.rst``)
+     - ``make test-io`` (two phases, a relock at the same phase), ``tb/unit/io/phase_sweep.sh``
+       (16 board phases with drift); a relock sweep at the top level is not run yet
    * - 8
      - A new sub-band beside a strong carrier is unmuted before its edge filter has filled.
      - medium
@@ -76,13 +82,14 @@ First review
      - medium
      - The transform stream puts ``r + m`` even on lane 0 and odd on lane 1, so the reads of one output
        split evenly over two lane memories, each replicated once for read ports.
-     - OOC utilization in ``runs/ooc-reasm.md``, top-level scenario with a port fed from one band
+     - ``runs/ooc-reasm.md`` (13 EBRs per unit, three over the plan), top-level scenario
+       ``one_band_ports``
    * - 10
      - The SCK reset is released on SCK edges that exist only in a transfer, and the SCK insertion
        delay eats the 10 ns read half-period.
      - medium
      - The SCK logic is cleared while CS# is high. Read data are launched a whole SCK period ahead.
-     - QSPI budget in ``doc/specification.rst`` (assumed figures), host scenarios (not run yet)
+     - QSPI budget in ``doc/specification.rst`` (assumed figures), ``make test-host``
 
 Second review
 -------------
@@ -102,30 +109,32 @@ Second review
      - high
      - The next map is repeated over several superframes, the active map is sent continuously after
        the switch, CW0 carries the map version, and the remote mutes while it lacks that version.
-     - ``make model`` (``doc/protocol.rst``)
+     - ``make model`` (``doc/protocol.rst``, model ``plan_switch``); the remote depacker of the
+       top-level testbench does not yet follow the horizon rule
    * - 12
      - A phase reading one quarter off on a quarter border makes both relock candidates acceptable.
      - high
      - Eighth-period phase measurement and the nearer candidate.
-     - ``make test-io`` (see ``doc/capture.rst``)
+     - ``make test-io`` and ``tb/unit/io/phase_sweep.sh`` (phases on eighth borders)
    * - 13
      - At first lock chance decides each ADC's half-period phase, so the two bands can differ by one
        sample of latency.
      - high
      - A calibrated target phase per ADC, written by the host before first lock, with the same slip
        rule at first lock and after every reset.
-     - ``make test-io`` (see ``doc/capture.rst``)
+     - ``make test-io`` (calibrated target phase at first lock and after resets)
    * - 14
      - Resetting only the sender of a toggle handshake clears its toggle and creates a false request.
      - high
      - Request toggles and their operands are left out of every domain reset and of the CS# clear.
-     - ``make model`` (toggle handshake), ``rtl/host/host_if.sv``
+     - ``make model`` (model ``toggle``), ``make test-host``, ``make test-io``
    * - 15
      - The later power limiter needs a ninth multiplier in an 8-multiplier reassembly unit, more than
        the permitted tenth.
      - medium
      - The rotator uses three products, which frees one product per output now.
-     - OOC utilization in ``runs/ooc-reasm.md``
+     - ``runs/ooc-reasm.md`` (10 multipliers for 19 products per output at B = 8, one product
+       per output left for the limiter, which keeps within a tenth of 10)
    * - 16
      - A capture of a container wider than the HyperRAM's sustained rate overruns with unmarked gaps.
      - medium

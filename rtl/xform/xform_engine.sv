@@ -66,6 +66,8 @@ module xform_engine import das_pkg::*, das_xform_pkg::*, xform_pkg::*; #(
   localparam logic [(K_MAX+1)*8-1:0] C_CYCLES = widen(XF_C_CYCLES);
   localparam logic [(K_MAX+1)*8-1:0] SHIFT_A = widen(XF_SA);
   localparam logic [(K_MAX+1)*8-1:0] SHIFT_C = widen(XF_SC);
+  localparam int SHIFT_A2 = int'(XF_SA[4 * 2 +: 4]);
+  localparam int SHIFT_C2 = int'(XF_SC[4 * 2 +: 4]);
 
   logic [3*K_MAX*LANES-1:0] a_rom [XF_A_DEPTH];
   logic [38*LANES-1:0] d_rom [XF_A_DEPTH];
@@ -486,9 +488,12 @@ module xform_engine import das_pkg::*, das_xform_pkg::*, xform_pkg::*; #(
     end
     if (k == 5'd1)
       v_data[0] = {w0_re, w0_im};
+    // k = 2 is a sum and a difference (A), unit constants and an identity C
     if (k == 5'd2) begin
-      v_data[0] = {sat18(rnde(48'(w0_re) + 48'(w1_re), 1)), sat18(rnde(48'(w0_im) + 48'(w1_im), 1))};
-      v_data[1] = {sat18(rnde(48'(w0_re) - 48'(w1_re), 1)), sat18(rnde(48'(w0_im) - 48'(w1_im), 1))};
+      v_data[0] = {sat18(rnde(48'(sat18(rnde(48'(w0_re) + 48'(w1_re), SHIFT_A2))), SHIFT_C2)),
+                   sat18(rnde(48'(sat18(rnde(48'(w0_im) + 48'(w1_im), SHIFT_A2))), SHIFT_C2))};
+      v_data[1] = {sat18(rnde(48'(sat18(rnde(48'(w0_re) - 48'(w1_re), SHIFT_A2))), SHIFT_C2)),
+                   sat18(rnde(48'(sat18(rnde(48'(w0_im) - 48'(w1_im), SHIFT_A2))), SHIFT_C2))};
     end
   end
 
