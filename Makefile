@@ -23,7 +23,7 @@ RTL_SOURCES := $(shell cat rtl/sources.f)
 SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
-.PHONY: FORCE all ci lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release \
+.PHONY: FORCE all ci fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release \
         check-lpf check-generated mutate mutants-draw units help
 
 all: synth
@@ -68,12 +68,15 @@ synth: $(BUILD)/synth/das_top.json ## synthesize das_top with synth_ecp5
 NETLIST ?= $(BUILD)/synth/das_top.json
 
 check-lpf: $(NETLIST) ## every top-level port has its pin and IO_TYPE
-	$(PYTHON) tools/check_lpf.py --lpf constr/das.lpf --netlist $(NETLIST)
+	$(PYTHON) tools/check_lpf.py constr/das.lpf $(NETLIST)
 
 pack: $(BUILD)/synth/das_top.json check-lpf ## pack the netlist against the real LPF
 	mkdir -p $(BUILD)/pack
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf constr/das.lpf --pack-only \
-	  --log $(BUILD)/pack/nextpnr.log
+	  --log $(BUILD)/pack/nextpnr.log > /dev/null
+
+fit: pack ## the packed design needs no more of any resource than the device has
+	$(PYTHON) tools/check_fit.py $(BUILD)/pack/nextpnr.log
 
 # full-size place and route, one folder per seed
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf FORCE

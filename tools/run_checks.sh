@@ -22,8 +22,9 @@ run() {
   if [ "$(cat "$LOGS/synth.rc")" = 0 ]; then
     run check-lpf make check-lpf
     run pack make pack
+    run fit make fit
   else
-    for name in check-lpf pack; do
+    for name in check-lpf pack fit; do
       echo "not run: synthesis failed" > "$LOGS/$name.log"
       echo 1 > "$LOGS/$name.rc"
     done
