@@ -346,6 +346,10 @@ Design review row or requirement       Scenario                           State
 9, a port fed from one band            one_band_ports                     runnable
 10, QSPI reset                         resets (CS# cut)                   runnable
 11, lost next-map message              plan change scenarios              not yet runnable
+14, sender reset of a toggle           resets, and the unit tests         runnable
+                                       ``test-host`` and ``test-io``
+15, limiter budget                     none (resource count in            not a simulation
+                                       ``runs/ooc-reasm.md``)             case
 16, snapshot overflow                  none                               not yet runnable
 seam tones and 5 to 20 MHz carriers    every scenario, sweep, noise_wide  runnable
 latency identical, under 10 µs         every scenario (pin latency,       runnable
