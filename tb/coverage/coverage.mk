@@ -1,0 +1,57 @@
+# Verilator line coverage of the RTL under the long top-level scenarios, or under the unit
+# testbenches with COVERAGE_FROM=units, reported per file against the target
+
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+VERILATOR ?= verilator
+SIM_PRIMITIVES ?= $(wildcard sim/ecp5/*.sv)
+COVERAGE_FROM ?= top
+COVERAGE_TARGET ?= 90
+COVERAGE_BUILD := $(BUILD)/release/coverage/$(COVERAGE_FROM)
+COVERAGE_DATA := $(abspath $(COVERAGE_BUILD))/data
+COVERAGE_VERILATOR := COVERAGE_VERILATOR_TOOL=$(VERILATOR) $(abspath tb/coverage/verilator_coverage.sh)
+COVERAGE_IO_RTL := rtl/das_pkg.sv $(wildcard rtl/io/*.sv)
+COVERAGE_TIMEOUT ?= 7200
+
+.PHONY: coverage coverage-run-top coverage-run-units
+
+# The top-level harness runs each scenario in a child process, and every child writes its own
+# file when its model is freed. A failing scenario still leaves its counts, so the report is made
+# and the target fails after it.
+coverage-run-top:
+	rm -rf $(COVERAGE_DATA) && mkdir -p $(COVERAGE_DATA)
+	$(MAKE) tb-top $(COVERAGE_BUILD)/tb/selftest TB_BUILD=$(COVERAGE_BUILD)/tb TB_JOBS=$(TB_JOBS) \
+	  VERILATOR="$(COVERAGE_VERILATOR)"
+	code=0; COVERAGE_DIR=$(COVERAGE_DATA) $(COVERAGE_BUILD)/tb/top/Vtb_top --selftest $(COVERAGE_BUILD)/tb/selftest \
+	  --jobs $(TB_JOBS) --timeout $(COVERAGE_TIMEOUT) --log $(COVERAGE_BUILD)/log \
+	  $(sort $(wildcard tests/cases/top/long/*.scn)) || code=$$?; \
+	echo $$code > $(COVERAGE_DATA)/run.status
+
+# Unit runs: every unit testbench that has a make target, the host bus and the two I/O benches.
+# As above, a failing bench is reported after the coverage figures.
+coverage-run-units:
+	rm -rf $(COVERAGE_DATA) && mkdir -p $(COVERAGE_DATA)
+	code=0; COVERAGE_DIR=$(COVERAGE_DATA) $(MAKE) -k test-chan test-xform test-reasm test-framer test-timing \
+	  BUILD=$(COVERAGE_BUILD)/units VERILATOR="$(COVERAGE_VERILATOR)" || code=$$?; \
+	echo $$code > $(COVERAGE_DATA)/run.status
+	$(MAKE) -f tb/unit/host/host.mk $(COVERAGE_BUILD)/units/release/host/normal/Vtb_host \
+	  BUILD=$(COVERAGE_BUILD)/units VERILATOR="$(VERILATOR) --coverage-line"
+	$(COVERAGE_BUILD)/units/release/host/normal/Vtb_host +verilator+coverage+file+$(COVERAGE_DATA)/host.dat \
+	  > $(COVERAGE_BUILD)/host.txt || echo 1 > $(COVERAGE_DATA)/run.status
+	mkdir -p $(COVERAGE_BUILD)/io
+	for bench in tb_adc_capture tb_link_serializer; do \
+	  $(VERILATOR) --binary --timing --coverage-line -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $$bench -Mdir $(COVERAGE_BUILD)/io/$$bench $(SIM_PRIMITIVES) $(COVERAGE_IO_RTL) \
+	    tb/unit/io/$$bench.sv > $(COVERAGE_BUILD)/io/$$bench.log 2>&1 || { tail -20 $(COVERAGE_BUILD)/io/$$bench.log; exit 1; }; \
+	  timeout 1800 $(COVERAGE_BUILD)/io/$$bench/V$$bench +verilator+coverage+file+$(COVERAGE_DATA)/$$bench.dat \
+	    > $(COVERAGE_BUILD)/io/$$bench.txt 2>&1 || echo 1 > $(COVERAGE_DATA)/run.status; \
+	done
+
+coverage: coverage-run-$(COVERAGE_FROM) ## line coverage per RTL file, 90 % target
+	ls $(COVERAGE_DATA)/*.dat > /dev/null
+	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_DATA)/*.dat
+	code=0; $(PYTHON) tb/coverage/coverage_report.py $(COVERAGE_BUILD)/coverage.info --sources rtl/sources.f \
+	  --target $(COVERAGE_TARGET) > $(COVERAGE_BUILD)/report.md || code=$$?; \
+	cat $(COVERAGE_BUILD)/report.md; \
+	if [ "$$(cat $(COVERAGE_DATA)/run.status)" != 0 ]; then echo "a testbench run failed"; exit 1; fi; \
+	exit $$code

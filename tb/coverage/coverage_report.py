@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Line coverage per RTL file from a Verilator lcov file, against a target."""
+import argparse
+import os
+import re
+import sys
+
+
+def read_info(path, root):
+    files = {}
+    current = None
+    with open(path) as info:
+        for number, line in enumerate(info, 1):
+            line = line.strip()
+            if line.startswith("SF:"):
+                name = os.path.normpath(line[3:])
+                if os.path.isabs(name):
+                    name = os.path.relpath(name, root)
+                current = files.setdefault(name, {})
+            elif line.startswith("DA:"):
+                fields = line[3:].split(",")
+                if current is None or len(fields) < 2:
+                    sys.exit(f"{path}:{number}: DA line outside a file record")
+                lineno, count = int(fields[0]), int(fields[1])
+                current[lineno] = current.get(lineno, 0) + count
+            elif line in ("end_of_record", "TN:verilator_coverage") or line.startswith(("BRDA:", "BRF:", "BRH:", "TN:")):
+                pass
+            elif line:
+                sys.exit(f"{path}:{number}: unexpected line: {line}")
+    return files
+
+
+def has_statements(path):
+    """Packages and modules of continuous assignments and instances carry no line points."""
+    with open(path) as source:
+        text = re.sub(r"//.*", "", source.read())
+    return re.search(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b", text) is not None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("info")
+    parser.add_argument("--sources", required=True)
+    parser.add_argument("--target", type=float, default=90.0)
+    parser.add_argument("--root", default=os.getcwd())
+    args = parser.parse_args()
+
+    files = read_info(args.info, args.root)
+    if not files:
+        sys.exit(f"{args.info}: no coverage data")
+    with open(args.sources) as listing:
+        sources = [line.strip() for line in listing if line.strip()]
+
+    rows = []
+    missing = []
+    skipped = []
+    total_lines = total_hit = 0
+    for source in sources:
+        counts = files.get(os.path.normpath(source))
+        if not counts:
+            if has_statements(source):
+                missing.append(source)
+            else:
+                skipped.append(source)
+            continue
+        hit = sum(1 for count in counts.values() if count > 0)
+        rows.append((source, hit, len(counts)))
+        total_lines += len(counts)
+        total_hit += hit
+
+    print("| File | Lines hit | Lines | Coverage |")
+    print("|---|---:|---:|---:|")
+    for source, hit, lines in rows:
+        print(f"| {source} | {hit} | {lines} | {100.0 * hit / lines:.1f} % |")
+    for source in missing:
+        print(f"| {source} | not run | | |")
+    total = 100.0 * total_hit / total_lines if total_lines else 0.0
+    print(f"| total of the files run | {total_hit} | {total_lines} | {total:.1f} % |")
+    print()
+    print(f"target {args.target:.0f} %, {len(missing)} of {len(rows) + len(missing)} RTL files not run")
+    print(f"without procedural statements, so not counted: {', '.join(skipped)}")
+
+    if missing or total < args.target:
+        print("coverage below target")
+        return 1
+    print("coverage target met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,61 @@
+# Four-state Icarus run of das_top after reset, on the RTL as elaborated by slang in yosys
+
+BUILD ?= build
+YOSYS ?= yosys
+IVERILOG ?= iverilog
+VVP ?= vvp
+RTL_SOURCES ?= $(shell cat rtl/sources.f)
+SIM_PRIMITIVES ?= $(wildcard sim/ecp5/*.sv)
+FOURSTATE_BUILD := $(BUILD)/release/fourstate
+FOURSTATE_TIMEOUT ?= 5400
+
+.PHONY: four-state four-state-planted
+
+# Icarus 13 cannot elaborate several constructs of the RTL, so the design is elaborated by slang
+# and written back as plain Verilog. SYNTHESIS stays undefined, so the behavioural multiplier of
+# chan_mult is kept, and yosys' simlib supplies the few internal cells that the writer leaves.
+define fourstate_elaborate
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang -U SYNTHESIS -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	  --top das_top $(1); hierarchy -check -top das_top; proc; opt_clean; \
+	  write_verilog -noattr $@.part" > /dev/null
+	mv $@.part $@
+endef
+
+define fourstate_compile
+	simlib=$$(yosys-config --datdir)/simlib.v && test -f $$simlib && \
+	$(IVERILOG) -g2012 -o $@ -s tb_fourstate $(SIM_PRIMITIVES) $$simlib $< tb/fourstate/tb_fourstate.sv \
+	  > $(@D)/iverilog.log 2>&1 || { grep -v warning $(@D)/iverilog.log | tail -20; exit 1; }
+endef
+
+$(FOURSTATE_BUILD)/das_top_elab.v: $(RTL_SOURCES) $(wildcard rtl/gen/*) tb/fourstate/fourstate.mk
+	$(call fourstate_elaborate,$(RTL_SOURCES))
+
+$(FOURSTATE_BUILD)/run.vvp: $(FOURSTATE_BUILD)/das_top_elab.v $(SIM_PRIMITIVES) tb/fourstate/tb_fourstate.sv
+	$(call fourstate_compile)
+
+four-state: $(FOURSTATE_BUILD)/run.vvp ## no unknown control output after reset (Icarus)
+	code=0; timeout $(FOURSTATE_TIMEOUT) $(VVP) -n $< > $(FOURSTATE_BUILD)/run.txt 2>&1 || code=$$?; \
+	cat $(FOURSTATE_BUILD)/run.txt; \
+	test $$code -eq 0 && grep -q "^four-state check passed" $(FOURSTATE_BUILD)/run.txt
+
+# A copy of hyperram_idle whose data enable comes from a flip-flop without reset must fail.
+FOURSTATE_PLANTED := $(FOURSTATE_BUILD)/planted
+FOURSTATE_PLANTED_RTL := $(patsubst rtl/io/hyperram_idle.sv,$(FOURSTATE_PLANTED)/hyperram_idle.sv,$(RTL_SOURCES))
+
+$(FOURSTATE_PLANTED)/hyperram_idle.sv: rtl/io/hyperram_idle.sv
+	mkdir -p $(@D)
+	sed 's/assign drive = 1.b0;/logic held; always_ff @(posedge clk) held <= held; assign drive = held;/' $< > $@
+	! cmp -s $< $@
+
+$(FOURSTATE_PLANTED)/das_top_elab.v: $(FOURSTATE_PLANTED_RTL) $(wildcard rtl/gen/*)
+	$(call fourstate_elaborate,$(FOURSTATE_PLANTED_RTL))
+
+$(FOURSTATE_PLANTED)/run.vvp: $(FOURSTATE_PLANTED)/das_top_elab.v $(SIM_PRIMITIVES) tb/fourstate/tb_fourstate.sv
+	$(call fourstate_compile)
+
+four-state-planted: $(FOURSTATE_PLANTED)/run.vvp ## an unreset HyperRAM data enable must fail four-state
+	code=0; timeout $(FOURSTATE_TIMEOUT) $(VVP) -n $< +run_ns=2000 > $(FOURSTATE_PLANTED)/run.txt 2>&1 || code=$$?; \
+	head -5 $(FOURSTATE_PLANTED)/run.txt; \
+	test $$code -ne 0 && test $$code -ne 124 && grep -q "^FAIL.*HyperRAM data enable" $(FOURSTATE_PLANTED)/run.txt
+	@echo "planted unknown output caught"

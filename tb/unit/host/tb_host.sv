@@ -1,0 +1,655 @@
+// Host register bus against its documented register map and bus timing
+`timescale 1ps / 1ps
+module tb_host;
+  import das_pkg::*;
+
+  localparam int CORE_PERIOD = 8332;
+  localparam int SCK_HALF = 10000;
+  localparam int CS_HIGH_MIN = 40000;
+  localparam logic [31:0] ID_VALUE = 32'h5D45_0100;
+
+  localparam logic [7:0] WRITE = 8'h02;
+  localparam logic [7:0] READ = 8'h0B;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0001;
+  localparam logic [15:0] ALARM = 16'h0002;
+  localparam logic [15:0] CONTROL = 16'h0003;
+  localparam logic [15:0] PPS_OFFSET = 16'h0004;
+  localparam logic [15:0] PLAN_VERSION = 16'h0005;
+  localparam logic [15:0] CAPTURE_PHASE = 16'h0006;
+  localparam logic [15:0] OUTSIDE [8] = '{16'h0007, 16'h000F, 16'h0060, 16'h0100, 16'h1002,
+                                          16'h1013, 16'h8004, 16'hFFFF};
+
+  int checks = 0;
+  int failures = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      failures++;
+      $display("FAIL %0t ps: %s", $time, what);
+    end
+  endtask
+
+  // clocks and the device
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic sck = 1'b0;
+  logic cs_n = 1'b1;
+  logic [3:0] host_value = 4'h0;
+  logic host_drive = 1'b0;
+  logic [3:0] io_out;
+  logic io_oe;
+  logic [3:0] bus;
+  plan_t plan;
+  logic [15:0] pps_offset;
+  logic align_request;
+  logic [N_BANDS-1:0] capture_train;
+  logic [N_BANDS-1:0] capture_locked = '0;
+  logic [N_BANDS-1:0][2:0] target_phase;
+  logic [N_BANDS-1:0][2:0] capture_phase = '0;
+  logic [2:0] alarm_status = '0;
+
+  initial begin
+    #(CORE_PERIOD / 2);
+    forever begin
+      clk = 1'b1;
+      #(CORE_PERIOD / 2);
+      clk = 1'b0;
+      #(CORE_PERIOD / 2);
+    end
+  end
+
+  // The board pulls the data lines up, so an undriven line reads 1.
+  assign bus = io_oe ? io_out : host_drive ? host_value : 4'hF;
+
+  host_if dut (
+    .clk, .rst, .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io_in(bus), .qspi_io_out(io_out),
+    .qspi_io_oe(io_oe), .plan, .pps_offset, .align_request, .capture_train, .capture_locked,
+    .target_phase, .capture_phase, .alarm_status
+  );
+
+  // Side-effect monitors. The realign and training requests are counted
+  // by their rising edges, since the register map leaves open whether they are pulses or levels.
+  int align_seen = 0;
+  int train_seen [N_BANDS];
+  logic align_last = 1'b0;
+  logic [N_BANDS-1:0] train_last = '0;
+  logic [15:0] offset_forbidden [$];
+
+  always @(posedge clk) begin
+    align_last <= align_request;
+    train_last <= capture_train;
+    if (align_request === 1'b1 && align_last !== 1'b1) align_seen <= align_seen + 1;
+    for (int n = 0; n < N_BANDS; n++)
+      if (capture_train[n] === 1'b1 && train_last[n] !== 1'b1) train_seen[n] <= train_seen[n] + 1;
+    foreach (offset_forbidden[i])
+      if (pps_offset == offset_forbidden[i])
+        check(0, $sformatf("PPS_OFFSET output took the value 0x%04h of a transfer that must have no effect",
+                           pps_offset));
+  end
+
+  // Contention is checked on every simulation step while both sides could drive.
+  always @(io_oe, host_drive)
+    if (io_oe === 1'b1 && host_drive === 1'b1)
+      check(0, "image and host drive the data lines at the same time");
+
+  // one transfer
+  event handover;
+  longint unsigned handed_over = 0;
+
+  // Drives one transfer in mode 0 and checks the read data timing. stop_after cuts the transfer
+  // with CS# after that many rising edges, -1 runs it to the end.
+  task automatic transfer(input logic [7:0] command, input logic [15:0] address,
+                          input logic [31:0] data, output logic [31:0] read_data,
+                          input int stop_after = -1, input int cs_high = CS_HIGH_MIN);
+    logic [3:0] nibbles [$];
+    logic [3:0] before_rise [22];
+    logic [3:0] after_rise [22];
+    logic [3:0] at_fall [22];
+    logic oe_after_rise [22];
+    logic oe_at_fall [22];
+    bit is_read;
+    int edges;
+    int take_edge;
+
+    is_read = command == READ;
+    nibbles.push_back(command[7:4]);
+    nibbles.push_back(command[3:0]);
+    for (int i = 3; i >= 0; i--) nibbles.push_back(address[4*i +: 4]);
+    if (!is_read)
+      for (int i = 7; i >= 0; i--) nibbles.push_back(data[4*i +: 4]);
+    edges = is_read ? 22 : 14;
+    take_edge = is_read ? 5 : 13;
+    if (stop_after >= 0 && stop_after < edges) edges = stop_after;
+
+    // select, first nibble set up half a period before the first rising edge
+    cs_n = 1'b0;
+    for (int e = 0; e < edges; e++) begin
+      if (e < nibbles.size()) begin
+        host_drive = 1'b1;
+        host_value = nibbles[e];
+      end else begin
+        host_drive = 1'b0;
+      end
+      #1000;
+      if (e > 0) begin
+        at_fall[e - 1] = bus;
+        oe_at_fall[e - 1] = io_oe;
+      end
+      #(SCK_HALF - 1001);
+      before_rise[e] = bus;
+      if (is_read && e <= 13) check(io_oe === 1'b0, $sformatf("data lines driven before rising edge %0d of a read", e));
+      if (!is_read) check(io_oe === 1'b0, "data lines driven during a write");
+      #1;
+      sck = 1'b1;
+      if (e == take_edge) begin
+        handed_over++;
+        -> handover;
+      end
+      #1000;
+      after_rise[e] = bus;
+      oe_after_rise[e] = io_oe;
+      #(SCK_HALF - 1000);
+      sck = 1'b0;
+    end
+
+    // deselect after the last falling edge
+    #1000;
+    if (edges > 0) begin
+      at_fall[edges - 1] = bus;
+      oe_at_fall[edges - 1] = io_oe;
+    end
+    #1000;
+    host_drive = 1'b0;
+    cs_n = 1'b1;
+    #1000;
+    check(io_oe === 1'b0, "data lines still driven after CS# rose");
+
+    // Nibble i must be on the lines from shortly after rising edge 13 + i until edge 14 + i.
+    read_data = 'x;
+    if (is_read && edges == 22) begin
+      for (int i = 0; i < 8; i++) begin
+        read_data[4 * (7 - i) +: 4] = before_rise[14 + i];
+        check(oe_after_rise[13 + i] === 1'b1 && oe_at_fall[13 + i] === 1'b1,
+              $sformatf("read nibble %0d not driven from rising edge %0d", i, 13 + i));
+        check(after_rise[13 + i] === before_rise[14 + i] && at_fall[13 + i] === before_rise[14 + i],
+              $sformatf("read nibble %0d not launched on rising edge %0d (0x%h after it, 0x%h sampled)",
+                        i, 13 + i, after_rise[13 + i], before_rise[14 + i]));
+      end
+    end
+
+    #(cs_high - 2000);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data,
+                                input int cs_high = CS_HIGH_MIN);
+    logic [31:0] unused;
+    transfer(WRITE, address, data, unused, -1, cs_high);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data,
+                               input int cs_high = CS_HIGH_MIN);
+    transfer(READ, address, 32'h0, data, -1, cs_high);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    check(value === expected, $sformatf("%s: 0x%04h read 0x%08h, expected 0x%08h",
+                                        what, address, value, expected));
+  endtask
+
+  // Starts the next transfer at a fixed phase to the core clock, so that a hand-over falls on the
+  // same core edge in every run of a sweep.
+  task automatic core_phase(input int offset);
+    @(posedge clk);
+    #(offset);
+  endtask
+
+  task automatic core_cycles(input int n);
+    repeat (n) @(posedge clk);
+    #1;
+  endtask
+
+  // expected plan, kept as register values
+  logic [31:0] shadow_subband [N_CONTEXTS];
+  logic [31:0] shadow_slot [N_PORTS][N_SLOTS];
+  logic [31:0] shadow_version;
+  logic [31:0] force_subband [N_CONTEXTS];
+  logic [31:0] force_slot [N_PORTS][N_SLOTS];
+  logic [31:0] force_version;
+
+  function automatic logic [31:0] subband_mask(input logic [31:0] v);
+    return v & 32'h001F_1F01;
+  endfunction
+
+  function automatic logic [31:0] slot_mask(input logic [31:0] v);
+    return v & 32'h0000_01F1;
+  endfunction
+
+  function automatic logic [15:0] slot_address(input int p, input int s);
+    return 16'(16'h20 + 16 * p + s);
+  endfunction
+
+  task automatic clear_expected_plan();
+    foreach (shadow_subband[c]) begin
+      shadow_subband[c] = 0;
+      force_subband[c] = 0;
+    end
+    foreach (shadow_slot[p, s]) begin
+      shadow_slot[p][s] = 0;
+      force_slot[p][s] = 0;
+    end
+    shadow_version = 0;
+    force_version = 0;
+  endtask
+
+  task automatic commit_expected_plan();
+    force_subband = shadow_subband;
+    force_slot = shadow_slot;
+    force_version = shadow_version;
+  endtask
+
+  // plan output and plan registers against the plan in force
+  task automatic check_plan_output(input string what);
+    bit ok = plan.version === force_version[1:0];
+    foreach (force_subband[c])
+      ok &= plan.subband[c] === {force_subband[c][0], force_subband[c][12:8], force_subband[c][20:16]};
+    foreach (force_slot[p, s])
+      ok &= plan.slot[p][s] === {force_slot[p][s][0], force_slot[p][s][7:4], force_slot[p][s][8]};
+    check(ok, {what, ": plan output differs from the plan in force"});
+  endtask
+
+  task automatic check_plan_registers(input string what);
+    expect_register(PLAN_VERSION, force_version, what);
+    foreach (force_subband[c])
+      expect_register(16'(16'h10 + c), force_subband[c], what);
+    foreach (force_slot[p, s])
+      expect_register(slot_address(p, s), force_slot[p][s], what);
+  endtask
+
+  // core reset with a fixed release edge
+  task automatic core_reset(input int cycles);
+    @(posedge clk);
+    #1;
+    rst = 1'b1;
+    core_cycles(cycles);
+    rst = 1'b0;
+  endtask
+
+  // plan write with a commit at a measured core edge, used to place the ALARM clear below
+  int commit_edge;
+
+  task automatic measure_commit(input int phase);
+    plan_t previous;
+    commit_edge = -1;
+    shadow_version = (force_version + 1) & 3;
+    write_register(PLAN_VERSION, shadow_version);
+    previous = plan;
+    core_phase(phase);
+    fork
+      write_register(CONTROL, 32'h100);
+      begin
+        @handover;
+        for (int k = 1; k <= 24 && commit_edge < 0; k++) begin
+          @(posedge clk);
+          #1;
+          if (plan !== previous) commit_edge = k;
+        end
+      end
+    join
+    commit_expected_plan();
+    check(commit_edge > 0, "commit never reached the plan output");
+  endtask
+
+  // ALARM clear with alarm pulses placed on every core edge around the write
+  task automatic alarm_clear_sweep(input int phase);
+    int results [2][24];
+    int first_set;
+    logic [31:0] value;
+
+    for (int position = 0; position < 24; position++) begin
+      alarm_status = 3'b001;
+      core_cycles(2);
+      alarm_status = 3'b000;
+      core_cycles(2);
+      expect_register(ALARM, 32'h1, "ADC 0 alarm latched before the sweep");
+
+      // Bit 0 is cleared by the write, bit 1 is not. Both rise for one cycle, seen at core edge
+      // position + 1 after the hand-over.
+      core_phase(phase);
+      fork
+        write_register(ALARM, 32'h1);
+        begin
+          @handover;
+          repeat (position) @(posedge clk);
+          #1;
+          alarm_status = 3'b011;
+          @(posedge clk);
+          #1;
+          alarm_status = 3'b000;
+        end
+      join
+      read_register(ALARM, value);
+      results[0][position] = value[0];
+      results[1][position] = value[1];
+      check(value[1] === 1'b1,
+            $sformatf("ALARM bit 1 rising at core edge %0d after the hand-over of a clear of bit 0 was lost",
+                      position + 1));
+      check(value[31:2] === 0, "ALARM unused bits not zero");
+      write_register(ALARM, 32'h7);
+      expect_register(ALARM, 32'h0, "ALARM after clearing all bits");
+    end
+
+    // The clear must act on exactly one core edge. A pulse seen on that edge stays set.
+    first_set = -1;
+    for (int position = 0; position < 24; position++)
+      if (results[0][position] == 1 && first_set < 0) first_set = position;
+    for (int position = 0; position < 24; position++)
+      check(results[0][position] == (first_set >= 0 && position >= first_set),
+            $sformatf("ALARM bit 0 after a clear with its alarm at core edge %0d is %0d",
+                      position + 1, results[0][position]));
+    $display("ALARM clear sweep at phase %0d ps: alarm kept from core edge %0d, commit seen at edge %0d",
+             phase, first_set + 1, commit_edge);
+
+    // The clear lands on the edge that precedes the commit copy ("on the next core cycle") when
+    // both writes have the same hand-over phase, so the alarm seen on that edge must be kept.
+    check(first_set + 1 == commit_edge - 1,
+          $sformatf("alarm rising in the cycle of the clear lost: kept from edge %0d, clear at edge %0d",
+                    first_set + 1, commit_edge - 1));
+  endtask
+
+  // reset sweep: a write with its hand-over at a given distance from the reset release
+  task automatic reset_handover(input int distance, input bit handover_first, output logic [31:0] result);
+    logic [31:0] value;
+    logic [31:0] id_value;
+    logic [31:0] unused;
+
+    // odd count of hand-overs, with a PPS_OFFSET write as the held request
+    if (handed_over % 2 == 1) read_register(ID, value);
+    write_register(PPS_OFFSET, 32'h0ABC);
+    core_cycles(8);
+    check(pps_offset == 16'h0ABC, "PPS_OFFSET write before the reset not taken");
+
+    if (!handover_first) begin
+      // Reset asserted in the command phase of a read, then a write in the reset. Both
+      // hand-overs fall in the reset, and the held write keeps the toggle odd.
+      fork
+        transfer(READ, ID, 32'h0, id_value);
+        begin
+          #(2 * SCK_HALF + 3000);
+          rst = 1'b1;
+        end
+      join
+      check(id_value === 32'h0, $sformatf("read in the core reset returned 0x%08h", id_value));
+      write_register(PPS_OFFSET, 32'h1234);
+    end else begin
+      // A write handed over one core cycle before the reset, too late to be taken before it
+      read_register(ID, id_value);
+      fork
+        write_register(PPS_OFFSET, 32'h1234);
+        begin
+          @handover;
+          #(CORE_PERIOD);
+          rst = 1'b1;
+        end
+      join
+    end
+    check(handed_over % 2 == 1, "testbench lost the toggle parity");
+    core_cycles(4);
+    offset_forbidden = {16'h0ABC, 16'h1234};
+
+    // Release just after a core edge, and hand the next write over at release + distance.
+    @(posedge clk);
+    fork
+      begin
+        #(60 * CORE_PERIOD - 1000);
+        check(pps_offset == 16'h0 && plan == '0, "registers not zero in the core reset");
+        #1001;
+        rst = 1'b0;
+      end
+      begin
+        #(60 * CORE_PERIOD + 1 + distance - 13 * 2 * SCK_HALF - SCK_HALF);
+        transfer(WRITE, PPS_OFFSET, 32'h5A5A, unused);
+      end
+    join
+    read_register(PPS_OFFSET, result);
+    offset_forbidden = {};
+    check(target_phase == {3'd5, 3'd2}, "target phase output lost in the core reset");
+    expect_register(CAPTURE_PHASE, 32'h0000_6152, "CAPTURE_PHASE after the core reset");
+    expect_register(ID, ID_VALUE, "ID after the core reset");
+    expect_register(PPS_OFFSET, result, "PPS_OFFSET read twice after the core reset");
+  endtask
+
+  // main sequence
+  logic [31:0] value;
+  logic [31:0] unused;
+  int align_before;
+  int train_before;
+
+  initial begin
+    // CS# high holds the shift logic clear, and the core reset is released after that
+    #100000;
+    rst = 1'b0;
+    core_cycles(4);
+    clear_expected_plan();
+
+    // identity and read-only registers
+    expect_register(ID, ID_VALUE, "ID");
+    write_register(ID, 32'h0);
+    expect_register(ID, ID_VALUE, "ID after a write");
+    for (int locked = 0; locked < 4; locked++)
+      for (int alarms = 0; alarms < 8; alarms += 3) begin
+        capture_locked = 2'(locked);
+        alarm_status = 3'(alarms);
+        core_cycles(2);
+        expect_register(STATUS, 32'(alarms << 2 | locked), "STATUS");
+      end
+    capture_locked = '0;
+    alarm_status = '0;
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'h0, "STATUS after a write");
+
+    // alarm latching and RW1C
+    write_register(ALARM, 32'h7);
+    expect_register(ALARM, 32'h0, "ALARM cleared");
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      alarm_status = 3'(1 << bit_index);
+      core_cycles(1);
+      alarm_status = '0;
+      core_cycles(2);
+      expect_register(ALARM, 32'(1 << bit_index), "ALARM latches a one-cycle alarm");
+      expect_register(STATUS, 32'h0, "STATUS after the alarm went low");
+      write_register(ALARM, 32'(~(1 << bit_index)));
+      expect_register(ALARM, 32'(1 << bit_index), "ALARM write of 0 to a set bit");
+      write_register(ALARM, 32'(1 << bit_index));
+      expect_register(ALARM, 32'h0, "ALARM write of 1 clears");
+    end
+    alarm_status = 3'b111;
+    core_cycles(1);
+    alarm_status = '0;
+    core_cycles(2);
+    expect_register(ALARM, 32'h7, "two or more alarms rising in one cycle");
+    alarm_status = 3'b101;
+    write_register(ALARM, 32'h7);
+    expect_register(ALARM, 32'h5, "ALARM clear while the alarms stay high");
+    alarm_status = '0;
+    core_cycles(2);
+    write_register(ALARM, 32'h7);
+    expect_register(ALARM, 32'h0, "ALARM clear after the alarms fell");
+
+    // PPS_OFFSET, with a read right behind the write
+    write_register(PPS_OFFSET, 32'hFFFF_FFFF);
+    expect_register(PPS_OFFSET, 32'h0000_FFFF, "PPS_OFFSET read in the next transfer");
+    check(pps_offset == 16'hFFFF, "pps_offset output");
+    write_register(PPS_OFFSET, 32'h1234_A5C3);
+    expect_register(PPS_OFFSET, 32'h0000_A5C3, "PPS_OFFSET unused bits");
+    check(pps_offset == 16'hA5C3, "pps_offset output");
+
+    // CAPTURE_PHASE: targets 3 after configuration, measured phases read only
+    check(target_phase == {3'd3, 3'd3}, "target phase output after configuration");
+    expect_register(CAPTURE_PHASE, 32'h0000_0033, "CAPTURE_PHASE after configuration");
+    capture_phase = {3'd5, 3'd2};
+    core_cycles(2);
+    expect_register(CAPTURE_PHASE, 32'h0000_5233, "CAPTURE_PHASE measured phases");
+    write_register(CAPTURE_PHASE, 32'hFFFF_FFFF);
+    expect_register(CAPTURE_PHASE, 32'h0000_5277, "CAPTURE_PHASE after writing ones");
+    check(target_phase == {3'd7, 3'd7}, "target phase output after writing ones");
+    write_register(CAPTURE_PHASE, 32'h0000_0016);
+    expect_register(CAPTURE_PHASE, 32'h0000_5216, "CAPTURE_PHASE targets 6 and 1");
+    check(target_phase == {3'd1, 3'd6}, "target phase output after writing 6 and 1");
+    capture_phase = '0;
+
+    // CONTROL: realign and training requests, one bit at a time
+    core_cycles(16);
+    check(align_seen == 0 && train_seen[0] == 0 && train_seen[1] == 0,
+          "CONTROL outputs active before any CONTROL write");
+    write_register(CONTROL, 32'h1);
+    core_cycles(24);
+    check(align_seen > 0 && train_seen[0] == 0 && train_seen[1] == 0, "CONTROL bit 0 realign request");
+    write_register(CONTROL, 32'h2);
+    core_cycles(24);
+    check(train_seen[0] > 0 && train_seen[1] == 0, "CONTROL bit 1 trains ADC 0 only");
+    write_register(CONTROL, 32'h4);
+    core_cycles(24);
+    check(train_seen[1] > 0, "CONTROL bit 2 trains ADC 1");
+    check_plan_output("CONTROL bits 2:0 left the plan alone");
+
+    // plan registers read the plan in force, which is zero
+    check_plan_output("plan after reset");
+    check_plan_registers("plan after reset");
+
+    // shadow writes, all bits set in the first context and slot of each port
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      value = c == 0 ? 32'hFFFF_FFFF : $urandom;
+      write_register(16'(16'h10 + c), value);
+      shadow_subband[c] = subband_mask(value);
+    end
+    for (int p = 0; p < N_PORTS; p++)
+      for (int s = 0; s < N_SLOTS; s++) begin
+        value = s == 0 ? 32'hFFFF_FFFF : $urandom;
+        write_register(slot_address(p, s), value);
+        shadow_slot[p][s] = slot_mask(value);
+      end
+    write_register(PLAN_VERSION, 32'hFFFF_FFFE);
+    shadow_version = 32'h2;
+    check_plan_output("shadow writes before the commit");
+    check_plan_registers("shadow writes before the commit");
+
+    // commit, the whole plan on one core edge
+    align_before = align_seen;
+    train_before = train_seen[0] + train_seen[1];
+    fork
+      write_register(CONTROL, 32'h100);
+      begin
+        plan_t previous;
+        int changes;
+        previous = plan;
+        changes = 0;
+        repeat (80) begin
+          @(posedge clk);
+          #1;
+          if (plan !== previous) changes++;
+          previous = plan;
+        end
+        check(changes == 1, $sformatf("commit changed the plan output on %0d core edges", changes));
+      end
+    join
+    commit_expected_plan();
+    check(align_seen == align_before && train_seen[0] + train_seen[1] == train_before,
+          "commit raised a realign or training request");
+    check_plan_output("after the commit");
+    check_plan_registers("after the commit");
+
+    // the shadow is kept, a second commit copies the last values written
+    write_register(16'h13, 32'h0005_0201);
+    shadow_subband[3] = 32'h0005_0201;
+    write_register(CONTROL, 32'h100);
+    write_register(16'h13, 32'h0007_0301);
+    shadow_subband[3] = 32'h0007_0301;
+    write_register(CONTROL, 32'h100);
+    commit_expected_plan();
+    core_cycles(4);
+    check_plan_output("two commits");
+    expect_register(16'h13, 32'h0007_0301, "SUBBAND[3] after two commits");
+
+    // addresses outside the map read zero and change nothing
+    foreach (OUTSIDE[i]) begin
+      write_register(OUTSIDE[i], 32'hFFFF_FFFF);
+      expect_register(OUTSIDE[i], 32'h0, "address outside the map");
+    end
+    write_register(CONTROL, 32'h100);
+    core_cycles(4);
+    check_plan_output("after writes outside the map");
+    expect_register(PPS_OFFSET, 32'h0000_A5C3, "PPS_OFFSET after writes outside the map");
+    expect_register(ALARM, 32'h0, "ALARM after writes outside the map");
+    expect_register(ID, ID_VALUE, "ID after writes outside the map");
+
+    // transfers cut short by CS#, at every rising edge before the hand-over
+    for (int stop = 0; stop <= 13; stop++) begin
+      transfer(WRITE, PPS_OFFSET, 32'h0000_0F0F, unused, stop);
+      expect_register(PPS_OFFSET, 32'h0000_A5C3, $sformatf("write cut after %0d rising edges", stop));
+    end
+    for (int stop = 0; stop <= 21; stop++)
+      transfer(READ, PPS_OFFSET, 32'h0, unused, stop);
+    expect_register(PPS_OFFSET, 32'h0000_A5C3, "read after cut reads");
+    transfer(WRITE, 16'h10, 32'h0000_0000, unused, 13);
+    write_register(CONTROL, 32'h100);
+    core_cycles(4);
+    check_plan_output("plan write cut before its last nibble");
+
+    // back-to-back traffic at the minimum CS# high time, alternating registers
+    for (int i = 0; i < 32; i++) begin
+      value = $urandom;
+      write_register(PPS_OFFSET, value);
+      expect_register(PPS_OFFSET, {16'h0, value[15:0]}, "back-to-back write and read");
+      write_register(16'h20 + 16'(i), value);
+      shadow_slot[i / 16][i % 16] = slot_mask(value);
+    end
+    write_register(CONTROL, 32'h100);
+    commit_expected_plan();
+    core_cycles(4);
+    check_plan_output("back-to-back slot writes");
+
+    // the RW1C cycle: commit edge first, then the clear swept over the same core edges
+    for (int phase = 0; phase < CORE_PERIOD; phase += 2083) begin
+      measure_commit(phase);
+      alarm_clear_sweep(phase);
+    end
+
+    // core reset in mid-traffic, with the next write handed over around the release edge
+    write_register(CAPTURE_PHASE, 32'h0000_0052);
+    capture_phase = {3'd6, 3'd1};
+    for (int distance = -6 * CORE_PERIOD; distance <= 3 * CORE_PERIOD; distance += CORE_PERIOD / 2) begin
+      reset_handover(distance, distance % CORE_PERIOD != 0, value);
+      $display("core reset: write handed over %0d ps after the release reads 0x%08h", distance, value);
+      check(value === 32'h5A5A || value === 32'h0,
+            $sformatf("write around the reset release read back 0x%08h", value));
+      if (distance > 0)
+        check(value === 32'h5A5A,
+              $sformatf("write handed over %0d ps after the reset release was lost", distance));
+      if (distance < -3 * CORE_PERIOD - CORE_PERIOD / 2)
+        check(value === 32'h0,
+              $sformatf("write handed over %0d ps before the reset release took effect", -distance));
+    end
+
+    // the registers and plan are zero after a reset, shadow included
+    clear_expected_plan();
+    write_register(CONTROL, 32'h100);
+    core_cycles(4);
+    check_plan_output("commit after a core reset");
+
+    $display("%0d checks, %0d failed", checks, failures);
+    if (failures > 0) $fatal(1, "host bus test failed");
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    $fatal(1, "host bus test timed out");
+  end
+
+endmodule

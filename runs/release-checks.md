@@ -1,0 +1,227 @@
+# Release checks outside CI
+
+Four checks run outside CI before a release: the host register bus unit test, a short
+four-state simulation of das_top, a smoke run of the synthesized netlist and line coverage of
+the RTL. Each is a make target in its own fragment, writes below `build/release/` and fails
+when it cannot run. The runs below used Verilator 5.046, Icarus 13.0 and yosys 0.69 on the
+shared build machine, on a working tree that other units were still changing, and every figure
+is copied from the output of the command given with it. Until the fragments are included by
+the top Makefile, each target is run as `make -f Makefile -f <fragment> <target>`.
+
+| Target | Fragment | Result |
+|---|---|---|
+| `test-host` | tb/unit/host/host.mk | 30,347 checks, 0 failed |
+| `test-host-planted` | tb/unit/host/host.mk | planted ALARM fault caught, 8 checks failed |
+| `four-state` | tb/fourstate/fourstate.mk | 0 unknown samples in 20 µs after the settling time |
+| `four-state-planted` | tb/fourstate/fourstate.mk | stopped without a verdict, not repeated |
+| `gate-smoke` | tb/gate/gate.mk | failed: sync words on all four ports, frame counter never aligned |
+| `coverage` | tb/coverage/coverage.mk | 93.5 % of lines, with 2 failing checks in each long scenario |
+
+## Host register bus
+
+The testbench (`tb/unit/host/tb_host.sv`) drives `host_if` as a host would, in mode 0 at
+50 MHz, against a 120 MHz core clock (8,332 ps). It was written from `doc/interface.rst` and
+the host bus turnaround section of the specification. Every transfer is followed by the
+minimum CS# high time of 40 ns, so all of the traffic is back to back.
+
+| Area | What is checked |
+|---|---|
+| bus timing | each read nibble is on the lines 1 ns after rising edge 13 + i, after the falling edge and just before edge 14 + i; the lines are driven only from edge 13 to CS# high, never during a write and never together with the host |
+| registers | ID, STATUS for every locked and alarm input pattern, ALARM, CONTROL bits 0 to 2, PPS_OFFSET, PLAN_VERSION, CAPTURE_PHASE with its measured phases, all 16 SUBBAND and 64 SLOT registers, unused bits, read-only registers after writes, eight addresses outside the map |
+| plan | shadow writes invisible until the commit, the whole plan taken on one core edge, a second commit, the plan output against the registers, a zero shadow after a core reset |
+| RW1C | a one-cycle alarm on bit 0 and bit 1 at each of 24 core edges after the hand-over of a clear of bit 0, at four core clock phases |
+| cut transfers | a write cut after 0 to 13 rising edges and a read cut after 0 to 21 |
+| core reset | 19 resets in mid-traffic, each after an odd number of transfers with a write as the held request, with a read in the reset or a write handed over one cycle before it, and a write handed over from 6 cycles before to 3 cycles after the release |
+
+```
+make -f tb/unit/host/host.mk test-host            # 30347 checks, 0 failed
+make -f tb/unit/host/host.mk test-host-planted    # 30347 checks, 8 failed; planted host bus fault caught
+```
+
+The planted copy of `host_if` gives the clear priority over a rising alarm in ALARM. Among its
+failures is `ALARM bit 1 rising at core edge 4 after the hand-over of a clear of bit 0 was lost`.
+
+A commit written at the same phase to the core clock reaches the plan output on core edge 5
+after the hand-over, so the clear of ALARM lands on edge 4, and an alarm seen on edge 4 was kept
+at all four phases. This relies on ALARM and CONTROL writes taking the same number of cycles,
+which the register map does not state.
+
+| Write handed over, ps from the core reset release | PPS_OFFSET read after it |
+|---|---|
+| -49,992 to -29,162 | 0x00000000 |
+| -24,996 to +24,996 | 0x00005A5A |
+
+No held request was replayed in any of the 19 resets. ID, PPS_OFFSET and CAPTURE_PHASE read
+back correctly after each, and reads in the reset returned zero. A write handed over up to three
+core cycles before the release still takes effect, because its toggle reaches the core after the
+release. The register map says that such a transfer has no effect, so the check accepts either
+outcome within 3.5 cycles before the release and requires the write to be taken after it.
+
+The first run of the bench failed one check of its own: it counted the cycles in which
+`capture_train` was high and took the level held since the last training write for a request
+raised by the commit. The monitors now count rising edges, since the map does not say whether
+these requests are pulses or levels. A later run failed `address outside the map: 0x0006` after
+CAPTURE_PHASE was added to the design and to the map, and the bench was extended to the new
+register. Verilator 5.046 then split the main initial block and lost the join variable of a
+fork in the C++ compile, so the bench is built with `--output-split-cfuncs 0`.
+
+## Four-state run
+
+`tb/fourstate/tb_fourstate.sv` runs das_top with the ECP5 models of `sim/ecp5/` in Icarus. It
+drives the 30 MHz reference (half period 16.664 ns), both ADC clocks at 240 MHz with their own
+phases, random ADC data, one PPS pulse and a register read of ID. From 2 µs after the core reset
+release (the settling time) it samples 42 bits every nanosecond for 20 µs: the four link clocks
+and 16 data pairs, the three alarms, HyperRAM CK, CK#, CS# and RESET#, the HyperRAM data and
+RWDS as seen through the board pull-downs, the four QSPI lines and the internal HyperRAM and
+QSPI data enables.
+
+Icarus 13 cannot elaborate the RTL as written.
+
+| Source | Construct | Icarus 13 result |
+|---|---|---|
+| rtl/xform/band_xform.sv:282, 283 | string parameter concatenation `{XFORM_DIR, "/xform_a.mem"}` in a parameter override | internal error: I don't know how to elaborate(ivl_type_t) this expression |
+| rtl/reasm/reassembly.sv:237, 242, 350 | `{COEF_DIR, "coef_g.mem"}` in a parameter override | the same internal error |
+| rtl/xform/band_xform.sv:154 | member select `cfg[s].enable` on an unpacked array of packed structs | assertion `base_index.size()+1 == net->packed_dimensions()` in elab_expr.cc:2677, abort |
+
+We therefore elaborate the RTL with slang in yosys (`read_slang -U SYNTHESIS`, `proc`,
+`write_verilog`) and simulate the result in Icarus with yosys' `simlib.v`. SYNTHESIS stays
+undefined, so `chan_mult` keeps its behavioural product. The processes become flip-flops and
+multiplexers, and a multiplexer with an unknown select gives an unknown output where an `if`
+would take its else branch, so the run is at least as pessimistic as an RTL run would be.
+
+```
+make -f Makefile -f tb/fourstate/fourstate.mk four-state
+  core reset released at 13231.2 ns
+  20000 samples of 42 output and enable bits from 15231.2 ns to 35231.2 ns, 0 unknown
+  four-state check passed
+```
+
+The run took 17 minutes (elaboration under a minute, Icarus compile 6, simulation 9), on the
+RTL as it stood when the CAPTURE_PHASE register had been added. In `four-state-planted` a copy
+of `hyperram_idle` drives its data enable from a flip-flop without reset, and the run must fail
+on that enable. That target, and a copy of the fault planted by hand in the elaborated
+netlist of the passing run, both ran far longer than the passing run and were stopped without a
+verdict. The cause was in the bench: with `+run_ns=2000` the remaining run time went negative
+after the PPS pulse and the register read, and Icarus took the negative delay as a huge one. The
+bench now skips that wait, but the planted run has not been repeated, so the four-state check
+has not yet been seen to fail on a bad input.
+
+## Netlist smoke run
+
+The netlist is the `synth_ecp5` result of `flow/synth.tcl`, run into `build/release/gate/`
+(20 minutes) and written out with `write_verilog`. It holds 102,433 LUT4, 15,891 CCU2C, 65,220
+TRELLIS_FF, 1,332 TRELLIS_DPR16X4, 80 DP16KD and 148 MULT18X18D. It is simulated in Verilator
+with the models of yosys' installed library (`ecp5/cells_sim.v` and `simcells.v` from
+`yosys-config --datdir`, read in place), the project's models of the clock and I/O primitives,
+and a MULT18X18D model in `tb/gate/MULT18X18D.v`, since the installed library has none.
+
+When the run was set up the top-level testbench stopped at start-up in every scenario
+(`rtl/gen/coef_g.mem:1025: $readmem file address beyond bounds of array`), so its smoke
+scenario was not used and has not been tried on the netlist. `tb/gate/tb_gate.sv` instead drives
+the reference, the ADC clocks and random ADC data, releases the board reset, sends one PPS pulse
+14 µs later and samples every port half a bit after each edge of its forwarded clock. It passes
+when every port has shown 8 frames whose sync word `101101` sits 512 bits after the previous one
+and whose number follows the previous frame's.
+
+The first netlist run found no frame on any port in 40 µs. The same bench on the RTL found none
+either, because the frame counter stands still until a PPS edge aligns it, so a PPS pulse 14 µs
+after the board reset was added. On the RTL the bench then passed:
+
+```
+core reset released at 13231 ns, frame counter aligned at 16022 ns
+port 0: 8 frames with sync and consecutive numbers, first at 16325 ns (6760 clock edges, 145 data changes, 18 sync words 512 bits apart, last number 8)
+gate smoke passed at 18200 ns            (the same for ports 1 to 3)
+```
+
+On the netlist of the RTL as of the second synthesis it failed (22.7 minutes with the build):
+
+```
+make -f Makefile -f tb/gate/gate.mk gate-smoke
+core reset released at 22329 ns, frame counter aligned at 0 ns
+port 0: 0 frames with sync and consecutive numbers, first at 0 ns (17228 clock edges, 537 data changes, 66 sync words 512 bits apart, last number 0)
+(the same for ports 1 to 3)
+```
+
+The frame sync words do appear on all four ports, 512 bits apart, but the netlist leaves its core
+reset 9.1 µs later than the RTL, after the PPS pulse, so the counter was never aligned and every
+frame carried number 0. Why the release comes later in the netlist was not found. The bench now
+waits for the core reset release and sends the pulse 3 µs after it. That version passed on the
+RTL (aligned at 16,255 ns, 8 frames on every port from 16,558 ns) but has not been run on the
+netlist, since its build takes 22 minutes. For the same reason `gate-smoke-planted` (port 2
+inverted as received) has not been shown to fail against a passing run.
+
+## Coverage
+
+`make coverage` builds the top-level testbench with line coverage and runs the long scenarios.
+Each scenario runs in a child process of the harness, and a shell wrapper around Verilator
+(`tb/coverage/verilator_coverage.sh`) makes the model write its counts when it is freed, since
+the harness never writes them itself. `COVERAGE_FROM=units` does the same for the unit
+testbenches. `tb/coverage/coverage_report.py` reports lines hit per file. Files without any
+procedural statement carry no line points and are listed apart, and an RTL file with statements
+but no data counts as not run and fails the target.
+
+```
+make -f Makefile -f tb/coverage/coverage.mk coverage TB_JOBS=1     # 8.5 minutes
+  FAIL tests/cases/top/long/noise_wide.scn, 52 s
+  FAIL tests/cases/top/long/sweep.scn, 46 s
+python3 tb/coverage/coverage_report.py build/release/coverage/top/coverage.info --sources rtl/sources.f
+```
+
+Both long scenarios failed 2 checks each (`link clock: forwarded clock edge after 2082 ps at
+4118091`, 2023 ps in sweep), so the target failed although the figure met the target. The
+lines below 90 % are in host_if (87.0 %), adc_capture (80.6 %) and core_clock_align (79.1 %).
+
+| File | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| rtl/chan/chan_delay.sv | 17 | 17 | 100.0 % |
+| rtl/chan/chan_mult.sv | 6 | 6 | 100.0 % |
+| rtl/chan/channelizer.sv | 14 | 14 | 100.0 % |
+| rtl/chan/fft32.sv | 21 | 23 | 91.3 % |
+| rtl/chan/fft_quarter.sv | 21 | 21 | 100.0 % |
+| rtl/chan/fft_stage.sv | 15 | 15 | 100.0 % |
+| rtl/chan/fft_twiddle.sv | 10 | 10 | 100.0 % |
+| rtl/chan/pfb.sv | 31 | 31 | 100.0 % |
+| rtl/core/das_core.sv | 5 | 5 | 100.0 % |
+| rtl/framer/framer.sv | 65 | 66 | 98.5 % |
+| rtl/host/host_if.sv | 87 | 100 | 87.0 % |
+| rtl/io/adc_capture.sv | 116 | 144 | 80.6 % |
+| rtl/io/adc_lanes.sv | 126 | 137 | 92.0 % |
+| rtl/io/core_clock_align.sv | 34 | 43 | 79.1 % |
+| rtl/io/elastic_buffer.sv | 33 | 33 | 100.0 % |
+| rtl/io/link_serializer.sv | 5 | 5 | 100.0 % |
+| rtl/io/phase_detect.sv | 16 | 16 | 100.0 % |
+| rtl/io/reset_sync.sv | 5 | 5 | 100.0 % |
+| rtl/io/sync_level.sv | 5 | 5 | 100.0 % |
+| rtl/reasm/reasm_ram.sv | 5 | 5 | 100.0 % |
+| rtl/reasm/reasm_rom.sv | 8 | 8 | 100.0 % |
+| rtl/reasm/reassembly.sv | 176 | 182 | 96.7 % |
+| rtl/timing/frame_timer.sv | 53 | 53 | 100.0 % |
+| rtl/top/das_top.sv | 6 | 6 | 100.0 % |
+| rtl/xform/band_xform.sv | 136 | 141 | 96.5 % |
+| rtl/xform/xform_cmac.sv | 18 | 18 | 100.0 % |
+| rtl/xform/xform_edge.sv | 24 | 26 | 92.3 % |
+| rtl/xform/xform_engine.sv | 269 | 286 | 94.1 % |
+| rtl/xform/xform_lane_fifo.sv | 22 | 22 | 100.0 % |
+| rtl/xform/xform_sum.sv | 5 | 5 | 100.0 % |
+| total | 1354 | 1448 | 93.5 % |
+
+Not counted, having no procedural statement: das_pkg, das_coef_pkg, das_xform_pkg, chan_math
+and hyperram_idle.
+
+The unit mode was run first, while the top-level testbench did not run. Its units passed (chan
+672 checks, xform both bands, reassembly 48 plans, framer ports 0 and 3, frame timer at both
+second lengths, the host bus and the two I/O benches). It gave 96.8 % (1,404 of 1,450 lines) on
+the files it reaches and failed as it should, because das_core and das_top are not reached by
+any unit bench.
+
+```
+make -f Makefile -f tb/coverage/coverage.mk coverage COVERAGE_FROM=units
+```
+
+## Not checked
+
+The RW1C placement relies on ALARM and CONTROL writes having equal latency. "Commit written
+twice before the first takes effect" and "plan write in the cycle of a commit" cannot be made
+from one host bus, since a transfer lasts more than 250 ns, and were not checked. The four-state
+run covers 20 µs with no plan committed, so the slots carry zeros throughout. The netlist run
+uses its own stimulus and checks only the frame sync and numbering, not the frame contents.
