@@ -38,10 +38,11 @@ An address outside the map reads as zero and ignores writes.
 Address        Name           Type  Content
 =============  =============  ====  ====================================================
 0x0000         ID             RO    ``0x5D450100``
-0x0001         STATUS         RO    1:0 ADC n locked, 4:2 alarm inputs now (ADC 0, ADC 1, timing)
-0x0002         ALARM          RW1C  2:0 latched alarms, same order. Writing 1 clears a bit.
-0x0003         CONTROL        WO    0 realign frames at the next PPS, 2:1 train ADC n,
-                                    8 commit the shadow plan
+0x0001         STATUS         RO    0 ADC 0 locked, 1 ADC 1 locked, 2 ADC 0 alarm, 3 ADC 1 alarm,
+                                    4 timing alarm, all as they are now
+0x0002         ALARM          RW1C  0 ADC 0, 1 ADC 1, 2 timing, latched. Writing 1 clears a bit.
+0x0003         CONTROL        RW    0 realign frames at the next PPS (reads 0), 1 train ADC 0,
+                                    2 train ADC 1, 8 commit the shadow plan (reads 0)
 0x0004         PPS_OFFSET     RW    15:0 frame 0 offset from the PPS edge, in core cycles
 0x0005         PLAN_VERSION   RW    1:0 map version of the shadow plan (reads the plan in force)
 0x0006         CAPTURE_PHASE  RW    2:0 and 6:4 target word-clock phase of ADC 0 and 1 in eighths
@@ -50,6 +51,11 @@ Address        Name           Type  Content
 0x0010-0x001F  SUBBAND[c]     RW    context ``c``: 0 enable, 12:8 first channel, 20:16 width k
 0x0020-0x005F  SLOT[p][s]     RW    address ``0x20 + 16p + s``: 0 valid, 7:4 context, 8 fresh
 =============  =============  ====  ====================================================
+
+The training bits of CONTROL are levels, held until the next CONTROL write,
+so a write that commits a plan must repeat them. A register write takes effect
+on the fourth or fifth core clock edge after its hand-over, whatever the
+register.
 
 Plan writes go to a shadow copy. Reads of SUBBAND, SLOT and PLAN_VERSION
 return the plan in force. Setting CONTROL bit 8 copies the whole shadow plan
@@ -77,9 +83,10 @@ Commit in the last cycle of a frame                   The datapath takes the pla
                                                       next. The datapath never mixes two plans in one frame.
 Read of a register written in the same transfer gap   Reads and writes are taken in the order of their
                                                       transfers, one per transfer.
-Core reset during a transfer                          The transfer has no effect if its hand-over falls in
-                                                      the reset. The core ignores a request that was handed
-                                                      over before the reset and not yet taken.
+Core reset during a transfer                          A transfer handed over more than 3.5 core cycles
+                                                      before the end of the reset has no effect, and one
+                                                      handed over later may take effect. The core ignores a
+                                                      request that it had not taken when the reset began.
 ====================================================  =======================================================
 
 Reset behaviour
@@ -102,8 +109,9 @@ Link ports
 Each port sends four LVDS data pairs and a forwarded 240 MHz clock pair. The
 link frame, the control words and the message channel are defined in
 ``doc/specification.rst``. A port sends frames continuously from the end of
-the core reset. Until the frame counter is aligned, and for ``N_FILL`` frames
-after each alignment, every slot carries zeros.
+the core reset. Until the frame counter is aligned the frame number stays 0,
+and until the alignment and for ``N_FILL`` frames after it every slot carries
+zeros.
 
 PPS input and alarms
 --------------------
