@@ -24,9 +24,9 @@ phase45_clk     120    PLL A CLKOS2                                      phase d
 phase90_clk     120    PLL A CLKOS                                       phase detectors, core
                                                                          divider alignment
 phase135_clk    120    PLL A CLKOS3                                      phase detectors
-adc0_eclk       240    ADC 0 clock pair on PCLKT7_0, ECLKSYNCB bank 7   IDDRX2F of ADC 0
+adc0_eclk       240    ADC 0 clock pair on PCLKT7_0, ECLKSYNCB bank 7    IDDRX2F of ADC 0
 adc0_word_clk   120    CLKDIVF of ``adc0_eclk``                          ADC 0 lanes, buffer writes
-adc1_eclk       240    ADC 1 clock pair on PCLKT6_0, left bridge,       IDDRX2F of ADC 1
+adc1_eclk       240    ADC 1 clock pair on PCLKT6_0, left bridge,        IDDRX2F of ADC 1
                        ECLKSYNCB for bank 6
 adc1_word_clk   120    CLKDIVF of ``adc1_eclk``                          ADC 1 lanes, buffer writes
 hr_clk          100    PLL B CLKOP                                       HyperRAM side
