@@ -76,7 +76,7 @@ to `963a462` (this text); the CI figures are from a clean clone of `963a462`.
 | four-state run after reset | met | 0 unknown on 42 control outputs for 20 us (`make four-state`, `runs/release-checks.md`) |
 | line coverage | missed | 93.5 %, but the target fails on two failing long-scenario checks (`make coverage`) |
 | netlist smoke run | missed | frame numbers stay 0 in the netlist run (`make gate-smoke`) |
-| CI | passes | 17 checks, the fit check listed as a known miss, about 17 minutes |
+| CI | passes | `.ci/run` on a clean clone of `963a462` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 19.5 minutes |
 
 ## Known issues
 
