@@ -113,15 +113,14 @@ include tb/unit/reasm/reasm.mk
 include tb/unit/framer/framer.mk
 include tb/unit/timing/timing.mk
 include tb/unit/io/io.mk
--include tb/unit/xform/xform.mk
--include tb/unit/xfc/xfc.mk
+include tb/unit/xfc/xfc.mk
 include tb/unit/host/host.mk
 include tb/fourstate/fourstate.mk
 include tb/gate/gate.mk
 include tb/coverage/coverage.mk
 include tools/mutate.mk
 
-UNITS := test-chan test-xform test-reasm test-framer test-timing test-io test-host
+UNITS := test-chan test-xfc test-reasm test-framer test-timing test-io test-host
 
 units: ## every unit testbench
 	$(MAKE) $(UNITS)

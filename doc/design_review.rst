@@ -44,7 +44,7 @@ First review
      - Fast bilinear algorithms for every k (Winograd for 7, 11 and 13, prime factor mapping for the
        composites) on one engine with 8 multipliers per band.
      - ``gen/xformgen.py`` budget table (all 19,237 partitions within 128 products, worst 100),
-       ``make test-xform``, top-level scenarios ``partition_11_11_10`` and ``partition_7x4_16``
+       ``make test-xfc``, top-level scenarios ``partition_11_11_10`` and ``partition_7x4_16``
    * - 4
      - PPS jitter re-places frame 0 every second, giving 31- or 33-cycle frames and a latency step.
      - high

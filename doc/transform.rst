@@ -1,7 +1,7 @@
 Sub-band transform unit
 -----------------------
 
-Each band has one ``band_xform`` unit (``rtl/xform/``). It keeps the channel
+Each band has one ``band_xform_compact`` unit (``rtl/xfc/``). It keeps the channel
 history, computes the conditioned values ``W_m`` of every channel that belongs
 to an enabled sub-band, and runs the transform of every enabled sub-band once
 per block. The transforms themselves are fixed bilinear algorithms written by
@@ -80,15 +80,19 @@ which is what the engine below performs. ``M_MAX`` is 28.
 Scaling
 ~~~~~~~
 
-Full scale means every real and imaginary input part within
-``±(2^17 - 1)``. For each ``k`` the generator takes the smallest ``SA`` for
-which no pre-addition and no product can saturate, then the smallest ``SC``
-for which no output can, using the exact maxima of the linear maps over the
-full-scale box plus the rounding error each stage can add. The output scale
-``2^-(SA_k + SC_k)`` therefore differs between sizes (``1/16`` for 11, ``1/32``
-for 16), and the synthesis gains of ``gen/coefgen.py`` must take it from
-``das_xform.h``. The rounding error of the integer transform stays below
-5.1 LSB (11 points) and below 4 LSB for every other size.
+The inputs come from a real ADC signal within full scale, so the sum over
+the ``k`` inputs of ``|re| + |im|`` stays below ``2^16`` (``INPUT_L1`` in the
+generator). A full-scale sine gives 44,531 on a channel centre and less than
+63,000 split over two channels on a seam. Over that set every pre-addition
+part reaches at most ``2^16``, every product part at most ``2^16`` times the
+largest ``|re| + |im|`` of its constant, and every output part at most
+``2^16`` times the largest ``|re| + |im|`` of a DFT entry, all below ``2^17``.
+The generator therefore finds ``SA = SC = 0`` for every ``k``. Broadband noise
+at full scale can exceed the bound and then saturates in the transform. An
+earlier scaling for every input part at full scale at once cost up to five
+bits and missed the 70 dB figures for ``k`` of 7 and from 9 up
+(``runs/model-analysis.md``). The rounding error of the integer transform
+stays below 5 LSB for every size.
 
 Budget
 ~~~~~~
@@ -97,99 +101,167 @@ The generator enumerates every multiset of at most eight widths from 1 to 16
 with a sum of at most 32 channels (19,237 partitions) and fails if one needs
 more than 128 real products per block. The largest need is 100, for
 11 + 11 + 10. The named worst partitions need 100 (11 + 11 + 10), 88
-(13 + 13 + 6), 64 (7 + 7 + 7 + 7 + 4) and 64 (16 + 16). It also checks that the
-product stage and the output stage of the engine below fit 16 cycles for
-every partition. Both reach exactly 16 cycles, the output stage for
-16 + 10 + 1 + 1 + 1 + 1 + 1 + 1.
+(13 + 13 + 6), 64 (7 + 7 + 7 + 7 + 4) and 64 (16 + 16). The unit below needs at most 16
+engine beats per block over the same partitions.
 
 Unit structure
 ~~~~~~~~~~~~~~
 
-The unit frames a block by the first beat with a new block number. The 32
-channels of a block must arrive in 16 consecutive beats, each channel at the
-same beat and lane in every block. The history is one delay line of 16 words
-per block and lane in distributed RAM, so all ``N_E`` taps of a channel are
-read in the beat it arrives. The plan of the band is latched in that first
-beat and stays with the block to its last output, so two plans never mix
-within a block. After a reset the history is cleared in 16 cycles.
+The history lives in block RAM, the edge filters run once per edge channel
+rather than once per lane, and one transform engine serves every sub-band of
+three or more channels.
 
-Each lane has its own edge filter. ``EL`` is conjugate-symmetric and ``EO`` real
-and symmetric about tap ``D_E``, so the taps are folded into sums ``P`` and
-differences ``Q`` of mirrored pairs. The lower edge is ``SP + jSQ`` and the upper
-edge ``SP - jSQ`` with ``SP = sum of Re(EL) P`` and ``SQ = sum of Im(EL) Q``, so
-both edges share the same constant products. Every constant product is a sum
-of shifted terms of its non-adjacent-form digits, and the filters use no
-multiplier. With the current coefficients (``N_E = 15``) a lane adds 180
-shifted terms in six sums of at most 32 terms. The
-RTL refuses to elaborate if the coefficients lose these symmetries.
+We write S for the cycle in which the first value of block m enters the unit (the channel
+stream of block m starts at 16m + T_C, and S is one cycle later).
 
-The engine has two stages, each started once per block:
-
-* The product stage walks the sub-bands of three or more channels in channel
-  order, ``ceil(M_k/4)`` cycles each. Four lanes each sum the unit-coded window
-  of 16 channels starting at ``c0``, round by ``SA_k`` and multiply by their
-  constant on two MULT18X18D. Lanes 0 and 2 take the multipliers of lanes 1
-  and 3 for a complex constant. Products are stored by slot and sub-band.
-* The output stage starts 24 cycles later and walks every enabled sub-band,
-  ``ceil(k/3)`` cycles each. Three lanes each form one output as a unit-coded
-  sum of the 28 product slots of the sub-band and round by ``SC_k``. Sub-bands
-  of one or two channels skip the product stage and are formed here from their
-  conditioned values, which are kept by rank for four blocks.
-
-Outputs go into one queue per transform lane. A queue takes two values and
-gives one per cycle, so the lane rule holds even in a block whose lane gets
-more than 16 values (up to 20, with eight odd sub-bands).
-
-=============  ======  ==================  =========================================
-Port           Dir     Type                Use
-=============  ======  ==================  =========================================
-``clk``        in      logic               core clock
-``rst``        in      logic               core reset, synchronous
-``grid``       in      ``grid_t``          frame timer, not used because the stream
-                                           carries the block number
-``band``       in      logic               band number, a constant 0 or 1
-``plan``       in      ``plan_t``          band plan in force
-``chan``       in      ``chan_stream_t``   channel stream of the band
-``xf``         out     ``xform_stream_t``  transform stream of the band
-=============  ======  ==================  =========================================
-
-Latency
+History
 ~~~~~~~
 
-Counted from the first beat ``s`` of block ``m``, the conditioned values of the
-block are complete at ``s + 16 + 1 + L_E`` with ``L_E = 5`` (fold, three adder
-stages, round). The product stage runs from there for 16 cycles plus 8 cycles
-of pipeline, the output stage from 24 cycles after its start for 16 cycles
-plus 5, then the queues. With the channel stream at its latest
-(``T_C = 48``), the unit test measures the last ``V_m`` in cycle ``16m + 121``,
-7 cycles inside ``T_V``.
+The history has 16 banks, bank m mod 16 holding the 32 channel values of block m at address
+c. A bank is one 32 x 36 memory with two read-or-write ports, which yosys builds from two
+DP16KD in the 18-bit mode (real and imaginary halves), so the history takes 32 EBRs.
 
-Resources
+.. list-table::
+   :header-rows: 1
+
+   * - Port use
+     - Port A
+     - Port B
+   * - bank of the arriving block
+     - writes lane 0
+     - writes lane 1
+   * - bank m - 7 of the block m whose interiors are read
+     - edge taps or an interior
+     - one interior per cycle
+   * - every other bank
+     - edge taps
+     - unused
+
+
+The two lanes of the channel stream may carry any two channels, so the writes need both
+ports. A read at one channel address on all banks returns the 15 taps of that channel (tap i
+of block m is bank m - i, so the taps are rotated by m) and tap D_E. Bank m + 2 is block
+m - 14, so an edge of block m must be read before block m + 2 arrives at S + 32. Banks
+written since the last reset are marked, and unmarked banks read as zero.
+
+Conditioning
+~~~~~~~~~~~~
+
+An edge channel (lower, upper or one-channel) is queued when it arrives, with its own value
+as tap 0, and one edge is read per cycle on port A, so the edges of a block are read in
+arrival order. A block has at most 16 edges. The edges of block m - 1 are read by S + 8, so
+those of block m are read by S + 24, before the overwrite at S + 32. Edges always win port A
+for that reason.
+
+Interior channels are known one sub-band per cycle from S + 2 and are read from bank m - 7,
+the lowest remaining channel on port B every cycle and the highest on port A when no edge is
+waiting. Two blocks are read at once, each on port B of its own bank, so a block of 30
+interiors is finished by S + 32 on port B alone, before the next block of the same parity
+starts. The edge filter (``xfc_edge``) folds the taps into sums and differences and builds the
+constants from their signed digits. It has one path for EL and conj(EL), which share every
+product and differ in the sign of the difference term, and one for EO.
+
+The conditioned values of four blocks are kept by channel in LUT RAM, split by channel mod 4
+so that the reader gets four adjacent channels per cycle, and by source (port A, port B of an
+even block, port B of an odd block) so that every source writes every cycle. A written flag
+per channel lets the reader start on a sub-band as soon as its values are there.
+
+Transform
 ~~~~~~~~~
 
-Placed out of context, one unit takes 62,079 LUTs of the device (74 %),
-19,162 flip-flops, 624 distributed RAMs, 8 MULT18X18D and no EBR. The budget
-of 4,500 LUTs is missed by a factor of about 14. The two edge filters take
-about 18,000 LUT-equivalents, because every coefficient is a full 18-bit value
-and each stream lane filters on its own. Most of the remainder is the generic
-engine, whose unit-coded sums cover every input and product slot whether the
-table entry is zero or not. Dedicated transform networks per size and edge
-coefficients with few nonzero digits are the obvious ways to shrink it.
+The reader takes the sub-bands of a block in the order the plan pass sorted them: three or
+more channels, widest first, then the others. It moves four values per cycle into one of
+four input slots of the engine. The engine (``xfc_engine``) runs a sub-band of k channels as a
+fixed number of beats from the beat table that ``xfc_tables.py`` writes from the model's A, D
+and C tables. In a beat, four row trees form four pre-additions a_i from the 16 inputs,
+four slots of two multipliers form the products p_i, and every product is added into the
+output accumulators with its C code. A complex constant takes two adjacent slots whose
+products are added before rounding. Sub-bands of one and two channels need no constant, so
+they are computed on the way to the output and never use a beat.
 
-The unit does not meet timing either. Out of context at 160 MHz the best
-routed seed reaches 53 MHz. The critical path runs from the product-stage
-sequencer through the sub-band lookup, the table address and the wide code
-tables into the lane registers in one cycle, and most of its delay is routing
-across the crowded die.
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Engine beats
+     - Reader cycles
+     - Values on the busier lane, even block
+   * - 11 + 11 + 10
+     - 16
+     - 9
+     - 17
+   * - 13 + 13 + 6
+     - 14
+     - 10
+     - 17
+   * - 7 + 7 + 7 + 7 + 4
+     - 13
+     - 9
+     - 18
+   * - 16 + 16
+     - 12
+     - 8
+     - 16
+   * - 15 + 15 + 2
+     - 14
+     - 9
+     - 17
+   * - 15 + 11 + six of 1
+     - 13
+     - 13
+     - 20
+   * - seven of 3 + 11
+     - 13
+     - 10
+     - 20
+   * - eight of 1 or 2
+     - 0
+     - 8
+     - 8
+
+
+Over every partition of 32 channels into at most 8 sub-bands the engine needs at most 16
+beats (11 + 11 + 10) and the reader at most 14 cycles (13 + 13 and six of 1). The reader loads
+a slot in ceil(k/4) cycles and the slot is ready two cycles later. With the widest sub-band
+first, a slot is always loaded before the engine needs it inside a block. Across blocks the
+four slots hold the narrow tail of one block while the widest sub-band of the next is
+loaded, which covers every partition that needs more than 12 beats.
+
+Output
+~~~~~~
+
+A finished sub-band is written as one queue entry per lane holding the values whose r + m
+has that lane's parity, and each lane sends one value per cycle, oldest block first. A lane
+can get 20 values of one block (15 + 11 and six of 1 on an even block), but two consecutive
+blocks of one plan give it exactly k values per sub-band, so the lane is never loaded above
+one value per cycle on average and its backlog stays below a few values. The queues hold 16
+sets and 16 single values per lane, a depth that was sized by the tests and not derived. A value of block m
+is held until cycle 16m + 31.
+
+The measured delivery window is 16m + 53 to 16m + 119 for T_C = 48 and 37 in `make
+test-xfc`, and 16m + 123 at worst over 201 further seeds with a plan change every one to four
+frames (T_C = 48). The margin to T_V is therefore four cycles, by measurement.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Out of context the unit takes 44,002 logic cells (TRELLIS_COMB), 32 EBRs and 8
+multipliers, and routes at 52.7 to 61.0 MHz on seeds 1 to 3 against 160 MHz
+(``runs/ooc-xfc.md``). The engine alone is about 19,200 LUTs, because each
+beat selects 64 unit-coded inputs and 64 unit-coded products at about three
+LUTs per bit. The worst path runs from the reader's list index through the plan
+ring and the channel arithmetic into the written flags, about 80 % routing. A
+first design of the unit with delay-line history and one edge filter per lane
+took 62,079 cells and reached 44.8 to 53.5 MHz (``runs/ooc-xform.md``); it was
+replaced by this one.
 
 Verification
 ~~~~~~~~~~~~
 
-``make test-xform`` builds the unit with Verilator and compares every ``V``
-bit-exactly with ``condition()`` and ``transform()`` of the model, for both
-bands. It drives the channels in a shuffled fixed order with random,
-tone and full-scale corner data, changes the plan at frame boundaries and
-runs every ``k`` alone, the named worst partitions, the engine's longest
-stages, eight one- and two-channel sub-bands and 24 random partitions. It
-also checks the lane rule, that every expected value arrives exactly once and
-that it arrives before ``16m + T_V``.
+``make test-xfc`` compares every conditioned and transformed value with the
+model's ``condition`` and ``transform`` for every ``k`` alone, 36 named and
+worst partitions in two orders, 40 random partitions, plan changes at frame
+starts, a reset in mid-traffic, a random channel order per block and ``T_C``
+of 0, 37 and 48. ``make test-xfc-sweep`` repeats it over 201 seeds.
+``make check-xfc-tables`` regenerates the beat table from
+``model/gen/das_xform.h`` and fails on any difference.

@@ -26,6 +26,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/io/adc_lanes.sv" -match "*'bits'*"
 // The word-clock lanes are reset asynchronously while the clock is missing and
 // synchronously once it runs.
 lint_off -rule SYNCASYNCNET -file "*rtl/io/adc_capture.sv"
-// The first transform unit takes table words, block tags and constant entries whole and uses
-// only part of some (the low bit of a block number, the imaginary part of a real constant).
-lint_off -rule UNUSEDSIGNAL -file "*rtl/xform/*"
+// The transform unit takes channel numbers, block tags and plan words whole and uses the
+// bits it needs (the low channel bits, the low block bits, the lane fields of a plan word).
+lint_off -rule UNUSEDSIGNAL -file "*rtl/xfc/*"

@@ -1,7 +1,6 @@
 rtl/das_pkg.sv
 rtl/gen/das_coef_pkg.sv
-rtl/gen/das_xform_pkg.sv
-rtl/xform/xform_pkg.sv
+rtl/xfc/xfc_tables_pkg.sv
 rtl/chan/chan_delay.sv
 rtl/chan/chan_math.sv
 rtl/chan/chan_mult.sv
@@ -28,9 +27,9 @@ rtl/reasm/reasm_rom.sv
 rtl/reasm/reassembly.sv
 rtl/timing/frame_timer.sv
 rtl/top/das_top.sv
-rtl/xform/band_xform.sv
-rtl/xform/xform_cmac.sv
-rtl/xform/xform_edge.sv
-rtl/xform/xform_engine.sv
-rtl/xform/xform_lane_fifo.sv
-rtl/xform/xform_sum.sv
+rtl/xfc/band_xform_compact.sv
+rtl/xfc/xfc_bank.sv
+rtl/xfc/xfc_csum.sv
+rtl/xfc/xfc_edge.sv
+rtl/xfc/xfc_engine.sv
+rtl/xfc/xfc_output.sv

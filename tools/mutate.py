@@ -44,7 +44,7 @@ CONSTRAINT_OPERATORS = ["lpf-io-type", "lpf-frequency"]
 # the check that must catch a fault in each area
 CHECKS = [
     ("rtl/chan/", "test-chan"),
-    ("rtl/xform/", "test-xform"),
+    ("rtl/xfc/", "test-xfc"),
     ("rtl/reasm/", "test-reasm"),
     ("rtl/framer/", "test-framer"),
     ("rtl/timing/", "test-timing"),

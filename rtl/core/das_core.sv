@@ -25,6 +25,25 @@ module das_core import das_pkg::*; #(
     .grid, .pps_alarm, .aligned()
   );
 
+  // A frame alignment moves the grid, so a block in flight would straddle two grids. The
+  // datapath units restart on any step of the grid other than the next cycle, and their
+  // histories refill within the N_FILL frames during which every slot is muted.
+  grid_t grid_last;
+  logic grid_step;
+  logic datapath_rst;
+
+  always_ff @(posedge clk) begin
+    grid_last <= grid;
+    if (rst)
+      grid_step <= 1'b0;
+    else
+      grid_step <= grid_last.cycle == 5'd31
+                 ? grid != {grid_last.frame + 32'd1, 5'd0}
+                 : grid != {grid_last.frame, grid_last.cycle + 5'd1};
+  end
+
+  assign datapath_rst = rst | grid_step;
+
   // plan changes only between frames
   always_ff @(posedge clk) begin
     if (rst)
@@ -35,14 +54,14 @@ module das_core import das_pkg::*; #(
 
   for (genvar b = 0; b < N_BANDS; b++) begin : band
     channelizer chan_unit (
-      .clk, .rst, .grid,
+      .clk, .rst(datapath_rst), .grid,
       .sample_valid(band_valid[b]),
       .sample(band_sample[b]),
       .chan(chan[b])
     );
 
-    band_xform xform_unit (
-      .clk, .rst, .grid, .plan(plan_frame),
+    band_xform_compact xform_unit (
+      .clk, .rst(datapath_rst), .grid, .plan(plan_frame),
       .band(1'(b)),
       .chan(chan[b]),
       .xf(xf[b])
@@ -51,7 +70,7 @@ module das_core import das_pkg::*; #(
 
   for (genvar p = 0; p < N_PORTS; p++) begin : port
     reassembly #(.PORT(p)) reasm_unit (
-      .clk, .rst, .grid, .plan(plan_frame),
+      .clk, .rst(datapath_rst), .grid, .plan(plan_frame),
       .xf0(xf[0]), .xf1(xf[1]),
       .slot_out(slots[p])
     );

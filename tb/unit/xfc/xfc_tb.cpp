@@ -1,5 +1,5 @@
-// Unit test of band_xform against the bit-exact model's condition() and transform()
-#include "Vband_xform.h"
+// Unit test of band_xform_compact against the model's condition() and transform()
+#include "Vband_xform_compact.h"
 #include "das_model.h"
 #include "verilated.h"
 
@@ -17,7 +17,6 @@
 
 namespace {
 
-constexpr int T_C = 48;          // the latest channel stream the schedule allows
 constexpr int T_V = das::T_V;
 
 template <typename W>
@@ -115,6 +114,11 @@ int main(int argc, char** argv)
     int band = 0;
     uint32_t seed = 1;
     int blocks_per_plan = 24;
+    int t_c = das::T_C_MAX;
+    bool reshuffle = false;
+    long reset_block = 600;     // the stream restarts with this block after a reset, 0 for none
+    long show_w = -1;           // print the model's conditioned values of this block
+    bool plan_latency = false;  // print the latest delivery of every plan
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
         if (arg == "--band" && i + 1 < argc)
@@ -123,11 +127,24 @@ int main(int argc, char** argv)
             seed = uint32_t(std::atoi(argv[++i]));
         else if (arg == "--blocks" && i + 1 < argc)
             blocks_per_plan = std::atoi(argv[++i]);
+        else if (arg == "--tc" && i + 1 < argc)
+            t_c = std::atoi(argv[++i]);
+        else if (arg == "--reshuffle")
+            reshuffle = true;
+        else if (arg == "--reset-block" && i + 1 < argc)
+            reset_block = std::atol(argv[++i]);
+        else if (arg == "--show-w" && i + 1 < argc)
+            show_w = std::atol(argv[++i]);
+        else if (arg == "--plan-latency")
+            plan_latency = true;
+        else {
+            std::printf("xfc_tb: unknown argument %s\n", arg.c_str());
+            return 2;
+        }
     }
     std::mt19937 rng(seed);
 
-    // plans in order: every k alone, the named worst partitions, the engine's
-    // longest stages, then random partitions
+    // plans in order: every k alone, the named worst partitions, then random partitions
     std::vector<BandPlan> plans;
     std::vector<std::string> names;
     for (int k = 1; k <= 16; k++) {
@@ -135,29 +152,35 @@ int main(int argc, char** argv)
         names.push_back("k=" + std::to_string(k));
     }
     const std::vector<std::vector<int>> named = {
-        { 11, 11, 10 }, { 13, 13, 6 }, { 7, 7, 7, 7, 4 }, { 16, 16 },
-        { 16, 10, 1, 1, 1, 1, 1, 1 }, { 15, 15, 2 }, { 11, 11, 2, 2, 2, 2, 2 }, { 3, 3, 3, 3, 3, 3, 3, 11 },
-        { 1, 1, 1, 1, 1, 1, 1, 1 }, { 2, 2, 2, 2, 2, 2, 2, 2 }, { 15, 11, 1, 1, 1, 1, 1, 1 },
+        { 11, 11, 10 }, { 13, 13, 6 }, { 7, 7, 7, 7, 4 }, { 16, 16 }, { 15, 15, 2 }, { 15, 11, 1, 1, 1, 1, 1, 1 },
+        { 11, 11, 2, 2, 2, 2, 1, 1 }, { 3, 11, 11, 4, 3 }, { 3, 16, 13 }, { 3, 3, 3, 3, 3, 3, 3, 11 },
+        { 1, 2, 1, 2, 1, 2, 1, 2 }, { 2, 1, 2, 2, 1, 1, 2, 2 }, { 1, 1, 1, 1, 1, 1, 1, 1 }, { 2, 2, 2, 2, 2, 2, 2, 2 },
+        { 16, 10, 1, 1, 1, 1, 1, 1 }, { 11, 11, 9, 1 }, { 11, 11, 5, 5 }, { 4, 4, 4, 4, 4, 4, 4, 4 },
     };
     for (const auto& w : named) {
-        plans.push_back(layout(w, rng, false, true));
-        std::string n = "partition";
-        for (int x : w)
-            n += " " + std::to_string(x);
-        names.push_back(n);
+        for (int shuffled = 0; shuffled < 2; shuffled++) {
+            std::vector<int> order = w;
+            if (shuffled)
+                std::shuffle(order.begin(), order.end(), rng);
+            plans.push_back(layout(order, rng, false, true));
+            std::string n = "partition";
+            for (int x : order)
+                n += " " + std::to_string(x);
+            names.push_back(n);
+        }
     }
-    for (int i = 0; i < 24; i++) {
+    for (int i = 0; i < 40; i++) {
         plans.push_back(layout(random_widths(rng), rng, true, true));
         names.push_back("random " + std::to_string(i));
     }
 
-    // channel order in the stream: a fixed shuffle of the 32 channels over 16 cycles and 2 lanes
+    // channel order in the stream: a shuffle of the 32 channels over 16 cycles and 2 lanes
     std::vector<int> order(32);
     for (int c = 0; c < 32; c++)
         order[c] = c;
     std::shuffle(order.begin(), order.end(), rng);
 
-    Vband_xform dut;
+    Vband_xform_compact dut;
     dut.band = band;
     dut.rst = 1;
     dut.clk = 0;
@@ -173,12 +196,18 @@ int main(int argc, char** argv)
     const int frames_per_plan = (blocks_per_plan + 1) / 2;
     const int total_frames = frames_per_plan * int(plans.size()) + 8;
     const long cycles = 32L * total_frames;
+    const long last_block = (cycles - 200 - t_c) / 16;
 
-    std::vector<std::array<das::cplx, 32>> x;   // X_m for every block sent
-    std::map<std::tuple<int, int, int>, std::vector<std::pair<int, das::cplx>>> pending;
-    std::map<int, int> block_plan;
-    std::vector<int> plan_at_cycle_block;
-    long errors = 0, checked = 0, expected_total = 0, latest = 0;
+    // a reset of 5 cycles ends in the first cycle of block reset_block's channel stream
+    const long reset_end = reset_block > 0 ? 16 * reset_block + t_c : -1;
+    const long reset_start = reset_end - 5;
+    long floor_block = 0;   // history before this block is zero
+    long dropped = 0;
+
+    std::map<long, std::array<das::cplx, 32>> x;
+    std::map<long, int> block_plan;
+    std::map<int, long> plan_latest;
+    long errors = 0, checked = 0, expected_total = 0, latest = 0, earliest = 1L << 30, blocks_sent = 0;
     int tone_rate[32];
     for (int c = 0; c < 32; c++)
         tone_rate[c] = int(rng() % 997);
@@ -198,15 +227,15 @@ int main(int argc, char** argv)
         }
     };
 
-    auto make_block = [&](int m) {
+    auto make_block = [&](long m) {
         std::array<das::cplx, 32> v{};
-        const int mode = (m / 7) % 3;
+        const int mode = int((m / 7) % 3);
         for (int c = 0; c < 32; c++) {
             if (mode == 0) {
                 v[c] = { int32_t(rng() % 262144) - 131072, int32_t(rng() % 262144) - 131072 };
             }
             else if (mode == 1) {
-                const double phase = 2 * 3.14159265358979 * tone_rate[c] * m / 997.0;
+                const double phase = 2 * 3.14159265358979 * tone_rate[c] * double(m) / 997.0;
                 v[c] = { int32_t(std::lround(131071 * std::cos(phase))), int32_t(std::lround(131071 * std::sin(phase))) };
             }
             else {
@@ -218,8 +247,8 @@ int main(int argc, char** argv)
         return v;
     };
 
-    auto predict = [&](int m, int p) {
-        const BandPlan& plan = plans[p];
+    auto predict = [&](long m, int p) {
+        const BandPlan& plan = plans[size_t(p)];
         for (int s = 0; s < 8; s++) {
             if (!plan[s].enable)
                 continue;
@@ -229,8 +258,8 @@ int main(int argc, char** argv)
                 const int c = c0 + i;
                 const int taps = das::tables().n_e;
                 std::vector<das::cplx> hist(size_t(taps), das::cplx{ 0, 0 });
-                for (int t = 0; t < taps && t <= m; t++)
-                    hist[size_t(t)] = x[size_t(m - t)][c];
+                for (int t = 0; t < taps && m - t >= floor_block; t++)
+                    hist[size_t(t)] = x[m - t][size_t(c)];
                 das::EdgeKind kind = das::EdgeKind::interior;
                 if (k == 1)
                     kind = das::EdgeKind::one;
@@ -239,22 +268,23 @@ int main(int argc, char** argv)
                 else if (i == k - 1)
                     kind = das::EdgeKind::upper;
                 w[i] = das::condition(hist.data(), kind);
+                if (m == show_w)
+                    std::printf("model W block %ld channel %d = %d%+dj\n", m, c, w[i].re, w[i].im);
             }
             das::transform(k, w, V);
             for (int r = 0; r < k; r++) {
-                const auto key = std::make_tuple(8 * band + s, r, m % 16);
+                const auto key = std::make_tuple(8 * band + s, r, int(m % 16));
                 if (expect.count(key)) {
-                    std::printf("FAIL: block %d context %d index %d still expected from an older block\n", m, 8 * band + s, r);
+                    std::printf("FAIL: block %ld context %d index %d still expected from an older block\n", m, 8 * band + s, r);
                     errors++;
                 }
-                expect[key] = { long(m), V[r] };
+                expect[key] = { m, V[r] };
                 expected_total++;
             }
         }
     };
 
     int last_plan = -1;
-    int next_block = 0;
     for (long n = 0; n < cycles; n++) {
         dut.grid = (uint64_t(n / 32) << 5) | uint64_t(n % 32);
         const int p = plan_of_cycle(n);
@@ -263,28 +293,37 @@ int main(int argc, char** argv)
             last_plan = p;
         }
 
-        // channel stream of block m in cycles 16m + T_C .. + 15
-        const long rel = n - T_C;
-        const long last_block = (cycles - 200 - T_C) / 16;
-        const bool streaming = rel >= 0 && rel / 16 < last_block;
+        // reset in mid-traffic: everything in flight is dropped and the history restarts
+        dut.rst = n >= reset_start && n < reset_end;
+        if (n == reset_start) {
+            dropped = long(expect.size());
+            expected_total -= dropped;
+            expect.clear();
+            floor_block = reset_block;
+        }
+
+        // channel stream of block m in cycles 16m + T_C .. + 15, none across the reset
+        const long rel = n - t_c;
+        const long m = rel >= 0 ? rel / 16 : -1;
+        const bool in_reset = reset_end > 0 && 16 * m + t_c + 15 >= reset_start && 16 * m + t_c < reset_end;
+        const bool streaming = m >= 0 && m < last_block && !in_reset;
         if (streaming) {
-            const int m = int(rel / 16), beat = int(rel % 16);
+            const int beat = int(rel % 16);
             if (beat == 0) {
-                if (m != next_block) {
-                    std::printf("FAIL: block sequence\n");
-                    return 1;
-                }
-                x.push_back(make_block(m));
+                if (reshuffle)
+                    std::shuffle(order.begin(), order.end(), rng);
+                x[m] = make_block(m);
+                x.erase(m - 20);
                 block_plan[m] = p;
                 predict(m, p);
-                next_block++;
+                blocks_sent++;
             }
             set_bits(dut.chan, 86, 1, 1);
             set_bits(dut.chan, 82, 4, uint64_t(m % 16));
             for (int l = 0; l < 2; l++) {
                 const int c = order[size_t(2 * beat + l)];
                 set_bits(dut.chan, 72 + 5 * l, 5, uint64_t(c));
-                const das::cplx v = x[size_t(m)][c];
+                const das::cplx v = x[m][size_t(c)];
                 set_bits(dut.chan, 36 * l + 18, 18, uint64_t(uint32_t(v.re) & 0x3ffff));
                 set_bits(dut.chan, 36 * l, 18, uint64_t(uint32_t(v.im) & 0x3ffff));
             }
@@ -320,18 +359,22 @@ int main(int argc, char** argv)
                 errors++;
                 continue;
             }
-            const long m = it->second.first;
+            const long mv = it->second.first;
             const das::cplx want = it->second.second;
+            const int pv = block_plan[mv];
             if (got.re != want.re || got.im != want.im) {
                 if (errors < 20)
-                    std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] = %d%+dj, model %d%+dj\n", m,
-                                names[size_t(block_plan[int(m)])].c_str(), describe(plans[size_t(block_plan[int(m)])]).c_str(),
-                                context, index, got.re, got.im, want.re, want.im);
+                    std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] = %d%+dj, model %d%+dj\n", mv,
+                                names[size_t(pv)].c_str(), describe(plans[size_t(pv)]).c_str(), context, index, got.re, got.im,
+                                want.re, want.im);
                 errors++;
             }
-            latest = std::max(latest, n + 1 - 16 * m);
-            if (n + 1 >= 16 * m + T_V) {
-                std::printf("FAIL: block %ld context %d V[%d] delivered in cycle %ld, after 16m + T_V\n", m, context, index, n + 1);
+            latest = std::max(latest, n + 1 - 16 * mv);
+            plan_latest[pv] = std::max(plan_latest[pv], n + 1 - 16 * mv);
+            earliest = std::min(earliest, n + 1 - 16 * mv);
+            if (n + 1 >= 16 * mv + das::T_V || n + 1 < 16 * mv + 31) {
+                std::printf("FAIL: block %ld context %d V[%d] delivered in cycle %ld, outside 16m + 31 .. 16m + T_V - 1\n", mv,
+                            context, index, n + 1);
                 errors++;
             }
             expect.erase(it);
@@ -344,8 +387,11 @@ int main(int argc, char** argv)
             std::printf("FAIL: block %ld context %d V[%d] never delivered\n", value.first, std::get<0>(key), std::get<1>(key));
         errors++;
     }
-    std::printf("xform_tb: band %d, %d blocks, %zu plans, %ld values checked of %ld expected, latest V_m in cycle "
-                "16m + %ld (T_C = %d, T_V = %d), %ld errors\n", band, next_block, plans.size(), checked, expected_total,
-                latest, T_C, T_V, errors);
+    if (plan_latency)
+        for (const auto& [p, l] : plan_latest)
+            std::printf("plan %d (%s): latest 16m + %ld\n", p, names[size_t(p)].c_str(), l);
+    std::printf("xfc_tb: band %d, T_C %d, %ld blocks, %zu plans, %ld values checked of %ld expected, V_m delivered in "
+                "cycles 16m + %ld to 16m + %ld (T_V = %d), %ld values dropped by the reset, %ld errors\n", band, t_c,
+                blocks_sent, plans.size(), checked, expected_total, earliest, latest, das::T_V, dropped, errors);
     return errors == 0 && checked == expected_total && checked > 0 ? 0 : 1;
 }

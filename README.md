@@ -44,7 +44,7 @@ verdict per check and closes with `N passed, N failed`.
 |---|---|
 | `make ci` | the CI checks above |
 | `make test-short`, `make test-long` | top-level testbench, short (CI) and long form |
-| `make test-chan`, `test-xform`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
+| `make test-chan`, `test-xfc`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
 | `make model-test` | tests of the bit-exact model |
 | `make analysis` | rejection, ripple and delay of every case through the bit-exact model |
 | `make model` | Murphi models (needs the rumur package) |

@@ -35,8 +35,10 @@ wide multiplexer trees, and its two edge filters per band take about 18,000 cell
 unit is within a few percent of its out-of-context figure: channelizers 2 x 5,877, reassembly
 units 4 x 2,022, framers 4 x 1,507, capture 2 x 977.
 
-## What follows
+## What followed
 
-A second transform unit is written against the same interface and tests, with the history in
-EBRs, one shared engine per edge filter type and streaming accumulators for the pre- and
-post-additions (`rtl/xfc/`). The place and route is repeated once it is integrated.
+A second transform unit was written against the same interface and tests, with the history in
+EBRs, one edge filter engine per filter type instead of one per lane, and one engine for every
+sub-band (`rtl/xfc/`, `runs/ooc-xfc.md`). It takes 44,002 cells out of context, so two of them
+still do not fit, and it routes at 52.7 to 61.0 MHz alone. It replaced the first unit in the
+image; the place and route was not repeated, because the image still exceeds the device.
