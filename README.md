@@ -56,8 +56,9 @@ verdict per check and closes with `N passed, N failed`.
 
 ## Status
 
-Figures come from the runs named with them, on commits from `5f27dd3` (full place and route)
-to `963a462` (this text); the CI figures are from a clean clone of `963a462`.
+Figures come from the runs named with them, on commits from `06d1681` (the full place and route
+with the first transform unit) to `ad698f0` (the compact transform unit); the CI and fit
+figures are from a clean clone of `ad698f0`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -67,35 +68,40 @@ to `963a462` (this text); the CI figures are from a clean clone of `963a462`.
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values, xform 51,147 values, reasm 15,086 slot values, framer, timing, io, host 30,347 checks, all pass |
+| unit tests | met | chan 21,504 values, transform 66,153 values in `make test-xfc` (201 seeds in the sweep), reasm 15,086 slot values, framer, timing, io, host 30,347 checks, all pass |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194, transform unit 44.8 to 53.5 (`runs/ooc-*.md`) |
-| fit in the device | missed | 143,087 of 83,640 logic cells (171 %), 148 of 156 multipliers, 80 of 208 EBRs (`runs/pnr-full-1.md`) |
+| out-of-context timing at 160 MHz | met except the transform | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194, transform unit 52.7 to 61.0 (`runs/ooc-*.md`) |
+| fit in the device | missed | 110,504 of 83,640 logic cells (132 %), 148 of 156 multipliers, 144 of 208 EBRs (`make fit`); 143,087 (171 %) with the first transform unit (`runs/pnr-full-1.md`) |
 | full-size place and route | missed | no legal placement, so no Fmax, hold or bitstream figure (`runs/pnr-full-1.md`) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown on 42 control outputs for 20 us (`make four-state`, `runs/release-checks.md`) |
 | line coverage | missed | 93.5 %, but the target fails on two failing long-scenario checks (`make coverage`) |
 | netlist smoke run | missed | frame numbers stay 0 in the netlist run (`make gate-smoke`) |
-| CI | passes | `.ci/run` on a clean clone of `963a462` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 19.5 minutes |
+| CI | passes | `.ci/run` on a clean clone of `ad698f0` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 13 minutes |
 
 ## Known issues
 
 Each item names its cause. The CI check `fit` is listed in `tests/known_misses.txt`.
 
-1. **The image does not fit the device.** It needs 143,087 logic cells against 83,640. The
-   transform unit takes 62,079 per band against a plan budget of 4,500
-   (`runs/ooc-xform.md`): its engine forms unit-coded sums in wide multiplexer trees and its
-   two edge filters per band take about 18,000 cells. A second, compact design of the same unit
-   is being written in `rtl/xfc/`; its latest synthesis took about 43,000 cells, still too many
-   for two bands.
+1. **The image does not fit the device.** It needs 110,504 logic cells against 83,640. The
+   transform unit takes 44,002 per band against a plan budget of 4,500 (`runs/ooc-xfc.md`):
+   every engine beat selects 64 unit-coded inputs and 64 unit-coded products at about three
+   LUTs per bit, and the edge filters, lane queues and history rotation add about 25,000. The
+   first design of the unit took 62,079 (`runs/ooc-xform.md`). A third design needs per-size
+   structured adders in place of the unit-coded sums.
 2. **No full-size place and route has completed**, so there is no routed Fmax, no hold result,
    no routed skew of the clock crossings, no QSPI budget from routed delays, no bitstream and no
-   placement picture. The static placer stayed at 38 % overlap (`runs/pnr-full-1.md`).
-3. **The transform unit misses 160 MHz out of context**: 44.8 to 53.5 MHz. The critical path
-   runs from the sequencer through the table lookups and the code ROM in one cycle.
+   placement picture. The one run, with the first transform unit, stayed at 38 % overlap in the
+   static placer and was stopped (`runs/pnr-full-1.md`). It was not repeated with the compact
+   unit, because the image still exceeds the device.
+3. **The transform unit misses 160 MHz out of context**, and even the 120 MHz core clock: 52.7
+   to 61.0 MHz. The worst path runs from the reader's list index through the plan ring and the
+   channel arithmetic, about 80 % routing, and the four cycles of margin to ``T_V`` leave no
+   room for the register stages it needs.
 4. **Budgets missed**: reassembly 13 EBRs against 10 (the table layout of the generator), 10
-   multipliers per reassembly unit because B = 8, capture 977 LUTs against 600, transform as in
-   item 1. The device holds 148 of 156 multipliers without the band monitor.
+   multipliers per reassembly unit because B = 8, capture 977 LUTs against 600, transform 32 EBRs
+   against 4 and as in item 1. The image holds 148 of 156 multipliers and 144 of 208 EBRs without
+   the band monitor and the snapshot unit.
 5. **Not built**: the allocator with hitless plan switches, the band monitor, the snapshot
    capture and HyperRAM controller (its pins are held idle), the per-sub-band gain and power
    limiter. A plan is taken by a commit through the host bus, which is not hitless.
@@ -125,3 +131,7 @@ Each item names its cause. The CI check `fit` is listed in `tests/known_misses.t
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
 16. **Plan changes in the model apply to every stage in one step**, while the RTL units take a
     plan at their own frame boundaries; a mid-run plan change is not compared.
+17. **The transform unit's margins are measured, not derived**: its last value of a block
+    arrives 4 cycles before ``T_V`` at worst over 201 seeds, and its output queue depth (16 per
+    lane) was sized by the tests. One lane can receive 20 values of one block, which the
+    specification's lane rule allows but does not bound.
