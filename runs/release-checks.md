@@ -225,3 +225,19 @@ twice before the first takes effect" and "plan write in the cycle of a commit" c
 from one host bus, since a transfer lasts more than 250 ns, and were not checked. The four-state
 run covers 20 µs with no plan committed, so the slots carry zeros throughout. The netlist run
 uses its own stimulus and checks only the frame sync and numbering, not the frame contents.
+
+## Runs after the compact transform unit went in
+
+These runs used the tree of commit `8ecabfc`.
+
+| Command | Result |
+|---|---|
+| `make test-long` | 13 passed, 0 failed (`sweep` and `noise_wide` included) |
+| `make four-state-planted` | the planted unknown on the HyperRAM data enable is caught: `FAIL 15232.000 ns: HyperRAM data enable is 0000000x (1 bits)`, then `planted unknown output caught` |
+| `make coverage` | 92.0 % of lines (1,432 of 1,556) over the top-level scenarios, but `a testbench run failed`, exit 2 |
+
+In the coverage build both long scenarios fail one check, `link clock: forwarded clock edge
+after 2023 ps at 4118091`, which the normal build of the same scenarios passes. The coverage
+figure therefore comes from failing runs and the target is not met. Files below 90 %:
+`xfc_csum.sv` 45.9 %, `xfc_edge.sv` 72.7 %, `core_clock_align.sv` 79.1 %, `adc_capture.sv`
+80.6 %, `host_if.sv` 87.0 %.
