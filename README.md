@@ -68,7 +68,7 @@ figures are from a clean clone of `ad698f0`.
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`), 13 passed, 0 failed (`make test-long`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values, transform 66,153 values in `make test-xfc` (201 seeds in the sweep), reasm 15,086 slot values, framer, timing, io, host 30,347 checks, all pass |
+| unit tests | met | chan 21,504 values, transform every value of four runs in `make test-xfc` and of 201 seeds in `make test-xfc-sweep`, reasm 15,086 slot values, framer, timing, io, host 30,347 checks, all pass |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194, transform unit 52.7 to 61.0 (`runs/ooc-*.md`) |
 | fit in the device | missed | 110,504 of 83,640 logic cells (132 %), 148 of 156 multipliers, 144 of 208 EBRs (`make fit`); 143,087 (171 %) with the first transform unit (`runs/pnr-full-1.md`) |
@@ -120,8 +120,8 @@ Each item names its cause. The CI check `fit` is listed in `tests/known_misses.t
    80.6 %, host_if 87.0 %.
 10. **The four-state run of the current RTL** was repeated after the compact transform unit went
     in; its result is in `runs/release-checks.md` only if the run finished.
-11. **Icarus cannot compile** the string-parameter concatenations of the transform and
-    reassembly units; the four-state run goes through a yosys-written netlist of the RTL.
+11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
+    four-state run goes through a yosys-written netlist of the RTL.
 12. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
     model gives global clock nets zero delay, so even a clean routed log would not prove hold
     on the global clocks.
