@@ -74,7 +74,7 @@ figures are from a clean clone of `ad698f0`.
 | fit in the device | missed | 110,504 of 83,640 logic cells (132 %), 148 of 156 multipliers, 144 of 208 EBRs (`make fit`); 143,087 (171 %) with the first transform unit (`runs/pnr-full-1.md`) |
 | full-size place and route | missed | no legal placement, so no Fmax, hold or bitstream figure (`runs/pnr-full-1.md`) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | met | 0 unknown on 42 control outputs for 20 us (`make four-state`, `runs/release-checks.md`); a planted unknown on the HyperRAM data enable is caught (`make four-state-planted`) |
+| four-state run after reset | met | 0 unknown on 42 control outputs for 20 us after the core reset, on the RTL with the compact transform unit (`make four-state`, `runs/release-checks.md`); a planted unknown on the HyperRAM data enable is caught (`make four-state-planted`) |
 | line coverage | missed | 92.0 % of lines over the top-level scenarios, above 90 %, but the target fails because the coverage build of the long scenarios fails a forwarded-clock check (`make coverage`) |
 | netlist smoke run | missed | frame numbers stay 0 in the netlist run (`make gate-smoke`) |
 | CI | passes | `.ci/run` on a clean clone of `ad698f0` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 13 minutes |
@@ -118,23 +118,21 @@ Each item names its cause. The CI check `fit` is listed in `tests/known_misses.t
    2,083 ps), which the normal build of the same scenarios passes; the cause was not found.
    Files below 90 %: xfc_csum 45.9 %, xfc_edge 72.7 %, core_clock_align 79.1 %, adc_capture
    80.6 %, host_if 87.0 %.
-10. **The four-state run of the current RTL** was repeated after the compact transform unit went
-    in; its result is in `runs/release-checks.md` only if the run finished.
-11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
+10. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
     four-state run goes through a yosys-written netlist of the RTL.
-12. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
+11. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
     model gives global clock nets zero delay, so even a clean routed log would not prove hold
     on the global clocks.
-13. **The 2:1 gearing start-up sequence** (ECLKSYNCB stop and CLKDIVF reset) that the gearing
+12. **The 2:1 gearing start-up sequence** (ECLKSYNCB stop and CLKDIVF reset) that the gearing
     blocks may need on silicon is not implemented; the primitive models do not require it.
-14. **The QSPI timing budget uses assumed figures** for the SCK insertion delay and the output
+13. **The QSPI timing budget uses assumed figures** for the SCK insertion delay and the output
     path until a routed run gives them.
-15. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
+14. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
     measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
-16. **Plan changes in the model apply to every stage in one step**, while the RTL units take a
+15. **Plan changes in the model apply to every stage in one step**, while the RTL units take a
     plan at their own frame boundaries; a mid-run plan change is not compared.
-17. **The transform unit's margins are measured, not derived**: its last value of a block
+16. **The transform unit's margins are measured, not derived**: its last value of a block
     arrives 4 cycles before ``T_V`` at worst over 201 seeds, and its output queue depth (16 per
     lane) was sized by the tests. One lane can receive 20 values of one block, which the
     specification's lane rule allows but does not bound.
