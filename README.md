@@ -76,7 +76,7 @@ figures are from a clean clone of `ad698f0`.
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown on 42 control outputs for 20 us after the core reset, on the RTL with the compact transform unit (`make four-state`, `runs/release-checks.md`); a planted unknown on the HyperRAM data enable is caught (`make four-state-planted`) |
 | line coverage | missed | 92.0 % of lines over the top-level scenarios, above 90 %, but the target fails because the coverage build of the long scenarios fails a forwarded-clock check (`make coverage`) |
-| netlist smoke run | missed | frame numbers stay 0 in the netlist run (`make gate-smoke`) |
+| netlist smoke run | partly met | the synthesized netlist sends 8 frames with sync and consecutive numbers on all four ports after its PPS (`make gate-smoke`); it uses its own minimal stimulus, not the top-level smoke scenario, and its planted variant was not run |
 | CI | passes | `.ci/run` on a clean clone of `ad698f0` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 13 minutes |
 
 ## Known issues
@@ -111,8 +111,9 @@ Each item names its cause. The CI check `fit` is listed in `tests/known_misses.t
    `doc/protocol.rst`, and the protocol scenarios in `tests/cases/protocol/` are not replayed.
 7. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
-8. **The netlist smoke run fails**: in the netlist the core reset is released after the PPS of
-   the stimulus, so the frames never align. The stimulus was moved but not re-run on the netlist.
+8. **The netlist smoke run is partial**: it checks only frame sync and numbering on the four
+   ports with its own stimulus. The top-level smoke scenario was not run on the netlist, and the
+   planted variant of the netlist run was not seen failing.
 9. **The coverage target fails** although lines reach 92.0 %: in the coverage build both long
    scenarios fail a forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of
    2,083 ps), which the normal build of the same scenarios passes; the cause was not found.

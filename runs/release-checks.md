@@ -236,6 +236,7 @@ These runs used the tree of commit `8ecabfc`.
 | `make four-state-planted` | the planted unknown on the HyperRAM data enable is caught: `FAIL 15232.000 ns: HyperRAM data enable is 0000000x (1 bits)`, then `planted unknown output caught` |
 | `make coverage` | 92.0 % of lines (1,432 of 1,556) over the top-level scenarios, but `a testbench run failed`, exit 2 |
 | `make four-state` | `20000 samples of 42 output and enable bits from 15231.2 ns to 35231.2 ns, 0 unknown`, `four-state check passed` |
+| `make gate-smoke` | with the PPS moved after the netlist's reset release (22,329 ns, aligned at 25,354 ns): on each port `8 frames with sync and consecutive numbers`, `gate smoke passed at 27529 ns`; `gate-smoke-planted` was not run |
 
 In the coverage build both long scenarios fail one check, `link clock: forwarded clock edge
 after 2023 ps at 4118091`, which the normal build of the same scenarios passes. The coverage
