@@ -82,10 +82,11 @@ fit: pack ## the packed design needs no more of any resource than the device has
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf FORCE
 	$(content_stamp)
 
+# router2, because router1 still had 220,000 overused wires after 52 minutes on this image
 $(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  --placer static --seed $* --textcfg $@.part --report $(@D)/report.json \
+	  --placer static --router router2 --seed $* --textcfg $@.part --report $(@D)/report.json \
 	  --detailed-timing-report --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log
 	mv $@.part $@
 	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
@@ -113,14 +114,14 @@ include tb/unit/reasm/reasm.mk
 include tb/unit/framer/framer.mk
 include tb/unit/timing/timing.mk
 include tb/unit/io/io.mk
-include tb/unit/xfc/xfc.mk
+include tb/unit/xfs/xfs.mk
 include tb/unit/host/host.mk
 include tb/fourstate/fourstate.mk
 include tb/gate/gate.mk
 include tb/coverage/coverage.mk
 include tools/mutate.mk
 
-UNITS := test-chan test-xfc test-reasm test-framer test-timing test-io test-host
+UNITS := test-chan test-xfs test-reasm test-framer test-timing test-io test-host
 
 units: ## every unit testbench
 	$(MAKE) $(UNITS)

@@ -26,6 +26,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/io/adc_lanes.sv" -match "*'bits'*"
 // The word-clock lanes are reset asynchronously while the clock is missing and
 // synchronously once it runs.
 lint_off -rule SYNCASYNCNET -file "*rtl/io/adc_capture.sv"
-// The transform unit takes channel numbers, block tags and plan words whole and uses the
-// bits it needs (the low channel bits, the low block bits, the lane fields of a plan word).
+// The transform unit takes channel numbers, block tags, list entries and wide sums whole
+// and uses the bits it needs (the low block bits, the fields of one step, the kept bits of
+// a rounded sum).
 lint_off -rule UNUSEDSIGNAL -file "*rtl/xfc/*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/xfs/*"

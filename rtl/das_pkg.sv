@@ -17,7 +17,7 @@ package das_pkg;
   localparam int OUT_BITS = 15;
 
   // pipeline schedule, in core cycles and frames (mirrored in model/include/das_model.h)
-  localparam int T_C_MAX = 48;     // channel stream of block m starts by cycle 16m + T_C_MAX
+  localparam int T_C_MAX = 45;     // channel stream of block m starts by cycle 16m + T_C_MAX
   localparam int T_V = 128;        // every V_m delivered before cycle 16m + T_V
   localparam int L_LINK = 6;       // output frame f is sent in link frame f + L_LINK
   localparam int N_FILL = 32;      // frames after alignment with every slot muted

@@ -1,6 +1,7 @@
 rtl/das_pkg.sv
 rtl/gen/das_coef_pkg.sv
-rtl/xfc/xfc_tables_pkg.sv
+rtl/xfs/xfs_pkg.sv
+rtl/xfs/xfs_tables_pkg.sv
 rtl/chan/chan_delay.sv
 rtl/chan/chan_math.sv
 rtl/chan/chan_mult.sv
@@ -27,9 +28,12 @@ rtl/reasm/reasm_rom.sv
 rtl/reasm/reassembly.sv
 rtl/timing/frame_timer.sv
 rtl/top/das_top.sv
-rtl/xfc/band_xform_compact.sv
-rtl/xfc/xfc_bank.sv
 rtl/xfc/xfc_csum.sv
 rtl/xfc/xfc_edge.sv
-rtl/xfc/xfc_engine.sv
-rtl/xfc/xfc_output.sv
+rtl/xfs/xfs_history.sv
+rtl/xfs/xfs_store.sv
+rtl/xfs/xfs_front.sv
+rtl/xfs/xfs_engine.sv
+rtl/xfs/xfs_lutram.sv
+rtl/xfs/xfs_output.sv
+rtl/xfs/band_xform_stream.sv

@@ -44,7 +44,8 @@ CONSTRAINT_OPERATORS = ["lpf-io-type", "lpf-frequency"]
 # the check that must catch a fault in each area
 CHECKS = [
     ("rtl/chan/", "test-chan"),
-    ("rtl/xfc/", "test-xfc"),
+    ("rtl/xfc/", "test-xfs"),
+    ("rtl/xfs/", "test-xfs"),
     ("rtl/reasm/", "test-reasm"),
     ("rtl/framer/", "test-framer"),
     ("rtl/timing/", "test-timing"),

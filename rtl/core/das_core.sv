@@ -60,7 +60,7 @@ module das_core import das_pkg::*; #(
       .chan(chan[b])
     );
 
-    band_xform_compact xform_unit (
+    band_xform_stream xform_unit (
       .clk, .rst(datapath_rst), .grid, .plan(plan_frame),
       .band(1'(b)),
       .chan(chan[b]),

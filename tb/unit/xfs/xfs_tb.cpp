@@ -1,5 +1,5 @@
-// Unit test of band_xform_compact against the model's condition() and transform()
-#include "Vband_xform_compact.h"
+// Unit test of band_xform_stream against the model's condition() and transform()
+#include "Vband_xform_stream.h"
 #include "das_model.h"
 #include "verilated.h"
 
@@ -92,6 +92,19 @@ BandPlan layout(const std::vector<int>& widths, std::mt19937& rng, bool gaps, bo
     return plan;
 }
 
+// Channel of a beat and lane as the channelizer sends it. Lane 0 carries channel 0 and the odd
+// channels, lane 1 channel 31 and the even channels from 2.
+int channelizer_channel(int beat, int lane)
+{
+    const int index = ((beat & 7) << 2) | (((beat >> 3) & 1) << 1) | lane;
+    int q = 0;
+    for (int b = 0; b < 5; b++)
+        q |= ((index >> b) & 1) << (4 - b);
+    if (q == 0)
+        return 0;
+    return q <= 16 ? 2 * q - 1 : 64 - 2 * q;
+}
+
 std::vector<int> random_widths(std::mt19937& rng)
 {
     std::vector<int> widths;
@@ -138,7 +151,7 @@ int main(int argc, char** argv)
         else if (arg == "--plan-latency")
             plan_latency = true;
         else {
-            std::printf("xfc_tb: unknown argument %s\n", arg.c_str());
+            std::printf("xfs_tb: unknown argument %s\n", arg.c_str());
             return 2;
         }
     }
@@ -174,13 +187,22 @@ int main(int argc, char** argv)
         names.push_back("random " + std::to_string(i));
     }
 
-    // channel order in the stream: a shuffle of the 32 channels over 16 cycles and 2 lanes
-    std::vector<int> order(32);
-    for (int c = 0; c < 32; c++)
-        order[c] = c;
-    std::shuffle(order.begin(), order.end(), rng);
+    // channel order in the stream: the channelizer's, or shuffled within each lane every block
+    std::array<std::vector<int>, 2> lane_order;
+    for (int l = 0; l < 2; l++)
+        for (int beat = 0; beat < 16; beat++)
+            lane_order[size_t(l)].push_back(channelizer_channel(beat, l));
+    for (int l = 0; l < 2; l++) {
+        std::vector<int> sorted = lane_order[size_t(l)];
+        std::sort(sorted.begin(), sorted.end());
+        for (int i = 0; i < 16; i++)
+            if (sorted[size_t(i)] != (l == 0 ? (i == 0 ? 0 : 2 * i - 1) : (i == 15 ? 31 : 2 * i + 2))) {
+                std::printf("xfs_tb: channel map of lane %d is wrong\n", l);
+                return 1;
+            }
+    }
 
-    Vband_xform_compact dut;
+    Vband_xform_stream dut;
     dut.band = band;
     dut.rst = 1;
     dut.clk = 0;
@@ -275,7 +297,10 @@ int main(int argc, char** argv)
             for (int r = 0; r < k; r++) {
                 const auto key = std::make_tuple(8 * band + s, r, int(m % 16));
                 if (expect.count(key)) {
-                    std::printf("FAIL: block %ld context %d index %d still expected from an older block\n", m, 8 * band + s, r);
+                    const long older = expect[key].first;
+                    const int po = block_plan[older];
+                    std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] never delivered, block %ld reuses its tag\n",
+                                older, names[size_t(po)].c_str(), describe(plans[size_t(po)]).c_str(), 8 * band + s, r, m);
                     errors++;
                 }
                 expect[key] = { m, V[r] };
@@ -311,17 +336,21 @@ int main(int argc, char** argv)
             const int beat = int(rel % 16);
             if (beat == 0) {
                 if (reshuffle)
-                    std::shuffle(order.begin(), order.end(), rng);
+                    for (auto& lane : lane_order)
+                        std::shuffle(lane.begin(), lane.end(), rng);
                 x[m] = make_block(m);
                 x.erase(m - 20);
-                block_plan[m] = p;
-                predict(m, p);
+                // both blocks of a frame use the plan taken at the even block, unless the
+                // odd block is the first one after a reset
+                const int used = m % 2 == 1 && m - 1 >= floor_block && block_plan.count(m - 1) ? block_plan[m - 1] : p;
+                block_plan[m] = used;
+                predict(m, used);
                 blocks_sent++;
             }
             set_bits(dut.chan, 86, 1, 1);
             set_bits(dut.chan, 82, 4, uint64_t(m % 16));
             for (int l = 0; l < 2; l++) {
-                const int c = order[size_t(2 * beat + l)];
+                const int c = lane_order[size_t(l)][size_t(beat)];
                 set_bits(dut.chan, 72 + 5 * l, 5, uint64_t(c));
                 const das::cplx v = x[m][size_t(c)];
                 set_bits(dut.chan, 36 * l + 18, 18, uint64_t(uint32_t(v.re) & 0x3ffff));
@@ -373,8 +402,9 @@ int main(int argc, char** argv)
             plan_latest[pv] = std::max(plan_latest[pv], n + 1 - 16 * mv);
             earliest = std::min(earliest, n + 1 - 16 * mv);
             if (n + 1 >= 16 * mv + das::T_V || n + 1 < 16 * mv + 31) {
-                std::printf("FAIL: block %ld context %d V[%d] delivered in cycle %ld, outside 16m + 31 .. 16m + T_V - 1\n", mv,
-                            context, index, n + 1);
+                std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] delivered in cycle %ld = 16m + %ld, outside 16m + 31 "
+                            ".. 16m + T_V - 1\n", mv, names[size_t(pv)].c_str(), describe(plans[size_t(pv)]).c_str(), context,
+                            index, n + 1, n + 1 - 16 * mv);
                 errors++;
             }
             expect.erase(it);
@@ -390,8 +420,10 @@ int main(int argc, char** argv)
     if (plan_latency)
         for (const auto& [p, l] : plan_latest)
             std::printf("plan %d (%s): latest 16m + %ld\n", p, names[size_t(p)].c_str(), l);
-    std::printf("xfc_tb: band %d, T_C %d, %ld blocks, %zu plans, %ld values checked of %ld expected, V_m delivered in "
-                "cycles 16m + %ld to 16m + %ld (T_V = %d), %ld values dropped by the reset, %ld errors\n", band, t_c,
-                blocks_sent, plans.size(), checked, expected_total, earliest, latest, das::T_V, dropped, errors);
+    std::printf("xfs_tb: band %d, seed %u, T_C %d, %ld blocks, %zu plans, %ld values checked of %ld expected, %ld values "
+                "dropped by the reset\n", band, seed, t_c, blocks_sent, plans.size(), checked, expected_total, dropped);
+    std::printf("xfs_tb: delivery window 16m + %ld to 16m + %ld, allowed 16m + 31 to 16m + %d\n", earliest, latest,
+                das::T_V - 1);
+    std::printf("%ld checks, %ld errors\n", checked, errors);
     return errors == 0 && checked == expected_total && checked > 0 ? 0 : 1;
 }

@@ -1,0 +1,594 @@
+// Channel history, edge filters and sub-band transform of one band. Every channel is
+// conditioned as it arrives, and T_READY cycles after a block starts the loader folds its
+// sub-bands into a staging store from which the engine runs them back to back. The engine
+// start of sub-band i is fixed at ENGINE_OFFSET plus the beats of the sub-bands before it,
+// so the unit has one schedule per block and never stalls.
+module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  grid_t grid,
+  input  logic band,
+  input  plan_t plan,
+  input  chan_stream_t chan,
+  output xform_stream_t xf
+);
+
+  // The loader addresses the edge store of a block from S + T_READY and its interior store
+  // one cycle later. It starts sub-band i no later than the engine beats of the sub-bands
+  // before it, because a sub-band of three or more channels never needs more loader cycles
+  // than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at most
+  // four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
+  // cycles after its last address, so the engine starts it at S + T_READY + ENGINE_OFFSET
+  // + 1 plus the beats before it.
+  localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
+
+  // a sub-band of the list, with the loader's figures worked out when the list is written
+  typedef struct packed {
+    logic [2:0] subband;
+    logic [4:0] width;
+    logic [4:0] first;
+    logic [1:0] steps;        // loader steps less one
+    logic [2:0] half;         // highest fold index, (k - 1) / 2
+    logic [4:0] top;          // c0 + k, for the second value of a fold
+    logic [4:0] middle;       // c0 + k/2
+  } entry_t;
+
+  // block framing
+
+  logic have_block;
+  logic [3:0] last_block;
+  logic first_beat;
+  logic have_plan;
+  chan_stream_t in_q;
+  logic start_q;
+  subband_cfg_t cfg [N_SUBBANDS];
+
+  assign first_beat = chan.valid && (!have_block || chan.block != last_block);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      have_block <= 1'b0;
+      in_q.valid <= 1'b0;
+      start_q <= 1'b0;
+    end else begin
+      if (chan.valid) begin
+        have_block <= 1'b1;
+        last_block <= chan.block;
+      end
+      in_q <= chan;
+      start_q <= first_beat;
+    end
+    // Both blocks of a frame take the plan of its even block, so that a plan change at a
+    // frame start reaches the two blocks of one frame together for any T_C.
+    if (first_beat && (!chan.block[0] || !have_plan))
+      for (int s = 0; s < N_SUBBANDS; s++)
+        cfg[s] <= plan.subband[{band, 3'(s)}];
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      have_plan <= 1'b0;
+    else if (first_beat)
+      have_plan <= 1'b1;
+
+  // history and conditioning
+
+  logic [1:0] read_block [4];
+  logic [4:0] read_channel [4];
+  cplx18_t read_value [4];
+  logic [1:0] edge_block;
+  logic [2:0] edge_subband;
+  cplx18_t read_lower, read_upper;
+
+  xfs_front front (
+    .clk, .rst, .in(in_q), .first(start_q), .cfg,
+    .read_block, .read_channel, .read_value,
+    .edge_block, .edge_subband, .read_lower, .read_upper
+  );
+
+  // Sub-bands of three or more channels go first, narrowest first, so that the short sets,
+  // which bring the most values per beat, reach the output lanes early. Sub-bands of one and
+  // two channels come last because they take loader cycles but no engine beats. Disabled
+  // sub-bands rank behind every enabled one and are not counted.
+
+  logic [4:0] key [N_SUBBANDS];
+  logic [2:0] rank [N_SUBBANDS], rank_q [N_SUBBANDS];
+  logic [3:0] enabled, enabled_q;
+  logic sort_valid;
+  logic [1:0] sort_block;
+  subband_cfg_t sort_cfg [N_SUBBANDS];
+  entry_t list [4][N_SUBBANDS];
+  logic [3:0] list_count [4];
+
+  always_comb begin
+    enabled = '0;
+    for (int s = 0; s < N_SUBBANDS; s++) begin
+      key[s] = !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
+      enabled = enabled + 4'(cfg[s].enable);
+    end
+    for (int s = 0; s < N_SUBBANDS; s++) begin
+      rank[s] = '0;
+      for (int t = 0; t < N_SUBBANDS; t++)
+        if (key[t] > key[s] || (key[t] == key[s] && t < s))
+          rank[s] = rank[s] + 3'd1;
+    end
+  end
+
+  function automatic logic [1:0] steps_of(logic [4:0] k);
+    if (k <= 5'd2)
+      return 2'd0;
+    if (k == 5'd16)
+      return 2'd3;
+    return 2'(((int'(k) - 1) / 2) / 2);
+  endfunction
+
+  function automatic entry_t entry_of(logic [2:0] subband, subband_cfg_t c);
+    return '{subband: subband, width: c.width, first: c.first, steps: steps_of(c.width),
+             half: 3'((c.width - 5'd1) >> 1), top: c.first + c.width,
+             middle: c.first + (c.width >> 1)};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    sort_valid <= start_q && !rst;
+    if (start_q) begin
+      rank_q <= rank;
+      enabled_q <= enabled;
+      sort_block <= in_q.block[1:0];
+      sort_cfg <= cfg;
+    end
+    if (sort_valid) begin
+      list_count[sort_block] <= enabled_q;
+      for (int s = 0; s < N_SUBBANDS; s++)
+        list[sort_block][rank_q[s]] <= entry_of(3'(s), sort_cfg[s]);
+    end
+  end
+
+  // block start, delayed to T_READY for the loader and on to the engine
+
+  localparam int DELAY = T_READY + ENGINE_OFFSET;
+  localparam int RELEASE = DELAY + ENGINE_LATENCY;
+
+  logic [RELEASE:1] start_delay;
+  logic [3:0] block_delay [RELEASE:1];
+
+  always_ff @(posedge clk) begin
+    start_delay <= {start_delay[RELEASE-1:1], start_q && !rst};
+    block_delay[1] <= in_q.block;
+    for (int i = 2; i <= RELEASE; i++)
+      block_delay[i] <= block_delay[i - 1];
+    if (rst)
+      start_delay <= '0;
+  end
+
+  // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
+  // odd. The interior addresses and the tags are registered from the next state, and the
+  // edge store is addressed one cycle ahead and its values registered, so that no path runs
+  // from the loader state through a store into the staging store within one cycle.
+
+  // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
+  // x[0] alone or with x[k/2]. For k = 16 pair n takes x[n] and x[8+n] unfolded.
+
+  typedef enum logic [2:0] { NONE, SINGLE, SPLIT, FOLD, WIDE, PAIR } pair_mode_t;
+
+  typedef struct packed {
+    pair_mode_t mode;
+    logic [2:0] index;        // fold index f
+    logic first_edge;         // value from the edge store instead of the interior store
+    logic second_edge;
+  } pair_t;
+
+  typedef struct packed {
+    logic valid;
+    pair_t [1:0] pair;
+    logic [4:0] k;
+    logic [2:0] subband;
+    logic [2:0] position;
+    logic [3:0] block;
+  } load_tag_t;
+
+  // one loader step: the two pairs and their four read channels
+  typedef struct packed {
+    pair_t [1:0] pair;
+    logic [3:0][4:0] channel;
+  } step_t;
+
+  function automatic step_t step_of(entry_t e, logic [1:0] step);
+    step_t r;
+    for (int p = 0; p < 2; p++) begin
+      logic [2:0] n;
+      pair_t q;
+      logic [4:0] first, second;
+      n = {step, 1'(p)};
+      q = '{mode: NONE, index: n, first_edge: 1'b0, second_edge: 1'b0};
+      first = e.first + 5'(n);
+      second = e.top - 5'(n);
+      if (e.width == 5'd1) begin
+        if (n == 3'd0)
+          q = '{mode: SINGLE, index: 3'd0, first_edge: 1'b1, second_edge: 1'b0};
+      end else if (e.width == 5'd2) begin
+        if (n == 3'd0)
+          q = '{mode: PAIR, index: 3'd0, first_edge: 1'b1, second_edge: 1'b1};
+        second = e.first + 5'd1;
+      end else if (e.width == 5'd16) begin
+        q.mode = WIDE;
+        q.first_edge = n == 3'd0;
+        q.second_edge = n == 3'd7;
+        second = first + 5'd8;
+      end else if (n == 3'd0) begin
+        q.mode = e.width[0] ? SINGLE : SPLIT;
+        q.first_edge = 1'b1;
+        second = e.middle;
+      end else if (n <= e.half) begin
+        q.mode = FOLD;
+        q.second_edge = n == 3'd1;
+      end
+      r.pair[p] = q;
+      r.channel[2 * p] = first;
+      r.channel[2 * p + 1] = second;
+    end
+    return r;
+  endfunction
+
+  entry_t load_list [N_SUBBANDS];
+  logic [3:0] load_left;
+  logic [1:0] load_step;
+  logic [3:0] load_block;
+  logic [2:0] load_position;
+  logic load_active, load_pending;
+  logic advance;
+  step_t continue_step, advance_step, next_step_info;
+  logic [1:0] next_step;
+  logic [2:0] next_position;
+  logic next_active;
+  entry_t next_head;
+  load_tag_t tag [READ_LATENCY:0];
+  logic [4:0] channel_q [4];
+
+  assign advance = load_active && load_step == load_list[0].steps;
+
+  // The next step is either the current sub-band's following step or the first step of
+  // the next list entry. Both are worked out from registers side by side and chosen last,
+  // which keeps the carry chains of the address arithmetic off the choice.
+  always_comb begin
+    continue_step = step_of(load_list[0], load_step + 2'd1);
+    advance_step = step_of(load_pending ? load_list[0] : load_list[1], 2'd0);
+    next_head = load_list[0];
+    next_step = load_step + 2'd1;
+    next_position = load_position;
+    next_active = load_active;
+    next_step_info = continue_step;
+    if (load_pending) begin
+      next_step = '0;
+      next_position = '0;
+      next_active = load_left != 4'd0;
+      next_step_info = advance_step;
+    end else if (advance) begin
+      next_head = load_list[1];
+      next_step = '0;
+      next_position = load_position + 3'd1;
+      next_active = load_left != 4'd1;
+      next_step_info = advance_step;
+    end
+    if (rst)
+      next_active = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    load_pending <= 1'b0;
+    if (start_delay[T_READY - 1] && !rst) begin
+      load_list <= list[block_delay[T_READY - 1][1:0]];
+      load_left <= list_count[block_delay[T_READY - 1][1:0]];
+      load_block <= block_delay[T_READY - 1];
+      load_pending <= 1'b1;
+    end else if (advance) begin
+      for (int i = 0; i < N_SUBBANDS - 1; i++)
+        load_list[i] <= load_list[i + 1];
+      load_left <= load_left - 4'd1;
+    end
+    load_step <= next_step;
+    load_position <= next_position;
+    load_active <= next_active;
+
+    for (int i = 0; i < 4; i++)
+      channel_q[i] <= next_step_info.channel[i];
+    tag[0] <= '{valid: next_active, pair: next_step_info.pair, k: next_head.width,
+                subband: next_head.subband, position: next_position, block: load_block};
+    if (rst) begin
+      load_active <= 1'b0;
+      tag[0].valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_block[i] = load_block[1:0];
+      read_channel[i] = channel_q[i];
+    end
+    edge_block = load_block[1:0];
+    edge_subband = next_head.subband;
+  end
+
+  // read data arrive READ_LATENCY cycles after the addresses, the edges one cycle earlier
+
+  always_ff @(posedge clk)
+    for (int i = 1; i <= READ_LATENCY; i++)
+      tag[i] <= rst ? '0 : tag[i - 1];
+
+  load_tag_t arrived;
+  cplx18_t pair_value [2][2];
+  cplx18_t lower_q, upper_q;
+
+  assign arrived = tag[READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    lower_q <= read_lower;
+    upper_q <= read_upper;
+  end
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      pair_value[p][0] = read_value[2 * p];
+      pair_value[p][1] = read_value[2 * p + 1];
+      if (arrived.pair[p].first_edge)
+        pair_value[p][0] = lower_q;
+      if (arrived.pair[p].second_edge)
+        pair_value[p][1] = upper_q;
+    end
+
+  // fold
+
+  function automatic cplx19_t widen(cplx18_t v);
+    return '{re: 19'(v.re), im: 19'(v.im)};
+  endfunction
+
+  function automatic cplx19_t add19(cplx18_t a, cplx18_t b);
+    return '{re: 19'(a.re) + 19'(b.re), im: 19'(a.im) + 19'(b.im)};
+  endfunction
+
+  function automatic cplx19_t sub19(cplx18_t a, cplx18_t b);
+    return '{re: 19'(a.re) - 19'(b.re), im: 19'(a.im) - 19'(b.im)};
+  endfunction
+
+  logic stage_write_s [8], stage_write_d [8];
+  cplx19_t stage_data_s [8], stage_data_d [8];
+  logic [3:0] stage_address;
+  logic small_push;
+  logic small_wide;
+  cplx19_t small_sum, small_difference;
+  logic [3:0] small_context, small_block;
+
+  // the fold is written into the staging store in the cycle its values arrive
+
+  always_comb begin
+    for (int f = 0; f < 8; f++) begin
+      stage_write_s[f] = 1'b0;
+      stage_write_d[f] = 1'b0;
+      stage_data_s[f] = '0;
+      stage_data_d[f] = '0;
+    end
+    stage_address = {arrived.block[0], arrived.position};
+    if (arrived.valid && arrived.k >= 5'd3)
+      for (int p = 0; p < 2; p++) begin
+        case (arrived.pair[p].mode)
+          SINGLE, SPLIT: begin
+            stage_write_s[0] = 1'b1;
+            stage_data_s[0] = widen(pair_value[p][0]);
+            if (arrived.pair[p].mode == SPLIT) begin
+              stage_write_s[3'(arrived.k >> 1)] = 1'b1;
+              stage_data_s[3'(arrived.k >> 1)] = widen(pair_value[p][1]);
+            end
+          end
+          FOLD: begin
+            stage_write_s[arrived.pair[p].index] = 1'b1;
+            stage_data_s[arrived.pair[p].index] = add19(pair_value[p][0], pair_value[p][1]);
+            stage_write_d[arrived.pair[p].index] = 1'b1;
+            stage_data_d[arrived.pair[p].index] = sub19(pair_value[p][0], pair_value[p][1]);
+          end
+          WIDE: begin
+            stage_write_s[arrived.pair[p].index] = 1'b1;
+            stage_data_s[arrived.pair[p].index] = widen(pair_value[p][0]);
+            stage_write_d[arrived.pair[p].index] = 1'b1;
+            stage_data_d[arrived.pair[p].index] = widen(pair_value[p][1]);
+          end
+          default: ;
+        endcase
+      end
+  end
+
+  // one- and two-channel sub-bands skip the engine
+
+  always_ff @(posedge clk) begin
+    small_push <= arrived.valid && arrived.k <= 5'd2 && !rst;
+    small_context <= {band, arrived.subband};
+    small_block <= arrived.block;
+    small_wide <= arrived.k == 5'd2;
+    small_sum <= arrived.k == 5'd2 ? add19(pair_value[0][0], pair_value[0][1]) : widen(pair_value[0][0]);
+    small_difference <= arrived.k == 5'd2 ? sub19(pair_value[0][0], pair_value[0][1]) : '0;
+  end
+
+  // staging store of folded inputs, by block parity and list position. Entries beyond the
+  // sub-band's own fold indices still hold an older sub-band, so they are masked by size.
+
+  logic [3:0] engine_address;
+  logic [4:0] engine_k;
+  fold_t engine_fold;
+
+  function automatic logic used_s(logic [4:0] k, int f);
+    return k == 5'd16 || f <= int'(k) / 2;
+  endfunction
+
+  function automatic logic used_d(logic [4:0] k, int f);
+    return k == 5'd16 || (f >= 1 && f <= (int'(k) - 1) / 2);
+  endfunction
+
+  for (genvar f = 0; f < 8; f++) begin : stage
+    cplx19_t read_s, read_d;
+
+    xfs_lutram #(.WIDTH(38)) store_s (
+      .clk, .write(stage_write_s[f]), .write_address(stage_address), .write_data(stage_data_s[f]),
+      .read_address(engine_address), .read_data(read_s)
+    );
+
+    xfs_lutram #(.WIDTH(38)) store_d (
+      .clk, .write(stage_write_d[f]), .write_address(stage_address), .write_data(stage_data_d[f]),
+      .read_address(engine_address), .read_data(read_d)
+    );
+
+    assign engine_fold.s[f] = used_s(engine_k, f) ? read_s : '0;
+    assign engine_fold.d[f] = used_d(engine_k, f) ? read_d : '0;
+  end
+
+  // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
+  // that the last register can sit next to the engine, whose start logic spreads wide.
+
+  entry_t run_list [N_SUBBANDS];
+  logic [3:0] run_left;
+  logic [3:0] run_block;
+  logic [2:0] run_position;
+  logic run_active;
+  logic [4:0] run_wait;
+  logic issue_start;
+  logic [4:0] issue_k;
+  logic [3:0] issue_context, issue_block, issue_address;
+  logic engine_start;
+  logic [3:0] engine_context, engine_block;
+  set_t engine_set;
+
+  always_ff @(posedge clk) begin
+    issue_start <= 1'b0;
+    if (start_delay[DELAY - 2]) begin
+      run_list <= list[block_delay[DELAY - 2][1:0]];
+      run_left <= list_count[block_delay[DELAY - 2][1:0]];
+      run_block <= block_delay[DELAY - 2];
+      run_position <= '0;
+      run_wait <= '0;
+      run_active <= list_count[block_delay[DELAY - 2][1:0]] != 4'd0
+                    && list[block_delay[DELAY - 2][1:0]][0].width >= 5'd3;
+    end else if (run_active) begin
+      if (run_wait == 5'd0) begin
+        issue_address <= {run_block[0], run_position};
+        issue_start <= 1'b1;
+        issue_k <= run_list[0].width;
+        issue_context <= {band, run_list[0].subband};
+        issue_block <= run_block;
+        run_wait <= 5'(BEATS[run_list[0].width]) - 5'd1;
+        for (int i = 0; i < N_SUBBANDS - 1; i++)
+          run_list[i] <= run_list[i + 1];
+        run_position <= run_position + 3'd1;
+        run_left <= run_left - 4'd1;
+        run_active <= run_left != 4'd1 && run_list[1].width >= 5'd3;
+      end else
+        run_wait <= run_wait - 5'd1;
+    end
+    if (rst) begin
+      run_active <= 1'b0;
+      issue_start <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    engine_start <= issue_start && !rst;
+    engine_k <= issue_k;
+    engine_context <= issue_context;
+    engine_block <= issue_block;
+    engine_address <= issue_address;
+  end
+
+  // the staging store is read in the start cycle, and the engine keeps its own copy
+  xfs_engine engine (
+    .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
+    .block(engine_block), .fold(engine_fold), .set(engine_set)
+  );
+
+  // sets of one and two channels wait for a cycle without an engine set
+
+  typedef struct packed {
+    logic wide;
+    logic [3:0] context_id;
+    logic [3:0] block;
+    cplx19_t sum;
+    cplx19_t difference;
+  } small_t;
+
+  logic [4:0] small_write, small_read;
+  logic small_take, small_load;
+  small_t small_queue_head, small_head;
+  logic small_ready;
+  set_t out_set;
+
+  xfs_lutram #(.WIDTH($bits(small_t))) small_queue (
+    .clk, .write(small_push), .write_address(small_write[3:0]),
+    .write_data({small_wide, small_context, small_block, small_sum, small_difference}),
+    .read_address(small_read[3:0]), .read_data(small_queue_head)
+  );
+
+  // The output lanes are first in, first out, so a set of one or two channels waits until
+  // the engine has sent the last set of the block before its own. Otherwise it would queue
+  // ahead of that block's values and delay them past T_V. The head of the queue waits in a
+  // register, so that the choice of set starts from flip-flops.
+  logic [3:0] release_block;
+  logic released;
+  logic [3:0] head_age;
+
+  always_ff @(posedge clk)
+    if (rst)
+      released <= 1'b0;
+    else if (start_delay[RELEASE]) begin
+      released <= 1'b1;
+      release_block <= block_delay[RELEASE];
+    end
+
+  assign head_age = release_block - small_head.block;
+  assign small_take = !engine_set.valid && small_ready && released && !head_age[3];
+  assign small_load = (!small_ready || small_take) && small_write != small_read;
+
+  always_ff @(posedge clk) begin
+    if (small_load)
+      small_head <= small_queue_head;
+    if (rst) begin
+      small_write <= '0;
+      small_read <= '0;
+      small_ready <= 1'b0;
+    end else begin
+      small_write <= small_write + 5'(small_push);
+      small_read <= small_read + 5'(small_load);
+      if (small_load)
+        small_ready <= 1'b1;
+      else if (small_take)
+        small_ready <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && small_push && small_write - small_read == 5'd16)
+      $error("band_xform_stream: queue of one- and two-channel sets overflows");
+`endif
+
+  // only the fields a one- or two-channel set uses are chosen, the rest follow the engine
+  always_comb begin
+    out_set = engine_set;
+    if (!engine_set.valid) begin
+      out_set.valid = small_take;
+      out_set.k = small_head.wide ? 5'd2 : 5'd1;
+      out_set.context_id = small_head.context_id;
+      out_set.block = small_head.block;
+      out_set.u[0] = '{re: 24'(small_head.sum.re), im: 24'(small_head.sum.im)};
+      out_set.u[1] = '{re: 24'(small_head.difference.re), im: 24'(small_head.difference.im)};
+      out_set.v[0] = '0;
+      out_set.v[1] = '0;
+    end
+  end
+
+  // registered, because the output queue takes a set in the cycle it arrives
+  set_t out_set_q;
+
+  always_ff @(posedge clk) begin
+    out_set_q <= out_set;
+    if (rst)
+      out_set_q.valid <= 1'b0;
+  end
+
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .xf);
+
+endmodule

@@ -1,0 +1,535 @@
+// Folded transform engine for sub-bands of three or more channels. A sub-band runs as BEATS[k]
+// beats of the beat table in xfs_tables_pkg. In each beat four trees of eight unit-coded leaves
+// form row sums of the folded inputs, four slots of two multipliers form the products, and the
+// products add with unit codes into the U and V accumulators, which leave as one set. The adders
+// are CCU2C chains (xfs_chain), so that the sign and the enable of a term cost no LUT of their own.
+module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  logic start,
+  input  logic [4:0] k,
+  input  logic [3:0] context_id,
+  input  logic [3:0] block,
+  input  fold_t fold,
+  output set_t set
+);
+
+  // stage n holds a beat n cycles after its beat cycle
+  localparam int LAST_STAGE = 12;
+  localparam int SLOT_LOOKUP = 2;     // slot fields read from the table
+  localparam int SUM_LOOKUP = 7;      // U and V fields read from the table
+
+  if (LAST_STAGE != ENGINE_LATENCY) begin : latency_check
+    $error("xfs_engine: pipeline depth %0d differs from ENGINE_LATENCY", LAST_STAGE);
+  end
+
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic [5:0] address;
+    logic [4:0] k;
+    logic [3:0] context_id;
+    logic [3:0] block;
+  } tag_t;
+
+  function automatic logic signed [17:0] sat18(logic signed [TREE_BITS-1:0] value);
+    if (value[TREE_BITS-1:17] == '0 || value[TREE_BITS-1:17] == '1)
+      return value[17:0];
+    return {value[TREE_BITS-1], {17{!value[TREE_BITS-1]}}};
+  endfunction
+
+  // sequencer
+
+  logic active;
+  logic [5:0] address_follow;
+  logic take;
+  logic [5:0] address_now;
+  tree_t word_now;
+  tag_t tag [1:LAST_STAGE];
+
+  // the address of the following beat is kept ready, because the table lookup fills the cycle
+  assign take = start && !rst && k >= 5'd3 && k <= 5'd16;
+  assign address_now = take ? beat_base(k) : address_follow;
+  assign word_now = tree_word(address_now);
+
+  always_ff @(posedge clk) begin
+    if (take || active) begin
+      address_follow <= address_now + 6'd1;
+      active <= !word_now.last;
+    end
+    tag[1].valid <= take || active;
+    tag[1].last <= word_now.last;
+    tag[1].address <= address_now;
+    if (take) begin
+      tag[1].k <= k;
+      tag[1].context_id <= context_id;
+      tag[1].block <= block;
+    end
+    for (int n = 2; n <= LAST_STAGE; n++)
+      tag[n] <= tag[n - 1];
+    if (rst) begin
+      active <= 1'b0;
+      for (int n = 1; n <= LAST_STAGE; n++)
+        tag[n].valid <= 1'b0;
+    end
+  end
+
+  // folded inputs, held for the whole sub-band
+
+  fold_t held;
+
+  always_ff @(posedge clk)
+    if (take)
+      held <= fold;
+
+  // tree fields, valid in stage 1
+
+  logic joint [1:3];
+  logic [7:0] read_d;
+  logic [3:0][7:0] leaf_enable, leaf_swap;
+  logic [3:0][7:0][1:0] leaf_negate;
+
+  always_ff @(posedge clk) begin
+    joint[1] <= word_now.joint;
+    read_d <= word_now.read_d;
+    leaf_enable <= word_now.leaf_enable;
+    leaf_swap <= word_now.leaf_swap;
+    leaf_negate <= word_now.leaf_negate;
+    for (int n = 2; n <= 3; n++)
+      joint[n] <= joint[n - 1];
+  end
+
+  // leaves: tree 0 and 1 read S, tree 3 reads D, tree 2 either; a disabled leaf is cleared
+  // by the register's synchronous reset
+
+  logic signed [LEAF_BITS-1:0] leaf [4][8][2];
+  logic [3:0][7:0][1:0] leaf_sign;
+
+  for (genvar t = 0; t < 4; t++) begin : tree_leaf
+    for (genvar f = 0; f < 8; f++) begin : position
+      cplx19_t source;
+
+      assign source = t == 3 || t == 2 && read_d[f] ? held.d[f] : held.s[f];
+
+      always_ff @(posedge clk) begin
+        if (!leaf_enable[t][f]) begin
+          leaf[t][f][0] <= '0;
+          leaf[t][f][1] <= '0;
+        end else if (TREE_SWAP[t][f] && leaf_swap[t][f]) begin
+          leaf[t][f][0] <= source.im;
+          leaf[t][f][1] <= source.re;
+        end else begin
+          leaf[t][f][0] <= source.re;
+          leaf[t][f][1] <= source.im;
+        end
+        leaf_sign[t][f] <= leaf_negate[t][f];
+      end
+    end
+  end
+
+  // LUT functions of xfs_chain, each x(a, b) + y(c, d) with y = 0 for c = d = 0
+  localparam logic [15:0] SIGNED_PAIR = 16'h6996;       // (a ^ b) + (c ^ d)
+  localparam logic [15:0] SIGNED_TERM = 16'hA55A;       // a + (c ^ d)
+  localparam logic [15:0] SIGNED_GATED = 16'h9666;      // (a ^ b) + (c & d)
+  localparam logic [15:0] PLAIN_SUM = 16'h5A5A;         // a + c
+  localparam logic [15:0] GATED_SUM = 16'h5AAA;         // a + (c & d)
+  localparam logic [15:0] NEGATED_DIFFERENCE = 16'h6966;  // (a ^ b) + (~c & d)
+  localparam logic [15:0] SELECT_SUM = 16'hD222;        // (a & ~b) + (c & d)
+  localparam logic [15:0] INCREMENT = 16'hAAAA;         // a
+
+  // tree sums: pairs and halves in stage 2, the whole tree and the row in stage 3. A negated leaf
+  // enters as its complement and one carry-in on its way adds the 1: the pairs take leaves 0, 2,
+  // 4 and 6 (7 in trees 2 and 3), the halves 1 and 5, the tree 3, the row the leaf left over. For
+  // k = 16 a row uses positions b and b + 4 of two trees only, so at most one of the two needs
+  // the row carry.
+
+  localparam int ROW_LEAF [4] = '{7, 7, 6, 6};
+
+  logic [3:0][1:0] tree_carry, row_carry;
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      for (int part = 0; part < 2; part++) begin
+        tree_carry[t][part] <= leaf_sign[t][3][part];
+        row_carry[t][part] <= leaf_sign[t][ROW_LEAF[t]][part] || joint[2] && leaf_sign[t ^ 2][ROW_LEAF[t ^ 2]][part];
+      end
+
+  logic signed [HALF_BITS-1:0] half [4][2][2];
+  logic signed [TREE_BITS-1:0] tree_now [4][2];
+  logic signed [TREE_BITS-1:0] row [4][2];
+
+  for (genvar t = 0; t < 4; t++) begin : tree_sum
+    for (genvar part = 0; part < 2; part++) begin : part_sum
+      logic signed [PAIR_BITS-1:0] pair [4];
+      logic signed [HALF_BITS-1:0] half_now [2];
+      logic signed [TREE_BITS-1:0] row_now;
+
+      for (genvar p = 0; p < 4; p++) begin : pair_chain
+        localparam int CARRY_LEAF = p == 3 && ROW_LEAF[t] == 6 ? 7 : 2 * p;
+
+        xfs_chain #(.WIDTH(PAIR_BITS), .INIT(SIGNED_PAIR)) chain (
+          .a(PAIR_BITS'(leaf[t][2 * p][part])), .b({PAIR_BITS{leaf_sign[t][2 * p][part]}}),
+          .c(PAIR_BITS'(leaf[t][2 * p + 1][part])), .d({PAIR_BITS{leaf_sign[t][2 * p + 1][part]}}),
+          .carry_in(leaf_sign[t][CARRY_LEAF][part]), .sum(pair[p]));
+      end
+
+      for (genvar h = 0; h < 2; h++) begin : half_chain
+        xfs_chain #(.WIDTH(HALF_BITS), .INIT(PLAIN_SUM)) chain (
+          .a(HALF_BITS'(pair[2 * h])), .b('0), .c(HALF_BITS'(pair[2 * h + 1])), .d('0),
+          .carry_in(leaf_sign[t][4 * h + 1][part]), .sum(half_now[h]));
+      end
+
+      always_ff @(posedge clk)
+        half[t][part] <= half_now;
+
+      xfs_chain #(.WIDTH(TREE_BITS), .INIT(PLAIN_SUM)) tree_chain (
+        .a(TREE_BITS'(half[t][part][0])), .b('0), .c(TREE_BITS'(half[t][part][1])), .d('0),
+        .carry_in(tree_carry[t][part]), .sum(tree_now[t][part]));
+
+      // k = 16: every row also adds its partner tree, so trees 0 and 2 give one row and 1 and 3 the other
+      xfs_chain #(.WIDTH(TREE_BITS), .INIT(GATED_SUM)) row_chain (
+        .a(tree_now[t][part]), .b('0), .c(tree_now[t ^ 2][part]), .d({TREE_BITS{joint[3]}}),
+        .carry_in(row_carry[t][part]), .sum(row_now));
+
+      always_ff @(posedge clk)
+        row[t][part] <= row_now;
+    end
+  end
+
+  // slot fields, read from the table again with the delayed address
+
+  if (OPERAND_SWAP[0] || OPERAND_SWAP[3]) begin : swap_check
+    $error("xfs_engine: only slots 1 and 2 can negate the real product of a swapped operand");
+  end
+
+  slot_t slot_fields, slot_early;
+  logic [3:0] operand_swap [4:7];
+  logic [3:0][17:0] constant;
+  logic [3:0] combine [4:7];
+  logic copy [4:8];
+  logic [3:0][1:0] saturate [4:8];
+
+  assign slot_fields = slot_word(tag[SLOT_LOOKUP].address);
+
+  // two registers, so that the table and the slots can be placed apart
+  always_ff @(posedge clk) begin
+    slot_early <= slot_fields;
+    operand_swap[4] <= slot_early.operand_swap & OPERAND_SWAP;
+    constant <= slot_early.constant;
+    combine[4] <= slot_early.combine;
+    copy[4] <= slot_early.copy;
+    saturate[4] <= slot_early.saturate;
+    for (int n = 5; n <= 7; n++) begin
+      operand_swap[n] <= operand_swap[n - 1];
+      combine[n] <= combine[n - 1];
+    end
+    for (int n = 5; n <= 8; n++) begin
+      copy[n] <= copy[n - 1];
+      saturate[n] <= saturate[n - 1];
+    end
+  end
+
+  // products: the multipliers register their operands, so the saturation of the rows and the
+  // operand swap of an imaginary constant sit right in front of them
+
+  logic signed [35:0] product [4][2];
+
+  for (genvar t = 0; t < 4; t++) begin : slot
+    logic signed [17:0] a_re, a_im;
+    logic signed [17:0] operand [2];
+
+    assign a_re = sat18(row[t][0]);
+    assign a_im = sat18(row[t][1]);
+    assign operand[0] = OPERAND_SWAP[t] && operand_swap[4][t] ? a_im : a_re;
+    assign operand[1] = OPERAND_SWAP[t] && operand_swap[4][t] ? a_re : a_im;
+
+    for (genvar part = 0; part < 2; part++) begin : multiplier
+      chan_mult mult (.clk(clk), .clear(1'b0), .a(operand[part]), .b(constant[t]), .p(product[t][part]));
+    end
+  end
+
+  // k = 16: the primary slot of a complex constant adds j times the products of its secondary
+  // slot (slot 2 takes slot 0, slot 1 takes slot 3) before rounding. The same chain negates the
+  // real product of an imaginary constant, whose operands came swapped.
+
+  function automatic logic round_bit(logic [17:0] value);
+    return value[16] && (value[17] || value[15:0] != '0);
+  endfunction
+
+  logic signed [35:0] joined_now [4][2];
+  logic signed [35:0] joined [4][2];
+  logic [3:0][1:0] round_up;
+
+  for (genvar t = 0; t < 4; t++) begin : join_slot
+    if (t == 1 || t == 2) begin : primary
+      localparam int SECONDARY = t == 2 ? 0 : 3;
+
+      xfs_chain #(.WIDTH(36), .INIT(NEGATED_DIFFERENCE)) real_chain (
+        .a(product[t][0]), .b({36{operand_swap[7][t]}}), .c(product[SECONDARY][1]), .d({36{combine[7][t]}}),
+        .carry_in(combine[7][t] || operand_swap[7][t]), .sum(joined_now[t][0]));
+      xfs_chain #(.WIDTH(36), .INIT(GATED_SUM), .CARRY_IN(1'b0)) imaginary_chain (
+        .a(product[t][1]), .b('0), .c(product[SECONDARY][0]), .d({36{combine[7][t]}}),
+        .carry_in(1'b0), .sum(joined_now[t][1]));
+    end else begin : single
+      assign joined_now[t] = product[t];
+    end
+  end
+
+  // slot 3 repeats slot 1 for k = 16, because V reads slots 2 and 3 and row B ends in slot 1
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      for (int part = 0; part < 2; part++) begin
+        joined[t][part] <= joined_now[t][part];
+        round_up[t][part] <= round_bit(t == 3 && copy[7] ? joined_now[1][part][17:0] : joined_now[t][part][17:0]);
+      end
+
+  // rounding half to even and saturation; a trivial product keeps unsaturated the part that its
+  // code negates again
+
+  logic signed [Q_BITS-1:0] q [4][2];
+
+  for (genvar t = 0; t < 4; t++) begin : round_slot
+    for (genvar part = 0; part < 2; part++) begin : part_round
+      logic signed [Q_BITS-1:0] rounded;
+
+      if (t == 3) begin : repeat_chain
+        xfs_chain #(.WIDTH(Q_BITS), .INIT(SELECT_SUM)) chain (
+          .a(joined[3][part][35:17]), .b({Q_BITS{copy[8]}}), .c(joined[1][part][35:17]), .d({Q_BITS{copy[8]}}),
+          .carry_in(round_up[3][part]), .sum(rounded));
+      end else begin : own_chain
+        xfs_chain #(.WIDTH(Q_BITS), .INIT(INCREMENT)) chain (
+          .a(joined[t][part][35:17]), .b('0), .c('0), .d('0),
+          .carry_in(round_up[t][part]), .sum(rounded));
+      end
+
+      always_ff @(posedge clk)
+        if (saturate[8][t][part] && rounded[Q_BITS-1] != rounded[17])
+          q[t][part] <= {rounded[Q_BITS-1], rounded[Q_BITS-1], {17{!rounded[Q_BITS-1]}}};
+        else
+          q[t][part] <= rounded;
+    end
+  end
+
+  // sum fields: output o < 9 is U[o] from slots 0, 1 and 2, output 8 + f is V[f] from slots 2 and 3
+
+  localparam int OUTPUTS = 16;
+
+  function automatic logic [2:0] used_of(int o);
+    return o < 9 ? U_USED[o] : {1'b0, V_USED[o - 8]};
+  endfunction
+
+  function automatic logic [2:0] swap_of(int o);
+    return o < 9 ? U_SWAP[o] : {1'b0, V_SWAP[o - 8]};
+  endfunction
+
+  // slot and code index of the i-th used source of an output
+  function automatic int source_of(int o, int i);
+    int n;
+    n = 0;
+    for (int s = 0; s < 3; s++)
+      if (used_of(o)[s]) begin
+        if (n == i)
+          return s;
+        n++;
+      end
+    return 0;
+  endfunction
+
+  sum_t sum_fields, sum_early;
+  logic [OUTPUTS-1:0][2:0] term_enable, term_swap;
+  logic [OUTPUTS-1:0][2:0][1:0] term_negate [9:11];
+  logic [OUTPUTS-1:0] keep [9:11];
+
+  assign sum_fields = sum_word(tag[SUM_LOOKUP].address);
+
+  // a sum keeps its value from the second beat on; the flag is one register per sum, because
+  // a single one would drive every accumulator chain across the die
+  always_ff @(posedge clk) begin
+    sum_early <= sum_fields;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (o < 9) begin
+        term_enable[o] <= sum_early.u_enable[o] & used_of(o);
+        term_swap[o] <= sum_early.u_swap[o] & swap_of(o);
+        term_negate[9][o] <= sum_early.u_negate[o];
+        keep[9][o] <= sum_early.u_keep[o];
+      end else begin
+        term_enable[o] <= {1'b0, sum_early.v_enable[o - 8]} & used_of(o);
+        term_swap[o] <= {1'b0, sum_early.v_swap[o - 8]} & swap_of(o);
+        term_negate[9][o] <= {2'b00, sum_early.v_negate[o - 8]};
+        keep[9][o] <= sum_early.v_keep[o - 8];
+      end
+    end
+    for (int n = 10; n <= 11; n++) begin
+      term_negate[n] <= term_negate[n - 1];
+      keep[n] <= keep[n - 1];
+    end
+  end
+
+  // accumulators: the terms of a beat add in stage 10, the beat into the sum in stage 11. The
+  // sums run on in idle cycles, because set is read only in the cycle after the last beat.
+
+  logic signed [SUM_BITS-1:0] total [OUTPUTS][2];
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : output_sum
+    localparam logic [2:0] USED = used_of(o);
+    localparam logic [2:0] SWAP = swap_of(o);
+    localparam int TERMS = int'(USED[0]) + int'(USED[1]) + int'(USED[2]);
+
+    for (genvar part = 0; part < 2; part++) begin : part_sum
+      logic signed [Q_BITS-1:0] term [TERMS > 0 ? TERMS : 1];
+      logic signed [SUM_BITS-1:0] total_now;
+
+      for (genvar i = 0; i < TERMS; i++) begin : term_leaf
+        localparam int SOURCE = source_of(o, i);
+        localparam int SLOT = o < 9 ? SOURCE : SOURCE + 2;
+
+        always_ff @(posedge clk)
+          if (!term_enable[o][SOURCE])
+            term[i] <= '0;
+          else if (SWAP[SOURCE] && term_swap[o][SOURCE])
+            term[i] <= q[SLOT][1 - part];
+          else
+            term[i] <= q[SLOT][part];
+      end
+
+      if (TERMS == 1) begin : one
+        localparam int LAST = source_of(o, 0);
+        logic signed [Q_BITS-1:0] held_term;
+
+        always_ff @(posedge clk)
+          held_term <= term[0];
+
+        xfs_chain #(.WIDTH(SUM_BITS), .INIT(SIGNED_GATED)) sum_chain (
+          .a(SUM_BITS'(held_term)), .b({SUM_BITS{term_negate[11][o][LAST][part]}}),
+          .c(total[o][part]), .d({SUM_BITS{keep[11][o]}}),
+          .carry_in(term_negate[11][o][LAST][part]), .sum(total_now));
+      end else if (TERMS >= 2) begin : several
+        localparam int FIRST = source_of(o, 0);
+        localparam int SECOND = source_of(o, 1);
+        localparam int LAST = source_of(o, TERMS - 1);
+        logic signed [TERM1_BITS-1:0] first_terms;
+        logic signed [SUM_BITS-1:0] ready;
+
+        xfs_chain #(.WIDTH(TERM1_BITS), .INIT(SIGNED_PAIR)) pair_chain (
+          .a(TERM1_BITS'(term[0])), .b({TERM1_BITS{term_negate[10][o][FIRST][part]}}),
+          .c(TERM1_BITS'(term[1])), .d({TERM1_BITS{term_negate[10][o][SECOND][part]}}),
+          .carry_in(term_negate[10][o][FIRST][part]), .sum(first_terms));
+
+        if (TERMS == 3) begin : three
+          localparam int THIRD = source_of(o, 2);
+          logic signed [TERM2_BITS-1:0] all_terms;
+
+          xfs_chain #(.WIDTH(TERM2_BITS), .INIT(SIGNED_TERM)) third_chain (
+            .a(TERM2_BITS'(first_terms)), .b('0),
+            .c(TERM2_BITS'(term[2])), .d({TERM2_BITS{term_negate[10][o][THIRD][part]}}),
+            .carry_in(term_negate[10][o][SECOND][part]), .sum(all_terms));
+
+          always_ff @(posedge clk)
+            ready <= SUM_BITS'(all_terms);
+        end else begin : two
+          always_ff @(posedge clk)
+            ready <= SUM_BITS'(first_terms);
+        end
+
+        xfs_chain #(.WIDTH(SUM_BITS), .INIT(GATED_SUM)) sum_chain (
+          .a(ready), .b('0), .c(total[o][part]), .d({SUM_BITS{keep[11][o]}}),
+          .carry_in(term_negate[11][o][LAST][part]), .sum(total_now));
+      end else begin : unused
+        assign total_now = '0;
+      end
+
+      always_ff @(posedge clk)
+        total[o][part] <= total_now;
+    end
+  end
+
+  // finished set
+
+  always_comb begin
+    set = '0;
+    set.valid = tag[LAST_STAGE].valid && tag[LAST_STAGE].last && !rst;
+    set.k = tag[LAST_STAGE].k;
+    set.context_id = tag[LAST_STAGE].context_id;
+    set.block = tag[LAST_STAGE].block;
+    for (int r = 0; r < 9; r++)
+      set.u[r] = '{re: total[r][0], im: total[r][1]};
+    for (int f = 1; f < 8; f++)
+      set.v[f] = '{re: total[8 + f][0], im: total[8 + f][1]};
+  end
+
+endmodule
+
+
+// Carry chain of ECP5 CCU2C cells. Bit i gives INIT[{d, c, b, a}] ^ carry, and the carry out of a
+// bit is its carry in when that LUT value is 1, else INIT[{b, a}]. With INIT = x(a, b) ^ y(c, d)
+// and y(c = 0, d = 0) = 0 the chain adds x + y + carry_in. nextpnr feeds the carry-in of every
+// chain through a cell of its own, so a carry-in from logic costs nothing here.
+/* verilator lint_off DECLFILENAME */
+module xfs_chain #(
+  parameter int WIDTH = 8,
+  parameter logic [15:0] INIT = 16'h6996,
+  parameter bit CARRY_IN = 1'b1
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  input  logic [WIDTH-1:0] d,
+  input  logic carry_in,
+  output logic [WIDTH-1:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+  localparam int CELLS = (WIDTH + 1) / 2;
+
+  logic [2*CELLS-1:0] in_a, in_b, in_c, in_d, out;
+  logic [CELLS:0] carry;
+
+  assign in_a = (2 * CELLS)'(a);
+  assign in_b = (2 * CELLS)'(b);
+  assign in_c = (2 * CELLS)'(c);
+  assign in_d = (2 * CELLS)'(d);
+  assign carry[0] = CARRY_IN ? carry_in : 1'b0;
+
+  for (genvar n = 0; n < CELLS; n++) begin : carry_slice
+    localparam logic [15:0] INIT1 = 2 * n + 1 < WIDTH ? INIT : 16'h0000;
+
+    CCU2C #(.INIT0(INIT), .INIT1(INIT1), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+      .CIN(carry[n]),
+      .A0(in_a[2 * n]), .B0(in_b[2 * n]), .C0(in_c[2 * n]), .D0(in_d[2 * n]),
+      .A1(in_a[2 * n + 1]), .B1(in_b[2 * n + 1]), .C1(in_c[2 * n + 1]), .D1(in_d[2 * n + 1]),
+      .S0(out[2 * n]), .S1(out[2 * n + 1]), .COUT(carry[n + 1]));
+  end
+
+  assign sum = out[WIDTH-1:0];
+`else
+  // the cell's own behaviour, so that simulation checks the LUT functions too
+  always_comb begin
+    logic carry;
+    carry = CARRY_IN ? carry_in : 1'b0;
+    for (int i = 0; i < WIDTH; i++) begin
+      logic propagate;
+      propagate = INIT[{d[i], c[i], b[i], a[i]}];
+      sum[i] = propagate ^ carry;
+      carry = propagate ? carry : INIT[{2'b00, b[i], a[i]}];
+    end
+  end
+`endif
+
+endmodule
+
+
+`ifdef SYNTHESIS
+// yosys reads the CCU2C model only after the frontend, so slang needs this declaration
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0 = 16'h0000,
+  parameter logic [15:0] INIT1 = 16'h0000,
+  parameter string INJECT1_0 = "YES",
+  parameter string INJECT1_1 = "YES"
+) (
+  input  logic CIN, A0, B0, C0, D0, A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+`endif

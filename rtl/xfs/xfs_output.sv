@@ -1,0 +1,543 @@
+// Output queue of the sub-band transform. A set is registered as it arrives and unfolded in the
+// next cycle into the sums and differences. In the cycle after that each lane saturates the eight
+// values of its own parity and writes them into its queue of 16 sets in LUT RAM. A lane walks its
+// values in order of r, one bank per cycle, and a set that finds its lane idle sends its first
+// value straight from the unfolding registers, so that value leaves 3 cycles after set.valid.
+module xfs_output import das_pkg::*, xfs_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  set_t set,
+  output xform_stream_t xf
+);
+
+  // An unfolded value. On overflow all low bits are set, and negative clears them again when the
+  // value is saturated.
+  typedef struct packed {
+    logic negative;
+    logic sign;
+    logic [16:0] low;
+  } unfolded_t;
+
+  typedef struct packed {
+    unfolded_t re;
+    unfolded_t im;
+  } unfolded_cplx_t;
+
+  typedef struct packed {
+    logic [4:0] k;
+    logic [3:0] context_id;
+    logic [3:0] block;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic valid;
+    logic [3:0] context_id;
+    logic [3:0] index;
+    logic [3:0] block;
+    cplx18_t data;
+  } lane_value_t;
+
+  localparam int VALUE_BITS = $bits(cplx18_t);
+
+  // CCU2C functions as INIT[{d, c, b, a}]. A pick cell makes the carry 1 if (a and c) or
+  // (b and d), else passes it on. The first starts the carry from a and b with d tied high.
+  localparam logic [15:0] PICK_FIRST = 16'h0008;
+  localparam logic [15:0] PICK_INIT = 16'h135F;
+  localparam logic [15:0] PICK_LAST = ~PICK_INIT;
+
+  function automatic logic overflow_of(input logic [24:0] sum);
+    return !(&sum[24:17] || !(|sum[24:17]));
+  endfunction
+
+  // The sign of the saturation is chosen once per value, so every low bit is one LUT.
+  function automatic logic signed [DATA_BITS-1:0] choose_part(input logic second, input unfolded_t a,
+                                                              input unfolded_t b);
+    logic negative;
+    negative = second ? b.negative : a.negative;
+    return {second ? b.sign : a.sign, (second ? b.low : a.low) & {17{!negative}}};
+  endfunction
+
+  function automatic cplx18_t choose(input logic second, input unfolded_cplx_t a, input unfolded_cplx_t b);
+    return '{re: choose_part(second, a.re, b.re), im: choose_part(second, a.im, b.im)};
+  endfunction
+
+  // Counters of five bits would take a carry chain and two more cells from nextpnr, so they
+  // count in four bits and a wrap bit.
+  function automatic logic [4:0] increment(input logic [4:0] value);
+    return {value[4] ^ (&value[3:0]), value[3:0] + 4'd1};
+  endfunction
+
+  function automatic logic [4:0] decrement(input logic [4:0] value);
+    return {value[4] ^ !(|value[3:0]), value[3:0] - 4'd1};
+  endfunction
+
+  // The walk of a lane through its banks, for a set of size k when the lane carries r = parity,
+  // parity + 2, ... Banks 0 to 3 hold the sums of that parity and banks 4 to 7 the differences,
+  // bank 7 being u[8] instead for k = 16 on the even lane. For k <= 15 the lane goes up the sums
+  // to bank turn, jumps to difference bank start and goes down to bank 4. For k = 16 it goes up
+  // the differences from bank 4 to 7 and then up the sums, and the even lane begins with bank 0.
+  typedef struct packed {
+    logic [1:0] turn;
+    logic [1:0] start;
+    logic [2:0] remaining;      // values after the first
+    logic last;
+  } plan_t;
+
+  typedef plan_t [63:0] plan_table_t;
+
+  function automatic plan_t lane_plan(input logic [4:0] k, input logic parity);
+    int count, sums;
+    count = (int'(k) + 1 - int'(parity)) / 2;
+    sums = (int'(k[3:1]) - int'(parity)) / 2 + 1;
+    lane_plan.turn = k[4] ? 2'(parity ? 3 : 0) : 2'(sums - 1);
+    lane_plan.start = k[4] ? 2'd0 : 2'(count - sums - 1);
+    lane_plan.remaining = 3'(count - 1);
+    lane_plan.last = count == 1;
+  endfunction
+
+  // indexed by k and block bit 0
+  function automatic plan_table_t plan_table(input int l);
+    for (int i = 0; i < 64; i++)
+      plan_table[i] = lane_plan(5'(i >> 1), 1'(i) ^ 1'(l));
+  endfunction
+
+  // input registers
+  cplx24_t [8:0] in_u;
+  cplx24_t [7:1] in_v;
+  logic [7:1][1:0] in_clear;
+  logic in_k16, in_block0, in_k0;
+  logic [1:0] in_valid;
+  logic [1:0][4:0] in_pointer;
+
+  // The k = 16 flag has a copy for each adder pair to keep its load small. Sixteen is the only
+  // size with bit 4 set, so each copy tests a different subset of the low bits, which keeps
+  // synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    in_u <= set.u;
+    in_v <= set.v[7:1];
+    in_k16 <= set.k[4];
+    for (int f = 1; f < 8; f++)
+      for (int part = 0; part < 2; part++)
+        in_clear[f][part] <= set.k[4] && (set.k[3:0] & 4'(8 * part + f)) == 4'd0;
+    in_k0 <= set.k[0];
+    in_block0 <= set.block[0];
+    in_valid <= {lane[1].accept, lane[0].accept};
+    in_pointer <= {lane[1].write_pointer, lane[0].write_pointer};
+    if (rst)
+      in_valid <= '0;
+  end
+
+  // unfold
+  // The adders build u + v and u - v. For k = 16 they give v and u instead, so the values of
+  // r <= 8 come from the differences there. The low bits are set on overflow by the register's
+  // own set input.
+  unfolded_cplx_t row_u0, row_u8;
+  unfolded_cplx_t [7:1] row_sum, row_difference;
+  logic [1:0] row_valid, row_parity, row_odd_differences, row_top;
+  logic [1:0][3:0] row_slot;
+
+  function automatic unfolded_t unfold(input logic [24:0] sum, input logic over);
+    return '{negative: over && sum[24], sign: sum[24], low: over ? '1 : sum[16:0]};
+  endfunction
+
+  for (genvar f = 1; f < 8; f++) begin : adder
+    for (genvar part = 0; part < 2; part++) begin : component
+      logic [24:0] u, v, sum, difference;
+      logic sum_over, difference_over;
+
+      assign u = part == 0 ? 25'(in_u[f].re) : 25'(in_u[f].im);
+      assign v = part == 0 ? 25'(in_v[f].re) : 25'(in_v[f].im);
+
+      xfs_output_adders adders (
+        .a(u), .b(v), .clear(in_clear[f][part]), .sum(sum), .sum_over(sum_over), .difference(difference),
+        .difference_over(difference_over));
+
+      always_ff @(posedge clk)
+        if (part == 0) begin
+          row_sum[f].re <= unfold(sum, sum_over);
+          row_difference[f].re <= unfold(difference, difference_over);
+        end else begin
+          row_sum[f].im <= unfold(sum, sum_over);
+          row_difference[f].im <= unfold(difference, difference_over);
+        end
+    end
+  end
+
+  // u[0], u[8] and lane selects
+  // The selects are registered, which takes a LUT off the bypass path.
+  always_ff @(posedge clk) begin
+    row_u0 <= '{re: unfold(25'(in_u[0].re), overflow_of(25'(in_u[0].re))),
+                im: unfold(25'(in_u[0].im), overflow_of(25'(in_u[0].im)))};
+    row_u8 <= '{re: unfold(25'(in_u[8].re), overflow_of(25'(in_u[8].re))),
+                im: unfold(25'(in_u[8].im), overflow_of(25'(in_u[8].im)))};
+    for (int l = 0; l < 2; l++) begin
+      row_parity[l] <= 1'(l) ^ in_block0;
+      row_odd_differences[l] <= 1'(l) ^ in_block0 ^ in_k0;
+      row_top[l] <= in_k16 && 1'(l) == in_block0;
+    end
+    row_valid <= in_valid;
+    row_slot <= {in_pointer[1][3:0], in_pointer[0][3:0]};
+    if (rst)
+      row_valid <= '0;
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : lane
+
+    // bank values of this lane
+    cplx18_t [7:0] bank_in;
+
+    always_comb begin
+      bank_in[0] = choose(row_parity[l], row_u0, row_sum[1]);
+      for (int j = 1; j < 4; j++)
+        bank_in[j] = choose(row_parity[l], row_sum[2*j], row_sum[2*j + 1]);
+      for (int i = 0; i < 3; i++)
+        bank_in[4 + i] = choose(row_odd_differences[l], row_difference[2*i + 2], row_difference[2*i + 1]);
+      bank_in[7] = choose(row_top[l], row_difference[7], row_u8);
+    end
+
+    // queue
+    cplx18_t [7:0] bank_ram [16];
+    descriptor_t descriptor_ram [16];
+    logic [4:0] write_pointer, load_pointer, count;
+    logic accept, full, release_set;
+
+    always_ff @(posedge clk)
+      if (row_valid[l])
+        bank_ram[row_slot[l]] <= bank_in;
+
+    assign accept = set.valid && !rst && (set.k != 5'd1 || set.block[0] == 1'(l)) && !full;
+
+    always_ff @(posedge clk)
+      if (accept)
+        descriptor_ram[write_pointer[3:0]] <= '{k: set.k, context_id: set.context_id, block: set.block};
+
+    // A slot is released in the cycle of its last bank read, so a new descriptor can land on it
+    // at the next edge and its banks two edges later.
+    logic [4:0] count_next;
+
+    assign count_next = accept && !release_set ? increment(count)
+                      : release_set && !accept ? decrement(count) : count;
+
+    always_ff @(posedge clk) begin
+      if (accept)
+        write_pointer <= increment(write_pointer);
+      count <= count_next;
+      full <= count_next == 5'd16;
+      if (rst) begin
+        write_pointer <= '0;
+        count <= '0;
+        full <= 1'b0;
+      end
+    end
+
+    // sequencer
+    // A set taken in the cycle after it was accepted still has its banks in the unfolding
+    // registers, so its first value comes from bank_in instead of the RAM.
+    localparam plan_table_t PLAN = plan_table(l);
+
+    descriptor_t head;
+    plan_t head_plan;
+    logic more, available, take, fresh;
+
+    assign head = descriptor_ram[load_pointer[3:0]];
+    assign head_plan = PLAN[{head.k, head.block[0]}];
+
+    logic emit_valid, emit_last, emit_up, emit_resume;
+    logic [3:0] emit_slot, emit_index, emit_context, emit_block;
+    logic [7:0] emit_enable, position, next_bank;
+    logic [1:0] emit_bypass, emit_turn, emit_start;
+    logic [2:0] emit_remaining;
+    logic head_parity, at_turn;
+
+    assign more = emit_valid && !emit_last;
+    assign available = load_pointer != write_pointer;
+    assign take = !more && available;
+    assign fresh = in_valid[l] && load_pointer == in_pointer[l];
+    assign release_set = emit_valid && emit_last;
+    assign head_parity = 1'(l) ^ head.block[0];
+
+    // next bank of the walk
+    always_comb begin
+      position = emit_enable | {3'b000, emit_bypass[1], 3'b000, emit_bypass[0]};
+      at_turn = |(position[3:0] & (4'b0001 << emit_turn));
+      next_bank[3:0] = at_turn ? 4'b0000 : {position[2:0], 1'b0};
+      next_bank[7:4] = emit_up ? {position[6:4], 1'b0} : {1'b0, position[7:5]};
+      if (at_turn)
+        next_bank[7:4] = 4'b0001 << emit_start;
+      if (emit_up && position[7])
+        next_bank[1:0] = {emit_resume, !emit_resume};
+    end
+
+    always_ff @(posedge clk) begin
+      if (more) begin
+        emit_enable <= next_bank;
+        emit_bypass <= '0;
+        emit_index <= emit_index + 4'd2;
+        emit_remaining <= emit_remaining - 3'd1;
+        emit_last <= emit_remaining == 3'd1;
+      end else if (take) begin
+        emit_valid <= 1'b1;
+        emit_slot <= load_pointer[3:0];
+        emit_enable <= fresh ? 8'h00 : head.k[4] && head_parity ? 8'h10 : 8'h01;
+        emit_bypass <= fresh ? {head.k[4] && head_parity, !(head.k[4] && head_parity)} : 2'b00;
+        emit_turn <= head_plan.turn;
+        emit_start <= head_plan.start;
+        emit_up <= head.k[4];
+        emit_resume <= !head_parity;
+        emit_index <= {3'b000, head_parity};
+        emit_remaining <= head_plan.remaining;
+        emit_last <= head_plan.last;
+        emit_context <= head.context_id;
+        emit_block <= head.block;
+        load_pointer <= increment(load_pointer);
+      end else begin
+        emit_valid <= 1'b0;
+        emit_enable <= '0;
+        emit_bypass <= '0;
+      end
+      if (rst) begin
+        emit_valid <= 1'b0;
+        emit_enable <= '0;
+        emit_bypass <= '0;
+        load_pointer <= '0;
+      end
+    end
+
+    // bank read
+    // One carry chain per bit ORs the enabled banks, which is faster than a LUT tree. Banks and
+    // bypass are enabled one at a time, so the last half cell of a bit may add where the others
+    // OR. Several bits share a chain, because nextpnr adds a cell at each end of one.
+    localparam int GROUP = 4;
+    localparam int GROUPS = VALUE_BITS / GROUP;
+
+    cplx18_t [7:0] stored;
+    logic [VALUE_BITS-1:0][5:0] first, second, first_enable, second_enable, sum;
+    logic [VALUE_BITS-1:0] value;
+
+    assign stored = bank_ram[emit_slot];
+
+    always_comb
+      for (int b = 0; b < VALUE_BITS; b++) begin
+        first[b][0] = stored[0][b];
+        second[b][0] = emit_enable[0];
+        first_enable[b][0] = 1'b0;
+        second_enable[b][0] = 1'b1;
+        for (int h = 1; h < 4; h++) begin
+          first[b][h] = stored[2*h - 1][b];
+          second[b][h] = stored[2*h][b];
+          first_enable[b][h] = emit_enable[2*h - 1];
+          second_enable[b][h] = emit_enable[2*h];
+        end
+        first[b][4] = stored[7][b];
+        second[b][4] = bank_in[0][b];
+        first_enable[b][4] = emit_enable[7];
+        second_enable[b][4] = emit_bypass[0];
+        first[b][5] = bank_in[4][b];
+        second[b][5] = 1'b0;
+        first_enable[b][5] = emit_bypass[1];
+        second_enable[b][5] = 1'b0;
+        value[b] = sum[b][5];
+      end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : pick
+      xfs_output_chain #(.WIDTH(6 * GROUP), .INIT({GROUP{PICK_LAST, {4{PICK_INIT}}, PICK_FIRST}})) chain (
+        .a(first[GROUP*g +: GROUP]), .b(second[GROUP*g +: GROUP]), .c(first_enable[GROUP*g +: GROUP]),
+        .d(second_enable[GROUP*g +: GROUP]), .sum(sum[GROUP*g +: GROUP]));
+    end
+
+    // lane output
+    lane_value_t out;
+
+    always_ff @(posedge clk) begin
+      out.valid <= emit_valid && !rst;
+      out.context_id <= emit_context;
+      out.index <= emit_index;
+      out.block <= emit_block;
+      out.data <= value;
+    end
+
+  end
+
+  always_comb begin
+    xf.valid = {lane[1].out.valid, lane[0].out.valid};
+    xf.context_id = {lane[1].out.context_id, lane[0].out.context_id};
+    xf.index = {lane[1].out.index, lane[0].out.index};
+    xf.block = {lane[1].out.block, lane[0].out.block};
+    xf.data = {lane[1].out.data, lane[0].out.data};
+  end
+
+  // overflow
+  // A set that finds its lane queue full is dropped on that lane. The flag stays set until
+  // the next reset, so a testbench can also check it at the end. Nothing in the design reads it.
+  logic dropped;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign dropped = set.valid && !rst && ((lane[0].full && (set.k != 5'd1 || !set.block[0]))
+                                          || (lane[1].full && (set.k != 5'd1 || set.block[0])));
+
+  always_ff @(posedge clk)
+    if (rst)
+      overflow <= 1'b0;
+    else if (dropped)
+      overflow <= 1'b1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!dropped)
+        else $error("xfs_output: set queue full, set of context %0d block %0d dropped",
+                    set.context_id, set.block);
+      assert (!set.valid || (set.k >= 5'd1 && set.k <= 5'(K_MAX) && (set.k[4] || set.v[0] == '0)))
+        else $error("xfs_output: set with k = %0d or with a nonzero v[0]", set.k);
+    end
+`endif
+
+endmodule
+
+
+// Sum and difference of two 25-bit values, each on a carry chain of its own. Each also finds
+// whether it leaves the 18-bit range: three cells after it AND the equality of bits 17 to 24,
+// fed back from the chain's own outputs, which is faster than a LUT tree. With clear set the sum
+// is b alone and the difference a alone. The two chains are kept apart because the timing
+// analysis follows the carry through a cell that starts a new one.
+/* verilator lint_off DECLFILENAME */
+module xfs_output_adders (
+  input  logic [24:0] a,
+  input  logic [24:0] b,
+  input  logic clear,
+  output logic [24:0] sum,
+  output logic sum_over,
+  output logic [24:0] difference,
+  output logic difference_over
+);
+/* verilator lint_on DECLFILENAME */
+
+  // INIT[{d, c, b, a}], d tied high
+  localparam logic [15:0] SUM = 16'hC60C;
+  localparam logic [15:0] DIFFERENCE = 16'h590A;
+  localparam logic [15:0] CARRY_ZERO = 16'h0000;
+  localparam logic [15:0] CARRY_ONE = 16'h0001;
+  localparam logic [15:0] EQUAL = 16'h8100;   // propagate while a, b and c are equal
+  localparam logic [15:0] INVERT = 16'hFFFF;
+
+  localparam logic [31:0][15:0] SUM_PART = {INVERT, {4{EQUAL}}, CARRY_ONE, {25{SUM}}, CARRY_ZERO};
+  localparam logic [31:0][15:0] DIFFERENCE_PART = {INVERT, {4{EQUAL}}, CARRY_ONE, {25{DIFFERENCE}}, CARRY_ONE};
+
+  function automatic logic [5:0] compare_input(input logic [24:0] value, input int port);
+    case (port)
+      0: return {1'b0, value[23], value[21], value[19], value[17], 1'b0};
+      1: return {1'b0, value[24], value[22], value[20], value[18], 1'b0};
+      default: return {1'b0, value[24], value[23], value[21], value[19], 1'b0};
+    endcase
+  endfunction
+
+  logic [31:0] sum_part, difference_part;
+
+  assign sum = sum_part[25:1];
+  assign sum_over = sum_part[31];
+  assign difference = difference_part[25:1];
+  assign difference_over = difference_part[31];
+
+`ifdef SYNTHESIS
+  xfs_output_chain #(.WIDTH(32), .INIT(SUM_PART)) sum_chain (
+    .a({compare_input(sum, 0), a, 1'b0}), .b({compare_input(sum, 1), b, 1'b0}),
+    .c({compare_input(sum, 2), {25{clear}}, 1'b0}), .d('1), .sum(sum_part));
+  xfs_output_chain #(.WIDTH(32), .INIT(DIFFERENCE_PART)) difference_chain (
+    .a({compare_input(difference, 0), a, 1'b0}), .b({compare_input(difference, 1), b, 1'b0}),
+    .c({compare_input(difference, 2), {25{clear}}, 1'b0}), .d('1), .sum(difference_part));
+`else
+  // In simulation the compare parts are chains of their own, which is the same because they
+  // start their own carry, and which avoids a loop from the outputs of one instance to its inputs.
+  logic [25:0] sum_low, difference_low;
+  logic [5:0] sum_high, difference_high;
+
+  xfs_output_chain #(.WIDTH(26), .INIT(SUM_PART[25:0])) sum_chain (
+    .a({a, 1'b0}), .b({b, 1'b0}), .c({{25{clear}}, 1'b0}), .d('1), .sum(sum_low));
+  xfs_output_chain #(.WIDTH(6), .INIT(SUM_PART[31:26])) sum_compare (
+    .a(compare_input(sum_low[25:1], 0)), .b(compare_input(sum_low[25:1], 1)),
+    .c(compare_input(sum_low[25:1], 2)), .d('1), .sum(sum_high));
+  xfs_output_chain #(.WIDTH(26), .INIT(DIFFERENCE_PART[25:0])) difference_chain (
+    .a({a, 1'b0}), .b({b, 1'b0}), .c({{25{clear}}, 1'b0}), .d('1), .sum(difference_low));
+  xfs_output_chain #(.WIDTH(6), .INIT(DIFFERENCE_PART[31:26])) difference_compare (
+    .a(compare_input(difference_low[25:1], 0)), .b(compare_input(difference_low[25:1], 1)),
+    .c(compare_input(difference_low[25:1], 2)), .d('1), .sum(difference_high));
+
+  assign sum_part = {sum_high, sum_low};
+  assign difference_part = {difference_high, difference_low};
+`endif
+
+endmodule
+
+
+// Carry chain of ECP5 CCU2C cells, a half cell per bit. Bit i gives INIT[i][{d, c, b, a}] xor
+// its carry in, and the carry passes on when that value is 1, else it becomes INIT[i][{0, 0, b, a}].
+// The chain has no carry in, so bit 0 must have the value 0 and start the carry itself. nextpnr
+// would otherwise add a cell at each end of the chain.
+/* verilator lint_off DECLFILENAME */
+module xfs_output_chain #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0][15:0] INIT = '0
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+  localparam int CELLS = WIDTH / 2;
+
+  logic [CELLS-1:0] carry;
+
+  for (genvar n = 0; n < CELLS; n++) begin : carry_slice
+    if (n == 0) begin : first
+      CCU2C #(.INIT0(INIT[0]), .INIT1(INIT[1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(), .A0(a[0]), .B0(b[0]), .C0(c[0]), .D0(d[0]), .A1(a[1]), .B1(b[1]), .C1(c[1]), .D1(d[1]),
+        .S0(sum[0]), .S1(sum[1]), .COUT(carry[0]));
+    end else if (n == CELLS - 1) begin : last
+      CCU2C #(.INIT0(INIT[2 * n]), .INIT1(INIT[2 * n + 1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(carry[n - 1]),
+        .A0(a[2 * n]), .B0(b[2 * n]), .C0(c[2 * n]), .D0(d[2 * n]),
+        .A1(a[2 * n + 1]), .B1(b[2 * n + 1]), .C1(c[2 * n + 1]), .D1(d[2 * n + 1]),
+        .S0(sum[2 * n]), .S1(sum[2 * n + 1]), .COUT());
+    end else begin : middle
+      CCU2C #(.INIT0(INIT[2 * n]), .INIT1(INIT[2 * n + 1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(carry[n - 1]),
+        .A0(a[2 * n]), .B0(b[2 * n]), .C0(c[2 * n]), .D0(d[2 * n]),
+        .A1(a[2 * n + 1]), .B1(b[2 * n + 1]), .C1(c[2 * n + 1]), .D1(d[2 * n + 1]),
+        .S0(sum[2 * n]), .S1(sum[2 * n + 1]), .COUT(carry[n]));
+    end
+  end
+`else
+  // The cell's own behaviour, so that simulation checks the INIT values too. The LUT is a
+  // multiplexer tree, so an unknown input that does not matter gives no unknown output.
+  function automatic logic lookup(input logic [15:0] function_init, input logic [3:0] select);
+    logic [7:0] by_d;
+    logic [3:0] by_c;
+    logic [1:0] by_b;
+    for (int i = 0; i < 8; i++)
+      by_d[i] = select[3] ? function_init[8 + i] : function_init[i];
+    for (int i = 0; i < 4; i++)
+      by_c[i] = select[2] ? by_d[4 + i] : by_d[i];
+    for (int i = 0; i < 2; i++)
+      by_b[i] = select[1] ? by_c[2 + i] : by_c[i];
+    return select[0] ? by_b[1] : by_b[0];
+  endfunction
+
+  always_comb begin
+    logic carry;
+    carry = 1'bx;
+    for (int i = 0; i < WIDTH; i++) begin
+      logic propagate;
+      propagate = lookup(INIT[i], {d[i], c[i], b[i], a[i]});
+      sum[i] = propagate ^ carry;
+      carry = propagate ? carry : lookup(INIT[i], {2'b00, b[i], a[i]});
+    end
+  end
+`endif
+
+endmodule

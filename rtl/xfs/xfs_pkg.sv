@@ -1,0 +1,36 @@
+// Value formats inside the sub-band transform unit
+package xfs_pkg;
+
+  import das_pkg::*;
+
+  typedef struct packed {
+    logic signed [18:0] re;
+    logic signed [18:0] im;
+  } cplx19_t;
+
+  typedef struct packed {
+    logic signed [23:0] re;
+    logic signed [23:0] im;
+  } cplx24_t;
+
+  // folded inputs of one sub-band: S[f] and D[f], or x[f] and x[8+f] for k = 16
+  typedef struct packed {
+    cplx19_t [7:0] s;
+    cplx19_t [7:0] d;
+  } fold_t;
+
+  // one finished sub-band; v[0] is zero
+  typedef struct packed {
+    logic         valid;
+    logic [4:0]   k;
+    logic [3:0]   context_id;
+    logic [3:0]   block;
+    cplx24_t [8:0] u;
+    cplx24_t [7:0] v;
+  } set_t;
+
+  // conditioned values of block m can be read from S + T_READY
+  localparam int T_READY = 31;
+  localparam int READ_LATENCY = 2;
+
+endpackage

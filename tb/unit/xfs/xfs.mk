@@ -1,0 +1,82 @@
+# Unit tests and out-of-context run of the streaming transform unit
+XFS_ENGINE_RTL ?= rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_tables_pkg.sv rtl/chan/chan_mult.sv rtl/xfs/xfs_engine.sv
+XFS_OUTPUT_RTL ?= rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_output.sv
+XFS_RTL ?= rtl/das_pkg.sv rtl/gen/das_coef_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_tables_pkg.sv rtl/chan/chan_mult.sv \
+  rtl/xfc/xfc_csum.sv rtl/xfc/xfc_edge.sv $(addprefix rtl/xfs/,xfs_lutram.sv xfs_history.sv xfs_store.sv xfs_front.sv xfs_engine.sv \
+  xfs_output.sv band_xform_stream.sv)
+XFS_BUILD ?= $(BUILD)/xfs/tests
+XFS_OOC ?= $(XFS_BUILD)/ooc
+XFS_SEEDS ?= 1 2 3
+XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-MULTIDRIVEN \
+  -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
+
+.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep xfs-tables check-xfs-tables ooc-xfs
+
+xfs-tables: ## regenerate the beat table of the streaming transform
+	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
+
+check-xfs-tables:
+	mkdir -p $(XFS_BUILD)
+	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out $(XFS_BUILD)/xfs_tables_pkg.sv
+	cmp $(XFS_BUILD)/xfs_tables_pkg.sv rtl/xfs/xfs_tables_pkg.sv
+
+# the engine test reads BEATS and ENGINE_LATENCY from the elaborated package
+$(XFS_BUILD)/engine/Vxfs_engine: $(XFS_ENGINE_RTL) tb/unit/xfs/engine_tb.cpp $(MODEL_LIB) tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --public-params --top-module xfs_engine -Mdir $(@D) \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(XFS_ENGINE_RTL) $(abspath tb/unit/xfs/engine_tb.cpp) > $(@D).log 2>&1 \
+	  || { cat $(@D).log; exit 1; }
+
+$(XFS_BUILD)/output/Vxfs_output: $(XFS_OUTPUT_RTL) tb/unit/xfs/output_tb.cpp tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_output -Mdir $(@D) \
+	  $(XFS_OUTPUT_RTL) $(abspath tb/unit/xfs/output_tb.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+$(XFS_BUILD)/unit/Vband_xform_stream: $(XFS_RTL) tb/unit/xfs/xfs_tb.cpp $(MODEL_LIB) tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module band_xform_stream -Mdir $(@D) \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(XFS_RTL) $(abspath tb/unit/xfs/xfs_tb.cpp) > $(@D).log 2>&1 \
+	  || { cat $(@D).log; exit 1; }
+
+test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
+	timeout 900 $< --seed 1 --count 100000
+	timeout 900 $< --seed 2 --count 30000 --reset-interval 300
+
+test-xfs-output: $(XFS_BUILD)/output/Vxfs_output
+	timeout 900 $< --seed 1 --frames 6000
+	timeout 900 $< --seed 2 --frames 3000 --reset-interval 20
+
+test-xfs-unit: $(XFS_BUILD)/unit/Vband_xform_stream
+	timeout 900 $< --band 0 --seed 1
+	timeout 900 $< --band 1 --seed 2 --tc 37 --reshuffle --reset-block 1000
+	timeout 900 $< --band 0 --seed 3 --tc 0 --reset-block 300
+	timeout 900 $< --band 1 --seed 4 --tc 45 --reshuffle --blocks 6 --reset-block 400
+
+test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-unit ## streaming transform unit and its parts against the model
+
+# many seeds with a plan change every one to four frames, outside CI
+test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream
+	for seed in $$(seq 100 300); do \
+	  timeout 120 $< --band $$((seed % 2)) --seed $$seed --tc $$((29 + 16 * (seed % 2))) \
+	    --reset-block 0 --blocks $$((2 + 2 * (seed % 4))) $$( [ $$((seed % 3)) = 0 ] && echo --reshuffle ) | tail -1 \
+	    || { echo "test-xfs-sweep: seed $$seed failed"; exit 1; }; \
+	done
+
+$(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(XFS_OOC)/synth.log -p "read_slang -v $(ECP5_CELLS) $(XFS_RTL) --top band_xform_stream; \
+	  synth_ecp5 -top band_xform_stream -nowidelut -json $@; tee -o $(XFS_OOC)/synth_stat.txt stat"
+
+# nextpnr exits non-zero when the clock fails, so the log is kept and ooc-xfs judges it
+$(XFS_OOC)/seed%.log: $(XFS_OOC)/band_xform_stream.json
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --out-of-context --placer static --freq 160 --seed $* \
+	  --report $(XFS_OOC)/seed$*.report.json --log $(XFS_OOC)/seed$*.run.log > /dev/null || true
+	mv $(XFS_OOC)/seed$*.run.log $@
+
+ooc-xfs: $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) ## streaming transform unit alone at 160 MHz, seeds 1 to 3
+	for s in $(XFS_SEEDS); do grep -q "Max frequency for clock" $(XFS_OOC)/seed$$s.log \
+	  || { echo "ooc-xfs: seed $$s has no timing result"; exit 1; }; \
+	  grep -q "Program finished normally" $(XFS_OOC)/seed$$s.log \
+	  || { echo "ooc-xfs: seed $$s did not finish routing"; exit 1; }; \
+	  grep "Max frequency for clock" $(XFS_OOC)/seed$$s.log | tail -1; done
+	! grep -h "Max frequency for clock" $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) | grep -q FAIL
