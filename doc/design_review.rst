@@ -44,7 +44,7 @@ First review
      - Fast bilinear algorithms for every k (Winograd for 7, 11 and 13, prime factor mapping for the
        composites) on one engine with 8 multipliers per band.
      - ``gen/xformgen.py`` budget table (all 19,237 partitions within 128 products, worst 100),
-       ``make test-xfc``, top-level scenarios ``partition_11_11_10`` and ``partition_7x4_16``
+       ``make test-xfs``, top-level scenarios ``partition_11_11_10`` and ``partition_7x4_16``
    * - 4
      - PPS jitter re-places frame 0 every second, giving 31- or 33-cycle frames and a latency step.
      - high
@@ -141,3 +141,68 @@ Second review
      - Captures above 9 channels are rejected, and any other overflow stops the capture and reports
        the valid length.
      - not covered yet (the snapshot unit is not built)
+
+Review of the transform unit
+----------------------------
+
+The third design of the transform unit (``doc/transform.rst``) changed the
+architecture, so it was reviewed in the same way by a reviewer who had no part
+in it. The cases were run on the RTL with the unit testbench and with scripted
+plan sequences and channel orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Plan 16 + 16 followed by eight two-channel sub-bands (T_C = 45). The one- and two-channel
+       sets of block 4 enter the first-in, first-out output lanes ahead of the second 16-channel
+       set of block 3, which then arrives at 16m + 134, after T_V.
+     - high
+     - A set of one or two channels waits until the engine has sent the last set of the block
+       before its own.
+     - plan-pair sweep (1,849 ordered pairs of 43 layouts, ``runs/xfs-schedule.md``),
+       ``make test-xfs``
+   * - 18
+     - A plan that uses all 32 channels loads each output lane with exactly 32 values per frame,
+       so a backlog left by the plan before it never drains (5 + 16 + 11, then seven of 3 and 11:
+       16m + 130 at T_C = 45 against 16m + 124 from a cold start).
+     - high
+     - Row 17's fix removes the largest backlog, and the output latency went from 6 to 3 cycles
+       and the edge filter from 6 to 5. The worst case measured after a plan change is
+       T_C + 81 = 16m + 126, one cycle inside T_V. The bound is measured, not derived.
+     - plan-pair sweep and ``make test-xfs-sweep`` (``runs/xfs-schedule.md``); listed in the
+       README as a measured margin
+   * - 19
+     - Eight two-channel sub-bands with every edge channel in the last eight beats of its lane.
+       With the loader addressing the edge store one cycle before ``S + T_READY`` the first
+       sub-band reads stale edges.
+     - high
+     - The loader addresses the edge store from ``S + T_READY`` and the interior store one cycle
+       later.
+     - late-edge channel order case (``runs/xfs-schedule.md``)
+   * - 20
+     - The front times its edge store by a typed-in filter latency. A filter one register shorter
+       builds without a message and gives wrong values.
+     - medium
+     - The edge filter checks its latency against the figure its instance expects at elaboration.
+     - elaboration check in ``xfc_edge``
+   * - 21
+     - The plan is taken at each block's first beat, so with T_C = 48 a plan change at a frame
+       start reaches the odd block of a frame before the even one, and the two blocks of a frame
+       use different plans.
+     - medium
+     - Both blocks of a frame take the plan of the even block.
+     - ``make test-xfs`` (plan changes at frame starts with T_C of 0, 37 and 45)
+   * - 22
+     - The unit takes 36 EBRs and about 22,000 logic cells per band against the plan's 4 EBRs and
+       4,500 LUTs.
+     - medium
+     - None. The budget cannot hold the edge filter alone (5,300 cells). The figures are in the
+       README's known issues.
+     - ``runs/ooc-xfs.md``

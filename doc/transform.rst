@@ -132,28 +132,37 @@ A block has at most 16 edges, at most two per cycle. The last edge of block m
 is taken by S + 25 in the worst case, which is 16 edges arriving in the last 8
 cycles of the block, or the 16 edges of block m - 1 in its last 8 cycles
 followed by those of block m. Its taps are read at S + 26, it leaves the filter
-6 cycles later and is written into the edge store at the end of S + 33, with a
-bypass for a read in that cycle. Every conditioned value of block m can be read
-from ``S + T_READY`` (32), and a lane queue holds at most 12 edges.
+5 cycles later and is written into the edge store at the end of S + 32, with a
+bypass for a read in that cycle. Every conditioned value of block m can
+therefore be read from ``S + T_READY`` (31), and a lane queue holds at most 12
+edges. The filter checks at elaboration that its latency is the one the front
+was timed for.
 
 Order and loading
 ~~~~~~~~~~~~~~~~~
 
-The enabled sub-bands of a block are ordered with those of three or more
-channels first, narrowest first, and those of one and two channels last. From
-``S + T_READY`` the loader reads two input pairs per cycle and folds them into
-``S`` and ``D`` in a staging store, by block parity and list position. Pair n
-folds ``x[n]`` and ``x[k-n]``, pair 0 takes ``x[0]`` alone or with ``x[k/2]``,
-and pair A of a cycle takes the even fold indices and pair B the odd ones. A
-sub-band of ``k`` channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for
-``k = 16``), never more than its engine beats. The loader therefore starts every
-sub-band of three or more channels no later than the engine beats of the
-sub-bands before it, and a sub-band's folded values are in the staging store
-``READ_LATENCY + 1`` cycles after its last read. The engine starts sub-band i
-at ``S + T_READY + ENGINE_OFFSET + B_i``, where ``B_i`` is the sum of the beats
-before it and ``ENGINE_OFFSET`` is 5. Sub-bands of one and two channels are
-computed by the loader and wait in a small queue for a cycle without an engine
-set.
+Both blocks of a frame take the plan that is in force at the first beat of the
+even block, so a plan change at a frame start reaches them together for any
+``T_C``. The enabled sub-bands of a block are ordered with those of three or
+more channels first, narrowest first, and those of one and two channels last.
+
+The loader addresses the edge store from ``S + T_READY`` and the interior store
+one cycle later, two input pairs per cycle, and folds them into ``S`` and ``D``
+in a staging store by block parity and list position. Pair n folds ``x[n]`` and
+``x[k-n]``, pair 0 takes ``x[0]`` alone or with ``x[k/2]``, and pair A of a
+cycle takes the even fold indices and pair B the odd ones. A sub-band of ``k``
+channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
+more than its engine beats, so the loader starts every sub-band of three or more
+channels no later than the engine beats of the sub-bands before it. A
+sub-band's folded values can be read ``READ_LATENCY + 1`` cycles after its last
+read, and the engine starts sub-band i at ``S + T_READY + ENGINE_OFFSET + 1 +
+B_i``, where ``B_i`` is the sum of the beats before it and ``ENGINE_OFFSET`` is
+6. The engine reads the staging store in its start cycle.
+
+Sub-bands of one and two channels are computed by the loader and wait in a
+queue of 16 sets. The output lanes are first in, first out, so such a set waits
+until the engine has sent the last set of the block before its own, and then
+for a cycle without an engine set. A block brings at most 8 of them.
 
 Engine
 ~~~~~~
@@ -173,6 +182,28 @@ beats per block, so the engine runs at a fixed schedule and never falls behind.
 Output
 ~~~~~~
 
-A finished sub-band is written to the output queue as one set of unfolded
-values (``U ± V`` saturated to 18 bits). Each lane takes the values whose
-``r + m`` has its parity, one per cycle, oldest set first.
+A finished sub-band is registered once more and then written to the output
+queue (``xfs_output``) as one set of unfolded values (``U ± V`` saturated to
+18 bits), and each lane keeps the values of its own parity. Each lane sends the
+values whose ``r + m`` has its parity, one per cycle, oldest set first, from 3
+cycles after the set arrives. The queue holds 16 sets per lane and stops a
+simulation on an overflow.
+
+Delivery
+~~~~~~~~
+
+The latest value of a block leaves the unit at about ``S + 81``. With the
+static plan 16 + 11 + 5 the path is the input register (1 cycle), ``T_READY``
+(31), the loader and the engine offset (7), the last beat (15), the engine
+latency (12), the registered set and the output queue (4), and the last 7
+values of the last set on its lane. A plan that uses all 32 channels keeps each
+lane busy for 32 cycles of every frame, so a backlog left by an earlier plan
+does not drain, and the sweeps below measure the worst case after plan changes
+at ``T_C + 81``. The unit must deliver before ``16m + T_V``, which is
+``S + 127 - T_C - 1``, so with ``T_C = T_C_MAX`` (45) the measured margin is one
+cycle. This margin is measured and not derived.
+
+An engine with a latency of 9 cycles was built and met 160 MHz out of context,
+but it took 2,360 more logic cells per band, and the image could not spare
+them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
+

@@ -411,6 +411,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   logic [3:0] engine_address;
   logic [4:0] engine_k;
+  logic [7:0] engine_mask_s, engine_mask_d;
   fold_t engine_fold;
 
   function automatic logic used_s(logic [4:0] k, int f);
@@ -434,8 +435,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       .read_address(engine_address), .read_data(read_d)
     );
 
-    assign engine_fold.s[f] = used_s(engine_k, f) ? read_s : '0;
-    assign engine_fold.d[f] = used_d(engine_k, f) ? read_d : '0;
+    assign engine_fold.s[f] = engine_mask_s[f] ? read_s : '0;
+    assign engine_fold.d[f] = engine_mask_d[f] ? read_d : '0;
   end
 
   // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
@@ -492,6 +493,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_context <= issue_context;
     engine_block <= issue_block;
     engine_address <= issue_address;
+    for (int f = 0; f < 8; f++) begin
+      engine_mask_s[f] <= used_s(issue_k, f);
+      engine_mask_d[f] <= used_d(issue_k, f);
+    end
   end
 
   // the staging store is read in the start cycle, and the engine keeps its own copy

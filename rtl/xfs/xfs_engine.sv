@@ -48,7 +48,16 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   tag_t tag [1:LAST_STAGE];
 
   // the address of the following beat is kept ready, because the table lookup fills the cycle
-  assign take = start && !rst && k >= 5'd3 && k <= 5'd16;
+  // a lookup rather than two comparisons, which would put carry chains on the start path
+  function automatic logic sized(logic [4:0] size);
+    case (size)
+      5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15,
+      5'd16: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  assign take = start && !rst && sized(k);
   assign address_now = take ? beat_base(k) : address_follow;
   assign word_now = tree_word(address_now);
 
