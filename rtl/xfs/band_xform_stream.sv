@@ -91,10 +91,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // two channels come last because they take loader cycles but no engine beats. Disabled
   // sub-bands rank behind every enabled one and are not counted.
 
+  // The ranks are worked out over three registered steps (keys, pairwise order, counts),
+  // which the loader, T_READY cycles later, can well afford.
+
   logic [4:0] key [N_SUBBANDS];
-  logic [2:0] rank [N_SUBBANDS], rank_q [N_SUBBANDS];
+  logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
+  logic [2:0] rank_q [N_SUBBANDS];
   logic [3:0] enabled, enabled_q;
-  logic sort_valid;
+  logic [2:0] sort_step;
   logic [1:0] sort_block;
   subband_cfg_t sort_cfg [N_SUBBANDS];
   entry_t list [4][N_SUBBANDS];
@@ -102,16 +106,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   always_comb begin
     enabled = '0;
-    for (int s = 0; s < N_SUBBANDS; s++) begin
-      key[s] = !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
-      enabled = enabled + 4'(cfg[s].enable);
-    end
-    for (int s = 0; s < N_SUBBANDS; s++) begin
-      rank[s] = '0;
-      for (int t = 0; t < N_SUBBANDS; t++)
-        if (key[t] > key[s] || (key[t] == key[s] && t < s))
-          rank[s] = rank[s] + 3'd1;
-    end
+    for (int s = 0; s < N_SUBBANDS; s++)
+      enabled = enabled + 4'(sort_cfg[s].enable);
   end
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
@@ -129,18 +125,26 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   endfunction
 
   always_ff @(posedge clk) begin
-    sort_valid <= start_q && !rst;
+    sort_step <= {sort_step[1:0], start_q && !rst};
     if (start_q) begin
-      rank_q <= rank;
-      enabled_q <= enabled;
       sort_block <= in_q.block[1:0];
       sort_cfg <= cfg;
+      for (int s = 0; s < N_SUBBANDS; s++)
+        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
     end
-    if (sort_valid) begin
+    for (int s = 0; s < N_SUBBANDS; s++)
+      for (int t = 0; t < N_SUBBANDS; t++)
+        ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
+    for (int s = 0; s < N_SUBBANDS; s++)
+      rank_q[s] <= 3'($countones(ahead[s]));
+    enabled_q <= enabled;
+    if (sort_step[2]) begin
       list_count[sort_block] <= enabled_q;
       for (int s = 0; s < N_SUBBANDS; s++)
         list[sort_block][rank_q[s]] <= entry_of(3'(s), sort_cfg[s]);
     end
+    if (rst)
+      sort_step <= '0;
   end
 
   // block start, delayed to T_READY for the loader and on to the engine
