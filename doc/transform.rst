@@ -167,17 +167,23 @@ for a cycle without an engine set. A block brings at most 8 of them.
 Engine
 ~~~~~~
 
-The engine (``xfs_engine``) runs a sub-band as ``beats(k)`` beats from the beat
+The engine (``xfs_engine``) runs a sub-band as ``BEATS[k]`` beats from the beat
 table that ``rtl/xfs/xfs_tables.py`` writes from the model's tables. In a beat,
 four trees of eight positions form four pre-additions (trees 0 and 1 from
 ``S``, tree 3 from ``D``, tree 2 from either), four slots of two multipliers
 form the products, and the products add into nine ``U`` and seven ``V``
 accumulators with their codes (``U`` from slots 0, 1 and 2, ``V`` from slots 2
-and 3). For ``k = 16`` trees 0 and 2 form one row and trees 1 and 3 another,
-and a complex constant takes both slots of its row. Every ``k`` fits the table
-in ``ceil(M_k/4)`` beats, except 16, which takes 8. Over the 19,237 partitions
-of at most 32 channels into at most 8 sub-bands the engine needs at most 16
-beats per block, so the engine runs at a fixed schedule and never falls behind.
+and 3). Slots 0 and 1 take symmetric rows, slot 3 antisymmetric ones and slot 2
+either. For ``k = 16`` row A is the sum of trees 0 and 2 and row B of trees 1 and
+3, row A feeds slots 0 and 2 and row B slots 1 and 3, and the real and imaginary
+parts of a complex constant are added before rounding. A trivial product goes
+through its multiplier with the constant ``-2^17``, and its sign or rotation is
+folded into the sum codes.
+Every ``k`` fits the table in ``ceil(M_k/4)`` beats, except 16, which takes 8.
+Over the 19,237 partitions of at most 32 channels into at most 8 sub-bands the
+engine needs at most 16 beats per block, which the generator checks, so the
+engine runs at a fixed schedule and never falls behind. A set leaves the engine
+``ENGINE_LATENCY`` (12) cycles after the last beat of its sub-band.
 
 Output
 ~~~~~~
@@ -207,3 +213,23 @@ An engine with a latency of 9 cycles was built and met 160 MHz out of context,
 but it took 2,360 more logic cells per band, and the image could not spare
 them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+One unit packs into 23,818 logic cells (TRELLIS_COMB), 16,225 flip-flops, 36
+EBRs, 400 LUT RAM cells and 8 multipliers (``runs/ooc-xfs.md``). The edge
+filter takes 5,329 cells, the engine 6,471 and the output queue 3,295. Each part
+meets 160 MHz out of context, and the whole unit is timed by ``make ooc-xfs``.
+
+Verification
+~~~~~~~~~~~~
+
+``make test-xfs`` regenerates the beat table and compares it with the committed
+one, runs the engine against the model's ``transform`` for every ``k`` with
+back-to-back starts, gaps and resets, runs the output queue against a reference
+of the lane rule, and runs the whole unit against ``condition`` and
+``transform`` for every ``k`` alone, the named worst partitions in two orders,
+random partitions, plan changes at frame starts, resets in mid-traffic, a
+shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
+every value arrives between ``16m + 31`` and ``16m + T_V - 1``.
+``make test-xfs-sweep`` repeats the whole unit over 201 seeds.

@@ -31,7 +31,7 @@ coverage-run-top:
 # As above, a failing bench is reported after the coverage figures.
 coverage-run-units:
 	rm -rf $(COVERAGE_DATA) && mkdir -p $(COVERAGE_DATA)
-	code=0; COVERAGE_DIR=$(COVERAGE_DATA) $(MAKE) -k test-chan test-xform test-reasm test-framer test-timing \
+	code=0; COVERAGE_DIR=$(COVERAGE_DATA) $(MAKE) -k test-chan test-xfs test-reasm test-framer test-timing \
 	  BUILD=$(COVERAGE_BUILD)/units VERILATOR="$(COVERAGE_VERILATOR)" || code=$$?; \
 	echo $$code > $(COVERAGE_DATA)/run.status
 	$(MAKE) -f tb/unit/host/host.mk $(COVERAGE_BUILD)/units/release/host/normal/Vtb_host \

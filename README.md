@@ -44,7 +44,8 @@ verdict per check and closes with `N passed, N failed`.
 |---|---|
 | `make ci` | the CI checks above |
 | `make test-short`, `make test-long` | top-level testbench, short (CI) and long form |
-| `make test-chan`, `test-xfc`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
+| `make test-chan`, `test-xfs`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
+| `make test-xfs-sweep`, `make ooc-xfs` | transform unit over 201 seeds, and alone out of context at 160 MHz |
 | `make model-test` | tests of the bit-exact model |
 | `make analysis` | rejection, ripple and delay of every case through the bit-exact model |
 | `make model` | Murphi models (needs the rumur package) |
@@ -56,9 +57,9 @@ verdict per check and closes with `N passed, N failed`.
 
 ## Status
 
-Figures come from the runs named with them, on commits from `06d1681` (the full place and route
-with the first transform unit) to `ad698f0` (the compact transform unit); the CI and fit
-figures are from a clean clone of `ad698f0`.
+Figures come from the runs named with them. The transform unit is the third design
+(`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on; CI figures are from a clean clone of
+`c1e0011`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -66,74 +67,76 @@ figures are from a clean clone of `ad698f0`.
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.47 dB, ripple 0.060 dB, delay 545.000 samples for every sub-band (`make analysis`, `runs/model-analysis.md`) |
 | synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
-| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`), 13 passed, 0 failed (`make test-long`), every link frame of every port equal to the model, latency identical for every sub-band |
+| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 13 passed, 0 failed (`make test-long`, on `234208d`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values, transform every value of four runs in `make test-xfc` and of 201 seeds in `make test-xfc-sweep`, reasm 15,086 slot values, framer, timing, io, host 30,347 checks, all pass |
+| unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 1,849 plan pairs (`runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194, transform unit 52.7 to 61.0 (`runs/ooc-*.md`) |
-| fit in the device | missed | 110,504 of 83,640 logic cells (132 %), 148 of 156 multipliers, 144 of 208 EBRs (`make fit`); 143,087 (171 %) with the first transform unit (`runs/pnr-full-1.md`) |
-| full-size place and route | missed | no legal placement, so no Fmax, hold or bitstream figure (`runs/pnr-full-1.md`) |
+| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194; transform parts 172 to 202 but the whole unit 97 to 112 (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
+| fit in the device | met | 72,451 of 83,640 logic cells (86.6 %), 59,311 flip-flops, 148 of 156 multipliers, 152 of 208 EBRs (`make fit` in CI on `c1e0011`) |
+| full-size place and route | see `runs/pnr-full-2.md` | PNR_SUMMARY |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | met | 0 unknown on 42 control outputs for 20 us after the core reset, on the RTL with the compact transform unit (`make four-state`, `runs/release-checks.md`); a planted unknown on the HyperRAM data enable is caught (`make four-state-planted`) |
-| line coverage | missed | 92.0 % of lines over the top-level scenarios, above 90 %, but the target fails because the coverage build of the long scenarios fails a forwarded-clock check (`make coverage`) |
-| netlist smoke run | partly met | the synthesized netlist sends 8 frames with sync and consecutive numbers on all four ports after its PPS (`make gate-smoke`); it uses its own minimal stimulus, not the top-level smoke scenario, and its planted variant was not run |
-| CI | passes | `.ci/run` on a clean clone of `ad698f0` with an empty HOME: 17 passed, 0 failed, the fit check a listed miss, 13 minutes |
+| four-state run after reset | FOURSTATE_STATE | FOURSTATE_FIGURE |
+| line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
+| netlist smoke run | not rerun | passed with the compact transform unit only (known issue 9) |
+| CI | passes | `.ci/run` on a clean clone of `c1e0011` with an empty HOME: 18 passed, 0 failed, 17 min 44 s on a loaded machine |
 
 ## Known issues
 
-Each item names its cause. The CI check `fit` is listed in `tests/known_misses.txt`.
+Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The image does not fit the device.** It needs 110,504 logic cells against 83,640. The
-   transform unit takes 44,002 per band against a plan budget of 4,500 (`runs/ooc-xfc.md`):
-   every engine beat selects 64 unit-coded inputs and 64 unit-coded products at about three
-   LUTs per bit, and the edge filters, lane queues and history rotation add about 25,000. The
-   first design of the unit took 62,079 (`runs/ooc-xform.md`). A third design needs per-size
-   structured adders in place of the unit-coded sums.
-2. **No full-size place and route has completed**, so there is no routed Fmax, no hold result,
-   no routed skew of the clock crossings, no QSPI budget from routed delays, no bitstream and no
-   placement picture. The one run, with the first transform unit, stayed at 38 % overlap in the
-   static placer and was stopped (`runs/pnr-full-1.md`). It was not repeated with the compact
-   unit, because the image still exceeds the device.
-3. **The transform unit misses 160 MHz out of context**, and even the 120 MHz core clock: 52.7
-   to 61.0 MHz. The worst path runs from the reader's list index through the plan ring and the
-   channel arithmetic, about 80 % routing, and the four cycles of margin to ``T_V`` leave no
-   room for the register stages it needs.
-4. **Budgets missed**: reassembly 13 EBRs against 10 (the table layout of the generator), 10
-   multipliers per reassembly unit because B = 8, capture 977 LUTs against 600, transform 32 EBRs
-   against 4 and as in item 1. The image holds 148 of 156 multipliers and 144 of 208 EBRs without
-   the band monitor and the snapshot unit.
-5. **Not built**: the allocator with hitless plan switches, the band monitor, the snapshot
+1. **The full-size place and route does not close at 120 MHz.** PNR_ISSUE
+2. **The transform unit misses 160 MHz out of context** as a whole (97 to 112 MHz in the last
+   complete run), although every part meets it alone (`runs/ooc-xfs.md`). Each whole-unit run so
+   far found a path through a part's port that the part's own run did not time (loader
+   addresses, the engine's start logic, the set into the output queue, the sub-band order); the
+   order now takes three registered steps, and its run is `runs/ooc-xfs.md`.
+3. **The transform unit is far over its plan budget**: 23,818 logic cells, 16,225 flip-flops and
+   36 EBRs per band against 4,500 LUTs and 4 EBRs. The edge filter alone takes 5,329 cells, the
+   engine 6,471, the output queue 3,295. With the image at 87 % of the logic cells, the units
+   not built yet (about 9,500 LUTs in the plan) would not fit beside it.
+4. **The transform delivery margin is one cycle and measured, not derived**
+   (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
+   cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
+   margin, `T_C_MAX` is the channelizer's own 45 cycles instead of the 48 held before; a 9-cycle
+   engine that would restore 48 met timing but costs 4,700 cells.
+5. **Other budgets missed**: reassembly 13 EBRs against 10 (the table layout of the generator),
+   10 multipliers per reassembly unit because B = 8, capture 977 LUTs against 600. The image holds
+   148 of 156 multipliers and 152 of 208 EBRs without the band monitor and the snapshot unit.
+6. **Not built**: the allocator with hitless plan switches, the band monitor, the snapshot
    capture and HyperRAM controller (its pins are held idle), the per-sub-band gain and power
    limiter. A plan is taken by a commit through the host bus, which is not hitless.
-6. **Not yet runnable in the top-level testbench**: plan changes (design review rows 5, 8 and
+7. **Not yet runnable in the top-level testbench**: plan changes (design review rows 5, 8 and
    11), a relock sweep across ADC clock phases at the top level (rows 7, 12 and 13), the
    snapshot (row 16). The remote depacker model does not yet follow the horizon rule of
    `doc/protocol.rst`, and the protocol scenarios in `tests/cases/protocol/` are not replayed.
-7. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
+8. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
-8. **The netlist smoke run is partial**: it checks only frame sync and numbering on the four
-   ports with its own stimulus. The top-level smoke scenario was not run on the netlist, and the
-   planted variant of the netlist run was not seen failing.
-9. **The coverage target fails** although lines reach 92.0 %: in the coverage build both long
-   scenarios fail a forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of
-   2,083 ps), which the normal build of the same scenarios passes; the cause was not found.
-   Files below 90 %: xfc_csum 45.9 %, xfc_edge 72.7 %, core_clock_align 79.1 %, adc_capture
-   80.6 %, host_if 87.0 %.
-10. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
+9. **The netlist smoke run was not repeated** with the third transform unit. With the compact
+   unit it checked only frame sync and numbering on the four ports with its own stimulus, and its
+   planted variant was not seen failing.
+10. **The coverage target was not rerun** with the third transform unit. Before it, lines reached
+    92.0 % but the target failed, because the coverage build of the long scenarios failed a
+    forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of 2,083 ps) that
+    the normal build passes; the cause was not found.
+11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
     four-state run goes through a yosys-written netlist of the RTL.
-11. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
+12. **Hand-placed carry cells**: the engine and the output queue instantiate CCU2C cells, with a
+    black-box declaration in `rtl/xfs/xfs_engine.sv` because the ECP5 black-box library has none.
+    Their LUT functions were checked on gate-level netlists against the yosys cell models in
+    runs outside the repository; no committed target repeats that check.
+13. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
     model gives global clock nets zero delay, so even a clean routed log would not prove hold
     on the global clocks.
-12. **The 2:1 gearing start-up sequence** (ECLKSYNCB stop and CLKDIVF reset) that the gearing
+14. **The 2:1 gearing start-up sequence** (ECLKSYNCB stop and CLKDIVF reset) that the gearing
     blocks may need on silicon is not implemented; the primitive models do not require it.
-13. **The QSPI timing budget uses assumed figures** for the SCK insertion delay and the output
+15. **The QSPI timing budget uses assumed figures** for the SCK insertion delay and the output
     path until a routed run gives them.
-14. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
+16. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
     measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
-15. **Plan changes in the model apply to every stage in one step**, while the RTL units take a
-    plan at their own frame boundaries; a mid-run plan change is not compared.
-16. **The transform unit's margins are measured, not derived**: its last value of a block
-    arrives 4 cycles before ``T_V`` at worst over 201 seeds, and its output queue depth (16 per
-    lane) was sized by the tests. One lane can receive 20 values of one block, which the
-    specification's lane rule allows but does not bound.
+17. **Plan changes in the model apply to every stage in one step**, while the RTL units take a
+    plan at their own frame boundaries; a mid-run plan change is compared in the transform
+    unit's own test only.
+18. **The output queue depth of the transform unit** (16 sets per lane) was sized by tests and
+    a lane model, not derived; at most 15 were seen in use.

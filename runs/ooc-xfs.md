@@ -1,0 +1,47 @@
+# Out-of-context runs of the streaming transform unit
+
+The third transform unit (`rtl/xfs/`, `doc/transform.rst`) was synthesized with
+`read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v` and `synth_ecp5 -nowidelut`, and placed
+and routed alone with `nextpnr-ecp5 --out-of-context --placer static --freq 160` on seeds 1, 2
+and 3 side by side. TRELLIS_COMB is nextpnr's count after packing, which includes both halves of
+every carry cell, the feed-in and feed-out cells nextpnr adds to each carry chain, and the RAM
+LUTs. `make ooc-xfs` runs the whole unit this way.
+
+## Parts
+
+| Part | TRELLIS_COMB | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| engine, latency 12 (used) | 6,471 | 6,614 | 0 | 0 | 8 | 182.02 | 172.44 | 174.83 |
+| engine, latency 9 (not used) | 8,788 | 5,265 | 0 | 0 | 8 | 168.63 | 175.47 | 168.95 |
+| edge filter, latency 6 (first) | 7,130 | 2,598 | 0 | 0 | 0 | 143.43 | 119.85 | 125.44 |
+| edge filter, latency 5 (used) | 5,329 | 3,250 | 0 | 0 | 0 | 189.68 | 195.81 | 202.06 |
+| front with the latency-5 filter | 7,232 | 5,032 | 36 | 64 | 0 | 176.30 | 181.82 | 185.25 |
+| output queue, latency 6 (first) | 3,900 | 1,865 | 0 | 312 | 0 | 164.91 | 173.43 | 168.49 |
+| output queue, latency 3 (used) | 3,295 | 1,640 | 0 | 152 | 0 | 186.08 | 191.17 | 182.15 |
+
+Frequencies are routed Fmax in MHz against 160 MHz. The first edge filter missed because the
+fold registers fed two chained adders in one stage of its constant sums through 3 to 4 ns of
+routing, and its round-and-saturate stage was a second adder and a comparator. Its digits are
+now grouped by input, so the first tree level adds shifted copies of one input only, the
+rounding constant is one more digit of the P trees, and the last stage is one adder with a
+saturation LUT per bit. That also saved a cycle and 1,800 cells.
+
+The 9-cycle engine met timing but took 2,360 more cells per band (leaf and term enables that were
+free synchronous resets before, and the beat table as explicit LUT4 quarters). The image could
+not spare 4,700 cells, so the 12-cycle engine is used and `T_C_MAX` is the channelizer's 45
+cycles (`doc/transform.rst`, Delivery).
+
+## Whole unit
+
+| Run | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|---|---|
+| first integration | 31,695 | 25,120 | 36 | 101.14 | 84.50 | 104.99 | loader state through the pair logic into the front's read address; edge store read through the fold into the staging store; engine start |
+| staging store and small queue in LUT RAM, addresses from the next loader state | | | | 88.7 | 89.3 | 89.9 | loader list through the step arithmetic into the read channels |
+| step arithmetic beside the choice, output latency 3 | | | | 112.55 | 109.18 | 102.51 | engine size and start lookup, engine set into the output's accept logic |
+| engine start registered twice, set registered | | | | (running) | 104.34 | 97.26 | engine size into the fold masks and the engine's held inputs |
+
+The whole-unit runs found the paths that the parts alone could not, because the parts were timed
+out of context with their ports unconstrained. Each row fixed the worst path of the row before.
+The last row's worst path was the fold mask computed from the registered size in the start cycle
+and the two comparisons of the engine's size check, both of which are registered or looked up in
+the final RTL.
