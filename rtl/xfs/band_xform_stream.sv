@@ -568,7 +568,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-`ifndef SYNTHESIS
+  // a run-time check, which the yosys-written netlist of the four-state run cannot hold
+`ifdef VERILATOR
   always_ff @(posedge clk)
     if (!rst && small_push && small_write - small_read == 5'd16)
       $error("band_xform_stream: queue of one- and two-channel sets overflows");

@@ -383,7 +383,8 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     else if (dropped)
       overflow <= 1'b1;
 
-`ifndef SYNTHESIS
+  // run-time checks, which the yosys-written netlist of the four-state run cannot hold
+`ifdef VERILATOR
   always_ff @(posedge clk)
     if (!rst) begin
       assert (!dropped)
