@@ -91,14 +91,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // two channels come last because they take loader cycles but no engine beats. Disabled
   // sub-bands rank behind every enabled one and are not counted.
 
-  // The ranks are worked out over three registered steps (keys, pairwise order, counts),
-  // which the loader, T_READY cycles later, can well afford.
+  // The list is worked out over four registered steps (keys, pairwise order and entries,
+  // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford.
 
   logic [4:0] key [N_SUBBANDS];
   logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
   logic [2:0] rank_q [N_SUBBANDS];
+  logic [N_SUBBANDS-1:0] match [N_SUBBANDS];
+  entry_t entry_q [N_SUBBANDS];
+  entry_t ordered [N_SUBBANDS];
   logic [3:0] enabled, enabled_q;
-  logic [2:0] sort_step;
+  logic [3:0] sort_step;
   logic [1:0] sort_block;
   subband_cfg_t sort_cfg [N_SUBBANDS];
   entry_t list [4][N_SUBBANDS];
@@ -109,6 +112,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int s = 0; s < N_SUBBANDS; s++)
       enabled = enabled + 4'(sort_cfg[s].enable);
   end
+
+  // list word i takes the entry whose rank is i, as an AND-OR of one-hot matches
+  always_comb
+    for (int w = 0; w < N_SUBBANDS; w++) begin
+      ordered[w] = '0;
+      for (int s = 0; s < N_SUBBANDS; s++)
+        if (match[w][s])
+          ordered[w] = ordered[w] | entry_q[s];
+    end
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
     if (k <= 5'd2)
@@ -125,23 +137,27 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   endfunction
 
   always_ff @(posedge clk) begin
-    sort_step <= {sort_step[1:0], start_q && !rst};
+    sort_step <= {sort_step[2:0], start_q && !rst};
     if (start_q) begin
       sort_block <= in_q.block[1:0];
       sort_cfg <= cfg;
       for (int s = 0; s < N_SUBBANDS; s++)
         key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
     end
-    for (int s = 0; s < N_SUBBANDS; s++)
+    for (int s = 0; s < N_SUBBANDS; s++) begin
       for (int t = 0; t < N_SUBBANDS; t++)
         ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
+      entry_q[s] <= entry_of(3'(s), sort_cfg[s]);
+    end
     for (int s = 0; s < N_SUBBANDS; s++)
       rank_q[s] <= 3'($countones(ahead[s]));
-    enabled_q <= enabled;
-    if (sort_step[2]) begin
-      list_count[sort_block] <= enabled_q;
+    for (int w = 0; w < N_SUBBANDS; w++)
       for (int s = 0; s < N_SUBBANDS; s++)
-        list[sort_block][rank_q[s]] <= entry_of(3'(s), sort_cfg[s]);
+        match[w][s] <= rank_q[s] == 3'(w);
+    enabled_q <= enabled;
+    if (sort_step[3]) begin
+      list_count[sort_block] <= enabled_q;
+      list[sort_block] <= ordered;
     end
     if (rst)
       sort_step <= '0;
