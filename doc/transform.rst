@@ -219,7 +219,10 @@ Resources and timing
 One unit packs into 23,818 logic cells (TRELLIS_COMB), 16,225 flip-flops, 36
 EBRs, 400 LUT RAM cells and 8 multipliers (``runs/ooc-xfs.md``). The edge
 filter takes 5,329 cells, the engine 6,471 and the output queue 3,295. Each part
-meets 160 MHz out of context, and the whole unit is timed by ``make ooc-xfs``.
+meets 160 MHz out of context, but the whole unit (``make ooc-xfs``) reaches only
+121 to 122 MHz. Its worst path is the fold written into the staging store in
+the cycle its values arrive, which saves the cycle that the delivery margin
+needs.
 
 Verification
 ~~~~~~~~~~~~

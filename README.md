@@ -58,8 +58,8 @@ verdict per check and closes with `N passed, N failed`.
 ## Status
 
 Figures come from the runs named with them. The transform unit is the third design
-(`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on; CI figures are from a clean clone of
-`c1e0011`.
+(`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on; the CI and fit figures are from a
+clean clone of `d4825a2`, the last commit that changed RTL.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -72,28 +72,36 @@ Figures come from the runs named with them. The transform unit is the third desi
 | unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 1,849 plan pairs (`runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194; transform parts 172 to 202 but the whole unit 97 to 112 (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
-| fit in the device | met | 72,451 of 83,640 logic cells (86.6 %), 59,311 flip-flops, 148 of 156 multipliers, 152 of 208 EBRs (`make fit` in CI on `c1e0011`) |
-| full-size place and route | see `runs/pnr-full-2.md` | PNR_SUMMARY |
+| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194; transform parts 172 to 202 but the whole unit 120.7 to 122.0 (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
+| fit in the device | met | 71,334 of 83,640 logic cells (85.3 %), 58,269 flip-flops, 148 of 156 multipliers, 152 of 208 EBRs (`make fit` in CI on `d4825a2`) |
+| full-size place and route | missed | placement legal on every seed, routing does not converge: router1 220,672 overused wires after 52 minutes, router2 82,000 to 98,000 after 3 to 5 iterations on four seeds (`234208d`); placement estimate of the core clock 44 to 53 MHz; no routed Fmax, hold or bitstream (`runs/pnr-full-2.md`) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | FOURSTATE_STATE | FOURSTATE_FIGURE |
+| four-state run after reset | not rerun | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the run with the third unit elaborated but its Icarus compile had not finished when the session landed (known issue 9) |
 | line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
 | netlist smoke run | not rerun | passed with the compact transform unit only (known issue 9) |
-| CI | passes | `.ci/run` on a clean clone of `c1e0011` with an empty HOME: 18 passed, 0 failed, 17 min 44 s on a loaded machine |
+| CI | passes | `.ci/run` on a clean clone of `d4825a2` with an empty HOME: 18 passed, 0 failed, 17 min 50 s on a loaded machine |
 
 ## Known issues
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The full-size place and route does not close at 120 MHz.** PNR_ISSUE
-2. **The transform unit misses 160 MHz out of context** as a whole (97 to 112 MHz in the last
-   complete run), although every part meets it alone (`runs/ooc-xfs.md`). Each whole-unit run so
-   far found a path through a part's port that the part's own run did not time (loader
-   addresses, the engine's start logic, the set into the output queue, the sub-band order); the
-   order now takes three registered steps, and its run is `runs/ooc-xfs.md`.
+1. **The full-size image does not route.** Its placement is legal on every seed, but at 87 %
+   of the logic cells neither router converges (`runs/pnr-full-2.md`): router2 stays between
+   82,000 and 98,000 overused wires after its first iterations. The placement estimate of the
+   core clock is 44 to 53 MHz against 120, and the transform unit alone is below 160 MHz out of
+   context (item 2). There is therefore no routed Fmax, no hold result, no routed skew of the
+   clock crossings, no QSPI budget from routed delays and no bitstream. The image needs fewer
+   cells, above all in the two transform units (item 3), before a routed run is worth its hour.
+2. **The transform unit misses 160 MHz out of context** as a whole (121.95 and 120.74 MHz on
+   seeds 2 and 3 of `d4825a2`, seed 1 unfinished), although every part meets it alone
+   (`runs/ooc-xfs.md`). Each whole-unit run found a path through a part's port that the part's
+   own run did not time (loader addresses, the engine's start logic, the set into the output
+   queue, the sub-band order, the list scatter), and each was registered in turn. The worst
+   path left is the fold written into the staging store in its arrival cycle, which was made
+   combinational to save a cycle of the one-cycle delivery margin (item 4).
 3. **The transform unit is far over its plan budget**: 23,818 logic cells, 16,225 flip-flops and
    36 EBRs per band against 4,500 LUTs and 4 EBRs. The edge filter alone takes 5,329 cells, the
-   engine 6,471, the output queue 3,295. With the image at 87 % of the logic cells, the units
+   engine 6,471, the output queue 3,295. With the image at 85 % of the logic cells, the units
    not built yet (about 9,500 LUTs in the plan) would not fit beside it.
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
@@ -112,9 +120,11 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    `doc/protocol.rst`, and the protocol scenarios in `tests/cases/protocol/` are not replayed.
 8. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
-9. **The netlist smoke run was not repeated** with the third transform unit. With the compact
-   unit it checked only frame sync and numbering on the four ports with its own stimulus, and its
-   planted variant was not seen failing.
+9. **The netlist smoke run and the four-state run were not repeated** with the third transform
+   unit. The four-state netlist elaborates, but its Icarus compile did not finish before the
+   session landed. With the compact unit the netlist smoke run checked only frame sync and
+   numbering on the four ports with its own stimulus, and its planted variant was not seen
+   failing.
 10. **The coverage target was not rerun** with the third transform unit. Before it, lines reached
     92.0 % but the target failed, because the coverage build of the long scenarios failed a
     forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of 2,083 ps) that

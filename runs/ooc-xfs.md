@@ -38,10 +38,15 @@ cycles (`doc/transform.rst`, Delivery).
 | first integration | 31,695 | 25,120 | 36 | 101.14 | 84.50 | 104.99 | loader state through the pair logic into the front's read address; edge store read through the fold into the staging store; engine start |
 | staging store and small queue in LUT RAM, addresses from the next loader state | | | | 88.7 | 89.3 | 89.9 | loader list through the step arithmetic into the read channels |
 | step arithmetic beside the choice, output latency 3 | | | | 112.55 | 109.18 | 102.51 | engine size and start lookup, engine set into the output's accept logic |
-| engine start registered twice, set registered | | | | (running) | 104.34 | 97.26 | engine size into the fold masks and the engine's held inputs |
+| engine start registered twice, set registered | | | | stopped | 104.34 | 97.26 | engine size into the fold masks and the engine's held inputs |
+| fold masks registered, size check a lookup (`234208d`) | 23,818 | 16,225 | 36 | 111.76 | 109.89 | 111.23 | the sub-band order: 64 key comparisons and a count in one cycle |
+| order over three registered steps (`5cbc071`) | | | | 124.02 | 121.91 | 118.95 | the scatter of each sub-band's list entry to its rank, an 8:1 choice per list word with the entry's arithmetic in front |
+| list words gathered from registered rank matches (`d4825a2`) | | | | not finished | 121.95 | 120.74 | the fold into the staging store: interior read value, lane choice, fold adder and the LUT RAM write data, 8.2 ns |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
-The last row's worst path was the fold mask computed from the registered size in the start cycle
-and the two comparisons of the engine's size check, both of which are registered or looked up in
-the final RTL.
+The unit still misses 160 MHz, at 121 to 122 MHz on the final RTL. Its worst path, 8.2 ns,
+is the fold written into the staging store in the cycle its values arrive. That write was made
+combinational to save the cycle that the delivery margin to T_V needs (`runs/xfs-schedule.md`),
+so registering it again needs that cycle back from somewhere else first. Seed 1 of the last run
+had not finished routing when this record was written.
