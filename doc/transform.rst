@@ -145,12 +145,22 @@ Both blocks of a frame take the plan that is in force at the first beat of the
 even block, so a plan change at a frame start reaches them together for any
 ``T_C``. The enabled sub-bands of a block are ordered with those of three or
 more channels first, narrowest first, and those of one and two channels last.
+The ordered list holds only each sub-band's number, width and first channel, and
+the loader works out its own figures (fold count, last channel) as it takes the
+list. The list is kept by block parity. The engine sequencer takes its copy
+``T_READY + ENGINE_OFFSET - 2`` (35) cycles after the first beat, and the block
+after next overwrites that slot 36 cycles after the same beat, because blocks
+start at least 16 cycles apart, which the unit checks in simulation.
 
 The loader addresses the edge store from ``S + T_READY`` and the interior store
 one cycle later, two input pairs per cycle, and folds them into ``S`` and ``D``
 in a staging store by block parity and list position. Pair n folds ``x[n]`` and
 ``x[k-n]``, pair 0 takes ``x[0]`` alone or with ``x[k/2]``, and pair A of a
-cycle takes the even fold indices and pair B the odd ones. A sub-band of ``k``
+cycle takes the even fold indices and pair B the odd ones. Each pair has one
+carry chain for ``S`` and one for ``D`` per part, which give ``a + b`` and
+``a - b`` for a fold and ``a`` and ``b`` otherwise. The second value of pair A in
+the first step of an even ``k`` is ``x[k/2]``, and it reaches ``S[k/2]`` through
+the ``D`` chain. The one- and two-channel sets take the same chains. A sub-band of ``k``
 channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
 more than its engine beats, so the loader starts every sub-band of three or more
 channels no later than the engine beats of the sub-bands before it. A

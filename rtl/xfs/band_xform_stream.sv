@@ -22,7 +22,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // + 1 plus the beats before it.
   localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
 
-  // a sub-band of the list, with the loader's figures worked out when the list is written
+  // a sub-band of the list
+  typedef struct packed {
+    logic [2:0] subband;
+    logic [4:0] width;
+    logic [4:0] first;
+  } member_t;
+
+  // a list entry with the loader's figures, worked out as the loader takes the list
   typedef struct packed {
     logic [2:0] subband;
     logic [4:0] width;
@@ -92,20 +99,23 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // sub-bands rank behind every enabled one and are not counted.
 
   // The list is worked out over four registered steps (keys, pairwise order and entries,
-  // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford.
+  // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford. It is
+  // kept by block parity only. The engine sequencer copies it DELAY - 2 cycles after the
+  // block starts, and the block after next writes the same slot four cycles after its own
+  // start, which is 32 + 4 cycles after this one.
 
   logic [4:0] key [N_SUBBANDS];
   logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
   logic [2:0] rank_q [N_SUBBANDS];
   logic [N_SUBBANDS-1:0] match [N_SUBBANDS];
-  entry_t entry_q [N_SUBBANDS];
-  entry_t ordered [N_SUBBANDS];
+  member_t member_q [N_SUBBANDS];
+  member_t ordered [N_SUBBANDS];
   logic [3:0] enabled, enabled_q;
   logic [3:0] sort_step;
-  logic [1:0] sort_block;
+  logic sort_block;
   subband_cfg_t sort_cfg [N_SUBBANDS];
-  entry_t list [4][N_SUBBANDS];
-  logic [3:0] list_count [4];
+  member_t list [2][N_SUBBANDS];
+  logic [3:0] list_count [2];
 
   always_comb begin
     enabled = '0;
@@ -119,7 +129,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       ordered[w] = '0;
       for (int s = 0; s < N_SUBBANDS; s++)
         if (match[w][s])
-          ordered[w] = ordered[w] | entry_q[s];
+          ordered[w] = ordered[w] | member_q[s];
     end
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
@@ -130,16 +140,16 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return 2'(((int'(k) - 1) / 2) / 2);
   endfunction
 
-  function automatic entry_t entry_of(logic [2:0] subband, subband_cfg_t c);
-    return '{subband: subband, width: c.width, first: c.first, steps: steps_of(c.width),
-             half: 3'((c.width - 5'd1) >> 1), top: c.first + c.width,
-             middle: c.first + (c.width >> 1)};
+  function automatic entry_t entry_of(member_t m);
+    return '{subband: m.subband, width: m.width, first: m.first, steps: steps_of(m.width),
+             half: 3'((m.width - 5'd1) >> 1), top: m.first + m.width,
+             middle: m.first + (m.width >> 1)};
   endfunction
 
   always_ff @(posedge clk) begin
     sort_step <= {sort_step[2:0], start_q && !rst};
     if (start_q) begin
-      sort_block <= in_q.block[1:0];
+      sort_block <= in_q.block[0];
       sort_cfg <= cfg;
       for (int s = 0; s < N_SUBBANDS; s++)
         key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
@@ -147,7 +157,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int s = 0; s < N_SUBBANDS; s++) begin
       for (int t = 0; t < N_SUBBANDS; t++)
         ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
-      entry_q[s] <= entry_of(3'(s), sort_cfg[s]);
+      member_q[s] <= '{subband: 3'(s), width: sort_cfg[s].width, first: sort_cfg[s].first};
     end
     for (int s = 0; s < N_SUBBANDS; s++)
       rank_q[s] <= 3'($countones(ahead[s]));
@@ -167,6 +177,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   localparam int DELAY = T_READY + ENGINE_OFFSET;
   localparam int RELEASE = DELAY + ENGINE_LATENCY;
+
+  if (DELAY - 2 > 32 + 3) begin : list_check
+    $error("band_xform_stream: the list of a block is overwritten before the sequencer copies it");
+  end
 
   logic [RELEASE:1] start_delay;
   logic [3:0] block_delay [RELEASE:1];
@@ -296,8 +310,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
     if (start_delay[T_READY - 1] && !rst) begin
-      load_list <= list[block_delay[T_READY - 1][1:0]];
-      load_left <= list_count[block_delay[T_READY - 1][1:0]];
+      for (int i = 0; i < N_SUBBANDS; i++)
+        load_list[i] <= entry_of(list[block_delay[T_READY - 1][0]][i]);
+      load_left <= list_count[block_delay[T_READY - 1][0]];
       load_block <= block_delay[T_READY - 1];
       load_pending <= 1'b1;
     end else if (advance) begin
@@ -355,19 +370,66 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         pair_value[p][1] = upper_q;
     end
 
-  // fold
+  // Fold. Each pair has one carry chain for S and one for D per part. A pair that folds gives
+  // a + b and a - b, any other gives a and b, and the second value of pair 0 goes to S[k/2]
+  // when k is even. The chain selects and the write enables are decoded a cycle ahead, so
+  // that the path from the stores runs through the edge choice and one chain only.
 
-  function automatic cplx19_t widen(cplx18_t v);
-    return '{re: 19'(v.re), im: 19'(v.im)};
-  endfunction
+  localparam logic [15:0] GATED_SUM = 16'h5AAA;         // a + (c & d)
+  localparam logic [15:0] GATED_DIFFERENCE = 16'h8778;  // (a & b) + (c ^ d)
 
-  function automatic cplx19_t add19(cplx18_t a, cplx18_t b);
-    return '{re: 19'(a.re) + 19'(b.re), im: 19'(a.im) + 19'(b.im)};
-  endfunction
+  logic [1:0] fold_gate;
+  logic [7:0] write_s, write_d, split_s;
+  logic fold_valid;
+  cplx19_t pair_sum [2], pair_difference [2];
 
-  function automatic cplx19_t sub19(cplx18_t a, cplx18_t b);
-    return '{re: 19'(a.re) - 19'(b.re), im: 19'(a.im) - 19'(b.im)};
-  endfunction
+  always_ff @(posedge clk) begin
+    load_tag_t t;
+    t = tag[READ_LATENCY - 1];
+    fold_valid <= t.valid && t.k >= 5'd3 && !rst;
+    write_s <= '0;
+    write_d <= '0;
+    split_s <= '0;
+    for (int p = 0; p < 2; p++) begin
+      fold_gate[p] <= t.pair[p].mode == FOLD || t.pair[p].mode == PAIR;
+      case (t.pair[p].mode)
+        SINGLE: write_s[0] <= 1'b1;
+        SPLIT: begin
+          write_s[0] <= 1'b1;
+          write_s[3'(t.k >> 1)] <= 1'b1;
+          split_s[3'(t.k >> 1)] <= 1'b1;
+        end
+        FOLD, WIDE: begin
+          write_s[t.pair[p].index] <= 1'b1;
+          write_d[t.pair[p].index] <= 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : fold
+    for (genvar part = 0; part < 2; part++) begin : fold_part
+      logic signed [18:0] a, b, sum, difference;
+
+      assign a = part == 0 ? 19'(pair_value[p][0].re) : 19'(pair_value[p][0].im);
+      assign b = part == 0 ? 19'(pair_value[p][1].re) : 19'(pair_value[p][1].im);
+
+      xfs_chain #(.WIDTH(19), .INIT(GATED_SUM)) sum_chain (
+        .a(a), .b('0), .c(b), .d({19{fold_gate[p]}}), .carry_in(1'b0), .sum(sum));
+      xfs_chain #(.WIDTH(19), .INIT(GATED_DIFFERENCE)) difference_chain (
+        .a(a), .b({19{fold_gate[p]}}), .c(b), .d({19{fold_gate[p]}}), .carry_in(fold_gate[p]),
+        .sum(difference));
+
+      if (part == 0) begin : real_part
+        assign pair_sum[p].re = sum;
+        assign pair_difference[p].re = difference;
+      end else begin : imaginary_part
+        assign pair_sum[p].im = sum;
+        assign pair_difference[p].im = difference;
+      end
+    end
+  end
 
   logic stage_write_s [8], stage_write_d [8];
   cplx19_t stage_data_s [8], stage_data_d [8];
@@ -380,39 +442,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the fold is written into the staging store in the cycle its values arrive
 
   always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      stage_write_s[f] = 1'b0;
-      stage_write_d[f] = 1'b0;
-      stage_data_s[f] = '0;
-      stage_data_d[f] = '0;
-    end
     stage_address = {arrived.block[0], arrived.position};
-    if (arrived.valid && arrived.k >= 5'd3)
-      for (int p = 0; p < 2; p++) begin
-        case (arrived.pair[p].mode)
-          SINGLE, SPLIT: begin
-            stage_write_s[0] = 1'b1;
-            stage_data_s[0] = widen(pair_value[p][0]);
-            if (arrived.pair[p].mode == SPLIT) begin
-              stage_write_s[3'(arrived.k >> 1)] = 1'b1;
-              stage_data_s[3'(arrived.k >> 1)] = widen(pair_value[p][1]);
-            end
-          end
-          FOLD: begin
-            stage_write_s[arrived.pair[p].index] = 1'b1;
-            stage_data_s[arrived.pair[p].index] = add19(pair_value[p][0], pair_value[p][1]);
-            stage_write_d[arrived.pair[p].index] = 1'b1;
-            stage_data_d[arrived.pair[p].index] = sub19(pair_value[p][0], pair_value[p][1]);
-          end
-          WIDE: begin
-            stage_write_s[arrived.pair[p].index] = 1'b1;
-            stage_data_s[arrived.pair[p].index] = widen(pair_value[p][0]);
-            stage_write_d[arrived.pair[p].index] = 1'b1;
-            stage_data_d[arrived.pair[p].index] = widen(pair_value[p][1]);
-          end
-          default: ;
-        endcase
-      end
+    for (int f = 0; f < 8; f++) begin
+      stage_write_s[f] = fold_valid && write_s[f];
+      stage_write_d[f] = fold_valid && write_d[f];
+      stage_data_s[f] = split_s[f] ? pair_difference[0] : pair_sum[f % 2];
+      stage_data_d[f] = pair_difference[f % 2];
+    end
   end
 
   // one- and two-channel sub-bands skip the engine
@@ -422,8 +458,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     small_context <= {band, arrived.subband};
     small_block <= arrived.block;
     small_wide <= arrived.k == 5'd2;
-    small_sum <= arrived.k == 5'd2 ? add19(pair_value[0][0], pair_value[0][1]) : widen(pair_value[0][0]);
-    small_difference <= arrived.k == 5'd2 ? sub19(pair_value[0][0], pair_value[0][1]) : '0;
+    small_sum <= pair_sum[0];
+    small_difference <= arrived.k == 5'd2 ? pair_difference[0] : '0;
   end
 
   // staging store of folded inputs, by block parity and list position. Entries beyond the
@@ -462,7 +498,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
   // that the last register can sit next to the engine, whose start logic spreads wide.
 
-  entry_t run_list [N_SUBBANDS];
+  member_t run_list [N_SUBBANDS];
   logic [3:0] run_left;
   logic [3:0] run_block;
   logic [2:0] run_position;
@@ -478,13 +514,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
     if (start_delay[DELAY - 2]) begin
-      run_list <= list[block_delay[DELAY - 2][1:0]];
-      run_left <= list_count[block_delay[DELAY - 2][1:0]];
+      run_list <= list[block_delay[DELAY - 2][0]];
+      run_left <= list_count[block_delay[DELAY - 2][0]];
       run_block <= block_delay[DELAY - 2];
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[block_delay[DELAY - 2][1:0]] != 4'd0
-                    && list[block_delay[DELAY - 2][1:0]][0].width >= 5'd3;
+      run_active <= list_count[block_delay[DELAY - 2][0]] != 4'd0
+                    && list[block_delay[DELAY - 2][0]][0].width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
@@ -584,11 +620,24 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // a run-time check, which the yosys-written netlist of the four-state run cannot hold
+  // run-time checks, which the yosys-written netlist of the four-state run cannot hold
 `ifdef VERILATOR
   always_ff @(posedge clk)
     if (!rst && small_push && small_write - small_read == 5'd16)
       $error("band_xform_stream: queue of one- and two-channel sets overflows");
+
+  // the schedule and the list slots rely on blocks at least 16 cycles apart
+  int block_gap;
+
+  always_ff @(posedge clk)
+    if (rst || !have_block)
+      block_gap <= 16;
+    else if (first_beat) begin
+      if (block_gap < 15)
+        $error("band_xform_stream: a block starts %0d cycles after the one before", block_gap + 1);
+      block_gap <= 0;
+    end else if (block_gap < 16)
+      block_gap <= block_gap + 1;
 `endif
 
   // only the fields a one- or two-channel set uses are chosen, the rest follow the engine
