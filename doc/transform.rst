@@ -203,7 +203,10 @@ queue (``xfs_output``) as one set of unfolded values (``U ± V`` saturated to
 18 bits), and each lane keeps the values of its own parity. Each lane sends the
 values whose ``r + m`` has its parity, one per cycle, oldest set first, from 3
 cycles after the set arrives. The queue holds 16 sets per lane and stops a
-simulation on an overflow.
+simulation on an overflow. It unfolds a set in its arrival cycle, straight from
+the register in front of it, and writes the lanes' banks one cycle later, which
+is the first cycle in which the set can be taken, so no value bypasses the LUT
+RAM.
 
 Delivery
 ~~~~~~~~

@@ -1,8 +1,7 @@
-// Output queue of the sub-band transform. A set is registered as it arrives and unfolded in the
-// next cycle into the sums and differences. In the cycle after that each lane saturates the eight
-// values of its own parity and writes them into its queue of 16 sets in LUT RAM. A lane walks its
-// values in order of r, one bank per cycle, and a set that finds its lane idle sends its first
-// value straight from the unfolding registers, so that value leaves 3 cycles after set.valid.
+// Output queue of the sub-band transform. A set is unfolded into the sums and differences as it
+// arrives. In the next cycle each lane saturates the eight values of its own parity and writes
+// them into its queue of 16 sets in LUT RAM. A lane walks its values in order of r, one bank per
+// cycle, so the first value of a set that finds its lane idle leaves 3 cycles after set.valid.
 module xfs_output import das_pkg::*, xfs_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -24,7 +23,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   } unfolded_cplx_t;
 
   typedef struct packed {
-    logic [4:0] k;
+    logic [3:0] k;              // k mod 16, so 0 stands for 16
     logic [3:0] context_id;
     logic [3:0] block;
   } descriptor_t;
@@ -40,10 +39,13 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   localparam int VALUE_BITS = $bits(cplx18_t);
 
   // CCU2C functions as INIT[{d, c, b, a}]. A pick cell makes the carry 1 if (a and c) or
-  // (b and d), else passes it on. The first starts the carry from a and b with d tied high.
-  localparam logic [15:0] PICK_FIRST = 16'h0008;
+  // (b and d), else passes it on.
   localparam logic [15:0] PICK_INIT = 16'h135F;
   localparam logic [15:0] PICK_LAST = ~PICK_INIT;
+
+  // bits per pick chain, four half cells each
+  localparam int GROUP = 12;
+  localparam logic [4*GROUP-1:0][15:0] PICK = {GROUP{PICK_LAST, {3{PICK_INIT}}}};
 
   function automatic logic overflow_of(input logic [24:0] sum);
     return !(&sum[24:17] || !(|sum[24:17]));
@@ -83,7 +85,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     logic last;
   } plan_t;
 
-  typedef plan_t [63:0] plan_table_t;
+  typedef plan_t [31:0] plan_table_t;
 
   function automatic plan_t lane_plan(input logic [4:0] k, input logic parity);
     int count, sums;
@@ -95,42 +97,18 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     lane_plan.last = count == 1;
   endfunction
 
-  // indexed by k and block bit 0
+  // indexed by k mod 16 and block bit 0
   function automatic plan_table_t plan_table(input int l);
-    for (int i = 0; i < 64; i++)
-      plan_table[i] = lane_plan(5'(i >> 1), 1'(i) ^ 1'(l));
+    for (int i = 0; i < 32; i++)
+      plan_table[i] = lane_plan(i < 2 ? 5'd16 : 5'(i >> 1), 1'(i) ^ 1'(l));
   endfunction
-
-  // input registers
-  cplx24_t [8:0] in_u;
-  cplx24_t [7:1] in_v;
-  logic [7:1][1:0] in_clear;
-  logic in_k16, in_block0, in_k0;
-  logic [1:0] in_valid;
-  logic [1:0][4:0] in_pointer;
-
-  // The k = 16 flag has a copy for each adder pair to keep its load small. Sixteen is the only
-  // size with bit 4 set, so each copy tests a different subset of the low bits, which keeps
-  // synthesis from merging the copies.
-  always_ff @(posedge clk) begin
-    in_u <= set.u;
-    in_v <= set.v[7:1];
-    in_k16 <= set.k[4];
-    for (int f = 1; f < 8; f++)
-      for (int part = 0; part < 2; part++)
-        in_clear[f][part] <= set.k[4] && (set.k[3:0] & 4'(8 * part + f)) == 4'd0;
-    in_k0 <= set.k[0];
-    in_block0 <= set.block[0];
-    in_valid <= {lane[1].accept, lane[0].accept};
-    in_pointer <= {lane[1].write_pointer, lane[0].write_pointer};
-    if (rst)
-      in_valid <= '0;
-  end
 
   // unfold
   // The adders build u + v and u - v. For k = 16 they give v and u instead, so the values of
   // r <= 8 come from the differences there. The low bits are set on overflow by the register's
-  // own set input.
+  // own set input. Sixteen is the only size with bit 4 set, so set.k[4] clears the operand on
+  // its own and drives every adder cell, because a decoded copy per pair would put a LUT in
+  // front of the carry chains.
   unfolded_cplx_t row_u0, row_u8;
   unfolded_cplx_t [7:1] row_sum, row_difference;
   logic [1:0] row_valid, row_parity, row_odd_differences, row_top;
@@ -145,11 +123,11 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
       logic [24:0] u, v, sum, difference;
       logic sum_over, difference_over;
 
-      assign u = part == 0 ? 25'(in_u[f].re) : 25'(in_u[f].im);
-      assign v = part == 0 ? 25'(in_v[f].re) : 25'(in_v[f].im);
+      assign u = part == 0 ? 25'(set.u[f].re) : 25'(set.u[f].im);
+      assign v = part == 0 ? 25'(set.v[f].re) : 25'(set.v[f].im);
 
       xfs_output_adders adders (
-        .a(u), .b(v), .clear(in_clear[f][part]), .sum(sum), .sum_over(sum_over), .difference(difference),
+        .a(u), .b(v), .clear(set.k[4]), .sum(sum), .sum_over(sum_over), .difference(difference),
         .difference_over(difference_over));
 
       always_ff @(posedge clk)
@@ -164,19 +142,18 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   end
 
   // u[0], u[8] and lane selects
-  // The selects are registered, which takes a LUT off the bypass path.
   always_ff @(posedge clk) begin
-    row_u0 <= '{re: unfold(25'(in_u[0].re), overflow_of(25'(in_u[0].re))),
-                im: unfold(25'(in_u[0].im), overflow_of(25'(in_u[0].im)))};
-    row_u8 <= '{re: unfold(25'(in_u[8].re), overflow_of(25'(in_u[8].re))),
-                im: unfold(25'(in_u[8].im), overflow_of(25'(in_u[8].im)))};
+    row_u0 <= '{re: unfold(25'(set.u[0].re), overflow_of(25'(set.u[0].re))),
+                im: unfold(25'(set.u[0].im), overflow_of(25'(set.u[0].im)))};
+    row_u8 <= '{re: unfold(25'(set.u[8].re), overflow_of(25'(set.u[8].re))),
+                im: unfold(25'(set.u[8].im), overflow_of(25'(set.u[8].im)))};
     for (int l = 0; l < 2; l++) begin
-      row_parity[l] <= 1'(l) ^ in_block0;
-      row_odd_differences[l] <= 1'(l) ^ in_block0 ^ in_k0;
-      row_top[l] <= in_k16 && 1'(l) == in_block0;
+      row_parity[l] <= 1'(l) ^ set.block[0];
+      row_odd_differences[l] <= 1'(l) ^ set.block[0] ^ set.k[0];
+      row_top[l] <= set.k[4] && 1'(l) == set.block[0];
     end
-    row_valid <= in_valid;
-    row_slot <= {in_pointer[1][3:0], in_pointer[0][3:0]};
+    row_valid <= {lane[1].accept, lane[0].accept};
+    row_slot <= {lane[1].write_pointer[3:0], lane[0].write_pointer[3:0]};
     if (rst)
       row_valid <= '0;
   end
@@ -209,10 +186,10 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
 
     always_ff @(posedge clk)
       if (accept)
-        descriptor_ram[write_pointer[3:0]] <= '{k: set.k, context_id: set.context_id, block: set.block};
+        descriptor_ram[write_pointer[3:0]] <= '{k: set.k[3:0], context_id: set.context_id, block: set.block};
 
     // A slot is released in the cycle of its last bank read, so a new descriptor can land on it
-    // at the next edge and its banks two edges later.
+    // at the next edge and its banks one edge after that.
     logic [4:0] count_next;
 
     assign count_next = accept && !release_set ? increment(count)
@@ -231,58 +208,55 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     end
 
     // sequencer
-    // A set taken in the cycle after it was accepted still has its banks in the unfolding
-    // registers, so its first value comes from bank_in instead of the RAM.
+    // The banks of a set are written in the cycle after it was accepted, the first cycle in
+    // which it can be taken, so even its first read finds them in the RAM.
     localparam plan_table_t PLAN = plan_table(l);
 
     descriptor_t head;
     plan_t head_plan;
-    logic more, available, take, fresh;
+    logic more, available, take;
 
     assign head = descriptor_ram[load_pointer[3:0]];
     assign head_plan = PLAN[{head.k, head.block[0]}];
 
     logic emit_valid, emit_last, emit_up, emit_resume;
     logic [3:0] emit_slot, emit_index, emit_context, emit_block;
-    logic [7:0] emit_enable, position, next_bank;
-    logic [1:0] emit_bypass, emit_turn, emit_start;
+    logic [7:0] emit_enable, next_bank;
+    logic [1:0] emit_turn, emit_start;
     logic [2:0] emit_remaining;
-    logic head_parity, at_turn;
+    logic head_parity, head_k16, at_turn;
 
     assign more = emit_valid && !emit_last;
     assign available = load_pointer != write_pointer;
     assign take = !more && available;
-    assign fresh = in_valid[l] && load_pointer == in_pointer[l];
     assign release_set = emit_valid && emit_last;
     assign head_parity = 1'(l) ^ head.block[0];
+    assign head_k16 = head.k == 4'd0;
 
     // next bank of the walk
     always_comb begin
-      position = emit_enable | {3'b000, emit_bypass[1], 3'b000, emit_bypass[0]};
-      at_turn = |(position[3:0] & (4'b0001 << emit_turn));
-      next_bank[3:0] = at_turn ? 4'b0000 : {position[2:0], 1'b0};
-      next_bank[7:4] = emit_up ? {position[6:4], 1'b0} : {1'b0, position[7:5]};
+      at_turn = |(emit_enable[3:0] & (4'b0001 << emit_turn));
+      next_bank[3:0] = at_turn ? 4'b0000 : {emit_enable[2:0], 1'b0};
+      next_bank[7:4] = emit_up ? {emit_enable[6:4], 1'b0} : {1'b0, emit_enable[7:5]};
       if (at_turn)
         next_bank[7:4] = 4'b0001 << emit_start;
-      if (emit_up && position[7])
+      if (emit_up && emit_enable[7])
         next_bank[1:0] = {emit_resume, !emit_resume};
     end
 
     always_ff @(posedge clk) begin
       if (more) begin
         emit_enable <= next_bank;
-        emit_bypass <= '0;
         emit_index <= emit_index + 4'd2;
         emit_remaining <= emit_remaining - 3'd1;
         emit_last <= emit_remaining == 3'd1;
       end else if (take) begin
         emit_valid <= 1'b1;
         emit_slot <= load_pointer[3:0];
-        emit_enable <= fresh ? 8'h00 : head.k[4] && head_parity ? 8'h10 : 8'h01;
-        emit_bypass <= fresh ? {head.k[4] && head_parity, !(head.k[4] && head_parity)} : 2'b00;
+        emit_enable <= head_k16 && head_parity ? 8'h10 : 8'h01;
         emit_turn <= head_plan.turn;
         emit_start <= head_plan.start;
-        emit_up <= head.k[4];
+        emit_up <= head_k16;
         emit_resume <= !head_parity;
         emit_index <= {3'b000, head_parity};
         emit_remaining <= head_plan.remaining;
@@ -293,56 +267,43 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
       end else begin
         emit_valid <= 1'b0;
         emit_enable <= '0;
-        emit_bypass <= '0;
       end
       if (rst) begin
         emit_valid <= 1'b0;
         emit_enable <= '0;
-        emit_bypass <= '0;
         load_pointer <= '0;
       end
     end
 
     // bank read
-    // One carry chain per bit ORs the enabled banks, which is faster than a LUT tree. Banks and
-    // bypass are enabled one at a time, so the last half cell of a bit may add where the others
-    // OR. Several bits share a chain, because nextpnr adds a cell at each end of one.
-    localparam int GROUP = 4;
+    // One carry chain ORs the enabled banks of a bit, which is faster than a LUT tree. Banks are
+    // enabled one at a time, so the last half cell of a bit may add where the others OR, and its
+    // carry out is always 0. The next bit of the chain therefore starts from a clear carry, as
+    // the first does from the carry in. Several bits share a chain, because nextpnr adds a cell
+    // at each end of one.
     localparam int GROUPS = VALUE_BITS / GROUP;
 
     cplx18_t [7:0] stored;
-    logic [VALUE_BITS-1:0][5:0] first, second, first_enable, second_enable, sum;
+    logic [GROUPS-1:0][4*GROUP-1:0] first, second, first_enable, second_enable, sum;
     logic [VALUE_BITS-1:0] value;
 
     assign stored = bank_ram[emit_slot];
 
     always_comb
-      for (int b = 0; b < VALUE_BITS; b++) begin
-        first[b][0] = stored[0][b];
-        second[b][0] = emit_enable[0];
-        first_enable[b][0] = 1'b0;
-        second_enable[b][0] = 1'b1;
-        for (int h = 1; h < 4; h++) begin
-          first[b][h] = stored[2*h - 1][b];
-          second[b][h] = stored[2*h][b];
-          first_enable[b][h] = emit_enable[2*h - 1];
-          second_enable[b][h] = emit_enable[2*h];
+      for (int g = 0; g < GROUPS; g++)
+        for (int i = 0; i < GROUP; i++) begin
+          for (int h = 0; h < 4; h++) begin
+            first[g][4*i + h] = stored[2*h][GROUP*g + i];
+            second[g][4*i + h] = stored[2*h + 1][GROUP*g + i];
+            first_enable[g][4*i + h] = emit_enable[2*h];
+            second_enable[g][4*i + h] = emit_enable[2*h + 1];
+          end
+          value[GROUP*g + i] = sum[g][4*i + 3];
         end
-        first[b][4] = stored[7][b];
-        second[b][4] = bank_in[0][b];
-        first_enable[b][4] = emit_enable[7];
-        second_enable[b][4] = emit_bypass[0];
-        first[b][5] = bank_in[4][b];
-        second[b][5] = 1'b0;
-        first_enable[b][5] = emit_bypass[1];
-        second_enable[b][5] = 1'b0;
-        value[b] = sum[b][5];
-      end
 
     for (genvar g = 0; g < GROUPS; g++) begin : pick
-      xfs_output_chain #(.WIDTH(6 * GROUP), .INIT({GROUP{PICK_LAST, {4{PICK_INIT}}, PICK_FIRST}})) chain (
-        .a(first[GROUP*g +: GROUP]), .b(second[GROUP*g +: GROUP]), .c(first_enable[GROUP*g +: GROUP]),
-        .d(second_enable[GROUP*g +: GROUP]), .sum(sum[GROUP*g +: GROUP]));
+      xfs_output_chain #(.WIDTH(4 * GROUP), .INIT(PICK)) chain (
+        .a(first[g]), .b(second[g]), .c(first_enable[g]), .d(second_enable[g]), .sum(sum[g]));
     end
 
     // lane output
@@ -399,9 +360,9 @@ endmodule
 
 
 // Sum and difference of two 25-bit values, each on a carry chain of its own. Each also finds
-// whether it leaves the 18-bit range: three cells after it AND the equality of bits 17 to 24,
-// fed back from the chain's own outputs, which is faster than a LUT tree. With clear set the sum
-// is b alone and the difference a alone. The two chains are kept apart because the timing
+// whether it leaves the 18-bit range: five half cells after it AND the equality of bits 17 to
+// 24, fed back from the chain's own outputs, which is faster than a LUT tree. With clear set the
+// sum is b alone and the difference a alone. The two chains are kept apart because the timing
 // analysis follows the carry through a cell that starts a new one.
 /* verilator lint_off DECLFILENAME */
 module xfs_output_adders (
@@ -418,52 +379,52 @@ module xfs_output_adders (
   // INIT[{d, c, b, a}], d tied high
   localparam logic [15:0] SUM = 16'hC60C;
   localparam logic [15:0] DIFFERENCE = 16'h590A;
-  localparam logic [15:0] CARRY_ZERO = 16'h0000;
-  localparam logic [15:0] CARRY_ONE = 16'h0001;
-  localparam logic [15:0] EQUAL = 16'h8100;   // propagate while a, b and c are equal
+  localparam logic [15:0] EQUAL_START = 16'h0009;   // start the carry as a equals b
+  localparam logic [15:0] EQUAL = 16'h8100;         // propagate while a, b and c are equal
   localparam logic [15:0] INVERT = 16'hFFFF;
 
-  localparam logic [31:0][15:0] SUM_PART = {INVERT, {4{EQUAL}}, CARRY_ONE, {25{SUM}}, CARRY_ZERO};
-  localparam logic [31:0][15:0] DIFFERENCE_PART = {INVERT, {4{EQUAL}}, CARRY_ONE, {25{DIFFERENCE}}, CARRY_ONE};
+  localparam logic [4:0][15:0] COMPARE = {INVERT, {3{EQUAL}}, EQUAL_START};
+  localparam logic [29:0][15:0] SUM_PART = {COMPARE, {25{SUM}}};
+  localparam logic [29:0][15:0] DIFFERENCE_PART = {COMPARE, {25{DIFFERENCE}}};
 
-  function automatic logic [5:0] compare_input(input logic [24:0] value, input int port);
+  function automatic logic [4:0] compare_input(input logic [24:0] value, input int port);
     case (port)
-      0: return {1'b0, value[23], value[21], value[19], value[17], 1'b0};
-      1: return {1'b0, value[24], value[22], value[20], value[18], 1'b0};
-      default: return {1'b0, value[24], value[23], value[21], value[19], 1'b0};
+      0: return {1'b0, value[22], value[20], value[18], value[17]};
+      1: return {1'b0, value[23], value[21], value[19], value[18]};
+      default: return {1'b0, value[24], value[22], value[20], 1'b0};
     endcase
   endfunction
 
-  logic [31:0] sum_part, difference_part;
+  logic [29:0] sum_part, difference_part;
 
-  assign sum = sum_part[25:1];
-  assign sum_over = sum_part[31];
-  assign difference = difference_part[25:1];
-  assign difference_over = difference_part[31];
+  assign sum = sum_part[24:0];
+  assign sum_over = sum_part[29];
+  assign difference = difference_part[24:0];
+  assign difference_over = difference_part[29];
 
 `ifdef SYNTHESIS
-  xfs_output_chain #(.WIDTH(32), .INIT(SUM_PART)) sum_chain (
-    .a({compare_input(sum, 0), a, 1'b0}), .b({compare_input(sum, 1), b, 1'b0}),
-    .c({compare_input(sum, 2), {25{clear}}, 1'b0}), .d('1), .sum(sum_part));
-  xfs_output_chain #(.WIDTH(32), .INIT(DIFFERENCE_PART)) difference_chain (
-    .a({compare_input(difference, 0), a, 1'b0}), .b({compare_input(difference, 1), b, 1'b0}),
-    .c({compare_input(difference, 2), {25{clear}}, 1'b0}), .d('1), .sum(difference_part));
+  xfs_output_chain #(.WIDTH(30), .INIT(SUM_PART), .CARRY_IN(1'b0)) sum_chain (
+    .a({compare_input(sum, 0), a}), .b({compare_input(sum, 1), b}), .c({compare_input(sum, 2), {25{clear}}}),
+    .d('1), .sum(sum_part));
+  xfs_output_chain #(.WIDTH(30), .INIT(DIFFERENCE_PART), .CARRY_IN(1'b1)) difference_chain (
+    .a({compare_input(difference, 0), a}), .b({compare_input(difference, 1), b}),
+    .c({compare_input(difference, 2), {25{clear}}}), .d('1), .sum(difference_part));
 `else
   // In simulation the compare parts are chains of their own, which is the same because they
   // start their own carry, and which avoids a loop from the outputs of one instance to its inputs.
-  logic [25:0] sum_low, difference_low;
-  logic [5:0] sum_high, difference_high;
+  logic [24:0] sum_low, difference_low;
+  logic [4:0] sum_high, difference_high;
 
-  xfs_output_chain #(.WIDTH(26), .INIT(SUM_PART[25:0])) sum_chain (
-    .a({a, 1'b0}), .b({b, 1'b0}), .c({{25{clear}}, 1'b0}), .d('1), .sum(sum_low));
-  xfs_output_chain #(.WIDTH(6), .INIT(SUM_PART[31:26])) sum_compare (
-    .a(compare_input(sum_low[25:1], 0)), .b(compare_input(sum_low[25:1], 1)),
-    .c(compare_input(sum_low[25:1], 2)), .d('1), .sum(sum_high));
-  xfs_output_chain #(.WIDTH(26), .INIT(DIFFERENCE_PART[25:0])) difference_chain (
-    .a({a, 1'b0}), .b({b, 1'b0}), .c({{25{clear}}, 1'b0}), .d('1), .sum(difference_low));
-  xfs_output_chain #(.WIDTH(6), .INIT(DIFFERENCE_PART[31:26])) difference_compare (
-    .a(compare_input(difference_low[25:1], 0)), .b(compare_input(difference_low[25:1], 1)),
-    .c(compare_input(difference_low[25:1], 2)), .d('1), .sum(difference_high));
+  xfs_output_chain #(.WIDTH(25), .INIT(SUM_PART[24:0]), .CARRY_IN(1'b0)) sum_chain (
+    .a(a), .b(b), .c({25{clear}}), .d('1), .sum(sum_low));
+  xfs_output_chain #(.WIDTH(5), .INIT(SUM_PART[29:25])) sum_compare (
+    .a(compare_input(sum_low, 0)), .b(compare_input(sum_low, 1)), .c(compare_input(sum_low, 2)), .d('1),
+    .sum(sum_high));
+  xfs_output_chain #(.WIDTH(25), .INIT(DIFFERENCE_PART[24:0]), .CARRY_IN(1'b1)) difference_chain (
+    .a(a), .b(b), .c({25{clear}}), .d('1), .sum(difference_low));
+  xfs_output_chain #(.WIDTH(5), .INIT(DIFFERENCE_PART[29:25])) difference_compare (
+    .a(compare_input(difference_low, 0)), .b(compare_input(difference_low, 1)),
+    .c(compare_input(difference_low, 2)), .d('1), .sum(difference_high));
 
   assign sum_part = {sum_high, sum_low};
   assign difference_part = {difference_high, difference_low};
@@ -474,12 +435,12 @@ endmodule
 
 // Carry chain of ECP5 CCU2C cells, a half cell per bit. Bit i gives INIT[i][{d, c, b, a}] xor
 // its carry in, and the carry passes on when that value is 1, else it becomes INIT[i][{0, 0, b, a}].
-// The chain has no carry in, so bit 0 must have the value 0 and start the carry itself. nextpnr
-// would otherwise add a cell at each end of the chain.
+// The carry into bit 0 is a constant, which nextpnr feeds in with a cell of its own.
 /* verilator lint_off DECLFILENAME */
 module xfs_output_chain #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0][15:0] INIT = '0
+  parameter logic [WIDTH-1:0][15:0] INIT = '0,
+  parameter logic CARRY_IN = 1'b0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -497,7 +458,7 @@ module xfs_output_chain #(
   for (genvar n = 0; n < CELLS; n++) begin : carry_slice
     if (n == 0) begin : first
       CCU2C #(.INIT0(INIT[0]), .INIT1(INIT[1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
-        .CIN(), .A0(a[0]), .B0(b[0]), .C0(c[0]), .D0(d[0]), .A1(a[1]), .B1(b[1]), .C1(c[1]), .D1(d[1]),
+        .CIN(CARRY_IN), .A0(a[0]), .B0(b[0]), .C0(c[0]), .D0(d[0]), .A1(a[1]), .B1(b[1]), .C1(c[1]), .D1(d[1]),
         .S0(sum[0]), .S1(sum[1]), .COUT(carry[0]));
     end else if (n == CELLS - 1) begin : last
       CCU2C #(.INIT0(INIT[2 * n]), .INIT1(INIT[2 * n + 1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
@@ -531,7 +492,7 @@ module xfs_output_chain #(
 
   always_comb begin
     logic carry;
-    carry = 1'bx;
+    carry = CARRY_IN;
     for (int i = 0; i < WIDTH; i++) begin
       logic propagate;
       propagate = lookup(INIT[i], {d[i], c[i], b[i], a[i]});
