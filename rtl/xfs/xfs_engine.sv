@@ -93,17 +93,29 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // tree fields, valid in stage 1
 
+  // For k = 16 a leaf that carries j is alone in the upper half of its tree, so we swap the parts
+  // of that half sum rather than of the leaf. Its signs are the ones of the swapped parts, so the
+  // leaf takes them crossed, and only the row carry, which comes after the swap, takes them as
+  // they are. The generator checks that a tree swaps all of its upper leaves or none.
+  if (TREE_SWAP[0][3:0] != '0 || TREE_SWAP[1][3:0] != '0 || TREE_SWAP[2][3:0] != '0
+      || TREE_SWAP[3][3:0] != '0) begin : half_swap_check
+    $error("xfs_engine: a leaf below position 4 swaps its parts, only upper halves can");
+  end
+
   logic joint [1:3];
   logic [7:0] read_d;
-  logic [3:0][7:0] leaf_enable, leaf_swap;
+  logic [3:0][7:0] leaf_enable;
   logic [3:0][7:0][1:0] leaf_negate;
+  logic [3:0] half_swap [1:2];
 
   always_ff @(posedge clk) begin
     joint[1] <= word_now.joint;
     read_d <= word_now.read_d;
     leaf_enable <= word_now.leaf_enable;
-    leaf_swap <= word_now.leaf_swap;
     leaf_negate <= word_now.leaf_negate;
+    for (int t = 0; t < 4; t++)
+      half_swap[1][t] <= |(word_now.leaf_swap[t] & TREE_SWAP[t]);
+    half_swap[2] <= half_swap[1];
     for (int n = 2; n <= 3; n++)
       joint[n] <= joint[n - 1];
   end
@@ -124,14 +136,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         if (!leaf_enable[t][f]) begin
           leaf[t][f][0] <= '0;
           leaf[t][f][1] <= '0;
-        end else if (TREE_SWAP[t][f] && leaf_swap[t][f]) begin
-          leaf[t][f][0] <= source.im;
-          leaf[t][f][1] <= source.re;
         end else begin
           leaf[t][f][0] <= source.re;
           leaf[t][f][1] <= source.im;
         end
-        leaf_sign[t][f] <= leaf_negate[t][f];
+        if (TREE_SWAP[t][f] && half_swap[1][t])
+          leaf_sign[t][f] <= {leaf_negate[t][f][0], leaf_negate[t][f][1]};
+        else
+          leaf_sign[t][f] <= leaf_negate[t][f];
       end
     end
   end
@@ -154,23 +166,37 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   localparam int ROW_LEAF [4] = '{7, 7, 6, 6};
 
+  function automatic logic row_sign(logic [3:0][7:0][1:0] sign, logic [3:0] swap, int t, int part);
+    if (TREE_SWAP[t][ROW_LEAF[t]] && swap[t])
+      return sign[t][ROW_LEAF[t]][1 - part];
+    return sign[t][ROW_LEAF[t]][part];
+  endfunction
+
   logic [3:0][1:0] tree_carry, row_carry;
 
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
       for (int part = 0; part < 2; part++) begin
         tree_carry[t][part] <= leaf_sign[t][3][part];
-        row_carry[t][part] <= leaf_sign[t][ROW_LEAF[t]][part] || joint[2] && leaf_sign[t ^ 2][ROW_LEAF[t ^ 2]][part];
+        row_carry[t][part] <= row_sign(leaf_sign, half_swap[2], t, part)
+          || joint[2] && row_sign(leaf_sign, half_swap[2], t ^ 2, part);
       end
 
+  logic signed [HALF_BITS-1:0] half_now [4][2][2];
   logic signed [HALF_BITS-1:0] half [4][2][2];
   logic signed [TREE_BITS-1:0] tree_now [4][2];
   logic signed [TREE_BITS-1:0] row [4][2];
 
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      for (int part = 0; part < 2; part++) begin
+        half[t][part][0] <= half_now[t][part][0];
+        half[t][part][1] <= half_swap[2][t] ? half_now[t][1 - part][1] : half_now[t][part][1];
+      end
+
   for (genvar t = 0; t < 4; t++) begin : tree_sum
     for (genvar part = 0; part < 2; part++) begin : part_sum
       logic signed [PAIR_BITS-1:0] pair [4];
-      logic signed [HALF_BITS-1:0] half_now [2];
       logic signed [TREE_BITS-1:0] row_now;
 
       for (genvar p = 0; p < 4; p++) begin : pair_chain
@@ -185,11 +211,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       for (genvar h = 0; h < 2; h++) begin : half_chain
         xfs_chain #(.WIDTH(HALF_BITS), .INIT(PLAIN_SUM)) chain (
           .a(HALF_BITS'(pair[2 * h])), .b('0), .c(HALF_BITS'(pair[2 * h + 1])), .d('0),
-          .carry_in(leaf_sign[t][4 * h + 1][part]), .sum(half_now[h]));
+          .carry_in(leaf_sign[t][4 * h + 1][part]), .sum(half_now[t][part][h]));
       end
-
-      always_ff @(posedge clk)
-        half[t][part] <= half_now;
 
       xfs_chain #(.WIDTH(TREE_BITS), .INIT(PLAIN_SUM)) tree_chain (
         .a(TREE_BITS'(half[t][part][0])), .b('0), .c(TREE_BITS'(half[t][part][1])), .d('0),
@@ -215,12 +238,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] operand_swap [4:7];
   logic [3:0][17:0] constant;
   logic [3:0] combine [4:7];
+  logic [3:0] join_carry;
   logic copy [4:8];
   logic [3:0][1:0] saturate [4:8];
 
   assign slot_fields = slot_word(tag[SLOT_LOOKUP].address);
 
-  // two registers, so that the table and the slots can be placed apart
+  // slot_early is the output register of the table's block RAM, and the second register takes
+  // the fields across to the slots
   always_ff @(posedge clk) begin
     slot_early <= slot_fields;
     operand_swap[4] <= slot_early.operand_swap & OPERAND_SWAP;
@@ -232,6 +257,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       operand_swap[n] <= operand_swap[n - 1];
       combine[n] <= combine[n - 1];
     end
+    join_carry <= combine[6] | operand_swap[6];
     for (int n = 5; n <= 8; n++) begin
       copy[n] <= copy[n - 1];
       saturate[n] <= saturate[n - 1];
@@ -267,7 +293,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   logic signed [35:0] joined_now [4][2];
   logic signed [35:0] joined [4][2];
-  logic [3:0][1:0] round_up;
+  logic [3:0][1:0] round_up, sticky;
 
   for (genvar t = 0; t < 4; t++) begin : join_slot
     if (t == 1 || t == 2) begin : primary
@@ -275,7 +301,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
       xfs_chain #(.WIDTH(36), .INIT(NEGATED_DIFFERENCE)) real_chain (
         .a(product[t][0]), .b({36{operand_swap[7][t]}}), .c(product[SECONDARY][1]), .d({36{combine[7][t]}}),
-        .carry_in(combine[7][t] || operand_swap[7][t]), .sum(joined_now[t][0]));
+        .carry_in(join_carry[t]), .sum(joined_now[t][0]));
       xfs_chain #(.WIDTH(36), .INIT(GATED_SUM), .CARRY_IN(1'b0)) imaginary_chain (
         .a(product[t][1]), .b('0), .c(product[SECONDARY][0]), .d({36{combine[7][t]}}),
         .carry_in(1'b0), .sum(joined_now[t][1]));
@@ -284,13 +310,31 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // slot 3 repeats slot 1 for k = 16, because V reads slots 2 and 3 and row B ends in slot 1
+  // The round bit of a joined product would follow its chain through an OR of 16 bits, so only
+  // the OR is taken in stage 7 and the rest of the bit in stage 8. Slot 3 repeats slot 1 for
+  // k = 16, because V reads slots 2 and 3 and row B ends in slot 1.
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
       for (int part = 0; part < 2; part++) begin
         joined[t][part] <= joined_now[t][part];
-        round_up[t][part] <= round_bit(t == 3 && copy[7] ? joined_now[1][part][17:0] : joined_now[t][part][17:0]);
+        if (t == 1 || t == 2)
+          sticky[t][part] <= joined_now[t][part][15:0] != '0;
+        else
+          round_up[t][part] <= round_bit(product[t][part][17:0]);
       end
+
+  function automatic logic joined_round(logic [35:0] value, logic low);
+    return value[16] && (value[17] || low);
+  endfunction
+
+  logic [3:0][1:0] round_carry;
+
+  for (genvar part = 0; part < 2; part++) begin : round_select
+    assign round_carry[0][part] = round_up[0][part];
+    assign round_carry[1][part] = joined_round(joined[1][part], sticky[1][part]);
+    assign round_carry[2][part] = joined_round(joined[2][part], sticky[2][part]);
+    assign round_carry[3][part] = copy[8] ? round_carry[1][part] : round_up[3][part];
+  end
 
   // rounding half to even and saturation; a trivial product keeps unsaturated the part that its
   // code negates again
@@ -304,11 +348,11 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       if (t == 3) begin : repeat_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(SELECT_SUM)) chain (
           .a(joined[3][part][35:17]), .b({Q_BITS{copy[8]}}), .c(joined[1][part][35:17]), .d({Q_BITS{copy[8]}}),
-          .carry_in(round_up[3][part]), .sum(rounded));
+          .carry_in(round_carry[3][part]), .sum(rounded));
       end else begin : own_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(INCREMENT)) chain (
           .a(joined[t][part][35:17]), .b('0), .c('0), .d('0),
-          .carry_in(round_up[t][part]), .sum(rounded));
+          .carry_in(round_carry[t][part]), .sum(rounded));
       end
 
       always_ff @(posedge clk)
@@ -351,8 +395,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   assign sum_fields = sum_word(tag[SUM_LOOKUP].address);
 
-  // a sum keeps its value from the second beat on; the flag is one register per sum, because
-  // a single one would drive every accumulator chain across the die
+  // sum_early is the output register of the table's block RAM. A sum keeps its value from the
+  // second beat on; the flag is one register per sum, because a single one would drive every
+  // accumulator chain across the die.
   always_ff @(posedge clk) begin
     sum_early <= sum_fields;
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -461,9 +506,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     set.context_id = tag[LAST_STAGE].context_id;
     set.block = tag[LAST_STAGE].block;
     for (int r = 0; r < 9; r++)
-      set.u[r] = '{re: total[r][0], im: total[r][1]};
+      set.u[r] = '{re: 24'(total[r][0]), im: 24'(total[r][1])};
     for (int f = 1; f < 8; f++)
-      set.v[f] = '{re: total[8 + f][0], im: total[8 + f][1]};
+      set.v[f] = '{re: 24'(total[8 + f][0]), im: 24'(total[8 + f][1])};
   end
 
 endmodule

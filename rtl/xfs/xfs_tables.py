@@ -24,14 +24,14 @@ ENGINE_LATENCY = 12
 
 # chain widths of xfs_engine.sv
 LEAF_BITS = 19
-PAIR_BITS = 21
-HALF_BITS = 22
-TREE_BITS = 23
+PAIR_BITS = 20
+HALF_BITS = 21
+TREE_BITS = 22
 PRODUCT_BITS = 36
 Q_BITS = 19
 TERM1_BITS = 20
 TERM2_BITS = 21
-SUM_BITS = 24
+SUM_BITS = 22
 
 DATA_MAX = (1 << 17) - 1
 DATA_MIN = -(1 << 17)
@@ -379,6 +379,19 @@ def tree_carries(beat):
     return carries
 
 
+# the engine swaps the parts of the upper half sum of a tree rather than of its leaves, so a
+# beat swaps every leaf in positions 4 to 7 of a tree or none, and never one below
+def check_half_swap(k, beats):
+    for b, beat in enumerate(beats):
+        for t in range(4):
+            fields = [leaf_fields(code) for code in beat.leaf[t]]
+            if any(fields[f][1] for f in range(POSITIONS // 2)):
+                fail('k = %d beat %d swaps a leaf in the lower half of tree %d' % (k, b, t))
+            upper = [fields[f][1] for f in range(POSITIONS // 2, POSITIONS) if fields[f][0]]
+            if any(upper) and not all(upper):
+                fail('k = %d beat %d swaps only some leaves in the upper half of tree %d' % (k, b, t))
+
+
 # the engine's integer arithmetic, stage by stage as in xfs_engine.sv
 
 def check_fit(value, bits, what):
@@ -562,11 +575,23 @@ def cost_of(found):
 # worst cases over all inputs, so that no chain can overflow
 
 def check_bounds(schedules):
-    leaf = 1 << (LEAF_BITS - 1)
-    limits = ((2, PAIR_BITS, 'pair sum'), (4, HALF_BITS, 'half sum'), (8, TREE_BITS, 'tree sum'))
-    for count, bits, what in limits:
-        if count * leaf + count >= 1 << (bits - 1):
+    # a negated leaf enters as its complement, so every leaf lies in the leaf range, and the
+    # carries that have reached a sum are one fewer than its leaves from the half on
+    leaf_min, leaf_max = -(1 << (LEAF_BITS - 1)), (1 << (LEAF_BITS - 1)) - 1
+    limits = ((2, 1, PAIR_BITS, 'pair sum'), (4, 3, HALF_BITS, 'half sum'), (8, 7, TREE_BITS, 'tree sum'))
+    for count, carries, bits, what in limits:
+        if not (fits(count * leaf_min, bits) and fits(count * leaf_max + carries, bits)):
             fail('%s of %d leaves can overflow %d bits' % (what, count, bits))
+    # a row adds the true values of its leaves, and only a negated leaf reaches -leaf_min
+    for k, beats in schedules.items():
+        for b, beat in enumerate(beats):
+            for t in range(4):
+                trees = (t, PARTNER[t]) if beat.joint else (t,)
+                for part in range(2):
+                    codes = [code for tree in trees for code in beat.leaf[tree] if code != ZERO]
+                    high = sum(-leaf_min if leaf_fields(code)[2 + part] else leaf_max for code in codes)
+                    if not (fits(len(codes) * leaf_min, TREE_BITS) and fits(high, TREE_BITS)):
+                        fail('k = %d beat %d row %d can overflow %d bits' % (k, b, t, TREE_BITS))
     q = 1 << 17
     if 2 * q + 1 >= 1 << (TERM1_BITS - 1) or 3 * q + 2 >= 1 << (TERM2_BITS - 1):
         fail('the term sums can overflow')
@@ -725,7 +750,7 @@ def sum_field(bank, count, index):
 
 
 # the three words of a beat: name, dimensions, element width, value; the first field is the most
-# significant
+# significant. The last item is the ROM style of its lookup.
 WORDS = [
     ('tree_t', 'tree_word', 'sequence and trees, read in the beat cycle', [
         ('last', [], 1, lambda beat: beat.last),
@@ -734,14 +759,14 @@ WORDS = [
         ('leaf_enable', [4, POSITIONS], 1, leaf_field(0)),
         ('leaf_swap', [4, POSITIONS], 1, leaf_field(1)),
         ('leaf_negate', [4, POSITIONS, 2], 1, leaf_signs),
-    ]),
+    ], 'logic'),
     ('slot_t', 'slot_word', 'slots, read in stage 2', [
         ('operand_swap', [SLOTS], 1, lambda beat: [slot.swap for slot in beat.slots]),
         ('constant', [SLOTS], 18, lambda beat: [slot.constant for slot in beat.slots]),
         ('saturate', [SLOTS, 2], 1, lambda beat: [list(slot.saturate) for slot in beat.slots]),
         ('combine', [SLOTS], 1, lambda beat: [slot.combine for slot in beat.slots]),
         ('copy', [], 1, lambda beat: beat.slots[3].copy),
-    ]),
+    ], 'block'),
     ('sum_t', 'sum_word', 'U and V terms, read in stage 7', [
         ('u_enable', [U_OUTPUTS, 3], 1, sum_field('u', 3, 0)),
         ('u_swap', [U_OUTPUTS, 3], 1, sum_field('u', 3, 1)),
@@ -751,7 +776,7 @@ WORDS = [
         ('v_negate', [V_OUTPUTS, 2, 2], 1, sum_field('v', 2, None)),
         ('u_keep', [U_OUTPUTS], 1, lambda beat: beat.keep_u),
         ('v_keep', [V_OUTPUTS], 1, lambda beat: beat.keep_v),
-    ]),
+    ], 'block'),
 ]
 
 
@@ -817,10 +842,11 @@ def package_text(header, beats_of, base_of, schedules, features):
         lines.append("      5'd%d: return 6'd%d;" % (k, base_of[k]))
     lines += ["      default: return 6'd0;", '    endcase', '  endfunction']
 
-    # the words stay in logic, so that their constant bits prune away; a lookup followed by a
-    # register would otherwise become block RAM
+    # The tree word stays in logic, because the sequencer needs it in the cycle of its lookup. The
+    # slot and sum words are registered right after their lookup, so they go to block RAM, which
+    # saves the logic cells that their constants and codes would take.
     beats = [beat for k in range(K_FIRST, K_LAST + 1) for beat in schedules[k]]
-    for type_name, function, comment, fields in WORDS:
+    for type_name, function, comment, fields, rom_style in WORDS:
         bits = sum(field_bits(dims, width) for _, dims, width, _ in fields)
         lines += ['', '  // %s' % comment, '  typedef struct packed {']
         for name, dims, width, _ in fields:
@@ -830,7 +856,7 @@ def package_text(header, beats_of, base_of, schedules, features):
             '  } %s;' % type_name,
             '',
             '  function automatic %s %s(input logic [5:0] address);' % (type_name, function),
-            '    (* rom_style = "logic" *)',
+            '    (* rom_style = "%s" *)' % rom_style,
             '    case (address)',
         ]
         for address, beat in enumerate(beats):
@@ -895,6 +921,8 @@ def main():
     features = feature_lists(set().union(*(feature_set(beats) for beats in schedules.values())))
 
     check_bounds(schedules)
+    for k, beats in schedules.items():
+        check_half_swap(k, beats)
     beats_of = {k: len(schedules[k]) for k in schedules}
     for k, size in sizes.items():
         if beats_of[k] != beat_count(k, size.m):

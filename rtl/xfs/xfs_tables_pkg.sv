@@ -7,14 +7,14 @@ package xfs_tables_pkg;
 
   // chain widths
   localparam int LEAF_BITS = 19;
-  localparam int PAIR_BITS = 21;
-  localparam int HALF_BITS = 22;
-  localparam int TREE_BITS = 23;
+  localparam int PAIR_BITS = 20;
+  localparam int HALF_BITS = 21;
+  localparam int TREE_BITS = 22;
   localparam int PRODUCT_BITS = 36;
   localparam int Q_BITS = 19;
   localparam int TERM1_BITS = 20;
   localparam int TERM2_BITS = 21;
-  localparam int SUM_BITS = 24;
+  localparam int SUM_BITS = 22;
 
   // positions that the table uses, so that the engine builds only those
   localparam logic [3:0][7:0] TREE_SWAP = '{8'b00000000, 8'b11110000, 8'b00000000, 8'b11110000};
@@ -126,7 +126,7 @@ package xfs_tables_pkg;
   } slot_t;
 
   function automatic slot_t slot_word(input logic [5:0] address);
-    (* rom_style = "logic" *)
+    (* rom_style = "block" *)
     case (address)
       6'd0: return 89'h01224c60001000040001e00;
       6'd1: return 89'h01000040001000040000000;
@@ -200,7 +200,7 @@ package xfs_tables_pkg;
   } sum_t;
 
   function automatic sum_t sum_word(input logic [5:0] address);
-    (* rom_style = "logic" *)
+    (* rom_style = "block" *)
     case (address)
       6'd0: return 189'h000000c40000000000000000060600100010000001000000;
       6'd1: return 189'h0000038c0000000000000000781e00100010000001000000;
