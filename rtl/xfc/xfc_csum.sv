@@ -1,9 +1,9 @@
-// Sum of N inputs times fixed 18-bit constants, plus a constant BIAS, built from the
-// signed digits of the constants. The digits of one input fill a group of slots in bit
-// order, so the first two levels add shifted copies of one input only, and a binary tree
-// then sums the groups, every node as wide as its range over full-scale inputs. There is a
-// register after level 1 and after every second level from there, and the levels after
-// the last register drive y directly.
+// Sums of N inputs times fixed 18-bit constants, plus a constant BIAS, for the real and the
+// imaginary lane, built from the signed digits of the constants. A pair of digits that occurs
+// more than once (same inputs, distance and relative sign) is added once and shared, and the
+// other digits add in a tree that joins the two shallowest terms first, every node as wide as
+// its range over full-scale inputs. There is a register after level 1 and after every second
+// level from there, and the levels after the last register drive y directly.
 module xfc_csum #(
   parameter int N = 8,
   parameter int WIDTH = 19,
@@ -13,183 +13,29 @@ module xfc_csum #(
   parameter int LATENCY = 2
 ) (
   input  logic clk,
-  input  logic signed [WIDTH-1:0] x [N],
-  output logic signed [OUT_WIDTH-1:0] y
+  input  logic signed [WIDTH-1:0] x [2][N],
+  output logic signed [OUT_WIDTH-1:0] y [2]
 );
 
   localparam longint X_LOW = -(64'sd1 <<< (WIDTH - 1));
   localparam longint X_HIGH = (64'sd1 <<< (WIDTH - 1)) - 1;
 
-  function automatic int coefficient(int i);
-    return int'($signed(COEF[18 * i +: 18]));
-  endfunction
+  // deepest level of a shared pair
+  localparam int PAIR_LEVEL = 2;
 
-  // digits of the non-adjacent form, lowest first
-  function automatic int digit_count(int i);
-    int v = coefficient(i);
-    int n = 0;
-    for (int b = 0; b < 20; b++) begin
-      if (v % 2 != 0) begin
-        v = v - (((v & 3) == 1) ? 1 : -1);
-        n++;
-      end
-      v = v >>> 1;
-    end
-    return n;
-  endfunction
+  localparam logic [15:0] SUM = 16'h5a5a;
+  localparam logic [15:0] DIFFERENCE = 16'ha5a5;
 
-  // bit of digit k of input i, plus 64 when the digit is negative
-  function automatic int digit(int i, int k);
-    int v = coefficient(i);
-    int n = 0;
-    for (int b = 0; b < 20; b++) begin
-      if (v % 2 != 0) begin
-        int d = ((v & 3) == 1) ? 1 : -1;
-        if (n == k)
-          return b + (d < 0 ? 64 : 0);
-        v = v - d;
-        n++;
-      end
-      v = v >>> 1;
-    end
-    return -1;
-  endfunction
+  localparam int MAX_TERMS = 10 * N + 1;
+  localparam int MAX_REJECTIONS = 16;
+  localparam int MAX_NODES = N + 1 + MAX_TERMS;
+  localparam int BIAS_NODE = N;
 
-  function automatic int ceil_power(int v);
-    int p = 1;
-    while (p < v)
-      p = 2 * p;
-    return p;
-  endfunction
-
-  // The bias joins the group with the fewest digits.
-  function automatic int bias_group();
-    int best = 0;
-    if (BIAS == 0)
-      return -1;
-    for (int i = 1; i < N; i++)
-      if (digit_count(i) < digit_count(best))
-        best = i;
-    return best;
-  endfunction
-
-  localparam int BIAS_GROUP = bias_group();
-  localparam int BIAS_BIT = $clog2(BIAS & -BIAS);
+  localparam int BIAS_BIT = BIAS == 0 ? 0 : $clog2(BIAS & -BIAS);
   localparam longint BIAS_VALUE = BIAS < 0 ? -(BIAS >>> BIAS_BIT) : BIAS >>> BIAS_BIT;
 
-  function automatic int most_digits();
-    int most = 1;
-    for (int i = 0; i < N; i++)
-      if (digit_count(i) + (i == BIAS_GROUP ? 1 : 0) > most)
-        most = digit_count(i) + (i == BIAS_GROUP ? 1 : 0);
-    return most;
-  endfunction
-
-  localparam int SLOTS = ceil_power(most_digits());
-  localparam int LEAVES = SLOTS * ceil_power(N);
-  localparam int LEVELS = $clog2(LEAVES);
-
-  // slot j: bit 15 used, bit 14 negative, bits 13:8 digit bit, bits 7:0 input (N for the bias)
-  function automatic logic [LEAVES*16-1:0] slot_table();
-    logic [LEAVES*16-1:0] slots = '0;
-    for (int g = 0; g < N; g++) begin
-      int count = digit_count(g);
-      for (int k = 0; k < count; k++) begin
-        int d = digit(g, k);
-        slots[16 * (g * SLOTS + k) +: 16] = {1'b1, d >= 64, 6'(d % 64), 8'(g)};
-      end
-      if (g == BIAS_GROUP)
-        slots[16 * (g * SLOTS + count) +: 16] = {1'b1, BIAS < 0, 6'(BIAS_BIT), 8'(N)};
-    end
-    return slots;
-  endfunction
-
-  localparam logic [LEAVES*16-1:0] SLOT = slot_table();
-
-  function automatic int slot_input(int j);
-    return SLOT[16 * j + 15] ? int'(SLOT[16 * j +: 8]) : -1;
-  endfunction
-
-  function automatic int slot_bit(int j);
-    return int'(SLOT[16 * j + 8 +: 6]);
-  endfunction
-
-  function automatic bit slot_negative(int j);
-    return SLOT[16 * j + 14];
-  endfunction
-
-  // A node keeps the value of its lower child (Z) plus or minus the other (H) shifted
-  // up, so the bits below the shift pass straight through. Its sign is that of Z, or
-  // that of both children. The root alone takes the sign of H when Z is negative and H
-  // positive, which makes y positive without a negation.
-  // node: bit 15 used, bit 14 negative, bit 13 Z is the left child, bits 6:0 lowest bit
-  function automatic int node_index(int depth, int i);
-    return 2 * LEAVES - ((2 * LEAVES) >> depth) + i;
-  endfunction
-
-  function automatic logic [2*LEAVES*16-1:0] node_table();
-    logic [2*LEAVES*16-1:0] nodes = '0;
-    for (int j = 0; j < LEAVES; j++)
-      nodes[16 * j +: 16] = {SLOT[16 * j + 15], SLOT[16 * j + 14], 7'd0, 1'b0, SLOT[16 * j + 8 +: 6]};
-    for (int depth = 1; depth <= LEVELS; depth++)
-      for (int i = 0; i < LEAVES >> depth; i++) begin
-        logic [15:0] left = nodes[16 * node_index(depth - 1, 2 * i) +: 16];
-        logic [15:0] right = nodes[16 * node_index(depth - 1, 2 * i + 1) +: 16];
-        logic [15:0] node = left;
-        if (!left[15]) begin
-          node = right;
-        end else if (right[15]) begin
-          bit z_is_left = left[6:0] <= right[6:0];
-          bit z_negative = z_is_left ? left[14] : right[14];
-          bit h_negative = z_is_left ? right[14] : left[14];
-          logic [6:0] low = z_is_left ? left[6:0] : right[6:0];
-          node = {1'b1, z_negative && !(depth == LEVELS && !h_negative), z_is_left, 6'd0, low};
-        end
-        nodes[16 * node_index(depth, i) +: 16] = node;
-      end
-    return nodes;
-  endfunction
-
-  localparam logic [2*LEAVES*16-1:0] NODE = node_table();
-
-  function automatic bit empty(int depth, int i);
-    return !NODE[16 * node_index(depth, i) + 15];
-  endfunction
-
-  function automatic bit negative(int depth, int i);
-    return NODE[16 * node_index(depth, i) + 14];
-  endfunction
-
-  function automatic bit z_left(int depth, int i);
-    return NODE[16 * node_index(depth, i) + 13];
-  endfunction
-
-  function automatic int low_bit(int depth, int i);
-    return int'(NODE[16 * node_index(depth, i) +: 7]);
-  endfunction
-
-  // value range of a node as kept, over every input in [X_LOW, X_HIGH]
-  function automatic longint range_end(int depth, int i, bit high);
-    longint factor [N + 1];
-    longint sum = 0;
-    int low = low_bit(depth, i);
-    for (int k = 0; k <= N; k++)
-      factor[k] = 0;
-    for (int j = i << depth; j < (i + 1) << depth; j++) begin
-      int source = slot_input(j);
-      if (source >= 0)
-        factor[source] = factor[source] + ((slot_negative(j) ? -64'sd1 : 64'sd1) <<< (slot_bit(j) - low));
-    end
-    if (negative(depth, i))
-      for (int k = 0; k <= N; k++)
-        factor[k] = -factor[k];
-    for (int k = 0; k < N; k++)
-      if ((factor[k] > 0) == high)
-        sum += factor[k] * X_HIGH;
-      else
-        sum += factor[k] * X_LOW;
-    sum += factor[N] * BIAS_VALUE;
-    return sum;
+  function automatic int coefficient(int i);
+    return int'($signed(COEF[18 * i +: 18]));
   endfunction
 
   function automatic int range_width(longint low, longint high);
@@ -199,100 +45,416 @@ module xfc_csum #(
     return w;
   endfunction
 
-  function automatic int node_width(int depth, int i);
-    if (depth == 0 && slot_input(i) < N)
-      return WIDTH;
-    return range_width(range_end(depth, i, 0), range_end(depth, i, 1));
+  // register stage of an adder level, the inputs and the bias in stage 0
+  function automatic int stage_of(int level);
+    return level / 2;
   endfunction
 
-  // input delay when the tree is shallower than LATENCY
-  localparam int NATURAL = LEVELS / 2;
-  localparam int PAD = LATENCY - NATURAL;
+  // term p lies below term q, or on the same bit with a node that is not higher
+  function automatic bit below(int bit_p, int node_p, int bit_q, int node_q);
+    return bit_p < bit_q || (bit_p == bit_q && node_p <= node_q);
+  endfunction
 
-  logic signed [WIDTH-1:0] delayed [PAD + 1][N];
-  assign delayed[0] = x;
-  for (genvar p = 1; p <= PAD; p++) begin : pad
-    always_ff @(posedge clk)
-      delayed[p] <= delayed[p - 1];
-  end
+  // term p joins the tree before term q
+  function automatic bit sooner(int level_p, int bit_p, int level_q, int bit_q);
+    return level_p < level_q || (level_p == level_q && bit_p < bit_q);
+  endfunction
 
-  for (genvar l = 0; l <= LEVELS; l++) begin : level
-    for (genvar i = 0; i < LEAVES >> l; i++) begin : node
-      if (!empty(l, i)) begin : used
-        localparam int W = node_width(l, i);
-        logic signed [W-1:0] value;
+  // Two terms as a pair: the lower one's node, the other's node, their distance and
+  // whether the signs differ. Only terms of one level pair up, so that a shared pair
+  // never makes the tree deeper, and -1 stands for a pair that is not shared.
+  function automatic int pair_key(int node_p, int bit_p, int sign_p, int level_p,
+                                  int node_q, int bit_q, int sign_q, int level_q);
+    bit p_low = below(bit_p, node_p, bit_q, node_q);
+    if (level_p != level_q || level_p + 1 > PAIR_LEVEL)
+      return -1;
+    if (p_low)
+      return ((node_p * 256 + node_q) * 64 + bit_q - bit_p) * 2 + (sign_p == sign_q ? 0 : 1);
+    return ((node_q * 256 + node_p) * 64 + bit_p - bit_q) * 2 + (sign_p == sign_q ? 0 : 1);
+  endfunction
 
-        if (l == 0) begin : leaf
-          if (slot_input(i) < N) begin : input_leaf
-            assign value = delayed[PAD][slot_input(i)];
-          end else begin : bias_leaf
-            assign value = W'(BIAS_VALUE);
-          end
-        end else begin : add
-          logic signed [W-1:0] sum;
+  // The whole structure is worked out once into this table, one word per node and a last
+  // word for the root. Nodes 0 to N-1 are the inputs and node N the bias.
+  // node: bits 7:0 Z, 15:8 H, 21:16 shift of H, 22 Z - H, 23 H - Z (root only), 24 adder,
+  //       39:32 level, 47:40 width, 55:48 last stage that reads it
+  // root: bits 7:0 node, 15:8 lowest bit, 16 negative, 17 empty
+  // The fields take the low bits of integer variables.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [(MAX_NODES+1)*64-1:0] build();
+    logic [(MAX_NODES+1)*64-1:0] table_bits = '0;
+    longint factor [MAX_NODES * (N + 1)];
+    int level [MAX_NODES];
+    int last [MAX_NODES];
+    int term_node [MAX_TERMS], term_bit [MAX_TERMS], term_sign [MAX_TERMS], term_level [MAX_TERMS];
+    int terms = 0;
+    int nodes = N + 1;
+    int root = 0;
+    int root_low = 0;
+    bit root_negative = 0;
+    bit searching = 1;
+    int rejected [MAX_REJECTIONS];
+    int rejections = 0;
+    logic [63:0] plus [MAX_NODES], minus [MAX_NODES];
+    int kept [MAX_TERMS], new_bit [MAX_TERMS], new_sign [MAX_TERMS];
+    bit used [MAX_TERMS];
 
-          if (empty(l - 1, 2 * i + 1)) begin : left_only
-            assign sum = level[l-1].node[2*i].used.value;
-          end else if (empty(l - 1, 2 * i)) begin : right_only
-            assign sum = level[l-1].node[2*i+1].used.value;
-          end else begin : pair
-            localparam bit Z_LEFT = z_left(l, i);
-            localparam int Z_SIDE = Z_LEFT ? 2 * i : 2 * i + 1;
-            localparam int H_SIDE = Z_LEFT ? 2 * i + 1 : 2 * i;
-            localparam int SHIFT = low_bit(l - 1, H_SIDE) - low_bit(l - 1, Z_SIDE);
-            localparam bit Z_NEGATIVE = negative(l - 1, Z_SIDE);
-            localparam bit H_NEGATIVE = negative(l - 1, H_SIDE);
-            localparam int UW = W - SHIFT;
-            logic signed [W-1:0] z;
+    for (int n = 0; n < MAX_NODES; n++) begin
+      level[n] = 0;
+      last[n] = 0;
+      for (int k = 0; k <= N; k++)
+        factor[n * (N + 1) + k] = n == k ? 1 : 0;
+    end
 
-            assign z = W'(level[l-1].node[Z_SIDE].used.value);
+    // digits of the non-adjacent form, lowest first
+    for (int i = 0; i < N; i++) begin
+      int v = coefficient(i);
+      for (int b = 0; b < 20; b++) begin
+        if (v % 2 != 0) begin
+          int d = ((v & 3) == 1) ? 1 : -1;
+          term_node[terms] = i;
+          term_bit[terms] = b;
+          term_sign[terms] = d;
+          terms++;
+          v = v - d;
+        end
+        v = v >>> 1;
+      end
+    end
+    if (BIAS != 0) begin
+      term_node[terms] = BIAS_NODE;
+      term_bit[terms] = BIAS_BIT;
+      term_sign[terms] = BIAS < 0 ? -1 : 1;
+      terms++;
+    end
 
-            if (l == LEVELS && Z_NEGATIVE && !H_NEGATIVE) begin : root_swap
-              assign sum = (W'(level[l-1].node[H_SIDE].used.value) <<< SHIFT) - z;
-            end else begin : kept_low
-              logic signed [UW-1:0] h, upper;
-              assign h = UW'(level[l-1].node[H_SIDE].used.value);
-              if (Z_NEGATIVE == H_NEGATIVE) begin : same_sign
-                assign upper = UW'(z >>> SHIFT) + h;
-              end else begin : opposite_sign
-                assign upper = UW'(z >>> SHIFT) - h;
-              end
-              if (SHIFT == 0) begin : aligned
-                assign sum = upper;
-              end else begin : shifted
-                assign sum = {upper, z[SHIFT-1:0]};
-              end
+    // shared pairs, the most frequent first
+    while (searching) begin
+      int best_key = -1;
+      int best_count = 1;
+      int found = 0;
+
+      // digits of each node by bit and sign, no node has two digits on one bit
+      for (int n = 0; n < nodes; n++) begin
+        plus[n] = '0;
+        minus[n] = '0;
+      end
+      for (int t = 0; t < terms; t++)
+        if (term_sign[t] > 0)
+          plus[term_node[t]] |= 64'd1 << term_bit[t];
+        else
+          minus[term_node[t]] |= 64'd1 << term_bit[t];
+
+      for (int p = 0; p < terms; p++)
+        for (int q = p + 1; q < terms; q++) begin
+          int key = pair_key(term_node[p], term_bit[p], term_sign[p], level[term_node[p]],
+                             term_node[q], term_bit[q], term_sign[q], level[term_node[q]]);
+          for (int r = 0; r < rejections; r++)
+            if (rejected[r] == key)
+              key = -1;
+          if (key >= 0) begin
+            int a = key / 32768;
+            int b = (key / 128) % 256;
+            int distance = (key / 2) % 64;
+            logic [63:0] same = (plus[a] & (plus[b] >> distance)) | (minus[a] & (minus[b] >> distance));
+            logic [63:0] opposite = (plus[a] & (minus[b] >> distance)) | (minus[a] & (plus[b] >> distance));
+            int count = key % 2 == 0 ? $countones(same) : $countones(opposite);
+            if (count > best_count) begin
+              best_count = count;
+              best_key = key;
             end
           end
-
-          if (l % 2 == 1 && l < LEVELS) begin : stage
-            always_ff @(posedge clk)
-              value <= sum;
-          end else begin : wire_through
-            assign value = sum;
-          end
         end
+
+      // pairs that do not overlap
+      for (int p = 0; p < terms; p++)
+        used[p] = 0;
+      if (best_key >= 0)
+        for (int p = 0; p < terms; p++)
+          for (int q = p + 1; q < terms; q++)
+            if (!used[p] && !used[q]
+                && pair_key(term_node[p], term_bit[p], term_sign[p], level[term_node[p]],
+                            term_node[q], term_bit[q], term_sign[q], level[term_node[q]]) == best_key) begin
+              used[p] = 1;
+              used[q] = 1;
+              kept[found] = below(term_bit[p], term_node[p], term_bit[q], term_node[q]) ? p : q;
+              found++;
+            end
+
+      // A pair of one node can overlap itself, so its count may be too high. It is then
+      // passed over from here on.
+      if (found < 2) begin
+        if (best_key < 0 || rejections == MAX_REJECTIONS) begin
+          searching = 0;
+        end else begin
+          rejected[rejections] = best_key;
+          rejections++;
+        end
+      end else begin
+        int relative = best_key % 2 == 0 ? 1 : -1;
+        int distance = (best_key / 2) % 64;
+        int b = (best_key / 128) % 256;
+        int a = best_key / 32768;
+        int count = 0;
+
+        for (int k = 0; k <= N; k++)
+          factor[nodes * (N + 1) + k] = factor[a * (N + 1) + k]
+            + relative * (factor[b * (N + 1) + k] <<< distance);
+        level[nodes] = (level[a] > level[b] ? level[a] : level[b]) + 1;
+        table_bits[64 * nodes +: 25] = {1'b1, 1'b0, relative < 0, 6'(distance), 8'(b), 8'(a)};
+
+        // every pair becomes one term of the new node
+        for (int f = 0; f < found; f++) begin
+          new_bit[f] = term_bit[kept[f]];
+          new_sign[f] = term_sign[kept[f]];
+        end
+        for (int p = 0; p < terms; p++)
+          if (!used[p]) begin
+            term_node[count] = term_node[p];
+            term_bit[count] = term_bit[p];
+            term_sign[count] = term_sign[p];
+            count++;
+          end
+        for (int f = 0; f < found; f++) begin
+          term_node[count] = nodes;
+          term_bit[count] = new_bit[f];
+          term_sign[count] = new_sign[f];
+          count++;
+        end
+        terms = count;
+        nodes++;
+      end
+    end
+
+    // A node keeps the value of its lower term (Z) plus or minus the other (H) shifted up,
+    // so the bits below the shift pass straight through. Its sign is that of Z. The root
+    // alone takes the sign of H when Z is negative and H positive, so y needs no negation.
+    for (int t = 0; t < terms; t++)
+      term_level[t] = level[term_node[t]];
+    while (terms > 1) begin
+      int first = 0;
+      int second = 1;
+      int z, h, distance;
+      bit subtract, swap;
+      if (sooner(term_level[1], term_bit[1], term_level[0], term_bit[0])) begin
+        first = 1;
+        second = 0;
+      end
+      for (int t = 2; t < terms; t++)
+        if (sooner(term_level[t], term_bit[t], term_level[first], term_bit[first])) begin
+          second = first;
+          first = t;
+        end else if (sooner(term_level[t], term_bit[t], term_level[second], term_bit[second]))
+          second = t;
+      z = term_bit[first] <= term_bit[second] ? first : second;
+      h = z == first ? second : first;
+      distance = term_bit[h] - term_bit[z];
+      swap = terms == 2 && term_sign[z] < 0 && term_sign[h] > 0;
+      subtract = !swap && term_sign[z] != term_sign[h];
+      for (int k = 0; k <= N; k++)
+        if (swap)
+          factor[nodes * (N + 1) + k] = (factor[term_node[h] * (N + 1) + k] <<< distance)
+            - factor[term_node[z] * (N + 1) + k];
+        else
+          factor[nodes * (N + 1) + k] = factor[term_node[z] * (N + 1) + k]
+            + (subtract ? -64'sd1 : 64'sd1) * (factor[term_node[h] * (N + 1) + k] <<< distance);
+      level[nodes] = (term_level[z] > term_level[h] ? term_level[z] : term_level[h]) + 1;
+      table_bits[64 * nodes +: 25] = {1'b1, swap, subtract, 6'(distance), 8'(term_node[h]), 8'(term_node[z])};
+
+      // the new term takes the place of Z, the last term the place of H
+      term_node[z] = nodes;
+      term_level[z] = level[nodes];
+      term_sign[z] = swap ? 1 : term_sign[z];
+      term_node[h] = term_node[terms - 1];
+      term_bit[h] = term_bit[terms - 1];
+      term_sign[h] = term_sign[terms - 1];
+      term_level[h] = term_level[terms - 1];
+      terms--;
+      nodes++;
+    end
+
+    if (terms == 1) begin
+      root = term_node[0];
+      root_low = term_bit[0];
+      root_negative = term_sign[0] < 0;
+      last[root] = LATENCY;
+    end
+    table_bits[64 * MAX_NODES +: 18] = {terms == 0, root_negative, 8'(root_low), 8'(root)};
+
+    // widths, levels and the last stage that reads each node
+    for (int n = 0; n < nodes; n++) begin
+      longint low = 0;
+      longint high = 0;
+      int w;
+      for (int k = 0; k < N; k++) begin
+        longint f = factor[n * (N + 1) + k];
+        low += f > 0 ? f * X_LOW : f * X_HIGH;
+        high += f > 0 ? f * X_HIGH : f * X_LOW;
+      end
+      low += factor[n * (N + 1) + N] * BIAS_VALUE;
+      high += factor[n * (N + 1) + N] * BIAS_VALUE;
+      w = n < N ? WIDTH : range_width(low, high);
+      if (table_bits[64 * n + 24]) begin
+        int reader = stage_of(level[n]);
+        int z = int'(table_bits[64 * n +: 8]);
+        int h = int'(table_bits[64 * n + 8 +: 8]);
+        if (reader > last[z])
+          last[z] = reader;
+        if (reader > last[h])
+          last[h] = reader;
+      end
+      table_bits[64 * n + 32 +: 16] = {8'(w), 8'(level[n])};
+    end
+    for (int n = 0; n < nodes; n++)
+      table_bits[64 * n + 48 +: 8] = 8'(last[n] > stage_of(level[n]) ? last[n] : stage_of(level[n]));
+    return table_bits;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam logic [(MAX_NODES+1)*64-1:0] TABLE = build();
+
+  function automatic int z_node(int n);
+    return int'(TABLE[64 * n +: 8]);
+  endfunction
+
+  function automatic int h_node(int n);
+    return int'(TABLE[64 * n + 8 +: 8]);
+  endfunction
+
+  function automatic int shift(int n);
+    return int'(TABLE[64 * n + 16 +: 6]);
+  endfunction
+
+  function automatic bit subtract(int n);
+    return TABLE[64 * n + 22];
+  endfunction
+
+  function automatic bit swap(int n);
+    return TABLE[64 * n + 23];
+  endfunction
+
+  function automatic bit adder(int n);
+    return TABLE[64 * n + 24];
+  endfunction
+
+  function automatic int node_level(int n);
+    return int'(TABLE[64 * n + 32 +: 8]);
+  endfunction
+
+  function automatic int node_width(int n);
+    return int'(TABLE[64 * n + 40 +: 8]);
+  endfunction
+
+  function automatic int last_stage(int n);
+    return int'(TABLE[64 * n + 48 +: 8]);
+  endfunction
+
+  localparam int ROOT = int'(TABLE[64 * MAX_NODES +: 8]);
+  localparam int ROOT_LOW = int'(TABLE[64 * MAX_NODES + 8 +: 8]);
+  localparam bit ROOT_NEGATIVE = TABLE[64 * MAX_NODES + 16];
+  localparam bit EMPTY = TABLE[64 * MAX_NODES + 17];
+
+  function automatic int node_count();
+    int count = N + 1;
+    while (count < MAX_NODES && adder(count))
+      count++;
+    return count;
+  endfunction
+
+  localparam int NODES = node_count();
+
+  // value of node n in each stage from the one that makes it to the last that reads it
+  for (genvar n = 0; n < NODES; n++) begin : node
+    localparam int W = n < N ? WIDTH : node_width(n);
+    localparam int FIRST = stage_of(node_level(n));
+    localparam int LAST = last_stage(n);
+    // an input with a zero constant and the bias node of a sum without bias are not read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [W-1:0] value [2][FIRST:LAST];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (n < N) begin : input_node
+      for (genvar lane = 0; lane < 2; lane++) begin : lanes
+        assign value[lane][0] = x[lane][n];
+      end
+    end else if (n == BIAS_NODE) begin : bias_node
+      for (genvar lane = 0; lane < 2; lane++) begin : lanes
+        for (genvar s = FIRST; s <= LAST; s++) begin : constant
+          assign value[lane][s] = W'(BIAS_VALUE);
+        end
+      end
+    end else begin : add
+      localparam int Z = z_node(n);
+      localparam int H = h_node(n);
+      localparam int SHIFT = shift(n);
+      localparam bit SUBTRACT = swap(n) || subtract(n);
+      localparam int CW = swap(n) ? W : W - SHIFT;
+      logic signed [W-1:0] z [2];
+      logic [CW-1:0] on_a [2], on_c [2];
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [2*CW:0] both;   // bit CW lies between the lanes
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      // a + b puts a on A and b on C, a - b puts b on A and a on C with a carry in
+      for (genvar lane = 0; lane < 2; lane++) begin : operands
+        assign z[lane] = W'(node[Z].value[lane][FIRST]);
+        if (swap(n)) begin : swapped
+          assign on_a[lane] = z[lane];
+          assign on_c[lane] = W'(node[H].value[lane][FIRST]) <<< SHIFT;
+        end else begin : kept_low
+          logic [CW-1:0] low_part, high_part;
+          assign low_part = CW'(z[lane] >>> SHIFT);
+          assign high_part = CW'(node[H].value[lane][FIRST]);
+          assign on_a[lane] = SUBTRACT ? high_part : low_part;
+          assign on_c[lane] = SUBTRACT ? low_part : high_part;
+        end
+      end
+
+      // Both lanes share one chain, which halves the cells that nextpnr adds at the ends of
+      // every chain. The bit between them has the value 0, so no carry crosses it, and it
+      // starts the carry of the upper lane (1 for a difference).
+      xfs_chain #(.WIDTH(2 * CW + 1), .INIT(SUBTRACT ? DIFFERENCE : SUM)) adder (
+        .a({on_a[1], 1'b0, on_a[0]}), .b('0), .c({on_c[1], SUBTRACT, on_c[0]}), .d('0),
+        .carry_in(SUBTRACT), .sum(both));
+
+      for (genvar lane = 0; lane < 2; lane++) begin : lanes
+        logic [CW-1:0] upper;
+        assign upper = both[lane * (CW + 1) +: CW];
+        if (swap(n) || SHIFT == 0) begin : aligned
+          assign value[lane][FIRST] = upper;
+        end else begin : shifted
+          assign value[lane][FIRST] = {upper, z[lane][SHIFT-1:0]};
+        end
+      end
+    end
+
+    if (n != BIAS_NODE) begin : delay
+      for (genvar s = FIRST; s < LAST; s++) begin : stage
+        always_ff @(posedge clk)
+          for (int lane = 0; lane < 2; lane++)
+            value[lane][s + 1] <= value[lane][s];
       end
     end
   end
 
   // scale back to whole units
-  localparam int ROOT_LOW = low_bit(LEVELS, 0);
-  localparam int ROOT_WIDTH = node_width(LEVELS, 0);
-
-  if (empty(LEVELS, 0)) begin : zero
-    assign y = '0;
-  end else if (negative(LEVELS, 0)) begin : negated
-    assign y = -(OUT_WIDTH'(level[LEVELS].node[0].used.value) <<< ROOT_LOW);
-  end else begin : positive
-    assign y = OUT_WIDTH'(level[LEVELS].node[0].used.value) <<< ROOT_LOW;
+  for (genvar lane = 0; lane < 2; lane++) begin : scale
+    if (EMPTY) begin : zero
+      assign y[lane] = '0;
+    end else if (ROOT_NEGATIVE) begin : negated
+      assign y[lane] = -(OUT_WIDTH'(node[ROOT].value[lane][LATENCY]) <<< ROOT_LOW);
+    end else begin : positive
+      assign y[lane] = OUT_WIDTH'(node[ROOT].value[lane][LATENCY]) <<< ROOT_LOW;
+    end
   end
 
-  if (PAD < 0) begin : too_deep
-    $error("xfc_csum: %0d levels do not fit latency %0d", LEVELS, LATENCY);
+  if (!EMPTY && stage_of(node_level(ROOT)) > LATENCY) begin : too_deep
+    $error("xfc_csum: %0d levels do not fit latency %0d", node_level(ROOT), LATENCY);
   end
-  if (ROOT_WIDTH + ROOT_LOW > OUT_WIDTH) begin : too_wide
-    $error("xfc_csum: the sum needs %0d bits, y has %0d", ROOT_WIDTH + ROOT_LOW, OUT_WIDTH);
+  if (!EMPTY && node_width(ROOT) + ROOT_LOW > OUT_WIDTH) begin : too_wide
+    $error("xfc_csum: the sum needs %0d bits, y has %0d", node_width(ROOT) + ROOT_LOW, OUT_WIDTH);
+  end
+  if (NODES > 255) begin : too_many
+    $error("xfc_csum: %0d nodes do not fit the table", NODES);
   end
 
 endmodule

@@ -2,8 +2,8 @@
 // conjugate-symmetric and EO is real and symmetric about tap D_E, so we fold the taps
 // into sums and differences first. The real parts of EL and EO weight the sums (P and O),
 // the imaginary part of EL the differences (Q), and the upper edge (conj EL) only flips
-// the sign of Q. Constants are built from adders, no multiplier is used, and a bias in P
-// rounds half up, so the last stage only adds Q or O to P and saturates.
+// the sign of Q. Constants are built from adders, no multiplier is used. A bias rounds
+// half up, so the last stage only adds P and Q, or O and the bias, and saturates.
 module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   parameter int EXPECTED_LATENCY = 5
 ) (
@@ -66,80 +66,70 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
 
   localparam int TW = total_width();
 
-  // folded taps
-  logic signed [18:0] sum_re [HALF + 1], sum_im [HALF + 1];
-  logic signed [18:0] diff_re [HALF], diff_im [HALF];
+  // folded taps, part 0 real and part 1 imaginary
+  logic signed [18:0] sum [2][HALF + 1];
+  logic signed [18:0] diff [2][HALF];
   logic [1:0] kind_delay [SUM_LATENCY + 1];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HALF; i++) begin
-      sum_re[i] <= 19'(tap[i].re) + 19'(tap[N_E - 1 - i].re);
-      sum_im[i] <= 19'(tap[i].im) + 19'(tap[N_E - 1 - i].im);
-      diff_re[i] <= 19'(tap[i].re) - 19'(tap[N_E - 1 - i].re);
-      diff_im[i] <= 19'(tap[i].im) - 19'(tap[N_E - 1 - i].im);
+      sum[0][i] <= 19'(tap[i].re) + 19'(tap[N_E - 1 - i].re);
+      sum[1][i] <= 19'(tap[i].im) + 19'(tap[N_E - 1 - i].im);
+      diff[0][i] <= 19'(tap[i].re) - 19'(tap[N_E - 1 - i].re);
+      diff[1][i] <= 19'(tap[i].im) - 19'(tap[N_E - 1 - i].im);
     end
-    sum_re[HALF] <= 19'(tap[HALF].re);
-    sum_im[HALF] <= 19'(tap[HALF].im);
+    sum[0][HALF] <= 19'(tap[HALF].re);
+    sum[1][HALF] <= 19'(tap[HALF].im);
     kind_delay[0] <= kind;
     for (int i = 1; i <= SUM_LATENCY; i++)
       kind_delay[i] <= kind_delay[i - 1];
   end
 
-  // constant sums, the rounding bias in P
-  logic signed [TW-1:0] p_re, p_im, q_re, q_im, o_re, o_im;
+  // constant sums of both parts, the rounding bias in P
+  logic signed [TW-1:0] p [2], q [2], o [2];
 
   xfc_csum #(.N(HALF + 1), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_re_of_re (.clk, .x(sum_re), .y(p_re));
-  xfc_csum #(.N(HALF + 1), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_re_of_im (.clk, .x(sum_im), .y(p_im));
+    el_re (.clk, .x(sum), .y(p));
   xfc_csum #(.N(HALF), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_im_of_re (.clk, .x(diff_re), .y(q_re));
-  xfc_csum #(.N(HALF), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_im_of_im (.clk, .x(diff_im), .y(q_im));
+    el_im (.clk, .x(diff), .y(q));
   xfc_csum #(.N(HALF + 1), .COEF(EO_RE[18*(HALF+1)-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    eo_of_re (.clk, .x(sum_re), .y(o_re));
-  xfc_csum #(.N(HALF + 1), .COEF(EO_RE[18*(HALF+1)-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    eo_of_im (.clk, .x(sum_im), .y(o_im));
+    eo (.clk, .x(sum), .y(o));
 
-  // A one-channel edge loads P with the bias alone. The load uses the synchronous set and
-  // reset of the flip-flops, so the select costs no LUT in front of the final adder.
-  logic signed [TW-1:0] root_p_re, root_p_im, root_q_re, root_q_im, root_o_re, root_o_im;
+  // Each root register holds zero or the bias in the kinds that do not read it, using the
+  // synchronous set and reset of the flip-flops. A one-channel edge keeps O, with the bias in
+  // place of Q, and an edge keeps P and Q. The final adder then takes P or O as one operand
+  // and Q, inverted for the lower edge (re) or the upper edge (im), as the other.
+  logic signed [TW-1:0] root_p [2], root_q [2], root_o [2];
 
-  always_ff @(posedge clk) begin
-    if (kind_delay[SUM_LATENCY][1]) begin
-      root_p_re <= TW'(BIAS);
-      root_p_im <= TW'(BIAS);
-    end else begin
-      root_p_re <= p_re;
-      root_p_im <= p_im;
-    end
-    root_q_re <= q_re;
-    root_q_im <= q_im;
-    root_o_re <= o_re;
-    root_o_im <= o_im;
-  end
+  always_ff @(posedge clk)
+    for (int part = 0; part < 2; part++)
+      if (kind_delay[SUM_LATENCY][1]) begin
+        root_p[part] <= '0;
+        root_q[part] <= TW'(BIAS);
+        root_o[part] <= o[part];
+      end else begin
+        root_p[part] <= p[part];
+        root_q[part] <= q[part];
+        root_o[part] <= '0;
+      end
 
-  // Kind selects of the final adders, decoded in four forms so that each drives the
-  // selects of one adder only. Plain copies of one register would be merged in synthesis.
-  logic lower, upper, one, not_lower;
+  // kind selects, one register each so that each drives one adder
+  logic lower, upper;
 
   always_ff @(posedge clk) begin
     lower <= kind_delay[SUM_LATENCY] == 2'd0;
     upper <= kind_delay[SUM_LATENCY] == 2'd1;
-    one <= kind_delay[SUM_LATENCY][1];
-    not_lower <= kind_delay[SUM_LATENCY] != 2'd0;
   end
 
-  // lower P + jQ, upper P - jQ, one channel O
-  logic signed [TW-1:0] other_re, other_im;
-
-  assign other_re = lower ? ~root_q_im : one ? root_o_re : root_q_im;
-  assign other_im = upper ? ~root_q_re : not_lower ? root_o_im : root_q_re;
+  // lower P + jQ, upper P - jQ, one channel O plus the bias
+  localparam logic [15:0] FINAL = 16'he11e;   // (a | b) ^ c ^ d
 
   logic signed [TW-1:0] total_re, total_im;
 
-  assign total_re = root_p_re + other_re + TW'(lower);
-  assign total_im = root_p_im + other_im + TW'(upper);
+  xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_re (
+    .a(root_p[0]), .b(root_o[0]), .c(root_q[1]), .d({TW{lower}}), .carry_in(lower), .sum(total_re));
+  xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_im (
+    .a(root_p[1]), .b(root_o[1]), .c(root_q[0]), .d({TW{upper}}), .carry_in(upper), .sum(total_im));
 
   // The bias already rounds half up, so we only drop S_E bits and saturate. The check
   // looks at the top bits alone and needs no comparator.

@@ -518,6 +518,8 @@ endmodule
 // bit is its carry in when that LUT value is 1, else INIT[{b, a}]. With INIT = x(a, b) ^ y(c, d)
 // and y(c = 0, d = 0) = 0 the chain adds x + y + carry_in. nextpnr feeds the carry-in of every
 // chain through a cell of its own, so a carry-in from logic costs nothing here.
+// Being cells, the adders also stay apart in synthesis, which would otherwise merge an adder that
+// feeds only one other into a carry-save tree of LUTs. The edge filter and the fold use it too.
 /* verilator lint_off DECLFILENAME */
 module xfs_chain #(
   parameter int WIDTH = 8,
