@@ -62,7 +62,7 @@ TB_PLANTED_FRAMER := $(TB_PLANTED)/rtl/framer.sv
 
 test-tb-planted: $(TB_SELF) ## a planted slot bit error in a copy of the framer must be caught
 	mkdir -p $(TB_PLANTED)/rtl
-	sed 's/frame_slots\[s\] <= next_slots\[s\];/frame_slots[s] <= next_slots[s] ^ (s == 5 ? 30'"'"'h100 : 30'"'"'h0);/' \
+	sed 's/window_second <= shown\[read_slot\] ? read_value : '"'"'0;/window_second <= (shown[read_slot] ? read_value : '"'"'0) ^ (read_slot == 4'"'"'d5 ? 30'"'"'h100 : 30'"'"'h0);/' \
 	  rtl/framer/framer.sv > $(TB_PLANTED_FRAMER)
 	! cmp -s rtl/framer/framer.sv $(TB_PLANTED_FRAMER)
 	$(MAKE) tb-top TB_BUILD=$(TB_PLANTED) \
