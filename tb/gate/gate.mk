@@ -22,13 +22,19 @@ $(GATE_BUILD)/das_top_netlist.v: $(GATE_BUILD)/das_top.json
 
 gate-netlist: $(GATE_BUILD)/das_top_netlist.v
 
-# The installed ECP5 library has no MULT18X18D model, so tb/gate carries one. The generic
-# simcells supply the tristate buffers of the HyperRAM and QSPI data pins.
-$(GATE_BUILD)/obj/Vtb_gate: $(GATE_BUILD)/das_top_netlist.v $(SIM_PRIMITIVES) tb/gate/tb_gate.sv tb/gate/MULT18X18D.v
+# The installed ECP5 library has no MULT18X18D model and only the ports of DP16KD, so tb/gate
+# carries both, and the library is compiled from a copy without its DP16KD. The generic simcells
+# supply the tristate buffers of the HyperRAM and QSPI data pins.
+$(GATE_BUILD)/cells_sim.v: tools/drop_module.py
+	mkdir -p $(@D)
+	$(PYTHON) tools/drop_module.py $$(yosys-config --datdir)/ecp5/cells_sim.v DP16KD --out $@
+
+$(GATE_BUILD)/obj/Vtb_gate: $(GATE_BUILD)/das_top_netlist.v $(GATE_BUILD)/cells_sim.v $(SIM_PRIMITIVES) tb/gate/tb_gate.sv \
+  tb/gate/MULT18X18D.v tb/gate/DP16KD.v
 	datdir=$$(yosys-config --datdir) && cells=$$datdir/ecp5 && test -f $$cells/cells_sim.v && \
 	$(VERILATOR) --binary --timing -j $(GATE_JOBS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-	  --top-module tb_gate +define+NETLIST -Mdir $(@D) -CFLAGS "-O1" -I$$cells $$cells/cells_sim.v $$datdir/simcells.v tb/gate/MULT18X18D.v \
-	  $(SIM_PRIMITIVES) $< tb/gate/tb_gate.sv > $(GATE_BUILD)/verilator.log 2>&1 \
+	  --top-module tb_gate +define+NETLIST -Mdir $(@D) -CFLAGS "-O1" -I$$cells $(GATE_BUILD)/cells_sim.v $$datdir/simcells.v \
+	  tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(SIM_PRIMITIVES) $< tb/gate/tb_gate.sv > $(GATE_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(GATE_BUILD)/verilator.log; exit 1; }
 
 gate-smoke: $(GATE_BUILD)/obj/Vtb_gate ## link frames on all four ports from the synthesized netlist

@@ -30,9 +30,12 @@ $(OOC_BUILD)/reassembly.json: $(REASM_RTL) $(GENERATED)
 	$(YOSYS) -l $(@D)/reassembly.yosys.log -p "read_slang --top reassembly $(REASM_RTL); \
 	  synth_ecp5 -top reassembly -json $@; tee -o $(@D)/reassembly.stat.txt stat" > /dev/null
 
-$(OOC_BUILD)/framer.json: $(FRAMER_RTL)
+# framer.mk is read after this file, so the framer's sources are named here
+OOC_FRAMER_RTL := rtl/das_pkg.sv rtl/framer/framer.sv
+
+$(OOC_BUILD)/framer.json: $(OOC_FRAMER_RTL)
 	mkdir -p $(@D)
-	$(YOSYS) -l $(@D)/framer.yosys.log -p "read_slang --top framer $(FRAMER_RTL); \
+	$(YOSYS) -l $(@D)/framer.yosys.log -p "read_slang --top framer $(OOC_FRAMER_RTL); \
 	  synth_ecp5 -top framer -json $@; tee -o $(@D)/framer.stat.txt stat" > /dev/null
 
 $(OOC_BUILD)/%.seed1.log $(OOC_BUILD)/%.seed2.log $(OOC_BUILD)/%.seed3.log &: $(OOC_BUILD)/%.json

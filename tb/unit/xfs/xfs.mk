@@ -10,7 +10,8 @@ XFS_SEEDS ?= 1 2 3
 XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-MULTIDRIVEN \
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
-.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep xfs-tables check-xfs-tables ooc-xfs
+.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep xfs-tables check-xfs-tables ooc-xfs \
+  test-xfs-gate
 
 xfs-tables: ## regenerate the beat table of the streaming transform
 	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
@@ -80,3 +81,29 @@ ooc-xfs: $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) ## streaming transfor
 	  || { echo "ooc-xfs: seed $$s did not finish routing"; exit 1; }; \
 	  grep "Max frequency for clock" $(XFS_OOC)/seed$$s.log | tail -1; done
 	! grep -h "Max frequency for clock" $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) | grep -q FAIL
+
+# The synthesized netlist of the unit against the same testbench, with yosys' ECP5 cell models, so
+# that the hand-built carry cells are checked as the device will run them. The installed library
+# has no MULT18X18D model and only the ports of DP16KD, so both come from tb/gate, and the library
+# is compiled from a copy without its DP16KD.
+$(XFS_BUILD)/gate/band_xform_stream.v: $(XFS_OOC)/band_xform_stream.json
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "read_json $<; write_verilog -noattr $@.part"
+	mv $@.part $@
+
+$(XFS_BUILD)/gate/cells_sim.v: tools/drop_module.py
+	mkdir -p $(@D)
+	$(PYTHON) tools/drop_module.py $$(yosys-config --datdir)/ecp5/cells_sim.v DP16KD --out $@
+
+$(XFS_BUILD)/gate/obj/Vband_xform_stream: $(XFS_BUILD)/gate/band_xform_stream.v $(XFS_BUILD)/gate/cells_sim.v \
+  tb/unit/xfs/xfs_tb.cpp tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(MODEL_LIB) tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	cells=$$(yosys-config --datdir)/ecp5 && test -f $$cells/cells_sim.v && \
+	$(VERILATOR) --cc --exe --build -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module band_xform_stream \
+	  -Mdir $(@D) -CFLAGS "-O1 -std=c++17 -I$(abspath model/include)" -LDFLAGS "$(abspath $(MODEL_LIB))" \
+	  -I$$cells $(XFS_BUILD)/gate/cells_sim.v tb/gate/MULT18X18D.v tb/gate/DP16KD.v $< $(abspath tb/unit/xfs/xfs_tb.cpp) \
+	  > $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
+
+test-xfs-gate: $(XFS_BUILD)/gate/obj/Vband_xform_stream ## the unit's synthesized netlist against the model, outside CI
+	timeout 3600 $< --band 0 --seed 5 --blocks 2 --reset-block 0
+	timeout 3600 $< --band 1 --seed 6 --blocks 2 --tc 0 --reshuffle --reset-block 100
