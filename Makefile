@@ -23,7 +23,7 @@ RTL_SOURCES := $(shell cat rtl/sources.f)
 SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
-.PHONY: FORCE all ci fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release \
+.PHONY: FORCE all ci fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
         check-lpf check-generated mutate mutants-draw units help
 
 all: synth
@@ -87,13 +87,25 @@ $(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
 	  --placer static --router router2 --seed $* --textcfg $@.part --report $(@D)/report.json \
-	  --detailed-timing-report --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log
+	  --detailed-timing-report --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --log $(@D)/nextpnr.log
 	mv $@.part $@
 	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
 
 pnr: $(BUILD)/pnr/seed$(SEED)/das_top.config ## place and route on the committed seed
 
 pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/das_top.config) ## four seeds, run with -j4
+
+# The same placement without routing, written out so that the picture can name the units. The
+# placer is deterministic for one seed and netlist, so this is the placement of make pnr.
+$(BUILD)/pnr/placed$(SEED)/placed.json: $(BUILD)/pnr/inputs.sha
+	mkdir -p $(@D)
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
+	  --placer static --seed $(SEED) --no-route --write $@.part --report $(@D)/report.json \
+	  --log $(@D)/nextpnr.log > /dev/null
+	mv $@.part $@
+
+floorplan: $(BUILD)/pnr/placed$(SEED)/placed.json ## picture of the placement by unit, runs/pnr-floorplan.png
+	$(PYTHON) tools/floorplan_png.py $< runs/pnr-floorplan.png 4
 
 $(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
 	$(ECPPACK) --compress $< --bit $@

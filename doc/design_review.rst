@@ -200,9 +200,10 @@ plan sequences and channel orders.
      - Both blocks of a frame take the plan of the even block.
      - ``make test-xfs`` (plan changes at frame starts with T_C of 0, 37 and 45)
    * - 22
-     - The unit takes 36 EBRs and about 22,000 logic cells per band against the plan's 4 EBRs and
-       4,500 LUTs.
+     - The unit takes 43 EBRs and 18,636 logic cells per band against the plan's 4 EBRs and
+       4,500 LUTs, and the image with both units does not route.
      - medium
-     - None. The budget cannot hold the edge filter alone (5,300 cells). The figures are in the
-       README's known issues.
+     - Partly. The fold, the list, the engine, the edge filter and the output queue were cut
+       from 23,818 cells (``runs/pnr-full-3.md``). The budget cannot hold the edge filter alone
+       (4,100 cells). The figures are in the README's known issues.
      - ``runs/ooc-xfs.md``

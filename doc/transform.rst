@@ -138,6 +138,15 @@ therefore be read from ``S + T_READY`` (31), and a lane queue holds at most 12
 edges. The filter checks at elaboration that its latency is the one the front
 was timed for.
 
+The filter folds the 15 taps into sums and differences and weights them with
+the fixed coefficients ``EL`` and ``EO`` as sums of signed digits, without
+multipliers. A pair of digits that occurs more than once in one constant sum
+(same inputs, same distance, same relative sign) is added once and shared, and
+the real and imaginary parts of every adder run in one carry chain, split by a
+bit that passes no carry. The root registers load P, Q and O with their
+synchronous set and reset, so that an edge has O = 0, a one-channel sub-band has
+P = 0 and the rounding bias in Q, and the last stage is one adder for every kind.
+
 Order and loading
 ~~~~~~~~~~~~~~~~~
 
@@ -188,7 +197,13 @@ either. For ``k = 16`` row A is the sum of trees 0 and 2 and row B of trees 1 an
 3, row A feeds slots 0 and 2 and row B slots 1 and 3, and the real and imaginary
 parts of a complex constant are added before rounding. A trivial product goes
 through its multiplier with the constant ``-2^17``, and its sign or rotation is
-folded into the sum codes.
+folded into the sum codes. For ``k = 16`` the leaves that carry ``±j`` fill the
+upper half of their tree, so the engine swaps the real and imaginary parts of
+that half sum rather than of each leaf, which the generator checks.
+The tree fields are read from LUTs in the beat cycle. The slot and sum fields
+are read two and seven cycles later from ROMs in block RAM (7 EBRs), behind
+the registers that follow the lookups. The adders are as wide as the
+generator's range check allows (22 bits for a tree and an accumulator).
 Every ``k`` fits the table in ``ceil(M_k/4)`` beats, except 16, which takes 8.
 Over the 19,237 partitions of at most 32 channels into at most 8 sub-bands the
 engine needs at most 16 beats per block, which the generator checks, so the
@@ -229,13 +244,14 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 23,818 logic cells (TRELLIS_COMB), 16,225 flip-flops, 36
-EBRs, 400 LUT RAM cells and 8 multipliers (``runs/ooc-xfs.md``). The edge
-filter takes 5,329 cells, the engine 6,471 and the output queue 3,295. Each part
-meets 160 MHz out of context, but the whole unit (``make ooc-xfs``) reaches only
-121 to 122 MHz. Its worst path is the fold written into the staging store in
-the cycle its values arrive, which saves the cycle that the delivery margin
-needs.
+One unit packs into 18,636 logic cells (TRELLIS_COMB), 14,106 flip-flops, 43
+EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
+at ``f85fa17`` (``runs/ooc-xfs.md``). Alone, the edge filter takes 4,143 cells,
+the engine 5,592 and the output queue 3,002, and each meets 160 MHz out of
+context. The whole unit (``make ooc-xfs``) reaches 124 to 150 MHz. Its worst
+paths are the engine's start, the fold written into the staging store in the
+cycle its values arrive (kept combinational for the delivery margin) and, on
+one seed, the size lookup of the fold masks.
 
 Verification
 ~~~~~~~~~~~~
@@ -248,4 +264,9 @@ of the lane rule, and runs the whole unit against ``condition`` and
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
 every value arrives between ``16m + 31`` and ``16m + T_V - 1``.
-``make test-xfs-sweep`` repeats the whole unit over 201 seeds.
+``make test-xfs-sweep`` repeats the whole unit over 201 seeds, and
+``make test-xfs-gate`` runs two short cases of the same testbench on the unit's
+synthesized netlist, with yosys' ECP5 cell models and the project's own
+``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are
+checked as the device computes them. The ``DP16KD`` model follows the way
+yosys uses the block, and it stops on any configuration it does not cover.

@@ -19,7 +19,8 @@ taps per cycle and uses ten multipliers. The figures below are for that version.
 |---|---|---|---|---|---|---|---|
 | reassembly (B = 8) | 168.98 MHz | 167.48 MHz | 163.96 MHz | 2,022 | 2,912 | 13 | 10 |
 | reassembly (B = 6) | 168.58 MHz | 170.21 MHz | 166.39 MHz | 1,880 | 2,703 | 11 | 8 |
-| framer | 208.16 MHz | 182.88 MHz | 185.53 MHz | 1,507 | 1,223 | 0 | 0 |
+| framer, slot values in LUT RAM (`f85fa17`) | 188.29 MHz | 179.76 MHz | 189.47 MHz | 793 | 391 | 0 | 0 |
+| framer, slot values in flip-flops (before) | 208.16 MHz | 182.88 MHz | 185.53 MHz | 1,507 | 1,223 | 0 | 0 |
 
 The B = 6 row is the same RTL built against tables that `gen/coefgen.py --optimize --span 6`
 wrote into `build/reasm/b6/`, synthesized with `read_slang -G COEF_DIR=...` and placed with the
@@ -37,6 +38,12 @@ not placed next to the multiplier, so routing takes another 2.5 ns (seed 3):
     Info:    routing  1.56  1.95 Net coef_for_im[56] (55,33) -> (35,34)
     Info:      logic  3.07  5.02 Source product_im[3]_TRELLIS_FF_Q_DI_MULT18X18D_P9.P29
     Info:    routing  1.08  6.10 Net product_im[3]_TRELLIS_FF_Q_DI[29] (35,34) -> (34,35)
+
+The framer now keeps its slot values in 16 LUT RAM cells, two buffers per slot with a send
+pointer each, and builds every link word from a two-slot window, which took it from 1,507 to
+793 LUT cells and from 1,223 to 391 flip-flops. The reassembly unit, rerun on unchanged RTL and
+tables at `f85fa17`, gave 166.72, 169.58 and 167.45 MHz. The rest of this section is about the
+flip-flop version.
 
 The framer's worst paths start at the latched message and end at the output word (seed 1,
 4.80 ns) or the CRC register (seed 2, 5.47 ns), with most of the delay in routing. Its figures

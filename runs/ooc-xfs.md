@@ -18,6 +18,11 @@ LUTs. `make ooc-xfs` runs the whole unit this way.
 | front with the latency-5 filter | 7,232 | 5,032 | 36 | 64 | 0 | 176.30 | 181.82 | 185.25 |
 | output queue, latency 6 (first) | 3,900 | 1,865 | 0 | 312 | 0 | 164.91 | 173.43 | 168.49 |
 | output queue, latency 3 (used) | 3,295 | 1,640 | 0 | 152 | 0 | 186.08 | 191.17 | 182.15 |
+| engine, tables in block RAM (`608e21d`) | 5,592 | 6,465 | 7 | 0 | 8 | 177.27 | 181.46 | 172.03 |
+| engine, the same in logic (not used) | 6,194 | 6,531 | 0 | 0 | 8 | 167.84 | 165.78 | 166.53 |
+| engine of `d4825a2`, same nextpnr run | 6,426 | 6,614 | 0 | 0 | 8 | 159.18 | 156.30 | 156.05 |
+| edge filter, shared digit pairs (`5d2db8f`) | 4,143 | 2,554 | 0 | 0 | 0 | 171.35 | 171.23 | 176.27 |
+| output queue without input register (`208a058`) | 3,002 | 839 | 0 | 150 | 0 | 199.60 | 184.67 | 192.53 |
 
 Frequencies are routed Fmax in MHz against 160 MHz. The first edge filter missed because the
 fold registers fed two chained adders in one stage of its constant sums through 3 to 4 ns of
@@ -42,6 +47,8 @@ cycles (`doc/transform.rst`, Delivery).
 | fold masks registered, size check a lookup (`234208d`) | 23,818 | 16,225 | 36 | 111.76 | 109.89 | 111.23 | the sub-band order: 64 key comparisons and a count in one cycle |
 | order over three registered steps (`5cbc071`) | | | | 124.02 | 121.91 | 118.95 | the scatter of each sub-band's list entry to its rank, an 8:1 choice per list word with the entry's arithmetic in front |
 | list words gathered from registered rank matches (`d4825a2`) | | | | not finished | 121.95 | 120.74 | the fold into the staging store: interior read value, lane choice, fold adder and the LUT RAM write data, 8.2 ns |
+| fold through one gated chain per pair, list by block parity (`e90ed7e`) | 20,994 | 15,816 | 36 | 150.49 | 145.07 | 137.31 | the engine's start: start flag, beat address and tree-table lookup into the leaf enables |
+| smaller engine, edge filter and output queue (`f85fa17`) | 18,636 | 14,106 | 43 | 136.48 | 124.55 | 150.33 | seed 1: the sub-band size through a comparison carry chain into the fold masks; seed 2: the fold, 8.0 ns; seed 3: the engine's start |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
