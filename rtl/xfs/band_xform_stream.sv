@@ -470,13 +470,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [7:0] engine_mask_s, engine_mask_d;
   fold_t engine_fold;
 
-  function automatic logic used_s(logic [4:0] k, int f);
-    return k == 5'd16 || f <= int'(k) / 2;
+  // masks by size, as tables so that the size drives a lookup rather than comparisons
+  typedef logic [31:0][7:0] mask_table_t;
+
+  function automatic mask_table_t mask_table(bit differences);
+    for (int k = 0; k < 32; k++)
+      for (int f = 0; f < 8; f++)
+        mask_table[k][f] = k == 16 || (differences ? f >= 1 && f <= (k - 1) / 2 : f <= k / 2);
   endfunction
 
-  function automatic logic used_d(logic [4:0] k, int f);
-    return k == 5'd16 || (f >= 1 && f <= (int'(k) - 1) / 2);
-  endfunction
+  localparam mask_table_t MASK_S = mask_table(1'b0);
+  localparam mask_table_t MASK_D = mask_table(1'b1);
 
   for (genvar f = 0; f < 8; f++) begin : stage
     cplx19_t read_s, read_d;
@@ -549,10 +553,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_context <= issue_context;
     engine_block <= issue_block;
     engine_address <= issue_address;
-    for (int f = 0; f < 8; f++) begin
-      engine_mask_s[f] <= used_s(issue_k, f);
-      engine_mask_d[f] <= used_d(issue_k, f);
-    end
+    engine_mask_s <= MASK_S[issue_k];
+    engine_mask_d <= MASK_D[issue_k];
   end
 
   // the staging store is read in the start cycle, and the engine keeps its own copy
