@@ -244,14 +244,13 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 18,636 logic cells (TRELLIS_COMB), 14,106 flip-flops, 43
+One unit packs into 18,429 logic cells (TRELLIS_COMB), 14,106 flip-flops, 43
 EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
-at ``f85fa17`` (``runs/ooc-xfs.md``). Alone, the edge filter takes 4,143 cells,
+at ``b01c4df`` (``runs/ooc-xfs.md``). Alone, the edge filter takes 4,143 cells,
 the engine 5,592 and the output queue 3,002, and each meets 160 MHz out of
-context. The whole unit (``make ooc-xfs``) reaches 124 to 150 MHz. Its worst
-paths are the engine's start, the fold written into the staging store in the
-cycle its values arrive (kept combinational for the delivery margin) and, on
-one seed, the size lookup of the fold masks.
+context. The whole unit (``make ooc-xfs``) reaches 140.6 to 145.6 MHz. Its
+worst path is the fold written into the staging store in the cycle its values
+arrive, which is kept combinational for the delivery margin.
 
 Verification
 ~~~~~~~~~~~~

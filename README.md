@@ -45,7 +45,7 @@ verdict per check and closes with `N passed, N failed`.
 | `make ci` | the CI checks above |
 | `make test-short`, `make test-long` | top-level testbench, short (CI) and long form |
 | `make test-chan`, `test-xfs`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
-| `make test-xfs-sweep`, `make ooc-xfs` | transform unit over 201 seeds, and alone out of context at 160 MHz |
+| `make test-xfs-sweep`, `make ooc-xfs`, `make test-xfs-gate` | transform unit over 201 seeds, alone out of context at 160 MHz, and its synthesized netlist against the model |
 | `make model-test` | tests of the bit-exact model |
 | `make analysis` | rejection, ripple and delay of every case through the bit-exact model |
 | `make model` | Murphi models (needs the rumur package) |
@@ -53,13 +53,15 @@ verdict per check and closes with `N passed, N failed`.
 | `make pnr` | full place and route on the committed seed (1) |
 | `make -j4 pnr-seeds` | place and route on seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of the committed seed |
+| `make floorplan` | placement of the committed seed without routing, drawn by unit into `runs/pnr-floorplan.png` |
 | `make four-state`, `make gate-smoke`, `make coverage` | release checks outside CI |
 
 ## Status
 
 Figures come from the runs named with them. The transform unit is the third design
-(`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on; the CI and fit figures are from a
-clean clone of `d4825a2`, the last commit that changed RTL.
+(`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on, cut for area from `e90ed7e` to
+`b01c4df`. The full-size place-and-route figures are from `f85fa17`; the fit and CI figures are
+from a clean clone of `b01c4df`, the last commit that changed RTL.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -67,42 +69,42 @@ clean clone of `d4825a2`, the last commit that changed RTL.
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.47 dB, ripple 0.060 dB, delay 545.000 samples for every sub-band (`make analysis`, `runs/model-analysis.md`) |
 | synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
-| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 13 passed, 0 failed (`make test-long`, on `234208d`), every link frame of every port equal to the model, latency identical for every sub-band |
+| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 13 passed, 0 failed (`make test-long`, on `f85fa17`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`, on `608e21d`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `f85fa17`), outside CI |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 1,849 plan pairs (`runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 164.0 to 169.0, framer 182.9 to 208.2, capture word clock 179 to 194; transform parts 172 to 202 but the whole unit 120.7 to 122.0 (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
-| fit in the device | met | 71,334 of 83,640 logic cells (85.3 %), 58,269 flip-flops, 148 of 156 multipliers, 152 of 208 EBRs (`make fit` in CI on `d4825a2`) |
-| full-size place and route | missed | placement legal on every seed, routing does not converge: router1 220,672 overused wires after 52 minutes, router2 82,000 to 98,000 after 3 to 5 iterations on four seeds (`234208d`); placement estimate of the core clock 44 to 53 MHz; no routed Fmax, hold or bitstream (`runs/pnr-full-2.md`) |
+| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform parts 171 to 200 but the whole unit 140.6 to 145.6 on `b01c4df` (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
+| fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
+| full-size place and route | missed | placement legal on all four seeds, routing does not converge: router2 bottoms out at 53,712 to 69,856 overused wires on the four seeds and then rises again (`runs/pnr-full-3.md`); placement estimate of the core clock 51 to 54 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | not rerun | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the run with the third unit elaborated but its Icarus compile had not finished when the session landed (known issue 9) |
+| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the current RTL had run 60 minutes without finishing when the session landed (known issue 9) |
 | line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
-| netlist smoke run | not rerun | passed with the compact transform unit only (known issue 9) |
-| CI | passes | `.ci/run` on a clean clone of `d4825a2` with an empty HOME: 18 passed, 0 failed, 17 min 50 s on a loaded machine |
+| netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
+| CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |
 
 ## Known issues
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The full-size image does not route.** Its placement is legal on every seed, but at 87 %
-   of the logic cells neither router converges (`runs/pnr-full-2.md`): router2 stays between
-   82,000 and 98,000 overused wires after its first iterations. The placement estimate of the
-   core clock is 44 to 53 MHz against 120, and the transform unit alone is below 160 MHz out of
-   context (item 2). There is therefore no routed Fmax, no hold result, no routed skew of the
-   clock crossings, no QSPI budget from routed delays and no bitstream. The image needs fewer
-   cells, above all in the two transform units (item 3), before a routed run is worth its hour.
-2. **The transform unit misses 160 MHz out of context** as a whole (121.95 and 120.74 MHz on
-   seeds 2 and 3 of `d4825a2`, seed 1 unfinished), although every part meets it alone
-   (`runs/ooc-xfs.md`). Each whole-unit run found a path through a part's port that the part's
-   own run did not time (loader addresses, the engine's start logic, the set into the output
-   queue, the sub-band order, the list scatter), and each was registered in turn. The worst
-   path left is the fold written into the staging store in its arrival cycle, which was made
-   combinational to save a cycle of the one-cycle delivery margin (item 4).
-3. **The transform unit is far over its plan budget**: 23,818 logic cells, 16,225 flip-flops and
-   36 EBRs per band against 4,500 LUTs and 4 EBRs. The edge filter alone takes 5,329 cells, the
-   engine 6,471, the output queue 3,295. With the image at 85 % of the logic cells, the units
-   not built yet (about 9,500 LUTs in the plan) would not fit beside it.
+1. **The full-size image does not route.** Three attempts at 87 %, 80 % and 71 % of the logic
+   cells placed legally on every seed, but router2 bottoms out after four or five iterations, at
+   53,712 to 69,856 overused wires of about 1.4 million on the final netlist, and then rises
+   again (`runs/pnr-full-3.md`,
+   `runs/pnr-full-2.md`). The overuse is spread over the whole die, half of it in the two
+   transform units (item 3). The placement estimate of the core clock is 51 to 54 MHz against
+   120. There is therefore no routed Fmax, no hold result, no routed skew of the clock
+   crossings, no QSPI budget from routed delays and no bitstream. The heap placer found no legal
+   site for the engine's leaf flip-flops on the two smaller netlists.
+2. **The transform unit misses 160 MHz out of context** as a whole (145.58, 143.25 and 140.57 MHz on seeds 1 to 3 of `b01c4df`), although every
+   part meets it alone (`runs/ooc-xfs.md`). The worst path on every seed is the fold written
+   into the staging store in its arrival cycle, mostly routing, which was made combinational to
+   save a cycle of the one-cycle delivery margin (item 4).
+3. **The transform unit is far over its plan budget**: 18,636 logic cells, 14,106 flip-flops and
+   43 EBRs per band against 4,500 LUTs and 4 EBRs, down from 23,818 cells and 36 EBRs. The edge
+   filter alone takes 4,143 cells, the engine 5,592 (and 7 EBRs for its tables), the output queue
+   3,002.
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
    cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
@@ -110,7 +112,8 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    engine that would restore 48 met timing but costs 4,700 cells.
 5. **Other budgets missed**: reassembly 13 EBRs against 10 (the table layout of the generator),
    10 multipliers per reassembly unit because B = 8, capture 977 LUTs against 600. The image holds
-   148 of 156 multipliers and 152 of 208 EBRs without the band monitor and the snapshot unit.
+   148 of 156 multipliers and 166 of 208 EBRs without the band monitor and the snapshot unit,
+   whose plan needs 18 EBRs and 8 multipliers, so the band monitor's squarers must go into LUTs.
 6. **Not built**: the allocator with hitless plan switches, the band monitor, the snapshot
    capture and HyperRAM controller (its pins are held idle), the per-sub-band gain and power
    limiter. A plan is taken by a commit through the host bus, which is not hitless.
@@ -120,21 +123,22 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    `doc/protocol.rst`, and the protocol scenarios in `tests/cases/protocol/` are not replayed.
 8. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
-9. **The netlist smoke run and the four-state run were not repeated** with the third transform
-   unit. The four-state netlist elaborates, but its Icarus compile did not finish before the
-   session landed. With the compact unit the netlist smoke run checked only frame sync and
-   numbering on the four ports with its own stimulus, and its planted variant was not seen
-   failing.
+9. **Four-state and netlist smoke runs**: the four-state run was not completed with the third
+   transform unit, because its Icarus compile of the elaborated RTL takes more than an hour. The
+   netlist smoke run passes, but it checks only frame sync and numbering on the four ports with
+   its own stimulus, so the data path of the netlist is checked only in the transform unit
+   (`make test-xfs-gate`).
 10. **The coverage target was not rerun** with the third transform unit. Before it, lines reached
     92.0 % but the target failed, because the coverage build of the long scenarios failed a
     forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of 2,083 ps) that
     the normal build passes; the cause was not found.
 11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
     four-state run goes through a yosys-written netlist of the RTL.
-12. **Hand-placed carry cells**: the engine and the output queue instantiate CCU2C cells, with a
-    black-box declaration in `rtl/xfs/xfs_engine.sv` because the ECP5 black-box library has none.
-    Their LUT functions were checked on gate-level netlists against the yosys cell models in
-    runs outside the repository; no committed target repeats that check.
+12. **Hand-placed carry cells**: the engine, the output queue, the fold and the edge filter
+    instantiate CCU2C cells, with a black-box declaration in `rtl/xfs/xfs_engine.sv` because the
+    ECP5 black-box library has none, so `rtl/xfc/` cannot be read without that file. Their LUT
+    functions are checked on the synthesized transform unit by `make test-xfs-gate`, which is
+    outside CI.
 13. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
     model gives global clock nets zero delay, so even a clean routed log would not prove hold
     on the global clocks.
@@ -150,3 +154,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     unit's own test only.
 18. **The output queue depth of the transform unit** (16 sets per lane) was sized by tests and
     a lane model, not derived; at most 15 were seen in use.
+19. **The block RAM model of the netlist runs** (`tb/gate/DP16KD.v`) follows the way yosys uses
+    DP16KD (low half of a 36-bit word on port A, the INITVAL layout, a synchronous reset whether
+    or not CE is high), which could not be checked against the device. It stops on every
+    configuration it does not cover.
+20. **Two new timing assumptions are checked in simulation only.** The transform unit keeps the
+    sub-band list of a block in a slot by block parity, which relies on blocks starting at
+    least 16 cycles apart (a run-time check under Verilator). The framer reads each link word a
+    cycle ahead from a table of the grid cycle, which relies on the frame timer restarting the
+    grid only at cycle 0.

@@ -49,11 +49,14 @@ cycles (`doc/transform.rst`, Delivery).
 | list words gathered from registered rank matches (`d4825a2`) | | | | not finished | 121.95 | 120.74 | the fold into the staging store: interior read value, lane choice, fold adder and the LUT RAM write data, 8.2 ns |
 | fold through one gated chain per pair, list by block parity (`e90ed7e`) | 20,994 | 15,816 | 36 | 150.49 | 145.07 | 137.31 | the engine's start: start flag, beat address and tree-table lookup into the leaf enables |
 | smaller engine, edge filter and output queue (`f85fa17`) | 18,636 | 14,106 | 43 | 136.48 | 124.55 | 150.33 | seed 1: the sub-band size through a comparison carry chain into the fold masks; seed 2: the fold, 8.0 ns; seed 3: the engine's start |
+| fold masks from a size table (`b01c4df`) | 18,429 | 14,106 | 43 | 145.58 | 143.25 | 140.57 | the fold into the staging store on every seed, 6.9 to 7.1 ns |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
-The unit still misses 160 MHz, at 121 to 122 MHz on the final RTL. Its worst path, 8.2 ns,
-is the fold written into the staging store in the cycle its values arrive. That write was made
+The area cuts from `e90ed7e` on also shortened the paths, because the fold lost its choice of
+sums and the unit spreads less. The unit still misses 160 MHz, at 140.6 to 145.6 MHz on
+`b01c4df`. Its worst path on every seed is the fold written into the staging store in the cycle
+its values arrive: the interior value leaves its register, passes the edge choice and one carry
+chain, and is written into the LUT RAM (6.9 to 7.1 ns, most of it routing). That write is
 combinational to save the cycle that the delivery margin to T_V needs (`runs/xfs-schedule.md`),
-so registering it again needs that cycle back from somewhere else first. Seed 1 of the last run
-had not finished routing when this record was written.
+so registering it needs that cycle back from somewhere else first.
