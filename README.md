@@ -72,14 +72,14 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 13 passed, 0 failed (`make test-long`, on `f85fa17`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
 | unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`, on `608e21d`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `f85fa17`), outside CI |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `b01c4df`), outside CI |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 1,849 plan pairs (`runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform parts 171 to 200 but the whole unit 140.6 to 145.6 on `b01c4df` (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
 | fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
-| full-size place and route | missed | placement legal on all four seeds, routing does not converge: router2 bottoms out at 53,712 to 69,856 overused wires on the four seeds and then rises again (`runs/pnr-full-3.md`); placement estimate of the core clock 51 to 54 MHz; no routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds, routing does not converge: router2 bottoms out at 53,712 to 69,856 overused wires on the four seeds and then rises again, and with `--router2-alt-weights` falls slowly to 48,573 (`runs/pnr-full-3.md`); placement estimate of the core clock 51 to 54 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the current RTL had run 60 minutes without finishing when the session landed (known issue 9) |
+| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` had run 110 minutes without finishing when the session landed (known issue 9) |
 | line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
 | CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |
@@ -91,7 +91,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 1. **The full-size image does not route.** Three attempts at 87 %, 80 % and 71 % of the logic
    cells placed legally on every seed, but router2 bottoms out after four or five iterations, at
    53,712 to 69,856 overused wires of about 1.4 million on the final netlist, and then rises
-   again (`runs/pnr-full-3.md`,
+   again; with `--router2-alt-weights` it falls slowly to 48,573 and holds (`runs/pnr-full-3.md`,
    `runs/pnr-full-2.md`). The overuse is spread over the whole die, half of it in the two
    transform units (item 3). The placement estimate of the core clock is 51 to 54 MHz against
    120. There is therefore no routed Fmax, no hold result, no routed skew of the clock
@@ -124,7 +124,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 8. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
 9. **Four-state and netlist smoke runs**: the four-state run was not completed with the third
-   transform unit, because its Icarus compile of the elaborated RTL takes more than an hour. The
+   transform unit, because its Icarus compile of the elaborated RTL did not finish in 110 minutes. The
    netlist smoke run passes, but it checks only frame sync and numbering on the four ports with
    its own stimulus, so the data path of the netlist is checked only in the transform unit
    (`make test-xfs-gate`).

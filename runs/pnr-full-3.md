@@ -36,17 +36,23 @@ throughout, and 938 LUT RAM write cells at `f85fa17`. The part figures are in
 | `d4825a2` (87 %) | 1 | 55.8 MHz | 141,525, 110,342, 97,951, 98,156 |
 | `e90ed7e` (80 %) | 1 | 47.4 MHz | 121,790, 91,015, 76,989, 72,907, 74,315, 78,055 |
 | `e90ed7e` (80 %) | 2 | 50.4 MHz | 127,782, 100,390, 92,244 |
-| `f85fa17` (71 %) | 1 | 53.6 MHz | 112,534, 82,247, 71,668, 69,856, 71,409 |
-| `f85fa17` (71 %) | 2 | 51.4 MHz | 104,890, 74,865, 61,495, 56,739, 57,043, 59,161, 63,109 |
-| `f85fa17` (71 %) | 3 | 51.8 MHz | 105,877, 72,548, 59,787, 54,445, 53,712, 55,913 |
-| `f85fa17` (71 %) | 4 | 53.1 MHz | 106,145, 73,802, 60,070, 54,973, 54,124, 55,297, 57,428 |
+| `f85fa17` (71 %) | 1 | 53.6 MHz | 112,534, 82,247, 71,668, 69,856, 71,409 (stopped) |
+| `f85fa17` (71 %) | 2 | 51.4 MHz | 104,890, 74,865, 61,495, 56,739, 57,043, 59,161, 63,109 (stopped) |
+| `f85fa17` (71 %) | 3 | 51.8 MHz | 105,877, 72,548, 59,787, 54,445, 53,712, 55,913, 59,763 (stopped) |
+| `f85fa17` (71 %) | 4 | 53.1 MHz | 106,145, 73,802, 60,070, 54,973, 54,124, 55,297, 57,428, 61,495 (stopped) |
+| `f85fa17` (71 %), `--router2-alt-weights` | 4 | 53.1 MHz | 65,161, 60,427, 57,249, 55,277, 53,962, 52,992, 51,259, 50,932, 50,281, 48,768, 48,573, 48,735 (stopped at landing) |
+| `f85fa17` (71 %), `--router2-alt-weights` | 3 | 51.8 MHz | 65,092, 59,822, 56,709, 54,319, 53,504 (stopped at landing) |
 
 Each cut lowered the overuse, but router2 still bottoms out after four or five iterations, at
 53,712 to 69,856 overused wires of about 1.4 million at 71 %, and then rises again. It bottomed
-out at about 73,000 at 80 % and 98,000 at 87 %. Two runs of the final netlist tried the other
-settings that nextpnr offers: router1 on seed 1 still had 237,575 of its 284,959 arcs to route after
-12 minutes, with about a fifth of its routes ripping others up, and router2 with `--router2-alt-weights` on seed 4 started lower (65,161)
-but reached 57,249 at iteration 3, no better than the default weights.
+out at about 73,000 at 80 % and 98,000 at 87 %. The default seeds were stopped once
+their overuse had risen for two or three iterations. Three runs of the final netlist tried the
+other settings that nextpnr offers. Router1 on seed 1 still had 198,161 of its 284,959 arcs to
+route after 68 minutes, with about a quarter of its routes ripping others up. Router2 with
+`--router2-alt-weights` started lower (65,161 on seed 4, 65,092 on seed 3) and kept falling
+for eleven iterations, by about 1,000 overused wires per iteration of 8 to 10 minutes, to
+48,573 on seed 4, and then held there. At that rate it would not have converged within the
+session, but it is the setting to try first with a smaller image.
 
 The heap placer was tried once on each of the two smaller netlists as a check on the placer. It
 stopped both times with no legal site for a flip-flop of the engine's leaf registers
