@@ -79,15 +79,17 @@ fit: pack ## the packed design needs no more of any resource than the device has
 	$(PYTHON) tools/check_fit.py $(BUILD)/pack/nextpnr.log
 
 # full-size place and route, one folder per seed
-$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf FORCE
+$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
 	$(content_stamp)
 
-# router2, because router1 still had 220,000 overused wires after 52 minutes on this image
+# Router2 with its alternate weights, because router1 still had 220,000 overused wires after 52
+# minutes on this image and the default weights rise again after about ten iterations.
 $(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  --placer static --router router2 --seed $* --textcfg $@.part --report $(@D)/report.json \
-	  --detailed-timing-report --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --log $(@D)/nextpnr.log
+	  --placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights --seed $* \
+	  --textcfg $@.part --report $(@D)/report.json --detailed-timing-report \
+	  --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --log $(@D)/nextpnr.log
 	mv $@.part $@
 	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
 
@@ -100,12 +102,13 @@ pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/das_top.config) ## four se
 $(BUILD)/pnr/placed$(SEED)/placed.json: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  --placer static --seed $(SEED) --no-route --write $@.part --report $(@D)/report.json \
-	  --log $(@D)/nextpnr.log > /dev/null
+	  --placer static --pre-place flow/floorplan.py --seed $(SEED) --no-route --write $@.part \
+	  --report $(@D)/report.json --log $(@D)/nextpnr.log > /dev/null
 	mv $@.part $@
 
 floorplan: $(BUILD)/pnr/placed$(SEED)/placed.json ## picture of the placement by unit, runs/pnr-floorplan.png
 	$(PYTHON) tools/floorplan_png.py $< runs/pnr-floorplan.png 4
+	$(PYTHON) tools/wire_length.py $< 3 | tee $(BUILD)/pnr/placed$(SEED)/wire_length.md
 
 $(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
 	$(ECPPACK) --compress $< --bit $@
