@@ -60,7 +60,7 @@ verdict per check and closes with `N passed, N failed`.
 
 Figures come from the runs named with them. The transform unit is the third design
 (`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on, cut for area from `e90ed7e` to
-`b01c4df`. The full-size place-and-route figures are from `f85fa17`; the fit and CI figures are
+`b01c4df`. The full-size place-and-route figures are from the `b01c4df` netlist with the floorplan and router settings of `e868725` (`runs/pnr-full-4.md`); the fit and CI figures are
 from a clean clone of `b01c4df`, the last commit that changed RTL.
 
 | Item | State | Figure and run |
@@ -77,7 +77,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform parts 171 to 200 but the whole unit 140.6 to 145.6 on `b01c4df` (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
 | fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
-| full-size place and route | missed | placement legal on all four seeds, routing does not converge: router2 bottoms out at 53,712 to 69,856 overused wires on the four seeds and then rises again, and with `--router2-alt-weights` falls slowly to 48,573 (`runs/pnr-full-3.md`); placement estimate of the core clock 51 to 54 MHz; no routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` had run 110 minutes without finishing when the session landed (known issue 9) |
 | line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
@@ -89,14 +89,16 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
 1. **The full-size image does not route.** Three attempts at 87 %, 80 % and 71 % of the logic
-   cells placed legally on every seed, but router2 bottoms out after four or five iterations, at
-   53,712 to 69,856 overused wires of about 1.4 million on the final netlist, and then rises
-   again; with `--router2-alt-weights` it falls slowly to 48,573 and holds (`runs/pnr-full-3.md`,
-   `runs/pnr-full-2.md`). The overuse is spread over the whole die, half of it in the two
-   transform units (item 3). The placement estimate of the core clock is 51 to 54 MHz against
-   120. There is therefore no routed Fmax, no hold result, no routed skew of the clock
-   crossings, no QSPI budget from routed delays and no bitstream. The heap placer found no legal
-   site for the engine's leaf flip-flops on the two smaller netlists.
+   cells placed legally on every seed, but router2 did not converge (`runs/pnr-full-3.md`,
+   `runs/pnr-full-2.md`). A fourth attempt pinned each unit's multipliers and block RAMs to its
+   own sites (`flow/floorplan.py`), which cut the placed wire length by a fifth and the lowest
+   overuse from 48,573 to 17,798 wires of about 1.4 million, but router2 still holds at 18,000 to
+   20,000 (`runs/pnr-full-4.md`). Three quarters of the remaining overuse lies over the
+   channelizers and transform units, and the transform units hold 56 % of the wire length
+   (item 3). The placement estimate of the core clock is 51 to 58 MHz against 120. There is
+   therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
+   budget from routed delays and no bitstream. The heap placer found no legal site for the
+   engine's leaf flip-flops on the two smaller netlists.
 2. **The transform unit misses 160 MHz out of context** as a whole (145.58, 143.25 and 140.57 MHz on seeds 1 to 3 of `b01c4df`), although every
    part meets it alone (`runs/ooc-xfs.md`). The worst path on every seed is the fold written
    into the staging store in its arrival cycle, mostly routing, which was made combinational to
