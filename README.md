@@ -93,9 +93,8 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    `runs/pnr-full-2.md`). A fourth attempt pinned each unit's multipliers and block RAMs to its
    own sites (`flow/floorplan.py`), which cut the placed wire length by a fifth and the lowest
    overuse from 48,573 to 17,798 wires of about 1.4 million, but router2 still holds at 18,000 to
-   20,000 (`runs/pnr-full-4.md`). Three quarters of the remaining overuse lies over the
-   channelizers and transform units, and the transform units hold 56 % of the wire length
-   (item 3). The placement estimate of the core clock is 51 to 58 MHz against 120. There is
+   20,000 (`runs/pnr-full-4.md`). Two thirds of the remaining overuse lies over the two
+   transform units, which also hold 56 % of the wire length (item 3). The placement estimate of the core clock is 51 to 58 MHz against 120. There is
    therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The heap placer found no legal site for the
    engine's leaf flip-flops on the two smaller netlists.

@@ -63,10 +63,10 @@ The default weights bottom out at iteration 10 and then rise, as before. The alt
 hold between about 18,000 and 20,000 from iteration 40 on, so `make pnr` now uses them. The
 alternate runs were still going when this record was written.
 
-A heatmap run (`--router2-heatmap`, default weights, seed 1) put 77 % of the overuse of
-iteration 10 in tiles where the cells of one band's channelizer and transform unit are the
-majority (46 % band 0, 31 % band 1), 13 % in reassembly and framer tiles, and 6 % in empty tiles.
-It was not split between the channelizer and the transform unit of a band.
+A heatmap run (`--router2-heatmap`, default weights, seed 1) was read against the placement of
+seed 1 with the floorplan. Each tile was charged to the unit that owns most of its cells. Of the
+overuse of iteration 10, 66 % lies in transform unit tiles (43 % band 0, 23 % band 1), 12 % in
+channelizer tiles, 13 % in reassembly and framer tiles and 6 % in empty tiles.
 
 ## Not done
 
