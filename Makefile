@@ -46,7 +46,7 @@ lint-slang:
 	$(YOSYS) -q -l $(BUILD)/lint/slang.log -p "read_slang -v $(ECP5_CELLS) --top das_top $(RTL_SOURCES); hierarchy -check -top das_top"
 
 # Stages are redone when the content of their inputs changes, not their dates, because the
-# checkout is laid anew each session while build/ is kept.
+# checkout can be laid anew while build/ is kept.
 define content_stamp
 	mkdir -p $(@D)
 	cat $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -54,12 +54,13 @@ define content_stamp
 	rm -f $@.new
 endef
 
-$(BUILD)/synth/inputs.sha: $(RTL_SOURCES) $(GENERATED) flow/synth.tcl rtl/sources.f FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_SOURCES) $(GENERATED) flow/synth.tcl tools/open_carry_pins.py rtl/sources.f FORCE
 	$(content_stamp)
 
 $(BUILD)/synth/das_top.json: $(BUILD)/synth/inputs.sha
 	mkdir -p $(@D)
 	SOURCES="$(RTL_SOURCES)" OUT=$(@D) $(YOSYS) -l $(@D)/yosys.log -c flow/synth.tcl > /dev/null
+	$(PYTHON) tools/open_carry_pins.py $@
 	$(PYTHON) tools/utilization.py $(@D)/stat.json > $(@D)/utilization.md
 
 synth: $(BUILD)/synth/das_top.json ## synthesize das_top with synth_ecp5
@@ -78,16 +79,24 @@ pack: $(BUILD)/synth/das_top.json check-lpf ## pack the netlist against the real
 fit: pack ## the packed design needs no more of any resource than the device has
 	$(PYTHON) tools/check_fit.py $(BUILD)/pack/nextpnr.log
 
-# full-size place and route, one folder per seed
+# full-size place and route, one folder per seed, with the placement settings in the stamp
+PNR_FLAGS := --placer static --pre-place flow/floorplan.py --no-tmdriv
+
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
-	$(content_stamp)
+	mkdir -p $(@D)
+	{ cat $(filter-out FORCE,$^); echo "$(PNR_FLAGS)"; } | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 # Router2 with its alternate weights, because router1 still had 220,000 overused wires after 52
-# minutes on this image and the default weights rise again after about ten iterations.
+# minutes on this image and the default weights rise again after about ten iterations. Placement
+# and routing are not timing-driven, because the image fails on congestion first, and the
+# timing-driven placement costs 4.5 % more wire and a third more overuse (runs/pnr-full-5.md).
+# Timing is still analysed and reported, and a failing clock still fails the target.
 $(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  --placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights --seed $* \
+	  $(PNR_FLAGS) --router router2 --router2-alt-weights --seed $* \
 	  --textcfg $@.part --report $(@D)/report.json --detailed-timing-report \
 	  --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --log $(@D)/nextpnr.log
 	mv $@.part $@
@@ -102,7 +111,7 @@ pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/das_top.config) ## four se
 $(BUILD)/pnr/placed$(SEED)/placed.json: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  --placer static --pre-place flow/floorplan.py --seed $(SEED) --no-route --write $@.part \
+	  $(PNR_FLAGS) --seed $(SEED) --no-route --write $@.part \
 	  --report $(@D)/report.json --log $(@D)/nextpnr.log > /dev/null
 	mv $@.part $@
 

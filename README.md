@@ -79,7 +79,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
 | full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` had run 110 minutes without finishing when the session landed (known issue 9) |
+| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` was stopped after 110 minutes without finishing (known issue 9) |
 | line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
 | CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |

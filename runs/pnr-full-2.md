@@ -27,7 +27,7 @@ The two transform units take 47,600 of the logic cells (`runs/ooc-xfs.md`). The 
 |---|---|---|---|---|
 | A, seed 1 | first integration of the unit | router1 | legal, SA 969 s; estimate core 62.5 MHz, ADC 0 word 96.4 MHz | stopped after 52 min at 220,672 overused wires (iteration 401,000, falling by about 50 per 1,000) |
 | C, seeds 1 to 4 | `234208d` | router2 | legal, SA 804 s (seed 1); estimates core 43.7 to 52.5 MHz, every other clock above its target | stopped after iterations 3 to 5 at 81,787 to 97,632 overused wires of about 1.6 million, 25 to 40 min of routing; seed 1 went from 89,376 to 87,308 to 89,570 |
-| D, seeds 1 to 4 | `5cbc071` | router2 | legal, SA 876 to 1,118 s; estimates core 50.6 to 54.4 MHz | 105,590 overused wires at iteration 2 (seed 4) when the session landed |
+| D, seeds 1 to 4 | `5cbc071` | router2 | legal, SA 876 to 1,118 s; estimates core 50.6 to 54.4 MHz | 105,590 overused wires at iteration 2 (seed 4) when the runs were stopped |
 
 Run A used router1, the nextpnr default for ECP5, and was stopped when it was clear that it
 would not converge: its overused wires fell from 272,848 to 220,672 in 30 minutes. The later
@@ -51,7 +51,7 @@ estimate has been pessimistic on this design before, but the transform unit alon
 
 ## Not done
 
-No run finished routing before the session had to land, so there is no routed Fmax, no hold
+No run finished routing before the runs were stopped, so there is no routed Fmax, no hold
 figure, no routed skew of the clock crossings, no QSPI budget from routed delays and no
 bitstream. The placement picture is from the placement of run C, seed 1
 (`runs/pnr-placement.png`).

@@ -51,8 +51,8 @@ other settings that nextpnr offers. Router1 on seed 1 still had 198,161 of its 2
 route after 68 minutes, with about a quarter of its routes ripping others up. Router2 with
 `--router2-alt-weights` started lower (65,161 on seed 4, 65,092 on seed 3) and kept falling
 for eleven iterations, by about 1,000 overused wires per iteration of 8 to 10 minutes, to
-48,573 on seed 4, and then held there. At that rate it would not have converged within the
-session, but it is the setting to try first with a smaller image.
+48,573 on seed 4, and then held there. At that rate it would not have converged within several
+hours, but it is the setting to try first with a smaller image.
 
 The heap placer was tried once on each of the two smaller netlists as a check on the placer. It
 stopped both times with no legal site for a flip-flop of the engine's leaf registers
