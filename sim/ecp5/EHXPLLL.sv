@@ -114,7 +114,12 @@ module EHXPLLL #(
     half = div * vco_period / 2.0;
     n = 0;
     while (generation == mine && LOCK) begin
-      #(start + n * half - $realtime);
+      // A wait that rounds to zero is skipped (the first edge of an output with no phase
+      // offset). Verilator 5.046 resumes a #0 in its inactive region and can then leave logic
+      // behind the output, such as the bridged link edge clock of the coverage build, at its
+      // old value until the next time step.
+      if (start + n * half - $realtime >= 0.0005)
+        #(start + n * half - $realtime);
       if (generation == mine) begin
         case (which)
           0: CLKOP = ~n[0];
