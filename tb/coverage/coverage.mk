@@ -1,4 +1,4 @@
-# Verilator line coverage of the RTL under the long top-level scenarios, or under the unit
+# Verilator line coverage of the RTL under the top-level scenarios of make test-long, or under the unit
 # testbenches with COVERAGE_FROM=units, reported per file against the target
 
 BUILD ?= build
@@ -12,6 +12,8 @@ COVERAGE_DATA := $(abspath $(COVERAGE_BUILD))/data
 COVERAGE_VERILATOR := COVERAGE_VERILATOR_TOOL=$(VERILATOR) $(abspath tb/coverage/verilator_coverage.sh)
 COVERAGE_IO_RTL := rtl/das_pkg.sv $(wildcard rtl/io/*.sv)
 COVERAGE_TIMEOUT ?= 7200
+# the scenarios of make test-long
+COVERAGE_CASES ?= $(sort $(wildcard tests/cases/top/short/*.scn)) $(sort $(wildcard tests/cases/top/long/*.scn))
 
 .PHONY: coverage coverage-run-top coverage-run-units
 
@@ -24,7 +26,7 @@ coverage-run-top:
 	  VERILATOR="$(COVERAGE_VERILATOR)"
 	code=0; COVERAGE_DIR=$(COVERAGE_DATA) $(COVERAGE_BUILD)/tb/top/Vtb_top --selftest $(COVERAGE_BUILD)/tb/selftest \
 	  --jobs $(TB_JOBS) --timeout $(COVERAGE_TIMEOUT) --log $(COVERAGE_BUILD)/log \
-	  $(sort $(wildcard tests/cases/top/long/*.scn)) || code=$$?; \
+	  $(COVERAGE_CASES) || code=$$?; \
 	echo $$code > $(COVERAGE_DATA)/run.status
 
 # Unit runs: every unit testbench that has a make target, the host bus and the two I/O benches.

@@ -77,6 +77,23 @@ def main():
     total = 100.0 * total_hit / total_lines if total_lines else 0.0
     print(f"| total of the files run | {total_hit} | {total_lines} | {total:.1f} % |")
     print()
+
+    # lines without a count, joined where no line point lies between them
+    for source, hit, lines in rows:
+        if hit == lines:
+            continue
+        counts = files[os.path.normpath(source)]
+        runs = []
+        for line in sorted(counts):
+            if counts[line]:
+                continue
+            if runs and all(between not in counts for between in range(runs[-1][1] + 1, line)):
+                runs[-1][1] = line
+            else:
+                runs.append([line, line])
+        text = ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in runs)
+        print(f"not hit in {source}: {text}")
+    print()
     print(f"target {args.target:.0f} %, {len(missing)} of {len(rows) + len(missing)} RTL files not run")
     print(f"without procedural statements, so not counted: {', '.join(skipped)}")
 
