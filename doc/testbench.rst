@@ -107,9 +107,12 @@ reset the host polls ``ID`` until it reads ``0x5D450100``, writes
 ``PPS_OFFSET``, every enabled ``SUBBAND``, every used ``SLOT`` and
 ``PLAN_VERSION``, starts lane training on both ADCs through ``CONTROL``, polls
 ``STATUS`` until both ADCs are locked, then commits the plan, turns the test
-pattern off, reads the plan back and clears ``ALARM``. After a board or core
-reset the registers are zero, so the host writes the plan again, commits it
-and requests a realignment.
+pattern off, reads the plan back and clears ``ALARM``. The read-back covers
+``SUBBAND``, ``SLOT`` and ``PLAN_VERSION``, and also ``CONTROL`` (zero after the
+commit), ``CAPTURE_PHASE`` after its two targets are written with 3, their value
+after configuration, an address outside the map after a write to it, and
+``PPS_OFFSET``. After a board or core reset the registers are zero, so the host
+writes the plan again, commits it and requests a realignment.
 
 When ``STATUS`` does not show both ADCs locked within 400 µs, the host starts
 training again, three times at most, and the run fails after that. In a
@@ -190,7 +193,8 @@ link timing         no data edge closer than 400 ps to a sampling instant
 alarm               the alarm of an ADC rises while its clock is lost and is low in every
                     checked frame while its band runs
 rejoin              a band whose clock was lost comes back without host action
-register read-back  the plan registers read back the plan in force after the commit
+register read-back  the plan registers read back the plan in force after the commit, and
+                    the other registers of the host programme read their known bits
 training            both ADCs lock on a clean pattern and not on a corrupted lane
 host reset          a write cut by CS# one nibble early has no effect, and the next
                     transfer works

@@ -39,8 +39,8 @@ constexpr int64_t US = 1000000;
 
 // registers of doc/interface.rst
 constexpr uint16_t REG_ID = 0x0000, REG_STATUS = 0x0001, REG_ALARM = 0x0002, REG_CONTROL = 0x0003,
-                   REG_PPS_OFFSET = 0x0004, REG_PLAN_VERSION = 0x0005, REG_SUBBAND = 0x0010,
-                   REG_SLOT = 0x0020;
+                   REG_PPS_OFFSET = 0x0004, REG_PLAN_VERSION = 0x0005, REG_CAPTURE_PHASE = 0x0006,
+                   REG_UNMAPPED = 0x0007, REG_SUBBAND = 0x0010, REG_SLOT = 0x0020;
 constexpr uint32_t ID_VALUE = 0x5d450100;
 constexpr uint32_t CONTROL_ALIGN = 1, CONTROL_TRAIN = 6, CONTROL_COMMIT = 0x100;
 
@@ -356,6 +356,34 @@ void Bench::host_setup(bool first) {
     else
       checks_.fail("register read-back", "PLAN_VERSION reads " + std::to_string(value));
   });
+
+  // the other registers of doc/interface.rst, masked to the bits whose value is known here
+  auto read_back = [this](uint16_t address, uint32_t mask, uint32_t want) {
+    host_.read(address, [this, address, mask, want](uint32_t value) {
+      if ((value & mask) == want) {
+        checks_.pass("register read-back");
+      } else {
+        char text[96];
+        snprintf(text, sizeof text, "register 0x%04x reads 0x%08x, expected 0x%08x in 0x%08x", address, value,
+                 want, mask);
+        checks_.fail("register read-back", text);
+      }
+    });
+  };
+  for (int p = 0; p < 4; p++)
+    for (int s = 0; s < 16; s++)
+      if (plan_.slot[p][s].valid)
+        read_back(uint16_t(REG_SLOT + 16 * p + s), ~0u, 1u | (uint32_t(plan_.slot[p][s].context) << 4));
+  // The commit cleared the training levels, and bits 0 and 8 read 0.
+  read_back(REG_CONTROL, ~0u, 0);
+  // Both targets are written with their value after configuration, 3, so the capture is
+  // unchanged. The measured phases in 10:8 and 14:12 are not compared.
+  host_.write(REG_CAPTURE_PHASE, 0x33);
+  read_back(REG_CAPTURE_PHASE, ~0x7700u, 0x33);
+  // An address outside the map reads 0 and its write changes nothing.
+  host_.write(REG_UNMAPPED, ~0u);
+  read_back(REG_UNMAPPED, ~0u, 0);
+  read_back(REG_PPS_OFFSET, ~0u, uint32_t(scenario_.pps.offset));
   host_.write(REG_ALARM, 7);
   host_.call([this, first]() {
     setup_done_ = true;
