@@ -70,7 +70,8 @@ First review
      - medium
      - Phase measured to an eighth of a period, nearest candidate taken, at most one slip.
      - ``make test-io`` (two phases, a relock at the same phase), ``tb/unit/io/phase_sweep.sh``
-       (16 board phases with drift); a relock sweep at the top level is not run yet
+       (16 board phases with drift), top-level scenario ``adc_phase_slip`` (one phase, a slip at
+       first lock and a rejoin); a relock sweep at the top level is not run yet
    * - 8
      - A new sub-band beside a strong carrier is unmuted before its edge filter has filled.
      - medium
