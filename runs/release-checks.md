@@ -15,7 +15,7 @@ the top Makefile, each target is run as `make -f Makefile -f <fragment> <target>
 | `four-state` | tb/fourstate/fourstate.mk | 0 unknown samples in 20 µs after the settling time |
 | `four-state-planted` | tb/fourstate/fourstate.mk | stopped without a verdict, not repeated |
 | `gate-smoke` | tb/gate/gate.mk | failed: sync words on all four ports, frame counter never aligned |
-| `coverage` | tb/coverage/coverage.mk | 93.5 % of lines, with 2 failing checks in each long scenario |
+| `coverage` | tb/coverage/coverage.mk | 77.7 % of lines on the third transform unit, every scenario passes, target missed (last section) |
 
 ## Host register bus
 
@@ -152,7 +152,8 @@ inverted as received) has not been shown to fail against a passing run.
 
 ## Coverage
 
-`make coverage` builds the top-level testbench with line coverage and runs the long scenarios.
+`make coverage` builds the top-level testbench with line coverage and runs the scenarios of
+`make test-long`, short and long (only the long ones until the last section below).
 Each scenario runs in a child process of the harness, and a shell wrapper around Verilator
 (`tb/coverage/verilator_coverage.sh`) makes the model write its counts when it is freed, since
 the harness never writes them itself. `COVERAGE_FROM=units` does the same for the unit
@@ -243,3 +244,137 @@ after 2023 ps at 4118091`, which the normal build of the same scenarios passes. 
 figure therefore comes from failing runs and the target is not met. Files below 90 %:
 `xfc_csum.sv` 45.9 %, `xfc_edge.sv` 72.7 %, `core_clock_align.sv` 79.1 %, `adc_capture.sv`
 80.6 %, `host_if.sv` 87.0 %.
+
+## Coverage on the third transform unit
+
+These runs used Verilator 5.046 on the RTL of `b01c4df` (no later commit changes `rtl/`), with
+`TB_JOBS=4`, on a loaded machine. The last row is a clean clone of `ad9042d`, whose figures are
+the ones that stand.
+
+| Commit | Command | Scenarios | Result | Lines hit | Wall time |
+|---|---|---|---|---:|---:|
+| `718b46c` | `make coverage` | 2 long | `noise_wide` and `sweep` fail `link clock` | 1,671 of 2,215 (75.4 %) | 264 s |
+| `773faee` | `make coverage` | 2 long | both pass | 1,671 of 2,215 (75.4 %) | 255 s |
+| `9bbccaf` | `make coverage` | 10 short, 2 long | all pass | 1,708 of 2,215 (77.1 %) | 137 s, build reused |
+| `095d3b7` | `make coverage` | 10 short, 2 long | all pass | 1,720 of 2,215 (77.7 %) | 330 s |
+| `ad9042d`, clean clone | `make coverage TB_JOBS=4` | 10 short, 3 long | 14 passed, 0 failed | 1,721 of 2,215 (77.7 %) | 357 s with the build |
+
+"All pass" counts `tamper_expected` as passed when its planted fault is caught, as the harness
+does. The target of 90 % is missed, so `make coverage` still exits with an error. In the same
+clone `make test-long TB_JOBS=4` gives 14 passed, 0 failed in 172 s. The new scenario is in the
+long set, so CI runs no new scenario, but the longer register read-back delays the first PPS by
+up to 35.4 µs of simulated time (`sweep` and `noise_wide`, with all 64 slots in use).
+
+### Forwarded clock in the coverage build
+
+The first run failed exactly as before, twice per scenario:
+
+```
+FAIL link clock: forwarded clock edge after 2023 ps at 4118091     (sweep)
+FAIL link clock: forwarded clock edge after 2082 ps at 4118091     (noise_wide)
+```
+
+We traced the four link clock pins of both builds from the lock of PLL A at 4,116,008 ps. In the
+normal build all four ports start at 4,120,174 ps. In the coverage build ports 2 and 3 rise at
+4,116,068 ps in `sweep` and 4,116,009 ps in `noise_wide`, which is the next time at which the
+harness evaluates the model, and fall with the edge clock at 4,118,091 ps. Ports 0 and 1 start
+at 4,120,174 ps as in the normal build.
+
+The PLL model waits for each output edge with `#(start + n * half - $realtime)`. CLKOP has no
+phase offset (CPHASE 1 with DIV 2), so its first edge lies in the time step of the lock and the
+wait is `#0`. Verilator 5.046 resumes a `#0` in its inactive region, and the combinational logic
+behind CLKOP is then evaluated only as far as the NBA region recomputes it. In the normal build
+the bridge, its ECLKSYNCB and the port edge clock select of `link_serializer` fold into one
+expression of CLKOP, and the trace shows it recomputed in the same time step. With `--coverage-line` the two selects carry coverage
+counters and stay separate statements, which the generated code evaluates only on the PLL lock
+and delay-queue triggers, and the `#0` resumption sets neither. The bridged edge clock of ports
+2 and 3 therefore kept its old value until the next timed event. By then the core clock, which
+CLKDIVF derives from the bank 3 edge clock, had risen, so the ODDRX2F model of those ports saw
+the SCLK edge one edge clock period early and started the clock pattern early. Later edges come
+from positive delays and are evaluated in time, and the data pairs loaded only their reset value
+early, so frames and frame timing were not affected.
+
+A bench of PLL A, the edge clock buffers, CLKDIVF and `link_serializer` alone gives the same
+result: with `--coverage-line` ports 2 and 3 start at the next timed event (4,117,050 ps, a first
+half of 1,041 ps), without it all four start at 4,120,174 ps. The cause is the simulator's
+scheduling of a zero delay, not a difference in the design. The model now skips a wait that
+rounds to 0 ps (`sim/ecp5/EHXPLLL.sv`), so no output edge resumes from `#0`. CLKOP of PLL B had
+the same zero first wait. After the change both long scenarios pass in the coverage build, the
+bench starts all four ports at 4,120,174 ps in both builds, and `make test-long` (13 passed,
+0 failed, 170 s) and `make test-io` pass.
+
+### Scenario set and register read-back
+
+`make coverage` ran only the two long scenarios, so the resets, clock losses, lane training and
+PPS cases of the short set did not count. It now runs the scenarios of `make test-long`
+(`COVERAGE_CASES`), which raises the figure from 75.4 % to 77.1 %.
+
+The host programme of the harness read back only SUBBAND and PLAN_VERSION. It now also reads
+every used SLOT, CONTROL after the commit, CAPTURE_PHASE after writing both targets with 3, an
+address outside the map after a write to it, and PPS_OFFSET (`doc/testbench.rst`, host
+programme). `host_if.sv` goes from 87.0 % to 99.0 %. A copy of the harness that expects CONTROL to
+read 0x100 after the commit fails `odd_k` with
+`FAIL register read-back: register 0x0003 reads 0x00000000, expected 0x00000100 in 0xffffffff`.
+
+The new long scenario `adc_phase_slip` runs ADC 1 2,083 ps off, so its word clock reads 6 before
+the slip and 2 after it, and its band rejoins after a clock loss. It reaches the phase reading 6
+of `adc_capture.sv`. Before writing it we tried ADC 1 at the seven eighths of the core period from
+1,041 to 7,291 ps in the plan of `one_band_ports`. The phases that read 2, 3 and 4 locked and
+rejoined. The two that read 5 (1,041 and 5,208 ps) lie two eighths from the stored phase 3, so no
+window decides, the band goes to fault and the host's three training runs fail. This is what
+`doc/capture.rst` gives for a target phase that was not calibrated on the board, but the harness
+cannot yet expect it, so those trials were not kept.
+
+### Lines not hit
+
+The clean run lists these lines without a count (`not hit in` lines of the report). We grouped
+them by cause.
+
+| File | Lines | Cause | Needs |
+|---|---|---|---|
+| `xfc/xfc_csum.sv` | 37-360 (220) | function bodies evaluated only for parameters and generate conditions | nothing, unreachable in simulation |
+| `xfc/xfc_edge.sv` | 26-64 (25) | the same (`element`, `folds`, `magnitude`, `total_width`) | nothing |
+| `xfs/xfs_engine.sv` | 379-388 (9) | the same (`source_of`) | nothing |
+| `xfs/xfs_output.sv` | 90-103 (11) | the same (`lane_plan`, `plan_table`) | nothing |
+| `xfs/band_xform_stream.sv` | 476-479 (4) | the same (`mask_table`) | nothing |
+| `xfs/xfs_tables_pkg.sv` | 29-43, 60-115, 131-186, 205-260 (183) | case items that end in `return`, not counted by Verilator | a measurement that counts them |
+| `chan/fft32.sv` | 68, 70 | `if` branches that end in `return` | as above |
+| `reasm/reassembly.sv` | 330-332, 338-340 | the same, in `sat17` and `sat15` | as above |
+| `xfs/xfs_engine.sv` | 37, 55-56, 171 | the same, in `sat18`, `sized` and `row_sign` | as above |
+| `xfs/xfs_output.sv` | 392-394 | the same, in `compare_input` | as above |
+| `xfs/band_xform_stream.sv` | 137, 139 | the same, in `steps_of` | as above |
+| `io/adc_capture.sv` | 308 | `default` of a state machine with 7 states in 3 bits | nothing, unreachable by construction |
+| `io/adc_lanes.sv` | 312 | `default` of a state machine with 15 states in 4 bits | nothing, unreachable by construction |
+| `io/core_clock_align.sv` | 67-69 | the alignment reading changes within a check window | clock jitter, which the PLL model does not produce |
+| `io/adc_capture.sv` | 92-94 | invalid phase code | two wrong bits at a steady phase, which clean clock models do not produce |
+| `xfs/xfs_output.sv` | 345 | output queue overflow flag | a planted fault, correct operation never raises it |
+| `host/host_if.sv` | 183 | ALARM is cleared but never read | a read at a time when the timing alarm state is known |
+| `io/adc_capture.sv` | 223-224 | a window with mixed readings | an ADC phase on an eighth border |
+| `io/adc_capture.sv` | 243-244, 301-305 | no decision in 16 windows, fault | a phase two eighths from the target, with the fault expected by the harness |
+| `io/adc_capture.sv` | 256-258 | ready lost between release and run | a clock loss or training request in that window |
+| `io/adc_lanes.sv` | 306-308 | word alignment fails after the delay sweep | a lane that passes the sweep but not the alignment |
+
+We checked the `return` case on a small module: a function called 100 times, whose
+`if (q == 0) return` branch ran 4 times and whose case items ran too, shows 0 on each of those
+lines. The branch is not counted whether or not it runs, with or without a `begin` block or an
+assignment before the `return`. In the design the neighbouring counts show that such branches
+do run. In `fft32.sv` lines 63 to 66 count 2,609,220 calls and line 67 counts 2,530,518, so
+78,702 calls took the branch of line 68, which shows 0. On the small module the same functions
+written with a result variable instead of `return` are counted on every branch. Doing that in
+the RTL was not done, because it changes RTL, and whether it works for the functions of a
+package such as `xfs_tables_pkg.sv` was not tried.
+
+No exclusion was added, and the report counts every line point that Verilator emits. Only for
+comparison, without the 269 lines evaluated only at elaboration the figure would be 88.4 %
+(1,721 of 1,946), and without the 200 lines ending in `return` as well, 98.6 % (1,721 of
+1,746). The second figure leaves those 200 lines out of both counts, so it says nothing about
+whether they run.
+
+The lowest files are `xfc_csum.sv` 2.7 %, `xfs_tables_pkg.sv` 4.2 %, `xfc_edge.sv` 56.1 %,
+`adc_capture.sv` 88.9 % and `xfs_output.sv` 90.6 %, all others 91.3 % or higher.
+
+### Not run
+
+The four-state run and the netlist smoke run also use `sim/ecp5/` and were not repeated after
+the change to the PLL model. `COVERAGE_FROM=units` was not run. The measured phases in
+CAPTURE_PHASE and the ALARM register are not compared at the top level.
