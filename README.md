@@ -69,7 +69,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.47 dB, ripple 0.060 dB, delay 545.000 samples for every sub-band (`make analysis`, `runs/model-analysis.md`) |
 | synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
-| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 13 passed, 0 failed (`make test-long`, on `f85fa17`), every link frame of every port equal to the model, latency identical for every sub-band |
+| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
 | unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`, on `608e21d`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
 | transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `b01c4df`), outside CI |
@@ -80,7 +80,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` was stopped after 110 minutes without finishing (known issue 9) |
-| line coverage | not rerun | 92.0 % before the third transform unit, and the target failed then (known issue 10) |
+| line coverage | missed | 77.7 % of lines (1,721 of 2,215) over the 13 scenarios of `make test-long`, every scenario passing; 269 lines are function bodies evaluated only at elaboration and 200 are branches ending in `return`, which Verilator 5.046 does not count (`make coverage`, clean clone of `ad9042d`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
 | CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |
 
@@ -129,10 +129,13 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    netlist smoke run passes, but it checks only frame sync and numbering on the four ports with
    its own stimulus, so the data path of the netlist is checked only in the transform unit
    (`make test-xfs-gate`).
-10. **The coverage target was not rerun** with the third transform unit. Before it, lines reached
-    92.0 % but the target failed, because the coverage build of the long scenarios failed a
-    forwarded-clock check at 4.1 us (an edge 2,023 ps after the last instead of 2,083 ps) that
-    the normal build passes; the cause was not found.
+10. **Line coverage is 77.7 %, under the 90 % target** (`make coverage`, clean clone of `ad9042d`,
+    every scenario passing). Of the 494 lines not hit, 269 are function bodies that run only at
+    elaboration and 200 are branches ending in `return`, which Verilator 5.046 never counts,
+    including the tables of `xfs_tables_pkg.sv`. The other 25 need capture fault scenarios that
+    the harness cannot yet expect, or cannot be produced by the clean clock models. No line is
+    excluded. The earlier forwarded-clock failure of the coverage build came from a `#0` wait in
+    the PLL model and is fixed.
 11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
     four-state run goes through a yosys-written netlist of the RTL.
 12. **Hand-placed carry cells**: the engine, the output queue, the fold and the edge filter
