@@ -14,9 +14,13 @@ FOURSTATE_TIMEOUT ?= 5400
 # Icarus 13 cannot elaborate several constructs of the RTL, so the design is elaborated by slang
 # and written back as plain Verilog. SYNTHESIS stays undefined, so the behavioural multiplier of
 # chan_mult is kept, and yosys' simlib supplies the few internal cells that the writer leaves.
+# The hierarchy is kept, because Icarus finds the signal of every procedural reference by a linear
+# search of its scope. The flattened image puts about 190,000 wires into one scope, and its
+# compile did not finish in 110 minutes.
 define fourstate_elaborate
 	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang -U SYNTHESIS -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang --best-effort-hierarchy -U SYNTHESIS \
+	  -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
 	  --top das_top $(1); hierarchy -check -top das_top; proc; opt_clean; \
 	  write_verilog -noattr $@.part" > /dev/null
 	mv $@.part $@
