@@ -12,8 +12,8 @@ the top Makefile, each target is run as `make -f Makefile -f <fragment> <target>
 |---|---|---|
 | `test-host` | tb/unit/host/host.mk | 30,347 checks, 0 failed |
 | `test-host-planted` | tb/unit/host/host.mk | planted ALARM fault caught, 8 checks failed |
-| `four-state` | tb/fourstate/fourstate.mk | 0 unknown samples in 20 µs after the settling time |
-| `four-state-planted` | tb/fourstate/fourstate.mk | stopped without a verdict, not repeated |
+| `four-state` | tb/fourstate/fourstate.mk | 0 unknown samples in 20 µs after the settling time (RTL of `b01c4df`) |
+| `four-state-planted` | tb/fourstate/fourstate.mk | planted unknown HyperRAM data enable caught (RTL of `b01c4df`) |
 | `gate-smoke` | tb/gate/gate.mk | failed: sync words on all four ports, frame counter never aligned |
 | `coverage` | tb/coverage/coverage.mk | 93.5 % of lines, with 2 failing checks in each long scenario |
 
@@ -105,6 +105,74 @@ verdict. The cause was in the bench: with `+run_ns=2000` the remaining run time 
 after the PPS pulse and the register read, and Icarus took the negative delay as a huge one. The
 bench now skips that wait, but the planted run has not been repeated, so the four-state check
 has not yet been seen to fail on a bad input.
+
+### Compile time with the third transform unit
+
+With the third transform unit the Icarus compile of the elaborated image stopped finishing. On
+the RTL of `f85fa17` it ran 110 minutes without a result. On `b01c4df` the flattened netlist
+has 910,066 lines in a single module, and Icarus parses it in 6.6 s and elaborates it in 19.4 s,
+then stays in code generation. A perf profile of that phase holds nothing but the signal lookup
+of the code generator:
+
+```
+perf record -F 200 -g -p <ivl process> sleep 20; perf report --no-children --stdio
+    66.99%  ivl      ivl                  [.] dll_target::find_signal
+    32.81%  ivl      libc.so.6            [.] __strcmp_avx2
+```
+
+`find_signal` locates the signal of every reference in a procedural statement by comparing its
+name with each signal of the scope in turn, so the cost is the number of procedural references
+times the number of signals in the scope. By default yosys-slang flattens the design, which put
+all 187,663 wires and 2,783 registers of the image into one scope. The same netlist holds
+96,352 `if` statements in 5,583 `always` blocks. All but 12 of them guard a write to part of a
+memory word, which is how yosys writes a memory port with per-bit enables, and the leaf
+registers of the two transform engines take 77,824 of them. The third transform unit is what
+made both numbers large. The engine compiled on its own shows the same effect at a smaller
+size.
+
+| Netlist | Lines | Icarus compile | Code generation |
+|---|---:|---:|---:|
+| xfs_engine alone, flattened | 232,441 | 285.3 s | 279.6 s |
+| xfs_engine alone, hierarchy kept | 234,064 | 8.4 s | 3.9 s |
+| das_top and the bench, flattened | 910,066 | not finished (110 min on `f85fa17`) | |
+| das_top and the bench, hierarchy kept | 920,490 | 37.3 s | 14 s |
+
+The fix is in the elaboration of `tb/fourstate/fourstate.mk`. `read_slang --best-effort-hierarchy`
+keeps one module per instance (932 modules), and the largest scope, a transform unit, has
+about 1,700 wires. No yosys pass was added, and `proc` and `opt_clean` run as before, so the
+four-state meaning of the netlist is unchanged. The hierarchical netlist has the same 410
+memories (2,446,344 bits) and the same count of every cell type as the flattened one, except 4
+more flip-flops and 788 more XOR cells, which were not traced to their source. Elaborating
+the flattened image with `--no-implicit-memories` instead, so that arrays become registers, was
+worse, because Icarus then spent 714 s in its own elaboration alone.
+
+The bench was not changed. It still samples the same 42 bits every nanosecond for 20 µs from
+2 µs after the core reset release.
+
+```
+make four-state            # 140 s: elaboration 17 s, compile 34 s, simulation 88 s
+  core reset released at 13231.2 ns
+  20000 samples of 42 output and enable bits from 15231.2 ns to 35231.2 ns, 0 unknown
+  four-state check passed
+
+make four-state-planted    # 93 s
+  core reset released at 13231.2 ns
+  FAIL 15232.000 ns: hr_dq is xxxxxxxx (8 bits)
+  FAIL 15232.000 ns: hr_rwds is 0000000x (1 bits)
+  FAIL 15232.000 ns: HyperRAM data enable is 0000000x (1 bits)
+  FAIL 15233.000 ns: hr_dq is xxxxxxxx (8 bits)
+  planted unknown output caught
+```
+
+Both ran on the RTL of `b01c4df` with yosys 0.69 and Icarus 13.0, from a build folder without
+earlier results, side by side on the shared machine. A copy of the bench with edge counters
+showed that the image runs in the checked window (link 0 clock 9,601 edges, link 2 data 551
+changes, HyperRAM CK none, since it is held idle).
+
+The run does not check the datapath values behind the links, because no plan is committed and
+every slot carries zeros. It covers only the board reset at power-up, with no domain reset and
+no ADC clock loss. The flattened and the hierarchical netlists were not simulated side by side,
+since the flattened one does not compile in useful time.
 
 ## Netlist smoke run
 
