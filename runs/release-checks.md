@@ -143,8 +143,9 @@ about 1,700 wires. No yosys pass was added, and `proc` and `opt_clean` run as be
 four-state meaning of the netlist is unchanged. The hierarchical netlist has the same 410
 memories (2,446,344 bits) and the same count of every cell type as the flattened one, except 4
 more flip-flops and 788 more XOR cells, which were not traced to their source. Elaborating
-the flattened image with `--no-implicit-memories` instead, so that arrays become registers, was
-worse, because Icarus then spent 714 s in its own elaboration alone.
+the flattened image with `--no-implicit-memories` instead, so that arrays become registers, cut
+the `if` statements to 4,470 but still took 1,723 s to compile (714 s in Icarus elaboration and
+989 s in code generation), and it changes how the arrays are written, so it was not kept.
 
 The bench was not changed. It still samples the same 42 bits every nanosecond for 20 µs from
 2 µs after the core reset release.
