@@ -52,7 +52,7 @@ $(FOURSTATE_PLANTED)/hyperram_idle.sv: rtl/io/hyperram_idle.sv
 	sed 's/assign drive = 1.b0;/logic held; always_ff @(posedge clk) held <= held; assign drive = held;/' $< > $@
 	! cmp -s $< $@
 
-$(FOURSTATE_PLANTED)/das_top_elab.v: $(FOURSTATE_PLANTED_RTL) $(wildcard rtl/gen/*)
+$(FOURSTATE_PLANTED)/das_top_elab.v: $(FOURSTATE_PLANTED_RTL) $(wildcard rtl/gen/*) tb/fourstate/fourstate.mk
 	$(call fourstate_elaborate,$(FOURSTATE_PLANTED_RTL))
 
 $(FOURSTATE_PLANTED)/run.vvp: $(FOURSTATE_PLANTED)/das_top_elab.v $(SIM_PRIMITIVES) tb/fourstate/tb_fourstate.sv
