@@ -151,12 +151,12 @@ The bench was not changed. It still samples the same 42 bits every nanosecond fo
 2 µs after the core reset release.
 
 ```
-make four-state            # 140 s: elaboration 17 s, compile 34 s, simulation 88 s
+make four-state            # 145 s: elaboration 20 s, compile 30 s, simulation 94 s
   core reset released at 13231.2 ns
   20000 samples of 42 output and enable bits from 15231.2 ns to 35231.2 ns, 0 unknown
   four-state check passed
 
-make four-state-planted    # 93 s
+make four-state-planted    # 107 s
   core reset released at 13231.2 ns
   FAIL 15232.000 ns: hr_dq is xxxxxxxx (8 bits)
   FAIL 15232.000 ns: hr_rwds is 0000000x (1 bits)
@@ -165,8 +165,9 @@ make four-state-planted    # 93 s
   planted unknown output caught
 ```
 
-Both ran on the RTL of `b01c4df` with yosys 0.69 and Icarus 13.0, from a build folder without
-earlier results, side by side on the shared machine. A copy of the bench with edge counters
+Both ran on the RTL of `b01c4df` with yosys 0.69 and Icarus 13.0, one after the other on the
+shared machine, and each rebuilt its netlist. A first pair of runs from an empty build folder,
+side by side, gave the same output in 140 s and 93 s. A copy of the bench with edge counters
 showed that the image runs in the checked window (link 0 clock 9,601 edges, link 2 data 551
 changes, HyperRAM CK none, since it is held idle).
 
