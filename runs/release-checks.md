@@ -165,11 +165,12 @@ make four-state-planted    # 107 s
   planted unknown output caught
 ```
 
-Both ran on the RTL of `b01c4df` with yosys 0.69 and Icarus 13.0, one after the other on the
-shared machine, and each rebuilt its netlist. A first pair of runs from an empty build folder,
-side by side, gave the same output in 140 s and 93 s. The planted run ends with `2482 samples of 42 output and
-enable bits from 15231.2 ns to 17713.2 ns, 7446 unknown`, which is exactly the enable, the
-HyperRAM data and RWDS in every sample and nothing else. A copy of the bench with edge counters
+Both ran on the RTL of `b01c4df` with the flow of `e337b7a`, yosys 0.69 and Icarus 13.0, one
+after the other on the shared machine, and each rebuilt its netlist. A first pair of runs from
+an empty build folder, side by side, gave the same output in 140 s and 93 s. The planted run
+ends with `2482 samples of 42 output and enable bits from 15231.2 ns to 17713.2 ns, 7446
+unknown`, which is exactly the enable, the HyperRAM data and RWDS in every sample and nothing
+else. A copy of the bench with edge counters
 showed that the image runs in the checked window (link 0 clock 9,601 edges, link 2 data 551
 changes, HyperRAM CK none, since it is held idle).
 
