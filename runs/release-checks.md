@@ -170,9 +170,8 @@ after the other on the shared machine, and each rebuilt its netlist. A first pai
 an empty build folder, side by side, gave the same output in 140 s and 93 s. The planted run
 ends with `2482 samples of 42 output and enable bits from 15231.2 ns to 17713.2 ns, 7446
 unknown`, which is exactly the enable, the HyperRAM data and RWDS in every sample and nothing
-else. A copy of the bench with edge counters
-showed that the image runs in the checked window (link 0 clock 9,601 edges, link 2 data 551
-changes, HyperRAM CK none, since it is held idle).
+else. A copy of the bench with edge counters showed that the image runs in the checked window
+(link 0 clock 9,601 edges, link 2 data 551 changes, HyperRAM CK none, since it is held idle).
 
 The run does not check the datapath values behind the links, because no plan is committed and
 every slot carries zeros. It covers only the board reset at power-up, with no domain reset and
