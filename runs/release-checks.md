@@ -174,8 +174,9 @@ else. A copy of the bench with edge counters showed that the image runs in the c
 (link 0 clock 9,601 edges, link 2 data 551 changes, HyperRAM CK none, since it is held idle).
 A second fault, planted by hand in a copy of the framer, XORs an unreset flop that holds its own
 value into bit 0 of control word 1. It was caught on the data pairs of all four links, through
-the core, the framer and the link serializer's ODDRX2F models (first `FAIL 15408.000 ns:
-link0_d is 0000x000 (4 bits)`, 88 unknown in 2,482 samples, exit 1 with `+run_ns=2000`). That fault is not a make target.
+the core, the framer and the link serializer's ODDRX2F models (first `FAIL 15408.000 ns: link0_d
+is 0000x000 (4 bits)`, 88 unknown in 2,482 samples, exit 1 with `+run_ns=2000`). That fault is
+not a make target.
 
 The run does not check the datapath values behind the links, because no plan is committed and
 every slot carries zeros. It covers only the board reset at power-up, with no domain reset and
