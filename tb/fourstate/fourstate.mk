@@ -16,7 +16,7 @@ FOURSTATE_TIMEOUT ?= 5400
 # chan_mult is kept, and yosys' simlib supplies the few internal cells that the writer leaves.
 # The hierarchy is kept, because Icarus finds the signal of every procedural reference by a linear
 # search of its scope. The flattened image puts about 190,000 wires into one scope, and its
-# compile did not finish in 110 minutes.
+# compile took 68 minutes.
 define fourstate_elaborate
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang --best-effort-hierarchy -U SYNTHESIS \

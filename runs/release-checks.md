@@ -108,11 +108,11 @@ has not yet been seen to fail on a bad input.
 
 ### Compile time with the third transform unit
 
-With the third transform unit the Icarus compile of the elaborated image stopped finishing. On
-the RTL of `f85fa17` it ran 110 minutes without a result. On `b01c4df` the flattened netlist
-has 910,066 lines in a single module, and Icarus parses it in 6.6 s and elaborates it in 19.4 s,
-then stays in code generation. A perf profile of that phase holds nothing but the signal lookup
-of the code generator:
+With the third transform unit the Icarus compile of the elaborated image became too slow for
+the check. On the RTL of `f85fa17` it ran 110 minutes without a result. On `b01c4df` the
+flattened netlist has 910,066 lines in a single module. Icarus parses it in 3.8 s and elaborates
+it in 18.1 s, then spends 4,057 s in code generation, 68 minutes for the whole compile. A perf
+profile of that phase holds nothing but the signal lookup of the code generator:
 
 ```
 perf record -F 200 -g -p <ivl process> sleep 20; perf report --no-children --stdio
@@ -123,18 +123,19 @@ perf record -F 200 -g -p <ivl process> sleep 20; perf report --no-children --std
 `find_signal` locates the signal of every reference in a procedural statement by comparing its
 name with each signal of the scope in turn, so the cost is the number of procedural references
 times the number of signals in the scope. By default yosys-slang flattens the design, which put
-all 187,663 wires and 2,783 registers of the image into one scope. The same netlist holds
-96,352 `if` statements in 5,583 `always` blocks. All but 12 of them guard a write to part of a
-memory word, which is how yosys writes a memory port with per-bit enables, and the leaf
-registers of the two transform engines take 77,824 of them. The third transform unit is what
-made both numbers large. The engine compiled on its own shows the same effect at a smaller
-size.
+all 187,663 wires and 2,783 registers of the image into one scope. The same netlist holds 96,352
+`if` statements in 5,583 `always` blocks. All but 12 of them guard a write to part of a memory
+word, which is how yosys writes a memory port with per-bit enables, and the leaf registers of
+the two transform engines take 77,824 of them. The two transform units, at 424,873 lines each
+when written alone, make up most of the netlist. The engine compiled on its own shows the same
+effect at a smaller size.
 
 | Netlist | Lines | Icarus compile | Code generation |
 |---|---:|---:|---:|
 | xfs_engine alone, flattened | 232,441 | 285.3 s | 279.6 s |
 | xfs_engine alone, hierarchy kept | 234,064 | 8.4 s | 3.9 s |
-| das_top and the bench, flattened | 910,066 | not finished (110 min on `f85fa17`) | |
+| band_xform_stream alone, flattened | 424,873 | 817.1 s | 803.4 s |
+| das_top and the bench, flattened | 910,066 | 4,083 s | 4,057 s |
 | das_top and the bench, hierarchy kept | 920,490 | 37.3 s | 14 s |
 
 The fix is in the elaboration of `tb/fourstate/fourstate.mk`. `read_slang --best-effort-hierarchy`
@@ -180,8 +181,9 @@ not a make target.
 
 The run does not check the datapath values behind the links, because no plan is committed and
 every slot carries zeros. It covers only the board reset at power-up, with no domain reset and
-no ADC clock loss. The flattened and the hierarchical netlists were not simulated side by side,
-since the flattened one does not compile in useful time.
+no ADC clock loss. The flattened netlist, once compiled, gave the same three lines as the
+hierarchical one (`20000 samples ... 0 unknown`, core reset released at 13231.2 ns) in a
+90 s simulation, but the sampled values of the two were not compared bit by bit.
 
 ## Netlist smoke run
 
