@@ -152,12 +152,12 @@ The bench was not changed. It still samples the same 42 bits every nanosecond fo
 2 µs after the core reset release.
 
 ```
-make four-state            # 145 s: elaboration 20 s, compile 30 s, simulation 94 s
+make four-state            # 135 s: elaboration 15 s, compile 33 s, simulation 87 s
   core reset released at 13231.2 ns
   20000 samples of 42 output and enable bits from 15231.2 ns to 35231.2 ns, 0 unknown
   four-state check passed
 
-make four-state-planted    # 107 s
+make four-state-planted    # 99 s
   core reset released at 13231.2 ns
   FAIL 15232.000 ns: hr_dq is xxxxxxxx (8 bits)
   FAIL 15232.000 ns: hr_rwds is 0000000x (1 bits)
@@ -166,7 +166,7 @@ make four-state-planted    # 107 s
   planted unknown output caught
 ```
 
-Both ran on the RTL of `b01c4df` with the flow of `e337b7a`, yosys 0.69 and Icarus 13.0, one
+Both ran on the RTL of `b01c4df` with the flow of `b38b339`, yosys 0.69 and Icarus 13.0, one
 after the other on the shared machine, and each rebuilt its netlist. A first pair of runs from
 an empty build folder, side by side, gave the same output in 140 s and 93 s. The planted run
 ends with `2482 samples of 42 output and enable bits from 15231.2 ns to 17713.2 ns, 7446
