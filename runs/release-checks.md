@@ -138,15 +138,16 @@ effect at a smaller size.
 | das_top and the bench, flattened | 910,066 | 4,083 s | 4,057 s |
 | das_top and the bench, hierarchy kept | 920,490 | 37.3 s | 14 s |
 
-The fix is in the elaboration of `tb/fourstate/fourstate.mk`. `read_slang --best-effort-hierarchy`
-keeps one module per instance (932 modules), and the largest scope, a transform unit, has
-about 1,700 wires. No yosys pass was added, and `proc` and `opt_clean` run as before, so the
-four-state meaning of the netlist is unchanged. The hierarchical netlist has the same 410
-memories (2,446,344 bits) and the same count of every cell type as the flattened one, except 4
-more flip-flops and 788 more XOR cells, which were not traced to their source. Elaborating
-the flattened image with `--no-implicit-memories` instead, so that arrays become registers, cut
-the `if` statements to 4,470 but still took 1,723 s to compile (714 s in Icarus elaboration and
-989 s in code generation), and it changes how the arrays are written, so it was not kept.
+The fix is in the elaboration of `tb/fourstate/fourstate.mk`. `read_slang
+--best-effort-hierarchy` keeps one module per instance (932 modules), and the largest scope, a
+transform unit, has about 1,700 wires. No yosys pass was added, and `proc` and `opt_clean` run
+as before, so no step was introduced that could turn an unknown into a known value. The
+hierarchical netlist has the same 410 memories (2,446,344 bits) and the same count of every cell
+type as the flattened one, except 4 more flip-flops and 788 more XOR cells, which were not
+traced to their source. Elaborating the flattened image with `--no-implicit-memories` instead,
+so that arrays become registers, cut the `if` statements to 4,470 but still took 1,723 s to
+compile (714 s in Icarus elaboration and 989 s in code generation), and it changes how the
+arrays are written, so it was not kept.
 
 The bench was not changed. It still samples the same 42 bits every nanosecond for 20 µs from
 2 µs after the core reset release.
