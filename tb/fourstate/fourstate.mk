@@ -14,9 +14,13 @@ FOURSTATE_TIMEOUT ?= 5400
 # Icarus 13 cannot elaborate several constructs of the RTL, so the design is elaborated by slang
 # and written back as plain Verilog. SYNTHESIS stays undefined, so the behavioural multiplier of
 # chan_mult is kept, and yosys' simlib supplies the few internal cells that the writer leaves.
+# The hierarchy is kept, because Icarus finds the signal of every procedural reference by a linear
+# search of its scope. The flattened image puts about 190,000 wires into one scope, and its
+# compile took 68 minutes.
 define fourstate_elaborate
 	mkdir -p $(@D)
-	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang -U SYNTHESIS -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	$(YOSYS) -q -l $(@D)/elab.log -p "read_slang --best-effort-hierarchy -U SYNTHESIS \
+	  -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
 	  --top das_top $(1); hierarchy -check -top das_top; proc; opt_clean; \
 	  write_verilog -noattr $@.part" > /dev/null
 	mv $@.part $@
@@ -48,7 +52,7 @@ $(FOURSTATE_PLANTED)/hyperram_idle.sv: rtl/io/hyperram_idle.sv
 	sed 's/assign drive = 1.b0;/logic held; always_ff @(posedge clk) held <= held; assign drive = held;/' $< > $@
 	! cmp -s $< $@
 
-$(FOURSTATE_PLANTED)/das_top_elab.v: $(FOURSTATE_PLANTED_RTL) $(wildcard rtl/gen/*)
+$(FOURSTATE_PLANTED)/das_top_elab.v: $(FOURSTATE_PLANTED_RTL) $(wildcard rtl/gen/*) tb/fourstate/fourstate.mk
 	$(call fourstate_elaborate,$(FOURSTATE_PLANTED_RTL))
 
 $(FOURSTATE_PLANTED)/run.vvp: $(FOURSTATE_PLANTED)/das_top_elab.v $(SIM_PRIMITIVES) tb/fourstate/tb_fourstate.sv
