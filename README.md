@@ -79,7 +79,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
 | full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | not finished | passed with the compact transform unit (0 unknown on 42 control outputs, `runs/release-checks.md`); the Icarus compile of the RTL of `f85fa17` was stopped after 110 minutes without finishing (known issue 9) |
+| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`) |
 | line coverage | missed | 77.7 % of lines (1,721 of 2,215) over the 13 scenarios of `make test-long`, every scenario passing; 269 lines are function bodies evaluated only at elaboration and 200 are branches ending in `return`, which Verilator 5.046 does not count (`make coverage`, clean clone of `ad9042d`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
 | CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |
@@ -124,11 +124,10 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    `doc/protocol.rst`, and the protocol scenarios in `tests/cases/protocol/` are not replayed.
 8. **The PPS window alarm is checked only in the unit test** (`make test-timing`); the
    top-level test keeps the 120,000,000-cycle second.
-9. **Four-state and netlist smoke runs**: the four-state run was not completed with the third
-   transform unit, because its Icarus compile of the elaborated RTL did not finish in 110 minutes. The
-   netlist smoke run passes, but it checks only frame sync and numbering on the four ports with
-   its own stimulus, so the data path of the netlist is checked only in the transform unit
-   (`make test-xfs-gate`).
+9. **Netlist smoke run**: it passes, but it checks only frame sync and numbering on the four
+   ports with its own stimulus, so the data path of the netlist is checked only in the transform
+   unit (`make test-xfs-gate`). The four-state run drives no plan, so every slot carries zeros
+   and only the control outputs and enables are checked for unknowns.
 10. **Line coverage is 77.7 %, under the 90 % target** (`make coverage`, clean clone of `ad9042d`,
     every scenario passing). Of the 494 lines not hit, 269 are function bodies that run only at
     elaboration and 200 are branches ending in `return`, which Verilator 5.046 never counts,
@@ -137,7 +136,8 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     excluded. The earlier forwarded-clock failure of the coverage build came from a `#0` wait in
     the PLL model and is fixed.
 11. **Icarus cannot compile** the string-parameter concatenations of the reassembly unit; the
-    four-state run goes through a yosys-written netlist of the RTL.
+    four-state run goes through a yosys-written netlist of the RTL, with the hierarchy kept,
+    because Icarus took 68 minutes to compile the flattened netlist.
 12. **Hand-placed carry cells**: the engine, the output queue, the fold and the edge filter
     instantiate CCU2C cells, with a black-box declaration in `rtl/xfs/xfs_engine.sv` because the
     ECP5 black-box library has none, so `rtl/xfc/` cannot be read without that file. Their LUT
