@@ -91,8 +91,9 @@ $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorpl
 # Router2 with its alternate weights, because router1 still had 220,000 overused wires after 52
 # minutes on this image and the default weights rise again after about ten iterations. Placement
 # and routing are not timing-driven, because the image fails on congestion first, and the
-# timing-driven placement costs 4.5 % more wire and a third more overuse (runs/pnr-full-5.md).
-# Timing is still analysed and reported, and a failing clock still fails the target.
+# timing-driven placement costs 4.7 % more wire and half as much overuse again
+# (runs/pnr-full-5.md). Timing is still analysed and reported, and a failing clock still fails
+# the target. The option goes once the image routes.
 $(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
 	mkdir -p $(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
