@@ -6,9 +6,12 @@ package chan_math;
 
   // overflow is found from the sign bits, not by comparison, to keep it off the carry chain
   function automatic logic signed [17:0] sat18(input logic signed [39:0] value);
+    logic signed [17:0] result;
     if (value[39:17] != {23{value[39]}})
-      return value[39] ? -18'sd131072 : 18'sd131071;
-    return 18'(value);
+      result = value[39] ? -18'sd131072 : 18'sd131071;
+    else
+      result = 18'(value);
+    return result;
   endfunction
 
   function automatic logic signed [17:0] negate(input logic signed [17:0] value);

@@ -61,14 +61,16 @@ module fft32 import das_pkg::*; import chan_math::*; (
 
   // channel map and block phase
   function automatic logic [4:0] channel_of(input logic [3:0] k, input logic lane);
-    logic [4:0] index, q;
+    logic [4:0] index, q, number;
     index = {k[2:0], k[3], lane};
     q = {index[0], index[1], index[2], index[3], index[4]};
     if (q == 5'd0)
-      return 5'd0;
-    if (q <= 5'd16)
-      return 5'(2 * q - 1);
-    return 5'(64 - 2 * q);
+      number = 5'd0;
+    else if (q <= 5'd16)
+      number = 5'(2 * q - 1);
+    else
+      number = 5'(64 - 2 * q);
+    return number;
   endfunction
 
   for (genvar l = 0; l < 2; l++) begin : output_map

@@ -135,9 +135,12 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   // looks at the top bits alone and needs no comparator.
   function automatic logic signed [17:0] saturate(logic signed [TW-1:0] v);
     logic [TW-S_E-18:0] top = v[TW-1:S_E+17];
+    logic signed [17:0] result;
     if (top != '0 && top != '1)
-      return v[TW-1] ? -18'sd131072 : 18'sd131071;
-    return v[S_E+17:S_E];
+      result = v[TW-1] ? -18'sd131072 : 18'sd131071;
+    else
+      result = v[S_E+17:S_E];
+    return result;
   endfunction
 
   always_ff @(posedge clk) begin

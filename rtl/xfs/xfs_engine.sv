@@ -33,9 +33,12 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   } tag_t;
 
   function automatic logic signed [17:0] sat18(logic signed [TREE_BITS-1:0] value);
+    logic signed [17:0] result;
     if (value[TREE_BITS-1:17] == '0 || value[TREE_BITS-1:17] == '1)
-      return value[17:0];
-    return {value[TREE_BITS-1], {17{!value[TREE_BITS-1]}}};
+      result = value[17:0];
+    else
+      result = {value[TREE_BITS-1], {17{!value[TREE_BITS-1]}}};
+    return result;
   endfunction
 
   // sequencer
@@ -50,11 +53,13 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the address of the following beat is kept ready, because the table lookup fills the cycle
   // a lookup rather than two comparisons, which would put carry chains on the start path
   function automatic logic sized(logic [4:0] size);
+    logic known;
     case (size)
       5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15,
-      5'd16: return 1'b1;
-      default: return 1'b0;
+      5'd16: known = 1'b1;
+      default: known = 1'b0;
     endcase
+    return known;
   endfunction
 
   assign take = start && !rst && sized(k);
@@ -167,9 +172,12 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int ROW_LEAF [4] = '{7, 7, 6, 6};
 
   function automatic logic row_sign(logic [3:0][7:0][1:0] sign, logic [3:0] swap, int t, int part);
+    logic negative;
     if (TREE_SWAP[t][ROW_LEAF[t]] && swap[t])
-      return sign[t][ROW_LEAF[t]][1 - part];
-    return sign[t][ROW_LEAF[t]][part];
+      negative = sign[t][ROW_LEAF[t]][1 - part];
+    else
+      negative = sign[t][ROW_LEAF[t]][part];
+    return negative;
   endfunction
 
   logic [3:0][1:0] tree_carry, row_carry;
