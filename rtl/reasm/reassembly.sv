@@ -328,9 +328,12 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
     logic signed [39:0] shifted;
     logic signed [16:0] result;
     shifted = v >>> S_G;
-    if (shifted > 40'sd65535)       result = 17'sd65535;
-    else if (shifted < -40'sd65536) result = -17'sd65536;
-    else                            result = 17'(shifted);
+    if (shifted > 40'sd65535)
+      result = 17'sd65535;
+    else if (shifted < -40'sd65536)
+      result = -17'sd65536;
+    else
+      result = 17'(shifted);
     return result;
   endfunction
 
@@ -338,9 +341,12 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
     logic signed [37:0] shifted;
     logic signed [14:0] result;
     shifted = v >>> S_R;
-    if (shifted > 38'sd16383)       result = 15'sd16383;
-    else if (shifted < -38'sd16384) result = -15'sd16384;
-    else                            result = 15'(shifted);
+    if (shifted > 38'sd16383)
+      result = 15'sd16383;
+    else if (shifted < -38'sd16384)
+      result = -15'sd16384;
+    else
+      result = 15'(shifted);
     return result;
   endfunction
 
