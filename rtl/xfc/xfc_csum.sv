@@ -34,6 +34,9 @@ module xfc_csum #(
   localparam int BIAS_BIT = BIAS == 0 ? 0 : $clog2(BIAS & -BIAS);
   localparam longint BIAS_VALUE = BIAS < 0 ? -(BIAS >>> BIAS_BIT) : BIAS >>> BIAS_BIT;
 
+  // Everything up to coverage_on runs only while the parameters and the structure are worked
+  // out at elaboration, so it is left out of line coverage.
+  /* verilator coverage_off */
   function automatic int coefficient(int i);
     return int'($signed(COEF[18 * i +: 18]));
   endfunction
@@ -359,6 +362,7 @@ module xfc_csum #(
       count++;
     return count;
   endfunction
+  /* verilator coverage_on */
 
   localparam int NODES = node_count();
 

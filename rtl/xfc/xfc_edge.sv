@@ -23,6 +23,9 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   end
   localparam longint BIAS = 64'sd1 <<< (S_E - 1);
 
+  // coefficient checks and the width of the totals, evaluated only at elaboration and left out
+  // of line coverage
+  /* verilator coverage_off */
   function automatic int element(logic [N_E*18-1:0] table_bits, int i);
     return int'($signed(table_bits[18 * i +: 18]));
   endfunction
@@ -63,6 +66,7 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
       bits++;
     return bits;
   endfunction
+  /* verilator coverage_on */
 
   localparam int TW = total_width();
 

@@ -383,7 +383,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return o < 9 ? U_SWAP[o] : {1'b0, V_SWAP[o - 8]};
   endfunction
 
-  // slot and code index of the i-th used source of an output
+  // Slot and code index of the i-th used source of an output. It sets only parameters, so it
+  // runs at elaboration and is left out of line coverage.
+  /* verilator coverage_off */
   function automatic int source_of(int o, int i);
     int n;
     n = 0;
@@ -395,6 +397,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       end
     return 0;
   endfunction
+  /* verilator coverage_on */
 
   sum_t sum_fields, sum_early;
   logic [OUTPUTS-1:0][2:0] term_enable, term_swap;

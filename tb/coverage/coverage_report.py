@@ -37,6 +37,30 @@ def has_statements(path):
     return re.search(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b", text) is not None
 
 
+def excluded_regions(path):
+    """Regions between verilator coverage_off and coverage_on, with the lines in them that hold code."""
+    regions = []
+    start = None
+    code = 0
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if "verilator coverage_off" in text:
+                if start is not None:
+                    sys.exit(f"{path}:{number}: coverage_off inside an excluded region")
+                start, code = number, 0
+            elif "verilator coverage_on" in text:
+                if start is None:
+                    sys.exit(f"{path}:{number}: coverage_on without coverage_off")
+                regions.append((start, number, code))
+                start = None
+            elif start is not None and text and not text.startswith(("//", "/*")):
+                code += 1
+    if start is not None:
+        sys.exit(f"{path}:{start}: coverage_off without coverage_on")
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("info")
@@ -78,6 +102,18 @@ def main():
     print(f"| total of the files run | {total_hit} | {total_lines} | {total:.1f} % |")
     print()
 
+    # Excluded regions carry no line points at all, so the figure above cannot show them. They
+    # are listed with their lines of code, and the figure is repeated with those lines as not hit.
+    excluded = [(source, region) for source in sources for region in excluded_regions(source)]
+    excluded_lines = sum(region[2] for _, region in excluded)
+    for source, (first, last, code) in excluded:
+        print(f"excluded in {source}: {first}-{last}, {code} lines of code")
+    if excluded:
+        counted = 100.0 * total_hit / (total_lines + excluded_lines)
+        print(f"excluded from the figure: {excluded_lines} lines of code in {len(excluded)} regions; "
+              f"counted as not hit they would give {counted:.1f} % ({total_hit} of {total_lines + excluded_lines})")
+        print()
+
     # lines without a count, joined where no line point lies between them
     for source, hit, lines in rows:
         if hit == lines:
@@ -94,7 +130,8 @@ def main():
         text = ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in runs)
         print(f"not hit in {source}: {text}")
     print()
-    print(f"target {args.target:.0f} %, {len(missing)} of {len(rows) + len(missing)} RTL files not run")
+    print(f"target {args.target:.0f} %, figure {total:.1f} % ({total_hit} of {total_lines} lines) with {excluded_lines} "
+          f"lines excluded, {len(missing)} of {len(rows) + len(missing)} RTL files not run")
     print(f"without procedural statements, so not counted: {', '.join(skipped)}")
 
     if missing or total < args.target:
