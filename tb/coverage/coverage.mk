@@ -15,7 +15,7 @@ COVERAGE_TIMEOUT ?= 7200
 # the scenarios of make test-long
 COVERAGE_CASES ?= $(sort $(wildcard tests/cases/top/short/*.scn)) $(sort $(wildcard tests/cases/top/long/*.scn))
 
-.PHONY: coverage coverage-run-top coverage-run-units
+.PHONY: coverage coverage-run-top coverage-run-units coverage-example coverage-example-planted
 
 # The top-level harness runs each scenario in a child process, and every child writes its own
 # file when its model is freed. A failing scenario still leaves its counts, so the report is made
@@ -57,3 +57,26 @@ coverage: coverage-run-$(COVERAGE_FROM) ## line coverage per RTL file, 90 % targ
 	cat $(COVERAGE_BUILD)/report.md; \
 	if [ "$$(cat $(COVERAGE_DATA)/run.status)" != 0 ]; then echo "a testbench run failed"; exit 1; fi; \
 	exit $$code
+
+# Verilator 5.046 shows no count on a branch that ends in return, even when it runs, and counts
+# the same branch once it assigns a result instead. The marked lines of the example must show
+# their counts, and the planted copy marks the return branch, so it must fail.
+COVERAGE_EXAMPLE ?= tb/coverage/return_example.sv
+COVERAGE_EXAMPLE_BUILD := $(BUILD)/release/coverage/example/$(basename $(notdir $(COVERAGE_EXAMPLE)))
+
+coverage-example: ## Verilator counts a branch that assigns a result, not one that returns
+	rm -rf $(COVERAGE_EXAMPLE_BUILD) && mkdir -p $(COVERAGE_EXAMPLE_BUILD)
+	$(VERILATOR) --binary --timing --coverage-line -Wno-fatal --top-module return_example \
+	  -Mdir $(COVERAGE_EXAMPLE_BUILD)/obj $(COVERAGE_EXAMPLE) > $(COVERAGE_EXAMPLE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(COVERAGE_EXAMPLE_BUILD)/build.log; exit 1; }
+	$(COVERAGE_EXAMPLE_BUILD)/obj/Vreturn_example +verilator+coverage+file+$(COVERAGE_EXAMPLE_BUILD)/coverage.dat
+	verilator_coverage --write-info $(COVERAGE_EXAMPLE_BUILD)/coverage.info $(COVERAGE_EXAMPLE_BUILD)/coverage.dat
+	$(PYTHON) tb/coverage/check_counts.py $(COVERAGE_EXAMPLE_BUILD)/coverage.info $(COVERAGE_EXAMPLE)
+
+coverage-example-planted:
+	mkdir -p $(BUILD)/release/coverage/example
+	sed 's|return 8.d200;|& // count 4|' tb/coverage/return_example.sv > $(BUILD)/release/coverage/example/planted.sv
+	grep -q "return 8'd200; // count 4" $(BUILD)/release/coverage/example/planted.sv
+	if $(MAKE) coverage-example COVERAGE_EXAMPLE=$(BUILD)/release/coverage/example/planted.sv; then \
+	  echo "planted mark on the return branch was not caught"; exit 1; fi
+	echo "planted mark on the return branch caught"
