@@ -31,7 +31,8 @@ def read_info(path, root):
 
 
 def has_statements(path):
-    """Packages and modules of continuous assignments and instances carry no line points."""
+    """Packages and modules of continuous assignments and instances carry no line points. Verilator
+    5.046 also gives none to the functions of some packages (chan_math), although they run."""
     with open(path) as source:
         text = re.sub(r"//.*", "", source.read())
     return re.search(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b", text) is not None
@@ -132,7 +133,7 @@ def main():
     print()
     print(f"target {args.target:.0f} %, figure {total:.1f} % ({total_hit} of {total_lines} lines) with {excluded_lines} "
           f"lines excluded, {len(missing)} of {len(rows) + len(missing)} RTL files not run")
-    print(f"without procedural statements, so not counted: {', '.join(skipped)}")
+    print(f"no line points and no always or initial block, so not counted: {', '.join(skipped)}")
 
     if missing or total < args.target:
         print("coverage below target")
