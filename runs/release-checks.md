@@ -15,7 +15,7 @@ the top Makefile, each target is run as `make -f Makefile -f <fragment> <target>
 | `four-state` | tb/fourstate/fourstate.mk | 0 unknown samples in 20 µs after the settling time |
 | `four-state-planted` | tb/fourstate/fourstate.mk | stopped without a verdict, not repeated |
 | `gate-smoke` | tb/gate/gate.mk | failed: sync words on all four ports, frame counter never aligned |
-| `coverage` | tb/coverage/coverage.mk | 77.7 % of lines on the third transform unit, every scenario passes, target missed (last section) |
+| `coverage` | tb/coverage/coverage.mk | 95.5 % of lines, with 254 line points of functions evaluated only at elaboration excluded (84.7 % if they counted as not hit), every scenario passes, target met (last section) |
 
 ## Host register bus
 
@@ -378,3 +378,132 @@ The lowest files are `xfc_csum.sv` 2.7 %, `xfs_tables_pkg.sv` 4.2 %, `xfc_edge.s
 The four-state run and the netlist smoke run also use `sim/ecp5/` and were not repeated after
 the change to the PLL model. `COVERAGE_FROM=units` was not run. The measured phases in
 CAPTURE_PHASE and the ALARM register are not compared at the top level.
+
+## Coverage with counted branches and exclusions
+
+These runs used Verilator 5.046 with `TB_JOBS=4`. The final run is on `5ceb1c1`, whose RTL is
+that of `57f96cd`.
+
+| Commit | Change | Lines hit | Lines | Figure | Scenarios |
+|---|---|---:|---:|---:|---|
+| `ad9042d` | last run above | 1,721 | 2,215 | 77.7 % | 14 passed |
+| `fc9867a` | functions assign a result and return once | 1,893 | 2,236 | 84.7 % | 14 passed |
+| `57f96cd` | saturation branches on their own lines, elaboration functions excluded | 1,897 | 1,986 | 95.5 % | 14 passed |
+| `5ceb1c1` | report wording only, same RTL | 1,897 | 1,986 | 95.5 % | 14 passed, exit 0 |
+
+```
+make coverage TB_JOBS=4        # 2 min 27 s with the build of 57f96cd reused, 5 min 16 s with the build
+  14 passed, 0 failed
+  | total of the files run | 1897 | 1986 | 95.5 % |
+  excluded from the figure: 313 lines of code in 3 regions; counted as not hit they would give 82.5 % (1897 of 2299)
+  target 90 %, figure 95.5 % (1897 of 1986 lines) with 313 lines excluded, 0 of 34 RTL files not run
+  coverage target met
+```
+
+### Branches that end in return
+
+Verilator 5.046 puts no count on a branch that ends in `return`, even when it runs. The
+functions with such branches now assign a result variable in every branch and return it once at
+the end: `channel_of` in `fft32.sv`, `sat17` and `sat15` in `reassembly.sv`, `sat18`, `sized`
+and `row_sign` in `xfs_engine.sv`, `saturate` in `xfc_edge.sv` and `sat18` in `chan_math.sv`.
+`rtl/xfs/xfs_tables.py` writes the four lookups of `xfs_tables_pkg.sv` the same way
+(`make xfs-tables`, and `make check-xfs-tables` passes). In `sat17` and `sat15` each branch
+also moved to its own line, since a branch on the line of its condition shares that line's count.
+
+`make coverage-example` shows the difference on one clip function in both forms, called 100
+times with 4 values above 200. The return form shows 0 on its taken branch and the count of the
+other path on the `if` line. The marked lines of the result form must show their counts, and
+`make coverage-example-planted` marks the return branch instead and must fail, which it does.
+
+```
+make coverage-example
+  ok tb/coverage/return_example.sv:17: count 4, expected 4: result = 8'd200;  // count 4
+  ok tb/coverage/return_example.sv:19: count 96, expected 96: result = v;  // count 96
+  tb/coverage/return_example.sv:9: 96         (if of the return form)
+  tb/coverage/return_example.sv:10: 0         (its return branch, taken 4 times)
+make coverage-example-planted
+  FAIL build/release/coverage/example/planted.sv:10: count 0, expected 4: return 8'd200; // count 4
+  planted mark on the return branch caught
+```
+
+In the design the branch of `q == 0` in `channel_of` now counts 78,702, the number that the
+neighbouring lines implied in the run above. Every branch of `sat17` and `sat15` runs, both
+saturations included (12,530 and 1,193 calls at the upper limit, 6,085 and 1,964 at the lower).
+
+Each rewritten function was proved equal to its old form with yosys (`read_slang`, `prep`,
+`memory_map`, `sat -prove`), the old and new bodies side by side in one module and the outputs
+compared for every input: the seven other functions once each, `saturate` at every total width
+from 35 to 55 bits (the design uses 37), and the four package lookups over all 32 sizes and 64
+addresses, 29 proofs in all. A copy with one
+table word changed and one with a changed limit in `sat17` both failed the proof. Out of
+context, the transform unit synthesizes to 24,762 cells against 24,766 before (5,879 LUT4
+against 5,883), with the same 43 DP16KD, 8 MULT18X18D, 4,330 CCU2C and 14,106 flip-flops, so
+the slot and sum tables still go to block RAM.
+
+### Excluded from line coverage
+
+Functions that run only while parameters and generate conditions are worked out carry line
+points but can never be counted in simulation. Three groups are now marked with
+`/* verilator coverage_off */` and `/* verilator coverage_on */`, each with its reason in a
+comment above it. Verilator then emits no point for them, so the report finds the marked
+regions in the sources and prints them with their lines of code and the figure that counts them
+as not hit. Their line points are taken from the run of `fc9867a`, which had no exclusion and
+did not hit any of them in the 14 scenarios.
+
+| File | Region | What it holds | Line points | Lines of code |
+|---|---|---|---:|---:|
+| `xfc/xfc_csum.sv` | 39-365 | `build` and the table readers, for the adder tree's parameters | 220 | 268 |
+| `xfc/xfc_edge.sv` | 28-69 | `element`, `folds`, `magnitude`, `total_width` | 25 | 34 |
+| `xfs/xfs_engine.sv` | 388-400 | `source_of` | 9 | 11 |
+| total | | | 254 | 313 |
+
+Counting these 254 line points as not hit gives 84.7 % (1,897 of 2,240). The report counts
+lines of code instead, since it sees only the sources, and prints 82.5 %.
+
+`xfs_output.sv` and `band_xform_stream.sv` were not changed here. They hold the other
+elaboration-only functions (`lane_plan` and `plan_table`, lines 90-103, 11 points, and
+`mask_table`, lines 476-479, 4 points) and two functions whose branches end in `return`
+(`compare_input`, lines 392-394, and `steps_of`, lines 137 and 139). Excluding those 15
+elaboration points alone would give 96.2 % (1,897 of 1,971).
+
+### Lines not hit
+
+89 line points remain without a count.
+
+| File | Lines | Points | Cause |
+|---|---|---:|---|
+| `xfs/xfs_tables_pkg.sv` | 36, 41-42, 76-77, 99-109, 149-150, 172-182, 225-226, 248-258 | 42 | beats of 9, 14 and 15 channel sub-bands, which no top-level scenario uses (the unit test runs every size) |
+| `xfs/xfs_tables_pkg.sv` | 44 | 1 | `default` of `beat_base`, a size outside 3 to 16 |
+| `xfs/xfs_engine.sv` | 60 | 1 | `default` of `sized`, a size outside 3 to 16 |
+| `xfs/xfs_output.sv` | 90-103, 392-394 | 14 | elaboration functions and return branches, see above |
+| `xfs/band_xform_stream.sv` | 137, 139, 476-479 | 6 | the same |
+| `xfs/xfs_output.sv` | 345 | 1 | output queue overflow flag, raised only by a fault |
+| `io/adc_capture.sv` | 92-94, 223-224, 243-244, 256-258, 301-308 | 16 | capture faults as listed in the table of the section above |
+| `io/adc_lanes.sv` | 306-308, 312 | 4 | word alignment failure and an unreachable `default` |
+| `io/core_clock_align.sv` | 67-69 | 3 | alignment reading that changes within a window, which needs clock jitter |
+| `host/host_if.sv` | 183 | 1 | ALARM cleared and never read |
+
+No capture fault scenario was added, since the target is met without one. The causes and what
+each path needs are those of the earlier table.
+
+`chan_math.sv` is still listed as not counted, although its `sat18` runs in the polyphase filter
+and the twiddle stage. Verilator 5.046 gives no line point to the functions of that package,
+while it does to those of `xfs_tables_pkg.sv`. A small test reproduced both cases (a package's
+functions get points only with `--public-params` there) but the rule that decides it was not
+found, so the report now lists such files as having no line points rather than no statements.
+
+### Other runs on 57f96cd
+
+| Command | Result |
+|---|---|
+| `make lint` | passes, Verilator and slang |
+| `make test-short TB_JOBS=4` | 11 passed, 0 failed, 155 s with the build |
+| `make test-long TB_JOBS=4` | 14 passed, 0 failed, 63 s with the build of `test-short` |
+| `make test-xfs` | tables match their generator, 1,249,201 and 364,507 engine checks, 555,030 and 272,998 output queue checks, 49,856, 52,939, 52,697 and 13,388 unit checks, 0 errors |
+| `make test-chan`, `test-reasm`, `test-framer`, `test-timing`, `test-io` | all pass (chan 21,504 values, reassembly 15,086 slot values) |
+| `make check-generated` | generated tables match their generators |
+
+### Not run
+
+`make test-xfs-sweep` and `make test-xfs-gate`, the four-state run, the netlist smoke run and
+`COVERAGE_FROM=units` were not run on the changed RTL.
