@@ -502,8 +502,13 @@ found, so the report now lists such files as having no line points rather than n
 | `make test-xfs` | tables match their generator, 1,249,201 and 364,507 engine checks, 555,030 and 272,998 output queue checks, 49,856, 52,939, 52,697 and 13,388 unit checks, 0 errors |
 | `make test-chan`, `test-reasm`, `test-framer`, `test-timing`, `test-io` | all pass (chan 21,504 values, reassembly 15,086 slot values) |
 | `make check-generated` | generated tables match their generators |
+| `make fit` | every resource fits; 59,009 logic cells against 59,031 on `b01c4df`, the same 51,734 flip-flops, 166 EBRs and 148 multipliers (5 min 36 s with synthesis) |
 
 ### Not run
 
 `make test-xfs-sweep` and `make test-xfs-gate`, the four-state run, the netlist smoke run and
 `COVERAGE_FROM=units` were not run on the changed RTL.
+
+Nothing checks automatically that an excluded region never runs in simulation. The three
+regions were checked once, against the run of `fc9867a`, and a later call from a process
+inside them would go unseen.
