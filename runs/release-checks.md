@@ -434,8 +434,9 @@ Each rewritten function was proved equal to its old form with yosys (`read_slang
 `memory_map`, `sat -prove`), the old and new bodies side by side in one module and the outputs
 compared for every input: the seven other functions once each, `saturate` at every total width
 from 35 to 55 bits (the design uses 37), and the four package lookups over all 32 sizes and 64
-addresses, 29 proofs in all. A copy with one
-table word changed and one with a changed limit in `sat17` both failed the proof. Out of
+addresses, 29 proofs in all. A copy with one table word changed and one with a changed limit in
+`sat17` both failed the proof. The proof modules were written for this run and are not kept in
+the repository. Out of
 context, the transform unit synthesizes to 24,762 cells against 24,766 before (5,879 LUT4
 against 5,883), with the same 43 DP16KD, 8 MULT18X18D, 4,330 CCU2C and 14,106 flip-flops, so
 the slot and sum tables still go to block RAM.
