@@ -13,13 +13,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   output xform_stream_t xf
 );
 
-  // The loader addresses the edge store of a block from S + T_READY and its interior store
-  // one cycle later. It starts sub-band i no later than the engine beats of the sub-bands
-  // before it, because a sub-band of three or more channels never needs more loader cycles
-  // than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at most
-  // four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
-  // cycles after its last address, so the engine starts it at S + T_READY + ENGINE_OFFSET
-  // + 1 plus the beats before it.
+  // The loader addresses the interior store of a block from S + T_READY - 1 and its edge
+  // store one cycle later. It starts sub-band i no later than the engine beats of the
+  // sub-bands before it, because a sub-band of three or more channels never needs more loader
+  // cycles than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at
+  // most four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
+  // cycles after its last edge address, so the engine starts it at S + T_READY +
+  // ENGINE_OFFSET + 1 plus the beats before it.
   localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
 
   // a sub-band of the list
@@ -195,12 +195,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
-  // odd. The interior addresses and the tags are registered from the next state, and the
-  // edge store is addressed one cycle ahead and its values registered, so that no path runs
-  // from the loader state through a store into the staging store within one cycle.
+  // odd. The interior addresses and the tags are registered from the next state. The edge
+  // store is addressed a cycle later, because an edge of the block may still be written at
+  // S + T_READY. Both reads meet in the pair registers, so the fold runs from flip-flops.
 
   // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
   // x[0] alone or with x[k/2]. For k = 16 pair n takes x[n] and x[8+n] unfolded.
+
+  localparam int LOAD_LATENCY = READ_LATENCY + 1;
 
   typedef enum logic [2:0] { NONE, SINGLE, SPLIT, FOLD, WIDE, PAIR } pair_mode_t;
 
@@ -275,7 +277,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [2:0] next_position;
   logic next_active;
   entry_t next_head;
-  load_tag_t tag [READ_LATENCY:0];
+  load_tag_t tag [LOAD_LATENCY:0];
   logic [4:0] channel_q [4];
 
   assign advance = load_active && load_step == load_list[0].steps;
@@ -309,11 +311,11 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
-    if (start_delay[T_READY - 1] && !rst) begin
+    if (start_delay[T_READY - 2] && !rst) begin
       for (int i = 0; i < N_SUBBANDS; i++)
-        load_list[i] <= entry_of(list[block_delay[T_READY - 1][0]][i]);
-      load_left <= list_count[block_delay[T_READY - 1][0]];
-      load_block <= block_delay[T_READY - 1];
+        load_list[i] <= entry_of(list[block_delay[T_READY - 2][0]][i]);
+      load_left <= list_count[block_delay[T_READY - 2][0]];
+      load_block <= block_delay[T_READY - 2];
       load_pending <= 1'b1;
     end else if (advance) begin
       for (int i = 0; i < N_SUBBANDS - 1; i++)
@@ -334,70 +336,62 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  always_comb begin
+  always_comb
     for (int i = 0; i < 4; i++) begin
       read_block[i] = load_block[1:0];
       read_channel[i] = channel_q[i];
     end
-    edge_block = load_block[1:0];
-    edge_subband = next_head.subband;
+
+  always_ff @(posedge clk) begin
+    edge_block <= load_block[1:0];
+    edge_subband <= next_head.subband;
   end
 
-  // read data arrive READ_LATENCY cycles after the addresses, the edges one cycle earlier
+  // Interior values arrive READ_LATENCY cycles after their addresses, together with the
+  // edge values. The edge choice is registered, so the fold starts from the pair registers
+  // LOAD_LATENCY cycles after the addresses.
 
   always_ff @(posedge clk)
-    for (int i = 1; i <= READ_LATENCY; i++)
+    for (int i = 1; i <= LOAD_LATENCY; i++)
       tag[i] <= rst ? '0 : tag[i - 1];
 
   load_tag_t arrived;
   cplx18_t pair_value [2][2];
-  cplx18_t lower_q, upper_q;
 
-  assign arrived = tag[READ_LATENCY];
+  assign arrived = tag[LOAD_LATENCY];
 
-  always_ff @(posedge clk) begin
-    lower_q <= read_lower;
-    upper_q <= read_upper;
-  end
-
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < 2; p++) begin
-      pair_value[p][0] = read_value[2 * p];
-      pair_value[p][1] = read_value[2 * p + 1];
-      if (arrived.pair[p].first_edge)
-        pair_value[p][0] = lower_q;
-      if (arrived.pair[p].second_edge)
-        pair_value[p][1] = upper_q;
+      pair_value[p][0] <= tag[READ_LATENCY].pair[p].first_edge ? read_lower : read_value[2 * p];
+      pair_value[p][1] <= tag[READ_LATENCY].pair[p].second_edge ? read_upper : read_value[2 * p + 1];
     end
 
   // Fold. Each pair has one carry chain for S and one for D per part. A pair that folds gives
-  // a + b and a - b, any other gives a and b, and the second value of pair 0 goes to S[k/2]
-  // when k is even. The chain selects and the write enables are decoded a cycle ahead, so
-  // that the path from the stores runs through the edge choice and one chain only.
+  // a + b and a - b, any other gives a and b. For even k the second value of pair 0 is x[k/2],
+  // which goes into D[0] and is read as S[k/2], so every store takes its data straight from
+  // one chain. The chain selects and the write enables are decoded a cycle ahead.
 
   localparam logic [15:0] GATED_SUM = 16'h5AAA;         // a + (c & d)
   localparam logic [15:0] GATED_DIFFERENCE = 16'h8778;  // (a & b) + (c ^ d)
 
   logic [1:0] fold_gate;
-  logic [7:0] write_s, write_d, split_s;
+  logic [7:0] write_s, write_d;
   logic fold_valid;
   cplx19_t pair_sum [2], pair_difference [2];
 
   always_ff @(posedge clk) begin
     load_tag_t t;
-    t = tag[READ_LATENCY - 1];
+    t = tag[LOAD_LATENCY - 1];
     fold_valid <= t.valid && t.k >= 5'd3 && !rst;
     write_s <= '0;
     write_d <= '0;
-    split_s <= '0;
     for (int p = 0; p < 2; p++) begin
       fold_gate[p] <= t.pair[p].mode == FOLD || t.pair[p].mode == PAIR;
       case (t.pair[p].mode)
         SINGLE: write_s[0] <= 1'b1;
         SPLIT: begin
           write_s[0] <= 1'b1;
-          write_s[3'(t.k >> 1)] <= 1'b1;
-          split_s[3'(t.k >> 1)] <= 1'b1;
+          write_d[0] <= 1'b1;
         end
         FOLD, WIDE: begin
           write_s[t.pair[p].index] <= 1'b1;
@@ -446,7 +440,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int f = 0; f < 8; f++) begin
       stage_write_s[f] = fold_valid && write_s[f];
       stage_write_d[f] = fold_valid && write_d[f];
-      stage_data_s[f] = split_s[f] ? pair_difference[0] : pair_sum[f % 2];
+      stage_data_s[f] = pair_sum[f % 2];
       stage_data_d[f] = pair_difference[f % 2];
     end
   end
@@ -463,40 +457,49 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // staging store of folded inputs, by block parity and list position. Entries beyond the
-  // sub-band's own fold indices still hold an older sub-band, so they are masked by size.
+  // sub-band's own fold indices still hold an older sub-band, so they are masked by size, and
+  // S[k/2] of an even k is read from D[0].
 
   logic [3:0] engine_address;
   logic [4:0] engine_k;
-  logic [7:0] engine_mask_s, engine_mask_d;
+  logic [7:0] engine_mask_s, engine_mask_d, engine_middle;
+  cplx19_t read_s [8], read_d [8];
   fold_t engine_fold;
 
   // masks by size, as tables so that the size drives a lookup rather than comparisons
+  typedef enum { SUMS, DIFFERENCES, MIDDLE } mask_kind_t;
   typedef logic [31:0][7:0] mask_table_t;
 
-  function automatic mask_table_t mask_table(bit differences);
+  function automatic mask_table_t mask_table(mask_kind_t kind);
     for (int k = 0; k < 32; k++)
-      for (int f = 0; f < 8; f++)
-        mask_table[k][f] = k == 16 || (differences ? f >= 1 && f <= (k - 1) / 2 : f <= k / 2);
+      for (int f = 0; f < 8; f++) begin
+        bit middle;
+        middle = k % 2 == 0 && k >= 4 && k <= 14 && f == k / 2;
+        case (kind)
+          SUMS: mask_table[k][f] = k == 16 || (f <= k / 2 && !middle);
+          DIFFERENCES: mask_table[k][f] = k == 16 || (f >= 1 && f <= (k - 1) / 2);
+          default: mask_table[k][f] = middle;
+        endcase
+      end
   endfunction
 
-  localparam mask_table_t MASK_S = mask_table(1'b0);
-  localparam mask_table_t MASK_D = mask_table(1'b1);
+  localparam mask_table_t MASK_S = mask_table(SUMS);
+  localparam mask_table_t MASK_D = mask_table(DIFFERENCES);
+  localparam mask_table_t MASK_MIDDLE = mask_table(MIDDLE);
 
   for (genvar f = 0; f < 8; f++) begin : stage
-    cplx19_t read_s, read_d;
-
     xfs_lutram #(.WIDTH(38)) store_s (
       .clk, .write(stage_write_s[f]), .write_address(stage_address), .write_data(stage_data_s[f]),
-      .read_address(engine_address), .read_data(read_s)
+      .read_address(engine_address), .read_data(read_s[f])
     );
 
     xfs_lutram #(.WIDTH(38)) store_d (
       .clk, .write(stage_write_d[f]), .write_address(stage_address), .write_data(stage_data_d[f]),
-      .read_address(engine_address), .read_data(read_d)
+      .read_address(engine_address), .read_data(read_d[f])
     );
 
-    assign engine_fold.s[f] = engine_mask_s[f] ? read_s : '0;
-    assign engine_fold.d[f] = engine_mask_d[f] ? read_d : '0;
+    assign engine_fold.s[f] = engine_mask_s[f] ? read_s[f] : engine_middle[f] ? read_d[0] : '0;
+    assign engine_fold.d[f] = engine_mask_d[f] ? read_d[f] : '0;
   end
 
   // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
@@ -555,6 +558,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_address <= issue_address;
     engine_mask_s <= MASK_S[issue_k];
     engine_mask_d <= MASK_D[issue_k];
+    engine_middle <= MASK_MIDDLE[issue_k];
   end
 
   // the staging store is read in the start cycle, and the engine keeps its own copy

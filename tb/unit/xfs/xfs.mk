@@ -10,7 +10,7 @@ XFS_SEEDS ?= 1 2 3
 XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-MULTIDRIVEN \
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
-.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep xfs-tables check-xfs-tables ooc-xfs \
+.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep test-xfs-pairs xfs-tables check-xfs-tables ooc-xfs \
   test-xfs-gate
 
 xfs-tables: ## regenerate the beat table of the streaming transform
@@ -62,6 +62,21 @@ test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream
 	    --reset-block 0 --blocks $$((2 + 2 * (seed % 4))) $$( [ $$((seed % 3)) = 0 ] && echo --reshuffle ) | tail -1 \
 	    || { echo "test-xfs-sweep: seed $$seed failed"; exit 1; }; \
 	done
+
+# Every ordered pair of the first XFS_PAIR_PLANS plans of the list (each size alone and the named
+# partitions in both orders), six blocks of the first, then the second from a frame start at
+# T_C_MAX (XFS_PAIR_TC). It prints the three latest deliveries with their pairs, outside CI.
+XFS_PAIR_PLANS ?= 52
+XFS_PAIR_TC ?= 45
+test-xfs-pairs: $(XFS_BUILD)/unit/Vband_xform_stream
+	rm -rf $(XFS_BUILD)/pairs && mkdir -p $(XFS_BUILD)/pairs
+	for a in $$(seq 0 $$(($(XFS_PAIR_PLANS) - 1))); do for b in $$(seq 0 $$(($(XFS_PAIR_PLANS) - 1))); do \
+	  timeout 120 $< --band $$(((a + b) % 2)) --seed 4 --tc $(XFS_PAIR_TC) --reset-block 0 --blocks 6 --plans $$a,$$b \
+	    > $(XFS_BUILD)/pairs/$$a-$$b.log || { tail -5 $(XFS_BUILD)/pairs/$$a-$$b.log; \
+	    echo "test-xfs-pairs: plans $$a then $$b failed"; exit 1; }; \
+	done; done
+	ls $(XFS_BUILD)/pairs/*.log | wc -l
+	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | sed 's/, allowed.*//' | awk '{ print $$NF, $$1 }' | sort -n | tail -3
 
 $(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk
 	mkdir -p $(@D)

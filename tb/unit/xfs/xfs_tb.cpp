@@ -11,6 +11,7 @@
 #include <cstdlib>
 #include <map>
 #include <random>
+#include <sstream>
 #include <string>
 #include <tuple>
 #include <vector>
@@ -132,6 +133,7 @@ int main(int argc, char** argv)
     long reset_block = 600;     // the stream restarts with this block after a reset, 0 for none
     long show_w = -1;           // print the model's conditioned values of this block
     bool plan_latency = false;  // print the latest delivery of every plan
+    std::vector<int> chosen;    // run only these plans of the list, in this order
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
         if (arg == "--band" && i + 1 < argc)
@@ -150,6 +152,12 @@ int main(int argc, char** argv)
             show_w = std::atol(argv[++i]);
         else if (arg == "--plan-latency")
             plan_latency = true;
+        else if (arg == "--plans" && i + 1 < argc) {
+            std::stringstream list(argv[++i]);
+            std::string item;
+            while (std::getline(list, item, ','))
+                chosen.push_back(std::atoi(item.c_str()));
+        }
         else {
             std::printf("xfs_tb: unknown argument %s\n", arg.c_str());
             return 2;
@@ -185,6 +193,20 @@ int main(int argc, char** argv)
     for (int i = 0; i < 40; i++) {
         plans.push_back(layout(random_widths(rng), rng, true, true));
         names.push_back("random " + std::to_string(i));
+    }
+    if (!chosen.empty()) {
+        std::vector<BandPlan> some;
+        std::vector<std::string> some_names;
+        for (int p : chosen) {
+            if (p < 0 || p >= int(plans.size())) {
+                std::printf("xfs_tb: no plan %d\n", p);
+                return 2;
+            }
+            some.push_back(plans[size_t(p)]);
+            some_names.push_back(names[size_t(p)]);
+        }
+        plans = some;
+        names = some_names;
     }
 
     // channel order in the stream: the channelizer's, or shuffled within each lane every block
