@@ -100,7 +100,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The list is worked out over four registered steps (keys, pairwise order and entries,
   // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford. It is
-  // kept by block parity only. The engine sequencer copies it DELAY - 2 cycles after the
+  // kept by block parity only. The engine sequencer copies it DELAY - 3 cycles after the
   // block starts, and the block after next writes the same slot four cycles after its own
   // start, which is 32 + 4 cycles after this one.
 
@@ -178,7 +178,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int DELAY = T_READY + ENGINE_OFFSET;
   localparam int RELEASE = DELAY + ENGINE_LATENCY;
 
-  if (DELAY - 2 > 32 + 3) begin : list_check
+  // the sequencer takes a block two cycles ahead of the engine
+  localparam int RUN = DELAY - 3;
+
+  if (RUN > 32 + 3) begin : list_check
     $error("band_xform_stream: the list of a block is overwritten before the sequencer copies it");
   end
 
@@ -360,10 +363,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   assign arrived = tag[LOAD_LATENCY];
 
+  // A single value clears the second one, so that a one-channel set has D = 0.
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++) begin
       pair_value[p][0] <= tag[READ_LATENCY].pair[p].first_edge ? read_lower : read_value[2 * p];
-      pair_value[p][1] <= tag[READ_LATENCY].pair[p].second_edge ? read_upper : read_value[2 * p + 1];
+      if (tag[READ_LATENCY].pair[p].mode == SINGLE)
+        pair_value[p][1] <= '0;
+      else
+        pair_value[p][1] <= tag[READ_LATENCY].pair[p].second_edge ? read_upper : read_value[2 * p + 1];
     end
 
   // Fold. Each pair has one carry chain for S and one for D per part. A pair that folds gives
@@ -428,10 +435,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic stage_write_s [8], stage_write_d [8];
   cplx19_t stage_data_s [8], stage_data_d [8];
   logic [3:0] stage_address;
-  logic small_push;
-  logic small_wide;
-  cplx19_t small_sum, small_difference;
-  logic [3:0] small_context, small_block;
 
   // the fold is written into the staging store in the cycle its values arrive
 
@@ -445,23 +448,11 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // one- and two-channel sub-bands skip the engine
-
-  always_ff @(posedge clk) begin
-    small_push <= arrived.valid && arrived.k <= 5'd2 && !rst;
-    small_context <= {band, arrived.subband};
-    small_block <= arrived.block;
-    small_wide <= arrived.k == 5'd2;
-    small_sum <= pair_sum[0];
-    small_difference <= arrived.k == 5'd2 ? pair_difference[0] : '0;
-  end
-
   // staging store of folded inputs, by block parity and list position. Entries beyond the
   // sub-band's own fold indices still hold an older sub-band, so they are masked by size, and
   // S[k/2] of an even k is read from D[0].
 
   logic [3:0] engine_address;
-  logic [4:0] engine_k;
   logic [7:0] engine_mask_s, engine_mask_d, engine_middle;
   cplx19_t read_s [8], read_d [8];
   fold_t engine_fold;
@@ -502,8 +493,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     assign engine_fold.d[f] = engine_mask_d[f] ? read_d[f] : '0;
   end
 
-  // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
-  // that the last register can sit next to the engine, whose start logic spreads wide.
+  // Engine sequencer. It runs two cycles ahead of the engine's first beat. Its outputs are
+  // registered once near it and once more near the engine, which takes the start a cycle
+  // before its first beat.
 
   member_t run_list [N_SUBBANDS];
   logic [3:0] run_left;
@@ -515,19 +507,20 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
   logic engine_start;
-  logic [3:0] engine_context, engine_block;
+  logic [4:0] engine_k;
+  logic [3:0] engine_context, engine_block, engine_address_early;
   set_t engine_set;
+  logic [7:1][1:0] engine_sixteen;
 
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
-    if (start_delay[DELAY - 2]) begin
-      run_list <= list[block_delay[DELAY - 2][0]];
-      run_left <= list_count[block_delay[DELAY - 2][0]];
-      run_block <= block_delay[DELAY - 2];
+    if (start_delay[RUN]) begin
+      run_list <= list[block_delay[RUN][0]];
+      run_left <= list_count[block_delay[RUN][0]];
+      run_block <= block_delay[RUN];
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[block_delay[DELAY - 2][0]] != 4'd0
-                    && list[block_delay[DELAY - 2][0]][0].width >= 5'd3;
+      run_active <= list_count[block_delay[RUN][0]] != 4'd0 && list[block_delay[RUN][0]][0].width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
@@ -555,16 +548,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_k <= issue_k;
     engine_context <= issue_context;
     engine_block <= issue_block;
-    engine_address <= issue_address;
-    engine_mask_s <= MASK_S[issue_k];
-    engine_mask_d <= MASK_D[issue_k];
-    engine_middle <= MASK_MIDDLE[issue_k];
+    engine_address_early <= issue_address;
+    engine_address <= engine_address_early;
+    engine_mask_s <= MASK_S[engine_k];
+    engine_mask_d <= MASK_D[engine_k];
+    engine_middle <= MASK_MIDDLE[engine_k];
   end
 
-  // the staging store is read in the start cycle, and the engine keeps its own copy
+  // the staging store is read in the first beat, and the engine keeps its own copy
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
-    .block(engine_block), .fold(engine_fold), .set(engine_set)
+    .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen)
   );
 
   // sets of one and two channels wait for a cycle without an engine set
@@ -577,15 +571,20 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     cplx19_t difference;
   } small_t;
 
-  logic [4:0] small_write, small_read;
-  logic small_take, small_load;
+  logic [4:0] small_write, small_filled, small_read;
+  logic small_push, small_take, small_load;
   small_t small_queue_head, small_head;
   logic small_ready;
   set_t out_set;
 
+  // Like the staging store, the queue is written from the fold's chains in the cycle the
+  // values arrive. It counts an entry only from the next cycle on, which keeps these sets on
+  // the cycles for which the delivery schedule was measured.
+  assign small_push = arrived.valid && arrived.k <= 5'd2 && !rst;
+
   xfs_lutram #(.WIDTH($bits(small_t))) small_queue (
     .clk, .write(small_push), .write_address(small_write[3:0]),
-    .write_data({small_wide, small_context, small_block, small_sum, small_difference}),
+    .write_data({arrived.k == 5'd2, band, arrived.subband, arrived.block, pair_sum[0], pair_difference[0]}),
     .read_address(small_read[3:0]), .read_data(small_queue_head)
   );
 
@@ -607,17 +606,19 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   assign head_age = release_block - small_head.block;
   assign small_take = !engine_set.valid && small_ready && released && !head_age[3];
-  assign small_load = (!small_ready || small_take) && small_write != small_read;
+  assign small_load = (!small_ready || small_take) && small_filled != small_read;
 
   always_ff @(posedge clk) begin
     if (small_load)
       small_head <= small_queue_head;
     if (rst) begin
       small_write <= '0;
+      small_filled <= '0;
       small_read <= '0;
       small_ready <= 1'b0;
     end else begin
       small_write <= small_write + 5'(small_push);
+      small_filled <= small_write;
       small_read <= small_read + 5'(small_load);
       if (small_load)
         small_ready <= 1'b1;
@@ -661,15 +662,19 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // registered, because the output queue takes a set in the cycle it arrives
+  // Registered, because the output queue takes a set in the cycle it arrives. The engine's
+  // copies of k[4] for the queue's adders are registered apart, from flip-flop to flip-flop, so
+  // that each copy can be placed at its own adder.
   set_t out_set_q;
+  logic [7:1][1:0] sixteen;
 
   always_ff @(posedge clk) begin
     out_set_q <= out_set;
+    sixteen <= engine_sixteen;
     if (rst)
       out_set_q.valid <= 1'b0;
   end
 
-  xfs_output output_queue (.clk, .rst, .set(out_set_q), .xf);
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .xf);
 
 endmodule

@@ -3,6 +3,7 @@
 // form row sums of the folded inputs, four slots of two multipliers form the products, and the
 // products add with unit codes into the U and V accumulators, which leave as one set. The adders
 // are CCU2C chains (xfs_chain), so that the sign and the enable of a term cost no LUT of their own.
+// A start and its size come one cycle before the first beat, which takes the folded inputs.
 module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -11,7 +12,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic [3:0] context_id,
   input  logic [3:0] block,
   input  fold_t fold,
-  output set_t set
+  output set_t set,
+  output logic [7:1][1:0] sixteen     // copies of a valid set's k[4] for the output queue's adders
 );
 
   // stage n holds a beat n cycles after its beat cycle
@@ -41,13 +43,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // sequencer
 
   logic active;
-  logic [5:0] address_follow;
-  logic take;
-  logic [5:0] address_now;
-  tree_t word_now;
+  logic take, take_hold;
+  logic [4:0] take_k;
+  logic [3:0] take_context, take_block;
+  logic [3:0][5:0] address;
+  logic [5:0] address_next;
+  tree_t word [4];
   tag_t tag [1:LAST_STAGE];
 
-  // the address of the following beat is kept ready, because the table lookup fills the cycle
   // a lookup rather than two comparisons, which would put carry chains on the start path
   function automatic logic sized(logic [4:0] size);
     case (size)
@@ -57,22 +60,41 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     endcase
   endfunction
 
-  assign take = start && !rst && sized(k);
-  assign address_now = take ? beat_base(k) : address_follow;
-  assign word_now = tree_word(address_now);
+  // The start comes a cycle ahead of the first beat, so the beat address is a register that
+  // loads the first address with the start and takes the following one from a counter kept
+  // one beat ahead, and the tree lookup starts from flip-flops with no adder on them. Each
+  // tree looks up its own fields from its own copy of the address, so that the lookups do
+  // not share logic across the engine. Synthesis merges flip-flops of one function, so the
+  // copies load on four forms of the start, which differ only for a start in reset or of a
+  // size the engine does not run. The inputs are held by a copy of the start without the
+  // checks, so that the start does not fan out to every leaf.
+  always_ff @(posedge clk) begin
+    take <= start && !rst && sized(k);
+    take_hold <= start;
+    take_k <= k;
+    take_context <= context_id;
+    take_block <= block;
+    address_next <= start && !rst && sized(k) ? beat_base(k) + 6'd1 : address_next + 6'd1;
+    address[0] <= start && !rst && sized(k) ? beat_base(k) : address_next;
+    address[1] <= start && !rst ? beat_base(k) : address_next;
+    address[2] <= start && sized(k) ? beat_base(k) : address_next;
+    address[3] <= start ? beat_base(k) : address_next;
+  end
+
+  always_comb
+    for (int t = 0; t < 4; t++)
+      word[t] = tree_word(address[t]);
 
   always_ff @(posedge clk) begin
-    if (take || active) begin
-      address_follow <= address_now + 6'd1;
-      active <= !word_now.last;
-    end
+    if (take || active)
+      active <= !word[0].last;
     tag[1].valid <= take || active;
-    tag[1].last <= word_now.last;
-    tag[1].address <= address_now;
+    tag[1].last <= word[0].last;
+    tag[1].address <= address[0];
     if (take) begin
-      tag[1].k <= k;
-      tag[1].context_id <= context_id;
-      tag[1].block <= block;
+      tag[1].k <= take_k;
+      tag[1].context_id <= take_context;
+      tag[1].block <= take_block;
     end
     for (int n = 2; n <= LAST_STAGE; n++)
       tag[n] <= tag[n - 1];
@@ -88,7 +110,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   fold_t held;
 
   always_ff @(posedge clk)
-    if (take)
+    if (take_hold)
       held <= fold;
 
   // tree fields, valid in stage 1
@@ -109,12 +131,13 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] half_swap [1:2];
 
   always_ff @(posedge clk) begin
-    joint[1] <= word_now.joint;
-    read_d <= word_now.read_d;
-    leaf_enable <= word_now.leaf_enable;
-    leaf_negate <= word_now.leaf_negate;
-    for (int t = 0; t < 4; t++)
-      half_swap[1][t] <= |(word_now.leaf_swap[t] & TREE_SWAP[t]);
+    joint[1] <= word[0].joint;
+    read_d <= word[2].read_d;
+    for (int t = 0; t < 4; t++) begin
+      leaf_enable[t] <= word[t].leaf_enable[t];
+      leaf_negate[t] <= word[t].leaf_negate[t];
+      half_swap[1][t] <= |(word[t].leaf_swap[t] & TREE_SWAP[t]);
+    end
     half_swap[2] <= half_swap[1];
     for (int n = 2; n <= 3; n++)
       joint[n] <= joint[n - 1];
@@ -498,6 +521,15 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // finished set
+
+  // The output queue unfolds a set of 16 channels differently, and each part of its seven
+  // adders takes its own copy of the flag. Synthesis merges flip-flops of one function, so
+  // copy i also requires the bits of i + 1 in k[3:0] to be clear, which they are for k = 16.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 14; i++)
+      sixteen[i / 2 + 1][i % 2] <= tag[LAST_STAGE - 1].valid && tag[LAST_STAGE - 1].last
+                                   && tag[LAST_STAGE - 1].k[4] && (tag[LAST_STAGE - 1].k[3:0] & 4'(i + 1)) == '0
+                                   && !rst;
 
   always_comb begin
     set = '0;

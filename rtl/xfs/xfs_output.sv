@@ -6,6 +6,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   input  logic clk,
   input  logic rst,
   input  set_t set,
+  input  logic [7:1][1:0] sixteen,    // copies of set.k[4], one per adder and part
   output xform_stream_t xf
 );
 
@@ -107,8 +108,9 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   // The adders build u + v and u - v. For k = 16 they give v and u instead, so the values of
   // r <= 8 come from the differences there. The low bits are set on overflow by the register's
   // own set input. Sixteen is the only size with bit 4 set, so set.k[4] clears the operand on
-  // its own and drives every adder cell, because a decoded copy per pair would put a LUT in
-  // front of the carry chains.
+  // its own, because a decoded copy per pair would put a LUT in front of the carry chains.
+  // Each part of an adder takes its own registered copy, because a single flip-flop driving
+  // every adder cell ended up far from most of them.
   unfolded_cplx_t row_u0, row_u8;
   unfolded_cplx_t [7:1] row_sum, row_difference;
   logic [1:0] row_valid, row_parity, row_odd_differences, row_top;
@@ -127,7 +129,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
       assign v = part == 0 ? 25'(set.v[f].re) : 25'(set.v[f].im);
 
       xfs_output_adders adders (
-        .a(u), .b(v), .clear(set.k[4]), .sum(sum), .sum_over(sum_over), .difference(difference),
+        .a(u), .b(v), .clear(sixteen[f][part]), .sum(sum), .sum_over(sum_over), .difference(difference),
         .difference_over(difference_over));
 
       always_ff @(posedge clk)
@@ -195,11 +197,12 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     assign count_next = accept && !release_set ? increment(count)
                       : release_set && !accept ? decrement(count) : count;
 
+    // full is worked out from count beside the accept rather than from count_next
     always_ff @(posedge clk) begin
       if (accept)
         write_pointer <= increment(write_pointer);
       count <= count_next;
-      full <= count_next == 5'd16;
+      full <= count == 5'd16 && !(release_set && !accept) || count == 5'd15 && accept && !release_set;
       if (rst) begin
         write_pointer <= '0;
         count <= '0;

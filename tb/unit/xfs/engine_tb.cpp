@@ -272,6 +272,8 @@ int main(int argc, char** argv)
     bool dense = true;
     int printed = 0;
     long n = 0;
+    SubBand fold_next;          // the folded inputs follow their start by one cycle
+    bool fold_due = false;
 
     for (; n < horizon; n++) {
         const bool reset_now = rst[size_t(n)];
@@ -289,6 +291,10 @@ int main(int argc, char** argv)
         dut.block = rng() % 16;
         for (int w = 0; w < 19; w++)
             dut.fold[w] = rng();
+        if (fold_due) {
+            drive_fold(dut.fold, fold_next);
+            fold_due = false;
+        }
 
         // Half of the resets are followed by a start in the first cycle after, the other half by
         // idle cycles, in which beats left over from before the reset would show.
@@ -324,7 +330,7 @@ int main(int argc, char** argv)
                 make_input(s, rng, s.kind == corners ? int(rng() % 5) : -1);
             }
             s.start = n;
-            s.due = n + beats[s.k] - 1 + latency;
+            s.due = n + beats[s.k] + latency;
             for (long c = n; c < s.due; c++)
                 if (rst[size_t(c)])
                     s.dropped = true;
@@ -337,7 +343,8 @@ int main(int argc, char** argv)
             dut.k = s.k;
             dut.context_id = s.context;
             dut.block = s.block;
-            drive_fold(dut.fold, s);
+            fold_next = s;
+            fold_due = true;
             auto clash = pending.find(s.due);
             if (clash != pending.end() && !clash->second.dropped) {
                 std::printf("engine_tb: two sub-bands due in cycle %ld\n", s.due);
@@ -355,6 +362,19 @@ int main(int argc, char** argv)
 
         // the set after this edge is the one of cycle n + 1
         const long cycle = n + 1;
+
+        // the output queue's copies of k[4] follow every valid set (the set's valid reads the
+        // reset of cycle n here, so cycles next to a reset are left out)
+        if (!reset_now && !rst[size_t(cycle)]) {
+            const bool sixteen = get_bits(dut.set, SET_VALID, 1) && get_bits(dut.set, SET_K, 5) == 16;
+            checks++;
+            if (dut.sixteen != (sixteen ? 0x3fff : 0)) {
+                errors++;
+                if (printed++ < 20)
+                    std::printf("FAIL: cycle %ld copies of k[4] are %02x for a set %s\n", cycle, unsigned(dut.sixteen),
+                                sixteen ? "of 16 channels" : "of another size or none");
+            }
+        }
         while (!pending.empty() && pending.begin()->first < cycle) {
             const SubBand& s = pending.begin()->second;
             if (!s.dropped && !s.optional) {

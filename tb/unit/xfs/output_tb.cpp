@@ -319,11 +319,13 @@ int main(int argc, char** argv)
         for (int w = 0; w < 26; w++)
             dut.set[w] = rng();
         set_bits(dut.set, SET_VALID, 1, 0);
+        dut.sixteen = uint16_t(rng() & 0x3fff);
         auto it = schedule.find(n);
         if (it != schedule.end()) {
             const Set& s = it->second;
             set_bits(dut.set, SET_VALID, 1, 1);
             set_bits(dut.set, SET_K, 5, uint64_t(s.k));
+            dut.sixteen = s.k == 16 ? 0x3fff : 0;
             set_bits(dut.set, SET_CONTEXT, 4, uint64_t(s.context));
             set_bits(dut.set, SET_BLOCK, 4, uint64_t(s.block));
             for (int r = 0; r < 9; r++) {
