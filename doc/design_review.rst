@@ -166,8 +166,8 @@ plan sequences and channel orders.
      - high
      - A set of one or two channels waits until the engine has sent the last set of the block
        before its own.
-     - plan-pair sweep (1,849 ordered pairs of 43 layouts, ``runs/xfs-schedule.md``),
-       ``make test-xfs``
+     - plan-pair sweep (1,849 ordered pairs of 43 layouts, then ``make test-xfs-pairs`` with
+       2,704 pairs, ``runs/xfs-schedule.md``), ``make test-xfs``
    * - 18
      - A plan that uses all 32 channels loads each output lane with exactly 32 values per frame,
        so a backlog left by the plan before it never drains (5 + 16 + 11, then seven of 3 and 11:
@@ -176,15 +176,15 @@ plan sequences and channel orders.
      - Row 17's fix removes the largest backlog, and the output latency went from 6 to 3 cycles
        and the edge filter from 6 to 5. The worst case measured after a plan change is
        T_C + 81 = 16m + 126, one cycle inside T_V. The bound is measured, not derived.
-     - plan-pair sweep and ``make test-xfs-sweep`` (``runs/xfs-schedule.md``); listed in the
-       README as a measured margin
+     - plan-pair sweep (``make test-xfs-pairs``) and ``make test-xfs-sweep``
+       (``runs/xfs-schedule.md``); listed in the README as a measured margin
    * - 19
      - Eight two-channel sub-bands with every edge channel in the last eight beats of its lane.
        With the loader addressing the edge store one cycle before ``S + T_READY`` the first
        sub-band reads stale edges.
      - high
-     - The loader addresses the edge store from ``S + T_READY`` and the interior store one cycle
-       later.
+     - The loader addresses the edge store from ``S + T_READY``. The interior store, which
+       holds only raw values, is addressed one cycle earlier.
      - late-edge channel order case (``runs/xfs-schedule.md``)
    * - 20
      - The front times its edge store by a typed-in filter latency. A filter one register shorter

@@ -157,29 +157,35 @@ more channels first, narrowest first, and those of one and two channels last.
 The ordered list holds only each sub-band's number, width and first channel, and
 the loader works out its own figures (fold count, last channel) as it takes the
 list. The list is kept by block parity. The engine sequencer takes its copy
-``T_READY + ENGINE_OFFSET - 2`` (35) cycles after the first beat, and the block
+``T_READY + ENGINE_OFFSET - 3`` (34) cycles after the first beat, and the block
 after next overwrites that slot 36 cycles after the same beat, because blocks
 start at least 16 cycles apart, which the unit checks in simulation.
 
-The loader addresses the edge store from ``S + T_READY`` and the interior store
-one cycle later, two input pairs per cycle, and folds them into ``S`` and ``D``
-in a staging store by block parity and list position. Pair n folds ``x[n]`` and
+The loader addresses the interior store from ``S + T_READY - 1`` and the edge
+store one cycle later, from ``S + T_READY``, two input pairs per cycle. Both
+reads arrive in the same cycle, the edge choice is registered, and the next cycle
+folds the pairs into ``S`` and ``D`` and writes them into a staging store by block
+parity and list position. The fold therefore starts from flip-flops and its carry
+chains drive the LUT RAM write data directly. Pair n folds ``x[n]`` and
 ``x[k-n]``, pair 0 takes ``x[0]`` alone or with ``x[k/2]``, and pair A of a
 cycle takes the even fold indices and pair B the odd ones. Each pair has one
 carry chain for ``S`` and one for ``D`` per part, which give ``a + b`` and
 ``a - b`` for a fold and ``a`` and ``b`` otherwise. The second value of pair A in
-the first step of an even ``k`` is ``x[k/2]``, and it reaches ``S[k/2]`` through
-the ``D`` chain. The one- and two-channel sets take the same chains. A sub-band of ``k``
+the first step of an even ``k`` is ``x[k/2]``. It passes the ``D`` chain into
+``D[0]``, which no even ``k`` below 16 uses otherwise, and the engine's input
+masks read it from there as ``S[k/2]``, so every store takes its data from one
+chain. The one- and two-channel sets take the same chains. A sub-band of ``k``
 channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
 more than its engine beats, so the loader starts every sub-band of three or more
 channels no later than the engine beats of the sub-bands before it. A
 sub-band's folded values can be read ``READ_LATENCY + 1`` cycles after its last
-read, and the engine starts sub-band i at ``S + T_READY + ENGINE_OFFSET + 1 +
-B_i``, where ``B_i`` is the sum of the beats before it and ``ENGINE_OFFSET`` is
-6. The engine reads the staging store in its start cycle.
+edge read, and the engine runs the first beat of sub-band i at ``S + T_READY +
+ENGINE_OFFSET + 1 + B_i``, where ``B_i`` is the sum of the beats before it and
+``ENGINE_OFFSET`` is 6. The engine reads the staging store in that beat and takes
+the start and the size one cycle earlier.
 
-Sub-bands of one and two channels are computed by the loader and wait in a
-queue of 16 sets. The output lanes are first in, first out, so such a set waits
+Sub-bands of one and two channels are computed by the loader and written from
+the fold's chains into a queue of 16 sets. The output lanes are first in, first out, so such a set waits
 until the engine has sent the last set of the block before its own, and then
 for a cycle without an engine set. A block brings at most 8 of them.
 
@@ -200,7 +206,10 @@ through its multiplier with the constant ``-2^17``, and its sign or rotation is
 folded into the sum codes. For ``k = 16`` the leaves that carry ``±j`` fill the
 upper half of their tree, so the engine swaps the real and imaginary parts of
 that half sum rather than of each leaf, which the generator checks.
-The tree fields are read from LUTs in the beat cycle. The slot and sum fields
+The engine registers the start, the size check and the first beat address a
+cycle before the first beat and counts the following addresses a beat ahead.
+Each tree reads its fields from LUTs in the beat cycle, addressed by its own
+copy of the beat address register. The slot and sum fields
 are read two and seven cycles later from ROMs in block RAM (7 EBRs), behind
 the registers that follow the lookups. The adders are as wide as the
 generator's range check allows (22 bits for a tree and an accumulator).
@@ -221,7 +230,10 @@ cycles after the set arrives. The queue holds 16 sets per lane and stops a
 simulation on an overflow. It unfolds a set in its arrival cycle, straight from
 the register in front of it, and writes the lanes' banks one cycle later, which
 is the first cycle in which the set can be taken, so no value bypasses the LUT
-RAM.
+RAM. For ``k = 16`` the unfolding adders give ``V`` and ``U`` rather than the
+sum and difference, and each part of the seven adders takes its own registered copy
+of that flag, because one flip-flop for every adder cell was placed too far from
+most of them.
 
 Delivery
 ~~~~~~~~
@@ -244,13 +256,16 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 18,429 logic cells (TRELLIS_COMB), 14,106 flip-flops, 43
+One unit packs into 18,457 logic cells (TRELLIS_COMB), 14,233 flip-flops, 43
 EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
-at ``b01c4df`` (``runs/ooc-xfs.md``). Alone, the edge filter takes 4,143 cells,
-the engine 5,592 and the output queue 3,002, and each meets 160 MHz out of
-context. The whole unit (``make ooc-xfs``) reaches 140.6 to 145.6 MHz. Its
-worst path is the fold written into the staging store in the cycle its values
-arrive, which is kept combinational for the delivery margin.
+at ``e690006`` (``runs/ooc-xfs.md``). When they were last run alone, the edge
+filter took 4,143 cells, the engine 5,592 and the output queue 3,002, and each
+met 160 MHz out of context. The whole unit (``make ooc-xfs``) reaches 159.6, 162.1 and 166.5 MHz
+on seeds 1 to 3, so it misses 160 MHz on seed 1 only. That path is a history
+bank's block RAM output into its register (4.26 ns for the block RAM and
+2.00 ns of routing). The fold, which was the worst path on every seed before,
+now runs from the pair registers through one carry chain into the staging
+store.
 
 Verification
 ~~~~~~~~~~~~
@@ -263,7 +278,11 @@ of the lane rule, and runs the whole unit against ``condition`` and
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
 every value arrives between ``16m + 31`` and ``16m + T_V - 1``.
-``make test-xfs-sweep`` repeats the whole unit over 201 seeds, and
+``make test-xfs-sweep`` repeats the whole unit over 201 seeds,
+``make test-xfs-pairs`` runs every ordered pair of the first 52 plans of the
+list (each size alone and the named partitions in both orders, 2,704 pairs)
+with the plan change at a frame start and ``T_C = 45`` and prints the latest
+deliveries, and
 ``make test-xfs-gate`` runs two short cases of the same testbench on the unit's
 synthesized netlist, with yosys' ECP5 cell models and the project's own
 ``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are

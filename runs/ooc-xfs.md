@@ -50,6 +50,13 @@ cycles (`doc/transform.rst`, Delivery).
 | fold through one gated chain per pair, list by block parity (`e90ed7e`) | 20,994 | 15,816 | 36 | 150.49 | 145.07 | 137.31 | the engine's start: start flag, beat address and tree-table lookup into the leaf enables |
 | smaller engine, edge filter and output queue (`f85fa17`) | 18,636 | 14,106 | 43 | 136.48 | 124.55 | 150.33 | seed 1: the sub-band size through a comparison carry chain into the fold masks; seed 2: the fold, 8.0 ns; seed 3: the engine's start |
 | fold masks from a size table (`b01c4df`) | 18,429 | 14,106 | 43 | 145.58 | 143.25 | 140.57 | the fold into the staging store on every seed, 6.9 to 7.1 ns |
+| fold from registered pairs, S[k/2] through D[0] (`301e57c`) | 18,326 | 14,194 | 43 | 152.79 | 161.50 | 142.61 | seeds 1 and 2: the engine's start, through the size check, the first beat address and the tree lookup into the leaf enables; seed 3: a tree chain whose leaf sign register was placed 32 rows away |
+| engine takes its start a cycle ahead | 18,333 | 14,194 | 43 | 150.33 | 136.82 | 159.87 | seeds 1 and 3: k[4] of the set register, one flip-flop on every cell of the output queue's adders (2.4 to 2.8 ns of routing); seed 2: the registered start, which also enabled every held input |
+| held inputs on their own start, copies of k[4] from the set | 18,388 | 14,221 | 43 | 144.53 | 128.30 | 151.52 | seed 1: the output queue's accept into its full flag; seed 2: the sequencer into the engine's start registers, now one register away; seed 3: the copies of k[4], which synthesis built as a chain of LUTs |
+| sequencer a cycle earlier, copies of k[4] from the engine's set, flat full flag | 18,373 | 14,231 | 43 | 151.17 | 164.18 | 168.07 | seed 1: a copy of k[4] placed 34 rows from its adder |
+| copies of k[4] registered inside the engine | 18,382 | 14,238 | 43 | 167.00 | 165.34 | 135.19 | seed 3: the tree lookup, spread over 30 rows |
+| beat address per tree | 18,435 | 14,300 | 43 | 159.59 | 156.05 | 159.87 | seeds 1 and 3: the tree lookup, six levels with the address counter's adder among them; seed 2: a copy of k[4] shared by both parts of an adder |
+| counter a beat ahead, a copy of k[4] per part, small sets written from the fold (`e690006`) | 18,457 | 14,233 | 43 | 159.62 | 162.05 | 166.53 | seed 1: a history bank's block RAM output into its register, 4.26 ns in the block RAM and 2.00 ns of routing; seeds 2 and 3: engine tree chains, 6.0 to 6.2 ns |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
@@ -60,3 +67,35 @@ its values arrive: the interior value leaves its register, passes the edge choic
 chain, and is written into the LUT RAM (6.9 to 7.1 ns, most of it routing). That write is
 combinational to save the cycle that the delivery margin to T_V needs (`runs/xfs-schedule.md`),
 so registering it needs that cycle back from somewhere else first.
+
+The fold is now registered without a cycle of the schedule. The interior store, whose values
+are ready long before, is read one cycle earlier, so that interior and edge values arrive
+together and the edge choice can be registered in front of the fold. The second value of an
+even k's middle pair goes into D[0] and the engine's input masks read it as S[k/2], which
+removes the choice between the chains and the LUT RAM write data. The fold path is now a pair
+register, one carry chain and the write data, and it no longer shows on any seed.
+
+Each step then moved the worst path to the next one. The engine's start went through the size
+check, the first address and the tree lookup in one cycle. The engine now takes its start a
+cycle before the first beat, registers the first address, counts the following ones in a
+register a beat ahead and looks up each tree's fields from its own copy of the address. The
+output queue's k = 16 flag drove every cell of its 14 adders from one flip-flop, which the placer
+put far from most of them. The engine now registers 14 copies, each for one part of one adder,
+and the unit registers them once more next to the adders. Synthesis merges flip-flops of one
+function, so the flag copies differ in which bits of k[3:0] they also require to be clear. The
+address copies differ in the form of the start they load on, and those forms differ only for
+inputs that the unit never gives. The one- and two-channel sets are written into their queue
+straight from the fold's chains, which removed the 86 flip-flops of the queue's input register
+and paid for the copies.
+
+At `e690006` the unit meets 160 MHz on seeds 2 and 3 (162.05 and 166.53 MHz) and misses it on
+seed 1 by 0.02 ns (159.62 MHz). Seed 4, run alone with `make XFS_SEEDS=4 ooc-xfs`, gives 164.69
+MHz. The seed-1 path is a history bank's output register placed 26 columns from its block RAM:
+
+    clk-to-q  4.26  4.26 Source front.lane[1].history.bank[13].store.0.0.DOB11
+     routing  2.00  6.26 Net front.lane[1].history.bank[13].value[29] (62,70) -> (88,69)
+
+That path is older than these changes and has no logic. A faster block RAM output needs its
+output register and a cycle of `T_READY`, which the margin does not have, so it was left as it
+is. The unit has 28 more logic cells (+0.15 %) and 127 more flip-flops (+0.90 %) than at
+`b01c4df`, and the same 43 EBRs. Every schedule figure is unchanged (`runs/xfs-schedule.md`).

@@ -48,3 +48,28 @@ landing.
 | review cases: late edges, lasting backlog, small sets overtaking | 0 errors, latest `16m + 115`, `16m + 126`, `16m + 122` |
 
 The margin to T_V at T_C = 45 is one cycle. It is measured, not derived.
+
+## Re-measured after the fold was registered
+
+The fold is now registered without adding a cycle (`runs/ooc-xfs.md`). The interior store is
+read one cycle earlier, the engine takes its start one cycle before its first beat and the
+sequencer runs one cycle earlier, so that every write of the staging store, every engine beat
+and every set leaves on the cycle it did before. The script of the 1,849-pair sweep was not
+kept, so the pair sweep is now a make target, `make test-xfs-pairs`. It runs every ordered
+pair of the first 52 plans of the unit test's list (each size alone and the 18 named
+partitions in both orders), six blocks of the first plan and then the second from a frame
+start, at T_C = 45. It was run with the same testbench on `718b46c` (before) and on the RTL of
+`e690006`, and the delivery window and the check count of each of the 2,704 pairs are
+identical in the two runs.
+
+| Run on `e690006` | Result |
+|---|---|
+| `make test-xfs` (four unit runs, T_C 45, 37, 0, 45) | 0 errors, latest `16m + 125`, `118`, `81`, `126`, the same as before |
+| `make test-xfs-sweep` (201 seeds) | 201 of 201 pass |
+| `make test-xfs-pairs` (2,704 pairs, T_C = 45) | 2,704 pass, latest `16m + 126` in 8 pairs, `125` in 12, `124` in 32 |
+| `make test-xfs-gate` (the synthesized netlist) | 4,376 and 4,315 checks, 0 errors |
+
+The worst pairs are 16 + 16 (either order) followed by 15 + 11 + six single channels or by
+seven sub-bands of 3 and one of 11, at `16m + 126` (T_C + 81). The margin to T_V at T_C = 45
+is still one cycle, measured and not derived.
+
