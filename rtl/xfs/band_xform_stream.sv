@@ -13,13 +13,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   output xform_stream_t xf
 );
 
-  // The loader addresses the edge store of a block from S + T_READY and its interior store
-  // one cycle later. It starts sub-band i no later than the engine beats of the sub-bands
-  // before it, because a sub-band of three or more channels never needs more loader cycles
-  // than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at most
-  // four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
-  // cycles after its last address, so the engine starts it at S + T_READY + ENGINE_OFFSET
-  // + 1 plus the beats before it.
+  // The loader addresses the interior store of a block from S + T_READY - 1 and its edge
+  // store one cycle later. It starts sub-band i no later than the engine beats of the
+  // sub-bands before it, because a sub-band of three or more channels never needs more loader
+  // cycles than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at
+  // most four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
+  // cycles after its last edge address, so the engine starts it at S + T_READY +
+  // ENGINE_OFFSET + 1 plus the beats before it.
   localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
 
   // a sub-band of the list
@@ -100,7 +100,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The list is worked out over four registered steps (keys, pairwise order and entries,
   // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford. It is
-  // kept by block parity only. The engine sequencer copies it DELAY - 2 cycles after the
+  // kept by block parity only. The engine sequencer copies it DELAY - 3 cycles after the
   // block starts, and the block after next writes the same slot four cycles after its own
   // start, which is 32 + 4 cycles after this one.
 
@@ -178,7 +178,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int DELAY = T_READY + ENGINE_OFFSET;
   localparam int RELEASE = DELAY + ENGINE_LATENCY;
 
-  if (DELAY - 2 > 32 + 3) begin : list_check
+  // the sequencer takes a block two cycles ahead of the engine
+  localparam int RUN = DELAY - 3;
+
+  if (RUN > 32 + 3) begin : list_check
     $error("band_xform_stream: the list of a block is overwritten before the sequencer copies it");
   end
 
@@ -195,12 +198,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
-  // odd. The interior addresses and the tags are registered from the next state, and the
-  // edge store is addressed one cycle ahead and its values registered, so that no path runs
-  // from the loader state through a store into the staging store within one cycle.
+  // odd. The interior addresses and the tags are registered from the next state. The edge
+  // store is addressed a cycle later, because an edge of the block may still be written at
+  // S + T_READY. Both reads meet in the pair registers, so the fold runs from flip-flops.
 
   // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
   // x[0] alone or with x[k/2]. For k = 16 pair n takes x[n] and x[8+n] unfolded.
+
+  localparam int LOAD_LATENCY = READ_LATENCY + 1;
 
   typedef enum logic [2:0] { NONE, SINGLE, SPLIT, FOLD, WIDE, PAIR } pair_mode_t;
 
@@ -275,7 +280,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [2:0] next_position;
   logic next_active;
   entry_t next_head;
-  load_tag_t tag [READ_LATENCY:0];
+  load_tag_t tag [LOAD_LATENCY:0];
   logic [4:0] channel_q [4];
 
   assign advance = load_active && load_step == load_list[0].steps;
@@ -309,11 +314,11 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
-    if (start_delay[T_READY - 1] && !rst) begin
+    if (start_delay[T_READY - 2] && !rst) begin
       for (int i = 0; i < N_SUBBANDS; i++)
-        load_list[i] <= entry_of(list[block_delay[T_READY - 1][0]][i]);
-      load_left <= list_count[block_delay[T_READY - 1][0]];
-      load_block <= block_delay[T_READY - 1];
+        load_list[i] <= entry_of(list[block_delay[T_READY - 2][0]][i]);
+      load_left <= list_count[block_delay[T_READY - 2][0]];
+      load_block <= block_delay[T_READY - 2];
       load_pending <= 1'b1;
     end else if (advance) begin
       for (int i = 0; i < N_SUBBANDS - 1; i++)
@@ -334,70 +339,66 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  always_comb begin
+  always_comb
     for (int i = 0; i < 4; i++) begin
       read_block[i] = load_block[1:0];
       read_channel[i] = channel_q[i];
     end
-    edge_block = load_block[1:0];
-    edge_subband = next_head.subband;
+
+  always_ff @(posedge clk) begin
+    edge_block <= load_block[1:0];
+    edge_subband <= next_head.subband;
   end
 
-  // read data arrive READ_LATENCY cycles after the addresses, the edges one cycle earlier
+  // Interior values arrive READ_LATENCY cycles after their addresses, together with the
+  // edge values. The edge choice is registered, so the fold starts from the pair registers
+  // LOAD_LATENCY cycles after the addresses.
 
   always_ff @(posedge clk)
-    for (int i = 1; i <= READ_LATENCY; i++)
+    for (int i = 1; i <= LOAD_LATENCY; i++)
       tag[i] <= rst ? '0 : tag[i - 1];
 
   load_tag_t arrived;
   cplx18_t pair_value [2][2];
-  cplx18_t lower_q, upper_q;
 
-  assign arrived = tag[READ_LATENCY];
+  assign arrived = tag[LOAD_LATENCY];
 
-  always_ff @(posedge clk) begin
-    lower_q <= read_lower;
-    upper_q <= read_upper;
-  end
-
-  always_comb
+  // A single value clears the second one, so that a one-channel set has D = 0.
+  always_ff @(posedge clk)
     for (int p = 0; p < 2; p++) begin
-      pair_value[p][0] = read_value[2 * p];
-      pair_value[p][1] = read_value[2 * p + 1];
-      if (arrived.pair[p].first_edge)
-        pair_value[p][0] = lower_q;
-      if (arrived.pair[p].second_edge)
-        pair_value[p][1] = upper_q;
+      pair_value[p][0] <= tag[READ_LATENCY].pair[p].first_edge ? read_lower : read_value[2 * p];
+      if (tag[READ_LATENCY].pair[p].mode == SINGLE)
+        pair_value[p][1] <= '0;
+      else
+        pair_value[p][1] <= tag[READ_LATENCY].pair[p].second_edge ? read_upper : read_value[2 * p + 1];
     end
 
   // Fold. Each pair has one carry chain for S and one for D per part. A pair that folds gives
-  // a + b and a - b, any other gives a and b, and the second value of pair 0 goes to S[k/2]
-  // when k is even. The chain selects and the write enables are decoded a cycle ahead, so
-  // that the path from the stores runs through the edge choice and one chain only.
+  // a + b and a - b, any other gives a and b. For even k the second value of pair 0 is x[k/2],
+  // which goes into D[0] and is read as S[k/2], so every store takes its data straight from
+  // one chain. The chain selects and the write enables are decoded a cycle ahead.
 
   localparam logic [15:0] GATED_SUM = 16'h5AAA;         // a + (c & d)
   localparam logic [15:0] GATED_DIFFERENCE = 16'h8778;  // (a & b) + (c ^ d)
 
   logic [1:0] fold_gate;
-  logic [7:0] write_s, write_d, split_s;
+  logic [7:0] write_s, write_d;
   logic fold_valid;
   cplx19_t pair_sum [2], pair_difference [2];
 
   always_ff @(posedge clk) begin
     load_tag_t t;
-    t = tag[READ_LATENCY - 1];
+    t = tag[LOAD_LATENCY - 1];
     fold_valid <= t.valid && t.k >= 5'd3 && !rst;
     write_s <= '0;
     write_d <= '0;
-    split_s <= '0;
     for (int p = 0; p < 2; p++) begin
       fold_gate[p] <= t.pair[p].mode == FOLD || t.pair[p].mode == PAIR;
       case (t.pair[p].mode)
         SINGLE: write_s[0] <= 1'b1;
         SPLIT: begin
           write_s[0] <= 1'b1;
-          write_s[3'(t.k >> 1)] <= 1'b1;
-          split_s[3'(t.k >> 1)] <= 1'b1;
+          write_d[0] <= 1'b1;
         end
         FOLD, WIDE: begin
           write_s[t.pair[p].index] <= 1'b1;
@@ -434,10 +435,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic stage_write_s [8], stage_write_d [8];
   cplx19_t stage_data_s [8], stage_data_d [8];
   logic [3:0] stage_address;
-  logic small_push;
-  logic small_wide;
-  cplx19_t small_sum, small_difference;
-  logic [3:0] small_context, small_block;
 
   // the fold is written into the staging store in the cycle its values arrive
 
@@ -446,61 +443,59 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int f = 0; f < 8; f++) begin
       stage_write_s[f] = fold_valid && write_s[f];
       stage_write_d[f] = fold_valid && write_d[f];
-      stage_data_s[f] = split_s[f] ? pair_difference[0] : pair_sum[f % 2];
+      stage_data_s[f] = pair_sum[f % 2];
       stage_data_d[f] = pair_difference[f % 2];
     end
   end
 
-  // one- and two-channel sub-bands skip the engine
-
-  always_ff @(posedge clk) begin
-    small_push <= arrived.valid && arrived.k <= 5'd2 && !rst;
-    small_context <= {band, arrived.subband};
-    small_block <= arrived.block;
-    small_wide <= arrived.k == 5'd2;
-    small_sum <= pair_sum[0];
-    small_difference <= arrived.k == 5'd2 ? pair_difference[0] : '0;
-  end
-
   // staging store of folded inputs, by block parity and list position. Entries beyond the
-  // sub-band's own fold indices still hold an older sub-band, so they are masked by size.
+  // sub-band's own fold indices still hold an older sub-band, so they are masked by size, and
+  // S[k/2] of an even k is read from D[0].
 
   logic [3:0] engine_address;
-  logic [4:0] engine_k;
-  logic [7:0] engine_mask_s, engine_mask_d;
+  logic [7:0] engine_mask_s, engine_mask_d, engine_middle;
+  cplx19_t read_s [8], read_d [8];
   fold_t engine_fold;
 
   // masks by size, as tables so that the size drives a lookup rather than comparisons
+  typedef enum { SUMS, DIFFERENCES, MIDDLE } mask_kind_t;
   typedef logic [31:0][7:0] mask_table_t;
 
-  function automatic mask_table_t mask_table(bit differences);
+  function automatic mask_table_t mask_table(mask_kind_t kind);
     for (int k = 0; k < 32; k++)
-      for (int f = 0; f < 8; f++)
-        mask_table[k][f] = k == 16 || (differences ? f >= 1 && f <= (k - 1) / 2 : f <= k / 2);
+      for (int f = 0; f < 8; f++) begin
+        bit middle;
+        middle = k % 2 == 0 && k >= 4 && k <= 14 && f == k / 2;
+        case (kind)
+          SUMS: mask_table[k][f] = k == 16 || (f <= k / 2 && !middle);
+          DIFFERENCES: mask_table[k][f] = k == 16 || (f >= 1 && f <= (k - 1) / 2);
+          default: mask_table[k][f] = middle;
+        endcase
+      end
   endfunction
 
-  localparam mask_table_t MASK_S = mask_table(1'b0);
-  localparam mask_table_t MASK_D = mask_table(1'b1);
+  localparam mask_table_t MASK_S = mask_table(SUMS);
+  localparam mask_table_t MASK_D = mask_table(DIFFERENCES);
+  localparam mask_table_t MASK_MIDDLE = mask_table(MIDDLE);
 
   for (genvar f = 0; f < 8; f++) begin : stage
-    cplx19_t read_s, read_d;
-
     xfs_lutram #(.WIDTH(38)) store_s (
       .clk, .write(stage_write_s[f]), .write_address(stage_address), .write_data(stage_data_s[f]),
-      .read_address(engine_address), .read_data(read_s)
+      .read_address(engine_address), .read_data(read_s[f])
     );
 
     xfs_lutram #(.WIDTH(38)) store_d (
       .clk, .write(stage_write_d[f]), .write_address(stage_address), .write_data(stage_data_d[f]),
-      .read_address(engine_address), .read_data(read_d)
+      .read_address(engine_address), .read_data(read_d[f])
     );
 
-    assign engine_fold.s[f] = engine_mask_s[f] ? read_s : '0;
-    assign engine_fold.d[f] = engine_mask_d[f] ? read_d : '0;
+    assign engine_fold.s[f] = engine_mask_s[f] ? read_s[f] : engine_middle[f] ? read_d[0] : '0;
+    assign engine_fold.d[f] = engine_mask_d[f] ? read_d[f] : '0;
   end
 
-  // Engine sequencer. It runs one cycle ahead and its outputs are registered twice, so
-  // that the last register can sit next to the engine, whose start logic spreads wide.
+  // Engine sequencer. It runs two cycles ahead of the engine's first beat. Its outputs are
+  // registered once near it and once more near the engine, which takes the start a cycle
+  // before its first beat.
 
   member_t run_list [N_SUBBANDS];
   logic [3:0] run_left;
@@ -512,19 +507,20 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
   logic engine_start;
-  logic [3:0] engine_context, engine_block;
+  logic [4:0] engine_k;
+  logic [3:0] engine_context, engine_block, engine_address_early;
   set_t engine_set;
+  logic [7:1][1:0] engine_sixteen;
 
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
-    if (start_delay[DELAY - 2]) begin
-      run_list <= list[block_delay[DELAY - 2][0]];
-      run_left <= list_count[block_delay[DELAY - 2][0]];
-      run_block <= block_delay[DELAY - 2];
+    if (start_delay[RUN]) begin
+      run_list <= list[block_delay[RUN][0]];
+      run_left <= list_count[block_delay[RUN][0]];
+      run_block <= block_delay[RUN];
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[block_delay[DELAY - 2][0]] != 4'd0
-                    && list[block_delay[DELAY - 2][0]][0].width >= 5'd3;
+      run_active <= list_count[block_delay[RUN][0]] != 4'd0 && list[block_delay[RUN][0]][0].width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
@@ -552,15 +548,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_k <= issue_k;
     engine_context <= issue_context;
     engine_block <= issue_block;
-    engine_address <= issue_address;
-    engine_mask_s <= MASK_S[issue_k];
-    engine_mask_d <= MASK_D[issue_k];
+    engine_address_early <= issue_address;
+    engine_address <= engine_address_early;
+    engine_mask_s <= MASK_S[engine_k];
+    engine_mask_d <= MASK_D[engine_k];
+    engine_middle <= MASK_MIDDLE[engine_k];
   end
 
-  // the staging store is read in the start cycle, and the engine keeps its own copy
+  // the staging store is read in the first beat, and the engine keeps its own copy
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
-    .block(engine_block), .fold(engine_fold), .set(engine_set)
+    .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen)
   );
 
   // sets of one and two channels wait for a cycle without an engine set
@@ -573,15 +571,20 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     cplx19_t difference;
   } small_t;
 
-  logic [4:0] small_write, small_read;
-  logic small_take, small_load;
+  logic [4:0] small_write, small_filled, small_read;
+  logic small_push, small_take, small_load;
   small_t small_queue_head, small_head;
   logic small_ready;
   set_t out_set;
 
+  // Like the staging store, the queue is written from the fold's chains in the cycle the
+  // values arrive. It counts an entry only from the next cycle on, which keeps these sets on
+  // the cycles for which the delivery schedule was measured.
+  assign small_push = arrived.valid && arrived.k <= 5'd2 && !rst;
+
   xfs_lutram #(.WIDTH($bits(small_t))) small_queue (
     .clk, .write(small_push), .write_address(small_write[3:0]),
-    .write_data({small_wide, small_context, small_block, small_sum, small_difference}),
+    .write_data({arrived.k == 5'd2, band, arrived.subband, arrived.block, pair_sum[0], pair_difference[0]}),
     .read_address(small_read[3:0]), .read_data(small_queue_head)
   );
 
@@ -603,17 +606,19 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   assign head_age = release_block - small_head.block;
   assign small_take = !engine_set.valid && small_ready && released && !head_age[3];
-  assign small_load = (!small_ready || small_take) && small_write != small_read;
+  assign small_load = (!small_ready || small_take) && small_filled != small_read;
 
   always_ff @(posedge clk) begin
     if (small_load)
       small_head <= small_queue_head;
     if (rst) begin
       small_write <= '0;
+      small_filled <= '0;
       small_read <= '0;
       small_ready <= 1'b0;
     end else begin
       small_write <= small_write + 5'(small_push);
+      small_filled <= small_write;
       small_read <= small_read + 5'(small_load);
       if (small_load)
         small_ready <= 1'b1;
@@ -657,15 +662,19 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // registered, because the output queue takes a set in the cycle it arrives
+  // Registered, because the output queue takes a set in the cycle it arrives. The engine's
+  // copies of k[4] for the queue's adders are registered apart, from flip-flop to flip-flop, so
+  // that each copy can be placed at its own adder.
   set_t out_set_q;
+  logic [7:1][1:0] sixteen;
 
   always_ff @(posedge clk) begin
     out_set_q <= out_set;
+    sixteen <= engine_sixteen;
     if (rst)
       out_set_q.valid <= 1'b0;
   end
 
-  xfs_output output_queue (.clk, .rst, .set(out_set_q), .xf);
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .xf);
 
 endmodule
