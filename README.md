@@ -71,11 +71,11 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values; transform engine 1,613,708 and output queue 828,028 checks, the whole unit every value of four runs (`make test-xfs`) and of 201 seeds (`make test-xfs-sweep`, on `608e21d`); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `b01c4df`), outside CI |
-| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 1,849 plan pairs (`runs/xfs-schedule.md`) |
+| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `e690006`; reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `e690006`), outside CI |
+| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `e690006`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform parts 171 to 200 but the whole unit 140.6 to 145.6 on `b01c4df` (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
+| out-of-context timing at 160 MHz | met except the transform unit on seed 1 | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 159.62, 162.05 and 166.53 MHz on seeds 1 to 3 of `e690006` (164.69 on seed 4), seed 1 short by 0.02 ns (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
 | fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
 | full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
@@ -98,10 +98,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The heap placer found no legal site for the
    engine's leaf flip-flops on the two smaller netlists.
-2. **The transform unit misses 160 MHz out of context** as a whole (145.58, 143.25 and 140.57 MHz on seeds 1 to 3 of `b01c4df`), although every
-   part meets it alone (`runs/ooc-xfs.md`). The worst path on every seed is the fold written
-   into the staging store in its arrival cycle, mostly routing, which was made combinational to
-   save a cycle of the one-cycle delivery margin (item 4).
+2. **The transform unit misses 160 MHz out of context on seed 1** (159.62 MHz; 162.05 and
+   166.53 on seeds 2 and 3 of `e690006`, 164.69 on seed 4). Its worst path there is a history
+   bank's block RAM output into its register, 2.00 ns of routing after 4.26 ns in the block RAM,
+   with no logic. A register on that output would cost a cycle of `T_READY`, which the one-cycle
+   delivery margin does not have (item 4). The fold, the worst path before, is now registered
+   without a cycle (`runs/ooc-xfs.md`).
 3. **The transform unit is far over its plan budget**: 18,636 logic cells, 14,106 flip-flops and
    43 EBRs per band against 4,500 LUTs and 4 EBRs, down from 23,818 cells and 36 EBRs. The edge
    filter alone takes 4,143 cells, the engine 5,592 (and 7 EBRs for its tables), the output queue
