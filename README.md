@@ -45,7 +45,7 @@ verdict per check and closes with `N passed, N failed`.
 | `make ci` | the CI checks above |
 | `make test-short`, `make test-long` | top-level testbench, short (CI) and long form |
 | `make test-chan`, `test-xfs`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches |
-| `make test-xfs-sweep`, `make ooc-xfs`, `make test-xfs-gate` | transform unit over 201 seeds, alone out of context at 160 MHz, and its synthesized netlist against the model |
+| `make test-xfs-sweep`, `make test-xfs-pairs`, `make ooc-xfs`, `make test-xfs-gate` | transform unit over 201 seeds and over 2,704 pairs of plans, alone out of context at 160 MHz, and its synthesized netlist against the model |
 | `make model-test` | tests of the bit-exact model |
 | `make analysis` | rejection, ripple and delay of every case through the bit-exact model |
 | `make model` | Murphi models (needs the rumur package) |
@@ -76,13 +76,13 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `e690006`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on seed 1 | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 159.62, 162.05 and 166.53 MHz on seeds 1 to 3 of `e690006` (164.69 on seed 4), seed 1 short by 0.02 ns (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
-| fit in the device | met | 59,031 of 83,640 logic cells (70.6 %), 51,734 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `b01c4df`; 59,518 on `f85fa17`) |
+| fit in the device | met | 59,092 of 83,640 logic cells (70.7 %), 51,987 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `7f1efa8`; 59,031 on `b01c4df`) |
 | full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
-| CI | passes | `.ci/run` on a clean clone of `b01c4df` with an empty HOME: 18 passed, 0 failed, 18 min 6 s on a loaded machine |
+| CI | passes | `.ci/run` on a clean clone of `7f1efa8` with an empty HOME: 18 passed, 0 failed, 9 min 23 s |
 
 ## Known issues
 
@@ -104,10 +104,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    with no logic. A register on that output would cost a cycle of `T_READY`, which the one-cycle
    delivery margin does not have (item 4). The fold, the worst path before, is now registered
    without a cycle (`runs/ooc-xfs.md`).
-3. **The transform unit is far over its plan budget**: 18,636 logic cells, 14,106 flip-flops and
-   43 EBRs per band against 4,500 LUTs and 4 EBRs, down from 23,818 cells and 36 EBRs. The edge
-   filter alone takes 4,143 cells, the engine 5,592 (and 7 EBRs for its tables), the output queue
-   3,002.
+3. **The transform unit is far over its plan budget**: 18,457 logic cells, 14,233 flip-flops
+   and 43 EBRs per band out of context on `e690006`, against 4,500 LUTs and 4 EBRs, down from
+   23,818 cells. The edge filter alone takes 4,143 cells, the engine about 5,600 (and 7 EBRs for
+   its tables), the output queue about 3,000. The two units hold 85,000 of the image's 148,000
+   nets and two thirds of its routing overuse (item 1), so a unit near its budget is a change
+   of architecture that needs its own design review.
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
    cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
@@ -169,3 +171,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     least 16 cycles apart (a run-time check under Verilator). The framer reads each link word a
     cycle ahead from a table of the grid cycle, which relies on the frame timer restarting the
     grid only at cycle 0.
+21. **Replicated registers rely on equivalent load forms.** yosys merges flip-flops of the same
+    function even with `keep`, so each copy of the transform engine's k = 16 flag also requires
+    different bits of k[3:0] to be clear, and the four copies of its first beat address load on
+    four forms of the start. The forms are equal for every input the unit receives, which the
+    engine testbench checks every cycle, but nothing proves it for other inputs.
+22. **Ignored carry-cell inputs are left open after synthesis** (`tools/open_carry_pins.py`), so
+    the netlist that nextpnr places is not the one that the netlist simulations run. Only inputs
+    that the cell's 16-bit function ignores are opened, which makes the two equal by
+    construction, but no run compares them.
