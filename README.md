@@ -60,8 +60,9 @@ verdict per check and closes with `N passed, N failed`.
 
 Figures come from the runs named with them. The transform unit is the third design
 (`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on, cut for area from `e90ed7e` to
-`b01c4df`. The full-size place-and-route figures are from the `b01c4df` netlist with the floorplan and router settings of `e868725` (`runs/pnr-full-4.md`); the fit and CI figures are
-from a clean clone of `b01c4df`, the last commit that changed RTL.
+`b01c4df`, with the fold registered for timing in `e690006`. The full-size place-and-route
+figures are from the `b01c4df` RTL with the flow of `154043a` (`runs/pnr-full-5.md`). The fit
+and CI figures are from a clean clone of `7f1efa8`, the last commit that changed RTL.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -77,7 +78,7 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on seed 1 | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 159.62, 162.05 and 166.53 MHz on seeds 1 to 3 of `e690006` (164.69 on seed 4), seed 1 short by 0.02 ns (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
 | fit in the device | met | 59,092 of 83,640 logic cells (70.7 %), 51,987 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `7f1efa8`; 59,031 on `b01c4df`) |
-| full-size place and route | missed | placement legal on all four seeds with the floorplan of `flow/floorplan.py`, which cut the placed wire length of seed 1 from 841,634 to 669,783; routing does not converge: router2 with `--router2-alt-weights` holds between about 18,000 and 20,000 overused wires from iteration 40 on (lowest 17,798, seed 2), and the default weights bottom out at 18,795 to 20,388 at iteration 10 and rise again (`runs/pnr-full-4.md`, netlist `b01c4df`); placement estimate of the core clock 51 to 58 MHz; no routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; routing does not converge. With the placement no longer timing-driven and the ignored carry-cell inputs left open, router2 reaches its lowest overuse of 9,425 to 10,142 wires of about 1.36 million after 76 to 101 iterations and then drifts by about 15 per iteration; the placement estimate of the core clock is 37 to 39 MHz (`runs/pnr-full-5.md`, RTL of `b01c4df`; one run of `7f1efa8` tracks it). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
@@ -89,15 +90,16 @@ from a clean clone of `b01c4df`, the last commit that changed RTL.
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
 1. **The full-size image does not route.** Three attempts at 87 %, 80 % and 71 % of the logic
-   cells placed legally on every seed, but router2 did not converge (`runs/pnr-full-3.md`,
-   `runs/pnr-full-2.md`). A fourth attempt pinned each unit's multipliers and block RAMs to its
-   own sites (`flow/floorplan.py`), which cut the placed wire length by a fifth and the lowest
-   overuse from 48,573 to 17,798 wires of about 1.4 million, but router2 still holds at 18,000 to
-   20,000 (`runs/pnr-full-4.md`). Two thirds of the remaining overuse lies over the two
-   transform units, which also hold 56 % of the wire length (item 3). The placement estimate of the core clock is 51 to 58 MHz against 120. There is
-   therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
-   budget from routed delays and no bitstream. The heap placer found no legal site for the
-   engine's leaf flip-flops on the two smaller netlists.
+   cells placed legally on every seed, but router2 did not converge (`runs/pnr-full-2.md`,
+   `runs/pnr-full-3.md`). Pinning each unit's multipliers and block RAMs to its own sites
+   (`flow/floorplan.py`) cut the lowest overuse from 48,573 to 17,798 wires
+   (`runs/pnr-full-4.md`). Placing without timing drive and leaving the ignored carry-cell inputs
+   open, so that the constant net no longer runs from one LUT to 9,000 pins, cut it to 9,425
+   (`runs/pnr-full-5.md`), where it stalls. The overuse is spread over the die, and two thirds of
+   it lies over the two transform units (item 3). Without timing drive the placement estimate of
+   the core clock is 37 to 39 MHz against 120 (51 to 58 with it). There is therefore no routed
+   Fmax, no hold result, no routed skew of the clock crossings, no QSPI budget from routed delays
+   and no bitstream. The heap placer finds no legal site for the engine's leaf flip-flops.
 2. **The transform unit misses 160 MHz out of context on seed 1** (159.62 MHz; 162.05 and
    166.53 on seeds 2 and 3 of `e690006`, 164.69 on seed 4). Its worst path there is a history
    bank's block RAM output into its register, 2.00 ns of routing after 4.26 ns in the block RAM,

@@ -43,7 +43,8 @@ Two changes went into `make pnr`, on the same RTL.
 * `tools/open_carry_pins.py` runs after synthesis and leaves open every constant carry cell
   input that the cell's 16-bit LUT function ignores. Such an input is ignored by the carry logic
   too, which reads INIT[3:0] with A and B, so the cell computes the same value. It opened 18,368
-  inputs on 12,264 carry cells, and the constant 0 net fell from 9,016 to 1,038 pins.
+  inputs on 12,264 carry cells, and the constant 0 net fell from 9,016 to 1,038 pins. The
+  script stops on an INIT value it cannot read, which a netlist with an `x` in an INIT showed.
 * `--no-tmdriv`. The placement estimate of the core clock was 51 to 58 MHz against 120, so the
   timing-driven placement traded wire for paths that fail anyway. Without it the placed wire
   length of seed 1 fell from 669,979 to 639,989 and then 638,306 with the open inputs.
@@ -52,7 +53,7 @@ Two changes went into `make pnr`, on the same RTL.
 |---|---|---|---|
 | timing-driven, as `runs/pnr-full-4.md` | 669,979 | 57,320, 25,835, 22,717, 19,790 | 20,014 at 34 (stopped) |
 | `--no-tmdriv` | 639,989 | 53,260, 19,790, 15,385, 13,550 | 11,670 at 59 (stopped) |
-| `--no-tmdriv`, open carry inputs (`make pnr`) | 638,306 | 52,251, 18,659, 14,275, see below | see below |
+| `--no-tmdriv`, open carry inputs (`make pnr`) | 638,306 | 52,251, 18,659, 12,694 at 30 | 9,867 at 94 (stopped at 96) |
 
 Tried and not kept:
 
@@ -66,15 +67,21 @@ Tried and not kept:
 
 `make -j4 pnr-seeds` on the open-input netlist of `b01c4df`:
 
-| Seed | Placed wire | Placement estimate of the core clock | Overused wires at iteration 10, 30, 60 | Last |
-|---|---|---|---|---|
-| 1 | 638,306 | 39.3 MHz | | |
-| 2 | 639,084 | 39.2 MHz | | |
-| 3 | 634,816 | 38.6 MHz | | |
-| 4 | 638,113 | 37.4 MHz | | |
+| Seed | Placed wire | Placement estimate of the core clock | Overused wires at iteration 10, 30, 60, 90 | Lowest | Last (stopped) |
+|---|---|---|---|---|---|
+| 1 | 638,306 | 39.3 MHz | 18,659, 12,694, 10,622, 10,186 | 9,867 at 94 | 10,022 at 96 |
+| 2 | 639,084 | 39.2 MHz | 19,322, 12,411, 11,054, 10,539 | 10,142 at 98 | 10,142 at 98 |
+| 3 | 634,816 | 38.6 MHz | 18,813, 12,565, 10,781, 9,833 | 9,801 at 76 | 10,138 at 101 |
+| 4 | 638,113 | 37.4 MHz | 18,386, 12,472, 10,967, 9,963 | 9,425 at 101 | 9,587 at 107 |
 
-The overuse is about half that of `runs/pnr-full-4.md` and still falls, by 30 to 50 wires per
-iteration after iteration 50, but no seed converged. There is still no routed Fmax, hold figure,
+The runs took about three hours each and were stopped. One run of seed 1 on the RTL of
+`7f1efa8`, with the registered fold of the transform unit (`runs/ooc-xfs.md`), placed 641,325
+(estimate 36.4 MHz) and followed the same course: 52,875, 19,920 and 13,559 overused wires at
+iterations 1, 10 and 30, lowest 11,940 at 49, stopped at 51.
+
+The lowest overuse is about half that of `runs/pnr-full-4.md` (9,425 against 17,798), but no
+seed converged. After iteration 60 it falls by about 15 wires per iteration and goes up and down
+by a few hundred, so it is not on a course to zero. There is still no routed Fmax, hold figure,
 routed skew of the clock crossings, routed QSPI budget or bitstream. The placement estimate of the
 core clock fell to 37 to 39 MHz without timing drive. Timing drive should come back once the
 image routes.
