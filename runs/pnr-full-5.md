@@ -53,7 +53,7 @@ Two changes went into `make pnr`, on the same RTL.
 |---|---|---|---|
 | timing-driven, as `runs/pnr-full-4.md` | 669,979 | 57,320, 25,835, 22,717, 19,790 | 20,014 at 34 (stopped) |
 | `--no-tmdriv` | 639,989 | 53,260, 19,790, 15,385, 13,550 | 11,670 at 59 (stopped) |
-| `--no-tmdriv`, open carry inputs (`make pnr`) | 638,306 | 52,251, 18,659, 12,694 at 30 | 9,867 at 94 (stopped at 96) |
+| `--no-tmdriv`, open carry inputs (`make pnr`) | 638,306 | 52,251, 18,659, 14,275, 12,694 | 9,867 at 94 (stopped at 96) |
 
 Tried and not kept:
 
