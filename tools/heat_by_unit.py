@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Router2 congestion of one iteration (--router2-heatmap) by wire type, by unit and by tile fill."""
+"""Router2 congestion of one iteration (--router2-heatmap) by wire type, by unit, by tile fill and by
+the nets that enter a tile."""
 import collections
 import csv
 import json
@@ -77,6 +78,40 @@ def main():
     for cells in sorted(by_fill):
         tiles, over = by_fill[cells]
         print(f"| {cells} | {tiles:,} | {over:,} | {over / tiles:.2f} |")
+
+    # tiles: overuse against the number of nets that enter the tile from elsewhere
+    location = {}
+    for name, cell in top["cells"].items():
+        match = BEL.match(cell["attributes"]["NEXTPNR_BEL"])
+        if match:
+            location[name] = (int(match.group(1)), int(match.group(2)))
+    driver = {}
+    for name, cell in top["cells"].items():
+        for port, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"][port]:
+                    if isinstance(bit, int):
+                        driver[bit] = name
+    entering = collections.defaultdict(set)
+    for name, cell in top["cells"].items():
+        tile = location.get(name)
+        if tile is None or cell["type"] not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            continue
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] != "input" or port in ("CLK", "WCK", "FCI"):
+                continue
+            for bit in bits:
+                if isinstance(bit, int) and location.get(driver.get(bit)) != tile:
+                    entering[tile].add(bit)
+    overuse = {(x, y): int(value) for x, row in enumerate(grid) for y, value in enumerate(v for v in row if v != "")}
+    bands = [(0, 16), (16, 24), (24, 32), (32, 1000)]
+    print("\n| Nets entering a logic tile | Tiles | Overuse | Per tile |\n|---|---|---|---|")
+    for low, high in bands:
+        tiles = [tile for tile in fill if fill[tile] and low <= len(entering[tile]) < high]
+        if tiles:
+            over = sum(overuse.get(tile, 0) for tile in tiles)
+            label = f"{low} and more" if high == 1000 else f"{low} to {high - 1}"
+            print(f"| {label} | {len(tiles):,} | {over:,} | {over / len(tiles):.2f} |")
 
 
 if __name__ == "__main__":
