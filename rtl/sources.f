@@ -30,6 +30,7 @@ rtl/timing/frame_timer.sv
 rtl/top/das_top.sv
 rtl/xfc/xfc_csum.sv
 rtl/xfc/xfc_edge.sv
+rtl/xfs/xfs_ebr.sv
 rtl/xfs/xfs_history.sv
 rtl/xfs/xfs_store.sv
 rtl/xfs/xfs_front.sv

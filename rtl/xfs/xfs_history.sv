@@ -24,27 +24,29 @@ module xfs_history import das_pkg::*, das_coef_pkg::*; (
     value_q <= write_value;
   end
 
+  // The block RAM registers its own output, so the clear follows the read through two
+  // registers and is applied on the way out. The lanes meet in an OR in front of the edge
+  // filter, and the clear goes into the same LUT.
+  logic [N_E-2:0] clear_read, clear_out;
+
+  always_ff @(posedge clk) begin
+    clear_read <= clear;
+    clear_out <= clear_read;
+  end
+
   for (genvar j = 1; j < N_E; j++) begin : bank
-    (* ram_style = "block", no_rw_check *) logic [35:0] store [512];
     logic [3:0] slot_q;
     logic [35:0] value;
 
     always_ff @(posedge clk)
       slot_q <= write_block + 4'(j);
 
-    always_ff @(posedge clk)
-      if (write_q)
-        store[{slot_q, channel_q}] <= value_q;
+    xfs_ebr store (
+      .clk, .write(write_q), .write_address({slot_q, channel_q}), .write_data(value_q),
+      .read_address({read_block, read_channel}), .read_data(value)
+    );
 
-    always_ff @(posedge clk)
-      if (clear[j - 1])
-        value <= '0;
-      else
-        value <= store[{read_block, read_channel}];
-
-    // The block RAM output is slow, so it goes straight into a register.
-    always_ff @(posedge clk)
-      older[j - 1] <= value;
+    assign older[j - 1] = clear_out[j - 1] ? '0 : value;
   end
 
 endmodule

@@ -34,7 +34,7 @@ module xfs_store import das_pkg::*, das_coef_pkg::*; (
   for (genvar p = 0; p < 4; p++) begin : port
     logic [3:0] slot;
     logic zero;
-    logic [1:0] clear;
+    logic [1:0] clear, keep;
     cplx18_t [1:0] lane_value;
 
     // A readable block is one of the four newest, so m mod 4 names it. The newest tag moves
@@ -47,26 +47,20 @@ module xfs_store import das_pkg::*, das_coef_pkg::*; (
       zero <= !written[slot];
       clear[0] <= read_channel[p] != 5'd0 && (!read_channel[p][0] || read_channel[p] == 5'd31);
       clear[1] <= read_channel[p] == 5'd0 || (read_channel[p][0] && read_channel[p] != 5'd31);
+      keep <= ~clear & {2{!zero}};
     end
 
-    // The block RAM output is slow, so it goes straight into a register, and the copy of
-    // the other lane is cleared there so that the lanes meet in an OR.
+    // The block RAM registers its own output, so the copy of the other lane and an unwritten
+    // slot are cleared on the way out, in the LUT where the lanes meet in an OR.
     for (genvar l = 0; l < 2; l++) begin : copy
-      (* ram_style = "block", no_rw_check *) logic [35:0] store [512];
       logic [35:0] value;
 
-      always_ff @(posedge clk)
-        if (write)
-          store[{write_block, write_channel[l]}] <= write_value[l];
+      xfs_ebr store (
+        .clk, .write, .write_address({write_block, write_channel[l]}), .write_data(write_value[l]),
+        .read_address({slot, read_channel[p]}), .read_data(value)
+      );
 
-      always_ff @(posedge clk)
-        value <= store[{slot, read_channel[p]}];
-
-      always_ff @(posedge clk)
-        if (zero || clear[l])
-          lane_value[l] <= '0;
-        else
-          lane_value[l] <= value;
+      assign lane_value[l] = keep[l] ? value : '0;
     end
 
     assign read_value[p] = lane_value[0] | lane_value[1];
