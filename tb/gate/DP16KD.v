@@ -4,12 +4,16 @@
 // DATA_WIDTH_A = 36 (write data and byte enables on port A, reads on port B), byte enables on
 // AD1..AD0 at width 18 and AD3..AD0 at width 36, clock enable, clock inversion through CLKxMUX,
 // write modes NORMAL, WRITETHROUGH and READBEFOREWRITE, REGMODE NOREG and OUTREG with OCE,
-// RESETMODE SYNC and ASYNC on the output, and INITVAL_00..3F with INIT_DATA STATIC.
+// RESETMODE SYNC and ASYNC on the output, and INITVAL_00..3F with INIT_DATA STATIC. A 36-bit
+// read with OUTREG passes all 36 bits through one register, which holds only when both ports
+// have OUTREG, one clock and the same OCE, because we do not know which port's register
+// carries the low half on DOA.
 //
 // The simulation stops on what we cannot vouch for: a deselected port (CSDECODE), a reset in
 // the same cycle as a write on that port, a reset with OUTREG, an asynchronous reset with
 // synchronous release, WRITETHROUGH with a partial byte enable, widths 1, 2 or 4 against 9, 18
-// or 36 on the other port, a write on the read port of the 36-bit mode, and every other pin
+// or 36 on the other port, a write on the read port of the 36-bit mode, a 36-bit read whose
+// ports differ in REGMODE, or with OUTREG in their clock or OCE, and every other pin
 // multiplexer setting. A read of a word that the other port writes on the same clock edge
 // returns the old word, where the device gives no defined result.
 `timescale 1ns / 1ps
@@ -419,6 +423,8 @@ module DP16KD (DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA
       $fatal(1, "DP16KD %m: CSDECODE_A or CSDECODE_B is not of the form 0bxxx");
     if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
       $fatal(1, "DP16KD %m: REGMODE must be NOREG or OUTREG");
+    if (DATA_WIDTH_B == 36 && REGMODE_A != REGMODE_B)
+      $fatal(1, "DP16KD %m: a 36-bit read with REGMODE_A %0s and REGMODE_B %0s is not modelled", REGMODE_A, REGMODE_B);
     if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
       $fatal(1, "DP16KD %m: RESETMODE must be SYNC or ASYNC");
     if (ASYNC_RESET_RELEASE != "SYNC" && ASYNC_RESET_RELEASE != "ASYNC")
@@ -541,6 +547,12 @@ module DP16KD (DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA
   always @(posedge clock_b)
     if (OCEB)
       register_b <= latch_b;
+
+  // Either register may hold the low half of a 36-bit read, so both must load alike.
+  always @(posedge clock_a or posedge clock_b)
+    if (DATA_WIDTH_B == 36 && REGMODE_B == "OUTREG" && (clock_a !== clock_b || OCEA !== OCEB))
+      $fatal(1, "DP16KD %m: a 36-bit read with OUTREG on two clocks or with OCEA %b and OCEB %b is not modelled",
+             OCEA, OCEB);
 
   wire [35:0] port_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
   wire [35:0] port_b = REGMODE_B == "OUTREG" ? register_b : latch_b;
