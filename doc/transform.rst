@@ -115,12 +115,25 @@ value stays in a bank for 16 blocks, the write port never needs a read, and the
 read port is free for the edge filter. Taps older than the last reset read as
 zero.
 
+A read takes two cycles, the EBR's array read and its own output register
+(``REGMODE OUTREG``), so the banks drive the edge filter from a register inside
+the block and no fabric register sits between them (``xfs_ebr``). The clear of
+the lane that is not taken and of the taps older than the reset follows the
+address through two registers and is applied on the way out, in the LUT where
+the two lanes meet in an OR in front of the filter's fold adders. The EBR's own
+output reset is not used for it, because we do not know well enough what it
+does to the array latch and the output register together, and the netlist
+model stops on it.
+
 Conditioning
 ~~~~~~~~~~~~
 
 An interior channel of block m is ``X_(m-D_E)``, so the interior store keeps
 the raw channel values of the last 16 blocks by ``{a mod 16, c}`` and returns
-slot ``m - D_E``. It has one copy per read port and lane (8 EBRs).
+slot ``m - D_E``. It has one copy per read port and lane (8 EBRs). Its reads
+also take two cycles through the EBR's output register, and the copy of the
+other lane and a slot not written since the reset are cleared where the two
+copies meet in an OR.
 
 An edge channel (lower, upper or one-channel) leaves only its newest value and
 its address in the edge queue of its lane. One edge per cycle, the older block
@@ -256,16 +269,16 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 18,457 logic cells (TRELLIS_COMB), 14,233 flip-flops, 43
+One unit packs into 18,544 logic cells (TRELLIS_COMB), 13,001 flip-flops, 43
 EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
-at ``e690006`` (``runs/ooc-xfs.md``). When they were last run alone, the edge
+at ``124ffc6`` (``runs/ooc-xfs.md``). When they were last run alone, the edge
 filter took 4,143 cells, the engine 5,592 and the output queue 3,002, and each
-met 160 MHz out of context. The whole unit (``make ooc-xfs``) reaches 159.6, 162.1 and 166.5 MHz
-on seeds 1 to 3, so it misses 160 MHz on seed 1 only. That path is a history
-bank's block RAM output into its register (4.26 ns for the block RAM and
-2.00 ns of routing). The fold, which was the worst path on every seed before,
-now runs from the pair registers through one carry chain into the staging
-store.
+met 160 MHz out of context. The whole unit (``make ooc-xfs``) reaches 168.4,
+156.7 and 161.5 MHz on seeds 1 to 3 and 155.9 MHz on seed 4, so it misses
+160 MHz on seeds 2 and 4. Those paths are an engine tree chain and the output
+queue's slot register into its LUT RAM read address, both mostly routing. Since
+the banks and the interior copies read through the EBR's output register, no
+block RAM output is on the worst path of any seed.
 
 Verification
 ~~~~~~~~~~~~
@@ -287,4 +300,7 @@ deliveries, and
 synthesized netlist, with yosys' ECP5 cell models and the project's own
 ``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are
 checked as the device computes them. The ``DP16KD`` model follows the way
-yosys uses the block, and it stops on any configuration it does not cover.
+yosys uses the block, and it stops on any configuration it does not cover. It
+takes a 36-bit read through the output register only with both ports in
+``OUTREG`` on one clock and one output enable, as ``xfs_ebr`` sets them,
+because either port's register may carry the low half.

@@ -57,6 +57,8 @@ cycles (`doc/transform.rst`, Delivery).
 | copies of k[4] registered inside the engine | 18,382 | 14,238 | 43 | 167.00 | 165.34 | 135.19 | seed 3: the tree lookup, spread over 30 rows |
 | beat address per tree | 18,435 | 14,300 | 43 | 159.59 | 156.05 | 159.87 | seeds 1 and 3: the tree lookup, six levels with the address counter's adder among them; seed 2: a copy of k[4] shared by both parts of an adder |
 | counter a beat ahead, a copy of k[4] per part, small sets written from the fold (`e690006`) | 18,457 | 14,233 | 43 | 159.62 | 162.05 | 166.53 | seed 1: a history bank's block RAM output into its register, 4.26 ns in the block RAM and 2.00 ns of routing; seeds 2 and 3: engine tree chains, 6.0 to 6.2 ns |
+| the same RTL after the coverage rewrites, run again (`468b094`) | 18,454 | 14,233 | 43 | 158.45 | 158.93 | 166.53 | seed 1: an edge filter constant sum, two adders with 3.3 ns of routing; seed 2: an engine tree chain, 6.3 ns |
+| history banks and interior store through the EBR output register (`124ffc6`) | 18,544 | 13,001 | 43 | 168.38 | 156.67 | 161.52 | seed 2: an engine tree chain, 6.4 ns with 4.2 ns of routing; seed 3: the output queue's slot register into its LUT RAM read address, 2.6 ns of routing |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
@@ -99,3 +101,49 @@ That path is older than these changes and has no logic. A faster block RAM outpu
 output register and a cycle of `T_READY`, which the margin does not have, so it was left as it
 is. The unit has 28 more logic cells (+0.15 %) and 127 more flip-flops (+0.90 %) than at
 `b01c4df`, and the same 43 EBRs. Every schedule figure is unchanged (`runs/xfs-schedule.md`).
+
+## Block RAM output register
+
+The history banks and the interior store now read through the EBR's own output register (DP16KD
+`REGMODE OUTREG`), instantiated directly in `rtl/xfs/xfs_ebr.sv`. The array read and the output
+register are the same two cycles as the array read and the fabric register before, so `T_READY` and
+every schedule figure stay as they are. A bank's output now leaves the block about 0.7 ns after the
+clock instead of 4.26 ns (the speed-8 timing of the Trellis database), and the 1,296 fabric
+flip-flops behind the 36 block RAMs are gone. The history's clear used the array latch's synchronous
+reset. With `OUTREG` we do not know what that reset does to the latch and the register together, and
+the netlist model stops on it, so the clear now follows the address through two registers (56
+flip-flops per unit) and is applied in the LUT where the two lanes meet in front of the edge
+filter's fold adders. The interior store clears its other lane and its unwritten slots the same way
+(8 flip-flops). In the 36-bit mode the low half leaves on DOA, so both ports get `OUTREG` and both
+output enables are held high.
+
+The same run on `468b094` was repeated first, because the RTL rewrites after `e690006` changed the
+netlist by a few LUTs and the placement with it. There the history bank was no longer the worst path
+on any seed, and seeds 1 and 2 missed 160 MHz.
+
+| `make ooc-xfs`, `make XFS_SEEDS=4 ooc-xfs` | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| before (`468b094`) | 18,454 | 14,233 | 43 | 158.45 | 158.93 | 166.53 | 161.76 |
+| after (`124ffc6`) | 18,544 | 13,001 | 43 | 168.38 | 156.67 | 161.52 | 155.91 |
+
+Synthesis gives 5,988 LUT4 against 5,898, because the interior value's lane choice moved from the
+free synchronous reset of its register into the LUTs in front of the edge choice. No block RAM
+output is on the worst path of any seed. Seed 1 now meets 160 MHz, but seeds 2 and 4 miss it:
+
+    seed 2  routing 1.50  Net engine.leaf[0][117] (114,59) -> (115,66)
+            routing 1.48  Net ...half_chain[1].chain.carry_slice[7].carry_cell_S1[1] (119,65) -> (119,79)
+    seed 4  routing 2.72  Net output_queue.lane[0].emit_slot_..._Q[1] (112,16) -> (112,48)
+
+The seed-2 path is an engine tree chain, the same kind of path as on seed 2 before. The seed-4 path
+is the output queue's slot register placed 32 rows from the LUT RAM it addresses. Neither is touched
+by this change, and the unit still misses 160 MHz on two of four seeds, as before.
+
+The two-cycle read was checked with `make test-xfs` (latest `16m + 125`, `118`, `81` and `126`, as
+before), `make test-xfs-sweep` (201 of 201 seeds), `make test-xfs-pairs` (2,704 pairs, every log
+byte for byte the same as on `468b094`) and `make test-xfs-gate` (4,376 and 4,315 checks, 0 errors,
+the netlist with `OUTREG` through `tb/gate/DP16KD.v`). A clear applied one cycle early in the
+history, and an interior store that ignores unwritten slots, each fail the first run of `make
+test-xfs` (216 and 338 errors). The block RAM model now takes a 36-bit read through the output
+register only with both ports in `OUTREG` on one clock and one output enable. A small testbench, not
+kept, read it back two cycles after each address with 0 errors in 698 reads, saw 98 errors with both
+ports in `NOREG`, and saw the model stop with `REGMODE_A` at `NOREG` and with `OCEA` low.
