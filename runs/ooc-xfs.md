@@ -139,11 +139,18 @@ is the output queue's slot register placed 32 rows from the LUT RAM it addresses
 by this change, and the unit still misses 160 MHz on two of four seeds, as before.
 
 The two-cycle read was checked with `make test-xfs` (latest `16m + 125`, `118`, `81` and `126`, as
-before), `make test-xfs-sweep` (201 of 201 seeds), `make test-xfs-pairs` (2,704 pairs, every log
-byte for byte the same as on `468b094`) and `make test-xfs-gate` (4,376 and 4,315 checks, 0 errors,
-the netlist with `OUTREG` through `tb/gate/DP16KD.v`). A clear applied one cycle early in the
-history, and an interior store that ignores unwritten slots, each fail the first run of `make
-test-xfs` (216 and 338 errors). The block RAM model now takes a 36-bit read through the output
-register only with both ports in `OUTREG` on one clock and one output enable. A small testbench, not
-kept, read it back two cycles after each address with 0 errors in 698 reads, saw 98 errors with both
-ports in `NOREG`, and saw the model stop with `REGMODE_A` at `NOREG` and with `OCEA` low.
+before), `make test-xfs-sweep` (201 of 201 seeds, the check count of every seed the same as on
+`468b094`), `make test-xfs-pairs` (2,704 pairs, every log byte for byte the same as on `468b094`)
+and `make test-xfs-gate` (4,376 and 4,315 checks, 0 errors, the netlist with `OUTREG` through
+`tb/gate/DP16KD.v`). A clear applied one cycle early in the history, and an interior store that
+ignores unwritten slots, each fail the first whole-unit run of `make test-xfs` (216 and 338 errors).
+The block RAM model now takes a 36-bit read through the output register only with both ports in
+`OUTREG` on one clock and one output enable. A small testbench, not kept, read it back two cycles
+after each address with 0 errors in 698 reads, saw 98 errors with both ports in `NOREG`, and saw the
+model stop with `REGMODE_A` at `NOREG` and with `OCEA` low.
+
+In the whole image, `make fit` packs 59,243 logic cells, 49,523 flip-flops, 166 EBRs and 148
+multipliers on `124ffc6`, 2,464 flip-flops fewer than the 51,987 of `7f1efa8`, and `make test-short`
+passes (11 passed, 0 failed). `make four-state`, which takes the behavioural path of `xfs_ebr`,
+finds 0 unknown in 20,000 samples. None of these three was run again on `468b094`, and the full
+image was not placed and routed.
