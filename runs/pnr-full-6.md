@@ -1,0 +1,85 @@
+# Where the routing demand comes from
+
+`make pnr` stalls at about 9,400 overused wires (`runs/pnr-full-5.md`). This round asked how much
+smaller the image has to be before router2 converges, and which part has to shrink. Every run used
+the flow of `make pnr` (`--placer static --pre-place flow/floorplan.py --no-tmdriv --router router2
+--router2-alt-weights`, the real LPF, no allow-fail or allow-unconstrained option) on a netlist of
+the RTL of `468b094`, changed by hand as the table says. The changed netlists were experiments and
+are not committed.
+
+## Runs
+
+| Run | Change to the image | Logic cells | Placed wire | Overused wires at iteration 10, 30, 60 | Lowest, or result |
+|---|---|---|---|---|---|
+| baseline, seed 1 (`runs/pnr-full-5.md`) | none | 59,092 (70.7 %) | 638,306 | 18,659, 12,694, 10,622 | 9,867 at 94 |
+| heap placer, seed 1 | `--placer heap --placer-heap-no-ctrl-set` in place of the static placer | 59,092 | 706,336 | 36,167 | 34,934 at 14, stopped |
+| threads, seed 1 | `--threads 8` beside the same run with one thread | 59,092 | | 15 iterations in the time one thread took for 13 | stopped at 15 |
+| E4, seeds 1 and 2 | multiplier result registered in the DSP block (pipeline register) instead of the fabric, 3,888 flip-flops fewer | 59,071 | 636,076, 639,028 | 18,638 | stopped at 10, same course as the baseline |
+| E5, seeds 1 and 2 | transform units' multipliers and block RAMs left to the placer | 59,092 | 645,967, 633,455 | 17,898, 19,227 | 10,006 at 70, stopped |
+| E1, seeds 1 and 2 | both edge filters replaced by a plain sum of the 15 taps, same latency | 52,231 (62.4 %) | 552,769, 551,863 | 14,962, 14,716 | 5,489 at 110, 6,538 at 72 |
+| E2, seeds 1 and 2 | band 1 transform unit removed, its stream taken from band 0 | 40,831 (48.8 %) | 442,713, 438,910 | 9,012, 8,627 | 2,081 at 119, 1,251 at 316 |
+| E2 free, seed 2 | E2 with the remaining transform unit's multipliers and block RAMs left to the placer | 40,831 | 422,660 | 6,387, 2,737, 1,373 | **routed** after 1,178 iterations (23 min of router2) |
+
+With the heap placer, `--placer-heap-no-ctrl-set` let it legalize the engine's leaf flip-flops for
+the first time, but the placement had 11 % more wire and twice the overuse. In E2 band 1's stream
+was a register copy of band 0's with band 1's channel values folded in, so that band 1's
+channelizer stayed in the image.
+
+## What the runs show
+
+The heap placer and the DSP pipeline register (E4) leave the overuse where it was, and more threads
+barely shorten an iteration of router2, so none of them went into `make pnr`. The overuse falls with the logic of the transform units and with nothing else that
+was tried. Removing the edge filters' constant sums (7,000 cells) took it down by about 40 %, but it
+still stalled. With one transform unit left (E2) router2 still did not converge while that unit
+was pinned to its floorplan sites, and 63 % of the overuse that remained at iteration 110 lay in
+that one unit's nets, although half the die was free:
+
+| Unit in E2, iteration 110 (net names) | Overuse | Share |
+|---|---|---|
+| transform unit, band 0 | 2,857 | 62.6 % |
+| channelizer FFTs | 556 | 12.2 % |
+| channelizer filters | 277 | 6.1 % |
+| reassembly units | about 450 | about 10 % |
+
+Only when that unit could also choose its own block RAM and multiplier sites did the image route.
+Its core clock then reached 41.8 MHz, and the worst path was the datapath reset, which crosses the
+die three times through logic:
+
+    routing  4.94   5.34 Net core_rst (119,14) -> (92,71)
+    routing  5.67  11.18 Net core.grid_step_LUT4_C_Z (92,71) -> (39,19)
+    routing 10.00  21.36 Net core.datapath_rst (39,19) -> (120,18)
+
+The full image has the same reset path. nextpnr names no path for its placement estimate, so it was
+not checked whether that path also set the estimates of 37 to 58 MHz in the earlier records. Every
+other clock of that run met its target.
+
+`tools/heat_by_unit.py` now also sorts the overuse by the number of nets that enter a logic tile
+from other tiles. In E2 at iteration 110 a tile that takes 24 or more nets carries almost four
+times the overuse of one that takes fewer than 16, and most such tiles belong to the transform
+unit: the gather of the sub-band list (`ordered`, 26 entering nets per tile, 6.6 overused wires per
+tile), the output queue lanes and the fold.
+
+| Nets entering a logic tile | Tiles | Overuse | Per tile |
+|---|---|---|---|
+| 0 to 15 | 4,708 | 2,128 | 0.45 |
+| 16 to 23 | 2,109 | 1,364 | 0.65 |
+| 24 to 31 | 227 | 386 | 1.70 |
+| 32 and more | 5 | 16 | 3.20 |
+
+## What follows
+
+The image routes with one transform unit and not with two, so the two units together have to
+lose about the routing demand of one of them, roughly 18,000 logic cells and 42,000 nets, before
+the allocator, band monitors and snapshot unit add theirs. The history banks and the interior store
+now register their outputs inside the block RAM (1,232 flip-flops fewer per unit,
+`runs/ooc-xfs.md`), which removes one of the hot spots but not the size of the problem. A transform
+unit of about half its present size is a change of its architecture and goes through the design
+review first (`doc/design_review.rst`, row 22). The datapath reset should be registered next to
+each unit, so that a routed image reports the datapath and not the reset.
+
+## Not done
+
+No run of the full image routed, so there is still no routed Fmax, hold figure, routed skew of the
+clock crossings, routed QSPI budget or bitstream. E2 free is not the product (one band has no
+transform), and its figures only show where the limit lies. E1 seed 1, E2 seed 1 and both E5 runs
+were stopped while still iterating.
