@@ -201,10 +201,12 @@ plan sequences and channel orders.
      - Both blocks of a frame take the plan of the even block.
      - ``make test-xfs`` (plan changes at frame starts with T_C of 0, 37 and 45)
    * - 22
-     - The unit takes 43 EBRs and 18,636 logic cells per band against the plan's 4 EBRs and
-       4,500 LUTs, and the image with both units does not route.
-     - medium
-     - Partly. The fold, the list, the engine, the edge filter and the output queue were cut
-       from 23,818 cells (``runs/pnr-full-3.md``). The budget cannot hold the edge filter alone
-       (4,100 cells). The figures are in the README's known issues.
-     - ``runs/ooc-xfs.md``
+     - The unit takes 43 EBRs and about 18,500 logic cells per band against the plan's 4 EBRs and
+       4,500 LUTs. The image with both units (71 % of the logic cells) does not route, and with
+       one of them removed (48 %) it routes, so the two units together are one unit too large.
+     - high
+     - Open. The fold, the list, the engine, the edge filter and the output queue were cut from
+       23,818 cells (``runs/pnr-full-3.md``), and the block RAM outputs are registered inside the
+       block RAM. The budget cannot hold the edge filter alone (4,100 cells). A unit of about half
+       its present size needs a new design of the unit, reviewed before it is built.
+     - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``
