@@ -93,29 +93,60 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     .edge_block, .edge_subband, .read_lower, .read_upper
   );
 
+  // block start, delayed to T_READY for the loader and on to the engine
+
+  localparam int DELAY = T_READY + ENGINE_OFFSET;
+  localparam int RELEASE = DELAY + ENGINE_LATENCY;
+
+  // the sequencer takes a block two cycles ahead of the engine
+  localparam int RUN = DELAY - 3;
+
+  logic [RELEASE:1] start_delay;
+  logic [3:0] block_delay [RELEASE:1];
+
+  always_ff @(posedge clk) begin
+    start_delay <= {start_delay[RELEASE-1:1], start_q && !rst};
+    block_delay[1] <= in_q.block;
+    for (int i = 2; i <= RELEASE; i++)
+      block_delay[i] <= block_delay[i - 1];
+    if (rst)
+      start_delay <= '0;
+  end
+
   // Sub-bands of three or more channels go first, narrowest first, so that the short sets,
   // which bring the most values per beat, reach the output lanes early. Sub-bands of one and
   // two channels come last because they take loader cycles but no engine beats. Disabled
   // sub-bands rank behind every enabled one and are not counted.
 
-  // The list is worked out over four registered steps (keys, pairwise order and entries,
-  // ranks, one-hot matches), which the loader, T_READY cycles later, can well afford. It is
-  // kept by block parity only. The engine sequencer copies it DELAY - 3 cycles after the
-  // block starts, and the block after next writes the same slot four cycles after its own
-  // start, which is 32 + 4 cycles after this one.
+  // The ranks take three registered steps (keys, pairwise order, counts), and then one
+  // sub-band per cycle is written into the list at {block parity, rank}. The loader and the
+  // sequencer read their entries from the list as they reach them, up to RUN + BLOCK_BEATS
+  // cycles after the block starts. The sort therefore takes the plan as late as it can, in
+  // the last cycle before the next block may replace it, so that the block after next
+  // writes the same slot only from 32 + LIST_WRITE cycles on.
+
+  localparam int SORT_TAKE = 15;
+  localparam int LIST_WRITE = SORT_TAKE + 5;
+
+  // the generator checks that no partition needs more engine beats per block
+  localparam int BLOCK_BEATS = 16;
+
+  if (LIST_WRITE + 8 > T_READY - 2 || LIST_WRITE + 7 > SORT_TAKE + 16 || RUN + BLOCK_BEATS > 32 + LIST_WRITE)
+  begin : list_check
+    $error("band_xform_stream: a list entry is read before it is written or after the block after next overwrites it");
+  end
 
   logic [4:0] key [N_SUBBANDS];
   logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
   logic [2:0] rank_q [N_SUBBANDS];
-  logic [N_SUBBANDS-1:0] match [N_SUBBANDS];
-  member_t member_q [N_SUBBANDS];
-  member_t ordered [N_SUBBANDS];
-  logic [3:0] enabled, enabled_q;
-  logic [3:0] sort_step;
-  logic sort_block;
+  logic [3:0] enabled;
+  logic [3:0] sort_block;
   subband_cfg_t sort_cfg [N_SUBBANDS];
-  member_t list [2][N_SUBBANDS];
   logic [3:0] list_count [2];
+  logic list_write;
+  logic [2:0] list_member;
+  logic [3:0] list_address;
+  member_t list_entry;
 
   always_comb begin
     enabled = '0;
@@ -123,14 +154,33 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       enabled = enabled + 4'(sort_cfg[s].enable);
   end
 
-  // list word i takes the entry whose rank is i, as an AND-OR of one-hot matches
-  always_comb
-    for (int w = 0; w < N_SUBBANDS; w++) begin
-      ordered[w] = '0;
+  always_ff @(posedge clk) begin
+    if (start_delay[SORT_TAKE]) begin
+      sort_block <= block_delay[SORT_TAKE];
+      sort_cfg <= cfg;
       for (int s = 0; s < N_SUBBANDS; s++)
-        if (match[w][s])
-          ordered[w] = ordered[w] | member_q[s];
+        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
     end
+    for (int s = 0; s < N_SUBBANDS; s++)
+      for (int t = 0; t < N_SUBBANDS; t++)
+        ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
+    for (int s = 0; s < N_SUBBANDS; s++)
+      rank_q[s] <= 3'($countones(ahead[s]));
+    if (start_delay[SORT_TAKE + 1])
+      list_count[sort_block[0]] <= enabled;
+
+    list_member <= start_delay[LIST_WRITE - 1] ? 3'd0 : list_member + 3'd1;
+    if (rst)
+      list_write <= 1'b0;
+    else if (start_delay[LIST_WRITE - 1])
+      list_write <= 1'b1;
+    else if (list_member == 3'd7)
+      list_write <= 1'b0;
+  end
+
+  // one sub-band per cycle, in the order of their numbers
+  assign list_address = {sort_block[0], rank_q[list_member]};
+  assign list_entry = '{subband: list_member, width: sort_cfg[list_member].width, first: sort_cfg[list_member].first};
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
     if (k <= 5'd2)
@@ -145,57 +195,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
              half: 3'((m.width - 5'd1) >> 1), top: m.first + m.width,
              middle: m.first + (m.width >> 1)};
   endfunction
-
-  always_ff @(posedge clk) begin
-    sort_step <= {sort_step[2:0], start_q && !rst};
-    if (start_q) begin
-      sort_block <= in_q.block[0];
-      sort_cfg <= cfg;
-      for (int s = 0; s < N_SUBBANDS; s++)
-        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
-    end
-    for (int s = 0; s < N_SUBBANDS; s++) begin
-      for (int t = 0; t < N_SUBBANDS; t++)
-        ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
-      member_q[s] <= '{subband: 3'(s), width: sort_cfg[s].width, first: sort_cfg[s].first};
-    end
-    for (int s = 0; s < N_SUBBANDS; s++)
-      rank_q[s] <= 3'($countones(ahead[s]));
-    for (int w = 0; w < N_SUBBANDS; w++)
-      for (int s = 0; s < N_SUBBANDS; s++)
-        match[w][s] <= rank_q[s] == 3'(w);
-    enabled_q <= enabled;
-    if (sort_step[3]) begin
-      list_count[sort_block] <= enabled_q;
-      list[sort_block] <= ordered;
-    end
-    if (rst)
-      sort_step <= '0;
-  end
-
-  // block start, delayed to T_READY for the loader and on to the engine
-
-  localparam int DELAY = T_READY + ENGINE_OFFSET;
-  localparam int RELEASE = DELAY + ENGINE_LATENCY;
-
-  // the sequencer takes a block two cycles ahead of the engine
-  localparam int RUN = DELAY - 3;
-
-  if (RUN > 32 + 3) begin : list_check
-    $error("band_xform_stream: the list of a block is overwritten before the sequencer copies it");
-  end
-
-  logic [RELEASE:1] start_delay;
-  logic [3:0] block_delay [RELEASE:1];
-
-  always_ff @(posedge clk) begin
-    start_delay <= {start_delay[RELEASE-1:1], start_q && !rst};
-    block_delay[1] <= in_q.block;
-    for (int i = 2; i <= RELEASE; i++)
-      block_delay[i] <= block_delay[i - 1];
-    if (rst)
-      start_delay <= '0;
-  end
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
   // odd. The interior addresses and the tags are registered from the next state. The edge
@@ -268,7 +267,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return r;
   endfunction
 
-  entry_t load_list [N_SUBBANDS];
+  // The loader keeps the sub-band it works on and the next one, and reads the one after that
+  // from the list when it moves on.
+  entry_t load_head, load_next;
+  logic [2:0] load_fetch;
+  logic [3:0] load_address;
+  member_t load_member;
+  logic load_start;
   logic [3:0] load_left;
   logic [1:0] load_step;
   logic [3:0] load_block;
@@ -283,15 +288,22 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   load_tag_t tag [LOAD_LATENCY:0];
   logic [4:0] channel_q [4];
 
-  assign advance = load_active && load_step == load_list[0].steps;
+  assign load_start = start_delay[T_READY - 2] && !rst;
+  assign load_address = load_start ? {block_delay[T_READY - 2][0], 3'd0} : {load_block[0], load_fetch};
+  assign advance = load_active && load_step == load_head.steps;
+
+  xfs_lutram #(.WIDTH($bits(member_t))) load_list (
+    .clk, .write(list_write), .write_address(list_address), .write_data(list_entry),
+    .read_address(load_address), .read_data(load_member)
+  );
 
   // The next step is either the current sub-band's following step or the first step of
   // the next list entry. Both are worked out from registers side by side and chosen last,
   // which keeps the carry chains of the address arithmetic off the choice.
   always_comb begin
-    continue_step = step_of(load_list[0], load_step + 2'd1);
-    advance_step = step_of(load_pending ? load_list[0] : load_list[1], 2'd0);
-    next_head = load_list[0];
+    continue_step = step_of(load_head, load_step + 2'd1);
+    advance_step = step_of(load_pending ? load_head : load_next, 2'd0);
+    next_head = load_head;
     next_step = load_step + 2'd1;
     next_position = load_position;
     next_active = load_active;
@@ -302,7 +314,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       next_active = load_left != 4'd0;
       next_step_info = advance_step;
     end else if (advance) begin
-      next_head = load_list[1];
+      next_head = load_next;
       next_step = '0;
       next_position = load_position + 3'd1;
       next_active = load_left != 4'd1;
@@ -312,17 +324,22 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       next_active = 1'b0;
   end
 
+  // entry 0 is read at the start and entry 1 in the cycle after, when it is not yet needed
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
-    if (start_delay[T_READY - 2] && !rst) begin
-      for (int i = 0; i < N_SUBBANDS; i++)
-        load_list[i] <= entry_of(list[block_delay[T_READY - 2][0]][i]);
+    if (load_start) begin
+      load_head <= entry_of(load_member);
+      load_fetch <= 3'd1;
       load_left <= list_count[block_delay[T_READY - 2][0]];
       load_block <= block_delay[T_READY - 2];
       load_pending <= 1'b1;
+    end else if (load_pending) begin
+      load_next <= entry_of(load_member);
+      load_fetch <= load_fetch + 3'd1;
     end else if (advance) begin
-      for (int i = 0; i < N_SUBBANDS - 1; i++)
-        load_list[i] <= load_list[i + 1];
+      load_head <= load_next;
+      load_next <= entry_of(load_member);
+      load_fetch <= load_fetch + 3'd1;
       load_left <= load_left - 4'd1;
     end
     load_step <= next_step;
@@ -497,7 +514,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // registered once near it and once more near the engine, which takes the start a cycle
   // before its first beat.
 
-  member_t run_list [N_SUBBANDS];
+  // the sequencer's own copy of the list, with only the fields it needs
+  typedef struct packed {
+    logic [2:0] subband;
+    logic [4:0] width;
+  } run_entry_t;
+
+  run_entry_t run_head, run_member;
+  logic [2:0] run_fetch;
+  logic [3:0] run_address;
   logic [3:0] run_left;
   logic [3:0] run_block;
   logic [2:0] run_position;
@@ -512,28 +537,37 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
 
+  assign run_address = start_delay[RUN] ? {block_delay[RUN][0], 3'd0} : {run_block[0], run_fetch};
+
+  xfs_lutram #(.WIDTH($bits(run_entry_t))) run_list (
+    .clk, .write(list_write), .write_address(list_address),
+    .write_data({list_entry.subband, list_entry.width}),
+    .read_address(run_address), .read_data(run_member)
+  );
+
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
     if (start_delay[RUN]) begin
-      run_list <= list[block_delay[RUN][0]];
+      run_head <= run_member;
+      run_fetch <= 3'd1;
       run_left <= list_count[block_delay[RUN][0]];
       run_block <= block_delay[RUN];
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[block_delay[RUN][0]] != 4'd0 && list[block_delay[RUN][0]][0].width >= 5'd3;
+      run_active <= list_count[block_delay[RUN][0]] != 4'd0 && run_member.width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
         issue_start <= 1'b1;
-        issue_k <= run_list[0].width;
-        issue_context <= {band, run_list[0].subband};
+        issue_k <= run_head.width;
+        issue_context <= {band, run_head.subband};
         issue_block <= run_block;
-        run_wait <= 5'(BEATS[run_list[0].width]) - 5'd1;
-        for (int i = 0; i < N_SUBBANDS - 1; i++)
-          run_list[i] <= run_list[i + 1];
+        run_wait <= 5'(BEATS[run_head.width]) - 5'd1;
+        run_head <= run_member;
+        run_fetch <= run_fetch + 3'd1;
         run_position <= run_position + 3'd1;
         run_left <= run_left - 4'd1;
-        run_active <= run_left != 4'd1 && run_list[1].width >= 5'd3;
+        run_active <= run_left != 4'd1 && run_member.width >= 5'd3;
       end else
         run_wait <= run_wait - 5'd1;
     end
@@ -645,6 +679,30 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       block_gap <= 0;
     end else if (block_gap < 16)
       block_gap <= block_gap + 1;
+
+  // Every list entry that the loader or the sequencer uses must have been written by the sort
+  // of its own block, neither by the one before nor by the block after next.
+  logic [3:0] list_writer [16];
+  logic [3:0] load_reader, run_reader;
+  logic load_uses, run_uses;
+
+  assign load_reader = load_start ? block_delay[T_READY - 2] : load_block;
+  assign load_uses = load_start ? list_count[block_delay[T_READY - 2][0]] != 4'd0
+                   : load_pending ? load_left > 4'd1 : advance && load_left > 4'd2;
+  assign run_reader = start_delay[RUN] ? block_delay[RUN] : run_block;
+  assign run_uses = start_delay[RUN] ? list_count[block_delay[RUN][0]] != 4'd0
+                  : run_active && run_wait == 5'd0 && run_left > 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (list_write)
+      list_writer[list_address] <= sort_block;
+    if (!rst && load_uses && list_writer[load_address] != load_reader)
+      $error("band_xform_stream: the loader of block %0d reads list entry %0d of block %0d", load_reader,
+             load_address[2:0], list_writer[load_address]);
+    if (!rst && run_uses && list_writer[run_address] != run_reader)
+      $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of block %0d", run_reader,
+             run_address[2:0], list_writer[run_address]);
+  end
 `endif
 
   // only the fields a one- or two-channel set uses are chosen, the rest follow the engine
