@@ -29,7 +29,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     logic [4:0] first;
   } member_t;
 
-  // a list entry with the loader's figures, worked out as the loader takes the list
+  // a list entry with the loader's figures, worked out as the sort writes it
   typedef struct packed {
     logic [2:0] subband;
     logic [4:0] width;
@@ -131,8 +131,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the generator checks that no partition needs more engine beats per block
   localparam int BLOCK_BEATS = 16;
 
-  if (LIST_WRITE + 8 > T_READY - 2 || LIST_WRITE + 7 > SORT_TAKE + 16 || RUN + BLOCK_BEATS > 32 + LIST_WRITE)
-  begin : list_check
+  if (LIST_WRITE - 2 < SORT_TAKE + 3 || LIST_WRITE + 5 > SORT_TAKE + 16 || LIST_WRITE + 8 > T_READY - 2 ||
+      RUN + BLOCK_BEATS > 32 + LIST_WRITE) begin : list_check
     $error("band_xform_stream: a list entry is read before it is written or after the block after next overwrites it");
   end
 
@@ -143,16 +143,31 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] sort_block;
   subband_cfg_t sort_cfg [N_SUBBANDS];
   logic [3:0] list_count [2];
-  logic list_write;
+  logic list_select, list_picked, list_write;
   logic [2:0] list_member;
-  logic [3:0] list_address;
-  member_t list_entry;
+  logic [3:0] list_pick_address, list_address;
+  member_t list_pick;
+  entry_t list_entry;
 
   always_comb begin
     enabled = '0;
     for (int s = 0; s < N_SUBBANDS; s++)
       enabled = enabled + 4'(sort_cfg[s].enable);
   end
+
+  function automatic logic [1:0] steps_of(logic [4:0] k);
+    if (k <= 5'd2)
+      return 2'd0;
+    if (k == 5'd16)
+      return 2'd3;
+    return 2'(((int'(k) - 1) / 2) / 2);
+  endfunction
+
+  function automatic entry_t entry_of(member_t m);
+    return '{subband: m.subband, width: m.width, first: m.first, steps: steps_of(m.width),
+             half: 3'((m.width - 5'd1) >> 1), top: m.first + m.width,
+             middle: m.first + (m.width >> 1)};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (start_delay[SORT_TAKE]) begin
@@ -169,32 +184,22 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (start_delay[SORT_TAKE + 1])
       list_count[sort_block[0]] <= enabled;
 
-    list_member <= start_delay[LIST_WRITE - 1] ? 3'd0 : list_member + 3'd1;
+    // one sub-band per cycle, in the order of their numbers, then its loader figures
+    list_member <= start_delay[LIST_WRITE - 3] ? 3'd0 : list_member + 3'd1;
     if (rst)
-      list_write <= 1'b0;
-    else if (start_delay[LIST_WRITE - 1])
-      list_write <= 1'b1;
+      list_select <= 1'b0;
+    else if (start_delay[LIST_WRITE - 3])
+      list_select <= 1'b1;
     else if (list_member == 3'd7)
-      list_write <= 1'b0;
+      list_select <= 1'b0;
+    list_picked <= list_select && !rst;
+    list_pick_address <= {sort_block[0], rank_q[list_member]};
+    list_pick <= '{subband: list_member, width: sort_cfg[list_member].width, first: sort_cfg[list_member].first};
+
+    list_write <= list_picked && !rst;
+    list_address <= list_pick_address;
+    list_entry <= entry_of(list_pick);
   end
-
-  // one sub-band per cycle, in the order of their numbers
-  assign list_address = {sort_block[0], rank_q[list_member]};
-  assign list_entry = '{subband: list_member, width: sort_cfg[list_member].width, first: sort_cfg[list_member].first};
-
-  function automatic logic [1:0] steps_of(logic [4:0] k);
-    if (k <= 5'd2)
-      return 2'd0;
-    if (k == 5'd16)
-      return 2'd3;
-    return 2'(((int'(k) - 1) / 2) / 2);
-  endfunction
-
-  function automatic entry_t entry_of(member_t m);
-    return '{subband: m.subband, width: m.width, first: m.first, steps: steps_of(m.width),
-             half: 3'((m.width - 5'd1) >> 1), top: m.first + m.width,
-             middle: m.first + (m.width >> 1)};
-  endfunction
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
   // odd. The interior addresses and the tags are registered from the next state. The edge
@@ -269,10 +274,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The loader keeps the sub-band it works on and the next one, and reads the one after that
   // from the list when it moves on.
-  entry_t load_head, load_next;
+  entry_t load_head, load_next, load_member;
   logic [2:0] load_fetch;
   logic [3:0] load_address;
-  member_t load_member;
   logic load_start;
   logic [3:0] load_left;
   logic [1:0] load_step;
@@ -292,7 +296,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   assign load_address = load_start ? {block_delay[T_READY - 2][0], 3'd0} : {load_block[0], load_fetch};
   assign advance = load_active && load_step == load_head.steps;
 
-  xfs_lutram #(.WIDTH($bits(member_t))) load_list (
+  xfs_lutram #(.WIDTH($bits(entry_t))) load_list (
     .clk, .write(list_write), .write_address(list_address), .write_data(list_entry),
     .read_address(load_address), .read_data(load_member)
   );
@@ -328,17 +332,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
     if (load_start) begin
-      load_head <= entry_of(load_member);
+      load_head <= load_member;
       load_fetch <= 3'd1;
       load_left <= list_count[block_delay[T_READY - 2][0]];
       load_block <= block_delay[T_READY - 2];
       load_pending <= 1'b1;
     end else if (load_pending) begin
-      load_next <= entry_of(load_member);
+      load_next <= load_member;
       load_fetch <= load_fetch + 3'd1;
     end else if (advance) begin
       load_head <= load_next;
-      load_next <= entry_of(load_member);
+      load_next <= load_member;
       load_fetch <= load_fetch + 3'd1;
       load_left <= load_left - 4'd1;
     end
