@@ -104,15 +104,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [RELEASE:1] start_delay;
   logic [3:0] block_delay [RELEASE:1];
 
-  always_ff @(posedge clk) begin
-    start_delay <= {start_delay[RELEASE-1:1], start_q && !rst};
-    block_delay[1] <= in_q.block;
-    for (int i = 2; i <= RELEASE; i++)
-      block_delay[i] <= block_delay[i - 1];
-    if (rst)
-      start_delay <= '0;
-  end
-
   // Sub-bands of three or more channels go first, narrowest first, so that the short sets,
   // which bring the most values per beat, reach the output lanes early. Sub-bands of one and
   // two channels come last because they take loader cycles but no engine beats. Disabled
@@ -199,6 +190,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     list_write <= list_picked && !rst;
     list_address <= list_pick_address;
     list_entry <= entry_of(list_pick);
+  end
+
+  always_ff @(posedge clk) begin
+    start_delay <= {start_delay[RELEASE-1:1], start_q && !rst};
+    block_delay[1] <= in_q.block;
+    for (int i = 2; i <= RELEASE; i++)
+      block_delay[i] <= block_delay[i - 1];
+    if (rst)
+      start_delay <= '0;
   end
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
