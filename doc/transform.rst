@@ -154,12 +154,48 @@ Both blocks of a frame take the plan that is in force at the first beat of the
 even block, so a plan change at a frame start reaches them together for any
 ``T_C``. The enabled sub-bands of a block are ordered with those of three or
 more channels first, narrowest first, and those of one and two channels last.
-The ordered list holds only each sub-band's number, width and first channel, and
-the loader works out its own figures (fold count, last channel) as it takes the
-list. The list is kept by block parity. The engine sequencer takes its copy
-``T_READY + ENGINE_OFFSET - 3`` (34) cycles after the first beat, and the block
-after next overwrites that slot 36 cycles after the same beat, because blocks
-start at least 16 cycles apart, which the unit checks in simulation.
+Each sub-band gets a key from its width, the keys are compared pairwise, and
+the rank of a sub-band is the number of sub-bands ahead of it. Equal keys go by
+sub-band number, and disabled sub-bands rank behind every enabled one. Keys,
+comparisons and ranks are three registered steps. The sort then picks one
+sub-band per cycle, in the order of their numbers, works out the loader's
+figures for it (fold count, last channel, middle channel) in the next cycle, and
+writes the entry into a list in LUT RAM at ``{block parity, rank}``. No logic
+gathers all eight sub-bands into the eight list positions at once. That gather
+was the most congested spot of the unit in the full-size routing.
+
+The loader and the engine sequencer each read their own copy of the list (the
+sequencer's holds only number and width) and take an entry when they reach it.
+The loader keeps the sub-band it works on and the next one. It reads entry 0
+when it starts, entry 1 in the following cycle, in which only entry 0 is used,
+and the entry after the next one whenever it moves on. The sequencer keeps the
+entry it issues next and reads the one after it at each issue.
+
+The sequencer can still read a block's list at ``S + 50``, which is after the
+block after next has started. The sort therefore takes the plan as late as it
+can, so that the block after next writes the same slot only after that. For a
+block that starts at S:
+
+==================  ==========================================================
+Cycle               Step
+==================  ==========================================================
+S + 15              the sort takes the plan, in the last cycle before the next
+                    block can replace it
+S + 16 to S + 18    keys, comparisons and ranks, and the count of enabled
+                    sub-bands at S + 16
+S + 18 to S + 25    one sub-band picked per cycle
+S + 20 to S + 27    its entry written into the list
+S + 29              the loader reads entry 0 (``S + T_READY - 2``)
+S + 34              the sequencer reads entry 0 (``S + T_READY +
+                    ENGINE_OFFSET - 3``)
+S + 35 to S + 50    the sequencer issues, within the 16 engine beats of a block
+S + 52              the block after next writes its first entry, because blocks
+                    start at least 16 cycles apart
+==================  ==========================================================
+
+The unit checks these cycles at elaboration. In simulation it also records the
+block that wrote each list entry, and stops when the loader or the sequencer
+uses an entry that another block wrote.
 
 The loader addresses the interior store from ``S + T_READY - 1`` and the edge
 store one cycle later, from ``S + T_READY``, two input pairs per cycle. Both
@@ -256,16 +292,19 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 18,457 logic cells (TRELLIS_COMB), 14,233 flip-flops, 43
+One unit packs into 17,468 logic cells (TRELLIS_COMB), 13,714 flip-flops, 43
 EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
-at ``e690006`` (``runs/ooc-xfs.md``). When they were last run alone, the edge
-filter took 4,143 cells, the engine 5,592 and the output queue 3,002, and each
-met 160 MHz out of context. The whole unit (``make ooc-xfs``) reaches 159.6, 162.1 and 166.5 MHz
-on seeds 1 to 3, so it misses 160 MHz on seed 1 only. That path is a history
-bank's block RAM output into its register (4.26 ns for the block RAM and
-2.00 ns of routing). The fold, which was the worst path on every seed before,
-now runs from the pair registers through one carry chain into the staging
-store.
+at ``4755b60`` (``runs/ooc-xfs.md``). The list in LUT RAM took 986 cells and 519
+flip-flops out of the unit. When they were last run alone, the edge filter took
+4,143 cells, the engine 5,592 and the output queue 3,002, and each met 160 MHz
+out of context. The whole unit (``make ooc-xfs``) reaches 134.9, 168.6 and
+158.9 MHz on seeds 1 to 3, so it misses 160 MHz on seeds 1 and 3. The same logic
+in another source order gave 166.0, 166.1 and 112.3 MHz, so these figures move
+with the placement more than with the design. The worst paths are the choice
+between an engine set and a small set, which is placed between the engine and
+the small-set queue (seed 1), an engine tree chain (seed 2) and a history bank's
+block RAM output into its register (4.10 ns for the block RAM and 2.19 ns of
+routing, seed 3).
 
 Verification
 ~~~~~~~~~~~~

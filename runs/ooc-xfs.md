@@ -57,6 +57,11 @@ cycles (`doc/transform.rst`, Delivery).
 | copies of k[4] registered inside the engine | 18,382 | 14,238 | 43 | 167.00 | 165.34 | 135.19 | seed 3: the tree lookup, spread over 30 rows |
 | beat address per tree | 18,435 | 14,300 | 43 | 159.59 | 156.05 | 159.87 | seeds 1 and 3: the tree lookup, six levels with the address counter's adder among them; seed 2: a copy of k[4] shared by both parts of an adder |
 | counter a beat ahead, a copy of k[4] per part, small sets written from the fold (`e690006`) | 18,457 | 14,233 | 43 | 159.62 | 162.05 | 166.53 | seed 1: a history bank's block RAM output into its register, 4.26 ns in the block RAM and 2.00 ns of routing; seeds 2 and 3: engine tree chains, 6.0 to 6.2 ns |
+| the same unit on the merged tree (`468b094`), before the list change | 18,454 | 14,233 | 43 | 158.45 | 158.93 | 166.53 | seed 1: an edge filter constant sum, 6.31 ns; seed 2: an engine tree chain, 6.29 ns; seed 3: the plan register into the front's upper-edge match, 6.01 ns |
+| list in LUT RAM by block parity and rank, one entry per cycle, figures worked out as the loader reads (`63e0b2a`) | 17,423 | 13,663 | 43 | 140.55 | 158.48 | 154.49 | the loader's list read: address choice, LUT RAM and the figures' adders into its registers, 6.3 to 7.1 ns |
+| figures worked out by the sort, in the cycle after the pick (not kept) | 17,428 | 13,696 | 43 | 158.10 | 153.21 | 150.90 | seeds 1 and 2: the sort's 8:1 pick through the figures' adders, 6.3 to 6.5 ns; seed 3: an engine tree chain |
+| pick and figures in two registered steps (`097b896`) | 17,465 | 13,714 | 43 | 166.00 | 166.06 | 112.33 | seeds 1 and 2: engine tree chains, 6.0 ns; seed 3: the small-set queue's read pointer through its load enable, placed 22 columns and 23 rows away, 8.90 ns with 7.05 ns of routing |
+| the same logic, the start delay line written after the sort for lint (`4755b60`) | 17,468 | 13,714 | 43 | 134.93 | 168.61 | 158.91 | seed 1: the engine's set valid through the small-set choice into the set register, 6.30 ns of routing; seed 2: an engine tree chain; seed 3: a history bank's block RAM output, 4.10 ns and 2.19 ns of routing |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
@@ -99,3 +104,64 @@ That path is older than these changes and has no logic. A faster block RAM outpu
 output register and a cycle of `T_READY`, which the margin does not have, so it was left as it
 is. The unit has 28 more logic cells (+0.15 %) and 127 more flip-flops (+0.90 %) than at
 `b01c4df`, and the same 43 EBRs. Every schedule figure is unchanged (`runs/xfs-schedule.md`).
+
+## Sub-band list in LUT RAM
+
+The heatmaps of the full-size routing (`runs/pnr-full-6.md`) put the worst local crowding of the
+unit on the gather of the sub-band list, where each of the eight list words was an AND-OR of all
+eight sub-bands under their one-hot rank matches. That gather, the two list slots, the loader's
+eight entries with their arithmetic and the sequencer's eight entries were all in flip-flops and
+logic. Now the sort keeps its keys, comparisons and ranks, picks one sub-band per cycle with one
+8:1 choice, works out the loader's figures in the next cycle and writes the entry into a LUT RAM
+list at {block parity, rank}. The loader and the sequencer each read their own copy as they reach
+an entry, so the loader keeps two entries and the sequencer one. Because a list is now read up to
+S + 50, the sort takes the plan at S + 15 instead of at S, and the block after next writes the slot
+from S + 52 (`doc/transform.rst`, Order and loading).
+
+The first version worked out the figures after the loader's read and the loader's read path became
+the worst path on two seeds. The second worked them out in the cycle after the pick, and the pick
+with the adders became the worst path. With one register between them the list no longer shows on
+any seed. The list logic below is the one-cycle fan-in of its registers in the synthesized netlist
+(`tools/register_cone.py`: before `member_q`, `match`, `list`, `list_count`, `enabled_q`,
+`sort_step`, `load_list` and `run_list`; after the sort's pick and write registers, `list_count`,
+the loader's and sequencer's entries and read pointers, and the two LUT RAMs). Keys, comparisons
+and ranks are the same in both.
+
+| Synthesized `band_xform_stream` | `468b094` | `4755b60` | Change |
+|---|---|---|---|
+| list flip-flops | 656 | 133 | -523 |
+| list LUT4 | 938 | 160 | -778 |
+| list CCU2C | 88 | 11 | -77 |
+| list DPR16X4 | 0 | 9 | +9 |
+| distinct nets into the list logic from outside it | 742 | 231 | -511 |
+| input pins of the list logic | 3,511 | 569 | -2,942 |
+| unit TRELLIS_FF | 14,233 | 13,714 | -519 |
+| unit LUT4 | 5,898 | 5,132 | -766 |
+| unit CCU2C | 4,333 | 4,254 | -79 |
+| unit DPR16X4 | 396 | 405 | +9 |
+| unit TRELLIS_COMB after packing | 18,454 | 17,468 | -986 (-5.3 %) |
+| EBR | 43 | 43 | 0 |
+
+Every cycle of the schedule is unchanged. Each engine start, loader step, staging store write and
+output value was compared in lockstep with the unit of `468b094`, cycle by cycle, over the four
+runs of `make test-xfs-unit`, the 201 seeds of `make test-xfs-sweep` and the 2,704 pairs of
+`make test-xfs-pairs`, with no difference (a harness in the build folder that instantiates both,
+which a planted extra cycle between engine starts fails). The delivery window and check count of
+every pair are also the same as in a pair sweep of `468b094`. The unit's own list check was seen to
+fail: with the sort planted at S + 3 the unit test stops with "the sequencer of block 8 reads list
+entry 2 of block 10", and `LIST_WRITE = SORT_TAKE + 2` fails at elaboration.
+
+Timing out of context does not follow the list. The same logic gave 166.00, 166.06 and 112.33 MHz
+on seeds 1 to 3 (`097b896`) and 134.93, 168.61 and 158.91 MHz (`4755b60`) after one always block
+was moved in the source, which changed only the order of the netlist. On `4755b60`, seeds 4 and 5
+give 155.62 and 158.50 MHz, against SEED45 on `468b094`. The two worst paths below 150 MHz both go
+through the choice between an engine set and a small set, whose enable drives the 85 flip-flops of
+the small-set head and is placed between the engine, the small-set queue and the set register:
+
+    routing  2.87  4.12 Net engine.tag[12]_LUT4_D_Z[2] (73,5) -> (99,36)
+    routing  2.47  7.11 Net out_set_LUT4_Z_1_D[1] (99,36) -> (73,14)
+
+That logic is older than this change and was left as it is. The whole unit now misses 160 MHz on
+four of five seeds, as it did on two of three before, so the out-of-context figure is no better.
+The full-size routing was not rerun.
+
