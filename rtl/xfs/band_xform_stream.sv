@@ -612,7 +612,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] small_write, small_filled, small_read;
   logic small_push, small_take, small_load;
   small_t small_queue_head, small_head;
-  logic small_ready;
+  logic small_ready, small_due;
   set_t out_set;
 
   // Like the staging store, the queue is written from the fold's chains in the cycle the
@@ -643,7 +643,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
 
   assign head_age = release_block - small_head.block;
-  assign small_take = !engine_set.valid && small_ready && released && !head_age[3];
+  assign small_due = small_ready && released && !head_age[3];
+  assign small_take = !engine_set.valid && small_due;
   assign small_load = (!small_ready || small_take) && small_filled != small_read;
 
   always_ff @(posedge clk) begin
@@ -713,7 +714,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_comb begin
     out_set = engine_set;
     if (!engine_set.valid) begin
-      out_set.valid = small_take;
+      out_set.valid = small_due;    // the engine's valid skips the small queue's logic
       out_set.k = small_head.wide ? 5'd2 : 5'd1;
       out_set.context_id = small_head.context_id;
       out_set.block = small_head.block;
