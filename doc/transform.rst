@@ -292,19 +292,18 @@ them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-One unit packs into 17,468 logic cells (TRELLIS_COMB), 13,714 flip-flops, 43
+One unit packs into 17,435 logic cells (TRELLIS_COMB), 13,714 flip-flops, 43
 EBRs (28 history banks, 8 interior copies, 7 engine tables) and 8 multipliers
-at ``4755b60`` (``runs/ooc-xfs.md``). The list in LUT RAM took 986 cells and 519
-flip-flops out of the unit. When they were last run alone, the edge filter took
+at ``c72b8bb`` (``runs/ooc-xfs.md``), 1,019 cells and 519 flip-flops fewer than
+with the list in flip-flops. When they were last run alone, the edge filter took
 4,143 cells, the engine 5,592 and the output queue 3,002, and each met 160 MHz
-out of context. The whole unit (``make ooc-xfs``) reaches 134.9, 168.6 and
-158.9 MHz on seeds 1 to 3, so it misses 160 MHz on seeds 1 and 3. The same logic
-in another source order gave 166.0, 166.1 and 112.3 MHz, so these figures move
-with the placement more than with the design. The worst paths are the choice
-between an engine set and a small set, which is placed between the engine and
-the small-set queue (seed 1), an engine tree chain (seed 2) and a history bank's
-block RAM output into its register (4.10 ns for the block RAM and 2.19 ns of
-routing, seed 3).
+out of context. The whole unit (``make ooc-xfs``) reaches 169.5, 159.1 and
+153.1 MHz on seeds 1 to 3 (149.1 and 166.6 on seeds 4 and 5), so it misses
+160 MHz on three of five seeds. The same logic in another source order moved
+single seeds by more than 30 MHz, so these figures follow the placement more
+than the design. The worst paths are engine tree chains, a block RAM output of
+the front into its register (4.26 ns in the block RAM, 2.27 ns of routing) and
+the loader's tag into the write pointer of the small-set queue.
 
 Verification
 ~~~~~~~~~~~~

@@ -62,6 +62,7 @@ cycles (`doc/transform.rst`, Delivery).
 | figures worked out by the sort, in the cycle after the pick (not kept) | 17,428 | 13,696 | 43 | 158.10 | 153.21 | 150.90 | seeds 1 and 2: the sort's 8:1 pick through the figures' adders, 6.3 to 6.5 ns; seed 3: an engine tree chain |
 | pick and figures in two registered steps (`097b896`) | 17,465 | 13,714 | 43 | 166.00 | 166.06 | 112.33 | seeds 1 and 2: engine tree chains, 6.0 ns; seed 3: the small-set queue's read pointer through its load enable, placed 22 columns and 23 rows away, 8.90 ns with 7.05 ns of routing |
 | the same logic, the start delay line written after the sort for lint (`4755b60`) | 17,468 | 13,714 | 43 | 134.93 | 168.61 | 158.91 | seed 1: the engine's set valid through the small-set choice into the set register, 6.30 ns of routing; seed 2: an engine tree chain; seed 3: a history bank's block RAM output, 4.10 ns and 2.19 ns of routing |
+| a set valid on the engine's valid or the small set's due flag (`c72b8bb`) | 17,435 | 13,714 | 43 | 169.46 | 159.06 | 153.14 | seeds 1 and 2: engine tree chains, 5.9 and 6.3 ns; seed 3: an interior store's block RAM output, 4.26 ns and 2.27 ns of routing |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
@@ -127,7 +128,7 @@ any seed. The list logic below is the one-cycle fan-in of its registers in the s
 the loader's and sequencer's entries and read pointers, and the two LUT RAMs). Keys, comparisons
 and ranks are the same in both.
 
-| Synthesized `band_xform_stream` | `468b094` | `4755b60` | Change |
+| Synthesized `band_xform_stream` | `468b094` | `c72b8bb` | Change |
 |---|---|---|---|
 | list flip-flops | 656 | 133 | -523 |
 | list LUT4 | 938 | 160 | -778 |
@@ -136,10 +137,10 @@ and ranks are the same in both.
 | distinct nets into the list logic from outside it | 742 | 231 | -511 |
 | input pins of the list logic | 3,511 | 569 | -2,942 |
 | unit TRELLIS_FF | 14,233 | 13,714 | -519 |
-| unit LUT4 | 5,898 | 5,132 | -766 |
+| unit LUT4 | 5,898 | 5,099 | -799 |
 | unit CCU2C | 4,333 | 4,254 | -79 |
 | unit DPR16X4 | 396 | 405 | +9 |
-| unit TRELLIS_COMB after packing | 18,454 | 17,468 | -986 (-5.3 %) |
+| unit TRELLIS_COMB after packing | 18,454 | 17,435 | -1,019 (-5.5 %) |
 | EBR | 43 | 43 | 0 |
 
 Every cycle of the schedule is unchanged. Each engine start, loader step, staging store write and
@@ -151,17 +152,26 @@ every pair are also the same as in a pair sweep of `468b094`. The unit's own lis
 fail: with the sort planted at S + 3 the unit test stops with "the sequencer of block 8 reads list
 entry 2 of block 10", and `LIST_WRITE = SORT_TAKE + 2` fails at elaboration.
 
-Timing out of context does not follow the list. The same logic gave 166.00, 166.06 and 112.33 MHz
-on seeds 1 to 3 (`097b896`) and 134.93, 168.61 and 158.91 MHz (`4755b60`) after one always block
-was moved in the source, which changed only the order of the netlist. On `4755b60`, seeds 4 and 5
-give 155.62 and 158.50 MHz, against SEED45 on `468b094`. The two worst paths below 150 MHz both go
-through the choice between an engine set and a small set, whose enable drives the 85 flip-flops of
-the small-set head and is placed between the engine, the small-set queue and the set register:
+Timing out of context follows the placement more than the list. The same logic gave 166.00,
+166.06 and 112.33 MHz on seeds 1 to 3 (`097b896`) and 134.93, 168.61 and 158.91 MHz (`4755b60`)
+after one always block was moved in the source, which changed only the order of the netlist. The
+two paths below 150 MHz went through the small-set queue's take and load logic, which also drives
+the 85 load enables of the small-set head and was placed between the engine, the queue and the set
+register (seed 1 of `4755b60`):
 
     routing  2.87  4.12 Net engine.tag[12]_LUT4_D_Z[2] (73,5) -> (99,36)
     routing  2.47  7.11 Net out_set_LUT4_Z_1_D[1] (99,36) -> (73,14)
 
-That logic is older than this change and was left as it is. The whole unit now misses 160 MHz on
-four of five seeds, as it did on two of three before, so the out-of-context figure is no better.
-The full-size routing was not rerun.
+The set register now takes the engine's valid or the small set's due flag, and only the queue's own
+logic takes the engine's valid, which removes one of the two crossings with the same function. On
+`c72b8bb` the unit reaches 169.46, 159.06, 153.14, 149.05 and 166.61 MHz on seeds 1 to 5
+(`make ooc-xfs`, then `make XFS_SEEDS="4 5" ooc-xfs`), against 158.45, 158.93, 166.53, 161.76 and
+168.29 MHz on `468b094`. Seed 4 of `468b094` had the old list into the loader's eight entries as
+its worst path. Seed 4 of `c72b8bb` has the loader's tag into the small-set queue's write pointer
+(6.71 ns), seeds 3 and 5 a block RAM output of the interior store and of a history bank into its
+register, with no logic between them.
 
+The unit meets 160 MHz on two of five seeds against three before, with a lower mean (159.5 against
+162.8 MHz), and none of its worst paths is in the list. The full-size routing was not rerun, so
+the effect on the overuse over the list's tiles is not measured, and entering nets per tile were
+not counted on a placement.
