@@ -119,9 +119,9 @@ an entry, so the loader keeps two entries and the sequencer one. Because a list 
 S + 50, the sort takes the plan at S + 15 instead of at S, and the block after next writes the slot
 from S + 52 (`doc/transform.rst`, Order and loading).
 
-The first version worked out the figures after the loader's read and the loader's read path became
-the worst path on two seeds. The second worked them out in the cycle after the pick, and the pick
-with the adders became the worst path. With one register between them the list no longer shows on
+The first version worked out the figures after the loader's read, and the loader's read path became
+the worst path on every seed. The second worked them out in the cycle after the pick, and the pick
+with the adders became the worst path on two seeds. With one register between them the list no longer shows on
 any seed. The list logic below is the one-cycle fan-in of its registers in the synthesized netlist
 (`tools/register_cone.py`: before `member_q`, `match`, `list`, `list_count`, `enabled_q`,
 `sort_step`, `load_list` and `run_list`; after the sort's pick and write registers, `list_count`,
