@@ -1,0 +1,398 @@
+Transform unit plan
+===================
+
+This plan asks how small the transform unit of ``doc/transform.rst`` can be
+made while it still computes exactly the specification's conditioned values
+and transform, for every partition of at most 32 channels into at most 8
+sub-bands, with 8 multipliers, no stall, plan changes at frame starts and
+delivery of block m before ``16m + T_V``. The target was about 9,000 logic
+cells with fewer nets per cell. We find that this target is not reachable with
+any structure we could cost. The adders and memories that compute the
+specified values at the specified rate take about 9,300 logic cells on their
+own, before control, table lookup, saturation or lane selection. A
+microcoded engine costs more per operand than the present trees. The smallest
+unit we can defend keeps the present engine, output queue and schedule and
+takes about 16,600 logic cells, 11,800 flip-flops, 43 EBRs and 8 multipliers.
+That is 10 % fewer cells than now, with no fewer nets per cell, so it does not
+make the image routable by itself. Like any change of the unit's
+architecture, the plan goes through the design review first
+(``doc/design_review.rst``, row 22).
+
+Logic cells are nextpnr's TRELLIS_COMB count, as in ``runs/ooc-xfs.md``. Where
+we quote yosys, a cell count is LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4. The present
+unit packs into 18,544 logic cells from a yosys netlist of 16,238 such cells,
+because nextpnr adds carry feed cells. For changes we count a LUT4 as one logic
+cell and a CCU2C as 2.2, the ratio of the edge filter alone (4,143 logic cells
+from 1,864 CCU2C and 37 LUT4).
+
+What a block requires
+---------------------
+
+The transform of a sub-band is fixed by the generator's tables (``A_k``,
+``D_k``, ``C_k`` in ``model/gen/das_xform.h``). Its pre-additions and
+post-additions are exact integer sums, so any order of addition gives the
+model's values, but every product must be rounded and saturated on its own.
+The table below counts, per ``k``, the products, the real multiplies of the
+non-trivial ones, the terms of the folded rows of ``A`` and the folded
+columns of ``C``, the engine beats of the present beat table and the loader
+cycles.
+
+=====  =====  ===========  ==========  =======  =======  =====  ======
+k      M_k    non-trivial  real        A terms  C terms  beats  loader
+                           multiplies
+=====  =====  ===========  ==========  =======  =======  =====  ======
+3      4      2            4           5        4        1      1
+4      4      0            0           6        6        1      1
+5      7      5            10          12       12       2      2
+6      8      4            8           20       8        2      2
+7      10     8            16          23       22       3      2
+8      8      2            4           17       14       2      2
+9      13     10           20          28       25       4      3
+10     14     10           20          48       24       4      3
+11     23     20           40          59       62       6      3
+12     16     8            16          36       30       4      3
+13     22     20           40          82       85       6      4
+14     20     16           32          92       44       5      4
+15     28     24           48          90       81       7      4
+16     16     8            32          64       64       8      4
+=====  =====  ===========  ==========  =======  =======  =====  ======
+
+Sub-bands of one and two channels take a loader cycle each and no beat. Over
+all 19,237 partitions the worst figures per block of 16 cycles are:
+
+=================================  =====  ===============================
+Figure per block                   Worst  First partition that reaches it
+=================================  =====  ===============================
+engine beats (of 16)               16     16 + 16 (7 partitions)
+real multiplies (of 128)           100    11 + 11 + 10 (5 partitions)
+folded A terms                     190    14 + 14 + 4
+folded C terms                     183    13 + 13 + 5 + 1
+loader cycles (of 16)              14     13 + 13 + six of 1
+edge filter runs (of 16)           16     792 partitions
+=================================  =====  ===============================
+
+============================  =====  =======  =====  ==========
+Partition                     beats  loader   edges  real
+                                     cycles          multiplies
+============================  =====  =======  =====  ==========
+11 + 11 + 10                  16     9        6      100
+13 + 13 + 6                   14     10       6      88
+7 + 7 + 7 + 7 + 4             13     9        10     64
+16 + 16                       16     8        4      64
+============================  =====  =======  =====  ==========
+
+So a block needs about 12 pre-addition terms, 12 post-addition terms, 4
+products and one edge filter run per cycle. The present engine provides 32
+tree leaves and 41 accumulator inputs per beat, 512 and 656 per block, and
+uses at most 37 % and 28 % of them. These figures were counted from the
+generator's tables with the placement that ``rtl/xfs/xfs_tables.py`` chooses.
+
+Where the present unit spends its cells
+---------------------------------------
+
+We synthesized the RTL of ``b66c2fd`` with its hierarchy kept
+(``read_slang --best-effort-hierarchy``, ``synth_ecp5 -nowidelut -noflatten``).
+The parts add to 17,730 yosys cells against 16,238 for the flat netlist, since
+flattening merges 1,482 LUT4 across the boundaries, so the LUT4 column below
+is an upper bound.
+
+=====================================  =====  =====  ======  ===  ===
+Part (yosys, hierarchy kept)           LUT4   CCU2C  FF      DPR  EBR
+=====================================  =====  =====  ======  ===  ===
+engine                                 1,851  1,614  6,568   0    7
+edge filter                            37     1,864  2,584   0    0
+history banks and their clears         1,058  0      196     0    28
+interior store                         295    0      42      0    8
+edge queues, edge store, front         1,131  24     426     64   0
+order, list, loader, sequencer         2,256  192    2,603   0    0
+fold and staging store                 0      80     0       160  0
+small-set queue                        0      0      0       22   0
+output queue                           842    564    839     150  0
+total                                  7,470  4,338  13,258  396  43
+=====================================  =====  =====  ======  ===  ===
+
+Of the engine's carry cells, 672 are the trees, 784 the accumulators and 152
+the rounding and joining of the products. Of the output queue's, 420 are the
+unfolding adders and 144 the lane picks.
+
+The three trees of the edge filter alone are 504 (P, ``EL`` real part on the
+sums), 495 (Q, ``EL`` imaginary part on the differences) and 545 (O, ``EO`` on
+the sums) CCU2C. The tree lookup of the engine (the leaf fields of the four
+trees from the beat address) is 381 LUT4 alone.
+
+Why about 9,000 is not reachable
+--------------------------------
+
+We found no way to remove the parts that do the arithmetic and hold the data,
+only to rearrange them. Counted in yosys cells at their present size, with the
+edge filter's O tree merged as below:
+
+=======================================================  ============
+Arithmetic and storage                                   yosys cells
+=======================================================  ============
+edge filter: P tree, one tree of the size of O, fold     2,770
+engine: tree, accumulator, rounding and joining chains   3,216
+output queue: unfold chains and lane LUT RAM             1,440
+fold and staging store                                   800
+edge queues, edge store and small-set queue LUT RAM      344
+total                                                    8,570
+=======================================================  ============
+
+These hold 3,476 CCU2C, 37 LUT4 and 396 TRELLIS_DPR16X4, about 9,300 logic
+cells at 2.2 per CCU2C. That is above the target before a single LUT of
+control, lookup, saturation or lane selection, of which the flat netlist of the
+present unit has 5,988 and the plan about 5,000. Even without the staging store
+and the lane LUT RAM, which another schedule might avoid, they come to about
+7,900, which would leave about 1,100 cells for that logic.
+
+The way out would be higher use of the adders. The engine's trees are cheap
+because each leaf reads a fixed position, so its code (zero, plus, minus) sits
+in the LUT of its carry cell and no selection is needed. An adder that picks
+its operand costs a selection, and on this device the cheapest selection is a
+LUT RAM read port. We synthesized such gather lanes alone (``synth_ecp5
+-nowidelut``, yosys' own adders):
+
+==========================================================  =====  ========
+Operand source                                              cells  per port
+==========================================================  =====  ========
+tree leaf of the present engine (chains, lookup, tree 2     2,029  63
+selection, 32 leaves)
+accumulator input of the present engine (chains and ±j      2,100  51
+selection, 41 inputs)
+gather lane, 2 ports from a 32-entry file of folded inputs  528    264
+gather lane, 4 ports from 16-entry product files, ±j        954    239
+gather lane, the same without ±j                            738    185
+==========================================================  =====  ========
+
+Hand-built chains would take the codes into the carry cells, but even if every
+LUT4 of the sketches went, a port would cost 94 (post-addition) to 164
+(pre-addition) cells. A microcoded engine also cannot use its ports fully.
+With the longest-first packing of each ``k`` on lanes, the pre-additions of
+every partition fit 16 cycles only from 14 ports (7 lanes of 2), and 12 ports
+need 18 cycles for 15 + 15. On the post-addition side products arrive four per
+cycle, one per multiplier slot, and a LUT RAM has one write port, so a port
+can read only its own slot's file. With the present placement an output then
+takes as many cycles as its largest share of one file, and 16 + 16 needs 32
+cycles on 4 lanes of 4 ports. Ports that read any file fit 13 + 13 + 6 in 16
+cycles on 16 ports, but each needs a four-way selection per bit, about 108
+LUT4 more. With every LUT4 of the sketches gone, 14 ports at 164 and 16 at
+202 cells make 5,530 cells against 4,129 for the present trees and
+accumulators, so the microcoded engine is not taken.
+
+Two other directions were costed and not taken:
+
+* Unfolding at the output lanes. A lane value would need ``U[r]`` and
+  ``V[r]`` at 22 bits (88 bits instead of 36), so the lane LUT RAM grows from
+  144 to 352 TRELLIS_DPR16X4 (832 cells more) to save the 840 cells of the
+  unfold chains.
+* The output queue in block RAM. A set brings up to 8 values per lane in one
+  cycle and a block RAM has one 36-bit write port, so each lane needs 8 block
+  RAMs (16 per unit) to save its 576 cells of LUT RAM. The device has 24 block
+  RAMs to spare.
+
+The plan
+--------
+
+================================  ===========  ======  ===  ===========  ======  ===
+Part                              now: cells   FF      EBR  plan: cells  FF      EBR
+================================  ===========  ======  ===  ===========  ======  ===
+edge filter                       4,143        2,554   0    3,260        2,380   0
+engine                            5,592        6,465   7    5,592        5,570   7
+output queue                      3,002        839     0    3,002        839     0
+history, interior, front, order,  5,807        3,143   36   4,760        3,040   36
+loader, fold, staging, small
+sets
+total                             18,544       13,001  43   16,610       11,830  43
+================================  ===========  ======  ===  ===========  ======  ===
+
+The present figures are ``make ooc-xfs`` at ``124ffc6`` for the whole unit and
+the out-of-context runs of the parts in ``runs/ooc-xfs.md``. The last row of the
+present column is the difference. The plan keeps the 8 multipliers.
+
+History and interior reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's history banks and interior copies are written only at that lane's
+channels. Lane 0 never writes channel 2 and lane 1 never writes channel 1, so
+those words keep the block RAM's initial zero for ever, and we use them as
+zeros. A tap that must read as zero (the other lane, or a tap older than the
+last reset) and an interior slot not written since the reset are read at the
+zero channel instead of being cleared behind the block RAM. The other lane
+then returns zero by construction, and the taps of the two lanes meet in the
+fold chains of the edge filter. A sum chain adds ``(a | b) + (c | d)`` in the
+LUT of each carry cell. A difference chain forms the negated difference
+``~(a | b) + (c | d) + 1``, because the chain's carry logic needs the second
+operand to be zero when its inputs are. The final adder then swaps the sign
+that it gives Q for the lower and the upper edge.
+
+The 504 OR and clear LUTs in front of the fold go, except the 36 of the centre
+tap. The address selection adds 31 LUT4 (yosys of the changed front with the OR
+still in place, which alone saves nothing in the flat netlist, because there
+the clear and the OR share a LUT). The change is about 440 cells. The clear is
+known in the cycle of the address, so no cycle is added (assumption 4).
+
+Edge filter
+~~~~~~~~~~~
+
+Per part, P has 30 signed digits, Q 28 and O 32. An edge uses P and Q, a
+one-channel sub-band uses O alone, so Q and O are never needed together. We
+merge them into one tree whose level-one operands are ORs of a Q digit and an O
+digit. Each operand is read from two registered inputs, a difference for Q and
+a second copy of a sum for O, which the kind clears with the flip-flops'
+synchronous reset, so ``(a | b) + (c | d)`` again fits the carry cell's LUT.
+``xfc_csum`` is extended to take the two coefficient sets and to pair digits of
+equal sign by shift, so that an operand stays narrow. Paired that way the
+merged tree has 35 operands per part. We counted the carry cells of balanced
+trees with exact node ranges and without shared digit pairs, which gives 336
+per part for O alone and 392 for the merged tree. ``xfc_csum`` builds O in 545
+CCU2C for both parts, so we scale the merged tree to 640. The filter loses 400
+CCU2C (880 cells). Its flip-flops go from 2,554 to about 2,380, because the Q
+and O pipelines (1,200) give way to one of about 720 and the sum copies add
+304. Its latency (5) and its last adder stay as they are. The last adder still
+takes P and the merged tree's other part for an edge, and the merged tree's own
+part and the rounding bias for a one-channel sub-band, loaded into its root
+registers with their synchronous set and reset as now.
+
+Order and loader
+~~~~~~~~~~~~~~~~
+
+The order stays narrowest first with one and two channels last, because the
+delivery schedule was measured with it. The 64 comparisons in one step and the
+gather of the list by rank give way to one rank per cycle. In cycle s the rank
+of sub-band s is counted against all eight keys, and its list entry is written
+into a LUT RAM of 16 words (block parity and rank). The loader and the
+sequencer read their own copies of it by position instead of shifting
+registers. Replacing the network by fixed ranks saves 757 LUT4, 72 CCU2C and
+258 flip-flops (yosys). A sketch of the serial ranks with the two LUT RAM
+copies takes 211 LUT4, 32 CCU2C, 8 TRELLIS_DPR16X4 and 151 flip-flops (307
+yosys cells), so the change is about 610 cells. The shift registers of the
+loader's and the sequencer's lists, which the LUT RAM replaces, are not
+counted. The list is ready about 12 cycles after the first beat, long before
+the loader takes it at ``T_READY - 2`` (29).
+
+Engine
+~~~~~~
+
+The beat table, the four trees, the 16 accumulators and every cycle stay. The
+held copy of the folded inputs (608 flip-flops) goes, because the staging
+store slot of a sub-band is not rewritten until the block after next, so the
+leaves can load straight from the store in every beat. The engine runs the
+beats of block m from ``S + 38`` to ``S + 53`` at the latest, and the loader
+writes the same slots for block m + 2 from ``S + 62``. The multipliers'
+result registers move into the DSP block (288 flip-flops), as in the E4 run of
+``runs/pnr-full-6.md``. Reading the tree fields from block RAM would save the
+381 LUT4 of the lookup for 4 block RAMs, but it needs one more cycle, which
+the delivery margin does not have (below), so it is not in the plan.
+
+Output queue
+~~~~~~~~~~~~
+
+It stays as it is. The directions above cost more than they save.
+
+Schedule and latency
+--------------------
+
+No cycle changes, so every figure of the schedule in ``doc/transform.rst``
+holds. ``T_READY`` is 31, the engine offset 6, the engine latency 12 and the
+output queue 3. The engine needs at most 16 beats per block, the loader at most
+14 cycles, the edge filter at most 16 runs and the multipliers at most 100 of
+128 real products, as in the tables above. The latest delivery stays at the
+measured ``T_C + 81``, which is ``16m + 126`` at ``T_C = 45``, one cycle
+inside ``T_V``. No figure of the specification changes, and the latency from
+pin to pin stays at about 4.02 µs.
+
+The block RAM tree table would move the latest delivery to ``16m + 127``,
+which still meets the rule with no margin left. A margin of 16 cycles would
+need ``T_V = 144``. The earliest delivery bound would then move from
+``16m + 31`` to ``16m + 47``, so that the reassembly still needs only 16
+blocks of history, and ``L_LINK`` would go from 6 to 7, because the reassembly
+reads ``V_(2f+1)`` from ``32f + 16 + T_V + 2`` and has 14 cycles to its first
+slot. The frame schedule in the latency table grows from 384 to 448 samples
+and the latency to about 4.29 µs, below 10 µs. The switch cycles of the
+protocol table and the unit test's earliest delivery bound would change with
+it. Whether the unit now delivers any value before ``16m + 47`` at small
+``T_C`` was not checked.
+
+Resources, nets and the image
+-----------------------------
+
+The unit keeps 43 block RAMs (28 history banks, 8 interior copies, 7 engine
+tables) and 8 multipliers, so the device totals do not change. A rough count
+of driven nets (one per LUT4, two per CCU2C, one per flip-flop, four per
+TRELLIS_DPR16X4, one per block RAM and multiplier output bit) gives 31,075 for
+the present unit and about 28,100 for the plan, 1.68 and 1.69 per logic cell.
+The plan removes the densest tiles of the list gather (26 nets into a tile in
+``runs/pnr-full-6.md``) and the OR of the lanes, but the output lanes and the
+fold remain, and there are no fewer nets per cell.
+
+With both units at 16,610, the image of ``124ffc6`` (59,243 logic cells) falls
+to about 55,400, and the allocator, band monitors and snapshot unit bring it to
+about 65,400 (78 %). The image with both edge filters replaced by a plain sum
+(62 %) did not route, and the one that routed had a single transform unit
+(49 %). The plan therefore does not make the image routable. The routed case
+suggests both units together near the weight of one present unit, about 9,300
+each, which the arithmetic and storage alone already fill. Closing that gap
+needs less work per block than the specification now asks, for example fewer
+signed digits in the edge filter coefficients (one digit less per coefficient
+would remove roughly a quarter of the P and merged trees, some 600 cells per
+unit, not costed further) or narrower worst partitions. Both change filters or
+requirements and are outside this plan.
+
+Verification
+------------
+
+No test changes its reference. ``make test-xfs`` checks the beat table against
+the generator and runs the engine and the whole unit against the model's
+``condition`` and ``transform`` for every ``k``, the named partitions, plan
+changes at frame starts, resets in mid-traffic, a shuffled order within each
+lane and ``T_C`` of 0, 37 and 45. The resets cover the zero-channel reads of
+old taps and unwritten interior slots, and every one-channel and edge case
+covers one mode of the merged tree. ``make test-xfs-sweep`` repeats it over
+201 seeds. ``make test-xfs-pairs`` must give, for each of its 2,704 pairs, the
+same delivery window and check count as on ``b66c2fd``, which shows that no
+cycle moved. ``make test-xfs-gate`` runs the netlist with the new carry-cell
+functions and the block RAM model, whose words start at zero as the device's
+do. Two checks are added. The behavioural ``xfs_ebr`` must start every word
+at zero, or the simulations would read unknowns from the zero channel. A
+run-time check under Verilator must stop on a channel written on the wrong
+lane, and must be seen to fail on a stream with one such write.
+``make ooc-xfs`` then gives the logic cells of the plan against the estimates
+here.
+
+Assumptions
+-----------
+
+1. The channel stream obeys the lane rule of the specification, and a block
+   RAM word that is never written reads as zero (``INITVAL`` 0). A channel on
+   the wrong lane would corrupt the other lane's zero channel.
+2. The merged Q and O tree costs 640 CCU2C. It is scaled from a count of
+   carry cells, not synthesized, and assumes that pairing keeps the sharing of
+   digit pairs that ``xfc_csum`` finds in O.
+3. The serial ranks cost what their sketch costs alone (307 cells), and the
+   rest of the order logic goes as it did with fixed ranks.
+4. The zero-channel address meets 160 MHz out of context without a register.
+   If it does not, the lane choice must be made a cycle earlier, which costs
+   ``T_READY`` a cycle.
+5. A removed CCU2C saves 2.2 logic cells and a removed LUT4 one, as in the
+   edge filter's own packing.
+6. The present figures are the out-of-context runs of ``runs/ooc-xfs.md``. The
+   parts were run alone on earlier commits, and the rest of the unit is their
+   difference from the whole.
+7. The leaves load from the staging store's LUT RAM and its masks in one
+   cycle at 160 MHz out of context, as they now load from the held copy.
+
+What was run
+------------
+
+Every figure was made on the RTL of ``b66c2fd`` with yosys 0.69 and
+``synth_ecp5 -nowidelut``. That covers the whole unit flat (5,988 LUT4, 4,333
+CCU2C, 13,001 flip-flops, 396 TRELLIS_DPR16X4, 43 block RAMs, as in
+``runs/ooc-xfs.md``) and with its hierarchy kept, and three changed copies of
+it (fixed ranks, fixed ranks without the engine's size masks, clears moved to
+the read addresses). It also covers the three edge-filter trees and the tree
+lookup alone, and the gather-lane and serial-rank sketches. The per-``k``
+figures, the partitions, the lane packings and the merged tree were counted
+from the generator's tables and coefficients, with the placement that
+``rtl/xfs/xfs_tables.py`` searches. These scripts, sketches and changed copies
+are not in the repository. No RTL of the plan was written, and nothing was
+placed or routed.
