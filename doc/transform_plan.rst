@@ -12,7 +12,7 @@ specified values at the specified rate take about 9,300 logic cells on their
 own, before control, table lookup, saturation or lane selection. A
 microcoded engine costs more per operand than the present trees. The smallest
 unit we can defend keeps the present engine, output queue and schedule and
-takes about 16,600 logic cells, 11,800 flip-flops, 43 EBRs and 8 multipliers.
+takes about 16,700 logic cells, 11,800 flip-flops, 43 EBRs and 8 multipliers.
 That is 10 % fewer cells than now, with no fewer nets per cell, so it does not
 make the image routable by itself. Like any change of the unit's
 architecture, the plan goes through the design review first
@@ -199,37 +199,49 @@ Part                              now: cells   FF      EBR  plan: cells  FF     
 edge filter                       4,143        2,554   0    3,260        2,380   0
 engine                            5,592        6,465   7    5,592        5,570   7
 output queue                      3,002        839     0    3,002        839     0
-history, interior, front, order,  5,807        3,143   36   4,760        3,040   36
+history, interior, front, order,  5,807        3,143   36   4,850        2,980   36
 loader, fold, staging, small
 sets
-total                             18,544       13,001  43   16,610       11,830  43
+total                             18,544       13,001  43   16,700       11,770  43
 ================================  ===========  ======  ===  ===========  ======  ===
 
 The present figures are ``make ooc-xfs`` at ``124ffc6`` for the whole unit and
-the out-of-context runs of the parts in ``runs/ooc-xfs.md``. The last row of the
-present column is the difference. The plan keeps the 8 multipliers.
+the out-of-context runs of the parts in ``runs/ooc-xfs.md``, and the last part
+is the difference. The plan figures are the present ones less the changes
+below, each with its basis. The plan keeps the 8 multipliers.
 
-History and interior reads
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+History reads
+~~~~~~~~~~~~~
 
-A lane's history banks and interior copies are written only at that lane's
-channels. Lane 0 never writes channel 2 and lane 1 never writes channel 1, so
-those words keep the block RAM's initial zero for ever, and we use them as
-zeros. A tap that must read as zero (the other lane, or a tap older than the
-last reset) and an interior slot not written since the reset are read at the
-zero channel instead of being cleared behind the block RAM. The other lane
-then returns zero by construction, and the taps of the two lanes meet in the
-fold chains of the edge filter. A sum chain adds ``(a | b) + (c | d)`` in the
-LUT of each carry cell. A difference chain forms the negated difference
-``~(a | b) + (c | d) + 1``, because the chain's carry logic needs the second
-operand to be zero when its inputs are. The final adder then swaps the sign
-that it gives Q for the lower and the upper edge.
+A lane's history banks are written only at that lane's channels. Lane 0 never
+writes channel 2 and lane 1 never writes channel 1, so those words keep the
+block RAM's initial zero for ever, and we use them as zeros. A tap that must
+read as zero (every tap of the lane that is not taken, and a tap older than the
+last reset) is read at the zero channel instead of being cleared behind the
+block RAM. The other lane then returns zero by construction, and the taps of
+the two lanes meet in the fold chains of the edge filter. A sum chain adds ``(a
+| b) + (c | d)`` in the LUT of each carry cell. A difference chain forms the
+negated difference ``~(a | b) + (c | d) + 1``, because the chain's carry logic
+needs the second operand to be zero when its inputs are. The final adder then
+swaps the sign that it gives Q for the lower and the upper edge.
 
-The 504 OR and clear LUTs in front of the fold go, except the 36 of the centre
-tap. The address selection adds 31 LUT4 (yosys of the changed front with the OR
-still in place, which alone saves nothing in the flat netlist, because there
-the clear and the OR share a LUT). The change is about 440 cells. The clear is
-known in the cycle of the address, so no cycle is added (assumption 4).
+We built this change on copies of the history, the front and the edge filter.
+Out of context (``nextpnr-ecp5 --out-of-context --placer static --freq 160``)
+the copy packs into 18,195 logic cells and 12,945 flip-flops, 349 and 56 fewer
+than the present unit, and routes at 166.83 and 161.37 MHz on seeds 1 and 2.
+The four runs of ``make test-xfs-unit`` give the same check counts (49,856,
+52,939, 52,697 and 13,388) with 0 errors and the same delivery windows as on
+``b66c2fd``, and all 2,704 logs of ``make test-xfs-pairs`` are the same byte
+for byte. Two faults planted in earlier copies fail the first unit run: zero
+channels swapped to channels that the lanes write (215 errors in 216 checks),
+and the final adder's signs left as they were (218 errors in 232 checks).
+
+The interior store could read its unwritten slots at the zero channel too, and
+a copy that did so packed into 18,096 logic cells, 99 fewer again, with the
+same test results. But its unwritten-slot test then sits in front of the
+interior read address, and that copy routed at 148.50 MHz on seed 1, with this
+path the worst. It would have to be decided a cycle ahead from the loader's
+next state, which we did not try, so the interior store keeps its clears.
 
 Edge filter
 ~~~~~~~~~~~
@@ -310,24 +322,25 @@ reads ``V_(2f+1)`` from ``32f + 16 + T_V + 2`` and has 14 cycles to its first
 slot. The frame schedule in the latency table grows from 384 to 448 samples
 and the latency to about 4.29 µs, below 10 µs. The switch cycles of the
 protocol table and the unit test's earliest delivery bound would change with
-it. Whether the unit now delivers any value before ``16m + 47`` at small
-``T_C`` was not checked.
+it. At ``T_C = 0`` the earliest value of the unit test came at ``16m + 55``
+(third run of ``make test-xfs-unit``), so that run would meet the moved bound,
+but the earliest delivery is not derived.
 
 Resources, nets and the image
 -----------------------------
 
 The unit keeps 43 block RAMs (28 history banks, 8 interior copies, 7 engine
-tables) and 8 multipliers, so the device totals do not change. A rough count
-of driven nets (one per LUT4, two per CCU2C, one per flip-flop, four per
+tables) and 8 multipliers, so the device totals do not change. A rough count of
+driven nets (one per LUT4, two per CCU2C, one per flip-flop, four per
 TRELLIS_DPR16X4, one per block RAM and multiplier output bit) gives 31,075 for
-the present unit and about 28,100 for the plan, 1.68 and 1.69 per logic cell.
+the present unit and about 28,100 for the plan, 1.68 per logic cell in both.
 The plan removes the densest tiles of the list gather (26 nets into a tile in
-``runs/pnr-full-6.md``) and the OR of the lanes, but the output lanes and the
-fold remain, and there are no fewer nets per cell.
+``runs/pnr-full-6.md``) and the OR of the history lanes, but the output lanes
+and the fold remain, and there are no fewer nets per cell.
 
-With both units at 16,610, the image of ``124ffc6`` (59,243 logic cells) falls
-to about 55,400, and the allocator, band monitors and snapshot unit bring it to
-about 65,400 (78 %). The image with both edge filters replaced by a plain sum
+With both units at 16,700, the image of ``124ffc6`` (59,243 logic cells) falls
+to about 55,600, and the allocator, band monitors and snapshot unit bring it to
+about 65,600 (78 %). The image with both edge filters replaced by a plain sum
 (62 %) did not route, and the one that routed had a single transform unit
 (49 %). The plan therefore does not make the image routable. The routed case
 suggests both units together near the weight of one present unit, about 9,300
@@ -346,18 +359,17 @@ the generator and runs the engine and the whole unit against the model's
 ``condition`` and ``transform`` for every ``k``, the named partitions, plan
 changes at frame starts, resets in mid-traffic, a shuffled order within each
 lane and ``T_C`` of 0, 37 and 45. The resets cover the zero-channel reads of
-old taps and unwritten interior slots, and every one-channel and edge case
-covers one mode of the merged tree. ``make test-xfs-sweep`` repeats it over
-201 seeds. ``make test-xfs-pairs`` must give, for each of its 2,704 pairs, the
-same delivery window and check count as on ``b66c2fd``, which shows that no
-cycle moved. ``make test-xfs-gate`` runs the netlist with the new carry-cell
-functions and the block RAM model, whose words start at zero as the device's
-do. Two checks are added. The behavioural ``xfs_ebr`` must start every word
-at zero, or the simulations would read unknowns from the zero channel. A
-run-time check under Verilator must stop on a channel written on the wrong
-lane, and must be seen to fail on a stream with one such write.
-``make ooc-xfs`` then gives the logic cells of the plan against the estimates
-here.
+old taps, and every one-channel and edge case covers one mode of the merged
+tree. ``make test-xfs-sweep`` repeats it over 201 seeds. ``make
+test-xfs-pairs`` must give, for each of its 2,704 pairs, the same delivery
+window and check count as on ``b66c2fd``, which shows that no cycle moved.
+``make test-xfs-gate`` runs the netlist with the new carry-cell functions and
+the block RAM model, whose words start at zero as the device's do. Two checks
+are added. The behavioural ``xfs_ebr`` must start every word at zero, or the
+simulations would read unknowns from the zero channel. A run-time check under
+Verilator must stop on a channel written on the wrong lane, and must be seen to
+fail on a stream with one such write. ``make ooc-xfs`` then gives the logic
+cells of the plan against the estimates here.
 
 Assumptions
 -----------
@@ -370,9 +382,9 @@ Assumptions
    digit pairs that ``xfc_csum`` finds in O.
 3. The serial ranks cost what their sketch costs alone (307 cells), and the
    rest of the order logic goes as it did with fixed ranks.
-4. The zero-channel address meets 160 MHz out of context without a register.
-   If it does not, the lane choice must be made a cycle earlier, which costs
-   ``T_READY`` a cycle.
+4. The history's zero-channel address met 160 MHz out of context on seeds 1
+   and 2 of the changed copy. Seeds 3 and 4 were not run, and neither was the
+   full image.
 5. A removed CCU2C saves 2.2 logic cells and a removed LUT4 one, as in the
    edge filter's own packing.
 6. The present figures are the out-of-context runs of ``runs/ooc-xfs.md``. The
@@ -387,12 +399,17 @@ What was run
 Every figure was made on the RTL of ``b66c2fd`` with yosys 0.69 and
 ``synth_ecp5 -nowidelut``. That covers the whole unit flat (5,988 LUT4, 4,333
 CCU2C, 13,001 flip-flops, 396 TRELLIS_DPR16X4, 43 block RAMs, as in
-``runs/ooc-xfs.md``) and with its hierarchy kept, and three changed copies of
-it (fixed ranks, fixed ranks without the engine's size masks, clears moved to
-the read addresses). It also covers the three edge-filter trees and the tree
-lookup alone, and the gather-lane and serial-rank sketches. The per-``k``
+``runs/ooc-xfs.md``) and with its hierarchy kept, and five changed copies of
+it. They are fixed ranks, fixed ranks without the engine's size masks, clears
+moved to the read addresses of the history and the interior store, the same
+with the lanes meeting in the fold chains, and the last with the interior store
+as it is. The last two were placed and routed alone as stated above and run
+through ``make test-xfs-unit``, ``make test-xfs-pairs`` and ``make
+test-xfs-gate`` (with ``XFS_RTL`` and ``XFS_BUILD`` set to the copies), beside
+the same targets on ``b66c2fd``. The three edge-filter trees, the tree lookup,
+the gather lanes and the serial ranks were synthesized alone. The per-``k``
 figures, the partitions, the lane packings and the merged tree were counted
 from the generator's tables and coefficients, with the placement that
-``rtl/xfs/xfs_tables.py`` searches. These scripts, sketches and changed copies
-are not in the repository. No RTL of the plan was written, and nothing was
+``rtl/xfs/xfs_tables.py`` searches. These scripts, sketches and copies are not
+in the repository. No RTL of the plan was committed, and the image was not
 placed or routed.
