@@ -282,6 +282,14 @@ loader's and the sequencer's lists, which the LUT RAM replaces, are not
 counted. The list is ready about 12 cycles after the first beat, long before
 the loader takes it at ``T_READY - 2`` (29).
 
+The list half of this change has since been built (``c72b8bb``, merged in
+``6536835``). The sort keeps its 64 comparisons and ranks, writes one entry per
+cycle into a LUT RAM list by block parity and rank, and the loader and the
+sequencer read it as they go. The unit packed into 1,019 logic cells and 519
+flip-flops fewer on its own branch (``runs/ooc-xfs.md``), more than the 610
+cells estimated here, because the shift registers went too. Serial ranks in
+place of the comparisons remain.
+
 Engine
 ~~~~~~
 
