@@ -313,12 +313,13 @@ RAM (``c72b8bb``, without that change) it packed into 17,435 logic cells and
 13,714 flip-flops, 1,019 cells and 519 flip-flops fewer than with the list in
 flip-flops. When they were last run alone, the edge filter took 4,143 cells, the
 engine 5,592 and the output queue 3,002, and each met 160 MHz out of context.
-The whole unit misses 160 MHz on some seeds of ``make ooc-xfs`` on both commits
+With both (``6536835``) the unit packs into 17,534 logic cells, 12,482
+flip-flops and 43 EBRs, and reaches 148.6, 162.2, 162.6 and 150.6 MHz on seeds 1
+to 4 of ``make ooc-xfs``, so it misses 160 MHz on two of four
 (``runs/ooc-xfs.md``). The same logic in another source order moved single seeds
 by more than 30 MHz, so these figures follow the placement more than the design.
-The worst paths are engine tree chains, the output queue's slot register into its
-LUT RAM read address and the loader's tag into the write pointer of the small-set
-queue.
+The worst paths are engine tree chains and short control paths of the output
+queue and the small-set queue with most of their delay in routing.
 
 Verification
 ~~~~~~~~~~~~

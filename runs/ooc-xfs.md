@@ -64,6 +64,7 @@ cycles (`doc/transform.rst`, Delivery).
 | pick and figures in two registered steps (`097b896`) | 17,465 | 13,714 | 43 | 166.00 | 166.06 | 112.33 | seeds 1 and 2: engine tree chains, 6.0 ns; seed 3: the small-set queue's read pointer through its load enable, placed 22 columns and 23 rows away, 8.90 ns with 7.05 ns of routing |
 | the same logic, the start delay line written after the sort for lint (`4755b60`) | 17,468 | 13,714 | 43 | 134.93 | 168.61 | 158.91 | seed 1: the engine's set valid through the small-set choice into the set register, 6.30 ns of routing; seed 2: an engine tree chain; seed 3: a history bank's block RAM output, 4.10 ns and 2.19 ns of routing |
 | a set valid on the engine's valid or the small set's due flag (`c72b8bb`) | 17,435 | 13,714 | 43 | 169.46 | 159.06 | 153.14 | seeds 1 and 2: engine tree chains, 5.9 and 6.3 ns; seed 3: an interior store's block RAM output, 4.26 ns and 2.27 ns of routing |
+| both of the rows above merged (`6536835`), seeds 1 to 4 | 17,534 | 12,482 | 43 | 148.61 | 162.23 | 162.63 | seed 1: the output queue's descriptor LUT RAM through the head plan into the emit enable, 6.73 ns with 5.43 ns of routing; seed 4: 150.58 MHz, the small-set read pointer through the set choice into its load, 6.64 ns with 4.97 ns of routing |
 
 The whole-unit runs found the paths that the parts alone could not, because the parts were timed
 out of context with their ports unconstrained. Each row fixed the worst path of the row before.
