@@ -1,0 +1,48 @@
+// Last stage of a reset synchronizer, one per unit so that each unit has a nearby reset flop
+module reset_copy (
+  input  logic clk,
+  input  logic async_rst,
+  input  logic d,
+  output logic q
+);
+
+`ifdef SYNTHESIS
+  // yosys merges inferred flops that share their inputs, keep attribute or not, which would
+  // leave one reset net across the die again. It does not merge instantiated TRELLIS_FF cells.
+  TRELLIS_FF #(
+    .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"), .SRMODE("ASYNC")
+  ) flop (
+    .CLK(clk), .LSR(async_rst), .CE(1'b1), .DI(d), .M(1'b0), .Q(q)
+  );
+`else
+  logic stage = 1'b1;
+
+  always_ff @(posedge clk or posedge async_rst) begin
+    if (async_rst)
+      stage <= 1'b1;
+    else
+      stage <= d;
+  end
+
+  assign q = stage;
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// yosys reads its TRELLIS_FF model only after the frontend, so slang needs this declaration
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter string GSR = "ENABLED",
+  parameter string CEMUX = "1",
+  parameter string CLKMUX = "CLK",
+  parameter string LSRMUX = "LSR",
+  parameter string SRMODE = "LSR_OVER_CE",
+  parameter string REGSET = "RESET",
+  parameter string LSRMODE = "LSR"
+) (
+  input  logic CLK, LSR, CE, DI, M,
+  output logic Q
+);
+endmodule
+`endif
