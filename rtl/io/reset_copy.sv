@@ -9,10 +9,12 @@ module reset_copy (
 `ifdef SYNTHESIS
   // yosys merges inferred flops that share their inputs, keep attribute or not, which would
   // leave one reset net across the die again. It does not merge instantiated TRELLIS_FF cells.
+  // CE and M stay open as in the flops yosys maps itself, because the nextpnr packer feeds a
+  // flop without a LUT in front through M and stops on a tied M.
   TRELLIS_FF #(
     .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"), .SRMODE("ASYNC")
   ) flop (
-    .CLK(clk), .LSR(async_rst), .CE(1'b1), .DI(d), .M(1'b0), .Q(q)
+    .CLK(clk), .LSR(async_rst), .CE(), .DI(d), .M(), .Q(q)
   );
 `else
   logic stage = 1'b1;
@@ -38,8 +40,7 @@ module TRELLIS_FF #(
   parameter string CLKMUX = "CLK",
   parameter string LSRMUX = "LSR",
   parameter string SRMODE = "LSR_OVER_CE",
-  parameter string REGSET = "RESET",
-  parameter string LSRMODE = "LSR"
+  parameter string REGSET = "RESET"
 ) (
   input  logic CLK, LSR, CE, DI, M,
   output logic Q
