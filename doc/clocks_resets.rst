@@ -159,8 +159,8 @@ The core reset reaches about 3,000 flip-flops in every corner of the die, and th
 units also restart after a step of the frame grid. Taken from one flop, or from a gate behind
 one, every reset pin would sit at the end of a route across the die. The core reset is
 therefore built as a tree. ``reset_root`` holds the first two stages of the synchronizer, and
-the third stage is one flop per unit instance (``reset_copy``), which the placer puts beside
-the unit it drives. Every copy is preset by the same asynchronous reset as the first two
+the third stage is one flop per unit instance (``reset_copy``), which the placer is free to put
+at the unit it drives. Every copy is preset by the same asynchronous reset as the first two
 stages and takes the second stage as its input, so it asserts at once and is released in
 exactly the cycle of a three-stage synchronizer.
 
@@ -215,7 +215,9 @@ carry cells against 49,523, 24,614 and 12,267, and ``make fit`` 60,070 of the 83
 cells (71.8 %) against 59,243 (70.8 %). The run is recorded in ``runs/reset-tree.md``.
 
 No unit copy drives more than 1,170 loads, and the largest (the host bus) sits within one
-unit, so no unit takes a second, local copy.
+unit, so no unit takes a second, local copy. Note that the placement of ``make pnr`` is not
+timing-driven, so it puts a copy at the edge of its unit nearest the synchronizer, and a unit
+spread over half the die still has a long reset net inside it.
 
 HyperRAM
 --------

@@ -60,6 +60,40 @@ transform unit 0 its own block delay line (196 flip-flops). In the netlist of `b
 shared write address drove the history RAMs of all four reassembly units (72 RAM pins in each),
 and the shared block delay line the RAMs of both transform units (62 pins in each).
 
+## Placement
+
+Both netlists were placed, not routed, with the settings of `make pnr` on seed 1 (as
+`make floorplan`, but without the picture):
+
+```
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --threads 1 --json das_top.json \
+  --lpf constr/das.lpf --placer static --pre-place flow/floorplan.py --no-tmdriv --seed 1 \
+  --no-route --write placed.json
+```
+
+Each run took 7 minutes. The placement estimate of the core clock rose from 42.35 MHz
+(`b66c2fd`) to 52.22 MHz (`c7182ca`). nextpnr names no critical path without routing, so the
+worst path of the new placement is not known. Distances below are in tiles, |dx| + |dy| from
+the driver to a load, on a die of 126 by 95 tiles.
+
+| Net | Driver | Loads | Load box | Farthest load |
+|---|---|---|---|---|
+| core reset, `b66c2fd` | X123/Y24 | 3,038 | X2 to 126, Y2 to 93 | 152 |
+| datapath reset LUT, `b66c2fd` | X32/Y88 | 817 | X7 to 124, Y2 to 93 | 161 |
+| second stage to the 10 core copies, `c7182ca` | X84/Y44 | 11 | X13 to 118, Y42 to 68 | 77 |
+| `datapath_rst_ahead` to the 8 datapath copies | X84/Y44 | 8 | X52 to 84, Y44 to 52 | 40 |
+| largest copy from a copy to its loads (transform unit 1) | X56/Y52 | 373 | X2 to 114, Y56 to 93 | 98 |
+| other copies | | 23 to 1,170 | | 21 to 93 |
+
+Before, the datapath reset ran from the core reset flop at X123/Y24 to the datapath reset LUT
+at X32/Y88, 155 tiles away, and on from there to loads up to 161 tiles from that LUT. Now every
+reset pin is one net from a flop, and that flop one net from the synchronizer. Without timing drive the placer
+minimizes wire length, so a copy sits at the edge of its unit's load box nearest the
+synchronizer rather than in its middle, and a unit that is itself spread over the die keeps a
+long reset net. Transform unit 1 reaches from X2 to X114, and channelizer 0 has its copy
+93 tiles from its farthest reset load. A local copy per sub-block would not help there
+without timing drive, and none was added.
+
 ## What failed on the way
 
 * The first `make fit` stopped in the nextpnr packer with 19 internal errors of the form
@@ -80,6 +114,6 @@ and the shared block delay line the RAMs of both transform units (62 pins in eac
 
 ## Not run
 
-No place and route was run with the tree, so there is no routed figure for the reset paths.
-The full image does not route yet (`runs/pnr-full-5.md`). The netlist smoke run, coverage and
-the planted faults of `make mutate` were not run on this change.
+No routing was run with the tree, so there is no routed figure for the reset paths, and the
+full image does not route yet (`runs/pnr-full-5.md`). `make mutate` passed (5 of 5 planted
+faults caught). The netlist smoke run and coverage were not run on this change.
