@@ -22,7 +22,7 @@ module das_core import das_pkg::*; #(
   slot_stream_t [N_PORTS-1:0] slots;
 
   // Core reset tree. rst_ahead holds the first two stages of the core reset synchronizer, and
-  // every unit instance takes its own third stage, which the placer puts beside the unit.
+  // every unit instance takes its own third stage, which the placer can put at the unit.
   logic timer_rst, plan_rst;
   logic [N_BANDS-1:0] chan_rst, xform_rst;
   logic [N_PORTS-1:0] reasm_rst, framer_rst;
