@@ -162,7 +162,10 @@ therefore built as a tree. ``reset_root`` holds the first two stages of the sync
 the third stage is one flop per unit instance (``reset_copy``), which the placer is free to put
 at the unit it drives. Every copy is preset by the same asynchronous reset as the first two
 stages and takes the second stage as its input, so it asserts at once and is released in
-exactly the cycle of a three-stage synchronizer.
+exactly the cycle of a three-stage synchronizer. The asynchronous reset now runs to 21 flops
+across the die. Its release is safe at a copy because the copy's input stays high for at least
+two more core edges, so the routed delay of that net must stay below two core periods
+(16.7 ns). nextpnr does not time it, and it must be read from the routed design.
 
 ==============  ======  =====================================================================
 Copy of         Flops   Units
