@@ -33,6 +33,7 @@ ran on `c7182ca`. At most three jobs ran at a time.
 | `make four-state` | 0 unknown in 20,000 samples of 42 output and enable bits from 15,231.2 to 35,231.2 ns, core reset released at 13,231.2 ns |
 | `make synth`, `make check-reset-tree` | 19 `reset_copy` flops in the netlist, 17 units each with its own reset flop |
 | `make fit` | every resource fits (28 types), 60,070 of 83,640 logic cells |
+| `make gate-smoke GATE_JOBS=3` | the synthesized netlist with its `TRELLIS_FF` copies: core reset released at 22,329 ns, frames aligned at 25,354 ns, 8 frames with sync and consecutive numbers on each port, `gate smoke passed at 27529 ns`, the same times as before the tree; 16 minutes |
 
 The release of the core reset is still three core edges after the clock alignment. The
 `resets` and `core_reset` scenarios check that edge and pass.
@@ -114,6 +115,7 @@ without timing drive, and none was added.
 
 ## Not run
 
-No routing was run with the tree, so there is no routed figure for the reset paths, and the
-full image does not route yet (`runs/pnr-full-5.md`). `make mutate` passed (5 of 5 planted
-faults caught). The netlist smoke run and coverage were not run on this change.
+No routing was run with the tree, so there is no routed figure for the reset paths or for the
+asynchronous reset net to the copies, and the full image does not route yet
+(`runs/pnr-full-5.md`). `make mutate` passed (5 of 5 planted faults caught). Coverage and
+`gate-smoke-planted` were not run on this change.
