@@ -16,7 +16,9 @@ is described in `doc/clocks_resets.rst` (core reset tree).
 
 The simulations ran on the RTL of `d278ce7` with the testbench of `d5b3da3`. `c7182ca` changes
 only the `SYNTHESIS` branch of `reset_copy`, which no simulation reads. Synthesis and packing
-ran on `c7182ca`. At most three jobs ran at a time.
+ran on `c7182ca`. At most three jobs ran at a time. On `a475064`, which differs from `c7182ca`
+in a comment, `make lint`, `make test-short`, `make synth`, `make check-reset-tree` and
+`make fit` were run again with the same results.
 
 | Command | Result |
 |---|---|
