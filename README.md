@@ -34,7 +34,7 @@ CI runs `.ci/run`, which checks the tools and calls
     make ci
 
 `make ci` runs `tools/run_checks.sh`: lint (Verilator and slang), the generator check, the model
-tests, every unit testbench, the short top-level test, synthesis of the whole image, the LPF check,
+tests, every unit testbench, the short top-level test, synthesis of the whole image, the reset tree check of the netlist, the LPF check,
 packing with nextpnr against the LPF and the planted faults of `tests/mutations.tsv`. It prints a
 verdict per check and closes with `N passed, N failed`.
 
@@ -94,24 +94,28 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    `runs/pnr-full-3.md`). Pinning each unit's multipliers and block RAMs to its own sites
    (`flow/floorplan.py`) cut the lowest overuse from 48,573 to 17,798 wires
    (`runs/pnr-full-4.md`). Placing without timing drive and leaving the ignored carry-cell inputs
-   open, so that the constant net no longer runs from one LUT to 9,000 pins, cut it to 9,425
-   (`runs/pnr-full-5.md`), where it stalls. The overuse is spread over the die, and two thirds of
-   it lies over the two transform units (item 3). Without timing drive the placement estimate of
-   the core clock is 37 to 39 MHz against 120 (51 to 58 with it). There is therefore no routed
-   Fmax, no hold result, no routed skew of the clock crossings, no QSPI budget from routed delays
-   and no bitstream. The heap placer finds no legal site for the engine's leaf flip-flops.
-2. **The transform unit misses 160 MHz out of context on seed 1** (159.62 MHz; 162.05 and
-   166.53 on seeds 2 and 3 of `e690006`, 164.69 on seed 4). Its worst path there is a history
-   bank's block RAM output into its register, 2.00 ns of routing after 4.26 ns in the block RAM,
-   with no logic. A register on that output would cost a cycle of `T_READY`, which the one-cycle
-   delivery margin does not have (item 4). The fold, the worst path before, is now registered
-   without a cycle (`runs/ooc-xfs.md`).
-3. **The transform unit is far over its plan budget**: 18,457 logic cells, 14,233 flip-flops
-   and 43 EBRs per band out of context on `e690006`, against 4,500 LUTs and 4 EBRs, down from
-   23,818 cells. The edge filter alone takes 4,143 cells, the engine about 5,600 (and 7 EBRs for
-   its tables), the output queue about 3,000. The two units hold 85,000 of the image's 148,000
-   nets and two thirds of its routing overuse (item 1), so a unit near its budget is a change
-   of architecture that needs its own design review.
+   open cut it to 9,425 (`runs/pnr-full-5.md`), where it stalls. The image routes with one
+   transform unit removed (48 % of the logic cells) and does not with both, and 63 % of the
+   overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
+   pipeline register, more threads and free transform sites change nothing at full size. There
+   is therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
+   budget from routed delays and no bitstream. The cause is item 3.
+2. **The transform unit misses 160 MHz out of context on two of four seeds** (148.61, 162.23,
+   162.63 and 150.58 MHz on seeds 1 to 4 of `6536835`, `runs/ooc-xfs.md`). The worst paths are
+   short control paths of the output queue and the small-set queue with most of their delay in
+   routing. The same logic in another source order moved single seeds by more than 30 MHz, so
+   each fix so far has moved the worst path to another seed. The block RAM output path of the
+   last round is gone, because the history and interior store now register inside the block RAM.
+3. **The transform unit is too large for the device, and no smaller design was found**: 17,534
+   logic cells, 12,482 flip-flops and 43 EBRs per band out of context on `6536835`, against the
+   plan's 4,500 LUTs and 4 EBRs, down from 23,818 cells. Since the image routes with one unit and
+   not with two, each unit would have to come down to about 9,000 cells. A plan for a smaller unit
+   (`doc/transform_plan.rst`) found that the adders and memories that compute the specified
+   values at the specified rate take about 9,300 cells alone, so the smallest unit it can defend
+   is about 16,700 cells. Closing the gap needs less work per block than the specification asks
+   (fewer signed digits in the edge filter coefficients, or narrower worst partitions than eight
+   sub-bands over 32 channels), which is a decision on the filters or the requirements
+   (`doc/design_review.rst`, row 22).
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
    cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
@@ -167,7 +171,10 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 19. **The block RAM model of the netlist runs** (`tb/gate/DP16KD.v`) follows the way yosys uses
     DP16KD (low half of a 36-bit word on port A, the INITVAL layout, a synchronous reset whether
     or not CE is high), which could not be checked against the device. It stops on every
-    configuration it does not cover.
+    configuration it does not cover. The history banks and the interior store instantiate
+    DP16KD directly with the output register on both ports of the 36-bit mode
+    (`rtl/xfs/xfs_ebr.sv`), and that this registers all 36 bits once was not checked on a device
+    either.
 20. **Two new timing assumptions are checked in simulation only.** The transform unit keeps the
     sub-band list of a block in a slot by block parity, which relies on blocks starting at
     least 16 cycles apart (a run-time check under Verilator). The framer reads each link word a
@@ -182,3 +189,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     the netlist that nextpnr places is not the one that the netlist simulations run. Only inputs
     that the cell's 16-bit function ignores are opened, which makes the two equal by
     construction, but no run compares them.
+23. **The core reset tree costs 827 logic cells and 919 flip-flops** (`runs/reset-tree.md`),
+    because units with their own reset copies no longer share logic that yosys had merged. The
+    asynchronous preset of the copies reaches 21 flip-flops across the die, and its routed delay
+    must stay below two core periods (16.7 ns), which nextpnr does not check. The datapath copy
+    takes the first synchronizer stage through one LUT. Without timing-driven placement each copy
+    lands at the edge of its unit nearest the synchronizer, up to 98 tiles from its farthest load.

@@ -70,12 +70,15 @@ tile), the output queue lanes and the fold.
 
 The image routes with one transform unit and not with two, so the two units together have to
 lose about the routing demand of one of them, roughly 18,000 logic cells and 42,000 nets, before
-the allocator, band monitors and snapshot unit add theirs. The history banks and the interior store
-now register their outputs inside the block RAM (1,232 flip-flops fewer per unit,
-`runs/ooc-xfs.md`), which removes one of the hot spots but not the size of the problem. A transform
-unit of about half its present size is a change of its architecture and goes through the design
-review first (`doc/design_review.rst`, row 22). The datapath reset should be registered next to
-each unit, so that a routed image reports the datapath and not the reset.
+the allocator, band monitors and snapshot unit add theirs. Two of the local hot spots found here
+were then removed. The history banks and the interior store register their outputs inside the
+block RAM (1,232 flip-flops fewer per unit), and the sub-band list is written one entry per cycle
+into LUT RAM instead of being gathered by rank in one step (1,019 logic cells fewer per unit,
+`runs/ooc-xfs.md`). The datapath reset now has a registered copy per unit (`runs/reset-tree.md`).
+None of these changes the size of the problem. A plan for a unit of about half the size
+(`doc/transform_plan.rst`) found that the adders and memories alone take about 9,300 cells of
+the 9,000 that would be needed, so closing the gap is a decision on the filters or the
+requirements (`doc/design_review.rst`, row 22).
 
 ## Not done
 
