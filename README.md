@@ -34,9 +34,10 @@ CI runs `.ci/run`, which checks the tools and calls
     make ci
 
 `make ci` runs `tools/run_checks.sh`: lint (Verilator and slang), the generator check, the model
-tests, every unit testbench, the short top-level test, synthesis of the whole image, the reset tree check of the netlist, the LPF check,
-packing with nextpnr against the LPF and the planted faults of `tests/mutations.tsv`. It prints a
-verdict per check and closes with `N passed, N failed`.
+tests, every unit testbench, the short top-level test, synthesis of the whole image, the reset
+tree check of the netlist, the LPF check, packing with nextpnr against the LPF and the planted
+faults of `tests/mutations.tsv`. It prints a verdict per check and closes with
+`N passed, N failed`.
 
 ## Targets
 
