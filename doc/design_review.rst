@@ -210,3 +210,70 @@ plan sequences and channel orders.
        block RAM. The budget cannot hold the edge filter alone (4,100 cells). A unit of about half
        its present size needs a new design of the unit, reviewed before it is built.
      - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``
+
+Review of the transform plan
+----------------------------
+
+The plan for a smaller transform unit (``doc/transform_plan.rst``) was reviewed
+by a reviewer who had no part in it, who recomputed its per-block figures from
+the generator's tables over all 19,237 partitions, synthesized parts of it and
+ran two changed copies of the unit through the unit and pair tests. The plan's
+conclusion, that a unit of about 9,000 logic cells cannot meet the
+specification, held. Every row below is low, and the plan was corrected for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The worst folded-term counts mixed two rules. The A count left out one- and
+       two-channel sub-bands (190 at 14 + 14 + 4) and the C count kept a one-channel set
+       (183 at 13 + 13 + 5 + 1). With the engine's own rule the figures are 190 and 182.
+     - low
+     - The plan quotes 190 and 182, the sub-bands that the engine runs.
+     - recount over every partition (not in CI)
+   * - 24
+     - The plan's total (16,700 cells, 11,770 flip-flops) started from ``124ffc6`` and booked
+       the whole order change, whose list half was already merged (17,534 cells at
+       ``6536835``).
+     - low
+     - Re-based on ``6536835``: about 16,300 cells and 11,360 flip-flops before the serial
+       ranks.
+     - ``make ooc-xfs`` of a unit built to the plan
+   * - 25
+     - The floor counted 2.2 logic cells per carry cell, the lowest ratio of any part. With each
+       part's own ratio (2.32 for the engine, 2.77 for the output queue) it is about 9,700 cells,
+       and every LUT RAM also takes a write slice that holds two LUT sites.
+     - low
+     - The floor is stated as about 9,700. It strengthens the conclusion.
+     - ``runs/ooc-xfs.md`` part runs
+   * - 26
+     - The microcoded post-addition was priced with four-way selecting ports, which only the
+       present product placement needs. A placement with each output's terms in separate
+       product files fits every partition in 14 cycles on 16 own-file ports, 3,800 cells, not
+       5,530, and the comparison mixed figures with and without LUTs.
+     - low
+     - Corrected. Like for like the microcoded engine still costs more (3,800 against 2,912
+       cells without LUTs), so it is still not taken.
+     - placement search over the generator's tables (not committed)
+   * - 27
+     - The block RAM tree table was rejected for want of a cycle, but its delivery at
+       16m + 127 still meets the rule. The measured margin would fall to zero.
+     - low
+     - The reason is stated as the zero measured margin. With ``T_V = 144`` the change could
+       be taken (latency about 4.28 us).
+     - ``make test-xfs-pairs`` latest delivery
+   * - 28
+     - Zero-channel history reads make one stray write permanent. A single write of channel 2
+       on lane 0 leaves a word that no reset clears, and every later edge on the other lane is
+       wrong until the device is configured again.
+     - low
+     - Zeros are written into both zero-channel words of every bank while the unit is in reset,
+       when the write port is idle (16 cycles).
+     - a reset test with one planted wrong-lane write (to be written with the change)

@@ -8,12 +8,12 @@ sub-bands, with 8 multipliers, no stall, plan changes at frame starts and
 delivery of block m before ``16m + T_V``. The target was about 9,000 logic
 cells with fewer nets per cell. We find that this target is not reachable with
 any structure we could cost. The adders and memories that compute the
-specified values at the specified rate take about 9,300 logic cells on their
+specified values at the specified rate take about 9,700 logic cells on their
 own, before control, table lookup, saturation or lane selection. A
 microcoded engine costs more per operand than the present trees. The smallest
 unit we can defend keeps the present engine, output queue and schedule and
-takes about 16,700 logic cells, 11,800 flip-flops, 43 EBRs and 8 multipliers.
-That is 10 % fewer cells than now, with no fewer nets per cell, so it does not
+takes about 16,300 logic cells, 11,400 flip-flops, 43 EBRs and 8 multipliers.
+That is 7 % fewer cells than the unit of ``6536835`` (17,534), with no fewer nets per cell, so it does not
 make the image routable by itself. Like any change of the unit's
 architecture, the plan goes through the design review first
 (``doc/design_review.rst``, row 22).
@@ -66,7 +66,7 @@ Figure per block                   Worst  First partition that reaches it
 engine beats (of 16)               16     16 + 16 (7 partitions)
 real multiplies (of 128)           100    11 + 11 + 10 (5 partitions)
 folded A terms                     190    14 + 14 + 4
-folded C terms                     183    13 + 13 + 5 + 1
+folded C terms                     182    13 + 13 + 5
 loader cycles (of 16)              14     13 + 13 + six of 1
 edge filter runs (of 16)           16     792 partitions
 =================================  =====  ===============================
@@ -139,7 +139,10 @@ total                                                    8,570
 =======================================================  ============
 
 These hold 3,476 CCU2C, 37 LUT4 and 396 TRELLIS_DPR16X4, about 9,300 logic
-cells at 2.2 per CCU2C. That is above the target before a single LUT of
+cells at 2.2 per CCU2C, and about 9,700 with each part's own ratio of logic
+cells to carry cells (2.32 for the engine and 2.77 for the output queue out of
+context, 2.2 for the edge filter). Each LUT RAM also takes a write slice that
+holds two LUT sites. That is above the target before a single LUT of
 control, lookup, saturation or lane selection, of which the flat netlist of the
 present unit has 5,988 and the plan about 5,000. Even without the staging store
 and the lane LUT RAM, which another schedule might avoid, they come to about
@@ -173,11 +176,14 @@ need 18 cycles for 15 + 15. On the post-addition side products arrive four per
 cycle, one per multiplier slot, and a LUT RAM has one write port, so a port
 can read only its own slot's file. With the present placement an output then
 takes as many cycles as its largest share of one file, and 16 + 16 needs 32
-cycles on 4 lanes of 4 ports. Ports that read any file fit 13 + 13 + 6 in 16
-cycles on 16 ports, but each needs a four-way selection per bit, about 108
-LUT4 more. With every LUT4 of the sketches gone, 14 ports at 164 and 16 at
-202 cells make 5,530 cells against 4,129 for the present trees and
-accumulators, so the microcoded engine is not taken.
+cycles on 4 lanes of 4 ports. A placement of the products in which the terms of
+each output fall in separate files, with each complex product of k = 16 on one
+multiplier pair, fits every partition in 14 cycles on 4 lanes of 4 own-file
+ports (the worst is 15 + 15 + 2). With every LUT4 of the sketches gone, 14
+pre-addition ports at 164 and 16 post-addition ports at 94 cells make about
+3,800 cells, against 2,912 for the carry cells of the present trees and
+accumulators without their LUTs (4,129 with them), so the microcoded engine is
+not taken.
 
 Two other directions were costed and not taken:
 
@@ -210,6 +216,12 @@ the out-of-context runs of the parts in ``runs/ooc-xfs.md``, and the last part
 is the difference. The plan figures are the present ones less the changes
 below, each with its basis. The plan keeps the 8 multipliers.
 
+The table starts from ``124ffc6``. The list half of the order change has since
+been built, and from the unit of ``6536835`` (17,534 cells, 12,482
+flip-flops) the history reads and the edge filter merge leave about 16,300
+cells and 11,400 flip-flops before the serial ranks, whose saving is still to be
+measured.
+
 History reads
 ~~~~~~~~~~~~~
 
@@ -224,6 +236,13 @@ the two lanes meet in the fold chains of the edge filter. A sum chain adds ``(a
 negated difference ``~(a | b) + (c | d) + 1``, because the chain's carry logic
 needs the second operand to be zero when its inputs are. The final adder then
 swaps the sign that it gives Q for the lower and the upper edge.
+
+A single write of a zero channel on the wrong lane would leave a word that no
+reset clears, so every later edge of the other lane would be wrong until the
+device is configured again. The unit therefore writes zeros into both
+zero-channel words of every bank while it is in reset, when the write port is
+idle, which takes 16 cycles. A reset test with one planted wrong-lane write
+checks it.
 
 We built this change on copies of the history, the front and the edge filter.
 Out of context (``nextpnr-ecp5 --out-of-context --placer static --freq 160``)
@@ -301,8 +320,9 @@ beats of block m from ``S + 38`` to ``S + 53`` at the latest, and the loader
 writes the same slots for block m + 2 from ``S + 62``. The multipliers'
 result registers move into the DSP block (288 flip-flops), as in the E4 run of
 ``runs/pnr-full-6.md``. Reading the tree fields from block RAM would save the
-381 LUT4 of the lookup for 4 block RAMs, but it needs one more cycle, which
-the delivery margin does not have (below), so it is not in the plan.
+381 LUT4 of the lookup for 4 block RAMs, but it needs one more cycle. The
+latest delivery would then be ``16m + 127``, which meets the rule with no
+measured margin left, so it is in the plan only with ``T_V = 144`` (below).
 
 Output queue
 ~~~~~~~~~~~~
@@ -346,13 +366,13 @@ The plan removes the densest tiles of the list gather (26 nets into a tile in
 ``runs/pnr-full-6.md``) and the OR of the history lanes, but the output lanes
 and the fold remain, and there are no fewer nets per cell.
 
-With both units at 16,700, the image of ``124ffc6`` (59,243 logic cells) falls
-to about 55,600, and the allocator, band monitors and snapshot unit bring it to
-about 65,600 (78 %). The image with both edge filters replaced by a plain sum
+With both units at about 16,300 the image falls by about 2,500 logic cells, and
+the allocator, band monitors and snapshot unit, about 10,000 LUTs of the plan,
+bring it back above its present 71 %. The image with both edge filters replaced by a plain sum
 (62 %) did not route, and the one that routed had a single transform unit
 (49 %). The plan therefore does not make the image routable. The routed case
-suggests both units together near the weight of one present unit, about 9,300
-each, which the arithmetic and storage alone already fill. Closing that gap
+suggests both units together near the weight of one present unit, about 9,000
+each, which the arithmetic and storage alone already exceed. Closing that gap
 needs less work per block than the specification now asks, for example fewer
 signed digits in the edge filter coefficients (one digit less per coefficient
 would remove roughly a quarter of the P and merged trees, some 600 cells per
