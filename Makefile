@@ -24,7 +24,7 @@ SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
 .PHONY: FORCE all ci fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
-        check-lpf check-reset-tree check-generated mutate mutants-draw units help
+        check-lpf check-generated mutate mutants-draw units help
 
 all: synth
 
@@ -70,9 +70,6 @@ NETLIST ?= $(BUILD)/synth/das_top.json
 
 check-lpf: $(NETLIST) ## every top-level port has its pin and IO_TYPE
 	$(PYTHON) tools/check_lpf.py constr/das.lpf $(NETLIST)
-
-check-reset-tree: $(NETLIST) ## every unit of the core clock has its own reset flop in the netlist
-	$(PYTHON) tools/check_reset_tree.py $(NETLIST)
 
 pack: $(BUILD)/synth/das_top.json check-lpf ## pack the netlist against the real LPF
 	mkdir -p $(BUILD)/pack

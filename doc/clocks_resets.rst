@@ -152,76 +152,6 @@ QSPI shift logic   CS# high (host_if)               See ``doc/interface.rst``.
 No port accepts data while the logic behind it is in reset: ``band_valid`` is low whenever a
 capture unit is not running, and the link pins carry zero words during a core reset.
 
-Core reset tree
-~~~~~~~~~~~~~~~
-
-The core reset reaches about 3,000 flip-flops in every corner of the die, and the datapath
-units also restart after a step of the frame grid. Taken from one flop, or from a gate behind
-one, every reset pin would sit at the end of a route across the die. The core reset is
-therefore built as a tree. ``reset_root`` holds the first two stages of the synchronizer, and
-the third stage is one flop per unit instance (``reset_copy``), which the placer is free to put
-at the unit it drives. Every copy is preset by the same asynchronous reset as the first two
-stages and takes the second stage as its input, so it asserts at once and is released in
-exactly the cycle of a three-stage synchronizer. The asynchronous reset now runs to 21 flops
-across the die. Its release is safe at a copy because the copy's input stays high for at least
-two more core edges, so the routed delay of that net must stay below two core periods
-(16.7 ns). nextpnr does not time it, and it must be read from the routed design.
-
-==============  ======  =====================================================================
-Copy of         Flops   Units
-==============  ======  =====================================================================
-core reset      10      host bus (``core_rst``), capture units 0 and 1, link serializer,
-                        frame timer, plan register of ``das_core``, framers 0 to 3
-datapath reset  8       channelizers 0 and 1, transform units 0 and 1, reassembly units 0 to 3
-==============  ======  =====================================================================
-
-The datapath units restart in the cycle after any step of the grid other than to the next
-cycle (the pipeline schedule in ``doc/specification.rst``). That reset used to be
-``rst | grid_step``, with ``grid_step`` registered from the grids of the two cycles before.
-The frame timer now also gives ``step_next``, which is high in the cycle before such a step,
-and ``das_core`` registers ``rst_ahead[0] | step_next & ~rst_ahead[1]`` into
-``datapath_rst_ahead``. This flop holds the datapath reset one cycle early, and the datapath
-copies take it as their input. Each copy is therefore the old reset cycle for cycle, and the
-reset behaviour, the frame alignment, the ``N_FILL`` mute and the latency of the
-specification are unchanged. Note that ``datapath_rst_ahead`` takes the first synchronizer
-stage through one LUT, so that stage has one LUT delay less to settle after an asynchronous
-release. At 8.33 ns per cycle we accept this.
-
-yosys merges flip-flops with the same inputs whatever their keep attribute, which would fold
-the copies back into one net. ``reset_copy`` therefore instantiates ``TRELLIS_FF`` under
-``SYNTHESIS``, which opt_merge leaves alone, and a plain ``always_ff`` otherwise. Two checks
-hold the tree in place. ``make check-reset-tree`` (in CI) fails unless the reset port of each
-of the 17 units is driven by an asynchronously preset flop of its own in the synthesized
-netlist. The top-level testbench compares every copy with a model of the former logic at
-each core cycle (``doc/testbench.rst``).
-
-The largest reset nets of ``make synth`` before the tree (``b66c2fd``) and with it
-(``c7182ca``) are below, in loads of the net.
-
-==========================================  =========  ========================================
-Net                                         b66c2fd    c7182ca
-==========================================  =========  ========================================
-core reset                                  3,038      host bus 1,170, plan register 562,
-                                                       each framer 274, link serializer 80,
-                                                       each capture unit 59, frame timer 23
-datapath reset (a LUT behind the core       817        each transform unit 373, each
-reset and ``grid_step``)                               reassembly unit 37, each channelizer 32
-``datapath_rst_ahead``                      none       8
-==========================================  =========  ========================================
-
-The tree has a cost in logic. Units that see the same inputs used to share some of their
-logic after synthesis, because their resets were one net. The four reassembly units shared
-one history write address and one latched sub-band table, and the two transform units one
-block delay line. Each unit now has its own copy, which is also no longer a single source
-feeding units across the die. ``make synth`` gives 50,442 flip-flops, 25,375 LUT4 and 12,282
-carry cells against 49,523, 24,614 and 12,267, and ``make fit`` 60,070 of the 83,640 logic
-cells (71.8 %) against 59,243 (70.8 %). The run is recorded in ``runs/reset-tree.md``.
-
-No unit copy drives more than 1,170 loads, and the largest (the host bus) sits within one
-unit, so no unit takes a second, local copy. Note that the placement of ``make pnr`` is not
-timing-driven, so it puts a copy at the edge of its unit nearest the synchronizer, and a unit
-spread over half the die still has a long reset net inside it.
-
 HyperRAM
 --------
 

@@ -39,8 +39,7 @@ hr_*          must stay idle (CS# high, RESET# low, clock low, DQ and RWDS
 Five internal signals of ``das_top`` are brought out of ``tb_top`` as probes:
 the core reset, the end of the core clock alignment (``core_ready``), the
 frame timer's start of frame 0, the band valid flags and the ADC phase
-readings. No data check depends on them. Two counters of the reset tree
-check (see `Checks`_) are brought out the same way. The
+readings. No data check depends on them. The
 band valid probe tells the harness when a band that lost its clock is back, so
 that its containers are compared again once their history is entirely new,
 and ``core_ready`` is used to place a register access in the first core cycle
@@ -207,11 +206,6 @@ random start        in a ``random-start`` scenario two runs from different rando
                     substitute for the check that no output is unknown. The alarms are
                     left out, because the ADC dividers start in a random phase and the
                     slip that corrects it moves the alarm edges.
-reset tree          every reset copy of the core clock equals, at each falling core edge,
-                    a model in ``tb_top`` of the logic it replaced (a three-stage
-                    synchronizer of the asynchronous core reset, and ``rst | grid_step``
-                    for the datapath units), and at least one datapath restart on a grid
-                    step was compared
 coverage            every port with containers has carried the requested number of
                     checked frames, and container samples were extracted
 stimulus            no ADC sample clipped

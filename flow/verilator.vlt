@@ -12,9 +12,6 @@ lint_off -rule PROCASSINIT -file "*rtl/host/*"
 // The QSPI select clears the shift logic asynchronously and also qualifies the hand-over
 // edge, which is intended.
 lint_off -rule SYNCASYNCNET -file "*rtl/host/host_if.sv"
-// The link copy of the core reset also drives the RST of the output gearing, which the
-// primitive model takes asynchronously.
-lint_off -rule SYNCASYNCNET -file "*rtl/io/reset_copy.sv" -match "*link_reset*"
 // Unused primitive outputs are left open on purpose.
 lint_off -rule PINCONNECTEMPTY
 // Register fields take only the bits their registers define.

@@ -21,8 +21,6 @@ rtl/io/elastic_buffer.sv
 rtl/io/hyperram_idle.sv
 rtl/io/link_serializer.sv
 rtl/io/phase_detect.sv
-rtl/io/reset_copy.sv
-rtl/io/reset_root.sv
 rtl/io/reset_sync.sv
 rtl/io/sync_level.sv
 rtl/reasm/reasm_ram.sv

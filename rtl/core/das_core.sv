@@ -3,8 +3,7 @@ module das_core import das_pkg::*; #(
   parameter int PPS_SECOND = 120_000_000
 ) (
   input  logic clk,
-  input  logic rst_async,
-  input  logic [1:0] rst_ahead,
+  input  logic rst,
   input  logic pps,
   output grid_t grid,
   input  logic [N_BANDS-1:0] band_valid,
@@ -21,54 +20,48 @@ module das_core import das_pkg::*; #(
   xform_stream_t [N_BANDS-1:0] xf;
   slot_stream_t [N_PORTS-1:0] slots;
 
-  // Core reset tree. rst_ahead holds the first two stages of the core reset synchronizer, and
-  // every unit instance takes its own third stage, which the placer can put at the unit.
-  logic timer_rst, plan_rst;
-  logic [N_BANDS-1:0] chan_rst, xform_rst;
-  logic [N_PORTS-1:0] reasm_rst, framer_rst;
-
-  reset_copy timer_reset (.clk, .async_rst(rst_async), .d(rst_ahead[1]), .q(timer_rst));
-  reset_copy plan_reset (.clk, .async_rst(rst_async), .d(rst_ahead[1]), .q(plan_rst));
-
-  logic grid_step_next;
-
   frame_timer #(.SECOND(PPS_SECOND)) timer (
-    .clk, .rst(timer_rst), .pps, .pps_offset, .align_request,
-    .grid, .pps_alarm, .aligned(), .step_next(grid_step_next)
+    .clk, .rst, .pps, .pps_offset, .align_request,
+    .grid, .pps_alarm, .aligned()
   );
 
   // A frame alignment moves the grid, so a block in flight would straddle two grids. The
-  // datapath units restart in the cycle after any step of the grid other than to the next
-  // cycle, and their histories refill within the N_FILL frames during which every slot is
-  // muted. The datapath reset is formed a cycle ahead, from the timer's look at its next grid
-  // and the synchronizer stage two cycles ahead, and then copied per unit like the core reset.
-  logic datapath_rst_ahead;
+  // datapath units restart on any step of the grid other than the next cycle, and their
+  // histories refill within the N_FILL frames during which every slot is muted.
+  grid_t grid_last;
+  logic grid_step;
+  logic datapath_rst;
 
-  reset_copy datapath_reset (
-    .clk, .async_rst(rst_async), .d(rst_ahead[0] | (grid_step_next & ~rst_ahead[1])), .q(datapath_rst_ahead)
-  );
+  always_ff @(posedge clk) begin
+    grid_last <= grid;
+    if (rst)
+      grid_step <= 1'b0;
+    else
+      grid_step <= grid_last.cycle == 5'd31
+                 ? grid != {grid_last.frame + 32'd1, 5'd0}
+                 : grid != {grid_last.frame, grid_last.cycle + 5'd1};
+  end
+
+  assign datapath_rst = rst | grid_step;
 
   // plan changes only between frames
   always_ff @(posedge clk) begin
-    if (plan_rst)
+    if (rst)
       plan_frame <= '0;
     else if (grid.cycle == 5'd31)
       plan_frame <= plan;
   end
 
   for (genvar b = 0; b < N_BANDS; b++) begin : band
-    reset_copy chan_reset (.clk, .async_rst(rst_async), .d(datapath_rst_ahead), .q(chan_rst[b]));
-    reset_copy xform_reset (.clk, .async_rst(rst_async), .d(datapath_rst_ahead), .q(xform_rst[b]));
-
     channelizer chan_unit (
-      .clk, .rst(chan_rst[b]), .grid,
+      .clk, .rst(datapath_rst), .grid,
       .sample_valid(band_valid[b]),
       .sample(band_sample[b]),
       .chan(chan[b])
     );
 
     band_xform_stream xform_unit (
-      .clk, .rst(xform_rst[b]), .grid, .plan(plan_frame),
+      .clk, .rst(datapath_rst), .grid, .plan(plan_frame),
       .band(1'(b)),
       .chan(chan[b]),
       .xf(xf[b])
@@ -76,17 +69,14 @@ module das_core import das_pkg::*; #(
   end
 
   for (genvar p = 0; p < N_PORTS; p++) begin : port
-    reset_copy reasm_reset (.clk, .async_rst(rst_async), .d(datapath_rst_ahead), .q(reasm_rst[p]));
-    reset_copy framer_reset (.clk, .async_rst(rst_async), .d(rst_ahead[1]), .q(framer_rst[p]));
-
     reassembly #(.PORT(p)) reasm_unit (
-      .clk, .rst(reasm_rst[p]), .grid, .plan(plan_frame),
+      .clk, .rst(datapath_rst), .grid, .plan(plan_frame),
       .xf0(xf[0]), .xf1(xf[1]),
       .slot_out(slots[p])
     );
 
     framer #(.PORT(p)) framer_unit (
-      .clk, .rst(framer_rst[p]), .grid, .plan(plan_frame),
+      .clk, .rst, .grid, .plan(plan_frame),
       .slot(slots[p]),
       .link_word(link_word[p])
     );

@@ -15,8 +15,7 @@ module frame_timer import das_pkg::*; #(
   input  logic        align_request,
   output grid_t       grid,
   output logic        pps_alarm,
-  output logic        aligned,
-  output logic        step_next
+  output logic        aligned
 );
 
   localparam int TICK_BITS = $clog2(SECOND);
@@ -74,12 +73,6 @@ module frame_timer import das_pkg::*; #(
       if (aligned && grid.cycle == 5'd31)
         grid.frame <= grid.frame + 32'd1;
     end
-
-  // The grid of the next cycle does not follow on from this one. That is the case after a reset or
-  // an alignment, unless the grid happens to stand at the last cycle of frame 2^32 - 1, and at
-  // every turn of the cycle count before the first alignment, when the frame does not advance.
-  assign step_next = rst || start_now ? grid != {32'hffff_ffff, 5'd31}
-                                      : grid.cycle == 5'd31 && !aligned;
 
   // second counter, zero in the cycle of the aligning PPS edge
   logic [TICK_BITS-1:0] tick;

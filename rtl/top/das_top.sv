@@ -110,6 +110,7 @@ module das_top import das_pkg::*; #(
   // resets
   logic board_rst;
   logic core_ready;
+  logic core_rst;
 
   assign board_rst = ~rst_n | ~pll_a_lock;
 
@@ -117,23 +118,7 @@ module das_top import das_pkg::*; #(
     .phase90_clk, .core_clk, .async_rst(board_rst), .align(core_align), .done(core_ready)
   );
 
-  // Core reset: two synchronizer stages and a third stage per unit instance (reset_copy), so
-  // that no unit takes its reset from across the die. core_rst is the copy of the host bus.
-  logic core_async_rst;
-  logic [1:0] core_rst_ahead;
-  logic core_rst;
-  logic [N_BANDS-1:0] capture_rst;
-  logic link_rst;
-
-  assign core_async_rst = board_rst | ~core_ready;
-
-  reset_root core_reset (.clk(core_clk), .async_rst(core_async_rst), .ahead(core_rst_ahead));
-  reset_copy host_reset (.clk(core_clk), .async_rst(core_async_rst), .d(core_rst_ahead[1]), .q(core_rst));
-  reset_copy link_reset (.clk(core_clk), .async_rst(core_async_rst), .d(core_rst_ahead[1]), .q(link_rst));
-
-  for (genvar b = 0; b < N_BANDS; b++) begin : capture_reset
-    reset_copy copy (.clk(core_clk), .async_rst(core_async_rst), .d(core_rst_ahead[1]), .q(capture_rst[b]));
-  end
+  reset_sync core_reset (.clk(core_clk), .async_rst(board_rst | ~core_ready), .rst(core_rst));
 
   // core and host bus
   grid_t grid;
@@ -153,7 +138,7 @@ module das_top import das_pkg::*; #(
   logic qspi_drive;
 
   das_core #(.PPS_SECOND(PPS_SECOND)) core (
-    .clk(core_clk), .rst_async(core_async_rst), .rst_ahead(core_rst_ahead), .pps,
+    .clk(core_clk), .rst(core_rst), .pps,
     .grid, .band_valid, .band_sample, .plan, .pps_offset, .align_request,
     .pps_alarm, .link_word
   );
@@ -170,7 +155,7 @@ module das_top import das_pkg::*; #(
   // ADC capture
 
   adc_capture capture0 (
-    .core_clk, .core_rst(capture_rst[0]), .phase45_clk, .phase90_clk, .phase135_clk,
+    .core_clk, .core_rst, .phase45_clk, .phase90_clk, .phase135_clk,
     .word_clk(adc0_word_clk), .eclk(adc0_eclk), .pad(adc0_d), .grid,
     .target_phase(target_phase[0]), .train(capture_train[0]), .slip(adc_slip[0]),
     .band_valid(band_valid[0]), .band_sample(band_sample[0]), .alarm(capture_alarm[0]),
@@ -178,7 +163,7 @@ module das_top import das_pkg::*; #(
   );
 
   adc_capture capture1 (
-    .core_clk, .core_rst(capture_rst[1]), .phase45_clk, .phase90_clk, .phase135_clk,
+    .core_clk, .core_rst, .phase45_clk, .phase90_clk, .phase135_clk,
     .word_clk(adc1_word_clk), .eclk(adc1_eclk), .pad(adc1_d), .grid,
     .target_phase(target_phase[1]), .train(capture_train[1]), .slip(adc_slip[1]),
     .band_valid(band_valid[1]), .band_sample(band_sample[1]), .alarm(capture_alarm[1]),
@@ -196,7 +181,7 @@ module das_top import das_pkg::*; #(
   logic [N_PORTS-1:0] link_clock;
 
   link_serializer links (
-    .clk(core_clk), .rst(link_rst), .eclk_lower(link_eclk), .eclk_upper(link_eclk_bridged),
+    .clk(core_clk), .rst(core_rst), .eclk_lower(link_eclk), .eclk_upper(link_eclk_bridged),
     .word(link_word), .data(link_data), .clock(link_clock)
   );
 

@@ -1115,16 +1115,6 @@ void Bench::finish() {
   bool sampled = false;
   for (auto& item : next_n_) sampled = sampled || item.second > 0;
   if (!sampled) checks_.fail("coverage", "no container sample was extracted");
-
-  printf("  reset tree: %u datapath restarts on a grid step, %u core cycles with a copy off its reference\n",
-         top_->probe_grid_restarts, top_->probe_reset_mismatches);
-  if (top_->probe_reset_mismatches != 0)
-    checks_.fail("reset tree", std::to_string(top_->probe_reset_mismatches) +
-                                   " core cycles in which a reset copy differs from the former reset logic");
-  else if (top_->probe_grid_restarts == 0)
-    checks_.fail("reset tree", "no datapath restart on a grid step was compared");
-  else
-    checks_.pass("reset tree");
 }
 
 int Bench::run() {

@@ -24,10 +24,7 @@ module tb_top (
   output logic        probe_core_ready,
   output logic        probe_frame_start,
   output logic [1:0]  probe_band_valid,
-  output logic [5:0]  probe_adc_phase,
-  // reset copies that differed from the logic they replaced, and datapath restarts compared
-  output logic [31:0] probe_reset_mismatches,
-  output logic [31:0] probe_grid_restarts
+  output logic [5:0]  probe_adc_phase
 );
 
   assign probe_core_rst = dut.core_rst;
@@ -35,41 +32,6 @@ module tb_top (
   assign probe_frame_start = dut.core.timer.start_now;
   assign probe_band_valid = dut.band_valid;
   assign probe_adc_phase = dut.adc_phase;
-
-  // Reset tree against the logic it replaced: one three-stage synchronizer for every unit, and
-  // the datapath reset formed from it and a registered step of the grid. Every copy must equal
-  // its reference at each falling core edge, through resets, alignments and the free-running
-  // grid before the first alignment.
-  logic reference_rst;
-  logic [36:0] grid_last;
-  logic grid_step;
-  logic [31:0] reset_mismatches = '0;
-  logic [31:0] grid_restarts = '0;
-
-  reset_sync reference_reset (.clk(dut.core_clk), .async_rst(dut.core_async_rst), .rst(reference_rst));
-
-  always_ff @(posedge dut.core_clk) begin
-    grid_last <= dut.grid;
-    if (reference_rst)
-      grid_step <= 1'b0;
-    else
-      grid_step <= grid_last[4:0] == 5'd31 ? dut.grid != {grid_last[36:5] + 32'd1, 5'd0}
-                                           : dut.grid != {grid_last[36:5], grid_last[4:0] + 5'd1};
-  end
-
-  wire [9:0] core_copies = {dut.core_rst, dut.link_rst, dut.capture_rst, dut.core.timer_rst,
-                            dut.core.plan_rst, dut.core.framer_rst};
-  wire [7:0] datapath_copies = {dut.core.chan_rst, dut.core.xform_rst, dut.core.reasm_rst};
-
-  always @(negedge dut.core_clk) begin
-    if (core_copies != {10{reference_rst}} || datapath_copies != {8{reference_rst | grid_step}})
-      reset_mismatches <= reset_mismatches + 32'd1;
-    if (grid_step && !reference_rst)
-      grid_restarts <= grid_restarts + 32'd1;
-  end
-
-  assign probe_reset_mismatches = reset_mismatches;
-  assign probe_grid_restarts = grid_restarts;
 
   wire [3:0] qspi_io;
   wire       hr_rwds;

@@ -22,27 +22,13 @@ struct Bench {
     bool ref_aligned = false;
     uint64_t ref_start = 0;       // cycle of frame 0, cycle 0
 
-    // step_next against the grid that follows
-    uint64_t steps = 0;
-    uint64_t step_checks = 0;
-
     void tick()
     {
         top.clk = 0;
         top.eval();
-        const uint64_t before = top.grid;
-        const bool step_next = top.step_next;
         top.clk = 1;
         top.eval();
         cycle++;
-
-        const uint64_t follow = (before & 31) == 31 ? ((before >> 5) + 1) << 5 : before + 1;
-        const bool stepped = top.grid != (follow & ((uint64_t(1) << 37) - 1));
-        if (step_next != stepped)
-            fail(std::string("step_next ") + (step_next ? "high" : "low") + " before a grid that " +
-                 (stepped ? "steps" : "follows on"));
-        steps += stepped;
-        step_checks++;
     }
 
     void fail(const std::string& what)
@@ -174,10 +160,6 @@ int main(int argc, char** argv)
         b.fail("frame 0 never placed");
     if (alarm_checks == 0)
         b.fail("alarm never checked");
-    if (b.steps == 0)
-        b.fail("no step of the grid seen");
-    std::printf("step_next: %llu cycles checked, %llu steps\n", (unsigned long long)b.step_checks,
-                (unsigned long long)b.steps);
     std::printf("frame timer, second %llu cycles, %d PPS: %s\n", (unsigned long long)second, seconds + 1,
                 b.errors ? "FAILED" : "passed");
     std::printf("%d passed, %d failed\n", b.errors ? 0 : 1, b.errors ? 1 : 0);
