@@ -34,10 +34,9 @@ CI runs `.ci/run`, which checks the tools and calls
     make ci
 
 `make ci` runs `tools/run_checks.sh`: lint (Verilator and slang), the generator check, the model
-tests, every unit testbench, the short top-level test, synthesis of the whole image, the reset
-tree check of the netlist, the LPF check, packing with nextpnr against the LPF and the planted
-faults of `tests/mutations.tsv`. It prints a verdict per check and closes with
-`N passed, N failed`.
+tests, every unit testbench, the short top-level test, synthesis of the whole image, the LPF
+check, packing with nextpnr against the LPF and the planted faults of `tests/mutations.tsv`. It
+prints a verdict per check and closes with `N passed, N failed`.
 
 ## Targets
 
@@ -190,9 +189,10 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     the netlist that nextpnr places is not the one that the netlist simulations run. Only inputs
     that the cell's 16-bit function ignores are opened, which makes the two equal by
     construction, but no run compares them.
-23. **The core reset tree costs 827 logic cells and 919 flip-flops** (`runs/reset-tree.md`),
-    because units with their own reset copies no longer share logic that yosys had merged. The
-    asynchronous preset of the copies reaches 21 flip-flops across the die, and its routed delay
-    must stay below two core periods (16.7 ns), which nextpnr does not check. The datapath copy
-    takes the first synchronizer stage through one LUT. Without timing-driven placement each copy
-    lands at the edge of its unit nearest the synchronizer, up to 98 tiles from its farthest load.
+23. **The core clock is limited by its reset.** The core reset leaves one flip-flop for 3,038
+    loads, and the datapath reset is a LUT behind it with 817 loads, so in the one image that
+    routed (one transform unit, `runs/pnr-full-6.md`) the worst core path crossed the die three
+    times and the core clock reached 41.8 MHz. A registered copy per unit was built and taken out
+    again, because the image then placed with 10 % more wire and up to 25 % more overuse
+    (`runs/pnr-full-6.md`). A tree that also splits each unit's reset by block is the next form to
+    try.

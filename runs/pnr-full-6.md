@@ -66,6 +66,26 @@ tile), the output queue lanes and the fold.
 | 24 to 31 | 227 | 386 | 1.70 |
 | 32 and more | 5 | 16 | 3.20 |
 
+## Reset tree
+
+A registered reset copy per unit instance (18 copies as TRELLIS_FF cells, so that yosys keeps them
+apart, with the datapath reset formed a cycle ahead from the frame timer) was built and merged in
+`88b616b`. It kept every observable cycle and raised the placement estimate of the core clock on
+seed 1 from 42.35 to 52.22 MHz, but it cost 827 logic cells, because units with their own reset no
+longer shared logic that yosys had merged, and the image placed and routed worse on every seed. It
+was taken out again in `765c8a3`.
+
+| `make pnr-seeds`, RTL | Placed wire, seeds 1 to 4 | Overused wires at iteration 10 | At iteration 40 |
+|---|---|---|---|
+| `b66c2fd` (block RAM output register) | 640,468, 638,064, 638,692, 642,809 | 19,659, 18,933, 19,020, 19,749 | 11,594, 11,067, 11,909, 12,117 |
+| `6536835` (and the list in LUT RAM) | 640,339, 630,455, 633,106, 628,815 | 19,017, 17,741, 18,336, 17,917 | not run that far |
+| `88b616b` (and the reset tree) | 704,152, 653,128, 647,167, 665,618 | 24,553, 20,659, 20,007, 21,525 | 18,879 (at 30), 13,535, 12,514, 13,851 |
+
+By unit the extra wire of seed 1 was spread over every unit, and the mean net of each transform
+unit grew from 4.2 and 4.6 to 4.5 and 5.0 tiles (`tools/wire_length.py`). We read this as each
+reset copy, with hundreds of loads in its unit and one net to the common synchronizer, pulling
+its unit towards that point. The list change gave about 7 % less overuse at iteration 20.
+
 ## What follows
 
 The image routes with one transform unit and not with two, so the two units together have to
@@ -74,8 +94,7 @@ the allocator, band monitors and snapshot unit add theirs. Two of the local hot 
 were then removed. The history banks and the interior store register their outputs inside the
 block RAM (1,232 flip-flops fewer per unit), and the sub-band list is written one entry per cycle
 into LUT RAM instead of being gathered by rank in one step (1,019 logic cells fewer per unit,
-`runs/ooc-xfs.md`). The datapath reset now has a registered copy per unit (`runs/reset-tree.md`).
-None of these changes the size of the problem. A plan for a unit of about half the size
+`runs/ooc-xfs.md`). Neither changes the size of the problem. A plan for a unit of about half the size
 (`doc/transform_plan.rst`) found that the adders and memories alone take about 9,300 cells of
 the 9,000 that would be needed, so closing the gap is a decision on the filters or the
 requirements (`doc/design_review.rst`, row 22).
