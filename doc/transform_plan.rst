@@ -368,7 +368,7 @@ and the fold remain, and there are no fewer nets per cell.
 
 With both units at about 16,300 the image falls by about 2,500 logic cells, and
 the allocator, band monitors and snapshot unit, about 10,000 LUTs of the plan,
-bring it back above its present 71 %. The image with both edge filters replaced by a plain sum
+bring it back above 70 % of the logic cells. The image with both edge filters replaced by a plain sum
 (62 %) did not route, and the one that routed had a single transform unit
 (49 %). The plan therefore does not make the image routable. The routed case
 suggests both units together near the weight of one present unit, about 9,000

@@ -60,9 +60,12 @@ prints a verdict per check and closes with `N passed, N failed`.
 
 Figures come from the runs named with them. The transform unit is the third design
 (`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on, cut for area from `e90ed7e` to
-`b01c4df`, with the fold registered for timing in `e690006`. The full-size place-and-route
-figures are from the `b01c4df` RTL with the flow of `154043a` (`runs/pnr-full-5.md`). The fit
-and CI figures are from a clean clone of `7f1efa8`, the last commit that changed RTL.
+`b01c4df`, with the fold registered for timing in `e690006`, the history and interior store read
+through the block RAM's output register from `124ffc6` and the sub-band list in LUT RAM from
+`c72b8bb`, both merged by `6536835`, the last commit that changed the transform unit. A core reset
+tree was merged in `88b616b` and taken out again in `765c8a3`, so the RTL of the present head is
+that of `6536835`. The full-size place-and-route figures are in `runs/pnr-full-6.md`. The fit
+and CI figures are from a clean clone of `d1b92d0`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -72,18 +75,18 @@ and CI figures are from a clean clone of `7f1efa8`, the last commit that changed
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `e690006`; reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `e690006`), outside CI |
-| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `e690006`, `runs/xfs-schedule.md`) |
+| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `42b95ea`; reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `42b95ea`), outside CI |
+| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `42b95ea`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit on seed 1 | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 159.62, 162.05 and 166.53 MHz on seeds 1 to 3 of `e690006` (164.69 on seed 4), seed 1 short by 0.02 ns (`runs/ooc-*.md`, `runs/ooc-xfs.md`) |
-| fit in the device | met | 59,092 of 83,640 logic cells (70.7 %), 51,987 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `7f1efa8`; 59,031 on `b01c4df`) |
+| out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 148.61, 162.23, 162.63 and 150.58 MHz on seeds 1 to 4 of `6536835` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
+| fit in the device | met | 57,246 of 83,640 logic cells (68.4 %), 48,485 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `d1b92d0`; 59,092 on `7f1efa8`) |
 | full-size place and route | missed | placement legal on all four seeds; routing does not converge. With the placement no longer timing-driven and the ignored carry-cell inputs left open, router2 reaches its lowest overuse of 9,425 to 10,142 wires of about 1.36 million after 76 to 101 iterations and then drifts by about 15 per iteration; the placement estimate of the core clock is 37 to 39 MHz (`runs/pnr-full-5.md`, RTL of `b01c4df`; one run of `7f1efa8` tracks it). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`) |
+| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` with the block RAM output register, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
-| CI | passes | `.ci/run` on a clean clone of `7f1efa8` with an empty HOME: 18 passed, 0 failed, 9 min 23 s |
+| CI | passes | `.ci/run` on a clean clone of `d1b92d0` with an empty HOME: 18 passed, 0 failed, 8 min 15 s |
 
 ## Known issues
 
