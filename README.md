@@ -81,7 +81,7 @@ and CI figures are from a clean clone of `d1b92d0`.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 148.61, 162.23, 162.63 and 150.58 MHz on seeds 1 to 4 of `6536835` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 57,246 of 83,640 logic cells (68.4 %), 48,485 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `d1b92d0`; 59,092 on `7f1efa8`) |
-| full-size place and route | missed | placement legal on all four seeds; routing does not converge. With the placement no longer timing-driven and the ignored carry-cell inputs left open, router2 reaches its lowest overuse of 9,425 to 10,142 wires of about 1.36 million after 76 to 101 iterations and then drifts by about 15 per iteration; the placement estimate of the core clock is 37 to 39 MHz (`runs/pnr-full-5.md`, RTL of `b01c4df`; one run of `7f1efa8` tracks it). No routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 reaches its lowest overuse of 7,416 to 9,617 wires after 64 to 90 iterations (seeds 1 to 4, stopped); the placement estimate of the core clock is 35.5 MHz on seed 1. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations), so the two units are one unit too large (`runs/pnr-full-6.md`, RTL of `6536835`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` with the block RAM output register, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |

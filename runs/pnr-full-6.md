@@ -86,6 +86,24 @@ unit grew from 4.2 and 4.6 to 4.5 and 5.0 tiles (`tools/wire_length.py`). We rea
 reset copy, with hundreds of loads in its unit and one net to the common synchronizer, pulling
 its unit towards that point. The list change gave about 7 % less overuse at iteration 20.
 
+## Present RTL
+
+`make -j4 pnr-seeds` on the RTL of `6536835` (the head after the reset tree was taken out), stopped
+after 76 to 90 iterations of about 80 minutes:
+
+| Seed | Placed wire | Overused wires at iteration 10, 30, 60 | Lowest | Last |
+|---|---|---|---|---|
+| 1 | 640,339 | 19,017, 12,973, 10,431 | 9,617 at 71 | 9,943 at 76 |
+| 2 | 630,455 | 17,741, 10,849, 8,375 | 7,416 at 90 | 7,416 at 90 |
+| 3 | 633,106 | 18,336, 12,381, 9,278 | 8,974 at 64 | 9,390 at 79 |
+| 4 | 628,815 | 17,917, 11,802, 8,871 | 8,079 at 71 | 8,455 at 79 |
+
+The lowest overuse is 2 to 27 % below the 9,425 to 10,142 of `runs/pnr-full-5.md`, reached in
+fewer iterations, but no seed converged. The placement estimate of the core clock on seed 1 is
+35.5 MHz. `runs/pnr-floorplan.png` is the placement of seed 1 (`make floorplan`). The run of E2
+with its transform unit on its floorplan sites was still iterating at 764 overused wires after
+963 iterations when it was stopped.
+
 ## What follows
 
 The image routes with one transform unit and not with two, so the two units together have to
@@ -104,4 +122,4 @@ requirements (`doc/design_review.rst`, row 22).
 No run of the full image routed, so there is still no routed Fmax, hold figure, routed skew of the
 clock crossings, routed QSPI budget or bitstream. E2 free is not the product (one band has no
 transform), and its figures only show where the limit lies. E1 seed 1, E2 seed 1 and both E5 runs
-were stopped while still iterating.
+were stopped while still iterating, and so were the four seeds of the present RTL.
