@@ -10,8 +10,8 @@ XFS_SEEDS ?= 1 2 3
 XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-MULTIDRIVEN \
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
-.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-sweep test-xfs-pairs xfs-tables check-xfs-tables ooc-xfs \
-  test-xfs-gate
+.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes test-xfs-sweep test-xfs-pairs xfs-tables \
+  check-xfs-tables ooc-xfs test-xfs-gate
 
 xfs-tables: ## regenerate the beat table of the streaming transform
 	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
@@ -53,7 +53,18 @@ test-xfs-unit: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 0 --seed 3 --tc 0 --reset-block 300
 	timeout 900 $< --band 1 --seed 4 --tc 45 --reshuffle --blocks 6 --reset-block 400
 
-test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-unit ## streaming transform unit and its parts against the model
+# Lane rule of the channel stream. The first run plants one channel on the wrong lane and must
+# stop there. The other two let that write through and reset the unit after it, and every block
+# after the reset must match the model.
+test-xfs-lanes: $(XFS_BUILD)/unit/Vband_xform_stream
+	rc=0; timeout 900 $< --band 0 --seed 7 --blocks 6 --wrong-lane 300 > $(XFS_BUILD)/lane_rule.log || rc=$$?; \
+	  tail -2 $(XFS_BUILD)/lane_rule.log; \
+	  test $$rc = 1 && grep -q "^FAIL: cycle [0-9]*, block 300: lane 0 carries channel 2, which" $(XFS_BUILD)/lane_rule.log
+	timeout 900 $< --band 0 --seed 8 --blocks 6 --wrong-lane 310 --let-wrong-lane --reset-block 330 --reset-cycles 16
+	timeout 900 $< --band 1 --seed 9 --tc 0 --reshuffle --blocks 6 --wrong-lane 200:1 --let-wrong-lane --reset-block 212 \
+	  --reset-cycles 20
+
+test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
 
 # many seeds with a plan change every one to four frames, outside CI
 test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream

@@ -5,6 +5,7 @@
 
 #include <algorithm>
 #include <array>
+#include <climits>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -106,6 +107,12 @@ int channelizer_channel(int beat, int lane)
     return q <= 16 ? 2 * q - 1 : 64 - 2 * q;
 }
 
+// lane of a channel by the lane rule of the channel stream
+int lane_of(int channel)
+{
+    return channel == 0 || (channel % 2 == 1 && channel != 31) ? 0 : 1;
+}
+
 std::vector<int> random_widths(std::mt19937& rng)
 {
     std::vector<int> widths;
@@ -134,6 +141,12 @@ int main(int argc, char** argv)
     long show_w = -1;           // print the model's conditioned values of this block
     bool plan_latency = false;  // print the latest delivery of every plan
     std::vector<int> chosen;    // run only these plans of the list, in this order
+    int reset_cycles = 5;
+    long wrong_block = -1;      // block with one channel on the wrong lane, -1 for none
+    int wrong_lane = 0;
+    bool let_wrong_lane = false;
+    bool leave_out_reset = false;
+    long error_limit = 200;     // the run stops after this many errors
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
         if (arg == "--band" && i + 1 < argc)
@@ -152,6 +165,21 @@ int main(int argc, char** argv)
             show_w = std::atol(argv[++i]);
         else if (arg == "--plan-latency")
             plan_latency = true;
+        else if (arg == "--reset-cycles" && i + 1 < argc)
+            reset_cycles = std::atoi(argv[++i]);
+        else if (arg == "--wrong-lane" && i + 1 < argc) {
+            const std::string value = argv[++i];
+            const size_t colon = value.find(':');
+            wrong_block = std::atol(value.substr(0, colon).c_str());
+            if (colon != std::string::npos)
+                wrong_lane = std::atoi(value.substr(colon + 1).c_str());
+        }
+        else if (arg == "--let-wrong-lane")
+            let_wrong_lane = true;
+        else if (arg == "--leave-out-reset")
+            leave_out_reset = true;
+        else if (arg == "--error-limit" && i + 1 < argc)
+            error_limit = std::atol(argv[++i]);
         else if (arg == "--plans" && i + 1 < argc) {
             std::stringstream list(argv[++i]);
             std::string item;
@@ -162,6 +190,10 @@ int main(int argc, char** argv)
             std::printf("xfs_tb: unknown argument %s\n", arg.c_str());
             return 2;
         }
+    }
+    if (reset_cycles < 1 || wrong_lane < 0 || wrong_lane > 1 || (leave_out_reset && reset_block <= 0)) {
+        std::printf("xfs_tb: --reset-cycles needs at least 1, --wrong-lane a lane of 0 or 1, --leave-out-reset a reset block\n");
+        return 2;
     }
     std::mt19937 rng(seed);
 
@@ -242,9 +274,9 @@ int main(int argc, char** argv)
     const long cycles = 32L * total_frames;
     const long last_block = (cycles - 200 - t_c) / 16;
 
-    // a reset of 5 cycles ends in the first cycle of block reset_block's channel stream
-    const long reset_end = reset_block > 0 ? 16 * reset_block + t_c : -1;
-    const long reset_start = reset_end - 5;
+    // the reset ends in the first cycle of block reset_block's channel stream
+    const long reset_end = reset_block > 0 && !leave_out_reset ? 16 * reset_block + t_c : -1;
+    const long reset_start = reset_end - reset_cycles;
     long floor_block = 0;   // history before this block is zero
     long dropped = 0;
 
@@ -252,6 +284,15 @@ int main(int argc, char** argv)
     std::map<long, int> block_plan;
     std::map<int, long> plan_latest;
     long errors = 0, checked = 0, expected_total = 0, latest = 0, earliest = 1L << 30, blocks_sent = 0;
+
+    // The lane rule leaves the values free from the block with the wrong-lane write until the
+    // reset after it. Without that reset the window runs until no tap reaches the block, because
+    // the channel that the write displaced never arrived.
+    long planted_cycle = -1, not_compared = 0, not_compared_differ = 0;
+    long free_end = LONG_MAX;
+    if (reset_block > wrong_block)
+        free_end = leave_out_reset ? std::max<long>(reset_block, wrong_block + das::tables().n_e) : reset_block;
+    auto is_free = [&](long m) { return wrong_block >= 0 && m >= wrong_block && m < free_end; };
     int tone_rate[32];
     for (int c = 0; c < 32; c++)
         tone_rate[c] = int(rng() % 997);
@@ -362,6 +403,11 @@ int main(int argc, char** argv)
                         std::shuffle(lane.begin(), lane.end(), rng);
                 x[m] = make_block(m);
                 x.erase(m - 20);
+                if (m == wrong_block) {
+                    das::cplx& planted = x[m][size_t(wrong_lane == 0 ? 2 : 1)];
+                    if (planted.re == 0 && planted.im == 0)
+                        planted = { 131071, -131072 };
+                }
                 // both blocks of a frame use the plan taken at the even block, unless the
                 // odd block is the first one after a reset
                 const int used = m % 2 == 1 && m - 1 >= floor_block && block_plan.count(m - 1) ? block_plan[m - 1] : p;
@@ -372,7 +418,12 @@ int main(int argc, char** argv)
             set_bits(dut.chan, 86, 1, 1);
             set_bits(dut.chan, 82, 4, uint64_t(m % 16));
             for (int l = 0; l < 2; l++) {
-                const int c = lane_order[size_t(l)][size_t(beat)];
+                int c = lane_order[size_t(l)][size_t(beat)];
+                // planted write: channel 2 in the beat of channel 1 on lane 0, the reverse on lane 1
+                if (m == wrong_block && l == wrong_lane && c == (l == 0 ? 1 : 2)) {
+                    c = l == 0 ? 2 : 1;
+                    planted_cycle = n;
+                }
                 set_bits(dut.chan, 72 + 5 * l, 5, uint64_t(c));
                 const das::cplx v = x[m][size_t(c)];
                 set_bits(dut.chan, 36 * l + 18, 18, uint64_t(uint32_t(v.re) & 0x3ffff));
@@ -382,6 +433,23 @@ int main(int argc, char** argv)
         else {
             set_bits(dut.chan, 86, 1, 0);
         }
+
+        // lane rule on the stream as driven
+        if (get_bits(dut.chan, 86, 1))
+            for (int l = 0; l < 2; l++) {
+                const int c = int(get_bits(dut.chan, 72 + 5 * l, 5));
+                if (lane_of(c) == l)
+                    continue;
+                if (let_wrong_lane && n == planted_cycle) {
+                    std::printf("xfs_tb: cycle %ld, block %ld: lane %d carries channel %d, planted and let through\n", n, m,
+                                l, c);
+                    continue;
+                }
+                std::printf("FAIL: cycle %ld, block %ld: lane %d carries channel %d, which the lane rule puts on lane %d\n",
+                            n, m, l, c, 1 - l);
+                std::printf("xfs_tb: stopped on the lane rule after %ld checks, %ld errors\n", checked, errors);
+                return 1;
+            }
 
         dut.clk = 0;
         dut.eval();
@@ -413,7 +481,12 @@ int main(int argc, char** argv)
             const long mv = it->second.first;
             const das::cplx want = it->second.second;
             const int pv = block_plan[mv];
-            if (got.re != want.re || got.im != want.im) {
+            if (is_free(mv)) {
+                not_compared++;
+                if (got.re != want.re || got.im != want.im)
+                    not_compared_differ++;
+            }
+            else if (got.re != want.re || got.im != want.im) {
                 if (errors < 20)
                     std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] = %d%+dj, model %d%+dj\n", mv,
                                 names[size_t(pv)].c_str(), describe(plans[size_t(pv)]).c_str(), context, index, got.re, got.im,
@@ -431,13 +504,22 @@ int main(int argc, char** argv)
             }
             expect.erase(it);
         }
-        if (errors > 200)
+        if (errors > error_limit)
             break;
     }
     for (const auto& [key, value] : expect) {
         if (errors < 220)
             std::printf("FAIL: block %ld context %d V[%d] never delivered\n", value.first, std::get<0>(key), std::get<1>(key));
         errors++;
+    }
+    if (wrong_block >= 0) {
+        if (planted_cycle < 0) {
+            std::printf("FAIL: no wrong-lane write was sent in block %ld\n", wrong_block);
+            errors++;
+        }
+        std::printf("xfs_tb: %ld values of blocks %ld to %ld not compared, because the lane rule leaves them free, %ld of them "
+                    "differ from the model\n", not_compared, wrong_block, std::min(free_end, last_block) - 1,
+                    not_compared_differ);
     }
     if (plan_latency)
         for (const auto& [p, l] : plan_latest)
