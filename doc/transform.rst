@@ -332,6 +332,36 @@ of the lane rule, and runs the whole unit against ``condition`` and
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
 every value arrives between ``16m + 31`` and ``16m + T_V - 1``.
+
+The testbench also checks the lane rule of the channel stream on every beat it
+drives, and stops the run on a channel sent on the wrong lane.
+``--wrong-lane m`` plants one such write in block m, channel 2 on lane 0 in the
+beat of channel 1 (``m:1`` puts channel 1 on lane 1), which is the write that
+reaches a history word that the lane never writes otherwise.
+``make test-xfs-lanes``, which ``make test-xfs`` runs, requires the check to
+stop at that beat. It then runs two reset tests, one per lane, that let the
+planted write through (``--let-wrong-lane``) and reset the unit in mid-traffic
+20 and 12 blocks later, for 16 and 20 cycles (``--reset-cycles``), because a
+history that reads its zeros from the words that its lane never writes needs 16
+cycles of reset to rewrite them. The specification gives no result for a stream
+that breaks the lane rule, so we take the values of the blocks from the write up
+to the reset as free. The testbench checks only their tags and delivery cycles
+and prints how many values it left out and how many of those differ from the
+model. Every value of the earlier blocks and of every block after the reset must
+match. A one-channel sub-band delivers its edge filter's output as it is, and
+every other value contains both edge values of its sub-band, so the edge filters
+are compared through the outputs.
+
+On the present history the planted write does no lasting harm, and both reset
+tests also pass with ``--leave-out-reset``, which keeps the comparisons but
+drives no reset. On an uncommitted copy of ``xfs_history`` that reads its
+cleared taps at the zero channel and rewrites it in reset, the two tests pass,
+and without the reset they fail with 2,250 and 4,069 errors in 12,644 and
+12,672 checks (testbench of ``4b616e1``, with ``--error-limit`` raised so that
+the runs finish). Without the rewrite they fail with the reset too (2,473 and
+4,196 errors). A reset of 15 cycles leaves 203 errors on the copy with the
+rewrite, so the one-cycle restart after a grid step would not clear such a
+write, and the tests do not cover that case.
 ``make test-xfs-sweep`` repeats the whole unit over 201 seeds,
 ``make test-xfs-pairs`` runs every ordered pair of the first 52 plans of the
 list (each size alone and the named partitions in both orders, 2,704 pairs)
