@@ -46,6 +46,7 @@ def main():
     total = 0
     skipped = 0
     units = {}
+    by_length = {}
     for bit, ends in pins.items():
         if len(ends) < 2:
             continue
@@ -56,6 +57,10 @@ def main():
         ys = [xy[1] for xy, _, _ in ends]
         length = max(xs) - min(xs) + max(ys) - min(ys)
         total += length
+        bucket = min(length // 10, 4)
+        entry = by_length.setdefault(bucket, [0, 0])
+        entry[0] += length
+        entry[1] += 1
         drivers = [name for _, name, output in ends if output]
         entry = units.setdefault(unit_of(drivers[0] if drivers else ends[0][1], depth), [0, 0])
         entry[0] += length
@@ -66,6 +71,13 @@ def main():
     print("|---|---|---|---|---|")
     for unit, (length, nets) in sorted(units.items(), key=lambda item: -item[1][0]):
         print(f"| {unit} | {length} | {100.0 * length / total:.1f} % | {nets} | {length / nets:.1f} |")
+
+    print()
+    print("| Net length (tiles) | Wire length | Share | Nets |")
+    print("|---|---|---|---|")
+    for bucket, (length, nets) in sorted(by_length.items()):
+        span = f"{10 * bucket} to {10 * bucket + 9}" if bucket < 4 else "40 and more"
+        print(f"| {span} | {length} | {100.0 * length / total:.1f} % | {nets} |")
 
 
 if __name__ == "__main__":
