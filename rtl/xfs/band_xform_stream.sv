@@ -274,7 +274,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The loader keeps the sub-band it works on and the next one, and reads the one after that
   // from the list when it moves on.
-  entry_t load_head, load_next, load_member;
+  entry_t load_head, load_next, load_member, load_upcoming;
   logic [2:0] load_fetch;
   logic [3:0] load_address;
   logic load_start;
@@ -303,10 +303,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The next step is either the current sub-band's following step or the first step of
   // the next list entry. Both are worked out from registers side by side and chosen last,
-  // which keeps the carry chains of the address arithmetic off the choice.
+  // which keeps the carry chains of the address arithmetic off the choice. The entry of the
+  // first step is the head while the loader waits for entry 1 and the next entry after that,
+  // and load_upcoming keeps a copy of it, so that no choice sits in front of the arithmetic.
   always_comb begin
     continue_step = step_of(load_head, load_step + 2'd1);
-    advance_step = step_of(load_pending ? load_head : load_next, 2'd0);
+    advance_step = step_of(load_upcoming, 2'd0);
     next_head = load_head;
     next_step = load_step + 2'd1;
     next_position = load_position;
@@ -331,6 +333,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // entry 0 is read at the start and entry 1 in the cycle after, when it is not yet needed
   always_ff @(posedge clk) begin
     load_pending <= 1'b0;
+    if (load_start || load_pending || advance)
+      load_upcoming <= load_member;
     if (load_start) begin
       load_head <= load_member;
       load_fetch <= 3'd1;
@@ -540,6 +544,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] engine_context, engine_block, engine_address_early;
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
+  logic engine_ending;
 
   assign run_address = start_delay[RUN] ? {block_delay[RUN][0], 3'd0} : {run_block[0], run_fetch};
 
@@ -596,7 +601,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the staging store is read in the first beat, and the engine keeps its own copy
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
-    .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen)
+    .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen),
+    .ending(engine_ending)
   );
 
   // sets of one and two channels wait for a cycle without an engine set
@@ -609,16 +615,25 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     cplx19_t difference;
   } small_t;
 
-  logic [4:0] small_write, small_filled, small_read;
-  logic small_push, small_take, small_load;
+  logic [4:0] small_write, small_read;
+  logic small_push, small_arriving, small_take, small_load, small_waiting;
   small_t small_queue_head, small_head;
-  logic small_ready, small_due;
+  logic small_ready, small_due, small_blocked, engine_busy;
   set_t out_set;
+
+  // Counters of four bits and a wrap bit, which take no carry chain
+  function automatic logic [4:0] pointer_increment(logic [4:0] value);
+    return {value[4] ^ (&value[3:0]), value[3:0] + 4'd1};
+  endfunction
 
   // Like the staging store, the queue is written from the fold's chains in the cycle the
   // values arrive. It counts an entry only from the next cycle on, which keeps these sets on
-  // the cycles for which the delivery schedule was measured.
-  assign small_push = arrived.valid && arrived.k <= 5'd2 && !rst;
+  // the cycles for which the delivery schedule was measured. The push is decided from the tag
+  // a cycle before, so the write pointer loads from a flip-flop.
+  always_ff @(posedge clk)
+    small_arriving <= tag[LOAD_LATENCY - 1].valid && tag[LOAD_LATENCY - 1].k <= 5'd2 && !rst;
+
+  assign small_push = small_arriving && !rst;
 
   xfs_lutram #(.WIDTH($bits(small_t))) small_queue (
     .clk, .write(small_push), .write_address(small_write[3:0]),
@@ -630,9 +645,31 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the engine has sent the last set of the block before its own. Otherwise it would queue
   // ahead of that block's values and delay them past T_V. The head of the queue waits in a
   // register, so that the choice of set starts from flip-flops.
-  logic [3:0] release_block;
-  logic released;
-  logic [3:0] head_age;
+  //
+  // Every flag of the take and load is decided a cycle ahead from the state before it: due
+  // for the head as it will be, waiting for the pointers as they will be, and busy from the
+  // engine's last stage but one. The load then is one LUT of four flip-flops next to the
+  // head register, and nothing reaches it from the engine or the pointers' comparison.
+  logic [3:0] release_block, release_block_next;
+  logic released, released_next, ready_next, loaded_due, kept_due;
+
+  function automatic logic age_due(logic [3:0] release_at, logic [3:0] block);
+    logic [3:0] age;
+    age = release_at - block;
+    return !age[3];
+  endfunction
+
+  always_comb begin
+    released_next = released || start_delay[RELEASE];
+    release_block_next = start_delay[RELEASE] ? block_delay[RELEASE] : release_block;
+    loaded_due = age_due(release_block_next, small_queue_head.block);
+    kept_due = age_due(release_block_next, small_head.block);
+    ready_next = small_load || small_ready && !small_take;
+    if (rst) begin
+      released_next = 1'b0;
+      ready_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk)
     if (rst)
@@ -642,27 +679,34 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       release_block <= block_delay[RELEASE];
     end
 
-  assign head_age = release_block - small_head.block;
-  assign small_due = small_ready && released && !head_age[3];
-  assign small_take = !engine_set.valid && small_due;
-  assign small_load = (!small_ready || small_take) && small_filled != small_read;
+  // Two registered copies of the engine's set valid, one for the queue and one for the choice
+  // of set. The choice's copy leaves out the reset, which keeps synthesis from merging the two.
+  // In the cycle after a reset it may choose the engine's set, which is then not valid, while
+  // no small set can be due.
+  always_ff @(posedge clk) begin
+    small_blocked <= engine_ending && !rst;
+    engine_busy <= engine_ending;
+  end
+
+  assign small_take = !small_blocked && small_due;
+  assign small_load = (!small_ready || small_take) && small_waiting;
 
   always_ff @(posedge clk) begin
     if (small_load)
       small_head <= small_queue_head;
+    small_due <= ready_next && released_next && (small_load ? loaded_due : kept_due);
     if (rst) begin
       small_write <= '0;
-      small_filled <= '0;
       small_read <= '0;
       small_ready <= 1'b0;
+      small_waiting <= 1'b0;
     end else begin
-      small_write <= small_write + 5'(small_push);
-      small_filled <= small_write;
-      small_read <= small_read + 5'(small_load);
+      if (small_arriving)
+        small_write <= pointer_increment(small_write);
       if (small_load)
-        small_ready <= 1'b1;
-      else if (small_take)
-        small_ready <= 1'b0;
+        small_read <= pointer_increment(small_read);
+      small_waiting <= small_write != (small_load ? pointer_increment(small_read) : small_read);
+      small_ready <= ready_next;
     end
   end
 
@@ -713,8 +757,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // only the fields a one- or two-channel set uses are chosen, the rest follow the engine
   always_comb begin
     out_set = engine_set;
-    if (!engine_set.valid) begin
-      out_set.valid = small_due;    // the engine's valid skips the small queue's logic
+    if (!engine_busy) begin
+      out_set.valid = small_due;
       out_set.k = small_head.wide ? 5'd2 : 5'd1;
       out_set.context_id = small_head.context_id;
       out_set.block = small_head.block;
@@ -727,17 +771,21 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // Registered, because the output queue takes a set in the cycle it arrives. The engine's
   // copies of k[4] for the queue's adders are registered apart, from flip-flop to flip-flop, so
-  // that each copy can be placed at its own adder.
+  // that each copy can be placed at its own adder. The lanes that take the set are decided here
+  // too, a cycle ahead of the queue's accept, which then needs no decoding of the size. An
+  // engine set goes to both lanes and a one-channel set only to the lane of its block's parity.
   set_t out_set_q;
   logic [7:1][1:0] sixteen;
+  logic [1:0] lanes;
 
   always_ff @(posedge clk) begin
     out_set_q <= out_set;
     sixteen <= engine_sixteen;
+    lanes <= engine_busy || small_head.wide ? 2'b11 : {small_head.block[0], !small_head.block[0]};
     if (rst)
       out_set_q.valid <= 1'b0;
   end
 
-  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .xf);
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .lanes, .xf);
 
 endmodule

@@ -13,13 +13,18 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic [3:0] block,
   input  fold_t fold,
   output set_t set,
-  output logic [7:1][1:0] sixteen     // copies of a valid set's k[4] for the output queue's adders
+  output logic [7:1][1:0] sixteen,    // copies of a valid set's k[4] for the output queue's adders
+  output logic ending                 // a set leaves in the next cycle unless a reset comes first
 );
 
   // stage n holds a beat n cycles after its beat cycle
   localparam int LAST_STAGE = 12;
   localparam int SLOT_LOOKUP = 2;     // slot fields read from the table
   localparam int SUM_LOOKUP = 7;      // U and V fields read from the table
+
+  if (TREE_BITS != 22) begin : saturate_check
+    $error("xfs_engine: xfs_saturate takes rows of 22 bits, not %0d", TREE_BITS);
+  end
 
   if (LAST_STAGE != ENGINE_LATENCY) begin : latency_check
     $error("xfs_engine: pipeline depth %0d differs from ENGINE_LATENCY", LAST_STAGE);
@@ -33,15 +38,6 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     logic [3:0] context_id;
     logic [3:0] block;
   } tag_t;
-
-  function automatic logic signed [17:0] sat18(logic signed [TREE_BITS-1:0] value);
-    logic signed [17:0] result;
-    if (value[TREE_BITS-1:17] == '0 || value[TREE_BITS-1:17] == '1)
-      result = value[17:0];
-    else
-      result = {value[TREE_BITS-1], {17{!value[TREE_BITS-1]}}};
-    return result;
-  endfunction
 
   // sequencer
 
@@ -120,10 +116,10 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // tree fields, valid in stage 1
 
-  // For k = 16 a leaf that carries j is alone in the upper half of its tree, so we swap the parts
-  // of that half sum rather than of the leaf. Its signs are the ones of the swapped parts, so the
-  // leaf takes them crossed, and only the row carry, which comes after the swap, takes them as
-  // they are. The generator checks that a tree swaps all of its upper leaves or none.
+  // For k = 16 a leaf that carries j is alone in the upper half of its tree, and the generator
+  // checks that a tree swaps all of its upper leaves or none. The leaf registers of the upper
+  // half take the parts crossed, which costs a LUT on the short path from the held inputs and
+  // none behind the half chains. The signs stay those of the output parts.
   if (TREE_SWAP[0][3:0] != '0 || TREE_SWAP[1][3:0] != '0 || TREE_SWAP[2][3:0] != '0
       || TREE_SWAP[3][3:0] != '0) begin : half_swap_check
     $error("xfs_engine: a leaf below position 4 swaps its parts, only upper halves can");
@@ -133,7 +129,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [7:0] read_d;
   logic [3:0][7:0] leaf_enable;
   logic [3:0][7:0][1:0] leaf_negate;
-  logic [3:0] half_swap [1:2];
+  logic [3:0] half_swap;
 
   always_ff @(posedge clk) begin
     joint[1] <= word[0].joint;
@@ -141,9 +137,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int t = 0; t < 4; t++) begin
       leaf_enable[t] <= word[t].leaf_enable[t];
       leaf_negate[t] <= word[t].leaf_negate[t];
-      half_swap[1][t] <= |(word[t].leaf_swap[t] & TREE_SWAP[t]);
+      half_swap[t] <= |(word[t].leaf_swap[t] & TREE_SWAP[t]);
     end
-    half_swap[2] <= half_swap[1];
     for (int n = 2; n <= 3; n++)
       joint[n] <= joint[n - 1];
   end
@@ -164,14 +159,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         if (!leaf_enable[t][f]) begin
           leaf[t][f][0] <= '0;
           leaf[t][f][1] <= '0;
+        end else if (TREE_SWAP[t][f] && half_swap[t]) begin
+          leaf[t][f][0] <= source.im;
+          leaf[t][f][1] <= source.re;
         end else begin
           leaf[t][f][0] <= source.re;
           leaf[t][f][1] <= source.im;
         end
-        if (TREE_SWAP[t][f] && half_swap[1][t])
-          leaf_sign[t][f] <= {leaf_negate[t][f][0], leaf_negate[t][f][1]};
-        else
-          leaf_sign[t][f] <= leaf_negate[t][f];
+        leaf_sign[t][f] <= leaf_negate[t][f];
       end
     end
   end
@@ -194,23 +189,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   localparam int ROW_LEAF [4] = '{7, 7, 6, 6};
 
-  function automatic logic row_sign(logic [3:0][7:0][1:0] sign, logic [3:0] swap, int t, int part);
-    logic negative;
-    if (TREE_SWAP[t][ROW_LEAF[t]] && swap[t])
-      negative = sign[t][ROW_LEAF[t]][1 - part];
-    else
-      negative = sign[t][ROW_LEAF[t]][part];
-    return negative;
-  endfunction
-
   logic [3:0][1:0] tree_carry, row_carry;
 
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
       for (int part = 0; part < 2; part++) begin
         tree_carry[t][part] <= leaf_sign[t][3][part];
-        row_carry[t][part] <= row_sign(leaf_sign, half_swap[2], t, part)
-          || joint[2] && row_sign(leaf_sign, half_swap[2], t ^ 2, part);
+        row_carry[t][part] <= leaf_sign[t][ROW_LEAF[t]][part]
+          || joint[2] && leaf_sign[t ^ 2][ROW_LEAF[t ^ 2]][part];
       end
 
   logic signed [HALF_BITS-1:0] half_now [4][2][2];
@@ -219,11 +205,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic signed [TREE_BITS-1:0] row [4][2];
 
   always_ff @(posedge clk)
-    for (int t = 0; t < 4; t++)
-      for (int part = 0; part < 2; part++) begin
-        half[t][part][0] <= half_now[t][part][0];
-        half[t][part][1] <= half_swap[2][t] ? half_now[t][1 - part][1] : half_now[t][part][1];
-      end
+    half <= half_now;
 
   for (genvar t = 0; t < 4; t++) begin : tree_sum
     for (genvar part = 0; part < 2; part++) begin : part_sum
@@ -295,28 +277,37 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // products: the multipliers register their operands, so the saturation of the rows and the
-  // operand swap of an imaginary constant sit right in front of them
+  // products: the multipliers register their operands, so only the saturation of the rows sits
+  // in front of them. Both products of a slot take one constant, so the operand swap of an
+  // imaginary constant is an exchange of the two products, made in the fabric register behind
+  // the multipliers. In front of them it was a third LUT level before the route to the DSP column.
 
   logic signed [35:0] product [4][2];
 
   for (genvar t = 0; t < 4; t++) begin : slot
-    logic signed [17:0] a_re, a_im;
-    logic signed [17:0] operand [2];
+    logic signed [1:0][17:0] operand;
 
-    assign a_re = sat18(row[t][0]);
-    assign a_im = sat18(row[t][1]);
-    assign operand[0] = OPERAND_SWAP[t] && operand_swap[4][t] ? a_im : a_re;
-    assign operand[1] = OPERAND_SWAP[t] && operand_swap[4][t] ? a_re : a_im;
+    for (genvar part = 0; part < 2; part++) begin : limit
+      xfs_saturate saturate (.value(row[t][part]), .result(operand[part]));
+    end
 
-    for (genvar part = 0; part < 2; part++) begin : multiplier
-      chan_mult mult (.clk(clk), .clear(1'b0), .a(operand[part]), .b(constant[t]), .p(product[t][part]));
+    if (OPERAND_SWAP[t]) begin : exchanged
+      logic signed [1:0][35:0] result;
+
+      xfs_mult_pair mult (.clk, .a(operand), .b(constant[t]), .exchange(operand_swap[6][t]), .p(result));
+
+      assign product[t][0] = result[0];
+      assign product[t][1] = result[1];
+    end else begin : direct
+      for (genvar part = 0; part < 2; part++) begin : multiplier
+        chan_mult mult (.clk(clk), .clear(1'b0), .a(operand[part]), .b(constant[t]), .p(product[t][part]));
+      end
     end
   end
 
   // k = 16: the primary slot of a complex constant adds j times the products of its secondary
   // slot (slot 2 takes slot 0, slot 1 takes slot 3) before rounding. The same chain negates the
-  // real product of an imaginary constant, whose operands came swapped.
+  // real product of an imaginary constant, whose products came exchanged.
 
   function automatic logic round_bit(logic [17:0] value);
     return value[16] && (value[17] || value[15:0] != '0);
@@ -542,6 +533,10 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
                                    && tag[LAST_STAGE - 1].k[4] && (tag[LAST_STAGE - 1].k[3:0] & 4'(i + 1)) == '0
                                    && !rst;
 
+  // registered from the stage before, so that it shares no logic with the copies above
+  always_ff @(posedge clk)
+    ending <= tag[LAST_STAGE - 2].valid && tag[LAST_STAGE - 2].last && !rst;
+
   always_comb begin
     set = '0;
     set.valid = tag[LAST_STAGE].valid && tag[LAST_STAGE].last && !rst;
@@ -618,7 +613,127 @@ module xfs_chain #(
 endmodule
 
 
+// Two signed 18 x 18 products of one constant, three cycles from operands to p like chan_mult,
+// whose fabric result register here exchanges the two products when asked
+/* verilator lint_off DECLFILENAME */
+module xfs_mult_pair (
+  input  logic clk,
+  input  logic signed [1:0][17:0] a,
+  input  logic signed [17:0] b,
+  input  logic exchange,
+  output logic signed [1:0][35:0] p
+);
+/* verilator lint_on DECLFILENAME */
+
+  logic signed [1:0][35:0] result;
+
+  always_ff @(posedge clk)
+    p <= exchange ? {result[0], result[1]} : result;
+
 `ifdef SYNTHESIS
+  // unused control and cascade inputs are left open, as in chan_mult
+  for (genvar part = 0; part < 2; part++) begin : multiplier
+    logic [17:0] a_ext, b_ext;
+    logic [35:0] product;
+
+    assign a_ext = a[part];
+    assign b_ext = b;
+    assign result[part] = product;
+
+    MULT18X18D #(
+      .REG_INPUTA_CLK("CLK0"), .REG_INPUTA_CE("CE0"), .REG_INPUTA_RST("RST0"),
+      .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST1"),
+      .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST1"),
+      .GSR("DISABLED"), .RESETMODE("SYNC")
+    ) mult (
+      .A17(a_ext[17]), .A16(a_ext[16]), .A15(a_ext[15]), .A14(a_ext[14]), .A13(a_ext[13]), .A12(a_ext[12]),
+      .A11(a_ext[11]), .A10(a_ext[10]), .A9(a_ext[9]), .A8(a_ext[8]), .A7(a_ext[7]), .A6(a_ext[6]),
+      .A5(a_ext[5]), .A4(a_ext[4]), .A3(a_ext[3]), .A2(a_ext[2]), .A1(a_ext[1]), .A0(a_ext[0]),
+      .B17(b_ext[17]), .B16(b_ext[16]), .B15(b_ext[15]), .B14(b_ext[14]), .B13(b_ext[13]), .B12(b_ext[12]),
+      .B11(b_ext[11]), .B10(b_ext[10]), .B9(b_ext[9]), .B8(b_ext[8]), .B7(b_ext[7]), .B6(b_ext[6]),
+      .B5(b_ext[5]), .B4(b_ext[4]), .B3(b_ext[3]), .B2(b_ext[2]), .B1(b_ext[1]), .B0(b_ext[0]),
+      .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
+      .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
+      .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+      .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]), .P31(product[31]),
+      .P30(product[30]), .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]),
+      .P25(product[25]), .P24(product[24]), .P23(product[23]), .P22(product[22]), .P21(product[21]),
+      .P20(product[20]), .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]),
+      .P15(product[15]), .P14(product[14]), .P13(product[13]), .P12(product[12]), .P11(product[11]),
+      .P10(product[10]), .P9(product[9]), .P8(product[8]), .P7(product[7]), .P6(product[6]), .P5(product[5]),
+      .P4(product[4]), .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0]),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0), .CLK0(clk), .CE0(1'b1),
+      .RST0(1'b0), .RST1(1'b0)
+    );
+  end
+`else
+  logic signed [1:0][17:0] a_q;
+  logic signed [17:0] b_q;
+
+  always_ff @(posedge clk) begin
+    a_q <= a;
+    b_q <= b;
+    for (int part = 0; part < 2; part++)
+      result[part] <= $signed(a_q[part]) * b_q;
+  end
+`endif
+
+endmodule
+
+
+// Saturation of a 22-bit row to 18 bits in two LUT levels: one LUT per value finds whether bits 18
+// to 20 equal bit 21, and one LUT per bit then also compares bit 17 and chooses. Synthesis built
+// three levels from the same function, in front of the long route to the DSP column, so the
+// LUTs are instantiated.
+/* verilator lint_off DECLFILENAME */
+module xfs_saturate (
+  input  logic signed [21:0] value,
+  output logic signed [17:0] result
+);
+/* verilator lint_on DECLFILENAME */
+
+  function automatic logic [15:0] choice_init();
+    for (int i = 0; i < 16; i++) begin
+      logic own, b17, b21, high_equal;
+      {high_equal, b21, b17, own} = 4'(i);
+      choice_init[i] = high_equal && b17 == b21 ? own : !b21;
+    end
+  endfunction
+
+  localparam logic [15:0] HIGH_EQUAL = 16'h8001;
+  localparam logic [15:0] CHOICE = choice_init();
+
+  logic high_equal;
+
+  assign result[17] = value[21];
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(HIGH_EQUAL)) high (.A(value[18]), .B(value[19]), .C(value[20]), .D(value[21]), .Z(high_equal));
+
+  for (genvar i = 0; i < 17; i++) begin : bit_choice
+    LUT4 #(.INIT(CHOICE)) choose (.A(value[i]), .B(value[17]), .C(value[21]), .D(high_equal), .Z(result[i]));
+  end
+`else
+  assign high_equal = HIGH_EQUAL[value[21:18]];
+
+  for (genvar i = 0; i < 17; i++) begin : bit_choice
+    assign result[i] = CHOICE[{high_equal, value[21], value[17], value[i]}];
+  end
+`endif
+
+endmodule
+
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A, B, C, D,
+  output logic Z
+);
+endmodule
+
 // yosys reads the CCU2C model only after the frontend, so slang needs this declaration
 (* blackbox *)
 module CCU2C #(

@@ -7,6 +7,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   input  logic rst,
   input  set_t set,
   input  logic [7:1][1:0] sixteen,    // copies of set.k[4], one per adder and part
+  input  logic [1:0] lanes,           // the lanes that take the set, decided with it
   output xform_stream_t xf
 );
 
@@ -22,12 +23,6 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     unfolded_t re;
     unfolded_t im;
   } unfolded_cplx_t;
-
-  typedef struct packed {
-    logic [3:0] k;              // k mod 16, so 0 stands for 16
-    logic [3:0] context_id;
-    logic [3:0] block;
-  } descriptor_t;
 
   typedef struct packed {
     logic valid;
@@ -87,6 +82,16 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   } plan_t;
 
   typedef plan_t [31:0] plan_table_t;
+
+  // A set's walk on one lane, worked out when the set is written, so that a take loads the
+  // sequencer from the LUT RAM with no decoding after it
+  typedef struct packed {
+    plan_t plan;
+    logic sixteen;
+    logic parity;               // the lane carries the odd values r
+    logic [3:0] context_id;
+    logic [3:0] block;
+  } descriptor_t;
 
   function automatic plan_t lane_plan(input logic [4:0] k, input logic parity);
     int count, sums;
@@ -175,20 +180,19 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     end
 
     // queue
-    cplx18_t [7:0] bank_ram [16];
+    localparam plan_table_t PLAN = plan_table(l);
+
     descriptor_t descriptor_ram [16];
     logic [4:0] write_pointer, load_pointer, count;
-    logic accept, full, release_set;
+    logic accept, full, release_set, queued;
 
-    always_ff @(posedge clk)
-      if (row_valid[l])
-        bank_ram[row_slot[l]] <= bank_in;
-
-    assign accept = set.valid && !rst && (set.k != 5'd1 || set.block[0] == 1'(l)) && !full;
+    assign accept = set.valid && lanes[l] && !full && !rst;
 
     always_ff @(posedge clk)
       if (accept)
-        descriptor_ram[write_pointer[3:0]] <= '{k: set.k[3:0], context_id: set.context_id, block: set.block};
+        descriptor_ram[write_pointer[3:0]] <= '{plan: PLAN[{set.k[3:0], set.block[0]}], sixteen: set.k[4],
+                                                parity: 1'(l) ^ set.block[0], context_id: set.context_id,
+                                                block: set.block};
 
     // A slot is released in the cycle of its last bank read, so a new descriptor can land on it
     // at the next edge and its banks one edge after that.
@@ -212,29 +216,33 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
 
     // sequencer
     // The banks of a set are written in the cycle after it was accepted, the first cycle in
-    // which it can be taken, so even its first read finds them in the RAM.
-    localparam plan_table_t PLAN = plan_table(l);
-
+    // which it can be taken, so even its first read finds them in the RAM. Whether a set waits
+    // is kept in a flag, so that a take needs no comparison of the pointers. A take leaves one
+    // waiting unless it was the only one, which the pointers tell a cycle ahead.
     descriptor_t head;
-    plan_t head_plan;
-    logic more, available, take;
+    logic more, take, single;
 
     assign head = descriptor_ram[load_pointer[3:0]];
-    assign head_plan = PLAN[{head.k, head.block[0]}];
 
     logic emit_valid, emit_last, emit_up, emit_resume;
-    logic [3:0] emit_slot, emit_index, emit_context, emit_block;
+    logic [3:0] emit_index, emit_context, emit_block;
+    logic [3:0][3:0] read_slot;
     logic [7:0] emit_enable, next_bank;
     logic [1:0] emit_turn, emit_start;
     logic [2:0] emit_remaining;
-    logic head_parity, head_k16, at_turn;
+    logic at_turn;
 
     assign more = emit_valid && !emit_last;
-    assign available = load_pointer != write_pointer;
-    assign take = !more && available;
+    assign take = !more && queued;
     assign release_set = emit_valid && emit_last;
-    assign head_parity = 1'(l) ^ head.block[0];
-    assign head_k16 = head.k == 4'd0;
+
+    assign single = write_pointer == increment(load_pointer);
+
+    always_ff @(posedge clk)
+      if (rst)
+        queued <= 1'b0;
+      else
+        queued <= take ? accept || !single : accept || queued;
 
     // next bank of the walk
     always_comb begin
@@ -255,15 +263,14 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
         emit_last <= emit_remaining == 3'd1;
       end else if (take) begin
         emit_valid <= 1'b1;
-        emit_slot <= load_pointer[3:0];
-        emit_enable <= head_k16 && head_parity ? 8'h10 : 8'h01;
-        emit_turn <= head_plan.turn;
-        emit_start <= head_plan.start;
-        emit_up <= head_k16;
-        emit_resume <= !head_parity;
-        emit_index <= {3'b000, head_parity};
-        emit_remaining <= head_plan.remaining;
-        emit_last <= head_plan.last;
+        emit_enable <= {3'b000, head.sixteen && head.parity, 3'b000, !(head.sixteen && head.parity)};
+        emit_turn <= head.plan.turn;
+        emit_start <= head.plan.start;
+        emit_up <= head.sixteen;
+        emit_resume <= !head.parity;
+        emit_index <= {3'b000, head.parity};
+        emit_remaining <= head.plan.remaining;
+        emit_last <= head.plan.last;
         emit_context <= head.context_id;
         emit_block <= head.block;
         load_pointer <= increment(load_pointer);
@@ -278,6 +285,23 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
       end
     end
 
+    // Each pair of banks reads at its own copy of the slot, because one register for all 72 LUT
+    // RAMs of a lane was placed up to 41 columns from some of them. The copies load with every
+    // take and differ only in cycles without a set, in which no bank is enabled. Those forms
+    // keep synthesis from merging them.
+    always_ff @(posedge clk) begin
+      if (take)
+        read_slot[0] <= load_pointer[3:0];
+      if (!more)
+        read_slot[1] <= load_pointer[3:0];
+      if (take)
+        read_slot[2] <= load_pointer[3:0];
+      else if (!more)
+        read_slot[2] <= '0;
+      if (take || !emit_valid)
+        read_slot[3] <= load_pointer[3:0];
+    end
+
     // bank read
     // One carry chain ORs the enabled banks of a bit, which is faster than a LUT tree. Banks are
     // enabled one at a time, so the last half cell of a bit may add where the others OR, and its
@@ -287,10 +311,19 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     localparam int GROUPS = VALUE_BITS / GROUP;
 
     cplx18_t [7:0] stored;
+
+    for (genvar b = 0; b < 8; b++) begin : bank
+      cplx18_t store [16];
+
+      always_ff @(posedge clk)
+        if (row_valid[l])
+          store[row_slot[l]] <= bank_in[b];
+
+      assign stored[b] = store[read_slot[b / 2]];
+    end
     logic [GROUPS-1:0][4*GROUP-1:0] first, second, first_enable, second_enable, sum;
     logic [VALUE_BITS-1:0] value;
 
-    assign stored = bank_ram[emit_slot];
 
     always_comb
       for (int g = 0; g < GROUPS; g++)
@@ -338,8 +371,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   logic overflow;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign dropped = set.valid && !rst && ((lane[0].full && (set.k != 5'd1 || !set.block[0]))
-                                          || (lane[1].full && (set.k != 5'd1 || set.block[0])));
+  assign dropped = set.valid && !rst && |(lanes & {lane[1].full, lane[0].full});
 
   always_ff @(posedge clk)
     if (rst)
@@ -356,6 +388,8 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
                     set.context_id, set.block);
       assert (!set.valid || (set.k >= 5'd1 && set.k <= 5'(K_MAX) && (set.k[4] || set.v[0] == '0)))
         else $error("xfs_output: set with k = %0d or with a nonzero v[0]", set.k);
+      assert (!set.valid || lanes == (set.k != 5'd1 ? 2'b11 : set.block[0] ? 2'b10 : 2'b01))
+        else $error("xfs_output: set with k = %0d of block %0d offered to lanes %b", set.k, set.block, lanes);
     end
 `endif
 

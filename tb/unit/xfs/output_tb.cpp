@@ -318,14 +318,18 @@ int main(int argc, char** argv)
         dut.rst = rst[size_t(n)];
         for (int w = 0; w < 26; w++)
             dut.set[w] = rng();
+        // Verilator takes the bits above the port's width to be zero
+        dut.set[25] &= (1u << (SET_VALID + 1 - 800)) - 1;
         set_bits(dut.set, SET_VALID, 1, 0);
         dut.sixteen = uint16_t(rng() & 0x3fff);
+        dut.lanes = uint8_t(dut.set[0] & 3);
         auto it = schedule.find(n);
         if (it != schedule.end()) {
             const Set& s = it->second;
             set_bits(dut.set, SET_VALID, 1, 1);
             set_bits(dut.set, SET_K, 5, uint64_t(s.k));
             dut.sixteen = s.k == 16 ? 0x3fff : 0;
+            dut.lanes = s.k != 1 ? 3 : 1 << (s.block & 1);
             set_bits(dut.set, SET_CONTEXT, 4, uint64_t(s.context));
             set_bits(dut.set, SET_BLOCK, 4, uint64_t(s.block));
             for (int r = 0; r < 9; r++) {
