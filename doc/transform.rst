@@ -236,7 +236,13 @@ the start and the size one cycle earlier.
 Sub-bands of one and two channels are computed by the loader and written from
 the fold's chains into a queue of 16 sets. The output lanes are first in, first out, so such a set waits
 until the engine has sent the last set of the block before its own, and then
-for a cycle without an engine set. A block brings at most 8 of them.
+for a cycle without an engine set. A block brings at most 8 of them. The queue's
+head waits in a register, and every flag that decides whether the head leaves or
+a new one is loaded is itself registered from the state of the cycle before:
+the push from the loader's tag, whether an entry waits from the pointers as they
+will be, whether the head is due from the head as it will be, and the engine's
+set valid from the engine's last stage but one. The load of the head is then one
+LUT of four flip-flops.
 
 Engine
 ~~~~~~
@@ -253,8 +259,14 @@ either. For ``k = 16`` row A is the sum of trees 0 and 2 and row B of trees 1 an
 parts of a complex constant are added before rounding. A trivial product goes
 through its multiplier with the constant ``-2^17``, and its sign or rotation is
 folded into the sum codes. For ``k = 16`` the leaves that carry ``±j`` fill the
-upper half of their tree, so the engine swaps the real and imaginary parts of
-that half sum rather than of each leaf, which the generator checks.
+upper half of their tree, and the generator checks that a tree swaps all of its
+upper leaves or none. The leaf registers of that half take the real and
+imaginary parts crossed, so the swap sits on the short path from the held inputs
+and not behind the adders. Both multipliers of a slot take the same constant, so
+the operand swap of an imaginary constant is made as an exchange of the two
+products in the fabric register behind the multipliers. Only the saturation of
+the row to 18 bits sits in front of the multipliers, as two levels of
+instantiated LUTs, because the route to the DSP column is long.
 The engine registers the start, the size check and the first beat address a
 cycle before the first beat and counts the following addresses a beat ahead.
 Each tree reads its fields from LUTs in the beat cycle, addressed by its own
@@ -283,6 +295,16 @@ RAM. For ``k = 16`` the unfolding adders give ``V`` and ``U`` rather than the
 sum and difference, and each part of the seven adders takes its own registered copy
 of that flag, because one flip-flop for every adder cell was placed too far from
 most of them.
+
+The unit also registers, beside the set, which lanes take it (both for an
+engine set, the lane of its block's parity for a one-channel set), so the
+queue's accept is one LUT. Each descriptor in the queue holds the lane's walk
+through the banks, worked out as the set is written, and whether a set waits is
+a flag of its own. A take therefore loads the lane's sequencer straight from the
+LUT RAM, with no decoding and no comparison of the pointers. Each pair of banks
+reads at its own copy of the slot register, because a single register for the
+72 LUT RAMs of a lane was placed far from some of them. The copies differ only
+in cycles in which no bank is enabled.
 
 Delivery
 ~~~~~~~~
@@ -315,11 +337,14 @@ flip-flops. When they were last run alone, the edge filter took 4,143 cells, the
 engine 5,592 and the output queue 3,002, and each met 160 MHz out of context.
 With both (``6536835``) the unit packs into 17,534 logic cells, 12,482
 flip-flops and 43 EBRs, and reaches 148.6, 162.2, 162.6 and 150.6 MHz on seeds 1
-to 4 of ``make ooc-xfs``, so it misses 160 MHz on two of four
-(``runs/ooc-xfs.md``). The same logic in another source order moved single seeds
-by more than 30 MHz, so these figures follow the placement more than the design.
-The worst paths are engine tree chains and short control paths of the output
-queue and the small-set queue with most of their delay in routing.
+to 4 of ``make ooc-xfs``. The worst paths were engine tree chains and short
+control paths of the output queue and the small-set queue with most of their
+delay in routing. With those decisions taken a cycle ahead and the engine's
+swaps moved off its adder and DSP paths (``621b5d3``) the unit packs into 17,723
+logic cells and 12,556 flip-flops and reaches 170.8, 173.2, 156.6 and 172.7 MHz
+on seeds 1 to 4. The worst path of every seed is then in the history and the
+edge filter, and seed 3 still misses 160 MHz on a history bank's output into the
+edge filter (``runs/ooc-xfs.md``).
 
 Verification
 ~~~~~~~~~~~~

@@ -230,3 +230,85 @@ The unit meets 160 MHz on two of five seeds against three before, with a lower m
 162.8 MHz), and none of its worst paths is in the list. The full-size routing was not rerun, so
 the effect on the overuse over the list's tiles is not measured, and entering nets per tile were
 not counted on a placement.
+
+## Control decisions a cycle ahead
+
+The four seeds of `make ooc-xfs XFS_SEEDS="1 2 3 4"` on `1ab0a1d` (the RTL of `6536835`) gave
+148.61, 162.23, 162.63 and 150.58 MHz again. On seed 1 the output queue read a descriptor from
+its LUT RAM and decoded the size and the lane's plan from it in the cycle of the take, and on
+seed 4 the small-set queue compared its pointers and fanned the load out to the 85 enables of
+its head register in one cycle:
+
+    seed 1  routing 1.60  3.70 Net output_queue.lane[0].head_plan_LUT4_Z_C[2] (72,3) -> (82,18)
+            routing 1.06  4.94 Net output_queue.lane[0].head_k16 (82,18) -> (82,5)
+            routing 1.31  6.43 Net output_queue.lane[0].emit_enable_..._C[1] (82,5) -> (82,23)
+    seed 4  routing 1.37  3.51 Net out_set_LUT4_Z_1_D[1] (82,69) -> (81,90)
+            routing 2.10  5.78 Net small_load (81,90) -> (85,68)
+
+Seeds 2 and 3 ended on engine tree chains (a leaf, the pair chain and the half chain, 1.34 and
+1.94 ns from the leaf register to its chain). Both queue paths, and each path that showed up as
+the next one was fixed, have the same form: a decision is computed in its own cycle from a
+LUT RAM read, a comparison or a size decode, and its result then crosses the unit to many loads.
+We therefore took every such decision a cycle earlier from the state before it and kept it in a
+flip-flop, and moved the engine's part swaps to where they cost no LUT level on a critical path:
+
+* output queue: the descriptor holds the lane's walk, worked out as the set is written; a flag
+  says whether a set waits, so a take compares no pointers; each pair of banks reads at its own
+  copy of the slot register; the unit registers which lanes take the set next to the set, so
+  the accept decodes no size;
+* small-set queue: the push, the waiting flag, the due flag and the engine's set valid are
+  registered from the state before, so the load is one LUT of four flip-flops;
+* loader: the entry of the next first step is kept in a register, so no choice sits in front of
+  its channel arithmetic;
+* engine: the `k = 16` part swap is made in the upper leaf registers instead of behind the half
+  chains, the operand swap of an imaginary constant is an exchange of the two products in the
+  fabric register behind the multipliers, and the row saturation is two levels of instantiated
+  LUT4 cells, because synthesis built three in front of the route to the DSP column.
+
+Each row below fixed the worst path of the row before. Only the last was committed.
+
+| `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"` | TRELLIS_COMB | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|---|
+| `1ab0a1d` | 17,534 | 12,482 | 148.61 | 162.23 | 162.63 | 150.58 | above |
+| both queues decided a cycle ahead | 17,571 | 12,490 | 159.31 | 145.75 | 154.18 | 153.28 | seeds 2 and 3: a row through the saturation and the operand swap into a multiplier, four LUT levels and 2.1 to 2.9 ns into the DSP column; seed 4: a half chain into the swap choice of the half register; seed 1: a leaf sign through the pair and half chains |
+| engine swaps moved (seed 2 not finished) | | | 158.20 | | 155.47 | 138.79 | seeds 1 and 4: the output queue's accept into the count of waiting sets that replaced the pointer comparison; seed 3: the slot register 41 columns from a bank's LUT RAM, 2.70 ns |
+| waiting flag instead of the count, a slot copy per bank pair | 17,775 | 12,530 | 167.36 | 176.43 | 146.69 | 167.34 | seed 3: the loader's pending flag through the choice of entry into the channel arithmetic, 2.32 ns on its first route |
+| lanes registered in the unit, entry of the first step registered | 17,763 | 12,555 | 150.63 | 152.21 | 140.92 | 163.91 | seed 1: a row through three saturation LUTs, 3.84 ns to the DSP; seed 2: the engine's set valid, which synthesis shared with the copies of k[4] in a chain of four LUTs; seed 3: a history bank into the edge filter |
+| set valid registered in the engine, saturation instantiated (`621b5d3`) | 17,723 | 12,556 | 170.77 | 173.16 | 156.62 | 172.65 | every seed: the history and the edge filter (below) |
+
+On `621b5d3` no path of the output queue, the small-set queue, the loader or the engine is the
+worst one on any of the four seeds. Seeds 5 and 6 of the same netlist (`make XFS_SEEDS="5 6"
+ooc-xfs`) give 168.92 MHz (an engine tree lookup) and 168.32 MHz (the edge filter). Seed 3
+misses 160 MHz on a history bank's block RAM output through the LUT where the two lanes meet
+and a 2.97 ns route into the edge filter's adders, all inside `xfs_history`, `xfs_front` and
+`xfc_edge`, which this change did not touch:
+
+    clk-to-q  0.74  0.74 Source front.lane[0].history.bank[10].store.ram.DOA12
+     routing  1.58  2.32 Net front.lane[0].history.bank[10].value[12] (60,46) -> (71,45)
+     routing  2.97  5.47 Net front.filter.sum_..._A0 (71,45) -> (99,45)
+
+| `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"` | TRELLIS_COMB | FF | DPR16X4 | EBR | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (`1ab0a1d`) | 17,534 | 12,482 | 405 | 43 | 8 | 148.61 | 162.23 | 162.63 | 150.58 |
+| after (`621b5d3`) | 17,723 | 12,556 | 409 | 43 | 8 | 170.77 | 173.16 | 156.62 | 172.65 |
+
+The unit has 189 more logic cells (+1.1 %) and 74 more flip-flops (+0.6 %), and synthesis gives
+5,391 LUT4 against 5,198. It meets 160 MHz on three of four seeds, with 10.8 to 13.2 MHz of
+margin, against two of four before, and misses it on seed 3 by 0.14 ns in the history and the
+edge filter.
+
+Every cycle at the unit's ports is the same. `make test-xfs` gives the check counts of the
+README and the latest deliveries 16m + 125, 118, 81 and 126. `make test-xfs-sweep` passes all
+201 seeds. `make test-xfs-pairs` gives 2,704 logs that are byte for byte the same as those of a
+pair sweep of `1ab0a1d` run into a separate folder, so every delivery window and check count is
+the same. `make test-xfs-gate` gives 4,376 and 4,315 checks with 0 errors on the netlist with the
+instantiated LUT4 cells and the exchanging multipliers, `make lint` passes and `make test-short`
+gives 11 passed, 0 failed. The new check that the lanes given with a set match its size and
+block stops the output queue test when every set is offered to both lanes ("set with k = 1 of
+block 7 offered to lanes 11"). The output queue test also had to clear the bits above the set
+port's width, which Verilator takes to be zero, because the accept on the lanes input read them.
+
+The slot copies of the output queue differ only in cycles without a set, which keeps synthesis
+from merging them. The LUT4 cells need a black-box declaration in `rtl/xfs/xfs_engine.sv`, as the
+carry cells do. `make fit`, `make four-state` and the full-size place and route were not run on
+`621b5d3`.
