@@ -278,7 +278,8 @@ Each row below fixed the worst path of the row before. Only the last was committ
 
 On `621b5d3` no path of the output queue, the small-set queue, the loader or the engine is the
 worst one on any of the four seeds. Seeds 5 and 6 of the same netlist (`make XFS_SEEDS="5 6"
-ooc-xfs`) give 168.92 MHz (an engine tree lookup) and 168.32 MHz (the edge filter). Seed 3
+ooc-xfs`) give 168.92 MHz (an engine tree lookup) and 168.32 MHz (the edge filter), against
+159.39 and 165.21 MHz for the netlist of `1ab0a1d` (the same nextpnr command by hand). Seed 3
 misses 160 MHz on a history bank's block RAM output through the LUT where the two lanes meet
 and a 2.97 ns route into the edge filter's adders, all inside `xfs_history`, `xfs_front` and
 `xfc_edge`, which this change did not touch:
@@ -310,5 +311,7 @@ port's width, which Verilator takes to be zero, because the accept on the lanes 
 
 The slot copies of the output queue differ only in cycles without a set, which keeps synthesis
 from merging them. The LUT4 cells need a black-box declaration in `rtl/xfs/xfs_engine.sv`, as the
-carry cells do. `make fit`, `make four-state` and the full-size place and route were not run on
-`621b5d3`.
+carry cells do. In the whole image, `make fit` packs 57,665 logic cells, 48,633 flip-flops, 166 EBRs and 148
+multipliers on `621b5d3`, against 57,246 cells and 48,485 flip-flops on `d1b92d0`, and
+`make four-state` finds 0 unknown in 20,000 samples. The full-size place and route was not run,
+so the effect on its overuse is not known.
