@@ -246,8 +246,8 @@ its head register in one cycle:
             routing 2.10  5.78 Net small_load (81,90) -> (85,68)
 
 Seeds 2 and 3 ended on engine tree chains (a leaf, the pair chain and the half chain, 1.34 and
-1.94 ns from the leaf register to its chain). Both queue paths, and each path that showed up as
-the next one was fixed, have the same form: a decision is computed in its own cycle from a
+1.94 ns from the leaf register to its chain). Both queue paths, and most of the paths that
+showed up next as each was fixed, have the same form: a decision is computed in its own cycle from a
 LUT RAM read, a comparison or a size decode, and its result then crosses the unit to many loads.
 We therefore took every such decision a cycle earlier from the state before it and kept it in a
 flip-flop, and moved the engine's part swaps to where they cost no LUT level on a critical path:
@@ -265,13 +265,13 @@ flip-flop, and moved the engine's part swaps to where they cost no LUT level on 
   fabric register behind the multipliers, and the row saturation is two levels of instantiated
   LUT4 cells, because synthesis built three in front of the route to the DSP column.
 
-Each row below fixed the worst path of the row before. Only the last was committed.
+Each row below fixed the worst paths of the row before, and only the last was committed.
 
 | `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"` | TRELLIS_COMB | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
 |---|---|---|---|---|---|---|---|
 | `1ab0a1d` | 17,534 | 12,482 | 148.61 | 162.23 | 162.63 | 150.58 | above |
 | both queues decided a cycle ahead | 17,571 | 12,490 | 159.31 | 145.75 | 154.18 | 153.28 | seeds 2 and 3: a row through the saturation and the operand swap into a multiplier, four LUT levels and 2.1 to 2.9 ns into the DSP column; seed 4: a half chain into the swap choice of the half register; seed 1: a leaf sign through the pair and half chains |
-| engine swaps moved (seed 2 not finished) | | | 158.20 | | 155.47 | 138.79 | seeds 1 and 4: the output queue's accept into the count of waiting sets that replaced the pointer comparison; seed 3: the slot register 41 columns from a bank's LUT RAM, 2.70 ns |
+| engine swaps moved (seed 2 not finished) | 17,784 | 12,488 | 158.20 | | 155.47 | 138.79 | seeds 1 and 4: the output queue's accept into the count of waiting sets that replaced the pointer comparison; seed 3: the slot register 41 columns from a bank's LUT RAM, 2.70 ns |
 | waiting flag instead of the count, a slot copy per bank pair | 17,775 | 12,530 | 167.36 | 176.43 | 146.69 | 167.34 | seed 3: the loader's pending flag through the choice of entry into the channel arithmetic, 2.32 ns on its first route |
 | lanes registered in the unit, entry of the first step registered | 17,763 | 12,555 | 150.63 | 152.21 | 140.92 | 163.91 | seed 1: a row through three saturation LUTs, 3.84 ns to the DSP; seed 2: the engine's set valid, which synthesis shared with the copies of k[4] in a chain of four LUTs; seed 3: a history bank into the edge filter |
 | set valid registered in the engine, saturation instantiated (`621b5d3`) | 17,723 | 12,556 | 170.77 | 173.16 | 156.62 | 172.65 | every seed: the history and the edge filter (below) |
@@ -306,12 +306,13 @@ the same. `make test-xfs-gate` gives 4,376 and 4,315 checks with 0 errors on the
 instantiated LUT4 cells and the exchanging multipliers, `make lint` passes and `make test-short`
 gives 11 passed, 0 failed. The new check that the lanes given with a set match its size and
 block stops the output queue test when every set is offered to both lanes ("set with k = 1 of
-block 7 offered to lanes 11"). The output queue test also had to clear the bits above the set
-port's width, which Verilator takes to be zero, because the accept on the lanes input read them.
+block 7 offered to lanes 11"). The output queue test drew random bits above the 830 bits of the
+set port, which Verilator takes to be zero. The new accept read one of them, so the test now
+clears them.
 
 The slot copies of the output queue differ only in cycles without a set, which keeps synthesis
 from merging them. The LUT4 cells need a black-box declaration in `rtl/xfs/xfs_engine.sv`, as the
-carry cells do. In the whole image, `make fit` packs 57,665 logic cells, 48,633 flip-flops, 166 EBRs and 148
-multipliers on `621b5d3`, against 57,246 cells and 48,485 flip-flops on `d1b92d0`, and
-`make four-state` finds 0 unknown in 20,000 samples. The full-size place and route was not run,
+carry cells do. In the whole image, `make fit` packs 57,665 logic cells, 48,633 flip-flops, 166
+EBRs and 148 multipliers on `621b5d3`, against 57,246 cells and 48,485 flip-flops on `d1b92d0`,
+and `make four-state` finds 0 unknown in 20,000 samples. The full-size place and route was not run,
 so the effect on its overuse is not known.
