@@ -342,9 +342,9 @@ control paths of the output queue and the small-set queue with most of their
 delay in routing. With those decisions taken a cycle ahead and the engine's
 swaps moved off its adder and DSP paths (``621b5d3``) the unit packs into 17,723
 logic cells and 12,556 flip-flops and reaches 170.8, 173.2, 156.6 and 172.7 MHz
-on seeds 1 to 4. The worst path of every seed is then in the history and the
-edge filter, and seed 3 still misses 160 MHz on a history bank's output into the
-edge filter (``runs/ooc-xfs.md``).
+on seeds 1 to 4. The worst path of every seed is then in the edge queue, the
+history or the edge filter, and seed 3 still misses 160 MHz on a history bank's
+output into the edge filter (``runs/ooc-xfs.md``).
 
 Verification
 ~~~~~~~~~~~~

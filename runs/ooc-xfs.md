@@ -274,7 +274,7 @@ Each row below fixed the worst paths of the row before, and only the last was co
 | engine swaps moved (seed 2 not finished) | 17,784 | 12,488 | 158.20 | | 155.47 | 138.79 | seeds 1 and 4: the output queue's accept into the count of waiting sets that replaced the pointer comparison; seed 3: the slot register 41 columns from a bank's LUT RAM, 2.70 ns |
 | waiting flag instead of the count, a slot copy per bank pair | 17,775 | 12,530 | 167.36 | 176.43 | 146.69 | 167.34 | seed 3: the loader's pending flag through the choice of entry into the channel arithmetic, 2.32 ns on its first route |
 | lanes registered in the unit, entry of the first step registered | 17,763 | 12,555 | 150.63 | 152.21 | 140.92 | 163.91 | seed 1: a row through three saturation LUTs, 3.84 ns to the DSP; seed 2: the engine's set valid, which synthesis shared with the copies of k[4] in a chain of four LUTs; seed 3: a history bank into the edge filter |
-| set valid registered in the engine, saturation instantiated (`621b5d3`) | 17,723 | 12,556 | 170.77 | 173.16 | 156.62 | 172.65 | every seed: the history and the edge filter (below) |
+| set valid registered in the engine, saturation instantiated (`621b5d3`) | 17,723 | 12,556 | 170.77 | 173.16 | 156.62 | 172.65 | seed 1: the edge queue's push in the front; seeds 2 and 4: the edge filter's constant sums; seed 3: a history bank into the edge filter (below) |
 
 On `621b5d3` no path of the output queue, the small-set queue, the loader or the engine is the
 worst one on any of the four seeds. Seeds 5 and 6 of the same netlist (`make XFS_SEEDS="5 6"
@@ -296,7 +296,8 @@ and a 2.97 ns route into the edge filter's adders, all inside `xfs_history`, `xf
 The unit has 189 more logic cells (+1.1 %) and 74 more flip-flops (+0.6 %), and synthesis gives
 5,391 LUT4 against 5,198. It meets 160 MHz on three of four seeds, with 10.8 to 13.2 MHz of
 margin, against two of four before, and misses it on seed 3 by 0.14 ns in the history and the
-edge filter.
+edge filter. On the other seeds too the worst path is in the front, the history or the edge
+filter.
 
 Every cycle at the unit's ports is the same. `make test-xfs` gives the check counts of the
 README and the latest deliveries 16m + 125, 118, 81 and 126. `make test-xfs-sweep` passes all
