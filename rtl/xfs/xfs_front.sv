@@ -113,7 +113,7 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   logic [1:0] candidate_valid, take;
   logic [N_E-2:0] candidate_before [2];     // taps older than the reset
   cplx18_t older [2][N_E - 1];
-  logic [N_E-2:0] clear [2];
+  logic [N_E-2:0] zero [2];
 
   for (genvar l = 0; l < 2; l++) begin : lane
     (* ram_style = "distributed" *) edge_t waiting [16];
@@ -148,14 +148,15 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
       end
     end
 
-    // The lane not taken and the taps before the reset read as zero, so the two lanes meet
-    // in an OR and no select fans out to every tap.
-    assign clear[l] = take[l] ? candidate_before[l] : '1;
+    // The lane not taken and the taps before the reset read the zero channel, a channel of
+    // the other lane, so the two lanes meet in the filter's fold chains and no select fans out
+    // to every tap.
+    assign zero[l] = take[l] ? candidate_before[l] : '1;
 
-    xfs_history history (
-      .clk, .write(in.valid && !rst), .write_block(in.block), .write_channel(in.channel[l]),
+    xfs_history #(.ZERO_CHANNEL(l == 0 ? 5'd2 : 5'd1)) history (
+      .clk, .rst, .write(in.valid && !rst), .write_block(in.block), .write_channel(in.channel[l]),
       .write_value(in.data[l]), .read_block(candidate[l].block),
-      .read_channel(candidate[l].channel), .clear(clear[l]), .older(older[l])
+      .read_channel(candidate[l].channel), .zero(zero[l]), .older(older[l])
     );
   end
 
@@ -186,9 +187,8 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
       issue.valid <= 1'b0;
   end
 
-  // taps in filter order
+  // newest tap in step with the older ones
 
-  cplx18_t tap [N_E];
   cplx18_t tap_newest;
   logic [1:0] tap_kind;
   result_t result [EDGE_LATENCY + 1];
@@ -196,12 +196,6 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   always_ff @(posedge clk) begin
     tap_newest <= issue_newest;
     tap_kind <= issue_kind;
-  end
-
-  always_comb begin
-    tap[0] = tap_newest;
-    for (int j = 1; j < N_E; j++)
-      tap[j] = older[0][j - 1] | older[1][j - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -215,7 +209,8 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
 
   cplx18_t filtered;
 
-  xfc_edge #(.EXPECTED_LATENCY(EDGE_LATENCY)) filter (.clk, .tap, .kind(tap_kind), .w(filtered));
+  xfc_edge #(.EXPECTED_LATENCY(EDGE_LATENCY)) filter (
+    .clk, .newest(tap_newest), .lane_tap(older), .kind(tap_kind), .w(filtered));
 
   // Edge store by {m mod 4, sub-band}. A read in the cycle of the write takes the filter
   // output, which saves one cycle of T_READY.
