@@ -117,13 +117,31 @@ zero.
 
 A read takes two cycles, the EBR's array read and its own output register
 (``REGMODE OUTREG``), so the banks drive the edge filter from a register inside
-the block and no fabric register sits between them (``xfs_ebr``). The clear of
-the lane that is not taken and of the taps older than the reset follows the
-address through two registers and is applied on the way out, in the LUT where
-the two lanes meet in an OR in front of the filter's fold adders. The EBR's own
-output reset is not used for it, because we do not know well enough what it
-does to the array latch and the output register together, and the netlist
-model stops on it.
+the block and no fabric register sits between them (``xfs_ebr``). Both lanes'
+banks are read for every edge, and the two lanes meet in the filter's fold
+chains. A tap that must read as zero, which is every tap of the lane that is
+not taken and every tap older than the last reset, is read at a channel that
+the stream never writes on that lane, channel 2 on lane 0 and channel 1 on
+lane 1. Those words keep the zero that the device configures into every block
+RAM word, so nothing is cleared behind the block RAM. The EBR's own output
+reset is not used, because we do not know well enough what it does to the
+array latch and the output register together, and the netlist model stops on
+it. For example, an edge on lane 1 of block m reads ``{m mod 16, 2}`` in all 14
+banks of lane 0, and if it is the first block after a reset, it also reads
+``{m mod 16, 1}`` instead of its own channel in every bank of lane 1.
+
+A zero-channel word written once by mistake, for example by a channel on the
+wrong lane, would stay until the device is configured again, and every later
+edge of the other lane would read it. A reset therefore writes zeros into the
+zero channel of all 16 block slots of every bank. The front's beat register is
+the write stage of the histories, and it takes one zero write in every cycle of
+the reset and 15 more in the idle cycles after its last cycle. The words are
+therefore clean after a reset of at least 16 cycles, or after a shorter reset
+that is followed by 15 cycles without a channel stream. A datapath reset in the
+image also restarts the channelizer, whose stream stays invalid for at least
+44 cycles, so the writes always finish there. A reset of fewer than 16 cycles
+that the stream follows at once, as in the unit test, leaves some slots as
+they were.
 
 Conditioning
 ~~~~~~~~~~~~
@@ -153,12 +171,20 @@ was timed for.
 
 The filter folds the 15 taps into sums and differences and weights them with
 the fixed coefficients ``EL`` and ``EO`` as sums of signed digits, without
-multipliers. A pair of digits that occurs more than once in one constant sum
-(same inputs, same distance, same relative sign) is added once and shared, and
-the real and imaginary parts of every adder run in one carry chain, split by a
-bit that passes no carry. The root registers load P, Q and O with their
-synchronous set and reset, so that an edge has O = 0, a one-channel sub-band has
-P = 0 and the rounding bias in Q, and the last stage is one adder for every kind.
+multipliers. The fold chains take the two lanes' taps as they come from the
+banks, one of them zero, and add ``(a | b) + (c | d)`` for a sum or
+``~(a | b) + (c | d) + 1`` for a difference in the LUT of each carry cell. A
+difference chain must take its subtrahend on the A and B inputs, because the
+cell's carry generate reads only those. With the newer tap there it gives the
+older tap less the newer one, the negated difference, so Q comes out negated,
+and the final adder inverts it for the upper edge in the real part and for the
+lower edge in the imaginary part. A pair of digits that occurs more than once
+in one constant sum (same inputs, same distance, same relative sign) is added
+once and shared, and the real and imaginary parts of every adder run in one
+carry chain, split by a bit that passes no carry. The root registers load P, Q
+and O with their synchronous set and reset, so that an edge has O = 0, a
+one-channel sub-band has P = 0 and the rounding bias in Q, and the last stage is
+one adder for every kind.
 
 Order and loading
 ~~~~~~~~~~~~~~~~~
@@ -320,6 +346,10 @@ to 4 of ``make ooc-xfs``, so it misses 160 MHz on two of four
 by more than 30 MHz, so these figures follow the placement more than the design.
 The worst paths are engine tree chains and short control paths of the output
 queue and the small-set queue with most of their delay in routing.
+With the zero-channel history reads (``5151cb6``) the unit packs into 17,224
+logic cells and 12,438 flip-flops and reaches 160.75, 166.47, 158.88 and 158.43
+MHz on the same seeds, with an output queue path and an engine operand the
+worst on seeds 3 and 4.
 
 Verification
 ~~~~~~~~~~~~
@@ -345,3 +375,7 @@ yosys uses the block, and it stops on any configuration it does not cover. It
 takes a 36-bit read through the output register only with both ports in
 ``OUTREG`` on one clock and one output enable, as ``xfs_ebr`` sets them,
 because either port's register may carry the low half.
+
+The behavioural path of ``xfs_ebr`` starts every word at zero, as the device
+does, so the simulations read zeros from the zero channels. The netlist model of
+``DP16KD`` takes its words from ``INITVAL``, which ``xfs_ebr`` leaves at zero.

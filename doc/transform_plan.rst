@@ -255,6 +255,30 @@ for byte. Two faults planted in earlier copies fail the first unit run: zero
 channels swapped to channels that the lanes write (215 errors in 216 checks),
 and the final adder's signs left as they were (218 errors in 232 checks).
 
+The change has since been built on the unit of ``6536835`` (``7c8b222`` and
+``5151cb6``), with the zero writes in reset. The front sequences the zero
+writes once for both lanes, and its beat register is the histories' write
+stage. A write register of their own in each history (``7c8b222``) could no
+longer be merged with the beat register or across the lanes and cost 120
+flip-flops. Synthesis of ``5151cb6`` (``make ooc-xfs``) gives 4,888 LUT4, 4,254
+CCU2C and 12,438 flip-flops against 5,198, 4,254 and 12,482 on ``6536835``, and
+nextpnr packs it into 17,224 logic cells, 310 fewer. The figures of each seed
+are in ``runs/ooc-xfs.md``. ``make test-xfs``, ``make test-xfs-sweep`` and
+``make test-xfs-gate`` pass with the same check counts as on ``6536835``, and
+all 2,704 logs of ``make test-xfs-pairs`` are the same byte for byte as on
+``6536835``. The planted faults of the copies above fail the first unit run
+again on ``7c8b222`` (215 errors in 216 checks, and 218 in 232).
+
+The zero writes take one slot per cycle of the reset and 15 more in the idle
+cycles after it, so a reset of 16 cycles rewrites every zero-channel word. A copy
+of the unit test, not kept, put channel 2 on lane 0 in the last block before a
+mid-run reset of 16 cycles. It gave 0 errors, and 351 errors with the zero
+writes removed. The unit test's own reset of 5 cycles, which the stream follows
+at once, rewrites only 5 slots, and the same stray write then gave 351 errors
+too (with the reset at block 605, while at block 600 the 5 slots happened to
+include the stray one). In the image a datapath reset also restarts the
+channelizer, whose stream stays invalid for at least 44 cycles, which is enough.
+
 The interior store could read its unwritten slots at the zero channel too, and
 a copy that did so packed into 18,096 logic cells, 99 fewer again, with the
 same test results. But its unwritten-slot test then sits in front of the
@@ -439,5 +463,6 @@ the gather lanes and the serial ranks were synthesized alone. The per-``k``
 figures, the partitions, the lane packings and the merged tree were counted
 from the generator's tables and coefficients, with the placement that
 ``rtl/xfs/xfs_tables.py`` searches. These scripts, sketches and copies are not
-in the repository. No RTL of the plan was committed, and the image was not
+in the repository. No RTL of the plan was committed with it (the history
+reads were built later, as their section states), and the image was not
 placed or routed.

@@ -230,3 +230,52 @@ The unit meets 160 MHz on two of five seeds against three before, with a lower m
 162.8 MHz), and none of its worst paths is in the list. The full-size routing was not rerun, so
 the effect on the overuse over the list's tiles is not measured, and entering nets per tile were
 not counted on a placement.
+
+## History zero-channel reads
+
+A history tap that must read as zero is now read at a channel that the stream never writes on
+that lane (channel 2 on lane 0, channel 1 on lane 1), instead of being cleared after the block
+RAM, and the two lanes meet in the OR inputs of the edge filter's fold chains. A reset writes
+zeros into the zero channel of every bank, and the front's beat register is the histories' write
+stage (`doc/transform.rst`, History). The first version (`7c8b222`) gave each history its own
+write register. Synthesis had merged those registers with the beat register and across the lanes
+before, and could not any more, so that version took 120 flip-flops more than `5151cb6`.
+
+| Synthesized `band_xform_stream` | `6536835` | `7c8b222` | `5151cb6` |
+|---|---|---|---|
+| LUT4 | 5,198 | 4,922 | 4,888 |
+| CCU2C | 4,254 | 4,254 | 4,254 |
+| TRELLIS_FF | 12,482 | 12,558 | 12,438 |
+| TRELLIS_DPR16X4, EBR | 405, 43 | 405, 43 | 405, 43 |
+
+| `make ooc-xfs` (`-j4`, seeds 1 to 4) | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| before (`6536835`) | 17,534 | 12,482 | 43 | 148.61 | 162.23 | 162.63 | 150.58 |
+| history reads (`5151cb6`) | 17,224 | 12,438 | 43 | 160.75 | 166.47 | 158.88 | 158.43 |
+
+The `5151cb6` rows were placed and routed from the netlist of `make ooc-xfs` with the same
+nextpnr command, each seed on its own, four at a time. Routing took 217 s on seed 1. Seeds 1 and 2 now meet 160 MHz and seeds 3 and 4
+miss it by 0.7 %, on paths that the change does not touch:
+
+    seed 3  routing 2.85  Net output_queue.lane[0].emit_slot_..._Q[3] (68,91) -> (111,89)
+    seed 4  routing 2.29  Net engine.slot[2].operand[30] (77,81) -> (63,58)
+
+The seed-3 path is the output queue's slot register into its LUT RAM, as on seed 4 of `124ffc6`,
+and the seed-4 path an engine row into a multiplier operand. No history read address is on the
+worst path of any seed, although the zero-channel choice now sits in front of every bank's read
+address.
+
+The unit test, the 201 seeds of `make test-xfs-sweep` (the same check count for every seed as on
+`6536835`), the 2,704 pairs of `make test-xfs-pairs` (every log byte for byte the same as on
+`6536835`), `make test-xfs-gate` (4,376 and 4,315 checks, 0 errors), `make test-short` (11
+passed) and `make lint` pass on both commits. Two planted faults fail the first whole-unit run of
+`make test-xfs` on `7c8b222`: zero channels swapped to channels that the lanes write (215 errors in
+216 checks) and the final adder's signs left as they were (218 errors in 232 checks).
+
+A copy of the unit testbench in the build folder, not kept, put channel 2 on lane 0 in the last
+block before a mid-run reset. With a reset of 16 cycles it gave 0 errors, and 351 with the zero
+writes removed. With the testbench's own reset of 5 cycles, which the stream follows at once, it
+gave 351 errors as well, because only 5 slots are rewritten before the stream takes the write
+port (reset at block 605; at block 600 the 5 slots happened to include the stray one). The full
+image leaves at least 44 idle cycles after every datapath reset. No committed test plants a
+wrong-lane write, and the lane rule is not checked at run time.
