@@ -405,16 +405,18 @@ match. A one-channel sub-band delivers its edge filter's output as it is, and
 every other value contains both edge values of its sub-band, so the edge filters
 are compared through the outputs.
 
-On the present history the planted write does no lasting harm, and both reset
-tests also pass with ``--leave-out-reset``, which keeps the comparisons but
-drives no reset. On an uncommitted copy of ``xfs_history`` that reads its
-cleared taps at the zero channel and rewrites it in reset, the two tests pass,
-and without the reset they fail with 2,250 and 4,069 errors in 12,644 and
-12,672 checks (testbench of ``4b616e1``, with ``--error-limit`` raised so that
-the runs finish). Without the rewrite they fail with the reset too (2,473 and
-4,196 errors). A reset of 15 cycles leaves 203 errors on the copy with the
-rewrite, so the one-cycle restart after a grid step would not clear such a
-write, and the tests do not cover that case.
+Both reset tests pass on the zero-channel history. With ``--leave-out-reset``,
+which keeps the comparisons but drives no reset, they fail with 2,250 and 4,069
+errors in 12,644 and 12,672 checks (``4173e22``, with ``--error-limit`` raised so
+that the runs finish), so the planted write does reach the other lane. On the
+history before it (``1ab0a1d``) the same write did no lasting harm and both
+runs passed without the reset. On an uncommitted copy without the rewrite in
+reset they failed with the reset too (2,473 and 4,196 errors), and a reset of 15
+cycles left 203 errors on a copy with the rewrite. A reset shorter than 16
+cycles that the stream follows at once therefore does not clear such a write.
+In the image every datapath reset, the one-cycle restart after a grid step
+included, is followed by at least 44 cycles without a stream (History above),
+but no test runs that case.
 ``make test-xfs-sweep`` repeats the whole unit over 201 seeds,
 ``make test-xfs-pairs`` runs every ordered pair of the first 52 plans of the
 list (each size alone and the named partitions in both orders, 2,704 pairs)
