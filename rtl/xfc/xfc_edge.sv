@@ -1,9 +1,11 @@
 // Edge filters of one sub-band channel from its N_E taps. The lower-edge set EL is
 // conjugate-symmetric and EO is real and symmetric about tap D_E, so we fold the taps
-// into sums and differences first. The real parts of EL and EO weight the sums (P and O),
-// the imaginary part of EL the differences (Q), and the upper edge (conj EL) only flips
-// the sign of Q. Constants are built from adders, no multiplier is used. A bias rounds
-// half up, so the last stage only adds P and Q, or O and the bias, and saturates.
+// into sums and differences first. The real part of EL weights the sums (P), the imaginary
+// part of EL the differences (Q), and the upper edge (conj EL) only flips the sign of Q. EO
+// weights a second copy of the sums (O). An edge never needs O and a one-channel sub-band
+// never needs Q, so Q and O share one tree, whose inputs the kind clears. Constants are built
+// from adders, no multiplier is used. A bias rounds half up, so the last stage only adds P
+// and Q, or O and the bias, and saturates.
 module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   parameter int EXPECTED_LATENCY = 5
 ) (
@@ -67,18 +69,76 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
       bits++;
     return bits;
   endfunction
+
+  // NAF digits of one sign in a constant, as xfc_csum forms them
+  function automatic int digits(int constant, int sign);
+    int v = constant;
+    int count = 0;
+    for (int b = 0; b < 20; b++) begin
+      if (v % 2 != 0) begin
+        int d = ((v & 3) == 1) ? 1 : -1;
+        if (d == sign)
+          count++;
+        v = v - d;
+      end
+      v = v >>> 1;
+    end
+    return count;
+  endfunction
+
+  // Each difference can be formed either way round at no cost, which flips the signs of its
+  // digits. The merged tree pairs digits of Q and O with the same sign, so we take the first
+  // choice that pairs the most of them.
+  function automatic logic [HALF-1:0] flips();
+    logic [HALF-1:0] best = '0;
+    int best_pairs = -1;
+    int o_plus = 0;
+    int o_minus = 0;
+    for (int i = 0; i <= HALF; i++) begin
+      o_plus += digits(element(EO_RE, i), 1);
+      o_minus += digits(element(EO_RE, i), -1);
+    end
+    for (int choice = 0; choice < (1 << HALF); choice++) begin
+      int q_plus = 0;
+      int q_minus = 0;
+      int pairs;
+      for (int i = 0; i < HALF; i++) begin
+        int constant = choice[i] ? -element(EL_IM, i) : element(EL_IM, i);
+        q_plus += digits(constant, 1);
+        q_minus += digits(constant, -1);
+      end
+      pairs = (q_plus < o_plus ? q_plus : o_plus) + (q_minus < o_minus ? q_minus : o_minus);
+      if (pairs > best_pairs) begin
+        best = HALF'(choice);
+        best_pairs = pairs;
+      end
+    end
+    return best;
+  endfunction
+
+  // Q's constants for the differences as the fold forms them
+  function automatic logic [18*HALF-1:0] q_constants(logic [HALF-1:0] flip);
+    logic [18*HALF-1:0] result;
+    for (int n = 0; n < HALF; n++)
+      result[18 * n +: 18] = 18'(flip[n] ? -element(EL_IM, n) : element(EL_IM, n));
+    return result;
+  endfunction
   /* verilator coverage_on */
 
   localparam int TW = total_width();
+  localparam logic [HALF-1:0] FLIP = flips();
 
-  // folded taps, part 0 real and part 1 imaginary
+  // folded taps, part 0 real and part 1 imaginary, with the copy of the sums for O
   logic signed [18:0] sum [2][HALF + 1];
+  logic signed [18:0] sum_one [2][HALF + 1];
   logic signed [18:0] diff [2][HALF];
   logic [1:0] kind_delay [SUM_LATENCY + 1];
 
   // The lanes meet in the fold chains, (a | b) + (c | d) for a sum and ~(a | b) + (c | d) + 1
-  // for a difference, with the newer tap on a and b. The differences therefore come out
-  // negated, and so does Q, which the final adder makes up for.
+  // for a difference. The differences have the newer tap on a and b and come out negated,
+  // except where FLIP puts the older tap there, and Q's constants follow, so the tree gives
+  // -Q. The final adder makes up for that. An edge clears the copy of the sums and a
+  // one-channel sub-band the differences, with the synchronous reset of their flip-flops.
   localparam logic [15:0] OR_SUM = 16'h111e;
   localparam logic [15:0] OR_NEGATED_DIFFERENCE = 16'heee1;
 
@@ -102,33 +162,46 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
 
       xfs_chain #(.WIDTH(19), .INIT(OR_SUM)) sum_chain (
         .a(a), .b(b), .c(c), .d(d), .carry_in(1'b0), .sum(sum_now));
-      xfs_chain #(.WIDTH(19), .INIT(OR_NEGATED_DIFFERENCE)) difference_chain (
-        .a(a), .b(b), .c(c), .d(d), .carry_in(1'b1), .sum(diff_now));
+      if (FLIP[i]) begin : older_first
+        xfs_chain #(.WIDTH(19), .INIT(OR_NEGATED_DIFFERENCE)) difference_chain (
+          .a(c), .b(d), .c(a), .d(b), .carry_in(1'b1), .sum(diff_now));
+      end else begin : newer_first
+        xfs_chain #(.WIDTH(19), .INIT(OR_NEGATED_DIFFERENCE)) difference_chain (
+          .a(a), .b(b), .c(c), .d(d), .carry_in(1'b1), .sum(diff_now));
+      end
 
       always_ff @(posedge clk) begin
         sum[part][i] <= sum_now;
-        diff[part][i] <= diff_now;
+        sum_one[part][i] <= kind[1] ? sum_now : '0;
+        diff[part][i] <= kind[1] ? '0 : diff_now;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sum[0][HALF] <= 19'(lane_tap[0][HALF - 1].re | lane_tap[1][HALF - 1].re);
-    sum[1][HALF] <= 19'(lane_tap[0][HALF - 1].im | lane_tap[1][HALF - 1].im);
+    for (int part = 0; part < 2; part++) begin
+      logic signed [18:0] middle;
+      middle = part_of(lane_tap[0][HALF - 1], part) | part_of(lane_tap[1][HALF - 1], part);
+      sum[part][HALF] <= middle;
+      sum_one[part][HALF] <= kind[1] ? middle : '0;
+    end
     kind_delay[0] <= kind;
     for (int i = 1; i <= SUM_LATENCY; i++)
       kind_delay[i] <= kind_delay[i - 1];
   end
 
-  // constant sums of both parts, the rounding bias in P
-  logic signed [TW-1:0] p [2], q [2], o [2];
+  // constant sums of both parts, the rounding bias in P, -Q or O from the merged tree
+  logic signed [18:0] unused [2][1];
+  logic signed [TW-1:0] p [2], merged [2];
+
+  assign unused[0][0] = '0;
+  assign unused[1][0] = '0;
 
   xfc_csum #(.N(HALF + 1), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_re (.clk, .x(sum), .y(p));
-  xfc_csum #(.N(HALF), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    el_im (.clk, .x(diff), .y(q));
-  xfc_csum #(.N(HALF + 1), .COEF(EO_RE[18*(HALF+1)-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    eo (.clk, .x(sum), .y(o));
+    el_re (.clk, .x(sum), .x2(unused), .y(p));
+  xfc_csum #(.N(HALF), .COEF(q_constants(FLIP)), .N2(HALF + 1), .COEF2(EO_RE[18*(HALF+1)-1:0]),
+             .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
+    el_im_eo (.clk, .x(diff), .x2(sum_one), .y(merged));
 
   // Each root register holds zero or the bias in the kinds that do not read it, using the
   // synchronous set and reset of the flip-flops. A one-channel edge keeps O, with the bias in
@@ -142,10 +215,10 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
       if (kind_delay[SUM_LATENCY][1]) begin
         root_p[part] <= '0;
         root_q[part] <= TW'(BIAS);
-        root_o[part] <= o[part];
+        root_o[part] <= merged[part];
       end else begin
         root_p[part] <= p[part];
-        root_q[part] <= q[part];
+        root_q[part] <= merged[part];
         root_o[part] <= '0;
       end
 
