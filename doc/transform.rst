@@ -176,15 +176,32 @@ banks, one of them zero, and add ``(a | b) + (c | d)`` for a sum or
 ``~(a | b) + (c | d) + 1`` for a difference in the LUT of each carry cell. A
 difference chain must take its subtrahend on the A and B inputs, because the
 cell's carry generate reads only those. With the newer tap there it gives the
-older tap less the newer one, the negated difference, so Q comes out negated,
-and the final adder inverts it for the upper edge in the real part and for the
-lower edge in the imaginary part. A pair of digits that occurs more than once
-in one constant sum (same inputs, same distance, same relative sign) is added
-once and shared, and the real and imaginary parts of every adder run in one
-carry chain, split by a bit that passes no carry. The root registers load P, Q
-and O with their synchronous set and reset, so that an edge has O = 0, a
-one-channel sub-band has P = 0 and the rounding bias in Q, and the last stage is
-one adder for every kind.
+older tap less the newer one, the negated difference. Seven differences and
+eight sums per part are registered.
+
+P weights the sums with the real part of ``EL`` and the rounding bias. An edge
+needs Q, the imaginary part of ``EL`` on the differences, and a one-channel
+sub-band needs O, ``EO`` on the sums, but never both, so Q and O are one tree.
+Its inputs are the differences and a second register of each sum, and the kind
+clears the differences for a one-channel sub-band and the second sums for an
+edge, with the synchronous reset of their flip-flops. A digit of Q and a digit
+of O with the same sign then form one operand, their OR, which the first adder
+takes into the LUTs of its carry cells as above. A difference can be formed
+either way round in the same chain, which flips the signs of its digits. With
+the newer tap first everywhere, Q has 14 positive and 14 negative digits
+against 21 and 11 in O, so only 25 pairs form and the tree needs 35 operands,
+one level more than the latency allows. The filter therefore puts the older tap
+first in the differences of taps 4 and 10 and of taps 5 and 9 (the first choice
+that pairs the most digits), and all 28 digits of Q pair with one of O, which
+leaves 32 operands in five levels. Digit pairs are shared in P, but not in the
+merged tree, because with the pairs that the search of P would share the tree
+needs six levels again. The tree gives ``-Q`` for an edge, so the final adder
+inverts Q for the upper edge in the real part and for the lower edge in the
+imaginary part. The real and imaginary parts of every adder run in one carry
+chain, split by a bit that passes no carry. The root registers load P and the
+merged sum with their synchronous set and reset, so that an edge has P and
+``-Q``, a one-channel sub-band has O and the rounding bias, and the last stage
+is one adder for every kind.
 
 Order and loading
 ~~~~~~~~~~~~~~~~~
@@ -349,7 +366,9 @@ queue and the small-set queue with most of their delay in routing.
 With the zero-channel history reads (``5151cb6``) the unit packs into 17,224
 logic cells and 12,438 flip-flops and reaches 160.75, 166.47, 158.88 and 158.43
 MHz on the same seeds, with an output queue path and an engine operand the
-worst on seeds 3 and 4.
+worst on seeds 3 and 4. With the merged Q and O tree (``3f319c5``) it packs into
+16,640 logic cells and 12,512 flip-flops, but routes far more slowly out of
+context (``runs/ooc-xfs.md``).
 
 Verification
 ~~~~~~~~~~~~
