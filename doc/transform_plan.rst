@@ -220,7 +220,10 @@ The table starts from ``124ffc6``. The list half of the order change has since
 been built, and from the unit of ``6536835`` (17,534 cells, 12,482
 flip-flops) the history reads and the edge filter merge leave about 16,300
 cells and 11,400 flip-flops before the serial ranks, whose saving is still to be
-measured.
+measured. Built (``5151cb6`` and ``3f319c5``), the history reads and the merge
+leave 16,640 logic cells and 12,512 flip-flops, because the merged tree saves
+fewer carry cells than estimated and adds flip-flops. The merged tree was not
+taken, because it routes far worse (below).
 
 History reads
 ~~~~~~~~~~~~~
@@ -307,6 +310,33 @@ and O pipelines (1,200) give way to one of about 720 and the sum copies add
 takes P and the merged tree's other part for an edge, and the merged tree's own
 part and the rounding bias for a one-channel sub-band, loaded into its root
 registers with their synchronous set and reset as now.
+
+The merged tree has since been built on ``5151cb6`` (``3f319c5``, on a branch
+that was not taken). With the
+digits as ``xfc_csum`` forms them, Q has 14 positive and 14 negative digits and
+O 21 and 11, so pairing by sign leaves the 35 operands counted above, and a
+balanced tree of 35 operands needs six levels, one more than the two register
+stages of the latency-5 filter hold. The filter therefore forms the differences
+of taps 4 and 10 and of taps 5 and 9 with the older tap first, which flips the
+signs of their digits, and then all 28 digits of Q pair, which leaves 32
+operands in five levels. With shared digit pairs the tree needs six levels
+again, so it shares none. It takes 772 CCU2C against 495 and 544 for Q and O,
+267 fewer and not 400. The estimate of 640 assumed the sharing that
+``xfc_csum`` finds in O, and without it the count above gives 784. A count of
+trees that share a few pairs and still fit five levels gave about 695 CCU2C,
+which was not built.
+The unit synthesizes to 4,890 LUT4, 3,987 CCU2C and 12,512 flip-flops and packs
+into 16,640 logic cells (``make ooc-xfs``), 584 fewer than ``5151cb6`` and 894
+fewer than ``6536835``. The flip-flops rise by 74 instead of falling by 174,
+because the merged pipeline holds 948 against the 720 estimated and the sum
+copies add 304. Out of context the merged tree routes far worse. After 1,650 to
+2,010 s router1 still had 16,564 to 45,568 overused wires on seeds 1 to 4,
+where ``5151cb6`` routed completely in 194 to 223 s. Seed 1, left to run,
+finished after 3,926 s at 164.28 MHz, and the other seeds were stopped. The unit, sweep,
+pair and netlist tests give the same results as on ``6536835``
+(``runs/ooc-xfs.md``). The merge saves cells, but it is no step towards a
+routable image until its congestion is understood, so the unit keeps separate Q
+and O trees.
 
 Order and loader
 ~~~~~~~~~~~~~~~~
@@ -464,5 +494,6 @@ figures, the partitions, the lane packings and the merged tree were counted
 from the generator's tables and coefficients, with the placement that
 ``rtl/xfs/xfs_tables.py`` searches. These scripts, sketches and copies are not
 in the repository. No RTL of the plan was committed with it (the history
-reads were built later, as their section states), and the image was not
-placed or routed.
+reads and the merged tree were built later, as their sections state, and only
+the history reads were taken), and the image was not placed or routed with
+the plan as a whole.

@@ -366,3 +366,61 @@ gave 351 errors as well, because only 5 slots are rewritten before the stream ta
 port (reset at block 605; at block 600 the 5 slots happened to include the stray one). The full
 image leaves at least 44 idle cycles after every datapath reset. No committed test plants a
 wrong-lane write, and the lane rule is not checked at run time.
+
+## Merged Q and O tree
+
+The edge filter's Q and O trees were merged into one tree on a branch (`3f319c5`, kept in the
+history by the merge `395332e` without its changes), as the plan's section "Edge filter" describes.
+Each first-level operand is the OR of a Q digit and an O digit of the same sign, read from the
+differences and from a second copy of the sums, which the kind clears with the synchronous reset
+of their flip-flops. Pairing by sign left 35 operands, one level more than the latency allows, so
+two differences are formed the other way round, which pairs every Q digit and leaves 32.
+
+| Synthesized `band_xform_stream` | `5151cb6` | `3f319c5` | Change |
+|---|---|---|---|
+| CCU2C of Q and O | 495 + 544 | 772 | -267 |
+| CCU2C | 4,254 | 3,987 | -267 |
+| LUT4 | 4,888 | 4,890 | +2 |
+| TRELLIS_FF | 12,438 | 12,512 | +74 |
+| TRELLIS_COMB after packing | 17,224 | 16,640 | -584 (-3.4 %) |
+
+The tree saves 267 carry cells where the plan estimated 400, and the flip-flops rise where the
+plan expected them to fall, because the merged pipeline holds 948 flip-flops (the Q and O trees
+held 1,182) and the sum copies add 304. Against `6536835` the unit has 894 logic cells fewer
+(-5.1 %) and 30 flip-flops more.
+
+Out of context the merged tree routes far worse. `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"` on the
+netlist of `3f319c5` (synthesized before a loop variable of an elaboration function was renamed
+for lint, with the same cell counts after it) placed normally, with placement estimates of 148.13, 135.34, 144.15 and
+134.41 MHz (137.65, 140.67, 129.89 and 134.79 MHz for `5151cb6`), but router1 still had 17,524,
+44,727, 16,564 and 45,568 overused wires after 1,650 to 2,010 s on seeds 1 to 4, where `5151cb6`
+routed completely in 194 to 223 s on every seed. Seeds 2 to 4 were stopped there, to free their
+jobs for the runs of `5151cb6`. Seed 1 was left to run. It finished after 3,926 s of routing
+and reaches 164.28 MHz, with a chain of the merged tree as its worst path:
+
+    clk-to-q  0.40  0.40 Source front.filter.el_im_eo.node[69].value_TRELLIS_FF_Q_3.Q
+     routing  1.01  1.41 Net front.filter.el_im_eo.node[69].value[53] (63,8) -> (70,4)
+
+`make ooc-xfs` itself therefore fails on `3f319c5` (seed 2 did not finish routing).
+
+| `make ooc-xfs` (`-j4`, seeds 1 to 4) | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| before (`6536835`) | 17,534 | 12,482 | 43 | 148.61 | 162.23 | 162.63 | 150.58 |
+| history reads (`5151cb6`) | 17,224 | 12,438 | 43 | 160.75 | 166.47 | 158.88 | 158.43 |
+| merged tree (`3f319c5`) | 16,640 | 12,512 | 43 | 164.28 | stopped | stopped | stopped |
+
+Every first-level operand of the merged tree brings two inputs, so each bit of a first-level
+chain takes four (the two parts of Z and of H) and its carry cells (about 340 CCU2C) use all
+eight LUT inputs of their slices, where the separate trees used four. The kind's synchronous reset
+also reaches 570 input flip-flops. Either may crowd the routing, but neither was isolated. Since
+routing is what keeps the image from fitting (README, known issues 1 and 3), the merged tree was
+not taken. The history reads alone route as before and save 310 cells.
+
+The unit test, the 201 seeds of `make test-xfs-sweep` (check counts as on `6536835`), the 2,704
+pairs of `make test-xfs-pairs` (every log byte for byte as on `6536835`), `make test-xfs-gate`
+(4,376 and 4,315 checks, 0 errors), `make test-short` (11 passed) and `make lint` pass. Four faults
+planted in copies fail the first whole-unit run of `make test-xfs`: zero channels swapped (215
+errors in 216 checks), the final adder's signs left as before the negated differences (218 errors
+in 232 checks), the sum copies not cleared for an edge (216 errors in 234 checks) and the
+differences not cleared for a one-channel sub-band (325 errors in 11,742 checks, only one-channel
+sub-bands are wrong).
