@@ -364,8 +364,9 @@ block before a mid-run reset. With a reset of 16 cycles it gave 0 errors, and 35
 writes removed. With the testbench's own reset of 5 cycles, which the stream follows at once, it
 gave 351 errors as well, because only 5 slots are rewritten before the stream takes the write
 port (reset at block 605; at block 600 the 5 slots happened to include the stray one). The full
-image leaves at least 44 idle cycles after every datapath reset. No committed test plants a
-wrong-lane write, and the lane rule is not checked at run time.
+image leaves at least 44 idle cycles after every datapath reset. The committed checks of the lane
+rule and the two wrong-lane reset tests of `make test-xfs-lanes` came from a separate branch
+(`doc/transform.rst`, Verification) and pass on the merged unit.
 
 ## Merged Q and O tree
 
