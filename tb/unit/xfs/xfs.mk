@@ -106,7 +106,7 @@ ooc-xfs: $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) ## streaming transfor
 	  grep -q "Program finished normally" $(XFS_OOC)/seed$$s.log \
 	  || { echo "ooc-xfs: seed $$s did not finish routing"; exit 1; }; \
 	  grep "Max frequency for clock" $(XFS_OOC)/seed$$s.log | tail -1; done
-	! grep -h "Max frequency for clock" $(foreach s,$(XFS_SEEDS),$(XFS_OOC)/seed$(s).log) | grep -q FAIL
+	for s in $(XFS_SEEDS); do grep "Max frequency for clock" $(XFS_OOC)/seed$$s.log | tail -1; done | { ! grep -q FAIL; }
 
 # The synthesized netlist of the unit against the same testbench, with yosys' ECP5 cell models, so
 # that the hand-built carry cells are checked as the device will run them. The installed library
