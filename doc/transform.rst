@@ -117,31 +117,13 @@ zero.
 
 A read takes two cycles, the EBR's array read and its own output register
 (``REGMODE OUTREG``), so the banks drive the edge filter from a register inside
-the block and no fabric register sits between them (``xfs_ebr``). Both lanes'
-banks are read for every edge, and the two lanes meet in the filter's fold
-chains. A tap that must read as zero, which is every tap of the lane that is
-not taken and every tap older than the last reset, is read at a channel that
-the stream never writes on that lane, channel 2 on lane 0 and channel 1 on
-lane 1. Those words keep the zero that the device configures into every block
-RAM word, so nothing is cleared behind the block RAM. The EBR's own output
-reset is not used, because we do not know well enough what it does to the
-array latch and the output register together, and the netlist model stops on
-it. For example, an edge on lane 1 of block m reads ``{m mod 16, 2}`` in all 14
-banks of lane 0, and if it is the first block after a reset, it also reads
-``{m mod 16, 1}`` instead of its own channel in every bank of lane 1.
-
-A zero-channel word written once by mistake, for example by a channel on the
-wrong lane, would stay until the device is configured again, and every later
-edge of the other lane would read it. A reset therefore writes zeros into the
-zero channel of all 16 block slots of every bank. The front's beat register is
-the write stage of the histories, and it takes one zero write in every cycle of
-the reset and 15 more in the idle cycles after its last cycle. The words are
-therefore clean after a reset of at least 16 cycles, or after a shorter reset
-that is followed by 15 cycles without a channel stream. A datapath reset in the
-image also restarts the channelizer, whose stream stays invalid for at least
-44 cycles, so the writes always finish there. A reset of fewer than 16 cycles
-that the stream follows at once, as in the unit test, leaves some slots as
-they were.
+the block and no fabric register sits between them (``xfs_ebr``). The clear of
+the lane that is not taken and of the taps older than the reset follows the
+address through two registers and is applied on the way out, in the LUT where
+the two lanes meet in an OR in front of the filter's fold adders. The EBR's own
+output reset is not used for it, because we do not know well enough what it
+does to the array latch and the output register together, and the netlist
+model stops on it.
 
 Conditioning
 ~~~~~~~~~~~~
@@ -171,20 +153,12 @@ was timed for.
 
 The filter folds the 15 taps into sums and differences and weights them with
 the fixed coefficients ``EL`` and ``EO`` as sums of signed digits, without
-multipliers. The fold chains take the two lanes' taps as they come from the
-banks, one of them zero, and add ``(a | b) + (c | d)`` for a sum or
-``~(a | b) + (c | d) + 1`` for a difference in the LUT of each carry cell. A
-difference chain must take its subtrahend on the A and B inputs, because the
-cell's carry generate reads only those. With the newer tap there it gives the
-older tap less the newer one, the negated difference, so Q comes out negated,
-and the final adder inverts it for the upper edge in the real part and for the
-lower edge in the imaginary part. A pair of digits that occurs more than once
-in one constant sum (same inputs, same distance, same relative sign) is added
-once and shared, and the real and imaginary parts of every adder run in one
-carry chain, split by a bit that passes no carry. The root registers load P, Q
-and O with their synchronous set and reset, so that an edge has O = 0, a
-one-channel sub-band has P = 0 and the rounding bias in Q, and the last stage is
-one adder for every kind.
+multipliers. A pair of digits that occurs more than once in one constant sum
+(same inputs, same distance, same relative sign) is added once and shared, and
+the real and imaginary parts of every adder run in one carry chain, split by a
+bit that passes no carry. The root registers load P, Q and O with their
+synchronous set and reset, so that an edge has O = 0, a one-channel sub-band has
+P = 0 and the rounding bias in Q, and the last stage is one adder for every kind.
 
 Order and loading
 ~~~~~~~~~~~~~~~~~
@@ -370,9 +344,11 @@ swaps moved off its adder and DSP paths (``621b5d3``) the unit packs into 17,723
 logic cells and 12,556 flip-flops and reaches 170.8, 173.2, 156.6 and 172.7 MHz
 on seeds 1 to 4. The worst path of every seed is then in the edge queue, the
 history or the edge filter, and seed 3 still misses 160 MHz on a history bank's
-output into the edge filter (``runs/ooc-xfs.md``). The zero-channel history
-reads alone (``5151cb6``, on the RTL of ``6536835``) gave 17,224 logic cells,
-12,438 flip-flops and 160.75, 166.47, 158.88 and 158.43 MHz.
+output into the edge filter (``runs/ooc-xfs.md``). Reading the zeros of the
+history from words that the lane never writes saved 310 logic cells and met
+160 MHz on all four seeds with this change, but the full image placed with more
+wire and routed with 30 to 75 % more overuse, so the history keeps its clears
+(``runs/pnr-full-7.md``).
 
 Verification
 ~~~~~~~~~~~~
@@ -405,18 +381,19 @@ match. A one-channel sub-band delivers its edge filter's output as it is, and
 every other value contains both edge values of its sub-band, so the edge filters
 are compared through the outputs.
 
-Both reset tests pass on the zero-channel history. With ``--leave-out-reset``,
-which keeps the comparisons but drives no reset, they fail with 2,250 and 4,069
-errors in 12,644 and 12,672 checks (``4173e22``, with ``--error-limit`` raised so
-that the runs finish), so the planted write does reach the other lane. On the
-history before it (``1ab0a1d``) the same write did no lasting harm and both
-runs passed without the reset. On an uncommitted copy without the rewrite in
-reset they failed with the reset too (2,473 and 4,196 errors), and a reset of 15
-cycles left 203 errors on a copy with the rewrite. A reset shorter than 16
-cycles that the stream follows at once therefore does not clear such a write.
-In the image every datapath reset, the one-cycle restart after a grid step
-included, is followed by at least 44 cycles without a stream (History above),
-but no test runs that case.
+On the present history the planted write does no lasting harm, and both reset
+tests also pass with ``--leave-out-reset``, which keeps the comparisons but
+drives no reset. On an uncommitted copy of ``xfs_history`` that reads its
+cleared taps at the zero channel and rewrites it in reset, the two tests pass,
+and without the reset they fail with 2,250 and 4,069 errors in 12,644 and
+12,672 checks (testbench of ``4b616e1``, with ``--error-limit`` raised so that
+the runs finish). Without the rewrite they fail with the reset too (2,473 and
+4,196 errors). A reset of 15 cycles leaves 203 errors on the copy with the
+rewrite. The zero-channel history was then built (``5151cb6``) and, merged with
+the present unit, gave 2,250 and 4,069 errors without the reset and none with
+it. It was taken out again because the full image routed worse with it
+(``runs/pnr-full-7.md``). The lane rule is still checked in every run, but the
+two reset tests have nothing to catch on the present history.
 ``make test-xfs-sweep`` repeats the whole unit over 201 seeds,
 ``make test-xfs-pairs`` runs every ordered pair of the first 52 plans of the
 list (each size alone and the named partitions in both orders, 2,704 pairs)
@@ -430,7 +407,3 @@ yosys uses the block, and it stops on any configuration it does not cover. It
 takes a 36-bit read through the output register only with both ports in
 ``OUTREG`` on one clock and one output enable, as ``xfs_ebr`` sets them,
 because either port's register may carry the low half.
-
-The behavioural path of ``xfs_ebr`` starts every word at zero, as the device
-does, so the simulations read zeros from the zero channels. The netlist model of
-``DP16KD`` takes its words from ``INITVAL``, which ``xfs_ebr`` leaves at zero.

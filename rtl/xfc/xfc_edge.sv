@@ -8,8 +8,7 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   parameter int EXPECTED_LATENCY = 5
 ) (
   input  logic clk,
-  input  cplx18_t newest,
-  input  cplx18_t lane_tap [2][N_E - 1],   // older taps of each lane, the other lane reads zero
+  input  cplx18_t tap [N_E],
   input  logic [1:0] kind,          // 0 lower, 1 upper, 2 one channel
   output cplx18_t w
 );
@@ -76,45 +75,15 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   logic signed [18:0] diff [2][HALF];
   logic [1:0] kind_delay [SUM_LATENCY + 1];
 
-  // The lanes meet in the fold chains, (a | b) + (c | d) for a sum and ~(a | b) + (c | d) + 1
-  // for a difference, with the newer tap on a and b. The differences therefore come out
-  // negated, and so does Q, which the final adder makes up for.
-  localparam logic [15:0] OR_SUM = 16'h111e;
-  localparam logic [15:0] OR_NEGATED_DIFFERENCE = 16'heee1;
-
-  function automatic logic signed [18:0] part_of(cplx18_t value, int part);
-    return part == 0 ? 19'(value.re) : 19'(value.im);
-  endfunction
-
-  for (genvar i = 0; i < HALF; i++) begin : fold
-    for (genvar part = 0; part < 2; part++) begin : fold_part
-      logic signed [18:0] a, b, c, d, sum_now, diff_now;
-
-      if (i == 0) begin : newest_tap
-        assign a = part_of(newest, part);
-        assign b = '0;
-      end else begin : older_tap
-        assign a = part_of(lane_tap[0][i - 1], part);
-        assign b = part_of(lane_tap[1][i - 1], part);
-      end
-      assign c = part_of(lane_tap[0][N_E - 2 - i], part);
-      assign d = part_of(lane_tap[1][N_E - 2 - i], part);
-
-      xfs_chain #(.WIDTH(19), .INIT(OR_SUM)) sum_chain (
-        .a(a), .b(b), .c(c), .d(d), .carry_in(1'b0), .sum(sum_now));
-      xfs_chain #(.WIDTH(19), .INIT(OR_NEGATED_DIFFERENCE)) difference_chain (
-        .a(a), .b(b), .c(c), .d(d), .carry_in(1'b1), .sum(diff_now));
-
-      always_ff @(posedge clk) begin
-        sum[part][i] <= sum_now;
-        diff[part][i] <= diff_now;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    sum[0][HALF] <= 19'(lane_tap[0][HALF - 1].re | lane_tap[1][HALF - 1].re);
-    sum[1][HALF] <= 19'(lane_tap[0][HALF - 1].im | lane_tap[1][HALF - 1].im);
+    for (int i = 0; i < HALF; i++) begin
+      sum[0][i] <= 19'(tap[i].re) + 19'(tap[N_E - 1 - i].re);
+      sum[1][i] <= 19'(tap[i].im) + 19'(tap[N_E - 1 - i].im);
+      diff[0][i] <= 19'(tap[i].re) - 19'(tap[N_E - 1 - i].re);
+      diff[1][i] <= 19'(tap[i].im) - 19'(tap[N_E - 1 - i].im);
+    end
+    sum[0][HALF] <= 19'(tap[HALF].re);
+    sum[1][HALF] <= 19'(tap[HALF].im);
     kind_delay[0] <= kind;
     for (int i = 1; i <= SUM_LATENCY; i++)
       kind_delay[i] <= kind_delay[i - 1];
@@ -133,8 +102,7 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   // Each root register holds zero or the bias in the kinds that do not read it, using the
   // synchronous set and reset of the flip-flops. A one-channel edge keeps O, with the bias in
   // place of Q, and an edge keeps P and Q. The final adder then takes P or O as one operand
-  // and Q as the other. Q is negated, so it is inverted for the upper edge (re) and the lower
-  // edge (im).
+  // and Q, inverted for the lower edge (re) or the upper edge (im), as the other.
   logic signed [TW-1:0] root_p [2], root_q [2], root_o [2];
 
   always_ff @(posedge clk)
@@ -157,15 +125,15 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
     upper <= kind_delay[SUM_LATENCY] == 2'd1;
   end
 
-  // lower P + jQ, upper P - jQ, one channel O plus the bias, with Q negated
+  // lower P + jQ, upper P - jQ, one channel O plus the bias
   localparam logic [15:0] FINAL = 16'he11e;   // (a | b) ^ c ^ d
 
   logic signed [TW-1:0] total_re, total_im;
 
   xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_re (
-    .a(root_p[0]), .b(root_o[0]), .c(root_q[1]), .d({TW{upper}}), .carry_in(upper), .sum(total_re));
+    .a(root_p[0]), .b(root_o[0]), .c(root_q[1]), .d({TW{lower}}), .carry_in(lower), .sum(total_re));
   xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_im (
-    .a(root_p[1]), .b(root_o[1]), .c(root_q[0]), .d({TW{lower}}), .carry_in(lower), .sum(total_im));
+    .a(root_p[1]), .b(root_o[1]), .c(root_q[0]), .d({TW{upper}}), .carry_in(upper), .sum(total_im));
 
   // The bias already rounds half up, so we only drop S_E bits and saturate. The check
   // looks at the top bits alone and needs no comparator.

@@ -58,11 +58,6 @@ module xfs_ebr (
   logic [35:0] memory [512];
   logic [35:0] latch;
 
-  // the device configures every word to zero, and the histories read unwritten words as zeros
-  initial
-    for (int i = 0; i < 512; i++)
-      memory[i] = '0;
-
   always_ff @(posedge clk)
     if (write)
       memory[write_address] <= write_data;

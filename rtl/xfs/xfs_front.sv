@@ -51,47 +51,14 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
       end
     end
 
-  // A history tap that must read as zero is read at a channel of the other lane, which the
-  // stream never writes on this lane (channel 2 on lane 0, channel 1 on lane 1). A stray write
-  // of such a word would stay until the device is configured again, so a reset rewrites the
-  // zero channel of all 16 block slots of every bank. Every cycle of the reset writes one slot,
-  // and the last one is followed by 15 more in idle cycles, because a reset can be shorter
-  // than 16 cycles and the stream takes every cycle once it runs.
-  localparam logic [1:0][4:0] ZERO_CHANNEL = {5'd1, 5'd2};
-
-  logic zero_write, zero_pending;
-  logic [3:0] zero_slot, zero_left, history_block;
-
-  assign zero_write = rst || (zero_pending && !in.valid);
-  assign history_block = zero_write ? zero_slot : in.block;
-
-  always_ff @(posedge clk) begin
-    if (zero_write)
-      zero_slot <= zero_slot + 4'd1;
-    if (rst) begin
-      zero_left <= 4'd14;
-      zero_pending <= 1'b1;
-    end else if (zero_write) begin
-      zero_left <= zero_left - 4'd1;
-      zero_pending <= zero_left != 4'd0;
-    end
-  end
-
-  // Arriving beat, in step with the lookup. It is also the write stage of the histories, so a
-  // zero write loads the zero channels and zero data, which nothing else reads while the beat
-  // is not valid.
+  // arriving beat, in step with the lookup
 
   chan_stream_t beat;
-  logic beat_start, history_write;
+  logic beat_start;
   logic [3:0] seen, beat_age;
 
   always_ff @(posedge clk) begin
     beat <= in;
-    history_write <= (in.valid && !rst) || zero_write;
-    if (zero_write) begin
-      beat.channel <= ZERO_CHANNEL;
-      beat.data <= '0;
-    end
     beat_start <= in.valid && first;
     if (in.valid && first) begin
       beat_age <= seen;
@@ -146,7 +113,7 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   logic [1:0] candidate_valid, take;
   logic [N_E-2:0] candidate_before [2];     // taps older than the reset
   cplx18_t older [2][N_E - 1];
-  logic [N_E-2:0] zero [2];
+  logic [N_E-2:0] clear [2];
 
   for (genvar l = 0; l < 2; l++) begin : lane
     (* ram_style = "distributed" *) edge_t waiting [16];
@@ -181,14 +148,14 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
       end
     end
 
-    // The lane not taken and the taps before the reset read the zero channel, so the two
-    // lanes meet in the filter's fold chains and no select fans out to every tap.
-    assign zero[l] = take[l] ? candidate_before[l] : '1;
+    // The lane not taken and the taps before the reset read as zero, so the two lanes meet
+    // in an OR and no select fans out to every tap.
+    assign clear[l] = take[l] ? candidate_before[l] : '1;
 
-    xfs_history #(.ZERO_CHANNEL(ZERO_CHANNEL[l])) history (
-      .clk, .next_block(history_block), .write(history_write), .write_channel(beat.channel[l]),
-      .write_value(beat.data[l]), .read_block(candidate[l].block),
-      .read_channel(candidate[l].channel), .zero(zero[l]), .older(older[l])
+    xfs_history history (
+      .clk, .write(in.valid && !rst), .write_block(in.block), .write_channel(in.channel[l]),
+      .write_value(in.data[l]), .read_block(candidate[l].block),
+      .read_channel(candidate[l].channel), .clear(clear[l]), .older(older[l])
     );
   end
 
@@ -219,8 +186,9 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
       issue.valid <= 1'b0;
   end
 
-  // newest tap in step with the older ones
+  // taps in filter order
 
+  cplx18_t tap [N_E];
   cplx18_t tap_newest;
   logic [1:0] tap_kind;
   result_t result [EDGE_LATENCY + 1];
@@ -228,6 +196,12 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   always_ff @(posedge clk) begin
     tap_newest <= issue_newest;
     tap_kind <= issue_kind;
+  end
+
+  always_comb begin
+    tap[0] = tap_newest;
+    for (int j = 1; j < N_E; j++)
+      tap[j] = older[0][j - 1] | older[1][j - 1];
   end
 
   always_ff @(posedge clk) begin
@@ -241,8 +215,7 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
 
   cplx18_t filtered;
 
-  xfc_edge #(.EXPECTED_LATENCY(EDGE_LATENCY)) filter (
-    .clk, .newest(tap_newest), .lane_tap(older), .kind(tap_kind), .w(filtered));
+  xfc_edge #(.EXPECTED_LATENCY(EDGE_LATENCY)) filter (.clk, .tap, .kind(tap_kind), .w(filtered));
 
   // Edge store by {m mod 4, sub-band}. A read in the cycle of the write takes the filter
   // output, which saves one cycle of T_READY.
