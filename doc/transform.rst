@@ -347,8 +347,8 @@ history or the edge filter, and seed 3 still misses 160 MHz on a history bank's
 output into the edge filter (``runs/ooc-xfs.md``). Reading the zeros of the
 history from words that the lane never writes saved 310 logic cells and met
 160 MHz on all four seeds with this change, but the full image placed with more
-wire and routed with 30 to 75 % more overuse, so the history keeps its clears
-(``runs/pnr-full-7.md``).
+wire and routed with 18 to 66 % more overuse at iteration 20, so the history
+keeps its clears (``runs/pnr-full-7.md``).
 
 Verification
 ~~~~~~~~~~~~

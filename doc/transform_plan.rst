@@ -283,8 +283,8 @@ include the stray one). In the image a datapath reset also restarts the
 channelizer, whose stream stays invalid for at least 44 cycles, which is enough.
 
 Merged with the unit of ``ea42727`` the change met 160 MHz out of context on
-all four seeds, but the full image placed with more wire and routed with 30 to
-75 % more overuse than without it, so it was taken out again (``248d68b``,
+all four seeds, but the full image placed with more wire and routed with 18 to
+66 % more overuse at iteration 20 than without it, so it was taken out again (``248d68b``,
 ``runs/pnr-full-7.md``). The OR of the two lanes moved from a LUT in front of
 each fold chain into the chain's carry cells, which then take four inputs per
 bit instead of two.

@@ -373,8 +373,8 @@ cells and 12,512 flip-flops and met 160 MHz on every seed (165.65, 165.92, 161.2
 `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"`), and `make test-xfs`, `make test-xfs-sweep`, `make
 test-xfs-pairs`, `make test-xfs-gate`, `make test-short` and `make four-state` passed. The full
 image of that commit placed with 695,247 and 648,410 units of wire on seeds 1 and 2 against
-632,578 and 634,976 without the history change, and routed with 30 to 75 % more overuse at
-iterations 20 to 30 (`runs/pnr-full-7.md`), so the history reads were taken out again in
+632,578 and 634,976 without the history change, and routed with 18 to 66 % more overuse at
+iteration 20 (`runs/pnr-full-7.md`), so the history reads were taken out again in
 `248d68b`.
 
 ## Merged Q and O tree
