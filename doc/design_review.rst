@@ -208,8 +208,10 @@ plan sequences and channel orders.
      - Open. The fold, the list, the engine, the edge filter and the output queue were cut from
        23,818 cells (``runs/pnr-full-3.md``), and the block RAM outputs are registered inside the
        block RAM. The budget cannot hold the edge filter alone (4,100 cells). A unit of about half
-       its present size needs a new design of the unit, reviewed before it is built.
-     - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``
+       its present size needs a new design of the unit, reviewed before it is built. Two
+       changes of the plan that took 310 and 894 cells out of the unit made the image route
+       worse and were taken out again.
+     - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``
 
 Review of the transform plan
 ----------------------------

@@ -62,10 +62,13 @@ Figures come from the runs named with them. The transform unit is the third desi
 (`rtl/xfs/`, `doc/transform.rst`), from commit `4134d5a` on, cut for area from `e90ed7e` to
 `b01c4df`, with the fold registered for timing in `e690006`, the history and interior store read
 through the block RAM's output register from `124ffc6` and the sub-band list in LUT RAM from
-`c72b8bb`, both merged by `6536835`, the last commit that changed the transform unit. A core reset
-tree was merged in `88b616b` and taken out again in `765c8a3`, so the RTL of the present head is
-that of `6536835`. The full-size place-and-route figures are in `runs/pnr-full-6.md`. The fit
-and CI figures are from a clean clone of `d1b92d0`.
+`c72b8bb`, both merged by `6536835`, and its control decisions taken a cycle ahead in `621b5d3`,
+merged by `ea42727`, the last commit that changed the transform unit's RTL. A core reset tree
+(`88b616b`), the zero-channel history reads (`4173e22`) and a merged Q and O tree of the edge filter
+(kept in the history by `395332e` without its changes) were built and taken out again, because the
+image routed worse with each, so the RTL of the present head is that of `ea42727`. The full-size
+place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a clean clone of
+`bf94ee8`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -75,15 +78,15 @@ and CI figures are from a clean clone of `d1b92d0`.
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `42b95ea`; reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `42b95ea`), outside CI |
-| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `42b95ea`, `runs/xfs-schedule.md`) |
+| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`, every log the same byte for byte as on `6536835`), on `621b5d3`; the lane rule of the channel stream checked in every run and a planted wrong-lane write stopped (`make test-xfs-lanes`, in CI); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `621b5d3`), outside CI |
+| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 148.61, 162.23, 162.63 and 150.58 MHz on seeds 1 to 4 of `6536835` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
-| fit in the device | met | 57,246 of 83,640 logic cells (68.4 %), 48,485 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` in CI on `d1b92d0`; 59,092 on `7f1efa8`) |
-| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 reaches its lowest overuse of 7,416 to 9,617 wires after 64 to 90 iterations (seeds 1 to 4, stopped); the placement estimate of the core clock is 35.5 MHz on seed 1. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations), so the two units are one unit too large (`runs/pnr-full-6.md`, RTL of `6536835`). No routed Fmax, hold or bitstream |
+| out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 170.77, 173.16, 156.62 and 172.65 MHz on seeds 1 to 4 of `621b5d3` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
+| fit in the device | met | 57,665 of 83,640 logic cells (68.9 %), 48,633 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `621b5d3`, and the same cells in the full-size runs of `ea42727`) |
+| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 has LOWALL overused wires after ITERALL iterations (seeds 1 to 4, stopped), about as many as the RTL before it at the same iteration; the placement estimate of the core clock is 35.0 to 38.1 MHz. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`), so the two units are one unit too large, and two changes that took 644 and 1,815 logic cells out of the units routed worse (`runs/pnr-full-7.md`, RTL of `ea42727`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` with the block RAM output register, 0 unknown) |
+| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
 | CI | passes | `.ci/run` on a clean clone of `d1b92d0` with an empty HOME: 18 passed, 0 failed, 8 min 15 s |
@@ -100,25 +103,31 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    open cut it to 9,425 (`runs/pnr-full-5.md`), where it stalls. The image routes with one
    transform unit removed (48 % of the logic cells) and does not with both, and 63 % of the
    overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
-   pipeline register, more threads and free transform sites change nothing at full size. There
+   pipeline register, more threads and free transform sites change nothing at full size. On the
+   present RTL router2 has LOWALL overused wires after ITERALL iterations, and every span wire type
+   is at half to two thirds of its supply over the whole die (`runs/pnr-full-7.md`). There
    is therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The cause is item 3.
-2. **The transform unit misses 160 MHz out of context on two of four seeds** (148.61, 162.23,
-   162.63 and 150.58 MHz on seeds 1 to 4 of `6536835`, `runs/ooc-xfs.md`). The worst paths are
-   short control paths of the output queue and the small-set queue with most of their delay in
-   routing. The same logic in another source order moved single seeds by more than 30 MHz, so
-   each fix so far has moved the worst path to another seed. The block RAM output path of the
-   last round is gone, because the history and interior store now register inside the block RAM.
-3. **The transform unit is too large for the device, and no smaller design was found**: 17,534
-   logic cells, 12,482 flip-flops and 43 EBRs per band out of context on `6536835`, against the
+2. **The transform unit misses 160 MHz out of context on one of four seeds** (170.77, 173.16,
+   156.62 and 172.65 MHz on seeds 1 to 4 of `621b5d3`, `runs/ooc-xfs.md`). The control paths of
+   the output queue, the small-set queue, the loader and the engine that were the worst before
+   are now decided a cycle ahead, and seed 3 misses by 0.14 ns on a history bank's block RAM
+   output into the edge filter. With the zero-channel history reads the unit met 160 MHz on all
+   four seeds, but those were taken out because the full image routed worse with them (item 3).
+   Single seeds still move by more than 20 MHz between netlists.
+3. **The transform unit is too large for the device, and no smaller design was found**: 17,723
+   logic cells, 12,556 flip-flops and 43 EBRs per band out of context on `621b5d3`, against the
    plan's 4,500 LUTs and 4 EBRs, down from 23,818 cells. Since the image routes with one unit and
-   not with two, each unit would have to come down to about 9,000 cells. A plan for a smaller unit
-   (`doc/transform_plan.rst`) found that the adders and memories that compute the specified
-   values at the specified rate take about 9,300 cells alone, so the smallest unit it can defend
-   is about 16,700 cells. Closing the gap needs less work per block than the specification asks
-   (fewer signed digits in the edge filter coefficients, or narrower worst partitions than eight
-   sub-bands over 32 channels), which is a decision on the filters or the requirements
-   (`doc/design_review.rst`, row 22).
+   not with two, each unit would have to come down to about 9,000 cells, and with the units not
+   yet built to about 4,500, the plan's own budget (`runs/pnr-full-7.md`). A plan for a smaller
+   unit (`doc/transform_plan.rst`) found that the adders and memories that compute the specified
+   values at the specified rate take about 9,700 cells alone, so the smallest unit it can defend
+   is about 16,300 cells. Two of its changes were built and both made the image route worse,
+   although they took 310 cells out of each unit, and 894 together, because they moved logic into the
+   carry cells, which then take four inputs per bit (`runs/pnr-full-7.md`). Closing the gap
+   needs less work per block than the specification asks (fewer signed digits in the edge
+   filter coefficients, or narrower worst partitions than eight sub-bands over 32 channels),
+   which is a decision on the filters or the requirements (`doc/design_review.rst`, row 22).
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
    cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
@@ -198,4 +207,18 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     times and the core clock reached 41.8 MHz. A registered copy per unit was built and taken out
     again, because the image then placed with 10 % more wire and up to 25 % more overuse
     (`runs/pnr-full-6.md`). A tree that also splits each unit's reset by block is the next form to
-    try.
+    try. The placement estimate of the core clock on the present RTL is 35.0 to 38.1 MHz
+    (`runs/pnr-full-7.md`), and no path was read to confirm that the reset still sets it.
+24. **The wrong-lane reset tests guard nothing on the present history.** `make test-xfs-lanes`
+    checks the lane rule in every run and resets the unit after a planted wrong-lane write, which
+    a history that reads its zeros from unwritten words needs. That history failed them without
+    the reset (2,250 and 4,069 errors) and was then taken out, so on the present unit, which
+    clears its taps behind the block RAM, the write does no lasting harm and the reset tests pass
+    with or without the reset. A reset shorter than 16 cycles that the stream follows at once is
+    not covered (`doc/transform.rst`, Verification).
+25. **More replicated registers rely on load forms.** The output queue's copies of its slot
+    register differ only in cycles without a set, which keeps yosys from merging them, and the
+    engine's row saturation is instantiated LUT4 cells, which need a black-box declaration in
+    `rtl/xfs/xfs_engine.sv` as the carry cells do (item 12). The output queue's own test drives
+    the new lanes input from the testbench, so the unit's lane logic is checked only by the
+    whole-unit tests and a run-time check of the lanes against the set.
