@@ -22,14 +22,14 @@ of main again, and the transform unit keeps the clears of its history and separa
 Out of context both had shown the same sign: the merged tree routed alone in 18 times the time of
 the unit without it, and only one of four seeds finished (`runs/ooc-xfs.md`).
 
-The present RTL was then left to run (the last row of the table below).
+The present RTL was then left to run.
 
-| `ea42727`, seed | Overused wires at iteration 10, 20, 30 | Lowest | Placement estimate of the core clock |
-|---|---|---|---|
-| 1 | 18,155, 13,741, LOW1 | LOW1X | 38.06 MHz |
-| 2 | 18,373, 14,109, LOW2 | LOW2X | 35.15 MHz |
-| 3 | 18,381, 13,556, LOW3 | LOW3X | 35.00 MHz |
-| 4 | 17,909, 13,467, LOW4 | LOW4X | 35.94 MHz |
+| `ea42727`, seed | Overused wires at iteration 10, 20, 30 | Placement estimate of the core clock |
+|---|---|---|
+| 1 | 18,155, 13,741, 11,761 | 38.06 MHz |
+| 2 | 18,373, 14,109, 11,981 | 35.15 MHz |
+| 3 | 18,381, 13,556, 11,235 | 35.00 MHz |
+| 4 | 17,909, 13,467, 11,785 | 35.94 MHz |
 
 ## Why fewer cells routed worse
 
