@@ -65,9 +65,10 @@ Figures come from the runs named with them. The transform unit is the third desi
 through the block RAM's output register from `124ffc6` and the sub-band list in LUT RAM from
 `c72b8bb`, both merged by `6536835`, and its control decisions taken a cycle ahead in `621b5d3`,
 merged by `ea42727`, the last commit that changed the transform unit's RTL. A core reset tree
-(`88b616b`), the zero-channel history reads (`4173e22`) and a merged Q and O tree of the edge filter
-(kept in the history by `395332e` without its changes) were built and taken out again, because the
-image routed worse with each, so the RTL of the present head is that of `ea42727`. The full-size
+(`88b616b`) and the zero-channel history reads (`4173e22`) were merged and taken out again, and a
+merged Q and O tree of the edge filter was built on a branch and not taken (kept in the history by
+`395332e` without its changes), because the image routed worse with each. The RTL of the present
+head is that of `ea42727`. The full-size
 place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a clean clone of
 `bf94ee8`.
 
