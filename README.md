@@ -86,7 +86,7 @@ place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a c
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 170.77, 173.16, 156.62 and 172.65 MHz on seeds 1 to 4 of `621b5d3` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 57,665 of 83,640 logic cells (68.9 %), 48,633 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `621b5d3`, and the same cells in the full-size runs of `ea42727`) |
-| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 has 11,235 to 11,981 overused wires at iteration 30 (seeds 1 to 4), about as many as the RTL before it at the same iteration; the placement estimate of the core clock is 35.0 to 38.1 MHz. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`), so the two units are one unit too large, and two changes that took 644 and 1,815 logic cells out of the units routed worse (`runs/pnr-full-7.md`, RTL of `ea42727`). No routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 reaches its lowest overuse of 8,404 to 9,603 wires after 53 to 78 iterations (seeds 1 to 4, stopped after 69 to 78), the same course as the RTL before it; the placement estimate of the core clock is 35.0 to 38.1 MHz. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`), so the two units are one unit too large, and two changes that took 644 and 1,815 logic cells out of the units routed worse (`runs/pnr-full-7.md`, RTL of `ea42727`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
@@ -106,7 +106,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    transform unit removed (48 % of the logic cells) and does not with both, and 63 % of the
    overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
    pipeline register, more threads and free transform sites change nothing at full size. On the
-   present RTL router2 has 11,235 to 11,981 overused wires at iteration 30, and every span wire type
+   present RTL router2 reaches 8,404 to 9,603 overused wires at best, and every span wire type
    is at half to two thirds of its supply over the whole die (`runs/pnr-full-7.md`). There
    is therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The cause is item 3.

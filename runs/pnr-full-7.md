@@ -22,14 +22,37 @@ of main again, and the transform unit keeps the clears of its history and separa
 Out of context both had shown the same sign: the merged tree routed alone in 18 times the time of
 the unit without it, and only one of four seeds finished (`runs/ooc-xfs.md`).
 
-The present RTL was then left to run.
+The present RTL was then left to run, and stopped after 69 to 78 iterations (about 115 minutes of
+router2):
 
-| `ea42727`, seed | Overused wires at iteration 10, 20, 30 | Placement estimate of the core clock |
-|---|---|---|
-| 1 | 18,155, 13,741, 11,761 | 38.06 MHz |
-| 2 | 18,373, 14,109, 11,981 | 35.15 MHz |
-| 3 | 18,381, 13,556, 11,235 | 35.00 MHz |
-| 4 | 17,909, 13,467, 11,785 | 35.94 MHz |
+| `ea42727`, seed | Overused wires at iteration 10, 20, 30, 60 | Lowest | Last | Placement estimate of the core clock |
+|---|---|---|---|---|
+| 1 | 18,155, 13,741, 11,761, 9,446 | 8,404 at 78 | 8,404 at 78 | 38.06 MHz |
+| 2 | 18,373, 14,109, 11,981, 10,350 | 9,603 at 53 | 9,848 at 69 | 35.15 MHz |
+| 3 | 18,381, 13,556, 11,235, 8,803 | 8,524 at 62 | 8,881 at 75 | 35.00 MHz |
+| 4 | 17,909, 13,467, 11,785, 9,009 | 9,009 at 60 | 9,475 at 72 | 35.94 MHz |
+
+Against the 7,416 to 9,617 of `6536835` after 64 to 90 iterations (`runs/pnr-full-6.md`) this is
+the same course within the spread of the seeds, and no seed converged. Seed 2 rose again from
+iteration 53 on.
+
+## One signed digit less in the edge filters
+
+To put a figure on the filter decision that `doc/design_review.rst` (row 22) asks for, a copy of
+the present RTL had the least significant signed digit of every edge filter coefficient removed
+(EL and EO, 172 digits down to 128, in `das_coef_pkg`). This changes the filter, so the copy is
+not bit-exact with the model, the 70 dB analysis was not run on it, and it is not committed. It
+only shows what the routing gains.
+
+| Run | Logic cells | Placed wire, seeds 1 and 2 | Overused wires at iteration 10, 20 | Last |
+|---|---|---|---|---|
+| present RTL (`ea42727`) | 57,665 | 632,578, 634,976 | 18,155 and 18,373, 13,741 and 14,109 | 10,767 and 11,130 at 40 |
+| one digit less per coefficient | 56,124 | 603,689, 603,624 | 16,894 and 16,641, 12,374 and 12,641 | 9,063 and 9,069 at 41, stopped |
+
+One digit less took 1,541 logic cells and 5 % of the wire out of the image and lowered the
+overuse by 7 to 19 % at the same iteration, which is far from the third less wire of the
+image that routed. A coefficient set with a quarter fewer digits would also have to meet 70 dB,
+and the present set meets it with 0.38 dB to spare (README, known issue 16).
 
 ## Why fewer cells routed worse
 
