@@ -126,7 +126,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    values at the specified rate take about 9,700 cells alone, so the smallest unit it can defend
    is about 16,300 cells. Two of its changes were built and both made the image route worse,
    although they took 310 cells out of each unit, and 894 together, because they moved logic into the
-   carry cells, which then take four inputs per bit (`runs/pnr-full-7.md`). Closing the gap
+   carry cells, which then take four inputs per bit (`runs/pnr-full-7.md`). An uncommitted copy
+   with one signed digit less in every edge filter coefficient, which the 70 dB analysis was not
+   run on, took 1,541 cells and 7 to 19 % of the overuse out of the image. Closing the gap
    needs less work per block than the specification asks (fewer signed digits in the edge
    filter coefficients, or narrower worst partitions than eight sub-bands over 32 channels),
    which is a decision on the filters or the requirements (`doc/design_review.rst`, row 22).
