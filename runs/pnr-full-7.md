@@ -16,7 +16,8 @@ committed RTL of the commit named, and every run was stopped while router2 was s
 | scratch merge of `ea42727` and `3f319c5` | and the merged Q and O tree | 55,850 | 644,343, 645,557 (seeds 3 and 4 not run) | 29,355, 29,078 | 27,476 and 27,066 at 17 and 16, stopped |
 
 The present RTL routes like the RTL before it, with 419 logic cells more. The zero-channel history
-took 644 cells out of the image and put 2 to 13 % more wire and 18 to 66 % more overuse at iteration 20 into it.
+took 644 cells out of the image and put 2 to 13 % more wire and, at iteration 20, 18 to 66 % more
+overuse into it.
 The merged tree took out 1,815 cells and gave the worst overuse of the round. Both were taken out
 of main again, and the transform unit keeps the clears of its history and separate Q and O trees.
 Out of context both had shown the same sign: the merged tree routed alone in 18 times the time of
@@ -44,10 +45,10 @@ the present RTL had the least significant signed digit of every edge filter coef
 not bit-exact with the model, the 70 dB analysis was not run on it, and it is not committed. It
 only shows what the routing gains.
 
-| Run | Logic cells | Placed wire, seeds 1 and 2 | Overused wires at iteration 10, 20 | Last |
+| Run | Logic cells | Placed wire, seeds 1 and 2 | Overused wires at iteration 10, 20 | At iteration 40 or 41 |
 |---|---|---|---|---|
-| present RTL (`ea42727`) | 57,665 | 632,578, 634,976 | 18,155 and 18,373, 13,741 and 14,109 | 10,767 and 11,130 at 40 |
-| one digit less per coefficient | 56,124 | 603,689, 603,624 | 16,894 and 16,641, 12,374 and 12,641 | 9,063 and 9,069 at 41, stopped |
+| present RTL (`ea42727`) | 57,665 | 632,578, 634,976 | 18,155 and 18,373, 13,741 and 14,109 | 10,767 and 11,130 |
+| one digit less per coefficient | 56,124 | 603,689, 603,624 | 16,894 and 16,641, 12,374 and 12,641 | 9,063 and 9,069, stopped |
 
 One digit less took 1,541 logic cells and 5 % of the wire out of the image and lowered the
 overuse by 7 to 19 % at the same iteration, which is far from the third less wire of the
