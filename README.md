@@ -70,7 +70,7 @@ merged Q and O tree of the edge filter was built on a branch and not taken (kept
 `395332e` without its changes), because the image routed worse with each. The RTL of the present
 head is that of `ea42727`. The full-size
 place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a clean clone of
-`bf94ee8`.
+`2ba2d74`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -91,7 +91,7 @@ place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a c
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
-| CI | passes | `.ci/run` on a clean clone of `bf94ee8` with an empty HOME: 18 passed, 0 failed, 9 min 58 s |
+| CI | passes | `.ci/run` on a clean clone of `2ba2d74` with an empty HOME: 18 passed, 0 failed, 8 min 28 s (9 min 58 s on `bf94ee8`, the last commit that changed code) |
 
 ## Known issues
 
