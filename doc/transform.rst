@@ -400,8 +400,9 @@ list (each size alone and the named partitions in both orders, 2,704 pairs)
 with the plan change at a frame start and ``T_C = 45`` and prints the latest
 deliveries, and
 ``make test-xfs-gate`` runs two short cases of the same testbench on the unit's
-synthesized netlist, with yosys' ECP5 cell models and the project's own
-``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are
+synthesized netlist, with the ignored carry inputs left open as in the netlist
+that nextpnr places (``tools/open_carry_pins.py``), with yosys' ECP5 cell models
+and the project's own ``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are
 checked as the device computes them. The ``DP16KD`` model follows the way
 yosys uses the block, and it stops on any configuration it does not cover. It
 takes a 36-bit read through the output register only with both ports in

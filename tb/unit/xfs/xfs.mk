@@ -89,10 +89,13 @@ test-xfs-pairs: $(XFS_BUILD)/unit/Vband_xform_stream
 	ls $(XFS_BUILD)/pairs/*.log | wc -l
 	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | sed 's/, allowed.*//' | awk '{ print $$NF, $$1 }' | sort -n | tail -3
 
-$(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk
+# The carry inputs are opened as in the full flow, so the unit is timed and simulated as placed.
+$(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk tools/open_carry_pins.py
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(XFS_OOC)/synth.log -p "read_slang -v $(ECP5_CELLS) $(XFS_RTL) --top band_xform_stream; \
-	  synth_ecp5 -top band_xform_stream -nowidelut -json $@; tee -o $(XFS_OOC)/synth_stat.txt stat"
+	  synth_ecp5 -top band_xform_stream -nowidelut -json $@.part; tee -o $(XFS_OOC)/synth_stat.txt stat"
+	$(PYTHON) tools/open_carry_pins.py $@.part
+	mv $@.part $@
 
 # nextpnr exits non-zero when the clock fails, so the log is kept and ooc-xfs judges it
 $(XFS_OOC)/seed%.log: $(XFS_OOC)/band_xform_stream.json

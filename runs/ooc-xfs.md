@@ -434,3 +434,29 @@ errors in 216 checks), the final adder's signs left as before the negated differ
 in 232 checks), the sum copies not cleared for an edge (216 errors in 234 checks) and the
 differences not cleared for a one-channel sub-band (325 errors in 11,742 checks, only one-channel
 sub-bands are wrong).
+
+## Carry inputs opened out of context
+
+The full flow leaves open the carry-cell inputs that a cell's function ignores
+(`tools/open_carry_pins.py`, `runs/pnr-full-5.md`), but the unit's own synthesis for `make
+ooc-xfs` and `make test-xfs-gate` did not, so the unit was timed and simulated in a form that
+nextpnr never places in the image. Both now open the same inputs (9,184 constant inputs on 4,246
+carry cells), and so does the netlist of `make gate-smoke`. The cell counts do not change.
+
+| `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"`, RTL of `621b5d3` | TRELLIS_COMB | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| carry inputs tied to constants (before) | 17,723 | 12,556 | 170.77 | 173.16 | 156.62 | 172.65 |
+| carry inputs open | 17,723 | 12,556 | 171.67 | 152.72 | 154.68 | 164.42 |
+
+Two seeds now miss 160 MHz. Seed 2 fails on the sequencer's issue enable, which decodes the beat
+count and its state in two LUT levels and is placed over 40 rows (5.43 ns of routing in 6.55 ns):
+
+    routing  1.24  3.02 Net run_wait_TRELLIS_FF_Q_DI_LUT4_Z_4_B[1] (107,19) -> (123,20)
+    routing  1.64  4.84 Net run_fetch_TRELLIS_FF_Q_CE[1] (123,20) -> (123,47)
+    routing  1.53  6.55 Net run_fetch_TRELLIS_FF_Q_CE_LUT4_D_Z (123,47) -> (106,59)
+
+Seed 3 fails on an engine tree, a pair chain into a half chain in one cycle, with 1.65 ns of
+routing between two chains three columns apart. Paths of both kinds were the worst of some seed
+in the earlier rows of this record, and single seeds move by 20 MHz between netlists, so we read
+this as placement spread and not as a new limit. No RTL was changed for it.
+`make test-xfs-gate` passes on the opened netlist (4,376 and 4,315 checks, 0 errors).
