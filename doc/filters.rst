@@ -70,26 +70,40 @@ filters. A last pass fixes the edge filter coefficients one at a time, largest
 first, to the two neighbouring values with at most 4 non-zero signed digits,
 and solves the remaining ones again after each choice.
 
+The committed design then had ``EL`` fixed again with at most 3 digits per
+part (``--requantize --digits 3``), with ``h``, ``g`` and ``EO`` kept. That
+pass solves ``EL`` once more in floating point for the given ``h`` and ``g``
+and runs the same quantization. It takes 13 of the 58 digits out of the two
+``EL`` trees, which is the part of the edge filter that runs for every edge,
+and the bit-exact figures below still meet every target. ``EO`` stays at 4
+digits, because a full ``--optimize`` run with 3 digits for both filters left
+``k = 1`` at -69.6 dB. A new ``--optimize`` run does not give the committed
+design bit for bit, because the solver's last bits depend on the BLAS library
+and its thread count (two runs with 3 threads agreed with each other and not
+with the committed file, nor with a run on one thread).
+
 The optimization runs with ``--optimize`` and takes about four minutes on one
 core. It writes ``gen/filter_design.json`` (the taps of ``h``, the cosine
 weights of ``g`` and the integer edge coefficients). A plain run reads that
 file and the transform shifts from ``model/gen/das_xform.h`` and writes the
 tables, so the tables do not depend on the solver's last bits. The settings
-used are the defaults of the generator:
+are the defaults of the generator, except that the ``--optimize`` run had
+``--digits 4``:
 
-=====================  =======  ==================================================
-Setting                Value    Meaning
-=====================  =======  ==================================================
-``--span``             8        synthesis span ``B`` in blocks
-``--edge-taps``        15       edge filter length ``N_E``
-``--ripple``           0.003    flatness target each side, linear
-``--stop``             72       stop level in dB
-``--terms``            20       cosine terms of ``g``
-``--far``              16       share of the stop level for distant channels
-``--line-share``       3        share of the stop level per image sum
-``--iterations``       16       rounds over the four blocks
-``--digits``           4        signed digits per edge coefficient part
-=====================  =======  ==================================================
+========================  =======  ==============================================
+Setting                   Value    Meaning
+========================  =======  ==============================================
+``--span``                8        synthesis span ``B`` in blocks
+``--edge-taps``           15       edge filter length ``N_E``
+``--ripple``              0.003    flatness target each side, linear
+``--stop``                72       stop level in dB
+``--terms``               20       cosine terms of ``g``
+``--far``                 16       share of the stop level for distant channels
+``--line-share``          3        share of the stop level per image sum
+``--iterations``          16       rounds over the four blocks
+``--digits``              3        signed digits per part of an ``EL`` coefficient
+``--one-channel-digits``  4        signed digits per ``EO`` coefficient
+========================  =======  ==============================================
 
 Why B = 8
 ~~~~~~~~~
@@ -122,6 +136,10 @@ ripple, peak to peak            0.080 dB         0.060 dB         0.1 dB
 delay                           481 samples      545 samples      equal
 ==============================  ===============  ===============  ========
 
+These are the figures of the edge filters with 4 digits. With ``EL`` at 3
+digits the worst image is -73.0 dB and the ripple 0.061 dB, and the rejection
+is unchanged (``runs/model-analysis.md``).
+
 Analysis prototype H
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -150,14 +168,15 @@ Edge filters E
 is conjugate symmetric (``EL[7 + d] = conj(EL[7 - d])``), so its response is
 real and its phase is exactly the delay of 7 blocks, which makes an edge
 channel line up in phase and delay with an interior one. It passes ν ≥ 0
-(0 dB from 0 to 0.5, -1.2 dB at 0.75 where the crossover is already at
+(0 dB from 0 to 0.5, -1.3 dB at 0.75 where the crossover is already at
 -66 dB) and is -74.7 dB at -0.5. ``EO`` is real and symmetric, -66.2 dB at
 ±0.5. The upper edge uses ``conj(EL)``.
 
-Every real and imaginary coefficient part has at most 4 non-zero signed digits
-at ``S_E = 17``. Built from the symmetric pairs (sum and difference of the two
-history values, then shifted adds), ``EL`` needs 28 pre-adders and 57 adders
-for each of the real and imaginary results, 142 adders for one output value.
+Every real and imaginary part of an ``EL`` coefficient has at most 3 non-zero
+signed digits at ``S_E = 17``, and every ``EO`` coefficient at most 4. Built
+from the symmetric pairs (sum and difference of the two history values, then
+shifted adds), ``EL`` needs 28 pre-adders and 44 adders for each of the real
+and imaginary results, 116 adders for one output value (142 with 4 digits).
 ``EO`` needs 14 pre-adders and 31 adders for each part, 76 in all. These
 counts assume one adder per signed digit and no shared subexpressions.
 

@@ -12,8 +12,8 @@ package das_coef_pkg;
 
   // Icarus takes no array parameters, so tables are flat vectors with
   // element i in bits [w*i +: w] (two's complement for coefficients)
-  localparam logic [N_E*18-1:0] EL_RE = {18'h3fd84, 18'h001a2, 18'h3fa70, 18'h00fd0, 18'h00aa0, 18'h02640, 18'h02c80, 18'h13008, 18'h02c80, 18'h02640, 18'h00aa0, 18'h00fd0, 18'h3fa70, 18'h001a2, 18'h3fd84};
-  localparam logic [N_E*18-1:0] EL_IM = {18'h00056, 18'h3fa78, 18'h3fece, 18'h3ef76, 18'h007d2, 18'h3f08a, 18'h08940, 18'h00000, 18'h376c0, 18'h00f76, 18'h3f82e, 18'h0108a, 18'h00132, 18'h00588, 18'h3ffaa};
+  localparam logic [N_E*18-1:0] EL_RE = {18'h3fd90, 18'h00184, 18'h3fd90, 18'h00fa0, 18'h01140, 18'h02038, 18'h02f00, 18'h12400, 18'h02f00, 18'h02038, 18'h01140, 18'h00fa0, 18'h3fd90, 18'h00184, 18'h3fd90};
+  localparam logic [N_E*18-1:0] EL_IM = {18'h3ff30, 18'h3fa80, 18'h3fbb0, 18'h3f280, 18'h00890, 18'h3f740, 18'h08c00, 18'h00000, 18'h37400, 18'h008c0, 18'h3f770, 18'h00d80, 18'h00450, 18'h00580, 18'h000d0};
   localparam logic [N_E*18-1:0] EO_RE = {18'h008e8, 18'h3f390, 18'h0029e, 18'h3d980, 18'h01fa1, 18'h02830, 18'h09d00, 18'h084c0, 18'h09d00, 18'h02830, 18'h01fa1, 18'h3d980, 18'h0029e, 18'h3f390, 18'h008e8};
   localparam logic [N_E*18-1:0] EO_IM = {18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000};
 

@@ -113,3 +113,29 @@ as it would at the ADC. The tables were regenerated (`python3 gen/xformgen.py`, 
 
 Every case of `build/analysis/report.md` passes, and the driver exits 0 ("Result: every case passes").
 The margin at k = 1 is 0.38 dB. Intermodulation between several tones was not measured.
+
+## EL with three signed digits per part
+
+The edge filter's constant trees are the largest logic in the transform unit, and the full image
+does not route (README, known issue 1), so `EL`, which runs for every edge of every sub-band, was
+fixed again with at most 3 signed digits per part. `python3 gen/coefgen.py --requantize --digits 3`
+keeps h, g and EO, solves EL again in floating point against them and runs the same largest-first
+quantization (worst +1.39 dB against the design targets, +1.22 dB before). The P and Q trees go from
+30 and 28 digits to 24 and 21. `make analysis` on the tables before and after, run one after the
+other with the same driver:
+
+| Worst over all cases | EL with 4 digits | EL with 3 digits | Target |
+|---|---|---|---|
+| rejection | -70.38 dB (k = 1) | -70.38 dB (k = 1) | -70 dB |
+| rejection, k >= 2 | -72.13 dB (k = 2) | -74.10 dB (k = 2) | -70 dB |
+| image of a passband tone | -73.47 dB (k = 3) | -73.03 dB (k = 3) | -70 dB |
+| ripple, peak to peak | 0.0598 dB (k = 4) | 0.0606 dB (k = 4) | 0.1 dB |
+| delay of every sub-band | 545.000 samples | 545.000 samples | equal |
+| rounding noise | -81.55 dB (k = 16) | -81.57 dB (k = 16) | -70 dB |
+
+Every case passes. k = 1 uses EO alone, so its rejection does not move. Two other forms were tried
+and not taken. A full `--optimize` run with 3 digits for EL and EO missed at k = 1 (-69.59 dB), and
+one with 3 digits for EL and 4 for EO passed with worse margins than the requantized EL (images
+-71.93 dB, ripple 0.0623 dB) and changed h and g as well. The solver's last bits depend on the BLAS
+library and thread count, so a new `--optimize` run does not reproduce the committed design bit for
+bit, and the tables are always written from `gen/filter_design.json`.
