@@ -82,11 +82,27 @@ fit: pack ## the packed design needs no more of any resource than the device has
 # full-size place and route, one folder per seed, with the placement settings in the stamp
 PNR_FLAGS := --placer static --pre-place flow/floorplan.py --no-tmdriv
 
+# router2 looks for each connection in the box of its net widened by this many tiles on every
+# side, 3 by default. A margin of 16 left 10 to 20 % fewer overused wires at the same iteration
+# (runs/pnr-full-8.md). nextpnr has no option for it, so the placement is written out and routed
+# again with the setting in the design's own settings.
+ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16
+
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
 	mkdir -p $(@D)
-	{ cat $(filter-out FORCE,$^); echo "$(PNR_FLAGS)"; } | sha256sum > $@.new
+	{ cat $(filter-out FORCE,$^); echo "$(PNR_FLAGS) $(ROUTE_SETTINGS)"; } | sha256sum > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
+
+# The placer is deterministic for one seed and netlist, so make floorplan draws the placement
+# that make pnr routes.
+.PRECIOUS: $(BUILD)/pnr/seed%/placed.json
+$(BUILD)/pnr/seed%/placed.json: $(BUILD)/pnr/inputs.sha
+	mkdir -p $(@D)
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
+	  $(PNR_FLAGS) --seed $* --no-route --write $@.part \
+	  --placed-svg $(@D)/placed.svg --report $(@D)/placed.report.json --log $(@D)/place.log > /dev/null
+	mv $@.part $@
 
 # Router2 with its alternate weights, because router1 still had 220,000 overused wires after 52
 # minutes on this image and the default weights rise again after about ten iterations. Placement
@@ -94,12 +110,12 @@ $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorpl
 # timing-driven placement costs 4.7 % more wire and half as much overuse again
 # (runs/pnr-full-5.md). Timing is still analysed and reported, and a failing clock still fails
 # the target. The option goes once the image routes.
-$(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/inputs.sha
-	mkdir -p $(@D)
-	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  $(PNR_FLAGS) --router router2 --router2-alt-weights --seed $* \
+$(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/seed%/placed.json tools/route_settings.py
+	$(PYTHON) tools/route_settings.py $< $(@D)/route.json $(ROUTE_SETTINGS)
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(@D)/route.json --lpf constr/das.lpf --no-pack --no-place --no-tmdriv \
+	  --router router2 --router2-alt-weights --seed $* \
 	  --textcfg $@.part --report $(@D)/report.json --detailed-timing-report \
-	  --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --log $(@D)/nextpnr.log
+	  --write $(@D)/routed.json --log $(@D)/nextpnr.log
 	mv $@.part $@
 	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
 
@@ -107,18 +123,9 @@ pnr: $(BUILD)/pnr/seed$(SEED)/das_top.config ## place and route on the committed
 
 pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/das_top.config) ## four seeds, run with -j4
 
-# The same placement without routing, written out so that the picture can name the units. The
-# placer is deterministic for one seed and netlist, so this is the placement of make pnr.
-$(BUILD)/pnr/placed$(SEED)/placed.json: $(BUILD)/pnr/inputs.sha
-	mkdir -p $(@D)
-	$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/synth/das_top.json --lpf constr/das.lpf \
-	  $(PNR_FLAGS) --seed $(SEED) --no-route --write $@.part \
-	  --report $(@D)/report.json --log $(@D)/nextpnr.log > /dev/null
-	mv $@.part $@
-
-floorplan: $(BUILD)/pnr/placed$(SEED)/placed.json ## picture of the placement by unit, runs/pnr-floorplan.png
+floorplan: $(BUILD)/pnr/seed$(SEED)/placed.json ## picture of the placement by unit, runs/pnr-floorplan.png
 	$(PYTHON) tools/floorplan_png.py $< runs/pnr-floorplan.png 4
-	$(PYTHON) tools/wire_length.py $< 3 | tee $(BUILD)/pnr/placed$(SEED)/wire_length.md
+	$(PYTHON) tools/wire_length.py $< 3 | tee $(BUILD)/pnr/seed$(SEED)/wire_length.md
 
 $(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
 	$(ECPPACK) --compress $< --bit $@
