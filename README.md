@@ -68,57 +68,65 @@ merged by `ea42727`, the last commit that changed the transform unit's RTL. A co
 (`88b616b`) and the zero-channel history reads (`4173e22`) were merged and taken out again, and a
 merged Q and O tree of the edge filter was built on a branch and not taken (kept in the history by
 `395332e` without its changes), because the image routed worse with each. The RTL of the present
-head is that of `ea42727`. The full-size
-place-and-route figures are in `runs/pnr-full-7.md`. The CI figures are from a clean clone of
-`2ba2d74`.
+head is that of `ea42727`, with the edge filter coefficients `EL` at 3 signed digits per part
+from `1185475` on. `make pnr` routes with a search box margin of 16 tiles from `f73be09` on. The
+full-size place-and-route figures are in `runs/pnr-full-8.md`. The CI figures are from a clean
+clone of `f73be09`.
 
 | Item | State | Figure and run |
 |---|---|---|
 | bit-exact model | met | 9 tests pass (`make model-test`), 23,500 to 39,500 frames per second |
-| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.47 dB, ripple 0.060 dB, delay 545.000 samples for every sub-band (`make analysis`, `runs/model-analysis.md`) |
-| synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps; B = 6 missed the image figure (`runs/model-analysis.md`) |
+| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.03 dB, ripple 0.061 dB, delay 545.000 samples for every sub-band (`make analysis` on `1185475`, `runs/model-analysis.md`) |
+| synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps, `EL` at 3 and `EO` at 4 signed digits per coefficient part; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
 | top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
 | unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`, every log the same byte for byte as on `6536835`), on `621b5d3`; the lane rule of the channel stream checked in every run and a planted wrong-lane write stopped (`make test-xfs-lanes`, in CI); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `621b5d3`), outside CI |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, with the ignored carry inputs open as nextpnr places it, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `784e2cc`, RTL of `621b5d3`), outside CI |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 170.77, 173.16, 156.62 and 172.65 MHz on seeds 1 to 4 of `621b5d3` (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
-| fit in the device | met | 57,665 of 83,640 logic cells (68.9 %), 48,633 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `621b5d3`, and the same cells in the full-size runs of `ea42727`) |
-| full-size place and route | missed | placement legal on all four seeds; routing does not converge. On the present RTL router2 reaches its lowest overuse of 8,404 to 9,603 wires after 53 to 78 iterations (seeds 1 to 4, stopped after 69 to 78), the same course as the RTL before it; the placement estimate of the core clock is 35.0 to 38.1 MHz. The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`), so the two units are one unit too large, and two changes that took 644 and 1,815 logic cells out of the units routed worse (`runs/pnr-full-7.md`, RTL of `ea42727`). No routed Fmax, hold or bitstream |
+| out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
+| fit in the device | met | 56,832 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `1185475`, and the same cells in the full-size runs of `runs/pnr-full-8.md`) |
+| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `1185475` with the flow of `f73be09`, router2 was at 3,612 to 4,318 overused wires (lowest so far) after 130 to 190 iterations on seeds 1 to 4 and still falling when the figures were taken; the placement estimate of the core clock is 43.6 to 45.1 MHz (`runs/pnr-full-8.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
-| netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `f85fa17`) |
+| netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open as nextpnr places it and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`) |
 | CI | passes | `.ci/run` on a clean clone of `2ba2d74` with an empty HOME: 18 passed, 0 failed, 8 min 28 s (9 min 58 s on `bf94ee8`, the last commit that changed code) |
 
 ## Known issues
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The full-size image does not route.** Three attempts at 87 %, 80 % and 71 % of the logic
+1. **The full-size image has not been routed.** Three attempts at 87 %, 80 % and 71 % of the logic
    cells placed legally on every seed, but router2 did not converge (`runs/pnr-full-2.md`,
    `runs/pnr-full-3.md`). Pinning each unit's multipliers and block RAMs to its own sites
    (`flow/floorplan.py`) cut the lowest overuse from 48,573 to 17,798 wires
    (`runs/pnr-full-4.md`). Placing without timing drive and leaving the ignored carry-cell inputs
-   open cut it to 9,425 (`runs/pnr-full-5.md`), where it stalls. The image routes with one
+   open cut it to 9,425 (`runs/pnr-full-5.md`). The image routes with one
    transform unit removed (48 % of the logic cells) and does not with both, and 63 % of the
    overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
    pipeline register, more threads and free transform sites change nothing at full size. On the
-   present RTL router2 reaches 8,404 to 9,603 overused wires at best, and every span wire type
-   is at half to two thirds of its supply over the whole die (`runs/pnr-full-7.md`). There
-   is therefore no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
+   RTL of `ea42727` router2 reached 8,404 to 9,603 overused wires when stopped after 53 to 78
+   iterations, and every span wire type is at half to two thirds of its supply over the whole die
+   (`runs/pnr-full-7.md`). Those runs had not stalled. Left to run, with router2's search box
+   widened from 3 to 16 tiles and `EL` at 3 digits, the overuse kept falling by about 10 % every
+   20 iterations, to 3,612 to 4,318 after 130 to 190 iterations on seeds 1 to 4, and the runs were
+   still iterating, at 1.5 iterations a minute, when these figures were taken
+   (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. No run has finished,
+   so there is no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The cause is item 3.
-2. **The transform unit misses 160 MHz out of context on one of four seeds** (170.77, 173.16,
-   156.62 and 172.65 MHz on seeds 1 to 4 of `621b5d3`, `runs/ooc-xfs.md`). The control paths of
-   the output queue, the small-set queue, the loader and the engine that were the worst before
-   are now decided a cycle ahead, and seed 3 misses by 0.14 ns on a history bank's block RAM
-   output into the edge filter. With the zero-channel history reads the unit met 160 MHz on all
-   four seeds, but those were taken out because the full image routed worse with them (item 3).
-   Single seeds still move by more than 20 MHz between netlists.
-3. **The transform unit is too large for the device, and no smaller design was found**: 17,723
-   logic cells, 12,556 flip-flops and 43 EBRs per band out of context on `621b5d3`, against the
+2. **The transform unit misses 160 MHz out of context on two of four seeds** (171.67, 152.72,
+   154.68 and 164.42 MHz on seeds 1 to 4, `runs/ooc-xfs.md`). The unit is now timed with the
+   ignored carry inputs open, as nextpnr places it in the image. With them tied to constants the
+   same RTL (`621b5d3`) gave 170.77, 173.16, 156.62 and 172.65 MHz. Seed 2 misses on the engine
+   sequencer's issue enable, placed over 40 rows, and seed 3 on an engine tree, two carry chains
+   in one cycle. Paths of both kinds were the worst of some seed in earlier netlists, and single
+   seeds still move by more than 20 MHz between netlists. With the zero-channel history reads the
+   unit met 160 MHz on all four seeds, but those were taken out because the full image routed
+   worse with them (item 3).
+3. **The transform unit is too large for the device, and no smaller design was found**: 17,343
+   logic cells, 12,446 flip-flops and 43 EBRs per band out of context on `1185475`, against the
    plan's 4,500 LUTs and 4 EBRs, down from 23,818 cells. Since the image routes with one unit and
    not with two, each unit would have to come down to about 9,000 cells, and with the units not
    yet built to about 4,500, the plan's own budget (`runs/pnr-full-7.md`). A plan for a smaller
@@ -126,12 +134,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    values at the specified rate take about 9,700 cells alone, so the smallest unit it can defend
    is about 16,300 cells. Two of its changes were built and both made the image route worse,
    although they took 310 cells out of each unit, and 894 together, because they moved logic into the
-   carry cells, which then take four inputs per bit (`runs/pnr-full-7.md`). An uncommitted copy
-   with one signed digit less in every edge filter coefficient, which the 70 dB analysis was not
-   run on, took 1,541 cells and 7 to 19 % of the overuse out of the image. Closing the gap
-   needs less work per block than the specification asks (fewer signed digits in the edge
-   filter coefficients, or narrower worst partitions than eight sub-bands over 32 channels),
-   which is a decision on the filters or the requirements (`doc/design_review.rst`, row 22).
+   carry cells, which then take four inputs per bit (`runs/pnr-full-7.md`). `EL` at 3 signed
+   digits per part, which passes the 70 dB analysis, took 833 logic cells and 2.5 % of the placed
+   wire out of the image (`runs/pnr-full-8.md`), and `EO` at 3 digits misses 70 dB at k = 1. If
+   the image does not route with more iterations, closing the gap needs less work per block than
+   the specification asks (for example narrower worst partitions than eight sub-bands over 32
+   channels), which is a decision on the requirements (`doc/design_review.rst`, row 22).
 4. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). A plan that uses all 32 channels keeps each output lane busy for 32
    cycles of every frame, so a backlog left by an earlier plan does not drain. To keep the
@@ -201,26 +209,24 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     different bits of k[3:0] to be clear, and the four copies of its first beat address load on
     four forms of the start. The forms are equal for every input the unit receives, which the
     engine testbench checks every cycle, but nothing proves it for other inputs.
-22. **Ignored carry-cell inputs are left open after synthesis** (`tools/open_carry_pins.py`), so
-    the netlist that nextpnr places is not the one that the netlist simulations run. Only inputs
-    that the cell's 16-bit function ignores are opened, which makes the two equal by
-    construction, but no run compares them.
-23. **The core clock is limited by its reset.** The core reset leaves one flip-flop for 3,038
+22. **The core clock is limited by its reset.** The core reset leaves one flip-flop for 3,038
     loads, and the datapath reset is a LUT behind it with 817 loads, so in the one image that
     routed (one transform unit, `runs/pnr-full-6.md`) the worst core path crossed the die three
     times and the core clock reached 41.8 MHz. A registered copy per unit was built and taken out
     again, because the image then placed with 10 % more wire and up to 25 % more overuse
     (`runs/pnr-full-6.md`). A tree that also splits each unit's reset by block is the next form to
     try. The placement estimate of the core clock on the present RTL is 35.0 to 38.1 MHz
-    (`runs/pnr-full-7.md`), and no path was read to confirm that the reset still sets it.
-24. **The wrong-lane reset tests guard nothing on the present history.** `make test-xfs-lanes`
+    (`runs/pnr-full-7.md`). No path was read to confirm that the reset still sets it, because
+    nextpnr writes no path into its report for a placement that is not routed (the placement of
+    seed 1 with `--detailed-timing-report` gave an empty list, `runs/pnr-full-8.md`).
+23. **The wrong-lane reset tests guard nothing on the present history.** `make test-xfs-lanes`
     checks the lane rule in every run and resets the unit after a planted wrong-lane write, which
     a history that reads its zeros from unwritten words needs. That history failed them without
     the reset (2,250 and 4,069 errors) and was then taken out, so on the present unit, which
     clears its taps behind the block RAM, the write does no lasting harm and the reset tests pass
     with or without the reset. A reset shorter than 16 cycles that the stream follows at once is
     not covered (`doc/transform.rst`, Verification).
-25. **More replicated registers rely on load forms.** The output queue's copies of its slot
+24. **More replicated registers rely on load forms.** The output queue's copies of its slot
     register differ only in cycles without a set, which keeps yosys from merging them, and the
     engine's row saturation is instantiated LUT4 cells, which need a black-box declaration in
     `rtl/xfs/xfs_engine.sv` as the carry cells do (item 12). The output queue's own test drives
