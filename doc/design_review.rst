@@ -202,16 +202,19 @@ plan sequences and channel orders.
      - ``make test-xfs`` (plan changes at frame starts with T_C of 0, 37 and 45)
    * - 22
      - The unit takes 43 EBRs and about 18,500 logic cells per band against the plan's 4 EBRs and
-       4,500 LUTs. The image with both units (71 % of the logic cells) does not route, and with
-       one of them removed (48 %) it routes, so the two units together are one unit too large.
+       4,500 LUTs. The image with both units (68 to 71 % of the logic cells) has not routed, and
+       with one of them removed (48 %) it routes, so the two units together are one unit too large.
      - high
      - Open. The fold, the list, the engine, the edge filter and the output queue were cut from
        23,818 cells (``runs/pnr-full-3.md``), and the block RAM outputs are registered inside the
        block RAM. The budget cannot hold the edge filter alone (4,100 cells). A unit of about half
        its present size needs a new design of the unit, reviewed before it is built. Two
        changes of the plan that took 310 and 894 cells out of the unit made the image route
-       worse and were taken out again.
-     - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``
+       worse and were taken out again. ``EL`` at 3 signed digits per part meets 70 dB and took
+       833 cells out of the image. With it and a wider router search box, the overuse kept falling
+       past 200 iterations, and no run has finished.
+     - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``,
+       ``runs/pnr-full-8.md``
 
 Review of the transform plan
 ----------------------------
