@@ -79,11 +79,11 @@ clone of `f73be09`.
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.03 dB, ripple 0.061 dB, delay 545.000 samples for every sub-band (`make analysis` on `1185475`, `runs/model-analysis.md`) |
 | synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps, `EL` at 3 and `EO` at 4 signed digits per coefficient part; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
-| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long`, clean clone of `ad9042d`, RTL of `b01c4df`), every link frame of every port equal to the model, latency identical for every sub-band |
+| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long` on `1185475`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
-| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`, every log the same byte for byte as on `6536835`), on `621b5d3`; the lane rule of the channel stream checked in every run and a planted wrong-lane write stopped (`make test-xfs-lanes`, in CI); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
-| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, with the ignored carry inputs open as nextpnr places it, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `784e2cc`, RTL of `621b5d3`), outside CI |
-| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3`, `runs/xfs-schedule.md`) |
+| unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `1185475`; the lane rule of the channel stream checked in every run and a planted wrong-lane write stopped (`make test-xfs-lanes`, in CI); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
+| transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, with the ignored carry inputs open as nextpnr places it, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `784e2cc` and on `1185475`), outside CI |
+| transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3` and `1185475`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,832 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `1185475`, and the same cells in the full-size runs of `runs/pnr-full-8.md`) |
