@@ -85,7 +85,7 @@ clone of `f73be09`.
 | transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, with the ignored carry inputs open as nextpnr places it, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `784e2cc` and on `1185475`), outside CI |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3` and `1185475`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
-| out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
+| out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,832 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `1185475`, and the same cells in the full-size runs of `runs/pnr-full-8.md`) |
 | full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `1185475` with the flow of `f73be09`, router2 was at 3,612 to 4,318 overused wires (lowest so far) after 130 to 190 iterations on seeds 1 to 4 and still falling when the figures were taken; the placement estimate of the core clock is 43.6 to 45.1 MHz (`runs/pnr-full-8.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
@@ -104,7 +104,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    (`flow/floorplan.py`) cut the lowest overuse from 48,573 to 17,798 wires
    (`runs/pnr-full-4.md`). Placing without timing drive and leaving the ignored carry-cell inputs
    open cut it to 9,425 (`runs/pnr-full-5.md`). The image routes with one
-   transform unit removed (48 % of the logic cells) and does not with both, and 63 % of the
+   transform unit removed (48 % of the logic cells) and has not with both, and 63 % of the
    overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
    pipeline register, more threads and free transform sites change nothing at full size. On the
    RTL of `ea42727` router2 reached 8,404 to 9,603 overused wires when stopped after 53 to 78
@@ -116,15 +116,15 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. No run has finished,
    so there is no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The cause is item 3.
-2. **The transform unit misses 160 MHz out of context on two of four seeds** (171.67, 152.72,
-   154.68 and 164.42 MHz on seeds 1 to 4, `runs/ooc-xfs.md`). The unit is now timed with the
-   ignored carry inputs open, as nextpnr places it in the image. With them tied to constants the
-   same RTL (`621b5d3`) gave 170.77, 173.16, 156.62 and 172.65 MHz. Seed 2 misses on the engine
-   sequencer's issue enable, placed over 40 rows, and seed 3 on an engine tree, two carry chains
-   in one cycle. Paths of both kinds were the worst of some seed in earlier netlists, and single
-   seeds still move by more than 20 MHz between netlists. With the zero-channel history reads the
-   unit met 160 MHz on all four seeds, but those were taken out because the full image routed
-   worse with them (item 3).
+2. **The transform unit misses 160 MHz out of context on one of four seeds** (165.29, 153.78,
+   164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, `runs/ooc-xfs.md`). The unit is timed with
+   the ignored carry inputs open, as nextpnr places it in the image. Seed 2 misses on a history
+   bank's block RAM output placed 30 columns from the edge filter's fold, 4.6 ns of routing in
+   6.5 ns. With `EL` at 4 digits the same RTL missed on two seeds (171.67, 152.72, 154.68 and
+   164.42 MHz), on the engine sequencer's issue enable and on an engine tree. Paths of all these
+   kinds were the worst of some seed in earlier netlists, and single seeds move by more than
+   20 MHz between netlists. With the zero-channel history reads the unit met 160 MHz on all four
+   seeds, but those were taken out because the full image routed worse with them (item 3).
 3. **The transform unit is too large for the device, and no smaller design was found**: 17,343
    logic cells, 12,446 flip-flops and 43 EBRs per band out of context on `1185475`, against the
    plan's 4,500 LUTs and 4 EBRs, down from 23,818 cells. Since the image routes with one unit and

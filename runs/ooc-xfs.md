@@ -460,3 +460,14 @@ routing between two chains three columns apart. Paths of both kinds were the wor
 in the earlier rows of this record, and single seeds move by 20 MHz between netlists, so we read
 this as placement spread and not as a new limit. No RTL was changed for it.
 `make test-xfs-gate` passes on the opened netlist (4,376 and 4,315 checks, 0 errors).
+
+With `EL` at 3 signed digits per part (`1185475`, `runs/model-analysis.md`) the unit has 17,343
+logic cells and 12,446 flip-flops (380 and 110 fewer), and `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"`
+gives 165.29, 153.78, 164.20 and 173.07 MHz. Seed 2 misses on a history bank's block RAM output,
+placed 30 columns from the fold of the edge filter:
+
+    clk-to-q  0.74  0.74 Source front.lane[1].history.bank[12].store.ram.DOA9
+     routing  2.30  3.03 Net front.lane[1].history.bank[12].value[9] (64,46) -> (94,45)
+     routing  2.27  5.48 Net front.filter.diff_TRELLIS_FF_Q_8_DI_CCU2C_S1_4_B1 (94,45) -> (112,44)
+
+`make test-xfs-gate` passes on this netlist too (4,376 and 4,315 checks, 0 errors).
