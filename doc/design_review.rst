@@ -211,8 +211,8 @@ plan sequences and channel orders.
        its present size needs a new design of the unit, reviewed before it is built. Two
        changes of the plan that took 310 and 894 cells out of the unit made the image route
        worse and were taken out again. ``EL`` at 3 signed digits per part meets 70 dB and took
-       833 cells out of the image. With it and a wider router search box, the overuse kept falling
-       past 200 iterations, and no run has finished.
+       833 cells out of the image. With it and a wider router search box, the overuse fell to
+       3,226 to 4,035 wires by iteration 200 and then levelled out, and no run has finished.
      - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``,
        ``runs/pnr-full-8.md``
 

@@ -87,7 +87,7 @@ clone of `f73be09`.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,832 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `1185475`, and the same cells in the full-size runs of `runs/pnr-full-8.md`) |
-| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `1185475` with the flow of `f73be09`, router2 was at 3,612 to 4,318 overused wires (lowest so far) after 130 to 190 iterations on seeds 1 to 4 and still falling when the figures were taken; the placement estimate of the core clock is 43.6 to 45.1 MHz (`runs/pnr-full-8.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `1185475` with the flow of `f73be09`, router2 reached a lowest 3,226 to 4,035 overused wires after 196 to 232 iterations on seeds 1 to 4, then moved up and down by about 10 % until stopped after 205 to 295; the placement estimate of the core clock is 43.6 to 45.1 MHz (`runs/pnr-full-8.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
@@ -111,9 +111,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    iterations, and every span wire type is at half to two thirds of its supply over the whole die
    (`runs/pnr-full-7.md`). Those runs had not stalled. Left to run, with router2's search box
    widened from 3 to 16 tiles and `EL` at 3 digits, the overuse kept falling by about 10 % every
-   20 iterations, to 3,612 to 4,318 after 130 to 190 iterations on seeds 1 to 4, and the runs were
-   still iterating, at 1.5 iterations a minute, when these figures were taken
-   (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. No run has finished,
+   20 iterations up to about iteration 200, to a lowest 3,226, 3,564, 4,035 and 3,505 on seeds 1
+   to 4, and then moved up and down by about 10 % until the runs were stopped after 205 to 295
+   iterations (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. No run has finished,
    so there is no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
    budget from routed delays and no bitstream. The cause is item 3.
 2. **The transform unit misses 160 MHz out of context on one of four seeds** (165.29, 153.78,

@@ -41,19 +41,23 @@ and 21. At `1185475`:
 
 Routed with a margin of 16 (seed 1 also with the default margin, from the same placement):
 
-| `1185475`, seed, margin | Overused wires at iteration 20 | 40 | 60 | 80 | 100 | 120 | 140 | Lowest so far |
+| `1185475`, seed, margin | Overused wires at iteration 20 | 40 | 80 | 120 | 160 | 200 | Lowest | Last |
 |---|---|---|---|---|---|---|---|---|
-| 1, 16 | 11,034 | 7,807 | 6,097 | 5,453 | 5,345 | 4,733 | 3,928 | 3,612 |
-| 1, 3 | 11,876 | 8,220 | 6,927 | 5,801 | 5,268 | 4,468 | 4,972 | 4,468 |
-| 2, 16 | 11,695 | 8,413 | 6,395 | 5,680 | 5,473 | 4,559 | 4,615 | 4,282 |
-| 3, 16 | 11,815 | 8,358 | 6,772 | 5,646 | 5,403 | 4,505 | | 4,318 |
-| 4, 16 | 11,657 | 8,594 | 6,333 | 5,754 | 5,111 | 4,722 | 4,330 | 3,855 |
+| 1, 16 | 11,034 | 7,807 | 5,453 | 4,733 | 3,752 | 3,226 | 3,226 at 200 | 3,238 at 246 |
+| 1, 3 | 11,876 | 8,220 | 5,801 | 4,468 | 4,228 | 4,165 | 3,711 at 205 | 4,404 at 237 |
+| 2, 16 | 11,695 | 8,413 | 5,680 | 4,559 | 4,330 | 3,945 | 3,564 at 215 | 3,564 at 215 |
+| 3, 16 | 11,815 | 8,358 | 5,646 | 4,505 | 4,427 | 4,258 | 4,035 at 196 | 4,075 at 205 |
+| 4, 16 | 11,657 | 8,594 | 5,754 | 4,722 | 4,476 | 4,022 | 3,505 at 232 | 4,228 at 295 |
 
-These runs were still iterating, at about 1.5 iterations a minute, when this record was written.
-The one-unit image of `runs/pnr-full-6.md` routed after 1,178 iterations from 6,387 overused wires
-at iteration 10. The full image is at about a third of the overuse that the earlier records
-ended with, but at this rate it would need many hours more to finish if it does at all, and no
-session has run that long.
+The runs were still iterating, at about 1.5 iterations a minute, when they were stopped for the
+landing. Up to about iteration 200 the overuse fell by about 10 % every 20 iterations. After that
+it moved up and down by about 10 % without a clear trend on every seed, so the runs may be
+settling at about 3,200 to 4,200 overused wires rather than converging. The one-unit image of
+`runs/pnr-full-6.md` routed after 1,178 iterations from 6,387 overused wires at iteration 10. The
+full image is at less than half the overuse that the earlier records ended with.
+`make pnr` was also started on the same netlist and placement. Its first iterations differ from
+the hand-started run of seed 1 by under 1 % (52,404 against 52,658 overused wires at iteration 1),
+so router2 does not repeat a run exactly, and it was at 7,071 at iteration 50 when it was stopped.
 
 `runs/pnr-floorplan.png` is the placement of seed 1 of `1185475`, drawn by `make floorplan` on
 `f73be09`, which gave the same 617,442 of placed wire as the hand-started run of that seed.
@@ -67,5 +71,5 @@ placement estimate of the core clock was not read (README, known issue 22).
 ## Not done
 
 No run has finished routing, so there is still no routed Fmax, hold, routed crossing skew, QSPI
-budget from routed delays or bitstream. `make pnr` itself was not run end to end on `f73be09`. Its
-two steps are the ones these runs used, started by hand with the same commands.
+budget from routed delays or bitstream. `make pnr` was started and stopped while routing, so it was
+not run to its end.
