@@ -92,7 +92,7 @@ clone of `f73be09`.
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open as nextpnr places it and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`) |
-| CI | passes | `.ci/run` on a clean clone of `f73be09` with an empty HOME: 18 passed, 0 failed, 7 min 58 s |
+| CI | passes | `.ci/run` on a clean clone of `f73be09` with an empty HOME: 18 passed, 0 failed, 7 min 58 s; the commits after it change only documents and run records |
 
 ## Known issues
 
