@@ -152,6 +152,15 @@ QSPI shift logic   CS# high (host_if)               See ``doc/interface.rst``.
 No port accepts data while the logic behind it is in reset: ``band_valid`` is low whenever a
 capture unit is not running, and the link pins carry zero words during a core reset.
 
+The core reset reaches about 3,000 flip-flops and the datapath reset (the core reset or a
+step of the frame grid) about 800, spread over the whole die. Both are synchronous resets, and
+each is sent on a primary clock line through a DCCA, so that it no longer crosses the die in
+general routing. With the resets in general routing, the worst core path of the image with one
+transform unit was the reset, at 41.8 MHz (``runs/pnr-full-6.md``). A primary line adds its
+insertion delay to the reset path, and nextpnr gives global nets no delay, so the routed report
+does not include it. On the device, the path from the reset flip-flop through the DCCA to the
+farthest load must still close in one core period.
+
 HyperRAM
 --------
 

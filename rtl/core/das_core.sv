@@ -42,7 +42,7 @@ module das_core import das_pkg::*; #(
                  : grid != {grid_last.frame, grid_last.cycle + 5'd1};
   end
 
-  assign datapath_rst = rst | grid_step;
+  DCCA datapath_reset_global (.CLKI(rst | grid_step), .CE(1'b1), .CLKO(datapath_rst));
 
   // plan changes only between frames
   always_ff @(posedge clk) begin

@@ -118,7 +118,13 @@ module das_top import das_pkg::*; #(
     .phase90_clk, .core_clk, .async_rst(board_rst), .align(core_align), .done(core_ready)
   );
 
-  reset_sync core_reset (.clk(core_clk), .async_rst(board_rst | ~core_ready), .rst(core_rst));
+  logic core_rst_local;
+
+  reset_sync core_reset (.clk(core_clk), .async_rst(board_rst | ~core_ready), .rst(core_rst_local));
+
+  // The core reset has about 3,000 loads over the whole die, so we send it on a primary clock
+  // line, as the datapath reset in das_core. nextpnr gives the line no delay.
+  DCCA core_reset_global (.CLKI(core_rst_local), .CE(1'b1), .CLKO(core_rst));
 
   // core and host bus
   grid_t grid;
