@@ -87,7 +87,13 @@ PNR_FLAGS := --placer static --pre-place flow/floorplan.py --no-tmdriv
 # side, 3 by default. A margin of 16 left 10 to 20 % fewer overused wires at the same iteration
 # (runs/pnr-full-8.md). nextpnr has no option for it, so the placement is written out and routed
 # again with the setting in the design's own settings.
-ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16
+#
+# The alternate weights alone resolved the shared wires slowly (3,226 left at iteration 200).
+# With router2/currCongWeightMult at 1 they fell to about 850 within 40 iterations and then rose
+# again, while the wire in use kept growing as the history cost pushed nets onto longer detours.
+# With the history weight also at 0 the count kept falling (runs/pnr-full-9.md).
+ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16 \
+                  router2/currCongWeightMult=1.0 router2/histCongWeight=0.0
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
 	mkdir -p $(@D)
@@ -105,8 +111,9 @@ $(BUILD)/pnr/seed%/placed.json: $(BUILD)/pnr/inputs.sha
 	  --placed-svg $(@D)/placed.svg --report $(@D)/placed.report.json --log $(@D)/place.log > /dev/null
 	mv $@.part $@
 
-# Router2 with its alternate weights, because router1 still had 220,000 overused wires after 52
-# minutes on this image and the default weights rise again after about ten iterations. Placement
+# Router2 with its alternate weights and the two changes above, because router1 still had 220,000
+# overused wires after 52 minutes on this image and the default weights rise again after about
+# ten iterations. Placement
 # and routing are not timing-driven, because the image fails on congestion first, and the
 # timing-driven placement costs 4.7 % more wire and half as much overuse again
 # (runs/pnr-full-5.md). Timing is still analysed and reported, and a failing clock still fails
