@@ -9,16 +9,21 @@
 
 import re
 
-# unit: cell prefix, then (site type, row, first x, last x) ranges in order of use
+# unit: cell prefix, then (site type, row, first x, last x[, step]) ranges in order of use
+#
+# Routing was left with its last overused wires beside full block RAM rows, where the band 1
+# history banks and the port 1 reassembly RAMs sat on every site (runs/pnr-full-9.md). Band 1
+# therefore leaves x = 44 to 62 of row 70 free and takes more of row 82, and port 1 takes every
+# other site from x = 62.
 UNITS = [
     ("core.band[0].chan_unit.", [("MULT", 10, 0, 59), ("MULT", 34, 0, 45), ("EBR", 22, 0, 33)]),
     ("core.band[1].chan_unit.", [("MULT", 58, 0, 59), ("MULT", 34, 49, 92), ("EBR", 46, 0, 33)]),
     ("core.band[0].xform_unit.", [("MULT", 10, 62, 79), ("EBR", 22, 35, 84), ("EBR", 46, 35, 84)]),
-    ("core.band[1].xform_unit.", [("MULT", 58, 62, 79), ("EBR", 70, 0, 84), ("EBR", 82, 0, 19)]),
+    ("core.band[1].xform_unit.", [("MULT", 58, 62, 79), ("EBR", 70, 0, 43), ("EBR", 70, 63, 84), ("EBR", 82, 0, 61)]),
     ("core.port[2].", [("MULT", 10, 100, 119), ("EBR", 22, 87, 120)]),
     ("core.port[3].", [("MULT", 10, 82, 97), ("MULT", 34, 96, 97), ("EBR", 46, 87, 120)]),
     ("core.port[0].", [("MULT", 58, 100, 119), ("EBR", 70, 87, 120)]),
-    ("core.port[1].", [("MULT", 58, 82, 97), ("MULT", 34, 100, 101), ("EBR", 82, 87, 120)]),
+    ("core.port[1].", [("MULT", 58, 82, 97), ("MULT", 34, 100, 101), ("EBR", 82, 62, 121, 2)]),
 ]
 CELL_TYPE = {"MULT": "MULT18X18D", "EBR": "DP16KD"}
 
@@ -55,9 +60,11 @@ for prefix, ranges in UNITS:
         cell_type = CELL_TYPE[kind]
         members = sorted((name for name in cells[cell_type] if name.startswith(prefix)), key=site_order)
         free = []
-        for site_kind, row, first, last in ranges:
+        for site_kind, row, first, last, *stride in ranges:
             if site_kind == kind:
-                free += [sites[cell_type][xy] for xy in sorted(sites[cell_type]) if xy[1] == row and first <= xy[0] <= last]
+                row_sites = [sites[cell_type][xy] for xy in sorted(sites[cell_type])
+                             if xy[1] == row and first <= xy[0] <= last]
+                free += row_sites[::stride[0] if stride else 1]
         if len(members) > len(free):
             fail(f"{prefix} has {len(members)} {cell_type} cells for {len(free)} sites")
         for name, bel in zip(members, free):
