@@ -91,7 +91,7 @@ PNR_FLAGS := --placer static --pre-place flow/floorplan.py --no-tmdriv
 # The alternate weights alone resolved the shared wires slowly (3,226 left at iteration 200).
 # With router2/currCongWeightMult at 1 they fell to about 850 within 40 iterations and then rose
 # again, while the wire in use kept growing as the history cost pushed nets onto longer detours.
-# With the history weight also at 0 the count kept falling (runs/pnr-full-9.md).
+# With the history weight also at 0 it fell without rising again (runs/pnr-full-9.md).
 ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16 \
                   router2/currCongWeightMult=1.0 router2/histCongWeight=0.0
 

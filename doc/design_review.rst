@@ -212,9 +212,11 @@ plan sequences and channel orders.
        changes of the plan that took 310 and 894 cells out of the unit made the image route
        worse and were taken out again. ``EL`` at 3 signed digits per part meets 70 dB and took
        833 cells out of the image. With it and a wider router search box, the overuse fell to
-       3,226 to 4,035 wires by iteration 200 and then levelled out, and no run has finished.
+       3,226 to 4,035 wires by iteration 200 and then levelled out. With no history cost in
+       router2 it fell to 314 and held there, and no run has finished. With free block RAM sites
+       in two rows it fell about a fifth lower at the same iteration.
      - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``,
-       ``runs/pnr-full-8.md``
+       ``runs/pnr-full-8.md``, ``runs/pnr-full-9.md``
 
 Review of the transform plan
 ----------------------------

@@ -69,9 +69,11 @@ merged by `ea42727`, the last commit that changed the transform unit's RTL. A co
 merged Q and O tree of the edge filter was built on a branch and not taken (kept in the history by
 `395332e` without its changes), because the image routed worse with each. The RTL of the present
 head is that of `ea42727`, with the edge filter coefficients `EL` at 3 signed digits per part
-from `1185475` on. `make pnr` routes with a search box margin of 16 tiles from `f73be09` on. The
-full-size place-and-route figures are in `runs/pnr-full-8.md`. The CI figures are from a clean
-clone of `f73be09`.
+from `1185475` on. The core and datapath resets reach their loads on primary clock lines from
+`736791b` on. `make pnr` routes with a search box margin of 16 tiles from `f73be09` on, and with
+a kept present-congestion weight and no history cost from `a308b45` on, and the floorplan leaves
+free block RAM sites in rows 70 and 82 from `30800b0` on. The full-size place-and-route figures are
+in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `30800b0`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -79,20 +81,20 @@ clone of `f73be09`.
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.03 dB, ripple 0.061 dB, delay 545.000 samples for every sub-band (`make analysis` on `1185475`, `runs/model-analysis.md`) |
 | synthesis span and edge filters | fixed | B = 8 blocks, N_E = 15 taps, `EL` at 3 and `EO` at 4 signed digits per coefficient part; B = 6 missed the image figure (`runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass in 1 min 48 s, 10 planted faults found (`make model`, `runs/model-check.md`) |
-| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long` on `1185475`), every link frame of every port equal to the model, latency identical for every sub-band |
+| top-level test, bit-exact on the real pins | met | 11 passed, 0 failed (`make test-short`, CI), 14 passed, 0 failed (`make test-long` on `1185475` and on `3c45d84`), every link frame of every port equal to the model, latency identical for every sub-band |
 | latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us (`doc/specification.rst`, latency) |
 | unit tests | met | chan 21,504 values; transform engine 1,723,485 and 511,507 checks, output queue 555,030 and 272,998 checks, the whole unit every value of four runs (`make test-xfs`), of 201 seeds (`make test-xfs-sweep`) and of 2,704 plan pairs (`make test-xfs-pairs`), on `1185475`; the lane rule of the channel stream checked in every run and a planted wrong-lane write stopped (`make test-xfs-lanes`, in CI); reasm 15,086 slot values; framer, timing, io, host 30,347 checks; all pass |
 | transform unit as a netlist | met | the synthesized unit with its hand-built carry cells and directly instantiated block RAMs, with the ignored carry inputs open as nextpnr places it, 4,376 and 4,315 checks, 0 errors (`make test-xfs-gate`, on `784e2cc` and on `1185475`), outside CI |
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3` and `1185475`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
-| fit in the device | met | 56,832 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (`make fit` on `1185475`, and the same cells in the full-size runs of `runs/pnr-full-8.md`) |
-| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `1185475` with the flow of `f73be09`, router2 reached a lowest 3,226 to 4,035 overused wires after 196 to 232 iterations on seeds 1 to 4, then moved up and down by about 10 % until stopped after 205 to 295; the placement estimate of the core clock is 43.6 to 45.1 MHz (`runs/pnr-full-8.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
+| fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (placement of `make pnr-seeds` on `a308b45`, `runs/pnr-full-9.md`) |
+| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 265, 395, 368 and 515 overused wires on seeds 1 to 4 after 164 to 274 iterations and was still falling when stopped for the landing; with the floorplan of `a308b45` one placement held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
-| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6` and on `621b5d3`, 0 unknown) |
+| four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
-| netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open as nextpnr places it and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`) |
-| CI | passes | `.ci/run` on a clean clone of `f73be09` with an empty HOME: 18 passed, 0 failed, 7 min 58 s; the commits after it change only documents and run records |
+| netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open and the reset loads moved as nextpnr places it, and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`; `make gate-smoke` again on `3c45d84`, with the resets on DCCA) |
+| CI | passes | `.ci/run` on a clean clone of `30800b0` with an empty HOME: 18 passed, 0 failed, 9 min 13 s; the commits after it change only documents, run records and a Makefile comment |
 
 ## Known issues
 
@@ -113,9 +115,16 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    widened from 3 to 16 tiles and `EL` at 3 digits, the overuse kept falling by about 10 % every
    20 iterations up to about iteration 200, to a lowest 3,226, 3,564, 4,035 and 3,505 on seeds 1
    to 4, and then moved up and down by about 10 % until the runs were stopped after 205 to 295
-   iterations (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. No run has finished,
-   so there is no routed Fmax, no hold result, no routed skew of the clock crossings, no QSPI
-   budget from routed delays and no bitstream. The cause is item 3.
+   iterations (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. With the
+   present-congestion weight kept and no history cost, the overuse fell without rising again and
+   held at 314 wires from about iteration 700 to 1,402 on one placement. Any history cost gave a
+   lower minimum (163 with a weight of 0.02) and then a rise, as nets took longer detours. The
+   last overuse lay on the short wires beside full block RAM rows, so the floorplan of `30800b0`
+   leaves free sites in rows 70 and 82, which left 15 to 24 % fewer overused wires at the same
+   iteration and a lowest 265 to 515 on seeds 1 to 4, still falling when stopped after 164 to 274
+   iterations (`runs/pnr-full-9.md`). No run has finished, so there is no routed Fmax, no hold result, no
+   routed skew of the clock crossings, no QSPI budget from routed delays and no bitstream. The
+   cause is item 3.
 2. **The transform unit misses 160 MHz out of context on one of four seeds** (165.29, 153.78,
    164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, `runs/ooc-xfs.md`). The unit is timed with
    the ignored carry inputs open, as nextpnr places it in the image. Seed 2 misses on a history
@@ -209,16 +218,21 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     different bits of k[3:0] to be clear, and the four copies of its first beat address load on
     four forms of the start. The forms are equal for every input the unit receives, which the
     engine testbench checks every cycle, but nothing proves it for other inputs.
-22. **The core clock is limited by its reset.** The core reset leaves one flip-flop for 3,038
-    loads, and the datapath reset is a LUT behind it with 817 loads, so in the one image that
-    routed (one transform unit, `runs/pnr-full-6.md`) the worst core path crossed the die three
-    times and the core clock reached 41.8 MHz. A registered copy per unit was built and taken out
-    again, because the image then placed with 10 % more wire and up to 25 % more overuse
-    (`runs/pnr-full-6.md`). A tree that also splits each unit's reset by block is the next form to
-    try. The placement estimate of the core clock on the present RTL is 35.0 to 38.1 MHz
-    (`runs/pnr-full-7.md`). No path was read to confirm that the reset still sets it, because
-    nextpnr writes no path into its report for a placement that is not routed (the placement of
-    seed 1 with `--detailed-timing-report` gave an empty list, `runs/pnr-full-8.md`).
+22. **The core clock reaches less than half of 120 MHz at placement.** The core reset had one
+    flip-flop for 3,038 loads and the datapath reset a LUT behind it with 817 loads, and in the
+    one image that routed (one transform unit, `runs/pnr-full-6.md`) the worst core path crossed
+    the die three times through them and the core clock reached 41.8 MHz. Both resets now reach
+    their flip-flops on primary clock lines through a DCCA, and `tools/global_loads.py` keeps their
+    98 logic inputs in general routing, because a LUT input fed from the line stopped router2 on
+    its first iteration. The placement estimate of the core clock rose from 43.6 to 45.1 MHz to
+    52.6 to 55.5 MHz (63.8 and 65.9 MHz with the logic inputs also on the line), and is 52.1 to
+    55.5 MHz with the floorplan of `30800b0`
+    (`runs/pnr-full-9.md`). The path that sets the estimate now was not read, because nextpnr writes
+    no path for a placement that is not routed, and placement and routing are not timing-driven
+    (item 1). nextpnr gives the global lines no delay, so any routed figure will leave out the
+    insertion delay of the reset line, which must be checked on the device. The registered reset
+    copy per unit of `88b616b` was taken out because the image placed with 10 % more wire. The
+    ADC 1 word clock is estimated at 113.99 MHz on seed 1 (121.23 to 157.31 on seeds 2 to 4).
 23. **The wrong-lane reset tests guard nothing on the present history.** `make test-xfs-lanes`
     checks the lane rule in every run and resets the unit after a planted wrong-lane write, which
     a history that reads its zeros from unwritten words needs. That history failed them without
