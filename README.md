@@ -89,7 +89,7 @@ in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `30800b0`.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (placement of `make pnr-seeds` on `a308b45`, `runs/pnr-full-9.md`) |
-| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 265, 395, 368 and 515 overused wires on seeds 1 to 4 after 164 to 274 iterations and was still falling when stopped for the landing; with the floorplan of `a308b45` one placement held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 265, 395, 368 and 515 overused wires on seeds 1 to 4 after 164 to 274 iterations and was still falling when stopped; with the earlier floorplan and the same weights, one placement of `1185475` held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |

@@ -102,8 +102,8 @@ history cost, on the netlist of `736791b` (seeds 1 and 2 started by hand with th
 | free sites, 4 | 607,415 | 55.50 MHz | 1,893 | 1,301 | 960 | 515 at 164 |
 
 The free sites took 1.3 to 2.3 % of the placed wire out and left 15 to 24 % fewer overused wires
-at the same iteration. All four runs with free sites were still falling when they were stopped
-for the landing, after 164 to 274 iterations. The figures at iterations 50 to 90 with every site
+at the same iteration. All four runs with free sites were still falling when they were stopped,
+after 164 to 274 iterations. The figures at iterations 50 to 90 with every site
 come from hand-started runs of the same placements for seeds 1 and 2, and were not kept for
 seeds 3 and 4. A heatmap of seed 1 with free sites (iteration 107,
 650 overused wires) no longer shows a hot region of its own: the largest shares are the edge
