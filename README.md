@@ -73,7 +73,7 @@ from `1185475` on. The core and datapath resets reach their loads on primary clo
 `736791b` on. `make pnr` routes with a search box margin of 16 tiles from `f73be09` on, and with
 a kept present-congestion weight and no history cost from `a308b45` on, and the floorplan leaves
 free block RAM sites in rows 70 and 82 from `30800b0` on. The full-size place-and-route figures are
-in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `30800b0`.
+in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `bd076bd`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -89,12 +89,12 @@ in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `30800b0`.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (placement of `make pnr-seeds` on `a308b45`, `runs/pnr-full-9.md`) |
-| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 265, 395, 368 and 515 overused wires on seeds 1 to 4 after 164 to 274 iterations and was still falling when stopped; with the earlier floorplan and the same weights, one placement of `1185475` held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
+| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 261, 389, 354 and 501 overused wires on seeds 1 to 4 after 285, 201, 204 and 169 iterations and was still falling when stopped; with the earlier floorplan and the same weights, one placement of `1185475` held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open and the reset loads moved as nextpnr places it, and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`; `make gate-smoke` again on `3c45d84`, with the resets on DCCA) |
-| CI | passes | `.ci/run` on a clean clone of `30800b0` with an empty HOME: 18 passed, 0 failed, 9 min 13 s; the commits after it change only documents, run records and a Makefile comment |
+| CI | passes | `.ci/run` on a clean clone of `bd076bd` with an empty HOME: 18 passed, 0 failed, 9 min 15 s (9 min 13 s on `30800b0`); the commits after it change only documents and run records |
 
 ## Known issues
 
@@ -121,7 +121,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    lower minimum (163 with a weight of 0.02) and then a rise, as nets took longer detours. The
    last overuse lay on the short wires beside full block RAM rows, so the floorplan of `30800b0`
    leaves free sites in rows 70 and 82, which left 15 to 24 % fewer overused wires at the same
-   iteration and a lowest 265 to 515 on seeds 1 to 4, still falling when stopped after 164 to 274
+   iteration and a lowest 261 to 501 on seeds 1 to 4, still falling when stopped after 169 to 285
    iterations (`runs/pnr-full-9.md`). No run has finished, so there is no routed Fmax, no hold result, no
    routed skew of the clock crossings, no QSPI budget from routed delays and no bitstream. The
    cause is item 3.

@@ -93,17 +93,17 @@ history cost, on the netlist of `736791b` (seeds 1 and 2 started by hand with th
 | Floorplan, seed | Placed wire | Core clock estimate | Overused at iteration 50 | 70 | 90 | Lowest |
 |---|---|---|---|---|---|---|
 | every site, 1 | 620,000 | 55.48 MHz | 1,836 | 1,258 | 926 | 350 at 529 |
-| free sites, 1 | 605,517 | 52.44 MHz | 1,759 | 1,131 | 785 | 265 at 273 |
+| free sites, 1 | 605,517 | 52.44 MHz | 1,759 | 1,131 | 785 | 261 at 285 |
 | every site, 2 | 619,507 | 52.61 MHz | 2,020 | 1,347 | 1,016 | 459 at 311 |
-| free sites, 2 | 605,067 | 52.10 MHz | 1,847 | 1,231 | 863 | 395 at 195 |
+| free sites, 2 | 605,067 | 52.10 MHz | 1,847 | 1,231 | 863 | 389 at 201 |
 | every site, 3 | 616,670 | 54.38 MHz | | | | 488 at 262 |
-| free sites, 3 | 608,960 | 53.14 MHz | 1,751 | 1,113 | 812 | 368 at 198 |
+| free sites, 3 | 608,960 | 53.14 MHz | 1,751 | 1,113 | 812 | 354 at 204 |
 | every site, 4 | 621,561 | 53.84 MHz | | | | 399 at 491 |
-| free sites, 4 | 607,415 | 55.50 MHz | 1,893 | 1,301 | 960 | 515 at 164 |
+| free sites, 4 | 607,415 | 55.50 MHz | 1,893 | 1,301 | 960 | 501 at 169 |
 
 The free sites took 1.3 to 2.3 % of the placed wire out and left 15 to 24 % fewer overused wires
 at the same iteration. All four runs with free sites were still falling when they were stopped,
-after 164 to 274 iterations. The figures at iterations 50 to 90 with every site
+after 169 to 285 iterations. The figures at iterations 50 to 90 with every site
 come from hand-started runs of the same placements for seeds 1 and 2, and were not kept for
 seeds 3 and 4. A heatmap of seed 1 with free sites (iteration 107,
 650 overused wires) no longer shows a hot region of its own: the largest shares are the edge
