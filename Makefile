@@ -23,7 +23,7 @@ RTL_SOURCES := $(shell cat rtl/sources.f)
 SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
-.PHONY: FORCE all ci fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
+.PHONY: FORCE all ci test-timing-report fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
         check-lpf check-generated mutate mutants-draw units help
 
 all: synth
@@ -97,7 +97,13 @@ ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16 \
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
 	mkdir -p $(@D)
-	{ cat $(filter-out FORCE,$^); echo "$(PNR_FLAGS) $(ROUTE_SETTINGS)"; } | sha256sum > $@.new
+	{ cat $(filter-out FORCE,$^); echo "$(PNR_FLAGS)"; } | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(BUILD)/pnr/route.sha: tools/route_settings.py flow/route_clocks.py FORCE
+	mkdir -p $(@D)
+	{ cat $(filter-out FORCE,$^); echo "$(ROUTE_SETTINGS)"; } | sha256sum > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
@@ -118,14 +124,22 @@ $(BUILD)/pnr/seed%/placed.json: $(BUILD)/pnr/inputs.sha
 # timing-driven placement costs 4.7 % more wire and half as much overuse again
 # (runs/pnr-full-5.md). Timing is still analysed and reported, and a failing clock still fails
 # the target. The option goes once the image routes.
-$(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/seed%/placed.json tools/route_settings.py
+#
+# The routing run reads the LPF again, but its clock constraints then miss the global nets, which
+# flow/route_clocks.py constrains before routing.
+#
+# nextpnr still writes the routed design and its report when a clock fails, so the summary is
+# made either way, and the configuration keeps its .part name until every clock passes.
+$(BUILD)/pnr/seed%/das_top.config: $(BUILD)/pnr/seed%/placed.json $(BUILD)/pnr/route.sha
 	$(PYTHON) tools/route_settings.py $< $(@D)/route.json $(ROUTE_SETTINGS)
+	status=0; \
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(@D)/route.json --lpf constr/das.lpf --no-pack --no-place --no-tmdriv \
-	  --router router2 --router2-alt-weights --seed $* \
+	  --router router2 --router2-alt-weights --seed $* --pre-route flow/route_clocks.py \
 	  --textcfg $@.part --report $(@D)/report.json --detailed-timing-report \
-	  --write $(@D)/routed.json --log $(@D)/nextpnr.log
+	  --write $(@D)/routed.json --log $(@D)/nextpnr.log || status=$$?; \
+	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log constr/das.lpf > $(@D)/summary.md || status=1; \
+	test $$status -eq 0
 	mv $@.part $@
-	$(PYTHON) tools/timing_report.py $(@D)/report.json $(@D)/nextpnr.log > $(@D)/summary.md
 
 pnr: $(BUILD)/pnr/seed$(SEED)/das_top.config ## place and route on the committed seed
 
@@ -139,6 +153,13 @@ $(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
 	$(ECPPACK) --compress $< --bit $@
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/das_top.bit ## pack the bitstream of the committed seed
+
+# The summary must refuse a log whose clocks were timed at another frequency than the LPF gives.
+test-timing-report: ## the place-and-route summary checks every clock target against the LPF
+	$(PYTHON) tools/timing_report.py tests/cases/timing_report/report.json \
+	  tests/cases/timing_report/lpf_targets.log constr/das.lpf > /dev/null
+	! $(PYTHON) tools/timing_report.py tests/cases/timing_report/report.json \
+	  tests/cases/timing_report/default_target.log constr/das.lpf > /dev/null 2>&1
 
 FORCE:
 

@@ -6,13 +6,20 @@ import sys
 
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
+LPF_LINE = re.compile(r'^\s*FREQUENCY\s+(?:NET|PORT)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ', re.IGNORECASE | re.MULTILINE)
+
+
+def lpf_target(frequencies, clock):
+    """The LPF frequency of a clock as nextpnr names it after global promotion."""
+    name = clock.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+    return frequencies.get(name)
 UTIL_KEYS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
              "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DELAYF", "IDDRX2F", "ODDRX2F", "DCCA"]
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: timing_report.py report.json nextpnr.log")
+    if len(sys.argv) != 4:
+        sys.exit("usage: timing_report.py report.json nextpnr.log constraints.lpf")
     with open(sys.argv[1]) as handle:
         report = json.load(handle)
     with open(sys.argv[2]) as handle:
@@ -29,6 +36,17 @@ def main():
     if not final:
         sys.exit("timing_report: no Fmax lines in the log")
     holds = [int(count) for count in HOLD_LINE.findall(log)]
+
+    # a clock timed at another frequency than its LPF line makes the whole report meaningless
+    with open(sys.argv[3]) as handle:
+        frequencies = {name: float(mhz) for name, mhz in LPF_LINE.findall(handle.read())}
+    wrong = []
+    for clock, (achieved, verdict, target) in sorted(final.items()):
+        expected = lpf_target(frequencies, clock)
+        if expected is None or abs(expected - target) > 0.01:
+            wrong.append(f"{clock} timed at {target:.2f} MHz, LPF {expected}")
+    if wrong:
+        sys.exit("timing_report: " + "; ".join(wrong))
 
     print("| Clock | Achieved MHz | Target MHz | Result |")
     print("|---|---|---|---|")
