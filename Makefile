@@ -91,9 +91,10 @@ PNR_FLAGS := --placer static --pre-place flow/floorplan.py --no-tmdriv
 # The alternate weights alone resolved the shared wires slowly (3,226 left at iteration 200).
 # With router2/currCongWeightMult at 1 they fell to about 850 within 40 iterations and then rose
 # again, while the wire in use kept growing as the history cost pushed nets onto longer detours.
-# With the history weight also at 0 it fell without rising again (runs/pnr-full-9.md).
+# With no history cost it fell without rising again but held at a few hundred (runs/pnr-full-9.md).
+# A history weight of 0.01 let the last ones go and routed the image (runs/pnr-full-10.md).
 ROUTE_SETTINGS := router=router2 router2/bbMargin/x=16 router2/bbMargin/y=16 \
-                  router2/currCongWeightMult=1.0 router2/histCongWeight=0.0
+                  router2/currCongWeightMult=1.0 router2/histCongWeight=0.01
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/synth/das_top.json constr/das.lpf flow/floorplan.py FORCE
 	mkdir -p $(@D)
