@@ -23,7 +23,7 @@ RTL_SOURCES := $(shell cat rtl/sources.f)
 SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
-.PHONY: FORCE all ci test-timing-report fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
+.PHONY: FORCE all ci test-timing-report placed-paths fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
         check-lpf check-generated mutate mutants-draw units help
 
 all: synth
@@ -154,6 +154,9 @@ $(BUILD)/pnr/seed%/das_top.bit: $(BUILD)/pnr/seed%/das_top.config
 	$(ECPPACK) --compress $< --bit $@
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/das_top.bit ## pack the bitstream of the committed seed
+
+placed-paths: $(BUILD)/pnr/seed$(SEED)/placed.json ## longest core clock paths of the placement, estimated
+	$(PYTHON) tools/placed_paths.py $< --paths 20 | tee $(BUILD)/pnr/seed$(SEED)/placed_paths.txt
 
 # The summary must refuse a log whose clocks were timed at another frequency than the LPF gives.
 test-timing-report: ## the place-and-route summary checks every clock target against the LPF
