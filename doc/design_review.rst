@@ -90,7 +90,8 @@ First review
        delay eats the 10 ns read half-period.
      - medium
      - The SCK logic is cleared while CS# is high. Read data are launched a whole SCK period ahead.
-     - QSPI budget in ``doc/specification.rst`` (assumed figures), ``make test-host``
+     - QSPI budget in ``doc/specification.rst`` (assumed figures, the routed output path in
+       ``runs/pnr-full-10.md``), ``make test-host``
 
 Second review
 -------------
@@ -202,8 +203,9 @@ plan sequences and channel orders.
      - ``make test-xfs`` (plan changes at frame starts with T_C of 0, 37 and 45)
    * - 22
      - The unit takes 43 EBRs and about 18,500 logic cells per band against the plan's 4 EBRs and
-       4,500 LUTs. The image with both units (68 to 71 % of the logic cells) has not routed, and
-       with one of them removed (48 %) it routes, so the two units together are one unit too large.
+       4,500 LUTs. The image with both units (68 % of the logic cells) routes on two of four seeds
+       only after many router settings were changed, and with one of them removed (48 %) it routed
+       with the default ones.
      - high
      - Open. The fold, the list, the engine, the edge filter and the output queue were cut from
        23,818 cells (``runs/pnr-full-3.md``), and the block RAM outputs are registered inside the
@@ -213,10 +215,11 @@ plan sequences and channel orders.
        worse and were taken out again. ``EL`` at 3 signed digits per part meets 70 dB and took
        833 cells out of the image. With it and a wider router search box, the overuse fell to
        3,226 to 4,035 wires by iteration 200 and then levelled out. With no history cost in
-       router2 it fell to 314 and held there, and no run has finished. With free block RAM sites
-       in two rows it fell about a fifth lower at the same iteration.
+       router2 it fell to 314 and held there. With free block RAM sites in two rows it fell about
+       a fifth lower at the same iteration, and with a history weight of 0.01 seeds 1 and 3 routed
+       and seeds 2 and 4 did not.
      - ``runs/ooc-xfs.md``, ``runs/pnr-full-6.md``, ``runs/pnr-full-7.md``,
-       ``runs/pnr-full-8.md``, ``runs/pnr-full-9.md``
+       ``runs/pnr-full-8.md``, ``runs/pnr-full-9.md``, ``runs/pnr-full-10.md``
 
 Review of the transform plan
 ----------------------------

@@ -34,8 +34,8 @@ CI runs `.ci/run`, which checks the tools and calls
     make ci
 
 `make ci` runs `tools/run_checks.sh`: lint (Verilator and slang), the generator check, the model
-tests, every unit testbench, the short top-level test, synthesis of the whole image, the LPF
-check, packing with nextpnr against the LPF and the planted faults of `tests/mutations.tsv`. It
+tests, every unit testbench, the short top-level test, the check of the place-and-route summary,
+synthesis of the whole image, the LPF check, packing with nextpnr against the LPF and the planted faults of `tests/mutations.tsv`. It
 prints a verdict per check and closes with `N passed, N failed`.
 
 ## Targets
@@ -53,7 +53,9 @@ prints a verdict per check and closes with `N passed, N failed`.
 | `make synth`, `make pack` | synthesis of das_top, packing against the LPF |
 | `make pnr` | full place and route on the committed seed (1) |
 | `make -j4 pnr-seeds` | place and route on seeds 1 to 4 side by side |
-| `make bitstream` | bitstream of the committed seed |
+| `make bitstream` | bitstream of the committed seed, made only when every clock passes |
+| `make placed-paths` | longest core clock paths of the committed seed's placement, estimated from tile distances |
+| `make test-timing-report` | the place-and-route summary refuses a clock timed at another frequency than the LPF (in CI) |
 | `make floorplan` | placement of the committed seed without routing, drawn by unit into `runs/pnr-floorplan.png` |
 | `make four-state`, `make gate-smoke`, `make coverage` | release checks outside CI |
 
@@ -72,8 +74,11 @@ head is that of `ea42727`, with the edge filter coefficients `EL` at 3 signed di
 from `1185475` on. The core and datapath resets reach their loads on primary clock lines from
 `736791b` on. `make pnr` routes with a search box margin of 16 tiles from `f73be09` on, and with
 a kept present-congestion weight and no history cost from `a308b45` on, and the floorplan leaves
-free block RAM sites in rows 70 and 82 from `30800b0` on. The full-size place-and-route figures are
-in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `bd076bd`.
+free block RAM sites in rows 70 and 82 from `30800b0` on. From `296125f` on the routing run constrains
+the global clock nets from the LPF (before, they were timed at nextpnr's 12 MHz default), and from
+`410363e` on router2 routes with a history weight of 0.01, which routed the full image. The
+full-size place-and-route figures are in `runs/pnr-full-10.md`, from `make pnr-seeds` on `410363e`.
+The CI figures are from a clean clone of `bd076bd`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -88,8 +93,9 @@ in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `bd076bd`.
 | transform delivery before T_V | met, one cycle of margin | latest value at 16m + 126 against 16m + 127 at T_C = 45 over the unit test, 201 seeds and 2,704 plan pairs (`make test-xfs-pairs`, on `621b5d3` and `1185475`, `runs/xfs-schedule.md`) |
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
-| fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (placement of `make pnr-seeds` on `a308b45`, `runs/pnr-full-9.md`) |
-| full-size place and route | missed | placement legal on all four seeds; no run has finished routing. On `30800b0` (seeds 1 and 2 started by hand with the commands of `make pnr`, seeds 3 and 4 by `make -j2 pnr-seeds`) router2 reached a lowest 261, 389, 354 and 501 overused wires on seeds 1 to 4 after 285, 201, 204 and 169 iterations and was still falling when stopped; with the earlier floorplan and the same weights, one placement of `1185475` held at 314 from about iteration 700 to 1,402. The placement estimate of the core clock is 52.1 to 55.5 MHz (43.6 to 45.1 MHz with the resets in general routing) and that of the ADC 1 word clock 113.99 MHz on seed 1 of `a308b45` (`runs/pnr-full-9.md`). The image with one transform unit removed routes (48 % of the logic cells, 1,178 iterations, `runs/pnr-full-6.md`). No routed Fmax, hold or bitstream |
+| fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (routed seed 1 of `make pnr-seeds` on `410363e`, `runs/pnr-full-10.md`) |
+| full-size place and route | met on seeds 1 and 3 | `make pnr` on `410363e` routed seed 1 in 2,042 iterations (29 min of routing); seed 3 in 2,375 (48 min); seeds 2 and 4 turned and rose after about 120 iterations and did not route (`runs/pnr-full-10.md`). The configuration of seed 1 packs into a bitstream with `ecppack`; `make bitstream` does not, because the core clock fails |
+| routed timing, seed 1 | missed | core clock 61.21 MHz against 120 (FAIL); ADC word clocks 135.26 and 137.44 MHz, phase clocks 190.84 to 294.12 MHz, QSPI SCK 159.97 MHz against 50, HyperRAM clocks 1,041.67 MHz against 100, all pass; no hold violation reported; crossing skews 0.63 to 1.44 ns against 2 ns. Seed 3: core 53.34 MHz, ADC 1 word clock 109.61 MHz (FAIL), the others pass (`runs/pnr-full-10.md`, known issues 22 and 25) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
@@ -100,31 +106,17 @@ in `runs/pnr-full-9.md`. The CI figures are from a clean clone of `bd076bd`.
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The full-size image has not been routed.** Three attempts at 87 %, 80 % and 71 % of the logic
-   cells placed legally on every seed, but router2 did not converge (`runs/pnr-full-2.md`,
-   `runs/pnr-full-3.md`). Pinning each unit's multipliers and block RAMs to its own sites
-   (`flow/floorplan.py`) cut the lowest overuse from 48,573 to 17,798 wires
-   (`runs/pnr-full-4.md`). Placing without timing drive and leaving the ignored carry-cell inputs
-   open cut it to 9,425 (`runs/pnr-full-5.md`). The image routes with one
-   transform unit removed (48 % of the logic cells) and has not with both, and 63 % of the
-   overuse left with one unit lies in that unit (`runs/pnr-full-6.md`). The heap placer, the DSP
-   pipeline register, more threads and free transform sites change nothing at full size. On the
-   RTL of `ea42727` router2 reached 8,404 to 9,603 overused wires when stopped after 53 to 78
-   iterations, and every span wire type is at half to two thirds of its supply over the whole die
-   (`runs/pnr-full-7.md`). Those runs had not stalled. Left to run, with router2's search box
-   widened from 3 to 16 tiles and `EL` at 3 digits, the overuse kept falling by about 10 % every
-   20 iterations up to about iteration 200, to a lowest 3,226, 3,564, 4,035 and 3,505 on seeds 1
-   to 4, and then moved up and down by about 10 % until the runs were stopped after 205 to 295
-   iterations (`runs/pnr-full-8.md`). The one-unit image routed after 1,178 iterations. With the
-   present-congestion weight kept and no history cost, the overuse fell without rising again and
-   held at 314 wires from about iteration 700 to 1,402 on one placement. Any history cost gave a
-   lower minimum (163 with a weight of 0.02) and then a rise, as nets took longer detours. The
-   last overuse lay on the short wires beside full block RAM rows, so the floorplan of `30800b0`
-   leaves free sites in rows 70 and 82, which left 15 to 24 % fewer overused wires at the same
-   iteration and a lowest 261 to 501 on seeds 1 to 4, still falling when stopped after 169 to 285
-   iterations (`runs/pnr-full-9.md`). No run has finished, so there is no routed Fmax, no hold result, no
-   routed skew of the clock crossings, no QSPI budget from routed delays and no bitstream. The
-   cause is item 3.
+1. **The full-size image routes on two of four seeds.** `make pnr-seeds` routed seed 1 in 2,042
+   iterations and seed 3 in 2,375, with router2's history weight at 0.01. On seeds
+   2 and 4 the overuse reached a lowest 282 and 588 after about 120 iterations and then rose, as
+   the history cost pushed nets onto longer detours, and those runs were stopped
+   (`runs/pnr-full-10.md`). The release needs every clock met on the committed seed and on one
+   other, so the two seeds that route are enough once timing closes, but a change to the netlist
+   can move any seed to the other group. The earlier steps that brought the overuse down from
+   48,573 wires are in `runs/pnr-full-2.md` to `runs/pnr-full-9.md`: each unit's multipliers and
+   block RAMs pinned to its own sites, placement without timing drive, the ignored carry inputs
+   left open, `EL` at 3 digits, a search box margin of 16 tiles, the present-congestion weight
+   kept, and free block RAM sites beside the busiest rows. The cause of the crowding is item 3.
 2. **The transform unit misses 160 MHz out of context on one of four seeds** (165.29, 153.78,
    164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, `runs/ooc-xfs.md`). The unit is timed with
    the ignored carry inputs open, as nextpnr places it in the image. Seed 2 misses on a history
@@ -186,13 +178,16 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     ECP5 black-box library has none, so `rtl/xfc/` cannot be read without that file. Their LUT
     functions are checked on the synthesized transform unit by `make test-xfs-gate`, which is
     outside CI.
-13. **Hold analysis**: nextpnr prints hold violations only when it finds some, and its ECP5
-    model gives global clock nets zero delay, so even a clean routed log would not prove hold
-    on the global clocks.
+13. **Hold analysis**: the routed run of seed 1 reports no hold violation, but nextpnr's ECP5
+    model gives global clock nets zero delay, so this does not prove hold on the global clocks,
+    and it prints the count only when it is non-zero.
 14. **The 2:1 gearing start-up sequence** (ECLKSYNCB stop and CLKDIVF reset) that the gearing
     blocks may need on silicon is not implemented; the primitive models do not require it.
-15. **The QSPI timing budget uses assumed figures** for the SCK insertion delay and the output
-    path until a routed run gives them.
+15. **The QSPI timing budget still uses assumed figures** for the SCK insertion delay and the
+    I/O buffers, which nextpnr does not model. The routed run of seed 1 gives 2.86 to 3.10 ns from
+    the read shift register to the data pads and 4.05 ns from the SCK edge to the output enable,
+    against 4.5 ns assumed for clock to output and buffer, so the buffer delay has 0.45 ns left
+    before the 7.5 ns margin is touched (`doc/specification.rst`, host bus turnaround).
 16. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
     measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
@@ -218,21 +213,21 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     different bits of k[3:0] to be clear, and the four copies of its first beat address load on
     four forms of the start. The forms are equal for every input the unit receives, which the
     engine testbench checks every cycle, but nothing proves it for other inputs.
-22. **The core clock reaches less than half of 120 MHz at placement.** The core reset had one
-    flip-flop for 3,038 loads and the datapath reset a LUT behind it with 817 loads, and in the
-    one image that routed (one transform unit, `runs/pnr-full-6.md`) the worst core path crossed
-    the die three times through them and the core clock reached 41.8 MHz. Both resets now reach
-    their flip-flops on primary clock lines through a DCCA, and `tools/global_loads.py` keeps their
-    98 logic inputs in general routing, because a LUT input fed from the line stopped router2 on
-    its first iteration. The placement estimate of the core clock rose from 43.6 to 45.1 MHz to
-    52.6 to 55.5 MHz (63.8 and 65.9 MHz with the logic inputs also on the line), and is 52.1 to
-    55.5 MHz with the floorplan of `30800b0`
-    (`runs/pnr-full-9.md`). The path that sets the estimate now was not read, because nextpnr writes
-    no path for a placement that is not routed, and placement and routing are not timing-driven
-    (item 1). nextpnr gives the global lines no delay, so any routed figure will leave out the
-    insertion delay of the reset line, which must be checked on the device. The registered reset
-    copy per unit of `88b616b` was taken out because the image placed with 10 % more wire. The
-    ADC 1 word clock is estimated at 113.99 MHz on seed 1 (121.23 to 157.31 on seeds 2 to 4).
+22. **The core clock reaches 61.21 MHz, half of 120 MHz** (routed seed 1, `runs/pnr-full-10.md`).
+    The worst path starts at the core reset flip-flop and enters a transform engine's logic
+    through the datapath reset's DCCA input, 6.86 ns of routing across the die. Both resets reach
+    their flip-flops on primary clock lines, but `tools/global_loads.py` keeps their 98 logic inputs
+    in general routing, because a LUT input fed from the line stopped router2. The placement
+    estimate (`make placed-paths`) ranks this path first too, and after it nets that cross the die
+    with logic at both ends: the grid cycle decode of the four framers, which yosys merges into one
+    set of LUTs read by all four ports, the two channelizers' phase counters, also merged, and
+    transform units spread over more than 30 columns. Placement and routing are not timing-driven.
+    A timing-driven placement of seed 1 raises the estimate from 52.44 to 63.33 MHz for 5.6 % more
+    wire and had not finished routing. Closing 120 MHz needs per-unit registered copies of the
+    grid, the resets and the shared counters that yosys cannot merge, units kept within their
+    regions, and timing-driven placement. nextpnr gives the global lines no delay, so the insertion
+    delay of the reset lines must still be checked on the device. The registered reset copy per
+    unit of `88b616b` was taken out because the image placed with 10 % more wire.
 23. **The wrong-lane reset tests guard nothing on the present history.** `make test-xfs-lanes`
     checks the lane rule in every run and resets the unit after a planted wrong-lane write, which
     a history that reads its zeros from unwritten words needs. That history failed them without
@@ -246,3 +241,8 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     `rtl/xfs/xfs_engine.sv` as the carry cells do (item 12). The output queue's own test drives
     the new lanes input from the testbench, so the unit's lane logic is checked only by the
     whole-unit tests and a run-time check of the lanes against the set.
+25. **The ADC 1 word clock fails on seed 3** at 109.61 MHz against 120 (135.26 and 137.44 MHz for
+    the two ADC word clocks on seed 1). The path is lane training's search for the longest run of
+    passing delay taps, eight LUT levels in a few tiles at the left edge, where routing is crowded
+    (`runs/pnr-full-10.md`). Out of context it met 160 MHz with margin. A register in that search,
+    which runs once per training and can take extra cycles, would remove the path.
