@@ -144,9 +144,22 @@ framer's decode, then 5.5 ns to port 1's LUT RAM read address (57.52 MHz). yosys
 the same function across units, so a control decode shared by units at both ends of the die
 becomes one net across it. Placement and routing are not timing-driven either.
 
-A timing-driven placement of seed 1 (the `make pnr` flags without `--no-tmdriv`) estimates the
-core clock at 63.33 MHz against 52.44 MHz, with 638,746 of placed wire against 604,707 (5.6 %
-more). Its routing run was still running when this record was written.
+Timing-driven placement (the `make pnr` flags without `--no-tmdriv`, routing unchanged) raises
+the core clock estimate on seeds 1 and 2 from 52.44 and 52.10 MHz to 61.66 and 63.33 MHz, for
+632,415 and 638,746 of placed wire against 604,707 and 604,264 (4.6 and 5.7 % more). Routed with a
+history weight of 0.01, seed 2 reached a lowest 475 overused wires at iteration 128 and then rose
+to 5,275 at 200 and was stopped. Seed 1 was at 614 at iteration 121 and still falling.
+
+## Slices moved out of crowded tiles
+
+The remaining overuse follows the number of distinct nets that enter a tile. On seed 1 at
+iteration 109 (history weight 0.005), tiles with 32 or more input nets carried 0.39 overused
+wires each, tiles with 24 to 31 carried 0.12 and tiles with 16 to 23 carried 0.05. A nextpnr
+script run before routing moved whole slices of plain LUTs and flip-flops from tiles with more
+than 28 input nets into empty slices of nearby tiles with at most 22, checking every move against
+the arch's tile rules. On seed 2 it moved 369 slices, and 437 tiles were left with 28 or more input nets against 782. The
+routing of seeds 2 and 4 with the moves reached a lowest 335 at iteration 106 and 455 at 100 and
+then rose again, as without them, so the script was not kept.
 
 ## Not done
 
