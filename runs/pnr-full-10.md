@@ -148,7 +148,20 @@ Timing-driven placement (the `make pnr` flags without `--no-tmdriv`, routing unc
 the core clock estimate on seeds 1 and 2 from 52.44 and 52.10 MHz to 61.66 and 63.33 MHz, for
 632,415 and 638,746 of placed wire against 604,707 and 604,264 (4.6 and 5.7 % more). Routed with a
 history weight of 0.01, seed 2 reached a lowest 475 overused wires at iteration 128 and then rose
-to 5,275 at 200 and was stopped. Seed 1 was at 614 at iteration 121 and still falling.
+to 5,275 at 200 and was stopped. Seed 1 reached a lowest 581 at iteration 129, was still moving
+up and down by a few percent and was stopped at 136.
+
+## Units kept apart in synthesis
+
+To stop yosys merging logic across units, one synthesis read the design with its hierarchy
+(`read_slang --keep-hierarchy`), kept the channelizers, transform units, reassembly units and
+framers as separate modules through `synth_ecp5 -noflatten`, and flattened only the mapped
+netlist. It took 50,994 LUT4 and 51,234 flip-flops against 48,795 and 48,413, and placed with
+620,055 and 617,679 of wire on seeds 1 and 3 against 604,707 and 608,143. The core clock estimate
+moved from 52.44 to 54.01 MHz on seed 1 and from 53.14 to 48.73 MHz on seed 3, and the reset path
+stayed the worst, so the change was not kept. The global clock nets of that netlist take internal
+names (`capture0.buffer.rclk` for the core clock), for which the LPF has no line, and
+`flow/route_clocks.py` stopped the routing run on them as it should.
 
 ## Slices moved out of crowded tiles
 
