@@ -94,8 +94,8 @@ The CI figures are from a clean clone of `7fe5ae9`.
 | pins and I/O standards | met | every port placed and typed, `make check-lpf` passes |
 | out-of-context timing at 160 MHz | met except the transform unit on one of four seeds | channelizer 168.6 to 173.0 MHz, reassembly 166.7 to 169.6, framer 179.8 to 189.5, capture word clock 179 to 194; transform unit 165.29, 153.78, 164.20 and 173.07 MHz on seeds 1 to 4 of `1185475`, with the carry inputs open as in the full flow (171.67, 152.72, 154.68 and 164.42 MHz with `EL` at 4 digits on `784e2cc`) (`runs/ooc-*.md`, `runs/ooc-xfs.md`, known issue 2) |
 | fit in the device | met | 56,802 of 83,640 logic cells (67.9 %), 48,413 flip-flops, 148 of 156 multipliers, 166 of 208 EBRs (routed seed 1 of `make pnr-seeds` on `410363e`, `runs/pnr-full-10.md`) |
-| full-size place and route | met on seeds 1 and 3 | `make pnr` on `410363e` routed seed 1 in 2,042 iterations (29 min of routing); seed 3 in 2,375 (48 min); seeds 2 and 4 turned and rose after about 120 iterations and did not route (`runs/pnr-full-10.md`). The configuration of seed 1 packs into a bitstream with `ecppack`; `make bitstream` does not, because the core clock fails |
-| routed timing, seed 1 | missed | core clock 61.21 MHz against 120 (FAIL); ADC word clocks 135.26 and 137.44 MHz, phase clocks 190.84 to 294.12 MHz, QSPI SCK 159.97 MHz against 50, HyperRAM clocks 1,041.67 MHz against 100, all pass; no hold violation reported; crossing skews 0.63 to 1.44 ns against 2 ns. Seed 3: core 53.34 MHz, ADC 1 word clock 109.61 MHz (FAIL), the others pass (`runs/pnr-full-10.md`, known issues 22 and 25) |
+| full-size place and route | met on seeds 1 and 3 | `make pnr-seeds` on `410363e` routed seed 1 in 2,042 iterations (29 min of routing) and seed 3 in 2,375 (48 min); seeds 2 and 4 turned and rose after about 120 iterations and did not route (`runs/pnr-full-10.md`). The configuration of seed 1 packs into a bitstream with `ecppack`; `make bitstream` does not, because the core clock fails |
+| routed timing | missed | seed 1: core clock 61.21 MHz against 120 (FAIL); ADC word clocks 135.26 and 137.44 MHz, phase clocks 190.84 to 294.12 MHz, QSPI SCK 159.97 MHz against 50, HyperRAM clocks 1,041.67 MHz against 100, all pass; no hold violation reported; crossing skews 0.63 to 1.44 ns against 2 ns. Seed 3: core 53.34 MHz, ADC 1 word clock 109.61 MHz (FAIL), the others pass (`runs/pnr-full-10.md`, known issues 22 and 25) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`) |
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
