@@ -225,7 +225,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     Timing-driven placement raises the estimate on seeds 1 and 2 from about 52 MHz to 61.66 and
     63.33 MHz for 4.6 and 5.7 % more wire, but its seed 2 did not route. Synthesis with the units
     kept apart, so that yosys cannot merge their logic, took 4.5 % more LUTs and left the
-    estimate where it was (54.01 and 48.73 MHz on seeds 1 and 3). Closing 120 MHz needs per-unit registered copies of the
+    estimate where it was (54.01 and 48.73 MHz on seeds 1 and 3). With the reset logic inputs left
+    on the global line the estimate is 64.29 MHz, but nextpnr counts the line as no delay, and
+    seed 1 then did not route. Closing 120 MHz needs per-unit registered copies of the
     grid, the resets and the shared counters that yosys cannot merge, units kept within their
     regions, and timing-driven placement. nextpnr gives the global lines no delay, so the insertion
     delay of the reset lines must still be checked on the device. The registered reset copy per

@@ -46,7 +46,7 @@ which a clock's target differs from the LPF (`make test-timing-report`, in CI, s
 log of that run). The delays of that run were correct, only its verdicts and its cross-clock
 relations were not.
 
-## Routed figures, seed 1 of `make pnr`
+## Routed figures, seed 1 of `make pnr-seeds`
 
 | Clock | Fmax MHz | Target MHz | Result |
 |---|---|---|---|
@@ -151,6 +151,19 @@ history weight of 0.01, seed 2 reached a lowest 475 overused wires at iteration 
 to 5,275 at 200 and was stopped. Seed 1 reached a lowest 581 at iteration 129, was still moving
 up and down by a few percent and was stopped at 136.
 
+## Reset logic inputs on the global line
+
+The same netlist without `tools/global_loads.py`, so that the 98 logic inputs of the two resets
+also take the reset from the global line, placed with 607,828 and 606,511 of wire on seeds 1 and
+3 and a core clock estimate of 64.29 MHz on both (52.44 and 53.14 MHz with the inputs in general
+routing). Router2 no longer stopped on the first iteration as it had on seed 2 of `736791b`. With
+a history weight of 0.01, seed 1 reached a lowest 123 overused wires at iteration 209 and then
+rose to 1,366 at 347, and seed 3 was at 110 at iteration 258 and still falling when both runs were
+stopped.
+nextpnr gives the global line no delay, so the estimate leaves out the line's insertion delay,
+and how much of the gain would remain on the device cannot be read from nextpnr. The change was
+not taken.
+
 ## Units kept apart in synthesis
 
 To stop yosys merging logic across units, one synthesis read the design with its hierarchy
@@ -176,7 +189,8 @@ then rose again, as without them, so the script was not kept.
 
 ## Not done
 
-Seeds 2 and 4 did not route with a history weight of 0.01, and no routed seed meets the core clock. No timing-driven run has been routed.
+Seeds 2 and 4 did not route with a history weight of 0.01, and no routed seed meets the core
+clock. None of the runs of the last three sections and no timing-driven run finished routing.
 The placement estimate of the paths is not a sign-off figure, and its cell delays are rounded
 values, not the timing database. Hold on the global clocks, the insertion delay of the reset
 lines and the QSPI budget still need delays that nextpnr does not model.
