@@ -78,7 +78,7 @@ free block RAM sites in rows 70 and 82 from `30800b0` on. From `296125f` on the 
 the global clock nets from the LPF (before, they were timed at nextpnr's 12 MHz default), and from
 `410363e` on router2 routes with a history weight of 0.01, which routed the full image. The
 full-size place-and-route figures are in `runs/pnr-full-10.md`, from `make pnr-seeds` on `410363e`.
-The CI figures are from a clean clone of `7fe5ae9`.
+The CI figures are from a clean clone of `1772033`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -100,7 +100,7 @@ The CI figures are from a clean clone of `7fe5ae9`.
 | four-state run after reset | met | 0 unknown in 20,000 samples of 42 control output and enable bits, 20 us from 2 us after the core reset release; the planted unreset HyperRAM data enable fails it (`make four-state` and `make four-state-planted`, about 2 minutes each, on `ee44b6c`, `runs/release-checks.md`; `make four-state` again on `124ffc6`, on `621b5d3` and on `a308b45`, 0 unknown) |
 | line coverage | met | 95.5 % of lines (1,897 of 1,986) over the 14 scenarios of `make test-long`, every scenario passing, with 254 line points of functions evaluated only at elaboration excluded and listed; 84.7 % if they counted as not hit (`make coverage`, on `5ceb1c1`, `runs/release-checks.md`, known issue 10) |
 | netlist smoke run | passes, sync and numbering only | 8 frames with sync and consecutive numbers on each of the four ports of the synthesized netlist, with the ignored carry inputs open and the reset loads moved as nextpnr places it, and the block RAM model of `tb/gate`; the planted inverted port fails it (`make gate-smoke`, `make gate-smoke-planted`, on `784e2cc`; `make gate-smoke` again on `3c45d84`, with the resets on DCCA) |
-| CI | passes | `.ci/run` on a clean clone of `7fe5ae9` with an empty HOME: 19 passed, 0 failed, 9 min 36 s |
+| CI | passes | `.ci/run` on a clean clone of `1772033` with an empty HOME: 19 passed, 0 failed, 9 min 27 s (9 min 36 s on `7fe5ae9`); the commit after it changes only this table |
 
 ## Known issues
 
