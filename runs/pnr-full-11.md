@@ -80,8 +80,9 @@ bundle, and yosys kept one register, placed at one end of the die, for all of th
 takes its unit's own reset, which keeps the copies apart. The allocator's own path was closed out
 of context (163.69 to 171.79 MHz at 160 MHz, `runs/ooc-alloc.md`). The routing run of this
 placement first stopped on the HyperRAM read strobe, a global clock without a FREQUENCY line in
-the LPF, which now has one. Seed 1 then routed with 14,470 overused wires at iteration 10, 8,040
-at 20, 6,151 at 30, 5,706 at 40 and 7,609 at 50, the turn of run 1, and was stopped.
+the LPF, which now has one. The routing figures first given here for seed 1 (14,470 overused wires at
+iteration 10 to 7,609 at 50) came from a log of the run 1 netlist. Routed again, this placement
+gives 41,260 at iteration 9 and turns at iteration 11 (`runs/pnr-full-12.md`).
 
 Timing-driven placement of the same netlist on seed 1 took 861,521 of wire against 842,889 and
 gave a core estimate of 45.2 MHz against 47.0, so it was not routed.
@@ -103,11 +104,11 @@ that the placer put 106 columns from its unit:
 (`make floorplan`). At 82 % of the logic cells the placer's legalisation moved cells by 236,000 to 253,000 units of
 wire against 92,000 at 73 %, and puts registers wherever there is room.
 
-Routing was much worse than in run 2:
+Routing was worse than in run 2:
 
 | Run, seed | Overused wires at iteration 1 | 5 | 9 |
 |---|---|---|---|
-| run 2, seed 1 | 58,967 | 23,908 | 15,733 |
+| run 2, seed 1, routed again (`runs/pnr-full-12.md`) | 74,729 | 46,148 | 41,260 |
 | run 3, seeds 1 to 4 | 79,327 to 80,045 | 55,343 to 57,243 | 53,420 to 56,475 |
 
 All four seeds were stopped at iteration 9. Between runs 2 and 3 the plan switch copies became
@@ -116,8 +117,7 @@ tell these apart, the netlist of `031bf64` was synthesized once more with the pl
 merged again as in run 2 (a scratch copy, not committed) and placed and routed on seed 1. It
 placed with 876,701 of wire against 924,641, and routed with 76,488 overused wires at iteration
 1, 49,996 at 5 and 45,884 at 9, and was stopped. The separate copies therefore cost about 5 % of
-the wire and a sixth of the early overuse, and most of the step from run 2 comes from the other
-changes, which were not separated further. The separate copies were kept, because the merged
+the wire. The step from run 2 that remains is placement variation (`runs/pnr-full-12.md`). The separate copies were kept, because the merged
 register is a die-crossing path by construction.
 
 ## Cause
