@@ -17,6 +17,7 @@ That is 7 % fewer cells than the unit of ``6536835`` (17,534), with no fewer net
 make the image routable by itself. Like any change of the unit's
 architecture, the plan goes through the design review first
 (``doc/design_review.rst``, row 22).
+A later plan that also changes the filters, widths and schedule is ``doc/transform_area.rst``.
 
 Logic cells are nextpnr's TRELLIS_COMB count, as in ``runs/ooc-xfs.md``. Where
 we quote yosys, a cell count is LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4. The present

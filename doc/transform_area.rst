@@ -1,0 +1,465 @@
+Transform unit area plan
+========================
+
+This plan changes the transform unit of ``doc/transform.rst`` so that the
+image with every unit has room to route. The engine, its 8 multipliers and
+the output queue keep their structure. What changes is the work around them.
+The one-channel edge filter is derived from the lower-edge filter, so the
+filter needs no tree of its own. Channel and transform values are 16 bits
+wide. The plan of a band is compiled into small tables when the host switches
+plans, which removes the per-block sort and the per-channel plan lookups. The
+history is read on a fixed schedule after a block has arrived, which removes
+the interior store, the edge queues and the edge store. Sub-bands run widest
+first, so the staging store becomes a second input register of the engine.
+The first radix-4 stage of a sixteen-channel transform moves into the fold,
+and the engine's tree fields are read from block RAM.
+
+Together these changes take about 5,600 logic cells and 1,600 flip-flops out
+of each unit and keep the 8 multipliers. Out of context a unit then packs
+into about 11,650 logic cells instead of 17,274, and the image with every unit
+into about 57,850 instead of 69,100. That is about 850 cells above the 57,000
+we aimed for. The engine and the output queue hold most of what is left, and
+the alternatives we measured or counted for them save nothing (see
+`Directions not taken`_). Router congestion falls by less than the cell count (see
+`Congestion`_).
+
+The customer's figures still hold in the bit-exact model. The analysis of the
+new filters passes every case with more margin at ``k = 1`` than now, and an
+emulation of the 16-bit datapath passes every case too. The delay stays one
+figure for every sub-band, and the latency grows by one frame to about
+4.29 us.
+
+How the figures were made
+-------------------------
+
+A logic cell is nextpnr's TRELLIS_COMB count, as in ``runs/ooc-xfs.md``.
+For a change we count a removed LUT4 as one logic cell, a CCU2C as 2.2 (the
+ratio of the edge filter alone) and a TRELLIS_DPR16X4 as 4. The present unit
+at ``efd92c3`` synthesizes, as at ``59d4dfd``, to 5,342 LUT4, 4,060 CCU2C, 409 TRELLIS_DPR16X4
+and 12,385 flip-flops and packs into 17,274 logic cells (``make ooc-xfs``,
+``runs/ooc-xfs.md``). The rules above give 15,910 for that netlist, so they
+undercount the carry feed cells that nextpnr adds and the savings below are,
+if anything, low.
+
+Sketch figures come from yosys 0.69, ``read_slang`` and ``synth_ecp5
+-nowidelut``, on modules written for this plan in a scratch folder and not
+kept in the repository. Each sketch is synthesized beside the present module
+with the same command, and the row names both. Figures taken from
+``doc/transform_plan.rst`` say so. Filter figures come from
+``gen/coefgen.py`` and ``make analysis`` run on a scratch copy of the
+checkout with the changed design file.
+
+The image figures start from the 69,100 logic cells of run 3 in
+``runs/pnr-full-11.md`` and subtract twice the saving of one unit.
+
+The edge filter
+---------------
+
+The lower edge filter ``EL`` is conjugate symmetric, so its real part alone is
+a real symmetric filter with the response ``(EL(ν) + EL(-ν)) / 2``. We define
+the one-channel filter as
+
+``EO[i] = 2 Re(EL[i]) - 2^S_E δ(i - D_E)``,
+
+whose response is ``EL(ν) + EL(-ν) - 1``. Near ``ν = 0`` both terms are 1, so
+``EO`` is 1. Beyond ``|ν| = 0.5`` one term is in the stopband and the other
+in the passband, so ``EO`` is as far below 0 dB as ``EL`` is flat there. The
+hardware already forms ``P``, the real part of ``EL`` on the folded sums. A
+one-channel sub-band then takes ``2P - 2^S_E X_(m-D_E)`` with the rounding
+bias, in the same final adder that forms ``P ± jQ`` for an edge, and the
+``O`` tree goes.
+
+The committed ``EL`` is 0.3 dB down at ``ν = 0.625``, which
+leaves ``k = 1`` at -48.5 dB with this ``EO`` (floating point). We therefore
+solved ``EL`` again with the stop rows of the one-channel sub-band written for
+the derived ``EO``, keeping ``h`` and ``g`` and the greedy quantization to 3
+signed digits per part. The result, at ``S_E = 17`` for taps 0 to 14:
+
+======  ========================================================================================
+Part    Coefficients
+======  ========================================================================================
+real    -127, -336, 704, 704, 6400, 5632, 14848, 74752, 14848, 5632, 6400, 704, 704, -336, -127
+imag    249, 608, 1184, 2944, -1600, 4120, -35328, 0, 35328, -4120, 1600, -2944, -1184, -608, -249
+======  ========================================================================================
+
+``P`` has 23 signed digits per part and ``Q`` 21, against 24 and 21 now, and
+the 32 digits of ``O`` go. ``make analysis`` with these tables:
+
+==============================  ====================  ===================  ========
+Worst over all cases            Committed filters     Derived EO           Target
+==============================  ====================  ===================  ========
+rejection, ``k = 1``            -70.38 dB             -71.28 dB            -70 dB
+rejection, ``k >= 2``           -74.10 dB (k = 2)     -77.30 dB (k = 3)    -70 dB
+image of a passband tone        -73.03 dB (k = 3)     -72.88 dB (k = 6)    -70 dB
+ripple, peak to peak            0.0606 dB (k = 4)     0.0636 dB (k = 4)    0.1 dB
+delay of every sub-band         545.000 samples       545.000 samples      equal
+rounding noise                  -81.57 dB             -81.63 dB (k = 16)   -70 dB
+==============================  ====================  ===================  ========
+
+The committed column is ``runs/model-analysis.md``. Every one of the 56 cases
+of the report passes, and the margin at ``k = 1`` grows from 0.38 to 1.28 dB.
+
+Synthesized alone (``xfc_edge`` with the committed package against a sketch
+with P and Q only, the derived coefficients and the new final stage):
+
+============================================  =====  ====  =====
+Edge filter                                   CCU2C  LUT4  FF
+============================================  =====  ====  =====
+present ``xfc_edge``, committed coefficients  1,671  39    2,444
+``xfc_edge`` with the derived ``EO`` tree     1,356  39    2,302
+sketch, no ``O`` tree, 18-bit values          1,145  144   1,872
+sketch, no ``O`` tree, 16-bit values          1,045  132   1,704
+============================================  =====  ====  =====
+
+The change saves 526 CCU2C and 572 flip-flops and adds 105 LUT4 for the
+choice of ``P`` or ``2P`` and the centre tap at the root, about 1,050 logic
+cells.
+
+16-bit values
+-------------
+
+The channel values ``X``, the conditioned values ``W``, the pre-addition rows,
+the products and the transform outputs ``V`` become 16 bits per part
+(``cplx16``). A full-scale tone near a seam reaches 67,754 in ``X`` today,
+which needs 18 bits, so the channel level is scaled by 1/4 and the largest
+value becomes 16,938. The transform's input bound (``INPUT_L1``) scales with
+it, so ``SA = SC = 0`` stays. The multipliers keep 18-bit operands.
+
+We emulated the narrower datapath in a scratch copy of ``model/src/stages.cpp``
+that rounds ``X``, ``W``, every row ``a_i``, every product ``p_i`` and ``V`` to
+a multiple of 2 or 4 (``rnd`` for ``X`` and ``W``, ``rnde`` in the
+transform) and keeps every shift as it is, which is the noise of a 17- or
+16-bit datapath at the same scale. With the derived filters:
+
+=========================  ===================  ===================  ===================
+Worst over all cases       18 bits              17 bits              16 bits
+=========================  ===================  ===================  ===================
+rejection                  -71.28 dB (k = 1)    -70.73 dB (k = 1)    -70.72 dB (k = 1)
+image of a passband tone   -72.88 dB (k = 6)    -72.80 dB (k = 3)    -72.01 dB (k = 13)
+ripple, peak to peak       0.0636 dB            0.0636 dB            0.0637 dB
+rounding noise             -81.63 dB (k = 16)   -75.17 dB (k = 13)   -71.78 dB (k = 11)
+=========================  ===================  ===================  ===================
+
+Every case passes at 16 bits, with 1.78 dB of margin on the rounding noise
+and 0.72 dB on rejection. The emulation does not model the new channelizer
+output stage or the narrower saturation points, so a model with the real
+widths must confirm it before the RTL. If it does not, 17 bits give about half
+the saving with 5 dB of noise margin.
+
+The saving was synthesized for the engine (a scratch copy with the widths of
+``xfs_tables_pkg`` and ``fold_t`` two bits narrower, on top of the
+sixteen-channel change below) and the edge filter (table above), and scaled
+for the rest:
+
+================================  ======  =====  =====  =====  ===========  =========
+Part                              CCU2C   LUT4   DPR    FF     Logic cells  Basis
+================================  ======  =====  =====  =====  ===========  =========
+engine                            -142    -101   0      -564   -413         sketch
+edge filter                       -100    -12    0      -168   -232         sketch
+output queue                      -60     -90    -17    -100   -290         scaled 2/18
+history lane meeting, fold, rest  -10     -60    -5     -200   -102         scaled 2/18
+total                             -312    -263   -22    -1032  -1037
+================================  ======  =====  =====  =====  ===========  =========
+
+The channel and transform streams shrink from 36 to 32 bits, which touches
+the channelizer's last stage and the reassembly's history. Their savings are
+not counted here.
+
+Plan tables compiled at the switch
+----------------------------------
+
+Each block now sorts the enabled sub-bands (keys, 64 comparisons, ranks),
+works out the loader's figures, and compares every arriving channel with the
+first and last channel of all eight sub-bands. The plan changes only at an
+announced frame, at least 16 frames (512 cycles) after it is written. A small
+sequential compiler in each unit works through the pending plan in that time
+and writes, by plan version, the sub-band list with its figures, a channel
+table (kind and sub-band of each channel, 32 words) and the read schedule of
+the front below. At the switch frame the unit changes version, as every other
+stage does.
+
+``doc/transform_plan.rst`` (Order and loader) measured fixed ranks in place of
+the sort at 757 LUT4, 72 CCU2C and 258 flip-flops fewer, and a serial rank
+sketch at 307 cells. The compiler needs one comparison per cycle, so we count
+150 LUT4 and 60 flip-flops for it. The channel table replaces the 32 compares
+of the edge lookup (about 150 LUT4) with 4 TRELLIS_DPR16X4 per unit. The
+change is about 900 logic cells and 200 flip-flops.
+
+Scheduled history reads
+-----------------------
+
+Today an arriving edge waits in an edge queue, is filtered while the block is
+still arriving and lands in an edge store, and the loader reads interior
+channels from their own store (8 block RAMs, one per read port and lane) and
+edges from the edge store. We replace all of this by one read of each channel
+per block from its lane's history.
+
+Each lane keeps 15 banks instead of 14, so that bank 0 holds ``X_m`` and one
+read returns all 15 taps. From the cycle after the last channel of block m is
+written, each lane reads one channel per cycle, in the order of the compiled
+schedule, so the 32 channels take 16 cycles. An interior channel takes tap
+``D_E`` of its read. An edge channel sends its 15 taps through the lane
+meeting into the edge filter, and the interior values wait in a delay line of
+the filter's latency. The schedule reads the two channels of each fold pair
+on consecutive cycles of one lane, or in one cycle on both lanes, and the fold
+adds them straight into the engine's input register.
+
+The schedule must put at most one edge in each cycle. Lane 0 carries 16
+channels and lane 1 the other 16, so with ``E0`` and ``E1`` edges on the two
+lanes (``E0 + E1 <= 16``) every lane-0 edge can be paired with a lane-1
+channel that is not an edge. The compiler must also keep each sub-band's
+channels together and in sub-band order. Whether every one of the 19,237
+partitions has such a schedule in 16 cycles has not been checked. The
+compiler's generator must check it exhaustively, as ``gen/xformgen.py`` checks
+the beat table, before any RTL.
+
+This removes the interior store (8 block RAMs and its clear logic, 294 LUT4
+with the hierarchy kept), the edge queues, the edge store and the front's
+control (1,134 LUT4, 24 CCU2C, 64 TRELLIS_DPR16X4 and 426 flip-flops with the
+hierarchy kept, an upper bound) and the loader's address logic. It adds two
+block RAMs, the delay line (about 360 flip-flops), input choices for the fold
+(about 150 LUT4) and the read control. We estimate 1,240 logic cells fewer,
+with a range of 800 to 1,400 because the hierarchy-kept counts overstate the
+flat netlist. This is the least certain figure of the plan and the first one
+to sketch.
+
+Widest first and a second input register
+----------------------------------------
+
+The engine keeps the folded inputs of the sub-band it runs in a held register
+(608 flip-flops) and reads the next one from a staging store of 160
+TRELLIS_DPR16X4. The compiled list puts sub-bands of three or more channels
+widest first, then those of one and two channels. Loading a sub-band of ``k``
+channels takes ``floor((k - 1)/4) + 1`` cycles, which never exceeds its
+engine beats and never grows as ``k`` falls. In widest-first order the next
+sub-band is therefore loaded while the engine runs the present one, and a
+second register of 608 flip-flops replaces the staging store. The fold writes
+it by position with clock enables and no multiplexer. The change is 640 logic
+cells fewer and 608 flip-flops more.
+
+Sixteen channels
+----------------
+
+For ``k = 16`` every row of ``A_16`` is one output of a 4-point transform of
+``x[b]``, ``x[b+4]``, ``x[b+8]`` and ``x[b+12]``, so the rows with ``±j`` need
+the upper leaves of the trees to swap parts, and two trees join for each row.
+We move the first butterflies into the fold, which already forms sums and
+differences of pairs. Pair ``(x[b], x[b+8])`` gives ``s1`` and ``d1``, pair
+``(x[b+4], x[b+12])`` gives ``s2`` and ``d2``, and ``d2`` is stored as
+``j d2`` (parts crossed, the sign left to the leaf signs). Each row is then
+``s1 ± s2`` or ``d1 ∓ j d2`` of two leaves. The sums are exact, so the model
+does not change, and only the beat table for ``k = 16`` is generated again.
+
+The engine sketch without the swaps and the joining chains synthesizes to
+1,526 CCU2C, 1,711 LUT4 and 6,508 flip-flops against 1,614, 1,974 and 6,519
+for ``xfs_engine`` (same command). With 76 LUT4 for the crossed store at the
+fold, the change is about 380 logic cells.
+
+Tree fields from block RAM
+--------------------------
+
+``doc/transform_plan.rst`` (Engine) measured the tree lookup at 381 LUT4 and
+set the change aside for want of the cycle it costs. With the later delivery
+bound below it is taken, for 4 block RAMs.
+
+Schedule and latency
+--------------------
+
+``T_V`` goes from 128 to 160 and ``L_LINK`` from 6 to 7, so the reassembly
+still has 14 cycles from its first read to its first slot. A 16-block
+reassembly history needs the earliest value of block m no sooner than
+``16m + 51`` with ``T_V = 160`` (the oldest block read for frame f is
+``2f - 6``, read until ``32f + T_V + 50``, and block ``2f + 10`` takes its
+place). The unit's first set can leave at about ``S + 47``, which is
+``16m + 48`` at ``T_C = 0``, so the engine starts at least three cycles later
+than the schedule would allow.
+
+The delivery window is not derived here. The history reads start about 16
+cycles after the block starts instead of as channels arrive, the edges are
+done by about ``S + 40`` instead of ``T_READY = 31``, the engine can start
+earlier than today for its first sub-band, and widest-first order changes how
+the output lanes fill. A lane model over the 2,704 plan pairs of
+``make test-xfs-pairs`` must give the latest delivery before the RTL, and the
+unit test must measure it after. The budget is the 32 cycles by which
+``T_V`` grows, against a latest delivery of ``16m + 126`` measured today.
+
+The frame schedule term of the latency grows from 384 to 448 samples, so the
+path from the frame grid to the link frame is 993 samples (4,137.5 ns), and
+the latency from pin to pin about 4.29 us, below 10 us. The filter delay
+stays 545 samples for every sub-band, and plan switches, repacks, resets and
+relocks change nothing in it. New containers still wait only for the
+synthesis fill (``N_FRESH``), because the edge filters still read the history
+and hold no state.
+
+Resources
+---------
+
+========================================  ======  ======  ====  ======  ===  ===========
+Change, per unit                          CCU2C   LUT4    DPR   FF      EBR  Logic cells
+========================================  ======  ======  ====  ======  ===  ===========
+one-channel filter from ``EL``            -526    +105    0     -572    0    -1,052
+16-bit values                             -312    -263    -22   -1,032  0    -1,037
+plan compiled at the switch               -72     -757    +4    -198    0    -899
+scheduled history reads                   -24     -994    -48   -108    -6   -1,239
+widest first, second input register       0       0       -160  +608    0    -640
+sixteen channels folded                   -88     -187    0     -11     0    -381
+tree fields from block RAM                0       -381    0     0       +4   -381
+multiplier outputs registered in the DSP  0       0       0     -288    0    0
+total                                     -1,022  -2,477  -226  -1,601  -2   -5,629
+========================================  ======  ======  ====  ======  ===  ===========
+
+The multiplier output registers are the E4 change of ``runs/pnr-full-6.md``.
+
+=========================  ==========  ========================
+Figure                     Now         Plan
+=========================  ==========  ========================
+logic cells, one unit      17,274      about 11,650
+flip-flops, one unit       12,385      about 10,800
+block RAMs, one unit       43          41
+multipliers, one unit      8           8
+logic cells, image         69,100      about 57,850 (69 %)
+flip-flops, image          61,999      about 58,800 (70 %)
+block RAMs, image          179 of 208  175
+multipliers, image         152 of 156  152
+=========================  ==========  ========================
+
+Counted against the units' share of the packed image, taken as about 16,500
+logic cells each (an estimate, not a figure of a committed run), the same
+saving leaves about 10,900 per unit. The image that routed in
+``runs/pnr-full-10.md`` had 56,802 logic cells but 48,413 flip-flops. This
+plan leaves about 10,000 more flip-flops than that, so slices will be fuller
+of registers than in any image that has routed.
+
+Congestion
+----------
+
+We mapped each change to the nets it removes in a router2 congestion map of
+the image with every unit at iteration 2 (a count per net, both units summed,
+from a routing run that was not committed). The transform units hold 81,780 of
+its 158,118 counts.
+
+==============================================================  ======  ======================
+Nets removed                                                    Count   Basis
+==============================================================  ======  ======================
+``front.filter.eo``                                             1,930   map
+about 30 % of the filter's fold and root nets (sum fan-out)     2,200   estimate
+interior store, edge candidates, edge stores, arrival flags     3,983   map
+sort keys, order, ranks, list picks, edge hits                  1,156   map
+staging store and its write data                                750     map
+tree lookup words and address copies                            1,207   map, most of them
+half swaps                                                      232     map
+16-bit values, a tenth of the remaining unit nets               7,000   estimate
+total                                                           18,458
+==============================================================  ======  ======================
+
+That is 23 % of the units' congestion and 12 % of the image's, against 34 %
+of the units' cells and 16 % of the image's. Congestion therefore falls by
+less than the cell count. The removed logic is mostly local, and the nets that
+stay are the densest ones: the output queue (11,378), the filter's folds
+(about 5,400 after the change), the history outputs into the lane meeting
+(6,552), the accumulators (5,705), the held inputs (3,990), the leaves (3,751)
+and the products (3,432).
+
+Directions not taken
+--------------------
+
+=====================================================  ==========================================================
+Direction                                              Result
+=====================================================  ==========================================================
+``EL`` at 2 digits per part, ``EO`` kept               floating point passes (k >= 2 at -75.0 dB, ripple 0.068
+                                                       dB), 16 + 14 + 32 = 62 digits against 44 for the derived
+                                                       filter
+derived ``EO`` with ``EL`` at 2 digits                 floating point misses: ``k = 1`` at -65.66 dB, ripple
+                                                       0.108 dB
+``N_E = 11``, ``B = 8`` (``--optimize``)               floating point misses: ``k = 1`` at -67.47 dB, images
+                                                       -68.63 dB. ``N_E = 13`` cannot be centred with ``B = 8``
+edge trees with truncated low digits                   sketch with digits below bit 12 on shifted inputs: 1,238
+                                                       CCU2C against 1,145 exact (below bit 13: 1,226), because
+                                                       the exact tree already passes its low bits through
+folded entries unfolded at the lane                    sketch storing ``(U[e], V[e])`` with entry ``e`` on lane
+                                                       ``(e + m) mod 2``: 120 CCU2C, 1,686 LUT4, 184 DPR, 324 FF
+                                                       against 564, 871, 154, 890 for ``xfs_output``, the same
+                                                       yosys cells (2,662 against 2,615)
+lanes by block parity                                  each set goes to one lane, so a lane row holds 16 values
+                                                       instead of 8 and the lane RAM doubles (288 DPR)
+products in files, outputs gathered in lane order      up to 18 terms per entry (``k = 15``) and 182 per block
+                                                       need 12 to 16 gather ports, each with its own copy of a
+                                                       product file of 64 to 128 words, more storage than the
+                                                       accumulators and the queue together
+output queue in block RAM                              8 block RAMs per lane, 32 in the image for about 700
+                                                       cells per unit, which leaves 1 block RAM spare
+trees 0 and 1 on ``S``, 2 and 3 on ``D`` (no choice)   165 partitions need more than 16 beats (worst 20)
+sets drained two entries a cycle, no set register      215 partitions need more than 16 engine slots
+                                                       (16 + 11 + 1 + 1 + 1 + 1 + 1 takes 19)
+both bands on one engine or one edge filter            no arithmetic is shared, since each band alone reaches
+                                                       16 beats and 16 edges a block
+=====================================================  ==========================================================
+
+The worst-beat and slot counts were counted over all 19,237 partitions from
+the generator's tables.
+
+Build order
+-----------
+
+Each step is built, tested and timed out of context on its own before the
+next, and the image is placed and routed after steps 3 and 7.
+
+====  ===============================================  =====================================================
+Step  Change                                           Tested alone by
+====  ===============================================  =====================================================
+1     one-channel filter from ``EL``                   ``make analysis`` on the new design file, then
+                                                       ``make test-xfs`` and ``make ooc-xfs`` (about -1,050)
+2     sixteen channels folded                          beat table check, ``make test-xfs`` for ``k = 16`` and
+                                                       16 + 16, byte-equal ``make test-xfs-pairs`` logs
+3     ``T_V = 160``, ``L_LINK = 7``, tree fields from  ``make test-short`` and ``make test-long`` latency
+      block RAM                                        checks, ``make test-xfs-pairs`` window
+4     plan compiler with today's order                 compiler unit test against the sort over every
+                                                       partition, byte-equal pair logs
+5     widest first, second input register              lane model, then ``make test-xfs-pairs`` latest
+                                                       delivery inside ``T_V``
+6     scheduled history reads                          generator check of the read schedule over every
+                                                       partition, ``make test-xfs``, sweep and pairs
+7     16-bit values                                    model with the real widths and ``make analysis``,
+                                                       then every unit test and ``make test-short``
+====  ===============================================  =====================================================
+
+Steps 1, 2 and 4 change no cycle at the unit's ports. Step 3 changes the
+delivery bound for every unit behind the transform, so the design review
+takes it with step 5, which moves the delivery cycles.
+
+Risks
+-----
+
+1. The image comes to about 57,850 logic cells, 850 above 57,000. If the
+   measured steps fall short, the output queue in block RAM is the reserve,
+   at the cost of every spare block RAM.
+2. Congestion falls by less than the cells, and the image will have about
+   10,000 more flip-flops than the one that routed. The image may still not
+   route at 69 %.
+3. The scheduled history reads are estimated, and a schedule with one edge per
+   cycle and fold pairs together has not been shown to exist for every
+   partition.
+4. At 16 bits the rounding noise has 1.78 dB of margin and rejection 0.72 dB,
+   in an emulation of the widths rather than a model of them.
+5. The derived filter was quantized by the same greedy pass as the committed
+   one. A new ``--optimize`` run will not give it bit for bit, so its design
+   file must be committed with the tables.
+6. The delivery window after steps 5 and 6 is budgeted, not measured.
+7. The merged Q and O tree of ``doc/transform_plan.rst`` routed far worse than
+   its cell count suggested. Step 1 removes a tree instead of merging two, but
+   every step is placed and routed out of context before it is kept.
+
+What was run
+------------
+
+On ``efd92c3``: the unit synthesized flat and with its hierarchy kept; the
+present ``xfc_edge``, ``xfs_engine`` and ``xfs_output`` alone; the edge filter
+sketches (derived coefficients with and without the ``O`` tree, 18 and 16
+bits, truncated at bits 12 and 13); the engine sketches (sixteen channels
+folded, and the same at 16 bits); the folded-entry output sketch at 22 and 20
+bits. ``gen/coefgen.py`` with ``--requantize --digits 2``, with
+``--optimize --edge-taps 11``, and the derived solve at 3 and 2 digits; ``make
+analysis`` on the derived tables at full width and in the 17- and 16-bit
+emulation. The partition counts and the congestion map were counted by
+scripts. None of the sketches were placed or routed, no RTL of the plan
+was written, and neither the image nor any unit was built with the plan.
