@@ -306,3 +306,76 @@ each.
      - Zeros are written into both zero-channel words of every bank while the unit is in reset,
        when the write port is idle (16 cycles).
      - a reset test with one planted wrong-lane write (to be written with the change)
+
+Review of the transform area plan
+---------------------------------
+
+The plan of ``doc/transform_area.rst`` changes the transform unit's
+architecture, so it was reviewed by a reviewer who had no part in it and had the
+requirements, the architecture plan and the area plan. The reviewer rebuilt
+the derived filter's design file from the plan's table and reproduced every
+analysis figure of step 1 with ``make analysis``, checked a sketch of the edge
+filter without its ``O`` tree against the model's formula on 400,001 random
+and extreme inputs in Verilator, and recounted the resource tables. The
+sixteen-channel fold, the 16-bit emulation, the plan compiler, widest-first
+loading and the delivery window were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - 11 + 3 + 3 + 3 + 3 + 3 + 3 + 3 with the 11 on channels 3 to 13 fills both lanes in all 16
+       cycles with 16 edges, so every cycle holds one edge and one interior channel. The fold pair
+       ``x[2]``, ``x[9]`` of the 11 is two interior channels on different lanes, which the plan's
+       rule must read in one cycle. No 16-cycle schedule exists, and every full plan of eight
+       sub-bands with an odd width of 5 or more fails the same way.
+     - high
+     - The fold holds the first value of a pair that crosses lanes and folds it a cycle later, or
+       writes it into the second input register by position. The delivery window is derived again
+       with that rule.
+     - exhaustive check of the read schedule over every partition and placement, with this
+       partition as a named case that must fail under the plan's first rule (to be written before
+       the RTL of the step)
+   * - 30
+     - ``coefgen.py --requantize`` re-solves ``EL`` without the stop rows of the derived ``EO`` and
+       keeps the stored ``EO``. The model would then run the one-channel filter on a stale table
+       while the hardware computes ``2P - 2^17 X`` from the new ``EL``, and no check would fail.
+     - medium
+     - The derived solve is a mode of the generator, ``EO`` is written from ``EL`` or dropped, the
+       model derives it from ``EL``, and ``xfc_edge`` checks the relation at elaboration.
+     - ``make check-generated``, a planted stale ``EO`` that the elaboration check must stop,
+       ``make analysis`` after every requantize
+   * - 31
+     - ``P`` already holds the rounding bias, so ``2P`` holds ``2^S_E``. A final adder that also
+       loads the bias for a one-channel sub-band is one LSB off (199,832 of 400,001 outputs in a
+       sketch).
+     - low
+     - The third operand is ``{~X_centre, BIAS}`` with no carry-in, and the ``2^S_E`` inside
+       ``2P`` completes the negation.
+     - ``make test-xfs`` against the model, with all-zero taps of a one-channel sub-band giving 0
+   * - 32
+     - The margin at ``k = 1`` depends on the tone grid: -71.28 dB at Δ/8, -71.15 dB at Δ/64 and
+       -70.88 dB in floating point at Δ/512. The gain is 0.5 to 0.8 dB, not 0.9, and the 16-bit
+       margin is likely smaller than stated.
+     - low
+     - Margins of later steps are stated from ``make analysis ANALYSIS_STEP=1``.
+     - ``make analysis ANALYSIS_STEP=1`` for step 1 and for the 16-bit model
+   * - 33
+     - With ``T_V = 160`` a 16-block reassembly history needs nothing delivered before
+       ``16m + 51``, and the plan's own figures give the first set at ``16m + 48`` at ``T_C = 0``.
+     - medium
+     - The unit holds every set until ``16m + 51`` by a compare against its grid, which does not
+       lengthen the latest delivery at ``T_C = 45``.
+     - ``make test-xfs`` at ``T_C = 0`` with the earliest bound at ``16m + 51``
+   * - 34
+     - The latency from pin to pin was given as 4.29 us. 993 samples are 4,137.5 ns, and with the
+       capture and serializer delays the figure is about 4.28 us.
+     - low
+     - Corrected in the plan.
+     - none needed

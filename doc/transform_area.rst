@@ -27,7 +27,7 @@ The customer's figures still hold in the bit-exact model. The analysis of the
 new filters passes every case with more margin at ``k = 1`` than now, and an
 emulation of the 16-bit datapath passes every case too. The delay stays one
 figure for every sub-band, and the latency grows by one frame to about
-4.29 us.
+4.28 us.
 
 How the figures were made
 -------------------------
@@ -97,7 +97,11 @@ rounding noise                  -81.57 dB             -81.63 dB (k = 16)   -70 d
 ==============================  ====================  ===================  ========
 
 The committed column is ``runs/model-analysis.md``. Every one of the 56 cases
-of the report passes, and the margin at ``k = 1`` grows from 0.38 to 1.28 dB.
+of the report passes, and the margin at ``k = 1`` grows from 0.38 to 1.28 dB on
+the report's tone grid of Δ/8. On a grid of Δ/64 (``make analysis
+ANALYSIS_STEP=1``) ``k = 1`` reaches -71.15 dB, and a floating-point sweep at
+Δ/512 gives -70.88 dB, so the real gain in margin is 0.5 to 0.8 dB. Margins
+of later steps are stated from ``ANALYSIS_STEP=1``.
 
 Synthesized alone (``xfc_edge`` with the committed package against a sketch
 with P and Q only, the derived coefficients and the new final stage):
@@ -271,8 +275,10 @@ reassembly history needs the earliest value of block m no sooner than
 ``16m + 51`` with ``T_V = 160`` (the oldest block read for frame f is
 ``2f - 6``, read until ``32f + T_V + 50``, and block ``2f + 10`` takes its
 place). The unit's first set can leave at about ``S + 47``, which is
-``16m + 48`` at ``T_C = 0``, so the engine starts at least three cycles later
-than the schedule would allow.
+``16m + 48`` at ``T_C = 0``, so the unit holds every set until ``16m + 51``
+by a compare against its grid. The hold must not lengthen the latest delivery
+at ``T_C = 45``, and ``make test-xfs`` checks the earliest bound at ``T_C =
+0``.
 
 The delivery window is not derived here. The history reads start about 16
 cycles after the block starts instead of as channels arrive, the edges are
@@ -285,7 +291,8 @@ unit test must measure it after. The budget is the 32 cycles by which
 
 The frame schedule term of the latency grows from 384 to 448 samples, so the
 path from the frame grid to the link frame is 993 samples (4,137.5 ns), and
-the latency from pin to pin about 4.29 us, below 10 us. The filter delay
+the latency from pin to pin about 4.28 us (with the capture delay of 124 to
+128 ns and the serializer's 12.5 ns), below 10 us. The filter delay
 stays 545 samples for every sub-band, and plan switches, repacks, resets and
 relocks change nothing in it. New containers still wait only for the
 synthesis fill (``N_FRESH``), because the edge filters still read the history
@@ -436,9 +443,13 @@ Risks
 2. Congestion falls by less than the cells, and the image will have about
    10,000 more flip-flops than the one that routed. The image may still not
    route at 69 %.
-3. The scheduled history reads are estimated, and a schedule with one edge per
-   cycle and fold pairs together has not been shown to exist for every
-   partition.
+3. The scheduled history reads are estimated, and with fold pairs read in one
+   cycle no schedule exists for 11 + 3 + 3 + 3 + 3 + 3 + 3 + 3 with the 11 on
+   channels 3 to 13 (review row 29). Every cycle then holds one edge and one
+   interior channel, and the pair ``x[2]``, ``x[9]`` of the 11 is two interior
+   channels on different lanes. The fold must hold the first value of a pair
+   across cycles, and the generator must check the rule over every partition
+   and placement before any RTL.
 4. At 16 bits the rounding noise has 1.78 dB of margin and rejection 0.72 dB,
    in an emulation of the widths rather than a model of them.
 5. The derived filter was quantized by the same greedy pass as the committed
