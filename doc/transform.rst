@@ -230,8 +230,19 @@ channels no later than the engine beats of the sub-bands before it. A
 sub-band's folded values can be read ``READ_LATENCY + 1`` cycles after its last
 edge read, and the engine runs the first beat of sub-band i at ``S + T_READY +
 ENGINE_OFFSET + 1 + B_i``, where ``B_i`` is the sum of the beats before it and
-``ENGINE_OFFSET`` is 6. The engine reads the staging store in that beat and takes
-the start and the size one cycle earlier.
+``ENGINE_OFFSET`` is 6. The engine takes the start and the size one cycle before
+that beat, and its leaves read the sub-band's slot of the staging store in the
+cycle after each beat, so the engine keeps no copy of the folded inputs. For
+block m the leaves read from ``S + 39`` to ``S + 54`` at the latest, and the
+loader writes the first slot of a block at ``S + 34``. The block after next
+therefore rewrites the slots of the same parity only from ``S + 66``, 12 cycles
+after the last read. In simulation the unit records the block that wrote each
+slot and stops when the leaves read a slot that another block wrote.
+
+The slots beyond a sub-band's own fold indices still hold older sub-bands. The
+beat table never enables a leaf there, which the unit checks at elaboration, so
+the store's outputs go to the leaves unmasked. Only ``S[k/2]`` of an even ``k``
+is chosen from ``D[0]``, by a table of the size.
 
 Sub-bands of one and two channels are computed by the loader and written from
 the fold's chains into a queue of 16 sets. The output lanes are first in, first out, so such a set waits
@@ -261,8 +272,8 @@ through its multiplier with the constant ``-2^17``, and its sign or rotation is
 folded into the sum codes. For ``k = 16`` the leaves that carry ``±j`` fill the
 upper half of their tree, and the generator checks that a tree swaps all of its
 upper leaves or none. The leaf registers of that half take the real and
-imaginary parts crossed, so the swap sits on the short path from the held inputs
-and not behind the adders. Both multipliers of a slot take the same constant, so
+imaginary parts crossed, so the swap sits in front of the leaf registers and not
+behind the adders. Both multipliers of a slot take the same constant, so
 the operand swap of an imaginary constant is made as an exchange of the two
 products in the fabric register behind the multipliers. Only the saturation of
 the row to 18 bits sits in front of the multipliers, as two levels of
@@ -349,6 +360,15 @@ history from words that the lane never writes saved 310 logic cells and met
 160 MHz on all four seeds with this change, but the full image placed with more
 wire and routed with 18 to 66 % more overuse at iteration 20, so the history
 keeps its clears (``runs/pnr-full-7.md``).
+
+With the resets taken out of the datapath (``59d4dfd``) the unit synthesizes to
+5,342 LUT4, 4,060 CCU2C, 12,385 flip-flops and 409 TRELLIS_DPR16X4, packs into
+17,274 logic cells and reaches 170.8, 167.8, 152.5 and 155.7 MHz on seeds 1 to
+4. Without the engine's held copy of the folded inputs it synthesizes to 5,335
+LUT4, 4,058 CCU2C and 11,775 flip-flops, packs into 17,259 logic cells and
+reaches 165.4, 158.4, 166.7 and 172.4 MHz (``make ooc-xfs``,
+``runs/ooc-xfs.md``). Seed 2 misses 160 MHz on a history bank's output into the
+edge filter.
 
 Verification
 ~~~~~~~~~~~~

@@ -385,6 +385,27 @@ result registers move into the DSP block (288 flip-flops), as in the E4 run of
 latest delivery would then be ``16m + 127``, which meets the rule with no
 measured margin left, so it is in the plan only with ``T_V = 144`` (below).
 
+The held copy has since been removed, and no cycle of the schedule moved. The
+leaves read the store in the cycle after each beat, so its read address and the
+choice of ``S[k/2]`` follow the sequencer by one register more. Counted in the
+RTL and confirmed by a probe over the unit runs and 208 plan pairs, the leaves
+read block m from ``S + 39`` to ``S + 54`` at the latest, and the loader writes
+its first slot at ``S + 34``, so block m + 2 writes from ``S + 66``. The
+``S + 62`` above was the loader's first address, not its first write. The size
+masks went too, because the beat table enables no leaf beyond a sub-band's fold
+indices, which the unit now checks at elaboration. A run-time check stops a
+simulation when the leaves read a slot that another block wrote. The first
+placement had seeds 1 and 2 at 137.9 and 151.2 MHz, seed 1 on the sequencer's
+beat count, whose table lookup fed a carry chain 50 rows away. With the count
+taken from a table of beats less one, the unit synthesizes to 5,335 LUT4, 4,058
+CCU2C and 11,775 flip-flops against 5,342, 4,060 and 12,385, and packs into
+17,259 logic cells against 17,274. It reaches 165.4, 158.4, 166.7 and 172.4 MHz
+on seeds 1 to 4 against 170.8, 167.8, 152.5 and 155.7 (``runs/ooc-xfs.md``).
+The saving is 610 flip-flops and the 608 nets from the held copy to the leaves,
+but only 15 logic cells, because the flip-flops shared slices with logic and the
+choice of ``S[k/2]`` stays in LUTs. The multipliers' result registers were not
+moved.
+
 Output queue
 ~~~~~~~~~~~~
 
@@ -481,6 +502,8 @@ Assumptions
    difference from the whole.
 7. The leaves load from the staging store's LUT RAM and its masks in one
    cycle at 160 MHz out of context, as they now load from the held copy.
+   Built without the masks, that path was the worst of one seed in the first
+   placement (6.08 ns at 164.4 MHz) and of none after it.
 
 What was run
 ------------

@@ -480,35 +480,48 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // staging store of folded inputs, by block parity and list position. Entries beyond the
-  // sub-band's own fold indices still hold an older sub-band, so they are masked by size, and
-  // S[k/2] of an even k is read from D[0].
+  // Staging store of folded inputs, by block parity and list position. The engine's leaves
+  // read it in the cycle after each beat, with no copy of their own, because the block after
+  // next writes the same slots only after the last beat. S[k/2] of an even k is read from D[0].
+  // The entries beyond the sub-band's own fold indices still hold an older sub-band, and the
+  // leaves that would read them are never enabled (checked below).
 
   logic [3:0] engine_address;
-  logic [7:0] engine_mask_s, engine_mask_d, engine_middle;
+  logic [7:0] engine_middle;
   cplx19_t read_s [8], read_d [8];
   fold_t engine_fold;
 
-  // masks by size, as tables so that the size drives a lookup rather than comparisons
-  typedef enum { SUMS, DIFFERENCES, MIDDLE } mask_kind_t;
+  // middle position by size, as a table so that the size drives a lookup rather than comparisons
   typedef logic [31:0][7:0] mask_table_t;
 
-  function automatic mask_table_t mask_table(mask_kind_t kind);
+  function automatic mask_table_t middle_table();
     for (int k = 0; k < 32; k++)
-      for (int f = 0; f < 8; f++) begin
-        bit middle;
-        middle = k % 2 == 0 && k >= 4 && k <= 14 && f == k / 2;
-        case (kind)
-          SUMS: mask_table[k][f] = k == 16 || (f <= k / 2 && !middle);
-          DIFFERENCES: mask_table[k][f] = k == 16 || (f >= 1 && f <= (k - 1) / 2);
-          default: mask_table[k][f] = middle;
-        endcase
-      end
+      for (int f = 0; f < 8; f++)
+        middle_table[k][f] = k % 2 == 0 && k >= 4 && k <= 14 && f == k / 2;
   endfunction
 
-  localparam mask_table_t MASK_S = mask_table(SUMS);
-  localparam mask_table_t MASK_D = mask_table(DIFFERENCES);
-  localparam mask_table_t MASK_MIDDLE = mask_table(MIDDLE);
+  localparam mask_table_t MASK_MIDDLE = middle_table();
+
+  // Every leaf that the beat table enables must read a fold index of its own sub-band: S[0] to
+  // S[k/2] or D[1] to D[(k-1)/2], and every index for k = 16.
+  function automatic bit leaves_in_range();
+    for (int k = 3; k <= 16; k++)
+      for (int b = 0; b < BEATS[k]; b++) begin
+        tree_t word;
+        word = tree_word(beat_base(5'(k)) + 6'(b));
+        for (int t = 0; t < 4; t++)
+          for (int f = 0; f < 8; f++)
+            if (word.leaf_enable[t][f] && k != 16) begin
+              if (t == 3 || t == 2 && word.read_d[f] ? f < 1 || f > (k - 1) / 2 : f > k / 2)
+                return 1'b0;
+            end
+      end
+    return 1'b1;
+  endfunction
+
+  if (!leaves_in_range()) begin : leaf_check
+    $error("band_xform_stream: the beat table enables a leaf beyond the fold indices of its sub-band");
+  end
 
   for (genvar f = 0; f < 8; f++) begin : stage
     xfs_lutram #(.WIDTH(38)) store_s (
@@ -521,8 +534,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       .read_address(engine_address), .read_data(read_d[f])
     );
 
-    assign engine_fold.s[f] = engine_mask_s[f] ? read_s[f] : engine_middle[f] ? read_d[0] : '0;
-    assign engine_fold.d[f] = engine_mask_d[f] ? read_d[f] : '0;
+    assign engine_fold.s[f] = engine_middle[f] ? read_d[0] : read_s[f];
+    assign engine_fold.d[f] = read_d[f];
   end
 
   // Engine sequencer. It runs two cycles ahead of the engine's first beat. Its outputs are
@@ -547,13 +560,23 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
   logic engine_start;
-  logic [4:0] engine_k;
-  logic [3:0] engine_context, engine_block, engine_address_early;
+  logic [4:0] engine_k, fold_k;
+  logic [3:0] engine_context, engine_block, engine_address_early, engine_address_first;
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
 
   assign run_address = start_delay[RUN] ? {block_delay[RUN][0], 3'd0} : {run_block[0], run_fetch};
+
+  // beats less one by size, a table so that no carry chain follows the lookup
+  typedef logic [31:0][4:0] wait_table_t;
+
+  function automatic wait_table_t wait_table();
+    for (int k = 0; k < 32; k++)
+      wait_table[k] = k <= 16 ? 5'(BEATS[k] - 1) : 5'd0;
+  endfunction
+
+  localparam wait_table_t BEAT_WAIT = wait_table();
 
   xfs_lutram #(.WIDTH($bits(run_entry_t))) run_list (
     .clk, .write(list_write), .write_address(list_address),
@@ -578,7 +601,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         issue_k <= run_head.width;
         issue_context <= {band, run_head.subband};
         issue_block <= run_block;
-        run_wait <= 5'(BEATS[run_head.width]) - 5'd1;
+        run_wait <= BEAT_WAIT[run_head.width];
         run_head <= run_member;
         run_fetch <= run_fetch + 3'd1;
         run_position <= run_position + 3'd1;
@@ -601,13 +624,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_context <= issue_context;
     engine_block <= issue_block;
     engine_address_early <= issue_address;
-    engine_address <= engine_address_early;
-    engine_mask_s <= MASK_S[engine_k];
-    engine_mask_d <= MASK_D[engine_k];
-    engine_middle <= MASK_MIDDLE[engine_k];
+    engine_address_first <= engine_address_early;
+    engine_address <= engine_address_first;
+    fold_k <= engine_k;
+    engine_middle <= MASK_MIDDLE[fold_k];
   end
 
-  // the staging store is read in the first beat, and the engine keeps its own copy
+  // the leaves read the staging store from the cycle after the first beat
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
     .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen),
@@ -758,6 +781,38 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (!rst && run_uses && list_writer[run_address] != run_reader)
       $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of block %0d", run_reader,
              run_address[2:0], list_writer[run_address]);
+  end
+
+  // Every staging store slot that the leaves read must have been written by the loader of the
+  // engine's own block, and not yet by the block after next.
+  logic [3:0] stage_writer [16];
+  logic [2:1] fold_start;
+  logic [4:0] fold_size [1:2];
+  logic [3:0] fold_block [1:2];
+  logic [3:0] fold_reader;
+  int fold_left;
+
+  always_ff @(posedge clk) begin
+    fold_start <= {fold_start[1], engine_start};
+    fold_size[1] <= engine_k;
+    fold_size[2] <= fold_size[1];
+    fold_block[1] <= engine_block;
+    fold_block[2] <= fold_block[1];
+    if (fold_start[2]) begin
+      fold_reader <= fold_block[2];
+      fold_left <= BEATS[fold_size[2]] - 1;
+    end else if (fold_left != 0)
+      fold_left <= fold_left - 1;
+    if (fold_valid && (write_s != '0 || write_d != '0))
+      stage_writer[stage_address] <= arrived.block;
+    if (!rst && (fold_start[2] || fold_left != 0)
+        && stage_writer[engine_address] != (fold_start[2] ? fold_block[2] : fold_reader))
+      $error("band_xform_stream: the engine of block %0d reads staging slot %0d of block %0d",
+             fold_start[2] ? fold_block[2] : fold_reader, engine_address[2:0], stage_writer[engine_address]);
+    if (rst) begin
+      fold_start <= '0;
+      fold_left <= 0;
+    end
   end
 `endif
 

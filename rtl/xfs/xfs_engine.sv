@@ -3,7 +3,9 @@
 // form row sums of the folded inputs, four slots of two multipliers form the products, and the
 // products add with unit codes into the U and V accumulators, which leave as one set. The adders
 // are CCU2C chains (xfs_chain), so that the sign and the enable of a term cost no LUT of their own.
-// A start and its size come one cycle before the first beat, which takes the folded inputs.
+// A start and its size come one cycle before the first beat. The leaves load the folded inputs in
+// the cycle after each beat, so fold must hold the sub-band from the cycle after its first beat to
+// the cycle after its last.
 module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -42,7 +44,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // sequencer
 
   logic active;
-  logic take, take_hold;
+  logic take;
   logic [4:0] take_k;
   logic [3:0] take_context, take_block;
   logic [3:0][5:0] address;
@@ -66,8 +68,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // one beat ahead, and the tree lookup starts from flip-flops with no adder on them. Each
   // tree looks up its own fields from its own copy of the address, so that the lookups do
   // not share logic across the engine. The copies are copy_reg instances, which synthesis
-  // cannot merge. The inputs are held by a copy of the start without the checks, so that the
-  // start does not fan out to every leaf.
+  // cannot merge.
   logic start_sized;
   logic [5:0] address_load;
 
@@ -76,7 +77,6 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     take <= start_sized;
-    take_hold <= start;
     take_k <= k;
     take_context <= context_id;
     take_block <= block;
@@ -113,20 +113,12 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // folded inputs, held for the whole sub-band
-
-  fold_t held;
-
-  always_ff @(posedge clk)
-    if (take_hold)
-      held <= fold;
-
   // tree fields, valid in stage 1
 
   // For k = 16 a leaf that carries j is alone in the upper half of its tree, and the generator
   // checks that a tree swaps all of its upper leaves or none. The leaf registers of the upper
-  // half take the parts crossed, which costs a LUT on the short path from the held inputs and
-  // none behind the half chains. The signs stay those of the output parts.
+  // half take the parts crossed, which costs a LUT on the path from the folded inputs and none
+  // behind the half chains. The signs stay those of the output parts.
   if (TREE_SWAP[0][3:0] != '0 || TREE_SWAP[1][3:0] != '0 || TREE_SWAP[2][3:0] != '0
       || TREE_SWAP[3][3:0] != '0) begin : half_swap_check
     $error("xfs_engine: a leaf below position 4 swaps its parts, only upper halves can");
@@ -150,8 +142,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       joint[n] <= joint[n - 1];
   end
 
-  // leaves: tree 0 and 1 read S, tree 3 reads D, tree 2 either; a disabled leaf is cleared
-  // by the register's synchronous reset
+  // Leaves: tree 0 and 1 read S, tree 3 reads D, tree 2 either. A disabled leaf is cleared by
+  // the register's synchronous reset, so the positions beyond a sub-band's fold indices, which
+  // the table never enables, may hold anything.
 
   logic signed [LEAF_BITS-1:0] leaf [4][8][2];
   logic [3:0][7:0][1:0] leaf_sign;
@@ -160,7 +153,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (genvar f = 0; f < 8; f++) begin : position
       cplx19_t source;
 
-      assign source = t == 3 || t == 2 && read_d[f] ? held.d[f] : held.s[f];
+      assign source = t == 3 || t == 2 && read_d[f] ? fold.d[f] : fold.s[f];
 
       always_ff @(posedge clk) begin
         if (!leaf_enable[t][f]) begin

@@ -152,13 +152,11 @@ void put_cplx19(W& word, int low, int64_t re, int64_t im)
     set_bits(word, low, 19, uint64_t(im) & 0x7ffff);
 }
 
+// The positions beyond the fold indices of the sub-band keep the junk of the cycle, as the staging
+// store keeps older sub-bands there, and the engine must not read them.
 template <typename W>
 void drive_fold(W& fold, const SubBand& s)
 {
-    for (int f = 0; f < 8; f++) {
-        put_cplx19(fold, FOLD_S + 38 * f, 0, 0);
-        put_cplx19(fold, FOLD_D + 38 * f, 0, 0);
-    }
     const int k = s.k;
     const auto& x = s.x;
     if (k == 16) {
@@ -272,8 +270,8 @@ int main(int argc, char** argv)
     bool dense = true;
     int printed = 0;
     long n = 0;
-    SubBand fold_next;          // the folded inputs follow their start by one cycle
-    bool fold_due = false;
+    // the folded inputs stay from two cycles after their start to one cycle after the last beat
+    std::map<long, SubBand> folds;
 
     for (; n < horizon; n++) {
         const bool reset_now = rst[size_t(n)];
@@ -291,10 +289,14 @@ int main(int argc, char** argv)
         dut.block = rng() % 16;
         for (int w = 0; w < 19; w++)
             dut.fold[w] = rng();
-        if (fold_due) {
-            drive_fold(dut.fold, fold_next);
-            fold_due = false;
-        }
+        // a start after a reset takes over from one that the reset dropped
+        while (!folds.empty() && folds.begin()->first + 1 + beats[folds.begin()->second.k] < n)
+            folds.erase(folds.begin());
+        for (auto it = folds.rbegin(); it != folds.rend(); ++it)
+            if (it->first + 2 <= n && n <= it->first + 1 + beats[it->second.k]) {
+                drive_fold(dut.fold, it->second);
+                break;
+            }
 
         // Half of the resets are followed by a start in the first cycle after, the other half by
         // idle cycles, in which beats left over from before the reset would show.
@@ -343,8 +345,7 @@ int main(int argc, char** argv)
             dut.k = s.k;
             dut.context_id = s.context;
             dut.block = s.block;
-            fold_next = s;
-            fold_due = true;
+            folds[n] = s;
             auto clash = pending.find(s.due);
             if (clash != pending.end() && !clash->second.dropped) {
                 std::printf("engine_tb: two sub-bands due in cycle %ld\n", s.due);

@@ -502,3 +502,52 @@ bank's block RAM output into the edge filter's fold, the kind of path that misse
 delivery windows of `make test-xfs` are those of before (latest `16m + 125`, `118`, `81` and
 `126`), `make test-xfs-sweep`, `make test-xfs-pairs` and `make test-xfs-gate` were not run on
 this RTL.
+
+## Engine without its held inputs
+
+The engine kept a copy of the folded inputs of the sub-band it ran (608 flip-flops), loaded in
+its first beat, and a router heatmap of the full image counted that copy and its leaves among
+the most congested groups. The leaves now read the staging store in the cycle after each beat,
+and the store's read address and the choice of `S[k/2]` follow the sequencer by one more
+register. A probe in a copy of the unit, not kept, recorded the cycles over the four runs of
+`make test-xfs-unit` and 208 plan pairs at `T_C = 45`: the leaves read block m up to S + 54, the
+loader writes a block's first slot at S + 34, and the least distance from a slot's last read to
+the write of block m + 2 was 13 cycles. The size masks in front of the copy went too, because the
+beat table enables no leaf beyond a sub-band's fold indices, which the unit now checks at
+elaboration.
+
+The first placement had seeds 1 and 2 at 137.89 and 151.22 MHz. Seed 1 failed on the sequencer's
+beat count, whose table lookup fed a subtraction chain placed 50 rows away:
+
+    routing  3.38  5.46 Net run_wait_..._CCU2C_S1_A1 (115,61) -> (104,11)
+
+The count now loads from a table of beats less one, with no carry chain, and the second placement
+is the one in the table.
+
+| `make -j2 ooc-xfs XFS_SEEDS="1 2 3 4"` | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (`efd92c3`, the unit as at `59d4dfd`) | 5,342 | 4,060 | 12,385 | 409 | 17,274 | 170.77 | 167.81 | 152.53 | 155.71 |
+| held copy removed, first placement | 5,337 | 4,060 | 11,771 | 409 | 17,269 | 137.89 | 151.22 | 164.42 | 172.89 |
+| held copy removed, beat count from a table | 5,335 | 4,058 | 11,775 | 409 | 17,259 | 165.40 | 158.38 | 166.67 | 172.35 |
+
+The before row is the record of `59d4dfd` above. Synthesis of `efd92c3` gives the same cell counts,
+and its placement was not repeated. The change saves 610 flip-flops and 15 logic cells, because
+the flip-flops shared slices with logic. One seed misses 160 MHz against two before, on a history
+bank's block RAM output placed 45 columns from the edge filter, which the change does not touch:
+
+    clk-to-q  0.74  0.74 Source front.lane[1].history.bank[9].store.ram.DOA4
+     routing  3.42  4.16 Net front.lane[1].history.bank[9].value[4] (55,46) -> (100,44)
+
+The new store-to-leaf path was the worst of seed 3 in the first placement (6.08 ns, three LUT
+levels behind the LUT RAM) and of no seed in the second.
+
+`make test-xfs` gives the check counts of `efd92c3` (engine 1,723,485 and 511,507, output queue
+555,030 and 272,998, unit 49,856, 52,939, 52,697 and 13,388, lanes 12,491 and 12,510, 0 errors) and
+the same delivery windows. The engine test now drives the folded inputs from the cycle after the
+first beat to the cycle after the last, with junk in every position beyond the sub-band. The 201
+seeds of `make test-xfs-sweep` print the same lines as on `efd92c3`, the 2,704 logs of `make
+test-xfs-pairs` are byte for byte those of `efd92c3` (latest delivery 16m + 126), `make
+test-xfs-gate` gives 4,376 and 4,315 checks with 0 errors and `make lint` passes. A copy that
+drops the block parity from the staging store's write address stops the first unit run with "the
+engine of block 15 reads staging slot 0 of block 0", and a copy whose range rule leaves out
+`S[k/2]` fails elaboration in Verilator and in yosys. The full image was not placed or routed.
