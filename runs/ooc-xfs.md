@@ -551,3 +551,14 @@ test-xfs-gate` gives 4,376 and 4,315 checks with 0 errors and `make lint` passes
 drops the block parity from the staging store's write address stops the first unit run with "the
 engine of block 15 reads staging slot 0 of block 0", and a copy whose range rule leaves out
 `S[k/2]` fails elaboration in Verilator and in yosys. The full image was not placed or routed.
+
+Serial ranks in place of the 64 pairwise comparisons were built on top of this change (one
+sub-band picked per cycle, its key compared with all eight in the next cycle, the list entries
+written in the same cycles as before, and a simulation check of every entry against the order
+rule, which a copy with the tie rule reversed fails). All unit, sweep, pair and netlist checks
+gave the same counts. The unit packed into 17,023 logic cells and 11,712 flip-flops, 236 and 63
+fewer, and reached 145.54, 164.31, 156.05, 173.37, 168.89 and 143.45 MHz on seeds 1 to 6, against
+165.40, 158.38, 166.67, 172.35, 165.23 and 161.71 without it. Every worst path is the history
+bank to edge filter path, which the change does not touch, so the loss reads as placement
+spread, but it was not isolated. The change was not taken, because it saves 1.4 % of the unit
+and the sort it changes is replaced by the plan compiler of `doc/transform_area.rst`.
