@@ -110,11 +110,11 @@ def edge_basis(nu, taps, one_channel=False):
     return np.hstack(columns)
 
 
-def edge_taps(params, taps, one_channel=False):
+def edge_taps(params, taps):
     half = (taps - 1) // 2
     d = np.arange(1, half + 1)
     re = params[1:half + 1]
-    im = np.zeros(half) if one_channel else params[half + 1:]
+    im = params[half + 1:]
     coef = np.zeros(taps, dtype=complex)
     coef[half] = params[0]
     coef[half + d] = re + 1j * im
@@ -195,7 +195,7 @@ def minimax(A, b, tol):
 # joint design
 
 class Problem:
-    """Grids and constraints of the joint design of H, G, EL and EO.
+    """Grids and constraints of the joint design of H, G and EL.
 
     The constraints are those of the sub-band response in channel terms. A tone
     at nu channel spacings from a channel centre leaves that channel with
@@ -206,7 +206,7 @@ class Problem:
     IMAGES = 40
     SPREAD = 56
 
-    def __init__(self, span, edge_taps, ripple, stop, centre_band=1 / 16, far=16.0, line_share=3.0):
+    def __init__(self, span, edge_taps, ripple, stop, far=16.0, line_share=3.0):
         self.span = span
         self.edge_taps = edge_taps
         self.edge_delay = (edge_taps - 1) // 2
@@ -227,7 +227,6 @@ class Problem:
 
         self.flat_interior = np.arange(0, 0.5 + 1e-9, 1 / 256)
         self.flat_edge = np.arange(0, 1 + 1e-9, 1 / 256)
-        self.flat_one = np.arange(-centre_band, centre_band + 1e-9, 1 / 256)
         self.neighbours = range(-3, 4)
 
         # Lines that land on the same output frequency add up coherently over
@@ -326,15 +325,20 @@ class Problem:
                 rows += hg[:, None] * basis
         return rows, target - rest
 
+    def one_response(self, nu, el):
+        """EO(nu) = EL(nu) + EL(-nu) - 1, the response of EO[i] = 2 Re(EL[i]) - delta(i - D_E)."""
+        return (edge_basis(nu, self.edge_taps) + edge_basis(-np.asarray(nu), self.edge_taps)) @ el - 1
+
     # responses of the current design
-    def responses(self, h, synth, el, eo):
+    def responses(self, h, synth, el):
         n = len(self.nu)
         return {
             "H": analysis_response(h, self.nu),
             "G": synth.response(self.mu),
             "EL-": edge_basis(-self.nu, self.edge_taps) @ el,
             "EL+": edge_basis(self.nu, self.edge_taps) @ el,
-            "EO": edge_basis(self.nu, self.edge_taps, True) @ eo,
+            # EO is derived from EL, so it is left out with the edge filters
+            "EO": self.one_response(self.nu, el) if self.edges else np.zeros(n),
             "n": n,
         }
 
@@ -351,22 +355,19 @@ class Problem:
     def product(self, h, synth, nu):
         return analysis_response(h, nu) * synth.response(nu)
 
-    def errors(self, h, synth, el, eo):
+    def errors(self, h, synth, el):
         """Every constraint as (name, values, tolerance)."""
-        r = self.responses(h, synth, el, eo)
+        r = self.responses(h, synth, el)
         P = lambda x: self.product(h, synth, x)
         flat_i = sum(P(self.flat_interior - j) for j in self.neighbours) - 1
         edge = edge_basis(self.flat_edge, self.edge_taps) @ el
         flat_e = edge * P(self.flat_edge) + sum(P(self.flat_edge - j) for j in (1, 2, 3)) - 1
-        one = edge_basis(self.flat_one, self.edge_taps, True) @ eo
-        flat_o = one * P(self.flat_one) + P(self.flat_one - 1) + P(self.flat_one + 1) - 1
         main = r["H"] * r["G"][:r["n"]]
         outer = self.nu >= 0.5
         alias = self.edge_gain(r) * r["H"] * self.image_rss(r)
         return [
             ("interior ripple", flat_i, self.ripple),
             ("edge ripple", flat_e, self.ripple),
-            ("one-channel centre", flat_o, self.ripple),
             ("interior stop", (self.spread * main)[self.nu >= 1.5], self.stop),
             ("edge stop", (self.spread * r["EL-"] * main)[outer], self.stop),
             ("one-channel stop", (self.spread * r["EO"] * main)[outer], self.stop),
@@ -374,23 +375,21 @@ class Problem:
         ] + [(f"line sums {i}", self.family_value(f, h, synth, el), f[4])
              for i, f in enumerate(self.families)]
 
-    def score(self, h, synth, el, eo):
-        return {name: np.max(np.abs(v) / tol) for name, v, tol in self.errors(h, synth, el, eo)}
+    def score(self, h, synth, el):
+        return {name: np.max(np.abs(v) / tol) for name, v, tol in self.errors(h, synth, el)}
 
     # flat constraints as rows linear in one block
-    def flat_rows(self, h, synth, el, eo, block):
+    def flat_rows(self, h, synth, el, block):
         if block == "h":
             rows = lambda x: synth.response(x)[:, None] * analysis_basis(x)
         else:
             rows = lambda x: analysis_response(h, x)[:, None] * synth.spectrum_basis(x)
         edge = edge_basis(self.flat_edge, self.edge_taps) @ el
-        one = edge_basis(self.flat_one, self.edge_taps, True) @ eo
         interior = sum(rows(self.flat_interior - j) for j in self.neighbours)
         if not self.edges:
             return interior, np.ones(len(interior))
         edges = edge[:, None] * rows(self.flat_edge) + sum(rows(self.flat_edge - j) for j in (1, 2, 3))
-        centre = one[:, None] * rows(self.flat_one) + rows(self.flat_one - 1) + rows(self.flat_one + 1)
-        A = np.vstack([interior, edges, centre])
+        A = np.vstack([interior, edges])
         return A, np.ones(len(A))
 
     def solve(self, flat, flat_target, stop, extra=()):
@@ -405,21 +404,21 @@ class Problem:
             return []
         return [self.family_rows(f, h, synth, el, block) + (f[4],) for f in self.families]
 
-    def step_h(self, h, synth, el, eo):
-        r = self.responses(h, synth, el, eo)
+    def step_h(self, h, synth, el):
+        r = self.responses(h, synth, el)
         n = r["n"]
         gain = self.image_rss(r) * self.edge_gain(r)
         main = np.abs(r["G"][:n]) * self.spread
         gain = np.maximum(gain, main * (self.nu >= (1.5 if self.edges else self.crossover_stop)))
         gain = np.maximum(gain, main * np.maximum(np.abs(r["EL-"]), np.abs(r["EO"])) * (self.nu >= 0.5))
         keep = gain > 1e-10
-        flat, target = self.flat_rows(h, synth, el, eo, "h")
+        flat, target = self.flat_rows(h, synth, el, "h")
         x = self.solve(flat, target, [gain[keep, None] * analysis_basis(self.nu[keep])],
                        self.extra_rows(h, synth, el, "h"))
         return np.concatenate([x, x[::-1]])
 
-    def step_g(self, h, synth, el, eo):
-        r = self.responses(h, synth, el, eo)
+    def step_g(self, h, synth, el):
+        r = self.responses(h, synth, el)
         n = r["n"]
         # Each image gets the share of the power sum that it has now, so that
         # the linear constraints on G bound the root-sum-square of the images.
@@ -432,13 +431,17 @@ class Problem:
         gain[:n] = np.maximum(gain[:n], main * (self.nu >= (1.5 if self.edges else self.crossover_stop)))
         gain[:n] = np.maximum(gain[:n], main * np.maximum(np.abs(r["EL-"]), np.abs(r["EO"])) * (self.nu >= 0.5))
         keep = gain > 1e-10
-        flat, target = self.flat_rows(h, synth, el, eo, "g")
+        flat, target = self.flat_rows(h, synth, el, "g")
         return self.solve(flat, target, [gain[keep, None] * synth.spectrum_basis(self.mu[keep])],
                           self.extra_rows(h, synth, el, "g"))
 
     def edge_rows(self, h, synth, one_channel):
-        """Stop rows of an edge filter, grouped by frequency folded onto the channel rate."""
-        r = self.responses(h, synth, np.zeros(2 * self.edge_delay + 1), np.zeros(self.edge_delay + 1))
+        """Stop rows of an edge filter, grouped by frequency folded onto the channel rate.
+
+        The rows are linear in the EL parameters. Those of the one-channel sub-band hold
+        EO(nu) = EL(nu) + EL(-nu) - 1 below the stop level, so they come with a target.
+        """
+        r = self.responses(h, synth, np.zeros(2 * self.edge_delay + 1))
         n = r["n"]
         main = r["H"] * r["G"][:n]
         images = np.abs(r["H"]) * self.image_rss(r) * self.spread
@@ -452,21 +455,22 @@ class Problem:
         unique, index = np.unique(key, return_inverse=True)
         weight = np.zeros(len(unique))
         np.maximum.at(weight, index, w)
-        return weight[:, None] * edge_basis(unique * self.STEP, self.edge_taps, one_channel)
-
-    def step_edge(self, h, synth, one_channel, fixed=None):
-        """Edge filter given H and G; fixed maps parameter index to a fixed value."""
-        P = lambda x: self.product(h, synth, x)
+        nu = unique * self.STEP
         if one_channel:
-            x = self.flat_one
-            flat = P(x)[:, None] * edge_basis(x, self.edge_taps, True)
-            target = 1 - P(x - 1) - P(x + 1)
-        else:
-            x = self.flat_edge
-            flat = P(x)[:, None] * edge_basis(x, self.edge_taps)
-            target = 1 - sum(P(x - j) for j in (1, 2, 3))
-        stop = self.edge_rows(h, synth, one_channel)
-        extra = [] if one_channel else self.extra_rows(h, synth, np.zeros(flat.shape[1]), "e")[1:]
+            return weight[:, None] * (edge_basis(nu, self.edge_taps) + edge_basis(-nu, self.edge_taps)), weight
+        return weight[:, None] * edge_basis(nu, self.edge_taps), np.zeros(len(weight))
+
+    def step_edge(self, h, synth, fixed=None):
+        """EL given H and G, with the one-channel filter derived from it; fixed maps parameter
+        index to a fixed value."""
+        P = lambda x: self.product(h, synth, x)
+        x = self.flat_edge
+        flat = P(x)[:, None] * edge_basis(x, self.edge_taps)
+        target = 1 - sum(P(x - j) for j in (1, 2, 3))
+        stop, _ = self.edge_rows(h, synth, False)
+        one, one_target = self.edge_rows(h, synth, True)
+        extra = self.extra_rows(h, synth, np.zeros(flat.shape[1]), "e")[1:]
+        extra = extra + [(one, one_target, np.full(len(one), self.stop))]
         count = flat.shape[1]
         free = np.array([i for i in range(count) if not fixed or i not in fixed], dtype=int)
         params = np.zeros(count)
@@ -502,31 +506,28 @@ def design_float(span, edge_taps, ripple, stop, terms, iterations, log, **option
 
     # crossover alone first, with the edge filters left out
     el = np.zeros(edge_taps)
-    eo = np.zeros(problem.edge_delay + 1)
     problem.edges = False
-    h = problem.step_h(np.zeros(PFB_TAPS), synth, el, eo)
+    h = problem.step_h(np.zeros(PFB_TAPS), synth, el)
     for _ in range(2):
-        synth.weights = problem.step_g(h, synth, el, eo)
-        h = problem.step_h(h, synth, el, eo)
+        synth.weights = problem.step_g(h, synth, el)
+        h = problem.step_h(h, synth, el)
     problem.edges = True
 
-    # then all four by turns, keeping the best
-    el, _ = problem.step_edge(h, synth, False)
-    eo, _ = problem.step_edge(h, synth, True)
+    # then all three by turns, keeping the best
+    el, _ = problem.step_edge(h, synth)
     best = None
     for iteration in range(iterations):
-        el, _ = problem.step_edge(h, synth, False)
-        eo, _ = problem.step_edge(h, synth, True)
-        synth.weights = problem.step_g(h, synth, el, eo)
-        h = problem.step_h(h, synth, el, eo)
-        score = problem.score(h, synth, el, eo)
+        el, _ = problem.step_edge(h, synth)
+        synth.weights = problem.step_g(h, synth, el)
+        h = problem.step_h(h, synth, el)
+        score = problem.score(h, synth, el)
         worst = max(score.values())
         log(f"iteration {iteration}: worst {20 * np.log10(worst):+.2f} dB against the targets")
         if best is None or worst < best[0]:
-            best = (worst, h.copy(), synth.weights.copy(), el.copy(), eo.copy())
-    _, h, weights, el, eo = best
+            best = (worst, h.copy(), synth.weights.copy(), el.copy())
+    _, h, weights, el = best
     synth.weights = weights
-    return problem, h, synth, el, eo
+    return problem, h, synth, el
 
 
 # canonic signed digits
@@ -555,8 +556,8 @@ def csd_neighbours(value, digits, limit):
     return sorted(set(out))
 
 
-def quantize_edge(problem, h, synth, params, one_channel, shift, digits, log):
-    """Fix the edge filter parameters to CSD values one at a time, largest first.
+def quantize_edge(problem, h, synth, params, shift, digits, log):
+    """Fix the EL parameters to CSD values one at a time, largest first.
 
     After each choice the remaining parameters are solved again, so they make up
     for the rounding of the fixed ones.
@@ -571,13 +572,13 @@ def quantize_edge(problem, h, synth, params, one_channel, shift, digits, log):
         for candidate in csd_neighbours(current[index] * scale, digits, limit):
             trial = dict(fixed)
             trial[int(index)] = candidate / scale
-            solved, worst = problem.step_edge(h, synth, one_channel, trial)
+            solved, worst = problem.step_edge(h, synth, trial)
             if best is None or worst < best[0]:
                 best = (worst, candidate, solved)
         fixed[int(index)] = best[1] / scale
         current = best[2]
-    worst = problem.step_edge(h, synth, one_channel, fixed)[1]
-    log(f"{'EO' if one_channel else 'EL'} with at most {digits} digits: worst {20 * np.log10(worst):+.2f} dB")
+    worst = problem.step_edge(h, synth, fixed)[1]
+    log(f"EL with at most {digits} digits: worst {20 * np.log10(worst):+.2f} dB")
     return np.array([fixed[i] for i in range(len(params))]), worst
 
 
@@ -607,7 +608,7 @@ class Design:
     within a few percent of that bound).
     """
 
-    def __init__(self, h, synth, el, eo, edge_shift, transform_shift, channel_level=None,
+    def __init__(self, h, synth, el, edge_shift, transform_shift, channel_level=None,
                  output_level=ADC_FULL_SCALE, s_r=18):
         if channel_level is None:
             branch = np.abs(h).reshape(TAPS_PER_BRANCH, BRANCHES).sum(axis=0).max()
@@ -628,10 +629,12 @@ class Design:
         self.branch_sign = (-1.0) ** (np.arange(PFB_TAPS) // BRANCHES)
         self.hq = quantize(self.branch_sign * h * gain, self.s_pfb)
 
-        # edge filters, already on the CSD grid of edge_shift
+        # lower edge filter, already on the CSD grid of edge_shift, and the one-channel
+        # filter derived from it, which is not a table of its own
         self.s_e = edge_shift
         self.el = quantize(el.real, self.s_e) + 1j * quantize(el.imag, self.s_e)
-        self.eo = quantize(eo.real, self.s_e) + 1j * quantize(eo.imag, self.s_e)
+        self.eo = 2 * self.el.real
+        self.eo[self.d_e] -= 2 ** self.s_e
 
         # synthesis, with one shift for every k
         self.s_r = s_r
@@ -829,8 +832,6 @@ def write_outputs(design, rtl_dir, model_dir):
               [hex_word(v, COEF_BITS) for v in design.hq])
     write_mem(rtl_dir / "coef_el.mem", "EL[i] at address i, {re, im} 2 x 18 bits",
               [complex_word(v) for v in design.el])
-    write_mem(rtl_dir / "coef_eo.mem", "EO[i] at address i, {re, im} 2 x 18 bits",
-              [complex_word(v) for v in design.eo])
     write_mem(rtl_dir / "coef_g.mem", "G_k[phase + k b] at address G_OFFSET[k] + phase + k b, 18 bits",
               [hex_word(v, COEF_BITS) for k in range(1, K_MAX + 1) for v in design.g[k]])
     write_mem(rtl_dir / "coef_rot.mem", "R_k[i] at address R_OFFSET[k] + i, {re, im} 2 x 18 bits",
@@ -852,8 +853,6 @@ package das_coef_pkg;
   // element i in bits [w*i +: w] (two's complement for coefficients)
   localparam logic [N_E*{COEF_BITS}-1:0] EL_RE = {sv_packed(design.el.real, COEF_BITS)};
   localparam logic [N_E*{COEF_BITS}-1:0] EL_IM = {sv_packed(design.el.imag, COEF_BITS)};
-  localparam logic [N_E*{COEF_BITS}-1:0] EO_RE = {sv_packed(design.eo.real, COEF_BITS)};
-  localparam logic [N_E*{COEF_BITS}-1:0] EO_IM = {sv_packed(design.eo.imag, COEF_BITS)};
 
   localparam int B = {design.span};
   localparam int S_G = {design.s_g};
@@ -890,8 +889,6 @@ constexpr int D_E = {design.d_e};
 constexpr int S_E = {design.s_e};
 constexpr int32_t EL_RE[N_E] = {{ {c_list(design.el.real, 16)} }};
 constexpr int32_t EL_IM[N_E] = {{ {c_list(design.el.imag, 16)} }};
-constexpr int32_t EO_RE[N_E] = {{ {c_list(design.eo.real, 16)} }};
-constexpr int32_t EO_IM[N_E] = {{ {c_list(design.eo.imag, 16)} }};
 
 constexpr int B = {design.span};
 constexpr int S_G = {design.s_g};
@@ -920,7 +917,7 @@ constexpr int DELAY_SIGN = {design.path_delay()[1]};
     (model_dir / "das_coef.h").write_text(header)
 
 
-def save_design(path, settings, h, synth, el, eo, edge_shift, generated="Generated by gen/coefgen.py --optimize"):
+def save_design(path, settings, h, synth, el, edge_shift, generated="Generated by gen/coefgen.py --optimize"):
     record = {
         "generated": generated,
         "settings": settings,
@@ -930,33 +927,29 @@ def save_design(path, settings, h, synth, el, eo, edge_shift, generated="Generat
         "g": [float(v) for v in synth.weights],
         "el_re": [int(v) for v in np.round(el.real * 2.0 ** edge_shift)],
         "el_im": [int(v) for v in np.round(el.imag * 2.0 ** edge_shift)],
-        "eo": [int(v) for v in np.round(eo.real * 2.0 ** edge_shift)],
     }
     path.write_text(json.dumps(record, indent=1) + "\n")
 
 
-def requantize(path, digits, one_channel_digits, log):
-    """Fix the edge filters of a design again to fewer or more digits, with h and g kept.
+def requantize(path, digits, log):
+    """Solve EL again for the h and g of a design file and fix it to the digits given.
 
-    Only a filter whose digit count changes is solved again in floating point and
-    quantized, so the other keeps its committed values.
+    The one-channel filter is derived from EL, so its stop rows take part in the solve. A
+    file from before that change keeps its h and g and loses its own EO.
     """
     record = json.loads(path.read_text())
-    settings, h, synth, el, eo, edge_shift = load_design(path)
-    settings.setdefault("one_channel_digits", settings["digits"])
+    settings, h, synth, el, edge_shift = load_design(path)
+    settings.pop("one_channel_digits", None)
     problem = Problem(settings["span"], settings["edge_taps"], settings["ripple"], 10 ** (-settings["stop"] / 20),
                       far=settings["far"], line_share=settings["line_share"])
-    if digits != settings["digits"]:
-        params, _ = problem.step_edge(h, synth, False)
-        params, _ = quantize_edge(problem, h, synth, params, False, edge_shift, digits, log)
-        el = edge_taps(params, settings["edge_taps"])
-    if one_channel_digits != settings["one_channel_digits"]:
-        params, _ = problem.step_edge(h, synth, True)
-        params, _ = quantize_edge(problem, h, synth, params, True, edge_shift, one_channel_digits, log)
-        eo = edge_taps(params, settings["edge_taps"], True)
-    settings.update(digits=digits, one_channel_digits=one_channel_digits)
-    save_design(path, settings, h, synth, el, eo, edge_shift,
-                record["generated"] + f", then --requantize --digits {digits} --one-channel-digits {one_channel_digits}")
+    params, _ = problem.step_edge(h, synth)
+    params, _ = quantize_edge(problem, h, synth, params, edge_shift, digits, log)
+    el = edge_taps(params, settings["edge_taps"])
+    settings.update(digits=digits)
+    generated = record["generated"]
+    if "eo" in record:
+        generated += f", then --requantize --digits {digits} with EO derived from EL"
+    save_design(path, settings, h, synth, el, edge_shift, generated)
 
 
 def load_design(path):
@@ -967,8 +960,7 @@ def load_design(path):
     synth = Synthesis(settings["span"], record["synthesis_delay"], record["g"])
     scale = 2.0 ** record["edge_shift"]
     el = (np.array(record["el_re"]) + 1j * np.array(record["el_im"])) / scale
-    eo = np.array(record["eo"], dtype=complex) / scale
-    return settings, h, synth, el, eo, record["edge_shift"]
+    return settings, h, synth, el, record["edge_shift"]
 
 
 def main():
@@ -985,9 +977,8 @@ def main():
     parser.add_argument("--line-share", type=float, default=3.0, help="share of the stop level per output line")
     parser.add_argument("--iterations", type=int, default=16)
     parser.add_argument("--digits", type=int, default=3, help="CSD digits per part of an EL coefficient")
-    parser.add_argument("--one-channel-digits", type=int, default=4, help="CSD digits per EO coefficient")
     parser.add_argument("--requantize", action="store_true",
-                        help="keep h and g of the design file and fix the edge filters again to the digits given")
+                        help="keep h and g of the design file and solve EL again with the digits given")
     parser.add_argument("--report", action="store_true", help="print the floating-point analysis")
     parser.add_argument("--xform", type=pathlib.Path, default=pathlib.Path("model/gen/das_xform.h"),
                         help="transform header with the shifts SA and SC")
@@ -1006,23 +997,21 @@ def main():
             sys.exit(f"coefgen: with B = {args.span} g cannot be centred in its span unless 2 D_E + B is 2 "
                      f"modulo 4, for example N_E = {15 if args.span % 4 == 0 else 13}")
         settings = {name: getattr(args, name) for name in
-                    ("span", "edge_taps", "ripple", "stop", "terms", "far", "line_share", "iterations", "digits",
-                     "one_channel_digits")}
-        problem, h, synth, el, eo = design_float(args.span, args.edge_taps, args.ripple, 10 ** (-args.stop / 20),
+                    ("span", "edge_taps", "ripple", "stop", "terms", "far", "line_share", "iterations", "digits")}
+        problem, h, synth, el = design_float(args.span, args.edge_taps, args.ripple, 10 ** (-args.stop / 20),
                                                  args.terms, args.iterations, log,
                                                  far=args.far, line_share=args.line_share)
         edge_shift = COEF_BITS - 1
-        el, _ = quantize_edge(problem, h, synth, el, False, edge_shift, args.digits, log)
-        eo, _ = quantize_edge(problem, h, synth, eo, True, edge_shift, args.one_channel_digits, log)
-        el, eo = edge_taps(el, args.edge_taps), edge_taps(eo, args.edge_taps, True)
-        save_design(args.design, settings, h, synth, el, eo, edge_shift)
+        el, _ = quantize_edge(problem, h, synth, el, edge_shift, args.digits, log)
+        el = edge_taps(el, args.edge_taps)
+        save_design(args.design, settings, h, synth, el, edge_shift)
     elif not args.design.exists():
         sys.exit(f"coefgen: {args.design} is missing, run with --optimize")
     elif args.requantize:
-        requantize(args.design, args.digits, args.one_channel_digits, log)
+        requantize(args.design, args.digits, log)
 
-    settings, h, synth, el, eo, edge_shift = load_design(args.design)
-    design = Design(h, synth, el, eo, edge_shift, transform_shifts(args.xform))
+    settings, h, synth, el, edge_shift = load_design(args.design)
+    design = Design(h, synth, el, edge_shift, transform_shifts(args.xform))
     args.rtl.mkdir(parents=True, exist_ok=True)
     args.model.mkdir(parents=True, exist_ok=True)
     write_outputs(design, args.rtl, args.model)

@@ -135,7 +135,7 @@ struct Tables {
     cplx pre_twiddle[32];
     cplx twiddle[16];
     int n_e = 0, d_e = 0, s_e = 0;
-    std::vector<cplx> el, eo;
+    std::vector<cplx> el;                  // lower edge, EO is derived from it
     int span = 0;                          // B
     int s_g = 0, s_r = 0;
     std::vector<int32_t> g[K_MAX + 1];     // g[k][phase + k * b]

@@ -122,10 +122,21 @@ cplx condition(const cplx* hist, EdgeKind kind)
     if (kind == EdgeKind::interior)
         return hist[tab.d_e];
 
-    const std::vector<cplx>& coef = kind == EdgeKind::one ? tab.eo : tab.el;
     int64_t re = 0, im = 0;
+
+    // one channel, EO[i] = 2 Re(EL[i]) - 2^S_E delta(i - D_E)
+    if (kind == EdgeKind::one) {
+        for (int i = 0; i < tab.n_e; i++) {
+            re += int64_t(tab.el[i].re) * hist[i].re;
+            im += int64_t(tab.el[i].re) * hist[i].im;
+        }
+        re = 2 * re - (int64_t(hist[tab.d_e].re) << tab.s_e);
+        im = 2 * im - (int64_t(hist[tab.d_e].im) << tab.s_e);
+        return { sat18(rnd(re, tab.s_e)), sat18(rnd(im, tab.s_e)) };
+    }
+
     for (int i = 0; i < tab.n_e; i++) {
-        cplx e = coef[i];
+        cplx e = tab.el[i];
         if (kind == EdgeKind::upper)
             e = conj(e);
         re += int64_t(e.re) * hist[i].re - int64_t(e.im) * hist[i].im;

@@ -89,10 +89,8 @@ Tables build()
     tab.n_e = coef::N_E;
     tab.d_e = coef::D_E;
     tab.s_e = coef::S_E;
-    for (int i = 0; i < tab.n_e; i++) {
+    for (int i = 0; i < tab.n_e; i++)
         tab.el.push_back({ coef::EL_RE[i], coef::EL_IM[i] });
-        tab.eo.push_back({ coef::EO_RE[i], coef::EO_IM[i] });
-    }
 
     // synthesis and rotator
     tab.span = coef::B;

@@ -83,7 +83,7 @@ int main(int argc, char** argv)
                         if (kind == das::EdgeKind::interior)
                             e = i == tab.d_e ? std::ldexp(1.0, tab.s_e) : 0.0;
                         else if (kind == das::EdgeKind::one)
-                            e = complex<double>(tab.eo[i].re, tab.eo[i].im);
+                            e = 2.0 * tab.el[i].re - (i == tab.d_e ? std::ldexp(1.0, tab.s_e) : 0.0);
                         else if (kind == das::EdgeKind::lower)
                             e = complex<double>(tab.el[i].re, tab.el[i].im);
                         else

@@ -12,10 +12,8 @@ package das_coef_pkg;
 
   // Icarus takes no array parameters, so tables are flat vectors with
   // element i in bits [w*i +: w] (two's complement for coefficients)
-  localparam logic [N_E*18-1:0] EL_RE = {18'h3fd90, 18'h00184, 18'h3fd90, 18'h00fa0, 18'h01140, 18'h02038, 18'h02f00, 18'h12400, 18'h02f00, 18'h02038, 18'h01140, 18'h00fa0, 18'h3fd90, 18'h00184, 18'h3fd90};
-  localparam logic [N_E*18-1:0] EL_IM = {18'h3ff30, 18'h3fa80, 18'h3fbb0, 18'h3f280, 18'h00890, 18'h3f740, 18'h08c00, 18'h00000, 18'h37400, 18'h008c0, 18'h3f770, 18'h00d80, 18'h00450, 18'h00580, 18'h000d0};
-  localparam logic [N_E*18-1:0] EO_RE = {18'h008e8, 18'h3f390, 18'h0029e, 18'h3d980, 18'h01fa1, 18'h02830, 18'h09d00, 18'h084c0, 18'h09d00, 18'h02830, 18'h01fa1, 18'h3d980, 18'h0029e, 18'h3f390, 18'h008e8};
-  localparam logic [N_E*18-1:0] EO_IM = {18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000, 18'h00000};
+  localparam logic [N_E*18-1:0] EL_RE = {18'h3ff81, 18'h3feb0, 18'h002c0, 18'h002c0, 18'h01900, 18'h01600, 18'h03a00, 18'h12400, 18'h03a00, 18'h01600, 18'h01900, 18'h002c0, 18'h002c0, 18'h3feb0, 18'h3ff81};
+  localparam logic [N_E*18-1:0] EL_IM = {18'h3ff07, 18'h3fda0, 18'h3fb60, 18'h3f480, 18'h00640, 18'h3efe8, 18'h08a00, 18'h00000, 18'h37600, 18'h01018, 18'h3f9c0, 18'h00b80, 18'h004a0, 18'h00260, 18'h000f9};
 
   localparam int B = 8;
   localparam int S_G = 18;

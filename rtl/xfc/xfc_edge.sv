@@ -1,9 +1,10 @@
 // Edge filters of one sub-band channel from its N_E taps. The lower-edge set EL is
-// conjugate-symmetric and EO is real and symmetric about tap D_E, so we fold the taps
-// into sums and differences first. The real parts of EL and EO weight the sums (P and O),
-// the imaginary part of EL the differences (Q), and the upper edge (conj EL) only flips
-// the sign of Q. Constants are built from adders, no multiplier is used. A bias rounds
-// half up, so the last stage only adds P and Q, or O and the bias, and saturates.
+// conjugate-symmetric about tap D_E, so we fold the taps into sums and differences first.
+// The real part of EL weights the sums (P) and its imaginary part the differences (Q), and
+// the upper edge (conj EL) only flips the sign of Q. The one-channel filter is
+// EO[i] = 2 Re(EL[i]) - 2^S_E delta(i - D_E), so it takes 2P less the scaled centre tap and
+// needs no tree of its own. Constants are built from adders, no multiplier is used. A bias
+// rounds half up, so the last stage is one adder and a saturation for every kind.
 module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   parameter int EXPECTED_LATENCY = 5
 ) (
@@ -37,8 +38,6 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
       ok &= element(EL_RE, i) == element(EL_RE, N_E - 1 - i);
       ok &= element(EL_IM, i) == -element(EL_IM, N_E - 1 - i);
       ok &= element(EL_IM, i) != -131072;
-      ok &= element(EO_RE, i) == element(EO_RE, N_E - 1 - i);
-      ok &= element(EO_IM, i) == 0;
     end
     return ok;
   endfunction
@@ -56,12 +55,19 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
     return total;
   endfunction
 
-  // bits of the widest total, with every folded tap at full scale
+  // Bits of the widest total, with every folded tap at full scale. A one-channel total is
+  // small, but its operands 2P and the scaled centre tap are not, so they must fit as well.
   function automatic int total_width();
+    longint centre = longint'(element(EL_RE, HALF));
+    longint centre_one = 2 * centre - (64'sd1 <<< S_E);
     longint edge_bound = (magnitude(EL_RE, HALF + 1) + magnitude(EL_IM, HALF)) <<< 18;
-    longint one_bound = magnitude(EO_RE, HALF + 1) <<< 18;
-    longint bound = (edge_bound > one_bound ? edge_bound : one_bound) + BIAS;
+    longint one_bound = (2 * magnitude(EL_RE, HALF) + (centre_one < 0 ? -centre_one : centre_one)) <<< 18;
+    longint twice_bound = 2 * ((magnitude(EL_RE, HALF + 1) <<< 18) + BIAS);
+    longint centre_bound = 64'sd1 <<< (S_E + 17);
+    longint bound = edge_bound > one_bound ? edge_bound : one_bound;
     int bits = S_E + 18;
+    bound = (bound > centre_bound ? bound : centre_bound) + BIAS;
+    bound = bound > twice_bound ? bound : twice_bound;
     while (bound > (64'sd1 <<< (bits - 1)) - 1)
       bits++;
     return bits;
@@ -89,35 +95,59 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
       kind_delay[i] <= kind_delay[i - 1];
   end
 
+  // centre tap beside the constant sums
+  logic signed [17:0] centre [2][SUM_LATENCY];
+
+  always_ff @(posedge clk)
+    for (int part = 0; part < 2; part++) begin
+      centre[part][0] <= sum[part][HALF][17:0];
+      for (int i = 1; i < SUM_LATENCY; i++)
+        centre[part][i] <= centre[part][i - 1];
+    end
+
   // constant sums of both parts, the rounding bias in P
-  logic signed [TW-1:0] p [2], q [2], o [2];
+  logic signed [TW-1:0] p [2], q [2];
 
   xfc_csum #(.N(HALF + 1), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
     el_re (.clk, .x(sum), .y(p));
   xfc_csum #(.N(HALF), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
     el_im (.clk, .x(diff), .y(q));
-  xfc_csum #(.N(HALF + 1), .COEF(EO_RE[18*(HALF+1)-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
-    eo (.clk, .x(sum), .y(o));
 
-  // Each root register holds zero or the bias in the kinds that do not read it, using the
-  // synchronous set and reset of the flip-flops. A one-channel edge keeps O, with the bias in
-  // place of Q, and an edge keeps P and Q. The final adder then takes P or O as one operand
-  // and Q, inverted for the lower edge (re) or the upper edge (im), as the other.
-  logic signed [TW-1:0] root_p [2], root_q [2], root_o [2];
+  // An edge keeps P and Q, and a one-channel sub-band keeps 2P, which then holds the bias
+  // twice. The registers that a kind does not read hold zero through the synchronous reset of
+  // the flip-flops, so no choice sits behind the constant sums. The final adder takes P or 2P
+  // as one operand and Q, or zero, exclusive-ored with a mask as the other. The mask of a lane
+  // is all ones where that lane subtracts Q (the lower edge in re, the upper edge in im), and
+  // for a one-channel sub-band it is the centre tap as -(2^S_E X + BIAS), which is ~X followed
+  // by a one and S_E - 1 zeros, so it takes the bias back once. The mask comes from the kind
+  // and the centre tap, which are registers, and stays off the paths of the sums.
+  logic signed [TW-1:0] root_p [2], root_twice [2], root_q [2], mask [2];
+  logic one;
+
+  assign one = kind_delay[SUM_LATENCY][1];
 
   always_ff @(posedge clk)
     for (int part = 0; part < 2; part++)
-      if (kind_delay[SUM_LATENCY][1]) begin
+      if (one) begin
         root_p[part] <= '0;
-        root_q[part] <= TW'(BIAS);
-        root_o[part] <= o[part];
+        root_twice[part] <= p[part] <<< 1;
+        root_q[part] <= '0;
       end else begin
         root_p[part] <= p[part];
+        root_twice[part] <= '0;
         root_q[part] <= q[part];
-        root_o[part] <= '0;
       end
 
-  // kind selects, one register each so that each drives one adder
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++)
+      if (kind_delay[SUM_LATENCY] == 2'(lane))
+        mask[lane] <= '1;
+      else if (one)
+        mask[lane] <= {~(TW-S_E)'(centre[lane][SUM_LATENCY - 1]), S_E'(BIAS)};
+      else
+        mask[lane] <= '0;
+
+  // carry in of the subtracting lane, one register each so that each drives one adder
   logic lower, upper;
 
   always_ff @(posedge clk) begin
@@ -125,15 +155,15 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
     upper <= kind_delay[SUM_LATENCY] == 2'd1;
   end
 
-  // lower P + jQ, upper P - jQ, one channel O plus the bias
+  // lower P + jQ, upper P - jQ, one channel 2P less the centre tap
   localparam logic [15:0] FINAL = 16'he11e;   // (a | b) ^ c ^ d
 
   logic signed [TW-1:0] total_re, total_im;
 
   xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_re (
-    .a(root_p[0]), .b(root_o[0]), .c(root_q[1]), .d({TW{lower}}), .carry_in(lower), .sum(total_re));
+    .a(root_p[0]), .b(root_twice[0]), .c(root_q[1]), .d(mask[0]), .carry_in(lower), .sum(total_re));
   xfs_chain #(.WIDTH(TW), .INIT(FINAL)) final_im (
-    .a(root_p[1]), .b(root_o[1]), .c(root_q[0]), .d({TW{upper}}), .carry_in(upper), .sum(total_im));
+    .a(root_p[1]), .b(root_twice[1]), .c(root_q[0]), .d(mask[1]), .carry_in(upper), .sum(total_im));
 
   // The bias already rounds half up, so we only drop S_E bits and saturate. The check
   // looks at the top bits alone and needs no comparator.
