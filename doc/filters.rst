@@ -1,11 +1,12 @@
 Filter design
 -------------
 
-Four fixed filters shape every sub-band: the analysis prototype ``h`` of the
-polyphase filter (response H), the edge filters ``EL`` and ``EO`` at the
-channel rate (response E), and the synthesis prototype ``g`` (response G) from
-which the tables ``G_k`` are sampled. ``gen/coefgen.py`` designs them jointly
-and writes the tables. Frequencies below are in channel spacings Δ (3.75 MHz)
+Three fixed filters shape every sub-band: the analysis prototype ``h`` of the
+polyphase filter (response H), the lower edge filter ``EL`` at the channel rate
+(response E), and the synthesis prototype ``g`` (response G) from which the
+tables ``G_k`` are sampled. The upper edge uses ``conj(EL)``, and the
+one-channel filter ``EO`` is derived from ``EL`` (see `Edge filters E`_).
+``gen/coefgen.py`` designs them jointly and writes the tables. Frequencies below are in channel spacings Δ (3.75 MHz)
 and times in ADC samples (4.167 ns) or blocks (32 samples, 133.3 ns).
 
 The design targets are those of the requirements: at least 70 dB rejection of
@@ -15,7 +16,7 @@ channel at each edge as the transition band, less than 0.1 dB ripple across
 for every sub-band. Images of the two to one resampling that a passband tone
 leaves inside its own sub-band are held to 70 dB as well. A one-channel
 sub-band has an empty passband, so only its rejection is specified. Its filter
-is 0 dB at the channel centre and 2.2 dB down at ±Δ/4.
+is -0.09 dB at the channel centre and 11.0 dB down at ±Δ/4.
 
 How a tone leaves a sub-band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,9 +49,8 @@ Design method
 
 The generator represents ``h`` by its 224 independent taps, ``g`` by a cosine
 series on its support (each term vanishes with its slope at both ends, so the
-sampled tables of every ``k`` come from one smooth response), ``EL`` by its
-conjugate-symmetric taps and ``EO`` by its symmetric real taps. The four
-blocks are optimized in turn, each by an exact minimax linear program (an
+sampled tables of every ``k`` come from one smooth response) and ``EL`` by its
+conjugate-symmetric taps. The three blocks are optimized in turn, each by an exact minimax linear program (an
 interior-point solver in numpy) on a grid of Δ/128 that covers the whole
 band. The constraints are:
 
@@ -63,6 +63,9 @@ band. The constraints are:
   of the stop level for channels more than 1.5 channel spacings from the tone,
   because up to 16 of them add up in power,
 * the stopband of the edge filters, weighted by the crossover they sit behind.
+  For the one-channel sub-band these rows hold ``EL(ν) + EL(-ν) - 1``, which
+  is linear in the taps of ``EL``, so the one-channel stopband is part of the
+  ``EL`` solve.
 
 The stop level is 72 dB and the ripple 0.003 (0.026 dB) each side, which
 leaves about 2 dB for rounding and for the coefficient grid of the edge
@@ -70,17 +73,22 @@ filters. A last pass fixes the edge filter coefficients one at a time, largest
 first, to the two neighbouring values with at most 4 non-zero signed digits,
 and solves the remaining ones again after each choice.
 
-The committed design then had ``EL`` fixed again with at most 3 digits per
-part (``--requantize --digits 3``), with ``h``, ``g`` and ``EO`` kept. That
-pass solves ``EL`` once more in floating point for the given ``h`` and ``g``
-and runs the same quantization. It takes 13 of the 58 digits out of the two
-``EL`` trees, which is the part of the edge filter that runs for every edge,
-and the bit-exact figures below still meet every target. ``EO`` stays at 4
-digits, because a full ``--optimize`` run with 3 digits for both filters left
-``k = 1`` at -69.6 dB. A new ``--optimize`` run does not give the committed
-design bit for bit, because the solver's last bits depend on the BLAS library
-and its thread count (two runs with 3 threads agreed with each other and not
-with the committed file, nor with a run on one thread).
+``h`` and ``g`` of the committed design come from an ``--optimize`` run of an
+earlier generator, in which ``EO`` was a filter of its own with 4 digits. Its
+``EL`` was then solved twice more with ``--requantize --digits 3``, which
+keeps ``h`` and ``g``, solves ``EL`` in floating point and runs the same
+quantization. The first pass kept that ``EO``. The second, with the present
+generator, wrote the stop rows of the one-channel sub-band for the derived
+``EO`` and left no ``EO`` of its own. It takes the 32 digits of the old ``EO``
+and one digit of ``EL`` out of the edge filter, and the bit-exact figures
+below still meet every target. Running ``--requantize --digits 3`` on the
+committed file gives the committed file again, with 1 and 3 BLAS threads.
+
+A new ``--optimize`` run does not give the committed design bit for bit,
+because the solver's last bits of ``h`` and ``g`` depend on the BLAS library
+and its thread count. With the derived ``EO`` it also designs worse: a full
+run with the settings below leaves ``k = 1`` at -69.52 dB in the
+floating-point analysis, against -70.88 dB for the committed file.
 
 The optimization runs with ``--optimize`` and takes about four minutes on one
 core. It writes ``gen/filter_design.json`` (the taps of ``h``, the cosine
@@ -88,7 +96,7 @@ weights of ``g`` and the integer edge coefficients). A plain run reads that
 file and the transform shifts from ``model/gen/das_xform.h`` and writes the
 tables, so the tables do not depend on the solver's last bits. The settings
 are the defaults of the generator, except that the ``--optimize`` run had
-``--digits 4``:
+``--digits 4`` and 4 digits for its own ``EO``:
 
 ========================  =======  ==============================================
 Setting                   Value    Meaning
@@ -102,7 +110,6 @@ Setting                   Value    Meaning
 ``--line-share``          3        share of the stop level per image sum
 ``--iterations``          16       rounds over the four blocks
 ``--digits``              3        signed digits per part of an ``EL`` coefficient
-``--one-channel-digits``  4        signed digits per ``EO`` coefficient
 ========================  =======  ==============================================
 
 Why B = 8
@@ -136,9 +143,9 @@ ripple, peak to peak            0.080 dB         0.060 dB         0.1 dB
 delay                           481 samples      545 samples      equal
 ==============================  ===============  ===============  ========
 
-These are the figures of the edge filters with 4 digits. With ``EL`` at 3
-digits the worst image is -73.0 dB and the ripple 0.061 dB, and the rejection
-is unchanged (``runs/model-analysis.md``).
+These are the figures of the edge filters with 4 digits. With ``EO`` derived
+from ``EL`` at 3 digits the worst rejection is 71.3 dB, the worst image
+-72.9 dB and the ripple 0.064 dB (``runs/model-analysis.md``).
 
 Analysis prototype H
 ~~~~~~~~~~~~~~~~~~~~
@@ -163,22 +170,35 @@ It is below -95 dB at 1.5Δ and 2Δ, where G passes, and it is allowed up to
 Edge filters E
 ~~~~~~~~~~~~~~
 
-``EL`` and ``EO`` have ``N_E = 15`` taps at the channel rate, so their delay is
-``D_E = 7`` blocks, the same as the history delay of interior channels. ``EL``
-is conjugate symmetric (``EL[7 + d] = conj(EL[7 - d])``), so its response is
-real and its phase is exactly the delay of 7 blocks, which makes an edge
-channel line up in phase and delay with an interior one. It passes ν ≥ 0
-(0 dB from 0 to 0.5, -1.3 dB at 0.75 where the crossover is already at
--66 dB) and is -74.7 dB at -0.5. ``EO`` is real and symmetric, -66.2 dB at
-±0.5. The upper edge uses ``conj(EL)``.
+``EL`` has ``N_E = 15`` taps at the channel rate, so its delay is ``D_E = 7``
+blocks, the same as the history delay of interior channels. It is conjugate
+symmetric (``EL[7 + d] = conj(EL[7 - d])``), so its response is real and its
+phase is exactly the delay of 7 blocks, which makes an edge channel line up in
+phase and delay with an interior one. It passes ν ≥ 0 (0 dB from 0 to 0.5,
+-0.5 dB at 0.75 where the crossover is already at -66 dB) and is -77.2 dB at
+-0.5. The upper edge uses ``conj(EL)``.
+
+The one-channel filter is not a table of its own. It is
+
+``EO[i] = 2 Re(EL[i]) - 2^S_E δ(i - D_E)``,
+
+real and symmetric, with the response ``EO(ν) = EL(ν) + EL(-ν) - 1``. Near
+``ν = 0`` both terms of ``EL`` are 1, so ``EO`` is 1 (-0.09 dB). Beyond
+``|ν| = 0.5`` one term is in the passband of ``EL`` and the other in its
+stopband, so ``EO`` falls as far as ``EL`` is flat there (-66.2 dB at ±0.5,
+-52.2 dB at ±0.625). Between them ``EO`` follows the transition of ``EL``,
+-11.0 dB at ±0.25, which is inside the empty passband of a one-channel
+sub-band. The integers are ``EO = 2 Re(EL)`` except at the centre, where
+``2 × 74,752 - 2^17 = 18,432``.
 
 Every real and imaginary part of an ``EL`` coefficient has at most 3 non-zero
-signed digits at ``S_E = 17``, and every ``EO`` coefficient at most 4. Built
-from the symmetric pairs (sum and difference of the two history values, then
-shifted adds), ``EL`` needs 28 pre-adders and 44 adders for each of the real
-and imaginary results, 116 adders for one output value (142 with 4 digits).
-``EO`` needs 14 pre-adders and 31 adders for each part, 76 in all. These
-counts assume one adder per signed digit and no shared subexpressions.
+signed digits at ``S_E = 17``. The real parts have 23 digits over taps 7 to
+14 and the imaginary parts 21 over taps 8 to 14. Built from the symmetric
+pairs (sum and difference of the two history values, then shifted adds),
+``EL`` needs 28 pre-adders and 43 adders for each of the real and imaginary
+results. The one-channel value takes ``2P`` of the real tree ``P`` less the
+centre tap shifted by ``S_E``, in the same final adder that forms ``P ± jQ``.
+These counts assume one adder per signed digit and no shared subexpressions.
 
 Synthesis prototype G and rotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +225,7 @@ Stage            Full-scale sine at a channel centre  Largest over tone frequenc
 x                8,191                                8,191
 u                35,967                               130,958 (bound for any input)
 X                31,488                               67,754 (near a seam)
-W                31,488                               67,750
+W                31,488                               67,753
 V                31,488 / 2^(SA_k + SC_k)             67,754 / 2^(SA_k + SC_k)
 s                32,764                               32,764 within the ripple
 y                8,191                                8,191 within the ripple
@@ -245,7 +265,6 @@ File               Width   Address
 =================  ======  ==================================================
 ``coef_hq.mem``    18      ``p + 64t`` holds ``hq[p + 64t]``
 ``coef_el.mem``    36      ``i`` holds ``{EL_re[i], EL_im[i]}``
-``coef_eo.mem``    36      ``i`` holds ``{EO_re[i], EO_im[i]}``
 ``coef_g.mem``     18      ``G_OFFSET[k] + φ + k b`` holds ``G_k[φ + k b]``
 ``coef_rot.mem``   36      ``R_OFFSET[k] + i`` holds ``{R_re, R_im}`` of ``R_k[i]``
 =================  ======  ==================================================
