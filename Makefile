@@ -24,7 +24,7 @@ SIM_PRIMITIVES := $(wildcard sim/ecp5/*.sv)
 GENERATED := $(wildcard rtl/gen/*)
 
 .PHONY: FORCE all ci test-timing-report placed-paths fit lint lint-verilator lint-slang synth pack pnr pnr-seeds bitstream release floorplan \
-        check-lpf check-generated check-reset-tree check-reset-tree-planted tree-check-planted mutate mutants-draw units help
+        check-lpf check-generated check-schedule check-schedule-full check-schedule-planted check-reset-tree check-reset-tree-planted tree-check-planted mutate mutants-draw units help
 
 all: synth
 
@@ -189,6 +189,16 @@ FORCE:
 
 check-generated: ## generators reproduce the committed tables
 	$(PYTHON) tools/check_generated.py
+
+check-schedule: ## every placement of every band plan has a history read schedule of the transform area plan
+	$(PYTHON) gen/schedgen.py
+
+check-schedule-full: ## the same with the relaxed rules counted and a sample of failures searched again
+	$(PYTHON) gen/schedgen.py --full
+
+# an edge count planted in the tables must be caught by the direct search (exit status 2)
+check-schedule-planted:
+	status=0; $(PYTHON) gen/schedgen.py --plant edge-count || status=$$?; test $$status -eq 2
 
 include model/model.mk
 include analysis/analysis.mk
