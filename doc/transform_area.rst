@@ -208,10 +208,8 @@ The schedule must put at most one edge in each cycle. Lane 0 carries 16
 channels and lane 1 the other 16, so with ``E0`` and ``E1`` edges on the two
 lanes (``E0 + E1 <= 16``) every lane-0 edge can be paired with a lane-1
 channel that is not an edge. The compiler must also keep each sub-band's
-channels together and in sub-band order. Whether every one of the 19,237
-partitions has such a schedule in 16 cycles has not been checked. The
-compiler's generator must check it exhaustively, as ``gen/xformgen.py`` checks
-the beat table, before any RTL.
+channels together and in sub-band order. For many full bands no such
+schedule exists in 16 cycles (see `Read schedule check`_).
 
 This removes the interior store (8 block RAMs and its clear logic, 294 LUT4
 with the hierarchy kept), the edge queues, the edge store and the front's
@@ -222,6 +220,138 @@ block RAMs, the delay line (about 360 flip-flops), input choices for the fold
 with a range of 800 to 1,400 because the hierarchy-kept counts overstate the
 flat netlist. This is the least certain figure of the plan and the first one
 to sketch.
+
+Read schedule check
+~~~~~~~~~~~~~~~~~~~
+
+``gen/schedgen.py`` checks the schedule rule over every placement of every
+band plan. It takes the rule in the least restrictive form that the fold and
+the engine's input registers can use:
+
+* Each lane reads at most one channel per cycle, in cycles 0 to 15 of the
+  block. Lane 0 holds channel 0 and the odd channels 1 to 29, lane 1 channel 31
+  and the even channels 2 to 30. Every channel of an enabled sub-band is read
+  once. A channel in no sub-band is not read and leaves its slot idle.
+* A cycle reads at most one edge, which is the lowest or highest channel of a
+  sub-band of two or more channels, or the channel of a one-channel sub-band.
+* The two channels of a fold pair are read at most one cycle apart, on any
+  lanes. The fold holds the earlier value for one cycle. The pairs are
+  ``x[f]`` and ``x[k-f]`` for ``f = 1 .. (k-1)/2`` (rounded down),
+  ``x[b]`` and ``x[b+8]`` for ``k = 16`` as in `Sixteen channels`_, and
+  ``x[0]`` and ``x[1]`` for ``k = 2``, whose sum and difference the fold forms.
+  ``x[0]`` and, for even ``k``, ``x[k/2]`` are single. Both channels of a
+  two-channel sub-band are edges, so they are always read one cycle apart.
+* The reads of each sub-band fill one run of cycles. The next sub-band in the
+  list may start in the last cycle of the one before on the other lane, which
+  any band with an odd-width sub-band and all 32 channels needs.
+* The list puts the sub-bands of three or more channels widest first, with
+  equal widths in any order, and then the one- and two-channel sub-bands in any
+  order.
+
+A looser reading, in which each lane reads the list in order on its own,
+keeps two sub-bands open for many cycles. The tables do not cover it, and it
+was searched only on a sample (below).
+
+A schedule depends on a placement only through the width of each sub-band and
+its lane pattern, and the lane pattern only through whether it starts on an
+even or odd channel or holds channel 0 or 31. The 81,006,502,648 placements of
+at most 8 sub-bands therefore fall into 7,127,746 classes. The check works
+out, for every width and lane pattern, the shortest run of a sub-band alone
+for each kind of first and last cycle (which lane is used, and whether by an
+edge), and follows all classes through the list order together, with equal
+widths in every order. A direct search that backtracks over the cycles of a
+real placement, and shares nothing with the tables, checks the examples on
+either side of 16 cycles, the first failing placement and 240 random
+placements (a third of them with 28 or more channels, a third with 6 or more
+sub-bands), and every schedule it finds is checked against the rules once
+more.
+
+``make check-schedule`` on ``fec361b``:
+
+================================  ==================================================
+Result                            Figure
+================================  ==================================================
+classes with a schedule           3,484,000 of 7,127,746
+classes without                   3,643,746 (51 %)
+classes with no slack             1,406,934 need exactly 16 cycles
+smallest band that fails          19 channels (26 of 89,938 classes)
+bands of all 32 channels          348,626 of 356,297 classes fail
+first failure                     16 + 16, the placement 0 and 16 (17 cycles)
+worst                             23 cycles, for example 2 + 2 + 2 + 2 + 2 + 2 at
+                                  channels 0 to 11, 3 at 12 and 16 at 16
+cross-check                       no disagreement, the direct search finds no
+                                  schedule for 16 + 16
+================================  ==================================================
+
+=======================  =========  =========  =========  =========  =========  =========  =========  =========
+fewest cycles            16         17         18         19         20         21         22         23
+classes                  1,406,934  1,571,348  1,235,376  619,045    186,217    29,851     1,897      12
+=======================  =========  =========  =========  =========  =========  =========  =========  =========
+
+A band of all 32 channels fills every slot of both lanes, so no lane can wait.
+A sub-band that holds channel 0 or 31 has two more channels on one lane than
+on the other if its width is even, and one more if it is odd. Kept in one run,
+it leaves slots of the other lane idle that only the sub-bands next to it in
+the list can fill, and a first sub-band has nothing before it. The sixteen
+channels of 0 to 15 are 9 on lane 0 and 7 on lane 1, so 16 + 16 needs 9
+cycles for each half with one shared, 17 in all. The one- and two-channel
+sub-bands at the end of the list add the second cause. Every read of theirs
+is an edge, and a two-channel sub-band reads its two edges in two cycles.
+Nothing after it can share its second cycle, so a lane idles there, and no
+band of all 32 channels with a two-channel sub-band has a schedule.
+
+The check also counted the same classes under other rules
+(``make check-schedule-full``, 232 s). Then it searched 60 random failing
+placements of 24 or more channels again with the direct search under readings
+that the tables do not cover.
+
+====================================================  =====================================
+Rule                                                  Result
+====================================================  =====================================
+pairs as the plan words them (one lane: consecutive   4,391,243 classes without a schedule
+cycles, both lanes: one cycle, ``k = 2`` free)
+no shared cycle between sub-bands                     4,973,485 without
+two edge runs per cycle                               629,589 without
+each lane reads the list in order on its own, at      32 of the 60 scheduled
+most two sub-bands open
+one- and two-channel sub-bands anywhere in the list   30 of 60
+any list order                                        49 of 60
+each lane in order, small sub-bands anywhere          54 of 60
+each lane in order, two edge runs per cycle           57 of 60
+====================================================  =====================================
+
+No rule that keeps a sub-band's reads together and its pairs close fitted
+every sample. 4 + 13 + 7 + 8 at channels 0, 4, 17 and 24 fails even with each
+lane in order and two edges per cycle, because the lanes drift apart by the
+lane differences of the sub-bands and the cross-lane pairs of the 7 can no
+longer meet. A 17th cycle is not available, because each lane's history
+writes one channel in every cycle of the block and has one read port, and the
+worst class needs 23. A second edge filter costs about 2,400 logic cells (the
+16-bit sketch above), more than the change saves, and still leaves 629,589
+classes.
+
+Only the lane and edge rules alone always fit. With ``E0`` and ``E1`` edges on
+the two lanes, lane 0 reads its edges in cycles 0 to ``E0 - 1`` and lane 1 in
+cycles ``E0`` to ``E0 + E1 - 1``, and every other channel fills the remaining
+slots of its lane, because ``E0 + E1 <= 16`` and a lane holds at most 16
+channels. The fold then cannot take pairs as they are read. It needs a store of
+one block's conditioned values (32 values, two lanes), written as they are
+read and read in pairs, which is the staging store that `Widest first and a
+second input register`_ removes. The saving of this change and of that one must
+therefore be counted again before step 6.
+
+Note also that two reads per cycle load a sub-band in at least ``k/2``
+cycles (rounded up), which is more than its engine beats for every ``k``
+except 11 and 16. The loader of today takes four inputs per cycle, and the
+argument of `Widest first and a second input register`_ rests on that rate.
+
+``make check-schedule`` takes 51 s and exits with status 1 while any class
+has no schedule, and with status 2 when the direct search disagrees with the
+tables or a schedule breaks a rule. ``make check-schedule-planted`` lets the
+tables count two edges in a shared cycle as one, and passes only if the check
+then exits with status 2. On ``fec361b`` the planted tables give 6,441,988
+classes a schedule and a worst of 20 cycles, and the direct search disagrees
+on 37 of the 240 random placements. Neither target is in ``make ci``.
 
 Widest first and a second input register
 ----------------------------------------
@@ -436,9 +566,11 @@ Risks
 2. Congestion falls by less than the cells, and the image will have about
    10,000 more flip-flops than the one that routed. The image may still not
    route at 69 %.
-3. The scheduled history reads are estimated, and a schedule with one edge per
-   cycle and fold pairs together has not been shown to exist for every
-   partition.
+3. The scheduled history reads do not fit as planned. With one edge per
+   cycle, each sub-band's reads together in list order and fold pairs at most
+   one cycle apart, 3,643,746 of the 7,127,746 placement classes have no
+   schedule in 16 cycles (`Read schedule check`_). Reads in any order fit,
+   but then the fold needs a store of the block's values again.
 4. At 16 bits the rounding noise has 1.78 dB of margin and rejection 0.72 dB,
    in an emulation of the widths rather than a model of them.
 5. The derived filter was quantized by the same greedy pass as the committed
@@ -460,6 +592,7 @@ folded, and the same at 16 bits); the folded-entry output sketch at 22 and 20
 bits. ``gen/coefgen.py`` with ``--requantize --digits 2``, with
 ``--optimize --edge-taps 11``, and the derived solve at 3 and 2 digits; ``make
 analysis`` on the derived tables at full width and in the 17- and 16-bit
-emulation. The partition counts and the congestion map were counted by
+emulation. On ``fec361b``: ``make check-schedule``, ``make
+check-schedule-full`` and ``make check-schedule-planted``. The partition counts and the congestion map were counted by
 scripts. None of the sketches were placed or routed, no RTL of the plan
 was written, and neither the image nor any unit was built with the plan.

@@ -55,6 +55,7 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 | `make test-*-planted` | planted faults that each check must catch (io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units) |
 | `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,704 plan pairs, and its synthesized netlist against the model |
 | `make ooc-xfs`, `ooc-alloc`, `ooc-monitor`, `ooc-snapshot`, `ooc-host` | units alone out of context at 160 MHz (the HyperRAM side at 133 MHz), seeds side by side |
+| `make check-schedule`, `check-schedule-full`, `check-schedule-planted` | read schedule of the transform area plan over every placement class, outside CI; it fails today (`doc/transform_area.rst`, read schedule check) |
 | `make model-test`, `make analysis`, `make model` | bit-exact model tests, filter analysis, Murphi models (needs the rumur package) |
 | `make synth`, `make pack`, `make check-reset-tree` | synthesis of das_top, packing against the LPF, the per-unit reset and grid copies in the netlist |
 | `make pnr`, `make -j4 pnr-seeds` | full place and route on the committed seed (1), and on seeds 1 to 4 side by side |
