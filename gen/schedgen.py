@@ -596,6 +596,51 @@ def placement_of(subbands):
     return ([(0, first[0])] if first else []) + placed + ([(end, last[0])] if last else [])
 
 
+def realizable_by_search(subbands):
+    """Whether some placement has exactly these (k, class) sub-bands, by trying every start."""
+    @functools.lru_cache(maxsize=None)
+    def rec(position, left):
+        if not left:
+            return True
+        for c0 in range(position, CHANNELS):
+            for i, (k, cls) in enumerate(left):
+                if (not i or left[i - 1] != (k, cls)) and c0 + k <= CHANNELS and class_of(c0, k) == cls:
+                    if rec(c0 + k, left[:i] + left[i + 1:]):
+                        return True
+        return False
+    return rec(0, tuple(sorted(subbands)))
+
+
+def check_classes(seed, samples=1000):
+    """The class rule against every placement of up to three sub-bands, and the gap count against
+    a search on random lists of classes."""
+    faults = []
+    found = set()
+
+    def rec(position, left, placed):
+        if placed:
+            found.add(tuple(sorted((k, class_of(c0, k)) for c0, k in placed)))
+        if left:
+            for c0 in range(position, CHANNELS):
+                for k in range(1, min(K_MAX, CHANNELS - c0) + 1):
+                    rec(c0 + k, left - 1, placed + [(c0, k)])
+    rec(0, 3, [])
+    listed = set()
+    for partition in partitions():
+        if len(partition) <= 3:
+            listed |= set(classes_of(tuple(partition)))
+    if found != listed:
+        faults.append(f"{len(found)} classes of up to three sub-bands in the band, {len(listed)} listed")
+    rng = random.Random(seed)
+    every = list(partitions())
+    for _ in range(samples):
+        partition = rng.choice(every)
+        subbands = tuple(sorted((k, rng.choice(CLASSES)) for k in partition))
+        if realizable(subbands) != realizable_by_search(subbands):
+            faults.append(f"placement rule wrong for {subbands}")
+    return len(found), faults
+
+
 def count_placements():
     """Sets of at most MAX_SUBBANDS disjoint runs of 1 to K_MAX channels in the band."""
     @functools.lru_cache(maxsize=None)
@@ -723,6 +768,12 @@ def main():
                 failures.append(f"the direct search schedules {show(placement)}")
             else:
                 print("  the direct search confirms that it has no schedule")
+
+    start = time.time()
+    small, faults = check_classes(args.seed)
+    print(f"classes checked against all placements of up to three sub-bands ({small} classes) and "
+          f"a search on 1,000 random lists ({time.time() - start:.1f} s)")
+    failures += faults
 
     # the tables' examples on either side of the limit, searched directly
     start = time.time()
