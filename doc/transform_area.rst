@@ -255,7 +255,10 @@ was searched only on a sample (below).
 A schedule depends on a placement only through the width of each sub-band and
 its lane pattern, and the lane pattern only through whether it starts on an
 even or odd channel or holds channel 0 or 31. The 81,006,502,648 placements of
-at most 8 sub-bands therefore fall into 7,127,746 classes. The check works
+at most 8 sub-bands therefore fall into 7,127,746 classes. The check compares
+these classes with every placement of up to three sub-bands and its rule for
+the one-channel gaps that a class needs with a search on 1,000 random lists
+of classes. It then works
 out, for every width and lane pattern, the shortest run of a sub-band alone
 for each kind of first and last cycle (which lane is used, and whether by an
 edge), and follows all classes through the list order together, with equal
@@ -266,7 +269,7 @@ placements (a third of them with 28 or more channels, a third with 6 or more
 sub-bands), and every schedule it finds is checked against the rules once
 more.
 
-``make check-schedule`` on ``fec361b``:
+``make check-schedule`` on ``9490cc2``:
 
 ================================  ==================================================
 Result                            Figure
@@ -300,10 +303,10 @@ is an edge, and a two-channel sub-band reads its two edges in two cycles.
 Nothing after it can share its second cycle, so a lane idles there, and no
 band of all 32 channels with a two-channel sub-band has a schedule.
 
-The check also counted the same classes under other rules
-(``make check-schedule-full``, 232 s). Then it searched 60 random failing
-placements of 24 or more channels again with the direct search under readings
-that the tables do not cover.
+The check also counted the same classes under other rules (``make
+check-schedule-full`` on ``fec361b``, 232 s). Then it searched 60 random
+failing placements of 24 or more channels again with the direct search under
+readings that the tables do not cover.
 
 ====================================================  =====================================
 Rule                                                  Result
@@ -345,11 +348,11 @@ cycles (rounded up), which is more than its engine beats for every ``k``
 except 11 and 16. The loader of today takes four inputs per cycle, and the
 argument of `Widest first and a second input register`_ rests on that rate.
 
-``make check-schedule`` takes 51 s and exits with status 1 while any class
+``make check-schedule`` takes 58 s and exits with status 1 while any class
 has no schedule, and with status 2 when the direct search disagrees with the
 tables or a schedule breaks a rule. ``make check-schedule-planted`` lets the
 tables count two edges in a shared cycle as one, and passes only if the check
-then exits with status 2. On ``fec361b`` the planted tables give 6,441,988
+then exits with status 2. On ``9490cc2`` the planted tables give 6,441,988
 classes a schedule and a worst of 20 cycles, and the direct search disagrees
 on 37 of the 240 random placements. Neither target is in ``make ci``.
 
@@ -592,7 +595,7 @@ folded, and the same at 16 bits); the folded-entry output sketch at 22 and 20
 bits. ``gen/coefgen.py`` with ``--requantize --digits 2``, with
 ``--optimize --edge-taps 11``, and the derived solve at 3 and 2 digits; ``make
 analysis`` on the derived tables at full width and in the 17- and 16-bit
-emulation. On ``fec361b``: ``make check-schedule``, ``make
-check-schedule-full`` and ``make check-schedule-planted``. The partition counts and the congestion map were counted by
-scripts. None of the sketches were placed or routed, no RTL of the plan
+emulation. ``make check-schedule`` and ``make check-schedule-planted`` on
+``9490cc2``, ``make check-schedule-full`` on ``fec361b``. The partition
+counts and the congestion map were counted by scripts. None of the sketches were placed or routed, no RTL of the plan
 was written, and neither the image nor any unit was built with the plan.
