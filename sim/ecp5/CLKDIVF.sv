@@ -19,6 +19,11 @@ module CLKDIVF #(
   // Out of step it toggles on the falling input edge, half an edge clock period off, which the
   // gearing models turn into wrong data. The phase after power-up is random.
   //
+  // The output starts low, and a random power-up phase swallows the first toggle instead.
+  // A start value drawn in an initial block would be a rising edge at time zero, with the
+  // input stopped, and the logic behind it would take that edge before its own start values
+  // are in place.
+  //
   // A rising ALIGNWD holds the divider for one CLKI period, so the output slips by half of
   // its own period and stays in step.
   localparam integer GAP_PS = 20000;
@@ -30,14 +35,16 @@ module CLKDIVF #(
   reg reset_seen = 1'b0;
   realtime last_edge = 0;
   realtime release_time = 0;
+  reg swallow = 1'b0;
 
   initial
-    state = $urandom % 2;
+    swallow = $urandom % 2;
 
   always @(CLKI or RST) begin
     if (RST && !reset_seen) begin
       state <= 1'b0;
       align_seen <= 1'b0;
+      swallow = 1'b0;
     end
     if (!RST && reset_seen)
       release_time = $realtime;
@@ -57,7 +64,9 @@ module CLKDIVF #(
 
       if (!RST && CLKI == in_step) begin
         align_seen <= ALIGNWD;
-        if (!(ALIGNWD & ~align_seen))
+        if (swallow)
+          swallow = 1'b0;
+        else if (!(ALIGNWD & ~align_seen))
           state <= ~state;
       end
     end
