@@ -71,7 +71,9 @@ ECLKSYNCB   ``STOP`` takes effect on a falling input edge. After ``STOP`` falls,
             are seen after a restart.
 CLKDIVF     in step only when it left reset while its input was stopped and the input then
             started. Out of step it toggles on the falling input edge, half an edge clock period
-            off. ALIGNWD slips it by one input period and keeps it in step.
+            off. ALIGNWD slips it by one input period and keeps it in step. The output starts
+            low and changes only on input edges. The random phase after power-up swallows the
+            first toggle or not.
 IDDRX2F     passes its bits only when it left reset with the word clock already running in step
             (every word clock edge on an edge clock rising edge) and has stayed in step without a
             pause since. Otherwise it gives the inverted bits.

@@ -12,7 +12,7 @@ the top Makefile, each target is run as `make -f Makefile -f <fragment> <target>
 |---|---|---|
 | `test-host` | tb/unit/host/host.mk | 30,347 checks, 0 failed |
 | `test-host-planted` | tb/unit/host/host.mk | planted ALARM fault caught, 8 checks failed |
-| `four-state` | tb/fourstate/fourstate.mk | fails on `de37626`: with the ADCs trained and a plan loaded, PLAN_STATUS, ADC_STATE, the band data and the link data become unknown (last section); without training and with the register master's commit flag initialised in a copy, 0 unknown |
+| `four-state` | tb/fourstate/fourstate.mk | trained run with a plan passes with the CLKDIVF model of `574206f` (0 unknown in 273,816 samples); it failed on `62e8430` with the stored capture phase unknown from a core clock edge at time zero (last section) |
 | `four-state-planted` | tb/fourstate/fourstate.mk | planted unreset flop in the HyperRAM data enable caught (RTL of `a39e2d3`, last section) |
 | `gate-smoke` | tb/gate/gate.mk | `odd_k` on the netlist of `de37626`: 532 link frames and 2,548 container samples equal to the model (last section) |
 | `coverage` | tb/coverage/coverage.mk | 96.2 % of lines over 32 scenarios on `de37626` with the band monitor and snapshot scenario; three new files below 90 % (last section) |
@@ -804,3 +804,58 @@ taken, because main already had the scenarios `band_monitor` and `snapshot` in
 measured with `monitor_snapshot`, and `make coverage` was not run again on main. The unknown
 commit flag of the register master (fault 1) starts cleared from configuration on main; the
 unknown capture restart after training (fault 2) is not fixed.
+
+## Four-state run after lane training
+
+The trained run failed on main at `62e8430` as before, now with the commit flag fixed:
+
+```
+make four-state            # 62e8430, 29 min 34 s with the build
+  ADCs locked, ADC_STATE 0x00000X0X at 234261.7 ns
+  plan committed after frame 31, PLAN_STATUS 0x00704002, switch at frame 112
+  273816 samples of 42 output and enable bits from 24629.7 ns to 298445.7 ns, 104241 unknown
+  31330 of them with link data from frame F + N_FRESH = 116 (267115.7 ns), 101429 unknown, 2471 link data changes
+```
+
+We traced it with a copy of the bench that dumps `capture0` and the top level from time zero
+and stops at 240 µs. The stored phase `stored` of `capture0` reads `zzz011` from time zero and
+never changes until the restart, so `restart_offset`, which is built from `stored[5:3]`, is
+never known. Its lower bits, and with them `falling_select` and the slip decision, are known,
+which is why the untrained run passed. The core clock `core_clk` goes from unknown to 1 at time
+zero and next rises at 4,126 ns, after PLL A has locked. The CLKDIVF model of the core divider
+drew its random power-up state in an initial block, so a state of 1 was a rising edge at time
+zero with the input stopped. Every flip-flop of the elaborated netlist on the core clock took
+that edge before Icarus had evaluated the netlist's continuous assignments. `stored` took the
+partly evaluated `{3'h0, target_phase}`, and since it lies outside the core reset and reloads
+only on a new target phase or a drift step, the unknown bits stayed. At the first restart
+(233,304 ns) the read pointer took the unknown offset, and the fill check, the capture state,
+band valid, ADC_STATE, the alarms and the band data followed.
+
+This is a fault of the model, not of the RTL. A CLKDIVF divides its input, so its output can
+only change on an input edge, and here the input (the PLL A output through the link ECLKSYNCB)
+is low until the lock. On the device `stored` starts at 0 from configuration and loads the
+target phase 3 on the first real core clock edge. The model now starts its output low, and the
+random power-up phase instead decides whether the first toggle is swallowed. The rising edges
+are those of the old model for either draw, and a reset of the divider clears the choice.
+
+The stored lane delays and shifts of `adc_lanes` (`tap_store`, `shift_store`) also go unknown,
+at the first word clock edge (2.083 ns in the traced run), because their load enable `commit`
+is decoded from the lane state, which has no value until that edge applies the reset. Those
+values are not used while the band is untrained, and the first training loads them (232,925 ns,
+lane 0 tap 64, shift 1), so they do not reach an output. On the device the state starts at 0
+from configuration. We did not change this.
+
+| Run | Models | Result | Time |
+|---|---|---|---:|
+| `make four-state` | `62e8430` | failed: 104,241 unknown in 273,816 samples, 101,429 in the link data window, ADC_STATE `0x00000X0X` | 29 min 34 s |
+| the same netlist and bench compiled by hand | `574206f` | passed: ADC_STATE `0x00000606`, PLAN_STATUS `0x00704002`, `F` = 112, 0 unknown in 273,816 samples, 0 of 31,330 in the link data window, 22,130 link data changes | 42 min 28 s, simulation only |
+
+```
+vvp -n run.vvp             # netlist of 62e8430, sim/ecp5 of 574206f
+  ADCs locked, ADC_STATE 0x00000606 at 234261.7 ns
+  plan committed after frame 31, PLAN_STATUS 0x00704002, switch at frame 112
+  active map: 16, 15, 11 and 13 slots on ports 0 to 3, all new; FRAME 235 at 298445.7 ns
+  273816 samples of 42 output and enable bits from 24629.7 ns to 298445.7 ns, 0 unknown
+  31330 of them with link data from frame F + N_FRESH = 116 (267115.7 ns), 0 unknown, 22130 link data changes
+  four-state check passed
+```
