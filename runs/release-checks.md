@@ -848,10 +848,11 @@ from configuration. We did not change this.
 | Run | Models | Result | Time |
 |---|---|---|---:|
 | `make four-state` | `62e8430` | failed: 104,241 unknown in 273,816 samples, 101,429 in the link data window, ADC_STATE `0x00000X0X` | 29 min 34 s |
+| `make four-state` | `574206f` | passed: ADC_STATE `0x00000606`, PLAN_STATUS `0x00704002`, `F` = 112, 0 unknown in 273,816 samples, 0 of 31,330 in the link data window, 22,130 link data changes | 38 min 13 s with the build |
 | the same netlist and bench compiled by hand | `574206f` | passed: ADC_STATE `0x00000606`, PLAN_STATUS `0x00704002`, `F` = 112, 0 unknown in 273,816 samples, 0 of 31,330 in the link data window, 22,130 link data changes | 42 min 28 s, simulation only |
 
 ```
-vvp -n run.vvp             # netlist of 62e8430, sim/ecp5 of 574206f
+make four-state            # 574206f, the same lines from the netlist and bench compiled by hand
   ADCs locked, ADC_STATE 0x00000606 at 234261.7 ns
   plan committed after frame 31, PLAN_STATUS 0x00704002, switch at frame 112
   active map: 16, 15, 11 and 13 slots on ports 0 to 3, all new; FRAME 235 at 298445.7 ns
@@ -859,3 +860,7 @@ vvp -n run.vvp             # netlist of 62e8430, sim/ecp5 of 574206f
   31330 of them with link data from frame F + N_FRESH = 116 (267115.7 ns), 0 unknown, 22130 link data changes
   four-state check passed
 ```
+
+With the model change, `make lint` passes, `make test-io` passes (link serializer and both
+capture runs), and `make test-short TB_JOBS=2` gives 17 passed, 0 failed (5 min 23 s).
+`make four-state-planted` and `make test-relock` were not run after the change.
