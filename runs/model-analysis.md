@@ -139,3 +139,26 @@ one with 3 digits for EL and 4 for EO passed with worse margins than the requant
 -71.93 dB, ripple 0.0623 dB) and changed h and g as well. The solver's last bits depend on the BLAS
 library and thread count, so a new `--optimize` run does not reproduce the committed design bit for
 bit, and the tables are always written from `gen/filter_design.json`.
+
+## One-channel filter derived from EL
+
+`EO` is no longer a table of its own. It is `2 Re(EL[i]) - 2^S_E δ(i - D_E)`, and `EL` was solved
+again with the stop rows of the one-channel sub-band written for that `EO`
+(`python3 gen/coefgen.py --requantize --digits 3`, `h` and `g` kept, 3 signed digits per part,
+`doc/transform_area.rst`). `make analysis` on `4d2f8b8`, every case passing:
+
+| Worst over all cases | Before | Derived EO | Target |
+|---|---|---|---|
+| rejection, k = 1 | -70.38 dB | -71.28 dB | -70 dB |
+| rejection, k >= 2 | -74.10 dB (k = 2) | -77.30 dB (k = 3) | -70 dB |
+| image of a passband tone | -73.03 dB (k = 3) | -72.88 dB (k = 6) | -70 dB |
+| ripple, peak to peak | 0.0606 dB (k = 4) | 0.0636 dB (k = 4) | 0.1 dB |
+| delay of every sub-band | 545.000 samples | 545.000 samples | equal |
+| rounding noise | -81.57 dB (k = 16) | -81.63 dB (k = 16) | -70 dB |
+
+The k = 1 figure depends on the tone grid of the report (Δ/8). A review run on a grid of Δ/64
+(`ANALYSIS_STEP=1`) gave -71.15 dB, and a floating-point sweep at Δ/512 gave -70.88 dB. A
+one-channel sub-band is now -11.0 dB at ±Δ/4 (it was -2.2 dB) and -0.09 dB at its centre, which
+the specification allows, because the whole channel is transition band for k = 1.
+`--optimize` was adapted to the derived `EO` but designs worse (k = 1 at -69.52 dB in floating
+point), so the committed design file comes from `--requantize`.

@@ -562,3 +562,23 @@ fewer, and reached 145.54, 164.31, 156.05, 173.37, 168.89 and 143.45 MHz on seed
 bank to edge filter path, which the change does not touch, so the loss reads as placement
 spread, but it was not isolated. The change was not taken, because it saves 1.4 % of the unit
 and the sort it changes is replaced by the plan compiler of `doc/transform_area.rst`.
+
+## One-channel filter derived from the lower-edge filter
+
+The edge filter's `O` tree is gone (`doc/transform_area.rst`, step 1). A one-channel sub-band
+takes `2P` less `2^S_E` times the centre tap, with the rounding bias once, in the final adder,
+through a mask register of each lane. A first version chose the centre tap with a multiplexer
+behind the `Q` tree and missed 160 MHz on all four seeds (153.30, 157.85, 158.53 and 153.12 MHz,
+each on the last `Q` adder through that multiplexer into the root register), so the choice moved
+into the mask register.
+
+| `make -j2 ooc-xfs XFS_SEEDS="1 2 3 4"` | LUT4 | CCU2C | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| before (`efd92c3`) | 5,342 | 4,060 | 12,385 | 17,274 | 170.77 | 167.81 | 152.53 | 155.71 |
+| derived one-channel filter (`4d2f8b8`) | 5,402 | 3,521 | 11,917 | 16,160 | 179.24 | 164.04 | 175.59 | 164.83 |
+
+The change saves 1,114 logic cells and 468 flip-flops, and every seed now meets 160 MHz. It was
+built on the unit with the held copy of the engine, so the two savings add in the merged unit,
+whose out-of-context figures were not measured. `make test-xfs` gives the check counts of
+`efd92c3` with 0 errors and the same latest deliveries. `make test-xfs-sweep`, `make
+test-xfs-gate` and a planted fault with the centre tap dropped were not run on the change.

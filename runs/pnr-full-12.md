@@ -64,6 +64,14 @@ transform unit, which needs a change of its architecture. `doc/transform_area.rs
 about 5,600 logic cells fewer per unit, reviewed as `doc/design_review.rst` describes, built in
 steps that are each tested alone.
 
+## The engine without its held copy
+
+The netlist of `f1af4a8` (the engine's held copy of the folded inputs removed, 610 flip-flops
+fewer per band) packs into 69,092 logic cells and 60,783 flip-flops and placed on seed 1 with
+883,566 of wire. It routed with 42,887 overused wires at iteration 9 and 42,939 at 10, against
+53,799 at 9 for run 3, and was stopped at iteration 10. The difference is within the placement
+variation above.
+
 ## Not done
 
 No routing finished, so this round adds no timing or hold figure. Seeds 2 to 4 were not rerun.
