@@ -29,6 +29,17 @@ emulation of the 16-bit datapath passes every case too. The delay stays one
 figure for every sub-band, and the latency grows by one frame to about
 4.28 us.
 
+Built so far
+------------
+
+Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
+into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
+on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
+the folded inputs, which the earlier plan asked for, is built as well
+(``44a2195``, 610 flip-flops fewer). Step 6 does not fit as written (`Read
+schedule check`_). No other step is built, and the image with the built steps
+was not placed.
+
 How the figures were made
 -------------------------
 

@@ -68,15 +68,18 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 
 Every unit of the requirements is built, except the per-sub-band gain and power limiter, which
 the requirements place after the first release. The RTL figures below come from `b5cc308`
-unless a row names another commit. The full-size runs of this round are in
-`runs/pnr-full-11.md`: the image with every unit does not route, and the core clock target of
-120 MHz is not met. The last routed image (`runs/pnr-full-10.md`, `410363e`) had no allocator,
-band monitor or snapshot unit.
+unless a row names another commit. The image with every unit does not route, and the core clock
+target of 120 MHz is not met (`runs/pnr-full-11.md`, `runs/pnr-full-12.md`). A router congestion
+map puts 52 % of the overuse on the two transform units' nets, so their area must come down. The
+plan for that, `doc/transform_area.rst`, was reviewed (`doc/design_review.rst`, rows 29 to 34),
+and two of its changes are built: the engine without its held copy of the folded inputs and the
+one-channel filter derived from the lower-edge filter. The last routed image
+(`runs/pnr-full-10.md`, `410363e`) had no allocator, band monitor or snapshot unit.
 
 | Item | State | Figure and run |
 |---|---|---|
 | bit-exact model | met | 10 test programs pass (`make model-test`), with each stage switching plans at its own frame and the allocator's placement |
-| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | worst rejection -70.38 dB (k = 1), worst image -73.03 dB, ripple 0.061 dB, delay 545.000 samples for every sub-band (`make analysis` on `1185475`, `runs/model-analysis.md`; the filters have not changed since) |
+| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | with the derived one-channel filter: worst rejection -71.28 dB (k = 1, -71.15 dB on the finer tone grid), worst image -72.88 dB, ripple 0.064 dB, delay 545.000 samples for every sub-band (`make analysis` on `4d2f8b8`, `runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
 | top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 32 passed, 0 failed with the 11 protocol scenarios; `make test-relock` 10 passed; `make test-second` 1 passed (on `f0c9a90`) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
@@ -84,13 +87,13 @@ band monitor or snapshot unit.
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
-| out-of-context timing at 160 MHz | met except the transform unit on two of four seeds | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; transform unit 170.77, 167.81, 152.53 and 155.71 on seeds 1 to 4 (`59d4dfd`, `runs/ooc-xfs.md`, known issue 4) |
+| out-of-context timing at 160 MHz | met, the merged transform unit not measured | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; transform unit with the derived one-channel filter 179.24, 164.04, 175.59 and 164.83 on seeds 1 to 4 (`4d2f8b8`), without the held copy 165.40, 158.38, 166.67 and 172.35 (`44a2195`); the two together were not placed out of context (`runs/ooc-xfs.md`, known issue 4) |
 | fit in the device | met, too full to route | 60,126 LUT4, 61,784 flip-flops, 179 of 208 EBRs, 152 of 156 multipliers; 69,100 of 83,640 logic cells placed (82.6 %) (`d05e47a`, `runs/pnr-full-11.md`) |
-| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route (`runs/pnr-full-11.md`, known issue 1) |
+| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; on seed 1 no netlist of it has come below about 38,600 overused wires, and each turns after 9 to 11 iterations (`runs/pnr-full-11.md`, `runs/pnr-full-12.md`, known issue 1) |
 | routed timing | missed | no routed figure for the image with every unit; core estimate 42.4 MHz on seed 1 of `d05e47a`; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`), and a planted fault for each new check (`make test-*-planted`) |
-| four-state run after reset | missed | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH; it passed with untrained ADCs on `a39e2d3` (0 unknown in 64,666 samples) and fails with trained ADCs on `de37626` (known issue 25); `make four-state-planted` catches its planted HyperRAM enable (`runs/release-checks.md`) |
-| line coverage | met overall | 96.2 % (3,226 of 3,353 lines) over the 33 scenarios of the release-check branch with the new units; three files below 90 % (known issue 26) (`make coverage` on `9218385`, `runs/release-checks.md`, not rerun on main) |
+| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
+| line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`) |
 | CI | passes | `.ci/run` on a clean clone of `9e6e1af` with an empty HOME: 27 passed, 0 failed, 10 min 51 s; the commits after it change only the placement picture, its drawing tool, the run record and this table |
 
@@ -100,13 +103,13 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 
 1. **The image with every unit does not route.** It packs into 69,100 of 83,640 logic cells
    (82.6 %) against 56,802 (67.9 %) for the image that routed on two seeds in
-   `runs/pnr-full-10.md`. Three runs this round (`runs/pnr-full-11.md`): the reset and grid copies
-   with the band monitors and register bus (73 %), every unit (82 %), and every unit with the
-   fixes that each placement estimate pointed to. In the routed ones the overuse fell to about
-   5,500 wires by iteration 40 and then rose again on every seed, against about 1,000 at iteration
-   50 before. Timing-driven placement at 82 % placed with 2.2 % more wire and a lower estimate.
-   The new units are within their budgets, and the transform units take 28,432 LUT4 against the
-   plan's 9,000, so the area has to come out of the transform unit (item 3).
+   `runs/pnr-full-10.md`. On seed 1, every netlist of it since `a39e2d3` reached its lowest
+   overuse, 38,600 to 53,000 wires, after 8 to 11 iterations and then rose
+   (`runs/pnr-full-12.md`). The earlier record of about 5,500 wires at iteration 40 belongs to the
+   netlist without the allocator and snapshot unit (73 %), and a log of it had been quoted for the
+   image with every unit. A router congestion map puts 51.7 % of the overuse on the transform
+   units' nets, and the differences between the later netlists are of the size of placement
+   variation. The area has to come out of the transform unit (item 3).
 2. **The core clock does not meet 120 MHz.** The last routed figure is 61.21 MHz
    (`runs/pnr-full-10.md`, image without the allocator, monitors and snapshot unit). This round
    made three different changes for it: the resets and the frame grid reach every unit through
@@ -118,18 +121,21 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    image with every unit is 42.4 MHz on seed 1 of `d05e47a`, on registers that the placer put
    about 100 columns from their unit at 82 % of the logic cells. The target stays missed until
    the image fits with room (item 3).
-3. **The transform unit is too large**: 14,221 LUT4 and 12,201 flip-flops per band on `a39e2d3`,
-   against the plan's 4,500 LUTs, down from 23,818 cells in earlier designs. A smaller design must
-   change its architecture, which first needs a review of its own as the requirements describe,
-   and the 70 dB, 0.1 dB and one-delay analysis on the change. That has not been started. The
-   plan for a smaller unit (`doc/transform_plan.rst`) found that the adders and memories that
-   compute the specified values at the specified rate take about 9,700 cells alone. Closing the
-   gap may need less work per block than the specification asks, which is a decision on the
-   requirements (`doc/design_review.rst`, row 22).
-4. **The transform unit misses 160 MHz out of context on two of four seeds** (170.77, 167.81,
-   152.53 and 155.71 MHz on `59d4dfd`, against one of four before the reset changes). Both misses
-   are placement spread (a multiplier 55 columns from its logic, a block RAM output into the edge
-   filter), not the reset or the copies (`runs/ooc-xfs.md`).
+3. **The transform unit is too large**: 17,274 logic cells per unit out of context before this
+   round, against the plan's 4,500 LUTs. The reviewed plan `doc/transform_area.rst` takes about
+   5,600 cells out of each unit in seven steps. Two changes are built: the engine without its held
+   copy (610 flip-flops fewer) and the derived one-channel filter (16,160 cells, 1,114 fewer). The
+   merged unit and the image with both were not synthesized or placed as a whole. The plan's
+   step 6, reading the history on a fixed schedule, does not fit: 3,643,746 of 7,127,746 placement
+   classes have no 16-cycle schedule under its rules (`make check-schedule`, which fails and is
+   outside CI), so its 1,239 cells must come from another rule. Even the whole plan leaves the
+   image at about 57,850 cells, 850 above the figure aimed at, with 10,000 more flip-flops than
+   the image that routed.
+4. **The merged transform unit has no out-of-context figure.** Each built change was placed
+   alone: the derived one-channel filter met 160 MHz on all four seeds (164.04 to 179.24 MHz), the
+   unit without the held copy on three of four (158.38 MHz on seed 2, a history bank output placed
+   45 columns from the edge filter). Serial ranks for the sort were built and not taken (worst
+   seed 143.45 MHz, `runs/ooc-xfs.md`).
 5. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). `make test-xfs-pairs` gives 16m + 126 against 16m + 127 after the
    reset changes.
@@ -176,7 +182,7 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     after a core reset is weak, because the reset used always leaves a long gap.
 16. **Planted-fault targets outside CI**: `make test-tb-planted-plan` (about 10 minutes) and
     `make test-tb-planted-units` (19 minutes) each build several copies of the top level.
-17. **Rejection margin at k = 1 is 0.38 dB**, and intermodulation between several tones was not
+17. **Rejection margin at k = 1 is 1.28 dB on the report's tone grid** (0.5 to 0.8 dB on finer grids, `runs/model-analysis.md`), and intermodulation between several tones was not
     measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
 18. **The output queue depth of the transform unit** (16 sets per lane) was sized by tests and
@@ -203,13 +209,18 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 24. **The wrong-lane reset tests guard nothing on the present history** (`make test-xfs-lanes`),
     because the history clears its taps behind the block RAM; a reset shorter than 16 cycles that
     the stream follows at once is not covered.
-25. **The four-state run fails after lane training.** At the elastic buffer restart the capture's
-    tracked phase and with it the restart offset read unknown, and from there the capture state,
-    band valid, ADC_STATE, the alarms and the link data go unknown (`make four-state` on
-    `de37626`, 37,203 unknown samples). Where the stored phase first becomes unknown was not
-    found. A second fault of that run, the register master's dropped-commit flag without a
-    start value, is fixed on main, but the run was not repeated after the fix.
-26. **Line coverage of three new files is below 90 %**, on fault paths that no top-level scenario
-    provokes: `snapshot_capture.sv` 88.1 % (overflow, no container, memory not ready, a HyperRAM
-    reset during a capture, reads too early), `hyperram_ctrl.sv` 89.1 % (requests dropped at a
-    HyperRAM reset) and `adc_capture.sv` 89.6 % (capture faults). The unit tests reach them.
+25. **The four-state run's planted fault was not rerun.** The run failed after lane training
+    because the CLKDIVF model rose at time zero before its input ran, so the capture's stored
+    phase took a half-evaluated value (`runs/release-checks.md`). With the model fixed it passes
+    with 0 unknown, but `make four-state-planted` and `make test-relock` were not run after the
+    model change. The lane training's tap and shift stores still go unknown at the first word
+    clock edge, before the reset applies, and reach no output.
+26. **Line coverage of two files is below 90 %**: `snapshot_capture.sv` 89.7 % and
+    `adc_capture.sv` 89.6 % (`make coverage` on `62e8430`), on fault paths that no top-level
+    scenario provokes (overflow, stop, a HyperRAM reset during a capture, reads too early, capture
+    faults). The unit tests reach them. Scenarios for stop, early reads and a HyperRAM reset were
+    written but are not in the repository yet, because not all of them were run.
+27. **Untested parts of the derived one-channel filter change**: `make test-xfs-sweep`, `make
+    test-xfs-gate` and a planted fault with the centre tap dropped were not run on it. A loss of
+    the HyperRAM PLL without a relock may leave a capture in the running state with an overflow
+    error rather than memory not ready; a bench trial showed it once and it was not confirmed.
