@@ -95,7 +95,7 @@ one-channel filter derived from the lower-edge filter. The last routed image
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
 | line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`) |
-| CI | passes | `.ci/run` on a clean clone of `9e6e1af` with an empty HOME: 27 passed, 0 failed, 10 min 51 s; the commits after it change only the placement picture, its drawing tool, the run record and this table |
+| CI | passes | `.ci/run` on a clean clone of `b434b47` with an empty HOME: 27 passed, 0 failed, about 15 minutes beside another run; the commits after it change only run records, the area plan and this file |
 
 ## Known issues
 
