@@ -210,7 +210,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // S + T_READY. Both reads meet in the pair registers, so the fold runs from flip-flops.
 
   // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
-  // x[0] alone or with x[k/2]. For k = 16 pair n takes x[n] and x[8+n] unfolded.
+  // x[0] alone or with x[k/2]. For k = 16 pair n folds x[n] and x[8+n].
 
   localparam int LOAD_LATENCY = READ_LATENCY + 1;
 
@@ -407,11 +407,16 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // a + b and a - b, any other gives a and b. For even k the second value of pair 0 is x[k/2],
   // which goes into D[0] and is read as S[k/2], so every store takes its data straight from
   // one chain. The chain selects and the write enables are decoded a cycle ahead.
+  //
+  // For k = 16 the pairs x[b], x[b+8] and x[b+4], x[b+12] are the first butterflies of a
+  // 4-point transform, and every row of the engine is s1 +- s2 or d1 +- j d2 of two leaves.
+  // D[4] to D[7] hold d2 and are written with their parts crossed, so the engine's leaves need
+  // no swap and j d2 is only a sign of one part.
 
   localparam logic [15:0] GATED_SUM = 16'h5AAA;         // a + (c & d)
   localparam logic [15:0] GATED_DIFFERENCE = 16'h8778;  // (a & b) + (c ^ d)
 
-  logic [1:0] fold_gate;
+  logic [1:0] fold_gate, fold_cross;
   logic [7:0] write_s, write_d;
   logic fold_valid;
   cplx19_t pair_sum [2], pair_difference [2];
@@ -425,7 +430,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     write_s <= '0;
     write_d <= '0;
     for (int p = 0; p < 2; p++) begin
-      fold_gate[p] <= t.pair[p].mode == FOLD || t.pair[p].mode == PAIR;
+      fold_gate[p] <= t.pair[p].mode == FOLD || t.pair[p].mode == WIDE || t.pair[p].mode == PAIR;
+      fold_cross[p] <= t.pair[p].mode == WIDE && t.pair[p].index[2];
       case (t.pair[p].mode)
         SINGLE: write_s[0] <= 1'b1;
         SPLIT: begin
@@ -466,17 +472,21 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   logic stage_write_s [8], stage_write_d [8];
   cplx19_t stage_data_s [8], stage_data_d [8];
+  cplx19_t crossed_difference [2];
   logic [3:0] stage_address;
 
   // the fold is written into the staging store in the cycle its values arrive
 
   always_comb begin
     stage_address = {arrived.block[0], arrived.position};
+    for (int p = 0; p < 2; p++)
+      crossed_difference[p] = fold_cross[p] ? '{re: pair_difference[p].im, im: pair_difference[p].re}
+                                            : pair_difference[p];
     for (int f = 0; f < 8; f++) begin
       stage_write_s[f] = fold_valid && write_s[f];
       stage_write_d[f] = fold_valid && write_d[f];
       stage_data_s[f] = pair_sum[f % 2];
-      stage_data_d[f] = pair_difference[f % 2];
+      stage_data_d[f] = f < 4 ? pair_difference[f % 2] : crossed_difference[f % 2];
     end
   end
 

@@ -115,39 +115,26 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // tree fields, valid in stage 1
 
-  // For k = 16 a leaf that carries j is alone in the upper half of its tree, and the generator
-  // checks that a tree swaps all of its upper leaves or none. The leaf registers of the upper
-  // half take the parts crossed, which costs a LUT on the path from the folded inputs and none
-  // behind the half chains. The signs stay those of the output parts.
-  if (TREE_SWAP[0][3:0] != '0 || TREE_SWAP[1][3:0] != '0 || TREE_SWAP[2][3:0] != '0
-      || TREE_SWAP[3][3:0] != '0) begin : half_swap_check
-    $error("xfs_engine: a leaf below position 4 swaps its parts, only upper halves can");
-  end
-
-  logic joint [1:3];
   logic [7:0] read_d;
   logic [3:0][7:0] leaf_enable;
   logic [3:0][7:0][1:0] leaf_negate;
-  logic [3:0] half_swap;
 
   always_ff @(posedge clk) begin
-    joint[1] <= word[0].joint;
     read_d <= word[2].read_d;
     for (int t = 0; t < 4; t++) begin
       leaf_enable[t] <= word[t].leaf_enable[t];
       leaf_negate[t] <= word[t].leaf_negate[t];
-      half_swap[t] <= |(word[t].leaf_swap[t] & TREE_SWAP[t]);
     end
-    for (int n = 2; n <= 3; n++)
-      joint[n] <= joint[n - 1];
   end
 
   // Leaves: tree 0 and 1 read S, tree 3 reads D, tree 2 either. A disabled leaf is cleared by
   // the register's synchronous reset, so the positions beyond a sub-band's fold indices, which
-  // the table never enables, may hold anything.
+  // the table never enables, may hold anything. No leaf swaps its parts. For k = 16 the fold
+  // stores D[4] to D[7] with their parts crossed, so a leaf of +-j only negates one part.
 
   logic signed [LEAF_BITS-1:0] leaf [4][8][2];
   logic [3:0][7:0][1:0] leaf_sign;
+  logic [3:0][1:0] last_pair_carry;
 
   for (genvar t = 0; t < 4; t++) begin : tree_leaf
     for (genvar f = 0; f < 8; f++) begin : position
@@ -159,9 +146,6 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         if (!leaf_enable[t][f]) begin
           leaf[t][f][0] <= '0;
           leaf[t][f][1] <= '0;
-        end else if (TREE_SWAP[t][f] && half_swap[t]) begin
-          leaf[t][f][0] <= source.im;
-          leaf[t][f][1] <= source.re;
         end else begin
           leaf[t][f][0] <= source.re;
           leaf[t][f][1] <= source.im;
@@ -169,6 +153,10 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         leaf_sign[t][f] <= leaf_negate[t][f];
       end
     end
+
+    // the generator checks that no tree negates both leaves 6 and 7 of a part
+    always_ff @(posedge clk)
+      last_pair_carry[t] <= leaf_negate[t][6] | leaf_negate[t][7];
   end
 
   // LUT functions of xfs_chain, each x(a, b) + y(c, d) with y = 0 for c = d = 0
@@ -181,27 +169,18 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam logic [15:0] SELECT_SUM = 16'hD222;        // (a & ~b) + (c & d)
   localparam logic [15:0] INCREMENT = 16'hAAAA;         // a
 
-  // tree sums: pairs and halves in stage 2, the whole tree and the row in stage 3. A negated leaf
-  // enters as its complement and one carry-in on its way adds the 1: the pairs take leaves 0, 2,
-  // 4 and 6 (7 in trees 2 and 3), the halves 1 and 5, the tree 3, the row the leaf left over. For
-  // k = 16 a row uses positions b and b + 4 of two trees only, so at most one of the two needs
-  // the row carry.
+  // tree sums: pairs and halves in stage 2, the whole tree in stage 3. A negated leaf enters as
+  // its complement and one carry-in on its way adds the 1: the pairs take leaves 0, 2, 4 and 6 or
+  // 7, the halves 1 and 5, the tree 3.
 
-  localparam int ROW_LEAF [4] = '{7, 7, 6, 6};
-
-  logic [3:0][1:0] tree_carry, row_carry;
+  logic [3:0][1:0] tree_carry;
 
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
-      for (int part = 0; part < 2; part++) begin
-        tree_carry[t][part] <= leaf_sign[t][3][part];
-        row_carry[t][part] <= leaf_sign[t][ROW_LEAF[t]][part]
-          || joint[2] && leaf_sign[t ^ 2][ROW_LEAF[t ^ 2]][part];
-      end
+      tree_carry[t] <= leaf_sign[t][3];
 
   logic signed [HALF_BITS-1:0] half_now [4][2][2];
   logic signed [HALF_BITS-1:0] half [4][2][2];
-  logic signed [TREE_BITS-1:0] tree_now [4][2];
   logic signed [TREE_BITS-1:0] row [4][2];
 
   always_ff @(posedge clk)
@@ -213,12 +192,14 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       logic signed [TREE_BITS-1:0] row_now;
 
       for (genvar p = 0; p < 4; p++) begin : pair_chain
-        localparam int CARRY_LEAF = p == 3 && ROW_LEAF[t] == 6 ? 7 : 2 * p;
+        logic carry;
+
+        assign carry = p == 3 ? last_pair_carry[t][part] : leaf_sign[t][2 * p][part];
 
         xfs_chain #(.WIDTH(PAIR_BITS), .INIT(SIGNED_PAIR)) chain (
           .a(PAIR_BITS'(leaf[t][2 * p][part])), .b({PAIR_BITS{leaf_sign[t][2 * p][part]}}),
           .c(PAIR_BITS'(leaf[t][2 * p + 1][part])), .d({PAIR_BITS{leaf_sign[t][2 * p + 1][part]}}),
-          .carry_in(leaf_sign[t][CARRY_LEAF][part]), .sum(pair[p]));
+          .carry_in(carry), .sum(pair[p]));
       end
 
       for (genvar h = 0; h < 2; h++) begin : half_chain
@@ -229,12 +210,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
       xfs_chain #(.WIDTH(TREE_BITS), .INIT(PLAIN_SUM)) tree_chain (
         .a(TREE_BITS'(half[t][part][0])), .b('0), .c(TREE_BITS'(half[t][part][1])), .d('0),
-        .carry_in(tree_carry[t][part]), .sum(tree_now[t][part]));
-
-      // k = 16: every row also adds its partner tree, so trees 0 and 2 give one row and 1 and 3 the other
-      xfs_chain #(.WIDTH(TREE_BITS), .INIT(GATED_SUM)) row_chain (
-        .a(tree_now[t][part]), .b('0), .c(tree_now[t ^ 2][part]), .d({TREE_BITS{joint[3]}}),
-        .carry_in(row_carry[t][part]), .sum(row_now));
+        .carry_in(tree_carry[t][part]), .sum(row_now));
 
       always_ff @(posedge clk)
         row[t][part] <= row_now;
@@ -306,8 +282,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // k = 16: the primary slot of a complex constant adds j times the products of its secondary
-  // slot (slot 2 takes slot 0, slot 1 takes slot 3) before rounding. The same chain negates the
-  // real product of an imaginary constant, whose products came exchanged.
+  // slot (slot 1 takes slot 0 on the sums, slot 2 takes slot 3 on the differences) before
+  // rounding. The same chain negates the real product of an imaginary constant, whose products
+  // came exchanged.
 
   function automatic logic round_bit(logic [17:0] value);
     return value[16] && (value[17] || value[15:0] != '0);
@@ -319,7 +296,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   for (genvar t = 0; t < 4; t++) begin : join_slot
     if (t == 1 || t == 2) begin : primary
-      localparam int SECONDARY = t == 2 ? 0 : 3;
+      localparam int SECONDARY = t == 1 ? 0 : 3;
 
       xfs_chain #(.WIDTH(36), .INIT(NEGATED_DIFFERENCE)) real_chain (
         .a(product[t][0]), .b({36{operand_swap[7][t]}}), .c(product[SECONDARY][1]), .d({36{combine[7][t]}}),
@@ -334,7 +311,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The round bit of a joined product would follow its chain through an OR of 16 bits, so only
   // the OR is taken in stage 7 and the rest of the bit in stage 8. Slot 3 repeats slot 1 for
-  // k = 16, because V reads slots 2 and 3 and row B ends in slot 1.
+  // k = 16, because V reads slots 2 and 3 and the row on the sums ends in slot 1.
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
       for (int part = 0; part < 2; part++) begin

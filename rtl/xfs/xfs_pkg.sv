@@ -13,7 +13,7 @@ package xfs_pkg;
     logic signed [23:0] im;
   } cplx24_t;
 
-  // folded inputs of one sub-band: S[f] and D[f], or x[f] and x[8+f] for k = 16
+  // folded inputs of one sub-band: S[f] and D[f], with D[4..7] crossed for k = 16
   typedef struct packed {
     cplx19_t [7:0] s;
     cplx19_t [7:0] d;

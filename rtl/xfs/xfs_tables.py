@@ -17,7 +17,7 @@ U_OUTPUTS = 9
 V_OUTPUTS = 8                 # V[0] is never written
 U_SOURCES = (0, 1, 2)         # slots that feed U
 V_SOURCES = (2, 3)            # slots that feed V
-PARTNER = (2, 3, 0, 1)        # k = 16: tree t forms one row with tree PARTNER[t]
+SECONDARY = {1: 0, 2: 3}      # k = 16: a primary slot and the slot of its imaginary constant
 
 # pipeline of xfs_engine.sv, counted from the beat cycle to set.valid
 ENGINE_LATENCY = 12
@@ -157,6 +157,21 @@ def column_symmetry(size, i):
     return symmetric, antisymmetric
 
 
+# For k = 16 the fold forms S[f] = x[f] + x[f+8] and D[f] = x[f] - x[f+8], and D[4..7] is stored
+# with its parts crossed. A row on x[b], x[b+4], x[b+8], x[b+12] is then a row of two leaves,
+# S[b] and S[b+4] or D[b] and D[b+4].
+def sixteen_store(row, b):
+    lower, upper = row[b], row[b + 4]
+    real = (PLUS, MINUS)
+    if lower not in real:
+        return None
+    if row[b + 8] == lower and row[b + 12] == upper and upper in real:
+        return 's'
+    if row[b + 8] == mirror(lower) and row[b + 12] == mirror(upper) and upper in (PLUS_J, MINUS_J):
+        return 'd'
+    return None
+
+
 def check_facts(t, sizes):
     if any(t['SA'][k] or t['SC'][k] for k in range(K_FIRST, K_LAST + 1)):
         fail('SA and SC must be zero for k = 3..16, the engine does not shift')
@@ -188,9 +203,14 @@ def check_facts(t, sizes):
         b = nonzero[0]
         if any(size.a[i][c] in (PLUS_J, MINUS_J) for c in (b, b + 8)):
             fail('k = 16 row %d of A has +-j outside x[b+4] and x[b+12]' % i)
+        if sixteen_store(size.a[i], b) is None:
+            fail('k = 16 row %d of A is neither s1 + c s2 with c = +-1 nor d1 + c d2 with c = +-j' % i)
     kinds = [('trivial' if d[1] else d[0]) for d in size.d]
     if kinds.count(3) != 8 or kinds.count('trivial') != 8:
         fail('k = 16 needs 8 complex and 8 trivial constants')
+    stores = [sixteen_store(size.a[i], [c for c in range(16) if size.a[i][c] != ZERO][0]) for i in range(size.m)]
+    if stores.count('s') != 8 or stores.count('d') != 8:
+        fail('k = 16 needs 8 rows on the sums and 8 on the differences, one of each per beat')
 
     for k in range(K_FIRST, K_LAST + 1):
         for i, (d_kind, trivial, d_re, d_im) in enumerate(sizes[k].d):
@@ -225,11 +245,11 @@ class Product:
                 self.outputs = {('v', r): size.c[r][i] for r in range(1, (k + 1) // 2)}
         else:
             self.symmetric = None
-            self.tree_s = [size.a[i][f] for f in range(8)]
-            self.tree_d = [size.a[i][8 + f] for f in range(8)]
+            b = [c for c in range(16) if size.a[i][c] != ZERO][0]
+            self.store = sixteen_store(size.a[i], b)
+            self.tree = [size.a[i][f] if f in (b, b + 4) else ZERO for f in range(POSITIONS)]
             self.outputs = {('u', r): size.c[r][i] for r in range(9)}
             self.outputs.update({('v', f): size.c[8 + f][i] for f in range(1, 8)})
-            self.j_row = any(code in (PLUS_J, MINUS_J) for code in size.a[i])
 
 
 def unit_slot(unit):
@@ -248,7 +268,7 @@ class Slot:
         self.swap = False          # multipliers take (im, re), and the real product is negated
         self.constant = 0          # of both multipliers
         self.saturate = (True, True)
-        self.combine = False       # k = 16 primary slot adds j times the secondary products
+        self.combine = False       # k = 16 primary slot adds j times the products of SECONDARY
         self.copy = False          # slot 3 repeats slot 1 (k = 16)
 
 
@@ -277,8 +297,8 @@ def slot_for(product, operand_swap):
 class Beat:
     def __init__(self):
         self.leaf = [[ZERO] * POSITIONS for _ in range(4)]
+        self.crossed = [[False] * POSITIONS for _ in range(4)]   # the leaf reads a value with its parts crossed
         self.read_d = False
-        self.joint = False
         self.slots = [Slot() for _ in range(SLOTS)]
         self.u = [[ZERO] * 3 for _ in range(U_OUTPUTS)]
         self.v = [[ZERO] * 2 for _ in range(V_OUTPUTS)]
@@ -319,18 +339,23 @@ def build_small(size, placement, operand_swap):
 
 
 def build_sixteen(size, pairs):
-    """pairs: one (row A, row B) per beat. Row A is trees 0 and 2 in slots 2 (primary) and 0,
-    row B trees 1 and 3 in slots 1 (primary) and 3, and slot 3 repeats slot 1 for V."""
+    """pairs: one (sum row, difference row) per beat. The sum row takes tree 1 and slot 1 (primary)
+    and, for a complex constant, tree 0 and slot 0. The difference row takes tree 2 and slot 2
+    (primary) and, for a complex constant, tree 3 and slot 3. Slot 3 repeats slot 1 for V."""
     products = [Product(size, i) for i in range(size.m)]
     beats = []
-    for row_a, row_b in pairs:
+    for row_s, row_d in pairs:
         beat = Beat()
-        beat.joint = True
         beat.read_d = True
-        for product_index, s_tree, d_tree, primary, secondary in ((row_a, 0, 2, 2, 0), (row_b, 1, 3, 1, 3)):
+        for product_index, primary, store in ((row_s, 1, 's'), (row_d, 2, 'd')):
             product = products[product_index]
-            beat.leaf[s_tree] = list(product.tree_s)
-            beat.leaf[d_tree] = list(product.tree_d)
+            if product.store != store:
+                fail('k = 16 product %d is not a row on the %s' % (product_index, 'sums' if store == 's' else 'differences'))
+            secondary = SECONDARY[primary]
+            trees = (primary, secondary) if product.kind == 'complex' else (primary,)
+            for t in trees:
+                beat.leaf[t] = list(product.tree)
+                beat.crossed[t] = [store == 'd' and f >= 4 for f in range(POSITIONS)]
             if product.kind == 'complex':
                 cr, ci = product.constant
                 beat.slots[primary].constant = cr
@@ -357,39 +382,32 @@ def leaf_fields(code):
     }[code]
 
 
-# carries: every negated leaf enters as its complement, and one carry-in on its way to the row
-# sum adds the missing 1. The wiring is fixed: the pairs take leaves 0, 2, 4 and 6 (7 instead of
-# 6 in trees 2 and 3), the halves 1 and 5, the tree 3, and the row the one left. For k = 16 the
-# two trees of a row use only positions b and b + 4, so at most one of them needs the row.
-ROW_LEAF = (7, 7, 6, 6)
+# The trees have no part swap. A leaf of +-j reads a value stored with its parts crossed, which
+# leaves only the sign of one part to the leaf: j (a, b) = (-b, a).
+def tree_leaf_fields(code, crossed):
+    """enable, negate of the real part, negate of the imaginary part"""
+    enable, swap, negate_re, negate_im = leaf_fields(code)
+    if enable and swap != crossed:
+        fail('a tree leaf of code %d reads a value %s its parts crossed' % (code, 'with' if crossed else 'without'))
+    return enable, negate_re, negate_im
 
 
+def tree_leaf(beat, t, f):
+    return tree_leaf_fields(beat.leaf[t][f], beat.crossed[t][f])
+
+
+# carries: every negated leaf enters as its complement, and one carry-in on its way to the tree
+# sum adds the missing 1. The wiring is fixed: the pairs take leaves 0, 2, 4 and 6 or 7, the
+# halves 1 and 5, the tree 3. No row negates both leaves 6 and 7 of a part.
 def tree_carries(beat):
-    negated = [[[leaf_fields(code)[2 + part] for code in beat.leaf[t]] for part in range(2)] for t in range(4)]
     carries = {}
     for t in range(4):
         for part in range(2):
-            sign = negated[t][part]
-            last_pair = sign[6] if ROW_LEAF[t] == 7 else sign[7]
-            own = sign[ROW_LEAF[t]]
-            partner = beat.joint and negated[PARTNER[t]][part][ROW_LEAF[PARTNER[t]]]
-            if own and partner:
-                fail('a row of k = 16 needs two carries into its row sum')
-            carries[t, part] = [[sign[0], sign[2], sign[4], last_pair], [sign[1], sign[5]], sign[3], own or partner]
+            sign = [tree_leaf(beat, t, f)[1 + part] for f in range(POSITIONS)]
+            if sign[6] and sign[7]:
+                fail('a tree negates both leaves 6 and 7, which share one carry')
+            carries[t, part] = [[sign[0], sign[2], sign[4], sign[6] or sign[7]], [sign[1], sign[5]], sign[3]]
     return carries
-
-
-# the engine swaps the parts of the upper half sum of a tree rather than of its leaves, so a
-# beat swaps every leaf in positions 4 to 7 of a tree or none, and never one below
-def check_half_swap(k, beats):
-    for b, beat in enumerate(beats):
-        for t in range(4):
-            fields = [leaf_fields(code) for code in beat.leaf[t]]
-            if any(fields[f][1] for f in range(POSITIONS // 2)):
-                fail('k = %d beat %d swaps a leaf in the lower half of tree %d' % (k, b, t))
-            upper = [fields[f][1] for f in range(POSITIONS // 2, POSITIONS) if fields[f][0]]
-            if any(upper) and not all(upper):
-                fail('k = %d beat %d swaps only some leaves in the upper half of tree %d' % (k, b, t))
 
 
 # the engine's integer arithmetic, stage by stage as in xfs_engine.sv
@@ -409,12 +427,23 @@ def leaf_value(code, value, part):
     return -x - 1 if negate else x
 
 
+def tree_leaf_value(beat, t, f, value, part):
+    enable, negate_re, negate_im = tree_leaf(beat, t, f)
+    if not enable:
+        return 0
+    negate = negate_im if part else negate_re
+    return -value[part] - 1 if negate else value[part]
+
+
 def fold(k, x):
     s = [(0, 0)] * POSITIONS
     d = [(0, 0)] * POSITIONS
     if k == 16:
-        s = [x[f] for f in range(8)]
-        d = [x[8 + f] for f in range(8)]
+        for f in range(8):
+            s[f] = (x[f][0] + x[8 + f][0], x[f][1] + x[8 + f][1])
+            d[f] = (x[f][0] - x[8 + f][0], x[f][1] - x[8 + f][1])
+            if f >= 4:
+                d[f] = (d[f][1], d[f][0])
         return s, d
     s[0] = x[0]
     for f in range(1, (k - 1) // 2 + 1):
@@ -459,34 +488,27 @@ def run_engine(k, beats, x, features):
         for t in range(4):
             source = d if t == 3 or t == 2 and beat.read_d else s
             for part in range(2):
-                pair_carry, half_carry, tree_carry, _ = carries[t, part]
-                leaves = [leaf_value(beat.leaf[t][f], source[f], part) for f in range(POSITIONS)]
+                pair_carry, half_carry, tree_carry = carries[t, part]
+                leaves = [tree_leaf_value(beat, t, f, source[f], part) for f in range(POSITIONS)]
                 pairs = [check_fit(leaves[2 * p] + leaves[2 * p + 1] + pair_carry[p], PAIR_BITS, 'pair sum')
                          for p in range(4)]
                 halves = [check_fit(pairs[2 * h] + pairs[2 * h + 1] + half_carry[h], HALF_BITS, 'half sum')
                           for h in range(2)]
                 tree[t, part] = check_fit(halves[0] + halves[1] + tree_carry, TREE_BITS, 'tree sum')
-        a = []
-        for t in range(4):
-            row = []
-            for part in range(2):
-                total = tree[t, part] + (tree[PARTNER[t], part] if beat.joint else 0) + carries[t, part][3]
-                row.append(sat18(check_fit(total, TREE_BITS, 'row sum')))
-            a.append(row)
+        a = [[sat18(tree[t, part]) for part in range(2)] for t in range(4)]
 
         products = []
         for t, slot in enumerate(beat.slots):
             operand = (a[t][1], a[t][0]) if slot.swap else (a[t][0], a[t][1])
             products.append((operand[0] * slot.constant, operand[1] * slot.constant))
         q = []
-        secondary = {2: 0, 1: 3}
         for t, slot in enumerate(beat.slots):
             source = 1 if slot.copy else t
             m = products[source]
             if beat.slots[source].swap:
                 m = (-m[0], m[1])
             if beat.slots[source].combine:
-                other = products[secondary[source]]
+                other = products[SECONDARY[source]]
                 m = (m[0] - other[1], m[1] + other[0])
             q_slot = []
             for part in range(2):
@@ -530,10 +552,6 @@ def run_engine(k, beats, x, features):
 def feature_set(beats):
     found = set()
     for beat in beats:
-        for t in range(4):
-            for f in range(POSITIONS):
-                if leaf_fields(beat.leaf[t][f])[1]:
-                    found.add(('tree_swap', t, f))
         for s in range(SLOTS):
             if beat.slots[s].swap:
                 found.add(('operand_swap', s))
@@ -550,7 +568,6 @@ def feature_set(beats):
 
 def feature_lists(found):
     features = {
-        'tree_swap': [[False] * POSITIONS for _ in range(4)],
         'operand_swap': [False] * SLOTS,
         'u_used': [[False] * 3 for _ in range(U_OUTPUTS)],
         'u_swap': [[False] * 3 for _ in range(U_OUTPUTS)],
@@ -565,7 +582,7 @@ def feature_lists(found):
     return features
 
 
-COST = {'tree_swap': 38, 'operand_swap': 80, 'u_used': 42, 'u_swap': 38, 'v_used': 42, 'v_swap': 38}
+COST = {'operand_swap': 80, 'u_used': 42, 'u_swap': 38, 'v_used': 42, 'v_swap': 38}
 
 
 def cost_of(found):
@@ -582,27 +599,26 @@ def check_bounds(schedules):
     for count, carries, bits, what in limits:
         if not (fits(count * leaf_min, bits) and fits(count * leaf_max + carries, bits)):
             fail('%s of %d leaves can overflow %d bits' % (what, count, bits))
-    # a row adds the true values of its leaves, and only a negated leaf reaches -leaf_min
+    # a tree adds the true values of its leaves, and only a negated leaf reaches -leaf_min
     for k, beats in schedules.items():
         for b, beat in enumerate(beats):
             for t in range(4):
-                trees = (t, PARTNER[t]) if beat.joint else (t,)
                 for part in range(2):
-                    codes = [code for tree in trees for code in beat.leaf[tree] if code != ZERO]
-                    high = sum(-leaf_min if leaf_fields(code)[2 + part] else leaf_max for code in codes)
-                    if not (fits(len(codes) * leaf_min, TREE_BITS) and fits(high, TREE_BITS)):
-                        fail('k = %d beat %d row %d can overflow %d bits' % (k, b, t, TREE_BITS))
+                    fields = [tree_leaf(beat, t, f) for f in range(POSITIONS)]
+                    fields = [field for field in fields if field[0]]
+                    high = sum(-leaf_min if field[1 + part] else leaf_max for field in fields)
+                    if not (fits(len(fields) * leaf_min, TREE_BITS) and fits(high, TREE_BITS)):
+                        fail('k = %d beat %d tree %d can overflow %d bits' % (k, b, t, TREE_BITS))
     q = 1 << 17
     if 2 * q + 1 >= 1 << (TERM1_BITS - 1) or 3 * q + 2 >= 1 << (TERM2_BITS - 1):
         fail('the term sums can overflow')
-    secondary = {2: 0, 1: 3}
     for k, beats in schedules.items():
         count = {}
         for beat in beats:
             for s, slot in enumerate(beat.slots):
                 width = abs(slot.constant)
                 if slot.combine:
-                    width += abs(beat.slots[secondary[s]].constant)
+                    width += abs(beat.slots[SECONDARY[s]].constant)
                 if width * (1 << 17) >= 1 << (PRODUCT_BITS - 1) or width + 1 >= 1 << (Q_BITS - 1):
                     fail('k = %d slot %d can overflow its product' % (k, s))
             for bank, codes in (('u', beat.u), ('v', beat.v)):
@@ -646,9 +662,9 @@ def legal(size, i, s):
 
 def initial_sixteen(size):
     products = [Product(size, i) for i in range(size.m)]
-    rows_a = [p.index for p in products if p.j_row]
-    rows_b = [p.index for p in products if not p.j_row]
-    return list(zip(rows_a, rows_b))
+    rows_s = [p.index for p in products if p.store == 's']
+    rows_d = [p.index for p in products if p.store == 'd']
+    return list(zip(rows_s, rows_d))
 
 
 def build(size, placement, operand_swap):
@@ -689,7 +705,7 @@ def search(sizes, operand_swap):
                 i1, i2 = grid[b1][s1], grid[b2][s2]
                 if i1 == i2:
                     continue
-                if k < 16 and not (legal(size, i1, s2) and legal(size, i2, s1)):
+                if k < 16 and not (legal(size, i1, s2) and legal(size, i2, s1)) or k == 16 and s1 != s2:
                     continue
                 grid[b1][s1], grid[b2][s2] = i2, i1
                 saved = found[k]
@@ -731,12 +747,12 @@ def worst_partition(beats):
 
 # package text
 
-def leaf_field(index):
-    return lambda beat: [[leaf_fields(beat.leaf[t][f])[index] for f in range(POSITIONS)] for t in range(4)]
+def leaf_enables(beat):
+    return [[tree_leaf(beat, t, f)[0] for f in range(POSITIONS)] for t in range(4)]
 
 
 def leaf_signs(beat):
-    return [[[leaf_fields(beat.leaf[t][f])[2 + part] for part in range(2)] for f in range(POSITIONS)] for t in range(4)]
+    return [[[tree_leaf(beat, t, f)[1 + part] for part in range(2)] for f in range(POSITIONS)] for t in range(4)]
 
 
 def sum_field(bank, count, index):
@@ -754,10 +770,8 @@ def sum_field(bank, count, index):
 WORDS = [
     ('tree_t', 'tree_word', 'sequence and trees, read in the beat cycle', [
         ('last', [], 1, lambda beat: beat.last),
-        ('joint', [], 1, lambda beat: beat.joint),
         ('read_d', [POSITIONS], 1, lambda beat: [beat.read_d and beat.leaf[2][f] != ZERO for f in range(POSITIONS)]),
-        ('leaf_enable', [4, POSITIONS], 1, leaf_field(0)),
-        ('leaf_swap', [4, POSITIONS], 1, leaf_field(1)),
+        ('leaf_enable', [4, POSITIONS], 1, leaf_enables),
         ('leaf_negate', [4, POSITIONS, 2], 1, leaf_signs),
     ], 'logic'),
     ('slot_t', 'slot_word', 'slots, read in stage 2', [
@@ -829,7 +843,6 @@ def package_text(header, beats_of, base_of, schedules, features):
     lines += [
         '',
         '  // positions that the table uses, so that the engine builds only those',
-        '  localparam logic [3:0][%d:0] TREE_SWAP = %s;' % (POSITIONS - 1, sv_bits(features['tree_swap'])),
         "  localparam logic [%d:0] OPERAND_SWAP = %d'b%s;" % (
             SLOTS - 1, SLOTS, ''.join('1' if x else '0' for x in reversed(features['operand_swap']))),
         '  localparam logic [%d:0][2:0] U_USED = %s;' % (U_OUTPUTS - 1, sv_bits(features['u_used'])),
@@ -925,8 +938,6 @@ def main():
     features = feature_lists(set().union(*(feature_set(beats) for beats in schedules.values())))
 
     check_bounds(schedules)
-    for k, beats in schedules.items():
-        check_half_swap(k, beats)
     beats_of = {k: len(schedules[k]) for k in schedules}
     for k, size in sizes.items():
         if beats_of[k] != beat_count(k, size.m):

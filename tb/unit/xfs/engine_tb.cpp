@@ -160,9 +160,14 @@ void drive_fold(W& fold, const SubBand& s)
     const int k = s.k;
     const auto& x = s.x;
     if (k == 16) {
+        // x[f] +- x[8+f], with the parts of D[4] to D[7] crossed
         for (int f = 0; f < 8; f++) {
-            put_cplx19(fold, FOLD_S + 38 * f, x[f].re, x[f].im);
-            put_cplx19(fold, FOLD_D + 38 * f, x[8 + f].re, x[8 + f].im);
+            const int64_t re = int64_t(x[f].re) - x[8 + f].re, im = int64_t(x[f].im) - x[8 + f].im;
+            put_cplx19(fold, FOLD_S + 38 * f, int64_t(x[f].re) + x[8 + f].re, int64_t(x[f].im) + x[8 + f].im);
+            if (f < 4)
+                put_cplx19(fold, FOLD_D + 38 * f, re, im);
+            else
+                put_cplx19(fold, FOLD_D + 38 * f, im, re);
         }
         return;
     }
