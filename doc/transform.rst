@@ -54,7 +54,7 @@ k      M_k    real      trivial    A terms,    C terms,    engine beats
 13     22     40        2          82          85          6
 14     20     32        4          92          44          5
 15     28     48        4          90          81          7
-16     16     32        8          64          64          8
+16     16     32        8          32          64          8
 =====  =====  ========  =========  ==========  ==========  ==================
 
 The inputs come from a real ADC signal within full scale, so the sum over the
@@ -83,11 +83,20 @@ product adds into ``U[r]`` and an antisymmetric one into ``V[r]`` for
 
 ``V[0]`` and, for even ``k``, ``V[k/2]`` are zero. The sums are exact integers,
 so the folded form gives exactly the model's values. For ``k = 16`` the rows
-are not symmetric. We load ``S[f] = x[f]`` and ``D[f] = x[8+f]`` unfolded, and a
-row is the sum of one tree over ``S`` and one over ``D``. Its nonzeros are
-``x[b]``, ``x[b+4]``, ``x[b+8]`` and ``x[b+12]``, and only the second and
-fourth carry ``±j``. Outputs 0 to 8 collect in ``U`` and outputs 9 to 15 in
-``V[1..7]``, with no unfolding.
+are not symmetric. Every row is one output of a 4-point transform of ``x[b]``,
+``x[b+4]``, ``x[b+8]`` and ``x[b+12]`` (``b = 0 .. 3``), so the fold forms its
+first butterflies:
+
+* ``S[f] = x[f] + x[8+f]`` and ``D[f] = x[f] - x[8+f]`` for ``f = 0 .. 7``,
+  with ``D[4]`` to ``D[7]`` stored with their parts crossed.
+
+With ``s1 = S[b]``, ``s2 = S[b+4]``, ``d1 = D[b]`` and ``d2 = x[b+4] -
+x[b+12]``, each of the 16 rows is ``s1 + s2``, ``s1 - s2``, ``d1 + j d2`` or
+``d1 - j d2``, eight on the sums and eight on the differences. The stored
+``d2`` is ``(Im d2, Re d2)``, so ``j d2`` is that value with its real part
+negated and ``-j d2`` with its imaginary part negated, and the leaf signs do
+the rest. The generator checks every row against this form. Outputs 0 to 8
+collect in ``U`` and outputs 9 to 15 in ``V[1..7]``, with no unfolding.
 
 Sizes 1 and 2 need no constant. ``y[0] = x[0]`` for ``k = 1``, and
 ``y[0] = sat18(x[0] + x[1])``, ``y[1] = sat18(x[0] - x[1])`` for ``k = 2``.
@@ -223,7 +232,11 @@ carry chain for ``S`` and one for ``D`` per part, which give ``a + b`` and
 the first step of an even ``k`` is ``x[k/2]``. It passes the ``D`` chain into
 ``D[0]``, which no even ``k`` below 16 uses otherwise, and the engine's input
 masks read it from there as ``S[k/2]``, so every store takes its data from one
-chain. The one- and two-channel sets take the same chains. A sub-band of ``k``
+chain. For ``k = 16`` pair n folds ``x[n]`` and ``x[8+n]`` in the same four
+steps as before, and a LUT behind each pair's ``D`` chain crosses the parts for
+``D[4]`` to ``D[7]``. The sums of two 18-bit inputs fit the 19 bits of the store,
+and the sum of four is formed only in the 22-bit trees, whose range the
+generator checks. The one- and two-channel sets take the same chains. A sub-band of ``k``
 channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
 more than its engine beats, so the loader starts every sub-band of three or more
 channels no later than the engine beats of the sub-bands before it. A
@@ -265,15 +278,19 @@ four trees of eight positions form four pre-additions (trees 0 and 1 from
 form the products, and the products add into nine ``U`` and seven ``V``
 accumulators with their codes (``U`` from slots 0, 1 and 2, ``V`` from slots 2
 and 3). Slots 0 and 1 take symmetric rows, slot 3 antisymmetric ones and slot 2
-either. For ``k = 16`` row A is the sum of trees 0 and 2 and row B of trees 1 and
-3, row A feeds slots 0 and 2 and row B slots 1 and 3, and the real and imaginary
-parts of a complex constant are added before rounding. A trivial product goes
-through its multiplier with the constant ``-2^17``, and its sign or rotation is
-folded into the sum codes. For ``k = 16`` the leaves that carry ``±j`` fill the
-upper half of their tree, and the generator checks that a tree swaps all of its
-upper leaves or none. The leaf registers of that half take the real and
-imaginary parts crossed, so the swap sits in front of the leaf registers and not
-behind the adders. Both multipliers of a slot take the same constant, so
+either. For ``k = 16`` a beat runs one row on the sums in tree 1 and slot 1 and
+one row on the differences in tree 2 and slot 2. A complex constant needs two
+slots, so its row is formed a second time in tree 0 (sums) or tree 3
+(differences), slot 0 or 3 multiplies it by the imaginary part, and slots 1 and
+2 add those products to their own before rounding. Slot 3 then repeats slot 1
+for ``V``. No leaf swaps its parts, because the fold has already crossed the
+parts of ``d2``. A trivial product goes through its multiplier with the
+constant ``-2^17``, and its sign or rotation is folded into the sum codes. A
+negated leaf enters its chain as its complement, and one carry-in on its way
+adds the missing 1. The pairs take the carries of leaves 0, 2, 4 and 6 or 7,
+the halves those of 1 and 5 and the tree that of 3, so a tree holds at most
+seven negated leaves and never both 6 and 7, which the generator checks for
+every beat. Both multipliers of a slot take the same constant, so
 the operand swap of an imaginary constant is made as an exchange of the two
 products in the fabric register behind the multipliers. Only the saturation of
 the row to 18 bits sits in front of the multipliers, as two levels of
@@ -369,6 +386,14 @@ LUT4, 4,058 CCU2C and 11,775 flip-flops, packs into 17,259 logic cells and
 reaches 165.4, 158.4, 166.7 and 172.4 MHz (``make ooc-xfs``,
 ``runs/ooc-xfs.md``). Seed 2 misses 160 MHz on a history bank's output into the
 edge filter.
+
+With the first butterflies of ``k = 16`` in the fold the engine loses its part
+swaps and the eight chains that joined two trees per row. The unit then
+synthesizes to 5,131 LUT4, 3,970 CCU2C and 11,730 flip-flops, packs into
+16,847 logic cells (412 fewer) and reaches 160.6, 169.7, 164.9 and 165.0 MHz on
+seeds 1 to 4, so every seed meets 160 MHz. The worst paths are in the edge
+filter and a history bank's output into it (``make ooc-xfs``,
+``runs/ooc-xfs.md``).
 
 Verification
 ~~~~~~~~~~~~

@@ -259,6 +259,31 @@ The engine sketch without the swaps and the joining chains synthesizes to
 for ``xfs_engine`` (same command). With 76 LUT4 for the crossed store at the
 fold, the change is about 380 logic cells.
 
+The stored value is ``d2`` with its parts crossed, ``(Im d2, Re d2)``, not
+``j d2`` itself. ``j d2`` is that value with its real part negated and ``-j d2``
+with its imaginary part negated, so one leaf sign per part does it. Every row
+of ``A_16`` has ``+1`` on ``x[b]``, and both ``d1 + j d2`` and ``d1 - j d2``
+occur, four times each.
+
+Building the step showed two things that the sketch left out. A complex
+constant needs its row in two slots, and the slots were paired 2 with 0 and 1
+with 3, where trees 0 and 1 read only ``S`` and tree 3 only ``D``. Five of the
+eight ``(s1, s2)`` and ``(d1, d2)`` groups carry a complex row, so ten values
+would have to sit in the eight positions of ``S``. The primary slots now take
+their imaginary parts from slot 0 (sums) and slot 3 (differences), and each
+beat runs one row on the sums and one on the differences. The joining chain
+also added the carry of a negated leaf 7 (trees 0 and 1) or 6 (trees 2 and 3),
+which three of the new rows need. The carry of the last pair chain now follows
+whichever of leaves 6 and 7 is negated. No row of any ``k`` negates both, and
+the generator checks it on every beat.
+
+Built (``make ooc-xfs``, ``runs/ooc-xfs.md``), the step saves 88 CCU2C, 204
+LUT4 and 45 flip-flops, and the unit packs into 16,847 logic cells against
+17,259, 412 fewer. Every seed of 1 to 4 meets 160 MHz (160.64, 169.72, 164.88
+and 164.96 MHz against 165.40, 158.38, 166.67 and 172.35). Only the beat table's
+``k = 16`` words change in content, and the loader still needs 4 cycles for
+``k = 16``, so no cycle of the schedule moves.
+
 Tree fields from block RAM
 --------------------------
 
@@ -430,7 +455,8 @@ Step  Change                                           Tested alone by
                                                        then every unit test and ``make test-short``
 ====  ===============================================  =====================================================
 
-Steps 1, 2 and 4 change no cycle at the unit's ports. Step 3 changes the
+Step 2 is built, with its figures in `Sixteen channels`_. Steps 1, 2 and 4
+change no cycle at the unit's ports. Step 3 changes the
 delivery bound for every unit behind the transform, so the design review
 takes it with step 5, which moves the delivery cycles.
 
@@ -474,3 +500,9 @@ analysis`` on the derived tables at full width and in the 17- and 16-bit
 emulation. The partition counts and the congestion map were counted by
 scripts. None of the sketches were placed or routed, no RTL of the plan
 was written, and neither the image nor any unit was built with the plan.
+
+Step 2 was then built on the unit. ``make test-xfs`` gives the check counts of
+the unit before it, the 201 seeds of ``make test-xfs-sweep`` print the same
+lines and the 2,704 logs of ``make test-xfs-pairs`` are byte for byte those of
+the unit before it. ``make ooc-xfs`` ran on seeds 1 to 4. The image was not
+placed or routed with it.

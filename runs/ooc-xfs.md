@@ -562,3 +562,37 @@ fewer, and reached 145.54, 164.31, 156.05, 173.37, 168.89 and 143.45 MHz on seed
 bank to edge filter path, which the change does not touch, so the loss reads as placement
 spread, but it was not isolated. The change was not taken, because it saves 1.4 % of the unit
 and the sort it changes is replaced by the plan compiler of `doc/transform_area.rst`.
+
+## Sixteen channels folded
+
+For k = 16 the fold now forms the first butterflies of the 4-point transforms, `x[f] + x[8+f]`
+and `x[f] - x[8+f]`, with the parts of `D[4]` to `D[7]` crossed by one LUT per bit behind each
+pair's difference chain. Every row of `A_16` is then two leaves of one tree, so the engine loses
+its part swaps in front of the leaf registers and the eight 22-bit chains that joined two trees per
+row. Two things had to change beyond the plan's sketch. The primary slots take the imaginary part
+of a complex constant from slot 0 (rows on the sums) and slot 3 (rows on the differences) instead
+of 0 and 3 the other way round, because trees 0 and 1 read only `S` and tree 3 only `D`. The
+carry of a negated leaf 6 or 7 went through the joining chain, so the last pair chain now takes
+the carry of whichever of the two is negated, and the generator checks that no beat negates both.
+
+| `make ooc-xfs`, seeds 1 to 4 | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (`a7a75c4`) | 5,335 | 4,058 | 11,775 | 409 | 17,259 | 165.40 | 158.38 | 166.67 | 172.35 |
+| sixteen channels folded | 5,131 | 3,970 | 11,730 | 409 | 16,847 | 160.64 | 169.72 | 164.88 | 164.96 |
+
+The synthesis of the before row was repeated on a clean copy of `a7a75c4` and gave the same cell
+counts; its placement is the record of the held copy above. The change saves 88 CCU2C, 204 LUT4,
+45 flip-flops and 412 logic cells, against about 381 in the plan, and every seed meets 160 MHz.
+The worst paths are in the edge filter, which the change does not touch:
+
+    seed 1  routing 2.11  2.50 Net front.filter.el_im.node[8].value[56] (116,51) -> (117,77)
+    seed 4  routing 1.42  2.14 Net front.lane[1].history.bank[13].value[19] (64,70) -> (75,69)
+
+`make test-xfs` gives the check counts of `a7a75c4` (engine 1,723,485 and 511,507, output queue
+555,030 and 272,998, unit 49,856, 52,939, 52,697 and 13,388, lanes 12,491 and 12,510, 0 errors)
+and the same delivery windows. The generator checks 8,736 inputs against the model's formula, as
+before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,704 logs of
+`make test-xfs-pairs` are byte for byte those of a clean copy of `a7a75c4` (latest delivery
+16m + 126). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
+run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
+placed or routed.
