@@ -593,6 +593,7 @@ The worst paths are in the edge filter, which the change does not touch:
 and the same delivery windows. The generator checks 8,736 inputs against the model's formula, as
 before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,704 logs of
 `make test-xfs-pairs` are byte for byte those of a clean copy of `a7a75c4` (latest delivery
-16m + 126). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
+16m + 126). `make test-xfs-gate` on the new netlist gives 4,376 and 4,315 checks with 0 errors,
+`make lint` is clean and `make test-short` passes (17 passed, 0 failed). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
 run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
 placed or routed.
