@@ -36,9 +36,12 @@ Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
 into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
 on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
 the folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer). Step 6 does not fit as written (`Read
-schedule check`_). No other step is built, and the image with the built steps
-was not placed.
+(``44a2195``, 610 flip-flops fewer), and so is step 2, the sixteen-channel
+fold (412 logic cells fewer alone). Together the three pack into 15,720 logic
+cells and 11,262 flip-flops, 1,554 and 1,123 fewer than before the plan, and
+the image with them into 65,992 logic cells (78.9 %), which still does not
+route (``runs/pnr-full-13.md``). Step 6 does not fit as written (`Read
+schedule check`_). No other step is built.
 
 How the figures were made
 -------------------------

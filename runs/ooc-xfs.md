@@ -617,3 +617,13 @@ before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,7
 `make lint` is clean and `make test-short` passes (17 passed, 0 failed). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
 run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
 placed or routed.
+
+## Both changes together
+
+The merge of the derived one-channel filter and the sixteen-channel fold (`f7ab468`) packs into
+15,720 logic cells and 11,262 flip-flops (5,170 LUT4, 3,433 CCU2C, 409 DPR16X4) and reaches
+157.06, 167.73, 172.44 and 134.46 MHz on seeds 1 to 4. Seed 4 misses on a history bank output
+routed 40 columns to the fold's difference chain, seed 1 on a saturated row routed 66 columns to
+its multiplier. Both kinds of path were the worst of earlier seeds, and no change was made for
+them. The unit tests, sweep, pairs, netlist check and the short top-level test pass, and the image
+with the merged unit is `runs/pnr-full-13.md`.
