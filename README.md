@@ -72,8 +72,10 @@ unless a row names another commit. The image with every unit does not route, and
 target of 120 MHz is not met (`runs/pnr-full-11.md`, `runs/pnr-full-12.md`). A router congestion
 map puts 52 % of the overuse on the two transform units' nets, so their area must come down. The
 plan for that, `doc/transform_area.rst`, was reviewed (`doc/design_review.rst`, rows 29 to 34),
-and two of its changes are built: the engine without its held copy of the folded inputs and the
-one-channel filter derived from the lower-edge filter. The last routed image
+and three of its changes are built and merged: the engine without its held copy of the folded
+inputs, the one-channel filter derived from the lower-edge filter and the sixteen-channel fold.
+With them the image packs into 78.9 % of the logic cells and still does not route
+(`runs/pnr-full-13.md`, `f7ab468`). The last routed image
 (`runs/pnr-full-10.md`, `410363e`) had no allocator, band monitor or snapshot unit.
 
 | Item | State | Figure and run |
@@ -87,10 +89,10 @@ one-channel filter derived from the lower-edge filter. The last routed image
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
-| out-of-context timing at 160 MHz | met, the merged transform unit not measured | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; transform unit with the derived one-channel filter 179.24, 164.04, 175.59 and 164.83 on seeds 1 to 4 (`4d2f8b8`), without the held copy 165.40, 158.38, 166.67 and 172.35 (`44a2195`); the two together were not placed out of context (`runs/ooc-xfs.md`, known issue 4) |
-| fit in the device | met, too full to route | 60,126 LUT4, 61,784 flip-flops, 179 of 208 EBRs, 152 of 156 multipliers; 69,100 of 83,640 logic cells placed (82.6 %) (`d05e47a`, `runs/pnr-full-11.md`) |
-| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; on seed 1 no netlist of it has come below about 38,600 overused wires, and each turns after 9 to 11 iterations (`runs/pnr-full-11.md`, `runs/pnr-full-12.md`, known issue 1) |
-| routed timing | missed | no routed figure for the image with every unit; core estimate 42.4 MHz on seed 1 of `d05e47a`; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
+| out-of-context timing at 160 MHz | met, the merged transform unit not measured | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; transform unit with the three built steps 157.06, 167.73, 172.44 and 134.46 on seeds 1 to 4 (`f7ab468`, two seeds missed, `runs/ooc-xfs.md`, known issue 4) |
+| fit in the device | met, too full to route | 57,281 LUT4, 59,757 flip-flops, 179 of 208 EBRs, 152 of 156 multipliers; 65,992 of 83,640 logic cells placed (78.9 %) (`f7ab468`, `runs/pnr-full-13.md`) |
+| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; with the three built transform steps the lowest overuse is 26,585 to 28,788 wires at iteration 13 or 14 on seeds 1 to 4, after which it rises (`f7ab468`, `runs/pnr-full-13.md`, known issue 1) |
+| routed timing | missed | no routed figure for the image with every unit; core estimate 35.4 MHz on seed 1 of `f7ab468`, on the allocator spread over the die; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`), and a planted fault for each new check (`make test-*-planted`) |
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
 | line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
@@ -101,15 +103,14 @@ one-channel filter derived from the lower-edge filter. The last routed image
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The image with every unit does not route.** It packs into 69,100 of 83,640 logic cells
-   (82.6 %) against 56,802 (67.9 %) for the image that routed on two seeds in
-   `runs/pnr-full-10.md`. On seed 1, every netlist of it since `a39e2d3` reached its lowest
-   overuse, 38,600 to 53,000 wires, after 8 to 11 iterations and then rose
-   (`runs/pnr-full-12.md`). The earlier record of about 5,500 wires at iteration 40 belongs to the
-   netlist without the allocator and snapshot unit (73 %), and a log of it had been quoted for the
-   image with every unit. A router congestion map puts 51.7 % of the overuse on the transform
-   units' nets, and the differences between the later netlists are of the size of placement
-   variation. The area has to come out of the transform unit (item 3).
+1. **The image with every unit does not route.** With the three built transform steps it packs
+   into 65,992 of 83,640 logic cells (78.9 %) against 56,802 (67.9 %) for the image that routed
+   on two seeds in `runs/pnr-full-10.md`. On seeds 1 to 4 its lowest overuse is 26,585 to 28,788
+   wires, at iteration 13 or 14, after which it rises (`runs/pnr-full-13.md`). Before those steps
+   no netlist came below about 38,600 (`runs/pnr-full-12.md`). A straight line through the two
+   points reaches zero near 71 % of the logic cells, about 6,500 fewer than now. A router
+   congestion map puts 51.7 % of the overuse on the transform units' nets, so the area has to come
+   out of the transform unit (item 3).
 2. **The core clock does not meet 120 MHz.** The last routed figure is 61.21 MHz
    (`runs/pnr-full-10.md`, image without the allocator, monitors and snapshot unit). This round
    made three different changes for it: the resets and the frame grid reach every unit through
@@ -122,25 +123,24 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    about 100 columns from their unit at 82 % of the logic cells. The target stays missed until
    the image fits with room (item 3).
 3. **The transform unit is too large**: 17,274 logic cells per unit out of context before this
-   round, against the plan's 4,500 LUTs. The reviewed plan `doc/transform_area.rst` takes about
-   5,600 cells out of each unit in seven steps. Two changes are built: the engine without its held
-   copy (610 flip-flops fewer) and the derived one-channel filter (16,160 cells, 1,114 fewer). The
-   merged unit and the image with both were not synthesized or placed as a whole. The plan's
-   step 6, reading the history on a fixed schedule, does not fit: 3,643,746 of 7,127,746 placement
-   classes have no 16-cycle schedule under its rules (`make check-schedule`, which fails and is
-   outside CI), so its 1,239 cells must come from another rule. Even the whole plan leaves the
-   image at about 57,850 cells, 850 above the figure aimed at, with 10,000 more flip-flops than
-   the image that routed.
-4. **The merged transform unit has no out-of-context figure.** Each built change was placed
-   alone: the derived one-channel filter met 160 MHz on all four seeds (164.04 to 179.24 MHz), the
-   unit without the held copy on three of four (158.38 MHz on seed 2, a history bank output placed
-   45 columns from the edge filter). Serial ranks for the sort were built and not taken (worst
-   seed 143.45 MHz, `runs/ooc-xfs.md`).
+   work, against the plan's 4,500 LUTs. The reviewed plan `doc/transform_area.rst` takes about
+   5,600 cells out of each unit in seven steps. Three changes are built and merged: the engine
+   without its held copy, the derived one-channel filter and the sixteen-channel fold, which
+   together leave 15,720 cells and 11,262 flip-flops (`f7ab468`). The plan's step 6, reading the
+   history on a fixed schedule, does not fit: 3,643,746 of 7,127,746 placement classes have no
+   16-cycle schedule under its rules (`make check-schedule`, which fails and is outside CI), so its
+   1,239 cells must come from another rule. Even the whole plan leaves the image at about 57,850
+   cells, with 10,000 more flip-flops than the image that routed.
+4. **The merged transform unit misses 160 MHz on two of four seeds out of context** (157.06 and
+   134.46 MHz on seeds 1 and 4, `f7ab468`). Seed 4 fails on a history bank output routed 40
+   columns to the fold's difference chain and seed 1 on a saturated row routed 66 columns to its
+   multiplier, both kinds of path that earlier seeds had as their worst. Serial ranks for the sort
+   were built and not taken (worst seed 143.45 MHz, `runs/ooc-xfs.md`).
 5. **The transform delivery margin is one cycle and measured, not derived**
    (`runs/xfs-schedule.md`). `make test-xfs-pairs` gives 16m + 126 against 16m + 127 after the
    reset changes.
 6. **Other budgets missed**: reassembly 13 EBRs against 10 and 10 multipliers per unit because
-   B = 8; capture 889 LUT cells against 600; the image 60,126 LUT4 against the plan's 55,400 and
+   B = 8; capture 889 LUT cells against 600; the image 57,281 LUT4 (`f7ab468`) against the plan's 55,400 and
    the requirements' 46,400, and 179 EBRs against 134. The separate plan switch copies doubled
    the allocator's share of the placed wire (25,420 to 55,629); a tree of copies was not tried.
 7. **Region constraints cannot be used.** The static placer did not finish legalisation and HeAP
