@@ -21,6 +21,10 @@ PFB_TAPS = BRANCHES * TAPS_PER_BRANCH
 CHANNELS = 32
 K_MAX = 16
 COEF_BITS = 18
+# channel and transform values, each part, and the shift of the FFT's last stage that brings
+# the channel level down to them
+VALUE_BITS = 16
+CHANNEL_SHIFT = 2
 ROT_FRACTION = 16
 ADC_FULL_SCALE = 2 ** 13 - 1
 
@@ -600,12 +604,14 @@ def largest_shift(values, bits=COEF_BITS):
 class Design:
     """Quantized tables in the layout of the specification.
 
-    A full-scale ADC sine at a channel centre gives |X| = channel_level and a
+    A full-scale ADC sine at a channel centre gives the FFT output level
+    channel_level, |X| = channel_level / 2^S_X after the last stage, and a
     synthesis sum s of output_level 2^(S_R - 16), so y has the amplitude
     output_level. G_k makes up for the transform scaling 2^-(SA_k + SC_k).
     By default channel_level is the largest multiple of 256 at which no ADC
     waveform can saturate a branch sum u (a full-scale tone on a seam comes
-    within a few percent of that bound).
+    within a few percent of that bound). S_X is the smallest shift that keeps
+    the largest X of a full-scale tone within VALUE_BITS.
     """
 
     def __init__(self, h, synth, el, edge_shift, transform_shift, channel_level=None,
@@ -620,6 +626,8 @@ class Design:
         self.n_e = len(el)
         self.d_e = (self.n_e - 1) // 2
         self.channel_level = channel_level
+        self.s_x = CHANNEL_SHIFT
+        self.x_level = channel_level / 2 ** self.s_x
         self.output_level = output_level
         self.transform_shift = transform_shift
 
@@ -639,7 +647,7 @@ class Design:
         # synthesis, with one shift for every k
         self.s_r = s_r
         self.sum_level = output_level * 2.0 ** (s_r - ROT_FRACTION)
-        scale = self.sum_level / channel_level / synth.response([0.0])[0]
+        scale = self.sum_level / self.x_level / synth.response([0.0])[0]
         samples = {k: synth.value(HOP * np.arange(k * self.span) / k) * scale * 2.0 ** transform_shift[k]
                    for k in range(1, K_MAX + 1)}
         self.s_g = min(largest_shift(v) for v in samples.values())
@@ -651,6 +659,12 @@ class Design:
             i = np.arange(2 * k)
             phasor = 2.0 ** ROT_FRACTION * np.exp(1j * np.pi * (1 - k) * i / k)
             self.rot[k] = np.round(phasor.real) + 1j * np.round(phasor.imag)
+
+        # a full-scale tone near a seam must fit the channel values, with no spare bit
+        peak = self.levels()["X peak"]
+        limit = 2 ** (VALUE_BITS - 1) - 1
+        if peak > limit or 2 * peak <= limit:
+            raise ValueError(f"S_X = {self.s_x} leaves the largest X at {peak:.0f} against {limit}")
 
     def path_delay(self):
         """Delay of the whole path in ADC samples, and the sign it leaves on every output.
@@ -711,9 +725,10 @@ class Design:
         branch = np.abs(self.hq).reshape(TAPS_PER_BRANCH, BRANCHES).sum(axis=0).max()
         return {
             "u bound": ADC_FULL_SCALE * branch / 2.0 ** self.s_pfb,
-            "X centre": self.channel_level,
-            "X peak": self.channel_level * x_peak,
-            "W peak": self.channel_level * edge_peak,
+            "FFT output centre": self.channel_level,
+            "X centre": self.x_level,
+            "X peak": self.x_level * x_peak,
+            "W peak": self.x_level * edge_peak,
             "s centre": self.sum_level,
             "y centre": self.output_level,
         }
@@ -844,6 +859,7 @@ package das_coef_pkg;
   localparam int PFB_BRANCHES = {BRANCHES};
   localparam int PFB_TAPS_PER_BRANCH = {TAPS_PER_BRANCH};
   localparam int S_PFB = {design.s_pfb};
+  localparam int S_X = {design.s_x};
 
   localparam int N_E = {design.n_e};
   localparam int D_E = {design.d_e};
@@ -880,6 +896,7 @@ namespace das::coef {{
 
 constexpr int PFB_TAPS = {PFB_TAPS};
 constexpr int S_PFB = {design.s_pfb};
+constexpr int S_X = {design.s_x};
 constexpr int32_t HQ[PFB_TAPS] = {{
     {c_list(design.hq)}
 }};

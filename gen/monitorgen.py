@@ -11,10 +11,10 @@ FRACTION_BITS = 8
 LOG_SCALE = 4096            # l is log2 in units of 1/4096
 POWER_STEPS_PER_DB = 64     # POWER is in 1/64 dB
 ADC_FULL_SCALE = 2 ** 13 - 1
-CHANNEL_FULL_SCALE = 31488  # channel value of a full-scale sine at a channel centre
+CHANNEL_FULL_SCALE = 7872   # channel value of a full-scale sine at a channel centre, 31,488 / 2^S_X
 P_MIN = 1
 P_MAX = 20
-SUM_BITS = 55               # 36-bit squares summed over 2^(P_MAX - 1) values
+SUM_BITS = 55               # squares of 18-bit parts summed over 2^(P_MAX - 1) values
 ZERO_POWER = -32768
 
 
@@ -38,7 +38,7 @@ def constants():
 
 def check(table, values):
     # the figures the specification states
-    assert values["L_FS"] == 122409, values["L_FS"]
+    assert values["L_FS"] == 106025, values["L_FS"]
     assert values["POWER_FACTOR"] == 3083, values["POWER_FACTOR"]
     assert table[0] == 0 and max(table) < LOG_SCALE
     assert all(a < b for a, b in zip(table, table[1:]))

@@ -14,6 +14,7 @@ package das_pkg;
 
   localparam int ADC_BITS = 14;
   localparam int DATA_BITS = 18;
+  localparam int VALUE_BITS = 16;     // channel, conditioned and transform values
   localparam int OUT_BITS = 15;
 
   // pipeline schedule, in core cycles and frames (mirrored in model/include/das_model.h)

@@ -7,6 +7,7 @@ namespace das::coef {
 
 constexpr int PFB_TAPS = 448;
 constexpr int S_PFB = 14;
+constexpr int S_X = 2;
 constexpr int32_t HQ[PFB_TAPS] = {
     129, 98, 85, 82, 85, 90, 96, 101, 103, 102, 98, 92,
     84, 75, 65, 53, 38, 19, -4, -33, -68, -108, -154, -204,
@@ -55,7 +56,7 @@ constexpr int32_t EL_RE[N_E] = { -127, -336, 704, 704, 6400, 5632, 14848, 74752,
 constexpr int32_t EL_IM[N_E] = { 249, 608, 1184, 2944, -1600, 4120, -35328, 0, 35328, -4120, 1600, -2944, -1184, -608, -249 };
 
 constexpr int B = 8;
-constexpr int S_G = 18;
+constexpr int S_G = 16;
 constexpr int G_WORDS = 1088;
 constexpr int G_OFFSET[17] = { 0, 0, 8, 24, 48, 80, 120, 168, 224, 288, 360, 440, 528, 624, 728, 840, 960 };
 constexpr int32_t G[G_WORDS] = {

@@ -8,8 +8,8 @@ namespace das::monitor {
 constexpr int P_MIN = 1;
 constexpr int P_MAX = 20;
 constexpr int SUM_BITS = 55;
-constexpr int64_t P_FS = 991494144;
-constexpr int L_FS = 122409;
+constexpr int64_t P_FS = 61968384;
+constexpr int L_FS = 106025;
 constexpr int POWER_FACTOR = 3083;
 constexpr int ZERO_POWER = -32768;
 constexpr int16_t LOG2_FRAC[256] = {

@@ -12,6 +12,7 @@
 namespace das::xform {
 
 constexpr int K_MAX = 16;
+constexpr int VALUE_BITS = 16;
 constexpr int M_MAX = 28;
 constexpr int M[K_MAX + 1] = { 0, 1, 2, 4, 4, 7, 8, 10, 8, 13, 14, 23, 16, 22, 20, 28, 16 };
 constexpr int SA[K_MAX + 1] = { 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0 };

@@ -24,6 +24,7 @@ constexpr int N_SLOTS = 16;
 constexpr int K_MAX = 16;
 constexpr int ADC_BITS = 14;
 constexpr int DATA_BITS = 18;
+constexpr int VALUE_BITS = 16;     // channel, conditioned and transform values, each part
 constexpr int OUT_BITS = 15;
 constexpr int L_LINK = 6, N_FILL = 32, T_V = 128, T_C_MAX = 45;
 
@@ -53,6 +54,7 @@ inline int64_t sat(int64_t v, int bits)
 }
 
 inline int32_t sat18(int64_t v) { return int32_t(sat(v, DATA_BITS)); }
+inline int32_t sat16(int64_t v) { return int32_t(sat(v, VALUE_BITS)); }
 
 // stage functions
 void pfb_block(const int16_t window[448], int32_t u[64]);      // window[i] = x[32m+31-i]
@@ -131,6 +133,7 @@ struct Xform {
 
 struct Tables {
     int s_pfb = 0;
+    int s_x = 0;                           // extra shift of the last FFT stage
     int32_t hq[PFB_TAPS];
     cplx pre_twiddle[32];
     cplx twiddle[16];

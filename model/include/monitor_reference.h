@@ -7,7 +7,7 @@ namespace das {
 
 constexpr int MONITOR_P_MIN = 1;
 constexpr int MONITOR_P_MAX = 20;
-constexpr int64_t MONITOR_FULL_SCALE = 31488;            // |X| of a full-scale centre tone
+constexpr int64_t MONITOR_FULL_SCALE = 7872;             // |X| of a full-scale centre tone
 constexpr int32_t MONITOR_EMPTY = -32768;                // S = 0
 
 // round(4096 log2(1 + f/256)), f = 0..255

@@ -7,18 +7,18 @@ namespace das {
 
 namespace {
 
-// saturating unit rotations
-cplx negate(cplx v) { return { sat18(-int64_t(v.re)), sat18(-int64_t(v.im)) }; }
-cplx conj(cplx v) { return { v.re, sat18(-int64_t(v.im)) }; }
+// saturating unit rotations of values with parts of the given width
+cplx negate(cplx v, int bits) { return { int32_t(sat(-int64_t(v.re), bits)), int32_t(sat(-int64_t(v.im), bits)) }; }
+cplx conj(cplx v, int bits) { return { v.re, int32_t(sat(-int64_t(v.im), bits)) }; }
 
 // multiply by (-j)^q
-cplx rotate(cplx v, int q)
+cplx rotate(cplx v, int q, int bits)
 {
     switch (q & 3) {
     case 0: return v;
-    case 1: return { v.im, sat18(-int64_t(v.re)) };
-    case 2: return negate(v);
-    default: return { sat18(-int64_t(v.im)), v.re };
+    case 1: return { v.im, int32_t(sat(-int64_t(v.re), bits)) };
+    case 2: return negate(v, bits);
+    default: return { int32_t(sat(-int64_t(v.im), bits)), v.re };
     }
 }
 
@@ -29,11 +29,12 @@ cplx product_round(cplx a, cplx b, int shift)
     return { sat18(rnd(re, shift)), sat18(rnd(im, shift)) };
 }
 
+// transform product, with the value width
 cplx product_round_even(cplx a, cplx b, int shift)
 {
     const int64_t re = int64_t(a.re) * b.re - int64_t(a.im) * b.im;
     const int64_t im = int64_t(a.re) * b.im + int64_t(a.im) * b.re;
-    return { sat18(rnde(re, shift)), sat18(rnde(im, shift)) };
+    return { sat16(rnde(re, shift)), sat16(rnde(im, shift)) };
 }
 
 // a unit value (+-1, +-j, or 0) times v, exact
@@ -82,20 +83,25 @@ void fft_block(const int32_t u[64], uint32_t m, cplx X[32])
 
     // radix-2 DIF stages
     // The rounded difference can reach 2^17 when a = 2^17 - 1 and b = -2^17, so we
-    // saturate it to 18 bits like every other stored value before the twiddle.
+    // saturate it to 18 bits like every other stored value before the twiddle. The last
+    // stage rounds S_X bits more and keeps 16 bits, which sets the channel level.
     for (int s = 0; s < 5; s++) {
         const int half = 16 >> s;
+        const int shift = s == 4 ? 1 + tab.s_x : 1;
+        const int bits = s == 4 ? VALUE_BITS : DATA_BITS;
         for (int i = 0; i < 32; i++) {
             if (i & half)
                 continue;
             const cplx a = d[i], b = d[i + half];
             const int e = (i % half) << s;
-            d[i] = { sat18(rnd(int64_t(a.re) + b.re, 1)), sat18(rnd(int64_t(a.im) + b.im, 1)) };
-            const cplx w = { sat18(rnd(int64_t(a.re) - b.re, 1)), sat18(rnd(int64_t(a.im) - b.im, 1)) };
+            d[i] = { int32_t(sat(rnd(int64_t(a.re) + b.re, shift), bits)),
+                     int32_t(sat(rnd(int64_t(a.im) + b.im, shift), bits)) };
+            const cplx w = { int32_t(sat(rnd(int64_t(a.re) - b.re, shift), bits)),
+                             int32_t(sat(rnd(int64_t(a.im) - b.im, shift), bits)) };
             if (e == 0)
                 d[i + half] = w;
             else if (e == 8)
-                d[i + half] = rotate(w, 1);
+                d[i + half] = rotate(w, 1, DATA_BITS);
             else
                 d[i + half] = product_round(w, tab.twiddle[e], 17);
         }
@@ -110,9 +116,9 @@ void fft_block(const int32_t u[64], uint32_t m, cplx X[32])
         if (c % 2 == 0)
             y = d[bitrev5((32 - c / 2) % 32)];
         else
-            y = conj(d[bitrev5((c + 1) / 2)]);
+            y = conj(d[bitrev5((c + 1) / 2)], VALUE_BITS);
         const int q = int(m & 3) + ((c & 1) && (m & 1) ? 2 : 0);
-        X[c] = rotate(y, q);
+        X[c] = rotate(y, q, VALUE_BITS);
     }
 }
 
@@ -132,17 +138,17 @@ cplx condition(const cplx* hist, EdgeKind kind)
         }
         re = 2 * re - (int64_t(hist[tab.d_e].re) << tab.s_e);
         im = 2 * im - (int64_t(hist[tab.d_e].im) << tab.s_e);
-        return { sat18(rnd(re, tab.s_e)), sat18(rnd(im, tab.s_e)) };
+        return { sat16(rnd(re, tab.s_e)), sat16(rnd(im, tab.s_e)) };
     }
 
     for (int i = 0; i < tab.n_e; i++) {
         cplx e = tab.el[i];
         if (kind == EdgeKind::upper)
-            e = conj(e);
+            e = conj(e, DATA_BITS);
         re += int64_t(e.re) * hist[i].re - int64_t(e.im) * hist[i].im;
         im += int64_t(e.re) * hist[i].im + int64_t(e.im) * hist[i].re;
     }
-    return { sat18(rnd(re, tab.s_e)), sat18(rnd(im, tab.s_e)) };
+    return { sat16(rnd(re, tab.s_e)), sat16(rnd(im, tab.s_e)) };
 }
 
 void transform(int k, const cplx* w, cplx* V)
@@ -159,17 +165,17 @@ void transform(int k, const cplx* w, cplx* V)
         int64_t re = 0, im = 0;
         for (const Xform::Term& t : x.a_rows[i])
             accumulate_unit(re, im, t.unit, w[t.index]);
-        const cplx a = { sat18(rnde(re, x.sa)), sat18(rnde(im, x.sa)) };
+        const cplx a = { sat16(rnde(re, x.sa)), sat16(rnde(im, x.sa)) };
         if (x.trivial[i]) {
             const cplx unit = x.d[i];
             if (unit.re == 1)
                 p[i] = a;
             else if (unit.re == -1)
-                p[i] = negate(a);
+                p[i] = negate(a, VALUE_BITS);
             else if (unit.im == 1)
-                p[i] = rotate(a, 3);
+                p[i] = rotate(a, 3, VALUE_BITS);
             else
-                p[i] = rotate(a, 1);
+                p[i] = rotate(a, 1, VALUE_BITS);
         }
         else {
             p[i] = product_round_even(a, x.d[i], 17);
@@ -181,7 +187,7 @@ void transform(int k, const cplx* w, cplx* V)
         int64_t re = 0, im = 0;
         for (const Xform::Term& t : x.c_rows[r])
             accumulate_unit(re, im, t.unit, p[t.index]);
-        V[r] = { sat18(rnde(re, x.sc)), sat18(rnde(im, x.sc)) };
+        V[r] = { sat16(rnde(re, x.sc)), sat16(rnde(im, x.sc)) };
     }
 }
 

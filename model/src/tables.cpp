@@ -36,6 +36,7 @@ namespace {
 void load_transforms([[maybe_unused]] Tables& tab)
 {
 #if DAS_HAVE_XFORM
+    static_assert(xform::VALUE_BITS == VALUE_BITS, "transform tables generated for other value widths");
     for (int k = 1; k <= K_MAX; k++) {
         Xform& x = tab.xform[k];
         x.m = xform::M[k];
@@ -74,6 +75,7 @@ Tables build()
 
     // polyphase filter
     tab.s_pfb = coef::S_PFB;
+    tab.s_x = coef::S_X;
     for (int i = 0; i < PFB_TAPS; i++)
         tab.hq[i] = coef::HQ[i];
 

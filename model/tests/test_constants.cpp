@@ -88,7 +88,7 @@ int main(int argc, char** argv)
         { "CYCLES_PER_FRAME", das::CYCLES_PER_FRAME }, { "CYCLES_PER_BLOCK", das::CYCLES_PER_BLOCK },
         { "N_BANDS", das::N_BANDS }, { "N_PORTS", das::N_PORTS }, { "N_CHANNELS", das::N_CHANNELS },
         { "N_SUBBANDS", das::N_SUBBANDS }, { "N_CONTEXTS", das::N_CONTEXTS }, { "N_SLOTS", das::N_SLOTS },
-        { "K_MAX", das::K_MAX }, { "ADC_BITS", das::ADC_BITS }, { "DATA_BITS", das::DATA_BITS },
+        { "K_MAX", das::K_MAX }, { "ADC_BITS", das::ADC_BITS }, { "DATA_BITS", das::DATA_BITS }, { "VALUE_BITS", das::VALUE_BITS },
         { "OUT_BITS", das::OUT_BITS }, { "T_C_MAX", das::T_C_MAX }, { "T_V", das::T_V },
         { "L_LINK", das::L_LINK }, { "N_FILL", das::N_FILL },
     };

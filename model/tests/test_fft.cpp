@@ -13,13 +13,13 @@ namespace {
 
 const double pi = std::acos(-1.0);
 
-// X_m[c] = (1/32) exp(-j pi (c + 1/2) m) sum over p of u[p] exp(+j 2 pi (c + 1/2) p / 64)
+// X_m[c] = (1/32) 2^-S_X exp(-j pi (c + 1/2) m) sum over p of u[p] exp(+j 2 pi (c + 1/2) p / 64)
 complex<double> reference(const int32_t u[64], uint32_t m, int c)
 {
     complex<double> sum = 0;
     for (int p = 0; p < 64; p++)
         sum += double(u[p]) * std::polar(1.0, 2 * pi * (c + 0.5) * p / 64);
-    return sum / 32.0 * std::polar(1.0, -pi * (c + 0.5) * double(m % 4096));
+    return sum / (32.0 * (1 << das::tables().s_x)) * std::polar(1.0, -pi * (c + 0.5) * double(m % 4096));
 }
 
 // The specification's integer formulas once more, written out separately, so a
@@ -29,6 +29,8 @@ struct Value { int64_t re, im; };
 int64_t round_shift(int64_t v, int s) { return s == 0 ? v : (v + (int64_t(1) << (s - 1))) >> s; }
 int64_t clamp18(int64_t v) { return std::max<int64_t>(-131072, std::min<int64_t>(131071, v)); }
 Value clamp18(Value v) { return { clamp18(v.re), clamp18(v.im) }; }
+int64_t clamp16(int64_t v) { return std::max<int64_t>(-32768, std::min<int64_t>(32767, v)); }
+Value clamp16(Value v) { return { clamp16(v.re), clamp16(v.im) }; }
 Value times(Value a, Value b, int s)
 {
     return clamp18(Value{ round_shift(a.re * b.re - a.im * b.im, s), round_shift(a.re * b.im + a.im * b.re, s) });
@@ -49,6 +51,13 @@ void literal(const int32_t u[64], uint32_t m, das::cplx X[32])
                 continue;
             const Value a = d[s][i], b = d[s][i + L];
             const int e = (i % L) * (1 << s);
+            if (s == 4) {
+                // last stage: 2 bits more and 16-bit values
+                const int shift = 1 + das::tables().s_x;
+                d[5][i] = clamp16(Value{ round_shift(a.re + b.re, shift), round_shift(a.im + b.im, shift) });
+                d[5][i + L] = clamp16(Value{ round_shift(a.re - b.re, shift), round_shift(a.im - b.im, shift) });
+                continue;
+            }
             d[s + 1][i] = clamp18(Value{ round_shift(a.re + b.re, 1), round_shift(a.im + b.im, 1) });
             const Value w = clamp18(Value{ round_shift(a.re - b.re, 1), round_shift(a.im - b.im, 1) });
             const Value W = { std::lround(131072 * std::cos(2 * pi * e / 32)), -std::lround(131072 * std::sin(2 * pi * e / 32)) };
@@ -69,14 +78,14 @@ void literal(const int32_t u[64], uint32_t m, das::cplx X[32])
     for (int c = 0; c < 32; c++) {
         Value y = c % 2 == 0 ? F((32 - c / 2) % 32) : F((c + 1) / 2);
         if (c % 2)
-            y = clamp18(Value{ y.re, -y.im });
+            y = clamp16(Value{ y.re, -y.im });
         // (-1)^(cm) (-j)^m as one unit factor
         const int sign = (int64_t(c) * m) % 2 ? -1 : 1;
         Value unit = { 1, 0 };
         for (uint32_t i = 0; i < m % 4; i++)
             unit = { unit.im, -unit.re };
         unit = { sign * unit.re, sign * unit.im };
-        const Value x = clamp18(Value{ unit.re * y.re - unit.im * y.im, unit.re * y.im + unit.im * y.re });
+        const Value x = clamp16(Value{ unit.re * y.re - unit.im * y.im, unit.re * y.im + unit.im * y.re });
         X[c] = { int32_t(x.re), int32_t(x.im) };
     }
 }
@@ -99,7 +108,8 @@ int main(int argc, char** argv)
         std::uniform_int_distribution<int32_t> value(-level, level);
         const double a_max = level * std::sqrt(2.0);
         const double coef_error = half * a_max / 131072.0;
-        const double bound = (half + coef_error) + 5 * (2 * half + coef_error);
+        // the same in LSB of X, with the extra rounding of the last stage
+        const double bound = ((half + coef_error) + 5 * (2 * half + coef_error)) / (1 << das::tables().s_x) + half;
         for (int trial = 0; trial < 400; trial++) {
             int32_t u[64];
             for (int32_t& v : u)
@@ -158,8 +168,8 @@ int main(int argc, char** argv)
     das::cplx X[32];
     das::fft_block(u, 0, X);
     for (int c = 0; c < 32; c++) {
-        CHECK(X[c].re >= -131072 && X[c].re <= 131071 && X[c].im >= -131072 && X[c].im <= 131071,
-              "channel %d out of 18 bits", c);
+        CHECK(X[c].re >= -32768 && X[c].re <= 32767 && X[c].im >= -32768 && X[c].im <= 32767,
+              "channel %d out of 16 bits", c);
     }
     return check::finish("fft");
 }

@@ -60,7 +60,7 @@ int main(int argc, char** argv)
                         const double h = tab.hq[i] * ((i / 64) % 2 ? -1.0 : 1.0);
                         sum += h * x[b][n] * std::polar(1.0, 2 * pi * (c + 0.5) * i / 64);
                     }
-                    sum *= std::ldexp(1.0, -tab.s_pfb) / 32 * std::polar(1.0, -pi * (c + 0.5) * double(m % 4));
+                    sum *= std::ldexp(1.0, -tab.s_pfb - tab.s_x) / 32 * std::polar(1.0, -pi * (c + 0.5) * double(m % 4));
                     const double e = std::abs(complex<double>(X[c].re, X[c].im) - sum);
                     worst = std::max(worst, e);
                     CHECK(e < 14, "band %d block %ld channel %d error %.2f", b, m, c, e);

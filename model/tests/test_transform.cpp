@@ -20,9 +20,10 @@ int main(int argc, char** argv)
         const double scale = std::ldexp(1.0, -(x.sa + x.sc));
 
         // Inputs within the transform's scaling bound, the sum over c of |re| + |im| at most
-        // 2^16 (gen/xformgen.py, INPUT_L1), reached when every part is at its level.
-        const int level = 65536 / (2 * k);
-        const double a_max = std::sqrt(2.0) * 65536.0 * std::ldexp(1.0, -x.sa);
+        // 2^14 (gen/xformgen.py, INPUT_L1), reached when every part is at its level.
+        const int input_l1 = 1 << (das::VALUE_BITS - 2);
+        const int level = input_l1 / (2 * k);
+        const double a_max = std::sqrt(2.0) * input_l1 * std::ldexp(1.0, -x.sa);
 
         // error bound per output from the rounding after A, D and C
         std::vector<double> p_error(x.m);

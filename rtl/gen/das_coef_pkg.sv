@@ -5,6 +5,7 @@ package das_coef_pkg;
   localparam int PFB_BRANCHES = 64;
   localparam int PFB_TAPS_PER_BRANCH = 7;
   localparam int S_PFB = 14;
+  localparam int S_X = 2;
 
   localparam int N_E = 15;
   localparam int D_E = 7;
@@ -16,7 +17,7 @@ package das_coef_pkg;
   localparam logic [N_E*18-1:0] EL_IM = {18'h3ff07, 18'h3fda0, 18'h3fb60, 18'h3f480, 18'h00640, 18'h3efe8, 18'h08a00, 18'h00000, 18'h37600, 18'h01018, 18'h3f9c0, 18'h00b80, 18'h004a0, 18'h00260, 18'h000f9};
 
   localparam int B = 8;
-  localparam int S_G = 18;
+  localparam int S_G = 16;
   localparam int G_WORDS = 1088;
   localparam logic [17*16-1:0] G_OFFSET = {16'h03c0, 16'h0348, 16'h02d8, 16'h0270, 16'h0210, 16'h01b8, 16'h0168, 16'h0120, 16'h00e0, 16'h00a8, 16'h0078, 16'h0050, 16'h0030, 16'h0018, 16'h0008, 16'h0000, 16'h0000};
 

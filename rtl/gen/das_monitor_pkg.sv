@@ -6,7 +6,7 @@ package das_monitor_pkg;
   localparam int SUM_BITS = 55;
   localparam int FRACTION_BITS = 8;
   localparam int LOG2_FRAC_BITS = 12;
-  localparam int L_FS = 122409;
+  localparam int L_FS = 106025;
   localparam int POWER_FACTOR = 3083;
   localparam int ZERO_POWER = -32768;
 

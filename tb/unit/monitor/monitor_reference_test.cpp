@@ -61,7 +61,7 @@ int main(int argc, char** argv)
     inject = argc > 1 && std::strcmp(argv[1], "--inject") == 0;
 
     // constants typed from the band monitor document
-    check(das::monitor_full_scale_log() == 122409, "L_FS", das::monitor_full_scale_log());
+    check(das::monitor_full_scale_log() == 106025, "L_FS", das::monitor_full_scale_log());
     check(das::monitor_power_factor() == 3083, "power factor", das::monitor_power_factor());
     check(power(0, 5) == -32768, "S = 0", power(0, 5));
 

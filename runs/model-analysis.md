@@ -162,3 +162,29 @@ one-channel sub-band is now -11.0 dB at ±Δ/4 (it was -2.2 dB) and -0.09 dB at 
 the specification allows, because the whole channel is transition band for k = 1.
 `--optimize` was adapted to the derived `EO` but designs worse (k = 1 at -69.52 dB in floating
 point), so the committed design file comes from `--requantize`.
+
+## 16-bit channel and transform values
+
+The channel values `X`, the conditioned values `W`, the transform's rows `a_i`, products `p_i` and
+outputs `V` now have 16-bit parts, in the model itself rather than in an emulation. The last FFT
+stage rounds by `1 + S_X` bits instead of one and saturates to 16 bits (`S_X = 2`), so a
+full-scale tone at a channel centre is 7,872 in `X` and the largest one near a seam 16,939. The
+channel mapping, the edge filters and the transform saturate at 16 bits. `gen/xformgen.py` scales
+for `INPUT_L1 = 2^14` and still gives `SA = SC = 0` for every k, and `gen/coefgen.py` lowers `S_G`
+from 18 to 16, so the `G_k` tables do not change. `make model-test` passes all 10 programs.
+
+`make analysis` with the committed tables of `f7ab468` (18 bits) and with the 16-bit model, both on
+the report's grid (Δ/8) and on the finer grid (`ANALYSIS_STEP=1`, Δ/64):
+
+| Worst over all cases | 18 bits, Δ/8 | 16 bits, Δ/8 | 18 bits, Δ/64 | 16 bits, Δ/64 | Target |
+|---|---|---|---|---|---|
+| rejection, k = 1 | -71.28 dB | -70.83 dB | -71.15 dB | -70.83 dB | -70 dB |
+| rejection, k >= 2 | -77.30 dB (k = 3) | -75.44 dB (k = 15) | -77.30 dB (k = 3) | -75.44 dB (k = 15) | -70 dB |
+| image of a passband tone | -72.88 dB (k = 6) | -72.49 dB (k = 6) | -72.88 dB (k = 6) | -72.49 dB (k = 6) | -70 dB |
+| ripple, peak to peak | 0.0636 dB (k = 4) | 0.0638 dB (k = 2) | 0.0641 dB | 0.0643 dB (k = 2) | 0.1 dB |
+| delay of every sub-band | 545.000 samples | 545.000 samples | 545.000 samples | 545.000 samples | equal |
+| rounding noise | -81.63 dB (k = 16) | -75.11 dB (k = 15) | -81.39 dB (k = 16) | -74.73 dB (k = 15) | -70 dB |
+
+Every one of the 56 cases passes on both grids. The margins left are 0.83 dB on rejection (k = 1)
+and 4.7 dB on rounding noise (k = 15), against 0.72 and 1.78 dB in the emulation of the transform
+area plan, which rounded `X`, `W` and every transform stage twice. 17 bits were not tried.
