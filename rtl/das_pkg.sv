@@ -30,6 +30,11 @@ package das_pkg;
     logic signed [DATA_BITS-1:0] im;
   } cplx18_t;
 
+  typedef struct packed {
+    logic signed [VALUE_BITS-1:0] re;
+    logic signed [VALUE_BITS-1:0] im;
+  } cplx16_t;
+
   // frame timer, shared by every unit
   typedef struct packed {
     logic [31:0] frame;   // F
@@ -60,7 +65,7 @@ package das_pkg;
     logic       valid;
     logic [3:0] block;    // m mod 16
     logic [1:0][4:0] channel;
-    cplx18_t [1:0] data;
+    cplx16_t [1:0] data;
   } chan_stream_t;
 
   // transform stream, one per band; lane l carries r + m = l mod 2
@@ -69,7 +74,7 @@ package das_pkg;
     logic [1:0][3:0] context_id;
     logic [1:0][3:0] index;   // r
     logic [1:0][3:0] block;   // m mod 16
-    cplx18_t [1:0] data;
+    cplx16_t [1:0] data;
   } xform_stream_t;
 
   // slot stream, one per port

@@ -37,7 +37,7 @@ module channelizer import das_pkg::*; #(
   logic [3:0] a_phase;
   cplx18_t [1:0] a;
   logic [1:0][4:0] channel;
-  cplx18_t [1:0] value;
+  cplx16_t [1:0] value;
 
   pfb #(.HQ_FILE(HQ_FILE), .BLOCK_SEGMENTS(BLOCK_SEGMENTS)) filter (
     .clk, .rst, .phase(grid.cycle[3:0]), .sample_valid, .sample, .a_phase, .a

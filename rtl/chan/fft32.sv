@@ -11,7 +11,7 @@ module fft32 import das_pkg::*; import chan_math::*; (
   input  cplx18_t [1:0] a,
   input  logic [1:0] block,          // m mod 4 of the channels registered in this cycle
   output logic [1:0][4:0] channel,
-  output cplx18_t [1:0] value
+  output cplx16_t [1:0] value
 );
 
   // pre-twiddle, z[0] = a[0]
@@ -73,23 +73,28 @@ module fft32 import das_pkg::*; import chan_math::*; (
     return number;
   endfunction
 
+  localparam logic signed [VALUE_BITS-1:0] VALUE_MAX = VALUE_BITS'((1 << (VALUE_BITS - 1)) - 1);
+  localparam logic signed [VALUE_BITS-1:0] VALUE_MIN = ~VALUE_MAX;
+
   for (genvar l = 0; l < 2; l++) begin : output_map
-    cplx18_t f;
+    cplx16_t f;
     logic [4:0] c;
     logic [1:0] turn;
-    logic signed [17:0] minus_re, minus_im, twice_im;
+    logic signed [VALUE_BITS-1:0] minus_re, minus_im, twice_im;
 
     // the channel of each lane is looked up a cycle ahead from the next phase
     always_ff @(posedge clk)
       c <= channel_of(stage_phase[5] + 4'd1, 1'(l));
 
-    assign f = l == 0 ? sum[5] : diff[5];
+    // the last stage leaves VALUE_BITS sign-extended
+    assign f.re = VALUE_BITS'(l == 0 ? sum[5].re : diff[5].re);
+    assign f.im = VALUE_BITS'(l == 0 ? sum[5].im : diff[5].im);
     assign turn = block + (c[0] && block[0] ? 2'd2 : 2'd0);
-    assign minus_re = negate(f.re);
-    assign minus_im = negate(f.im);
-    assign twice_im = f.im == -18'sd131072 ? -18'sd131071 : f.im;
+    assign minus_re = f.re == VALUE_MIN ? VALUE_MAX : -f.re;
+    assign minus_im = f.im == VALUE_MIN ? VALUE_MAX : -f.im;
+    assign twice_im = f.im == VALUE_MIN ? -VALUE_MAX : f.im;
 
-    // odd channels take conj(F) first, so -(conj F).im is F.im held above -2^17
+    // odd channels take conj(F) first, so -(conj F).im is F.im held above -2^15
     always_ff @(posedge clk) begin
       channel[l] <= c;
       case (turn)

@@ -3,7 +3,8 @@
 // The commutator exchanges the lane with phase bit TAU, so that the butterfly sees
 // d[i] on lane 1 and d[i + L] on lane 0. Lane 1 may arrive LAG cycles behind lane 0
 // (the previous twiddle), and that lag is taken out of the SPAN-cycle delay on lane 1.
-// The difference leaves on lane 1, four cycles behind the sum in stages 0 to 2.
+// The difference leaves on lane 1, four cycles behind the sum in stages 0 to 2. The last
+// stage rounds S_X bits more and leaves values of VALUE_BITS, sign-extended on its ports.
 module fft_stage import das_pkg::*; import chan_math::*; #(
   parameter int STAGE = 0,
   parameter int TAU = 3,
@@ -69,11 +70,30 @@ module fft_stage import das_pkg::*; import chan_math::*; #(
   // difference equals (b - a) / 2 rounded down, held above -2^17.
   assign rotate = STAGE == 3 && !next_phase[3];
 
+  // last stage, channel level
+  localparam int LAST_SHIFT = 1 + das_coef_pkg::S_X;
+  localparam int LAST_MAX = (1 << (VALUE_BITS - 1)) - 1;
+
+  function automatic logic signed [17:0] last_round(input logic signed [19:0] value);
+    logic signed [19:0] rounded;
+    rounded = (value + (20'sd1 <<< (LAST_SHIFT - 1))) >>> LAST_SHIFT;
+    if (rounded > 20'(LAST_MAX))
+      return 18'(LAST_MAX);
+    else if (rounded < -20'(LAST_MAX) - 20'sd1)
+      return -18'(LAST_MAX) - 18'sd1;
+    return 18'(rounded);
+  endfunction
+
   always_ff @(posedge clk) begin
     butterfly_phase <= next_phase;
     sum.re <= 18'(sum_re >>> 1);
     sum.im <= 18'(sum_im >>> 1);
-    if (rotate) begin
+    if (STAGE == 4) begin
+      sum.re <= last_round(20'(a.re) + 20'(b.re));
+      sum.im <= last_round(20'(a.im) + 20'(b.im));
+      w.re <= last_round(20'(a.re) - 20'(b.re));
+      w.im <= last_round(20'(a.im) - 20'(b.im));
+    end else if (rotate) begin
       w.re <= limit_im ? 18'sd131071 : 18'(diff_im >>> 1);
       w.im <= limit_re ? -18'sd131071 : flip_re;
     end else begin

@@ -16,10 +16,10 @@ namespace {
 // channel stream fields, from the packed chan_stream_t (valid, block, channel[1:0], data[1:0])
 struct Lane { int channel; das::cplx value; };
 
-int32_t field18(uint64_t bits)
+int32_t field16(uint64_t bits)
 {
-    const int32_t v = int32_t(bits & 0x3ffff);
-    return v & 0x20000 ? v - 0x40000 : v;
+    const int32_t v = int32_t(bits & 0xffff);
+    return v & 0x8000 ? v - 0x10000 : v;
 }
 
 struct Bench {
@@ -83,20 +83,20 @@ struct Bench {
 
     void check_output()
     {
-        const VlWide<3>& w = top.chan;   // 1 + 4 + 10 + 72 = 87 bits
+        const VlWide<3>& w = top.chan;   // 1 + 4 + 10 + 64 = 79 bits
         auto bits = [&](int lo, int n) {
             uint64_t v = 0;
             for (int i = 0; i < n; i++)
                 v |= uint64_t((w[(lo + i) / 32] >> ((lo + i) % 32)) & 1) << i;
             return v;
         };
-        const bool valid = bits(86, 1);
-        const int block_field = int(bits(82, 4));
+        const bool valid = bits(78, 1);
+        const int block_field = int(bits(74, 4));
         Lane lane[2];
         for (int l = 0; l < 2; l++) {
-            lane[l].channel = int(bits(72 + 5 * l, 5));
-            const uint64_t data = bits(36 * l, 36);
-            lane[l].value = { field18(data >> 18), field18(data & 0x3ffff) };
+            lane[l].channel = int(bits(64 + 5 * l, 5));
+            const uint64_t data = bits(32 * l, 32);
+            lane[l].value = { field16(data >> 16), field16(data & 0xffff) };
         }
 
         // expected flag: the output block started after the last reset cycle
