@@ -9,9 +9,9 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   parameter int EXPECTED_LATENCY = 5
 ) (
   input  logic clk,
-  input  cplx18_t tap [N_E],
+  input  cplx16_t tap [N_E],
   input  logic [1:0] kind,          // 0 lower, 1 upper, 2 one channel
-  output cplx18_t w
+  output cplx16_t w
 );
 
   localparam int HALF = D_E;
@@ -60,12 +60,12 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   function automatic int total_width();
     longint centre = longint'(element(EL_RE, HALF));
     longint centre_one = 2 * centre - (64'sd1 <<< S_E);
-    longint edge_bound = (magnitude(EL_RE, HALF + 1) + magnitude(EL_IM, HALF)) <<< 18;
-    longint one_bound = (2 * magnitude(EL_RE, HALF) + (centre_one < 0 ? -centre_one : centre_one)) <<< 18;
-    longint twice_bound = 2 * ((magnitude(EL_RE, HALF + 1) <<< 18) + BIAS);
-    longint centre_bound = 64'sd1 <<< (S_E + 17);
+    longint edge_bound = (magnitude(EL_RE, HALF + 1) + magnitude(EL_IM, HALF)) <<< VALUE_BITS;
+    longint one_bound = (2 * magnitude(EL_RE, HALF) + (centre_one < 0 ? -centre_one : centre_one)) <<< VALUE_BITS;
+    longint twice_bound = 2 * ((magnitude(EL_RE, HALF + 1) <<< VALUE_BITS) + BIAS);
+    longint centre_bound = 64'sd1 <<< (S_E + VALUE_BITS - 1);
     longint bound = edge_bound > one_bound ? edge_bound : one_bound;
-    int bits = S_E + 18;
+    int bits = S_E + VALUE_BITS;
     bound = (bound > centre_bound ? bound : centre_bound) + BIAS;
     bound = bound > twice_bound ? bound : twice_bound;
     while (bound > (64'sd1 <<< (bits - 1)) - 1)
@@ -77,30 +77,32 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   localparam int TW = total_width();
 
   // folded taps, part 0 real and part 1 imaginary
-  logic signed [18:0] sum [2][HALF + 1];
-  logic signed [18:0] diff [2][HALF];
+  localparam int FOLD_BITS = VALUE_BITS + 1;
+
+  logic signed [FOLD_BITS-1:0] sum [2][HALF + 1];
+  logic signed [FOLD_BITS-1:0] diff [2][HALF];
   logic [1:0] kind_delay [SUM_LATENCY + 1];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HALF; i++) begin
-      sum[0][i] <= 19'(tap[i].re) + 19'(tap[N_E - 1 - i].re);
-      sum[1][i] <= 19'(tap[i].im) + 19'(tap[N_E - 1 - i].im);
-      diff[0][i] <= 19'(tap[i].re) - 19'(tap[N_E - 1 - i].re);
-      diff[1][i] <= 19'(tap[i].im) - 19'(tap[N_E - 1 - i].im);
+      sum[0][i] <= FOLD_BITS'(tap[i].re) + FOLD_BITS'(tap[N_E - 1 - i].re);
+      sum[1][i] <= FOLD_BITS'(tap[i].im) + FOLD_BITS'(tap[N_E - 1 - i].im);
+      diff[0][i] <= FOLD_BITS'(tap[i].re) - FOLD_BITS'(tap[N_E - 1 - i].re);
+      diff[1][i] <= FOLD_BITS'(tap[i].im) - FOLD_BITS'(tap[N_E - 1 - i].im);
     end
-    sum[0][HALF] <= 19'(tap[HALF].re);
-    sum[1][HALF] <= 19'(tap[HALF].im);
+    sum[0][HALF] <= FOLD_BITS'(tap[HALF].re);
+    sum[1][HALF] <= FOLD_BITS'(tap[HALF].im);
     kind_delay[0] <= kind;
     for (int i = 1; i <= SUM_LATENCY; i++)
       kind_delay[i] <= kind_delay[i - 1];
   end
 
   // centre tap beside the constant sums
-  logic signed [17:0] centre [2][SUM_LATENCY];
+  logic signed [VALUE_BITS-1:0] centre [2][SUM_LATENCY];
 
   always_ff @(posedge clk)
     for (int part = 0; part < 2; part++) begin
-      centre[part][0] <= sum[part][HALF][17:0];
+      centre[part][0] <= sum[part][HALF][VALUE_BITS-1:0];
       for (int i = 1; i < SUM_LATENCY; i++)
         centre[part][i] <= centre[part][i - 1];
     end
@@ -108,9 +110,10 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
   // constant sums of both parts, the rounding bias in P
   logic signed [TW-1:0] p [2], q [2];
 
-  xfc_csum #(.N(HALF + 1), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
+  xfc_csum #(.N(HALF + 1), .WIDTH(FOLD_BITS), .COEF(EL_RE[18*(HALF+1)-1:0]), .BIAS(BIAS), .OUT_WIDTH(TW),
+             .LATENCY(SUM_LATENCY))
     el_re (.clk, .x(sum), .y(p));
-  xfc_csum #(.N(HALF), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
+  xfc_csum #(.N(HALF), .WIDTH(FOLD_BITS), .COEF(EL_IM[18*HALF-1:0]), .OUT_WIDTH(TW), .LATENCY(SUM_LATENCY))
     el_im (.clk, .x(diff), .y(q));
 
   // An edge keeps P and Q, and a one-channel sub-band keeps 2P, which then holds the bias
@@ -167,13 +170,13 @@ module xfc_edge import das_pkg::*, das_coef_pkg::*; #(
 
   // The bias already rounds half up, so we only drop S_E bits and saturate. The check
   // looks at the top bits alone and needs no comparator.
-  function automatic logic signed [17:0] saturate(logic signed [TW-1:0] v);
-    logic [TW-S_E-18:0] top = v[TW-1:S_E+17];
-    logic signed [17:0] result;
+  function automatic logic signed [VALUE_BITS-1:0] saturate(logic signed [TW-1:0] v);
+    logic [TW-S_E-VALUE_BITS:0] top = v[TW-1:S_E+VALUE_BITS-1];
+    logic signed [VALUE_BITS-1:0] result;
     if (top != '0 && top != '1)
-      result = v[TW-1] ? -18'sd131072 : 18'sd131071;
+      result = {v[TW-1], {(VALUE_BITS - 1){!v[TW-1]}}};
     else
-      result = v[S_E+17:S_E];
+      result = v[S_E+VALUE_BITS-1:S_E];
     return result;
   endfunction
 

@@ -81,10 +81,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   logic [1:0] read_block [4];
   logic [4:0] read_channel [4];
-  cplx18_t read_value [4];
+  cplx16_t read_value [4];
   logic [1:0] edge_block;
   logic [2:0] edge_subband;
-  cplx18_t read_lower, read_upper;
+  cplx16_t read_lower, read_upper;
 
   xfs_front front (
     .clk, .rst, .in(in_q), .first(start_q), .cfg,
@@ -389,7 +389,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
 
   load_tag_t arrived;
-  cplx18_t pair_value [2][2];
+  cplx16_t pair_value [2][2];
 
   assign arrived = tag[LOAD_LATENCY];
 
@@ -419,7 +419,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [1:0] fold_gate, fold_cross;
   logic [7:0] write_s, write_d;
   logic fold_valid;
-  cplx19_t pair_sum [2], pair_difference [2];
+  cplx17_t pair_sum [2], pair_difference [2];
 
   always_ff @(posedge clk) begin
     load_tag_t t;
@@ -449,15 +449,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   for (genvar p = 0; p < 2; p++) begin : fold
     for (genvar part = 0; part < 2; part++) begin : fold_part
-      logic signed [18:0] a, b, sum, difference;
+      logic signed [FOLD_BITS-1:0] a, b, sum, difference;
 
-      assign a = part == 0 ? 19'(pair_value[p][0].re) : 19'(pair_value[p][0].im);
-      assign b = part == 0 ? 19'(pair_value[p][1].re) : 19'(pair_value[p][1].im);
+      assign a = part == 0 ? FOLD_BITS'(pair_value[p][0].re) : FOLD_BITS'(pair_value[p][0].im);
+      assign b = part == 0 ? FOLD_BITS'(pair_value[p][1].re) : FOLD_BITS'(pair_value[p][1].im);
 
-      xfs_chain #(.WIDTH(19), .INIT(GATED_SUM)) sum_chain (
-        .a(a), .b('0), .c(b), .d({19{fold_gate[p]}}), .carry_in(1'b0), .sum(sum));
-      xfs_chain #(.WIDTH(19), .INIT(GATED_DIFFERENCE)) difference_chain (
-        .a(a), .b({19{fold_gate[p]}}), .c(b), .d({19{fold_gate[p]}}), .carry_in(fold_gate[p]),
+      xfs_chain #(.WIDTH(FOLD_BITS), .INIT(GATED_SUM)) sum_chain (
+        .a(a), .b('0), .c(b), .d({FOLD_BITS{fold_gate[p]}}), .carry_in(1'b0), .sum(sum));
+      xfs_chain #(.WIDTH(FOLD_BITS), .INIT(GATED_DIFFERENCE)) difference_chain (
+        .a(a), .b({FOLD_BITS{fold_gate[p]}}), .c(b), .d({FOLD_BITS{fold_gate[p]}}), .carry_in(fold_gate[p]),
         .sum(difference));
 
       if (part == 0) begin : real_part
@@ -471,8 +471,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   logic stage_write_s [8], stage_write_d [8];
-  cplx19_t stage_data_s [8], stage_data_d [8];
-  cplx19_t crossed_difference [2];
+  cplx17_t stage_data_s [8], stage_data_d [8];
+  cplx17_t crossed_difference [2];
   logic [3:0] stage_address;
 
   // the fold is written into the staging store in the cycle its values arrive
@@ -498,7 +498,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   logic [3:0] engine_address;
   logic [7:0] engine_middle;
-  cplx19_t read_s [8], read_d [8];
+  cplx17_t read_s [8], read_d [8];
   fold_t engine_fold;
 
   // middle position by size, as a table so that the size drives a lookup rather than comparisons
@@ -534,12 +534,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   for (genvar f = 0; f < 8; f++) begin : stage
-    xfs_lutram #(.WIDTH(38)) store_s (
+    xfs_lutram #(.WIDTH($bits(cplx17_t))) store_s (
       .clk, .write(stage_write_s[f]), .write_address(stage_address), .write_data(stage_data_s[f]),
       .read_address(engine_address), .read_data(read_s[f])
     );
 
-    xfs_lutram #(.WIDTH(38)) store_d (
+    xfs_lutram #(.WIDTH($bits(cplx17_t))) store_d (
       .clk, .write(stage_write_d[f]), .write_address(stage_address), .write_data(stage_data_d[f]),
       .read_address(engine_address), .read_data(read_d[f])
     );
@@ -653,8 +653,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     logic wide;
     logic [3:0] context_id;
     logic [3:0] block;
-    cplx19_t sum;
-    cplx19_t difference;
+    cplx17_t sum;
+    cplx17_t difference;
   } small_t;
 
   logic [4:0] small_write, small_read;
@@ -834,8 +834,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       out_set.k = small_head.wide ? 5'd2 : 5'd1;
       out_set.context_id = small_head.context_id;
       out_set.block = small_head.block;
-      out_set.u[0] = '{re: 24'(small_head.sum.re), im: 24'(small_head.sum.im)};
-      out_set.u[1] = '{re: 24'(small_head.difference.re), im: 24'(small_head.difference.im)};
+      out_set.u[0] = '{re: SET_BITS'(small_head.sum.re), im: SET_BITS'(small_head.sum.im)};
+      out_set.u[1] = '{re: SET_BITS'(small_head.difference.re), im: SET_BITS'(small_head.difference.im)};
       out_set.v[0] = '0;
       out_set.v[1] = '0;
     end

@@ -1,12 +1,15 @@
 // Block RAM of 512 x 36 with one write and one read port, two cycles from the read address
-// to the data, for the transform unit's histories
-module xfs_ebr (
+// to the data, for the transform unit's histories. Words narrower than 36 bits leave the top
+// bits of the block unused.
+module xfs_ebr #(
+  parameter int WIDTH = 36
+) (
   input  logic clk,
   input  logic write,
   input  logic [8:0] write_address,
-  input  logic [35:0] write_data,
+  input  logic [WIDTH-1:0] write_data,
   input  logic [8:0] read_address,
-  output logic [35:0] read_data
+  output logic [WIDTH-1:0] read_data
 );
 
 `ifdef SYNTHESIS
@@ -16,13 +19,14 @@ module xfs_ebr (
   // whichever port's register the device uses for that half. The pins and settings are
   // otherwise those of the yosys mapping.
   logic [17:0] write_low, write_high, read_low, read_high;
+  logic [35:0] read_word;
   logic [13:0] write_pins, read_pins;
 
-  assign write_low = write_data[17:0];
-  assign write_high = write_data[35:18];
+  assign {write_high, write_low} = 36'(write_data);
   assign write_pins = {write_address, 1'b0, {4{write}}};
   assign read_pins = {read_address, 5'b00000};
-  assign read_data = {read_high, read_low};
+  assign read_word = {read_high, read_low};
+  assign read_data = read_word[WIDTH-1:0];
 
   DP16KD #(
     .DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
@@ -55,8 +59,8 @@ module xfs_ebr (
     .DOB2(read_high[2]), .DOB1(read_high[1]), .DOB0(read_high[0])
   );
 `else
-  logic [35:0] memory [512];
-  logic [35:0] latch;
+  logic [WIDTH-1:0] memory [512];
+  logic [WIDTH-1:0] latch;
 
   always_ff @(posedge clk)
     if (write)

@@ -24,8 +24,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int SLOT_LOOKUP = 2;     // slot fields read from the table
   localparam int SUM_LOOKUP = 7;      // U and V fields read from the table
 
-  if (TREE_BITS != 22) begin : saturate_check
-    $error("xfs_engine: xfs_saturate takes rows of 22 bits, not %0d", TREE_BITS);
+  if (TREE_BITS != VALUE_BITS + 4) begin : saturate_check
+    $error("xfs_engine: xfs_saturate takes rows of %0d bits, not %0d", VALUE_BITS + 4, TREE_BITS);
   end
 
   if (LAST_STAGE != ENGINE_LATENCY) begin : latency_check
@@ -138,7 +138,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   for (genvar t = 0; t < 4; t++) begin : tree_leaf
     for (genvar f = 0; f < 8; f++) begin : position
-      cplx19_t source;
+      cplx17_t source;
 
       assign source = t == 3 || t == 2 && read_d[f] ? fold.d[f] : fold.s[f];
 
@@ -257,14 +257,22 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // in front of them. Both products of a slot take one constant, so the operand swap of an
   // imaginary constant is an exchange of the two products, made in the fabric register behind
   // the multipliers. In front of them it was a third LUT level before the route to the DSP column.
+  // A row of VALUE_BITS enters the 18-bit multipliers sign-extended, so the products' top bits
+  // above PRODUCT_BITS only repeat the sign.
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] product [4][2];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar t = 0; t < 4; t++) begin : slot
     logic signed [1:0][17:0] operand;
 
     for (genvar part = 0; part < 2; part++) begin : limit
-      xfs_saturate saturate (.value(row[t][part]), .result(operand[part]));
+      logic signed [VALUE_BITS-1:0] limited;
+
+      xfs_saturate saturate (.value(row[t][part]), .result(limited));
+
+      assign operand[part] = 18'(limited);
     end
 
     if (OPERAND_SWAP[t]) begin : exchanged
@@ -290,22 +298,24 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return value[16] && (value[17] || value[15:0] != '0);
   endfunction
 
-  logic signed [35:0] joined_now [4][2];
-  logic signed [35:0] joined [4][2];
+  logic signed [PRODUCT_BITS-1:0] joined_now [4][2];
+  logic signed [PRODUCT_BITS-1:0] joined [4][2];
   logic [3:0][1:0] round_up, sticky;
 
   for (genvar t = 0; t < 4; t++) begin : join_slot
     if (t == 1 || t == 2) begin : primary
       localparam int SECONDARY = t == 1 ? 0 : 3;
 
-      xfs_chain #(.WIDTH(36), .INIT(NEGATED_DIFFERENCE)) real_chain (
-        .a(product[t][0]), .b({36{operand_swap[7][t]}}), .c(product[SECONDARY][1]), .d({36{combine[7][t]}}),
+      xfs_chain #(.WIDTH(PRODUCT_BITS), .INIT(NEGATED_DIFFERENCE)) real_chain (
+        .a(product[t][0][PRODUCT_BITS-1:0]), .b({PRODUCT_BITS{operand_swap[7][t]}}),
+        .c(product[SECONDARY][1][PRODUCT_BITS-1:0]), .d({PRODUCT_BITS{combine[7][t]}}),
         .carry_in(join_carry[t]), .sum(joined_now[t][0]));
-      xfs_chain #(.WIDTH(36), .INIT(GATED_SUM), .CARRY_IN(1'b0)) imaginary_chain (
-        .a(product[t][1]), .b('0), .c(product[SECONDARY][0]), .d({36{combine[7][t]}}),
-        .carry_in(1'b0), .sum(joined_now[t][1]));
+      xfs_chain #(.WIDTH(PRODUCT_BITS), .INIT(GATED_SUM), .CARRY_IN(1'b0)) imaginary_chain (
+        .a(product[t][1][PRODUCT_BITS-1:0]), .b('0), .c(product[SECONDARY][0][PRODUCT_BITS-1:0]),
+        .d({PRODUCT_BITS{combine[7][t]}}), .carry_in(1'b0), .sum(joined_now[t][1]));
     end else begin : single
-      assign joined_now[t] = product[t];
+      assign joined_now[t][0] = product[t][0][PRODUCT_BITS-1:0];
+      assign joined_now[t][1] = product[t][1][PRODUCT_BITS-1:0];
     end
   end
 
@@ -322,7 +332,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
           round_up[t][part] <= round_bit(product[t][part][17:0]);
       end
 
-  function automatic logic joined_round(logic [35:0] value, logic low);
+  function automatic logic joined_round(logic [PRODUCT_BITS-1:0] value, logic low);
     return value[16] && (value[17] || low);
   endfunction
 
@@ -346,17 +356,18 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
       if (t == 3) begin : repeat_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(SELECT_SUM)) chain (
-          .a(joined[3][part][35:17]), .b({Q_BITS{copy[8]}}), .c(joined[1][part][35:17]), .d({Q_BITS{copy[8]}}),
+          .a(joined[3][part][Q_BITS+16:17]), .b({Q_BITS{copy[8]}}), .c(joined[1][part][Q_BITS+16:17]),
+          .d({Q_BITS{copy[8]}}),
           .carry_in(round_carry[3][part]), .sum(rounded));
       end else begin : own_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(INCREMENT)) chain (
-          .a(joined[t][part][35:17]), .b('0), .c('0), .d('0),
+          .a(joined[t][part][Q_BITS+16:17]), .b('0), .c('0), .d('0),
           .carry_in(round_carry[t][part]), .sum(rounded));
       end
 
       always_ff @(posedge clk)
-        if (saturate[8][t][part] && rounded[Q_BITS-1] != rounded[17])
-          q[t][part] <= {rounded[Q_BITS-1], rounded[Q_BITS-1], {17{!rounded[Q_BITS-1]}}};
+        if (saturate[8][t][part] && rounded[Q_BITS-1] != rounded[Q_BITS-2])
+          q[t][part] <= {rounded[Q_BITS-1], rounded[Q_BITS-1], {(Q_BITS - 2){!rounded[Q_BITS-1]}}};
         else
           q[t][part] <= rounded;
     end
@@ -525,9 +536,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     set.context_id = tag[LAST_STAGE].context_id;
     set.block = tag[LAST_STAGE].block;
     for (int r = 0; r < 9; r++)
-      set.u[r] = '{re: 24'(total[r][0]), im: 24'(total[r][1])};
+      set.u[r] = '{re: SET_BITS'(total[r][0]), im: SET_BITS'(total[r][1])};
     for (int f = 1; f < 8; f++)
-      set.v[f] = '{re: 24'(total[8 + f][0]), im: 24'(total[8 + f][1])};
+      set.v[f] = '{re: SET_BITS'(total[8 + f][0]), im: SET_BITS'(total[8 + f][1])};
   end
 
 endmodule
@@ -662,22 +673,25 @@ module xfs_mult_pair (
 endmodule
 
 
-// Saturation of a 22-bit row to 18 bits in two LUT levels: one LUT per value finds whether bits 18
-// to 20 equal bit 21, and one LUT per bit then also compares bit 17 and chooses. Synthesis built
-// three levels from the same function, in front of the long route to the DSP column, so the
-// LUTs are instantiated.
+// Saturation of a row of VALUE_BITS + 4 bits to VALUE_BITS in two LUT levels: one LUT per value
+// finds whether the three bits below the sign equal it, and one LUT per bit then also compares
+// the top bit of the result and chooses. Synthesis built three levels from the same function, in
+// front of the long route to the DSP column, so the LUTs are instantiated.
 /* verilator lint_off DECLFILENAME */
-module xfs_saturate (
-  input  logic signed [21:0] value,
-  output logic signed [17:0] result
+module xfs_saturate import das_pkg::*; (
+  input  logic signed [VALUE_BITS+3:0] value,
+  output logic signed [VALUE_BITS-1:0] result
 );
 /* verilator lint_on DECLFILENAME */
 
+  localparam int TOP = VALUE_BITS - 1;      // top bit of the result
+  localparam int SIGN = VALUE_BITS + 3;
+
   function automatic logic [15:0] choice_init();
     for (int i = 0; i < 16; i++) begin
-      logic own, b17, b21, high_equal;
-      {high_equal, b21, b17, own} = 4'(i);
-      choice_init[i] = high_equal && b17 == b21 ? own : !b21;
+      logic own, top, sign, high_equal;
+      {high_equal, sign, top, own} = 4'(i);
+      choice_init[i] = high_equal && top == sign ? own : !sign;
     end
   endfunction
 
@@ -686,19 +700,20 @@ module xfs_saturate (
 
   logic high_equal;
 
-  assign result[17] = value[21];
+  assign result[TOP] = value[SIGN];
 
 `ifdef SYNTHESIS
-  LUT4 #(.INIT(HIGH_EQUAL)) high (.A(value[18]), .B(value[19]), .C(value[20]), .D(value[21]), .Z(high_equal));
+  LUT4 #(.INIT(HIGH_EQUAL)) high (.A(value[TOP+1]), .B(value[TOP+2]), .C(value[TOP+3]), .D(value[SIGN]),
+                                  .Z(high_equal));
 
-  for (genvar i = 0; i < 17; i++) begin : bit_choice
-    LUT4 #(.INIT(CHOICE)) choose (.A(value[i]), .B(value[17]), .C(value[21]), .D(high_equal), .Z(result[i]));
+  for (genvar i = 0; i < TOP; i++) begin : bit_choice
+    LUT4 #(.INIT(CHOICE)) choose (.A(value[i]), .B(value[TOP]), .C(value[SIGN]), .D(high_equal), .Z(result[i]));
   end
 `else
-  assign high_equal = HIGH_EQUAL[value[21:18]];
+  assign high_equal = HIGH_EQUAL[value[SIGN:TOP+1]];
 
-  for (genvar i = 0; i < 17; i++) begin : bit_choice
-    assign result[i] = CHOICE[{high_equal, value[21], value[17], value[i]}];
+  for (genvar i = 0; i < TOP; i++) begin : bit_choice
+    assign result[i] = CHOICE[{high_equal, value[SIGN], value[TOP], value[i]}];
   end
 `endif
 

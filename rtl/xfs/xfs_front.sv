@@ -11,18 +11,18 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   input  subband_cfg_t cfg [N_SUBBANDS],
   input  logic [1:0] read_block [4],
   input  logic [4:0] read_channel [4],
-  output cplx18_t read_value [4],
+  output cplx16_t read_value [4],
   input  logic [1:0] edge_block,
   input  logic [2:0] edge_subband,
-  output cplx18_t read_lower,
-  output cplx18_t read_upper
+  output cplx16_t read_lower,
+  output cplx16_t read_upper
 );
 
   localparam logic [1:0] LOWER = 2'd0, UPPER = 2'd1, ONE = 2'd2;
   localparam int EDGE_LATENCY = 5;      // xfc_edge, taps to w
 
   typedef struct packed {
-    cplx18_t newest;
+    cplx16_t newest;
     logic [3:0] block;
     logic [4:0] channel;
     logic [3:0] age;          // blocks since the reset before this one, saturated
@@ -112,7 +112,7 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   edge_t candidate [2];
   logic [1:0] candidate_valid, take;
   logic [N_E-2:0] candidate_before [2];     // taps older than the reset
-  cplx18_t older [2][N_E - 1];
+  cplx16_t older [2][N_E - 1];
   logic [N_E-2:0] clear [2];
 
   for (genvar l = 0; l < 2; l++) begin : lane
@@ -173,7 +173,7 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
   assign take[1] = candidate_valid[1] && (!candidate_valid[0] || lane1_older);
   assign take[0] = candidate_valid[0] && !take[1];
 
-  cplx18_t issue_newest;
+  cplx16_t issue_newest;
   logic [1:0] issue_kind;
   result_t issue;
 
@@ -188,8 +188,8 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
 
   // taps in filter order
 
-  cplx18_t tap [N_E];
-  cplx18_t tap_newest;
+  cplx16_t tap [N_E];
+  cplx16_t tap_newest;
   logic [1:0] tap_kind;
   result_t result [EDGE_LATENCY + 1];
 
@@ -213,15 +213,15 @@ module xfs_front import das_pkg::*, das_coef_pkg::*, xfs_pkg::*; (
         result[i].valid <= 1'b0;
   end
 
-  cplx18_t filtered;
+  cplx16_t filtered;
 
   xfc_edge #(.EXPECTED_LATENCY(EDGE_LATENCY)) filter (.clk, .tap, .kind(tap_kind), .w(filtered));
 
   // Edge store by {m mod 4, sub-band}. A read in the cycle of the write takes the filter
   // output, which saves one cycle of T_READY.
 
-  (* ram_style = "distributed" *) cplx18_t lower_store [32];
-  (* ram_style = "distributed" *) cplx18_t upper_store [32];
+  (* ram_style = "distributed" *) cplx16_t lower_store [32];
+  (* ram_style = "distributed" *) cplx16_t upper_store [32];
   result_t done;
   logic [4:0] done_address, edge_address;
 

@@ -7,16 +7,16 @@ module xfs_history import das_pkg::*, das_coef_pkg::*; (
   input  logic write,                 // written one cycle later
   input  logic [3:0] write_block,
   input  logic [4:0] write_channel,
-  input  cplx18_t write_value,
+  input  cplx16_t write_value,
   input  logic [3:0] read_block,
   input  logic [4:0] read_channel,
   input  logic [N_E-2:0] clear,      // with the address, zeroes older[i]
-  output cplx18_t older [N_E - 1]     // older[i] = X_(m-1-i), two cycles after the address
+  output cplx16_t older [N_E - 1]     // older[i] = X_(m-1-i), two cycles after the address
 );
 
   logic write_q;
   logic [4:0] channel_q;
-  logic [35:0] value_q;
+  cplx16_t value_q;
 
   always_ff @(posedge clk) begin
     write_q <= write;
@@ -36,12 +36,12 @@ module xfs_history import das_pkg::*, das_coef_pkg::*; (
 
   for (genvar j = 1; j < N_E; j++) begin : bank
     logic [3:0] slot_q;
-    logic [35:0] value;
+    cplx16_t value;
 
     always_ff @(posedge clk)
       slot_q <= write_block + 4'(j);
 
-    xfs_ebr store (
+    xfs_ebr #(.WIDTH($bits(cplx16_t))) store (
       .clk, .write(write_q), .write_address({slot_q, channel_q}), .write_data(value_q),
       .read_address({read_block, read_channel}), .read_data(value)
     );

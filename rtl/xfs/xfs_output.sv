@@ -16,7 +16,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   typedef struct packed {
     logic negative;
     logic sign;
-    logic [16:0] low;
+    logic [VALUE_BITS-2:0] low;
   } unfolded_t;
 
   typedef struct packed {
@@ -29,10 +29,12 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     logic [3:0] context_id;
     logic [3:0] index;
     logic [3:0] block;
-    cplx18_t data;
+    cplx16_t data;
   } lane_value_t;
 
-  localparam int VALUE_BITS = $bits(cplx18_t);
+  localparam int WORD_BITS = $bits(cplx16_t);
+  // u + v of a set, one bit wider
+  localparam int UNFOLD_BITS = SET_BITS + 1;
 
   // CCU2C functions as INIT[{d, c, b, a}]. A pick cell makes the carry 1 if (a and c) or
   // (b and d), else passes it on.
@@ -40,22 +42,22 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   localparam logic [15:0] PICK_LAST = ~PICK_INIT;
 
   // bits per pick chain, four half cells each
-  localparam int GROUP = 12;
+  localparam int GROUP = 8;
   localparam logic [4*GROUP-1:0][15:0] PICK = {GROUP{PICK_LAST, {3{PICK_INIT}}}};
 
-  function automatic logic overflow_of(input logic [24:0] sum);
-    return !(&sum[24:17] || !(|sum[24:17]));
+  function automatic logic overflow_of(input logic [UNFOLD_BITS-1:0] sum);
+    return !(&sum[UNFOLD_BITS-1:VALUE_BITS-1] || !(|sum[UNFOLD_BITS-1:VALUE_BITS-1]));
   endfunction
 
   // The sign of the saturation is chosen once per value, so every low bit is one LUT.
-  function automatic logic signed [DATA_BITS-1:0] choose_part(input logic second, input unfolded_t a,
-                                                              input unfolded_t b);
+  function automatic logic signed [VALUE_BITS-1:0] choose_part(input logic second, input unfolded_t a,
+                                                               input unfolded_t b);
     logic negative;
     negative = second ? b.negative : a.negative;
-    return {second ? b.sign : a.sign, (second ? b.low : a.low) & {17{!negative}}};
+    return {second ? b.sign : a.sign, (second ? b.low : a.low) & {(VALUE_BITS - 1){!negative}}};
   endfunction
 
-  function automatic cplx18_t choose(input logic second, input unfolded_cplx_t a, input unfolded_cplx_t b);
+  function automatic cplx16_t choose(input logic second, input unfolded_cplx_t a, input unfolded_cplx_t b);
     return '{re: choose_part(second, a.re, b.re), im: choose_part(second, a.im, b.im)};
   endfunction
 
@@ -121,17 +123,17 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   logic [1:0] row_valid, row_parity, row_odd_differences, row_top;
   logic [1:0][3:0] row_slot;
 
-  function automatic unfolded_t unfold(input logic [24:0] sum, input logic over);
-    return '{negative: over && sum[24], sign: sum[24], low: over ? '1 : sum[16:0]};
+  function automatic unfolded_t unfold(input logic [UNFOLD_BITS-1:0] sum, input logic over);
+    return '{negative: over && sum[UNFOLD_BITS-1], sign: sum[UNFOLD_BITS-1], low: over ? '1 : sum[VALUE_BITS-2:0]};
   endfunction
 
   for (genvar f = 1; f < 8; f++) begin : adder
     for (genvar part = 0; part < 2; part++) begin : component
-      logic [24:0] u, v, sum, difference;
+      logic [UNFOLD_BITS-1:0] u, v, sum, difference;
       logic sum_over, difference_over;
 
-      assign u = part == 0 ? 25'(set.u[f].re) : 25'(set.u[f].im);
-      assign v = part == 0 ? 25'(set.v[f].re) : 25'(set.v[f].im);
+      assign u = part == 0 ? UNFOLD_BITS'(set.u[f].re) : UNFOLD_BITS'(set.u[f].im);
+      assign v = part == 0 ? UNFOLD_BITS'(set.v[f].re) : UNFOLD_BITS'(set.v[f].im);
 
       xfs_output_adders adders (
         .a(u), .b(v), .clear(sixteen[f][part]), .sum(sum), .sum_over(sum_over), .difference(difference),
@@ -150,10 +152,10 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
 
   // u[0], u[8] and lane selects
   always_ff @(posedge clk) begin
-    row_u0 <= '{re: unfold(25'(set.u[0].re), overflow_of(25'(set.u[0].re))),
-                im: unfold(25'(set.u[0].im), overflow_of(25'(set.u[0].im)))};
-    row_u8 <= '{re: unfold(25'(set.u[8].re), overflow_of(25'(set.u[8].re))),
-                im: unfold(25'(set.u[8].im), overflow_of(25'(set.u[8].im)))};
+    row_u0 <= '{re: unfold(UNFOLD_BITS'(set.u[0].re), overflow_of(UNFOLD_BITS'(set.u[0].re))),
+                im: unfold(UNFOLD_BITS'(set.u[0].im), overflow_of(UNFOLD_BITS'(set.u[0].im)))};
+    row_u8 <= '{re: unfold(UNFOLD_BITS'(set.u[8].re), overflow_of(UNFOLD_BITS'(set.u[8].re))),
+                im: unfold(UNFOLD_BITS'(set.u[8].im), overflow_of(UNFOLD_BITS'(set.u[8].im)))};
     for (int l = 0; l < 2; l++) begin
       row_parity[l] <= 1'(l) ^ set.block[0];
       row_odd_differences[l] <= 1'(l) ^ set.block[0] ^ set.k[0];
@@ -168,7 +170,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
   for (genvar l = 0; l < 2; l++) begin : lane
 
     // bank values of this lane
-    cplx18_t [7:0] bank_in;
+    cplx16_t [7:0] bank_in;
 
     always_comb begin
       bank_in[0] = choose(row_parity[l], row_u0, row_sum[1]);
@@ -308,12 +310,12 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     // carry out is always 0. The next bit of the chain therefore starts from a clear carry, as
     // the first does from the carry in. Several bits share a chain, because nextpnr adds a cell
     // at each end of one.
-    localparam int GROUPS = VALUE_BITS / GROUP;
+    localparam int GROUPS = WORD_BITS / GROUP;
 
-    cplx18_t [7:0] stored;
+    cplx16_t [7:0] stored;
 
     for (genvar b = 0; b < 8; b++) begin : bank
-      cplx18_t store [16];
+      cplx16_t store [16];
 
       always_ff @(posedge clk)
         if (row_valid[l])
@@ -322,7 +324,7 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
       assign stored[b] = store[read_slot[b / 2]];
     end
     logic [GROUPS-1:0][4*GROUP-1:0] first, second, first_enable, second_enable, sum;
-    logic [VALUE_BITS-1:0] value;
+    logic [WORD_BITS-1:0] value;
 
 
     always_comb
@@ -398,22 +400,25 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
 endmodule
 
 
-// Sum and difference of two 25-bit values, each on a carry chain of its own. Each also finds
-// whether it leaves the 18-bit range: five half cells after it AND the equality of bits 17 to
-// 24, fed back from the chain's own outputs, which is faster than a LUT tree. With clear set the
-// sum is b alone and the difference a alone. The two chains are kept apart because the timing
-// analysis follows the carry through a cell that starts a new one.
+// Sum and difference of two values of VALUE_BITS + 7 bits, each on a carry chain of its own. Each
+// also finds whether it leaves the range of VALUE_BITS: five half cells after it AND the equality
+// of its top eight bits, fed back from the chain's own outputs, which is faster than a LUT tree.
+// With clear set the sum is b alone and the difference a alone. The two chains are kept apart
+// because the timing analysis follows the carry through a cell that starts a new one.
 /* verilator lint_off DECLFILENAME */
-module xfs_output_adders (
-  input  logic [24:0] a,
-  input  logic [24:0] b,
+module xfs_output_adders import das_pkg::*; (
+  input  logic [VALUE_BITS+6:0] a,
+  input  logic [VALUE_BITS+6:0] b,
   input  logic clear,
-  output logic [24:0] sum,
+  output logic [VALUE_BITS+6:0] sum,
   output logic sum_over,
-  output logic [24:0] difference,
+  output logic [VALUE_BITS+6:0] difference,
   output logic difference_over
 );
 /* verilator lint_on DECLFILENAME */
+
+  localparam int W = VALUE_BITS + 7;
+  localparam int L = VALUE_BITS - 1;        // lowest bit of the compare
 
   // INIT[{d, c, b, a}], d tied high
   localparam logic [15:0] SUM = 16'hC60C;
@@ -423,45 +428,45 @@ module xfs_output_adders (
   localparam logic [15:0] INVERT = 16'hFFFF;
 
   localparam logic [4:0][15:0] COMPARE = {INVERT, {3{EQUAL}}, EQUAL_START};
-  localparam logic [29:0][15:0] SUM_PART = {COMPARE, {25{SUM}}};
-  localparam logic [29:0][15:0] DIFFERENCE_PART = {COMPARE, {25{DIFFERENCE}}};
+  localparam logic [W+4:0][15:0] SUM_PART = {COMPARE, {W{SUM}}};
+  localparam logic [W+4:0][15:0] DIFFERENCE_PART = {COMPARE, {W{DIFFERENCE}}};
 
-  function automatic logic [4:0] compare_input(input logic [24:0] value, input int port);
+  function automatic logic [4:0] compare_input(input logic [W-1:0] value, input int port);
     case (port)
-      0: return {1'b0, value[22], value[20], value[18], value[17]};
-      1: return {1'b0, value[23], value[21], value[19], value[18]};
-      default: return {1'b0, value[24], value[22], value[20], 1'b0};
+      0: return {1'b0, value[L+5], value[L+3], value[L+1], value[L]};
+      1: return {1'b0, value[L+6], value[L+4], value[L+2], value[L+1]};
+      default: return {1'b0, value[L+7], value[L+5], value[L+3], 1'b0};
     endcase
   endfunction
 
-  logic [29:0] sum_part, difference_part;
+  logic [W+4:0] sum_part, difference_part;
 
-  assign sum = sum_part[24:0];
-  assign sum_over = sum_part[29];
-  assign difference = difference_part[24:0];
-  assign difference_over = difference_part[29];
+  assign sum = sum_part[W-1:0];
+  assign sum_over = sum_part[W+4];
+  assign difference = difference_part[W-1:0];
+  assign difference_over = difference_part[W+4];
 
 `ifdef SYNTHESIS
-  xfs_output_chain #(.WIDTH(30), .INIT(SUM_PART), .CARRY_IN(1'b0)) sum_chain (
-    .a({compare_input(sum, 0), a}), .b({compare_input(sum, 1), b}), .c({compare_input(sum, 2), {25{clear}}}),
+  xfs_output_chain #(.WIDTH(W + 5), .INIT(SUM_PART), .CARRY_IN(1'b0)) sum_chain (
+    .a({compare_input(sum, 0), a}), .b({compare_input(sum, 1), b}), .c({compare_input(sum, 2), {W{clear}}}),
     .d('1), .sum(sum_part));
-  xfs_output_chain #(.WIDTH(30), .INIT(DIFFERENCE_PART), .CARRY_IN(1'b1)) difference_chain (
+  xfs_output_chain #(.WIDTH(W + 5), .INIT(DIFFERENCE_PART), .CARRY_IN(1'b1)) difference_chain (
     .a({compare_input(difference, 0), a}), .b({compare_input(difference, 1), b}),
-    .c({compare_input(difference, 2), {25{clear}}}), .d('1), .sum(difference_part));
+    .c({compare_input(difference, 2), {W{clear}}}), .d('1), .sum(difference_part));
 `else
   // In simulation the compare parts are chains of their own, which is the same because they
   // start their own carry, and which avoids a loop from the outputs of one instance to its inputs.
-  logic [24:0] sum_low, difference_low;
+  logic [W-1:0] sum_low, difference_low;
   logic [4:0] sum_high, difference_high;
 
-  xfs_output_chain #(.WIDTH(25), .INIT(SUM_PART[24:0]), .CARRY_IN(1'b0)) sum_chain (
-    .a(a), .b(b), .c({25{clear}}), .d('1), .sum(sum_low));
-  xfs_output_chain #(.WIDTH(5), .INIT(SUM_PART[29:25])) sum_compare (
+  xfs_output_chain #(.WIDTH(W), .INIT(SUM_PART[W-1:0]), .CARRY_IN(1'b0)) sum_chain (
+    .a(a), .b(b), .c({W{clear}}), .d('1), .sum(sum_low));
+  xfs_output_chain #(.WIDTH(5), .INIT(SUM_PART[W+4:W])) sum_compare (
     .a(compare_input(sum_low, 0)), .b(compare_input(sum_low, 1)), .c(compare_input(sum_low, 2)), .d('1),
     .sum(sum_high));
-  xfs_output_chain #(.WIDTH(25), .INIT(DIFFERENCE_PART[24:0]), .CARRY_IN(1'b1)) difference_chain (
-    .a(a), .b(b), .c({25{clear}}), .d('1), .sum(difference_low));
-  xfs_output_chain #(.WIDTH(5), .INIT(DIFFERENCE_PART[29:25])) difference_compare (
+  xfs_output_chain #(.WIDTH(W), .INIT(DIFFERENCE_PART[W-1:0]), .CARRY_IN(1'b1)) difference_chain (
+    .a(a), .b(b), .c({W{clear}}), .d('1), .sum(difference_low));
+  xfs_output_chain #(.WIDTH(5), .INIT(DIFFERENCE_PART[W+4:W])) difference_compare (
     .a(compare_input(difference_low, 0)), .b(compare_input(difference_low, 1)),
     .c(compare_input(difference_low, 2)), .d('1), .sum(difference_high));
 

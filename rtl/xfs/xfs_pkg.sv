@@ -3,20 +3,25 @@ package xfs_pkg;
 
   import das_pkg::*;
 
-  typedef struct packed {
-    logic signed [18:0] re;
-    logic signed [18:0] im;
-  } cplx19_t;
+  // folded values, a sum or difference of two channel values
+  localparam int FOLD_BITS = VALUE_BITS + 1;
+  // U and V of a finished set
+  localparam int SET_BITS = VALUE_BITS + 6;
 
   typedef struct packed {
-    logic signed [23:0] re;
-    logic signed [23:0] im;
-  } cplx24_t;
+    logic signed [FOLD_BITS-1:0] re;
+    logic signed [FOLD_BITS-1:0] im;
+  } cplx17_t;
+
+  typedef struct packed {
+    logic signed [SET_BITS-1:0] re;
+    logic signed [SET_BITS-1:0] im;
+  } cplx22_t;
 
   // folded inputs of one sub-band: S[f] and D[f], with D[4..7] crossed for k = 16
   typedef struct packed {
-    cplx19_t [7:0] s;
-    cplx19_t [7:0] d;
+    cplx17_t [7:0] s;
+    cplx17_t [7:0] d;
   } fold_t;
 
   // one finished sub-band; v[0] is zero
@@ -25,8 +30,8 @@ package xfs_pkg;
     logic [4:0]   k;
     logic [3:0]   context_id;
     logic [3:0]   block;
-    cplx24_t [8:0] u;
-    cplx24_t [7:0] v;
+    cplx22_t [8:0] u;
+    cplx22_t [7:0] v;
   } set_t;
 
   // conditioned values of block m can be read from S + T_READY

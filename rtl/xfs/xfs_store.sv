@@ -9,10 +9,10 @@ module xfs_store import das_pkg::*, das_coef_pkg::*; (
   input  logic write,
   input  logic [3:0] write_block,
   input  logic [1:0][4:0] write_channel,
-  input  cplx18_t [1:0] write_value,
+  input  cplx16_t [1:0] write_value,
   input  logic [1:0] read_block [4],
   input  logic [4:0] read_channel [4],
-  output cplx18_t read_value [4]
+  output cplx16_t read_value [4]
 );
 
   // block tag of the newest block, and slots written since the reset
@@ -35,7 +35,7 @@ module xfs_store import das_pkg::*, das_coef_pkg::*; (
     logic [3:0] slot;
     logic zero;
     logic [1:0] clear, keep;
-    cplx18_t [1:0] lane_value;
+    cplx16_t [1:0] lane_value;
 
     // A readable block is one of the four newest, so m mod 4 names it. The newest tag moves
     // two cycles after a first beat, and until then the readable blocks are still among the
@@ -53,9 +53,9 @@ module xfs_store import das_pkg::*, das_coef_pkg::*; (
     // The block RAM registers its own output, so the copy of the other lane and an unwritten
     // slot are cleared on the way out, in the LUT where the lanes meet in an OR.
     for (genvar l = 0; l < 2; l++) begin : copy
-      logic [35:0] value;
+      cplx16_t value;
 
-      xfs_ebr store (
+      xfs_ebr #(.WIDTH($bits(cplx16_t))) store (
         .clk, .write, .write_address({write_block, write_channel[l]}), .write_data(write_value[l]),
         .read_address({slot, read_channel[p]}), .read_data(value)
       );

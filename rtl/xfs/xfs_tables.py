@@ -22,19 +22,23 @@ SECONDARY = {1: 0, 2: 3}      # k = 16: a primary slot and the slot of its imagi
 # pipeline of xfs_engine.sv, counted from the beat cycle to set.valid
 ENGINE_LATENCY = 12
 
-# chain widths of xfs_engine.sv
-LEAF_BITS = 19
-PAIR_BITS = 20
-HALF_BITS = 21
-TREE_BITS = 22
-PRODUCT_BITS = 36
-Q_BITS = 19
-TERM1_BITS = 20
-TERM2_BITS = 21
-SUM_BITS = 22
+# channel values, rows, products and outputs, each part
+VALUE_BITS = 16
 
-DATA_MAX = (1 << 17) - 1
-DATA_MIN = -(1 << 17)
+# chain widths of xfs_engine.sv
+LEAF_BITS = VALUE_BITS + 1
+PAIR_BITS = VALUE_BITS + 2
+HALF_BITS = VALUE_BITS + 3
+TREE_BITS = VALUE_BITS + 4
+PRODUCT_BITS = VALUE_BITS + 18
+Q_BITS = VALUE_BITS + 1
+TERM1_BITS = VALUE_BITS + 2
+TERM2_BITS = VALUE_BITS + 3
+SUM_BITS = VALUE_BITS + 4
+
+VALUE_MAX = (1 << (VALUE_BITS - 1)) - 1
+VALUE_MIN = -(1 << (VALUE_BITS - 1))
+CONSTANT_MAX = (1 << 17) - 1
 UNIT_CONSTANT = -(1 << 17)
 
 
@@ -58,8 +62,8 @@ def apply_code(code, value):
     return (ur * value[0] - ui * value[1], ur * value[1] + ui * value[0])
 
 
-def sat18(value):
-    return max(DATA_MIN, min(DATA_MAX, value))
+def sat_value(value):
+    return max(VALUE_MIN, min(VALUE_MAX, value))
 
 
 def rnde(value, shift):
@@ -109,21 +113,21 @@ def model_transform(size, w):
             re_part, im_part = apply_code(size.a[i][c], w[c])
             re_sum += re_part
             im_sum += im_part
-        a = (sat18(re_sum), sat18(im_sum))
+        a = (sat_value(re_sum), sat_value(im_sum))
         kind, trivial, d_re, d_im = size.d[i]
         if trivial:
             if (d_re, d_im) == (1, 0):
                 p.append(a)
             elif (d_re, d_im) == (-1, 0):
-                p.append((sat18(-a[0]), sat18(-a[1])))
+                p.append((sat_value(-a[0]), sat_value(-a[1])))
             elif (d_re, d_im) == (0, 1):
-                p.append((sat18(-a[1]), a[0]))
+                p.append((sat_value(-a[1]), a[0]))
             else:
-                p.append((a[1], sat18(-a[0])))
+                p.append((a[1], sat_value(-a[0])))
         else:
             re_product = a[0] * d_re - a[1] * d_im
             im_product = a[0] * d_im + a[1] * d_re
-            p.append((sat18(rnde(re_product, 17)), sat18(rnde(im_product, 17))))
+            p.append((sat_value(rnde(re_product, 17)), sat_value(rnde(im_product, 17))))
     v = []
     for r in range(size.k):
         re_sum = im_sum = 0
@@ -131,7 +135,7 @@ def model_transform(size, w):
             re_part, im_part = apply_code(size.c[r][i], p[i])
             re_sum += re_part
             im_sum += im_part
-        v.append((sat18(re_sum), sat18(im_sum)))
+        v.append((sat_value(re_sum), sat_value(im_sum)))
     return v
 
 
@@ -216,7 +220,7 @@ def check_facts(t, sizes):
         for i, (d_kind, trivial, d_re, d_im) in enumerate(sizes[k].d):
             if trivial and (d_re, d_im) not in UNIT.values():
                 fail('k = %d constant %d is marked trivial but is not a unit' % (k, i))
-            if not trivial and not all(-DATA_MAX <= x <= DATA_MAX for x in (d_re, d_im)):
+            if not trivial and not all(-CONSTANT_MAX <= x <= CONSTANT_MAX for x in (d_re, d_im)):
                 fail('k = %d constant %d does not fit 18 bits with its negation' % (k, i))
 
 
@@ -495,7 +499,7 @@ def run_engine(k, beats, x, features):
                 halves = [check_fit(pairs[2 * h] + pairs[2 * h + 1] + half_carry[h], HALF_BITS, 'half sum')
                           for h in range(2)]
                 tree[t, part] = check_fit(halves[0] + halves[1] + tree_carry, TREE_BITS, 'tree sum')
-        a = [[sat18(tree[t, part]) for part in range(2)] for t in range(4)]
+        a = [[sat_value(tree[t, part]) for part in range(2)] for t in range(4)]
 
         products = []
         for t, slot in enumerate(beat.slots):
@@ -514,7 +518,7 @@ def run_engine(k, beats, x, features):
             for part in range(2):
                 value = check_fit(m[part], PRODUCT_BITS, 'product')
                 raw = check_fit((value >> 17) + round_bit(value), Q_BITS, 'rounded product')
-                q_slot.append(sat18(raw) if slot.saturate[part] else raw)
+                q_slot.append(sat_value(raw) if slot.saturate[part] else raw)
             q.append(q_slot)
 
         for r in range(U_OUTPUTS):
@@ -536,14 +540,14 @@ def run_engine(k, beats, x, features):
     y = [None] * k
     if k == 16:
         for r in range(9):
-            y[r] = (sat18(u[r][0]), sat18(u[r][1]))
+            y[r] = (sat_value(u[r][0]), sat_value(u[r][1]))
         for f in range(1, 8):
-            y[8 + f] = (sat18(v[f][0]), sat18(v[f][1]))
+            y[8 + f] = (sat_value(v[f][0]), sat_value(v[f][1]))
     else:
         for r in range(k // 2 + 1):
-            y[r] = (sat18(u[r][0] + v[r][0]), sat18(u[r][1] + v[r][1]))
+            y[r] = (sat_value(u[r][0] + v[r][0]), sat_value(u[r][1] + v[r][1]))
         for r in range(1, (k + 1) // 2):
-            y[k - r] = (sat18(u[r][0] - v[r][0]), sat18(u[r][1] - v[r][1]))
+            y[k - r] = (sat_value(u[r][0] - v[r][0]), sat_value(u[r][1] - v[r][1]))
     return y
 
 
@@ -609,7 +613,7 @@ def check_bounds(schedules):
                     high = sum(-leaf_min if field[1 + part] else leaf_max for field in fields)
                     if not (fits(len(fields) * leaf_min, TREE_BITS) and fits(high, TREE_BITS)):
                         fail('k = %d beat %d tree %d can overflow %d bits' % (k, b, t, TREE_BITS))
-    q = 1 << 17
+    q = 1 << (VALUE_BITS - 1)
     if 2 * q + 1 >= 1 << (TERM1_BITS - 1) or 3 * q + 2 >= 1 << (TERM2_BITS - 1):
         fail('the term sums can overflow')
     for k, beats in schedules.items():
@@ -619,7 +623,8 @@ def check_bounds(schedules):
                 width = abs(slot.constant)
                 if slot.combine:
                     width += abs(beat.slots[SECONDARY[s]].constant)
-                if width * (1 << 17) >= 1 << (PRODUCT_BITS - 1) or width + 1 >= 1 << (Q_BITS - 1):
+                product = width * (1 << (VALUE_BITS - 1))
+                if product >= 1 << (PRODUCT_BITS - 1) or (product >> 17) + 1 >= 1 << (Q_BITS - 1):
                     fail('k = %d slot %d can overflow its product' % (k, s))
             for bank, codes in (('u', beat.u), ('v', beat.v)):
                 for r, row in enumerate(codes):
@@ -891,26 +896,26 @@ def package_text(header, beats_of, base_of, schedules, features):
 def test_inputs(k, rng, count):
     """corners, impulses and random inputs: full scale, small, and crowded at the negative limit"""
     cases = [
-        [(DATA_MAX, DATA_MAX)] * k,
-        [(DATA_MIN, DATA_MIN)] * k,
-        [(DATA_MIN, DATA_MAX)] * k,
-        [((DATA_MAX, DATA_MIN)[c % 2], (DATA_MIN, DATA_MAX)[c % 2]) for c in range(k)],
-        [(DATA_MIN if c == 0 else 0, 0) for c in range(k)],
+        [(VALUE_MAX, VALUE_MAX)] * k,
+        [(VALUE_MIN, VALUE_MIN)] * k,
+        [(VALUE_MIN, VALUE_MAX)] * k,
+        [((VALUE_MAX, VALUE_MIN)[c % 2], (VALUE_MIN, VALUE_MAX)[c % 2]) for c in range(k)],
+        [(VALUE_MIN if c == 0 else 0, 0) for c in range(k)],
     ]
     for c in range(k):
-        cases.append([(DATA_MIN, DATA_MIN) if n == c else (0, 0) for n in range(k)])
-        cases.append([(DATA_MAX, DATA_MIN) if n == c else (DATA_MIN, DATA_MAX) for n in range(k)])
+        cases.append([(VALUE_MIN, VALUE_MIN) if n == c else (0, 0) for n in range(k)])
+        cases.append([(VALUE_MAX, VALUE_MIN) if n == c else (VALUE_MIN, VALUE_MAX) for n in range(k)])
     for _ in range(count):
         style = rng.random()
         if style < 0.6:
-            lo, hi = DATA_MIN, DATA_MAX
+            lo, hi = VALUE_MIN, VALUE_MAX
         elif style < 0.8:
-            lo, hi = -(1 << 14), (1 << 14) - 1
+            lo, hi = -(1 << (VALUE_BITS - 4)), (1 << (VALUE_BITS - 4)) - 1
         else:
-            lo, hi = DATA_MIN, DATA_MIN + 3
+            lo, hi = VALUE_MIN, VALUE_MIN + 3
         cases.append([(lo + int(rng.random() * (hi - lo + 1)), lo + int(rng.random() * (hi - lo + 1)))
                       for _ in range(k)])
-        corner = [(DATA_MIN, DATA_MAX, 0, -1)[int(rng.random() * 4)] for _ in range(2 * k)]
+        corner = [(VALUE_MIN, VALUE_MAX, 0, -1)[int(rng.random() * 4)] for _ in range(2 * k)]
         cases.append([(corner[2 * c], corner[2 * c + 1]) for c in range(k)])
     return cases
 

@@ -6,15 +6,15 @@ package xfs_tables_pkg;
   localparam int ENGINE_LATENCY = 12;
 
   // chain widths
-  localparam int LEAF_BITS = 19;
-  localparam int PAIR_BITS = 20;
-  localparam int HALF_BITS = 21;
-  localparam int TREE_BITS = 22;
-  localparam int PRODUCT_BITS = 36;
-  localparam int Q_BITS = 19;
-  localparam int TERM1_BITS = 20;
-  localparam int TERM2_BITS = 21;
-  localparam int SUM_BITS = 22;
+  localparam int LEAF_BITS = 17;
+  localparam int PAIR_BITS = 18;
+  localparam int HALF_BITS = 19;
+  localparam int TREE_BITS = 20;
+  localparam int PRODUCT_BITS = 34;
+  localparam int Q_BITS = 17;
+  localparam int TERM1_BITS = 18;
+  localparam int TERM2_BITS = 19;
+  localparam int SUM_BITS = 20;
 
   // positions that the table uses, so that the engine builds only those
   localparam logic [3:0] OPERAND_SWAP = 4'b0100;

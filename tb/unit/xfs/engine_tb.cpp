@@ -18,9 +18,11 @@
 namespace {
 
 // field positions in the packed fold_t and set_t
-constexpr int FOLD_D = 0, FOLD_S = 8 * 38;
-constexpr int SET_V = 0, SET_U = 8 * 48, SET_BLOCK = SET_U + 9 * 48, SET_CONTEXT = SET_BLOCK + 4, SET_K = SET_CONTEXT + 4,
+constexpr int FOLD_D = 0, FOLD_S = 8 * 34;
+constexpr int SET_V = 0, SET_U = 8 * 44, SET_BLOCK = SET_U + 9 * 44, SET_CONTEXT = SET_BLOCK + 4, SET_K = SET_CONTEXT + 4,
               SET_VALID = SET_K + 5;
+
+constexpr int32_t VALUE_MAX = (1 << (das::VALUE_BITS - 1)) - 1, VALUE_MIN = -VALUE_MAX - 1;
 
 // beats per sub-band in the engine table of the transform document, an upper bound for BEATS
 constexpr int DOC_BEATS[17] = { 0, 0, 0, 1, 1, 2, 2, 3, 2, 4, 4, 6, 4, 6, 5, 7, 8 };
@@ -72,13 +74,13 @@ int32_t uniform(std::mt19937& rng, int32_t low, int32_t high)
 void make_input(SubBand& s, std::mt19937& rng, int detail)
 {
     const int k = s.k;
-    const int32_t corner[2] = { -131072, 131071 };
+    const int32_t corner[2] = { VALUE_MIN, VALUE_MAX };
     for (int i = 0; i < 16; i++)
         s.x[i] = { 0, 0 };
     switch (s.kind) {
     case full_scale:
         for (int i = 0; i < k; i++)
-            s.x[i] = { uniform(rng, -131072, 131071), uniform(rng, -131072, 131071) };
+            s.x[i] = { uniform(rng, VALUE_MIN, VALUE_MAX), uniform(rng, VALUE_MIN, VALUE_MAX) };
         break;
     case small:
         for (int i = 0; i < k; i++)
@@ -102,7 +104,7 @@ void make_input(SubBand& s, std::mt19937& rng, int detail)
     }
     case tone: {
         const int bin = detail >= 0 ? detail % k : int(rng() % uint32_t(k));
-        const double amplitude = detail >= 0 ? 131071.0 : double(uniform(rng, 1, 131071));
+        const double amplitude = detail >= 0 ? double(VALUE_MAX) : double(uniform(rng, 1, VALUE_MAX));
         const double phase = detail >= 0 ? 0.0 : 2 * M_PI * double(rng() % 4096) / 4096.0;
         for (int i = 0; i < k; i++) {
             const double angle = 2 * M_PI * bin * i / k + phase;
@@ -116,26 +118,26 @@ void make_input(SubBand& s, std::mt19937& rng, int detail)
         break;
     }
     case realistic: {
-        // sum of |re| + |im| below 2^16, where the transform never saturates
+        // sum of |re| + |im| below 2^14, where the transform never saturates
         int64_t total = 0;
         std::array<das::cplx, 16> v{};
         for (int i = 0; i < k; i++) {
-            v[i] = { uniform(rng, -131072, 131071), uniform(rng, -131072, 131071) };
+            v[i] = { uniform(rng, VALUE_MIN, VALUE_MAX), uniform(rng, VALUE_MIN, VALUE_MAX) };
             total += std::abs(int64_t(v[i].re)) + std::abs(int64_t(v[i].im));
         }
         for (int i = 0; i < k; i++)
-            s.x[i] = { int32_t(int64_t(v[i].re) * 65535 / (total + 1)), int32_t(int64_t(v[i].im) * 65535 / (total + 1)) };
+            s.x[i] = { int32_t(int64_t(v[i].re) * 16383 / (total + 1)), int32_t(int64_t(v[i].im) * 16383 / (total + 1)) };
         break;
     }
     default:
         for (int i = 0; i < k; i++) {
             const int choice = int(rng() % 4);
             if (choice == 0)
-                s.x[i] = { corner[rng() & 1], uniform(rng, -131072, 131071) };
+                s.x[i] = { corner[rng() & 1], uniform(rng, VALUE_MIN, VALUE_MAX) };
             else if (choice == 1)
                 s.x[i] = { uniform(rng, -4, 4), corner[rng() & 1] };
             else
-                s.x[i] = { uniform(rng, -131072, 131071), uniform(rng, -131072, 131071) };
+                s.x[i] = { uniform(rng, VALUE_MIN, VALUE_MAX), uniform(rng, VALUE_MIN, VALUE_MAX) };
         }
         break;
     }
@@ -146,10 +148,10 @@ void make_input(SubBand& s, std::mt19937& rng, int detail)
 }
 
 template <typename W>
-void put_cplx19(W& word, int low, int64_t re, int64_t im)
+void put_cplx17(W& word, int low, int64_t re, int64_t im)
 {
-    set_bits(word, low + 19, 19, uint64_t(re) & 0x7ffff);
-    set_bits(word, low, 19, uint64_t(im) & 0x7ffff);
+    set_bits(word, low + 17, 17, uint64_t(re) & 0x1ffff);
+    set_bits(word, low, 17, uint64_t(im) & 0x1ffff);
 }
 
 // The positions beyond the fold indices of the sub-band keep the junk of the cycle, as the staging
@@ -163,21 +165,21 @@ void drive_fold(W& fold, const SubBand& s)
         // x[f] +- x[8+f], with the parts of D[4] to D[7] crossed
         for (int f = 0; f < 8; f++) {
             const int64_t re = int64_t(x[f].re) - x[8 + f].re, im = int64_t(x[f].im) - x[8 + f].im;
-            put_cplx19(fold, FOLD_S + 38 * f, int64_t(x[f].re) + x[8 + f].re, int64_t(x[f].im) + x[8 + f].im);
+            put_cplx17(fold, FOLD_S + 34 * f, int64_t(x[f].re) + x[8 + f].re, int64_t(x[f].im) + x[8 + f].im);
             if (f < 4)
-                put_cplx19(fold, FOLD_D + 38 * f, re, im);
+                put_cplx17(fold, FOLD_D + 34 * f, re, im);
             else
-                put_cplx19(fold, FOLD_D + 38 * f, im, re);
+                put_cplx17(fold, FOLD_D + 34 * f, im, re);
         }
         return;
     }
-    put_cplx19(fold, FOLD_S, x[0].re, x[0].im);
+    put_cplx17(fold, FOLD_S, x[0].re, x[0].im);
     for (int f = 1; f <= (k - 1) / 2; f++) {
-        put_cplx19(fold, FOLD_S + 38 * f, int64_t(x[f].re) + x[k - f].re, int64_t(x[f].im) + x[k - f].im);
-        put_cplx19(fold, FOLD_D + 38 * f, int64_t(x[f].re) - x[k - f].re, int64_t(x[f].im) - x[k - f].im);
+        put_cplx17(fold, FOLD_S + 34 * f, int64_t(x[f].re) + x[k - f].re, int64_t(x[f].im) + x[k - f].im);
+        put_cplx17(fold, FOLD_D + 34 * f, int64_t(x[f].re) - x[k - f].re, int64_t(x[f].im) - x[k - f].im);
     }
     if (k % 2 == 0)
-        put_cplx19(fold, FOLD_S + 38 * (k / 2), x[k / 2].re, x[k / 2].im);
+        put_cplx17(fold, FOLD_S + 34 * (k / 2), x[k / 2].re, x[k / 2].im);
 }
 
 }
@@ -292,7 +294,7 @@ int main(int argc, char** argv)
         dut.k = rng() % 32;
         dut.context_id = rng() % 16;
         dut.block = rng() % 16;
-        for (int w = 0; w < 19; w++)
+        for (int w = 0; w < 17; w++)
             dut.fold[w] = rng();
         // a start after a reset takes over from one that the reset dropped
         while (!folds.empty() && folds.begin()->first + 1 + beats[folds.begin()->second.k] < n)
@@ -445,30 +447,30 @@ int main(int argc, char** argv)
         // exact sums and the values they give
         int64_t u[9][2], v[8][2];
         for (int r = 0; r < 9; r++) {
-            u[r][0] = sign_extend(get_bits(dut.set, SET_U + 48 * r + 24, 24), 24);
-            u[r][1] = sign_extend(get_bits(dut.set, SET_U + 48 * r, 24), 24);
+            u[r][0] = sign_extend(get_bits(dut.set, SET_U + 44 * r + 22, 22), 22);
+            u[r][1] = sign_extend(get_bits(dut.set, SET_U + 44 * r, 22), 22);
         }
         for (int f = 0; f < 8; f++) {
-            v[f][0] = sign_extend(get_bits(dut.set, SET_V + 48 * f + 24, 24), 24);
-            v[f][1] = sign_extend(get_bits(dut.set, SET_V + 48 * f, 24), 24);
+            v[f][0] = sign_extend(get_bits(dut.set, SET_V + 44 * f + 22, 22), 22);
+            v[f][1] = sign_extend(get_bits(dut.set, SET_V + 44 * f, 22), 22);
         }
         das::cplx got[16];
         if (k == 16) {
             for (int r = 0; r <= 8; r++)
-                got[r] = { das::sat18(u[r][0]), das::sat18(u[r][1]) };
+                got[r] = { das::sat16(u[r][0]), das::sat16(u[r][1]) };
             for (int f = 1; f <= 7; f++)
-                got[8 + f] = { das::sat18(v[f][0]), das::sat18(v[f][1]) };
+                got[8 + f] = { das::sat16(v[f][0]), das::sat16(v[f][1]) };
         }
         else {
             for (int r = 0; r <= k / 2; r++)
-                got[r] = { das::sat18(u[r][0] + v[r][0]), das::sat18(u[r][1] + v[r][1]) };
+                got[r] = { das::sat16(u[r][0] + v[r][0]), das::sat16(u[r][1] + v[r][1]) };
             for (int r = 1; r <= (k + 1) / 2 - 1; r++)
-                got[k - r] = { das::sat18(u[r][0] - v[r][0]), das::sat18(u[r][1] - v[r][1]) };
+                got[k - r] = { das::sat16(u[r][0] - v[r][0]), das::sat16(u[r][1] - v[r][1]) };
         }
         bool bad = false;
         for (int r = 0; r < k; r++) {
             checks++;
-            saturated += std::abs(s.want[r].re) >= 131071 || std::abs(s.want[r].im) >= 131071;
+            saturated += std::abs(s.want[r].re) >= VALUE_MAX || std::abs(s.want[r].im) >= VALUE_MAX;
             if (got[r].re != s.want[r].re || got[r].im != s.want[r].im) {
                 errors++;
                 bad = true;

@@ -16,9 +16,9 @@
 namespace {
 
 // field positions in the packed set_t and xform_stream_t
-constexpr int SET_V = 0, SET_U = 8 * 48, SET_BLOCK = SET_U + 9 * 48, SET_CONTEXT = SET_BLOCK + 4, SET_K = SET_CONTEXT + 4,
+constexpr int SET_V = 0, SET_U = 8 * 44, SET_BLOCK = SET_U + 9 * 44, SET_CONTEXT = SET_BLOCK + 4, SET_K = SET_CONTEXT + 4,
               SET_VALID = SET_K + 5;
-constexpr int XF_DATA = 0, XF_BLOCK = 72, XF_INDEX = 80, XF_CONTEXT = 88, XF_VALID = 96;
+constexpr int XF_DATA = 0, XF_BLOCK = 64, XF_INDEX = 72, XF_CONTEXT = 80, XF_VALID = 88;
 
 template <typename W>
 void set_bits(W& word, int low, int width, uint64_t value)
@@ -48,9 +48,9 @@ int64_t sign_extend(uint64_t v, int width)
     return x & (int64_t(1) << (width - 1)) ? x - (int64_t(1) << width) : x;
 }
 
-int32_t sat18(int64_t v)
+int32_t sat16(int64_t v)
 {
-    return int32_t(std::min<int64_t>(131071, std::max<int64_t>(-131072, v)));
+    return int32_t(std::min<int64_t>(32767, std::max<int64_t>(-32768, v)));
 }
 
 struct Value {
@@ -78,7 +78,7 @@ std::vector<std::array<int32_t, 2>> unfold(const Set& s)
                 sum = s.u[r][part] + s.v[r][part];
             else
                 sum = s.u[s.k - r][part] - s.v[s.k - r][part];
-            y[size_t(r)][size_t(part)] = sat18(sum);
+            y[size_t(r)][size_t(part)] = sat16(sum);
         }
     }
     return y;
@@ -87,10 +87,10 @@ std::vector<std::array<int32_t, 2>> unfold(const Set& s)
 int64_t draw(std::mt19937& rng, int mode)
 {
     switch (mode) {
-    case 0: return int64_t(rng() % (1u << 24)) - (1 << 23);          // any 24-bit sum
-    case 1: return int64_t(rng() % (1u << 19)) - (1 << 18);          // around the 18-bit rails
+    case 0: return int64_t(rng() % (1u << 22)) - (1 << 21);          // any 22-bit sum
+    case 1: return int64_t(rng() % (1u << 17)) - (1 << 16);          // around the 16-bit rails
     case 2: return int64_t(rng() % 65) - 32;
-    default: return int64_t(rng() % (1u << 18)) - (1 << 17);
+    default: return int64_t(rng() % (1u << 16)) - (1 << 15);
     }
 }
 
@@ -123,7 +123,7 @@ void fill(Set& s, std::mt19937& rng)
 
     // sums one step inside and outside the rails
     if (mode == 3 && v_last >= 1) {
-        const int64_t edge[4] = { 131071, 131072, -131072, -131073 };
+        const int64_t edge[4] = { 32767, 32768, -32768, -32769 };
         const int f = 1 + int(rng() % uint32_t(v_last));
         const int64_t target = edge[rng() % 4];
         s.v[f][0] = draw(rng, 1);
@@ -316,10 +316,11 @@ int main(int argc, char** argv)
 
     for (long n = 0; n < cycles; n++) {
         dut.rst = rst[size_t(n)];
-        for (int w = 0; w < 26; w++)
+        constexpr int SET_WORDS = (SET_VALID + 32) / 32;
+        for (int w = 0; w < SET_WORDS; w++)
             dut.set[w] = rng();
         // Verilator takes the bits above the port's width to be zero
-        dut.set[25] &= (1u << (SET_VALID + 1 - 800)) - 1;
+        dut.set[SET_WORDS - 1] &= (1u << (SET_VALID + 1 - 32 * (SET_WORDS - 1))) - 1;
         set_bits(dut.set, SET_VALID, 1, 0);
         dut.sixteen = uint16_t(rng() & 0x3fff);
         dut.lanes = uint8_t(dut.set[0] & 3);
@@ -333,12 +334,12 @@ int main(int argc, char** argv)
             set_bits(dut.set, SET_CONTEXT, 4, uint64_t(s.context));
             set_bits(dut.set, SET_BLOCK, 4, uint64_t(s.block));
             for (int r = 0; r < 9; r++) {
-                set_bits(dut.set, SET_U + 48 * r + 24, 24, uint64_t(s.u[r][0]));
-                set_bits(dut.set, SET_U + 48 * r, 24, uint64_t(s.u[r][1]));
+                set_bits(dut.set, SET_U + 44 * r + 22, 22, uint64_t(s.u[r][0]));
+                set_bits(dut.set, SET_U + 44 * r, 22, uint64_t(s.u[r][1]));
             }
             for (int f = 0; f < 8; f++) {
-                set_bits(dut.set, SET_V + 48 * f + 24, 24, uint64_t(s.v[f][0]));
-                set_bits(dut.set, SET_V + 48 * f, 24, uint64_t(s.v[f][1]));
+                set_bits(dut.set, SET_V + 44 * f + 22, 22, uint64_t(s.v[f][0]));
+                set_bits(dut.set, SET_V + 44 * f, 22, uint64_t(s.v[f][1]));
             }
             if (rst[size_t(n)]) {
                 dropped_sets++;
@@ -377,8 +378,8 @@ int main(int argc, char** argv)
             const int context = int(get_bits(dut.xf, XF_CONTEXT + 4 * l, 4));
             const int index = int(get_bits(dut.xf, XF_INDEX + 4 * l, 4));
             const int block = int(get_bits(dut.xf, XF_BLOCK + 4 * l, 4));
-            const int32_t re = int32_t(sign_extend(get_bits(dut.xf, XF_DATA + 36 * l + 18, 18), 18));
-            const int32_t im = int32_t(sign_extend(get_bits(dut.xf, XF_DATA + 36 * l, 18), 18));
+            const int32_t re = int32_t(sign_extend(get_bits(dut.xf, XF_DATA + 32 * l + 16, 16), 16));
+            const int32_t im = int32_t(sign_extend(get_bits(dut.xf, XF_DATA + 32 * l, 16), 16));
             sent++;
             checks++;
             if ((index + block) % 2 != l) {

@@ -43,10 +43,10 @@ uint64_t get_bits(const W& word, int low, int width)
     return value;
 }
 
-int32_t sign18(uint64_t v)
+int32_t sign16(uint64_t v)
 {
-    const int32_t x = int32_t(v & 0x3ffff);
-    return x & 0x20000 ? x - 0x40000 : x;
+    const int32_t x = int32_t(v & 0xffff);
+    return x & 0x8000 ? x - 0x10000 : x;
 }
 
 struct Expected {
@@ -317,15 +317,15 @@ int main(int argc, char** argv)
         const int mode = int((m / 7) % 3);
         for (int c = 0; c < 32; c++) {
             if (mode == 0) {
-                v[c] = { int32_t(rng() % 262144) - 131072, int32_t(rng() % 262144) - 131072 };
+                v[c] = { int32_t(rng() % 65536) - 32768, int32_t(rng() % 65536) - 32768 };
             }
             else if (mode == 1) {
                 const double phase = 2 * 3.14159265358979 * tone_rate[c] * double(m) / 997.0;
-                v[c] = { int32_t(std::lround(131071 * std::cos(phase))), int32_t(std::lround(131071 * std::sin(phase))) };
+                v[c] = { int32_t(std::lround(32767 * std::cos(phase))), int32_t(std::lround(32767 * std::sin(phase))) };
             }
             else {
                 // full-scale corners, where every saturation shows
-                const int32_t corners[4] = { -131072, 131071, -131071, 0 };
+                const int32_t corners[4] = { -32768, 32767, -32767, 0 };
                 v[c] = { corners[rng() % 4], corners[rng() % 4] };
             }
         }
@@ -406,7 +406,7 @@ int main(int argc, char** argv)
                 if (m == wrong_block) {
                     das::cplx& planted = x[m][size_t(wrong_lane == 0 ? 2 : 1)];
                     if (planted.re == 0 && planted.im == 0)
-                        planted = { 131071, -131072 };
+                        planted = { 32767, -32768 };
                 }
                 // both blocks of a frame use the plan taken at the even block, unless the
                 // odd block is the first one after a reset
@@ -415,8 +415,8 @@ int main(int argc, char** argv)
                 predict(m, used);
                 blocks_sent++;
             }
-            set_bits(dut.chan, 86, 1, 1);
-            set_bits(dut.chan, 82, 4, uint64_t(m % 16));
+            set_bits(dut.chan, 78, 1, 1);
+            set_bits(dut.chan, 74, 4, uint64_t(m % 16));
             for (int l = 0; l < 2; l++) {
                 int c = lane_order[size_t(l)][size_t(beat)];
                 // planted write: channel 2 in the beat of channel 1 on lane 0, the reverse on lane 1
@@ -424,20 +424,20 @@ int main(int argc, char** argv)
                     c = l == 0 ? 2 : 1;
                     planted_cycle = n;
                 }
-                set_bits(dut.chan, 72 + 5 * l, 5, uint64_t(c));
+                set_bits(dut.chan, 64 + 5 * l, 5, uint64_t(c));
                 const das::cplx v = x[m][size_t(c)];
-                set_bits(dut.chan, 36 * l + 18, 18, uint64_t(uint32_t(v.re) & 0x3ffff));
-                set_bits(dut.chan, 36 * l, 18, uint64_t(uint32_t(v.im) & 0x3ffff));
+                set_bits(dut.chan, 32 * l + 16, 16, uint64_t(uint32_t(v.re) & 0xffff));
+                set_bits(dut.chan, 32 * l, 16, uint64_t(uint32_t(v.im) & 0xffff));
             }
         }
         else {
-            set_bits(dut.chan, 86, 1, 0);
+            set_bits(dut.chan, 78, 1, 0);
         }
 
         // lane rule on the stream as driven
-        if (get_bits(dut.chan, 86, 1))
+        if (get_bits(dut.chan, 78, 1))
             for (int l = 0; l < 2; l++) {
-                const int c = int(get_bits(dut.chan, 72 + 5 * l, 5));
+                const int c = int(get_bits(dut.chan, 64 + 5 * l, 5));
                 if (lane_of(c) == l)
                     continue;
                 if (let_wrong_lane && n == planted_cycle) {
@@ -457,14 +457,14 @@ int main(int argc, char** argv)
         dut.eval();
 
         // outputs after this edge are delivered in cycle n + 1
-        const uint64_t valid = get_bits(dut.xf, 96, 2);
+        const uint64_t valid = get_bits(dut.xf, 88, 2);
         for (int l = 0; l < 2; l++) {
             if (!((valid >> l) & 1))
                 continue;
-            const int context = int(get_bits(dut.xf, 88 + 4 * l, 4));
-            const int index = int(get_bits(dut.xf, 80 + 4 * l, 4));
-            const int block = int(get_bits(dut.xf, 72 + 4 * l, 4));
-            const das::cplx got = { sign18(get_bits(dut.xf, 36 * l + 18, 18)), sign18(get_bits(dut.xf, 36 * l, 18)) };
+            const int context = int(get_bits(dut.xf, 80 + 4 * l, 4));
+            const int index = int(get_bits(dut.xf, 72 + 4 * l, 4));
+            const int block = int(get_bits(dut.xf, 64 + 4 * l, 4));
+            const das::cplx got = { sign16(get_bits(dut.xf, 32 * l + 16, 16)), sign16(get_bits(dut.xf, 32 * l, 16)) };
             const auto key = std::make_tuple(context, index, block);
             checked++;
             if ((index + block) % 2 != l) {
