@@ -76,7 +76,7 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
   logic [1:0][1:0] xf_valid;
   logic [1:0][1:0] write_enable;
   logic [1:0][1:0][8:0] write_address;
-  cplx18_t [1:0][1:0] write_data;
+  cplx16_t [1:0][1:0] write_data;
 
   copy_reg #(.WIDTH(2 * $bits(xform_stream_t))) input_copy (.clk, .d({xf1, xf0}), .q(xf_copy));
 
@@ -247,12 +247,12 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
   end
 
   // history memories, two copies per band and lane for the second read port
-  cplx18_t [1:0][1:0][1:0] history;   // [band][lane][copy]
+  cplx16_t [1:0][1:0][1:0] history;   // [band][lane][copy]
 
   for (genvar band = 0; band < N_BANDS; band++) begin : g_band
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-        reasm_ram #(.WIDTH(36), .DEPTH(512)) ram (
+        reasm_ram #(.WIDTH($bits(cplx16_t)), .DEPTH(512)) ram (
           .clk,
           .write_enable(write_enable[band][lane]),
           .write_address(write_address[band][lane]),
@@ -297,7 +297,7 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
   end
 
   // read data into fabric registers, then pick band and lane
-  cplx18_t [1:0][1:0][1:0] history_q;
+  cplx16_t [1:0][1:0][1:0] history_q;
   logic [3:0][17:0] coef_q;
 
   always_ff @(posedge clk) begin
@@ -305,7 +305,7 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
     coef_q <= coef_read;
   end
 
-  cplx18_t [TAPS-1:0] operand;
+  cplx16_t [TAPS-1:0] operand;
   data_t [TAPS-1:0] coef;
 
   always_ff @(posedge clk)
@@ -315,7 +315,10 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
     end
 
   // Every multiplier gets its own input registers, so that they can be placed at the DSP.
-  data_t [TAPS-1:0] coef_for_re, coef_for_im, data_re, data_im;
+  typedef logic signed [VALUE_BITS-1:0] value_t;
+
+  data_t [TAPS-1:0] coef_for_re, coef_for_im;
+  value_t [TAPS-1:0] data_re, data_im;
 
   always_ff @(posedge clk)
     for (int i = 0; i < TAPS; i++) begin
@@ -326,35 +329,37 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
     end
 
   // real products, then sums of each cycle's taps per part
-  logic signed [35:0] product_re [TAPS], product_im [TAPS];
-  logic signed [37:0] pair_re, pair_im, second_re, second_im;
-  logic signed [38:0] group_re, group_im;
-  logic signed [39:0] first_re, first_im, acc_re, acc_im;
+  localparam int PRODUCT_BITS = DATA_BITS + VALUE_BITS;
+
+  logic signed [PRODUCT_BITS-1:0] product_re [TAPS], product_im [TAPS];
+  logic signed [PRODUCT_BITS+1:0] pair_re, pair_im, second_re, second_im;
+  logic signed [PRODUCT_BITS+2:0] group_re, group_im;
+  logic signed [PRODUCT_BITS+3:0] first_re, first_im, acc_re, acc_im;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAPS; i++) begin
       product_re[i] <= coef_for_re[i] * data_re[i];
       product_im[i] <= coef_for_im[i] * data_im[i];
     end
-    pair_re <= 38'(product_re[0]) + 38'(product_re[1]);
-    pair_im <= 38'(product_im[0]) + 38'(product_im[1]);
-    second_re <= 38'(product_re[2]) + (TAPS > 3 ? 38'(product_re[TAPS-1]) : 38'd0);
-    second_im <= 38'(product_im[2]) + (TAPS > 3 ? 38'(product_im[TAPS-1]) : 38'd0);
-    group_re <= 39'(pair_re) + 39'(second_re);
-    group_im <= 39'(pair_im) + 39'(second_im);
-    first_re <= 40'(group_re) + 40'(1 << (S_G - 1));
-    first_im <= 40'(group_im) + 40'(1 << (S_G - 1));
-    acc_re <= first_re + 40'(group_re);
-    acc_im <= first_im + 40'(group_im);
+    pair_re <= (PRODUCT_BITS + 2)'(product_re[0]) + (PRODUCT_BITS + 2)'(product_re[1]);
+    pair_im <= (PRODUCT_BITS + 2)'(product_im[0]) + (PRODUCT_BITS + 2)'(product_im[1]);
+    second_re <= (PRODUCT_BITS + 2)'(product_re[2]) + (TAPS > 3 ? (PRODUCT_BITS + 2)'(product_re[TAPS-1]) : '0);
+    second_im <= (PRODUCT_BITS + 2)'(product_im[2]) + (TAPS > 3 ? (PRODUCT_BITS + 2)'(product_im[TAPS-1]) : '0);
+    group_re <= (PRODUCT_BITS + 3)'(pair_re) + (PRODUCT_BITS + 3)'(second_re);
+    group_im <= (PRODUCT_BITS + 3)'(pair_im) + (PRODUCT_BITS + 3)'(second_im);
+    first_re <= (PRODUCT_BITS + 4)'(group_re) + (PRODUCT_BITS + 4)'(1 << (S_G - 1));
+    first_im <= (PRODUCT_BITS + 4)'(group_im) + (PRODUCT_BITS + 4)'(1 << (S_G - 1));
+    acc_re <= first_re + (PRODUCT_BITS + 4)'(group_re);
+    acc_im <= first_im + (PRODUCT_BITS + 4)'(group_im);
   end
 
-  function automatic logic signed [16:0] sat17(input logic signed [39:0] v);
-    logic signed [39:0] shifted;
+  function automatic logic signed [16:0] sat17(input logic signed [PRODUCT_BITS+3:0] v);
+    logic signed [PRODUCT_BITS+3:0] shifted;
     logic signed [16:0] result;
     shifted = v >>> S_G;
-    if (shifted > 40'sd65535)
+    if (shifted > 65535)
       result = 17'sd65535;
-    else if (shifted < -40'sd65536)
+    else if (shifted < -65536)
       result = -17'sd65536;
     else
       result = 17'(shifted);

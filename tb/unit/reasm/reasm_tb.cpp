@@ -58,15 +58,15 @@ struct Lane { bool valid = false; int context = 0, index = 0, block = 0; das::cp
 template <typename Words>
 void pack_stream(Words& words, const Lane lane[2])
 {
-    Packer<Words> p{ words, 98 };
+    Packer<Words> p{ words, 90 };
     p.put(lane[1].valid, 1);
     p.put(lane[0].valid, 1);
     for (int l = 1; l >= 0; l--) p.put(lane[l].context, 4);
     for (int l = 1; l >= 0; l--) p.put(lane[l].index, 4);
     for (int l = 1; l >= 0; l--) p.put(lane[l].block, 4);
     for (int l = 1; l >= 0; l--) {
-        p.put(uint32_t(lane[l].data.re) & 0x3ffff, 18);
-        p.put(uint32_t(lane[l].data.im) & 0x3ffff, 18);
+        p.put(uint32_t(lane[l].data.re) & 0xffff, 16);
+        p.put(uint32_t(lane[l].data.im) & 0xffff, 16);
     }
 }
 
@@ -263,8 +263,8 @@ int main(int argc, char** argv)
                         continue;
                     for (int r = 0; r < config[c].width; r++) {
                         das::cplx v;
-                        v.re = (int32_t(rng() & 0x3ffff) << 14 >> 14) >> scale;
-                        v.im = (int32_t(rng() & 0x3ffff) << 14 >> 14) >> scale;
+                        v.re = (int32_t(rng() & 0xffff) << 16 >> 16) >> scale;
+                        v.im = (int32_t(rng() & 0xffff) << 16 >> 16) >> scale;
                         history[key(c, m, r)] = v;
                         const int band = c / 8, lane = int((r + m) % 2);
                         queue[band][lane].push_back({ c, r });
