@@ -27,7 +27,7 @@ Scale
 -----
 
 Full scale ``P_FS`` is the power of a full-scale ADC sine (amplitude 8,191)
-at the centre of a channel, ``31,488^2``, so such a tone reads 0 dB in channels 1
+at the centre of a channel, ``7,872^2``, so such a tone reads 0 dB in channels 1
 to 30. Channels 0 and 31 lie next to the ends of the band, where the image of a
 real tone adds to the channel, and the same tone reads +0.48 dB in channel 0 and
 -0.47 dB in channel 31 (bit-exact model). The
@@ -40,7 +40,7 @@ integers as follows.
 * ``l = 4096 n + LOG2_FRAC[f]``, with the table
   ``LOG2_FRAC[f] = round(4096 log2(1 + f/256))`` for ``f = 0..255``.
 * ``r = l - 4096 (P - 1) - L_FS``, with ``L_FS = round(4096 log2(P_FS))``,
-  which is 122,409.
+  which is 106,025.
 * ``POWER = sat16(floor((3,083 r + 32,768) / 65,536))``.
 
 The factor 3,083 is ``round(2^16 x 64 x 10 log10(2) / 4096)``. The truncated

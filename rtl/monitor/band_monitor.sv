@@ -133,7 +133,7 @@ module band_monitor import das_pkg::*; import das_monitor_pkg::*; #(
     last_c <= block_cycle == 4'd15 && (block | ~period_mask) == '1;
     exponent_c <= exponent;
     channel_c <= chan_b.channel[lane];
-    value_c <= chan_b.data[lane];
+    value_c <= '{re: 18'(chan_b.data[lane].re), im: 18'(chan_b.data[lane].im)};
     if (rst) begin
       counted_c <= 1'b0;
       block_error_c <= 1'b0;

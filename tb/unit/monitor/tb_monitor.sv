@@ -68,8 +68,8 @@ module tb_monitor;
   longint invalid_to = -1;
   int seed = 1;
 
-  logic signed [17:0] block_re [N_BANDS][N_CHANNELS];
-  logic signed [17:0] block_im [N_BANDS][N_CHANNELS];
+  logic signed [VALUE_BITS-1:0] block_re [N_BANDS][N_CHANNELS];
+  logic signed [VALUE_BITS-1:0] block_im [N_BANDS][N_CHANNELS];
   logic block_valid [N_BANDS];
   int order [N_BANDS][2][16];
 
@@ -78,11 +78,11 @@ module tb_monitor;
     return index == 0 ? 31 : 2 * index;
   endfunction
 
-  function automatic logic signed [17:0] random_value(input int channel);
+  function automatic logic signed [VALUE_BITS-1:0] random_value(input int channel);
     int bits;
-    bits = (channel * 7 + $urandom_range(0, 3)) % 19;
+    bits = (channel * 7 + $urandom_range(0, 3)) % (VALUE_BITS + 1);
     if (bits == 0) return 0;
-    return 18'($signed($urandom_range(0, (1 << bits) - 1)) - (1 << (bits - 1)));
+    return VALUE_BITS'($signed($urandom_range(0, (1 << bits) - 1)) - (1 << (bits - 1)));
   endfunction
 
   task automatic make_block(input int band, input longint m);
@@ -90,8 +90,8 @@ module tb_monitor;
       TONES: begin
         monitor_channel_block(band, m);
         for (int c = 0; c < N_CHANNELS; c++) begin
-          block_re[band][c] = 18'(monitor_channel_re(band, c));
-          block_im[band][c] = 18'(monitor_channel_im(band, c));
+          block_re[band][c] = VALUE_BITS'(monitor_channel_re(band, c));
+          block_im[band][c] = VALUE_BITS'(monitor_channel_im(band, c));
         end
       end
       RANDOM:
@@ -101,14 +101,14 @@ module tb_monitor;
         end
       CONSTANT:
         for (int c = 0; c < N_CHANNELS; c++) begin
-          block_re[band][c] = 18'(c * 1000 - 9000 + band * 77);
-          block_im[band][c] = 18'(c == 3 ? 0 : 4000 - c * 301);
+          block_re[band][c] = VALUE_BITS'(c * 1000 - 9000 + band * 77);
+          block_im[band][c] = VALUE_BITS'(c == 3 ? 0 : 4000 - c * 301);
         end
       FULL_SCALE:
         for (int c = 0; c < N_CHANNELS; c++) begin
           // the largest square, and random extremes elsewhere
-          block_re[band][c] = c < 4 ? -18'sd131072 : ($urandom_range(0, 1) ? -18'sd131072 : 18'sd131071);
-          block_im[band][c] = c < 4 ? -18'sd131072 : ($urandom_range(0, 1) ? -18'sd131072 : 18'sd131071);
+          block_re[band][c] = c < 4 ? -16'sd32768 : ($urandom_range(0, 1) ? -16'sd32768 : 16'sd32767);
+          block_im[band][c] = c < 4 ? -16'sd32768 : ($urandom_range(0, 1) ? -16'sd32768 : 16'sd32767);
         end
       default:
         for (int c = 0; c < N_CHANNELS; c++) begin
