@@ -70,18 +70,24 @@ module fft_stage import das_pkg::*; import chan_math::*; #(
   // difference equals (b - a) / 2 rounded down, held above -2^17.
   assign rotate = STAGE == 3 && !next_phase[3];
 
-  // last stage, channel level
+  // Last stage, channel level. A sum or difference of two 18-bit values rounded by
+  // LAST_SHIFT bits leaves VALUE_BITS by one bit at most, so the sign bits tell an overflow
+  // and no comparison follows the adder.
   localparam int LAST_SHIFT = 1 + das_coef_pkg::S_X;
-  localparam int LAST_MAX = (1 << (VALUE_BITS - 1)) - 1;
+
+  if (STAGE == 4 && 18 - LAST_SHIFT > VALUE_BITS - 1) begin : last_shift_check
+    $error("fft_stage: a shift of %0d leaves more than one bit above VALUE_BITS", LAST_SHIFT);
+  end
 
   function automatic logic signed [17:0] last_round(input logic signed [19:0] value);
     logic signed [19:0] rounded;
+    logic signed [VALUE_BITS-1:0] result;
     rounded = (value + (20'sd1 <<< (LAST_SHIFT - 1))) >>> LAST_SHIFT;
-    if (rounded > 20'(LAST_MAX))
-      return 18'(LAST_MAX);
-    else if (rounded < -20'(LAST_MAX) - 20'sd1)
-      return -18'(LAST_MAX) - 18'sd1;
-    return 18'(rounded);
+    if (rounded[VALUE_BITS] != rounded[VALUE_BITS-1])
+      result = {rounded[VALUE_BITS], {(VALUE_BITS - 1){!rounded[VALUE_BITS]}}};
+    else
+      result = rounded[VALUE_BITS-1:0];
+    return 18'(result);
   endfunction
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,7 @@ struct Bench {
     std::vector<int16_t> x;        // sample n = 2A + l as the channelizer must see it
     int64_t last_reset = -1;
     int errors = 0;
-    long blocks = 0, values = 0, saturated = 0;
+    long blocks = 0, values = 0, saturated = 0, railed = 0;
     std::vector<int32_t> coefficients;   // own hq for the overload run, else the model's
 
     // output block being collected
@@ -164,6 +164,8 @@ struct Bench {
         blocks++;
         for (int c = 0; c < 32; c++) {
             values++;
+            for (int32_t part : { X[c].re, X[c].im })
+                railed += part == 32767 || part == -32768;
             if (seen[c] != 1) {
                 fail("block " + std::to_string(m) + ": channel " + std::to_string(c) + " sent " +
                      std::to_string(seen[c]) + " times");
@@ -184,7 +186,7 @@ struct Bench {
 // stimulus of one cycle
 struct Source {
     std::mt19937_64 random { 12345 };
-    enum Kind { noise, tone, overdrive, extremes } kind = noise;
+    enum Kind { noise, tone, overdrive, extremes, constant } kind = noise;
     double frequency = 0, amplitude = 0, phase = 0;
 
     int16_t next(uint64_t n)
@@ -198,6 +200,8 @@ struct Source {
         }
         case overdrive:
             return (n / 3) % 2 ? 8191 : -8192;
+        case constant:
+            return 8191;
         default:
             return random() % 2 ? 8191 : -8192;
         }
@@ -209,6 +213,11 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     const uint64_t first_frame = 0x7ffffff0ull;   // the block counter wraps during the run
     Bench bench(0, first_frame);
+
+    // --expect-rail: some channel value must reach the 16-bit rails
+    bool expect_rail = false;
+    for (int i = 1; i < argc; i++)
+        expect_rail |= std::string(argv[i]) == "--expect-rail";
 
     // --coefficients FILE: the RTL was built with this hq file instead of the generated one
     for (int i = 1; i + 1 < argc; i++) {
@@ -269,6 +278,11 @@ int main(int argc, char** argv)
     source.kind = Source::extremes;
     run(16 * 30);
 
+    // A constant full-scale input with flat coefficients saturates every branch sum alike,
+    // which takes the last FFT stage past 16 bits.
+    source.kind = Source::constant;
+    run(16 * 30);
+
     // muted lanes for whole and scattered cycles
     source.kind = Source::noise;
     run(16 * 20, false, 1.0);
@@ -290,12 +304,14 @@ int main(int argc, char** argv)
     run(16, true);
     run(16 * 30);
 
-    std::printf("%ld blocks, %ld channel values compared, %ld saturated branch sums\n",
-                bench.blocks, bench.values, bench.saturated);
+    std::printf("%ld blocks, %ld channel values compared, %ld saturated branch sums, %ld channel parts at the rails\n",
+                bench.blocks, bench.values, bench.saturated, bench.railed);
     if (bench.blocks < 600)
         bench.fail("too few blocks compared");
     if (!bench.coefficients.empty() && bench.saturated == 0)
         bench.fail("the overload run never saturated a branch sum");
+    if (expect_rail && bench.railed == 0)
+        bench.fail("no channel value reached the 16-bit rails");
     std::printf("chan: %ld passed, %d failed\n", bench.errors ? 0 : bench.blocks, bench.errors);
     return bench.errors ? 1 : 0;
 }
