@@ -215,30 +215,34 @@ Levels
 ~~~~~~
 
 A full-scale ADC sine (amplitude 8191) leaves the output as a complex tone of
-amplitude 8191, 6 dB below the 15-bit full scale. The channel level is the
-largest one at which no ADC waveform can saturate a branch sum ``u``. A
-full-scale tone on a seam reaches that bound (130,958 against 131,071).
+amplitude 8191, 6 dB below the 15-bit full scale. The level at the FFT output
+is the largest one at which no ADC waveform can saturate a branch sum ``u``. A
+full-scale tone on a seam reaches that bound (130,958 against 131,071). The
+last FFT stage divides by ``2^S_X`` = 4 more, so that the channel values, the
+conditioned values and the transform fit 16 bits. A full-scale tone near a seam
+then reaches 16,939 in ``X``, which leaves one bit of headroom, and the
+transform's shifts stay ``SA = SC = 0`` for inputs whose sum of ``|re| + |im|``
+over a sub-band is below ``2^14`` (``gen/xformgen.py``). Broadband noise at
+full scale can exceed that bound and then saturates in the transform. ``S_G``
+takes the factor of 4 back.
 
 ===============  ===================================  =============================
 Stage            Full-scale sine at a channel centre  Largest over tone frequency
 ===============  ===================================  =============================
 x                8,191                                8,191
 u                35,967                               130,958 (bound for any input)
-X                31,488                               67,754 (near a seam)
-W                31,488                               67,753
-V                31,488 / 2^(SA_k + SC_k)             67,754 / 2^(SA_k + SC_k)
+FFT, before S_X  31,488                               67,754 (near a seam)
+X                7,872                                16,939 (near a seam)
+W                7,872                                16,938
+V                7,872                                16,939
 s                32,764                               32,764 within the ripple
 y                8,191                                8,191 within the ripple
 ===============  ===================================  =============================
 
-With the present transform shifts (0 for ``k = 1`` up to 5 for
-``k = 13..16``) a full-scale tone in ``V`` is only 984 for ``k = 13..16``. The
-rounding of the transform then leaves noise and tone-related lines between
--64 and -70 dB for ``k >= 9``, which fails the 70 dB figures although the
-filters meet them. The filters themselves leave rounding noise at -82 dB.
-The shifts are chosen for every transform input at full scale at once, which a
-real band cannot produce at these levels, so scaling for the largest real
-signal would lower that noise. That bound has not been derived here.
+With 16-bit values the rounding of ``X``, ``W`` and the transform sits 12 dB
+closer to the signal than with the 18-bit values before. The bit-exact analysis
+puts the worst rounding noise at -74.7 dB (``k = 15``) against -81.4 dB with
+18 bits, still 4.7 dB inside the 70 dB figure (``runs/model-analysis.md``).
 
 Delays
 ~~~~~~

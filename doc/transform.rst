@@ -57,8 +57,10 @@ k      M_k    real      trivial    A terms,    C terms,    engine beats
 16     16     32        8          32          64          8
 =====  =====  ========  =========  ==========  ==========  ==================
 
-The inputs come from a real ADC signal within full scale, so the sum over the
-``k`` inputs of ``|re| + |im|`` stays below ``2^16``, and the generator finds
+Channel values, rows, products and outputs have 16-bit parts, and the
+constants keep 18 bits, so every multiplier takes a row sign-extended to 18
+bits. The inputs come from a real ADC signal within full scale, so the sum over
+the ``k`` inputs of ``|re| + |im|`` stays below ``2^14``, and the generator finds
 ``SA = SC = 0`` for every ``k``. Broadband noise at full scale can exceed that
 bound and then saturates in the transform.
 
@@ -79,7 +81,7 @@ most 7 of ``D``, with the same codes as ``A``. On the output side a symmetric
 product adds into ``U[r]`` and an antisymmetric one into ``V[r]`` for
 ``r = 0 .. k/2``, and
 
-* ``y[r] = sat18(U[r] + V[r])`` and ``y[k-r] = sat18(U[r] - V[r])``.
+* ``y[r] = sat16(U[r] + V[r])`` and ``y[k-r] = sat16(U[r] - V[r])``.
 
 ``V[0]`` and, for even ``k``, ``V[k/2]`` are zero. The sums are exact integers,
 so the folded form gives exactly the model's values. For ``k = 16`` the rows
@@ -99,7 +101,7 @@ the rest. The generator checks every row against this form. Outputs 0 to 8
 collect in ``U`` and outputs 9 to 15 in ``V[1..7]``, with no unfolding.
 
 Sizes 1 and 2 need no constant. ``y[0] = x[0]`` for ``k = 1``, and
-``y[0] = sat18(x[0] + x[1])``, ``y[1] = sat18(x[0] - x[1])`` for ``k = 2``.
+``y[0] = sat16(x[0] + x[1])``, ``y[1] = sat16(x[0] - x[1])`` for ``k = 2``.
 
 Unit structure
 ~~~~~~~~~~~~~~
@@ -119,7 +121,8 @@ channels 2 to 30), so each lane keeps its own history. It has 14 banks, and bank
 j keeps ``X_(a-j)[c]`` at address ``{a mod 16, c}``. An arriving value is
 written into every bank at once, each at its own block slot, and one read at
 ``{m mod 16, c}`` returns the taps ``X_(m-1)`` to ``X_(m-14)`` of channel c in
-fixed positions. Each bank is one EBR (512 x 36), so a lane takes 14 EBRs. A
+fixed positions. Each bank is one EBR (512 x 36, with 32 bits of each word in
+use), so a lane takes 14 EBRs. A
 value stays in a bank for 16 blocks, the write port never needs a read, and the
 read port is free for the edge filter. Taps older than the last reset read as
 zero.
@@ -234,8 +237,8 @@ the first step of an even ``k`` is ``x[k/2]``. It passes the ``D`` chain into
 masks read it from there as ``S[k/2]``, so every store takes its data from one
 chain. For ``k = 16`` pair n folds ``x[n]`` and ``x[8+n]`` in the same four
 steps as before, and a LUT behind each pair's ``D`` chain crosses the parts for
-``D[4]`` to ``D[7]``. The sums of two 18-bit inputs fit the 19 bits of the store,
-and the sum of four is formed only in the 22-bit trees, whose range the
+``D[4]`` to ``D[7]``. The sums of two 16-bit inputs fit the 17 bits of the store,
+and the sum of four is formed only in the 20-bit trees, whose range the
 generator checks. The one- and two-channel sets take the same chains. A sub-band of ``k``
 channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
 more than its engine beats, so the loader starts every sub-band of three or more
@@ -293,15 +296,17 @@ seven negated leaves and never both 6 and 7, which the generator checks for
 every beat. Both multipliers of a slot take the same constant, so
 the operand swap of an imaginary constant is made as an exchange of the two
 products in the fabric register behind the multipliers. Only the saturation of
-the row to 18 bits sits in front of the multipliers, as two levels of
-instantiated LUTs, because the route to the DSP column is long.
+the row to 16 bits sits in front of the multipliers, as two levels of
+instantiated LUTs, because the route to the DSP column is long. The products
+of a 16-bit row and an 18-bit constant take 34 bits, and the rounded product
+17 bits before its saturation to 16.
 The engine registers the start, the size check and the first beat address a
 cycle before the first beat and counts the following addresses a beat ahead.
 Each tree reads its fields from LUTs in the beat cycle, addressed by its own
 copy of the beat address register. The slot and sum fields
 are read two and seven cycles later from ROMs in block RAM (7 EBRs), behind
 the registers that follow the lookups. The adders are as wide as the
-generator's range check allows (22 bits for a tree and an accumulator).
+generator's range check allows (20 bits for a tree and an accumulator).
 Every ``k`` fits the table in ``ceil(M_k/4)`` beats, except 16, which takes 8.
 Over the 19,237 partitions of at most 32 channels into at most 8 sub-bands the
 engine needs at most 16 beats per block, which the generator checks, so the
@@ -313,7 +318,7 @@ Output
 
 A finished sub-band is registered once more and then written to the output
 queue (``xfs_output``) as one set of unfolded values (``U ± V`` saturated to
-18 bits), and each lane keeps the values of its own parity. Each lane sends the
+16 bits), and each lane keeps the values of its own parity. Each lane sends the
 values whose ``r + m`` has its parity, one per cycle, oldest set first, from 3
 cycles after the set arrives. The queue holds 16 sets per lane and stops a
 simulation on an overflow. It unfolds a set in its arrival cycle, straight from
@@ -393,6 +398,15 @@ synthesizes to 5,131 LUT4, 3,970 CCU2C and 11,730 flip-flops, packs into
 16,847 logic cells (412 fewer) and reaches 160.6, 169.7, 164.9 and 165.0 MHz on
 seeds 1 to 4, so every seed meets 160 MHz. The worst paths are in the edge
 filter and a history bank's output into it (``make ooc-xfs``,
+``runs/ooc-xfs.md``).
+
+With the derived one-channel filter merged in (``f7ab468``) the unit packs into
+15,720 logic cells and 11,262 flip-flops. With 16-bit values it synthesizes to
+4,827 LUT4, 3,137 CCU2C, 10,398 flip-flops and 369 TRELLIS_DPR16X4 and packs
+into 14,549 logic cells, 1,171 fewer, with the same 43 EBRs and 8 multipliers.
+It reaches 169.98, 167.31, 158.23 and 169.06 MHz on seeds 1 to 4, where the
+unit before reached 157.06, 167.73, 172.44 and 134.46 MHz. Seed 3 misses
+160 MHz on the fold into the staging store (``make ooc-xfs``,
 ``runs/ooc-xfs.md``).
 
 Verification

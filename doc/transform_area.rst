@@ -36,9 +36,16 @@ Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
 into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
 on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
 the folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer). Step 6 does not fit as written (`Read
-schedule check`_). No other step is built, and the image with the built steps
-was not placed.
+(``44a2195``, 610 flip-flops fewer). Step 2, the sixteen channels folded, is
+built and merged with step 1 (``f7ab468``, 15,720 logic cells). Step 7, the
+16-bit values, is built on that unit. The bit-exact model with the real widths
+passes every case of ``make analysis`` (rejection -70.83 dB at ``k = 1``,
+rounding noise -74.73 dB at ``k = 15`` on the fine grid,
+``runs/model-analysis.md``), and the unit packs into 14,549 logic cells and
+10,398 flip-flops, 1,171 and 864 fewer, against the 1,037 and 1,032 of the
+estimate below. Three of four seeds meet 160 MHz (``runs/ooc-xfs.md``). Step 6
+does not fit as written (`Read schedule check`_). No other step is built, and
+the image with the built steps was not placed.
 
 How the figures were made
 -------------------------
@@ -160,6 +167,23 @@ and 0.72 dB on rejection. The emulation does not model the new channelizer
 output stage or the narrower saturation points, so a model with the real
 widths must confirm it before the RTL. If it does not, 17 bits give about half
 the saving with 5 dB of noise margin.
+
+The model with the real widths rounds the last FFT stage by ``1 + S_X`` bits
+and saturates it to 16 bits, and it saturates the channel map, the edge
+filters and every transform stage at 16 bits. It rounds each value once where
+the emulation rounded twice, so it does better:
+
+=========================  ===================  ===================
+Worst over all cases       16 bits, emulation   16 bits, model
+=========================  ===================  ===================
+rejection                  -70.72 dB (k = 1)    -70.83 dB (k = 1)
+image of a passband tone   -72.01 dB (k = 13)   -72.49 dB (k = 6)
+ripple, peak to peak       0.0637 dB            0.0643 dB (k = 2)
+rounding noise             -71.78 dB (k = 11)   -74.73 dB (k = 15)
+=========================  ===================  ===================
+
+The model's figures are those of ``make analysis ANALYSIS_STEP=1``
+(``runs/model-analysis.md``), so 17 bits were not needed.
 
 The saving was synthesized for the engine (a scratch copy with the widths of
 ``xfs_tables_pkg`` and ``fold_t`` two bits narrower, on top of the
@@ -620,8 +644,8 @@ Risks
    but then the fold needs a store of the block's values again.
    Even with the fold holding the first value of a pair (review row 29) the
    rule fails, so the step needs a new rule before any RTL.
-4. At 16 bits the rounding noise has 1.78 dB of margin and rejection 0.72 dB,
-   in an emulation of the widths rather than a model of them.
+4. At 16 bits the rounding noise has 4.7 dB of margin and rejection 0.83 dB
+   in the bit-exact model with the real widths.
 5. The derived filter was quantized by the same greedy pass as the committed
    one. A new ``--optimize`` run will not give it bit for bit, so its design
    file must be committed with the tables.

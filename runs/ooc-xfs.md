@@ -617,3 +617,51 @@ before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,7
 `make lint` is clean and `make test-short` passes (17 passed, 0 failed). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
 run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
 placed or routed.
+
+## 16-bit values
+
+The channel values, the conditioned values, the folds, the engine's rows, products and sums, the
+sets and the transform outputs are two bits narrower per part (`doc/transform_area.rst`, 16-bit
+values). Leaves are 17 bits, trees and sums 20, a row is saturated to 16 bits and enters the
+18-bit multipliers sign-extended, products are 34 bits, sets 22 and the output queue's unfolding
+adders 23. The history banks keep 32-bit words in their 36-bit EBRs, and the output queue's bank
+read takes four pick chains of 8 bits instead of three of 12. No cycle moves. The before row is
+the merged unit of `f7ab468` (the derived one-channel filter with the sixteen-channel fold), which
+had not been placed out of context before, synthesized and placed from a clean copy with the
+same commands (`make ooc-xfs`, then seed 4 on its own, at most three runs at once).
+
+| `make ooc-xfs`, seeds 1 to 4 | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (`f7ab468`) | 5,170 | 3,433 | 11,262 | 409 | 15,720 | 157.06 | 167.73 | 172.44 | 134.46 |
+| 16-bit values | 4,827 | 3,137 | 10,398 | 369 | 14,549 | 169.98 | 167.31 | 158.23 | 169.06 |
+| change | -343 | -296 | -864 | -40 | -1,171 | | | | |
+| plan (estimate) | -263 | -312 | -1,032 | -22 | -1,037 | | | | |
+
+Both units use 43 EBRs and 8 multipliers. The change saves 1,171 logic cells against the plan's
+1,037, and 864 flip-flops against 1,032: the plan scaled the output queue's and the rest's
+flip-flops by 2/18, but much of what they hold is control. Seeds 1, 2 and 4 meet 160 MHz and
+seed 3 misses by 1.1 %, on the fold into the staging store, whose carry chain is two bits shorter
+than before and whose net crossed 23 columns:
+
+    seed 3  routing 2.67  5.07 Net pair_difference[66] (86,64) -> (63,86)
+    seed 1  routing 1.72  2.11 Net front.filter.el_re.node[9].value[36] (111,67) -> (115,78)
+
+The worst paths of seeds 2 and 4 are an edge queue's head into the candidate's age flags and the
+block delay line into the sequencer. On the before netlist seed 1 missed on an engine row into a
+multiplier operand (4.32 ns of routing) and seed 4 on a fold register of the edge filter placed 40
+columns from its adder (3.74 ns):
+
+    seed 1  routing 4.32  6.32 Net engine.slot[2].operand[30] (48,81) -> (114,58)
+    seed 4  routing 3.74  6.52 Net front.filter.diff_TRELLIS_FF_Q_28_DI_CCU2C_S1_6_B1 (64,45) -> (104,44)
+
+The router also has less to do. Router1 took 71 to 128 s on the four seeds of the new netlist
+and 127 to 156 s on seeds 1, 3 and 4 of the one before, whose seed 2 took 1,284 s.
+
+`make test-xfs` passes (engine 1,722,205 and 511,630 checks, output queue 555,030 and 272,998,
+unit 49,856, 52,939, 52,697 and 13,388, lanes 12,491 and 12,510, 0 errors, and the lane rule
+planted write stops the run). The output queue's and the unit's counts are those of the unit
+before. The engine's differ, because its random inputs are drawn over the narrower range. The
+201 seeds of `make test-xfs-sweep` pass with 0 errors. The 2,704 logs of `make test-xfs-pairs` are
+byte for byte those of the clean copy of `f7ab468` (latest delivery 16m + 126), so every value
+arrives in the same cycle as before. `make test-xfs-gate` gives 4,376 and 4,315 checks with 0
+errors on the new netlist. The full image was not placed or routed.
