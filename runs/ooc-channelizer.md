@@ -98,6 +98,29 @@ channelizer's own reset is a stage 2 copy of the core reset tree (`doc/clocks_re
 Every seed meets 160 MHz. `make test-chan` compares 21,504 channel values with both coefficient
 sets and passes.
 
+## 16-bit channel values
+
+The last FFT stage now rounds by `1 + S_X` bits (`S_X = 2`) and saturates to 16 bits, and the
+output map negates at 16 bits, so the channel stream carries 16-bit parts
+(`doc/specification.rst`, Real FFT). The first form compared the rounded value with the rails
+after its adder, and `make ooc-chan` gave 161.39 and 159.39 MHz on seeds 1 and 2, with the
+worst path in the new stage (the commutator select through the adder and the comparison). The
+overflow is now read from the two bits above the result, one LUT after the adder. Both columns
+come from `make ooc-chan` (seeds 1 and 2 together, then seed 3), the before row on a clean copy of
+`f7ab468`, which gives the figures of `59d4dfd` above:
+
+| Run | LUT4 | CCU2C | TRELLIS_COMB | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| before (`f7ab468`) | 3,296 | 995 | 5,826 | 5,039 | 166.92 | 176.43 | 170.97 |
+| 16-bit channel values | 3,252 | 989 | 5,766 | 5,023 | 172.59 | 168.83 | 170.15 |
+
+Every seed meets 160 MHz. The unit is 60 logic cells and 16 flip-flops smaller, because only its
+last stage and output registers narrow. The worst paths are the commutator delay lines of stages
+3 and 4 and a stage output into the next commutator. `make test-chan` runs a third case with
+every coefficient at the positive limit and a constant full-scale input, which takes the last
+stage past 16 bits (16 channel parts at the rails), and `make test-chan-planted` lets that stage
+wrap and fails it (31 errors in that case).
+
 ## Not checked
 
 The unit was not placed inside the full design, so the routes from the capture unit and to

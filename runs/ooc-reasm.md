@@ -72,6 +72,31 @@ Every seed meets 160 MHz, and `make test-reasm` passes with 15,086 slot values. 
 registers the two transform streams in a `copy_reg` of the unit's own, so that the four units
 of the image no longer share one input register (`runs/core-reset-tree.md`).
 
+## 16-bit transform values
+
+The transform stream now carries 16-bit parts, so each history memory keeps 32-bit words, the
+synthesis multipliers take a 16-bit value against an 18-bit coefficient, and the product sums
+are two bits narrower (34 to 38 bits instead of 36 to 40). `S_G` is two lower and the coefficient
+tables do not change. The three reassembly seeds of `make ooc-reasm`
+(`make build/reasm/ooc/reassembly.seed1.log`), the framer not run, the before row on a clean copy
+of `f7ab468`:
+
+| Run | LUT4 | CCU2C | TRELLIS_COMB | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| before (`f7ab468`) | 1,397 | 348 | 2,255 | 2,902 | 158.93 | 173.07 | 157.08 |
+| 16-bit transform values | 1,364 | 340 | 2,206 | 2,774 | 168.24 | 164.69 | 163.37 |
+
+Both use 13 EBRs and 10 multipliers. The unit is 49 logic cells and 128 flip-flops smaller, and
+every seed now meets 160 MHz. Seeds 1 and 3 of the unit before missed on the history write
+address, whose first channel follows the pending plan around a switch, and that path is also
+the worst one of every new seed:
+
+    before, seed 3  routing 1.67  3.42 Net next_early_LUT4_A_3_Z_PFUMX_BLUT_Z[2] (51,23) -> (60,35)
+    new, seed 3     routing 1.33  1.73 Net next_early_LUT4_B_Z_PFUMX_ALUT_Z_PFUMX_Z_1_ALUT_..._SD[4] (45,49) -> (59,47)
+
+The margin on that path is therefore placement, not the change. `make test-reasm` passes with
+15,086 slot values (120 saturated).
+
 ## How the reassembly unit got there
 
 The first version missed the target by a third. The table gives the change made before each
