@@ -43,7 +43,10 @@ passes every case of ``make analysis`` (rejection -70.83 dB at ``k = 1``,
 rounding noise -74.73 dB at ``k = 15`` on the fine grid,
 ``runs/model-analysis.md``), and the unit packs into 14,549 logic cells and
 10,398 flip-flops, 1,171 and 864 fewer, against the 1,037 and 1,032 of the
-estimate below. Three of four seeds meet 160 MHz (``runs/ooc-xfs.md``). Step 6
+estimate below. Three of four seeds meet 160 MHz, and seed 3 misses by 1.1 %
+on the fold into the staging store (``runs/ooc-xfs.md``). The narrower streams
+also take 60 logic cells out of each channelizer and 49 out of each reassembly
+unit (``runs/ooc-channelizer.md``, ``runs/ooc-reasm.md``). Step 6
 does not fit as written (`Read schedule check`_). No other step is built, and
 the image with the built steps was not placed.
 
