@@ -659,9 +659,11 @@ and 127 to 156 s on seeds 1, 3 and 4 of the one before, whose seed 2 took 1,284 
 
 `make test-xfs` passes (engine 1,722,205 and 511,630 checks, output queue 555,030 and 272,998,
 unit 49,856, 52,939, 52,697 and 13,388, lanes 12,491 and 12,510, 0 errors, and the lane rule
-planted write stops the run). The output queue's and the unit's counts are those of the unit
-before. The engine's differ, because its random inputs are drawn over the narrower range. The
-201 seeds of `make test-xfs-sweep` pass with 0 errors. The 2,704 logs of `make test-xfs-pairs` are
+planted write stops the run). The output queue's, the unit's and the lane tests' counts are
+those recorded for the sixteen-channel fold above. The engine's differ, because its random inputs
+are drawn over the narrower range. The
+201 seeds of `make test-xfs-sweep` pass with 0 errors and print the lines of the clean copy of
+`f7ab468`. The 2,704 logs of `make test-xfs-pairs` are
 byte for byte those of the clean copy of `f7ab468` (latest delivery 16m + 126), so every value
 arrives in the same cycle as before. `make test-xfs-gate` gives 4,376 and 4,315 checks with 0
 errors on the new netlist. The full image was not placed or routed.
