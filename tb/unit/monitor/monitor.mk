@@ -50,7 +50,7 @@ MONITOR_PLANTED := $(MONITOR_BUILD)/planted/das_monitor_pkg.sv
 
 test-monitor-planted: $(MONITOR_UNIT_RTL) $(MONITOR_TB) $(MODEL_LIB) ## a planted fault must fail the monitor test
 	mkdir -p $(MONITOR_BUILD)/planted
-	sed 's/L_FS = 122409;/L_FS = 122410;/' rtl/gen/das_monitor_pkg.sv > $(MONITOR_PLANTED)
+	sed 's/L_FS = 106025;/L_FS = 106026;/' rtl/gen/das_monitor_pkg.sv > $(MONITOR_PLANTED)
 	! cmp -s rtl/gen/das_monitor_pkg.sv $(MONITOR_PLANTED)
 	$(call monitor_build,$(MONITOR_BUILD)/planted/obj,$(subst rtl/gen/das_monitor_pkg.sv,$(MONITOR_PLANTED),$(MONITOR_UNIT_RTL)))
 	code=0; timeout $(MONITOR_TIMEOUT) $(MONITOR_BUILD)/planted/obj/Vtb_monitor > $(MONITOR_BUILD)/planted.txt 2>&1 || code=$$?; \
