@@ -46,7 +46,8 @@ rounding noise -74.73 dB at ``k = 15`` on the fine grid,
 estimate below. Three of four seeds meet 160 MHz, and seed 3 misses by 1.1 %
 on the fold into the staging store (``runs/ooc-xfs.md``). The narrower streams
 also take 60 logic cells out of each channelizer and 49 out of each reassembly
-unit (``runs/ooc-channelizer.md``, ``runs/ooc-reasm.md``). Step 6
+unit (``runs/ooc-channelizer.md``, ``runs/ooc-reasm.md``), and the packed
+image falls from 65,992 to 63,520 logic cells. Step 6
 does not fit as written (`Read schedule check`_). No other step is built, and
 the image with the built steps was not placed.
 

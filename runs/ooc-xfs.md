@@ -666,4 +666,16 @@ are drawn over the narrower range. The
 `f7ab468`. The 2,704 logs of `make test-xfs-pairs` are
 byte for byte those of the clean copy of `f7ab468` (latest delivery 16m + 126), so every value
 arrives in the same cycle as before. `make test-xfs-gate` gives 4,376 and 4,315 checks with 0
-errors on the new netlist. The full image was not placed or routed.
+errors on the new netlist.
+
+In the image, `make synth` and `make pack` (against the LPF, no placement) give:
+
+| Image | LUT4 (logic, carry and RAM halves) | FF | TRELLIS_COMB | EBR | MULT18X18D |
+|---|---|---|---|---|---|
+| before (`f7ab468`, clean copy) | 57,281 | 59,757 | 65,992 (78.9 %) | 179 | 152 |
+| 16-bit values | 55,125 | 57,477 | 63,520 (75.9 %) | 179 | 152 |
+
+That is 2,472 logic cells and 2,280 flip-flops fewer for two transform units, two channelizers,
+four reassembly units and the monitors, close to the sum of the units measured alone (2,658 and
+2,272). `make check-reset-tree` and `make fit` pass on the new netlist. The image was not placed or
+routed.
