@@ -14,6 +14,7 @@ package das_pkg;
 
   localparam int ADC_BITS = 14;
   localparam int DATA_BITS = 18;
+  localparam int VALUE_BITS = 16;     // channel, conditioned and transform values
   localparam int OUT_BITS = 15;
 
   // pipeline schedule, in core cycles and frames (mirrored in model/include/das_model.h)
@@ -28,6 +29,11 @@ package das_pkg;
     logic signed [DATA_BITS-1:0] re;
     logic signed [DATA_BITS-1:0] im;
   } cplx18_t;
+
+  typedef struct packed {
+    logic signed [VALUE_BITS-1:0] re;
+    logic signed [VALUE_BITS-1:0] im;
+  } cplx16_t;
 
   // frame timer, shared by every unit
   typedef struct packed {
@@ -59,7 +65,7 @@ package das_pkg;
     logic       valid;
     logic [3:0] block;    // m mod 16
     logic [1:0][4:0] channel;
-    cplx18_t [1:0] data;
+    cplx16_t [1:0] data;
   } chan_stream_t;
 
   // transform stream, one per band; lane l carries r + m = l mod 2
@@ -68,7 +74,7 @@ package das_pkg;
     logic [1:0][3:0] context_id;
     logic [1:0][3:0] index;   // r
     logic [1:0][3:0] block;   // m mod 16
-    cplx18_t [1:0] data;
+    cplx16_t [1:0] data;
   } xform_stream_t;
 
   // slot stream, one per port

@@ -3,7 +3,8 @@
 // The commutator exchanges the lane with phase bit TAU, so that the butterfly sees
 // d[i] on lane 1 and d[i + L] on lane 0. Lane 1 may arrive LAG cycles behind lane 0
 // (the previous twiddle), and that lag is taken out of the SPAN-cycle delay on lane 1.
-// The difference leaves on lane 1, four cycles behind the sum in stages 0 to 2.
+// The difference leaves on lane 1, four cycles behind the sum in stages 0 to 2. The last
+// stage rounds S_X bits more and leaves values of VALUE_BITS, sign-extended on its ports.
 module fft_stage import das_pkg::*; import chan_math::*; #(
   parameter int STAGE = 0,
   parameter int TAU = 3,
@@ -69,11 +70,36 @@ module fft_stage import das_pkg::*; import chan_math::*; #(
   // difference equals (b - a) / 2 rounded down, held above -2^17.
   assign rotate = STAGE == 3 && !next_phase[3];
 
+  // Last stage, channel level. A sum or difference of two 18-bit values rounded by
+  // LAST_SHIFT bits leaves VALUE_BITS by one bit at most, so the sign bits tell an overflow
+  // and no comparison follows the adder.
+  localparam int LAST_SHIFT = 1 + das_coef_pkg::S_X;
+
+  if (STAGE == 4 && 18 - LAST_SHIFT > VALUE_BITS - 1) begin : last_shift_check
+    $error("fft_stage: a shift of %0d leaves more than one bit above VALUE_BITS", LAST_SHIFT);
+  end
+
+  function automatic logic signed [17:0] last_round(input logic signed [19:0] value);
+    logic signed [19:0] rounded;
+    logic signed [VALUE_BITS-1:0] result;
+    rounded = (value + (20'sd1 <<< (LAST_SHIFT - 1))) >>> LAST_SHIFT;
+    if (rounded[VALUE_BITS] != rounded[VALUE_BITS-1])
+      result = {rounded[VALUE_BITS], {(VALUE_BITS - 1){!rounded[VALUE_BITS]}}};
+    else
+      result = rounded[VALUE_BITS-1:0];
+    return 18'(result);
+  endfunction
+
   always_ff @(posedge clk) begin
     butterfly_phase <= next_phase;
     sum.re <= 18'(sum_re >>> 1);
     sum.im <= 18'(sum_im >>> 1);
-    if (rotate) begin
+    if (STAGE == 4) begin
+      sum.re <= last_round(20'(a.re) + 20'(b.re));
+      sum.im <= last_round(20'(a.im) + 20'(b.im));
+      w.re <= last_round(20'(a.re) - 20'(b.re));
+      w.im <= last_round(20'(a.im) - 20'(b.im));
+    end else if (rotate) begin
       w.re <= limit_im ? 18'sd131071 : 18'(diff_im >>> 1);
       w.im <= limit_re ? -18'sd131071 : flip_re;
     end else begin
