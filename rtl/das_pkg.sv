@@ -18,8 +18,9 @@ package das_pkg;
 
   // pipeline schedule, in core cycles and frames (mirrored in model/include/das_model.h)
   localparam int T_C_MAX = 45;     // channel stream of block m starts by cycle 16m + T_C_MAX
-  localparam int T_V = 128;        // every V_m delivered before cycle 16m + T_V
-  localparam int L_LINK = 6;       // output frame f is sent in link frame f + L_LINK
+  localparam int T_V = 160;        // every V_m delivered before cycle 16m + T_V
+  localparam int T_V_EARLIEST = 63;  // and none before cycle 16m + T_V_EARLIEST
+  localparam int L_LINK = 7;       // output frame f is sent in link frame f + L_LINK
   localparam int N_FILL = 32;      // frames after alignment with every slot muted
 
   typedef logic signed [ADC_BITS-1:0] adc_sample_t;

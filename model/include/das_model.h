@@ -25,7 +25,7 @@ constexpr int K_MAX = 16;
 constexpr int ADC_BITS = 14;
 constexpr int DATA_BITS = 18;
 constexpr int OUT_BITS = 15;
-constexpr int L_LINK = 6, N_FILL = 32, T_V = 128, T_C_MAX = 45;
+constexpr int L_LINK = 7, N_FILL = 32, T_V = 160, T_V_EARLIEST = 63, T_C_MAX = 45;
 
 // link frame layout
 constexpr int FRAME_WORDS = 32;

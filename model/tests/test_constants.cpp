@@ -90,7 +90,7 @@ int main(int argc, char** argv)
         { "N_SUBBANDS", das::N_SUBBANDS }, { "N_CONTEXTS", das::N_CONTEXTS }, { "N_SLOTS", das::N_SLOTS },
         { "K_MAX", das::K_MAX }, { "ADC_BITS", das::ADC_BITS }, { "DATA_BITS", das::DATA_BITS },
         { "OUT_BITS", das::OUT_BITS }, { "T_C_MAX", das::T_C_MAX }, { "T_V", das::T_V },
-        { "L_LINK", das::L_LINK }, { "N_FILL", das::N_FILL },
+        { "T_V_EARLIEST", das::T_V_EARLIEST }, { "L_LINK", das::L_LINK }, { "N_FILL", das::N_FILL },
     };
     if (check::inject)
         model["L_LINK"] = das::L_LINK + 1;

@@ -13,10 +13,11 @@ package alloc_pkg;
   localparam int REASM_SWITCH_FRAMES = 3;
   localparam int REASM_SWITCH_CYCLE = 10 - CYCLES_PER_BLOCK + CYCLES_PER_FRAME - 1;
 
-  // Transform values of block m arrive from 16m + 31 to 16m + T_V - 1. The reassembly unit
-  // places the values of blocks from 2(F - L_LINK) on by the pending plan from frame F - L_LINK
-  // until its own take in cycle 10 of frame F - 2 has passed, and before the first value of
-  // block 2(F - L_LINK) + 8, whose tag would read as an earlier block, at 32(F - 2) + 31.
+  // Transform values of block m arrive from 16m + T_V_EARLIEST to 16m + T_V - 1. The reassembly
+  // unit places the values of blocks from 2(F - L_LINK) on by the pending plan from frame
+  // F - L_LINK until its own take in cycle 10 of frame F - 2 has passed, and before the first
+  // value of block 2(F - L_LINK) + 8, whose tag would read as an earlier block, at
+  // 32(F - L_LINK + 4) + T_V_EARLIEST, which is 32(F - 2) + 31.
   localparam int REASM_EARLY_FRAMES = L_LINK;
   localparam int REASM_EARLY_END_FRAMES = 2;
   localparam int REASM_EARLY_END_CYCLE = 24;

@@ -2,10 +2,10 @@
 //
 // Every unit keeps the last 16 transform blocks of every channel of both bands, so any context
 // can be synthesized in any slot from its first frame. The history of output frame f is read
-// from cycle 17 of link frame f + 4, two cycles per slot with B/2 taps in each, and the taps of
-// a cycle alternate between the two lanes, so no memory copy is read twice in a cycle. Slot s
-// leaves 15 cycles after its first read, at cycle 2s of link frame f + 5, and the rotator's three
-// products leave one multiplier cycle per slot free.
+// from cycle 17 of link frame f + L_LINK - 2, two cycles per slot with B/2 taps in each, and the
+// taps of a cycle alternate between the two lanes, so no memory copy is read twice in a cycle.
+// Slot s leaves 15 cycles after its first read, at cycle 2s of link frame f + L_LINK - 1, and the
+// rotator's three products leave one multiplier cycle per slot free.
 module reassembly import das_pkg::*; import das_coef_pkg::*; #(
   parameter int    PORT = 0,
   parameter string COEF_DIR = "rtl/gen/"
@@ -43,12 +43,23 @@ module reassembly import das_pkg::*; import das_coef_pkg::*; #(
   endfunction
 
   // sequencer: group g of output frame f has its read addresses at cycle FIRST_READ + g of
-  // frame f + 4, and its slot is fetched LEAD cycles before that. Slot 0 never needs V_(2f+1),
-  // so its two groups may read a cycle before that block is guaranteed.
+  // frame f + READ_FRAMES, and its slot is fetched LEAD cycles before that. Slot 0 never needs
+  // V_(2f+1), so its two groups may read a cycle before that block is guaranteed.
   localparam int FIRST_READ = 17;
   localparam int LEAD = 6;
+  localparam int READ_FRAMES = L_LINK - 2;
   wire [4:0] group_next = grid.cycle + 5'(32 - FIRST_READ + LEAD);
-  wire [2:0] frame_next = grid.frame[2:0] - (grid.cycle >= 5'(FIRST_READ - LEAD) ? 3'd4 : 3'd5);
+  wire [2:0] frame_next = grid.frame[2:0] - 3'(grid.cycle >= 5'(FIRST_READ - LEAD) ? READ_FRAMES : READ_FRAMES + 1);
+
+  // The last value of V_(2f+1) is written at 16(2f + 1) + T_V + 1, before the first group that
+  // needs it (slot 1) reads. The oldest block of frame f, 2f + 1 - B, is read until LAST_READ and
+  // then replaced in the 16-block history, whose first value is written T_V_EARLIEST + 2 cycles
+  // after that block starts.
+  localparam int LAST_READ = 32 * READ_FRAMES + FIRST_READ + 31;
+
+  if (32 * READ_FRAMES + FIRST_READ + 2 <= T_V + 17 || 16 * (17 - B) + T_V_EARLIEST + 2 <= LAST_READ) begin : schedule_check
+    $error("reassembly: T_V, T_V_EARLIEST and L_LINK do not fit the read schedule");
+  end
 
   // plan of the output frame, taken just before its first slot and during a reset. A slot's
   // sub-band is looked up a cycle after its fetch, so the sub-bands are taken a cycle after the

@@ -647,6 +647,42 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     .ending(engine_ending)
   );
 
+  // Earliest delivery. The reassembly overwrites a history block 16 blocks after it, so no value
+  // of block m may leave before 16m + T_V_EARLIEST, whatever T_C. A lane takes a set in cycle x
+  // and the set's first value leaves in x + 2, so a set of block m is due from the take cycle
+  // 16m + HOLD. The queue learns it in two ways: a set is marked due as it enters, when its block
+  // already is, and due_step tells the lanes that from the next cycle on every set they hold is
+  // due, because block m becomes due at 16m + HOLD and no set of block m + 1 can have entered by
+  // then. With T_C of 7 or more every set is due as it enters, and the hold never acts.
+  localparam int HOLD = T_V_EARLIEST - 2;
+
+  // the queue takes a set one cycle after out_set, and its first take is a cycle later
+  localparam int ACCEPT = 1 + DELAY + 1 + ENGINE_LATENCY + 1;
+
+  if (ACCEPT <= HOLD - CYCLES_PER_BLOCK || HOLD < 3 + CYCLES_PER_BLOCK) begin : hold_check
+    $error("band_xform_stream: a set of the next block can enter before a due step");
+  end
+
+  // due_block is the newest block whose sets are due at the take two cycles after the cycle it
+  // is read, floor((x + 2 - HOLD) / 16), worked out from the grid of the cycle before
+  localparam int HOLD_BLOCKS = (HOLD - 3) / CYCLES_PER_BLOCK + 1;
+  localparam int HOLD_CYCLE = (HOLD - 3) % CYCLES_PER_BLOCK;
+
+  logic [3:0] due_block;
+  logic due_step;
+
+  always_ff @(posedge clk) begin
+    due_block <= {grid.frame[2:0], grid.cycle[4]} - 4'(HOLD_BLOCKS) + 4'(grid.cycle[3:0] >= 4'(HOLD_CYCLE));
+    due_step <= grid.cycle[3:0] == 4'((HOLD - 2) % CYCLES_PER_BLOCK);
+  end
+
+  // values leave at most T_V cycles after their block, so a block 8 or more behind is old
+  function automatic logic block_due(logic [3:0] newest, logic [3:0] block);
+    logic [3:0] age;
+    age = newest - block;
+    return !age[3];
+  endfunction
+
   // sets of one and two channels wait for a cycle without an engine set
 
   typedef struct packed {
@@ -849,15 +885,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   set_t out_set_q;
   logic [7:1][1:0] sixteen;
   logic [1:0] lanes;
+  logic due;
 
   always_ff @(posedge clk) begin
     out_set_q <= out_set;
     sixteen <= engine_sixteen;
     lanes <= engine_busy || small_head.wide ? 2'b11 : {small_head.block[0], !small_head.block[0]};
+    due <= block_due(due_block, engine_busy ? engine_set.block : small_head.block);
     if (rst)
       out_set_q.valid <= 1'b0;
   end
 
-  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .lanes, .xf);
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .lanes, .due, .due_step, .xf);
 
 endmodule

@@ -1,13 +1,16 @@
 // Output queue of the sub-band transform. A set is unfolded into the sums and differences as it
 // arrives. In the next cycle each lane saturates the eight values of its own parity and writes
 // them into its queue of 16 sets in LUT RAM. A lane walks its values in order of r, one bank per
-// cycle, so the first value of a set that finds its lane idle leaves 3 cycles after set.valid.
+// cycle, so the first value of a set that finds its lane idle leaves 3 cycles after set.valid,
+// unless the set is not yet due, which holds it until a due step.
 module xfs_output import das_pkg::*, xfs_pkg::*; (
   input  logic clk,
   input  logic rst,
   input  set_t set,
   input  logic [7:1][1:0] sixteen,    // copies of set.k[4], one per adder and part
   input  logic [1:0] lanes,           // the lanes that take the set, decided with it
+  input  logic due,                   // the set may be taken from the next cycle on
+  input  logic due_step,              // every set held may be taken from the next cycle on
   output xform_stream_t xf
 );
 
@@ -216,11 +219,16 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
 
     // sequencer
     // The banks of a set are written in the cycle after it was accepted, the first cycle in
-    // which it can be taken, so even its first read finds them in the RAM. Whether a set waits
-    // is kept in a flag, so that a take needs no comparison of the pointers. A take leaves one
-    // waiting unless it was the only one, which the pointers tell a cycle ahead.
+    // which it can be taken, so even its first read finds them in the RAM. Whether a due set
+    // waits is kept in a flag, so that a take needs no comparison of the pointers. A take leaves
+    // one waiting unless it was the only due one, which the pointers tell a cycle ahead.
+    //
+    // The sets from load_pointer up to due_end are due. A due set that enters behind sets that
+    // are not waits for the next due step, which makes every set held due, because the lane's
+    // blocks need not come in order.
     descriptor_t head;
-    logic more, take, single;
+    logic more, take, single, single_due, ready, all_due, enter_due;
+    logic [4:0] due_end;
 
     assign head = descriptor_ram[load_pointer[3:0]];
 
@@ -233,16 +241,33 @@ module xfs_output import das_pkg::*, xfs_pkg::*; (
     logic at_turn;
 
     assign more = emit_valid && !emit_last;
-    assign take = !more && queued;
+    assign take = !more && ready;
     assign release_set = emit_valid && emit_last;
 
     assign single = write_pointer == increment(load_pointer);
+    assign single_due = due_end == increment(load_pointer);
+    assign enter_due = accept && due && all_due;
 
     always_ff @(posedge clk)
-      if (rst)
+      if (rst) begin
         queued <= 1'b0;
-      else
+        ready <= 1'b0;
+        all_due <= 1'b1;
+        due_end <= '0;
+      end else begin
         queued <= take ? accept || !single : accept || queued;
+        if (due_step) begin
+          ready <= take ? accept || !single : accept || queued;
+          all_due <= 1'b1;
+          due_end <= accept ? increment(write_pointer) : write_pointer;
+        end else begin
+          ready <= take ? enter_due || !single_due : enter_due || ready;
+          if (accept)
+            all_due <= enter_due;
+          if (enter_due)
+            due_end <= increment(write_pointer);
+        end
+      end
 
     // next bank of the walk
     always_comb begin

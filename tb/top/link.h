@@ -148,7 +148,7 @@ class Remote {
  public:
   static constexpr int R = 4;
   int fresh_frames = 4;        // N_FRESH
-  int latency_frames = 6;      // L_LINK
+  int latency_frames = 7;      // L_LINK
   // planted faults of the self-test: 1 map chosen by the control word 0 version alone,
   // 2 no horizon, 3 new-container mask ignored
   int planted = 0;

@@ -83,7 +83,7 @@ struct LinkBench {
   // slot map of the port and a sample value that depends only on (context, n)
   SlotMap map;
   int first_frame = 0;
-  int latency = 6;
+  int latency = das::L_LINK;
   std::map<uint32_t, Frame> sent;
   uint32_t last_sent[256] = {};
   int flip_frame = -1, flip_word = 0, flip_bit = 0;

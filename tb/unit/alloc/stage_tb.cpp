@@ -8,7 +8,7 @@
 
 namespace {
 
-constexpr int L_LINK = 6, T_C = 45;
+constexpr int L_LINK = 7, T_C = 45, T_V_EARLIEST = 63;
 
 template <typename W>
 void put(W& w, int low, int count, uint64_t value)
@@ -113,9 +113,11 @@ int main()
                     (long long)(early_on - base), (long long)(early_off - base), unsigned(top.reasm_block));
         check(xform_switch == base - 32 * L_LINK + T_C - 16, "transform stage switch cycle");
         check(reasm_switch == base - 32 * 2 + 10 - 16, "reassembly stage switch cycle");
-        // first value of block 2(F - L_LINK) at 32(F - L_LINK) + 31, block 2F - 4 from 32F - 33
-        check(early_on > 0 && early_on <= base - 32 * L_LINK + 31, "early window opens before block 2(F - L_LINK)");
-        check(early_off > base - 54 && early_off <= base - 33, "early window closes between the take and block 2F - 4");
+        // first value of block 2(F - L_LINK) at 32(F - L_LINK) + T_V_EARLIEST, block 2(F - L_LINK) + 8
+        // from 32(F - L_LINK + 4) + T_V_EARLIEST
+        const int64_t block_eight = base - 32 * (L_LINK - 4) + T_V_EARLIEST;
+        check(early_on > 0 && early_on <= base - 32 * L_LINK + T_V_EARLIEST, "early window opens before block 2(F - L_LINK)");
+        check(early_off > base - 54 && early_off <= block_eight, "early window closes between the take and block 2(F - L_LINK) + 8");
         check(int(top.reasm_block) == int((2 * (F - L_LINK)) % 16), "early block");
     }
 

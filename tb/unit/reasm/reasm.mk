@@ -18,6 +18,13 @@ $(REASM_BUILD)/Vreasm_tb_top: $(REASM_RTL) $(REASM_TB) $(MODEL_LIB) $(GENERATED)
 test-reasm: $(REASM_BUILD)/Vreasm_tb_top
 	timeout 600 $(REASM_BUILD)/Vreasm_tb_top $(REASM_PLANS)
 
+# Values offered from 16m + 51 overwrite history that the last slots of a frame still read, so
+# the check must fail on them. The planted run passes only when it does.
+.PHONY: test-reasm-early-planted
+test-reasm-early-planted: $(REASM_BUILD)/Vreasm_tb_top
+	rc=0; timeout 600 $(REASM_BUILD)/Vreasm_tb_top $(REASM_PLANS) 51 > $(REASM_BUILD)/early.log || rc=$$?; \
+	  tail -2 $(REASM_BUILD)/early.log; test $$rc = 1 && grep -q "expected" $(REASM_BUILD)/early.log
+
 # out-of-context timing of one reassembly unit and one framer at 160 MHz, three seeds each
 OOC_BUILD := $(BUILD)/reasm/ooc
 OOC_SEEDS ?= 1 2 3

@@ -14,7 +14,8 @@
 
 namespace {
 
-constexpr int PLAN_CYCLE = 10;      // cycle of frame f + 4 at which the plan of output frame f is taken
+constexpr int PLAN_CYCLE = 10;      // cycle of frame f + PLAN_FRAMES at which the plan of output frame f is taken
+constexpr int PLAN_FRAMES = das::L_LINK - 2;
 
 template <typename Words>
 struct Packer {
@@ -147,6 +148,8 @@ struct Delivery { int context, index; };
 int main(int argc, char** argv)
 {
     int plans = argc > 1 ? std::atoi(argv[1]) : 48;
+    // the earliest offer of block m, 16m + earliest, below the bound only in a planted run
+    const int earliest = argc > 2 ? std::atoi(argv[2]) : das::T_V_EARLIEST;
     const int B = das::tables().span;
     std::mt19937 rng(5);
     Vreasm_tb_top top;
@@ -223,13 +226,13 @@ int main(int argc, char** argv)
         top.rst = cycle >= reset_start && cycle < reset_end;
 
         // the plan input changes with the frame that starts the next plan's first output frame
-        if (t == 0 && plan_index + 1 < int(schedule.size()) && f == start_frame[plan_index + 1] + 4) {
+        if (t == 0 && plan_index + 1 < int(schedule.size()) && f == start_frame[plan_index + 1] + PLAN_FRAMES) {
             plan_index++;
             presented = schedule[plan_index];
             pack_plan(top.plan, presented);
         }
         if (t == PLAN_CYCLE) {
-            output_plan[f - 4] = presented;
+            output_plan[f - PLAN_FRAMES] = presented;
             // a new configuration is written from the next block on
             for (int c = 0; c < 16; c++) {
                 const das::SubbandCfg& a = presented.subband[c];
@@ -253,7 +256,8 @@ int main(int argc, char** argv)
             }
         }
 
-        // transform block m is produced in the cycles after 16m + 16 + delay
+        // Transform block m is produced at 16m + 32 and offered from 16m + T_V_EARLIEST on, the
+        // earliest cycle the transform unit may deliver it.
         if (t % 16 == 0) {
             const long m = cycle / 16 - 2;
             if (m >= 0) {
@@ -295,6 +299,8 @@ int main(int argc, char** argv)
                 if (q.empty() || (rng() % 8 == 0 && cycle != reset_end))
                     continue;
                 const long m = qb.front();
+                if (cycle < 16 * m + earliest)
+                    continue;
                 if (cycle >= 16 * m + das::T_V) {
                     fail("testbench missed the transform deadline");
                     break;
@@ -318,9 +324,9 @@ int main(int argc, char** argv)
 
         tick();
 
-        // slot values of output frame f0 arrive in frame f0 + 5, slot s at cycle 2s
+        // slot values of output frame f0 arrive in frame f0 + L_LINK - 1, slot s at cycle 2s
         const long next = cycle + 1;
-        const int of = int(next / 32) - 5, ot = int(next % 32);
+        const int of = int(next / 32) - (das::L_LINK - 1), ot = int(next % 32);
         const uint64_t outs[4] = { top.slot0, top.slot1, top.slot2, top.slot3 };
         for (int port = 0; port < 4; port++) {
             const uint64_t word = outs[port];
@@ -332,7 +338,8 @@ int main(int argc, char** argv)
                 continue;
             if (valid != due || (valid && slot != ot / 2)) {
                 char line[120];
-                std::snprintf(line, sizeof line, "frame %d cycle %d port %d: slot stream valid %d slot %d", of + 5, ot, port, valid, slot);
+                std::snprintf(line, sizeof line, "frame %d cycle %d port %d: slot stream valid %d slot %d", of + das::L_LINK - 1,
+                              ot, port, valid, slot);
                 fail(line);
                 continue;
             }

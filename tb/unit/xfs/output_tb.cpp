@@ -323,6 +323,9 @@ int main(int argc, char** argv)
         set_bits(dut.set, SET_VALID, 1, 0);
         dut.sixteen = uint16_t(rng() & 0x3fff);
         dut.lanes = uint8_t(dut.set[0] & 3);
+        // every set due as it enters, as at T_C of 7 or more, so a due step changes nothing
+        dut.due = 1;
+        dut.due_step = rng() % 16 == 0;
         auto it = schedule.find(n);
         if (it != schedule.end()) {
             const Set& s = it->second;

@@ -136,3 +136,24 @@ $(XFS_BUILD)/gate/obj/Vband_xform_stream: $(XFS_BUILD)/gate/band_xform_stream.v 
 test-xfs-gate: $(XFS_BUILD)/gate/obj/Vband_xform_stream ## the unit's synthesized netlist against the model, outside CI
 	timeout 3600 $< --band 0 --seed 5 --blocks 2 --reset-block 0
 	timeout 3600 $< --band 1 --seed 6 --blocks 2 --tc 0 --reshuffle --reset-block 100
+
+# The hold until 16m + T_V_EARLIEST, planted away in a copy: every set counts as due as it enters.
+# At T_C = 0 the unit then delivers early, and the run must stop on the earliest bound.
+$(XFS_BUILD)/hold-planted/band_xform_stream.sv: rtl/xfs/band_xform_stream.sv tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	sed 's/^    due <= block_due(due_block, .*);$$/    due <= 1'"'"'b1;/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+$(XFS_BUILD)/hold-planted/obj/Vband_xform_stream: $(XFS_RTL) $(XFS_BUILD)/hold-planted/band_xform_stream.sv \
+  tb/unit/xfs/xfs_tb.cpp $(MODEL_LIB)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module band_xform_stream -Mdir $(@D) \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(subst rtl/xfs/band_xform_stream.sv,$(XFS_BUILD)/hold-planted/band_xform_stream.sv,$(XFS_RTL)) \
+	  $(abspath tb/unit/xfs/xfs_tb.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+.PHONY: test-xfs-hold-planted
+test-xfs-hold-planted: $(XFS_BUILD)/hold-planted/obj/Vband_xform_stream
+	rc=0; timeout 900 $< --band 0 --seed 3 --tc 0 --blocks 6 > $(XFS_BUILD)/hold-planted.log || rc=$$?; \
+	  tail -2 $(XFS_BUILD)/hold-planted.log; \
+	  test $$rc = 1 && grep -q "outside 16m + T_V_EARLIEST" $(XFS_BUILD)/hold-planted.log

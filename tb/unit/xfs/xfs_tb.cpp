@@ -496,9 +496,9 @@ int main(int argc, char** argv)
             latest = std::max(latest, n + 1 - 16 * mv);
             plan_latest[pv] = std::max(plan_latest[pv], n + 1 - 16 * mv);
             earliest = std::min(earliest, n + 1 - 16 * mv);
-            if (n + 1 >= 16 * mv + das::T_V || n + 1 < 16 * mv + 31) {
-                std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] delivered in cycle %ld = 16m + %ld, outside 16m + 31 "
-                            ".. 16m + T_V - 1\n", mv, names[size_t(pv)].c_str(), describe(plans[size_t(pv)]).c_str(), context,
+            if (n + 1 >= 16 * mv + das::T_V || n + 1 < 16 * mv + das::T_V_EARLIEST) {
+                std::printf("FAIL: block %ld (%s, plan%s) context %d V[%d] delivered in cycle %ld = 16m + %ld, outside "
+                            "16m + T_V_EARLIEST .. 16m + T_V - 1\n", mv, names[size_t(pv)].c_str(), describe(plans[size_t(pv)]).c_str(), context,
                             index, n + 1, n + 1 - 16 * mv);
                 errors++;
             }
@@ -526,8 +526,8 @@ int main(int argc, char** argv)
             std::printf("plan %d (%s): latest 16m + %ld\n", p, names[size_t(p)].c_str(), l);
     std::printf("xfs_tb: band %d, seed %u, T_C %d, %ld blocks, %zu plans, %ld values checked of %ld expected, %ld values "
                 "dropped by the reset\n", band, seed, t_c, blocks_sent, plans.size(), checked, expected_total, dropped);
-    std::printf("xfs_tb: delivery window 16m + %ld to 16m + %ld, allowed 16m + 31 to 16m + %d\n", earliest, latest,
-                das::T_V - 1);
+    std::printf("xfs_tb: delivery window 16m + %ld to 16m + %ld, allowed 16m + %d to 16m + %d\n", earliest, latest,
+                das::T_V_EARLIEST, das::T_V - 1);
     std::printf("%ld checks, %ld errors\n", checked, errors);
     return errors == 0 && checked == expected_total && checked > 0 ? 0 : 1;
 }
