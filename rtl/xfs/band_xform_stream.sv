@@ -491,8 +491,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // Staging store of folded inputs, by block parity and list position. The engine's leaves
-  // read it in the cycle after each beat, with no copy of their own, because the block after
-  // next writes the same slots only after the last beat. S[k/2] of an even k is read from D[0].
+  // read it FOLD_READ cycles after each beat, with no copy of their own, because the block after
+  // next writes the same slots only after the last read. S[k/2] of an even k is read from D[0].
   // The entries beyond the sub-band's own fold indices still hold an older sub-band, and the
   // leaves that would read them are never enabled (checked below).
 
@@ -570,8 +570,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
   logic engine_start;
-  logic [4:0] engine_k, fold_k;
-  logic [3:0] engine_context, engine_block, engine_address_early, engine_address_first;
+  logic [4:0] engine_k;
+  logic [4:0] fold_k [FOLD_READ];
+  logic [3:0] engine_context, engine_block, engine_address_early;
+  logic [3:0] fold_address [FOLD_READ];
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
@@ -634,13 +636,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_context <= issue_context;
     engine_block <= issue_block;
     engine_address_early <= issue_address;
-    engine_address_first <= engine_address_early;
-    engine_address <= engine_address_first;
-    fold_k <= engine_k;
-    engine_middle <= MASK_MIDDLE[fold_k];
+    fold_address[0] <= engine_address_early;
+    fold_k[0] <= engine_k;
+    for (int i = 1; i < FOLD_READ; i++) begin
+      fold_address[i] <= fold_address[i - 1];
+      fold_k[i] <= fold_k[i - 1];
+    end
+    engine_address <= fold_address[FOLD_READ - 1];
+    engine_middle <= MASK_MIDDLE[fold_k[FOLD_READ - 1]];
   end
 
-  // the leaves read the staging store from the cycle after the first beat
+  // the leaves read the staging store from FOLD_READ cycles after the first beat
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
     .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen),
@@ -831,30 +837,35 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // Every staging store slot that the leaves read must have been written by the loader of the
   // engine's own block, and not yet by the block after next.
+  localparam int FOLD_FIRST = FOLD_READ + 1;
+
   logic [3:0] stage_writer [16];
-  logic [2:1] fold_start;
-  logic [4:0] fold_size [1:2];
-  logic [3:0] fold_block [1:2];
+  logic [FOLD_FIRST:1] fold_start;
+  logic [4:0] fold_size [1:FOLD_FIRST];
+  logic [3:0] fold_block [1:FOLD_FIRST];
   logic [3:0] fold_reader;
   int fold_left;
 
   always_ff @(posedge clk) begin
-    fold_start <= {fold_start[1], engine_start};
+    fold_start <= {fold_start[FOLD_FIRST-1:1], engine_start};
     fold_size[1] <= engine_k;
-    fold_size[2] <= fold_size[1];
     fold_block[1] <= engine_block;
-    fold_block[2] <= fold_block[1];
-    if (fold_start[2]) begin
-      fold_reader <= fold_block[2];
-      fold_left <= BEATS[fold_size[2]] - 1;
+    for (int i = 2; i <= FOLD_FIRST; i++) begin
+      fold_size[i] <= fold_size[i - 1];
+      fold_block[i] <= fold_block[i - 1];
+    end
+    if (fold_start[FOLD_FIRST]) begin
+      fold_reader <= fold_block[FOLD_FIRST];
+      fold_left <= BEATS[fold_size[FOLD_FIRST]] - 1;
     end else if (fold_left != 0)
       fold_left <= fold_left - 1;
     if (fold_valid && (write_s != '0 || write_d != '0))
       stage_writer[stage_address] <= arrived.block;
-    if (!rst && (fold_start[2] || fold_left != 0)
-        && stage_writer[engine_address] != (fold_start[2] ? fold_block[2] : fold_reader))
+    if (!rst && (fold_start[FOLD_FIRST] || fold_left != 0)
+        && stage_writer[engine_address] != (fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader))
       $error("band_xform_stream: the engine of block %0d reads staging slot %0d of block %0d",
-             fold_start[2] ? fold_block[2] : fold_reader, engine_address[2:0], stage_writer[engine_address]);
+             fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader, engine_address[2:0],
+             stage_writer[engine_address]);
     if (rst) begin
       fold_start <= '0;
       fold_left <= 0;

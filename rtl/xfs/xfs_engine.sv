@@ -3,9 +3,9 @@
 // form row sums of the folded inputs, four slots of two multipliers form the products, and the
 // products add with unit codes into the U and V accumulators, which leave as one set. The adders
 // are CCU2C chains (xfs_chain), so that the sign and the enable of a term cost no LUT of their own.
-// A start and its size come one cycle before the first beat. The leaves load the folded inputs in
-// the cycle after each beat, so fold must hold the sub-band from the cycle after its first beat to
-// the cycle after its last.
+// A start and its size come one cycle before the first beat. The leaves load the folded inputs
+// FOLD_READ cycles after each beat, so fold must hold the sub-band from FOLD_READ cycles after its
+// first beat to FOLD_READ cycles after its last.
 module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -20,16 +20,17 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 );
 
   // stage n holds a beat n cycles after its beat cycle
-  localparam int LAST_STAGE = 12;
-  localparam int SLOT_LOOKUP = 2;     // slot fields read from the table
-  localparam int SUM_LOOKUP = 7;      // U and V fields read from the table
+  localparam int LAST_STAGE = 13;
+  localparam int LEAF_STAGE = 2;      // tree fields at the leaves
+  localparam int SLOT_LOOKUP = 3;     // slot fields read from the table
+  localparam int SUM_LOOKUP = 8;      // U and V fields read from the table
 
   if (TREE_BITS != 22) begin : saturate_check
     $error("xfs_engine: xfs_saturate takes rows of 22 bits, not %0d", TREE_BITS);
   end
 
-  if (LAST_STAGE != ENGINE_LATENCY) begin : latency_check
-    $error("xfs_engine: pipeline depth %0d differs from ENGINE_LATENCY", LAST_STAGE);
+  if (LAST_STAGE != ENGINE_LATENCY || LEAF_STAGE != FOLD_READ) begin : latency_check
+    $error("xfs_engine: pipeline depth %0d or leaf stage %0d differs from the table package", LAST_STAGE, LEAF_STAGE);
   end
 
   typedef struct packed {
@@ -47,9 +48,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic take;
   logic [4:0] take_k;
   logic [3:0] take_context, take_block;
-  logic [3:0][5:0] address;
+  logic [5:0] address;
   logic [5:0] address_next;
-  tree_t word [4];
+  tree_t word;
   tag_t tag [1:LAST_STAGE];
 
   // a lookup rather than two comparisons, which would put carry chains on the start path
@@ -65,10 +66,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // The start comes a cycle ahead of the first beat, so the beat address is a register that
   // loads the first address with the start and takes the following one from a counter kept
-  // one beat ahead, and the tree lookup starts from flip-flops with no adder on them. Each
-  // tree looks up its own fields from its own copy of the address, so that the lookups do
-  // not share logic across the engine. The copies are copy_reg instances, which synthesis
-  // cannot merge.
+  // one beat ahead, and the lookup of the last flag starts from flip-flops with no adder on
+  // them. The block RAMs of the tree fields take the same address as their own address
+  // register.
   logic start_sized;
   logic [5:0] address_load;
 
@@ -85,20 +85,17 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       take <= 1'b0;
   end
 
-  for (genvar t = 0; t < 4; t++) begin : address_copy
-    copy_reg #(.WIDTH(6)) copy (.clk, .d(address_load), .q(address[t]));
-  end
+  always_ff @(posedge clk)
+    address <= address_load;
 
-  always_comb
-    for (int t = 0; t < 4; t++)
-      word[t] = tree_word(address[t]);
+  assign word = tree_word(address);
 
   always_ff @(posedge clk) begin
     if (take || active)
-      active <= !word[0].last;
+      active <= !word.last;
     tag[1].valid <= take || active;
-    tag[1].last <= word[0].last;
-    tag[1].address <= address[0];
+    tag[1].last <= word.last;
+    tag[1].address <= address;
     if (take) begin
       tag[1].k <= take_k;
       tag[1].context_id <= take_context;
@@ -113,17 +110,30 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  // tree fields, valid in stage 1
+  // Tree fields, one block RAM per tree, valid in stage 2. Each block RAM takes the address a
+  // cycle ahead in its own address register, and its array output takes about 4.3 ns to leave
+  // the block in the beat cycle. The register behind it (stage 1) sits next to the block, and
+  // the next one takes the fields across to the leaves of its tree.
 
+  leaf_t leaf_read [4];
+  leaf_t leaf_early [4];
   logic [7:0] read_d;
   logic [3:0][7:0] leaf_enable;
   logic [3:0][7:0][1:0] leaf_negate;
 
   always_ff @(posedge clk) begin
-    read_d <= word[2].read_d;
+    leaf_read[0] <= leaf_word_0(address_load);
+    leaf_read[1] <= leaf_word_1(address_load);
+    leaf_read[2] <= leaf_word_2(address_load);
+    leaf_read[3] <= leaf_word_3(address_load);
+  end
+
+  always_ff @(posedge clk) begin
+    leaf_early <= leaf_read;
+    read_d <= leaf_early[2].read_d;
     for (int t = 0; t < 4; t++) begin
-      leaf_enable[t] <= word[t].leaf_enable[t];
-      leaf_negate[t] <= word[t].leaf_negate[t];
+      leaf_enable[t] <= leaf_early[t].enable;
+      leaf_negate[t] <= leaf_early[t].negate;
     end
   end
 
@@ -224,12 +234,12 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   slot_t slot_fields, slot_early;
-  logic [3:0] operand_swap [4:7];
+  logic [3:0] operand_swap [5:8];
   logic [3:0][17:0] constant;
-  logic [3:0] combine [4:7];
+  logic [3:0] combine [5:8];
   logic [3:0] join_carry;
-  logic copy [4:8];
-  logic [3:0][1:0] saturate [4:8];
+  logic copy [5:9];
+  logic [3:0][1:0] saturate [5:9];
 
   assign slot_fields = slot_word(tag[SLOT_LOOKUP].address);
 
@@ -237,17 +247,17 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // the fields across to the slots
   always_ff @(posedge clk) begin
     slot_early <= slot_fields;
-    operand_swap[4] <= slot_early.operand_swap & OPERAND_SWAP;
+    operand_swap[5] <= slot_early.operand_swap & OPERAND_SWAP;
     constant <= slot_early.constant;
-    combine[4] <= slot_early.combine;
-    copy[4] <= slot_early.copy;
-    saturate[4] <= slot_early.saturate;
-    for (int n = 5; n <= 7; n++) begin
+    combine[5] <= slot_early.combine;
+    copy[5] <= slot_early.copy;
+    saturate[5] <= slot_early.saturate;
+    for (int n = 6; n <= 8; n++) begin
       operand_swap[n] <= operand_swap[n - 1];
       combine[n] <= combine[n - 1];
     end
-    join_carry <= combine[6] | operand_swap[6];
-    for (int n = 5; n <= 8; n++) begin
+    join_carry <= combine[7] | operand_swap[7];
+    for (int n = 6; n <= 9; n++) begin
       copy[n] <= copy[n - 1];
       saturate[n] <= saturate[n - 1];
     end
@@ -270,7 +280,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (OPERAND_SWAP[t]) begin : exchanged
       logic signed [1:0][35:0] result;
 
-      xfs_mult_pair mult (.clk, .a(operand), .b(constant[t]), .exchange(operand_swap[6][t]), .p(result));
+      xfs_mult_pair mult (.clk, .a(operand), .b(constant[t]), .exchange(operand_swap[7][t]), .p(result));
 
       assign product[t][0] = result[0];
       assign product[t][1] = result[1];
@@ -299,10 +309,10 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       localparam int SECONDARY = t == 1 ? 0 : 3;
 
       xfs_chain #(.WIDTH(36), .INIT(NEGATED_DIFFERENCE)) real_chain (
-        .a(product[t][0]), .b({36{operand_swap[7][t]}}), .c(product[SECONDARY][1]), .d({36{combine[7][t]}}),
+        .a(product[t][0]), .b({36{operand_swap[8][t]}}), .c(product[SECONDARY][1]), .d({36{combine[8][t]}}),
         .carry_in(join_carry[t]), .sum(joined_now[t][0]));
       xfs_chain #(.WIDTH(36), .INIT(GATED_SUM), .CARRY_IN(1'b0)) imaginary_chain (
-        .a(product[t][1]), .b('0), .c(product[SECONDARY][0]), .d({36{combine[7][t]}}),
+        .a(product[t][1]), .b('0), .c(product[SECONDARY][0]), .d({36{combine[8][t]}}),
         .carry_in(1'b0), .sum(joined_now[t][1]));
     end else begin : single
       assign joined_now[t] = product[t];
@@ -310,7 +320,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // The round bit of a joined product would follow its chain through an OR of 16 bits, so only
-  // the OR is taken in stage 7 and the rest of the bit in stage 8. Slot 3 repeats slot 1 for
+  // the OR is taken in stage 8 and the rest of the bit in stage 9. Slot 3 repeats slot 1 for
   // k = 16, because V reads slots 2 and 3 and the row on the sums ends in slot 1.
   always_ff @(posedge clk)
     for (int t = 0; t < 4; t++)
@@ -332,7 +342,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     assign round_carry[0][part] = round_up[0][part];
     assign round_carry[1][part] = joined_round(joined[1][part], sticky[1][part]);
     assign round_carry[2][part] = joined_round(joined[2][part], sticky[2][part]);
-    assign round_carry[3][part] = copy[8] ? round_carry[1][part] : round_up[3][part];
+    assign round_carry[3][part] = copy[9] ? round_carry[1][part] : round_up[3][part];
   end
 
   // rounding half to even and saturation; a trivial product keeps unsaturated the part that its
@@ -346,7 +356,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
       if (t == 3) begin : repeat_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(SELECT_SUM)) chain (
-          .a(joined[3][part][35:17]), .b({Q_BITS{copy[8]}}), .c(joined[1][part][35:17]), .d({Q_BITS{copy[8]}}),
+          .a(joined[3][part][35:17]), .b({Q_BITS{copy[9]}}), .c(joined[1][part][35:17]), .d({Q_BITS{copy[9]}}),
           .carry_in(round_carry[3][part]), .sum(rounded));
       end else begin : own_chain
         xfs_chain #(.WIDTH(Q_BITS), .INIT(INCREMENT)) chain (
@@ -355,7 +365,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       end
 
       always_ff @(posedge clk)
-        if (saturate[8][t][part] && rounded[Q_BITS-1] != rounded[17])
+        if (saturate[9][t][part] && rounded[Q_BITS-1] != rounded[17])
           q[t][part] <= {rounded[Q_BITS-1], rounded[Q_BITS-1], {17{!rounded[Q_BITS-1]}}};
         else
           q[t][part] <= rounded;
@@ -392,8 +402,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   sum_t sum_fields, sum_early;
   logic [OUTPUTS-1:0][2:0] term_enable, term_swap;
-  logic [OUTPUTS-1:0][2:0][1:0] term_negate [9:11];
-  logic [OUTPUTS-1:0] keep [9:11];
+  logic [OUTPUTS-1:0][2:0][1:0] term_negate [10:12];
+  logic [OUTPUTS-1:0] keep [10:12];
 
   assign sum_fields = sum_word(tag[SUM_LOOKUP].address);
 
@@ -406,22 +416,22 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       if (o < 9) begin
         term_enable[o] <= sum_early.u_enable[o] & used_of(o);
         term_swap[o] <= sum_early.u_swap[o] & swap_of(o);
-        term_negate[9][o] <= sum_early.u_negate[o];
-        keep[9][o] <= sum_early.u_keep[o];
+        term_negate[10][o] <= sum_early.u_negate[o];
+        keep[10][o] <= sum_early.u_keep[o];
       end else begin
         term_enable[o] <= {1'b0, sum_early.v_enable[o - 8]} & used_of(o);
         term_swap[o] <= {1'b0, sum_early.v_swap[o - 8]} & swap_of(o);
-        term_negate[9][o] <= {2'b00, sum_early.v_negate[o - 8]};
-        keep[9][o] <= sum_early.v_keep[o - 8];
+        term_negate[10][o] <= {2'b00, sum_early.v_negate[o - 8]};
+        keep[10][o] <= sum_early.v_keep[o - 8];
       end
     end
-    for (int n = 10; n <= 11; n++) begin
+    for (int n = 11; n <= 12; n++) begin
       term_negate[n] <= term_negate[n - 1];
       keep[n] <= keep[n - 1];
     end
   end
 
-  // accumulators: the terms of a beat add in stage 10, the beat into the sum in stage 11. The
+  // accumulators: the terms of a beat add in stage 11, the beat into the sum in stage 12. The
   // sums run on in idle cycles, because set is read only in the cycle after the last beat.
 
   logic signed [SUM_BITS-1:0] total [OUTPUTS][2];
@@ -456,9 +466,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
           held_term <= term[0];
 
         xfs_chain #(.WIDTH(SUM_BITS), .INIT(SIGNED_GATED)) sum_chain (
-          .a(SUM_BITS'(held_term)), .b({SUM_BITS{term_negate[11][o][LAST][part]}}),
-          .c(total[o][part]), .d({SUM_BITS{keep[11][o]}}),
-          .carry_in(term_negate[11][o][LAST][part]), .sum(total_now));
+          .a(SUM_BITS'(held_term)), .b({SUM_BITS{term_negate[12][o][LAST][part]}}),
+          .c(total[o][part]), .d({SUM_BITS{keep[12][o]}}),
+          .carry_in(term_negate[12][o][LAST][part]), .sum(total_now));
       end else if (TERMS >= 2) begin : several
         localparam int FIRST = source_of(o, 0);
         localparam int SECOND = source_of(o, 1);
@@ -467,9 +477,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         logic signed [SUM_BITS-1:0] ready;
 
         xfs_chain #(.WIDTH(TERM1_BITS), .INIT(SIGNED_PAIR)) pair_chain (
-          .a(TERM1_BITS'(term[0])), .b({TERM1_BITS{term_negate[10][o][FIRST][part]}}),
-          .c(TERM1_BITS'(term[1])), .d({TERM1_BITS{term_negate[10][o][SECOND][part]}}),
-          .carry_in(term_negate[10][o][FIRST][part]), .sum(first_terms));
+          .a(TERM1_BITS'(term[0])), .b({TERM1_BITS{term_negate[11][o][FIRST][part]}}),
+          .c(TERM1_BITS'(term[1])), .d({TERM1_BITS{term_negate[11][o][SECOND][part]}}),
+          .carry_in(term_negate[11][o][FIRST][part]), .sum(first_terms));
 
         if (TERMS == 3) begin : three
           localparam int THIRD = source_of(o, 2);
@@ -477,8 +487,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
           xfs_chain #(.WIDTH(TERM2_BITS), .INIT(SIGNED_TERM)) third_chain (
             .a(TERM2_BITS'(first_terms)), .b('0),
-            .c(TERM2_BITS'(term[2])), .d({TERM2_BITS{term_negate[10][o][THIRD][part]}}),
-            .carry_in(term_negate[10][o][SECOND][part]), .sum(all_terms));
+            .c(TERM2_BITS'(term[2])), .d({TERM2_BITS{term_negate[11][o][THIRD][part]}}),
+            .carry_in(term_negate[11][o][SECOND][part]), .sum(all_terms));
 
           always_ff @(posedge clk)
             ready <= SUM_BITS'(all_terms);
@@ -488,8 +498,8 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         end
 
         xfs_chain #(.WIDTH(SUM_BITS), .INIT(GATED_SUM)) sum_chain (
-          .a(ready), .b('0), .c(total[o][part]), .d({SUM_BITS{keep[11][o]}}),
-          .carry_in(term_negate[11][o][LAST][part]), .sum(total_now));
+          .a(ready), .b('0), .c(total[o][part]), .d({SUM_BITS{keep[12][o]}}),
+          .carry_in(term_negate[12][o][LAST][part]), .sum(total_now));
       end else begin : unused
         assign total_now = '0;
       end

@@ -19,8 +19,10 @@ U_SOURCES = (0, 1, 2)         # slots that feed U
 V_SOURCES = (2, 3)            # slots that feed V
 SECONDARY = {1: 0, 2: 3}      # k = 16: a primary slot and the slot of its imaginary constant
 
-# pipeline of xfs_engine.sv, counted from the beat cycle to set.valid
-ENGINE_LATENCY = 12
+# pipeline of xfs_engine.sv, counted from the beat cycle to set.valid, and from the beat cycle to
+# the cycle in which the leaves read the folded inputs
+ENGINE_LATENCY = 13
+FOLD_READ = 2
 
 # chain widths of xfs_engine.sv
 LEAF_BITS = 19
@@ -768,20 +770,20 @@ def sum_field(bank, count, index):
 # the three words of a beat: name, dimensions, element width, value; the first field is the most
 # significant. The last item is the ROM style of its lookup.
 WORDS = [
-    ('tree_t', 'tree_word', 'sequence and trees, read in the beat cycle', [
+    ('tree_t', 'tree_word', 'sequence and trees, the last flag read in the beat cycle', [
         ('last', [], 1, lambda beat: beat.last),
         ('read_d', [POSITIONS], 1, lambda beat: [beat.read_d and beat.leaf[2][f] != ZERO for f in range(POSITIONS)]),
         ('leaf_enable', [4, POSITIONS], 1, leaf_enables),
         ('leaf_negate', [4, POSITIONS, 2], 1, leaf_signs),
     ], 'logic'),
-    ('slot_t', 'slot_word', 'slots, read in stage 2', [
+    ('slot_t', 'slot_word', 'slots, read in stage 3', [
         ('operand_swap', [SLOTS], 1, lambda beat: [slot.swap for slot in beat.slots]),
         ('constant', [SLOTS], 18, lambda beat: [slot.constant for slot in beat.slots]),
         ('saturate', [SLOTS, 2], 1, lambda beat: [list(slot.saturate) for slot in beat.slots]),
         ('combine', [SLOTS], 1, lambda beat: [slot.combine for slot in beat.slots]),
         ('copy', [], 1, lambda beat: beat.slots[3].copy),
     ], 'block'),
-    ('sum_t', 'sum_word', 'U and V terms, read in stage 7', [
+    ('sum_t', 'sum_word', 'U and V terms, read in stage 8', [
         ('u_enable', [U_OUTPUTS, 3], 1, sum_field('u', 3, 0)),
         ('u_swap', [U_OUTPUTS, 3], 1, sum_field('u', 3, 1)),
         ('u_negate', [U_OUTPUTS, 3, 2], 1, sum_field('u', 3, None)),
@@ -792,6 +794,16 @@ WORDS = [
         ('v_keep', [V_OUTPUTS], 1, lambda beat: beat.keep_v),
     ], 'block'),
 ]
+
+
+# the leaves of tree t alone, in the layout of leaf_t
+def leaf_word_fields(t):
+    return [
+        ('read_d', [POSITIONS], 1, lambda beat: [t == 2 and beat.read_d and beat.leaf[2][f] != ZERO
+                                                 for f in range(POSITIONS)]),
+        ('enable', [POSITIONS], 1, lambda beat: leaf_enables(beat)[t]),
+        ('negate', [POSITIONS, 2], 1, lambda beat: leaf_signs(beat)[t]),
+    ]
 
 
 def pack(value, dims, width):
@@ -834,6 +846,8 @@ def package_text(header, beats_of, base_of, schedules, features):
         '  // beats per sub-band of k channels, and cycles from the last beat to set.valid',
         '  localparam int BEATS [17] = \'{%s};' % ', '.join(str(beats_of.get(k, 0)) for k in range(17)),
         '  localparam int ENGINE_LATENCY = %d;' % ENGINE_LATENCY,
+        '  localparam int FOLD_READ = %d;     // cycles from a beat to the leaves\' read of the folded inputs'
+        % FOLD_READ,
         '',
         '  // chain widths',
     ]
@@ -858,18 +872,14 @@ def package_text(header, beats_of, base_of, schedules, features):
         lines.append("      5'd%d: base = 6'd%d;" % (k, base_of[k]))
     lines += ["      default: base = 6'd0;", '    endcase', '    return base;', '  endfunction']
 
-    # The tree word stays in logic, because the sequencer needs it in the cycle of its lookup. The
-    # slot and sum words are registered right after their lookup, so they go to block RAM, which
-    # saves the logic cells that their constants and codes would take.
+    # The tree word stays in logic, because the sequencer needs its last flag in the cycle of its
+    # lookup. The leaves of each tree, the slot and the sum words are registered right after their
+    # lookup, so they go to block RAM, which saves the logic cells that their codes and constants
+    # would take.
     beats = [beat for k in range(K_FIRST, K_LAST + 1) for beat in schedules[k]]
-    for type_name, function, comment, fields, rom_style in WORDS:
-        bits = sum(field_bits(dims, width) for _, dims, width, _ in fields)
-        lines += ['', '  // %s' % comment, '  typedef struct packed {']
-        for name, dims, width, _ in fields:
-            shape = sv_dims(dims, width)
-            lines.append('    logic %s%s;' % (shape + ' ' if shape else '', name))
-        lines += [
-            '  } %s;' % type_name,
+
+    def rom(function, type_name, bits, rom_style, fields):
+        text = [
             '',
             '  function automatic %s %s(input logic [5:0] address);' % (type_name, function),
             '    %s word;' % type_name,
@@ -880,8 +890,27 @@ def package_text(header, beats_of, base_of, schedules, features):
             word = 0
             for name, dims, width, get in fields:
                 word = (word << field_bits(dims, width)) | pack(get(beat), dims, width)
-            lines.append("      6'd%d: word = %d'h%0*x;" % (address, bits, (bits + 3) // 4, word))
-        lines += ["      default: word = '0;", '    endcase', '    return word;', '  endfunction']
+            text.append("      6'd%d: word = %d'h%0*x;" % (address, bits, (bits + 3) // 4, word))
+        return text + ["      default: word = '0;", '    endcase', '    return word;', '  endfunction']
+
+    def struct(type_name, comment, fields):
+        text = ['', '  // %s' % comment, '  typedef struct packed {']
+        for name, dims, width, _ in fields:
+            shape = sv_dims(dims, width)
+            text.append('    logic %s%s;' % (shape + ' ' if shape else '', name))
+        return text + ['  } %s;' % type_name]
+
+    for type_name, function, comment, fields, rom_style in WORDS:
+        bits = sum(field_bits(dims, width) for _, dims, width, _ in fields)
+        lines += struct(type_name, comment, fields)
+        lines += rom(function, type_name, bits, rom_style, fields)
+        if type_name == 'tree_t':
+            lines += struct('leaf_t', 'leaves of one tree, one block RAM per tree; only tree 2 reads D by position',
+                            leaf_word_fields(0))
+            for t in range(4):
+                leaf_fields = leaf_word_fields(t)
+                leaf_bits = sum(field_bits(dims, width) for _, dims, width, _ in leaf_fields)
+                lines += rom('leaf_word_%d' % t, 'leaf_t', leaf_bits, 'block', leaf_fields)
     lines += ['', 'endpackage', '']
     return '\n'.join(lines)
 

@@ -3,7 +3,8 @@ package xfs_tables_pkg;
 
   // beats per sub-band of k channels, and cycles from the last beat to set.valid
   localparam int BEATS [17] = '{0, 0, 0, 1, 1, 2, 2, 3, 2, 4, 4, 6, 4, 6, 5, 7, 8};
-  localparam int ENGINE_LATENCY = 12;
+  localparam int ENGINE_LATENCY = 13;
+  localparam int FOLD_READ = 2;     // cycles from a beat to the leaves' read of the folded inputs
 
   // chain widths
   localparam int LEAF_BITS = 19;
@@ -45,7 +46,7 @@ package xfs_tables_pkg;
     return base;
   endfunction
 
-  // sequence and trees, read in the beat cycle
+  // sequence and trees, the last flag read in the beat cycle
   typedef struct packed {
     logic last;
     logic [7:0] read_d;
@@ -117,7 +118,270 @@ package xfs_tables_pkg;
     return word;
   endfunction
 
-  // slots, read in stage 2
+  // leaves of one tree, one block RAM per tree; only tree 2 reads D by position
+  typedef struct packed {
+    logic [7:0] read_d;
+    logic [7:0] enable;
+    logic [7:0][1:0] negate;
+  } leaf_t;
+
+  function automatic leaf_t leaf_word_0(input logic [5:0] address);
+    leaf_t word;
+    (* rom_style = "block" *)
+    case (address)
+      6'd0: word = 32'h00030000;
+      6'd1: word = 32'h00050000;
+      6'd2: word = 32'h00070000;
+      6'd3: word = 32'h00010000;
+      6'd4: word = 32'h000f0000;
+      6'd5: word = 32'h00090000;
+      6'd6: word = 32'h000f0000;
+      6'd7: word = 32'h00010000;
+      6'd8: word = 32'h000e0000;
+      6'd9: word = 32'h00150000;
+      6'd10: word = 32'h00150030;
+      6'd11: word = 32'h001f0000;
+      6'd12: word = 32'h00090000;
+      6'd13: word = 32'h00160000;
+      6'd14: word = 32'h00010000;
+      6'd15: word = 32'h003f0000;
+      6'd16: word = 32'h00210000;
+      6'd17: word = 32'h001e0000;
+      6'd18: word = 32'h001e030c;
+      6'd19: word = 32'h003f0000;
+      6'd20: word = 32'h00010000;
+      6'd21: word = 32'h003e0000;
+      6'd22: word = 32'h00280c00;
+      6'd23: word = 32'h00180300;
+      6'd24: word = 32'h00300c00;
+      6'd25: word = 32'h00550000;
+      6'd26: word = 32'h00553030;
+      6'd27: word = 32'h002a0000;
+      6'd28: word = 32'h00410000;
+      6'd29: word = 32'h007f0000;
+      6'd30: word = 32'h00010000;
+      6'd31: word = 32'h007e0000;
+      6'd32: word = 32'h007e3c30;
+      6'd33: word = 32'h005c3300;
+      6'd34: word = 32'h002e0c0c;
+      6'd35: word = 32'h00ff0000;
+      6'd36: word = 32'h00810000;
+      6'd37: word = 32'h007e0000;
+      6'd38: word = 32'h005a03c0;
+      6'd39: word = 32'h00660c30;
+      6'd40: word = 32'h00ff0000;
+      6'd41: word = 32'h00210000;
+      6'd42: word = 32'h00de0000;
+      6'd43: word = 32'h00de330c;
+      6'd44: word = 32'h00490000;
+      6'd45: word = 32'h00010000;
+      6'd46: word = 32'h00480000;
+      6'd47: word = 32'h00000000;
+      6'd48: word = 32'h00220c00;
+      6'd49: word = 32'h00000000;
+      6'd50: word = 32'h00000000;
+      6'd51: word = 32'h00000000;
+      6'd52: word = 32'h0088c000;
+      6'd53: word = 32'h00000000;
+      6'd54: word = 32'h00000000;
+      default: word = '0;
+    endcase
+    return word;
+  endfunction
+
+  function automatic leaf_t leaf_word_1(input logic [5:0] address);
+    leaf_t word;
+    (* rom_style = "block" *)
+    case (address)
+      6'd0: word = 32'h00010000;
+      6'd1: word = 32'h00020000;
+      6'd2: word = 32'h00060000;
+      6'd3: word = 32'h00060030;
+      6'd4: word = 32'h00060000;
+      6'd5: word = 32'h000f00cc;
+      6'd6: word = 32'h000c0030;
+      6'd7: word = 32'h000a000c;
+      6'd8: word = 32'h00060030;
+      6'd9: word = 32'h000a0000;
+      6'd10: word = 32'h00110300;
+      6'd11: word = 32'h00080000;
+      6'd12: word = 32'h00140300;
+      6'd13: word = 32'h0006000c;
+      6'd14: word = 32'h00120300;
+      6'd15: word = 32'h003f0ccc;
+      6'd16: word = 32'h00210c00;
+      6'd17: word = 32'h001e00cc;
+      6'd18: word = 32'h001e03c0;
+      6'd19: word = 32'h000c0030;
+      6'd20: word = 32'h001e0330;
+      6'd21: word = 32'h0012000c;
+      6'd22: word = 32'h00240c00;
+      6'd23: word = 32'h0006000c;
+      6'd24: word = 32'h00220c00;
+      6'd25: word = 32'h0022000c;
+      6'd26: word = 32'h00080000;
+      6'd27: word = 32'h00140000;
+      6'd28: word = 32'h00140030;
+      6'd29: word = 32'h00723300;
+      6'd30: word = 32'h005c30c0;
+      6'd31: word = 32'h002e0cc0;
+      6'd32: word = 32'h00720f00;
+      6'd33: word = 32'h00000000;
+      6'd34: word = 32'h00000000;
+      6'd35: word = 32'h003c03c0;
+      6'd36: word = 32'h00ffcccc;
+      6'd37: word = 32'h0081c000;
+      6'd38: word = 32'h007e0ccc;
+      6'd39: word = 32'h005a030c;
+      6'd40: word = 32'h00483000;
+      6'd41: word = 32'h00b60000;
+      6'd42: word = 32'h00200000;
+      6'd43: word = 32'h00960000;
+      6'd44: word = 32'h0096030c;
+      6'd45: word = 32'h0096003c;
+      6'd46: word = 32'h00840030;
+      6'd47: word = 32'h00110000;
+      6'd48: word = 32'h00220c00;
+      6'd49: word = 32'h00110300;
+      6'd50: word = 32'h00220000;
+      6'd51: word = 32'h00440000;
+      6'd52: word = 32'h0088c000;
+      6'd53: word = 32'h00443000;
+      6'd54: word = 32'h00880000;
+      default: word = '0;
+    endcase
+    return word;
+  endfunction
+
+  function automatic leaf_t leaf_word_2(input logic [5:0] address);
+    leaf_t word;
+    (* rom_style = "block" *)
+    case (address)
+      6'd0: word = 32'h00020000;
+      6'd1: word = 32'h00050030;
+      6'd2: word = 32'h04040000;
+      6'd3: word = 32'h00000000;
+      6'd4: word = 32'h000900c0;
+      6'd5: word = 32'h0006000c;
+      6'd6: word = 32'h06060030;
+      6'd7: word = 32'h00000000;
+      6'd8: word = 32'h00000000;
+      6'd9: word = 32'h0a0a0000;
+      6'd10: word = 32'h000a00c0;
+      6'd11: word = 32'h12120300;
+      6'd12: word = 32'h00000000;
+      6'd13: word = 32'h00000000;
+      6'd14: word = 32'h00000000;
+      6'd15: word = 32'h0c0c0000;
+      6'd16: word = 32'h12120000;
+      6'd17: word = 32'h00000000;
+      6'd18: word = 32'h00000000;
+      6'd19: word = 32'h1e1e00fc;
+      6'd20: word = 32'h1212000c;
+      6'd21: word = 32'h24240000;
+      6'd22: word = 32'h06060000;
+      6'd23: word = 32'h22220c00;
+      6'd24: word = 32'h00000000;
+      6'd25: word = 32'h14140000;
+      6'd26: word = 32'h22220c00;
+      6'd27: word = 32'h00220000;
+      6'd28: word = 32'h00413000;
+      6'd29: word = 32'h24240c00;
+      6'd30: word = 32'h36360c00;
+      6'd31: word = 32'h12120000;
+      6'd32: word = 32'h44443000;
+      6'd33: word = 32'h4e4e30c0;
+      6'd34: word = 32'h0a0a00c0;
+      6'd35: word = 32'h5a5a0000;
+      6'd36: word = 32'h66660000;
+      6'd37: word = 32'h3c3c03c0;
+      6'd38: word = 32'h0066003c;
+      6'd39: word = 32'h003c0f00;
+      6'd40: word = 32'h8484c030;
+      6'd41: word = 32'h12120300;
+      6'd42: word = 32'hb6b6c30c;
+      6'd43: word = 32'h20200000;
+      6'd44: word = 32'h9696c30c;
+      6'd45: word = 32'h9696c000;
+      6'd46: word = 32'h0012000c;
+      6'd47: word = 32'h22220400;
+      6'd48: word = 32'h11110100;
+      6'd49: word = 32'h22220800;
+      6'd50: word = 32'h44441000;
+      6'd51: word = 32'h11110200;
+      6'd52: word = 32'h44442000;
+      6'd53: word = 32'h88884000;
+      6'd54: word = 32'h88888000;
+      default: word = '0;
+    endcase
+    return word;
+  endfunction
+
+  function automatic leaf_t leaf_word_3(input logic [5:0] address);
+    leaf_t word;
+    (* rom_style = "block" *)
+    case (address)
+      6'd0: word = 32'h00020000;
+      6'd1: word = 32'h00020000;
+      6'd2: word = 32'h00060000;
+      6'd3: word = 32'h00020000;
+      6'd4: word = 32'h0006000c;
+      6'd5: word = 32'h00060000;
+      6'd6: word = 32'h000e00c0;
+      6'd7: word = 32'h000c0000;
+      6'd8: word = 32'h000a0000;
+      6'd9: word = 32'h000a00c0;
+      6'd10: word = 32'h00040000;
+      6'd11: word = 32'h00160030;
+      6'd12: word = 32'h00080000;
+      6'd13: word = 32'h00140000;
+      6'd14: word = 32'h00060000;
+      6'd15: word = 32'h001e00cc;
+      6'd16: word = 32'h000c00c0;
+      6'd17: word = 32'h0012000c;
+      6'd18: word = 32'h001e0000;
+      6'd19: word = 32'h003e0030;
+      6'd20: word = 32'h002800c0;
+      6'd21: word = 32'h001800c0;
+      6'd22: word = 32'h00300c00;
+      6'd23: word = 32'h00300c00;
+      6'd24: word = 32'h000c00f0;
+      6'd25: word = 32'h002a0c0c;
+      6'd26: word = 32'h00080000;
+      6'd27: word = 32'h00220c0c;
+      6'd28: word = 32'h00140030;
+      6'd29: word = 32'h007e0300;
+      6'd30: word = 32'h001a0300;
+      6'd31: word = 32'h00640000;
+      6'd32: word = 32'h00600c00;
+      6'd33: word = 32'h00780c00;
+      6'd34: word = 32'h00780fc0;
+      6'd35: word = 32'h007e3cc0;
+      6'd36: word = 32'h005a00cc;
+      6'd37: word = 32'h00660c0c;
+      6'd38: word = 32'h003c0f00;
+      6'd39: word = 32'h007e300c;
+      6'd40: word = 32'h00dec330;
+      6'd41: word = 32'h008cc030;
+      6'd42: word = 32'h00520300;
+      6'd43: word = 32'h00480000;
+      6'd44: word = 32'h00080000;
+      6'd45: word = 32'h00400000;
+      6'd46: word = 32'h0096c330;
+      6'd47: word = 32'h00220400;
+      6'd48: word = 32'h00000000;
+      6'd49: word = 32'h00220800;
+      6'd50: word = 32'h00441000;
+      6'd51: word = 32'h00000000;
+      6'd52: word = 32'h00442000;
+      6'd53: word = 32'h00884000;
+      6'd54: word = 32'h00888000;
+      default: word = '0;
+    endcase
+    return word;
+  endfunction
+
+  // slots, read in stage 3
   typedef struct packed {
     logic [3:0] operand_swap;
     logic [3:0][17:0] constant;
@@ -190,7 +454,7 @@ package xfs_tables_pkg;
     return word;
   endfunction
 
-  // U and V terms, read in stage 7
+  // U and V terms, read in stage 8
   typedef struct packed {
     logic [8:0][2:0] u_enable;
     logic [8:0][2:0] u_swap;

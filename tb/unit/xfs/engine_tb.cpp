@@ -205,11 +205,12 @@ int main(int argc, char** argv)
 
     using Tables = Vxfs_engine_xfs_tables_pkg;
     const int latency = int(Tables::ENGINE_LATENCY);
+    const int fold_read = int(Tables::FOLD_READ);
     int beats[17];
     long errors = 0, checks = 0;
     for (int k = 0; k <= 16; k++)
         beats[k] = int(Tables::BEATS[k]);
-    std::printf("engine_tb: ENGINE_LATENCY = %d, BEATS =", latency);
+    std::printf("engine_tb: ENGINE_LATENCY = %d, FOLD_READ = %d, BEATS =", latency, fold_read);
     for (int k = 3; k <= 16; k++)
         std::printf(" %d", beats[k]);
     std::printf("\n");
@@ -222,8 +223,8 @@ int main(int argc, char** argv)
             errors++;
         }
     }
-    if (latency < 1 || latency > 64) {
-        std::printf("FAIL: ENGINE_LATENCY = %d is out of range\n", latency);
+    if (latency < 1 || latency > 64 || fold_read < 1 || fold_read >= latency) {
+        std::printf("FAIL: ENGINE_LATENCY = %d or FOLD_READ = %d is out of range\n", latency, fold_read);
         return 1;
     }
 
@@ -275,7 +276,8 @@ int main(int argc, char** argv)
     bool dense = true;
     int printed = 0;
     long n = 0;
-    // the folded inputs stay from two cycles after their start to one cycle after the last beat
+    // the folded inputs stay from FOLD_READ cycles after the first beat to FOLD_READ cycles after the
+    // last, the first beat being the cycle after the start
     std::map<long, SubBand> folds;
 
     for (; n < horizon; n++) {
@@ -295,10 +297,10 @@ int main(int argc, char** argv)
         for (int w = 0; w < 19; w++)
             dut.fold[w] = rng();
         // a start after a reset takes over from one that the reset dropped
-        while (!folds.empty() && folds.begin()->first + 1 + beats[folds.begin()->second.k] < n)
+        while (!folds.empty() && folds.begin()->first + fold_read + beats[folds.begin()->second.k] < n)
             folds.erase(folds.begin());
         for (auto it = folds.rbegin(); it != folds.rend(); ++it)
-            if (it->first + 2 <= n && n <= it->first + 1 + beats[it->second.k]) {
+            if (it->first + 1 + fold_read <= n && n <= it->first + fold_read + beats[it->second.k]) {
                 drive_fold(dut.fold, it->second);
                 break;
             }
