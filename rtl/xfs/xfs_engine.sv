@@ -68,7 +68,9 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // loads the first address with the start and takes the following one from a counter kept
   // one beat ahead, and the lookup of the last flag starts from flip-flops with no adder on
   // them. The block RAMs of the tree fields take the same address as their own address
-  // register.
+  // register. The fabric register is a copy_reg instance, because synthesis otherwise moves it
+  // behind the lookup of the last flag, which it maps as a ROM, and that put the lookup on the
+  // path from the start.
   logic start_sized;
   logic [5:0] address_load;
 
@@ -85,8 +87,7 @@ module xfs_engine import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       take <= 1'b0;
   end
 
-  always_ff @(posedge clk)
-    address <= address_load;
+  copy_reg #(.WIDTH(6)) address_copy (.clk, .d(address_load), .q(address));
 
   assign word = tree_word(address);
 
