@@ -298,7 +298,7 @@ plan stages follow the allocator           2 to 3    the empty plan of the alloc
 Units see the grid two cycles after the frame timer does, so a unit's reset and grid keep the
 relation they had with the timer's reset and grid. At every unit, frame 0 therefore starts two
 core cycles after the timer's frame 0, counted from the synchronized PPS edge. That delay is the
-same at every alignment, so the latency from pin to pin (929 samples from the frame grid to the
+same at every alignment, so the latency from pin to pin (993 samples from the frame grid to the
 link frame) and the pipeline schedule are unchanged. A grid step that the timer makes in cycle
 ``n`` shows at the units in cycle ``n + 2``, and they restart for one cycle in ``n + 3``.
 

@@ -370,9 +370,12 @@ loading and the delivery window were not checked.
      - With ``T_V = 160`` a 16-block reassembly history needs nothing delivered before
        ``16m + 51``, and the plan's own figures give the first set at ``16m + 48`` at ``T_C = 0``.
      - medium
-     - The unit holds every set until ``16m + 51`` by a compare against its grid, which does not
-       lengthen the latest delivery at ``T_C = 45``.
-     - ``make test-xfs`` at ``T_C = 0`` with the earliest bound at ``16m + 51``
+     - The unit holds every set until its block is due by a compare against its grid, which does
+       not lengthen the latest delivery at ``T_C = 45``. Built with step 3, the bound is
+       ``16m + 63`` (``T_V_EARLIEST``), because the oldest block a frame reads is ``2f - 7``, not
+       ``2f - 6``, and the hold is needed already for ``T_C`` below 7.
+     - ``make test-xfs`` at ``T_C = 0`` with the earliest bound at ``16m + 63``,
+       ``make test-xfs-hold-planted``, ``make test-reasm-early-planted``
    * - 34
      - The latency from pin to pin was given as 4.29 us. 993 samples are 4,137.5 ns, and with the
        capture and serializer delays the figure is about 4.28 us.

@@ -51,7 +51,7 @@ cycles against them (``T_C`` = 45 at the transform unit's input).
 =============================  ========================================  ======================  ======================
 Unit                           Takes the plan of link frame ``n``        Take for ``F``          Stage switches
 =============================  ========================================  ======================  ======================
-channel conditioning and       first beat of block ``2(n - L_LINK)``,    ``32F - 147``           ``32F - 163``
+channel conditioning and       first beat of block ``2(n - L_LINK)``,    ``32F - 179``           ``32F - 195``
 transform                      cycle ``32(n - L_LINK) + T_C``
 sub-band reassembly            cycle 10 of link frame ``n - 2``          ``32F - 54``            ``32F - 70``
 port framer                    cycle 31 of link frame ``n - 1``          ``32F - 1``             ``32F - 1``
@@ -61,7 +61,7 @@ Each figure is the cycle whose clock edge takes the new plan, so the framer
 uses it from cycle ``32F``. The transform unit takes the plan at the first
 beat of each even block and uses it for both blocks of the frame, which is
 ``32(F - L_LINK) + T_C``. The reassembly unit fetches the slots of output
-frame ``f`` from cycle 11 of link frame ``f + 4`` and takes their slot map in
+frame ``f`` from cycle 11 of link frame ``f + 5`` and takes their slot map in
 the cycle before. It looks up the sub-band of each slot a cycle after fetching
 the slot, so it takes the sub-band table one cycle after the slot map, at
 ``32F - 53``. With both taken in cycle 10, the second half of slot 15 of the
@@ -76,12 +76,12 @@ also needs the pending map for the next-map messages.
 The reassembly unit also writes the transform history, and there the plan has
 to follow the block, not the cycle. The transform unit switches at block
 ``2(F - L_LINK)``, whose values arrive from ``32F - 161``, while the values of
-block ``2F - 13``, the last one of the old plan, arrive until ``32F - 81``.
+block ``2F - 15``, the last one of the old plan, arrive until ``32F - 81``.
 Any single switch cycle therefore writes some values of a changed sub-band by
 the wrong first channel. A widened sub-band written by its old first channel
 overwrites the history of its unchanged neighbour, so that neighbour is hit.
 The reassembly stage therefore also gives the pending plan and a window from
-cycle ``32F - 190`` to ``32F - 39``. Inside the window, a value whose block
+cycle ``32F - 222`` to ``32F - 39``. Inside the window, a value whose block
 tag lies 0 to 7 blocks after ``2(F - L_LINK)`` (modulo 16) takes its first
 channel from the pending plan and every other value from the plan in use. The
 window opens before the first value of block ``2(F - L_LINK)``, closes after
@@ -99,7 +99,7 @@ starts with an empty transform history at block ``2(F - L_LINK)``. Output frame
 new-container mask and carries zeros in link frames ``F`` to
 ``F + N_FRESH - 1``, with ``N_FRESH = ceil((B - 1)/2)``, which is 4 frames for
 ``B = 8``. The first frame played, link frame ``F + 4``, reads blocks
-``2F - 11`` to ``2F - 3``, so one block of the new plan is to spare. A container of an unchanged sub-band is never marked, even when it
+``2F - 13`` to ``2F - 5``, so one block of the new plan is to spare. A container of an unchanged sub-band is never marked, even when it
 moves to other slots or to another port, because the reassembly unit reads
 the transform history that is already there.
 
@@ -252,8 +252,8 @@ CRC word, in the last frame of the superframe, has arrived, so each of the
 ``R`` repetitions costs a whole superframe. The horizon rule needs exactly this
 lead, because a remote that missed every announcement must have run out of
 horizon by ``F``. The hub itself needs the map armed before its earliest use
-for frame ``F``, the reassembly unit's early window at ``32F - 190``, so at
-least 6 frames, which the 64 cover. Safety does not depend on ``R``, and any
+for frame ``F``, the reassembly unit's early window at ``32F - 222``, so at
+least 7 frames, which the 64 cover. Safety does not depend on ``R``, and any
 ``R`` of 1 or more keeps both ends on the same map. ``R`` only decides how many
 corrupted messages a switch rides through before the remote mutes.
 

@@ -244,12 +244,12 @@ sub-band's folded values can be read ``READ_LATENCY + 1`` cycles after its last
 edge read, and the engine runs the first beat of sub-band i at ``S + T_READY +
 ENGINE_OFFSET + 1 + B_i``, where ``B_i`` is the sum of the beats before it and
 ``ENGINE_OFFSET`` is 6. The engine takes the start and the size one cycle before
-that beat, and its leaves read the sub-band's slot of the staging store in the
-cycle after each beat, so the engine keeps no copy of the folded inputs. For
-block m the leaves read from ``S + 39`` to ``S + 54`` at the latest, and the
-loader writes the first slot of a block at ``S + 34``. The block after next
-therefore rewrites the slots of the same parity only from ``S + 66``, 12 cycles
-after the last read. In simulation the unit records the block that wrote each
+that beat, and its leaves read the sub-band's slot of the staging store
+``FOLD_READ`` (2) cycles after each beat, so the engine keeps no copy of the
+folded inputs. For block m the leaves read from ``S + 40`` to ``S + 55`` at the
+latest, and the loader writes the first slot of a block at ``S + 34``. The
+block after next therefore rewrites the slots of the same parity only from
+``S + 66``, 11 cycles after the last read. In simulation the unit records the block that wrote each
 slot and stops when the leaves read a slot that another block wrote.
 
 The slots beyond a sub-band's own fold indices still hold older sub-bands. The
@@ -297,16 +297,23 @@ the row to 18 bits sits in front of the multipliers, as two levels of
 instantiated LUTs, because the route to the DSP column is long.
 The engine registers the start, the size check and the first beat address a
 cycle before the first beat and counts the following addresses a beat ahead.
-Each tree reads its fields from LUTs in the beat cycle, addressed by its own
-copy of the beat address register. The slot and sum fields
-are read two and seven cycles later from ROMs in block RAM (7 EBRs), behind
-the registers that follow the lookups. The adders are as wide as the
+Each tree reads its leaf enables, leaf signs and choices of ``D`` from a ROM
+of its own in block RAM (64 words of 32 bits, one EBR per tree), which takes
+the beat address in its own address register. The array output leaves the
+block about 4.3 ns after the clock, so a register next to the block takes it
+first, and the next register carries the fields across to the leaves in
+stage 2. Only the last flag of a beat stays in LUTs, read in the beat cycle
+from one copy of the address register, because the sequencer needs it then.
+The slot and sum fields are read three and eight cycles after the beat from
+ROMs in block RAM (7 EBRs), behind the registers that follow the lookups. The adders are as wide as the
 generator's range check allows (22 bits for a tree and an accumulator).
 Every ``k`` fits the table in ``ceil(M_k/4)`` beats, except 16, which takes 8.
 Over the 19,237 partitions of at most 32 channels into at most 8 sub-bands the
 engine needs at most 16 beats per block, which the generator checks, so the
 engine runs at a fixed schedule and never falls behind. A set leaves the engine
-``ENGINE_LATENCY`` (12) cycles after the last beat of its sub-band.
+``ENGINE_LATENCY`` (13) cycles after the last beat of its sub-band. The tree
+fields in block RAM cost the thirteenth cycle, which the delivery bound
+``T_V`` = 160 pays for.
 
 Output
 ~~~~~~
@@ -337,20 +344,36 @@ in cycles in which no bank is enabled.
 Delivery
 ~~~~~~~~
 
-The latest value of a block leaves the unit at about ``S + 81``. With the
+The latest value of a block leaves the unit at about ``S + 82``. With the
 static plan 16 + 11 + 5 the path is the input register (1 cycle), ``T_READY``
 (31), the loader and the engine offset (7), the last beat (15), the engine
-latency (12), the registered set and the output queue (4), and the last 7
+latency (13), the registered set and the output queue (4), and the last 7
 values of the last set on its lane. A plan that uses all 32 channels keeps each
 lane busy for 32 cycles of every frame, so a backlog left by an earlier plan
 does not drain, and the sweeps below measure the worst case after plan changes
-at ``T_C + 81``. The unit must deliver before ``16m + T_V``, which is
-``S + 127 - T_C - 1``, so with ``T_C = T_C_MAX`` (45) the measured margin is one
-cycle. This margin is measured and not derived.
+at ``T_C + 82``, which is ``16m + 127`` at ``T_C = T_C_MAX`` (45). The unit
+must deliver before ``16m + T_V``, so the measured margin is 32 cycles. The
+latest delivery is measured and not derived.
+
+The earliest value of a block leaves at ``S + 55``, which is ``16m + T_C + 56``.
+The first set of a block leaves the engine at ``S + 51`` at the earliest, because the loader and the engine start at fixed cycles after
+``S`` and the sets of one and two channels are released at that cycle too. The reassembly must not see a value of block m before
+``16m + T_V_EARLIEST`` (63), so for ``T_C`` below 7 the output queue holds each
+set until its block is due. A lane takes a set of block m from cycle
+``16m + 61`` on, and its first value leaves two cycles later. The unit marks
+each set as due or not as it enters the queue, by comparing its block with a
+block count of its own grid, and tells the lanes every 16 cycles, one cycle
+ahead, that every set they then hold is due. That is safe because no set of
+block m + 1 can enter before ``16m + 69``, later than the step that makes
+block m due. A lane keeps a pointer to the end of its due sets and a flag for a
+due set waiting, so that the take stays one LUT of flip-flops, as before. A
+due set behind one that is not waits for the next step, because one- and
+two-channel sets can enter after the engine sets of the next block. With
+``T_C`` of 7 or more every set is due as it enters, and the hold never acts.
 
 An engine with a latency of 9 cycles was built and met 160 MHz out of context,
 but it took 2,360 more logic cells per band, and the image could not spare
-them. It would leave four cycles of margin at ``T_C = 45`` and one at 48.
+them.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +428,10 @@ of the lane rule, and runs the whole unit against ``condition`` and
 ``transform`` for every ``k`` alone, the named worst partitions in two orders,
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
-every value arrives between ``16m + 31`` and ``16m + T_V - 1``.
+every value arrives between ``16m + T_V_EARLIEST`` and ``16m + T_V - 1``.
+``make test-xfs-hold-planted`` builds a copy in which every set counts as due
+as it enters, and requires the run at ``T_C = 0`` to fail on the earliest
+bound.
 
 The testbench also checks the lane rule of the channel stream on every beat it
 drives, and stops the run on a channel sent on the wrong lane.

@@ -34,11 +34,17 @@ Built so far
 
 Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
 into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
-on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
-the folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer). Step 6 does not fit as written (`Read
-schedule check`_). No other step is built, and the image with the built steps
-was not placed.
+on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of the
+folded inputs, which the earlier plan asked for, is built as well
+(``44a2195``, 610 flip-flops fewer), and so is step 2, the sixteen-channel fold.
+Step 3 is built: the tree fields come from four block RAMs, ``T_V`` is 160 and
+``L_LINK`` 7, and the output queue holds a set until ``16m + 63`` when ``T_C`` is
+below 7 (`Schedule and latency`_). The merged unit packs into 15,408 logic
+cells, 11,443 flip-flops and 47 EBRs against 15,720, 11,262 and 43 before it,
+and meets 160 MHz on seeds 1, 3 and 5 but not on 2 and 4 (158.25 and
+141.02 MHz), on paths that the step does not touch (``runs/ooc-xfs.md``). Step 6
+does not fit as written (`Read schedule check`_). No other step is built, and
+the image with the built steps was not placed.
 
 How the figures were made
 -------------------------
@@ -435,19 +441,40 @@ Tree fields from block RAM
 set the change aside for want of the cycle it costs. With the later delivery
 bound below it is taken, for 4 block RAMs.
 
+Built, each tree has a ROM of 64 words by 32 bits, addressed by the beat
+address a cycle ahead, with a register next to the block RAM and one more at
+the leaves. The lookup saved 340 LUT4 in synthesis. With the hold of the
+output queue the unit has 4,866 LUT4, 11,443 flip-flops and 15,408 logic cells
+against 5,170, 11,262 and 15,720, so 312 logic cells fewer for 4 block RAMs and
+181 flip-flops more (``runs/ooc-xfs.md``). The latest delivery over the
+2,704 plan pairs moved by one cycle, to ``16m + 127``.
+
 Schedule and latency
 --------------------
 
 ``T_V`` goes from 128 to 160 and ``L_LINK`` from 6 to 7, so the reassembly
 still has 14 cycles from its first read to its first slot. A 16-block
-reassembly history needs the earliest value of block m no sooner than
-``16m + 51`` with ``T_V = 160`` (the oldest block read for frame f is
-``2f - 6``, read until ``32f + T_V + 50``, and block ``2f + 10`` takes its
-place). The unit's first set can leave at about ``S + 47``, which is
-``16m + 48`` at ``T_C = 0``, so the unit holds every set until ``16m + 51``
-by a compare against its grid. The hold must not lengthen the latest delivery
-at ``T_C = 45``, and ``make test-xfs`` checks the earliest bound at ``T_C =
-0``.
+reassembly history then needs the earliest value of block m no sooner than
+``16m + 63``, the old bound of ``16m + 31`` moved by the same 32 cycles. The
+lower half of each container reads blocks ``2f`` down to ``2f - 7``, so the
+oldest block of frame f is ``2f - 7``, read until ``32f + T_V + 48``, and block
+``2f + 9`` takes its place two cycles after its first value arrives. The first
+form of this plan counted from ``2f - 6`` and gave ``16m + 51``, which the
+reassembly test shows to be too early: values offered from ``16m + 51`` or
+``16m + 61`` corrupt slots, and ``16m + 62`` passes in simulation only because
+the read and the write of the same edge see the old word, which the device does
+not promise (``make test-reasm-early-planted``). The bound is
+``T_V_EARLIEST`` in ``rtl/das_pkg.sv``.
+
+Today's unit delivers from ``16m + T_C + 56`` with the tree fields in block
+RAM, so it needs a hold for ``T_C`` below 7, and the hold is built with step 3
+(``doc/transform.rst``, delivery). A lane takes no set of block m before
+``16m + 61``, by a due flag set as the set enters and a due step from the
+unit's grid every 16 cycles, so the take stays as short as it was. At
+``T_C = 45`` every set is due as it enters, so the latest delivery is not
+lengthened. The unit's first set can leave at about ``S + 47`` after steps 5
+and 6, which is ``16m + 48`` at ``T_C = 0``, and the same hold then covers 15
+cycles.
 
 The delivery window is not derived here. The history reads start about 16
 cycles after the block starts instead of as channels arrive, the edges are

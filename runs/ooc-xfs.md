@@ -617,3 +617,57 @@ before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,7
 `make lint` is clean and `make test-short` passes (17 passed, 0 failed). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
 run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
 placed or routed.
+
+## Tree fields from block RAM, T_V of 160
+
+Step 3 of `doc/transform_area.rst`. Each of the engine's four trees reads its leaf enables, signs
+and choices of `D` from a ROM of 64 words by 32 bits in block RAM, addressed by the beat address
+a cycle ahead. The array output takes about 4.3 ns to leave the block, so a register next to it
+takes the word and a second register carries it to the leaves, one cycle later than the LUT
+lookup did. The engine's latency goes from 12 to 13, and `T_V` from 128 to 160 pays for it with
+`L_LINK` from 6 to 7. The same change moves the earliest delivery bound to `16m + 63`, and the
+output queue now holds a set until its block is due, which acts only for `T_C` below 7.
+
+The first placement missed 160 MHz on seeds 1 and 2 (155.42 and 152.44 MHz). On seed 1 synthesis
+had taken the plain beat address register as the address register of the ROM of the last flag,
+which it maps to logic, and moved the register behind the lookup:
+
+    routing  1.42  4.14 Net engine.address_load[4] (121,64) -> (117,73)
+    ... four LUT levels of the last flag lookup ...
+      setup  0.00  6.43 Source engine.word_TRELLIS_FF_Q.DI
+
+The register is a `copy_reg` again (`07c7754`), and the second placement is the one below.
+
+| `make -j2 ooc-xfs` | LUT4 | CCU2C | FF | DPR16X4 | EBR | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| before (`f7ab468`) | 5,170 | 3,433 | 11,262 | 409 | 43 | 15,720 | 157.06 | 167.73 | 172.44 | 134.46 | not run |
+| tree fields in block RAM, hold (`07c7754`) | 4,866 | 3,431 | 11,443 | 409 | 47 | 15,408 | 168.07 | 158.25 | 167.22 | 141.02 | 172.06 |
+
+The before row is the first out-of-context run of the merged unit with the derived one-channel
+filter and the sixteen-channel fold. Its seed 1 misses on a row's saturation into a multiplier
+66 columns away, and its seed 4 on a history bank's output into the edge filter.
+
+The change saves 304 LUT4 and 312 logic cells for 4 block RAMs and 181 flip-flops. The tree
+lookup alone saved 340 LUT4 (a synthesis without the hold and with a plain address register),
+against 381 in the plan, and the hold costs about 36 LUT4 and 19 flip-flops. Seeds 1, 3 and 5
+meet 160 MHz, seeds 2 and 4 do not, against seeds 2 and 3 of four before. No worst path is in
+the tree ROMs or the hold:
+
+    seed 2  routing  1.68  3.58 Net next_step_info_LUT4_Z_13_B[2] (123,51) -> (123,30)
+    seed 4  clk-to-q  0.74  0.74 Source front.lane[1].history.bank[1].store.ram.DOA2
+            routing  2.33  3.06 Net front.lane[1].history.bank[1].value[2] (49,46) -> (67,45)
+            routing  2.65  5.90 Net front.filter.diff_TRELLIS_FF_Q_11_DI_CCU2C_S1_1_A0 (67,45) -> (94,44)
+
+Seed 2 fails in the loader's step logic, which the plan compiler of step 4 replaces, and seed 4 on
+the history bank to edge filter path that also failed before (seed 4 of `f7ab468`, 134.46 MHz,
+and seed 2 of `44a2195`). Only the worst path of each seed is reported, so the slack of the new
+block RAM address and output paths is known only to be no worse than these.
+
+`make test-xfs` passes with 0 errors (engine 1,723,070 and 510,373 checks, output queue 555,030
+and 272,998, unit 49,854, 52,938, 52,697 and 13,386, lanes 12,489 and 12,504). The delivery window
+is `16m + 101` to `16m + 127` at `T_C = 45` and `16m + 63` to `16m + 82` at `T_C = 0`, where the
+hold acts. `make -j3 test-xfs-pairs` runs the 2,704 pairs with 705,120 checks and 0 errors, and
+the latest delivery is `16m + 127` (8 pairs, for example 23 then 27) against `16m + 159` allowed,
+so 32 cycles are left where one was. `make test-xfs-hold-planted`, a copy in which every set is
+due as it enters, delivers from `16m + 55` at `T_C = 0` and fails with 234 errors, as it must.
+The full image was not placed or routed with the change.
