@@ -418,6 +418,16 @@ seeds 1 to 4, so every seed meets 160 MHz. The worst paths are in the edge
 filter and a history bank's output into it (``make ooc-xfs``,
 ``runs/ooc-xfs.md``).
 
+Merged with the derived one-channel filter (``f7ab468``) the unit synthesizes to
+5,170 LUT4, 3,433 CCU2C and 11,262 flip-flops, packs into 15,720 logic cells and
+43 EBRs and reaches 157.1, 167.7, 172.4 and 134.5 MHz on seeds 1 to 4. With the
+tree fields in block RAM and the hold (``07c7754``) it synthesizes to 4,866
+LUT4, 3,431 CCU2C and 11,443 flip-flops, packs into 15,408 logic cells and 47
+EBRs (28 history banks, 8 interior copies, 11 engine tables) and reaches 168.1,
+158.3, 167.2, 141.0 and 172.1 MHz on seeds 1 to 5. The misses of seeds 2 and 4
+are in the loader's step logic and on a history bank's output into the edge
+filter, neither of them in the tree tables or the hold.
+
 Verification
 ~~~~~~~~~~~~
 
