@@ -483,7 +483,8 @@ earlier than today for its first sub-band, and widest-first order changes how
 the output lanes fill. A lane model over the 2,704 plan pairs of
 ``make test-xfs-pairs`` must give the latest delivery before the RTL, and the
 unit test must measure it after. The budget is the 32 cycles by which
-``T_V`` grows, against a latest delivery of ``16m + 126`` measured today.
+``T_V`` grew, against a latest delivery of ``16m + 127`` measured with step 3,
+so 32 cycles are left for steps 5 and 6.
 
 The frame schedule term of the latency grows from 384 to 448 samples, so the
 path from the frame grid to the link frame is 993 samples (4,137.5 ns), and

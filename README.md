@@ -83,7 +83,7 @@ one-channel filter derived from the lower-edge filter. The last routed image
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
 | top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 32 passed, 0 failed with the 11 protocol scenarios; `make test-relock` 10 passed; `make test-second` 1 passed (on `f0c9a90`) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
-| latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
+| latency | met | 993 samples from the frame grid to the link frame with `L_LINK` = 7, about 4.28 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
