@@ -90,8 +90,9 @@ block ``2(F - L_LINK) + 8`` at ``32F - 33``, whose tag would read as an older
 block. ``make test-alloc-core`` runs two cores on the same ADC samples, one of
 which moves the sub-band below context 0 from channels 8 and 9 to channels 0
 to 7, and the slots of context 0 are equal in every frame. Without the window
-(``make test-alloc-core-planted``) they differ in link frames ``F`` to
-``F + 4``.
+(``make test-alloc-core-planted``) they differ in 6 link frames, the first of
+them frame 240 of the test, one more than with ``L_LINK`` = 6, because the
+transform unit now switches a frame earlier before the reassembly unit's take.
 
 A context whose sub-band changed (new, moved in frequency or of another width)
 starts with an empty transform history at block ``2(F - L_LINK)``. Output frame
