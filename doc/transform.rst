@@ -441,7 +441,11 @@ shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
 every value arrives between ``16m + T_V_EARLIEST`` and ``16m + T_V - 1``.
 ``make test-xfs-hold-planted`` builds a copy in which every set counts as due
 as it enters, and requires the run at ``T_C = 0`` to fail on the earliest
-bound.
+bound. The output queue test also runs with ``--hold``, where half of the sets
+enter not due and a due step comes every 16 cycles, and checks that no set
+leaves before it may be taken and that every set leaves at the first cycle it
+may. ``make test-xfs-output-planted`` requires that run to fail on a copy whose
+take ignores the hold.
 
 The testbench also checks the lane rule of the channel stream on every beat it
 drives, and stops the run on a channel sent on the wrong lane.

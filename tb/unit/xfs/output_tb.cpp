@@ -57,6 +57,7 @@ struct Value {
     long set, arrival;
     int context, index, block;
     int32_t re, im;
+    long release;       // first cycle in which its lane may take the set, -1 while it is not due
 };
 
 struct Set {
@@ -140,6 +141,7 @@ int main(int argc, char** argv)
     long frames = 4000;
     long reset_interval = 150;   // mean frames between resets, 0 for none
     int queue_limit = 14;        // sets held by a lane model that sends at once, kept below the 16-set queue
+    bool hold = false;           // sets enter not due at random, with a due step every 16 cycles
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
         if (arg == "--seed" && i + 1 < argc)
@@ -150,6 +152,8 @@ int main(int argc, char** argv)
             reset_interval = std::atol(argv[++i]);
         else if (arg == "--queue-limit" && i + 1 < argc)
             queue_limit = std::atoi(argv[++i]);
+        else if (arg == "--hold")
+            hold = true;
         else {
             std::printf("output_tb: unknown argument %s\n", arg.c_str());
             return 2;
@@ -304,6 +308,13 @@ int main(int argc, char** argv)
     std::deque<Value> lane[2];
     long last_sent[2] = { -1000, -1000 };
     int latency[2] = { -1, -1 };
+    // The hold: a set that enters due behind sets that all are may be taken from the next cycle,
+    // any other waits for the next due step, after which every set that the lane holds may be.
+    bool all_due[2] = { true, true };
+    const int step_phase = int(rng() % 16);
+    long held_sets = 0;
+    if (hold)
+        latency[0] = latency[1] = 3;
     long errors = 0, checks = 0, accepted = 0, dropped_sets = 0, dropped_values = 0, sent = 0, timing_errors = 0;
     int printed = 0;
 
@@ -323,9 +334,12 @@ int main(int argc, char** argv)
         set_bits(dut.set, SET_VALID, 1, 0);
         dut.sixteen = uint16_t(rng() & 0x3fff);
         dut.lanes = uint8_t(dut.set[0] & 3);
-        // every set due as it enters, as at T_C of 7 or more, so a due step changes nothing
-        dut.due = 1;
-        dut.due_step = rng() % 16 == 0;
+        // Without the hold every set is due as it enters, as at T_C of 7 or more, so a due step
+        // changes nothing.
+        const bool set_due = !hold || rng() % 2 == 0;
+        const bool step = hold ? n % 16 == step_phase : rng() % 16 == 0;
+        dut.due = set_due;
+        dut.due_step = step;
         auto it = schedule.find(n);
         if (it != schedule.end()) {
             const Set& s = it->second;
@@ -349,12 +363,28 @@ int main(int argc, char** argv)
             else {
                 accepted++;
                 const auto y = unfold(s);
+                bool entered[2] = { false, false };
                 for (int r = 0; r < s.k; r++) {
-                    Value v{ s.id, n, s.context, r, s.block, y[size_t(r)][0], y[size_t(r)][1] };
-                    lane[(r + s.block) % 2].push_back(v);
+                    const int l = (r + s.block) % 2;
+                    Value v{ s.id, n, s.context, r, s.block, y[size_t(r)][0], y[size_t(r)][1],
+                             set_due && all_due[l] ? n + 1 : -1 };
+                    lane[l].push_back(v);
+                    entered[l] = true;
                 }
+                for (int l = 0; l < 2; l++)
+                    if (entered[l]) {
+                        held_sets += !(set_due && all_due[l]);
+                        all_due[l] = set_due && all_due[l];
+                    }
             }
         }
+        if (step)
+            for (int l = 0; l < 2; l++) {
+                for (Value& v : lane[l])
+                    if (v.release < 0)
+                        v.release = n + 1;
+                all_due[l] = true;
+            }
 
         // Values of the first reset cycle were registered before it, so the queue is emptied
         // from the cycle after.
@@ -363,6 +393,7 @@ int main(int argc, char** argv)
                 dropped_values += long(lane[l].size());
                 lane[l].clear();
                 last_sent[l] = -1000;
+                all_due[l] = true;
             }
         }
 
@@ -406,10 +437,16 @@ int main(int argc, char** argv)
                 fail(line);
             }
 
-            // pacing: one value per cycle while the lane has one, after a fixed latency
+            // pacing: one value per cycle while the lane has one, a fixed latency after the set may
+            // be taken
+            if (want.release < 0) {
+                std::snprintf(line, sizeof line, "FAIL: cycle %ld lane %d sent set %ld (cycle %ld) before it was due\n",
+                              cycle, l, want.set, want.arrival);
+                fail(line);
+            }
             if (latency[l] < 0)
                 latency[l] = int(cycle - want.arrival);
-            const long due = std::max(want.arrival + latency[l], last_sent[l] + 1);
+            const long due = std::max(std::max(want.arrival, want.release - 1) + latency[l], last_sent[l] + 1);
             checks++;
             if (cycle != due) {
                 timing_errors++;
@@ -436,8 +473,9 @@ int main(int argc, char** argv)
 
     std::printf("output_tb: seed %u, %ld frames, %ld sets (%ld values), %ld accepted, %ld offered in reset, %ld resets "
                 "dropped %ld values, %ld values sent, latency %d and %d cycles, lane model held up to %d sets "
-                "(%ld frames redrawn), %ld pacing errors\n", seed, frames, set_count, value_count, accepted, dropped_sets,
-                reset_count, dropped_values, sent, latency[0], latency[1], held_max, redrawn, timing_errors);
+                "(%ld frames redrawn), %ld pacing errors, %ld lane sets held for a due step\n", seed, frames, set_count,
+                value_count, accepted, dropped_sets, reset_count, dropped_values, sent, latency[0], latency[1], held_max,
+                redrawn, timing_errors, held_sets);
     std::printf("sizes:");
     for (int k = 1; k <= 16; k++)
         std::printf(" %d:%ld", k, size_count[size_t(k)]);

@@ -46,6 +46,7 @@ test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
 test-xfs-output: $(XFS_BUILD)/output/Vxfs_output
 	timeout 900 $< --seed 1 --frames 6000
 	timeout 900 $< --seed 2 --frames 3000 --reset-interval 20
+	timeout 900 $< --seed 3 --frames 3000 --hold --queue-limit 6
 
 test-xfs-unit: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 0 --seed 1
@@ -157,3 +158,22 @@ test-xfs-hold-planted: $(XFS_BUILD)/hold-planted/obj/Vband_xform_stream
 	rc=0; timeout 900 $< --band 0 --seed 3 --tc 0 --blocks 6 > $(XFS_BUILD)/hold-planted.log || rc=$$?; \
 	  tail -2 $(XFS_BUILD)/hold-planted.log; \
 	  test $$rc = 1 && grep -q "outside 16m + T_V_EARLIEST" $(XFS_BUILD)/hold-planted.log
+
+# The output queue with its take blind to the hold, in a copy. The run with sets held for their
+# due step must fail.
+$(XFS_BUILD)/output-planted/xfs_output.sv: rtl/xfs/xfs_output.sv tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	sed 's/assign take = !more && ready;/assign take = !more \&\& queued;/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+$(XFS_BUILD)/output-planted/obj/Vxfs_output: $(XFS_BUILD)/output-planted/xfs_output.sv tb/unit/xfs/output_tb.cpp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_output -Mdir $(@D) \
+	  rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv $< $(abspath tb/unit/xfs/output_tb.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+.PHONY: test-xfs-output-planted
+test-xfs-output-planted: $(XFS_BUILD)/output-planted/obj/Vxfs_output
+	rc=0; timeout 900 $< --seed 3 --frames 3000 --hold --queue-limit 6 > $(XFS_BUILD)/output-planted.log || rc=$$?; \
+	  tail -1 $(XFS_BUILD)/output-planted.log; \
+	  test $$rc = 1 && grep -q "before it was due" $(XFS_BUILD)/output-planted.log

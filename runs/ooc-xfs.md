@@ -669,5 +669,18 @@ is `16m + 101` to `16m + 127` at `T_C = 45` and `16m + 63` to `16m + 82` at `T_C
 hold acts. `make -j3 test-xfs-pairs` runs the 2,704 pairs with 705,120 checks and 0 errors, and
 the latest delivery is `16m + 127` (8 pairs, for example 23 then 27) against `16m + 159` allowed,
 so 32 cycles are left where one was. `make test-xfs-hold-planted`, a copy in which every set is
-due as it enters, delivers from `16m + 55` at `T_C = 0` and fails with 234 errors, as it must.
-The full image was not placed or routed with the change.
+due as it enters, delivers from `16m + 56` at `T_C = 0` and fails with 234 errors, as it must.
+The output queue test's new `--hold` run holds 32,209 lane sets for a due step and passes with
+265,202 checks, and `make test-xfs-output-planted`, whose take ignores the hold, fails it with
+323 errors. `make test-xfs-sweep` (201 seeds, 2,153,239 checks) and `make test-xfs-gate` (4,376
+and 4,306 checks, the second at `T_C = 0`) pass with 0 errors.
+
+Outside the unit, `make model-test` (10 programs), `make analysis` (56 cases, worst rejection
+-71.28 dB at `k = 1`, ripple 0.0636 dB, delay 545.000 samples in every case), `make units` (13
+targets), `make lint`, `make test-short` (17 passed), `make test-second` (1 passed) and
+`make test-long` (34 passed, 274,463 sample latency checks and 77 pin latency and latency bound
+checks, 0 bad) pass. `make test-reasm-early-planted` offers transform values from `16m + 51`
+and must fail, which it does (25 errors shown); from `16m + 61` two slots are wrong, and from
+`16m + 62` the test passes only because the simulated block RAM reads the old word at the edge
+that writes it. The full image was not placed or routed with the change, and `make four-state`,
+`make test-relock` and `make ci` were not run.
