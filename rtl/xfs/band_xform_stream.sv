@@ -662,7 +662,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // then. With T_C of 7 or more every set is due as it enters, and the hold never acts.
   localparam int HOLD = T_V_EARLIEST - 2;
 
-  // the queue takes a set one cycle after out_set, and its first take is a cycle later
+  // earliest entry of a set of block m into the queue, counted from 16m at T_C = 0: S, the first
+  // beat DELAY + 1 later, the set ENGINE_LATENCY after it, and the set register
   localparam int ACCEPT = 1 + DELAY + 1 + ENGINE_LATENCY + 1;
 
   if (ACCEPT <= HOLD - CYCLES_PER_BLOCK || HOLD < 3 + CYCLES_PER_BLOCK) begin : hold_check
@@ -682,7 +683,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     due_step <= grid.cycle[3:0] == 4'((HOLD - 2) % CYCLES_PER_BLOCK);
   end
 
-  // values leave at most T_V cycles after their block, so a block 8 or more behind is old
+  // A set meets this check between one block ahead of due_block and a few blocks behind it, so
+  // an age of 8 or more reads as a block still to come.
   function automatic logic block_due(logic [3:0] newest, logic [3:0] block);
     logic [3:0] age;
     age = newest - block;
