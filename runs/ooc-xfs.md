@@ -682,5 +682,9 @@ targets), `make lint`, `make test-short` (17 passed), `make test-second` (1 pass
 checks, 0 bad) pass. `make test-reasm-early-planted` offers transform values from `16m + 51`
 and must fail, which it does (25 errors shown); from `16m + 61` two slots are wrong, and from
 `16m + 62` the test passes only because the simulated block RAM reads the old word at the edge
-that writes it. The full image was not placed or routed with the change, and `make four-state`,
-`make test-relock` and `make ci` were not run.
+that writes it. The image with the change synthesizes and packs into 65,468 logic cells, 60,117
+flip-flops, 187 of 208 EBRs and 152 of 156 multipliers (`make synth check-lpf check-reset-tree
+pack fit`, every resource fits), and the five planted faults of `make mutate` are caught. The
+image was not placed or routed, `make ci` was not run as one command (its checks were run one by
+one with at most three jobs, because it starts them all side by side), and `make four-state` and
+`make test-relock` were not run.
