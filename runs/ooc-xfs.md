@@ -666,7 +666,8 @@ block RAM address and output paths is known only to be no worse than these.
 `make test-xfs` passes with 0 errors (engine 1,723,070 and 510,373 checks, output queue 555,030
 and 272,998, unit 49,854, 52,938, 52,697 and 13,386, lanes 12,489 and 12,504). The delivery window
 is `16m + 101` to `16m + 127` at `T_C = 45` and `16m + 63` to `16m + 82` at `T_C = 0`, where the
-hold acts. `make -j3 test-xfs-pairs` runs the 2,704 pairs with 705,120 checks and 0 errors, and
+hold acts. Runs at `T_C` of 3, 6 and 7 (8 blocks per plan, with a reset) give `16m + 63` as the
+earliest delivery and 0 errors, and at 7 the hold no longer acts. `make -j3 test-xfs-pairs` runs the 2,704 pairs with 705,120 checks and 0 errors, and
 the latest delivery is `16m + 127` (8 pairs, for example 23 then 27) against `16m + 159` allowed,
 so 32 cycles are left where one was. `make test-xfs-hold-planted`, a copy in which every set is
 due as it enters, delivers from `16m + 56` at `T_C = 0` and fails with 234 errors, as it must.
