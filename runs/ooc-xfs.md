@@ -669,7 +669,8 @@ is `16m + 101` to `16m + 127` at `T_C = 45` and `16m + 63` to `16m + 82` at `T_C
 hold acts. Runs at `T_C` of 3, 6 and 7 (8 blocks per plan, with a reset) give `16m + 63` as the
 earliest delivery and 0 errors, and at 7 the hold no longer acts. `make -j3 test-xfs-pairs` runs the 2,704 pairs with 705,120 checks and 0 errors, and
 the latest delivery is `16m + 127` (8 pairs, for example 23 then 27) against `16m + 159` allowed,
-so 32 cycles are left where one was. `make test-xfs-hold-planted`, a copy in which every set is
+so 32 cycles are left where one was. The 2,704 logs of the final netlist's simulation are byte for
+byte those of the run before the address register became a `copy_reg`. `make test-xfs-hold-planted`, a copy in which every set is
 due as it enters, delivers from `16m + 56` at `T_C = 0` and fails with 234 errors, as it must.
 The output queue test's new `--hold` run holds 32,209 lane sets for a due step and passes with
 265,202 checks, and `make test-xfs-output-planted`, whose take ignores the hold, fails it with
@@ -686,6 +687,6 @@ and must fail, which it does (25 errors shown); from `16m + 61` two slots are wr
 that writes it. The image with the change synthesizes and packs into 65,468 logic cells, 60,117
 flip-flops, 187 of 208 EBRs and 152 of 156 multipliers (`make synth check-lpf check-reset-tree
 pack fit`, every resource fits), and the five planted faults of `make mutate` are caught. The
-image was not placed or routed, `make ci` was not run as one command (its checks were run one by
-one with at most three jobs, because it starts them all side by side). `make test-relock` passes
+image was not placed or routed. `make ci` was not run as one command, because it starts its
+checks side by side, and its checks were run one by one with at most three jobs. `make test-relock` passes
 its 10 board phases with 69,460 sample latency checks and 0 bad.
