@@ -491,8 +491,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // Staging store of folded inputs, by block parity and list position. The engine's leaves
-  // read it in the cycle after each beat, with no copy of their own, because the block after
-  // next writes the same slots only after the last beat. S[k/2] of an even k is read from D[0].
+  // read it FOLD_READ cycles after each beat, with no copy of their own, because the block after
+  // next writes the same slots only after the last read. S[k/2] of an even k is read from D[0].
   // The entries beyond the sub-band's own fold indices still hold an older sub-band, and the
   // leaves that would read them are never enabled (checked below).
 
@@ -570,8 +570,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
   logic engine_start;
-  logic [4:0] engine_k, fold_k;
-  logic [3:0] engine_context, engine_block, engine_address_early, engine_address_first;
+  logic [4:0] engine_k;
+  logic [4:0] fold_k [FOLD_READ];
+  logic [3:0] engine_context, engine_block, engine_address_early;
+  logic [3:0] fold_address [FOLD_READ];
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
@@ -634,18 +636,60 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     engine_context <= issue_context;
     engine_block <= issue_block;
     engine_address_early <= issue_address;
-    engine_address_first <= engine_address_early;
-    engine_address <= engine_address_first;
-    fold_k <= engine_k;
-    engine_middle <= MASK_MIDDLE[fold_k];
+    fold_address[0] <= engine_address_early;
+    fold_k[0] <= engine_k;
+    for (int i = 1; i < FOLD_READ; i++) begin
+      fold_address[i] <= fold_address[i - 1];
+      fold_k[i] <= fold_k[i - 1];
+    end
+    engine_address <= fold_address[FOLD_READ - 1];
+    engine_middle <= MASK_MIDDLE[fold_k[FOLD_READ - 1]];
   end
 
-  // the leaves read the staging store from the cycle after the first beat
+  // the leaves read the staging store from FOLD_READ cycles after the first beat
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
     .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen),
     .ending(engine_ending)
   );
+
+  // Earliest delivery. The reassembly overwrites a history block 16 blocks after it, so no value
+  // of block m may leave before 16m + T_V_EARLIEST, whatever T_C. A lane takes a set in cycle x
+  // and the set's first value leaves in x + 2, so a set of block m is due from the take cycle
+  // 16m + HOLD. The queue learns it in two ways: a set is marked due as it enters, when its block
+  // already is, and due_step tells the lanes that from the next cycle on every set they hold is
+  // due, because block m becomes due at 16m + HOLD and no set of block m + 1 can have entered by
+  // then. With T_C of 7 or more every set is due as it enters, and the hold never acts.
+  localparam int HOLD = T_V_EARLIEST - 2;
+
+  // earliest entry of a set of block m into the queue, counted from 16m at T_C = 0: S, the first
+  // beat DELAY + 1 later, the set ENGINE_LATENCY after it, and the set register
+  localparam int ACCEPT = 1 + DELAY + 1 + ENGINE_LATENCY + 1;
+
+  if (ACCEPT <= HOLD - CYCLES_PER_BLOCK || HOLD < 3 + CYCLES_PER_BLOCK) begin : hold_check
+    $error("band_xform_stream: a set of the next block can enter before a due step");
+  end
+
+  // due_block is the newest block whose sets are due at the take two cycles after the cycle it
+  // is read, floor((x + 2 - HOLD) / 16), worked out from the grid of the cycle before
+  localparam int HOLD_BLOCKS = (HOLD - 3) / CYCLES_PER_BLOCK + 1;
+  localparam int HOLD_CYCLE = (HOLD - 3) % CYCLES_PER_BLOCK;
+
+  logic [3:0] due_block;
+  logic due_step;
+
+  always_ff @(posedge clk) begin
+    due_block <= {grid.frame[2:0], grid.cycle[4]} - 4'(HOLD_BLOCKS) + 4'(grid.cycle[3:0] >= 4'(HOLD_CYCLE));
+    due_step <= grid.cycle[3:0] == 4'((HOLD - 2) % CYCLES_PER_BLOCK);
+  end
+
+  // A set meets this check between one block ahead of due_block and a few blocks behind it, so
+  // an age of 8 or more reads as a block still to come.
+  function automatic logic block_due(logic [3:0] newest, logic [3:0] block);
+    logic [3:0] age;
+    age = newest - block;
+    return !age[3];
+  endfunction
 
   // sets of one and two channels wait for a cycle without an engine set
 
@@ -795,30 +839,35 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // Every staging store slot that the leaves read must have been written by the loader of the
   // engine's own block, and not yet by the block after next.
+  localparam int FOLD_FIRST = FOLD_READ + 1;
+
   logic [3:0] stage_writer [16];
-  logic [2:1] fold_start;
-  logic [4:0] fold_size [1:2];
-  logic [3:0] fold_block [1:2];
+  logic [FOLD_FIRST:1] fold_start;
+  logic [4:0] fold_size [1:FOLD_FIRST];
+  logic [3:0] fold_block [1:FOLD_FIRST];
   logic [3:0] fold_reader;
   int fold_left;
 
   always_ff @(posedge clk) begin
-    fold_start <= {fold_start[1], engine_start};
+    fold_start <= {fold_start[FOLD_FIRST-1:1], engine_start};
     fold_size[1] <= engine_k;
-    fold_size[2] <= fold_size[1];
     fold_block[1] <= engine_block;
-    fold_block[2] <= fold_block[1];
-    if (fold_start[2]) begin
-      fold_reader <= fold_block[2];
-      fold_left <= BEATS[fold_size[2]] - 1;
+    for (int i = 2; i <= FOLD_FIRST; i++) begin
+      fold_size[i] <= fold_size[i - 1];
+      fold_block[i] <= fold_block[i - 1];
+    end
+    if (fold_start[FOLD_FIRST]) begin
+      fold_reader <= fold_block[FOLD_FIRST];
+      fold_left <= BEATS[fold_size[FOLD_FIRST]] - 1;
     end else if (fold_left != 0)
       fold_left <= fold_left - 1;
     if (fold_valid && (write_s != '0 || write_d != '0))
       stage_writer[stage_address] <= arrived.block;
-    if (!rst && (fold_start[2] || fold_left != 0)
-        && stage_writer[engine_address] != (fold_start[2] ? fold_block[2] : fold_reader))
+    if (!rst && (fold_start[FOLD_FIRST] || fold_left != 0)
+        && stage_writer[engine_address] != (fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader))
       $error("band_xform_stream: the engine of block %0d reads staging slot %0d of block %0d",
-             fold_start[2] ? fold_block[2] : fold_reader, engine_address[2:0], stage_writer[engine_address]);
+             fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader, engine_address[2:0],
+             stage_writer[engine_address]);
     if (rst) begin
       fold_start <= '0;
       fold_left <= 0;
@@ -849,15 +898,17 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   set_t out_set_q;
   logic [7:1][1:0] sixteen;
   logic [1:0] lanes;
+  logic due;
 
   always_ff @(posedge clk) begin
     out_set_q <= out_set;
     sixteen <= engine_sixteen;
     lanes <= engine_busy || small_head.wide ? 2'b11 : {small_head.block[0], !small_head.block[0]};
+    due <= block_due(due_block, engine_busy ? engine_set.block : small_head.block);
     if (rst)
       out_set_q.valid <= 1'b0;
   end
 
-  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .lanes, .xf);
+  xfs_output output_queue (.clk, .rst, .set(out_set_q), .sixteen, .lanes, .due, .due_step, .xf);
 
 endmodule

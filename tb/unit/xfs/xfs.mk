@@ -46,6 +46,7 @@ test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
 test-xfs-output: $(XFS_BUILD)/output/Vxfs_output
 	timeout 900 $< --seed 1 --frames 6000
 	timeout 900 $< --seed 2 --frames 3000 --reset-interval 20
+	timeout 900 $< --seed 3 --frames 3000 --hold --queue-limit 6
 
 test-xfs-unit: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 0 --seed 1
@@ -136,3 +137,43 @@ $(XFS_BUILD)/gate/obj/Vband_xform_stream: $(XFS_BUILD)/gate/band_xform_stream.v 
 test-xfs-gate: $(XFS_BUILD)/gate/obj/Vband_xform_stream ## the unit's synthesized netlist against the model, outside CI
 	timeout 3600 $< --band 0 --seed 5 --blocks 2 --reset-block 0
 	timeout 3600 $< --band 1 --seed 6 --blocks 2 --tc 0 --reshuffle --reset-block 100
+
+# The hold until 16m + T_V_EARLIEST, planted away in a copy: every set counts as due as it enters.
+# At T_C = 0 the unit then delivers early, and the run must stop on the earliest bound.
+$(XFS_BUILD)/hold-planted/band_xform_stream.sv: rtl/xfs/band_xform_stream.sv tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	sed 's/^    due <= block_due(due_block, .*);$$/    due <= 1'"'"'b1;/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+$(XFS_BUILD)/hold-planted/obj/Vband_xform_stream: $(XFS_RTL) $(XFS_BUILD)/hold-planted/band_xform_stream.sv \
+  tb/unit/xfs/xfs_tb.cpp $(MODEL_LIB)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module band_xform_stream -Mdir $(@D) \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(subst rtl/xfs/band_xform_stream.sv,$(XFS_BUILD)/hold-planted/band_xform_stream.sv,$(XFS_RTL)) \
+	  $(abspath tb/unit/xfs/xfs_tb.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+.PHONY: test-xfs-hold-planted
+test-xfs-hold-planted: $(XFS_BUILD)/hold-planted/obj/Vband_xform_stream
+	rc=0; timeout 900 $< --band 0 --seed 3 --tc 0 --blocks 6 > $(XFS_BUILD)/hold-planted.log || rc=$$?; \
+	  tail -2 $(XFS_BUILD)/hold-planted.log; \
+	  test $$rc = 1 && grep -q "outside 16m + T_V_EARLIEST" $(XFS_BUILD)/hold-planted.log
+
+# The output queue with its take blind to the hold, in a copy. The run with sets held for their
+# due step must fail.
+$(XFS_BUILD)/output-planted/xfs_output.sv: rtl/xfs/xfs_output.sv tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	sed 's/assign take = !more && ready;/assign take = !more \&\& queued;/' $< > $@.part
+	! cmp -s $< $@.part
+	mv $@.part $@
+
+$(XFS_BUILD)/output-planted/obj/Vxfs_output: $(XFS_BUILD)/output-planted/xfs_output.sv tb/unit/xfs/output_tb.cpp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_output -Mdir $(@D) \
+	  rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv $< $(abspath tb/unit/xfs/output_tb.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+.PHONY: test-xfs-output-planted
+test-xfs-output-planted: $(XFS_BUILD)/output-planted/obj/Vxfs_output
+	rc=0; timeout 900 $< --seed 3 --frames 3000 --hold --queue-limit 6 > $(XFS_BUILD)/output-planted.log || rc=$$?; \
+	  tail -1 $(XFS_BUILD)/output-planted.log; \
+	  test $$rc = 1 && grep -q "before it was due" $(XFS_BUILD)/output-planted.log

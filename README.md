@@ -52,7 +52,7 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 | `make test-second` | top-level PPS alarm scenarios on a testbench built with a 4,096-cycle second (in CI) |
 | `make test-relock` | top-level relock sweep over ten board phases with drift, outside CI |
 | `make test-snapshot-long` | 80 ms capture of a six-channel container against the HyperRAM model, outside CI |
-| `make test-*-planted` | planted faults that each check must catch (chan, io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units) |
+| `make test-*-planted` | planted faults that each check must catch (chan, io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units, xfs-hold, xfs-output, reasm-early) |
 | `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,704 plan pairs, and its synthesized netlist against the model |
 | `make ooc-xfs`, `ooc-alloc`, `ooc-monitor`, `ooc-snapshot`, `ooc-host` | units alone out of context at 160 MHz (the HyperRAM side at 133 MHz), seeds side by side |
 | `make check-schedule`, `check-schedule-full`, `check-schedule-planted` | read schedule of the transform area plan over every placement class, outside CI; it fails today (`doc/transform_area.rst`, read schedule check) |
@@ -85,7 +85,7 @@ With them the image packs into 78.9 % of the logic cells and still does not rout
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
 | top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 32 passed, 0 failed with the 11 protocol scenarios; `make test-relock` 10 passed; `make test-second` 1 passed (on `f0c9a90`) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
-| latency | met | 929 samples from the frame grid to the link frame, about 4.01 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
+| latency | met | 993 samples from the frame grid to the link frame with `L_LINK` = 7, about 4.28 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
