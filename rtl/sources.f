@@ -56,4 +56,5 @@ rtl/xfs/xfs_front.sv
 rtl/xfs/xfs_engine.sv
 rtl/xfs/xfs_lutram.sv
 rtl/xfs/xfs_output.sv
+rtl/xfs/xfs_compiler.sv
 rtl/xfs/band_xform_stream.sv

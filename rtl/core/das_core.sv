@@ -110,15 +110,15 @@ module das_core import das_pkg::*, alloc_pkg::*; import das_coef_pkg::B; #(
       .chan(chan[b])
     );
 
-    plan_t xform_plan;
+    plan_t xform_plan, xform_pending;
 
     plan_stage #(.FRAMES_AHEAD(XFORM_SWITCH_FRAMES), .CYCLE(XFORM_SWITCH_CYCLE)) xform_plan_stage (
       .clk, .rst(xform_rst[b]), .grid(chan_grid[b]), .plan_switch, .plan(xform_plan), .switched(),
-      .pending(), .early(), .early_block()
+      .pending(xform_pending), .early(), .early_block()
     );
 
     band_xform_stream xform_unit (
-      .clk, .rst(xform_rst[b]), .grid(chan_grid[b]), .plan(xform_plan),
+      .clk, .rst(xform_rst[b]), .grid(chan_grid[b]), .plan(xform_plan), .pending(xform_pending),
       .band(1'(b)),
       .chan(chan[b]),
       .xf(xf[b])

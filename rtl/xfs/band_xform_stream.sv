@@ -9,6 +9,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  grid_t grid,
   input  logic band,
   input  plan_t plan,
+  input  plan_t pending,
   input  chan_stream_t chan,
   output xform_stream_t xf
 );
@@ -22,24 +23,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // ENGINE_OFFSET + 1 plus the beats before it.
   localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
 
-  // a sub-band of the list
-  typedef struct packed {
-    logic [2:0] subband;
-    logic [4:0] width;
-    logic [4:0] first;
-  } member_t;
-
-  // a list entry with the loader's figures, worked out as the sort writes it
-  typedef struct packed {
-    logic [2:0] subband;
-    logic [4:0] width;
-    logic [4:0] first;
-    logic [1:0] steps;        // loader steps less one
-    logic [2:0] half;         // highest fold index, (k - 1) / 2
-    logic [4:0] top;          // c0 + k, for the second value of a fold
-    logic [4:0] middle;       // c0 + k/2
-  } entry_t;
-
   // block framing
 
   logic have_block;
@@ -49,6 +32,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   chan_stream_t in_q;
   logic start_q;
   subband_cfg_t cfg [N_SUBBANDS];
+  logic [1:0] version;
 
   assign first_beat = chan.valid && (!have_block || chan.block != last_block);
 
@@ -66,9 +50,11 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
     // Both blocks of a frame take the plan of its even block, so that a plan change at a
     // frame start reaches the two blocks of one frame together for any T_C.
-    if (first_beat && (!chan.block[0] || !have_plan))
+    if (first_beat && (!chan.block[0] || !have_plan)) begin
       for (int s = 0; s < N_SUBBANDS; s++)
         cfg[s] <= plan.subband[{band, 3'(s)}];
+      version <= plan.version;
+    end
   end
 
   always_ff @(posedge clk)
@@ -103,96 +89,32 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [RELEASE:1] start_delay;
   logic [3:0] block_delay [RELEASE:1];
 
-  // Sub-bands of three or more channels go first, narrowest first, so that the short sets,
-  // which bring the most values per beat, reach the output lanes early. Sub-bands of one and
-  // two channels come last because they take loader cycles but no engine beats. Disabled
-  // sub-bands rank behind every enabled one and are not counted.
-
-  // The ranks take three registered steps (keys, pairwise order, counts), and then one
-  // sub-band per cycle is written into the list at {block parity, rank}. The loader and the
-  // sequencer read their entries from the list as they reach them, up to RUN + BLOCK_BEATS
-  // cycles after the block starts. The sort therefore takes the plan as late as it can, in
-  // the last cycle before the next block may replace it, so that the block after next
-  // writes the same slot only from 32 + LIST_WRITE cycles on.
-
-  localparam int SORT_TAKE = 15;
-  localparam int LIST_WRITE = SORT_TAKE + 5;
+  // Sub-band list by plan version. The plan compiler writes each version once, in the order
+  // of the transform, and the loader and the sequencer read a block's entries as they reach
+  // them, up to RUN + BLOCK_BEATS cycles after the block starts. A version's slot is written
+  // again only four switches later, or after a reset.
 
   // the generator checks that no partition needs more engine beats per block
   localparam int BLOCK_BEATS = 16;
 
-  if (LIST_WRITE - 2 < SORT_TAKE + 3 || LIST_WRITE + 5 > SORT_TAKE + 16 || LIST_WRITE + 8 > T_READY - 2 ||
-      RUN + BLOCK_BEATS > 32 + LIST_WRITE) begin : list_check
-    $error("band_xform_stream: a list entry is read before it is written or after the block after next overwrites it");
-  end
-
-  logic [4:0] key [N_SUBBANDS];
-  logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
-  logic [2:0] rank_q [N_SUBBANDS];
-  logic [3:0] enabled;
-  logic [3:0] sort_block;
-  subband_cfg_t sort_cfg [N_SUBBANDS];
-  logic [3:0] list_count [2];
-  logic list_select, list_picked, list_write;
-  logic [2:0] list_member;
-  logic [3:0] list_pick_address, list_address;
-  member_t list_pick;
+  logic list_write, count_write;
+  logic [4:0] list_address;
   entry_t list_entry;
+  logic [1:0] count_version;
+  logic [3:0] count_value;
+  logic [3:0] list_count [4];
+  logic [1:0] block_version [4];
 
-  always_comb begin
-    enabled = '0;
-    for (int s = 0; s < N_SUBBANDS; s++)
-      enabled = enabled + 4'(sort_cfg[s].enable);
-  end
-
-  function automatic logic [1:0] steps_of(logic [4:0] k);
-    if (k <= 5'd2)
-      return 2'd0;
-    if (k == 5'd16)
-      return 2'd3;
-    return 2'(((int'(k) - 1) / 2) / 2);
-  endfunction
-
-  function automatic entry_t entry_of(member_t m);
-    return '{subband: m.subband, width: m.width, first: m.first, steps: steps_of(m.width),
-             half: 3'((m.width - 5'd1) >> 1), top: m.first + m.width,
-             middle: m.first + (m.width >> 1)};
-  endfunction
+  xfs_compiler compiler (
+    .clk, .rst, .band, .plan, .pending, .taken(version), .taken_valid(have_plan),
+    .list_write, .list_address, .list_entry, .count_write, .count_version, .count_value
+  );
 
   always_ff @(posedge clk) begin
-    if (start_delay[SORT_TAKE]) begin
-      sort_block <= block_delay[SORT_TAKE];
-      sort_cfg <= cfg;
-      for (int s = 0; s < N_SUBBANDS; s++)
-        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
-    end
-    for (int s = 0; s < N_SUBBANDS; s++)
-      for (int t = 0; t < N_SUBBANDS; t++)
-        ahead[s][t] <= key[t] > key[s] || (key[t] == key[s] && t < s);
-    for (int s = 0; s < N_SUBBANDS; s++)
-      rank_q[s] <= 3'($countones(ahead[s]));
-    if (start_delay[SORT_TAKE + 1])
-      list_count[sort_block[0]] <= enabled;
-
-    // one sub-band per cycle, in the order of their numbers, then its loader figures
-    list_member <= start_delay[LIST_WRITE - 3] ? 3'd0 : list_member + 3'd1;
-    if (rst)
-      list_select <= 1'b0;
-    else if (start_delay[LIST_WRITE - 3])
-      list_select <= 1'b1;
-    else if (list_member == 3'd7)
-      list_select <= 1'b0;
-    list_picked <= list_select;
-    list_pick_address <= {sort_block[0], rank_q[list_member]};
-    list_pick <= '{subband: list_member, width: sort_cfg[list_member].width, first: sort_cfg[list_member].first};
-
-    list_write <= list_picked;
-    list_address <= list_pick_address;
-    list_entry <= entry_of(list_pick);
-    if (rst) begin
-      list_picked <= 1'b0;
-      list_write <= 1'b0;
-    end
+    if (count_write)
+      list_count[count_version] <= count_value;
+    if (start_q)
+      block_version[in_q.block[1:0]] <= version;
   end
 
   always_ff @(posedge clk) begin
@@ -279,7 +201,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // from the list when it moves on.
   entry_t load_head, load_next, load_member, load_upcoming;
   logic [2:0] load_fetch;
-  logic [3:0] load_address;
   logic load_start;
   logic [3:0] load_left;
   logic [1:0] load_step;
@@ -294,12 +215,18 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   entry_t next_head;
   load_tag_t tag [LOAD_LATENCY:0];
   logic [4:0] channel_q [4];
+  logic [1:0] load_version, load_version_next;
+  logic [4:0] load_address;
+
+  // the block's version is looked up a cycle ahead of the loader's start
+  always_ff @(posedge clk)
+    load_version_next <= block_version[block_delay[T_READY - 3][1:0]];
 
   assign load_start = start_delay[T_READY - 2];
-  assign load_address = load_start ? {block_delay[T_READY - 2][0], 3'd0} : {load_block[0], load_fetch};
+  assign load_address = load_start ? {load_version_next, 3'd0} : {load_version, load_fetch};
   assign advance = load_active && load_step == load_head.steps;
 
-  xfs_lutram #(.WIDTH($bits(entry_t))) load_list (
+  xfs_lutram #(.WIDTH($bits(entry_t)), .DEPTH(32)) load_list (
     .clk, .write(list_write), .write_address(list_address), .write_data(list_entry),
     .read_address(load_address), .read_data(load_member)
   );
@@ -339,8 +266,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (load_start) begin
       load_head <= load_member;
       load_fetch <= 3'd1;
-      load_left <= list_count[block_delay[T_READY - 2][0]];
+      load_left <= list_count[load_version_next];
       load_block <= block_delay[T_READY - 2];
+      load_version <= load_version_next;
       load_pending <= 1'b1;
     end else if (load_pending) begin
       load_next <= load_member;
@@ -560,15 +488,16 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   run_entry_t run_head, run_member;
   logic [2:0] run_fetch;
-  logic [3:0] run_address;
   logic [3:0] run_left;
   logic [3:0] run_block;
+  logic [1:0] run_version, run_version_next;
   logic [2:0] run_position;
   logic run_active;
   logic [4:0] run_wait;
   logic issue_start;
   logic [4:0] issue_k;
   logic [3:0] issue_context, issue_block, issue_address;
+  logic [4:0] run_address;
   logic engine_start;
   logic [4:0] engine_k, fold_k;
   logic [3:0] engine_context, engine_block, engine_address_early, engine_address_first;
@@ -576,7 +505,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
 
-  assign run_address = start_delay[RUN] ? {block_delay[RUN][0], 3'd0} : {run_block[0], run_fetch};
+  always_ff @(posedge clk)
+    run_version_next <= block_version[block_delay[RUN - 1][1:0]];
+
+  assign run_address = start_delay[RUN] ? {run_version_next, 3'd0} : {run_version, run_fetch};
 
   // beats less one by size, a table so that no carry chain follows the lookup
   typedef logic [31:0][4:0] wait_table_t;
@@ -588,7 +520,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   localparam wait_table_t BEAT_WAIT = wait_table();
 
-  xfs_lutram #(.WIDTH($bits(run_entry_t))) run_list (
+  xfs_lutram #(.WIDTH($bits(run_entry_t)), .DEPTH(32)) run_list (
     .clk, .write(list_write), .write_address(list_address),
     .write_data({list_entry.subband, list_entry.width}),
     .read_address(run_address), .read_data(run_member)
@@ -599,11 +531,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (start_delay[RUN]) begin
       run_head <= run_member;
       run_fetch <= 3'd1;
-      run_left <= list_count[block_delay[RUN][0]];
+      run_left <= list_count[run_version_next];
       run_block <= block_delay[RUN];
+      run_version <= run_version_next;
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[block_delay[RUN][0]] != 4'd0 && run_member.width >= 5'd3;
+      run_active <= list_count[run_version_next] != 4'd0 && run_member.width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
@@ -769,28 +702,48 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end else if (block_gap < 16)
       block_gap <= block_gap + 1;
 
-  // Every list entry that the loader or the sequencer uses must have been written by the sort
-  // of its own block, neither by the one before nor by the block after next.
-  logic [3:0] list_writer [16];
-  logic [3:0] load_reader, run_reader;
+  // Every list entry that the loader or the sequencer uses must come from the compile of its
+  // block's version that was complete when the block started reading, and must not have been
+  // written again since. Each compile tags its entries with its own number.
+  int compile_number, load_compile, run_compile;
+  int list_writer [32], slot_compile [4];
   logic load_uses, run_uses;
 
-  assign load_reader = load_start ? block_delay[T_READY - 2] : load_block;
-  assign load_uses = load_start ? list_count[block_delay[T_READY - 2][0]] != 4'd0
+  initial begin
+    compile_number = 0;
+    for (int i = 0; i < 32; i++)
+      list_writer[i] = -1;
+    for (int v = 0; v < 4; v++)
+      slot_compile[v] = -2;
+  end
+
+  assign load_uses = load_start ? list_count[load_version_next] != 4'd0
                    : load_pending ? load_left > 4'd1 : advance && load_left > 4'd2;
-  assign run_reader = start_delay[RUN] ? block_delay[RUN] : run_block;
-  assign run_uses = start_delay[RUN] ? list_count[block_delay[RUN][0]] != 4'd0
+  assign run_uses = start_delay[RUN] ? list_count[run_version_next] != 4'd0
                   : run_active && run_wait == 5'd0 && run_left > 4'd1;
 
   always_ff @(posedge clk) begin
+    int load_expected, run_expected;
+    load_expected = load_start ? slot_compile[load_version_next] : load_compile;
+    run_expected = start_delay[RUN] ? slot_compile[run_version_next] : run_compile;
+    if (load_start)
+      load_compile <= load_expected;
+    if (start_delay[RUN])
+      run_compile <= run_expected;
     if (list_write)
-      list_writer[list_address] <= sort_block;
-    if (!rst && load_uses && list_writer[load_address] != load_reader)
-      $error("band_xform_stream: the loader of block %0d reads list entry %0d of block %0d", load_reader,
-             load_address[2:0], list_writer[load_address]);
-    if (!rst && run_uses && list_writer[run_address] != run_reader)
-      $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of block %0d", run_reader,
-             run_address[2:0], list_writer[run_address]);
+      list_writer[list_address] <= compile_number;
+    if (count_write) begin
+      slot_compile[count_version] <= compile_number;
+      compile_number <= compile_number + 1;
+    end
+    if (!rst && load_uses && list_writer[load_address] != load_expected)
+      $error("band_xform_stream: the loader of block %0d reads list entry %0d of version %0d from compile %0d, not %0d",
+             load_start ? block_delay[T_READY - 2] : load_block, load_address[2:0], load_address[4:3],
+             list_writer[load_address], load_expected);
+    if (!rst && run_uses && list_writer[run_address] != run_expected)
+      $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of version %0d from compile %0d, not %0d",
+             start_delay[RUN] ? block_delay[RUN] : run_block, run_address[2:0], run_address[4:3],
+             list_writer[run_address], run_expected);
   end
 
   // Every staging store slot that the leaves read must have been written by the loader of the

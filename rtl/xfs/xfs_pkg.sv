@@ -29,6 +29,17 @@ package xfs_pkg;
     cplx24_t [7:0] v;
   } set_t;
 
+  // an entry of the sub-band list with the loader's figures
+  typedef struct packed {
+    logic [2:0] subband;
+    logic [4:0] width;
+    logic [4:0] first;
+    logic [1:0] steps;        // loader steps less one
+    logic [2:0] half;         // highest fold index, (k - 1) / 2
+    logic [4:0] top;          // c0 + k, for the second value of a fold
+    logic [4:0] middle;       // c0 + k/2
+  } entry_t;
+
   // conditioned values of block m can be read from S + T_READY
   localparam int T_READY = 31;
   localparam int READ_LATENCY = 2;

@@ -3,7 +3,7 @@ XFS_ENGINE_RTL ?= rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_tables_pkg.sv rt
 XFS_OUTPUT_RTL ?= rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_output.sv
 XFS_RTL ?= rtl/das_pkg.sv rtl/gen/das_coef_pkg.sv rtl/xfs/xfs_pkg.sv rtl/xfs/xfs_tables_pkg.sv rtl/chan/chan_mult.sv \
   rtl/core/copy_reg.sv rtl/xfc/xfc_csum.sv rtl/xfc/xfc_edge.sv $(addprefix rtl/xfs/,xfs_lutram.sv xfs_ebr.sv xfs_history.sv xfs_store.sv \
-  xfs_front.sv xfs_engine.sv xfs_output.sv band_xform_stream.sv)
+  xfs_front.sv xfs_engine.sv xfs_output.sv xfs_compiler.sv band_xform_stream.sv)
 XFS_BUILD ?= $(BUILD)/xfs/tests
 XFS_OOC ?= $(XFS_BUILD)/ooc
 XFS_SEEDS ?= 1 2 3
@@ -11,7 +11,7 @@ XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSED
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
 .PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes test-xfs-sweep test-xfs-pairs xfs-tables \
-  check-xfs-tables ooc-xfs test-xfs-gate
+  check-xfs-tables ooc-xfs test-xfs-gate test-xfs-compile test-xfs-compile-planted
 
 xfs-tables: ## regenerate the beat table of the streaming transform
 	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
@@ -39,6 +39,34 @@ $(XFS_BUILD)/unit/Vband_xform_stream: $(XFS_RTL) tb/unit/xfs/xfs_tb.cpp $(MODEL_
 	  -LDFLAGS "$(abspath $(MODEL_LIB))" $(XFS_RTL) $(abspath tb/unit/xfs/xfs_tb.cpp) > $(@D).log 2>&1 \
 	  || { cat $(@D).log; exit 1; }
 
+# the plan compiler beside the per-block sort it replaced
+XFS_COMPILE_TB := tb/unit/xfs/xfs_sort_reference.sv tb/unit/xfs/xfs_compile_top.sv
+XFS_COMPILE_RTL := rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv
+
+$(XFS_BUILD)/compile/Vxfs_compile_top: $(XFS_COMPILE_RTL) rtl/xfs/xfs_compiler.sv $(XFS_COMPILE_TB) tb/unit/xfs/compile_tb.cpp \
+  tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_compile_top -Mdir $(@D) $(XFS_COMPILE_RTL) \
+	  rtl/xfs/xfs_compiler.sv $(XFS_COMPILE_TB) $(abspath tb/unit/xfs/compile_tb.cpp) > $(@D).log 2>&1 \
+	  || { cat $(@D).log; exit 1; }
+
+test-xfs-compile: $(XFS_BUILD)/compile/Vxfs_compile_top
+	timeout 300 $< --seed 1
+
+# The planted compiler reverses the order of equal widths and must fail the comparison.
+$(XFS_BUILD)/compile-planted/Vxfs_compile_top: $(XFS_COMPILE_RTL) rtl/xfs/xfs_compiler.sv $(XFS_COMPILE_TB) \
+  tb/unit/xfs/compile_tb.cpp tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/3.(t) < tag\[2\].index/3'"'"'(t) > tag[2].index/' rtl/xfs/xfs_compiler.sv > $(@D)/xfs_compiler.sv
+	! cmp -s rtl/xfs/xfs_compiler.sv $(@D)/xfs_compiler.sv
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_compile_top -Mdir $(@D) $(XFS_COMPILE_RTL) \
+	  $(@D)/xfs_compiler.sv $(XFS_COMPILE_TB) $(abspath tb/unit/xfs/compile_tb.cpp) > $(@D).log 2>&1 \
+	  || { cat $(@D).log; exit 1; }
+
+test-xfs-compile-planted: $(XFS_BUILD)/compile-planted/Vxfs_compile_top
+	rc=0; timeout 300 $< --seed 1 > $(XFS_BUILD)/compile_planted.log || rc=$$?; tail -3 $(XFS_BUILD)/compile_planted.log; \
+	  test $$rc = 1 && grep -q "^FAIL: case" $(XFS_BUILD)/compile_planted.log
+
 test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
 	timeout 900 $< --seed 1 --count 100000
 	timeout 900 $< --seed 2 --count 30000 --reset-interval 300
@@ -64,7 +92,7 @@ test-xfs-lanes: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 1 --seed 9 --tc 0 --reshuffle --blocks 6 --wrong-lane 200:1 --let-wrong-lane --reset-block 212 \
 	  --reset-cycles 20
 
-test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
+test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-compile test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
 
 # many seeds with a plan change every one to four frames, outside CI
 test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream

@@ -301,15 +301,25 @@ int main(int argc, char** argv)
 
     auto plan_of_cycle = [&](long n) { return int(std::min<long>(n / 32 / frames_per_plan, long(plans.size()) - 1)); };
 
+    // The plan in use carries version p mod 4. The pending plan is the next one of the list from
+    // the switch before it, as a plan stage shows an armed switch, and the plan in use after the
+    // last one.
     auto apply_plan = [&](int p) {
+        const int next = std::min(p + 1, int(plans.size()) - 1);
         for (int c = 0; c < 16; c++) {
             const bool own = c / 8 == band;
             const Subband s = own ? plans[p][c % 8] : Subband{ bool(rng() & 1), int(rng() % 32), int(rng() % 16) + 1 };
+            const Subband q = own ? plans[next][c % 8] : Subband{ false, 0, 0 };
             const int low = 384 + 11 * c;
             set_bits(dut.plan, low + 10, 1, s.enable);
             set_bits(dut.plan, low + 5, 5, uint64_t(s.first));
             set_bits(dut.plan, low, 5, uint64_t(s.width & 31));
+            set_bits(dut.pending, low + 10, 1, q.enable);
+            set_bits(dut.pending, low + 5, 5, uint64_t(q.first));
+            set_bits(dut.pending, low, 5, uint64_t(q.width & 31));
         }
+        set_bits(dut.plan, 560, 2, uint64_t(p % 4));
+        set_bits(dut.pending, 560, 2, uint64_t(next % 4));
     };
 
     auto make_block = [&](long m) {
