@@ -106,7 +106,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [1:0] block_version [4];
 
   xfs_compiler compiler (
-    .clk, .rst, .band, .plan, .pending, .taken(version), .taken_valid(have_plan),
+    .clk, .rst, .band, .in_use(plan.version), .pending, .taken(version), .taken_valid(have_plan),
     .list_write, .list_address, .list_entry, .count_write, .count_version, .count_value
   );
 

@@ -1,14 +1,15 @@
 // Plan compiler of one band. It writes the sub-band list of a plan once per plan version, into
 // the list slot of that version, so that no block sorts its sub-bands. Sub-bands of three or
 // more channels come first, narrowest first, then those of two and one channel, equal widths by
-// sub-band number, and disabled sub-bands behind every enabled one. The plan in use is compiled
-// first whenever its version is not held, then the pending plan, one sub-band per cycle: eight
-// cycles take the keys, eight more rank each sub-band against all keys and write its entry.
+// sub-band number, and disabled sub-bands behind every enabled one. The compiler takes the
+// pending plan of the plan stage, which is the plan in use while no switch is armed, one
+// sub-band per cycle: eight cycles take the keys, eight more rank each sub-band against all
+// keys and write its entry.
 module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   input  logic clk,
   input  logic rst,
   input  logic band,
-  input  plan_t plan,
+  input  logic [1:0] in_use,          // version of the plan in use
   input  plan_t pending,
   input  logic [1:0] taken,           // version of the latest block
   input  logic taken_valid,
@@ -55,35 +56,32 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
     return held_a_valid && held_a == v || held_b_valid && held_b == v;
   endfunction
 
-  // The pending plan goes into a slot that no block reads: not the version in use, nor the one
-  // the latest block took. The versions step by one per switch, so the slot of the one before
-  // that was last read three switches ago.
-  logic start_use, start_pending;
+  // A pending plan of a new version goes into a slot that the latest block does not read. The
+  // versions step by one per switch, so that slot was last read three switches ago. The plan in
+  // use is compiled into its own slot only when it is not held, which is after a reset, and
+  // then every entry is written once with its value.
+  logic start;
 
-  always_comb begin
-    start_use = !held(plan.version);
-    start_pending = !start_use && !held(pending.version) && pending.version != plan.version
-                    && !(taken_valid && pending.version == taken);
-  end
+  assign start = !held(pending.version)
+                 && (pending.version == in_use || !(taken_valid && pending.version == taken));
 
   // sequence
 
-  logic running, source, stable;
+  logic running, stable;
   logic [1:0] target;
   logic [3:0] step;
   logic [DRAIN:0] ending;
   subband_cfg_t chosen;
   logic busy;
 
-  assign chosen = source ? pending.subband[{band, step[2:0]}] : plan.subband[{band, step[2:0]}];
+  assign chosen = pending.subband[{band, step[2:0]}];
   assign busy = running || ending != '0;
 
   always_ff @(posedge clk) begin
     ending <= {ending[DRAIN-1:0], running && step == 4'd15};
-    if (!busy && (start_use || start_pending)) begin
+    if (!busy && start) begin
       running <= 1'b1;
-      source <= !start_use;
-      target <= start_use ? plan.version : pending.version;
+      target <= pending.version;
       step <= '0;
       stable <= 1'b1;
     end else if (running) begin
@@ -91,10 +89,10 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
       if (step == 4'd15)
         running <= 1'b0;
     end
-    if (busy && (source ? pending.version : plan.version) != target)
+    if (busy && pending.version != target)
       stable <= 1'b0;
 
-    // A compile whose source changed version on the way is not held, so it runs again.
+    // A compile whose plan changed version on the way is not held, so it runs again.
     if (ending[DRAIN] && stable) begin
       held_a <= target;
       held_a_valid <= 1'b1;

@@ -111,8 +111,9 @@ int main(int argc, char** argv)
 
     // Each partition is placed in three ways: widest first from sub-band 0, narrowest first at
     // the top sub-bands, and in a random order over random sub-bands. Disabled sub-bands hold
-    // random fields, because the sort ranks them too. Every sixteenth case goes through a reset,
-    // so that the compiler takes it as the plan in use, the others as a pending plan.
+    // random fields, because the sort ranks them too. Every sixteenth case goes through a reset
+    // with the plan in use and the pending plan the same, the others are a pending plan of the
+    // next version.
     for (size_t p = 0; p < all.size(); p++)
         for (int placing = 0; placing < 3; placing++) {
             const std::vector<int>& widths = all[p];
@@ -165,7 +166,6 @@ int main(int argc, char** argv)
             }
 
             // the reference sort takes the same plan
-            dut.reference_pending = !through_reset;
             dut.reference_start = 1;
             std::array<int64_t, 8> got, want;
             got.fill(-1);
@@ -215,11 +215,12 @@ int main(int argc, char** argv)
                 errors++;
             }
 
-            // The switch moves the pending plan into use. Its version is held, so nothing is
-            // compiled again.
+            // The switch moves the pending plan into use, and the stage then shows it as pending
+            // too. Its version is held, so nothing is compiled again.
             version = target;
             in_use = plan;
             put_plan(dut.plan, in_use, band, version);
+            put_plan(dut.pending, in_use, band, version);
             dut.taken = version;
             dut.taken_valid = 1;
             for (int t = 0; t < 4; t++) {

@@ -8,7 +8,6 @@ module xfs_compile_top import das_pkg::*, xfs_pkg::*; (
   input  logic [1:0] taken,
   input  logic taken_valid,
   input  logic reference_start,
-  input  logic reference_pending,
   output logic list_write,
   output logic [4:0] list_address,
   output entry_t list_entry,
@@ -26,10 +25,10 @@ module xfs_compile_top import das_pkg::*, xfs_pkg::*; (
 
   always_comb
     for (int s = 0; s < N_SUBBANDS; s++)
-      cfg[s] = reference_pending ? pending.subband[{band, 3'(s)}] : plan.subband[{band, 3'(s)}];
+      cfg[s] = pending.subband[{band, 3'(s)}];
 
   xfs_compiler compiler (
-    .clk, .rst, .band, .plan, .pending, .taken, .taken_valid,
+    .clk, .rst, .band, .in_use(plan.version), .pending, .taken, .taken_valid,
     .list_write, .list_address, .list_entry, .count_write, .count_version, .count_value
   );
 

@@ -20,6 +20,7 @@
 namespace {
 
 constexpr int T_V = das::T_V;
+constexpr int PENDING_DELAY = 24;
 
 template <typename W>
 void set_bits(W& word, int low, int width, uint64_t value)
@@ -301,25 +302,30 @@ int main(int argc, char** argv)
 
     auto plan_of_cycle = [&](long n) { return int(std::min<long>(n / 32 / frames_per_plan, long(plans.size()) - 1)); };
 
-    // The plan in use carries version p mod 4. The pending plan is the next one of the list from
-    // the switch before it, as a plan stage shows an armed switch, and the plan in use after the
-    // last one.
+    // The plan in use carries version p mod 4. The pending plan follows it as a plan stage shows
+    // it: the plan in use for PENDING_DELAY cycles after each switch, as the finished switch does,
+    // and then the next plan of the list, as the next switch armed.
     auto apply_plan = [&](int p) {
-        const int next = std::min(p + 1, int(plans.size()) - 1);
         for (int c = 0; c < 16; c++) {
             const bool own = c / 8 == band;
             const Subband s = own ? plans[p][c % 8] : Subband{ bool(rng() & 1), int(rng() % 32), int(rng() % 16) + 1 };
-            const Subband q = own ? plans[next][c % 8] : Subband{ false, 0, 0 };
             const int low = 384 + 11 * c;
             set_bits(dut.plan, low + 10, 1, s.enable);
             set_bits(dut.plan, low + 5, 5, uint64_t(s.first));
             set_bits(dut.plan, low, 5, uint64_t(s.width & 31));
-            set_bits(dut.pending, low + 10, 1, q.enable);
-            set_bits(dut.pending, low + 5, 5, uint64_t(q.first));
-            set_bits(dut.pending, low, 5, uint64_t(q.width & 31));
         }
         set_bits(dut.plan, 560, 2, uint64_t(p % 4));
-        set_bits(dut.pending, 560, 2, uint64_t(next % 4));
+    };
+
+    auto apply_pending = [&](int q) {
+        for (int c = 0; c < 16; c++) {
+            const Subband s = c / 8 == band ? plans[q][c % 8] : Subband{ false, 0, 0 };
+            const int low = 384 + 11 * c;
+            set_bits(dut.pending, low + 10, 1, s.enable);
+            set_bits(dut.pending, low + 5, 5, uint64_t(s.first));
+            set_bits(dut.pending, low, 5, uint64_t(s.width & 31));
+        }
+        set_bits(dut.pending, 560, 2, uint64_t(q % 4));
     };
 
     auto make_block = [&](long m) {
@@ -382,13 +388,18 @@ int main(int argc, char** argv)
         }
     };
 
-    int last_plan = -1;
+    int last_plan = -1, last_pending = -1;
     for (long n = 0; n < cycles; n++) {
         dut.grid = (uint64_t(n / 32) << 5) | uint64_t(n % 32);
         const int p = plan_of_cycle(n);
         if (p != last_plan) {
             apply_plan(p);
             last_plan = p;
+        }
+        const int q = plan_of_cycle(n + 32L * frames_per_plan - PENDING_DELAY);
+        if (q != last_pending) {
+            apply_pending(q);
+            last_pending = q;
         }
 
         // reset in mid-traffic: everything in flight is dropped and the history restarts
