@@ -120,8 +120,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_ff @(posedge clk) begin
     start_delay <= {start_delay[RELEASE-1:1], start_q};
     block_delay[1] <= in_q.block;
-    for (int i = 2; i <= RELEASE; i++)
-      block_delay[i] <= block_delay[i - 1];
+    for (int d = 2; d <= RELEASE; d++)
+      block_delay[d] <= block_delay[d - 1];
     if (rst)
       start_delay <= '0;
   end
@@ -215,15 +215,23 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   entry_t next_head;
   load_tag_t tag [LOAD_LATENCY:0];
   logic [4:0] channel_q [4];
-  logic [1:0] load_version, load_version_next;
+  logic [1:0] load_version, load_version_next, load_version_early;
+  logic [3:0] load_count_next;
   logic [4:0] load_address;
 
-  // the block's version is looked up a cycle ahead of the loader's start
-  always_ff @(posedge clk)
-    load_version_next <= block_version[block_delay[T_READY - 3][1:0]];
-
   assign load_start = start_delay[T_READY - 2];
-  assign load_address = load_start ? {load_version_next, 3'd0} : {load_version, load_fetch};
+
+  // The block's version and count are looked up two cycles ahead of the loader's start, and
+  // the list address is registered from the next state of the version and the fetch count, so
+  // that the list read starts from a flip-flop.
+  always_ff @(posedge clk) begin
+    load_version_early <= block_version[block_delay[T_READY - 4][1:0]];
+    load_version_next <= load_version_early;
+    load_count_next <= list_count[load_version_early];
+    load_address <= start_delay[T_READY - 3] ? {load_version_early, 3'd0}
+                    : {load_start ? load_version_next : load_version,
+                       load_start ? 3'd1 : load_pending || advance ? load_fetch + 3'd1 : load_fetch};
+  end
   assign advance = load_active && load_step == load_head.steps;
 
   xfs_lutram #(.WIDTH($bits(entry_t)), .DEPTH(32)) load_list (
@@ -266,7 +274,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (load_start) begin
       load_head <= load_member;
       load_fetch <= 3'd1;
-      load_left <= list_count[load_version_next];
+      load_left <= load_count_next;
       load_block <= block_delay[T_READY - 2];
       load_version <= load_version_next;
       load_pending <= 1'b1;
@@ -490,7 +498,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [2:0] run_fetch;
   logic [3:0] run_left;
   logic [3:0] run_block;
-  logic [1:0] run_version, run_version_next;
+  logic [1:0] run_version, run_version_next, run_version_early;
+  logic [3:0] run_count_next;
   logic [2:0] run_position;
   logic run_active;
   logic [4:0] run_wait;
@@ -505,10 +514,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
 
-  always_ff @(posedge clk)
-    run_version_next <= block_version[block_delay[RUN - 1][1:0]];
-
-  assign run_address = start_delay[RUN] ? {run_version_next, 3'd0} : {run_version, run_fetch};
+  // version, count and list address a cycle ahead, as for the loader
+  always_ff @(posedge clk) begin
+    run_version_early <= block_version[block_delay[RUN - 2][1:0]];
+    run_version_next <= run_version_early;
+    run_count_next <= list_count[run_version_early];
+    run_address <= start_delay[RUN - 1] ? {run_version_early, 3'd0}
+                   : {start_delay[RUN] ? run_version_next : run_version,
+                      start_delay[RUN] ? 3'd1 : run_active && run_wait == 5'd0 ? run_fetch + 3'd1 : run_fetch};
+  end
 
   // beats less one by size, a table so that no carry chain follows the lookup
   typedef logic [31:0][4:0] wait_table_t;
@@ -531,12 +545,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (start_delay[RUN]) begin
       run_head <= run_member;
       run_fetch <= 3'd1;
-      run_left <= list_count[run_version_next];
+      run_left <= run_count_next;
       run_block <= block_delay[RUN];
       run_version <= run_version_next;
       run_position <= '0;
       run_wait <= '0;
-      run_active <= list_count[run_version_next] != 4'd0 && run_member.width >= 5'd3;
+      run_active <= run_count_next != 4'd0 && run_member.width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_address <= {run_block[0], run_position};
@@ -702,48 +716,49 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end else if (block_gap < 16)
       block_gap <= block_gap + 1;
 
-  // Every list entry that the loader or the sequencer uses must come from the compile of its
-  // block's version that was complete when the block started reading, and must not have been
-  // written again since. Each compile tags its entries with its own number.
-  int compile_number, load_compile, run_compile;
-  int list_writer [32], slot_compile [4];
+  // Every list entry that the loader or the sequencer uses must hold the value that the last
+  // complete compile of its block's version wrote there before the block began to read. A
+  // compile that stops on a new pending plan rewrites a slot only with its own values, which
+  // this allows.
+  entry_t list_shadow [32], compile_content [8], slot_content [4][8], load_content [8], run_content [8];
+  logic slot_complete [4];
   logic load_uses, run_uses;
 
-  initial begin
-    compile_number = 0;
-    for (int i = 0; i < 32; i++)
-      list_writer[i] = -1;
+  initial
     for (int v = 0; v < 4; v++)
-      slot_compile[v] = -2;
-  end
+      slot_complete[v] = 1'b0;
 
-  assign load_uses = load_start ? list_count[load_version_next] != 4'd0
+  assign load_uses = load_start ? load_count_next != 4'd0
                    : load_pending ? load_left > 4'd1 : advance && load_left > 4'd2;
-  assign run_uses = start_delay[RUN] ? list_count[run_version_next] != 4'd0
+  assign run_uses = start_delay[RUN] ? run_count_next != 4'd0
                   : run_active && run_wait == 5'd0 && run_left > 4'd1;
 
   always_ff @(posedge clk) begin
-    int load_expected, run_expected;
-    load_expected = load_start ? slot_compile[load_version_next] : load_compile;
-    run_expected = start_delay[RUN] ? slot_compile[run_version_next] : run_compile;
+    entry_t load_expected, run_expected;
+    logic load_ready, run_ready;
+    load_expected = load_start ? slot_content[load_version_next][load_address[2:0]] : load_content[load_address[2:0]];
+    run_expected = start_delay[RUN] ? slot_content[run_version_next][run_address[2:0]] : run_content[run_address[2:0]];
+    load_ready = !load_start || slot_complete[load_version_next];
+    run_ready = !start_delay[RUN] || slot_complete[run_version_next];
     if (load_start)
-      load_compile <= load_expected;
+      load_content <= slot_content[load_version_next];
     if (start_delay[RUN])
-      run_compile <= run_expected;
-    if (list_write)
-      list_writer[list_address] <= compile_number;
-    if (count_write) begin
-      slot_compile[count_version] <= compile_number;
-      compile_number <= compile_number + 1;
+      run_content <= slot_content[run_version_next];
+    if (list_write) begin
+      list_shadow[list_address] <= list_entry;
+      compile_content[list_address[2:0]] <= list_entry;
     end
-    if (!rst && load_uses && list_writer[load_address] != load_expected)
-      $error("band_xform_stream: the loader of block %0d reads list entry %0d of version %0d from compile %0d, not %0d",
-             load_start ? block_delay[T_READY - 2] : load_block, load_address[2:0], load_address[4:3],
-             list_writer[load_address], load_expected);
-    if (!rst && run_uses && list_writer[run_address] != run_expected)
-      $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of version %0d from compile %0d, not %0d",
-             start_delay[RUN] ? block_delay[RUN] : run_block, run_address[2:0], run_address[4:3],
-             list_writer[run_address], run_expected);
+    if (count_write) begin
+      for (int i = 0; i < 8; i++)
+        slot_content[count_version][i] <= list_write && list_address[2:0] == 3'(i) ? list_entry : compile_content[i];
+      slot_complete[count_version] <= 1'b1;
+    end
+    if (!rst && load_uses && (!load_ready || list_shadow[load_address] != load_expected))
+      $error("band_xform_stream: the loader of block %0d reads list entry %0d of version %0d, which its compile did not leave",
+             load_start ? block_delay[T_READY - 2] : load_block, load_address[2:0], load_address[4:3]);
+    if (!rst && run_uses && (!run_ready || list_shadow[run_address][$bits(entry_t)-1 -: 8] != run_expected[$bits(entry_t)-1 -: 8]))
+      $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of version %0d, which its compile did not leave",
+             start_delay[RUN] ? block_delay[RUN] : run_block, run_address[2:0], run_address[4:3]);
   end
 
   // Every staging store slot that the leaves read must have been written by the loader of the

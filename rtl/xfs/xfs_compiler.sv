@@ -21,8 +21,6 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   output logic [3:0] count_value
 );
 
-  localparam int DRAIN = 5;
-
   typedef struct packed {
     logic valid;
     logic rank_step;
@@ -67,33 +65,31 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
 
   // sequence
 
-  logic running, stable;
+  // A compile stops when the pending plan changes version, and only the sub-bands read before
+  // the change are written. Those are the plan's own values, so a slot that held the plan
+  // before keeps it. The version is held only when the count is written.
+  logic running, current, busy;
   logic [1:0] target;
   logic [3:0] step;
-  logic [DRAIN:0] ending;
   subband_cfg_t chosen;
-  logic busy;
+  tag_t tag [1:3];
 
+  assign current = running && pending.version == target;
   assign chosen = pending.subband[{band, step[2:0]}];
-  assign busy = running || ending != '0;
+  assign busy = running || tag[1].valid || tag[2].valid || tag[3].valid || list_write;
 
   always_ff @(posedge clk) begin
-    ending <= {ending[DRAIN-1:0], running && step == 4'd15};
     if (!busy && start) begin
       running <= 1'b1;
       target <= pending.version;
       step <= '0;
-      stable <= 1'b1;
     end else if (running) begin
       step <= step + 4'd1;
-      if (step == 4'd15)
+      if (step == 4'd15 || !current)
         running <= 1'b0;
     end
-    if (busy && pending.version != target)
-      stable <= 1'b0;
 
-    // A compile whose plan changed version on the way is not held, so it runs again.
-    if (ending[DRAIN] && stable) begin
+    if (count_write) begin
       held_a <= target;
       held_a_valid <= 1'b1;
       held_b <= held_a;
@@ -101,7 +97,6 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
     end
     if (rst) begin
       running <= 1'b0;
-      ending <= '0;
       held_a_valid <= 1'b0;
       held_b_valid <= 1'b0;
     end
@@ -109,7 +104,6 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
 
   // keys, then one rank per cycle against all eight keys
 
-  tag_t tag [1:3];
   subband_cfg_t member;
   logic [4:0] key [N_SUBBANDS];
   logic [4:0] own_key;
@@ -119,7 +113,7 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   entry_t entry [2:3];
 
   always_ff @(posedge clk) begin
-    tag[1] <= '{valid: running, rank_step: step[3], index: step[2:0]};
+    tag[1] <= '{valid: current, rank_step: step[3], index: step[2:0]};
     member <= chosen;
 
     tag[2] <= tag[1];

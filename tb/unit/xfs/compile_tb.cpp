@@ -105,7 +105,7 @@ int main(int argc, char** argv)
     for (int i = 0; i < 4; i++)
         tick();
 
-    long cases = 0, checks = 0, errors = 0, latest = 0, by_reset = 0;
+    long cases = 0, checks = 0, errors = 0, latest = 0, by_reset = 0, withdrawn = 0;
     int version = 0;
     BandPlan in_use{};
 
@@ -163,6 +163,45 @@ int main(int argc, char** argv)
                 put_plan(dut.pending, plan, band, target);
                 dut.taken = version;
                 dut.taken_valid = 1;
+            }
+
+            // A pending plan withdrawn during its compile may leave only entries read before the
+            // change, with its own values, and no count. It is then armed again.
+            if (cases % 16 == 8) {
+                const int cut = 1 + int(rng() % 16);
+                std::array<int64_t, 8> part, reference;
+                part.fill(-1);
+                reference.fill(-1);
+                dut.reference_start = 1;
+                for (int t = 0; t < COMPILE_LIMIT + 10; t++) {
+                    if (t == cut)
+                        put_plan(dut.pending, in_use, band, version);
+                    tick();
+                    dut.reference_start = 0;
+                    if (dut.list_write) {
+                        if ((dut.list_address >> 3) != target) {
+                            std::printf("FAIL: case %ld writes list slot %d, not %d\n", cases, dut.list_address >> 3, target);
+                            errors++;
+                        }
+                        part[size_t(dut.list_address & 7)] = dut.list_entry;
+                    }
+                    if (dut.count_write) {
+                        std::printf("FAIL: case %ld counts a plan withdrawn after %d cycles\n", cases, cut);
+                        errors++;
+                    }
+                    if (dut.reference_write)
+                        reference[size_t(dut.reference_address)] = dut.reference_entry;
+                }
+                for (int i = 0; i < 8; i++) {
+                    checks++;
+                    if (part[size_t(i)] >= 0 && part[size_t(i)] != reference[size_t(i)]) {
+                        std::printf("FAIL: case %ld withdrawn after %d cycles writes position %d as %07llx, sort %07llx\n",
+                                    cases, cut, i, (long long)part[size_t(i)], (long long)reference[size_t(i)]);
+                        errors++;
+                    }
+                }
+                withdrawn++;
+                put_plan(dut.pending, plan, band, target);
             }
 
             // the reference sort takes the same plan
@@ -237,8 +276,8 @@ int main(int argc, char** argv)
                 break;
         }
 
-    std::printf("compile_tb: %zu partitions with the empty plan, %ld cases, %ld through a reset, latest count %ld cycles "
-                "after the plan\n", all.size(), cases, by_reset, latest);
+    std::printf("compile_tb: %zu partitions with the empty plan, %ld cases, %ld through a reset, %ld withdrawn once, "
+                "latest count %ld cycles after the plan\n", all.size(), cases, by_reset, withdrawn, latest);
     std::printf("%ld checks, %ld errors\n", checks, errors);
     return errors == 0 && checks > 0 && latest <= COMPILE_LIMIT ? 0 : 1;
 }
