@@ -71,7 +71,10 @@ reading ``V_(2f+1)`` only at cycle 18, which is the ``32F - 46`` given here
 before, but the plan is taken 8 cycles earlier. The
 framer takes its map at the end of the frame before ``F``, together with the
 new version for control word 0. The framer builds its own stage, because it
-also needs the pending map for the next-map messages.
+also needs the pending map for the next-map messages. The transform unit also
+takes the pending plan of its stage and compiles its sub-band list from it
+before the switch (``doc/transform.rst``, order and loading), so its stage
+switches at the same cycle as before.
 
 The reassembly unit also writes the transform history, and there the plan has
 to follow the block, not the cycle. The transform unit switches at block

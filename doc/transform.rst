@@ -172,52 +172,95 @@ P = 0 and the rounding bias in Q, and the last stage is one adder for every kind
 Order and loading
 ~~~~~~~~~~~~~~~~~
 
-Both blocks of a frame take the plan that is in force at the first beat of the
-even block, so a plan change at a frame start reaches them together for any
-``T_C``. The enabled sub-bands of a block are ordered with those of three or
-more channels first, narrowest first, and those of one and two channels last.
-Each sub-band gets a key from its width, the keys are compared pairwise, and
-the rank of a sub-band is the number of sub-bands ahead of it. Equal keys go by
-sub-band number, and disabled sub-bands rank behind every enabled one. Keys,
-comparisons and ranks are three registered steps. The sort then picks one
-sub-band per cycle, in the order of their numbers, works out the loader's
-figures for it (fold count, last channel, middle channel) in the next cycle, and
-writes the entry into a list in LUT RAM at ``{block parity, rank}``. No logic
-gathers all eight sub-bands into the eight list positions at once. That gather
-was the most congested spot of the unit in the full-size routing.
+The unit takes two plans from its plan stage (``plan_stage``): the plan in use
+and the pending plan, each with its 2-bit version. While no switch is armed the
+pending plan is the plan in use. Both blocks of a frame take the plan in use at
+the first beat of the even block, so a plan change at a frame start reaches them
+together for any ``T_C``. The front uses its sub-bands for the edge lookup, and
+the loader and the sequencer use its version to find the block's sub-band list.
+
+=============  ==========  ===============================================
+Port           Type        Use
+=============  ==========  ===============================================
+``plan``       ``plan_t``  plan in use, taken at the even block's first beat
+``pending``    ``plan_t``  pending plan, read by the plan compiler
+=============  ==========  ===============================================
+
+The sub-band list is compiled once per plan version by the plan compiler
+(``xfs_compiler``) and kept in LUT RAM in four slots of eight entries, one slot
+per version. The sub-bands of three or more channels come first, narrowest
+first, and those of two and one channel last. Each sub-band gets a key from its
+width, and its rank is the number of sub-bands ahead of it. Equal keys go by
+sub-band number, and disabled sub-bands rank behind every enabled one. The
+compiler reads one sub-band of the pending plan per cycle. In eight cycles it
+stores the eight keys, and in eight more it reads each sub-band again, compares
+its key with all eight, counts the sub-bands ahead of it and writes the entry
+with the loader's figures (fold count, last channel, middle channel) at
+``{version, rank}``. The count of enabled sub-bands goes into a register of the
+version. The count is written 20 cycles after a new pending plan arrives.
+
+The compiler keeps the two versions it compiled last. It compiles the pending
+plan when its version is not among them and either is the version in use or is
+not the version of the latest block. The second case is an armed switch. The
+versions step by one per switch, so the slot of the pending version was last
+read three switches earlier. The first case happens only after a reset, which
+clears the held versions. The compiler then writes the slot of the plan in use
+while a block may be reading it, but every entry is written once with its final
+value, so a block that reads the same plan as before sees no change. A compile
+stops when the pending plan changes version on the way. It then writes only the
+sub-bands it read before the change, with their own values, and its version is
+not held. A version is held once its count is written.
+
+We use four slots rather than two because a block's list is still read at
+``S + 50``, 35 cycles after the next block has taken its plan. With two slots,
+the slot of the next plan would be free only from then, and the unit tests
+change the plan every frame, which leaves a pending plan on the port for a
+single frame. The specification announces a switch at least 16 frames ahead, so
+two slots would do in the image. The unit test shows the plan in use as pending
+for 24 cycles after each switch and then the next plan of its list.
 
 The loader and the engine sequencer each read their own copy of the list (the
 sequencer's holds only number and width) and take an entry when they reach it.
 The loader keeps the sub-band it works on and the next one. It reads entry 0
 when it starts, entry 1 in the following cycle, in which only entry 0 is used,
 and the entry after the next one whenever it moves on. The sequencer keeps the
-entry it issues next and reads the one after it at each issue.
-
-The sequencer can still read a block's list at ``S + 50``, which is after the
-block after next has started. The sort therefore takes the plan as late as it
-can, so that the block after next writes the same slot only after that. For a
-block that starts at S:
+entry it issues next and reads the one after it at each issue. The version of
+each block is kept by block number modulo 4 and looked up a cycle before the
+loader and the sequencer start. For a block that starts at S:
 
 ==================  ==========================================================
 Cycle               Step
 ==================  ==========================================================
-S + 15              the sort takes the plan, in the last cycle before the next
-                    block can replace it
-S + 16 to S + 18    keys, comparisons and ranks, and the count of enabled
-                    sub-bands at S + 16
-S + 18 to S + 25    one sub-band picked per cycle
-S + 20 to S + 27    its entry written into the list
+S - 1               the even block takes the plan in use and its version
 S + 29              the loader reads entry 0 (``S + T_READY - 2``)
 S + 34              the sequencer reads entry 0 (``S + T_READY +
                     ENGINE_OFFSET - 3``)
 S + 35 to S + 50    the sequencer issues, within the 16 engine beats of a block
-S + 52              the block after next writes its first entry, because blocks
-                    start at least 16 cycles apart
 ==================  ==========================================================
 
-The unit checks these cycles at elaboration. In simulation it also records the
-block that wrote each list entry, and stops when the loader or the sequencer
-uses an entry that another block wrote.
+A reset clears the held versions but not the list. After it the compiler
+compiles the pending plan at once, and the count is written by cycle 20. If that
+is the plan in use, the loader of a block whose first beat comes in the first
+cycle after the reset reads its list only at ``S + 29``, after the compile. If a
+switch is armed, the plan in use keeps the slot it was compiled into before the
+reset. A core reset empties the plan stage and the allocator, so the plan in use
+and the pending plan are then the empty plan of version 0. The start-up timing
+of the unit is therefore the same as with the per-block sort it replaces. In
+the image the channelizer, reset with the unit, sends its first block only
+``T_C - 1`` cycles after the reset.
+
+In simulation the unit tags each list entry with the compile that wrote it,
+and stops when the loader or the sequencer reads an entry of another compile
+than the one that was complete for the block's version when the block began to
+read. ``make test-xfs-compile`` runs the compiler beside the per-block sort it
+replaced (``tb/unit/xfs/xfs_sort_reference.sv``) over the 19,237 partitions of
+at most 32 channels into at most 8 sub-bands and the empty plan, each placed
+three ways (widest first from sub-band 0, narrowest first on the top sub-bands,
+and in a random order on random sub-bands with random gaps), with random fields
+in the disabled sub-bands. It compares all eight entries and the count, and
+every sixteenth case goes through a reset. ``make test-xfs-compile-planted``
+builds a copy that orders equal widths the wrong way round and requires the
+check to fail.
 
 The loader addresses the interior store from ``S + T_READY - 1`` and the edge
 store one cycle later, from ``S + T_READY``, two input pairs per cycle. Both
@@ -395,13 +438,23 @@ seeds 1 to 4, so every seed meets 160 MHz. The worst paths are in the edge
 filter and a history bank's output into it (``make ooc-xfs``,
 ``runs/ooc-xfs.md``).
 
+The merged unit with the derived one-channel filter (``f7ab468``) synthesizes
+to 5,170 LUT4, 3,433 CCU2C, 11,262 flip-flops and 409 TRELLIS_DPR16X4, packs
+into 15,720 logic cells and reaches 157.1, 167.7, 172.4 and 134.5 MHz on seeds
+1 to 4. With the plan compiler in place of the per-block sort (``c783e7e``) it
+synthesizes to 5,208 LUT4, 3,379 CCU2C, 11,201 flip-flops and 420
+TRELLIS_DPR16X4, packs into 15,608 logic cells and reaches 167.4, 163.7, 166.8
+and 169.1 MHz, so every seed meets 160 MHz. The worst paths are in the output
+queue and the edge filter.
+
 Verification
 ~~~~~~~~~~~~
 
 ``make test-xfs`` regenerates the beat table and compares it with the committed
 one, runs the engine against the model's ``transform`` for every ``k`` with
 back-to-back starts, gaps and resets, runs the output queue against a reference
-of the lane rule, and runs the whole unit against ``condition`` and
+of the lane rule, runs the plan compiler against the sort it replaced (see
+`Order and loading`_), and runs the whole unit against ``condition`` and
 ``transform`` for every ``k`` alone, the named worst partitions in two orders,
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that

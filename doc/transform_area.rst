@@ -36,9 +36,20 @@ Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
 into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
 on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
 the folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer). Step 6 does not fit as written (`Read
-schedule check`_). No other step is built, and the image with the built steps
-was not placed.
+(``44a2195``, 610 flip-flops fewer), and so is step 2, the sixteen-channel fold
+(``1084455``, 412 logic cells fewer). Merged (``f7ab468``), the unit packs into
+15,720 logic cells and 11,262 flip-flops and misses 160 MHz on seeds 1 and 4
+(157.06 and 134.46 MHz, on engine and edge filter paths).
+
+Step 4 is built in part. A plan compiler writes the sub-band list once per plan
+version with the order of today, and the per-block sort is gone. The channel
+table is not built, so the front keeps its compares and its copy of the plan.
+The part that is built saves 112 logic cells and 61 flip-flops out of context
+(15,608 and 11,201), far less than the 900 and 200 planned for the whole step,
+and every seed of 1 to 4 meets 160 MHz (167.39, 163.69, 166.75 and 169.09
+MHz, ``runs/ooc-xfs.md``). See `Plan tables compiled at the switch`_ for why.
+Step 6 does not fit as written (`Read schedule check`_). No other step is
+built, and the image with the built steps was not placed.
 
 How the figures were made
 -------------------------
@@ -199,6 +210,31 @@ sketch at 307 cells. The compiler needs one comparison per cycle, so we count
 150 LUT4 and 60 flip-flops for it. The channel table replaces the 32 compares
 of the edge lookup (about 150 LUT4) with 4 TRELLIS_DPR16X4 per unit. The
 change is about 900 logic cells and 200 flip-flops.
+
+Built with the order of today, the compiler (``xfs_compiler``) synthesizes on
+its own to 269 LUT4, 29 CCU2C and 186 flip-flops, against 289 LUT4, 83 CCU2C
+and 275 flip-flops for the sort it replaces, synthesized the same way. The
+sort in the flat netlist was therefore much smaller than the hierarchy-kept
+figure of ``doc/transform_plan.rst``, and most of the compiler is its choice of
+one sub-band of 16 (both bands of the pending plan, since ``band`` is a port of
+the unit out of context). The list also needs four slots, one per 2-bit
+version, rather than two, because a block still reads its list 35 cycles after
+the next block has taken its plan, and the unit tests change the plan every
+frame (``doc/transform.rst``, order and loading). That adds 11
+TRELLIS_DPR16X4. The unit packs into 112 logic cells and 61 flip-flops fewer.
+
+The channel table was not built. With two slots, the table of the next plan can
+be written only after the first beat of the block that takes the plan before
+it, which leaves 32 cycles for 32 words when the plan changes every frame. After
+a reset the table of the plan in use is written again while the first block may
+read it, so every word must be written once with its final value. The words
+must then come in channel order with the sub-band of each channel, which needs
+either the compares the table replaces, for one lane, or a sort of the
+sub-bands by first channel. A table for both lanes and two versions is also 16
+TRELLIS_DPR16X4 rather than 4. We estimate the table and such a walk at about
+as many cells as the compares and the front's copy of the plan (88
+flip-flops) that they would remove. This estimate was not synthesized. The
+table needs a cheaper way to fill it before it is built.
 
 Scheduled history reads
 -----------------------

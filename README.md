@@ -52,7 +52,7 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 | `make test-second` | top-level PPS alarm scenarios on a testbench built with a 4,096-cycle second (in CI) |
 | `make test-relock` | top-level relock sweep over ten board phases with drift, outside CI |
 | `make test-snapshot-long` | 80 ms capture of a six-channel container against the HyperRAM model, outside CI |
-| `make test-*-planted` | planted faults that each check must catch (io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units) |
+| `make test-*-planted` | planted faults that each check must catch (io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units, xfs-compile) |
 | `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,704 plan pairs, and its synthesized netlist against the model |
 | `make ooc-xfs`, `ooc-alloc`, `ooc-monitor`, `ooc-snapshot`, `ooc-host` | units alone out of context at 160 MHz (the HyperRAM side at 133 MHz), seeds side by side |
 | `make check-schedule`, `check-schedule-full`, `check-schedule-planted` | read schedule of the transform area plan over every placement class, outside CI; it fails today (`doc/transform_area.rst`, read schedule check) |

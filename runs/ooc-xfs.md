@@ -617,3 +617,51 @@ before. The 201 seeds of `make test-xfs-sweep` print the same lines, and the 2,7
 `make lint` is clean and `make test-short` passes (17 passed, 0 failed). A copy that negates the real part of the crossed `d2` of pair A fails the first whole-unit
 run of `make test-xfs` (337 errors in 7,926 checks) and the first lane test. The full image was not
 placed or routed.
+
+## Plan compiler for the sub-band list
+
+The per-block sort of the sub-bands (keys, 64 pairwise comparisons, ranks and the sort's copy of
+the plan) is replaced by `xfs_compiler`, which writes the list once per plan version from the
+pending plan of the unit's plan stage, now a port of the unit (`doc/transform_area.rst`, step 4,
+with the order of today). The channel table of step 4 was not built, so the front keeps its edge
+compares. The before row is the merged unit `f7ab468`, which had not been placed out of context
+before. It misses 160 MHz on seeds 1 and 4, on the engine's row saturation and on a history bank
+output into the edge filter.
+
+The first placement of the compiler (`8db5afc`, 15,597 logic cells) met 160 MHz on seed 1 only
+(162.05 and 156.30 MHz on seeds 1 and 2). Both worst paths ran from the sequencer's version
+register through the choice of the list address into the 32-word LUT RAM and on to its run flag
+and the count register. The loader's and the sequencer's list addresses and counts are now
+registered a cycle ahead from the next state (`c783e7e`), every seed meets 160 MHz, and the
+worst paths are back in the output queue and the edge filter:
+
+    seed 1  routing 2.47  2.86 Net output_queue.lane[0].read_slot_LUT4_B_Z_TRELLIS_FF_DI_Q[1] (110,86) -> (110,50)
+    seed 2  routing 1.20  3.62 Net front.filter.el_re.node[25].add.adder.carry_slice[7].carry_cell_S1 (79,68) -> (81,71)
+    seed 3  routing 2.41  2.81 Net output_queue.lane[1].read_slot_TRELLIS_FF_Q_2_DI_LUT4_D_Z_TRELLIS_FF_DI_Q[1] (108,15) -> (108,45)
+    seed 4  routing 1.47  1.87 Net front.filter.el_im.node[21].value[56] (86,23) -> (90,19)
+
+| `make ooc-xfs XFS_SEEDS="1 2 3 4"` | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before (`f7ab468`) | 5,170 | 3,433 | 11,262 | 409 | 15,720 | 157.06 | 167.73 | 172.44 | 134.46 |
+| plan compiler (`c783e7e`) | 5,208 | 3,379 | 11,201 | 420 | 15,608 | 167.39 | 163.69 | 166.75 | 169.09 |
+
+The before row ran on a clean copy of `f7ab468` one seed after the other, the new row as seeds 1
+and 2 (`make -j2 ooc-xfs XFS_SEEDS="1 2"`) and then 3 and 4 side by side, and `make ooc-xfs
+XFS_SEEDS="1 2 3 4"` then passes on the four logs. The change saves 112 logic cells and 61
+flip-flops, against about 900 and 200 planned for the
+whole step. Alone, the compiler synthesizes to 269 LUT4, 29 CCU2C and 186 flip-flops and the sort
+it replaces to 289 LUT4, 83 CCU2C and 275 flip-flops (same yosys command, `synth_ecp5
+-nowidelut`), and the list takes 11 TRELLIS_DPR16X4 more for its four version slots. Most of the
+compiler is its 16-to-1 choice of a sub-band of the pending plan.
+
+`make test-xfs` gives the check counts of `f7ab468` (engine 1,723,485 and 511,507, output queue
+555,030 and 272,998, unit 49,856, 52,939, 52,697 and 13,388, lanes 12,491 and 12,510, 0 errors)
+and adds `make test-xfs-compile` (779,138 checks over the 19,237 partitions and the empty plan in
+three placements, 57,714 cases, 0 errors, the count 20 cycles after a new plan, 29 s with its
+build). `make test-xfs-compile-planted` fails as required (88,959 errors). A copy that keeps
+writing after a withdrawn plan, run by hand, fails with 1,506 errors. The 201 seeds of `make
+-j3 test-xfs-sweep` print the lines of `f7ab468`, the 2,704 logs of `make test-xfs-pairs` are
+byte for byte those of a copy of `f7ab468` (705,120 checks, latest delivery 16m + 126), `make
+test-xfs-gate` on the new netlist gives 4,376 and 4,315 checks with 0 errors, `make lint` is
+clean and `make test-short` passes (17 passed, 0 failed, with `TB_JOBS=1`). `make test-long`
+and the image were not run, placed or routed.
