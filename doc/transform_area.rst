@@ -231,10 +231,11 @@ read it, so every word must be written once with its final value. The words
 must then come in channel order with the sub-band of each channel, which needs
 either the compares the table replaces, for one lane, or a sort of the
 sub-bands by first channel. A table for both lanes and two versions is also 16
-TRELLIS_DPR16X4 rather than 4. We estimate the table and such a walk at about
-as many cells as the compares and the front's copy of the plan (88
-flip-flops) that they would remove. This estimate was not synthesized. The
-table needs a cheaper way to fill it before it is built.
+TRELLIS_DPR16X4 rather than 4. The compares with the front's copy of the plan,
+synthesized alone in a scratch module with the same command (``band`` a port,
+as out of context), are 402 LUT4, 24 CCU2C and 128 flip-flops. The table can
+save at most that, less its 16 TRELLIS_DPR16X4, its read choice and the walk
+that fills it. No walk was sketched, so the table is the open part of the step.
 
 Scheduled history reads
 -----------------------
