@@ -663,5 +663,8 @@ writing after a withdrawn plan, run by hand, fails with 1,506 errors. The 201 se
 -j3 test-xfs-sweep` print the lines of `f7ab468`, the 2,704 logs of `make test-xfs-pairs` are
 byte for byte those of a copy of `f7ab468` (705,120 checks, latest delivery 16m + 126), `make
 test-xfs-gate` on the new netlist gives 4,376 and 4,315 checks with 0 errors, `make lint` is
-clean and `make test-short` passes (17 passed, 0 failed, with `TB_JOBS=1`). `make test-long`
-and the image were not run, placed or routed.
+clean and `make test-short` passes (17 passed, 0 failed, with `TB_JOBS=1`). On `c783e7e` `make
+test-long` passes (34 passed, 0 failed, `TB_JOBS=1`), `make test-alloc-core` gives 3,794 and 229
+passed with 0 failed, and `make four-state` passes with 0 unknown in 273,816 samples. `make ci`
+as a whole and `make test-xfs-compile-planted` in CI were not run, and the image was not placed or
+routed.
