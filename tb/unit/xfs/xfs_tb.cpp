@@ -20,6 +20,7 @@
 namespace {
 
 constexpr int T_V = das::T_V;
+constexpr int PENDING_DELAY = 24;
 
 template <typename W>
 void set_bits(W& word, int low, int width, uint64_t value)
@@ -301,6 +302,9 @@ int main(int argc, char** argv)
 
     auto plan_of_cycle = [&](long n) { return int(std::min<long>(n / 32 / frames_per_plan, long(plans.size()) - 1)); };
 
+    // The plan in use carries version p mod 4. The pending plan follows it as a plan stage shows
+    // it: the plan in use for PENDING_DELAY cycles after each switch, as the finished switch does,
+    // and then the next plan of the list, as the next switch armed.
     auto apply_plan = [&](int p) {
         for (int c = 0; c < 16; c++) {
             const bool own = c / 8 == band;
@@ -310,6 +314,18 @@ int main(int argc, char** argv)
             set_bits(dut.plan, low + 5, 5, uint64_t(s.first));
             set_bits(dut.plan, low, 5, uint64_t(s.width & 31));
         }
+        set_bits(dut.plan, 560, 2, uint64_t(p % 4));
+    };
+
+    auto apply_pending = [&](int q) {
+        for (int c = 0; c < 16; c++) {
+            const Subband s = c / 8 == band ? plans[q][c % 8] : Subband{ false, 0, 0 };
+            const int low = 384 + 11 * c;
+            set_bits(dut.pending, low + 10, 1, s.enable);
+            set_bits(dut.pending, low + 5, 5, uint64_t(s.first));
+            set_bits(dut.pending, low, 5, uint64_t(s.width & 31));
+        }
+        set_bits(dut.pending, 560, 2, uint64_t(q % 4));
     };
 
     auto make_block = [&](long m) {
@@ -372,13 +388,18 @@ int main(int argc, char** argv)
         }
     };
 
-    int last_plan = -1;
+    int last_plan = -1, last_pending = -1;
     for (long n = 0; n < cycles; n++) {
         dut.grid = (uint64_t(n / 32) << 5) | uint64_t(n % 32);
         const int p = plan_of_cycle(n);
         if (p != last_plan) {
             apply_plan(p);
             last_plan = p;
+        }
+        const int q = plan_of_cycle(n + 32L * frames_per_plan - PENDING_DELAY);
+        if (q != last_pending) {
+            apply_pending(q);
+            last_pending = q;
         }
 
         // reset in mid-traffic: everything in flight is dropped and the history restarts
