@@ -11,6 +11,12 @@
 # leave: port 3 on rows 10 and 34, port 1 on row 34 with its block RAMs on row 70. Left to itself
 # the placer scatters the multipliers over all three DSP rows (runs/pnr-full-4.md).
 #
+# The transform units' multipliers and block RAMs are left to the placer. Bound to rows 10, 22
+# and 46 (band 0) and 58, 70 and 82 (band 1), their history banks spread over 50 columns and the
+# bank outputs met at the edge filter in the most congested tiles of the die. In a trial image at
+# 71.7 % of the logic cells router2 left about 850 overused wires with them free and about 5,800
+# with them bound (runs/pnr-full-13.md).
+#
 # Regions for each unit's logic were tried with the region table below (runs/pnr-full-11.md).
 # The static placer did not finish strict legalisation in 11 minutes and HeAP found no legal
 # site for a carry cell, so the regions are checked and drawn but not handed to the placer.
@@ -27,10 +33,8 @@ UNITS = [
      (1, 30, 86, 76)),
     ("core.monitor0.", [("MULT", 34, 69, 70), ("EBR", 46, 71, 80)], (60, 26, 90, 52)),
     ("core.monitor1.", [("MULT", 34, 73, 74), ("EBR", 82, 71, 80)], (60, 30, 90, 90)),
-    ("core.band[0].xform_unit.", [("MULT", 10, 69, 83), ("EBR", 22, 35, 84), ("EBR", 46, 22, 69)],
-     (18, 1, 96, 52)),
-    ("core.band[1].xform_unit.", [("MULT", 58, 78, 92), ("EBR", 70, 35, 84), ("EBR", 82, 22, 69)],
-     (18, 44, 96, 95)),
+    ("core.band[0].xform_unit.", [], (18, 1, 96, 52)),
+    ("core.band[1].xform_unit.", [], (18, 44, 96, 95)),
     ("core.port[2].reasm_unit.", [("MULT", 10, 87, 106), ("EBR", 22, 87, 114)], (84, 1, 125, 30)),
     ("core.port[3].reasm_unit.", [("MULT", 10, 109, 119), ("MULT", 34, 87, 92), ("EBR", 46, 87, 120)],
      (84, 1, 125, 54)),
@@ -43,6 +47,7 @@ UNITS = [
     ("core.plan_allocator.", [], (84, 30, 125, 70)),
     ("snapshot_unit.", [("EBR", 22, 116, 120)], (96, 1, 125, 30)),
 ]
+FREE = ("core.band[0].xform_unit.", "core.band[1].xform_unit.")
 CELL_TYPE = {"MULT": "MULT18X18D", "EBR": "DP16KD"}
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 # a region must offer this many logic sites per logic cell of its unit
@@ -84,6 +89,8 @@ for entry in ctx.cells:
 taken = set()
 placed = []
 for prefix, ranges, _ in UNITS:
+    if prefix in FREE:
+        continue
     for kind in ("MULT", "EBR"):
         cell_type = CELL_TYPE[kind]
         members = sorted((name for name in cells[cell_type] if name.startswith(prefix)), key=site_order)
@@ -103,7 +110,7 @@ for prefix, ranges, _ in UNITS:
 
 for cell_type, names in cells.items():
     bound = {name for name, _ in placed}
-    stray = [name for name in names if name not in bound]
+    stray = [name for name in names if name not in bound and not name.startswith(FREE)]
     if stray:
         fail(f"{len(stray)} {cell_type} cells outside the table, first {stray[0]}")
 
