@@ -466,33 +466,25 @@ seeds 1 to 4, so every seed meets 160 MHz. The worst paths are in the edge
 filter and a history bank's output into it (``make ooc-xfs``,
 ``runs/ooc-xfs.md``).
 
-With the derived one-channel filter merged in (``f7ab468``) the unit packs into
-15,720 logic cells and 11,262 flip-flops. With 16-bit values it synthesizes to
-4,827 LUT4, 3,137 CCU2C, 10,398 flip-flops and 369 TRELLIS_DPR16X4 and packs
-into 14,549 logic cells, 1,171 fewer, with the same 43 EBRs and 8 multipliers.
-It reaches 169.98, 167.31, 158.23 and 169.06 MHz on seeds 1 to 4, where the
-unit before reached 157.06, 167.73, 172.44 and 134.46 MHz. Seed 3 misses
-160 MHz on the fold into the staging store (``make ooc-xfs``,
-``runs/ooc-xfs.md``).
+The derived one-channel filter and the fold of 16 together (``f7ab468``) pack
+into 15,720 logic cells and 11,262 flip-flops (5,170 LUT4, 3,433 CCU2C) and
+reach 157.1, 167.7, 172.4 and 134.5 MHz on seeds 1 to 4. Each later step was
+built on that unit and placed alone:
 
-Merged with the derived one-channel filter (``f7ab468``) the unit synthesizes to
-5,170 LUT4, 3,433 CCU2C and 11,262 flip-flops, packs into 15,720 logic cells and
-43 EBRs and reaches 157.1, 167.7, 172.4 and 134.5 MHz on seeds 1 to 4. With the
-tree fields in block RAM and the hold (``07c7754``) it synthesizes to 4,866
-LUT4, 3,431 CCU2C and 11,443 flip-flops, packs into 15,408 logic cells and 47
-EBRs (28 history banks, 8 interior copies, 11 engine tables) and reaches 168.1,
-158.3, 167.2, 141.0 and 172.1 MHz on seeds 1 to 5. The misses of seeds 2 and 4
-are in the loader's step logic and on a history bank's output into the edge
-filter, neither of them in the tree tables or the hold.
+============================================  ===========  ==========  ====  ==========================
+Change on ``f7ab468``                         Logic cells  Flip-flops  EBRs  Seeds 1 to 4 (MHz)
+============================================  ===========  ==========  ====  ==========================
+tree fields in block RAM, hold (``07c7754``)  15,408       11,443      47    168.1, 158.3, 167.2, 141.0
+plan compiler (``c783e7e``)                   15,608       11,201      43    167.4, 163.7, 166.8, 169.1
+16-bit values (``14dcc79``)                   14,549       10,398      43    170.0, 167.3, 158.2, 169.1
+all three (``3c6a6d8``)                       14,152       10,518      47    172.5, 149.7, 167.4, 172.4
+============================================  ===========  ==========  ====  ==========================
 
-The merged unit with the derived one-channel filter (``f7ab468``) synthesizes
-to 5,170 LUT4, 3,433 CCU2C, 11,262 flip-flops and 409 TRELLIS_DPR16X4, packs
-into 15,720 logic cells and reaches 157.1, 167.7, 172.4 and 134.5 MHz on seeds
-1 to 4. With the plan compiler in place of the per-block sort (``c783e7e``) it
-synthesizes to 5,208 LUT4, 3,379 CCU2C, 11,201 flip-flops and 420
-TRELLIS_DPR16X4, packs into 15,608 logic cells and reaches 167.4, 163.7, 166.8
-and 169.1 MHz, so every seed meets 160 MHz. The worst paths are in the output
-queue and the edge filter.
+The 47 EBRs are 28 history banks, 8 interior copies and 11 engine tables. The
+misses are on paths that none of the three changes adds: a history bank's
+output into the edge filter, the loader's step logic, and the fold's
+difference chain into the staging store, which the merged unit's seed 2 routes
+across 49 rows (``make ooc-xfs``, ``runs/ooc-xfs.md``).
 
 Verification
 ~~~~~~~~~~~~

@@ -32,49 +32,47 @@ figure for every sub-band, and the latency grows by one frame to about
 Built so far
 ------------
 
-Step 1, the derived one-channel filter, is built (``4d2f8b8``): the unit packs
-into 16,160 logic cells and 11,917 flip-flops out of context and meets 160 MHz
-on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of
-the folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer). Step 2, the sixteen channels folded, is
-built and merged with step 1 (``f7ab468``, 15,720 logic cells). Step 7, the
-16-bit values, is built on that unit. The bit-exact model with the real widths
-passes every case of ``make analysis`` (rejection -70.83 dB at ``k = 1``,
-rounding noise -74.73 dB at ``k = 15`` on the fine grid,
-``runs/model-analysis.md``), and the unit packs into 14,549 logic cells and
-10,398 flip-flops, 1,171 and 864 fewer, against the 1,037 and 1,032 of the
-estimate below. Three of four seeds meet 160 MHz, and seed 3 misses by 1.1 %
-on the fold into the staging store (``runs/ooc-xfs.md``). The narrower streams
-also take 60 logic cells out of each channelizer and 49 out of each reassembly
-unit (``runs/ooc-channelizer.md``, ``runs/ooc-reasm.md``), and the packed
-image falls from 65,992 to 63,520 logic cells. Step 6
+Five changes are built and merged. Step 1, the derived one-channel filter
+(``4d2f8b8``), and the engine without its held copy of the folded inputs,
+which the earlier plan asked for (``44a2195``), came first, then step 2, the
+sixteen-channel fold (``1084455``). Step 3 reads the tree fields from four
+block RAMs with ``T_V`` = 160 and ``L_LINK`` = 7, and the output queue holds a
+set until ``16m + 63`` when ``T_C`` is below 7 (`Schedule and latency`_).
+Step 4 is built in part: a plan compiler writes the sub-band list once per
+plan version and the per-block sort is gone, but the channel table is not
+built, so the front keeps its compares and its copy of the plan (`Plan tables
+compiled at the switch`_). Step 7 makes the channel and transform values 16
+bits wide, and the bit-exact model with the real widths passes every case of
+``make analysis`` (rejection -70.83 dB at ``k = 1``, rounding noise -74.73 dB
+on the fine grid, ``runs/model-analysis.md``).
 
-on all four seeds (``runs/ooc-xfs.md``). The engine without its held copy of the
-folded inputs, which the earlier plan asked for, is built as well
-(``44a2195``, 610 flip-flops fewer), and so is step 2, the sixteen-channel fold.
-Step 3 is built: the tree fields come from four block RAMs, ``T_V`` is 160 and
-``L_LINK`` 7, and the output queue holds a set until ``16m + 63`` when ``T_C`` is
-below 7 (`Schedule and latency`_). The merged unit packs into 15,408 logic
-cells, 11,443 flip-flops and 47 EBRs against 15,720, 11,262 and 43 before it,
-and meets 160 MHz on seeds 1, 3 and 5 but not on 2 and 4 (158.25 and
-141.02 MHz), on paths that the step does not touch (``runs/ooc-xfs.md``). Step 6
-does not fit as written (`Read schedule check`_). No other step is built, and
-the image with the built steps was not placed.
+==================================  ===========  ==========  ====  =========================
+Unit out of context                 Logic cells  Flip-flops  EBRs  Seeds 1 to 4 (MHz)
+==================================  ===========  ==========  ====  =========================
+before the plan (``efd92c3``)       17,274       12,385      43    170.77, 167.81, 152.53,
+                                                                   155.71
+steps 1 and 2 (``f7ab468``)         15,720       11,262      43    157.06, 167.73, 172.44,
+                                                                   134.46
+step 3 alone on ``f7ab468``         15,408       11,443      47    168.07, 158.25, 167.22,
+                                                                   141.02
+step 4 alone on ``f7ab468``         15,608       11,201      43    167.39, 163.69, 166.75,
+                                                                   169.09
+step 7 alone on ``f7ab468``         14,549       10,398      43    169.98, 167.31, 158.23,
+                                                                   169.06
+steps 1 to 4 and 7 (``3c6a6d8``)    14,152       10,518      47    172.53, 149.68, 167.39,
+                                                                   172.38
+==================================  ===========  ==========  ====  =========================
 
-(``44a2195``, 610 flip-flops fewer), and so is step 2, the sixteen-channel fold
-(``1084455``, 412 logic cells fewer). Merged (``f7ab468``), the unit packs into
-15,720 logic cells and 11,262 flip-flops and misses 160 MHz on seeds 1 and 4
-(157.06 and 134.46 MHz, on engine and edge filter paths).
-
-Step 4 is built in part. A plan compiler writes the sub-band list once per plan
-version with the order of today, and the per-block sort is gone. The channel
-table is not built, so the front keeps its compares and its copy of the plan.
-The part that is built saves 112 logic cells and 61 flip-flops out of context
-(15,608 and 11,201), far less than the 900 and 200 planned for the whole step,
-and every seed of 1 to 4 meets 160 MHz (167.39, 163.69, 166.75 and 169.09
-MHz, ``runs/ooc-xfs.md``). See `Plan tables compiled at the switch`_ for why.
-Step 6 does not fit as written (`Read schedule check`_). No other step is
-built, and the image with the built steps was not placed.
+The five steps take 3,122 logic cells and 1,867 flip-flops out of each unit,
+against about 3,750 for the same steps in the estimate below. Step 4 saves
+112 cells instead of about 900, because the sort is much smaller in the flat
+netlist than with the hierarchy kept, where the estimate was measured, and
+the channel table is missing. Seed 2 of the merged unit misses 160 MHz on the
+fold's difference chain into the staging store, 49 rows away when the unit is
+placed alone (``runs/ooc-xfs.md``). The image with the five steps packs into
+62,528 logic cells (74.8 %) and does not route (``runs/pnr-full-13.md``).
+Step 6 does not fit as written (`Read schedule check`_), and step 5 is not
+built.
 
 How the figures were made
 -------------------------

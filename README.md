@@ -69,79 +69,88 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 Every unit of the requirements is built, except the per-sub-band gain and power limiter, which
 the requirements place after the first release. The RTL figures below come from `b5cc308`
 unless a row names another commit. The image with every unit does not route, and the core clock
-target of 120 MHz is not met (`runs/pnr-full-11.md`, `runs/pnr-full-12.md`). A router congestion
-map puts 52 % of the overuse on the two transform units' nets, so their area must come down. The
-plan for that, `doc/transform_area.rst`, was reviewed (`doc/design_review.rst`, rows 29 to 34),
-and three of its changes are built and merged: the engine without its held copy of the folded
-inputs, the one-channel filter derived from the lower-edge filter and the sixteen-channel fold.
-With them the image packs into 78.9 % of the logic cells and still does not route
-(`runs/pnr-full-13.md`, `f7ab468`). The last routed image
+target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-13.md`). A router
+congestion map puts 52 % of the overuse on the two transform units' nets, so their area must come
+down. The plan for that, `doc/transform_area.rst`, was reviewed (`doc/design_review.rst`, rows 29
+to 34), and five of its changes are built and merged: the engine without its held copy of the
+folded inputs, the derived one-channel filter, the sixteen-channel fold, the tree fields in block
+RAM with a later delivery bound, the plan compiler of the sub-band list and 16-bit channel and
+transform values. With them the transform unit is 14,152 logic cells against 17,274, and the
+image packs into 74.8 % of the logic cells and still does not route (`runs/pnr-full-13.md`,
+`3c6a6d8`). The floorplan now leaves the transform units' hard blocks to the placer, which took a
+trial image at 71.7 % from about 5,800 to about 850 overused wires. The last routed image
 (`runs/pnr-full-10.md`, `410363e`) had no allocator, band monitor or snapshot unit.
 
 | Item | State | Figure and run |
 |---|---|---|
 | bit-exact model | met | 10 test programs pass (`make model-test`), with each stage switching plans at its own frame and the allocator's placement |
-| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | with the derived one-channel filter: worst rejection -71.28 dB (k = 1, -71.15 dB on the finer tone grid), worst image -72.88 dB, ripple 0.064 dB, delay 545.000 samples for every sub-band (`make analysis` on `4d2f8b8`, `runs/model-analysis.md`) |
+| 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | with the derived one-channel filter and 16-bit values: worst rejection -70.83 dB (k = 1, on both tone grids), worst image -72.49 dB, ripple 0.064 dB, rounding noise -74.73 dB, delay 545.000 samples for every sub-band (`make analysis` on `3c6a6d8`, `runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
-| top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 32 passed, 0 failed with the 11 protocol scenarios; `make test-relock` 10 passed; `make test-second` 1 passed (on `f0c9a90`) |
+| top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 34 passed, 0 failed with the 11 protocol scenarios; `make test-second` 1 passed (on `3c6a6d8`); `make test-relock` 10 passed (on the tree-field change, `d661ebc`, before the merge) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
 | latency | met | 993 samples from the frame grid to the link frame with `L_LINK` = 7, about 4.28 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
-| out-of-context timing at 160 MHz | met, the merged transform unit not measured | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; transform unit with the three built steps 157.06, 167.73, 172.44 and 134.46 on seeds 1 to 4 (`f7ab468`, two seeds missed, `runs/ooc-xfs.md`, known issue 4) |
-| fit in the device | met, too full to route | 57,281 LUT4, 59,757 flip-flops, 179 of 208 EBRs, 152 of 156 multipliers; 65,992 of 83,640 logic cells placed (78.9 %) (`f7ab468`, `runs/pnr-full-13.md`) |
-| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; with the three built transform steps the lowest overuse is 26,585 to 28,788 wires at iteration 13 or 14 on seeds 1 to 4, after which it rises (`f7ab468`, `runs/pnr-full-13.md`, known issue 1) |
-| routed timing | missed | no routed figure for the image with every unit; core estimate 35.4 MHz on seed 1 of `f7ab468`, on the allocator spread over the die; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
+| out-of-context timing at 160 MHz | missed on one transform seed | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with the five built steps 172.53, 149.68, 167.39 and 172.38 on seeds 1 to 4 (`3c6a6d8`, seed 2 missed, `runs/ooc-xfs.md`, known issue 4) |
+| fit in the device | met, too full to route | 54,265 LUT4, 57,723 flip-flops, 187 of 208 EBRs, 152 of 156 multipliers; 62,528 of 83,640 logic cells placed (74.8 %) (`3c6a6d8`, `runs/pnr-full-13.md`) |
+| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; with the five built transform steps and the transform units' hard blocks free the lowest overuse is 7,857 to 14,285 wires at iterations 19 to 31 on seeds 1 to 4, after which it rises (`3c6a6d8`, `runs/pnr-full-13.md`, known issue 1) |
+| routed timing | missed | no routed figure for the image with every unit; core estimate 43.6 MHz on seed 1 of `3c6a6d8`, on the allocator spread over 74 rows; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`), and a planted fault for each new check (`make test-*-planted`) |
-| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
+| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`, and 0 unknown again on `f738cce` and `d661ebc`, each before the merge; not run on `3c6a6d8`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
 | line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
-| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`) |
+| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`); not rerun with 16-bit values |
 | CI | passes | `.ci/run` on a clean clone of `b434b47` with an empty HOME: 27 passed, 0 failed, about 15 minutes beside another run; the commits after it change only run records, the area plan and this file |
 
 ## Known issues
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The image with every unit does not route.** With the three built transform steps it packs
-   into 65,992 of 83,640 logic cells (78.9 %) against 56,802 (67.9 %) for the image that routed
-   on two seeds in `runs/pnr-full-10.md`. On seeds 1 to 4 its lowest overuse is 26,585 to 28,788
-   wires, at iteration 13 or 14, after which it rises (`runs/pnr-full-13.md`). Before those steps
-   no netlist came below about 38,600 (`runs/pnr-full-12.md`). A straight line through the two
-   points reaches zero near 71 % of the logic cells, about 6,500 fewer than now. A router
-   congestion map puts 51.7 % of the overuse on the transform units' nets, so the area has to come
-   out of the transform unit (item 3).
+1. **The image with every unit does not route.** With the five built transform steps it packs
+   into 62,528 of 83,640 logic cells (74.8 %) against 56,802 (67.9 %) for the image that routed
+   on two seeds in `runs/pnr-full-10.md`. With the transform units' hard blocks left to the
+   placer its lowest overuse on seeds 1 to 4 is 7,857 to 14,285 wires, after which it rises
+   (`runs/pnr-full-13.md`, `3c6a6d8`). A trial image at 71.7 % (edge filter sums removed, not
+   committed) came down to 814 and 860 wires on seeds 1 and 2 with the same floorplan and then
+   rose, so the image must lose at least another 2,600 logic cells, and most likely more. A
+   router congestion map puts 51.7 % of the overuse on the transform units' nets, so the area has
+   to come out of the transform unit (item 3).
 2. **The core clock does not meet 120 MHz.** The last routed figure is 61.21 MHz
-   (`runs/pnr-full-10.md`, image without the allocator, monitors and snapshot unit). This round
-   made three different changes for it: the resets and the frame grid reach every unit through
+   (`runs/pnr-full-10.md`, image without the allocator, monitors and snapshot unit). Three
+   different changes were made for it: the resets and the frame grid reach every unit through
    registered copies that synthesis cannot merge, with no reset on a DCCA line and no reset in the
    datapath; the hard blocks are laid out in the order of the data flow (with region constraints,
    which the placers could not use); and timing-driven placement was measured again. The worst
    paths of the last routed run are gone from the estimates, and each merge that the denser
    netlists showed next (register bus inputs, plan switch copies) was removed. The estimate of the
-   image with every unit is 42.4 MHz on seed 1 of `d05e47a`, on registers that the placer put
-   about 100 columns from their unit at 82 % of the logic cells. The target stays missed until
-   the image fits with room (item 3).
+   image with every unit is 43.6 MHz on seed 1 of `3c6a6d8`, on the allocator, whose cells the
+   placer spread over 74 rows of the right side because it has no hard block to hold it. A region
+   for the allocator alone did not legalise in 30 minutes. The target stays missed until the
+   image fits with room (item 3).
 3. **The transform unit is too large**: 17,274 logic cells per unit out of context before this
    work, against the plan's 4,500 LUTs. The reviewed plan `doc/transform_area.rst` takes about
-   5,600 cells out of each unit in seven steps. Three changes are built and merged: the engine
-   without its held copy, the derived one-channel filter and the sixteen-channel fold, which
-   together leave 15,720 cells and 11,262 flip-flops (`f7ab468`). The plan's step 6, reading the
-   history on a fixed schedule, does not fit: 3,643,746 of 7,127,746 placement classes have no
-   16-cycle schedule under its rules (`make check-schedule`, which fails and is outside CI), so its
-   1,239 cells must come from another rule. Even the whole plan leaves the image at about 57,850
-   cells, with 10,000 more flip-flops than the image that routed.
-4. **The merged transform unit misses 160 MHz on two of four seeds out of context** (157.06 and
-   134.46 MHz on seeds 1 and 4, `f7ab468`). Seed 4 fails on a history bank output routed 40
-   columns to the fold's difference chain and seed 1 on a saturated row routed 66 columns to its
-   multiplier, both kinds of path that earlier seeds had as their worst. Serial ranks for the sort
-   were built and not taken (worst seed 143.45 MHz, `runs/ooc-xfs.md`).
-5. **The transform delivery margin is one cycle and measured, not derived**
-   (`runs/xfs-schedule.md`). `make test-xfs-pairs` gives 16m + 126 against 16m + 127 after the
-   reset changes.
+   5,600 cells out of each unit in seven steps. Five changes are built and merged (steps 1, 2, 3,
+   7, step 4 without its channel table, and the engine without its held copy), which leave
+   14,152 cells and 10,518 flip-flops (`3c6a6d8`), 3,122 cells fewer against about 3,750
+   estimated. Step 4 saved 112 cells, not about 900, because the sort is far smaller in the flat
+   netlist than with the hierarchy kept, and no channel table cheaper than the compares it
+   replaces was found. Step 5 is not built. The plan's step 6, reading the history on a fixed
+   schedule, does not fit: 3,643,746 of 7,127,746 placement classes have no 16-cycle schedule
+   under its rules (`make check-schedule`, which fails and is outside CI), so its 1,239 cells
+   must come from another rule. The steps left in the plan cannot bring the image to 71.7 %, so
+   the unit needs a further change of its architecture.
+4. **The merged transform unit misses 160 MHz on seed 2 out of context** (149.68 MHz,
+   `3c6a6d8`), on the fold's difference chain into the staging store, placed 49 rows apart when
+   the unit is placed alone. The 16-bit unit missed on the same path on seed 3 (158.23 MHz).
+   Serial ranks for the sort were built and not taken (worst seed 143.45 MHz, `runs/ooc-xfs.md`).
+5. **The transform delivery window is measured, not derived** (`runs/xfs-schedule.md`). With
+   `T_V` = 160 `make test-xfs-pairs` gives a latest delivery of 16m + 127 against 16m + 159, and
+   the output queue holds a set until 16m + 63 for the reassembly history. That the hold never
+   lets a set of block m + 1 enter before block m is due (7 cycles of margin at `T_C` = 0) is
+   checked from the schedule constants when the design is built, not by a simulation assertion.
 6. **Other budgets missed**: reassembly 13 EBRs against 10 and 10 multipliers per unit because
-   B = 8; capture 889 LUT cells against 600; the image 57,281 LUT4 (`f7ab468`) against the plan's 55,400 and
-   the requirements' 46,400, and 179 EBRs against 134. The separate plan switch copies doubled
+   B = 8; capture 889 LUT cells against 600; the image 54,265 LUT4 (`3c6a6d8`) against the
+   requirements' 46,400 (the plan's 55,400 is now met), and 187 EBRs against 134. The separate plan switch copies doubled
    the allocator's share of the placed wire (25,420 to 55,629); a tree of copies was not tried.
 7. **Region constraints cannot be used.** The static placer did not finish legalisation and HeAP
    found no legal site for a carry cell (`runs/pnr-full-11.md`), so `flow/floorplan.py` only binds
@@ -182,8 +191,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     after a core reset is weak, because the reset used always leaves a long gap.
 16. **Planted-fault targets outside CI**: `make test-tb-planted-plan` (about 10 minutes) and
     `make test-tb-planted-units` (19 minutes) each build several copies of the top level.
-17. **Rejection margin at k = 1 is 1.28 dB on the report's tone grid** (0.5 to 0.8 dB on finer grids, `runs/model-analysis.md`), and intermodulation between several tones was not
-    measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
+17. **Rejection margin at k = 1 is 0.83 dB** with 16-bit values, on the report's tone grid and
+    on the finer one (`runs/model-analysis.md`), and intermodulation between several tones was
+    not measured. Broadband noise at ADC full scale can saturate the transform, which is scaled
     for real-signal inputs (a full-scale sine) rather than for every input at full scale.
 18. **The output queue depth of the transform unit** (16 sets per lane) was sized by tests and
     a lane model, not derived; at most 15 were seen in use.
@@ -212,15 +222,25 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 25. **The four-state run's planted fault was not rerun.** The run failed after lane training
     because the CLKDIVF model rose at time zero before its input ran, so the capture's stored
     phase took a half-evaluated value (`runs/release-checks.md`). With the model fixed it passes
-    with 0 unknown, but `make four-state-planted` and `make test-relock` were not run after the
-    model change. The lane training's tap and shift stores still go unknown at the first word
+    with 0 unknown, but `make four-state-planted` was not run after the model change, and `make
+    test-relock` only on `d661ebc`, before the last merge. The lane training's tap and shift stores still go unknown at the first word
     clock edge, before the reset applies, and reach no output.
 26. **Line coverage of two files is below 90 %**: `snapshot_capture.sv` 89.7 % and
     `adc_capture.sv` 89.6 % (`make coverage` on `62e8430`), on fault paths that no top-level
     scenario provokes (overflow, stop, a HyperRAM reset during a capture, reads too early, capture
     faults). The unit tests reach them. Scenarios for stop, early reads and a HyperRAM reset were
     written but are not in the repository yet, because not all of them were run.
-27. **Untested parts of the derived one-channel filter change**: `make test-xfs-sweep`, `make
-    test-xfs-gate` and a planted fault with the centre tap dropped were not run on it. A loss of
-    the HyperRAM PLL without a relock may leave a capture in the running state with an overflow
-    error rather than memory not ready; a bench trial showed it once and it was not confirmed.
+27. **A loss of the HyperRAM PLL without a relock** may leave a capture in the running state
+    with an overflow error rather than memory not ready; a bench trial showed it once and it was
+    not confirmed.
+28. **16-bit channel values**: the channel level is scaled by 1/4 and 16 bits are kept, so the
+    channels have 12 dB less resolution. The band monitor still matches the model bit for bit,
+    but its accuracy on weak channels was not measured. The FFT itself still works at 18 bits.
+29. **Plan compiler limits**: a compile stops when the pending plan changes version and starts
+    again, so a plan that changed more often than every 20 cycles would never be compiled (the
+    specification's lead is 16 frames). A switch armed across a reset relies on the sub-band
+    list keeping its content through the reset, which the core never asks of it.
+30. **Latency measured 13.6 ns above the specification's table**: the top-level testbench
+    measures about 4.29 us from pin to pin against 4.28 us from the table. The gap predates the
+    change of `L_LINK` and was not traced. Both are far below 10 us, and the latency is
+    identical for every sub-band.

@@ -813,3 +813,20 @@ test-long` passes (34 passed, 0 failed, `TB_JOBS=1`), `make test-alloc-core` giv
 passed with 0 failed, and `make four-state` passes with 0 unknown in 273,816 samples. `make ci`
 as a whole and `make test-xfs-compile-planted` in CI were not run, and the image was not placed or
 routed.
+
+## Steps 1 to 4 and 7 merged
+
+The merge of the tree fields in block RAM, the plan compiler and the 16-bit values on `f7ab468`
+(`3c6a6d8`) synthesizes to 4,580 LUT4, 3,083 CCU2C, 380 DPR16X4, 10,518 flip-flops and 47 EBRs,
+packs into 14,152 logic cells and reaches 172.53, 149.68, 167.39 and 172.38 MHz on seeds 1 to 4
+(`make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"`). Seed 2 misses on the fold's difference chain into the
+staging store, placed 49 rows away:
+
+    routing 3.03  5.53 Net pair_difference[50] (109,77) -> (113,28)
+    routing 0.90  6.61 Net crossed_difference[67] (113,28) -> (118,28)
+    setup   0.00  6.68 stage[4].store_d.store.0.8 DPRAM write data
+
+The same path cost the 16-bit unit its seed 3 (158.23 MHz). No change was made for it.
+`make test-xfs`, `test-xfs-pairs` (latest delivery 16m + 127 against 16m + 159), `test-xfs-gate`,
+`test-xfs-sweep` (201 seeds), `make units`, `make analysis`, `make model-test`, `make lint`, `make test-short`, `make
+test-second` and `make test-long` pass on the merge.
