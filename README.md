@@ -100,7 +100,7 @@ trial image at 71.7 % from about 5,800 to about 850 overused wires. The last rou
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`, and 0 unknown again on `f738cce` and `d661ebc`, each before the merge; not run on `3c6a6d8`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
 | line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`); not rerun with 16-bit values |
-| CI | passes | `.ci/run` on a clean clone of `b434b47` with an empty HOME: 27 passed, 0 failed, about 15 minutes beside another run; the commits after it change only run records, the area plan and this file |
+| CI | passes | `.ci/run` on a clean clone of `19bad9a` with an empty HOME: 27 passed, 0 failed, about 11 minutes; the commit after it adds only a heat map to a run record |
 
 ## Known issues
 

@@ -134,11 +134,25 @@ y = 79 on the right side:
    14.96  logic (113,56) -> core.plan_allocator.pending_map flip-flop (74,5)
    22.93  end of path
 
+A router2 heat map of seed 1 at iteration 10 (17,037 overused wires, `--router2-heatmap`, sorted
+by `tools/heat_by_unit.py`) still puts most of the overuse on the transform units, with the
+channelizers and the reassembly units next:
+
+| Nets of | Overuse | Share |
+|---|---|---|
+| transform units, front (history outputs, edge filter) | 6,443 | 18.3 % |
+| transform units, engine | 4,352 | 12.3 % |
+| transform units, output queue | 2,690 | 7.6 % |
+| transform units, all | 16,450 | 46.6 % |
+| channelizers (filter 2,821, FFT 2,751) | 5,757 | 16.3 % |
+| reassembly units | 5,299 | 15.0 % |
+| everything else | 7,800 | 22.1 % |
+
 `runs/pnr-floorplan.png` is this placement, with each unit's region drawn. The transform units
 now reach from x = 5 to about x = 85.
 
 ## Not done
 
-No seed routed, so there is no timing, hold or skew figure. The heat map was not made for these
-netlists. The allocator's spread was not fixed: a region for it did not legalise, and no other
+No seed routed, so there is no timing, hold or skew figure. The heat map was made for seed 1
+of the last netlist only. The allocator's spread was not fixed: a region for it did not legalise, and no other
 anchor was tried. The trial images were not committed.
