@@ -2,7 +2,8 @@
 // A transfer is a command byte, a 16-bit register address and, for a write, 32 data bits, all
 // four bits per SCK edge. The access is handed to the core with a request toggle, and its
 // operands are held until the next hand-over. A read shifts out the value that the core side
-// has fetched during the eight dummy cycles.
+// has fetched during the eight dummy cycles. The core's done toggle tells us whether it has
+// finished the last hand-over, which it has not only while its clock is stopped in a core reset.
 module qspi_slave (
   input  logic qspi_sck,
   input  logic qspi_cs_n,
@@ -13,12 +14,15 @@ module qspi_slave (
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [31:0] request_data,
+  output logic        lost_toggle,
+  input  logic        done_toggle,
   input  logic [31:0] read_value
 );
 
   localparam logic [7:0] CMD_WRITE = 8'h02;
   localparam logic [7:0] CMD_READ = 8'h0B;
   localparam int DUMMY_CYCLES = 8;
+  localparam logic [15:0] PLAN_COMMIT = 16'h0020;
 
   // shift logic, cleared while CS# is high
   logic [5:0]  edge_count;
@@ -35,6 +39,9 @@ module qspi_slave (
   logic        held_write = 1'b0;
   logic [15:0] held_address = '0;
   logic [31:0] held_data = '0;
+  logic        lost = 1'b0;
+  logic        lost_noted = 1'b0;
+  (* async_reg = "true" *) logic [1:0] done_sync = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge qspi_sck or posedge qspi_cs_n) begin
@@ -55,17 +62,40 @@ module qspi_slave (
     end
   end
 
-  // hand over after the address (read) or the data (write)
+  // done toggle of the core, through two flops
+  logic behind;
+
+  always_ff @(posedge qspi_sck)
+    done_sync <= {done_sync[0], done_toggle};
+
+  assign behind = done_sync[1] != toggle;
+
+  // Hand over after the address (read) or the data (write). A transfer that finds the core
+  // behind is not handed over, because a second flip would hide the first from the core and the
+  // operands it has not read yet would be lost. Such a transfer falls in a core reset and has
+  // no effect, but a commit among them flips the lost toggle, once until the next hand-over.
+  logic read_end, write_end;
+
+  assign read_end = !qspi_cs_n && edge_count == 6'd5 && command == CMD_READ;
+  assign write_end = !qspi_cs_n && edge_count == 6'd13 && command == CMD_WRITE;
+
   always_ff @(posedge qspi_sck) begin
-    if (!qspi_cs_n && edge_count == 6'd5 && command == CMD_READ) begin
+    if (read_end && !behind) begin
       toggle <= ~toggle;
       held_write <= 1'b0;
       held_address <= {address[11:0], qspi_io_in};
-    end else if (!qspi_cs_n && edge_count == 6'd13 && command == CMD_WRITE) begin
+    end else if (write_end && !behind) begin
       toggle <= ~toggle;
       held_write <= 1'b1;
       held_address <= address;
       held_data <= {write_data[27:0], qspi_io_in};
+    end
+
+    if ((read_end || write_end) && !behind) begin
+      lost_noted <= 1'b0;
+    end else if (write_end && address == PLAN_COMMIT && !lost_noted) begin
+      lost <= ~lost;
+      lost_noted <= 1'b1;
     end
   end
 
@@ -73,17 +103,19 @@ module qspi_slave (
   assign request_write = held_write;
   assign request_address = held_address;
   assign request_data = held_data;
+  assign lost_toggle = lost;
 
   // Read data go out on rising edges, one SCK period ahead of the host's sampling edge, so
   // that the clock insertion delay of SCK (general routing from bank 4) comes out of a full
   // period rather than a half period. read_value comes from the core clock and has been
-  // stable for several core cycles when rising edge 13 loads it.
+  // stable for several core cycles when rising edge 13 loads it, provided the core is done
+  // with this read. Otherwise the core is in reset and the read returns zero.
   always_ff @(posedge qspi_sck or posedge qspi_cs_n) begin
     if (qspi_cs_n) begin
       read_shift <= '0;
       output_enable <= 1'b0;
     end else if (command == CMD_READ && edge_count == 6'(5 + DUMMY_CYCLES)) begin
-      read_shift <= read_value;
+      read_shift <= behind ? '0 : read_value;
       output_enable <= 1'b1;
     end else if (output_enable) begin
       read_shift <= {read_shift[27:0], 4'h0};

@@ -2,7 +2,8 @@
 // The request toggle from the SCK side is synchronized, and a change of it issues a one-cycle
 // reg_request_t from the output register. The replies of all units are ORed, and the OR is
 // taken into the read value register exactly in the cycle the owner's reply is due, which the
-// SCK side shifts out after the dummy cycles.
+// SCK side shifts out after the dummy cycles. The done toggle tells the SCK side when the
+// request it handed over last has been taken or dropped and its read value is in place.
 module register_master import das_pkg::*; #(
   parameter int UNITS = 1
 ) (
@@ -12,6 +13,8 @@ module register_master import das_pkg::*; #(
   input  logic        request_write,
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
+  input  logic        lost_toggle,
+  output logic        done_toggle,
   output reg_request_t request,
   input  reg_reply_t [UNITS-1:0] replies,
   output logic [31:0] read_value,
@@ -20,13 +23,22 @@ module register_master import das_pkg::*; #(
 
   localparam logic [15:0] PLAN_COMMIT = 16'h0020;
 
-  // toggle synchronizer, outside the reset
+  // toggle synchronizers, outside the reset
   (* async_reg = "true" *) logic [2:0] toggle_sync;
   logic toggle_seen;
   logic access;
 
-  always_ff @(posedge clk)
+  // The lost toggle is judged in every reset cycle, so its flops start equal.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] lost_sync = '0;
+  logic lost_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
     toggle_sync <= {toggle_sync[1:0], request_toggle};
+    lost_sync <= {lost_sync[0], lost_toggle};
+    lost_seen <= lost_sync[1];
+  end
 
   // After a core reset the last-seen flop takes the synchronized sender level, so an odd
   // number of earlier transfers does not look like a new one.
@@ -43,15 +55,16 @@ module register_master import das_pkg::*; #(
   // reported to the allocator in the first cycle after the release, so that the host can
   // learn it from PLAN_STATUS. The operands are judged when the toggle arrives, because the
   // next transfer replaces them on the SCK side at its own hand-over, which can fall before
-  // the release (a PLAN_STATUS read right behind the commit). The flag holds through the
-  // reset, so it starts cleared from configuration.
+  // the release (a PLAN_STATUS read right behind the commit). Commits that the SCK side kept
+  // back while our clock was stopped arrive as a change of the lost toggle instead. The flag
+  // holds through the reset, so it starts cleared from configuration.
   /* verilator lint_off PROCASSINIT */
   logic missed_commit = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
     if (rst)
-      missed_commit <= missed_commit ||
+      missed_commit <= missed_commit || lost_sync[1] != lost_seen ||
                        (toggle_sync[2] != toggle_seen && request_write && request_address == PLAN_COMMIT);
     else
       missed_commit <= 1'b0;
@@ -91,6 +104,19 @@ module register_master import das_pkg::*; #(
         read_value <= reply_any;
     end
   end
+
+  // The done toggle follows the last-seen toggle once nothing of that request is in flight,
+  // so it moves a cycle after the read value is loaded, and in reset a cycle after the toggle
+  // arrives. It is outside the reset like the toggle it answers.
+  /* verilator lint_off PROCASSINIT */
+  logic done = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (!access && !request.valid && read_due == '0)
+      done <= toggle_seen;
+
+  assign done_toggle = done;
 
   // bus rule check
 `ifdef VERILATOR

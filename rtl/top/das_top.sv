@@ -139,6 +139,13 @@ module das_top import das_pkg::*; #(
 
   reset_sync core_reset (.clk(core_clk), .async_rst(board_rst | ~core_ready), .rst(core_rst));
 
+  // The host unit must be in reset from the first core edge after the clock restarts, so its
+  // reset is asserted with the root at once. It is released two edges after the root, in the
+  // same cycle as the copies of the other units.
+  logic host_rst;
+
+  reset_sync #(.STAGES(2)) host_reset (.clk(core_clk), .async_rst(core_rst), .rst(host_rst));
+
   // core and host bus
   grid_t grid;
   logic [N_BANDS-1:0] band_valid;
@@ -162,8 +169,8 @@ module das_top import das_pkg::*; #(
   logic snapshot_alarm;
   logic commit_dropped;
 
-  // Reset and grid copies of the core for the units outside das_core: 0 host bus and system
-  // registers, 1 and 2 the capture units, 3 the snapshot unit.
+  // Reset and grid copies of the core for the units outside das_core: 0 the system registers,
+  // 1 and 2 the capture units, 3 the snapshot unit.
   localparam int SPARE = 4;
   logic [SPARE-1:0] spare_rst;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -191,7 +198,7 @@ module das_top import das_pkg::*; #(
   assign reg_replies[N_BANDS + 2] = snapshot_reply;
 
   host_if #(.UNITS(REG_UNITS)) host (
-    .clk(core_clk), .rst(spare_rst[0]), .qspi_sck, .qspi_cs_n,
+    .clk(core_clk), .rst(host_rst), .qspi_sck, .qspi_cs_n,
     .qspi_io_in(qspi_io), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_drive),
     .request(reg_request), .replies(reg_replies), .commit_dropped
   );
