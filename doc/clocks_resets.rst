@@ -124,11 +124,18 @@ phase90_clk               link CLKDIVF, core reset   align pulse on ALIGNWD, don
                                                      releases the core reset                  three flops
 core                      link pins                  ODDRX2F with SCLK from the divider of    same divider on both banks;
                                                      the same edge clock                      bank 2 through the bridge
-qspi_sck                  core                       toggle handshake with held operands      see ``doc/interface.rst``
+qspi_sck                  core                       request toggle with held operands,       see ``doc/interface.rst``
+                                                     acknowledged by the done toggle
                                                      (qspi_slave to register_master)
+qspi_sck                  core                       lost toggle, flipped for a commit that   flips at most once per core
+                                                     is not handed over: two flops            reset, seen in that reset
+core                      qspi_sck                   done toggle: two flops on SCK            moves at most 75 ns after a
+                                                                                              hand-over, looked at 120 ns
+                                                                                              or more after it
 core                      qspi_sck                   read value register, loaded in the       stable at least 90 ns before
-                                                     dummy cycles and held until the next     rising SCK edge 13 loads it
-                                                     read                                     (``doc/specification.rst``)
+                                                     dummy cycles and held until the next     rising SCK edge 13 loads it,
+                                                     read, taken only when the done toggle    and zero in reset
+                                                     shows the read finished                  (``doc/specification.rst``)
 PLL LOCK outputs          reference                  two-flop synchronizers (pll_monitor)     quasi-static levels, 2 cycles
 core                      reference                  PLL alarm clear: toggle with held bits,  served 2 to 3 reference cycles
                                                      acknowledge toggle back                  after the toggle
@@ -165,9 +172,20 @@ the core period (2 ns), which is the margin the choice of sampling edge leaves.
 Resets
 ------
 
-The board reset pin ``rst_n`` resets both PLLs. Each clock domain then has its own reset,
-asserted at once and released by a synchronizer on its own clock. A domain reset leaves the
-other domains running.
+The board reset pin ``rst_n`` resets both PLLs. Each clock domain then has its own reset
+synchronizer, whose output is asserted at once, without a clock edge, and released on the
+domain's own clock. Most flip-flops behind it reset synchronously, so they enter reset on the
+next edges of their clock. The exceptions are the HyperRAM pins and read capture (see HyperRAM
+below) and the QSPI shift logic, which CS# clears. A domain reset leaves the other domains
+running.
+
+A board reset stops the core clock in the same instant as it asserts the core reset root, and
+so may a loss of PLL A. The core units then take their reset copies (see below) only when the
+clock runs again after the relock, more than a thousand core cycles before the release, and
+keep their last state until then. Nothing in them has to act in that time except the host unit,
+whose SCK side runs on the host's clock. Its reset is therefore asserted with the root at once,
+and its SCK side learns the state of the core only from the done toggle (``doc/interface.rst``,
+reset behaviour).
 
 =================  ===============================  ==============================================
 Domain             Reset from                       What a reset of this domain alone does
@@ -212,12 +230,13 @@ capture unit is not running, and the link pins carry zero words during a core re
 Core reset tree
 ~~~~~~~~~~~~~~~
 
-Every reset of the core clock is an ordinary synchronous reset on timed paths. No reset
-is sent on a primary clock line. The root is the last flip-flop of the core reset
-synchronizer in das_top (``core_reset``). It drives the link serializer's gearing reset and
-das_core, which holds the frame timer and a tree of registered copies for its own units and for
-the units of das_top (the host bus and system registers, both capture units and the snapshot
-unit take spare copies of the common branch):
+Every reset of the core clock is an ordinary synchronous reset on timed paths, apart from the
+preset of the host unit's reset synchronizer. No reset is sent on a primary clock line. The
+root is the last flip-flop of the core reset synchronizer in das_top (``core_reset``). It
+drives the link serializer's gearing reset, the host unit's reset synchronizer and das_core,
+which holds the frame timer and a tree of registered copies for its own units and for the
+units of das_top (the system registers, both capture units and the snapshot unit take spare
+copies of the common branch):
 
 * stage 1, one copy per branch: each band (its channelizer, transform unit and band monitor),
   each port (its reassembly unit and framer) and the common logic (allocator, capture grid,
@@ -270,9 +289,11 @@ its own, which synthesis would otherwise keep once for all four.
 
 A unit added later takes a spare copy from das_core (``spare_rst`` and ``spare_grid``, one
 element per unit). ``SPARE`` sets their number, and each one costs one flip-flop and the grid
-bits its unit reads. The host bus and system registers, both capture units and the snapshot
-unit take spare copies, and the allocator a copy of its own on the common branch. Only the link
-serializer's gearing reset and the stage 1 copies take the root itself.
+bits its unit reads. The system registers, both capture units and the snapshot unit take
+spare copies, and the allocator a copy of its own on the common branch. Only the link
+serializer's gearing reset, the stage 1 copies and the host unit's reset synchronizer take the
+root itself. That synchronizer has two flip-flops, preset by the root at once and released on
+the second core edge after it, in the same cycle as the stage 2 copies.
 
 Timing of the release
 ~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +307,7 @@ frame timer counts                         0         its reset is the root
 link serializer                            0         its reset is the root
 stage 1 copies low                         1
 units released (stage 2 copies low)        2         the first cycle a unit accepts a transfer,
-                                                     the host bus and the allocator included
+                                                     the host unit and the allocator included
 channelizer takes a sample                 2         ``band_valid`` is low until its capture
                                                      unit rejoins, thousands of cycles later
 transform and reassembly take a stream     2         the first valid block follows the first

@@ -183,9 +183,9 @@ unit registers the request at its input and its reply at its output.
 
 ::
 
-    QSPI pins <--> qspi_slave (SCK): toggle and held operands
+    QSPI pins <--> qspi_slave (SCK): toggles and held operands
                         ^                   |
-                        | read value        v
+                        | read value, done  v
                    register_master (core clock)
                         ^                   |
                         | OR of replies     | request
@@ -231,7 +231,8 @@ Read of a register written in the same transfer gap   Reads and writes are taken
 Core reset during a transfer                          A transfer handed over more than 3.5 core cycles
                                                       before the end of the reset has no effect, and one
                                                       handed over later may take effect. The core ignores a
-                                                      request that it had not taken when the reset began.
+                                                      request that it had not taken when the reset began,
+                                                      and reports a ``PLAN_COMMIT`` among them as dropped.
 ====================================================  =======================================================
 
 Reset behaviour
@@ -243,13 +244,26 @@ operands it hands over are left out of every reset. After a core reset the core
 loads its last-seen toggle from the synchronized request level, so no earlier
 transfer is taken again. While the core is in reset, transfers are accepted on
 the bus but have no effect, and reads return zero. A request that is in the
-bus pipeline when a core reset begins is dropped. The registers return to
-zero after a core reset, except CAPTURE_PHASE, which keeps its value so that
-the capture reloads the same calibrated phase, and the PLL lock alarms. A core
-reset also clears the plan registers and the plan in force, so every slot of
-every port carries zeros until a plan is committed again. A reset of the
-HyperRAM domain alone stops a running capture with error ``memory not ready``
-and keeps the registers of the core side.
+bus pipeline when a core reset begins is dropped.
+
+This also holds while the core clock is stopped, which it is during a board
+reset and after a loss of PLL A, until the PLL has locked again and the core
+divider has been aligned. The core is then in reset but cannot take a transfer
+at all. The SCK side therefore watches the core's done toggle
+(``doc/specification.rst``, host bus turnaround). A read that the core has not
+finished by rising edge 11 returns zero. A transfer that finds the core still
+behind with the one before it is not handed over at all. The core sees the
+first transfer of a stopped-clock reset when its clock runs again, still in
+reset, and drops it like any other. A ``PLAN_COMMIT`` among the transfers of a
+core reset is reported with error ``dropped`` after the release, whichever
+transfers follow it in the reset.
+
+The registers return to zero after a core reset, except CAPTURE_PHASE, which
+keeps its value so that the capture reloads the same calibrated phase, and the
+PLL lock alarms. A core reset also clears the plan registers and the plan in
+force, so every slot of every port carries zeros until a plan is committed
+again. A reset of the HyperRAM domain alone stops a running capture with error
+``memory not ready`` and keeps the registers of the core side.
 
 Link ports
 ----------

@@ -288,11 +288,13 @@ cycle after a core reset, that a ``PLAN_COMMIT`` write arrived while the core
 was in reset. That commit is never carried out. The host unit judges each
 transfer that arrives in the reset by its operands in the cycle its request
 toggle arrives, because the next transfer replaces the held operands at its
-own hand-over. Judged at the release instead, a commit with a ``PLAN_STATUS``
-read right behind it, both in the reset, went unreported. A ``PLAN_STATUS``
-read handed over during the reset returns zero, like every read in a core
-reset. A rejected commit keeps the
-reason of the lowest-numbered rule that the plan breaks.
+own hand-over, which can come before the release (a ``PLAN_STATUS`` read right
+behind the commit). While the core clock is stopped the SCK side hands over
+nothing more once the core is behind, and it flips a lost toggle for a commit
+among the transfers it keeps back, which the host unit reports in the same way.
+A ``PLAN_STATUS`` read handed over during the reset returns zero, like every
+read in a core reset. A rejected commit keeps the reason of the
+lowest-numbered rule that the plan breaks.
 
 We reject a commit during a pending switch rather than queue it or let it
 replace the pending plan. An announced ``F`` is a promise to a receiver that
@@ -350,7 +352,10 @@ hold.
    after it sees the acknowledge.
 
 In the QSPI unit the request toggle and the held data sit outside the shift
-logic that ``CS#`` clears.
+logic that ``CS#`` clears. The acknowledge is the core's done toggle. A host
+cannot be held busy, so under rule 2 a transfer made while a request is
+outstanding is not handed over and has no effect. A commit among such
+transfers flips a second toggle that the core reads as a dropped request.
 
 The earlier rule cleared the request toggle with the sender reset, so after an
 odd number of requests the receiver saw a false request. Loading the
