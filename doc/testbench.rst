@@ -37,13 +37,14 @@ hr_*          the HyperRAM model, whose violations the harness counts; the
               bus is also checked to be idle between transactions
 ============  ==========================================================
 
-Five internal signals of ``das_top`` are brought out of ``tb_top`` as probes:
-the core reset, the end of the core clock alignment (``core_ready``), the
-frame timer's start of frame 0, the band valid flags and the ADC phase
-readings. The band valid and frame start probes tell the harness which ADC
-samples a band muted (see `Clock loss and relock`_), and ``core_ready`` is used
-to place a register access in the first core cycle after a reset (see
-`Resets`_). No other check depends on a probe.
+Six internal signals of ``das_top`` are brought out of ``tb_top`` as probes:
+the core reset root, the host bus's copy of the core reset, the end of the core
+clock alignment (``core_ready``), the frame timer's start of frame 0, the band
+valid flags and the ADC phase readings. The band valid and frame start probes
+tell the harness which ADC samples a band muted (see `Clock loss and
+relock`_), ``core_ready`` is used to place a register access in the first core
+cycle after a reset, and the two reset probes tell which reads of a reset must
+return zero (see `Resets`_). No other check depends on a probe.
 
 CS# starts low and rises 100 ns after power-up. The clear of the QSPI shift
 logic is level sensitive in the device, but in a two-state simulation it needs
@@ -290,10 +291,14 @@ idle pins           between HyperRAM transactions CK is low, and DQ and RWDS are
 hyperram protocol   the HyperRAM model reports no protocol or timing violation
 capture             the capture programme ends, CAPTURE_LENGTH reads back, the capture ends
                     by its length with state ``done`` and no error, CAPTURE_COUNT is the
-                    length and CAPTURE_FRAME is the frame that the start rule gives
+                    length and CAPTURE_FRAME is the frame that the start rule gives. A
+                    capture ended by a switch ends with state ``done`` and error ``no
+                    container``, and CAPTURE_COUNT is ``k`` times the frames from
+                    CAPTURE_FRAME to the switch frame ``F``
 capture samples     sample ``i`` read through READ_DATA equals sample ``i`` of the container
                     from CAPTURE_FRAME on as the remote depacker cuts it out, I and Q
-                    sign-extended, for every sample of the capture
+                    sign-extended, for every sample of the capture, and a capture ended by
+                    a switch holds no sample of frame ``F`` or later
 capture read-back   the ready bit rises after READ_ADDRESS, and read too early is clear
                     after the last READ_DATA
 capture reject      the rejected start gives its error with state ``idle``, sets ALARM bit
@@ -369,9 +374,13 @@ Keyword                          Meaning
 ``reset D FRAME N [access]``     reset of domain D (``board``, ``core``, ``adc0``, ``adc1``,
                                  ``host``) at a frame for N core cycles, optionally with a
                                  read in the first core cycle after it
+``reset D FRAME N reads``        board or core reset with ID read through it (`Resets`_)
+``reset D FRAME N commit``       board or core reset with a PLAN_COMMIT in it (`Resets`_)
 ``host delay US``                the host waits before it programmes again after a reset
 ``random-start``                 run twice from different random power-up states
 ``snapshot P B S N``              capture ``N`` samples of sub-band S of band B in port P
+``snapshot P B S switch``        a capture of length 0 after the first switch, ended by the
+                                 switch of the next commit line
 ``snapshot P B S reject E``      a start in port P that must be rejected with error E
 ``monitor P``                    band monitor period of ``2^P`` blocks
 ``expect failure``               the run must fail (planted fault)
@@ -445,7 +454,15 @@ seen to leave the count, the frame and the record alone.
 A container stays marked new in the map of the switch that created it, and the
 unit does not start a capture on a container marked new, so the snapshot
 scenario commits a second plan that changes another sub-band and captures after
-its switch. The memory model reads an unwritten word as ``0xDEAD`` XOR its
+its switch.
+
+With ``switch`` the host starts a capture of length 0 once the containers of
+the first switch have left their mute, and a later commit line changes the
+captured sub-band in the same port. The host reads CAPTURE_STATUS once after
+the start and polls it again only from two frames after the new switch frame
+``F``, because its polling would otherwise hold back the commit. The record is
+read back up to CAPTURE_COUNT, at most 4,096 samples, and compared with the
+samples that the remote depacker cut out of the old container before ``F``. The memory model reads an unwritten word as ``0xDEAD`` XOR its
 address, so a record that was not written cannot match the link.
 
 Our reference is 30.006 MHz (see `Clocks and pins`_), so PLL B gives CK at
@@ -483,6 +500,24 @@ alignment that followed the previous one. The design has no stalls: every
 unit runs on the fixed frame schedule, so there is no back-pressure to
 exercise.
 
+With ``reads`` or ``commit`` the host works on the bus while the reset stops the
+core clock, at 50 MHz with CS# high for 40 ns between transfers. In a board
+reset the host first reads CAPTURE_PHASE, so the last value read is not zero,
+and ``rst_n`` falls as that read ends. With ``reads`` the host reads ID from
+100 ns later until a read handed over after the reset returns ``0x5D450200``.
+With ``commit`` it writes PLAN_COMMIT 100 ns after the fall, ``rst_n`` rises N
+core cycles after the fall, and the host polls ID from then on. In a core
+reset the PLL A model loses lock when the reference returns, so the core reset
+begins then. With ``reads`` the host polls ID from the stop of the reference,
+and with ``commit`` it writes PLAN_COMMIT as soon as the probe shows the reset
+root asserted and polls ID behind it. After a commit the host reads
+PLAN_STATUS, which must show state ``idle`` and error ``dropped``, and clears
+the error. The check ``reset reads`` judges every ID read by its hand-over
+edge: a read handed over after the root rose and more than 3.5 core cycles
+before the host bus's copy of the reset falls must return zero, a read handed
+over after that fall or fetched before the root rose must return the ID, and
+the few reads in between may return either.
+
 With ``access`` after a board or core reset, and once after power-up, a read
 of ``ID`` is started before the reset ends and SCK stops before its hand-over
 edge. ``core_ready`` rises on the 90 degree PLL clock, a quarter cycle after a
@@ -510,6 +545,14 @@ resets                     host CS# cut, board reset in mid-traffic with a read 
                            have been aligned again
 core_reset                 reference stopped twice, core domain reset alone, the second time
                            with a read in the first cycle
+board_reset_reads          a CAPTURE_PHASE read, then a board reset of 300 cycles with ID read
+                           every 480 ns from 100 ns after its start until the core answers
+board_reset_commit         a board reset of 107 cycles with PLAN_COMMIT written 100 ns after
+                           its start, then ID polled until the core answers and PLAN_STATUS
+                           read (``dropped``)
+pll_loss_traffic           reference stopped twice: ID polled through the first PLL A loss,
+                           and PLAN_COMMIT at the start of the second, ID polled behind it and
+                           PLAN_STATUS read (``dropped``)
 adc_training               lane skew, a corrupted lane in the first training, drifting phase
 adc_relock                 ADC 0 on the border of readings 3 and 4 with drift across it loses
                            its clock in frame 50, band 1 drifts too and shares every port
@@ -519,6 +562,9 @@ system_registers           every system register through the pins, FRAME against
 tamper_expected            one wrong expected bit, must fail
 snapshot                   a capture of 400 samples of a six-channel container in port 0, read
                            back whole, and a ten-channel start rejected with ``too wide``
+snapshot_switch            a capture of length 0 of a six-channel container in port 0 ended by
+                           a switch that narrows its sub-band to five channels in the same
+                           port, read back whole
 band_monitor               centre tones in channels 5 and 24 of band 0 and 2 of band 1, seam
                            tones between channels 11 and 12 and 17 and 18, periods of 2^9 blocks
 plan_changes               both bands, multicast: a sub-band added beside a strong carrier, one
@@ -549,6 +595,9 @@ Target                     What it runs
 =========================  ================================================================
 ``make test-tb-self``      the testbench's own models against each other, without the design
 ``make test-short``        the self-test and every short scenario, for CI
+``make test-clock-stop``   board_reset_reads, board_reset_commit and pll_loss_traffic alone
+``make test-snapshot-      snapshot_switch alone
+switch``
 ``make test-long``         the self-test, the short and the long scenarios and every protocol
                            scenario
 ``make test-tb-planted``   a copy of the design with one slot bit flipped in the framer,
@@ -653,6 +702,10 @@ rejoin without host action             one_band_ports, adc_relock,        runnab
                                        relock sweep
 resets of each domain alone            resets, core_reset,                runnable
                                        one_band_ports (ADC 1)
+no transfer taken by a core in reset   board_reset_reads,                 runnable
+(reads zero, commit dropped)           board_reset_commit,
+                                       pll_loss_traffic
+capture ended by a changed sub-band    snapshot_switch                    runnable
 drifting clocks                        adc_training, sweep                runnable
 no unknown output after reset          even_k_port (random start)         runnable
 =====================================  =================================  ==================

@@ -141,6 +141,10 @@ class Bench {
   void schedule_resets();
   void prepare_toggle();
   void first_cycle_access(bool now);
+  void clock_stop_board(int64_t length, bool commit);
+  void clock_stop_core(bool reads, bool commit);
+  void clock_stop_poll(bool status);
+  void judge_clock_stop_reads();
 
   // event loop
   int64_t next_event() const;
@@ -246,6 +250,15 @@ class Bench {
   bool access_pending_ = false;
   std::string last_reset_;   // domain of the last board or core reset
   int64_t release_due_ = -1;
+
+  // host traffic in a reset that stops the core clock: the core reset root on its probe, the
+  // release of the host bus's copy after it, and every read of the poll
+  uint8_t core_root_seen_ = 2;
+  bool watch_root_ = false;
+  int64_t root_rise_ = INT64_MAX, root_release_ = INT64_MAX;
+  bool commit_at_root_ = false;
+  int64_t stop_commit_ = -1;
+  std::vector<std::pair<int64_t, uint32_t>> stop_reads_;   // hand-over and value
 
   // alignments
   std::vector<Alignment> alignments_;
@@ -855,6 +868,149 @@ void Bench::first_cycle_access(bool now) {
   access_pending_ = true;
 }
 
+// A board reset with host traffic while the core clock is stopped. The host first reads
+// CAPTURE_PHASE, so the last value read before the reset is known and not zero, and rst_n falls
+// as that read ends. 100 ns later the host either polls ID through the reset, or writes
+// PLAN_COMMIT and polls ID from the rise of rst_n, followed by PLAN_STATUS. Transfers are 40 ns
+// apart, the shortest CS# high time of the bus.
+void Bench::clock_stop_board(int64_t length, bool commit) {
+  host_.gap = 40000;
+  host_.ahead([this, length, commit]() {
+    host_.read(REG_CAPTURE_PHASE, [this](uint32_t value) {
+      if ((value & ~0x7700u) == 0x33)
+        checks_.pass("register read-back");
+      else
+        checks_.fail("register read-back", "CAPTURE_PHASE reads " + std::to_string(value) + " before the board reset");
+    });
+    host_.call([this, length, commit]() {
+      int64_t t = int64_t(context_->time());
+      watch_root_ = true;
+      root_rise_ = root_release_ = INT64_MAX;
+      stop_reads_.clear();
+      rst_n_ = false;
+      last_reset_ = "board";
+      forget_plans(t);
+      quiet_.push_back({t, INT64_MAX});
+      printf("  board reset at %lld ps for %lld ps, host traffic while the core clock is stopped\n", (long long)t,
+             (long long)length);
+      add_timed({{t + length, [this, commit](int64_t) {
+                    rst_n_ = true;
+                    setup_done_ = false;
+                    offset_register_ = 0;
+                    if (commit) host_.ahead([this]() { host_.call([this]() { clock_stop_poll(true); }); });
+                    host_setup(false);
+                  }}});
+      // the host stays idle after the commit until rst_n rises
+      if (commit)
+        host_.ahead([this, t, length]() {
+          host_.wait(100000);
+          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          QspiHost::Step idle{QspiHost::Step::until};
+          idle.delay = t + length;
+          host_.push_back(idle);
+        });
+      else
+        host_.ahead([this]() {
+          host_.wait(100000);
+          host_.call([this]() { clock_stop_poll(false); });
+        });
+    });
+  });
+}
+
+// A PLL A loss: the reference stops, and the core reset begins when PLL A loses lock. Either the
+// host polls ID from the stop of the reference through the reset, or it writes PLAN_COMMIT as soon
+// as the reset root is seen asserted and then polls ID and reads PLAN_STATUS.
+void Bench::clock_stop_core(bool reads, bool commit) {
+  host_.gap = 40000;
+  watch_root_ = true;
+  root_rise_ = root_release_ = INT64_MAX;
+  stop_reads_.clear();
+  if (reads) host_.ahead([this]() { host_.call([this]() { clock_stop_poll(false); }); });
+  commit_at_root_ = commit;
+}
+
+// ID is read until a read handed over after the core reset returns 0x5D450200.
+void Bench::clock_stop_poll(bool status) {
+  auto poll = std::make_shared<std::function<void(uint32_t)>>();
+  auto tries = std::make_shared<int>(0);
+  *poll = [this, poll, tries, status](uint32_t value) {
+    // CS# rises 17 SCK cycles after the hand-over edge of a read
+    int64_t handover = int64_t(context_->time()) - 34 * host_.half_period;
+    stop_reads_.push_back({handover, value});
+    bool out = root_release_ != INT64_MAX && handover >= root_release_ && value == ID_VALUE;
+    if (!out && ++*tries < 400) {
+      QspiHost::Step again{QspiHost::Step::read};
+      again.address = REG_ID;
+      again.done = *poll;
+      host_.push_front(again);
+      return;
+    }
+    if (!out) checks_.fail("reset reads", "ID never read 0x5d450200 after the core reset");
+    judge_clock_stop_reads();
+    watch_root_ = false;
+    host_.gap = 60000;
+    if (status) {
+      int64_t commit = stop_commit_;
+      int reads = 0;
+      for (auto& [handover, read] : stop_reads_) reads += handover > commit && handover < root_release_ ? 1 : 0;
+      QspiHost::Step clear{QspiHost::Step::write};
+      clear.address = REG_PLAN_STATUS;
+      clear.data = 1u << 4;
+      QspiHost::Step check{QspiHost::Step::read};
+      check.address = REG_PLAN_STATUS;
+      check.done = [this, commit, reads](uint32_t plan_status) {
+        char text[200];
+        snprintf(text, sizeof text,
+                 "PLAN_COMMIT handed over %lld ps into the core reset with %d ID reads behind it in the reset: "
+                 "PLAN_STATUS 0x%08x, expected idle with error dropped",
+                 (long long)(commit - root_rise_), reads, plan_status);
+        if (commit < root_rise_ || commit + 7 * CORE_PERIOD / 2 >= root_release_)
+          checks_.fail("plan status", "PLAN_COMMIT handed over at " + std::to_string(commit) +
+                                          " ps, outside the core reset");
+        else if ((plan_status & 0x73) == uint32_t(das::ERROR_DROPPED) << 4)
+          checks_.pass("plan status");
+        else
+          checks_.fail("plan status", text);
+      };
+      host_.push_front(clear);
+      host_.push_front(check);
+    }
+    *poll = nullptr;
+  };
+  QspiHost::Step first{QspiHost::Step::read};
+  first.address = REG_ID;
+  first.done = *poll;
+  host_.push_front(first);
+}
+
+// Reads handed over in the core reset, more than 3.5 cycles before the host bus leaves it,
+// return zero. Reads handed over after that return ID, and so do reads fetched before the
+// reset began. The others may give either.
+void Bench::judge_clock_stop_reads() {
+  if (root_rise_ == INT64_MAX || root_release_ == INT64_MAX) {
+    checks_.fail("reset reads", "the core reset was not seen on its probes");
+    return;
+  }
+  int in_reset = 0;
+  for (auto& [handover, value] : stop_reads_) {
+    int64_t fetch = handover + 16 * host_.half_period;
+    bool zero = handover >= root_rise_ && handover + 7 * CORE_PERIOD / 2 < root_release_;
+    bool running = handover >= root_release_ || fetch < root_rise_;
+    in_reset += zero ? 1 : 0;
+    bool good = zero ? value == 0 : running ? value == ID_VALUE : value == 0 || value == ID_VALUE;
+    char text[160];
+    snprintf(text, sizeof text, "ID read handed over %lld ps after the core reset began reads 0x%08x, expected %s",
+             (long long)(handover - root_rise_), value, zero ? "0" : running ? "0x5d450200" : "0 or 0x5d450200");
+    if (good)
+      checks_.pass("reset reads");
+    else
+      checks_.fail("reset reads", text);
+  }
+  printf("  %zu ID reads around the core reset, %d of them handed over in it\n", stop_reads_.size(), in_reset);
+  if (!in_reset) checks_.fail("reset reads", "no ID read was handed over in the core reset");
+}
+
 // resets in mid-traffic
 void Bench::schedule_resets() {
   // each reset counts its frame from the alignment that followed the previous one
@@ -863,9 +1019,12 @@ void Bench::schedule_resets() {
     int64_t at = alignments_.back().frame0 + int64_t(reset.at_frame + data_shift()) * FRAME_PERIOD + FRAME_PERIOD / 3;
     int64_t length = int64_t(reset.cycles) * CORE_PERIOD;
     bool access = reset.access_after;
+    bool reads = reset.reads, commit = reset.commit;
     if (access)
       timeline_.push_back({at - 6 * US, [this](int64_t) { prepare_toggle(); }});
-    if (reset.domain == "board") {
+    if (reset.domain == "board" && (reads || commit)) {
+      timeline_.push_back({at, [this, length, commit](int64_t) { clock_stop_board(length, commit); }});
+    } else if (reset.domain == "board") {
       timeline_.push_back({at, [this, length, access](int64_t t) {
                              rst_n_ = false;
                              last_reset_ = "board";
@@ -883,8 +1042,9 @@ void Bench::schedule_resets() {
     } else if (reset.domain == "core") {
       // The core domain alone restarts when its PLL loses the reference: the reference stops
       // for the given time and the ADC clocks keep running.
-      timeline_.push_back({at, [this, length, access](int64_t t) {
+      timeline_.push_back({at, [this, length, access, reads, commit](int64_t t) {
                              if (access) first_cycle_access(true);
+                             if (reads || commit) clock_stop_core(reads, commit);
                              last_reset_ = "core";
                              forget_plans(t);
                              ref_stop_from_ = t;
@@ -1064,8 +1224,23 @@ void Bench::observe_outputs(int64_t t) {
     }
   }
 
+  if (top_->probe_core_root != core_root_seen_) {
+    core_root_seen_ = top_->probe_core_root;
+    if (watch_root_ && core_root_seen_ && root_rise_ == INT64_MAX) {
+      root_rise_ = t;
+      printf("  core reset root asserted at %lld ps\n", (long long)t);
+      if (commit_at_root_) {
+        commit_at_root_ = false;
+        host_.ahead([this]() {
+          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          host_.call([this]() { clock_stop_poll(true); });
+        });
+      }
+    }
+  }
   if (top_->probe_core_rst != core_rst_seen_) {
     core_rst_seen_ = top_->probe_core_rst;
+    if (!core_rst_seen_ && watch_root_ && root_rise_ != INT64_MAX && root_release_ == INT64_MAX) root_release_ = t;
     printf("  core reset %s at %lld ps\n", core_rst_seen_ ? "asserted" : "released", (long long)t);
     if (core_rst_seen_ && t > 0) core_reset_seen_ = t;
     if (core_rst_seen_ && replay_reset_) {

@@ -169,9 +169,13 @@ std::string load_scenario(const std::string& path, Scenario& scenario) {
     } else if (key == "reset") {
       ok = w.size() >= 4 && integer(2, a) && integer(3, b) && b > 0;
       ok = ok && (w[1] == "board" || w[1] == "core" || w[1] == "adc0" || w[1] == "adc1" || w[1] == "host");
-      bool access = w.size() == 5 && w[4] == "access";
-      ok = ok && (w.size() == 4 || access);
-      scenario.resets.push_back({w[1], int(a), int(b), access});
+      const std::string option = w.size() == 5 ? w[4] : "";
+      bool clock_stop = (option == "reads" || option == "commit") && (w[1] == "board" || w[1] == "core");
+      ok = ok && (w.size() == 4 || option == "access" || clock_stop);
+      ResetSpec reset{w[1], int(a), int(b), option == "access"};
+      reset.reads = option == "reads";
+      reset.commit = option == "commit";
+      scenario.resets.push_back(reset);
     } else if (key == "host") {
       ok = w.size() == 3 && w[1] == "delay" && integer(2, a) && a >= 0;
       scenario.host_delay_us = int(a);
@@ -179,12 +183,16 @@ std::string load_scenario(const std::string& path, Scenario& scenario) {
       ok = w.size() == 1;
       scenario.register_test = true;
     } else if (key == "snapshot") {
-      // snapshot <port> <band> <sub-band> <samples> | reject <error>
+      // snapshot <port> <band> <sub-band> <samples> | switch | reject <error>
       ok = integer(1, a) && a >= 0 && a < 4 && integer(2, b) && b >= 0 && b < 2 && integer(3, c) && c >= 0 && c < 8;
       if (ok && w.size() == 5 && integer(4, d) && d > 0 && d <= 4096) {
         scenario.snapshot.port = int(a);
         scenario.snapshot.context = int(8 * b + c);
         scenario.snapshot.length = int(d);
+      } else if (ok && w.size() == 5 && w[4] == "switch") {
+        scenario.snapshot.port = int(a);
+        scenario.snapshot.context = int(8 * b + c);
+        scenario.snapshot.until_switch = true;
       } else if (ok && w.size() == 6 && w[4] == "reject" && integer(5, d) && d > 0 && d < 8) {
         scenario.snapshot.reject_port = int(a);
         scenario.snapshot.reject_context = int(8 * b + c);
@@ -254,6 +262,9 @@ std::string check_scenario(const Scenario& scenario) {
   if (snapshot.reject_port >= 0 && snapshot.port < 0) return where + "a rejected capture start needs a capture";
   if (snapshot.port >= 0 && !placed.count({snapshot.port, snapshot.context}))
     return where + "the snapshot context has no container in its port";
+  int commits = 0;
+  for (const ReplayLine& line : scenario.replay.lines) commits += line.command == "commit" ? 1 : 0;
+  if (snapshot.until_switch && !commits) return where + "a capture ended by a switch needs a commit line";
   const PpsSpec& pps = scenario.pps;
   if (pps.second && (pps.period_frames * 32 != pps.second || pps.realign_pulse > 0 || pps.missing.count(0)))
     return where + "the PPS alarm checks need pulses one second apart, the first present, and no realignment";

@@ -57,6 +57,7 @@ struct PpsSpec {
 
 struct SnapshotSpec {
   int port = -1, context = 0, length = 0;   // the capture, read back whole
+  bool until_switch = false;   // length 0 from the first switch on, ended by the next switch
   int reject_port = -1, reject_context = 0, reject_error = 0;   // a start that must be rejected
 };
 
@@ -65,6 +66,8 @@ struct ResetSpec {
   int at_frame;
   int cycles;
   bool access_after;    // a register access lands in the first core cycle after the release
+  bool reads = false;   // the host reads ID through the reset, every read judged
+  bool commit = false;  // a PLAN_COMMIT in the reset, then ID polled and PLAN_STATUS read
 };
 
 struct Scenario {

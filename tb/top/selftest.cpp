@@ -710,6 +710,8 @@ static void test_scenarios(const std::vector<std::string>& folders) {
       "subband 0 0 0 4\ncontainer 0 0 0\nat 3 frobnicate\n",
       "subband 0 0 0 4\ncontainer 0 0 0\nplan P 0:0:4:0001\nat 3 write Q\n",
       "subband 0 0 0 4\ncontainer 0 0 0 0\n",
+      "subband 0 0 0 4\ncontainer 0 0 0\nreset adc0 40 100 reads\n",
+      "subband 0 0 0 4\ncontainer 0 0 0\nsnapshot 0 0 0 switch\n",
   };
   int refused = 0;
   for (const char* text : bad) {

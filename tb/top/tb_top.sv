@@ -24,6 +24,7 @@ module tb_top #(
   output int          hr_errors,    // protocol and timing violations seen by the HyperRAM model
   // probes for diagnosis and reset timing, never used to decide a data check
   output logic        probe_core_rst,
+  output logic        probe_core_root,
   output logic        probe_core_ready,
   output logic        probe_frame_start,
   output logic [1:0]  probe_band_valid,
@@ -33,6 +34,8 @@ module tb_top #(
   // The host bus takes its own copy of the core reset, two cycles behind the root, and an access
   // in the first cycle after the reset must meet that copy released.
   assign probe_core_rst = dut.spare_rst[0];
+  // root of the core reset tree, which rst_n and a PLL A loss assert at once
+  assign probe_core_root = dut.core_rst;
   assign probe_core_ready = dut.core_ready;
   assign probe_frame_start = dut.core.timer.start_now;
   assign probe_band_valid = dut.band_valid;

@@ -23,7 +23,8 @@ TB_TOP := $(TB_BUILD)/top/Vtb_top
 TB_SHORT_CASES := $(sort $(wildcard tests/cases/top/short/*.scn))
 TB_LONG_CASES := $(sort $(wildcard tests/cases/top/long/*.scn)) $(sort $(wildcard tests/cases/protocol/*.txt))
 
-.PHONY: test-tb-self test-short test-long tb-top test-tb-planted test-tb-planted-plan test-tb-planted-units
+.PHONY: test-tb-self test-short test-long tb-top test-tb-planted test-tb-planted-plan test-tb-planted-units \
+        test-clock-stop test-snapshot-switch
 
 $(TB_SELF): tb/top/selftest.cpp $(TB_COMMON) $(TB_HEADERS) $(MODEL_LIB)
 	@mkdir -p $(@D)
@@ -61,6 +62,17 @@ test-short: $(TB_SELF) $(TB_TOP) ## self-checking top-level test for CI
 test-long: $(TB_SELF) $(TB_TOP) ## long form of the top-level test, outside CI
 	$(TB_TOP) --selftest $(TB_SELF) --jobs $(TB_JOBS) --timeout $(TB_LONG_TIMEOUT) \
 	  --log $(TB_BUILD)/long $(TB_SHORT_CASES) $(TB_LONG_CASES)
+
+# Short scenarios that also run alone: host reads and a commit while the core clock is stopped,
+# and a capture ended by a plan switch that changes its sub-band
+TB_CLOCK_STOP_CASES := $(addprefix tests/cases/top/short/,board_reset_reads.scn board_reset_commit.scn pll_loss_traffic.scn)
+
+test-clock-stop: $(TB_TOP) ## reads and a commit in a board reset and in a PLL A loss
+	$(TB_TOP) --jobs $(TB_JOBS) --timeout $(TB_SHORT_TIMEOUT) --log $(TB_BUILD)/clock-stop $(TB_CLOCK_STOP_CASES)
+
+test-snapshot-switch: $(TB_TOP) ## a capture ended by a switch that changes its sub-band in the same port
+	$(TB_TOP) --jobs 1 --timeout $(TB_SHORT_TIMEOUT) --log $(TB_BUILD)/snapshot-switch \
+	  tests/cases/top/short/snapshot_switch.scn
 
 # A copy of the framer that flips bit 8 of slot 5 in every frame. The scenario must fail on it.
 TB_PLANTED := $(TB_BUILD)/planted

@@ -1,6 +1,7 @@
 // Snapshot capture and band monitor checks of the top-level testbench
 #include "units.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <memory>
@@ -17,7 +18,7 @@ constexpr uint16_t MONITOR_CONTROL = 0x0100, MONITOR_STATUS = 0x0101, POWER = 0x
 constexpr uint16_t CAPTURE_CONTROL = 0x0200, CAPTURE_LENGTH = 0x0201, CAPTURE_STATUS = 0x0202,
                    CAPTURE_COUNT = 0x0203, CAPTURE_FRAME = 0x0204, READ_ADDRESS = 0x0205, READ_DATA = 0x0206;
 constexpr uint32_t CAPTURE_START = 1u << 16, READ_READY = 1u << 8, READ_TOO_EARLY = 1u << 9;
-constexpr uint32_t STATE_DONE = 3, ALARM_CAPTURE = 1u << 6;
+constexpr uint32_t STATE_DONE = 3, ERROR_NO_CONTAINER = 3, ALARM_CAPTURE = 1u << 6;
 constexpr uint32_t MONITOR_ENABLE = 1u << 8, MONITOR_FIRST = 1u << 31;
 constexpr int64_t US = 1000000;
 
@@ -105,9 +106,19 @@ void UnitChecks::poll(uint16_t address, std::function<bool(uint32_t)> until, int
 // of unchanged sub-bands are no longer marked new.
 void UnitChecks::switch_known(uint32_t switch_frame, int64_t link_frame0) {
   (void)link_frame0;
+  // A capture of length 0 starts after the first switch and is ended by the next one, so the
+  // host reads its status only once that switch has passed.
+  const bool until_switch = snapshot_ && scenario_.snapshot.until_switch;
+  if (until_switch && started_) {
+    if (first_frame_ != 0 && end_frame_ == 0) {
+      end_frame_ = switch_frame;
+      hooks_.at(hooks_.unit_frame0() + int64_t(switch_frame + 2) * frame_period_, [this](int64_t) { snapshot_end(); });
+    }
+    return;
+  }
   int commits = 1;
   for (const ReplayLine& line : scenario_.replay.lines) commits += line.command == "commit" ? 1 : 0;
-  if (started_ || ++switches_ < commits) return;
+  if (started_ || (!until_switch && ++switches_ < commits)) return;
   started_ = true;
   switch_frame_ = switch_frame;
   // Both programmes begin once the new containers have left their mute.
@@ -121,8 +132,9 @@ void UnitChecks::switch_known(uint32_t switch_frame, int64_t link_frame0) {
 void UnitChecks::snapshot_start() {
   const SnapshotSpec& spec = scenario_.snapshot;
   first_frame_ = uint64_t(unit_cycle(hooks_.now()) / 32);
-  host_.write(CAPTURE_LENGTH, uint32_t(spec.length));
-  expect(CAPTURE_LENGTH, ~0u, uint32_t(spec.length), "capture", "CAPTURE_LENGTH read back");
+  const uint32_t length = spec.until_switch ? 0 : uint32_t(spec.length);
+  host_.write(CAPTURE_LENGTH, length);
+  expect(CAPTURE_LENGTH, ~0u, length, "capture", "CAPTURE_LENGTH read back");
   uint32_t control = uint32_t(spec.port) | (uint32_t(spec.context) << 8) | CAPTURE_START;
   host_.write(CAPTURE_CONTROL, control, [this](uint32_t) {
     // The start is taken in cycle t of frame F at the unit's port: link frame F + 2 when t = 0,
@@ -137,6 +149,11 @@ void UnitChecks::snapshot_start() {
            (long long)handover, (long long)request_cycle(handover), (unsigned long long)start_frames_.front(),
            start_frames_.size() > 1 ? " or the next" : "");
   });
+
+  if (spec.until_switch) {
+    expect(CAPTURE_STATUS, 0x70, 0, "capture", "CAPTURE_STATUS after the start");
+    return;
+  }
 
   // The capture ends by its length.
   poll(CAPTURE_STATUS, [](uint32_t v) { return (v & 3) == STATE_DONE || ((v >> 4) & 7) != 0; }, 2 * US, 400,
@@ -157,23 +174,56 @@ void UnitChecks::snapshot_start() {
              hooks_.fail("capture", "CAPTURE_COUNT " + std::to_string(value) + " after a capture of " +
                                         std::to_string(spec.length));
          });
-         host_.read(CAPTURE_FRAME, [this](uint32_t value) {
-           capture_frame_ = value;
-           bool good = false;
-           for (uint64_t frame : start_frames_) good = good || frame == value;
-           if (good)
+         read_capture_frame();
+         host_.call([this, spec]() { snapshot_read_back(spec.length); });
+       });
+}
+
+void UnitChecks::read_capture_frame() {
+  host_.read(CAPTURE_FRAME, [this](uint32_t value) {
+    capture_frame_ = value;
+    bool good = false;
+    for (uint64_t frame : start_frames_) good = good || frame == value;
+    if (good)
+      hooks_.pass("capture");
+    else
+      hooks_.fail("capture", "CAPTURE_FRAME " + std::to_string(value) + ", expected " +
+                                 std::to_string(start_frames_.empty() ? 0 : start_frames_.front()));
+  });
+}
+
+// A container marked new in the port ends the capture at the switch frame F, so the record holds
+// the k samples of every link frame from CAPTURE_FRAME to F - 1.
+void UnitChecks::snapshot_end() {
+  end_status_ = STATE_DONE | ERROR_NO_CONTAINER << 4;
+  poll(CAPTURE_STATUS, [](uint32_t v) { return (v & 3) == STATE_DONE || (v & 3) == 0; }, 2 * US, 400,
+       [this](uint32_t status) {
+         if ((status & 0x73) == end_status_) {
+           hooks_.pass("capture");
+           capture_ended_ = true;
+         } else {
+           hooks_.fail("capture", "CAPTURE_STATUS " + hex(status) + " after the switch at frame " +
+                                      std::to_string(end_frame_) + ", expected done with error no container");
+         }
+         read_capture_frame();
+         host_.read(CAPTURE_COUNT, [this](uint32_t value) {
+           capture_count_ = value;
+           const int width = scenario_.width_of(scenario_.snapshot.context);
+           const int64_t want = int64_t(width) * (int64_t(end_frame_) - int64_t(capture_frame_));
+           if (int64_t(value) == want)
              hooks_.pass("capture");
            else
-             hooks_.fail("capture", "CAPTURE_FRAME " + std::to_string(value) + ", expected " +
-                                        std::to_string(start_frames_.empty() ? 0 : start_frames_.front()));
+             hooks_.fail("capture", "CAPTURE_COUNT " + std::to_string(value) + " for a capture from link frame " +
+                                        std::to_string(capture_frame_) + " ended by the switch at frame " +
+                                        std::to_string(end_frame_) + ", expected " + std::to_string(want));
          });
-         host_.call([this]() { snapshot_read_back(); });
+         host_.call([this]() { snapshot_read_back(int(std::min<uint32_t>(capture_count_, 4096))); });
        });
 }
 
 // READ_ADDRESS, the ready bit, then every sample through READ_DATA
-void UnitChecks::snapshot_read_back() {
-  const int length = scenario_.snapshot.length;
+void UnitChecks::snapshot_read_back(int length) {
+  read_length_ = length;
   auto polls = std::make_shared<int>(0);
   host_.write(READ_ADDRESS, 0);
   poll(CAPTURE_STATUS, [polls](uint32_t v) { ++*polls; return (v & READ_READY) != 0; }, 0, 40,
@@ -187,7 +237,7 @@ void UnitChecks::snapshot_read_back() {
          printf("  read data ready at poll %d after READ_ADDRESS\n", *polls);
          read_.clear();
          for (int i = 0; i < length; i++) host_.read(READ_DATA, [this](uint32_t value) { read_.push_back(value); });
-         expect(CAPTURE_STATUS, READ_TOO_EARLY | 0x73, STATE_DONE, "capture read-back",
+         expect(CAPTURE_STATUS, READ_TOO_EARLY | 0x73, end_status_, "capture read-back",
                 "CAPTURE_STATUS after the read-back");
          host_.call([this]() { snapshot_reject(); });
        });
@@ -235,7 +285,10 @@ void UnitChecks::on_sample(int port, const ContainerSample& sample) {
   const SnapshotSpec& spec = scenario_.snapshot;
   if (!snapshot_ || port != spec.port || sample.context != spec.context || !started_ || first_frame_ == 0) return;
   int width = scenario_.width_of(spec.context);
-  if (sample.frame < first_frame_ || sample.frame > first_frame_ + uint64_t(spec.length / width + 16)) return;
+  // a capture of length 0 keeps the container's samples up to the switch that ends it
+  uint64_t last = spec.until_switch ? (end_frame_ ? end_frame_ - 1 : first_frame_ + 4096)
+                                    : first_frame_ + uint64_t(spec.length / width + 16);
+  if (sample.frame < first_frame_ || sample.frame > last) return;
   link_[sample.n] = {sample.frame, sample.value};
 }
 
@@ -402,9 +455,10 @@ void UnitChecks::finish() {
   if (!snapshot_) return;
   const SnapshotSpec& spec = scenario_.snapshot;
   if (!snapshot_done_) hooks_.fail("capture", "the capture programme did not end");
-  if (!capture_ended_ || int(read_.size()) != spec.length) {
-    hooks_.fail("capture samples", std::to_string(read_.size()) + " samples read back of " +
-                                       std::to_string(spec.length));
+  if (spec.until_switch && !end_frame_) hooks_.fail("capture", "no plan switch came after the capture start");
+  const int length = read_length_;
+  if (!capture_ended_ || !length || int(read_.size()) != length) {
+    hooks_.fail("capture samples", std::to_string(read_.size()) + " samples read back of " + std::to_string(length));
     return;
   }
 
@@ -420,7 +474,7 @@ void UnitChecks::finish() {
     return;
   }
   int bad = 0;
-  for (int i = 0; i < spec.length; i++) {
+  for (int i = 0; i < length; i++) {
     auto it = link_.find(first + i);
     if (it == link_.end()) {
       hooks_.fail("capture samples", "sample " + std::to_string(i) + " of the record has no link sample");
@@ -436,7 +490,7 @@ void UnitChecks::finish() {
                                          std::to_string(it->second.first) + " carries " + hex(want));
     }
   }
-  printf("  capture of %d samples from link frame %u: %d differ from the link\n", spec.length, capture_frame_, bad);
+  printf("  capture of %d samples from link frame %u: %d differ from the link\n", length, capture_frame_, bad);
 }
 
 }  // namespace tb

@@ -45,7 +45,9 @@ class UnitChecks {
 
   // snapshot
   void snapshot_start();
-  void snapshot_read_back();
+  void snapshot_end();
+  void read_capture_frame();
+  void snapshot_read_back(int length);
   void snapshot_reject();
   void poll(uint16_t address, std::function<bool(uint32_t)> until, int64_t delay, int tries,
             std::function<void(uint32_t)> then);
@@ -71,6 +73,9 @@ class UnitChecks {
   std::vector<uint32_t> read_;                      // READ_DATA in order
   uint32_t capture_frame_ = 0, capture_count_ = 0;
   bool capture_ended_ = false;
+  uint32_t end_frame_ = 0;                          // switch frame that ends a capture of length 0
+  uint32_t end_status_ = 3;                         // state and error of CAPTURE_STATUS at the end
+  int read_length_ = 0;                             // samples read back
 
   bool monitor_ = false, monitor_done_ = false;
   int exponent_ = 0;
