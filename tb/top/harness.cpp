@@ -144,6 +144,7 @@ class Bench {
   void clock_stop_board(int64_t length, bool commit);
   void clock_stop_core(bool reads, bool commit);
   void clock_stop_poll(bool status);
+  void write_stop_commit();
   void judge_clock_stop_reads();
 
   // event loop
@@ -904,7 +905,7 @@ void Bench::clock_stop_board(int64_t length, bool commit) {
       if (commit)
         host_.ahead([this, t, length]() {
           host_.wait(100000);
-          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          write_stop_commit();
           QspiHost::Step idle{QspiHost::Step::until};
           idle.delay = t + length;
           host_.push_back(idle);
@@ -928,6 +929,11 @@ void Bench::clock_stop_core(bool reads, bool commit) {
   stop_reads_.clear();
   if (reads) host_.ahead([this]() { host_.call([this]() { clock_stop_poll(false); }); });
   commit_at_root_ = commit;
+}
+
+// The hand-over edge of a write comes one SCK period before CS# rises.
+void Bench::write_stop_commit() {
+  host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
 }
 
 // ID is read until a read handed over after the core reset returns 0x5D450200.
@@ -1232,7 +1238,7 @@ void Bench::observe_outputs(int64_t t) {
       if (commit_at_root_) {
         commit_at_root_ = false;
         host_.ahead([this]() {
-          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          write_stop_commit();
           host_.call([this]() { clock_stop_poll(true); });
         });
       }
