@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Leave open the carry cell inputs that their LUT function ignores (synthesized JSON, in place)."""
+"""Leave open the carry cell pins that nothing needs (synthesized JSON, in place)."""
 import json
 import os
 import sys
@@ -9,6 +9,10 @@ import sys
 # the 16-bit function ignores is also ignored by the carry logic, which reads INIT[3:0] with A
 # and B, so the cell computes the same with the pin open.
 PINS = "ABCD"
+
+# nextpnr ends every chain whose last carry out is connected with a feed-out cell, even when the
+# net has no load, and about 960 chains of the image end that way. The feed-out takes a slice of
+# its own, so an unread carry out is left open as well.
 
 
 def ignores(init, pin):
@@ -30,7 +34,16 @@ def main():
     design = json.load(open(path))
     opened = 0
     cells = 0
+    carry_outs = 0
     for module in design["modules"].values():
+        read = set()
+        for port in module.get("ports", {}).values():
+            if port["direction"] != "input":
+                read.update(port["bits"])
+        for cell in module.get("cells", {}).values():
+            for port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port, "input") != "output":
+                    read.update(bits)
         for name, cell in module.get("cells", {}).items():
             if cell["type"] != "CCU2C":
                 continue
@@ -45,12 +58,19 @@ def main():
                     if bits[0] in ("0", "1") and ignores(init, pin):
                         cell["connections"][port] = ["x"]
                         opened += 1
+            carry_out = cell["connections"].get("COUT")
+            if carry_out is None or len(carry_out) != 1:
+                sys.exit(f"open_carry_pins: {name} has no single-bit port COUT")
+            if isinstance(carry_out[0], int) and carry_out[0] not in read:
+                cell["connections"]["COUT"] = ["x"]
+                carry_outs += 1
     if cells == 0:
         sys.exit("open_carry_pins: no CCU2C cell in " + path)
     with open(path + ".part", "w") as stream:
         json.dump(design, stream)
     os.replace(path + ".part", path)
-    print(f"open_carry_pins: {opened} constant inputs opened on {cells} carry cells")
+    print(f"open_carry_pins: {opened} constant inputs and {carry_outs} unread carry outputs opened "
+          f"on {cells} carry cells")
 
 
 if __name__ == "__main__":
