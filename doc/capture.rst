@@ -212,15 +212,23 @@ Delay from the pins
 -------------------
 
 We define ``D_CAP`` as the time from the rising ADC clock edge at the pins that starts sample
-``x[64F + 2t]`` to the core clock edge that starts cycle ``t`` of frame ``F``, in which the
-sample is on lane 0 of ``band_sample``. In the unit testbench, with the behavioural primitive
-models, ``D_CAP`` lies between 15.5 and 17.0 core cycles (129 to 142 ns), depending on the
-board phase of the ADC clock. The top-level testbench, which counts to the edge that starts
-the cycle as defined here, measures 14.9 to 15.3 core cycles over the phases that lock, and the
-unit testbench counts one edge later. For one board and one calibrated phase it is fixed: the
-testbench checks that it does not move by more than 0.1 ns across clock losses, core resets,
-board resets and 2.6 ns of drift. The delay on silicon is this figure plus the routed
-differences between the data and clock paths, which training absorbs.
+``x[64F + 2t]`` to the core clock edge that starts cycle ``t`` of frame ``F`` on the units'
+grid, the cycle in which the sample is on lane 0 of ``band_sample``. With the behavioural
+primitive models it is 15.5 core cycles less the word clock phase, the time by which a word
+clock edge follows a core clock edge (0 to 8 eighths, which the phase reading gives to an
+eighth), and one sample more or not, depending on which of its two eyes lane 0 took at its
+first training (see `Training`_). Because the buffer depth follows the stored phase, a board
+that reads 7 with a stored phase of 0 counts its phase as one eighth below zero, and one that
+reads 0 with a stored phase of 7 as one eighth above a full period. ``D_CAP`` thus lies between
+14.5 and 16.0 core cycles (121 to 133 ns) when the calibrated phase is the board's own reading,
+and between 14.375 and 16.125 core cycles (119.8 to 134.4 ns) when it is one eighth away
+across that border, a case that no testbench runs. Over the 16 board phases of ``tb/unit/io/phase_sweep.sh`` the unit
+testbench measures 14.52 to 15.99 cycles counted this way (it prints the delay to the following
+edge, one cycle more), and the top-level testbench measures 15.00 cycles with the ADC clock
+edge on the reference edge. For one board and one calibrated phase it is fixed: the testbench
+checks that it does not move by more than 0.1 ns across clock losses, core resets, board resets
+and 2.6 ns of drift. The delay on silicon is this figure plus the routed differences between
+the data and clock paths, which training absorbs.
 
 Clock loss and rejoin
 ---------------------

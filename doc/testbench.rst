@@ -117,10 +117,8 @@ With ``s0`` known, the harness measures ``D_CAP`` as the time from the rising
 ADC clock edge of ``x[0]`` to the core clock edge that starts cycle 0 of frame
 0 (seen through a probe of the frame timer). Without drift it must not move by
 more than 0.1 ns between alignments. The measured values lie between 14.9 and
-15.3 core cycles over the ADC phases that lock with ``TARGET_PHASE`` 3, below
-the 15.5 to 17.0 cycles of ``doc/capture.rst``. Counted to the edge that ends
-cycle 0 they would fall inside that range. The log notes every value outside
-it.
+15.3 core cycles over the ADC phases that lock with a target phase of 3 in
+``CAPTURE_PHASE``, inside the range of ``doc/capture.rst``.
 
 Host programme
 --------------
