@@ -317,11 +317,6 @@ above the 600 of the unit budget.
 Open points
 -----------
 
-* The host interface has no register yet for the target phase or for the phase reading.
-  Until it has, das_top sets the target phases by the parameters ``TARGET_PHASE0`` and
-  ``TARGET_PHASE1``.
-* The target phase register must survive a core reset. If it returned to a default value,
-  the stored phase would be reloaded from that default.
 * The tap size of DELAYF in the models (25 ps) is an assumed figure.
 * The 8 core cycles per step of the edge clock start-up are an assumed figure, and the order of
   the steps was not checked against the wording of the Lattice note. A slip with ALIGNWD is

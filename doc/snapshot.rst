@@ -110,10 +110,9 @@ value there as it does on the link. The plan input carries the map of link
 frame ``F`` from cycle 0 of frame ``F``, which is when the framer moves a
 pending map into use at a plan switch. The unit compares the map in cycle 0,
 decides on the frame in cycle 1 and reads the context's slots in slot order in
-cycles 2 to 17, one per cycle, into the capture FIFO. The present das_core
-hands the unit its registered plan, which its framers take a frame later, so at
-a plan written by the host the capture follows the new map one frame early
-until the units take their maps from the allocator's plan switch.
+cycles 2 to 17, one per cycle, into the capture FIFO. The unit's map comes from
+its own plan stage in das_core, which moves the pending map into use at the end
+of frame ``F - 1``, in the same cycle as the framers.
 
 Commands pass from the core to the HyperRAM side one at a time through the
 toggle handshake of ``doc/protocol.rst``, toggle handshake, with the request

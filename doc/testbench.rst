@@ -161,9 +161,7 @@ When ``ADC_STATE`` does not show both ADCs locked within 400 µs, the host start
 training again, three times at most, and the run fails after that. In a
 scenario with a corrupted lane the first training must not lock, and the lane
 is cleaned before the second. A training run of ``rtl/io/adc_lanes.sv`` takes
-about 210 µs of simulated time, which is most of a short scenario. The
-calibrated ADC phase is still a parameter of ``das_top`` (``TARGET_PHASE0``
-and ``TARGET_PHASE1``).
+about 210 µs of simulated time, which is most of a short scenario.
 
 PPS
 ---
