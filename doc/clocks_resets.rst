@@ -182,8 +182,11 @@ core               ``rst_n``, PLL A unlock, core    The frame timer and the host
                                                     take the slip decision again, and rejoin in
                                                     cycle 0 of a frame with the same delay. The
                                                     stored phases and training results are kept.
-                                                    Link data and forwarded clocks are held low
-                                                    during the reset. A core reset always comes
+                                                    The forwarded clocks stop low. While the link
+                                                    edge clock is stopped the data pairs are
+                                                    static at an undefined level, and while it
+                                                    runs during the core reset they carry zero
+                                                    words. A core reset always comes
                                                     with a PLL A relock, which restarts the link
                                                     edge clocks through the gearing start-up.
 ADC n word clock   capture unit of ADC n: clock     Band n is muted. Its lanes reload the stored
@@ -207,7 +210,7 @@ reference          ``rst_n``                        The PLL lock alarms clear (p
 =================  ===============================  ==============================================
 
 No port accepts data while the logic behind it is in reset: ``band_valid`` is low whenever a
-capture unit is not running, and the link pins carry zero words during a core reset.
+capture unit is not running, and no link port sends a frame during a core reset.
 
 Core reset tree
 ~~~~~~~~~~~~~~~
