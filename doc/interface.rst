@@ -69,7 +69,9 @@ are levels, and training starts on a rising one.
 =====  ===================  ============================================================
 Bit    Alarm                Raised when
 =====  ===================  ============================================================
-0      ADC 0                ADC 0 clock lost, training failed, or band 0 muted while trained
+0      ADC 0                ADC 0 clock lost, training failed, or band 0 muted while trained.
+                            Every training and relock sets it too, because the band is muted
+                            until it rejoins.
 1      ADC 1                the same for ADC 1
 2      PPS window           a PPS edge falls outside the ±2-cycle window of the counter
 3      PPS missing          no PPS edge for 1.25 s (150,000,000 core cycles) once aligned
