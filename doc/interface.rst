@@ -272,6 +272,29 @@ and is checked against the frame counter in a window of ±2 core cycles after
 that. The three alarm outputs follow the latched alarms of the ALARM register,
 as listed with it.
 
+With ``PPS_OFFSET`` at 0 the first bit of link frame 0 leaves the link pins 7.5
+to 8.5 core cycles (62.5 to 70.8 ns) after the PPS edge at its pin: 7.5 cycles
+from the first core edge that takes the PPS, plus the time from the PPS edge to
+that core edge, which depends on the phase of the PPS against the core clock. A
+PPS edge close to a core edge may be taken on that edge or the next, which
+gives either end of the range. Any other ``PPS_OFFSET`` delays frame 0 by
+exactly that number of core cycles. The top-level testbench, whose PPS edge
+comes a quarter cycle after a core edge, measures 8.25 cycles.
+
+=========================================  ======================================
+Step                                       Core edge after the PPS edge
+=========================================  ======================================
+first synchronizer flop takes the PPS      1
+second flop, edge detected                 2
+frame timer starts frame 0, cycle 0        3 + ``PPS_OFFSET``
+grid copy of the branch                    4 + ``PPS_OFFSET``
+grid copy of the framer, frame 0, cycle 0  5 + ``PPS_OFFSET``
+framer registers control word 0            6 + ``PPS_OFFSET``
+link serializer registers the word         7 + ``PPS_OFFSET``
+ODDRX2F takes the word                     8 + ``PPS_OFFSET``, first bit one edge
+                                           clock period (half a cycle) later
+=========================================  ======================================
+
 HyperRAM
 --------
 
