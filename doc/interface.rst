@@ -130,7 +130,9 @@ Reason  Plan rejected because
 5       an enabled context has an empty port mask
 ======  ==============================================================
 
-A context that is not enabled is ignored, whatever its other fields hold.
+Of several reasons the lowest is reported, except 4, which is reported only
+when no other applies. A context that is not enabled is ignored, whatever its
+other fields hold.
 
 Band monitor registers
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -165,8 +165,8 @@ the port in its own first cycle, which is before its first write.
 A build runs as follows, in core cycles. The commit is taken in the cycle after
 the request reaches the allocator, and the plan registers are copied in that
 cycle. The check reads one context per cycle for 16 cycles through three
-register steps, and a rejected plan reports the lowest-numbered reason it
-breaks (reason 4 only when no other applies). Each port then takes 16 cycles
+register steps, and a rejected plan reports its reason (``doc/interface.rst``,
+band plan registers). Each port then takes 16 cycles
 of keep pass, 16 of place pass, up to 3 of drain, and for a defragment 16 more
 and up to 3 of drain again. The fill takes one cycle to load each context and
 one per map entry, at most 32 cycles, and two cycles start the next port. The
@@ -291,8 +291,7 @@ toggle arrives, because the next transfer replaces the held operands at its
 own hand-over. Judged at the release instead, a commit with a ``PLAN_STATUS``
 read right behind it, both in the reset, went unreported. A ``PLAN_STATUS``
 read handed over during the reset returns zero, like every read in a core
-reset. A rejected commit keeps the
-reason of the lowest-numbered rule that the plan breaks.
+reset.
 
 We reject a commit during a pending switch rather than queue it or let it
 replace the pending plan. An announced ``F`` is a promise to a receiver that
