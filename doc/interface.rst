@@ -111,11 +111,12 @@ Address        Name           Type  Content
                                     20:16 width ``k``, 27:24 port mask (port 0 in bit 24).
                                     Reads return the value written, not the plan in force.
 0x0020         PLAN_COMMIT    WO    write 1 to bit 0 to start a switch to the PLAN registers
-0x0021         PLAN_STATUS    RW    1:0 state (0 idle, 1 build, 2 pending), 6:4 error (0 none,
-                                    1 busy, 2 invalid, 3 dropped), 11:8 reason of the last
-                                    rejection (table below), 13:12 active version, 15:14
-                                    pending version, 31:16 switch frame ``F`` bits 15:0.
-                                    Writing 1 to bit 4 clears the error and the reason.
+0x0021         PLAN_STATUS    RW    1:0 state (0 idle, 1 build, 2 pending), 6:4 error of the
+                                    latest refused commit (0 none, 1 busy, 2 invalid,
+                                    3 dropped), 11:8 reason of the latest invalid plan (table
+                                    below), both kept until 1 is written to bit 4, which
+                                    clears them, 13:12 active version, 15:14 pending version,
+                                    31:16 switch frame ``F`` bits 15:0.
 0x0040-0x007F  MAP[p][s]      RO    active map, address ``0x40 + 16p + s``: 0 valid,
                                     7:4 context, 8 new container
 =============  =============  ====  ====================================================

@@ -269,9 +269,10 @@ Register         Content
 ===============  ===========================================================================
 plan registers   per context: enable, first channel, width, port mask. Writable at any time
 ``PLAN_COMMIT``  write 1 to start a switch to the plan registers
-``PLAN_STATUS``  state (``idle``, ``build``, ``pending``), sticky error (``none``, ``busy``,
-                 ``invalid``, ``dropped``), active version, pending version, switch frame
-                 ``F`` (bits 15:0). Writing 1 to the error field clears it
+``PLAN_STATUS``  state (``idle``, ``build``, ``pending``), error of the latest refused commit
+                 (``none``, ``busy``, ``invalid``, ``dropped``), reason of the latest invalid
+                 plan, active version, pending version, switch frame ``F`` (bits 15:0).
+                 Writing 1 to the error field clears the error and the reason
 ===============  ===========================================================================
 
 =======================================  ======================================================
