@@ -85,7 +85,7 @@ Bit    Alarm                Raised when
 The alarm pins are ``alarm[0]`` for ADC 0, ``alarm[1]`` for ADC 1 and
 ``alarm[2]`` for timing and clocks (bits 2 to 5), each high while any of its
 latched bits is set. ``alarm[2]`` also follows the PLL lock alarms while the
-core is in reset.
+core is in reset. ALARM bit 6 has no pin.
 
 A PLL counts as lost once it has locked after the board reset and is not
 locked now, which is what STATUS bits 4 and 5 show. Their latched bits are kept

@@ -51,8 +51,8 @@ state stays ``running``, and it becomes ``done`` when the last sample is in the
 memory. A CAPTURE_LENGTH above the memory size captures the whole memory. A 9-channel container gives
 33.75 MS/s, 135 MB/s, within the specification's 70 % of the HyperRAM's
 200 MB/s, and a wider one would exceed it. The capture error also raises
-alarm bit 6, as a one-cycle pulse on the ``alarm`` output in the cycle after the
-error is set.
+alarm bit 6, through a one-cycle pulse on the unit's ``alarm`` output to the
+system registers in the cycle after the error is set.
 
 Memory layout
 -------------
