@@ -227,7 +227,13 @@ PLAN_COMMIT of a plan that does not fit               Rejected with error ``inva
 PLAN_COMMIT while the core is in reset                Dropped, see the reset behaviour below.
 CAPTURE start while a capture is armed or running     Ignored. The capture in progress goes on.
 CAPTURE start during a pending plan switch            Taken. The capture follows its context into the new
-                                                      slots at the switch frame.
+                                                      slots at the switch frame. A context without a
+                                                      container in the port when the start is taken is
+                                                      refused with no container, even if the pending
+                                                      switch gives it one. The container check reads the
+                                                      map six cycles after the start is taken, so a start
+                                                      taken in cycles 26 to 31 of frame ``F - 1`` is
+                                                      checked against the map of frame ``F``.
 READ_DATA read while a capture is armed or running    Returns zero and sets the read-too-early bit.
 MONITOR_CONTROL written during a period               The period is dropped and the next one starts at the
                                                       next multiple of the new 2^P blocks.
