@@ -69,7 +69,9 @@ are levels, and training starts on a rising one.
 =====  ===================  ============================================================
 Bit    Alarm                Raised when
 =====  ===================  ============================================================
-0      ADC 0                ADC 0 clock lost, training failed, or band 0 muted while trained
+0      ADC 0                ADC 0 clock lost, training failed, or band 0 muted while trained.
+                            Every training and relock sets it too, because the band is muted
+                            until it rejoins.
 1      ADC 1                the same for ADC 1
 2      PPS window           a PPS edge falls outside the ±2-cycle window of the counter
 3      PPS missing          no PPS edge for 1.25 s (150,000,000 core cycles) once aligned
@@ -83,7 +85,7 @@ Bit    Alarm                Raised when
 The alarm pins are ``alarm[0]`` for ADC 0, ``alarm[1]`` for ADC 1 and
 ``alarm[2]`` for timing and clocks (bits 2 to 5), each high while any of its
 latched bits is set. ``alarm[2]`` also follows the PLL lock alarms while the
-core is in reset.
+core is in reset. ALARM bit 6 has no pin.
 
 A PLL counts as lost once it has locked after the board reset and is not
 locked now, which is what STATUS bits 4 and 5 show. Their latched bits are kept
@@ -109,11 +111,12 @@ Address        Name           Type  Content
                                     20:16 width ``k``, 27:24 port mask (port 0 in bit 24).
                                     Reads return the value written, not the plan in force.
 0x0020         PLAN_COMMIT    WO    write 1 to bit 0 to start a switch to the PLAN registers
-0x0021         PLAN_STATUS    RW    1:0 state (0 idle, 1 build, 2 pending), 6:4 error (0 none,
-                                    1 busy, 2 invalid, 3 dropped), 11:8 reason of the last
-                                    rejection (table below), 13:12 active version, 15:14
-                                    pending version, 31:16 switch frame ``F`` bits 15:0.
-                                    Writing 1 to bit 4 clears the error and the reason.
+0x0021         PLAN_STATUS    RW    1:0 state (0 idle, 1 build, 2 pending), 6:4 error of the
+                                    latest refused commit (0 none, 1 busy, 2 invalid,
+                                    3 dropped), 11:8 reason of the latest invalid plan (table
+                                    below), both kept until 1 is written to bit 4, which
+                                    clears them, 13:12 active version, 15:14 pending version,
+                                    31:16 switch frame ``F`` bits 15:0.
 0x0040-0x007F  MAP[p][s]      RO    active map, address ``0x40 + 16p + s``: 0 valid,
                                     7:4 context, 8 new container
 =============  =============  ====  ====================================================
@@ -128,7 +131,9 @@ Reason  Plan rejected because
 5       an enabled context has an empty port mask
 ======  ==============================================================
 
-A context that is not enabled is ignored, whatever its other fields hold.
+Of several reasons the lowest is reported, except 4, which is reported only
+when no other applies. A context that is not enabled is ignored, whatever its
+other fields hold.
 
 Band monitor registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +227,13 @@ PLAN_COMMIT of a plan that does not fit               Rejected with error ``inva
 PLAN_COMMIT while the core is in reset                Dropped, see the reset behaviour below.
 CAPTURE start while a capture is armed or running     Ignored. The capture in progress goes on.
 CAPTURE start during a pending plan switch            Taken. The capture follows its context into the new
-                                                      slots at the switch frame.
+                                                      slots at the switch frame. A context without a
+                                                      container in the port when the start is taken is
+                                                      refused with no container, even if the pending
+                                                      switch gives it one. The container check reads the
+                                                      map six cycles after the start is taken, so a start
+                                                      taken in cycles 26 to 31 of frame ``F - 1`` is
+                                                      checked against the map of frame ``F``.
 READ_DATA read while a capture is armed or running    Returns zero and sets the read-too-early bit.
 MONITOR_CONTROL written during a period               The period is dropped and the next one starts at the
                                                       next multiple of the new 2^P blocks.
@@ -269,6 +280,29 @@ rising edge aligns frame 0 once after a core reset and after a realign request,
 and is checked against the frame counter in a window of ±2 core cycles after
 that. The three alarm outputs follow the latched alarms of the ALARM register,
 as listed with it.
+
+With ``PPS_OFFSET`` at 0 the first bit of link frame 0 leaves the link pins 7.5
+to 8.5 core cycles (62.5 to 70.8 ns) after the PPS edge at its pin: 7.5 cycles
+from the first core edge that takes the PPS, plus the time from the PPS edge to
+that core edge, which depends on the phase of the PPS against the core clock. A
+PPS edge close to a core edge may be taken on that edge or the next, which
+gives either end of the range. Any other ``PPS_OFFSET`` delays frame 0 by
+exactly that number of core cycles. The top-level testbench, whose PPS edge
+comes a quarter cycle after a core edge, measures 8.25 cycles.
+
+=========================================  ======================================
+Step                                       Core edge after the PPS edge
+=========================================  ======================================
+first synchronizer flop takes the PPS      1
+second flop, edge detected                 2
+frame timer starts frame 0, cycle 0        3 + ``PPS_OFFSET``
+grid copy of the branch                    4 + ``PPS_OFFSET``
+grid copy of the framer, frame 0, cycle 0  5 + ``PPS_OFFSET``
+framer registers control word 0            6 + ``PPS_OFFSET``
+link serializer registers the word         7 + ``PPS_OFFSET``
+ODDRX2F takes the word                     8 + ``PPS_OFFSET``, first bit one edge
+                                           clock period (half a cycle) later
+=========================================  ======================================
 
 HyperRAM
 --------

@@ -117,10 +117,8 @@ With ``s0`` known, the harness measures ``D_CAP`` as the time from the rising
 ADC clock edge of ``x[0]`` to the core clock edge that starts cycle 0 of frame
 0 (seen through a probe of the frame timer). Without drift it must not move by
 more than 0.1 ns between alignments. The measured values lie between 14.9 and
-15.3 core cycles over the ADC phases that lock with ``TARGET_PHASE`` 3, below
-the 15.5 to 17.0 cycles of ``doc/capture.rst``. Counted to the edge that ends
-cycle 0 they would fall inside that range. The log notes every value outside
-it.
+15.3 core cycles over the ADC phases that lock with a target phase of 3 in
+``CAPTURE_PHASE``, inside the range of ``doc/capture.rst``.
 
 Host programme
 --------------
@@ -163,9 +161,7 @@ When ``ADC_STATE`` does not show both ADCs locked within 400 µs, the host start
 training again, three times at most, and the run fails after that. In a
 scenario with a corrupted lane the first training must not lock, and the lane
 is cleaned before the second. A training run of ``rtl/io/adc_lanes.sv`` takes
-about 210 µs of simulated time, which is most of a short scenario. The
-calibrated ADC phase is still a parameter of ``das_top`` (``TARGET_PHASE0``
-and ``TARGET_PHASE1``).
+about 210 µs of simulated time, which is most of a short scenario.
 
 PPS
 ---
