@@ -296,7 +296,7 @@ each.
        16m + 127 still meets the rule. The measured margin would fall to zero.
      - low
      - The reason is stated as the zero measured margin. With ``T_V = 144`` the change could
-       be taken (latency about 4.28 us).
+       be taken (latency about 4.29 us).
      - ``make test-xfs-pairs`` latest delivery
    * - 28
      - Zero-channel history reads make one stray write permanent. A single write of channel 2
@@ -377,8 +377,9 @@ loading and the delivery window were not checked.
      - ``make test-xfs`` at ``T_C = 0`` with the earliest bound at ``16m + 63``,
        ``make test-xfs-hold-planted``, ``make test-reasm-early-planted``
    * - 34
-     - The latency from pin to pin was given as 4.29 us. 993 samples are 4,137.5 ns, and with the
-       capture and serializer delays the figure is about 4.28 us.
+     - The latency from pin to pin was given as 4.29 us, and 993 samples with the capture and
+       serializer delays seemed to give about 4.28 us.
      - low
-     - Corrected in the plan.
+     - 4.29 us was right. The output stage is 7 samples (29.2 ns), not 12.5 ns, so the latency
+       is 4.29 to 4.30 us (``doc/specification.rst``, latency).
      - none needed

@@ -27,7 +27,7 @@ The customer's figures still hold in the bit-exact model. The analysis of the
 new filters passes every case with more margin at ``k = 1`` than now, and an
 emulation of the 16-bit datapath passes every case too. The delay stays one
 figure for every sub-band, and the latency grows by one frame to about
-4.28 us.
+4.29 us.
 
 Built so far
 ------------
@@ -559,8 +559,8 @@ so 32 cycles are left for steps 5 and 6.
 
 The frame schedule term of the latency grows from 384 to 448 samples, so the
 path from the frame grid to the link frame is 993 samples (4,137.5 ns), and
-the latency from pin to pin about 4.28 us (with the capture delay of 124 to
-128 ns and the serializer's 12.5 ns), below 10 us. The filter delay
+the latency from pin to pin 4.29 to 4.30 us (with the capture delay and the
+output stage of ``doc/specification.rst``, latency), below 10 us. The filter delay
 stays 545 samples for every sub-band, and plan switches, repacks, resets and
 relocks change nothing in it. New containers still wait only for the
 synthesis fill (``N_FRESH``), because the edge filters still read the history

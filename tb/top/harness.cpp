@@ -1686,12 +1686,12 @@ void Bench::calibrate(int band, uint64_t from, das::Plan in_force) {
          (long long)latency);
   // D_CAP of doc/capture.rst, ADC clock edge of x[0] to the core edge that starts cycle 0 of
   // frame 0. It must not move between alignments unless the ADC clock drifts. The range
-  // that the document gives is only reported, because it counts from another edge.
+  // that the document gives is only reported.
   if (frame_start_time_ > 0) {
     int64_t capture = frame_start_time_ - adc_[b].sample_time(found);
-    bool inside = 2 * capture >= 31 * CORE_PERIOD && capture <= 17 * CORE_PERIOD;
+    bool inside = 8 * capture >= 115 * CORE_PERIOD && 8 * capture <= 129 * CORE_PERIOD;
     printf("  band %d: D_CAP %lld ps (%.3f core cycles)%s\n", b, (long long)capture, double(capture) / CORE_PERIOD,
-           inside ? "" : ", outside the 15.5 to 17.0 cycles of doc/capture.rst");
+           inside ? "" : ", outside the 14.375 to 16.125 cycles of doc/capture.rst");
     bool drifting = scenario_.adc[b].drift_amplitude != 0;
     if (capture_delay_[b] != INT64_MIN && !drifting) {
       if (std::llabs(capture - capture_delay_[b]) > 100)
