@@ -69,10 +69,13 @@ module tb_host;
   logic [2:0] system_alarm;
   logic commit_dropped;
 
+  // A board reset or a PLL A loss stops the core clock, low.
+  bit clock_stopped = 1'b0;
+
   initial begin
     #(CORE_PERIOD / 2);
     forever begin
-      clk = 1'b1;
+      clk = !clock_stopped;
       #(CORE_PERIOD / 2);
       clk = 1'b0;
       #(CORE_PERIOD / 2);
@@ -588,6 +591,54 @@ module tb_host;
              dropped_cycle > 0 ? $sformatf("dropped in cycle %0d", dropped_cycle) : "not dropped");
   endtask
 
+  // A core reset that stops the core clock, as a board reset or a PLL A loss does in das_top:
+  // the reset asserts at once, and no core edge comes until the clock runs again. The host
+  // writes PLAN_COMMIT or not, then reads ID a number of times. Every read in the reset returns
+  // zero, and the commit is dropped once, whatever the reads behind it.
+  task automatic stopped_clock_reset(input bit commit, input int reads);
+    logic [31:0] value;
+    int dropped_before;
+    int issued_before;
+    string what;
+    if (commit)
+      what = $sformatf("core clock stopped in a reset, PLAN_COMMIT and %0d ID reads", reads);
+    else
+      what = $sformatf("core clock stopped in a reset, %0d ID reads", reads);
+    dropped_before = dropped_seen;
+    issued_before = commits_issued;
+    expect_register(ID, ID_VALUE, "ID before the core clock stops");
+
+    @(negedge clk);
+    #1;
+    rst = 1'b1;
+    clock_stopped = 1'b1;
+    if (commit) write_register(PLAN_COMMIT, 32'h1);
+    for (int i = 0; i < reads; i++) begin
+      read_register(ID, value);
+      check(value === 32'h0, $sformatf("%s: read %0d returned 0x%08h", what, i, value));
+    end
+    #(2 * CORE_PERIOD);
+
+    // the clock runs again before the release, as after a PLL A lock
+    clock_stopped = 1'b0;
+    core_cycles(20);
+    read_register(ID, value);
+    check(value === 32'h0, $sformatf("%s: read in the reset with the clock running returned 0x%08h", what, value));
+    core_cycles(20);
+    rst = 1'b0;
+    core_cycles(8);
+    if (commit)
+      check(dropped_seen == dropped_before + 1 && commits_issued == issued_before,
+            $sformatf("%s: %0d drops, %0d commits issued", what, dropped_seen - dropped_before,
+                      commits_issued - issued_before));
+    else
+      check(dropped_seen == dropped_before && commits_issued == issued_before,
+            $sformatf("%s: %0d drops, %0d commits issued", what, dropped_seen - dropped_before,
+                      commits_issued - issued_before));
+    expect_register(ID, ID_VALUE, $sformatf("ID after the %s", what));
+    $display("%s: %0d drops", what, dropped_seen - dropped_before);
+  endtask
+
   // PPS pulses every SECOND core cycles while pps_running
   bit pps_running = 1'b0;
 
@@ -956,6 +1007,11 @@ module tb_host;
     for (int half_cycles = -8; half_cycles <= 2; half_cycles++)
       commit_at_release(half_cycles, 1'b1);
     check(dropped_seen > 0, "no commit was dropped");
+
+    // core reset with the core clock stopped
+    stopped_clock_reset(1'b0, 3);
+    for (int reads = 0; reads <= 3; reads++)
+      stopped_clock_reset(1'b1, reads);
 
     check(replies_seen > 100, $sformatf("only %0d nonzero replies seen on the bus", replies_seen));
     $display("host bus: %0d checks, %0d failed", checks, failures);
