@@ -281,6 +281,9 @@ register read-back  the plan registers read back the plan in force after the com
 training            both ADCs lock on a clean pattern and not on a corrupted lane
 host reset          a write cut by CS# one nibble early has no effect, and the next
                     transfer works
+reset reads         with ``reads`` or ``commit``, every ID read handed over in a core reset
+                    that stops the core clock returns zero, and every read outside it the
+                    ID (see `Resets`_)
 idle pins           between HyperRAM transactions CK is low, and DQ and RWDS are released
                     from 1 ns (the model's tOZ) after CS# rises, and CS# is never low for
                     more than 4 us
@@ -626,7 +629,11 @@ Each scenario runs in its own process, three at a time, with its log in
 2 min 32 s on three cores and a short scenario 12 to 32 seconds, and the 16
 short scenarios with the self-test took 1 min 35 s, so ``make test-short`` takes
 about 4 minutes (on ``9992b4a``). The snapshot scenario takes 24 s, most of it
-the 400 READ_DATA transfers, and the band monitor scenario 16 s. ``make
+the 400 READ_DATA transfers, and the band monitor scenario 16 s. On ``b887787``,
+with other work on the machine, board_reset_reads, board_reset_commit and
+pll_loss_traffic took 17 to 27 s each, snapshot_switch 33 to 43 s (786
+READ_DATA transfers), and the 20 short scenarios with the self-test 3 min, about
+a minute more than the other 16 in the same conditions. ``make
 test-long`` took about 2.5 minutes for the scenarios on the allocator RTL of
 ``a14a504``. A failing link frame
 is listed word by word, pins against model, the first time it occurs. Each
