@@ -6,7 +6,8 @@ draw  appends rows. Lines are drawn at random (seeded) from the design, constrai
       removed or rewritten by this script.
 run   copies the tracked files into build/mutants/<id>, plants the row's fault at the line that
       matches its anchor (the same text, or the closest line of the same file when it has been
-      rewritten), runs the row's check in the copy and expects it to fail.
+      rewritten), builds the copy with the build step of the row's check, runs the check on it
+      and compares the outcome with the row's status.
 """
 import argparse
 import concurrent.futures
@@ -19,7 +20,15 @@ import subprocess
 import sys
 
 TABLE = "tests/mutations.tsv"
-COLUMNS = ["id", "file", "anchor", "operator", "occurrence", "check", "status"]
+COLUMNS = ["id", "file", "anchor", "operator", "occurrence", "check", "status", "reason"]
+
+# Status of a row and the outcome that it expects. A fault that does not build, or that leaves
+# the logic unchanged, stays in the table with its reason and does not count as caught.
+EXPECTED = {"drawn": "caught", "does-not-build": "does not build", "equivalent": "survived"}
+
+# at least this many rows must be caught by a check that ran, one of them in constraints or flow
+MIN_CAUGHT = 3
+CONSTRAINT_AREAS = ("constr/", "flow/")
 
 # fixed operator list: name -> (pattern, replacement function)
 OPERATORS = {
@@ -53,26 +62,42 @@ CHECKS = [
     ("constr/", "check-lpf"),
 ]
 
+# Build step of each check, a target of tools/mutate.mk. test-io builds inside its script, so
+# it has none and no row may name it.
+BUILD_STEPS = {
+    "test-chan": "build-test-chan",
+    "test-xfs": "build-test-xfs",
+    "test-reasm": "build-test-reasm",
+    "test-framer": "build-test-framer",
+    "test-timing": "build-test-timing",
+    "check-lpf": "build-check-lpf",
+}
 
-def read_table():
-    if not os.path.exists(TABLE):
+
+def read_table(path):
+    if not os.path.exists(path):
         return []
     rows = []
-    with open(TABLE) as handle:
+    with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != COLUMNS:
-            sys.exit(f"mutate: unexpected header in {TABLE}")
+            sys.exit(f"mutate: unexpected header in {path}")
         for number, line in enumerate(handle, start=2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(COLUMNS):
-                sys.exit(f"mutate: {TABLE}:{number} has {len(fields)} fields")
-            rows.append(dict(zip(COLUMNS, fields)))
+                sys.exit(f"mutate: {path}:{number} has {len(fields)} fields")
+            row = dict(zip(COLUMNS, fields))
+            if row["status"] not in EXPECTED:
+                sys.exit(f"mutate: {path}:{number}: unknown status {row['status']}")
+            if row["status"] != "drawn" and row["reason"] in ("", "-"):
+                sys.exit(f"mutate: {path}:{number}: a row marked {row['status']} needs its reason")
+            rows.append(row)
     return rows
 
 
-def write_rows(rows):
-    exists = os.path.exists(TABLE)
-    with open(TABLE, "a") as handle:
+def write_rows(path, rows):
+    exists = os.path.exists(path)
+    with open(path, "a") as handle:
         if not exists:
             handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
@@ -106,7 +131,7 @@ def candidates(path, operators):
 
 
 def draw(args):
-    rows = read_table()
+    rows = read_table(args.table)
     taken = {(row["file"], row["anchor"], row["operator"], row["occurrence"]) for row in rows}
     generator = random.Random(args.seed)
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
@@ -123,17 +148,21 @@ def draw(args):
 
     areas = args.areas.split(",")
     for area in areas:
+        check = check_for(area)
+        if check not in BUILD_STEPS:
+            sys.exit(f"mutate: {area} has no check with a build step of its own")
         pool = [entry for entry in pools if entry[0] == area
                 and (entry[1], entry[2], entry[3], str(entry[4])) not in taken]
         if not pool:
             sys.exit(f"mutate: nothing to draw in {area}")
         prefix, path, line, name, occurrence, check = generator.choice(pool)
         new_rows.append({"id": str(next_id), "file": path, "anchor": line, "operator": name,
-                         "occurrence": str(occurrence), "check": check, "status": "drawn"})
+                         "occurrence": str(occurrence), "check": check, "status": "drawn",
+                         "reason": "-"})
         taken.add((path, line, name, str(occurrence)))
         next_id += 1
 
-    write_rows(new_rows)
+    write_rows(args.table, new_rows)
     for row in new_rows:
         print(f"drew {row['id']}: {row['file']}: {row['operator']} in '{row['anchor'].strip()}'")
 
@@ -179,7 +208,27 @@ def plant(root, row):
     return None
 
 
+def make_step(root, target, log_path, timeout, extra):
+    command = ["make", "-C", root, target, "BUILD=build"] + extra
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def first_error(log_path):
+    with open(log_path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        if line.startswith(("%Warning", "%Error", "ERROR", "Error")) or ": error" in line:
+            return line.strip()[:160]
+    return lines[-1].strip()[:160] if lines else "empty log"
+
+
 def run_one(row, build, timeout):
+    """Plant the row's fault in a copy, build it, run its check; return the outcome and a note."""
     root = os.path.join(build, "mutants", row["id"])
     shutil.rmtree(root, ignore_errors=True)
     for path in tracked_files():
@@ -190,41 +239,83 @@ def run_one(row, build, timeout):
         shutil.copy2(path, target)
     problem = plant(root, row)
     if problem:
-        return row, f"cannot plant ({problem})", False
-    log_path = os.path.join(root, "check.log")
-    try:
-        with open(log_path, "w") as log:
-            command = ["make", "-C", root, row["check"], "BUILD=build"]
-            if row["check"] == "check-lpf":
-                command.append("NETLIST=" + os.path.abspath(os.path.join(build, "synth", "das_top.json")))
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return row, f"time-out of {row['check']}", False
-    if result.returncode == 0:
-        return row, f"SURVIVED {row['check']}", False
-    return row, f"caught by {row['check']}", True
+        return "cannot plant", problem
+
+    # the LPF of a copy is checked against the main netlist, since the port list does not
+    # depend on the LPF
+    extra = []
+    if row["check"] == "check-lpf":
+        extra.append("NETLIST=" + os.path.abspath(os.path.join(build, "synth", "das_top.json")))
+
+    build_step = BUILD_STEPS[row["check"]]
+    build_log = os.path.join(root, "build.log")
+    status = make_step(root, build_step, build_log, timeout, extra)
+    if status is None:
+        return "time-out", f"{build_step} ran past {timeout} s"
+    if status != 0:
+        with open(build_log, errors="replace") as handle:
+            if "No rule to make target" in handle.read():
+                return "cannot run", f"{build_step}: {first_error(build_log)}"
+        return "does not build", f"{build_step}: {first_error(build_log)}"
+
+    check_log = os.path.join(root, "check.log")
+    status = make_step(root, row["check"], check_log, timeout, extra)
+    if status is None:
+        return "time-out", f"{row['check']} ran past {timeout} s"
+    if status != 0:
+        return "caught", f"by {row['check']}"
+    return "survived", f"{row['check']} passed"
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     if not rows:
-        sys.exit(f"mutate: {TABLE} has no rows")
+        sys.exit(f"mutate: {args.table} has no rows")
     selected = [row for row in rows if not args.only or row["id"] in args.only.split(",")]
-    active = []
     for row in selected:
-        if row["status"] == "equivalent":
-            print(f"mutant {row['id']}: listed as equivalent, not run")
-        else:
-            active.append(row)
+        if row["check"] not in BUILD_STEPS:
+            sys.exit(f"mutate: row {row['id']}: {row['check']} has no build step, so a copy that "
+                     "does not build cannot be told from a caught one")
+    if any(row["check"] == "check-lpf" for row in selected):
+        netlist = os.path.join(args.build, "synth", "das_top.json")
+        if not os.path.exists(netlist):
+            sys.exit(f"mutate: {netlist} is missing, run make synth first")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda row: run_one(row, args.build, args.timeout), active))
+        outcomes = list(pool.map(lambda row: run_one(row, args.build, args.timeout), selected))
 
+    # a row passes only when its outcome is the one that its status expects, and only rows
+    # caught as expected count towards the minimum
+    tally = {}
+    caught = 0
+    caught_constraints = 0
     failed = 0
-    for row, verdict, caught in results:
-        print(f"mutant {row['id']}: {verdict} ({row['file']}, {row['operator']})")
-        failed += 0 if caught else 1
-    print(f"mutants: {len(results) - failed} passed, {failed} failed")
+    for row, (outcome, note) in zip(selected, outcomes):
+        tally[outcome] = tally.get(outcome, 0) + 1
+        if outcome == EXPECTED[row["status"]]:
+            verdict = "ok"
+            if outcome == "caught":
+                caught += 1
+                caught_constraints += row["file"].startswith(CONSTRAINT_AREAS)
+        else:
+            verdict = f"FAIL, listed as {row['status']}"
+            failed += 1
+        listed = f", {row['reason']}" if row["status"] != "drawn" else ""
+        print(f"mutant {row['id']}: {outcome} ({note}); {verdict} "
+              f"({row['file']}, {row['operator']}{listed})")
+
+    summary = ", ".join(f"{count} {outcome}" for outcome, count in sorted(tally.items()))
+    print(f"mutants: {len(selected)} rows ({summary}), {caught} caught as listed "
+          f"({caught_constraints} in constraints or flow settings), {failed} failed")
+    if args.only:
+        print(f"mutants: only rows {args.only} ran, so the count of caught rows is not judged")
+    else:
+        if caught < MIN_CAUGHT:
+            print(f"mutants: FAIL, fewer than {MIN_CAUGHT} rows caught by a check that ran")
+            failed += 1
+        if caught_constraints == 0:
+            print("mutants: FAIL, no row in constraints or flow settings caught")
+            failed += 1
     if failed:
         sys.exit(1)
 
@@ -236,7 +327,9 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--areas", required=True,
                              help="comma-separated area prefixes, one row each, for example rtl/framer/,constr/")
+    draw_parser.add_argument("--table", default=TABLE)
     run_parser = sub.add_parser("run")
+    run_parser.add_argument("--table", default=TABLE)
     run_parser.add_argument("--build", default="build")
     run_parser.add_argument("--only", default="")
     run_parser.add_argument("--timeout", type=int, default=1800)
