@@ -304,7 +304,8 @@ def run(args):
         print(f"mutant {row['id']}: {outcome} ({note}); {verdict} "
               f"({row['file']}, {row['operator']}{listed})")
 
-    summary = ", ".join(f"{count} {outcome}" for outcome, count in sorted(tally.items()))
+    labels = {"caught": "caught", "does not build": "do not build", "survived": "survived"}
+    summary = ", ".join(f"{count} {labels.get(outcome, outcome)}" for outcome, count in sorted(tally.items()))
     print(f"mutants: {len(selected)} rows ({summary}), {caught} caught as listed "
           f"({caught_constraints} in constraints or flow settings), {failed} failed")
     if args.only:
