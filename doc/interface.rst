@@ -261,6 +261,54 @@ the core reset. Until the frame counter is aligned the frame number stays 0,
 and until the alignment and for ``N_FILL`` frames after it every slot carries
 zeros.
 
+Link port timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pair of a port, its clock included, leaves an ODDRX2F on the same edge
+clock, so the forwarded clock changes state together with the data. It rises
+at the start of bit times 0 and 2 of each core cycle and falls at the start of
+bit times 1 and 3, and both edges carry data. At 480 Mb/s the unit interval
+(UI) is 2.083 ns and the clock period 4.167 ns.
+
+The serializer must not sample on the clock edges, because they fall on the
+data transitions. It must move its sampling instant a quarter of the clock
+period, 1.042 ns or half a UI, after every edge, rising and falling, for
+example with a 90-degree shift of the received clock. The budget below
+assumes that sampling instant, so the data must be stable for half a UI on
+each side of it.
+
+Ports 2 and 3 sit in bank 2 behind the edge clock bridge. The bridge delays
+all five pairs of such a port alike, so it moves the port against ports 0 and
+1 but not its data against its own clock. Every port carries its own clock,
+so no receiver compares two ports. The bridge delay does reach the ODDRX2F of
+ports 2 and 3, whose core clock is divided from the bank 3 edge clock. We
+assume about 0.5 ns for it, the upper end of the few hundred picoseconds that
+the clock plan gives the bridge, and no tool times that transfer.
+
+Figures marked (assumed) are neither derived here nor given by the tools.
+nextpnr does not time the I/O cells or the pins.
+
+=====================================================  ========  =======  =====================================
+Data at the serializer pins                            Setup ns  Hold ns  Basis of the figure
+=====================================================  ========  =======  =====================================
+half a UI, clock edge to sampling instant              1.04      1.04     2.083 ns / 2
+ODDRX2F output spread, data against clock (assumed)    -0.20     -0.20    same cell and edge clock for both,
+                                                                          so only the spread across the bank
+                                                                          and rise against fall remain
+bank 2 bridge skew within a port                       0.00      0.00     data and clock share the bridge
+package skew, data against clock (assumed)             -0.05     -0.05    a few millimetres of package trace
+board skew, data against clock (assumed)               -0.05     -0.05    pairs matched to about 7 mm
+edge clock jitter over half a UI (assumed)             -0.10     -0.10    only the jitter between a clock edge
+                                                                          and the instant that it sets counts
+serializer setup and hold (assumed)                    -0.30     -0.30    placeholder until the serializer
+                                                                          part is chosen
+margin                                                 0.34      0.34     16 % of the UI on each side
+=====================================================  ========  =======  =====================================
+
+The margin is half a UI less the assumed terms, 1.042 ns less 0.70 ns. A
+serializer that samples on the clock edges has no margin at all, whatever the
+other figures.
+
 PPS input and alarms
 --------------------
 
