@@ -144,6 +144,7 @@ class Bench {
   void clock_stop_board(int64_t length, bool commit);
   void clock_stop_core(bool reads, bool commit);
   void clock_stop_poll(bool status);
+  void write_stop_commit();
   void judge_clock_stop_reads();
 
   // event loop
@@ -904,7 +905,7 @@ void Bench::clock_stop_board(int64_t length, bool commit) {
       if (commit)
         host_.ahead([this, t, length]() {
           host_.wait(100000);
-          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          write_stop_commit();
           QspiHost::Step idle{QspiHost::Step::until};
           idle.delay = t + length;
           host_.push_back(idle);
@@ -928,6 +929,11 @@ void Bench::clock_stop_core(bool reads, bool commit) {
   stop_reads_.clear();
   if (reads) host_.ahead([this]() { host_.call([this]() { clock_stop_poll(false); }); });
   commit_at_root_ = commit;
+}
+
+// The hand-over edge of a write comes one SCK period before CS# rises.
+void Bench::write_stop_commit() {
+  host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
 }
 
 // ID is read until a read handed over after the core reset returns 0x5D450200.
@@ -1232,7 +1238,7 @@ void Bench::observe_outputs(int64_t t) {
       if (commit_at_root_) {
         commit_at_root_ = false;
         host_.ahead([this]() {
-          host_.write(REG_PLAN_COMMIT, 1, [this](uint32_t) { stop_commit_ = int64_t(context_->time()) - 2 * host_.half_period; });
+          write_stop_commit();
           host_.call([this]() { clock_stop_poll(true); });
         });
       }
@@ -1861,12 +1867,12 @@ void Bench::calibrate(int band, uint64_t from, das::Plan in_force) {
          (long long)latency);
   // D_CAP of doc/capture.rst, ADC clock edge of x[0] to the core edge that starts cycle 0 of
   // frame 0. It must not move between alignments unless the ADC clock drifts. The range
-  // that the document gives is only reported, because it counts from another edge.
+  // that the document gives is only reported.
   if (frame_start_time_ > 0) {
     int64_t capture = frame_start_time_ - adc_[b].sample_time(found);
-    bool inside = 2 * capture >= 31 * CORE_PERIOD && capture <= 17 * CORE_PERIOD;
+    bool inside = 8 * capture >= 115 * CORE_PERIOD && 8 * capture <= 129 * CORE_PERIOD;
     printf("  band %d: D_CAP %lld ps (%.3f core cycles)%s\n", b, (long long)capture, double(capture) / CORE_PERIOD,
-           inside ? "" : ", outside the 15.5 to 17.0 cycles of doc/capture.rst");
+           inside ? "" : ", outside the 14.375 to 16.125 cycles of doc/capture.rst");
     bool drifting = scenario_.adc[b].drift_amplitude != 0;
     if (capture_delay_[b] != INT64_MIN && !drifting) {
       if (std::llabs(capture - capture_delay_[b]) > 100)
