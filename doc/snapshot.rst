@@ -107,8 +107,8 @@ The unit taps the slot stream of the selected port (``slot_stream_t``) as the
 framer receives it and keeps a copy of the framer's two slot buffers in
 distributed RAM, so that a slot that is not written in a frame repeats its last
 value there as it does on the link. The plan input carries the map of link
-frame ``F`` from cycle 0 of frame ``F``, which is when the framer moves a
-pending map into use at a plan switch. The unit compares the map in cycle 0,
+frame ``F``, new-container marks included, from cycle 0 of frame ``F``, which
+is when the framer moves a pending map into use. The unit compares the map in cycle 0,
 decides on the frame in cycle 1 and reads the context's slots in slot order in
 cycles 2 to 17, one per cycle, into the capture FIFO. The present das_core
 hands the unit its registered plan, which its framers take a frame later, so at

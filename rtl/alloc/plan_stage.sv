@@ -4,9 +4,10 @@
 // the plan in use follows it, so a core reset empties every stage within two cycles. While it
 // is armed, the pending plan is moved into use at the end of cycle CYCLE of frame
 // F - FRAMES_AHEAD, the one moment between the unit's last start of work under the old plan
-// and its first under the new one. A unit that also takes values tagged with their block gets
-// the pending plan and a window, from frame F - EARLY_FRAMES to cycle EARLY_END_CYCLE of frame
-// F - EARLY_END_FRAMES, in which values of block 2(F - EARLY_FRAMES) and later follow it.
+// and its first under the new one, and switched is high in that cycle. A unit that also takes
+// values tagged with their block gets the pending plan and a window, from frame F - EARLY_FRAMES
+// to cycle EARLY_END_CYCLE of frame F - EARLY_END_FRAMES, in which values of block
+// 2(F - EARLY_FRAMES) and later follow it.
 module plan_stage import das_pkg::*; #(
   parameter int FRAMES_AHEAD = 0,
   parameter int CYCLE = 31,
@@ -56,11 +57,11 @@ module plan_stage import das_pkg::*; #(
 
   wire take = incoming.armed && in_frame && grid.cycle == 5'(CYCLE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (take || !incoming.armed)
       plan <= incoming.plan;
-    switched <= take;
-  end
+
+  assign switched = take;
 
   // early window for block-tagged values
   assign pending = incoming.plan;

@@ -153,8 +153,8 @@ module das_core import das_pkg::*, alloc_pkg::*; import das_coef_pkg::B; #(
   logic [N_PORTS-1:0] reasm_rst, framer_rst;
   grid_t [N_PORTS-1:0] reasm_grid, framer_grid;
 
-  // The snapshot unit reads the slot stream with the map that the framers use for the same
-  // link frame, in use from cycle 0 of frame F.
+  // The snapshot unit reads the slot stream with the map and the new-container marks that the
+  // framers use for the same link frame, in use from cycle 0 of frame F.
   assign port_slots = slots;
 
   plan_t snapshot_plan;
@@ -166,8 +166,10 @@ module das_core import das_pkg::*, alloc_pkg::*; import das_coef_pkg::B; #(
   );
 
   // The framers mute a new container in frames F to F + N_FRESH - 1 only, so the snapshot
-  // unit's map drops the new-container marks after them, as the framers do, and a container
-  // created by a switch can be captured once its mute has ended.
+  // unit's map drops the new-container marks after them, and a container created by a switch
+  // can be captured once its mute has ended. The count is loaded on the edge that switches the
+  // map, as the framers' is, because a map without its marks in cycle 0 of frame F would let
+  // the unit take a frame of a new container.
   localparam int N_FRESH = B / 2;
   logic [2:0] fresh_frames;
 
