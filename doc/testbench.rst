@@ -450,8 +450,8 @@ the capture is checked against the link as a remote sees it, independently of
 the model. The rejected start comes after the read-back, so that it can be
 seen to leave the count, the frame and the record alone.
 
-A container stays marked new in the map of the switch that created it, and the
-unit does not start a capture on a container marked new, so the snapshot
+The unit does not start a capture on a container marked new, and a new
+container keeps its mark for its first ``N_FRESH`` frames, so the snapshot
 scenario commits a second plan that changes another sub-band and captures after
 its switch.
 
@@ -524,7 +524,7 @@ core edge, and the reset synchronizer releases the core at the second core
 edge after the next one. The harness places the hand-over edge half a cycle
 before that next core edge, so the synchronized request toggle changes in the
 first core cycle without reset, and checks that the release came at the
-predicted edge. The read must return ``0x5D450100``. Before such a reset the
+predicted edge. The read must return ``0x5D450200``. Before such a reset the
 request toggle is left at 1 with a write of ``0x0ABC`` to ``PPS_OFFSET`` as
 the held request, and a read of ``PPS_OFFSET`` after the reset must give 0,
 so a receiver that replayed the held request would be seen.
