@@ -230,10 +230,10 @@ CAPTURE start during a pending plan switch            Taken. The capture follows
                                                       slots at the switch frame. A context without a
                                                       container in the port when the start is taken is
                                                       refused with no container, even if the pending
-                                                      switch gives it one. The container check reads the
-                                                      map six cycles after the start is taken, so a start
-                                                      taken in cycles 26 to 31 of frame ``F - 1`` is
-                                                      checked against the map of frame ``F``.
+                                                      switch gives it one. The container and width checks
+                                                      read one map, four cycles after the start is taken,
+                                                      so a start taken in cycles 28 to 31 of frame
+                                                      ``F - 1`` is checked against the map of frame ``F``.
 READ_DATA read while a capture is armed or running    Returns zero and sets the read-too-early bit.
 MONITOR_CONTROL written during a period               The period is dropped and the next one starts at the
                                                       next multiple of the new 2^P blocks.

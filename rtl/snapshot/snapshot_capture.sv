@@ -177,8 +177,11 @@ module snapshot_capture import das_pkg::*, snapshot_pkg::*; (
   end
 
   // The container of a valid plan has exactly k slots, so its slot count is the width. It is
-  // counted in two halves over two cycles after the compare and used only by the start checks.
+  // counted in two halves over two cycles after the compare and used only by the start checks,
+  // which take the container check from the same map two cycles late, so that both judge one
+  // map when the start meets a plan switch.
   logic [3:0] held_low, held_high;
+  logic [1:0] present_pipe;
 
   always_ff @(posedge clk) begin
     logic [3:0] low, high;
@@ -191,7 +194,10 @@ module snapshot_capture import das_pkg::*, snapshot_pkg::*; (
     held_low <= low;
     held_high <= high;
     wide <= 5'(held_low) + 5'(held_high) > 5'(WIDTH_MAX);
+    present_pipe <= {present_pipe[0], present};
   end
+
+  wire start_present = present_pipe[1];
 
   logic [N_SLOTS-1:0] frame_match, frame_shown;
   logic frame_fill;
@@ -373,7 +379,7 @@ module snapshot_capture import das_pkg::*, snapshot_pkg::*; (
           state <= IDLE;
           error <= ERROR_TOO_WIDE;
           alarm_next <= 1'b1;
-        end else if (!present) begin
+        end else if (!start_present) begin
           state <= IDLE;
           error <= ERROR_NO_CONTAINER;
           alarm_next <= 1'b1;
@@ -569,7 +575,7 @@ module snapshot_capture import das_pkg::*, snapshot_pkg::*; (
         queued <= '0;
 
       // address
-      if (start_pipe[5] && !wide && present && ready_seen) begin
+      if (start_pipe[5] && !wide && start_present && ready_seen) begin
         read_address <= '0;
         queued <= '0;
       end
