@@ -19,7 +19,7 @@ endef
 $(SNAPSHOT_BUILD)/normal/Vtb_snapshot: $(SNAPSHOT_UNIT_RTL) $(HYPERRAM_MODEL) $(SNAPSHOT_TB) tb/unit/snapshot/snapshot.mk
 	$(call snapshot_build,$(@D),$(SNAPSHOT_UNIT_RTL))
 
-# The capture run and the overflow run both go, and the target fails if either does.
+# The capture, overflow and switch-start runs all go, and the target fails if any does.
 test-snapshot: $(SNAPSHOT_BUILD)/normal/Vtb_snapshot ## snapshot capture and HyperRAM controller against doc/snapshot.rst
 	status=0; \
 	timeout $(SNAPSHOT_TIMEOUT) $< > $(SNAPSHOT_BUILD)/capture.txt 2>&1 || status=1; \
@@ -28,6 +28,9 @@ test-snapshot: $(SNAPSHOT_BUILD)/normal/Vtb_snapshot ## snapshot capture and Hyp
 	timeout $(SNAPSHOT_TIMEOUT) $< +overflow +hr_half=7143 > $(SNAPSHOT_BUILD)/overflow.txt 2>&1 || status=1; \
 	grep -E "^(FAIL|PASS|snapshot|hyperram_model)" $(SNAPSHOT_BUILD)/overflow.txt | head -20; \
 	grep -q "^PASS" $(SNAPSHOT_BUILD)/overflow.txt || status=1; \
+	timeout $(SNAPSHOT_TIMEOUT) $< +switch_starts > $(SNAPSHOT_BUILD)/switch.txt 2>&1 || status=1; \
+	grep -E "^(FAIL|PASS|snapshot|hyperram_model)" $(SNAPSHOT_BUILD)/switch.txt | head -50; \
+	grep -q "^PASS" $(SNAPSHOT_BUILD)/switch.txt || status=1; \
 	test $$status -eq 0
 
 # The planted fault lets a copy of the unit accept a 10-channel context, which the too-wide check

@@ -407,6 +407,137 @@ module tb_snapshot;
     $finish;
   endtask
 
+  // Starts swept across a change of the port's map. Both start checks must judge one map: the
+  // map of frame F for a start taken CHECK_LEAD cycles or less before frame F begins, the map of
+  // frame F - 1 for an earlier one (Ports and registers, where requests meet).
+  localparam int CHECK_LEAD = 6;
+  localparam int OFFSET_FIRST = -8;
+  localparam int OFFSET_LAST = 4;
+
+  typedef enum int {JUDGED_OLD, JUDGED_NEW, JUDGED_NONE} judged_t;
+
+  // context 1 with its 10 slots moved from port 1 to port 3
+  function automatic plan_t wide_moved_plan();
+    plan_t result;
+    result = base_plan();
+    for (int s = 0; s < 10; s++) result.slot[1][s] = '0;
+    for (int s = 3; s < 13; s++) result.slot[3][s] = '{valid: 1'b1, context_id: 4'd1, fresh: 1'b0};
+    return result;
+  endfunction
+
+  // One start at the given cycle offset from the first cycle of the new map at the plan input.
+  // The outcome tells which map was judged, because the two maps give different errors.
+  task automatic start_at_switch(input string name, input plan_t old_plan, input plan_t new_plan,
+                                 input int old_error, input int new_error, input int offset,
+                                 output judged_t judged);
+    longint first, switch_frame, target;
+    int start_state, start_error;
+    bit start_alarm;
+    string outcome, seen, taken, documented;
+
+    first = (position >>> 5) + 1;
+    switch_frame = first + 3;
+    plans.push_back('{from_frame: first, plan: old_plan});
+    plans.push_back('{from_frame: switch_frame, plan: new_plan});
+    plans.push_back('{from_frame: switch_frame + 4, plan: old_plan});
+    target = switch_frame * 32 + offset;
+
+    // start
+    wait (position == target - 1);
+    alarm_seen = 1'b0;
+    next_cycle();
+    request = '{valid: 1'b1, write: 1'b1, address: CONTROL, data: control_word(1, 1, 1, 0)};
+    next_cycle();
+    request = '0;
+    repeat (23) next_cycle();
+    read_status(start_state, start_error, ready, early);
+    start_alarm = alarm_seen;
+
+    // outcome
+    judged = JUDGED_NONE;
+    if (start_state == IDLE && start_alarm && start_error == old_error) begin
+      judged = JUDGED_OLD;
+    end else if (start_state == IDLE && start_alarm && start_error == new_error) begin
+      judged = JUDGED_NEW;
+    end
+    if (start_state == ARMED)
+      outcome = "armed";
+    else if (start_state != IDLE)
+      outcome = $sformatf("accepted, state %0d", start_state);
+    else if (!start_alarm)
+      outcome = $sformatf("no alarm, error %0d", start_error);
+    else if (start_error == TOO_WIDE)
+      outcome = "too wide";
+    else if (start_error == NO_CONTAINER)
+      outcome = "no container";
+    else
+      outcome = $sformatf("error %0d", start_error);
+    if (judged == JUDGED_OLD)
+      seen = "map of frame F - 1";
+    else if (judged == JUDGED_NEW)
+      seen = "map of frame F";
+    else
+      seen = "neither map";
+    if (offset < 0)
+      taken = $sformatf("cycle %0d of frame F - 1", offset + 32);
+    else
+      taken = $sformatf("cycle %0d of frame F", offset);
+    if (offset >= -CHECK_LEAD)
+      documented = "map of frame F";
+    else
+      documented = "map of frame F - 1";
+    $display("snapshot switch start, case %s, offset %0d (%s): %s, %s", name, offset, taken, outcome, seen);
+    check(judged != JUDGED_NONE, $sformatf("case %s, start at offset %0d: %s, which neither map gives", name,
+                                           offset, outcome));
+    if (judged != JUDGED_NONE)
+      check(seen == documented, $sformatf("case %s, start at offset %0d judged the %s, expected the %s", name,
+                                          offset, seen, documented));
+
+    // An accepted start is stopped and written out before the next one.
+    if (start_state != IDLE) begin
+      bus_write(CONTROL, control_word(1, 1, 0, 1));
+      wait_capture_end(200_000, start_state, start_error);
+      repeat (3000) next_cycle();
+    end
+    wait ((position >>> 5) > switch_frame + 4);
+  endtask
+
+  // Case a: the port gains a 10-slot container of the context at the switch. Case b: it loses one.
+  task automatic switch_start_run();
+    judged_t judged;
+
+    wait ($time > 64'd200_000_000);
+    repeat (2000) next_cycle();
+    bus_write(LENGTH, 32'd64);
+    for (int which = 0; which < 2; which++) begin
+      judged_t last;
+      int changes;
+      last = JUDGED_OLD;
+      changes = 0;
+      for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+        if (which == 0)
+          start_at_switch("a", wide_moved_plan(), base_plan(), NO_CONTAINER, TOO_WIDE, offset, judged);
+        else
+          start_at_switch("b", base_plan(), wide_moved_plan(), TOO_WIDE, NO_CONTAINER, offset, judged);
+        if (judged != JUDGED_NONE && judged != last) begin
+          changes++;
+          last = judged;
+        end
+      end
+
+      // from the old map to the new one exactly once over the sweep
+      check(changes == 1 && last == JUDGED_NEW,
+            $sformatf("case %s: the judged map changes %0d times over the sweep, expected once from frame F - 1 to F",
+                      which == 0 ? "a" : "b", changes));
+    end
+
+    check(memory.errors == 0, "HyperRAM model errors");
+    $display("snapshot switch starts: %0d checks, %0d failures, offsets %0d to %0d", checks, failures,
+             OFFSET_FIRST, OFFSET_LAST);
+    $display("%s", failures == 0 ? "PASS" : "FAIL");
+    $finish;
+  endtask
+
   initial begin
     plans.push_back('{from_frame: 0, plan: base_plan()});
     repeat (20) next_cycle();
@@ -414,6 +545,7 @@ module tb_snapshot;
     #(1_000_000);
     hr_async_rst = 1'b0;
     if ($test$plusargs("overflow")) overflow_run();
+    if ($test$plusargs("switch_starts")) switch_start_run();
 
     // registers after reset, and a start before the memory is initialized
     bus_read(STATUS, value);

@@ -27,6 +27,7 @@ timing violation.
 | start while the container is new | the capture starts at the first frame that is not new |
 | HyperRAM domain reset in mid-capture | error `memory not ready`, a start in the first cycle after the reset is rejected, the counted samples in memory and read back, a new capture |
 | overflow (`+overflow`, HyperRAM clock at 70 MHz) | a 9-channel capture stops with `overflow` and every counted sample valid |
+| starts around a map change (`+switch_starts`) | a start at every cycle from 8 before to 4 after the port's map changes, for a 10-slot container that appears and one that disappears: refused as `no container` or `too wide` by one map, never armed, the new map from 6 cycles before the change |
 
 `make test-snapshot-planted` lets a copy of the unit accept a 10-channel context and must see
 the too-wide check fail.
