@@ -410,7 +410,7 @@ module tb_snapshot;
   // Starts swept across a change of the port's map. Both start checks must judge one map: the
   // map of frame F for a start taken CHECK_LEAD cycles or less before frame F begins, the map of
   // frame F - 1 for an earlier one (Ports and registers, where requests meet).
-  localparam int CHECK_LEAD = 6;
+  localparam int CHECK_LEAD = 4;
   localparam int OFFSET_FIRST = -8;
   localparam int OFFSET_LAST = 4;
 
