@@ -1,0 +1,47 @@
+# Feed-out cells of unread carry outputs
+
+nextpnr packed the image of `3c6a6d8` into 62,528 logic cells, of which 4,352 were carry cells
+that its packer adds: a feed-in for each of the 1,088 chains and a feed-out for each chain whose
+last carry output is connected. Of the 1,088 feed-outs, 959 drove nothing, because the carry
+output of the chain's last cell was wired to a net with no load (hand-built chains and yosys
+adders alike). The packer adds a feed-out for any connected carry output at the end of a chain,
+and each one takes a slice of its own.
+
+`tools/open_carry_pins.py`, which already opened the carry cell inputs that their LUT functions
+ignore, now also opens a carry output that nothing reads (`3f7f182`). The logic is unchanged,
+because the net had no load.
+
+| Packed image (`make pack`) | Logic cells | Carry cells added by nextpnr | Flip-flops |
+|---|---|---|---|
+| `3c6a6d8` | 62,528 (74.8 %) | 4,352 | 57,723 |
+| `3f7f182`, unread carry outputs open | 60,610 (72.5 %) | 2,434 | 57,723 |
+
+The feed-ins stay. nextpnr adds one to every chain whose carry input is connected, constants
+included, because the carry into the first slice of a chain comes from its neighbour in the
+fabric and must be cut off.
+
+## Place and route
+
+`make -j4 pnr-seeds` on `3f7f182` (flags of `runs/pnr-full-13.md`, transform hard blocks free):
+
+| Seed | Placed wire | Overused at iteration 1 | 5 | 10 | 20 | Lowest |
+|---|---|---|---|---|---|---|
+| 1 | 734,083 | 62,194 | 26,965 | 16,902 | 10,322 | 9,323 at 27 |
+| 2 | 730,855 | 62,410 | 27,092 | 17,422 | 10,490 | 9,512 at 25 |
+| 3 | 729,424 | 62,506 | 27,492 | 17,436 | 11,193 | 10,386 at 26 |
+| 4 | 735,054 | 63,277 | 28,153 | 18,378 | 11,840 | 11,063 at 25 |
+| seed 1 of `3c6a6d8` | 801,106 | 62,490 | 26,810 | 17,106 | 9,828 | 7,857 at 31 |
+
+Every seed rose after its lowest point, and the runs were stopped at iterations 28 to 31. The
+placed wire fell by about 9 %, because the chains are shorter, but the overuse did not move: the
+removed cells carried no routed net. The logic cell count is therefore a poor measure of how far
+the image is from routing. What counts is the routed demand, and the trial of
+`runs/pnr-full-13.md` that came down to 814 wires had lost about 2,600 cells of dense adder nets.
+
+By placed wire per unit (`tools/wire_length.py`, seed 1), the transform units hold 46.4 % of the
+image's wire (engine 9.4 %, front 7.6 % and output queue 2.6 % each), the channelizers 17.4 % and
+the reassembly units 12.5 %.
+
+## Not done
+
+No seed routed, so there is no timing figure. No heat map was made of these runs.
