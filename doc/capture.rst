@@ -204,9 +204,14 @@ sampled write pointer plus an offset that depends only on the stored phase:
 ``offset = wraps - (1 if phase is 0 or 1) - 6`` (modulo 16)
 
 The first word comes out of the sample register in cycle 0 of the next frame, which is also
-the first cycle with ``band_valid`` set. While the band runs, the difference between the
-sampled write pointer and the read pointer must stay within one word of its value after the
-restart, or the band is taken down and relocks.
+the first cycle with ``band_valid`` set. The fill, the sampled write pointer less the read
+pointer, is then ``1 - offset`` (modulo 16), and it must keep that value in every cycle while
+the band runs. When drift tracking moves the stored phase between 1 and 2, the pointer is taken
+on the other core edge and the sampled pointer steps by one word. The offset steps with it, so
+the expected fill follows and the read pointer does not move. No other change of the fill is
+accepted. A word clock cycle that is lost or gained moves every later word by one address and
+the fill by one word, and the band is taken down two cycles after the sampled pointer shows
+it. It then rejoins as after a clock loss.
 
 Delay from the pins
 -------------------
@@ -231,6 +236,11 @@ cycles without movement of either copy mean the clock is lost. The band is muted
 cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbeat, restarts the
 edge clock as above and then measures the phase again. Samples in the buffer lag the write side by about eight words, so
 no word written after the loss reaches the core before ``band_valid`` falls.
+
+A gap of exactly one word clock cycle stops the heartbeat for one cycle only, which is not a
+loss by the rule above. The buffer then misses a word, and the fill check takes the band down
+before the first word written after the gap reaches the core. The band rejoins with its old
+delay as after any other loss.
 
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
 action. The other band is not touched at any point. A band also leaves the running state when

@@ -98,9 +98,10 @@ Crossings
 From                      To                         Method                                   Bound
 ========================  =========================  =======================================  ===============================
 ADC word clock            core                       samples: elastic buffer, 16 words of     depth fixed at restart, lag of
-                                                     distributed RAM, Gray write pointer      about 8 words; a change of the
-                                                     sampled on the core edge chosen by the   fill by more than one word
-                                                     stored phase                             relocks the band
+                                                     distributed RAM, Gray write pointer      about 8 words; a fill other
+                                                     sampled on the core edge chosen by the   than the restart's value for
+                                                     stored phase                             its sampling edge relocks the
+                                                                                              band
 ADC word clock            core                       ready, trained, training error: two-     quasi-static levels, 2 cycles
                                                      flop synchronizers
 ADC word clock            core                       heartbeat toggle, two-flop               2 cycles; loss seen within 2

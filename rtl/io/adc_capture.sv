@@ -115,12 +115,9 @@ module adc_capture import das_pkg::*; #(
   logic far;
   logic [3:0] fill_ref;
   logic fill_ok;
-  logic [3:0] fill_change;
 
   assign near = distance == 3'd0 || distance == 3'd1 || distance == 3'd7;
   assign far = distance == 3'd3 || distance == 3'd4 || distance == 3'd5;
-  assign fill_change = fill - fill_ref;
-  assign fill_ok = fill_change == 4'd15 || fill_change == 4'd0 || fill_change == 4'd1;
 
   // The pointer is sampled on the core edge at least a quarter period from the word edge of
   // the stored phase. At phases 0 and 1 the falling edge sees one more word than the rising
@@ -129,6 +126,14 @@ module adc_capture import das_pkg::*; #(
     falling_select = stored[2:1] == 2'b11 || stored[2:1] == 2'b00;
     restart_offset = {stored[5], stored[5:3]} - (stored[2:1] == 2'b00 ? 4'd1 : 4'd0) - 4'(DEPTH);
   end
+
+  // The fill must keep the value that the restart gives for the present sampling edge. The
+  // expected value is registered so that it changes in the same cycle as the sampled pointer
+  // when drift tracking moves the stored phase between 1 and 2 and the pointer steps a word.
+  always_ff @(posedge core_clk)
+    fill_ref <= 4'd1 - restart_offset;
+
+  assign fill_ok = fill == fill_ref;
 
   logic tracked_up;
   logic tracked_down;
@@ -146,7 +151,6 @@ module adc_capture import das_pkg::*; #(
   logic [2:0] stall_count;
   logic slipped;
   logic [1:0] beat_seen;
-  logic fill_checked;
   logic fill_bad;
   logic [5:0] jump_count;
 
@@ -179,7 +183,7 @@ module adc_capture import das_pkg::*; #(
   // The fill check is registered to keep the pointer compare off the control timer's path.
   // A band that breaks it goes down one cycle later, which the buffer lag absorbs.
   always_ff @(posedge core_clk)
-    fill_bad <= state == RUN && fill_checked && !fill_ok;
+    fill_bad <= state == RUN && !fill_ok;
 
   always_ff @(posedge core_clk) begin
     beat_seen <= beat;
@@ -210,7 +214,6 @@ module adc_capture import das_pkg::*; #(
       track_count <= '0;
       attempts <= '0;
       jump_count <= '0;
-      fill_checked <= 1'b0;
       restarted <= 1'b0;
     end else begin
       count <= count + 21'd1;
@@ -293,7 +296,6 @@ module adc_capture import das_pkg::*; #(
             restarted <= 1'b1;
           end else if (frame_start && restarted) begin
             band_valid <= 1'b1;
-            fill_checked <= 1'b0;
             track_count <= '0;
             jump_count <= '0;
             state <= RUN;
@@ -301,10 +303,6 @@ module adc_capture import das_pkg::*; #(
         end
 
         RUN: begin
-          fill_checked <= 1'b1;
-          if (!fill_checked)
-            fill_ref <= fill;
-
           // drift tracking with hysteresis
           if (reading_valid && (distance == 3'd1 || distance == 3'd7)) begin
             track_count <= track_count + 13'd1;
