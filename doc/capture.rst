@@ -244,8 +244,10 @@ delay as after any other loss.
 
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
 action. The other band is not touched at any point. A band also leaves the running state when
-its reading stays far from the stored phase for 64 cycles, or when the lanes drop their ready
-flag because the host started a new training run.
+its reading is far from the stored phase for three cycles in a row, or when the lanes drop
+their ready flag because the host started a new training run. A gap of one edge clock period
+moves the word clock by half its period and the words by one sample, and the far reading takes
+the band down before the first regrouped word reaches the core.
 
 Ports
 -----

@@ -152,7 +152,7 @@ module adc_capture import das_pkg::*; #(
   logic slipped;
   logic [1:0] beat_seen;
   logic fill_bad;
-  logic [5:0] jump_count;
+  logic [1:0] jump_count;
 
   assign tracked_up = state == RUN && !core_rst && reading_valid && distance == 3'd1 &&
                       track_count == 13'(TRACK_CYCLES - 1);
@@ -312,8 +312,10 @@ module adc_capture import das_pkg::*; #(
             track_count <= '0;
           end
 
+          // A lost edge clock cycle moves the word clock by half a period. Three far readings
+          // take the band down before the regrouped words leave the buffer.
           if (reading_valid && far)
-            jump_count <= jump_count + 6'd1;
+            jump_count <= jump_count + 2'd1;
           else
             jump_count <= '0;
 
