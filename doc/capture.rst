@@ -127,8 +127,8 @@ so a relock needs no host action. A full training run takes about 24,000 word cl
 Training result           Meaning
 ========================  =========================================================
 ``capture_locked`` set    the band is trained, running and aligned to the frame grid
-alarm bit of the ADC set  training failed, the band is muted, or the phase is out of
-                          tolerance (see below)
+alarm bit of the ADC set  training failed, the band is muted, or its phase readings
+                          gave no decision (see below)
 ========================  =========================================================
 
 Word clock phase
@@ -171,11 +171,43 @@ appears, the lanes are held in reset, and the unit reads the phase for windows o
 cycles. A reading is near when it lies within one eighth of the stored phase and far when it
 lies three to five eighths away.
 
-* If every valid reading of a window is near, the lanes are released.
-* If every reading is far, the CLKDIVF is slipped once with ALIGNWD, and the decision is
-  repeated. A second slip is never taken.
-* Any other window (a reading two eighths away, an invalid code, near and far mixed) is
-  repeated. After 16 windows without a decision the band goes to fault.
+The two groupings put the word clock edge four eighths apart, and the unit keeps the grouping
+whose edge lies nearer the stored phase. A window with one reading places the edge inside that
+eighth, and a window that alternates between two neighbouring readings places it on their
+border. Counted in eighths above the stored phase (modulo 8), the windows are decided as
+follows:
+
+=================================================  ======================
+Readings of a window                               Decision
+=================================================  ======================
+one of 7, 0 and 1, or two neighbours among them    release the lanes
+1 and 2, or 6 and 7                                release the lanes
+one of 3, 4 and 5, or two neighbours among them    slip
+2 and 3, or 5 and 6                                slip
+2 alone, or 6 alone                                tie, see below
+an invalid code, or any other set of readings      repeat the window
+=================================================  ======================
+
+A slip moves the word clock by four eighths with ALIGNWD, and the phase is measured again. A
+second slip is never taken. After 16 windows without a decision the band goes to fault, keeps
+its lanes in reset for 2^20 core cycles (8.7 ms) and then starts again from the edge clock
+restart. A clock that runs cleanly gives a decision at every phase, so only invalid codes,
+readings that jump, or a reading that is not near after the slip lead to a fault.
+
+A window that reads exactly two eighths above or exactly two below the stored phase leaves both
+groupings equally near. A clock comes back like this when it has moved by half an ADC clock
+period while it was away, for example from a divider of a clock at twice its rate that
+restarts on the other edge, or from drift during the loss. The unit then moves the stored
+phase two eighths towards the calibrated target phase, counting its wraps, or two eighths up
+when the stored phase equals the target, and takes the grouping whose edge lies there. The
+delay from the pins changes by 2.08 ns (a quarter of a core period), shorter when the stored
+phase moves up and longer when it moves down. A clock moved forward by half an ADC clock period
+cannot be told from one moved back by as much, because the two differ by a whole period. If it
+moved the way the stored phase moves, every sample keeps its cycle on the frame grid, and
+otherwise every sample moves by one place. A rule with a fixed direction would move the delay
+by another 2.08 ns at every change of edge of a clock that comes back on either edge of its
+divider at random, without bound. With the target as the reference, such a clock without drift
+leaves the stored phase at the target or two eighths above it.
 
 The same decision is taken at the first lock, after a clock loss, after a core reset and
 after a board reset. A reading error of one step on a border leaves the reading near for the
@@ -243,11 +275,12 @@ before the first word written after the gap reaches the core. The band rejoins w
 delay as after any other loss.
 
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
-action. The other band is not touched at any point. A band also leaves the running state when
-its reading is far from the stored phase for three cycles in a row, or when the lanes drop
-their ready flag because the host started a new training run. A gap of one edge clock period
-moves the word clock by half its period and the words by one sample, and the far reading takes
-the band down before the first regrouped word reaches the core.
+action, whatever phase its clock returns at. The other band is not touched at any point. A band
+also leaves the running state when its reading is far from the stored phase for three cycles in
+a row, or when the lanes drop their ready flag because the host started a new training run. A
+gap of one edge clock period moves the word clock by half its period and the words by one
+sample, and the far reading takes the band down before the first regrouped word reaches the
+core.
 
 Ports
 -----

@@ -63,8 +63,12 @@ Address        Name           Type  Content
 An ADC is in state 1 while its capture unit measures the word clock phase or
 its lanes train or reload their stored delays, provided it has been trained or
 its training bit is set. It is in state 3 after a failed training or while its
-capture unit waits in fault before it tries again. The training bits of CONTROL
-are levels, and training starts on a rising one.
+capture unit waits in fault before it tries again (2^20 core cycles, 8.7 ms).
+The capture unit goes to fault only when 16 windows of phase readings give no
+decision. A clock that runs cleanly gives a decision at every phase, so a band
+whose clock returns, at any phase, goes back to state 2 without host action
+(``doc/capture.rst``, slip decision). The training bits of CONTROL are levels,
+and training starts on a rising one.
 
 =====  ===================  ============================================================
 Bit    Alarm                Raised when

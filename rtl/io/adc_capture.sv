@@ -111,12 +111,10 @@ module adc_capture import das_pkg::*; #(
 
   assign distance = reading - stored[2:0];
 
-  logic near;
   logic far;
   logic [3:0] fill_ref;
   logic fill_ok;
 
-  assign near = distance == 3'd0 || distance == 3'd1 || distance == 3'd7;
   assign far = distance == 3'd3 || distance == 3'd4 || distance == 3'd5;
 
   // The pointer is sampled on the core edge at least a quarter period from the word edge of
@@ -146,8 +144,7 @@ module adc_capture import das_pkg::*; #(
   logic [5:0] alive_count;
   logic [3:0] attempts;
   logic mixed;
-  logic seen_near;
-  logic seen_far;
+  logic [7:0] seen;
   logic [2:0] stall_count;
   logic slipped;
   logic [1:0] beat_seen;
@@ -158,6 +155,45 @@ module adc_capture import das_pkg::*; #(
                       track_count == 13'(TRACK_CYCLES - 1);
   assign tracked_down = state == RUN && !core_rst && reading_valid && distance == 3'd7 &&
                         track_count == 13'(TRACK_CYCLES - 1);
+
+  // Window verdict. A steady reading puts the word edge in its eighth and two alternating
+  // neighbours put it on their border, and we keep the grouping whose edge is nearer the
+  // stored phase. Exactly two eighths off is a tie, which moves the stored phase two eighths
+  // towards the calibrated target, or up when it equals the target. A fixed direction would
+  // walk the delay at every return of a clock that comes back on either edge of its source.
+  logic keep_side;
+  logic slip_side;
+  logic tie;
+  logic tie_up;
+  logic tie_keep;
+  logic verdict_keep;
+  logic verdict_slip;
+  logic window_end;
+  logic tie_moved_up;
+  logic tie_moved_down;
+
+  always_comb begin
+    keep_side = 1'b0;
+    slip_side = 1'b0;
+    tie = 1'b0;
+    case (seen)
+      8'b0000_0001, 8'b0000_0010, 8'b1000_0000,
+      8'b1000_0001, 8'b0000_0011, 8'b0000_0110, 8'b1100_0000: keep_side = 1'b1;
+      8'b0000_1000, 8'b0001_0000, 8'b0010_0000,
+      8'b0000_1100, 8'b0001_1000, 8'b0011_0000, 8'b0110_0000: slip_side = 1'b1;
+      8'b0000_0100, 8'b0100_0000: tie = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign tie_up = stored <= $signed({3'b000, target_seen});
+  assign tie_keep = seen[2] == tie_up;
+  assign verdict_keep = !mixed && (keep_side || (tie && tie_keep));
+  assign verdict_slip = !mixed && (slip_side || (tie && !tie_keep));
+
+  assign window_end = state == MEASURE && !core_rst && count == 21'd63;
+  assign tie_moved_up = window_end && !mixed && tie && tie_up && (tie_keep || !slipped);
+  assign tie_moved_down = window_end && !mixed && tie && !tie_up && (tie_keep || !slipped);
 
   // The restart passes four registers (restart, read pointer, read data, sample) before the
   // first sample leaves, so it is issued in cycle 28 for a band that starts in cycle 0.
@@ -243,35 +279,29 @@ module adc_capture import das_pkg::*; #(
 
         SETTLE: begin
           mixed <= 1'b0;
-          seen_near <= 1'b0;
-          seen_far <= 1'b0;
+          seen <= '0;
           if (count == 21'd255) begin
             count <= '0;
             state <= MEASURE;
           end
         end
 
-        // Slip decision, the same at first lock and after every reset. A phase on a bin
-        // border makes the reading flicker between two neighbours, and both neighbours then
-        // give the same answer, so a window only has to agree on near or far.
+        // Slip decision, the same at first lock and after every reset
         MEASURE: begin
-          if (!reading_valid || !(near || far))
+          if (!reading_valid)
             mixed <= 1'b1;
-          else if (near)
-            seen_near <= 1'b1;
           else
-            seen_far <= 1'b1;
+            seen[distance] <= 1'b1;
 
           if (count == 21'd63) begin
             count <= '0;
             mixed <= 1'b0;
-            seen_near <= 1'b0;
-            seen_far <= 1'b0;
+            seen <= '0;
             attempts <= attempts + 4'd1;
-            if (!mixed && seen_near && !seen_far) begin
+            if (verdict_keep) begin
               hold <= 1'b0;
               state <= RELEASE;
-            end else if (!mixed && seen_far && !seen_near && !slipped) begin
+            end else if (verdict_slip && !slipped) begin
               slip <= 1'b1;
               slipped <= 1'b1;
               state <= SETTLE;
@@ -354,6 +384,10 @@ module adc_capture import das_pkg::*; #(
     target_seen <= target_phase;
     if (target_phase != target_seen)
       stored <= {3'b000, target_phase};
+    else if (tie_moved_up)
+      stored <= stored + 6'sd2;
+    else if (tie_moved_down)
+      stored <= stored - 6'sd2;
     else if (tracked_up)
       stored <= stored + 6'sd1;
     else if (tracked_down)
