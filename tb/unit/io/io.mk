@@ -4,6 +4,11 @@
 test-io: ## LPF check tests, link serializer and ADC capture
 	OUT=$(CURDIR)/$(BUILD)/io/unit sh tb/unit/io/run_tests.sh
 
+.PHONY: test-io-gap
+
+test-io-gap: ## ADC capture alone: clock gaps of 1 to 5 periods, return two eighths off (in test-io)
+	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh
+
 .PHONY: test-io-planted
 
 test-io-planted: ## planted faults in copies of the I/O units, each must fail its testbench

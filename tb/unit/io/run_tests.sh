@@ -36,3 +36,6 @@ $VERILATOR --top-module tb_adc_capture -Mdir "$OUT/capture" $CAPTURE > "$OUT/cap
 "$OUT/capture/Vtb_adc_capture" +theta0=3.90 +theta1=5.80 +drift=-2.6 +seed=16
 iverilog -g2012 -o "$OUT/capture.vvp" $CAPTURE
 vvp -n "$OUT/capture.vvp"
+
+# clock gaps and a return two eighths from the stored phase
+OUT=$OUT sh tb/unit/io/gap_cases.sh

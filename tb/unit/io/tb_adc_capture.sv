@@ -54,23 +54,50 @@ module tb_adc_capture;
   // ADC n: clock at theta, data edge aligned with lane skew, a ramp or the test pattern
   real pin_time [2][16384];
 
+  // A requested gap stops the clock high after the rising edge of the next sample of the
+  // given parity, for whole clock periods, and the clock then goes on on its old grid.
+  int gap_periods [2];
+  int gap_parity [2];
+  int gap_sample [2];
+  real gap_time [2];
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      gap_periods[b] = 0;
+      gap_parity[b] = 0;
+      gap_sample[b] = 0;
+      gap_time[b] = 0.0;
+    end
+
   for (genvar b = 0; b < 2; b++) begin : adc
     logic [13:0] word = '0;
     logic rising = 1'b0;
 
     initial begin
       longint k = 1;
+      int skip = 0;
       forever begin
         real noise;
+        real delay;
         noise = jitter * (($urandom % 2001) - 1000.0) / 1000.0;
-        #(theta[b] + noise + k * T_SAMPLE / 2.0 - $realtime);
-        if (!lost[b]) begin
+        delay = theta[b] + noise + k * T_SAMPLE / 2.0 - $realtime;
+        // a phase step back while the clock is lost can put the next edge in the past
+        #(delay < 0.0 ? 0.0 : delay);
+        if (skip != 0) begin
+          skip--;
+        end else if (!lost[b]) begin
           adc_clk[b] = ~k[0];
           if (!k[0]) begin
             longint n;
             n = k / 2;
             word = pattern[b] ? (n[0] ? 14'h0000 : 14'h2AAA) : 14'(n);
             pin_time[b][n[13:0]] = $realtime;
+            if (gap_periods[b] != 0 && n[0] == gap_parity[b][0]) begin
+              skip = 2 * gap_periods[b];
+              gap_sample[b] = int'(n[13:0]);
+              gap_time[b] = $realtime;
+              gap_periods[b] = 0;
+            end
           end
           rising = ~k[0];
         end
@@ -161,6 +188,7 @@ module tb_adc_capture;
   adc_sample_t [1:0][1:0] band_sample;
   logic [1:0] alarm;
   logic [1:0][2:0] phase;
+  logic [1:0][3:0] status;
 
   for (genvar b = 0; b < 2; b++) begin : band
     ECLKSYNCB sync (.ECLKI(adc_clk[b]), .STOP(eclk_stop[b]), .ECLKO(eclk[b]));
@@ -172,7 +200,7 @@ module tb_adc_capture;
       .target_phase(target[b]), .train(train[b]), .eclk_stop(eclk_stop[b]),
       .divider_reset(divider_reset[b]), .slip(slip[b]),
       .band_valid(band_valid[b]), .band_sample(band_sample[b]), .alarm(alarm[b]),
-      .phase(phase[b])
+      .phase(phase[b]), .status(status[b])
     );
   end
 
@@ -262,6 +290,120 @@ module tb_adc_capture;
       end
       expected[b] = band_sample[b][0] + 14'd2;
       was_valid[b] = band_valid[b];
+    end
+  end
+
+  // Gap and step cases. Every valid word of a watched band is compared with the delay that
+  // the band had before the first case. The delay from the pins may move by no more than the
+  // ADC clock was stepped, which after a step of half a clock period allows either of the two
+  // nearest word groupings and without a step allows no change at all. The words that hold
+  // the two samples before a clock gap, the gap and the first sample after it are left out. A
+  // steady band, whose own clock runs on, must stay valid and without alarm.
+  logic gap_case = 1'b0;
+  logic step_case = 1'b0;
+  logic [1:0] watch = '0;
+  logic [1:0] steady = '0;
+  logic [1:0] gap_open = '0;
+  logic [1:0] muted_seen = '0;
+  logic [1:0] alarm_seen = '0;
+  logic [1:0] flag_seen = '0;
+  logic [1:0] fault_seen = '0;
+  real moved [2];
+  int watch_words [2];
+  int watch_misses [2];
+  int gap_words [2];
+  int steady_misses [2];
+  int word_shift [2];
+  real muted_time [2];
+  real valid_time [2];
+  logic [1:0][2:0] stored_now;
+
+  assign stored_now[0] = band[0].capture.stored[2:0];
+  assign stored_now[1] = band[1].capture.stored[2:0];
+
+  initial begin
+    gap_case = $test$plusargs("gap");
+    step_case = $test$plusargs("step");
+    for (int b = 0; b < 2; b++) begin
+      moved[b] = 0.0;
+      watch_words[b] = 0;
+      watch_misses[b] = 0;
+      gap_words[b] = 0;
+      steady_misses[b] = 0;
+      word_shift[b] = 0;
+      muted_time[b] = 0.0;
+      valid_time[b] = 0.0;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : watcher
+    logic was_watched = 1'b0;
+    logic was_failed = 1'b0;
+
+    always @(posedge core_clk) begin
+      if (watch[b]) begin
+        if (!band_valid[b] && !muted_seen[b]) begin
+          muted_seen[b] = 1'b1;
+          muted_time[b] = $realtime;
+        end
+        if (band_valid[b] && !was_watched)
+          valid_time[b] = $realtime;
+        if (alarm[b])
+          alarm_seen[b] = 1'b1;
+        if (status[b][3])
+          flag_seen[b] = 1'b1;
+        if (status[b][1:0] == 2'd3 && !was_failed)
+          fault_seen[b] = 1'b1;
+        if (steady[b] && (!band_valid[b] || alarm[b])) begin
+          if (steady_misses[b] < 3)
+            $display("%t band %0d: muted or alarmed while only the other clock was disturbed",
+                     $realtime, b);
+          steady_misses[b]++;
+          errors++;
+        end
+      end
+
+      if (watch[b] && band_valid[b]) begin
+        real period;
+        real offset;
+        real residual;
+        real pins;
+        real limit;
+        int shift;
+        int expected;
+        int from_gap;
+        logic [13:0] first;
+        logic [13:0] second;
+        first = band_sample[b][0];
+        second = band_sample[b][1];
+        period = 16384.0 * T_SAMPLE;
+        offset = $realtime - first * T_SAMPLE - reference[b];
+        offset = offset - period * $floor(offset / period + 0.5);
+        shift = $rtoi($floor(offset / T_SAMPLE + 0.5));
+        residual = offset - shift * T_SAMPLE;
+        pins = shift * T_SAMPLE - moved[b];
+        limit = (moved[b] < 0.0 ? -moved[b] : moved[b]) + 0.1;
+        expected = (int'(first) + shift) & 16383;
+        from_gap = (expected - gap_sample[b]) & 16383;
+        if (from_gap >= 8192)
+          from_gap -= 16384;
+        if (gap_open[b] && from_gap >= -3 && from_gap <= 3) begin
+          gap_words[b]++;
+        end else begin
+          watch_words[b]++;
+          if (second != first + 14'd1 || residual > 0.1 || residual < -0.1 || pins > limit ||
+              pins < -limit || (was_watched && shift != word_shift[b])) begin
+            if (watch_misses[b] < 3)
+              $display("%t band %0d: samples %h %h where the delay before gives %h, the delay from the pins moved by %.3f ns",
+                       $realtime, b, first, second, 14'(expected), pins);
+            watch_misses[b]++;
+            errors++;
+          end
+          word_shift[b] = shift;
+        end
+      end
+      was_watched = watch[b] && band_valid[b];
+      was_failed = status[b][1:0] == 2'd3;
     end
   end
 
@@ -378,6 +520,149 @@ module tb_adc_capture;
     #(time_ns);
   endtask
 
+  // rejoin bound of the gap and step cases, counted from the clock's return
+  task automatic wait_back(input int b, input real since);
+    while (!band_valid[b] && $realtime - since < 30000.0)
+      #(T_CORE);
+    if (!band_valid[b]) begin
+      $display("%t band %0d: not valid again within 30 us of its clock's return", $realtime, b);
+      errors++;
+    end
+  endtask
+
+  // start of a case on band b, while the other band must run on untouched
+  task automatic case_begin(input int b);
+    watch_words[b] = 0;
+    watch_misses[b] = 0;
+    gap_words[b] = 0;
+    muted_seen[b] = 1'b0;
+    alarm_seen[b] = 1'b0;
+    flag_seen[b] = 1'b0;
+    fault_seen[b] = 1'b0;
+    steady[b] = 1'b0;
+    steady[1 - b] = band_valid[1 - b];
+  endtask
+
+  // A clock gap of whole periods on its old grid. Either the band keeps its delay, or the gap
+  // counts as a clock loss: muted, alarm and ADC_STATE muted bit set, back in cycle 0 of a
+  // frame within the rejoin bound of a clock loss and with the delay it had.
+  task automatic gap_trial(input int b, input int periods, input int parity);
+    real start;
+    case_begin(b);
+    gap_parity[b] = parity;
+    gap_periods[b] = periods;
+    while (gap_periods[b] != 0)
+      #(1.0);
+    start = gap_time[b];
+    gap_open[b] = 1'b1;
+    run_for(2000.0);
+    wait_back(b, start);
+    run_for(5000.0);
+    if (!band_valid[b]) begin
+      wait_back(b, start);
+      run_for(5000.0);
+    end
+    gap_open[b] = 1'b0;
+
+    if (muted_seen[b]) begin
+      $display("%t band %0d, gap of %0d periods after sample %0d: muted %.0f ns after the gap, alarm %b, ADC_STATE muted %b, valid again %.2f us after the gap, %0d words checked, %0d off the delay before",
+               $realtime, b, periods, gap_sample[b], muted_time[b] - start, alarm_seen[b],
+               flag_seen[b], (valid_time[b] - start) / 1000.0, watch_words[b], watch_misses[b]);
+      if (!alarm_seen[b] || !flag_seen[b]) begin
+        $display("%t band %0d: muted by a clock gap without its alarm or ADC_STATE muted bit", $realtime, b);
+        errors++;
+      end
+    end else begin
+      $display("%t band %0d, gap of %0d periods after sample %0d: not muted, %0d words checked, %0d off the delay before, %0d of the gap left out",
+               $realtime, b, periods, gap_sample[b], watch_words[b], watch_misses[b], gap_words[b]);
+    end
+    if (fault_seen[b]) begin
+      $display("%t band %0d: fault after a clock gap of %0d periods", $realtime, b, periods);
+      errors++;
+    end
+    if (watch_words[b] < 400) begin
+      $display("%t band %0d: only %0d words checked after a clock gap", $realtime, b, watch_words[b]);
+      errors++;
+    end
+
+    // a band left with a moved delay is brought back by a clock loss before the next case
+    if (watch_misses[b] != 0 && band_valid[b]) begin
+      watch[b] = 1'b0;
+      lost[b] = 1'b1;
+      run_for(2000.0);
+      lost[b] = 1'b0;
+      wait_valid(b, 30000.0);
+      run_for(1000.0);
+      watch[b] = 1'b1;
+    end
+  endtask
+
+  task automatic gap_cases();
+    for (int b = 0; b < 2; b++)
+      for (int periods = 1; periods <= 5; periods++)
+        for (int parity = 0; parity < 2; parity++)
+          gap_trial(b, periods, parity);
+  endtask
+
+  // A clock loss of 10 us that returns two eighths of a core period (half an ADC clock
+  // period) away. The band must come back without fault within the rejoin bound of a clock
+  // loss, and its delay from the pins may move by at most the step. The first step of a band
+  // starts from a stored phase equal to the reading, so the return is two eighths from it.
+  task automatic step_trial(input int b, input int direction, input logic tie);
+    real back;
+    int stored_before;
+    int distance;
+    case_begin(b);
+    stored_before = int'(stored_now[b]);
+    $display("%t ADC %0d clock lost for 10 us, back %0d eighths off, reading %0d, stored phase %0d",
+             $realtime, b, 2 * direction, phase[b], stored_before);
+    lost[b] = 1'b1;
+    run_for(10000.0);
+    theta[b] = theta[b] + direction * T_SAMPLE / 2.0;
+    moved[b] = moved[b] + direction * T_SAMPLE / 2.0;
+    lost[b] = 1'b0;
+    back = $realtime;
+    run_for(1500.0);
+    distance = (int'(phase[b]) - stored_before) & 7;
+    if (tie && distance != 2 && distance != 6) begin
+      $display("%t band %0d: reading %0d after the step is not two eighths from the stored phase %0d",
+               $realtime, b, phase[b], stored_before);
+      errors++;
+    end
+    wait_back(b, back);
+    if (band_valid[b])
+      $display("%t band %0d back %.2f us after its clock, reading %0d, stored phase %0d", $realtime, b,
+               ($realtime - back) / 1000.0, phase[b], stored_now[b]);
+    run_for(5000.0);
+    if (fault_seen[b]) begin
+      $display("%t band %0d: fault after a return two eighths from its stored phase", $realtime, b);
+      errors++;
+    end
+    if (!band_valid[b]) begin
+      $display("%t band %0d: not valid at the end of the case", $realtime, b);
+      errors++;
+    end else if (watch_words[b] < 400) begin
+      $display("%t band %0d: only %0d words checked after the return", $realtime, b, watch_words[b]);
+      errors++;
+    end else begin
+      $display("%t band %0d: %0d words checked, delay from the pins moved by %.3f ns since the first step",
+               $realtime, b, watch_words[b], word_shift[b] * T_SAMPLE - moved[b]);
+    end
+  endtask
+
+  task automatic step_cases();
+    for (int b = 0; b < 2; b++)
+      if (stored_now[b] != phase[b]) begin
+        $display("%t band %0d: stored phase %0d has not reached the reading %0d", $realtime, b,
+                 stored_now[b], phase[b]);
+        errors++;
+      end
+    step_trial(0, -1, 1'b1);
+    step_trial(0, 1, 1'b0);
+    step_trial(1, 1, 1'b1);
+    step_trial(1, -1, 1'b0);
+  endtask
+
   initial begin
     int rejoin_before;
 
@@ -389,6 +674,9 @@ module tb_adc_capture;
     run_for(20000.0);
     target[0] = phase[0];
     target[1] = phase[1];
+    // ADC 1 of the step case starts one eighth off, so drift tracking moves its stored phase
+    if (step_case)
+      target[1] = phase[1] - 3'd1;
     $display("%t calibrated phases %0d and %0d", $realtime, target[0], target[1]);
     tb_core_rst = 1'b1;
     run_for(500.0);
@@ -405,6 +693,21 @@ module tb_adc_capture;
     run_for(2000.0);
     checking = '1;
     run_for(5000.0);
+
+    // a selected case runs instead of the sequence below and ends the run
+    if (gap_case || step_case) begin
+      checking = '0;
+      watch = '1;
+      if (gap_case)
+        gap_cases();
+      if (step_case)
+        step_cases();
+      if (errors != 0)
+        $fatal(1, "tb_adc_capture: %0d errors", errors);
+      $display("tb_adc_capture: PASS");
+      $finish;
+      wait (1'b0);
+    end
 
     // clock loss of ADC 0 alone: band 1 must run on untouched
     $display("%t ADC 0 clock lost", $realtime);
