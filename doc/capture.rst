@@ -286,16 +286,16 @@ once after an odd sample. Each gap must either leave every word on the delay it 
 words that hold the two samples before the gap, the gap itself and the first sample after it,
 or count as a clock loss. A loss must mute the band before any word with another delay reaches
 the core, set its alarm and the ADC_STATE muted bit, and bring the band back in cycle 0 of a
-frame within 30 µs of the gap with the delay it had. In the step case each clock is lost for
-10 µs and comes back two eighths of a core period (2.08 ns) from the stored phase, once in each
-direction, and then goes back to where it started. ADC 1 starts one eighth from its calibrated
-phase, so drift tracking has moved its stored phase to the reading before the first step. The
-band must be valid again within 30 µs of the return, without going to fault on the way. Its
-delay from the pins may then move by no more than the step, which allows either of the two word
-groupings nearest to the old delay, and must be the old one once the clock is back at its first
-phase. The 30 µs are the bound that the testbench sets for every rejoin after a clock loss,
-well above the heartbeat wait, the edge clock restart and all 16 decision windows. In both cases
-the other band stays valid, without alarm and on its delay.
+frame within 30 µs of the gap with the delay it had. In the step case each clock is lost for 10
+µs and comes back two eighths of a core period (2.08 ns) from the stored phase, and after a
+second loss at the phase it started from, once in each direction. ADC 1 starts one eighth from
+its calibrated phase, so drift tracking has moved its stored phase to the reading before the
+first step. The band must be valid again within 30 µs of the return, without going to fault on
+the way. Its delay from the pins may then move by no more than the step, which allows either of
+the two word groupings nearest to the old delay, and must be the old one once the clock is back
+at its first phase. The 30 µs are the bound that the testbench sets for every rejoin after a
+clock loss, well above the heartbeat wait, the edge clock restart and all 16 decision windows.
+In both cases the other band stays valid, without alarm and on its delay.
 
 ``make test-io-planted`` builds copies with one fault each, and each must fail:
 

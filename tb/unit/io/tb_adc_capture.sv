@@ -606,14 +606,16 @@ module tb_adc_capture;
 
   // A clock loss of 10 us that returns two eighths of a core period (half an ADC clock
   // period) away. The band must come back without fault within the rejoin bound of a clock
-  // loss, and its delay from the pins may move by at most the step. The first step of a band
-  // starts from a stored phase equal to the reading, so the return is two eighths from it.
-  task automatic step_trial(input int b, input int direction, input logic tie);
+  // loss, and its delay from the pins may move by at most the step. An outward step from a
+  // stored phase equal to the reading must come back two eighths from it.
+  task automatic step_trial(input int b, input int direction, input logic outward);
     real back;
     int stored_before;
     int distance;
+    logic tie;
     case_begin(b);
     stored_before = int'(stored_now[b]);
+    tie = outward && stored_now[b] == phase[b];
     $display("%t ADC %0d clock lost for 10 us, back %0d eighths off, reading %0d, stored phase %0d",
              $realtime, b, 2 * direction, phase[b], stored_before);
     lost[b] = 1'b1;
@@ -657,10 +659,15 @@ module tb_adc_capture;
                  stored_now[b], phase[b]);
         errors++;
       end
-    step_trial(0, -1, 1'b1);
-    step_trial(0, 1, 1'b0);
-    step_trial(1, 1, 1'b1);
-    step_trial(1, -1, 1'b0);
+    // each band out and back in both directions
+    for (int round = 0; round < 2; round++) begin
+      step_trial(0, round == 0 ? -1 : 1, 1'b1);
+      step_trial(0, round == 0 ? 1 : -1, 1'b0);
+    end
+    for (int round = 0; round < 2; round++) begin
+      step_trial(1, round == 0 ? 1 : -1, 1'b1);
+      step_trial(1, round == 0 ? -1 : 1, 1'b0);
+    end
   endtask
 
   initial begin
@@ -702,12 +709,16 @@ module tb_adc_capture;
         gap_cases();
       if (step_case)
         step_cases();
+      if (invalid_cycles[0] != 0 || invalid_cycles[1] != 0) begin
+        $display("a band was muted while it was checked");
+        errors++;
+      end
       if (errors != 0)
         $fatal(1, "tb_adc_capture: %0d errors", errors);
       $display("tb_adc_capture: PASS");
       $finish;
-      wait (1'b0);
     end
+    wait (!gap_case && !step_case);
 
     // clock loss of ADC 0 alone: band 1 must run on untouched
     $display("%t ADC 0 clock lost", $realtime);
