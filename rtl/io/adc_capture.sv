@@ -168,6 +168,8 @@ module adc_capture import das_pkg::*; #(
   logic tie_keep;
   logic verdict_keep;
   logic verdict_slip;
+  logic verdict_up;
+  logic verdict_down;
   logic window_end;
   logic tie_moved_up;
   logic tie_moved_down;
@@ -186,14 +188,21 @@ module adc_capture import das_pkg::*; #(
     endcase
   end
 
-  assign tie_up = stored <= $signed({3'b000, target_seen});
+  // The verdict is registered in two steps to keep the phase compare and the mask decode off
+  // the control state's path. The window end then acts on the readings up to two cycles before.
   assign tie_keep = seen[2] == tie_up;
-  assign verdict_keep = !mixed && (keep_side || (tie && tie_keep));
-  assign verdict_slip = !mixed && (slip_side || (tie && !tie_keep));
+
+  always_ff @(posedge core_clk) begin
+    tie_up <= stored <= $signed({3'b000, target_seen});
+    verdict_keep <= !mixed && (keep_side || (tie && tie_keep));
+    verdict_slip <= !mixed && (slip_side || (tie && !tie_keep));
+    verdict_up <= !mixed && tie && tie_up;
+    verdict_down <= !mixed && tie && !tie_up;
+  end
 
   assign window_end = state == MEASURE && !core_rst && count == 21'd63;
-  assign tie_moved_up = window_end && !mixed && tie && tie_up && (tie_keep || !slipped);
-  assign tie_moved_down = window_end && !mixed && tie && !tie_up && (tie_keep || !slipped);
+  assign tie_moved_up = window_end && verdict_up && (verdict_keep || !slipped);
+  assign tie_moved_down = window_end && verdict_down && (verdict_keep || !slipped);
 
   // The restart passes four registers (restart, read pointer, read data, sample) before the
   // first sample leaves, so it is issued in cycle 28 for a band that starts in cycle 0.
