@@ -24,13 +24,14 @@ test-relock: $(TB_SELF) $(TB_TOP) ## relock sweep over board phases with drift, 
 	$(TB_TOP) --jobs $(TB_JOBS) --timeout $(TB_SHORT_TIMEOUT) --log $(TB_BUILD)/relock $(TB_RELOCK_CASES)
 
 # Copies of the capture unit with a planted fault, each run on the CI relock case: a band that
-# stays valid after its clock stops must fail the comparison of its slots,
+# stays valid after its clock stops (no heartbeat, fill or phase jump check) must fail the
+# comparison of its slots,
 # and a band that starts in cycle 16 must fail the rejoin check.
 RELOCK_PLANTED := $(BUILD)/relock-planted
 
 test-relock-planted: ## planted capture faults that the relock checks must catch, outside CI
 	mkdir -p $(RELOCK_PLANTED)/unmuted/rtl $(RELOCK_PLANTED)/offgrid/rtl
-	sed 's/if (stall_count >= 3'"'"'d2 || jump_count == '"'"'1 ||/if (jump_count == '"'"'1 ||/; s/^              fill_bad) begin/              1'"'"'b0) begin/' \
+	sed 's/if (stall_count >= 3'"'"'d2 || jump_count == '"'"'1 ||/if (/; s/^              fill_bad) begin/              1'"'"'b0) begin/' \
 	  rtl/io/adc_capture.sv > $(RELOCK_PLANTED)/unmuted/rtl/adc_capture.sv
 	! cmp -s rtl/io/adc_capture.sv $(RELOCK_PLANTED)/unmuted/rtl/adc_capture.sv
 	sed 's/frame_restart = grid.cycle == 5'"'"'d28;/frame_restart = grid.cycle == 5'"'"'d12;/; s/frame_start = grid.cycle == 5'"'"'d31;/frame_start = grid.cycle == 5'"'"'d15;/' \
