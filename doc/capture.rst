@@ -127,8 +127,8 @@ so a relock needs no host action. A full training run takes about 24,000 word cl
 Training result           Meaning
 ========================  =========================================================
 ``capture_locked`` set    the band is trained, running and aligned to the frame grid
-alarm bit of the ADC set  training failed, the band is muted, or the phase is out of
-                          tolerance (see below)
+alarm bit of the ADC set  training failed, the band is muted, or its phase readings
+                          gave no decision (see below)
 ========================  =========================================================
 
 Word clock phase
@@ -171,11 +171,43 @@ appears, the lanes are held in reset, and the unit reads the phase for windows o
 cycles. A reading is near when it lies within one eighth of the stored phase and far when it
 lies three to five eighths away.
 
-* If every valid reading of a window is near, the lanes are released.
-* If every reading is far, the CLKDIVF is slipped once with ALIGNWD, and the decision is
-  repeated. A second slip is never taken.
-* Any other window (a reading two eighths away, an invalid code, near and far mixed) is
-  repeated. After 16 windows without a decision the band goes to fault.
+The two groupings put the word clock edge four eighths apart, and the unit keeps the grouping
+whose edge lies nearer the stored phase. A window with one reading places the edge inside that
+eighth, and a window that alternates between two neighbouring readings places it on their
+border. Counted in eighths above the stored phase (modulo 8), the windows are decided as
+follows:
+
+=================================================  ======================
+Readings of a window                               Decision
+=================================================  ======================
+one of 7, 0 and 1, or two neighbours among them    release the lanes
+1 and 2, or 6 and 7                                release the lanes
+one of 3, 4 and 5, or two neighbours among them    slip
+2 and 3, or 5 and 6                                slip
+2 alone, or 6 alone                                tie, see below
+an invalid code, or any other set of readings      repeat the window
+=================================================  ======================
+
+A slip moves the word clock by four eighths with ALIGNWD, and the phase is measured again. A
+second slip is never taken. After 16 windows without a decision the band goes to fault, keeps
+its lanes in reset for 2^20 core cycles (8.7 ms) and then starts again from the edge clock
+restart. A clock that runs cleanly gives a decision at every phase, so only invalid codes,
+readings that jump, or a reading that is not near after the slip lead to a fault.
+
+A window that reads exactly two eighths above or exactly two below the stored phase leaves both
+groupings equally near. A clock comes back like this when it has moved by half an ADC clock
+period while it was away, for example from a divider of a clock at twice its rate that
+restarts on the other edge, or from drift during the loss. The unit then moves the stored
+phase two eighths towards the calibrated target phase, counting its wraps, or two eighths up
+when the stored phase equals the target, and takes the grouping whose edge lies there. The
+delay from the pins changes by 2.08 ns (a quarter of a core period), shorter when the stored
+phase moves up and longer when it moves down. A clock moved forward by half an ADC clock period
+cannot be told from one moved back by as much, because the two differ by a whole period. If it
+moved the way the stored phase moves, every sample keeps its cycle on the frame grid, and
+otherwise every sample moves by one place. A rule with a fixed direction would move the delay
+by another 2.08 ns at every change of edge of a clock that comes back on either edge of its
+divider at random, without bound. With the target as the reference, such a clock without drift
+leaves the stored phase at the target or two eighths above it.
 
 The same decision is taken at the first lock, after a clock loss, after a core reset and
 after a board reset. A reading error of one step on a border leaves the reading near for the
@@ -204,9 +236,14 @@ sampled write pointer plus an offset that depends only on the stored phase:
 ``offset = wraps - (1 if phase is 0 or 1) - 6`` (modulo 16)
 
 The first word comes out of the sample register in cycle 0 of the next frame, which is also
-the first cycle with ``band_valid`` set. While the band runs, the difference between the
-sampled write pointer and the read pointer must stay within one word of its value after the
-restart, or the band is taken down and relocks.
+the first cycle with ``band_valid`` set. The fill, the sampled write pointer less the read
+pointer, is then ``1 - offset`` (modulo 16), and it must keep that value in every cycle while
+the band runs. When drift tracking moves the stored phase between 1 and 2, the pointer is taken
+on the other core edge and the sampled pointer steps by one word. The offset steps with it, so
+the expected fill follows and the read pointer does not move. No other change of the fill is
+accepted. A word clock cycle that is lost or gained moves every later word by one address and
+the fill by one word, and the band is taken down two cycles after the sampled pointer shows
+it. It then rejoins as after a clock loss.
 
 Delay from the pins
 -------------------
@@ -240,10 +277,18 @@ cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbea
 edge clock as above and then measures the phase again. Samples in the buffer lag the write side by about eight words, so
 no word written after the loss reaches the core before ``band_valid`` falls.
 
+A gap of exactly one word clock cycle stops the heartbeat for one cycle only, which is not a
+loss by the rule above. The buffer then misses a word, and the fill check takes the band down
+before the first word written after the gap reaches the core. The band rejoins with its old
+delay as after any other loss.
+
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
-action. The other band is not touched at any point. A band also leaves the running state when
-its reading stays far from the stored phase for 64 cycles, or when the lanes drop their ready
-flag because the host started a new training run.
+action, whatever phase its clock returns at. The other band is not touched at any point. A band
+also leaves the running state when its reading is far from the stored phase for three cycles in
+a row, or when the lanes drop their ready flag because the host started a new training run. A
+gap of one edge clock period moves the word clock by half its period and the words by one
+sample, and the far reading takes the band down before the first regrouped word reaches the
+core.
 
 Ports
 -----
@@ -285,8 +330,27 @@ wider eye of lane 0 than the stored one. It also checks the ports of each word c
 valid while its lanes are held, a training request raised during the reset is dropped, and
 one that reaches the lanes in the first word clock cycle after the reset is taken in that
 cycle, after which the band trains again and rejoins while the other band and the core run
-on. ``make test-io-planted`` builds copies with one
-fault each, and each must fail:
+on.
+
+Two more cases of the same testbench follow in ``make test-io`` and run alone with ``make
+test-io-gap`` (``tb/unit/io/gap_cases.sh``). In the gap case each ADC clock stops high after a
+rising edge for one to five periods and then goes on on its old grid, once after an even and
+once after an odd sample. Each gap must either leave every word on the delay it had, except the
+words that hold the two samples before the gap, the gap itself and the first sample after it,
+or count as a clock loss. A loss must mute the band before any word with another delay reaches
+the core, set its alarm and the ADC_STATE muted bit, and bring the band back in cycle 0 of a
+frame within 30 µs of the gap with the delay it had. In the step case each clock is lost for 10
+µs and comes back two eighths of a core period (2.08 ns) from the stored phase, and after a
+second loss at the phase it started from, once in each direction. ADC 1 starts one eighth from
+its calibrated phase, so drift tracking has moved its stored phase to the reading before the
+first step. The band must be valid again within 30 µs of the return, without going to fault on
+the way. Its delay from the pins may then move by no more than the step, which allows either of
+the two word groupings nearest to the old delay, and must be the old one once the clock is back
+at its first phase. The 30 µs are the bound that the testbench sets for every rejoin after a
+clock loss, well above the heartbeat wait, the edge clock restart and all 16 decision windows.
+In both cases the other band stays valid, without alarm and on its delay.
+
+``make test-io-planted`` builds copies with one fault each, and each must fail:
 
 ===================  ==================================================  ======================
 Planted fault        Change                                              Caught by

@@ -111,16 +111,11 @@ module adc_capture import das_pkg::*; #(
 
   assign distance = reading - stored[2:0];
 
-  logic near;
   logic far;
   logic [3:0] fill_ref;
   logic fill_ok;
-  logic [3:0] fill_change;
 
-  assign near = distance == 3'd0 || distance == 3'd1 || distance == 3'd7;
   assign far = distance == 3'd3 || distance == 3'd4 || distance == 3'd5;
-  assign fill_change = fill - fill_ref;
-  assign fill_ok = fill_change == 4'd15 || fill_change == 4'd0 || fill_change == 4'd1;
 
   // The pointer is sampled on the core edge at least a quarter period from the word edge of
   // the stored phase. At phases 0 and 1 the falling edge sees one more word than the rising
@@ -129,6 +124,14 @@ module adc_capture import das_pkg::*; #(
     falling_select = stored[2:1] == 2'b11 || stored[2:1] == 2'b00;
     restart_offset = {stored[5], stored[5:3]} - (stored[2:1] == 2'b00 ? 4'd1 : 4'd0) - 4'(DEPTH);
   end
+
+  // The fill must keep the value that the restart gives for the present sampling edge. The
+  // expected value is registered so that it changes in the same cycle as the sampled pointer
+  // when drift tracking moves the stored phase between 1 and 2 and the pointer steps a word.
+  always_ff @(posedge core_clk)
+    fill_ref <= 4'd1 - restart_offset;
+
+  assign fill_ok = fill == fill_ref;
 
   logic tracked_up;
   logic tracked_down;
@@ -141,19 +144,65 @@ module adc_capture import das_pkg::*; #(
   logic [5:0] alive_count;
   logic [3:0] attempts;
   logic mixed;
-  logic seen_near;
-  logic seen_far;
+  logic [7:0] seen;
   logic [2:0] stall_count;
   logic slipped;
   logic [1:0] beat_seen;
-  logic fill_checked;
   logic fill_bad;
-  logic [5:0] jump_count;
+  logic [1:0] jump_count;
 
   assign tracked_up = state == RUN && !core_rst && reading_valid && distance == 3'd1 &&
                       track_count == 13'(TRACK_CYCLES - 1);
   assign tracked_down = state == RUN && !core_rst && reading_valid && distance == 3'd7 &&
                         track_count == 13'(TRACK_CYCLES - 1);
+
+  // Window verdict. A steady reading puts the word edge in its eighth and two alternating
+  // neighbours put it on their border, and we keep the grouping whose edge is nearer the
+  // stored phase. Exactly two eighths off is a tie, which moves the stored phase two eighths
+  // towards the calibrated target, or up when it equals the target. A fixed direction would
+  // walk the delay at every return of a clock that comes back on either edge of its source.
+  logic keep_side;
+  logic slip_side;
+  logic tie;
+  logic tie_up;
+  logic tie_keep;
+  logic verdict_keep;
+  logic verdict_slip;
+  logic verdict_up;
+  logic verdict_down;
+  logic window_end;
+  logic tie_moved_up;
+  logic tie_moved_down;
+
+  always_comb begin
+    keep_side = 1'b0;
+    slip_side = 1'b0;
+    tie = 1'b0;
+    case (seen)
+      8'b0000_0001, 8'b0000_0010, 8'b1000_0000,
+      8'b1000_0001, 8'b0000_0011, 8'b0000_0110, 8'b1100_0000: keep_side = 1'b1;
+      8'b0000_1000, 8'b0001_0000, 8'b0010_0000,
+      8'b0000_1100, 8'b0001_1000, 8'b0011_0000, 8'b0110_0000: slip_side = 1'b1;
+      8'b0000_0100, 8'b0100_0000: tie = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // The verdict is registered in two steps to keep the phase compare and the mask decode off
+  // the control state's path. The window end then acts on the readings up to two cycles before.
+  assign tie_keep = seen[2] == tie_up;
+
+  always_ff @(posedge core_clk) begin
+    tie_up <= stored <= $signed({3'b000, target_seen});
+    verdict_keep <= !mixed && (keep_side || (tie && tie_keep));
+    verdict_slip <= !mixed && (slip_side || (tie && !tie_keep));
+    verdict_up <= !mixed && tie && tie_up;
+    verdict_down <= !mixed && tie && !tie_up;
+  end
+
+  assign window_end = state == MEASURE && !core_rst && count == 21'd63;
+  assign tie_moved_up = window_end && verdict_up && (verdict_keep || !slipped);
+  assign tie_moved_down = window_end && verdict_down && (verdict_keep || !slipped);
 
   // The restart passes four registers (restart, read pointer, read data, sample) before the
   // first sample leaves, so it is issued in cycle 28 for a band that starts in cycle 0.
@@ -179,7 +228,7 @@ module adc_capture import das_pkg::*; #(
   // The fill check is registered to keep the pointer compare off the control timer's path.
   // A band that breaks it goes down one cycle later, which the buffer lag absorbs.
   always_ff @(posedge core_clk)
-    fill_bad <= state == RUN && fill_checked && !fill_ok;
+    fill_bad <= state == RUN && !fill_ok;
 
   always_ff @(posedge core_clk) begin
     beat_seen <= beat;
@@ -210,7 +259,6 @@ module adc_capture import das_pkg::*; #(
       track_count <= '0;
       attempts <= '0;
       jump_count <= '0;
-      fill_checked <= 1'b0;
       restarted <= 1'b0;
     end else begin
       count <= count + 21'd1;
@@ -240,35 +288,29 @@ module adc_capture import das_pkg::*; #(
 
         SETTLE: begin
           mixed <= 1'b0;
-          seen_near <= 1'b0;
-          seen_far <= 1'b0;
+          seen <= '0;
           if (count == 21'd255) begin
             count <= '0;
             state <= MEASURE;
           end
         end
 
-        // Slip decision, the same at first lock and after every reset. A phase on a bin
-        // border makes the reading flicker between two neighbours, and both neighbours then
-        // give the same answer, so a window only has to agree on near or far.
+        // Slip decision, the same at first lock and after every reset
         MEASURE: begin
-          if (!reading_valid || !(near || far))
+          if (!reading_valid)
             mixed <= 1'b1;
-          else if (near)
-            seen_near <= 1'b1;
           else
-            seen_far <= 1'b1;
+            seen[distance] <= 1'b1;
 
           if (count == 21'd63) begin
             count <= '0;
             mixed <= 1'b0;
-            seen_near <= 1'b0;
-            seen_far <= 1'b0;
+            seen <= '0;
             attempts <= attempts + 4'd1;
-            if (!mixed && seen_near && !seen_far) begin
+            if (verdict_keep) begin
               hold <= 1'b0;
               state <= RELEASE;
-            end else if (!mixed && seen_far && !seen_near && !slipped) begin
+            end else if (verdict_slip && !slipped) begin
               slip <= 1'b1;
               slipped <= 1'b1;
               state <= SETTLE;
@@ -293,7 +335,6 @@ module adc_capture import das_pkg::*; #(
             restarted <= 1'b1;
           end else if (frame_start && restarted) begin
             band_valid <= 1'b1;
-            fill_checked <= 1'b0;
             track_count <= '0;
             jump_count <= '0;
             state <= RUN;
@@ -301,10 +342,6 @@ module adc_capture import das_pkg::*; #(
         end
 
         RUN: begin
-          fill_checked <= 1'b1;
-          if (!fill_checked)
-            fill_ref <= fill;
-
           // drift tracking with hysteresis
           if (reading_valid && (distance == 3'd1 || distance == 3'd7)) begin
             track_count <= track_count + 13'd1;
@@ -314,8 +351,10 @@ module adc_capture import das_pkg::*; #(
             track_count <= '0;
           end
 
+          // A lost edge clock cycle moves the word clock by half a period. Three far readings
+          // take the band down before the regrouped words leave the buffer.
           if (reading_valid && far)
-            jump_count <= jump_count + 6'd1;
+            jump_count <= jump_count + 2'd1;
           else
             jump_count <= '0;
 
@@ -354,6 +393,10 @@ module adc_capture import das_pkg::*; #(
     target_seen <= target_phase;
     if (target_phase != target_seen)
       stored <= {3'b000, target_phase};
+    else if (tie_moved_up)
+      stored <= stored + 6'sd2;
+    else if (tie_moved_down)
+      stored <= stored - 6'sd2;
     else if (tracked_up)
       stored <= stored + 6'sd1;
     else if (tracked_down)
