@@ -372,7 +372,7 @@ widest-eye           a retraining takes the widest eye of lane 0         the del
 Size and timing
 ---------------
 
-Out of context, one capture unit takes about 890 logic cells, 520 flip-flops and 7 distributed
+Out of context, one capture unit takes about 950 logic cells, 532 flip-flops and 7 distributed
 RAM blocks, and meets 160 MHz on every clock on three seeds (``runs/ooc-io.md``, gearing
 start-up). The eye search compares the run and best lengths a cycle ahead of each tap step,
 which its schedule allows, because the lengths change only at a step. The LUT count is

@@ -89,8 +89,9 @@ because otherwise a design that muted at random would make its own expected fram
 A scenario sets the board phase of each ADC. With the target phase 3 that the host programme
 writes, the harness' ADC models read 2 from a board phase of about 2,100 ps, 3 from about
 3,140 ps and 4 from about 4,150 ps, modulo the 4,166 ps ADC clock period, up to about 1,060 ps.
-The rest of the period reads 1 or 5, two eighths from the target, which the specification does
-not allow for one calibrated phase, and the band goes to fault there. The relock sweep
+The rest of the period reads 1 or 5, two eighths from the target, a tie that the capture unit
+decides by moving its stored phase two eighths (``doc/capture.rst``, slip decision). The
+unit testbench covers the tie (``make test-io-gap``), and the relock sweep
 (``make test-relock``, ``tests/cases/top/relock/``, written by ``tools/relock_cases.py``) runs
 ten board phases across the allowed three eighths, four of them on the two inner borders with
 drift across the border and two with a step of 150 ps at the return, with each ADC losing its

@@ -4,9 +4,8 @@ import pathlib
 
 # With the target phase 3 that the host programme writes, a board phase reads 2 from about
 # 2,100 ps, 3 from about 3,140 ps and 4 from about 4,150 ps (mod 4,166 ps) up to about 1,060 ps;
-# the rest of the ADC clock period reads 1 or 5, two eighths away, outside what the
-# specification allows for one calibrated phase. Phases on the two inner borders get drift
-# across the border.
+# the rest of the ADC clock period reads 1 or 5, two eighths away, a tie that the unit test
+# covers. Phases on the two inner borders get drift across the border.
 CASES = [
     # band, board phase ps, other band ps, drift ps, phase step on return ps, what
     (0, 2500, 3650, 250, 0, "reads 2, one eighth below the target"),
