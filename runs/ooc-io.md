@@ -137,6 +137,23 @@ The unit is still above its budget of 600 LUTs. The remaining bulk is the traini
 and its counters, the per-lane delay targets and comparators, the bit shift multiplexers and
 the capture control with its 21-bit timer.
 
+### Exact fill check and decided ties
+
+A word clock cycle lost or gained now takes the band down, because the fill must keep exactly
+the value of the restart, three far readings in a row take a running band down, and a window
+two eighths from the stored phase is decided (`doc/capture.rst`, elastic buffer and slip
+decision). The same commands at 160 MHz, seeds 1 to 3:
+
+| Version | Logic cells | FFs | word_clk MHz (seeds 1, 2, 3) | core_clk MHz (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| before, `a717446` | 899 | 526 | 184.71, 206.27, 204.33 | 211.86, 203.87, 209.78 |
+| verdict decoded into the control state | | | | 148.99 (fail), 144.53 (fail), passed |
+| verdict registered in two steps (final) | 950 | 532 | 186.67, 192.98, 190.80 | 187.97, 191.53, 181.75 |
+
+The decoded verdict first fed the control state through the phase compare and the mask decode
+in one cycle. Registered in two steps, the window end acts on the readings up to two cycles
+before it, which the 64-cycle window allows.
+
 ## Link serializer
 
 Without the ODDRX2F the serializer is its 64-bit word register and nothing else, with no
