@@ -1,8 +1,8 @@
 // Channel history, edge filters and sub-band transform of one band. Every channel is
 // conditioned as it arrives, and T_READY cycles after a block starts the loader folds its
-// sub-bands into a staging store from which the engine runs them back to back. The engine
-// start of sub-band i is fixed at ENGINE_OFFSET plus the beats of the sub-bands before it,
-// so the unit has one schedule per block and never stalls.
+// sub-bands, widest first, into a second input register of the engine while the engine runs
+// the sub-band before. The engine start of sub-band i is fixed at ENGINE_OFFSET plus the beats
+// of the sub-bands before it, so the unit has one schedule per block and never stalls.
 module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -14,14 +14,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   output xform_stream_t xf
 );
 
-  // The loader addresses the interior store of a block from S + T_READY - 1 and its edge
-  // store one cycle later. It starts sub-band i no later than the engine beats of the
-  // sub-bands before it, because a sub-band of three or more channels never needs more loader
-  // cycles than beats, and one and two-channel sub-bands are loaded last. A sub-band takes at
-  // most four cycles, and its last fold can be read from the staging store READ_LATENCY + 1
-  // cycles after its last edge address, so the engine starts it at S + T_READY +
-  // ENGINE_OFFSET + 1 plus the beats before it.
-  localparam int ENGINE_OFFSET = 4 + READ_LATENCY;
+  // The loader picks the first step of a block at S + T_READY - 1 and folds a step
+  // READ_LATENCY + 2 cycles after its pick. The widest sub-band of a block takes at most four
+  // steps, and it shares the loader with the last sub-bands of the block before, so it needs
+  // two cycles more than its own steps before the engine starts it at S + T_READY +
+  // ENGINE_OFFSET + 1. A check of the loader over every pair of plans misses with one cycle
+  // less.
+  localparam int ENGINE_OFFSET = 6 + READ_LATENCY;
 
   // block framing
 
@@ -83,8 +82,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int DELAY = T_READY + ENGINE_OFFSET;
   localparam int RELEASE = DELAY + ENGINE_LATENCY;
 
-  // the sequencer takes a block two cycles ahead of the engine
-  localparam int RUN = DELAY - 3;
+  // the sequencer takes a block three cycles ahead of the engine
+  localparam int RUN = DELAY - 4;
 
   logic [RELEASE:1] start_delay;
   logic [3:0] block_delay [RELEASE:1];
@@ -101,18 +100,20 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [4:0] list_address;
   entry_t list_entry;
   logic [1:0] count_version;
-  logic [3:0] count_value;
-  logic [3:0] list_count [4];
+  logic [3:0] count_value, count_engine;
+  logic [3:0] list_count [4], list_engine [4];
   logic [1:0] block_version [4];
 
   xfs_compiler compiler (
     .clk, .rst, .band, .in_use(plan.version), .pending, .taken(version), .taken_valid(have_plan),
-    .list_write, .list_address, .list_entry, .count_write, .count_version, .count_value
+    .list_write, .list_address, .list_entry, .count_write, .count_version, .count_value, .count_engine
   );
 
   always_ff @(posedge clk) begin
-    if (count_write)
+    if (count_write) begin
       list_count[count_version] <= count_value;
+      list_engine[count_version] <= count_engine;
+    end
     if (start_q)
       block_version[in_q.block[1:0]] <= version;
   end
@@ -127,12 +128,27 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   end
 
   // Loader: two input pairs per cycle, pair A takes the even fold indices and pair B the
-  // odd. The interior addresses and the tags are registered from the next state. The edge
-  // store is addressed a cycle later, because an edge of the block may still be written at
-  // S + T_READY. Both reads meet in the pair registers, so the fold runs from flip-flops.
-
-  // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
-  // x[0] alone or with x[k/2]. For k = 16 pair n folds x[n] and x[8+n].
+  // odd. A step picked in cycle d addresses the interior store in d + 1 and the edge store a
+  // cycle later, both reads meet in the pair registers, and the fold writes the engine's second
+  // input register at the end of d + LOAD_LATENCY + 1. The engine takes that register into its
+  // own input register as a sub-band starts, at the end of q + LOAD_LATENCY + 1 for a sub-band
+  // that the sequencer issues in cycle q. A step picked in cycle q therefore writes the register
+  // after the sub-band before has left it, and every step of a sub-band must be picked before
+  // its issue.
+  //
+  // Step g of a sub-band folds the pairs 2g and 2g + 1, so the sub-band's values sit in groups 0
+  // to steps of the register, and a narrower sub-band uses only the lower groups of a wider one.
+  // A group is pending from the pick that writes it until its sub-band is issued. Three cursors
+  // share the loader, and each cycle the first of them that may pick does:
+  //
+  // * main: entries 1 on of a block's sub-bands of three or more channels. A sub-band waits for
+  //   the issue of the one before, then runs its steps back to back.
+  // * head: entry 0 of the newest block, from its top group down, each group as soon as no
+  //   sub-band of the block before holds it. It overlaps the last sub-bands of that block.
+  // * small: the sub-bands of one and two channels, into the queue of small sets.
+  //
+  // A check over every pair of plans shows that this order meets every issue with
+  // ENGINE_OFFSET as set above, and that the small cursor is never a block behind.
 
   localparam int LOAD_LATENCY = READ_LATENCY + 1;
 
@@ -150,7 +166,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     pair_t [1:0] pair;
     logic [4:0] k;
     logic [2:0] subband;
-    logic [2:0] position;
     logic [3:0] block;
   } load_tag_t;
 
@@ -160,6 +175,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     logic [3:0][4:0] channel;
   } step_t;
 
+  // Pair indices of a step. For k up to 15 pair n folds x[n] and x[k-n], and pair 0 is
+  // x[0] alone or with x[k/2]. For k = 16 pair n folds x[n] and x[8+n].
   function automatic step_t step_of(entry_t e, logic [1:0] step);
     step_t r;
     for (int p = 0; p < 2; p++) begin
@@ -197,121 +214,233 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return r;
   endfunction
 
-  // The loader keeps the sub-band it works on and the next one, and reads the one after that
-  // from the list when it moves on.
-  entry_t load_head, load_next, load_member, load_upcoming;
-  logic [2:0] load_fetch;
+  // groups 0 to steps
+  function automatic logic [3:0] groups_to(logic [1:0] steps);
+    return 4'((5'd2 << steps) - 5'd1);
+  endfunction
+
   logic load_start;
-  logic [3:0] load_left;
-  logic [1:0] load_step;
   logic [3:0] load_block;
-  logic [2:0] load_position;
-  logic load_active, load_pending;
-  logic advance;
-  step_t continue_step, advance_step, next_step_info;
-  logic [1:0] next_step;
-  logic [2:0] next_position;
-  logic next_active;
-  entry_t next_head;
-  load_tag_t tag [LOAD_LATENCY:0];
-  logic [4:0] channel_q [4];
-  logic [1:0] load_version, load_version_next, load_version_early;
-  logic [3:0] load_count_next;
-  logic [4:0] load_address;
+  logic [1:0] load_version_early, load_version_next;
+  logic [3:0] load_count_next, load_engine_next;
+  logic [3:0] pending_groups, released_groups, busy_groups;
+  logic pick_main, pick_head, pick_small;
 
   assign load_start = start_delay[T_READY - 2];
+  assign load_block = block_delay[T_READY - 2];
 
-  // The block's version and count are looked up two cycles ahead of the loader's start, and
-  // the list address is registered from the next state of the version and the fetch count, so
-  // that the list read starts from a flip-flop.
+  // the block's version and counts are looked up two cycles ahead of the loader's start
   always_ff @(posedge clk) begin
     load_version_early <= block_version[block_delay[T_READY - 4][1:0]];
     load_version_next <= load_version_early;
     load_count_next <= list_count[load_version_early];
-    load_address <= start_delay[T_READY - 3] ? {load_version_early, 3'd0}
-                    : {load_start ? load_version_next : load_version,
-                       load_start ? 3'd1 : load_pending || advance ? load_fetch + 3'd1 : load_fetch};
+    load_engine_next <= list_engine[load_version_early];
   end
-  assign advance = load_active && load_step == load_head.steps;
+
+  // released_groups are the groups of the sub-band that the sequencer issues in this cycle
+  assign busy_groups = pending_groups & ~released_groups;
+
+  // head cursor, loaded from its own copy of each version's entry 0
+
+  entry_t first_member, head_entry;
+  logic [1:0] head_step;
+  logic head_active;
+  logic [3:0] head_block;
+  logic head_ready;
+
+  xfs_lutram #(.WIDTH($bits(entry_t)), .DEPTH(4)) first_list (
+    .clk, .write(list_write && list_address[2:0] == 3'd0), .write_address(list_address[4:3]),
+    .write_data(list_entry), .read_address(load_version_next), .read_data(first_member)
+  );
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      head_entry <= first_member;
+      head_step <= first_member.steps;
+      head_block <= load_block;
+      head_active <= load_engine_next != 4'd0;
+    end else if (pick_head) begin
+      head_step <= head_step - 2'd1;
+      if (head_step == 2'd0)
+        head_active <= 1'b0;
+    end
+    if (rst)
+      head_active <= 1'b0;
+  end
+
+  // Main cursor. Its list address always points at the entry it takes next, so a sub-band is
+  // taken from the list output in the cycle the one before finishes. A block waits in one
+  // register until the cursor has taken the last entry of the block before.
+
+  entry_t main_member, main_entry;
+  logic [4:0] main_address;
+  logic main_fetched, main_active, main_started, main_take, main_ready;
+  logic [1:0] main_step;
+  logic [3:0] main_block, fetch_block;
+  logic [2:0] fetch_last;
+  logic wait_valid;
+  logic [1:0] wait_version;
+  logic [3:0] wait_block;
+  logic [2:0] wait_last;
 
   xfs_lutram #(.WIDTH($bits(entry_t)), .DEPTH(32)) load_list (
     .clk, .write(list_write), .write_address(list_address), .write_data(list_entry),
-    .read_address(load_address), .read_data(load_member)
+    .read_address(main_address), .read_data(main_member)
   );
 
-  // The next step is either the current sub-band's following step or the first step of
-  // the next list entry. Both are worked out from registers side by side and chosen last,
-  // which keeps the carry chains of the address arithmetic off the choice. The entry of the
-  // first step is the head while the loader waits for entry 1 and the next entry after that,
-  // and load_upcoming keeps a copy of it, so that no choice sits in front of the arithmetic.
-  always_comb begin
-    continue_step = step_of(load_head, load_step + 2'd1);
-    advance_step = step_of(load_upcoming, 2'd0);
-    next_head = load_head;
-    next_step = load_step + 2'd1;
-    next_position = load_position;
-    next_active = load_active;
-    next_step_info = continue_step;
-    if (load_pending) begin
-      next_step = '0;
-      next_position = '0;
-      next_active = load_left != 4'd0;
-      next_step_info = advance_step;
-    end else if (advance) begin
-      next_head = load_next;
-      next_step = '0;
-      next_position = load_position + 3'd1;
-      next_active = load_left != 4'd1;
-      next_step_info = advance_step;
+  assign main_take = main_fetched && (!main_active || pick_main && main_step == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (main_take) begin
+      main_entry <= main_member;
+      main_step <= main_member.steps;
+      main_block <= fetch_block;
+      main_started <= 1'b0;
+      main_active <= 1'b1;
+    end else if (pick_main) begin
+      main_step <= main_step - 2'd1;
+      main_started <= 1'b1;
+      if (main_step == 2'd0)
+        main_active <= 1'b0;
+    end
+
+    if (main_take && main_address[2:0] != fetch_last)
+      main_address[2:0] <= main_address[2:0] + 3'd1;
+    else if (main_take || !main_fetched) begin
+      main_fetched <= wait_valid;
+      if (wait_valid) begin
+        main_address <= {wait_version, 3'd1};
+        fetch_block <= wait_block;
+        fetch_last <= wait_last;
+        wait_valid <= 1'b0;
+      end
+    end
+
+    if (load_start && load_engine_next >= 4'd2) begin
+      wait_valid <= 1'b1;
+      wait_version <= load_version_next;
+      wait_block <= load_block;
+      wait_last <= 3'(load_engine_next - 4'd1);
+    end
+    if (rst) begin
+      main_active <= 1'b0;
+      main_fetched <= 1'b0;
+      wait_valid <= 1'b0;
     end
   end
 
-  // entry 0 is read at the start and entry 1 in the cycle after, when it is not yet needed
-  always_ff @(posedge clk) begin
-    load_pending <= 1'b0;
-    if (load_start || load_pending || advance)
-      load_upcoming <= load_member;
-    if (load_start) begin
-      load_head <= load_member;
-      load_fetch <= 3'd1;
-      load_left <= load_count_next;
-      load_block <= block_delay[T_READY - 2];
-      load_version <= load_version_next;
-      load_pending <= 1'b1;
-    end else if (load_pending) begin
-      load_next <= load_member;
-      load_fetch <= load_fetch + 3'd1;
-    end else if (advance) begin
-      load_head <= load_next;
-      load_next <= load_member;
-      load_fetch <= load_fetch + 3'd1;
-      load_left <= load_left - 4'd1;
-    end
-    load_step <= next_step;
-    load_position <= next_position;
-    load_active <= next_active;
+  // Small cursor. It walks the entries of one- and two-channel sub-bands, which follow the
+  // others in the list, and keeps one block waiting in the same way.
 
-    for (int i = 0; i < 4; i++)
-      channel_q[i] <= next_step_info.channel[i];
-    tag[0] <= '{valid: next_active, pair: next_step_info.pair, k: next_head.width,
-                subband: next_head.subband, position: next_position, block: load_block};
-    if (rst) begin
-      load_pending <= 1'b0;
-      load_active <= 1'b0;
-      tag[0].valid <= 1'b0;
+  typedef struct packed {
+    logic [2:0] subband;
+    logic wide;
+  } small_entry_t;
+
+  small_entry_t small_member;
+  logic [4:0] small_address;
+  logic small_active;
+  logic [3:0] small_block, small_wait_block;
+  logic [2:0] small_last, small_wait_first, small_wait_last;
+  logic small_wait_valid;
+  logic [1:0] small_wait_version;
+
+  xfs_lutram #(.WIDTH($bits(small_entry_t)), .DEPTH(32)) small_list (
+    .clk, .write(list_write), .write_address(list_address),
+    .write_data({list_entry.subband, list_entry.width == 5'd2}),
+    .read_address(small_address), .read_data(small_member)
+  );
+
+  always_ff @(posedge clk) begin
+    if (pick_small && small_address[2:0] != small_last)
+      small_address[2:0] <= small_address[2:0] + 3'd1;
+    else if (pick_small || !small_active) begin
+      small_active <= small_wait_valid;
+      if (small_wait_valid) begin
+        small_address <= {small_wait_version, small_wait_first};
+        small_block <= small_wait_block;
+        small_last <= small_wait_last;
+        small_wait_valid <= 1'b0;
+      end
     end
+
+    if (load_start && load_count_next != load_engine_next) begin
+      small_wait_valid <= 1'b1;
+      small_wait_version <= load_version_next;
+      small_wait_block <= load_block;
+      small_wait_first <= 3'(load_engine_next);
+      small_wait_last <= 3'(load_count_next - 4'd1);
+    end
+    if (rst) begin
+      small_active <= 1'b0;
+      small_wait_valid <= 1'b0;
+    end
+  end
+
+  // choice of cursor
+
+  // Main may start a sub-band once its block's head is done and no group of it is pending.
+  // Head waits for a group of main's sub-band that is not started yet, which the list order
+  // makes pending anyway while main waits for its issue.
+  assign main_ready = main_active && !(head_active && head_block == main_block)
+                      && (main_started || (busy_groups & groups_to(main_entry.steps)) == 4'd0);
+  assign head_ready = head_active && !busy_groups[head_step]
+                      && !(main_active && !main_started && main_block != head_block && head_step <= main_entry.steps);
+  assign pick_main = main_ready;
+  assign pick_head = head_ready && !main_ready;
+  assign pick_small = small_active && !main_ready && !head_ready;
+
+  always_ff @(posedge clk)
+    if (rst)
+      pending_groups <= '0;
+    else
+      pending_groups <= busy_groups | (pick_main ? 4'd1 << main_step : 4'd0) | (pick_head ? 4'd1 << head_step : 4'd0);
+
+  // the picked step, registered from the cursors' registers and the small list's output
+  step_t main_step_info, head_step_info;
+  load_tag_t tag [LOAD_LATENCY:0];
+  logic [4:0] channel_q [4];
+  logic [1:0] read_block_q;
+
+  assign main_step_info = step_of(main_entry, main_step);
+  assign head_step_info = step_of(head_entry, head_step);
+
+  always_ff @(posedge clk) begin
+    tag[0].valid <= pick_main || pick_head || pick_small;
+    if (pick_main) begin
+      for (int i = 0; i < 4; i++)
+        channel_q[i] <= main_step_info.channel[i];
+      tag[0].pair <= main_step_info.pair;
+      tag[0].k <= main_entry.width;
+      tag[0].subband <= main_entry.subband;
+      tag[0].block <= main_block;
+    end else if (pick_head) begin
+      for (int i = 0; i < 4; i++)
+        channel_q[i] <= head_step_info.channel[i];
+      tag[0].pair <= head_step_info.pair;
+      tag[0].k <= head_entry.width;
+      tag[0].subband <= head_entry.subband;
+      tag[0].block <= head_block;
+    end else begin
+      tag[0].pair[0] <= '{mode: small_member.wide ? PAIR : SINGLE, index: 3'd0, first_edge: 1'b1,
+                          second_edge: small_member.wide};
+      tag[0].pair[1] <= '{mode: NONE, index: 3'd1, first_edge: 1'b0, second_edge: 1'b0};
+      tag[0].k <= small_member.wide ? 5'd2 : 5'd1;
+      tag[0].subband <= small_member.subband;
+      tag[0].block <= small_block;
+    end
+    read_block_q <= pick_main ? main_block[1:0] : head_block[1:0];
+    edge_block <= pick_main ? main_block[1:0] : pick_head ? head_block[1:0] : small_block[1:0];
+    edge_subband <= pick_main ? main_entry.subband : pick_head ? head_entry.subband : small_member.subband;
+    if (rst)
+      tag[0].valid <= 1'b0;
   end
 
   always_comb
     for (int i = 0; i < 4; i++) begin
-      read_block[i] = load_block[1:0];
+      read_block[i] = read_block_q;
       read_channel[i] = channel_q[i];
     end
-
-  always_ff @(posedge clk) begin
-    edge_block <= load_block[1:0];
-    edge_subband <= next_head.subband;
-  end
 
   // Interior values arrive READ_LATENCY cycles after their addresses, together with the
   // edge values. The edge choice is registered, so the fold starts from the pair registers
@@ -406,36 +535,26 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
   end
 
-  logic stage_write_s [8], stage_write_d [8];
-  cplx17_t stage_data_s [8], stage_data_d [8];
+  // The fold writes the engine's second input register by position in the cycle its values
+  // arrive. S[k/2] of an even k is written into D[0], and the engine's own input register takes
+  // it as S[k/2] as a sub-band starts. Positions beyond a sub-band's own fold indices still hold
+  // an older sub-band, and the leaves that would read them are never enabled (checked below).
+
+  fold_t next_fold, engine_fold;
   cplx17_t crossed_difference [2];
-  logic [3:0] stage_address;
 
-  // the fold is written into the staging store in the cycle its values arrive
-
-  always_comb begin
-    stage_address = {arrived.block[0], arrived.position};
+  always_comb
     for (int p = 0; p < 2; p++)
       crossed_difference[p] = fold_cross[p] ? '{re: pair_difference[p].im, im: pair_difference[p].re}
                                             : pair_difference[p];
+
+  always_ff @(posedge clk)
     for (int f = 0; f < 8; f++) begin
-      stage_write_s[f] = fold_valid && write_s[f];
-      stage_write_d[f] = fold_valid && write_d[f];
-      stage_data_s[f] = pair_sum[f % 2];
-      stage_data_d[f] = f < 4 ? pair_difference[f % 2] : crossed_difference[f % 2];
+      if (fold_valid && write_s[f])
+        next_fold.s[f] <= pair_sum[f % 2];
+      if (fold_valid && write_d[f])
+        next_fold.d[f] <= f < 4 ? pair_difference[f % 2] : crossed_difference[f % 2];
     end
-  end
-
-  // Staging store of folded inputs, by block parity and list position. The engine's leaves
-  // read it FOLD_READ cycles after each beat, with no copy of their own, because the block after
-  // next writes the same slots only after the last read. S[k/2] of an even k is read from D[0].
-  // The entries beyond the sub-band's own fold indices still hold an older sub-band, and the
-  // leaves that would read them are never enabled (checked below).
-
-  logic [3:0] engine_address;
-  logic [7:0] engine_middle;
-  cplx17_t read_s [8], read_d [8];
-  fold_t engine_fold;
 
   // middle position by size, as a table so that the size drives a lookup rather than comparisons
   typedef logic [31:0][7:0] mask_table_t;
@@ -469,23 +588,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     $error("band_xform_stream: the beat table enables a leaf beyond the fold indices of its sub-band");
   end
 
-  for (genvar f = 0; f < 8; f++) begin : stage
-    xfs_lutram #(.WIDTH($bits(cplx17_t))) store_s (
-      .clk, .write(stage_write_s[f]), .write_address(stage_address), .write_data(stage_data_s[f]),
-      .read_address(engine_address), .read_data(read_s[f])
-    );
-
-    xfs_lutram #(.WIDTH($bits(cplx17_t))) store_d (
-      .clk, .write(stage_write_d[f]), .write_address(stage_address), .write_data(stage_data_d[f]),
-      .read_address(engine_address), .read_data(read_d[f])
-    );
-
-    assign engine_fold.s[f] = engine_middle[f] ? read_d[0] : read_s[f];
-    assign engine_fold.d[f] = read_d[f];
-  end
-
-  // Engine sequencer. It runs two cycles ahead of the engine's first beat. Its outputs are
-  // registered once near it and once more near the engine, which takes the start a cycle
+  // Engine sequencer. It runs three cycles ahead of the engine's first beat, and the register
+  // of its issue frees the groups of the issued sub-band for the loader in that cycle. Its
+  // outputs are registered twice more on the way to the engine, which takes the start a cycle
   // before its first beat.
 
   // the sequencer's own copy of the list, with only the fields it needs
@@ -500,18 +605,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] run_block;
   logic [1:0] run_version, run_version_next, run_version_early;
   logic [3:0] run_count_next;
-  logic [2:0] run_position;
   logic run_active;
   logic [4:0] run_wait;
-  logic issue_start;
-  logic [4:0] issue_k;
-  logic [3:0] issue_context, issue_block, issue_address;
+  logic issue_start, relay_start;
+  logic [4:0] issue_k, relay_k;
+  logic [3:0] issue_context, issue_block, relay_context, relay_block;
   logic [4:0] run_address;
   logic engine_start;
   logic [4:0] engine_k;
-  logic [4:0] fold_k [FOLD_READ];
-  logic [3:0] engine_context, engine_block, engine_address_early;
-  logic [3:0] fold_address [FOLD_READ];
+  logic [3:0] engine_context, engine_block;
   set_t engine_set;
   logic [7:1][1:0] engine_sixteen;
   logic engine_ending;
@@ -526,15 +628,22 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
                       start_delay[RUN] ? 3'd1 : run_active && run_wait == 5'd0 ? run_fetch + 3'd1 : run_fetch};
   end
 
-  // beats less one by size, a table so that no carry chain follows the lookup
+  // beats less one and loader groups by size, tables so that no carry chain follows the lookup
   typedef logic [31:0][4:0] wait_table_t;
+  typedef logic [31:0][3:0] group_table_t;
 
   function automatic wait_table_t wait_table();
     for (int k = 0; k < 32; k++)
       wait_table[k] = k <= 16 ? 5'(BEATS[k] - 1) : 5'd0;
   endfunction
 
+  function automatic group_table_t group_table();
+    for (int k = 0; k < 32; k++)
+      group_table[k] = k >= 3 && k <= 16 ? groups_to(2'((k - 1) / 4)) : 4'd0;
+  endfunction
+
   localparam wait_table_t BEAT_WAIT = wait_table();
+  localparam group_table_t GROUPS = group_table();
 
   xfs_lutram #(.WIDTH($bits(run_entry_t)), .DEPTH(32)) run_list (
     .clk, .write(list_write), .write_address(list_address),
@@ -544,26 +653,25 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
+    released_groups <= '0;
     if (start_delay[RUN]) begin
       run_head <= run_member;
       run_fetch <= 3'd1;
       run_left <= run_count_next;
       run_block <= block_delay[RUN];
       run_version <= run_version_next;
-      run_position <= '0;
       run_wait <= '0;
       run_active <= run_count_next != 4'd0 && run_member.width >= 5'd3;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
-        issue_address <= {run_block[0], run_position};
         issue_start <= 1'b1;
         issue_k <= run_head.width;
         issue_context <= {band, run_head.subband};
         issue_block <= run_block;
+        released_groups <= GROUPS[run_head.width];
         run_wait <= BEAT_WAIT[run_head.width];
         run_head <= run_member;
         run_fetch <= run_fetch + 3'd1;
-        run_position <= run_position + 3'd1;
         run_left <= run_left - 4'd1;
         run_active <= run_left != 4'd1 && run_member.width >= 5'd3;
       end else
@@ -572,28 +680,48 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (rst) begin
       run_active <= 1'b0;
       issue_start <= 1'b0;
+      released_groups <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    engine_start <= issue_start;
-    if (rst)
+    relay_start <= issue_start;
+    engine_start <= relay_start;
+    if (rst) begin
+      relay_start <= 1'b0;
       engine_start <= 1'b0;
-    engine_k <= issue_k;
-    engine_context <= issue_context;
-    engine_block <= issue_block;
-    engine_address_early <= issue_address;
-    fold_address[0] <= engine_address_early;
-    fold_k[0] <= engine_k;
-    for (int i = 1; i < FOLD_READ; i++) begin
-      fold_address[i] <= fold_address[i - 1];
-      fold_k[i] <= fold_k[i - 1];
     end
-    engine_address <= fold_address[FOLD_READ - 1];
-    engine_middle <= MASK_MIDDLE[fold_k[FOLD_READ - 1]];
+    relay_k <= issue_k;
+    relay_context <= issue_context;
+    relay_block <= issue_block;
+    engine_k <= relay_k;
+    engine_context <= relay_context;
+    engine_block <= relay_block;
   end
 
-  // the leaves read the staging store from FOLD_READ cycles after the first beat
+  // The engine's input register takes the second one at the end of the cycle after its first
+  // beat, so the leaves read the sub-band from FOLD_READ cycles after that beat on, and the
+  // loader writes the next sub-band from the same clock edge.
+  logic [2:1] take_delay;
+  logic [7:0] take_middle [2:1];
+
+  if (FOLD_READ != 2) begin : take_check
+    $error("band_xform_stream: the input register is timed for leaves two cycles after a beat");
+  end
+
+  always_ff @(posedge clk) begin
+    take_delay <= {take_delay[1], engine_start};
+    take_middle[1] <= MASK_MIDDLE[engine_k];
+    take_middle[2] <= take_middle[1];
+    if (take_delay[2])
+      for (int f = 0; f < 8; f++) begin
+        engine_fold.s[f] <= take_middle[2][f] ? next_fold.d[0] : next_fold.s[f];
+        engine_fold.d[f] <= next_fold.d[f];
+      end
+    if (rst)
+      take_delay <= '0;
+  end
+
   xfs_engine engine (
     .clk, .rst, .start(engine_start), .k(engine_k), .context_id(engine_context),
     .block(engine_block), .fold(engine_fold), .set(engine_set), .sixteen(engine_sixteen),
@@ -659,8 +787,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     return {value[4] ^ (&value[3:0]), value[3:0] + 4'd1};
   endfunction
 
-  // Like the staging store, the queue is written from the fold's chains in the cycle the
-  // values arrive. It counts an entry only from the next cycle on, which keeps these sets on
+  // Like the engine's second input register, the queue is written from the fold's chains in
+  // the cycle the values arrive. It counts an entry only from the next cycle on, which keeps these sets on
   // the cycles for which the delivery schedule was measured. The push is decided from the tag
   // a cycle before, so the write pointer loads from a flip-flop.
   always_ff @(posedge clk)
@@ -760,86 +888,98 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end else if (block_gap < 16)
       block_gap <= block_gap + 1;
 
-  // Every list entry that the loader or the sequencer uses must hold the value that the last
+  // Every list entry that a cursor or the sequencer uses must hold the value that the last
   // complete compile of its block's version wrote there before the block began to read. A
   // compile that stops on a new pending plan rewrites a slot only with its own values, which
   // this allows.
-  entry_t list_shadow [32], compile_content [8], slot_content [4][8], load_content [8], run_content [8];
+  entry_t compile_content [8], slot_content [4][8], block_content [4][8], run_content [8];
   logic slot_complete [4];
-  logic load_uses, run_uses;
+  logic run_uses;
 
   initial
     for (int v = 0; v < 4; v++)
       slot_complete[v] = 1'b0;
 
-  assign load_uses = load_start ? load_count_next != 4'd0
-                   : load_pending ? load_left > 4'd1 : advance && load_left > 4'd2;
   assign run_uses = start_delay[RUN] ? run_count_next != 4'd0
                   : run_active && run_wait == 5'd0 && run_left > 4'd1;
 
   always_ff @(posedge clk) begin
-    entry_t load_expected, run_expected;
-    logic load_ready, run_ready;
-    load_expected = load_start ? slot_content[load_version_next][load_address[2:0]] : load_content[load_address[2:0]];
+    entry_t run_expected, main_expected, small_expected;
+    logic run_ready;
     run_expected = start_delay[RUN] ? slot_content[run_version_next][run_address[2:0]] : run_content[run_address[2:0]];
-    load_ready = !load_start || slot_complete[load_version_next];
     run_ready = !start_delay[RUN] || slot_complete[run_version_next];
+    main_expected = block_content[fetch_block[1:0]][main_address[2:0]];
+    small_expected = block_content[small_block[1:0]][small_address[2:0]];
     if (load_start)
-      load_content <= slot_content[load_version_next];
+      block_content[load_block[1:0]] <= slot_content[load_version_next];
     if (start_delay[RUN])
       run_content <= slot_content[run_version_next];
-    if (list_write) begin
-      list_shadow[list_address] <= list_entry;
+    if (list_write)
       compile_content[list_address[2:0]] <= list_entry;
-    end
     if (count_write) begin
       for (int i = 0; i < 8; i++)
         slot_content[count_version][i] <= list_write && list_address[2:0] == 3'(i) ? list_entry : compile_content[i];
       slot_complete[count_version] <= 1'b1;
     end
-    if (!rst && load_uses && (!load_ready || list_shadow[load_address] != load_expected))
+    if (!rst && load_start && load_count_next != 4'd0
+        && (!slot_complete[load_version_next] || load_engine_next != 4'd0 && first_member != slot_content[load_version_next][0]))
+      $error("band_xform_stream: the loader of block %0d starts on version %0d, which its compile did not leave",
+             load_block, load_version_next);
+    if (!rst && main_take && main_member != main_expected)
       $error("band_xform_stream: the loader of block %0d reads list entry %0d of version %0d, which its compile did not leave",
-             load_start ? block_delay[T_READY - 2] : load_block, load_address[2:0], load_address[4:3]);
-    if (!rst && run_uses && (!run_ready || list_shadow[run_address][$bits(entry_t)-1 -: 8] != run_expected[$bits(entry_t)-1 -: 8]))
+             fetch_block, main_address[2:0], main_address[4:3]);
+    if (!rst && pick_small && small_member != {small_expected.subband, small_expected.width == 5'd2})
+      $error("band_xform_stream: the loader of block %0d reads small entry %0d of version %0d, which its compile did not leave",
+             small_block, small_address[2:0], small_address[4:3]);
+    if (!rst && run_uses && (!run_ready || run_member != {run_expected.subband, run_expected.width}))
       $error("band_xform_stream: the sequencer of block %0d reads list entry %0d of version %0d, which its compile did not leave",
              start_delay[RUN] ? block_delay[RUN] : run_block, run_address[2:0], run_address[4:3]);
   end
 
-  // Every staging store slot that the leaves read must have been written by the loader of the
-  // engine's own block, and not yet by the block after next.
-  localparam int FOLD_FIRST = FOLD_READ + 1;
+  // A block's head and the blocks waiting for the main and small cursors must be done or taken
+  // before the next block starts.
+  always_ff @(posedge clk)
+    if (!rst && load_start) begin
+      if (head_active)
+        $error("band_xform_stream: the head of block %0d is still loading when block %0d starts", head_block, load_block);
+      if (load_engine_next >= 4'd2 && wait_valid && main_fetched && !(main_take && main_address[2:0] == fetch_last))
+        $error("band_xform_stream: block %0d still waits for the main cursor when block %0d starts", wait_block, load_block);
+      if (load_count_next != load_engine_next && small_wait_valid && small_active
+          && !(pick_small && small_address[2:0] == small_last))
+        $error("band_xform_stream: block %0d still waits for the small cursor when block %0d starts",
+               small_wait_block, load_block);
+    end
 
-  logic [3:0] stage_writer [16];
-  logic [FOLD_FIRST:1] fold_start;
-  logic [4:0] fold_size [1:FOLD_FIRST];
-  logic [3:0] fold_block [1:FOLD_FIRST];
-  logic [3:0] fold_reader;
-  int fold_left;
+  // Every position of the second input register that a sub-band's leaves may read must hold
+  // that sub-band when the engine takes it: S[0] to S[(k-1)/2], D[0] for the middle of an even
+  // k, and D[1] to D[(k-1)/2], or every position for k = 16.
+  typedef logic [7:0] writer_t;       // block and sub-band
+
+  writer_t writer_s [8], writer_d [8];
+  writer_t take_id [2:1];
+  logic [4:0] take_k [2:1];
 
   always_ff @(posedge clk) begin
-    fold_start <= {fold_start[FOLD_FIRST-1:1], engine_start};
-    fold_size[1] <= engine_k;
-    fold_block[1] <= engine_block;
-    for (int i = 2; i <= FOLD_FIRST; i++) begin
-      fold_size[i] <= fold_size[i - 1];
-      fold_block[i] <= fold_block[i - 1];
+    for (int f = 0; f < 8; f++) begin
+      if (fold_valid && write_s[f])
+        writer_s[f] <= {arrived.block, 1'b0, arrived.subband};
+      if (fold_valid && write_d[f])
+        writer_d[f] <= {arrived.block, 1'b0, arrived.subband};
     end
-    if (fold_start[FOLD_FIRST]) begin
-      fold_reader <= fold_block[FOLD_FIRST];
-      fold_left <= BEATS[fold_size[FOLD_FIRST]] - 1;
-    end else if (fold_left != 0)
-      fold_left <= fold_left - 1;
-    if (fold_valid && (write_s != '0 || write_d != '0))
-      stage_writer[stage_address] <= arrived.block;
-    if (!rst && (fold_start[FOLD_FIRST] || fold_left != 0)
-        && stage_writer[engine_address] != (fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader))
-      $error("band_xform_stream: the engine of block %0d reads staging slot %0d of block %0d",
-             fold_start[FOLD_FIRST] ? fold_block[FOLD_FIRST] : fold_reader, engine_address[2:0],
-             stage_writer[engine_address]);
-    if (rst) begin
-      fold_start <= '0;
-      fold_left <= 0;
-    end
+    take_id[1] <= {engine_block, 1'b0, engine_context[2:0]};
+    take_k[1] <= engine_k;
+    take_id[2] <= take_id[1];
+    take_k[2] <= take_k[1];
+    if (!rst && take_delay[2])
+      for (int f = 0; f < 8; f++) begin
+        int k;
+        k = int'(take_k[2]);
+        if ((k == 16 || f <= (k - 1) / 2) && writer_s[f] != take_id[2]
+            || (k == 16 || f == 0 && k % 2 == 0 || f >= 1 && f <= (k - 1) / 2) && writer_d[f] != take_id[2])
+          $error("band_xform_stream: the engine takes sub-band %0d of block %0d with position %0d of S %0d/%0d, D %0d/%0d",
+                 take_id[2][2:0], take_id[2][7:4], f, writer_s[f][7:4], writer_s[f][2:0], writer_d[f][7:4],
+                 writer_d[f][2:0]);
+      end
   end
 `endif
 

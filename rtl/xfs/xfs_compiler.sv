@@ -1,6 +1,6 @@
 // Plan compiler of one band. It writes the sub-band list of a plan once per plan version, into
 // the list slot of that version, so that no block sorts its sub-bands. Sub-bands of three or
-// more channels come first, narrowest first, then those of two and one channel, equal widths by
+// more channels come first, widest first, then those of two and one channel, equal widths by
 // sub-band number, and disabled sub-bands behind every enabled one. The compiler takes the
 // pending plan of the plan stage, which is the plan in use while no switch is armed, one
 // sub-band per cycle: eight cycles take the keys, eight more rank each sub-band against all
@@ -18,7 +18,8 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   output entry_t list_entry,
   output logic count_write,
   output logic [1:0] count_version,
-  output logic [3:0] count_value
+  output logic [3:0] count_value,
+  output logic [3:0] count_engine     // sub-bands of three or more channels
 );
 
   typedef struct packed {
@@ -30,7 +31,7 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   function automatic logic [4:0] key_of(subband_cfg_t s);
     if (!s.enable)
       return 5'd0;
-    return s.width >= 5'd3 ? 5'd31 - s.width : s.width;
+    return s.width >= 5'd3 ? s.width + 5'd15 : s.width;
   endfunction
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
@@ -109,7 +110,7 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   logic [4:0] own_key;
   logic [N_SUBBANDS-1:0] ahead;
   logic [2:0] rank;
-  logic [3:0] enabled;
+  logic [3:0] enabled, engines;
   entry_t entry [2:3];
 
   always_ff @(posedge clk) begin
@@ -120,6 +121,7 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
     if (tag[1].valid && !tag[1].rank_step) begin
       key[tag[1].index] <= key_of(member);
       enabled <= (tag[1].index == 3'd0 ? 4'd0 : enabled) + 4'(member.enable);
+      engines <= (tag[1].index == 3'd0 ? 4'd0 : engines) + 4'(member.enable && member.width >= 5'd3);
     end
     own_key <= key_of(member);
     entry[2] <= entry_of(tag[1].index, member);
@@ -145,5 +147,6 @@ module xfs_compiler import das_pkg::*, xfs_pkg::*; (
   assign list_address = {target, rank};
   assign count_version = target;
   assign count_value = enabled;
+  assign count_engine = engines;
 
 endmodule

@@ -209,7 +209,7 @@ int main(int argc, char** argv)
             std::array<int64_t, 8> got, want;
             got.fill(-1);
             want.fill(-1);
-            int got_count = -1, want_count = -1;
+            int got_count = -1, want_count = -1, got_engines = -1, want_engines = -1;
             long start = cycle;
             for (int t = 0; t < COMPILE_LIMIT + 10; t++) {
                 tick();
@@ -232,12 +232,15 @@ int main(int argc, char** argv)
                         errors++;
                     }
                     got_count = dut.count_value;
+                    got_engines = dut.count_engine;
                     latest = std::max(latest, cycle - start);
                 }
                 if (dut.reference_write)
                     want[size_t(dut.reference_address)] = dut.reference_entry;
-                if (dut.reference_count_write)
+                if (dut.reference_count_write) {
                     want_count = dut.reference_count;
+                    want_engines = dut.reference_engine;
+                }
             }
             for (int i = 0; i < 8; i++) {
                 checks++;
@@ -251,6 +254,12 @@ int main(int argc, char** argv)
             checks++;
             if (got_count != want_count) {
                 std::printf("FAIL: case %ld count %d, sort %d\n", cases, got_count, want_count);
+                errors++;
+            }
+            checks++;
+            if (got_engines != want_engines) {
+                std::printf("FAIL: case %ld count of sub-bands of three or more channels %d, sort %d\n", cases, got_engines,
+                            want_engines);
                 errors++;
             }
 

@@ -11,7 +11,7 @@ XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSED
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
 .PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes test-xfs-sweep test-xfs-pairs xfs-tables \
-  check-xfs-tables ooc-xfs test-xfs-gate test-xfs-compile test-xfs-compile-planted
+  check-xfs-tables ooc-xfs test-xfs-gate test-xfs-compile test-xfs-compile-planted check-xfs-loader check-xfs-loader-planted
 
 xfs-tables: ## regenerate the beat table of the streaming transform
 	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
@@ -66,6 +66,22 @@ $(XFS_BUILD)/compile-planted/Vxfs_compile_top: $(XFS_COMPILE_RTL) rtl/xfs/xfs_co
 test-xfs-compile-planted: $(XFS_BUILD)/compile-planted/Vxfs_compile_top
 	rc=0; timeout 300 $< --seed 1 > $(XFS_BUILD)/compile_planted.log || rc=$$?; tail -3 $(XFS_BUILD)/compile_planted.log; \
 	  test $$rc = 1 && grep -q "^FAIL: case" $(XFS_BUILD)/compile_planted.log
+
+# The loader's cursors over every pair of plans, with ENGINE_OFFSET read from the unit. The
+# planted run takes one cycle off it and must miss an issue.
+XFS_ENGINE_OFFSET = $$(( $$(sed -n 's/.*localparam int ENGINE_OFFSET = \([0-9]*\) + READ_LATENCY;.*/\1/p' \
+  rtl/xfs/band_xform_stream.sv) + $$(sed -n 's/.*localparam int READ_LATENCY = \([0-9]*\);.*/\1/p' rtl/xfs/xfs_pkg.sv) ))
+
+$(XFS_BUILD)/loader_check: tb/unit/xfs/loader_check.cpp tb/unit/xfs/xfs.mk
+	mkdir -p $(@D)
+	$(CXX) -O2 -std=c++17 -Wall -Wextra -o $@ $<
+
+check-xfs-loader: $(XFS_BUILD)/loader_check
+	offset=$(XFS_ENGINE_OFFSET) && timeout 300 $< --offset $$offset
+
+check-xfs-loader-planted: $(XFS_BUILD)/loader_check
+	offset=$(XFS_ENGINE_OFFSET) && rc=0 && timeout 300 $< --offset $$((offset - 1)) > $(XFS_BUILD)/loader_planted.log \
+	  || rc=$$?; tail -1 $(XFS_BUILD)/loader_planted.log; test $$rc = 1 && grep -q "^MISS: " $(XFS_BUILD)/loader_planted.log
 
 test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
 	timeout 900 $< --seed 1 --count 100000

@@ -8,7 +8,8 @@ module xfs_sort_reference import das_pkg::*, xfs_pkg::*; (
   output logic [2:0] list_address,
   output entry_t list_entry,
   output logic count_write,
-  output logic [3:0] count_value
+  output logic [3:0] count_value,
+  output logic [3:0] count_engine
 );
 
   localparam int LIST_WRITE = 5;
@@ -23,7 +24,7 @@ module xfs_sort_reference import das_pkg::*, xfs_pkg::*; (
   logic [4:0] key [N_SUBBANDS];
   logic [N_SUBBANDS-1:0] ahead [N_SUBBANDS];
   logic [2:0] rank_q [N_SUBBANDS];
-  logic [3:0] enabled;
+  logic [3:0] enabled, engines;
   subband_cfg_t sort_cfg [N_SUBBANDS];
   logic list_select, list_picked;
   logic [2:0] list_member;
@@ -32,8 +33,11 @@ module xfs_sort_reference import das_pkg::*, xfs_pkg::*; (
 
   always_comb begin
     enabled = '0;
-    for (int s = 0; s < N_SUBBANDS; s++)
+    engines = '0;
+    for (int s = 0; s < N_SUBBANDS; s++) begin
       enabled = enabled + 4'(sort_cfg[s].enable);
+      engines = engines + 4'(sort_cfg[s].enable && sort_cfg[s].width >= 5'd3);
+    end
   end
 
   function automatic logic [1:0] steps_of(logic [4:0] k);
@@ -55,7 +59,7 @@ module xfs_sort_reference import das_pkg::*, xfs_pkg::*; (
     if (start) begin
       sort_cfg <= cfg;
       for (int s = 0; s < N_SUBBANDS; s++)
-        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? 5'd31 - cfg[s].width : cfg[s].width;
+        key[s] <= !cfg[s].enable ? 5'd0 : cfg[s].width >= 5'd3 ? cfg[s].width + 5'd15 : cfg[s].width;
     end
     for (int s = 0; s < N_SUBBANDS; s++)
       for (int t = 0; t < N_SUBBANDS; t++)
@@ -64,6 +68,7 @@ module xfs_sort_reference import das_pkg::*, xfs_pkg::*; (
       rank_q[s] <= 3'($countones(ahead[s]));
     count_write <= start_delay[1];
     count_value <= enabled;
+    count_engine <= engines;
 
     list_member <= start_delay[LIST_WRITE - 3] ? 3'd0 : list_member + 3'd1;
     if (rst)
