@@ -223,7 +223,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] load_block;
   logic [1:0] load_version_early, load_version_next;
   logic [3:0] load_count_next, load_engine_next;
-  logic [3:0] pending_groups, released_groups, busy_groups;
+  logic [3:0] pending_groups, released_groups;
+  logic issue_start, issue_more;
   logic pick_main, pick_head, pick_small;
 
   assign load_start = start_delay[T_READY - 2];
@@ -237,13 +238,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     load_engine_next <= list_engine[load_version_early];
   end
 
-  // released_groups are the groups of the sub-band that the sequencer issues in this cycle
-  assign busy_groups = pending_groups & ~released_groups;
-
+  // released_groups are the groups of the sub-band whose issue is registered in this cycle
   // head cursor, loaded from its own copy of each version's entry 0
 
   entry_t first_member, head_entry;
   logic [1:0] head_step;
+  logic [3:0] head_group;             // one-hot copy of head_step
   logic head_active;
   logic [3:0] head_block;
   logic head_ready;
@@ -257,10 +257,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (load_start) begin
       head_entry <= first_member;
       head_step <= first_member.steps;
+      head_group <= 4'd1 << first_member.steps;
       head_block <= load_block;
       head_active <= load_engine_next != 4'd0;
     end else if (pick_head) begin
       head_step <= head_step - 2'd1;
+      head_group <= head_group >> 1;
       if (head_step == 2'd0)
         head_active <= 1'b0;
     end
@@ -270,11 +272,14 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // Main cursor. Its list address always points at the entry it takes next, so a sub-band is
   // taken from the list output in the cycle the one before finishes. A block waits in one
-  // register until the cursor has taken the last entry of the block before.
+  // register until the cursor has taken the last entry of the block before. The sequencer's
+  // issue of a sub-band that is not its block's last starts main's next sub-band in the same
+  // cycle, because main's order is the sequencer's one entry later, and main then runs its
+  // steps back to back.
 
   entry_t main_member, main_entry;
   logic [4:0] main_address;
-  logic main_fetched, main_active, main_started, main_take, main_ready;
+  logic main_fetched, main_active, main_running, main_take;
   logic [1:0] main_step;
   logic [3:0] main_block, fetch_block;
   logic [2:0] fetch_last;
@@ -295,14 +300,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
       main_entry <= main_member;
       main_step <= main_member.steps;
       main_block <= fetch_block;
-      main_started <= 1'b0;
       main_active <= 1'b1;
     end else if (pick_main) begin
       main_step <= main_step - 2'd1;
-      main_started <= 1'b1;
       if (main_step == 2'd0)
         main_active <= 1'b0;
     end
+    main_running <= pick_main && main_step != 2'd0;
 
     if (main_take && main_address[2:0] != fetch_last)
       main_address[2:0] <= main_address[2:0] + 3'd1;
@@ -324,6 +328,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     end
     if (rst) begin
       main_active <= 1'b0;
+      main_running <= 1'b0;
       main_fetched <= 1'b0;
       wait_valid <= 1'b0;
     end
@@ -379,22 +384,19 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
 
   // choice of cursor
 
-  // Main may start a sub-band once its block's head is done and no group of it is pending.
-  // Head waits for a group of main's sub-band that is not started yet, which the list order
-  // makes pending anyway while main waits for its issue.
-  assign main_ready = main_active && !(head_active && head_block == main_block)
-                      && (main_started || (busy_groups & groups_to(main_entry.steps)) == 4'd0);
-  assign head_ready = head_active && !busy_groups[head_step]
-                      && !(main_active && !main_started && main_block != head_block && head_step <= main_entry.steps);
-  assign pick_main = main_ready;
-  assign pick_head = head_ready && !main_ready;
-  assign pick_small = small_active && !main_ready && !head_ready;
+  // A head group is free once the sub-band of the block before that used it last is issued.
+  // Main's sub-bands use only groups that the issue which starts them frees.
+  assign pick_main = main_running || issue_start && issue_more;
+  assign head_ready = head_active && (pending_groups & ~released_groups & head_group) == 4'd0;
+  assign pick_head = head_ready && !pick_main;
+  assign pick_small = small_active && !pick_main && !head_ready;
 
   always_ff @(posedge clk)
     if (rst)
       pending_groups <= '0;
     else
-      pending_groups <= busy_groups | (pick_main ? 4'd1 << main_step : 4'd0) | (pick_head ? 4'd1 << head_step : 4'd0);
+      pending_groups <= pending_groups & ~released_groups | (pick_main ? 4'd1 << main_step : 4'd0)
+                        | (pick_head ? head_group : 4'd0);
 
   // the picked step, registered from the cursors' registers and the small list's output
   step_t main_step_info, head_step_info;
@@ -588,10 +590,11 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     $error("band_xform_stream: the beat table enables a leaf beyond the fold indices of its sub-band");
   end
 
-  // Engine sequencer. It runs three cycles ahead of the engine's first beat, and the register
-  // of its issue frees the groups of the issued sub-band for the loader in that cycle. Its
-  // outputs are registered twice more on the way to the engine, which takes the start a cycle
-  // before its first beat.
+  // Engine sequencer. It runs three cycles ahead of the engine's first beat and issues as many
+  // entries as the version has sub-bands of three or more channels. The register of its issue
+  // frees the groups of the issued sub-band for the loader in that cycle. Its outputs are
+  // registered twice more on the way to the engine, which takes the start a cycle before its
+  // first beat.
 
   // the sequencer's own copy of the list, with only the fields it needs
   typedef struct packed {
@@ -604,10 +607,10 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic [3:0] run_left;
   logic [3:0] run_block;
   logic [1:0] run_version, run_version_next, run_version_early;
-  logic [3:0] run_count_next;
+  logic [3:0] run_engine_next;
   logic run_active;
   logic [4:0] run_wait;
-  logic issue_start, relay_start;
+  logic relay_start;
   logic [4:0] issue_k, relay_k;
   logic [3:0] issue_context, issue_block, relay_context, relay_block;
   logic [4:0] run_address;
@@ -622,7 +625,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   always_ff @(posedge clk) begin
     run_version_early <= block_version[block_delay[RUN - 2][1:0]];
     run_version_next <= run_version_early;
-    run_count_next <= list_count[run_version_early];
+    run_engine_next <= list_engine[run_version_early];
     run_address <= start_delay[RUN - 1] ? {run_version_early, 3'd0}
                    : {start_delay[RUN] ? run_version_next : run_version,
                       start_delay[RUN] ? 3'd1 : run_active && run_wait == 5'd0 ? run_fetch + 3'd1 : run_fetch};
@@ -657,23 +660,24 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     if (start_delay[RUN]) begin
       run_head <= run_member;
       run_fetch <= 3'd1;
-      run_left <= run_count_next;
+      run_left <= run_engine_next;
       run_block <= block_delay[RUN];
       run_version <= run_version_next;
       run_wait <= '0;
-      run_active <= run_count_next != 4'd0 && run_member.width >= 5'd3;
+      run_active <= run_engine_next != 4'd0;
     end else if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_start <= 1'b1;
         issue_k <= run_head.width;
         issue_context <= {band, run_head.subband};
         issue_block <= run_block;
+        issue_more <= run_left != 4'd1;
         released_groups <= GROUPS[run_head.width];
         run_wait <= BEAT_WAIT[run_head.width];
         run_head <= run_member;
         run_fetch <= run_fetch + 3'd1;
         run_left <= run_left - 4'd1;
-        run_active <= run_left != 4'd1 && run_member.width >= 5'd3;
+        run_active <= run_left != 4'd1;
       end else
         run_wait <= run_wait - 5'd1;
     end
@@ -900,7 +904,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     for (int v = 0; v < 4; v++)
       slot_complete[v] = 1'b0;
 
-  assign run_uses = start_delay[RUN] ? run_count_next != 4'd0
+  assign run_uses = start_delay[RUN] ? run_engine_next != 4'd0
                   : run_active && run_wait == 5'd0 && run_left > 4'd1;
 
   always_ff @(posedge clk) begin
@@ -936,9 +940,13 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
              start_delay[RUN] ? block_delay[RUN] : run_block, run_address[2:0], run_address[4:3]);
   end
 
-  // A block's head and the blocks waiting for the main and small cursors must be done or taken
+  // The issue that starts main's next sub-band must find it taken and main idle, and a
+  // block's head and the blocks waiting for the main and small cursors must be done or taken
   // before the next block starts.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (!rst && issue_start && issue_more && (main_running || !main_active || main_block != issue_block))
+      $error("band_xform_stream: the issue of a sub-band of block %0d finds main %s", issue_block,
+             main_running ? "still running" : "without the next sub-band of the block");
     if (!rst && load_start) begin
       if (head_active)
         $error("band_xform_stream: the head of block %0d is still loading when block %0d starts", head_block, load_block);
@@ -949,6 +957,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         $error("band_xform_stream: block %0d still waits for the small cursor when block %0d starts",
                small_wait_block, load_block);
     end
+  end
 
   // Every position of the second input register that a sub-band's leaves may read must hold
   // that sub-band when the engine takes it: S[0] to S[(k-1)/2], D[0] for the middle of an even
