@@ -654,18 +654,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     .read_address(run_address), .read_data(run_member)
   );
 
+  // The last sub-band of a block whose beats before it add up to 15 is issued in the cycle in
+  // which the next block starts, from the head it already holds, so the start comes second.
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
     released_groups <= '0;
-    if (start_delay[RUN]) begin
-      run_head <= run_member;
-      run_fetch <= 3'd1;
-      run_left <= run_engine_next;
-      run_block <= block_delay[RUN];
-      run_version <= run_version_next;
-      run_wait <= '0;
-      run_active <= run_engine_next != 4'd0;
-    end else if (run_active) begin
+    if (run_active) begin
       if (run_wait == 5'd0) begin
         issue_start <= 1'b1;
         issue_k <= run_head.width;
@@ -680,6 +674,15 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
         run_active <= run_left != 4'd1;
       end else
         run_wait <= run_wait - 5'd1;
+    end
+    if (start_delay[RUN]) begin
+      run_head <= run_member;
+      run_fetch <= 3'd1;
+      run_left <= run_engine_next;
+      run_block <= block_delay[RUN];
+      run_version <= run_version_next;
+      run_wait <= '0;
+      run_active <= run_engine_next != 4'd0;
     end
     if (rst) begin
       run_active <= 1'b0;
@@ -944,6 +947,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // block's head and the blocks waiting for the main and small cursors must be done or taken
   // before the next block starts.
   always_ff @(posedge clk) begin
+    if (!rst && start_delay[RUN] && run_active && !(run_wait == 5'd0 && run_left == 4'd1))
+      $error("band_xform_stream: the sequencer of block %0d still has sub-bands to issue when block %0d starts",
+             run_block, block_delay[RUN]);
     if (!rst && issue_start && issue_more && (main_running || !main_active || main_block != issue_block))
       $error("band_xform_stream: the issue of a sub-band of block %0d finds main %s", issue_block,
              main_running ? "still running" : "without the next sub-band of the block");
