@@ -318,7 +318,7 @@ transform unit       valid flags of the input, the loader tags, the fold, the en
                      ``have_plan``); the sort's list select and writes; loader, sequencer and
                      engine start flags; the small-set queue pointers and flags; the output
                      queue pointers, counts, full flags and walk state; the front's queue
-                     pointers and the staging store's written flags
+                     pointers; the loader's cursor, waiting-block and pending-group flags
 reassembly unit      input valid, the live and half tags of the read pipeline, the slot valid; the
                      plan latch loads during the reset
 allocator            state, error, versions, the plan registers and both banks; its plan switch

@@ -191,16 +191,17 @@ Port           Type        Use
 
 The sub-band list is compiled once per plan version by the plan compiler
 (``xfs_compiler``) and kept in LUT RAM in four slots of eight entries, one slot
-per version. The sub-bands of three or more channels come first, narrowest
-first, and those of two and one channel last. Each sub-band gets a key from its
+per version. The sub-bands of three or more channels come first, widest first,
+and those of two and one channel last. Each sub-band gets a key from its
 width, and its rank is the number of sub-bands ahead of it. Equal keys go by
 sub-band number, and disabled sub-bands rank behind every enabled one. The
 compiler reads one sub-band of the pending plan per cycle. In eight cycles it
 stores the eight keys, and in eight more it reads each sub-band again, compares
 its key with all eight, counts the sub-bands ahead of it and writes the entry
 with the loader's figures (fold count, last channel, middle channel) at
-``{version, rank}``. The count of enabled sub-bands goes into a register of the
-version. The count is written 20 cycles after a new pending plan arrives.
+``{version, rank}``. The count of enabled sub-bands and the count of those of
+three or more channels go into registers of the version. The counts are written
+20 cycles after a new pending plan arrives.
 
 The compiler keeps the two versions it compiled last. It compiles the pending
 plan when its version is not among them and either is the version in use or is
@@ -215,36 +216,39 @@ sub-bands it read before the change, with their own values, and its version is
 not held. A version is held once its count is written.
 
 We use four slots rather than two because a block's list is still read at
-``S + 50``, 35 cycles after the next block has taken its plan. With two slots,
+``S + 51``, 36 cycles after the next block has taken its plan. With two slots,
 the slot of the next plan would be free only from then, and the unit tests
 change the plan every frame, which leaves a pending plan on the port for a
 single frame. The specification announces a switch at least 16 frames ahead, so
 two slots would do in the image. The unit test shows the plan in use as pending
 for 24 cycles after each switch and then the next plan of its list.
 
-The loader and the engine sequencer each read their own copy of the list (the
-sequencer's holds only number and width) and take an entry when they reach it.
-The loader keeps the sub-band it works on and the next one. It reads entry 0
-when it starts, entry 1 in the following cycle, in which only entry 0 is used,
-and the entry after the next one whenever it moves on. The sequencer keeps the
-entry it issues next and reads the one after it at each issue. The version of
-each block is kept by block number modulo 4 and looked up a cycle before the
-loader and the sequencer start. For a block that starts at S:
+The loader and the engine sequencer read their own copies of the list and take
+an entry when they reach it. The sequencer's copy holds only number and width.
+It keeps the entry it issues next and reads the one after it at each issue, and
+it issues as many entries as the version has sub-bands of three or more
+channels. In widest-first order the last sub-band of a block can have one beat
+and 15 beats before it, and the sequencer then issues it at ``S + 51``, in the
+cycle in which it takes the next block, from the entry it already holds. The
+loader's cursors are described below. The version of each block is kept by
+block number modulo 4 and looked up a cycle before the loader and the sequencer
+start. For a block that starts at S:
 
 ==================  ==========================================================
 Cycle               Step
 ==================  ==========================================================
 S - 1               the even block takes the plan in use and its version
-S + 29              the loader reads entry 0 (``S + T_READY - 2``)
-S + 34              the sequencer reads entry 0 (``S + T_READY +
-                    ENGINE_OFFSET - 3``)
-S + 35 to S + 50    the sequencer issues, within the 16 engine beats of a block
+S + 29              the loader takes entry 0 and the block's counts
+                    (``S + T_READY - 2``)
+S + 35              the sequencer reads entry 0 (``S + T_READY +
+                    ENGINE_OFFSET - 4``)
+S + 36 to S + 51    the sequencer issues, within the 16 engine beats of a block
 ==================  ==========================================================
 
 A reset clears the held versions but not the list. After it the compiler
 compiles the pending plan at once, and the count is written by cycle 20. If that
 is the plan in use, the loader of a block whose first beat comes in the first
-cycle after the reset reads its list only at ``S + 29``, after the compile. If a
+cycle after the reset takes its list only at ``S + 29``, after the compile. If a
 switch is armed, the plan in use keeps the slot it was compiled into before the
 reset. A core reset empties the plan stage and the allocator, so the plan in use
 and the pending plan are then the empty plan of version 0. The start-up timing
@@ -260,51 +264,109 @@ replaced (``tb/unit/xfs/xfs_sort_reference.sv``) over the 19,237 partitions of
 at most 32 channels into at most 8 sub-bands and the empty plan, each placed
 three ways (widest first from sub-band 0, narrowest first on the top sub-bands,
 and in a random order on random sub-bands with random gaps), with random fields
-in the disabled sub-bands. It compares all eight entries and the count, and
+in the disabled sub-bands. It compares all eight entries and both counts, and
 every sixteenth case goes through a reset. ``make test-xfs-compile-planted``
 builds a copy that orders equal widths the wrong way round and requires the
 check to fail.
 
-The loader addresses the interior store from ``S + T_READY - 1`` and the edge
-store one cycle later, from ``S + T_READY``, two input pairs per cycle. Both
-reads arrive in the same cycle, the edge choice is registered, and the next cycle
-folds the pairs into ``S`` and ``D`` and writes them into a staging store by block
-parity and list position. The fold therefore starts from flip-flops and its carry
-chains drive the LUT RAM write data directly. Pair n folds ``x[n]`` and
-``x[k-n]``, pair 0 takes ``x[0]`` alone or with ``x[k/2]``, and pair A of a
-cycle takes the even fold indices and pair B the odd ones. Each pair has one
-carry chain for ``S`` and one for ``D`` per part, which give ``a + b`` and
-``a - b`` for a fold and ``a`` and ``b`` otherwise. The second value of pair A in
-the first step of an even ``k`` is ``x[k/2]``. It passes the ``D`` chain into
-``D[0]``, which no even ``k`` below 16 uses otherwise, and the engine's input
-masks read it from there as ``S[k/2]``, so every store takes its data from one
-chain. For ``k = 16`` pair n folds ``x[n]`` and ``x[8+n]`` in the same four
-steps as before, and a LUT behind each pair's ``D`` chain crosses the parts for
-``D[4]`` to ``D[7]``. The sums of two 16-bit inputs fit the 17 bits of the store,
-and the sum of four is formed only in the 20-bit trees, whose range the
-generator checks. The one- and two-channel sets take the same chains. A sub-band of ``k``
-channels needs ``floor((k-1)/4) + 1`` loader cycles (4 for ``k = 16``), never
-more than its engine beats, so the loader starts every sub-band of three or more
-channels no later than the engine beats of the sub-bands before it. A
-sub-band's folded values can be read ``READ_LATENCY + 1`` cycles after its last
-edge read, and the engine runs the first beat of sub-band i at ``S + T_READY +
-ENGINE_OFFSET + 1 + B_i``, where ``B_i`` is the sum of the beats before it and
-``ENGINE_OFFSET`` is 6. The engine takes the start and the size one cycle before
-that beat, and its leaves read the sub-band's slot of the staging store
-``FOLD_READ`` (2) cycles after each beat, so the engine keeps no copy of the
-folded inputs. For block m the leaves read from ``S + 40`` to ``S + 55`` at the
-latest, and the loader writes the first slot of a block at ``S + 34``. The
-block after next therefore rewrites the slots of the same parity only from
-``S + 66``, 11 cycles after the last read. In simulation the unit records the block that wrote each
-slot and stops when the leaves read a slot that another block wrote.
+The loader works in steps of two input pairs, and step g of a sub-band folds
+pairs 2g and 2g + 1, pair A the even fold index and pair B the odd one. A step
+picked in cycle d addresses the interior store in d + 1 and the edge store a
+cycle later. Both reads arrive in the same cycle, the edge choice is
+registered, and the next cycle folds the pairs into ``S`` and ``D`` and writes
+them, at the end of d + 4, into the engine's second input register by position,
+with clock enables and no multiplexer. The fold therefore starts from
+flip-flops and its carry chains drive the register's data directly. Pair n
+folds ``x[n]`` and ``x[k-n]``, and pair 0 takes ``x[0]`` alone or with
+``x[k/2]``. Each pair has one carry chain for ``S`` and one for ``D`` per part,
+which give ``a + b`` and ``a - b`` for a fold and ``a`` and ``b`` otherwise.
+The second value of pair A in step 0 of an even ``k`` is ``x[k/2]``. It passes
+the ``D`` chain into ``D[0]``, which no even ``k`` below 16 uses otherwise, so
+every position takes its data from one chain. For ``k = 16`` pair n folds
+``x[n]`` and ``x[8+n]`` in four steps, and a LUT behind each pair's ``D`` chain
+crosses the parts for ``D[4]`` to ``D[7]``. The sums of two 16-bit inputs fit
+the 17 bits of the register, and the sum of four is formed only in the 20-bit
+trees, whose range the generator checks. The one- and two-channel sets take the
+same chains.
 
-The slots beyond a sub-band's own fold indices still hold older sub-bands. The
+The engine runs the first beat of sub-band i at ``S + T_READY + ENGINE_OFFSET +
+1 + B_i``, where ``B_i`` is the sum of the beats before it and
+``ENGINE_OFFSET`` is 8. The sequencer issues the sub-band three cycles before
+that beat, and the engine takes the start and the size one cycle before it. At
+the end of the cycle after the first beat the engine's own input register takes
+the second one, with ``S[k/2]`` of an even ``k`` taken from ``D[0]`` by a table
+of the size, and the leaves read it ``FOLD_READ`` (2) cycles after each beat,
+for every beat of the sub-band. That clock edge comes four cycles after the
+issue, as the fold of a step comes four cycles after its pick. Every step of a
+sub-band must therefore be picked before its issue, and a step picked in the
+cycle of the issue of the sub-band before it, or later, no longer overwrites
+that one.
+
+Step g writes group g of the register, ``S`` and ``D`` at fold indices 2g and
+2g + 1. A sub-band of ``k`` channels takes ``floor((k-1)/4) + 1`` steps (4 for
+``k = 16``), never more than its engine beats, and in widest-first order never
+more than the sub-band before it. Each sub-band of a block therefore uses only
+groups of the one before, and its steps fit in the beats of the one before. A
+group is pending from the pick that writes it until the issue of its sub-band,
+whose register frees the sub-band's groups in that cycle. Three cursors share
+the loader, and in each cycle the first of them that may pick does:
+
+=======  =====================================================================
+Cursor   Work
+=======  =====================================================================
+main     entries 1 on of a block's sub-bands of three or more channels. A
+         sub-band starts in the cycle in which the sub-band before it is
+         issued, and runs its steps back to back, from its top group down.
+head     entry 0 of the newest block, from ``S + 30``, from its top group down.
+         A group is written as soon as it is not pending, so the head overlaps
+         the last sub-bands of the block before, which use only the lower
+         groups.
+small    the sub-bands of one and two channels, in list order, into the queue
+         of small sets
+=======  =====================================================================
+
+Main comes first because its sub-band is issued before the next block's first
+one. Its order is the sequencer's one entry later, so the register of the
+sequencer's issue starts it, with a flag of whether the issued sub-band is the
+last of its block, and main never waits for a group. The issue frees every
+group that main's next sub-band uses, and main takes them in that cycle, so the
+head never takes a group that main is about to write. The widest sub-band of a
+block needs up to four picks between ``S + 30`` and its issue, and the last
+sub-bands of the block before can need the loader in the same cycles. With the engine offset of the staging store, 6,
+its issue came up to two cycles early for some pairs of plans, so the engine
+starts two cycles later. ``make check-xfs-loader``
+(``tb/unit/xfs/loader_check.cpp``) runs the cursors' rule cycle by cycle over
+two blocks of each plan followed by two blocks of each other plan and finds
+every step picked before its issue, with no cycle to spare in the worst pairs.
+A plan acts only through the steps and beats of its sub-bands of three or more
+channels and the count of the others, so the 19,237 partitions and the empty
+plan fall into 1,754 signatures and 3,076,516 pairs. The latest small pick is
+``S + 50``, so the small cursor is done with a block before the block after
+next starts, and one waiting register is enough.
+``make check-xfs-loader-planted`` runs it with ``ENGINE_OFFSET`` of 7 and
+requires a miss. It misses in 697 pairs, for example 11 + 9 + 3 + 3 + 3 + 3
+followed by 14 + 4 + 4 + 4 + 3 + 3.
+
+Main's list address always points at the entry it takes next, so a sub-band is
+taken from the list output in the cycle the one before finishes. The head takes
+entry 0 from a copy of each version's entry 0, and the small cursor reads a copy
+of the list that holds only number and whether the width is two. A block that
+main or small cannot take yet waits in one register of the cursor. In
+simulation the unit stops when a position of the second register that a
+sub-band's leaves can read does not hold that sub-band as the engine takes it,
+when the issue that starts main finds main running or without the next sub-band
+of the block, when a block's head is not done or a waiting register is not free
+as the next block starts, and when a cursor reads a list entry that its compile
+did not leave.
+
+Positions beyond a sub-band's own fold indices still hold older sub-bands. The
 beat table never enables a leaf there, which the unit checks at elaboration, so
-the store's outputs go to the leaves unmasked. Only ``S[k/2]`` of an even ``k``
-is chosen from ``D[0]``, by a table of the size.
+the register goes to the leaves unmasked.
 
 Sub-bands of one and two channels are computed by the loader and written from
-the fold's chains into a queue of 16 sets. The output lanes are first in, first out, so such a set waits
+the fold's chains into a queue of 16 sets. Their picks come last in the
+loader, at ``S + 50`` at the latest, before the sets are released (see
+`Delivery`_). The output lanes are first in, first out, so such a set waits
 until the engine has sent the last set of the block before its own, and then
 for a cycle without an engine set. A block brings at most 8 of them. The queue's
 head waits in a register, and every flag that decides whether the head leaves or
@@ -392,32 +454,39 @@ in cycles in which no bank is enabled.
 Delivery
 ~~~~~~~~
 
-The latest value of a block leaves the unit at about ``S + 82``. With the
+The latest value of a block leaves the unit at about ``S + 84``. With the
 static plan 16 + 11 + 5 the path is the input register (1 cycle), ``T_READY``
-(31), the loader and the engine offset (7), the last beat (15), the engine
+(31), the loader and the engine offset (9), the last beat (15), the engine
 latency (13), the registered set and the output queue (4), and the last 7
 values of the last set on its lane. A plan that uses all 32 channels keeps each
 lane busy for 32 cycles of every frame, so a backlog left by an earlier plan
 does not drain, and the sweeps below measure the worst case after plan changes
-at ``T_C + 82``, which is ``16m + 127`` at ``T_C = T_C_MAX`` (45). The unit
-must deliver before ``16m + T_V``, so the measured margin is 32 cycles. The
-latest delivery is measured and not derived.
+at ``T_C + 84``, which is ``16m + 129`` at ``T_C = T_C_MAX`` (45). The unit
+must deliver before ``16m + T_V``, so the measured margin is 30 cycles. The
+latest delivery is measured and not derived. Before the second input register
+was built, the unit with the staging store was run with the list in
+widest-first order and the engine two cycles later, and its 2,704 pair logs are
+byte for byte those of the unit with the register. The unit before both
+changes had its latest at ``16m + 127``.
 
-The earliest value of a block leaves at ``S + 55``, which is ``16m + T_C + 56``.
-The first set of a block leaves the engine at ``S + 51`` at the earliest, because the loader and the engine start at fixed cycles after
+The earliest value of a block leaves at ``S + 57``, which is ``16m + T_C + 58``.
+The first set of a block leaves the engine at ``S + 53`` at the earliest, because the loader and the engine start at fixed cycles after
 ``S`` and the sets of one and two channels are released at that cycle too. The reassembly must not see a value of block m before
-``16m + T_V_EARLIEST`` (63), so for ``T_C`` below 7 the output queue holds each
+``16m + T_V_EARLIEST`` (63), so for ``T_C`` below 5 the output queue holds each
 set until its block is due. A lane takes a set of block m from cycle
 ``16m + 61`` on, and its first value leaves two cycles later. The unit marks
 each set as due or not as it enters the queue, by comparing its block with a
 block count of its own grid, and tells the lanes every 16 cycles, one cycle
 ahead, that every set they then hold is due. That is safe because no set of
-block m + 1 can enter before ``16m + 69``, later than the step that makes
+block m + 1 can enter before ``16m + 71``, later than the step that makes
 block m due. A lane keeps a pointer to the end of its due sets and a flag for a
 due set waiting, so that the take stays one LUT of flip-flops, as before. A
 due set behind one that is not waits for the next step, because one- and
 two-channel sets can enter after the engine sets of the next block. With
-``T_C`` of 7 or more every set is due as it enters, and the hold never acts.
+``T_C`` of 5 or more every set is due as it enters, and the hold never acts.
+The bound holds for any list order, because it takes a first sub-band of one
+beat, and a set of one or two channels is picked later than before but released
+at the same cycle.
 
 An engine with a latency of 9 cycles was built and met 160 MHz out of context,
 but it took 2,360 more logic cells per band, and the image could not spare
@@ -486,14 +555,24 @@ output into the edge filter, the loader's step logic, and the fold's
 difference chain into the staging store, which the merged unit's seed 2 routes
 across 49 rows (``make ooc-xfs``, ``runs/ooc-xfs.md``).
 
+With the sub-bands widest first and the engine's second input register in
+place of the staging store (``90c08e6``) the unit synthesizes to 4,633 LUT4,
+3,086 CCU2C, 246 TRELLIS_DPR16X4 and 11,664 flip-flops, packs into 13,411 logic
+cells (741 fewer) and 47 EBRs, and reaches 159.06, 166.75, 164.23 and 169.58 MHz
+on seeds 1 to 4. Seed 1 misses 160 MHz by 0.94 MHz on two chained constant-sum
+adders of the edge filter, and the other seeds' worst paths are the small-set
+queue's pointers, the sequencer's list output and the edge filter
+(``runs/ooc-xfs.md``). The two input registers take 1,088 of the 1,146
+flip-flops more.
+
 Verification
 ~~~~~~~~~~~~
 
 ``make test-xfs`` regenerates the beat table and compares it with the committed
-one, runs the engine against the model's ``transform`` for every ``k`` with
-back-to-back starts, gaps and resets, runs the output queue against a reference
-of the lane rule, runs the plan compiler against the sort it replaced (see
-`Order and loading`_), and runs the whole unit against ``condition`` and
+one, runs the loader check and the engine against the model's ``transform``
+for every ``k`` with back-to-back starts, gaps and resets, runs the output
+queue against a reference of the lane rule, runs the plan compiler against the
+sort it replaced (see `Order and loading`_), and runs the whole unit against ``condition`` and
 ``transform`` for every ``k`` alone, the named worst partitions in two orders,
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that

@@ -32,7 +32,8 @@ figure for every sub-band, and the latency grows by one frame to about
 Built so far
 ------------
 
-Five changes are built and merged. Step 1, the derived one-channel filter
+Five changes are built and merged, and step 5 is built on them. Step 1, the
+derived one-channel filter
 (``4d2f8b8``), and the engine without its held copy of the folded inputs,
 which the earlier plan asked for (``44a2195``), came first, then step 2, the
 sixteen-channel fold (``1084455``). Step 3 reads the tree fields from four
@@ -44,7 +45,10 @@ built, so the front keeps its compares and its copy of the plan (`Plan tables
 compiled at the switch`_). Step 7 makes the channel and transform values 16
 bits wide, and the bit-exact model with the real widths passes every case of
 ``make analysis`` (rejection -70.83 dB at ``k = 1``, rounding noise -74.73 dB
-on the fine grid, ``runs/model-analysis.md``).
+on the fine grid, ``runs/model-analysis.md``). Step 5 lists the sub-bands
+widest first and replaces the staging store by a second input register of the
+engine, with the engine two cycles later (`Widest first and a second input
+register`_).
 
 ==================================  ===========  ==========  ====  =========================
 Unit out of context                 Logic cells  Flip-flops  EBRs  Seeds 1 to 4 (MHz)
@@ -61,6 +65,8 @@ step 7 alone on ``f7ab468``         14,549       10,398      43    169.98, 167.3
                                                                    169.06
 steps 1 to 4 and 7 (``3c6a6d8``)    14,152       10,518      47    172.53, 149.68, 167.39,
                                                                    172.38
+steps 1 to 5 and 7 (``90c08e6``)    13,411       11,664      47    159.06, 166.75, 164.23,
+                                                                   169.58
 ==================================  ===========  ==========  ====  =========================
 
 The five steps take 3,122 logic cells and 1,867 flip-flops out of each unit,
@@ -71,8 +77,11 @@ the channel table is missing. Seed 2 of the merged unit misses 160 MHz on the
 fold's difference chain into the staging store, 49 rows away when the unit is
 placed alone (``runs/ooc-xfs.md``). The image with the five steps packs into
 62,528 logic cells (74.8 %) and does not route (``runs/pnr-full-13.md``).
-Step 6 does not fit as written (`Read schedule check`_), and step 5 is not
-built.
+Step 5 takes 741 logic cells more out of the unit, against about 640
+estimated, for 1,146 flip-flops, against 608, because both of the engine's
+input registers are new. Its seed 1 misses 160 MHz by 0.94 MHz in the edge
+filter, on paths that the step does not touch. The image was not built with
+step 5. Step 6 does not fit as written (`Read schedule check`_).
 
 How the figures were made
 -------------------------
@@ -462,6 +471,23 @@ second register of 608 flip-flops replaces the staging store. The fold writes
 it by position with clock enables and no multiplexer. The change is 640 logic
 cells fewer and 608 flip-flops more.
 
+Built on ``3c6a6d8``, the step differs from this section in three ways. The
+engine's held copy was already gone, so the engine gets both registers, 544
+flip-flops each with 16-bit values, and the choice of ``S[k/2]`` from ``D[0]``
+moves in front of its own register. The next sub-band cannot always be loaded
+while the engine runs the present one, because the widest sub-band of a block
+follows the last sub-bands of the block before, and those can leave it a single
+beat. The loader therefore folds every sub-band from its top group down, takes
+the first sub-band of a block group by group as the block before frees the
+groups, and starts every other sub-band at the issue of the one before, with
+three cursors on one fold (``doc/transform.rst``, order and loading). Even so
+the first sub-band needs two cycles more between ``S + 30`` and its issue, so
+the engine starts two cycles later. ``make check-xfs-loader`` runs the rule over
+every pair of plans and passes, and with one cycle less it misses in 697 of
+3,076,516 pairs. Built, the unit packs into 13,411 logic cells and 11,664
+flip-flops, 741 cells fewer and 1,146 flip-flops more than ``3c6a6d8``
+(`Built so far`_).
+
 Sixteen channels
 ----------------
 
@@ -547,6 +573,9 @@ lengthened. The unit's first set can leave at about ``S + 47`` after steps 5
 and 6, which is ``16m + 48`` at ``T_C = 0``, and the same hold then covers 15
 cycles.
 
+With step 5 the engine starts two cycles later, and the unit delivers from
+``16m + T_C + 58``, so the hold acts for ``T_C`` below 5.
+
 The delivery window is not derived here. The history reads start about 16
 cycles after the block starts instead of as channels arrive, the edges are
 done by about ``S + 40`` instead of ``T_READY = 31``, the engine can start
@@ -554,8 +583,11 @@ earlier than today for its first sub-band, and widest-first order changes how
 the output lanes fill. A lane model over the 2,704 plan pairs of
 ``make test-xfs-pairs`` must give the latest delivery before the RTL, and the
 unit test must measure it after. The budget is the 32 cycles by which
-``T_V`` grew, against a latest delivery of ``16m + 127`` measured with step 3,
-so 32 cycles are left for steps 5 and 6.
+``T_V`` grew, against a latest delivery of ``16m + 127`` measured with step 3.
+Step 5 was measured before its RTL on the unit with the staging store, with the
+list in widest-first order and the engine two cycles later, at ``16m + 129``
+over the 2,704 plan pairs, and the unit with the second input register gives
+the same pair logs, byte for byte. Steps 1 to 5 leave 30 cycles for step 6.
 
 The frame schedule term of the latency grows from 384 to 448 samples, so the
 path from the frame grid to the link frame is 993 samples (4,137.5 ns), and
@@ -724,7 +756,8 @@ Risks
 5. The derived filter was quantized by the same greedy pass as the committed
    one. A new ``--optimize`` run will not give it bit for bit, so its design
    file must be committed with the tables.
-6. The delivery window after steps 5 and 6 is budgeted, not measured.
+6. The delivery window after step 6 is budgeted, not measured. After step 5
+   it is measured, ``16m + 103`` to ``16m + 129`` at ``T_C = 45``.
 7. The merged Q and O tree of ``doc/transform_plan.rst`` routed far worse than
    its cell count suggested. Step 1 removes a tree instead of merging two, but
    every step is placed and routed out of context before it is kept.

@@ -109,7 +109,7 @@ test-xfs-lanes: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 1 --seed 9 --tc 0 --reshuffle --blocks 6 --wrong-lane 200:1 --let-wrong-lane --reset-block 212 \
 	  --reset-cycles 20
 
-test-xfs: check-xfs-tables test-xfs-engine test-xfs-output test-xfs-compile test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
+test-xfs: check-xfs-tables check-xfs-loader test-xfs-engine test-xfs-output test-xfs-compile test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
 
 # many seeds with a plan change every one to four frames, outside CI
 test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream

@@ -830,3 +830,77 @@ The same path cost the 16-bit unit its seed 3 (158.23 MHz). No change was made f
 `make test-xfs`, `test-xfs-pairs` (latest delivery 16m + 127 against 16m + 159), `test-xfs-gate`,
 `test-xfs-sweep` (201 seeds), `make units`, `make analysis`, `make model-test`, `make lint`, `make test-short`, `make
 test-second` and `make test-long` pass on the merge.
+
+## Widest first and a second input register
+
+Step 5 of `doc/transform_area.rst`, on `3c6a6d8`. The plan compiler lists the sub-bands of three
+or more channels widest first, and the fold writes the engine's second input register by position,
+which the engine takes into its own input register as a sub-band starts. The staging store of
+144 TRELLIS_DPR16X4 goes. Three loader cursors share the fold (`doc/transform.rst`, order and
+loading), and the engine starts two cycles later (`ENGINE_OFFSET` 8), because the widest sub-band
+of a block shares the loader with the last ones of the block before.
+
+Before the RTL, the unit with the staging store was run with the list in widest-first order and
+the engine two cycles later: `make test-xfs-pairs` gave 705,120 checks with 0 errors, a latest
+delivery of `16m + 129` (16 pairs, for example 33 then 27) and an earliest of `16m + 103`, against
+`16m + 127` and `16m + 101` for `3c6a6d8` in the same run. The loader rule itself is checked by
+`make check-xfs-loader`, cycle by cycle over 3,076,516 pairs of plan signatures: every step is
+picked before its sub-band is issued, and with `ENGINE_OFFSET` of 7 it misses in 697 pairs
+(`make check-xfs-loader-planted`), with 6 in 6,987.
+
+The first placement (`bd33269`) met 160 MHz on no seed of two: 146.63 MHz on seed 1, a history
+bank into the edge filter, and 137.34 MHz on seed 2, eight LUT levels from the freed groups
+through the main cursor's readiness into its list fetch:
+
+    routing 0.81  1.21 Net released_groups[1] (58,47) -> (62,45)
+    ... six LUTs of main_ready, main_take and main_fetched ...
+      setup 0.00  7.28 Source wait_valid_TRELLIS_FF_Q.CE
+
+Seed 3 of that run was stopped. The main cursor's order is the sequencer's one entry later, so the
+registered issue now starts it directly, and only the head reads the pending groups. That placement
+met 160 MHz on seed 1 (164.26 MHz) and missed on seeds 2 and 3 (153.49 and 148.15 MHz) on the
+sequencer's width compare of its list output, a carry chain that the new flag of the issue shared.
+The sequencer now counts the version's sub-bands of three or more channels from the compiler
+(`4f5259e`), which gave 168.12, 151.24, 163.21 and 167.28 MHz, seed 2 on the front's edge queue
+push, 2.56 ns of routing across 26 columns.
+
+`make test-xfs-sweep` then stopped on seed 120 with the unit's own check of the input register:
+
+    band_xform_stream: the engine takes sub-band 0 of block 11 with position 0 of S 10/1, D 9/0
+
+The plan was 11 + 11 + 7 + 3, whose last sub-band has one beat and 15 before it, so its issue fell
+in the cycle in which the sequencer takes the next block, and the start overrode it. The next
+block's head then waited for a group that was never freed. No plan of the pair list has that
+shape. The issue now comes first (`90c08e6`), and a check stops a block that starts while the one
+before still has sub-bands to issue. The figures below are of `90c08e6`.
+
+| `make -j4 ooc-xfs XFS_SEEDS="1 2 3 4"` | LUT4 | CCU2C | FF | DPR16X4 | EBR | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| steps 1 to 4 and 7 (`3c6a6d8`) | 4,580 | 3,083 | 10,518 | 380 | 47 | 14,152 | 172.53 | 149.68 | 167.39 | 172.38 |
+| step 5 (`90c08e6`) | 4,633 | 3,086 | 11,664 | 246 | 47 | 13,411 | 159.06 | 166.75 | 164.23 | 169.58 |
+
+The seeds ran three side by side and then the fourth, and `make ooc-xfs XFS_SEEDS="1 2 3 4"` on
+the four logs fails on seed 1. The step saves 741 logic cells against about 640 planned and adds
+1,146 flip-flops against 608, because the engine's held copy had already gone, so both registers
+are new (544 flip-flops each at 16 bits). Seed 1 misses 160 MHz by 0.94 MHz in the edge filter,
+on two chained constant-sum adders that the step does not touch:
+
+    clk-to-q 0.40  0.40 Source front.filter.el_im.node[21].value_TRELLIS_FF_Q_31.Q
+     routing 1.70  2.10 Net front.filter.el_im.node[21].value[57] (109,66) -> (113,74)
+     ... node 23's carry chain, 1.25 ns of routing, node 24's carry chain ...
+       setup 0.00  6.29 Source front.filter.root_q[1]_TRELLIS_FF_Q_1.DI
+    3.22 ns logic, 3.07 ns routing
+
+The worst paths of the other seeds are the small-set queue's pointers (seed 2), the sequencer's
+list output into its beat wait (seed 3) and the edge filter again (seed 4). The fold's difference
+chain, seed 2's miss at `3c6a6d8`, is no longer the worst path of any seed.
+
+On `90c08e6` `make test-xfs` passes (engine, output queue, compiler with 836,852 checks, unit
+49,850, 52,936, 52,697 and 13,382 checks with delivery from `16m + 103` to `16m + 129` at
+`T_C = 45` and from `16m + 63` to `16m + 84` at `T_C = 0`, lanes), `make test-xfs-sweep` passes
+201 of 201 seeds with 2,153,239 checks, and the 2,704 logs of `make test-xfs-pairs` are byte for
+byte those of the run before the RTL (705,120 checks, 0 errors). `make test-xfs-hold-planted`
+delivers from `16m + 58` at `T_C = 0` and fails with 228 errors, `make test-xfs-output-planted`
+fails with 314 errors and `make test-xfs-compile-planted` with 88,959, as they must. A copy with
+`ENGINE_OFFSET` of 6 (on the RTL of `4f5259e`) stops on the input register check in the first
+unit run. The image was not synthesized or placed with the step.
