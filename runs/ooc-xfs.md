@@ -902,5 +902,11 @@ On `90c08e6` `make test-xfs` passes (engine, output queue, compiler with 836,852
 byte those of the run before the RTL (705,120 checks, 0 errors). `make test-xfs-hold-planted`
 delivers from `16m + 58` at `T_C = 0` and fails with 228 errors, `make test-xfs-output-planted`
 fails with 314 errors and `make test-xfs-compile-planted` with 88,959, as they must. A copy with
-`ENGINE_OFFSET` of 6 (on the RTL of `4f5259e`) stops on the input register check in the first
-unit run. The image was not synthesized or placed with the step.
+`ENGINE_OFFSET` of 6, run by hand, stops on the input register check in the first unit run:
+
+    band_xform_stream: the engine takes sub-band 5 of block 14 with position 0 of S 13/7, D 13/5
+
+`make test-xfs-gate` on the synthesized netlist gives 4,376 and 4,306 checks with 0 errors, `make
+lint` is clean and `make test-short` passes (17 passed, 0 failed, `TB_JOBS=1`). `make test-long`,
+`make units`, `make four-state` and `make ci` as one command were not run, and the image was not
+synthesized or placed with the step.
