@@ -148,7 +148,7 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   // * small: the sub-bands of one and two channels, into the queue of small sets.
   //
   // A check over every pair of plans shows that this order meets every issue with
-  // ENGINE_OFFSET as set above, and that the small cursor is never a block behind.
+  // ENGINE_OFFSET as set above, and that no cursor ever has more than one block waiting.
 
   localparam int LOAD_LATENCY = READ_LATENCY + 1;
 
