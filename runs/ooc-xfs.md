@@ -906,6 +906,8 @@ fails with 314 errors and `make test-xfs-compile-planted` with 88,959, as they m
 
     band_xform_stream: the engine takes sub-band 5 of block 14 with position 0 of S 13/7, D 13/5
 
+Unit runs at `T_C` of 3, 4, 5 and 6 (8 blocks per plan, a reset at block 200) give 0 errors and an
+earliest delivery of `16m + 63`, 63, 63 and 64, so the hold acts below `T_C = 5` only.
 `make test-xfs-gate` on the synthesized netlist gives 4,376 and 4,306 checks with 0 errors, `make
 lint` is clean and `make test-short` passes (17 passed, 0 failed, `TB_JOBS=1`). `make test-long`,
 `make units`, `make four-state` and `make ci` as one command were not run, and the image was not
