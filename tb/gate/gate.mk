@@ -47,13 +47,13 @@ $(GATE_TB)/tb_top.sv: tb/top/tb_top.sv tb/gate/gate.mk
 	mv $@.part $@
 
 $(GATE_TB)/Vtb_top: $(GATE_BUILD)/das_top_netlist.v $(GATE_BUILD)/cells_sim.v $(GATE_TB)/tb_top.sv $(SIM_PRIMITIVES) \
-  tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(TB_MODELS) tb/top/harness.cpp $(TB_COMMON) $(TB_HEADERS) $(MODEL_LIB)
+  tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(TB_DEVICES) tb/top/harness.cpp $(TB_COMMON) $(TB_HEADERS) $(MODEL_LIB)
 	datdir=$$(yosys-config --datdir) && cells=$$datdir/ecp5 && test -f $$cells/cells_sim.v && \
 	$(VERILATOR) --cc --exe --build --timing -j $(GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --x-assign unique --x-initial unique -O1 --top-module tb_top +define+NETLIST --Mdir $(@D) \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/tb/top -I$(CURDIR)/model/include -I$(CURDIR)/$(MODEL_GEN)" \
 	  -LDFLAGS "$(CURDIR)/$(MODEL_LIB)" -I$$cells $(GATE_BUILD)/cells_sim.v $$datdir/simcells.v \
-	  tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(SIM_PRIMITIVES) $< $(TB_MODELS) $(GATE_TB)/tb_top.sv \
+	  tb/gate/MULT18X18D.v tb/gate/DP16KD.v $(SIM_PRIMITIVES) $< $(TB_DEVICES) $(GATE_TB)/tb_top.sv \
 	  $(CURDIR)/tb/top/harness.cpp $(addprefix $(CURDIR)/,$(TB_COMMON)) > $(GATE_TB)/build.log 2>&1 \
 	  || { tail -40 $(GATE_TB)/build.log; exit 1; }
 
