@@ -42,6 +42,29 @@ By placed wire per unit (`tools/wire_length.py`, seed 1), the transform units ho
 image's wire (engine 9.4 %, front 7.6 % and output queue 2.6 % each), the channelizers 17.4 % and
 the reassembly units 12.5 %.
 
+## Transform step 5 (`bdfa7d0`)
+
+Step 5 of `doc/transform_area.rst` (sub-bands widest first, a second engine input register in place
+of the staging store) took 288 LUT RAM blocks out of the image, and it packs into 59,281 logic
+cells (70.9 %) and 60,036 flip-flops. `make -j4 pnr-seeds` with the same flags:
+
+| Seed | Placed wire | Overused at iteration 1 | 5 | 10 | 20 | Lowest |
+|---|---|---|---|---|---|---|
+| 1 | 733,457 | 62,069 | 26,171 | 16,989 | 11,459 | 11,118 at 25 |
+| 2 | 730,744 | 61,804 | 26,636 | 17,338 | 12,343 | 12,295 at 21 |
+| 3 | 736,534 | 61,743 | 27,047 | 18,035 | 12,402 | 12,192 at 22 |
+| 4 | 755,669 | 63,075 | 27,990 | 19,023 | 14,067 | 14,063 at 22 |
+
+The runs were stopped at iterations 22 to 27, each past its lowest point. With 1,329 logic cells
+fewer the overuse is the same as above, or slightly higher. The image is now below the 71.7 % of
+the trial image that came down to 814 wires, so what that trial removed, the edge filters'
+constant sums, matters more than the cell count: the router's hot spots are the dense adder nets
+of the edge filters and the engines, not the packing.
+
+The placement estimate of seed 1 (`make placed-paths`) is 43.0 MHz, on the allocator: its step
+register at (123, 84) reaches the pending map's flip-flops at (67, 14) through three LUTs at x =
+109 to 118, because the pending map is pulled towards the plan stages of every unit.
+
 ## Not done
 
 No seed routed, so there is no timing figure. No heat map was made of these runs.
