@@ -14,14 +14,6 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   output xform_stream_t xf
 );
 
-  // The loader picks the first step of a block at S + T_READY - 1 and folds a step
-  // READ_LATENCY + 2 cycles after its pick. The widest sub-band of a block takes at most four
-  // steps, and it shares the loader with the last sub-bands of the block before, so it needs
-  // two cycles more than its own steps before the engine starts it at S + T_READY +
-  // ENGINE_OFFSET + 1. A check of the loader over every pair of plans misses with one cycle
-  // less.
-  localparam int ENGINE_OFFSET = 6 + READ_LATENCY;
-
   // block framing
 
   logic have_block;
@@ -82,8 +74,8 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   localparam int DELAY = T_READY + ENGINE_OFFSET;
   localparam int RELEASE = DELAY + ENGINE_LATENCY;
 
-  // the sequencer takes a block three cycles ahead of the engine
-  localparam int RUN = DELAY - 4;
+  // the sequencer takes a block's first entry two cycles before it issues it
+  localparam int RUN = ISSUE_OFFSET - 2;
 
   logic [RELEASE:1] start_delay;
   logic [3:0] block_delay [RELEASE:1];
@@ -227,12 +219,12 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
   logic issue_start, issue_more;
   logic pick_main, pick_head, pick_small;
 
-  assign load_start = start_delay[T_READY - 2];
-  assign load_block = block_delay[T_READY - 2];
+  assign load_start = start_delay[FIRST_PICK - 1];
+  assign load_block = block_delay[FIRST_PICK - 1];
 
   // the block's version and counts are looked up two cycles ahead of the loader's start
   always_ff @(posedge clk) begin
-    load_version_early <= block_version[block_delay[T_READY - 4][1:0]];
+    load_version_early <= block_version[block_delay[FIRST_PICK - 3][1:0]];
     load_version_next <= load_version_early;
     load_count_next <= list_count[load_version_early];
     load_engine_next <= list_engine[load_version_early];
@@ -654,8 +646,9 @@ module band_xform_stream import das_pkg::*, xfs_pkg::*, xfs_tables_pkg::*; (
     .read_address(run_address), .read_data(run_member)
   );
 
-  // The last sub-band of a block whose beats before it add up to 15 is issued in the cycle in
-  // which the next block starts, from the head it already holds, so the start comes second.
+  // The issue register takes a sub-band from the head, and the head the next entry, a cycle
+  // before the issue. For a last sub-band with 15 beats before it that is the cycle in which the
+  // head takes the next block's first entry, so the start comes second.
   always_ff @(posedge clk) begin
     issue_start <= 1'b0;
     released_groups <= '0;

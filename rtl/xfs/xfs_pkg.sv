@@ -49,4 +49,15 @@ package xfs_pkg;
   localparam int T_READY = 31;
   localparam int READ_LATENCY = 2;
 
+  // The loader picks the first step of a block at S + FIRST_PICK and folds a step
+  // READ_LATENCY + 2 cycles after its pick. The widest sub-band of a block takes at most four
+  // steps, and it shares the loader with the last sub-bands of the block before, so it needs
+  // two cycles more than its own steps before the engine starts it at S + T_READY +
+  // ENGINE_OFFSET + 1. A check of the loader over every pair of plans misses with one cycle
+  // less. The sequencer issues sub-band i at S + ISSUE_OFFSET plus the beats of the sub-bands
+  // before it, three cycles ahead of its first beat.
+  localparam int FIRST_PICK = T_READY - 1;
+  localparam int ENGINE_OFFSET = 6 + READ_LATENCY;
+  localparam int ISSUE_OFFSET = T_READY + ENGINE_OFFSET - 2;
+
 endpackage

@@ -5,13 +5,16 @@
 // at a time from the top) and small (the one- and two-channel sub-bands). Each cycle the first
 // of them that may pick does. This program runs that rule, cycle by cycle, over two blocks of
 // one plan followed by two of another, for every pair of plans, and checks that every step of
-// a sub-band is picked before the sequencer issues it. Cycles count from the block's S in the
-// pick domain: a block's first pick is at PICK_FIRST and the sequencer issues sub-band i at
-// ISSUE_FIRST + ENGINE_OFFSET - 6 plus the beats before it. A sub-band of k channels takes
+// a sub-band is picked before the sequencer issues it. Cycles count from the block's S: a
+// block's first pick is at FIRST_PICK and the sequencer issues sub-band i at ISSUE_OFFSET plus
+// the beats before it, both read from the unit's package. A sub-band of k channels takes
 // floor((k - 1) / 4) + 1 steps, and step g writes group g of the engine's second input register.
 //
 // A plan acts only through the steps and beats of its sub-bands of three or more channels in
 // widest-first order and the count of the others, so each such signature is run once.
+#include "Vxfs_loader_constants.h"
+#include "verilated.h"
+
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
@@ -24,9 +27,10 @@
 namespace {
 
 constexpr int BEATS[17] = { 0, 0, 0, 1, 1, 2, 2, 3, 2, 4, 4, 6, 4, 6, 5, 7, 8 };
-constexpr int PICK_FIRST = 30;      // T_READY - 1
-constexpr int ISSUE_FIRST = 37;     // T_READY + 6 with ENGINE_OFFSET = 8
 constexpr int BLOCK = 16;
+
+int first_pick = 0;
+int issue_offset = 0;
 
 struct Plan {
     std::vector<int> steps;         // per engine sub-band, widest first
@@ -42,14 +46,14 @@ struct Outcome {
     int latest_small = -1;          // latest small pick after its block's S
 };
 
-Outcome run(const std::vector<const Plan*>& blocks, int offset)
+Outcome run(const std::vector<const Plan*>& blocks)
 {
     const int n = int(blocks.size());
     std::vector<std::vector<int>> issue(blocks.size());
     for (int b = 0; b < n; b++) {
         int before = 0;
         for (size_t j = 0; j < blocks[size_t(b)]->steps.size(); j++) {
-            issue[size_t(b)].push_back(BLOCK * b + ISSUE_FIRST + offset - 8 + before);
+            issue[size_t(b)].push_back(BLOCK * b + issue_offset + before);
             before += blocks[size_t(b)]->beats[j];
         }
     }
@@ -95,7 +99,7 @@ Outcome run(const std::vector<const Plan*>& blocks, int offset)
         // A group is free once every sub-band of the block before that uses it is issued. Main
         // waits for the issue of the sub-band before its own and for its block's head.
         bool head_ready = false, main_ready = false, small_ready = false;
-        if (head_block < n && t >= BLOCK * head_block + PICK_FIRST) {
+        if (head_block < n && t >= BLOCK * head_block + first_pick) {
             head_ready = true;
             if (head_block > 0) {
                 const Plan& before = *blocks[size_t(head_block - 1)];
@@ -106,7 +110,7 @@ Outcome run(const std::vector<const Plan*>& blocks, int offset)
         }
         if (main_block < n && head_block > main_block && (main_step > 0 || t >= issue[size_t(main_block)][size_t(main_entry - 1)]))
             main_ready = true;
-        if (small_block < n && t >= BLOCK * small_block + PICK_FIRST)
+        if (small_block < n && t >= BLOCK * small_block + first_pick)
             small_ready = true;
 
         if (main_ready) {
@@ -155,15 +159,29 @@ std::string describe(const Plan& p)
 
 int main(int argc, char** argv)
 {
-    int offset = 8;
+    Verilated::commandArgs(argc, argv);
+    Vxfs_loader_constants constants;
+    constants.eval();
+    first_pick = constants.first_pick;
+    issue_offset = constants.issue_offset;
+    const int engine_offset = constants.engine_offset;
+
+    // --earlier N issues every sub-band N cycles before the unit does
+    int earlier = 0;
     for (int i = 1; i < argc; i++) {
-        if (!std::strcmp(argv[i], "--offset") && i + 1 < argc)
-            offset = std::atoi(argv[++i]);
+        if (!std::strcmp(argv[i], "--earlier") && i + 1 < argc)
+            earlier = std::atoi(argv[++i]);
         else {
-            std::fprintf(stderr, "usage: %s [--offset ENGINE_OFFSET]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--earlier CYCLES]\n", argv[0]);
             return 2;
         }
     }
+    if (first_pick < 1 || issue_offset <= first_pick) {
+        std::printf("loader_check: first pick S + %d and issue S + %d from the package are out of order\n", first_pick,
+                    issue_offset);
+        return 1;
+    }
+    issue_offset -= earlier;
 
     // partitions of at most 32 channels into at most 8 sub-bands of 1 to 16 channels
     std::vector<std::vector<int>> partitions;
@@ -205,7 +223,7 @@ int main(int argc, char** argv)
     std::string latest_pair;
     for (const Plan* a : plans)
         for (const Plan* b : plans) {
-            const Outcome o = run({ a, a, b, b }, offset);
+            const Outcome o = run({ a, a, b, b });
             pairs++;
             if (!o.ok) {
                 if (misses < 5)
@@ -220,8 +238,8 @@ int main(int argc, char** argv)
             }
         }
 
-    std::printf("loader_check: ENGINE_OFFSET %d, %zu partitions in %zu signatures, %ld pairs\n", offset, partitions.size(),
-                plans.size(), pairs);
+    std::printf("loader_check: ENGINE_OFFSET %d, first pick S + %d, first issue S + %d, %zu partitions in %zu signatures, "
+                "%ld pairs\n", engine_offset, first_pick, issue_offset, partitions.size(), plans.size(), pairs);
     if (misses == 0)
         std::printf("least margin to an issue %d cycles, latest small pick S + %d (%s)\n", least_margin, latest_small,
                     latest_pair.c_str());

@@ -10,8 +10,8 @@ XFS_SEEDS ?= 1 2 3
 XFS_VERILATOR_FLAGS := --cc --exe --build -O2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-MULTIDRIVEN \
   -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)"
 
-.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes test-xfs-sweep test-xfs-pairs xfs-tables \
-  check-xfs-tables ooc-xfs test-xfs-gate test-xfs-compile test-xfs-compile-planted check-xfs-loader check-xfs-loader-planted
+.PHONY: test-xfs test-xfs-engine test-xfs-output test-xfs-unit test-xfs-lanes test-xfs-frames test-xfs-sweep test-xfs-pairs \
+  xfs-tables check-xfs-tables ooc-xfs test-xfs-gate test-xfs-compile test-xfs-compile-planted check-xfs-loader check-xfs-loader-planted
 
 xfs-tables: ## regenerate the beat table of the streaming transform
 	$(PYTHON) rtl/xfs/xfs_tables.py --header model/gen/das_xform.h --out rtl/xfs/xfs_tables_pkg.sv
@@ -67,21 +67,20 @@ test-xfs-compile-planted: $(XFS_BUILD)/compile-planted/Vxfs_compile_top
 	rc=0; timeout 300 $< --seed 1 > $(XFS_BUILD)/compile_planted.log || rc=$$?; tail -3 $(XFS_BUILD)/compile_planted.log; \
 	  test $$rc = 1 && grep -q "^FAIL: case" $(XFS_BUILD)/compile_planted.log
 
-# The loader's cursors over every pair of plans, with ENGINE_OFFSET read from the unit. The
-# planted run takes one cycle off it and must miss an issue.
-XFS_ENGINE_OFFSET = $$(( $$(sed -n 's/.*localparam int ENGINE_OFFSET = \([0-9]*\) + READ_LATENCY;.*/\1/p' \
-  rtl/xfs/band_xform_stream.sv) + $$(sed -n 's/.*localparam int READ_LATENCY = \([0-9]*\);.*/\1/p' rtl/xfs/xfs_pkg.sv) ))
+# The loader's cursors over every pair of plans, with the first pick and the issue offset read
+# from the unit's package. The planted run issues a cycle earlier and must miss an issue.
+$(XFS_BUILD)/loader/Vxfs_loader_constants: rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv tb/unit/xfs/xfs_loader_constants.sv \
+  tb/unit/xfs/loader_check.cpp tb/unit/xfs/xfs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(XFS_VERILATOR_FLAGS) --top-module xfs_loader_constants -Mdir $(@D) rtl/das_pkg.sv rtl/xfs/xfs_pkg.sv \
+	  tb/unit/xfs/xfs_loader_constants.sv $(abspath tb/unit/xfs/loader_check.cpp) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
 
-$(XFS_BUILD)/loader_check: tb/unit/xfs/loader_check.cpp tb/unit/xfs/xfs.mk
-	mkdir -p $(@D)
-	$(CXX) -O2 -std=c++17 -Wall -Wextra -o $@ $<
+check-xfs-loader: $(XFS_BUILD)/loader/Vxfs_loader_constants
+	timeout 300 $<
 
-check-xfs-loader: $(XFS_BUILD)/loader_check
-	offset=$(XFS_ENGINE_OFFSET) && timeout 300 $< --offset $$offset
-
-check-xfs-loader-planted: $(XFS_BUILD)/loader_check
-	offset=$(XFS_ENGINE_OFFSET) && rc=0 && timeout 300 $< --offset $$((offset - 1)) > $(XFS_BUILD)/loader_planted.log \
-	  || rc=$$?; tail -1 $(XFS_BUILD)/loader_planted.log; test $$rc = 1 && grep -q "^MISS: " $(XFS_BUILD)/loader_planted.log
+check-xfs-loader-planted: $(XFS_BUILD)/loader/Vxfs_loader_constants
+	rc=0 && timeout 300 $< --earlier 1 > $(XFS_BUILD)/loader_planted.log || rc=$$?; tail -1 $(XFS_BUILD)/loader_planted.log; \
+	  test $$rc = 1 && grep -q "^MISS: " $(XFS_BUILD)/loader_planted.log
 
 test-xfs-engine: $(XFS_BUILD)/engine/Vxfs_engine
 	timeout 900 $< --seed 1 --count 100000
@@ -109,7 +108,23 @@ test-xfs-lanes: $(XFS_BUILD)/unit/Vband_xform_stream
 	timeout 900 $< --band 1 --seed 9 --tc 0 --reshuffle --blocks 6 --wrong-lane 200:1 --let-wrong-lane --reset-block 212 \
 	  --reset-cycles 20
 
-test-xfs: check-xfs-tables check-xfs-loader test-xfs-engine test-xfs-output test-xfs-compile test-xfs-unit test-xfs-lanes ## streaming transform unit and its parts against the model
+# Plan take against the frame grid. The unit's plan stage puts a new plan in use from cycle
+# XFORM_SWITCH_CYCLE + 1 (29) of frame F - L_LINK, and both blocks of output frame F - L_LINK
+# must use it for every T_C from 32 to T_C_MAX, with a plan change every frame. The second run
+# changes the plan at cycle 0 and must fail at T_C = 40, where block 2f - 2 starts in cycle
+# 32f + 8 and would take the plan of frame f.
+XFS_SWITCH_CYCLE := 29
+test-xfs-frames: $(XFS_BUILD)/unit/Vband_xform_stream
+	for tc in $$(seq 32 $$(sed -n 's/.*localparam int T_C_MAX = \([0-9]*\);.*/\1/p' rtl/das_pkg.sv)); do \
+	  timeout 120 $< --band $$((tc % 2)) --seed $$tc --tc $$tc --reset-block 0 --blocks 2 \
+	    --switch-cycle $(XFS_SWITCH_CYCLE) --frame-plans | tail -1 || { echo "test-xfs-frames: T_C $$tc failed"; exit 1; }; \
+	done
+	rc=0; timeout 120 $< --band 0 --seed 40 --tc 40 --reset-block 0 --blocks 2 --switch-cycle 0 --frame-plans \
+	  > $(XFS_BUILD)/frames_planted.log || rc=$$?; grep -m 1 "^FAIL" $(XFS_BUILD)/frames_planted.log; \
+	  test $$rc = 1 && grep -q "^FAIL: block [0-9]* of frame [0-9]* starts in cycle" $(XFS_BUILD)/frames_planted.log
+
+test-xfs: check-xfs-tables check-xfs-loader test-xfs-engine test-xfs-output test-xfs-compile test-xfs-unit test-xfs-lanes \
+  test-xfs-frames ## streaming transform unit and its parts against the model
 
 # many seeds with a plan change every one to four frames, outside CI
 test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream
@@ -120,19 +135,25 @@ test-xfs-sweep: $(XFS_BUILD)/unit/Vband_xform_stream
 	done
 
 # Every ordered pair of the first XFS_PAIR_PLANS plans of the list (each size alone and the named
-# partitions in both orders), six blocks of the first, then the second from a frame start at
-# T_C_MAX (XFS_PAIR_TC). It prints the three latest deliveries with their pairs, outside CI.
+# partitions in both orders), and every ordered pair of the partitions without slack in three
+# placements (plans 92 to 106) and 16 + 16 (plans 22 and 23), six blocks of the first, then the
+# second from a frame start at T_C_MAX (XFS_PAIR_TC). It prints the three latest and the earliest
+# deliveries with their pairs, outside CI.
 XFS_PAIR_PLANS ?= 52
+XFS_PAIR_TIGHT ?= 22 23 $$(seq 92 106)
 XFS_PAIR_TC ?= 45
 test-xfs-pairs: $(XFS_BUILD)/unit/Vband_xform_stream
 	rm -rf $(XFS_BUILD)/pairs && mkdir -p $(XFS_BUILD)/pairs
+	run() { timeout 120 $< --band $$((($$1 + $$2) % 2)) --seed 4 --tc $(XFS_PAIR_TC) --reset-block 0 --blocks 6 \
+	    --plans $$1,$$2 > $(XFS_BUILD)/pairs/$$1-$$2.log || { tail -5 $(XFS_BUILD)/pairs/$$1-$$2.log; \
+	    echo "test-xfs-pairs: plans $$1 then $$2 failed"; return 1; }; }; \
 	for a in $$(seq 0 $$(($(XFS_PAIR_PLANS) - 1))); do for b in $$(seq 0 $$(($(XFS_PAIR_PLANS) - 1))); do \
-	  timeout 120 $< --band $$(((a + b) % 2)) --seed 4 --tc $(XFS_PAIR_TC) --reset-block 0 --blocks 6 --plans $$a,$$b \
-	    > $(XFS_BUILD)/pairs/$$a-$$b.log || { tail -5 $(XFS_BUILD)/pairs/$$a-$$b.log; \
-	    echo "test-xfs-pairs: plans $$a then $$b failed"; exit 1; }; \
-	done; done
+	  run $$a $$b || exit 1; done; done; \
+	for a in $(XFS_PAIR_TIGHT); do for b in $(XFS_PAIR_TIGHT); do \
+	  test -f $(XFS_BUILD)/pairs/$$a-$$b.log || run $$a $$b || exit 1; done; done
 	ls $(XFS_BUILD)/pairs/*.log | wc -l
 	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | sed 's/, allowed.*//' | awk '{ print $$NF, $$1 }' | sort -n | tail -3
+	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | awk '{ print $$6, $$1 }' | sort -n | head -1
 
 # The carry inputs are opened as in the full flow, so the unit is timed and simulated as placed.
 $(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk tools/open_carry_pins.py

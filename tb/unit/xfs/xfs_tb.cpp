@@ -148,6 +148,9 @@ int main(int argc, char** argv)
     bool let_wrong_lane = false;
     bool leave_out_reset = false;
     long error_limit = 200;     // the run stops after this many errors
+    std::vector<int> widths_given;  // run only this partition, sub-bands 0 on from channel 0
+    int switch_cycle = 0;       // cycle of the frame from which a new plan is in use
+    bool frame_plans = false;   // every block must use the plan of its frame
     for (int i = 1; i < argc; i++) {
         const std::string arg = argv[i];
         if (arg == "--band" && i + 1 < argc)
@@ -181,6 +184,16 @@ int main(int argc, char** argv)
             leave_out_reset = true;
         else if (arg == "--error-limit" && i + 1 < argc)
             error_limit = std::atol(argv[++i]);
+        else if (arg == "--switch-cycle" && i + 1 < argc)
+            switch_cycle = std::atoi(argv[++i]);
+        else if (arg == "--frame-plans")
+            frame_plans = true;
+        else if (arg == "--widths" && i + 1 < argc) {
+            std::stringstream list(argv[++i]);
+            std::string item;
+            while (std::getline(list, item, ','))
+                widths_given.push_back(std::atoi(item.c_str()));
+        }
         else if (arg == "--plans" && i + 1 < argc) {
             std::stringstream list(argv[++i]);
             std::string item;
@@ -192,8 +205,14 @@ int main(int argc, char** argv)
             return 2;
         }
     }
-    if (reset_cycles < 1 || wrong_lane < 0 || wrong_lane > 1 || (leave_out_reset && reset_block <= 0)) {
-        std::printf("xfs_tb: --reset-cycles needs at least 1, --wrong-lane a lane of 0 or 1, --leave-out-reset a reset block\n");
+    int width_sum = 0;
+    for (int w : widths_given)
+        width_sum += w;
+    if (reset_cycles < 1 || wrong_lane < 0 || wrong_lane > 1 || (leave_out_reset && reset_block <= 0) || switch_cycle < 0
+        || switch_cycle > 31 || width_sum > 32 || widths_given.size() > 8
+        || std::any_of(widths_given.begin(), widths_given.end(), [](int w) { return w < 1 || w > 16; })) {
+        std::printf("xfs_tb: --reset-cycles needs at least 1, --wrong-lane a lane of 0 or 1, --leave-out-reset a reset block, "
+                    "--switch-cycle 0 to 31, --widths up to 8 widths of 1 to 16 within 32 channels\n");
         return 2;
     }
     std::mt19937 rng(seed);
@@ -226,6 +245,35 @@ int main(int argc, char** argv)
     for (int i = 0; i < 40; i++) {
         plans.push_back(layout(random_widths(rng), rng, true, true));
         names.push_back("random " + std::to_string(i));
+    }
+
+    // Partitions whose loader, sequencer or small sets have no cycle to spare next to 16 + 16 or
+    // to each other, as listed, reversed and shuffled. They draw from a generator of their own, so
+    // the plans before them stay as they were.
+    std::mt19937 tight_rng(seed + 1000);
+    const std::vector<std::vector<int>> tight = {
+        { 11, 11, 7, 3 }, { 11, 9, 3, 3, 3, 3 }, { 14, 4, 4, 4, 3, 3 }, { 16, 6, 5, 5 }, { 13, 13, 1, 1, 1, 1, 1, 1 },
+    };
+    for (const auto& w : tight)
+        for (int placement = 0; placement < 3; placement++) {
+            std::vector<int> order = w;
+            if (placement == 1)
+                std::reverse(order.begin(), order.end());
+            else if (placement == 2)
+                std::shuffle(order.begin(), order.end(), tight_rng);
+            plans.push_back(layout(order, tight_rng, false, true));
+            std::string n = "partition";
+            for (int x : order)
+                n += " " + std::to_string(x);
+            names.push_back(n);
+        }
+    if (!widths_given.empty()) {
+        plans.push_back(layout(widths_given, rng, false, false));
+        std::string n = "widths";
+        for (int x : widths_given)
+            n += " " + std::to_string(x);
+        names.push_back(n);
+        chosen = { int(plans.size()) - 1 };
     }
     if (!chosen.empty()) {
         std::vector<BandPlan> some;
@@ -269,7 +317,7 @@ int main(int argc, char** argv)
     }
     dut.rst = 0;
 
-    // each plan is in force for a whole number of frames, switched at cycle 0 of a frame
+    // each plan is in force for a whole number of frames, from cycle switch_cycle of its first frame
     const int frames_per_plan = (blocks_per_plan + 1) / 2;
     const int total_frames = frames_per_plan * int(plans.size()) + 8;
     const long cycles = 32L * total_frames;
@@ -300,7 +348,8 @@ int main(int argc, char** argv)
     // the expected outputs of block m, keyed by (context, index, m mod 16)
     std::map<std::tuple<int, int, int>, std::pair<long, das::cplx>> expect;
 
-    auto plan_of_cycle = [&](long n) { return int(std::min<long>(n / 32 / frames_per_plan, long(plans.size()) - 1)); };
+    auto plan_of_frame = [&](long f) { return int(std::min<long>(f / frames_per_plan, long(plans.size()) - 1)); };
+    auto plan_of_cycle = [&](long n) { return plan_of_frame(std::max<long>(n - switch_cycle, 0) / 32); };
 
     // The plan in use carries version p mod 4. The pending plan follows it as a plan stage shows
     // it: the plan in use for PENDING_DELAY cycles after each switch, as the finished switch does,
@@ -433,6 +482,11 @@ int main(int argc, char** argv)
                 // odd block is the first one after a reset
                 const int used = m % 2 == 1 && m - 1 >= floor_block && block_plan.count(m - 1) ? block_plan[m - 1] : p;
                 block_plan[m] = used;
+                if (frame_plans && used != plan_of_frame(m / 2)) {
+                    std::printf("FAIL: block %ld of frame %ld starts in cycle %ld = 32 * %ld + %ld and takes plan %d, its "
+                                "frame has plan %d\n", m, m / 2, n, n / 32, n % 32, used, plan_of_frame(m / 2));
+                    errors++;
+                }
                 predict(m, used);
                 blocks_sent++;
             }
