@@ -178,9 +178,13 @@ Order and loading
 The unit takes two plans from its plan stage (``plan_stage``): the plan in use
 and the pending plan, each with its 2-bit version. While no switch is armed the
 pending plan is the plan in use. Both blocks of a frame take the plan in use at
-the first beat of the even block, so a plan change at a frame start reaches them
-together for any ``T_C``. The front uses its sub-bands for the edge lookup, and
-the loader and the sequencer use its version to find the block's sub-band list.
+the first beat of the even block. The plan stage puts a new plan in use at the
+end of cycle ``XFORM_SWITCH_CYCLE`` (28) of frame ``F - L_LINK``, so for every
+``T_C`` from 29 to 60, which covers 32 to ``T_C_MAX``, block ``2(F - L_LINK)``
+starts after that cycle and block ``2(F - L_LINK) - 2`` before it, and no frame
+takes the new plan early or late. The front uses its sub-bands for the edge
+lookup, and the loader and the sequencer use its version to find the block's
+sub-band list.
 
 =============  ==========  ===============================================
 Port           Type        Use
@@ -225,11 +229,17 @@ for 24 cycles after each switch and then the next plan of its list.
 
 The loader and the engine sequencer read their own copies of the list and take
 an entry when they reach it. The sequencer's copy holds only number and width.
-It keeps the entry it issues next and reads the one after it at each issue, and
-it issues as many entries as the version has sub-bands of three or more
-channels. In widest-first order the last sub-band of a block can have one beat
-and 15 beats before it, and the sequencer then issues it at ``S + 51``, in the
-cycle in which it takes the next block, from the entry it already holds. The
+The sequencer issues as many entries as the version has sub-bands of three or
+more channels, and it issues sub-band i at ``S + ISSUE_OFFSET + B_i``, where
+``B_i`` is the sum of the engine beats before it and ``ISSUE_OFFSET`` (37) is
+``T_READY + ENGINE_OFFSET - 2`` (``xfs_pkg``). The issue is the cycle in which
+the issue register holds the sub-band. The sequencer keeps the entry it issues
+next in a head register, and in the cycle before each issue the issue register
+takes the head and the head takes the next entry from the list. In
+widest-first order the last sub-band of a block can have one beat and 15 beats
+before it (11 + 11 + 7 + 3). Its issue register is then loaded at ``S + 51``,
+in the cycle in which the head takes entry 0 of the next block, and it is
+issued at ``S + 52``, one cycle before the next block's first issue. The
 loader's cursors are described below. The version of each block is kept by
 block number modulo 4 and looked up a cycle before the loader and the sequencer
 start. For a block that starts at S:
@@ -239,10 +249,13 @@ Cycle               Step
 ==================  ==========================================================
 S - 1               the even block takes the plan in use and its version
 S + 29              the loader takes entry 0 and the block's counts
-                    (``S + T_READY - 2``)
-S + 35              the sequencer reads entry 0 (``S + T_READY +
-                    ENGINE_OFFSET - 4``)
-S + 36 to S + 51    the sequencer issues, within the 16 engine beats of a block
+S + 30              the loader's first pick (``S + FIRST_PICK``)
+S + 35              the sequencer's head takes entry 0
+S + 36 + B_i        the issue register takes sub-band i and the head entry
+                    i + 1
+S + 37 + B_i        sub-band i is issued, from ``S + 37`` to ``S + 52``
+S + 40 + B_i        the engine's first beat of sub-band i
+S + 41 + B_i        at its end the engine's input register takes sub-band i
 ==================  ==========================================================
 
 A reset clears the held versions but not the list. After it the compiler
@@ -290,9 +303,9 @@ trees, whose range the generator checks. The one- and two-channel sets take the
 same chains.
 
 The engine runs the first beat of sub-band i at ``S + T_READY + ENGINE_OFFSET +
-1 + B_i``, where ``B_i`` is the sum of the beats before it and
-``ENGINE_OFFSET`` is 8. The sequencer issues the sub-band three cycles before
-that beat, and the engine takes the start and the size one cycle before it. At
+1 + B_i`` (``S + 40 + B_i``), where ``ENGINE_OFFSET`` is 8. The sequencer
+issues the sub-band three cycles before that beat, and the engine takes the
+start and the size one cycle before it. At
 the end of the cycle after the first beat the engine's own input register takes
 the second one, with ``S[k/2]`` of an even ``k`` taken from ``D[0]`` by a table
 of the size, and the leaves read it ``FOLD_READ`` (2) cycles after each beat,
@@ -335,7 +348,8 @@ block needs up to four picks between ``S + 30`` and its issue, and the last
 sub-bands of the block before can need the loader in the same cycles. With the engine offset of the staging store, 6,
 its issue came up to two cycles early for some pairs of plans, so the engine
 starts two cycles later. ``make check-xfs-loader``
-(``tb/unit/xfs/loader_check.cpp``) runs the cursors' rule cycle by cycle over
+(``tb/unit/xfs/loader_check.cpp``) takes ``FIRST_PICK`` and ``ISSUE_OFFSET``
+from the unit's package and runs the cursors' rule cycle by cycle over
 two blocks of each plan followed by two blocks of each other plan and finds
 every step picked before its issue, with no cycle to spare in the worst pairs.
 A plan acts only through the steps and beats of its sub-bands of three or more
@@ -343,9 +357,9 @@ channels and the count of the others, so the 19,237 partitions and the empty
 plan fall into 1,754 signatures and 3,076,516 pairs. The latest small pick is
 ``S + 50``, so the small cursor is done with a block before the block after
 next starts, and one waiting register is enough.
-``make check-xfs-loader-planted`` runs it with ``ENGINE_OFFSET`` of 7 and
-requires a miss. It misses in 697 pairs, for example 11 + 9 + 3 + 3 + 3 + 3
-followed by 14 + 4 + 4 + 4 + 3 + 3.
+``make check-xfs-loader-planted`` runs it with every issue one cycle earlier,
+as ``ENGINE_OFFSET`` of 7 would give, and requires a miss. It misses in 697
+pairs, for example 11 + 9 + 3 + 3 + 3 + 3 followed by 14 + 4 + 4 + 4 + 3 + 3.
 
 Main's list address always points at the entry it takes next, so a sub-band is
 taken from the list output in the cycle the one before finishes. The head takes
@@ -365,9 +379,15 @@ the register goes to the leaves unmasked.
 
 Sub-bands of one and two channels are computed by the loader and written from
 the fold's chains into a queue of 16 sets. Their picks come last in the
-loader, at ``S + 50`` at the latest, before the sets are released (see
-`Delivery`_). The output lanes are first in, first out, so such a set waits
-until the engine has sent the last set of the block before its own, and then
+loader, at ``S + 50`` at the latest. A set picked in cycle d is written into
+the queue at the end of d + 4 and can leave it for the output queue from
+d + 7, and no such set of block m leaves before ``S + 53``, the cycle of the
+block's first engine set, so its earliest cycle is the later of ``S + 53`` and
+d + 7. A pick after ``S + 46`` therefore delays its set. For example
+16 + 6 + 5 + 5 followed by 13 + 13 + 1 + 1 + 1 + 1 + 1 + 1 picks the sixth
+one-channel set of the first new block at ``S + 50``, and that set leaves at
+``S + 59``, behind the five before it and an engine set. The output lanes are
+first in, first out, so such a set waits until the engine has sent the last set of the block before its own, and then
 for a cycle without an engine set. A block brings at most 8 of them. The queue's
 head waits in a register, and every flag that decides whether the head leaves or
 a new one is loaded is itself registered from the state of the cycle before:
@@ -454,25 +474,26 @@ in cycles in which no bank is enabled.
 Delivery
 ~~~~~~~~
 
-The latest value of a block leaves the unit at about ``S + 84``. With the
-static plan 16 + 11 + 5 the path is the input register (1 cycle), ``T_READY``
-(31), the loader and the engine offset (9), the last beat (15), the engine
-latency (13), the registered set and the output queue (4), and the last 7
-values of the last set on its lane. A plan that uses all 32 channels keeps each
-lane busy for 32 cycles of every frame, so a backlog left by an earlier plan
-does not drain, and the sweeps below measure the worst case after plan changes
-at ``T_C + 84``, which is ``16m + 129`` at ``T_C = T_C_MAX`` (45). The unit
-must deliver before ``16m + T_V``, so the measured margin is 30 cycles. The
-latest delivery is measured and not derived. Before the second input register
+The latest value of a block is measured, not derived. A plan repeated block
+after block delivers its last value at ``S + 80`` for 16 + 11 + 5 and at
+``S + 79`` for 16 + 16, at ``T_C`` of 0, 20 and 45 alike. A plan that uses all
+32 channels keeps each lane busy for 32 cycles of every frame, so a backlog
+left by an earlier plan does not drain. After a plan change the latest value
+leaves at ``S + 83``, which is ``16m + 129`` at ``T_C = T_C_MAX`` (45), the
+worst over every pair of ``make test-xfs-pairs`` (for example 16 + 16 or
+16 + 6 + 5 + 5 followed by 13 + 13 + 1 + 1 + 1 + 1 + 1 + 1).
+The unit must deliver before ``16m + T_V``, so the measured margin is 30
+cycles. Before the second input register
 was built, the unit with the staging store was run with the list in
 widest-first order and the engine two cycles later, and its 2,704 pair logs are
 byte for byte those of the unit with the register. The unit before both
 changes had its latest at ``16m + 127``.
 
 The earliest value of a block leaves at ``S + 57``, which is ``16m + T_C + 58``.
-The first set of a block leaves the engine at ``S + 53`` at the earliest, because the loader and the engine start at fixed cycles after
-``S`` and the sets of one and two channels are released at that cycle too. The reassembly must not see a value of block m before
-``16m + T_V_EARLIEST`` (63), so for ``T_C`` below 5 the output queue holds each
+The first set of a block leaves the engine at ``S + 53`` at the earliest,
+because the loader and the engine start at fixed cycles after ``S``, and no
+set of one or two channels leaves before that cycle either. The reassembly must
+not see a value of block m before ``16m + T_V_EARLIEST`` (63), so for ``T_C`` below 5 the output queue holds each
 set until its block is due. A lane takes a set of block m from cycle
 ``16m + 61`` on, and its first value leaves two cycles later. The unit marks
 each set as due or not as it enters the queue, by comparing its block with a
@@ -485,8 +506,7 @@ due set behind one that is not waits for the next step, because one- and
 two-channel sets can enter after the engine sets of the next block. With
 ``T_C`` of 5 or more every set is due as it enters, and the hold never acts.
 The bound holds for any list order, because it takes a first sub-band of one
-beat, and a set of one or two channels is picked later than before but released
-at the same cycle.
+beat, and a set of one or two channels never leaves before ``S + 53``.
 
 An engine with a latency of 9 cycles was built and met 160 MHz out of context,
 but it took 2,360 more logic cells per band, and the image could not spare
@@ -574,6 +594,7 @@ for every ``k`` with back-to-back starts, gaps and resets, runs the output
 queue against a reference of the lane rule, runs the plan compiler against the
 sort it replaced (see `Order and loading`_), and runs the whole unit against ``condition`` and
 ``transform`` for every ``k`` alone, the named worst partitions in two orders,
+the partitions without slack of ``make test-xfs-pairs`` in three placements,
 random partitions, plan changes at frame starts, resets in mid-traffic, a
 shuffled order within each lane and ``T_C`` of 0, 37 and 45. It also checks that
 every value arrives between ``16m + T_V_EARLIEST`` and ``16m + T_V - 1``.
@@ -619,11 +640,19 @@ it. It was taken out again because the full image routed worse with it
 two reset tests have nothing to catch on the present history.
 ``make test-xfs-sweep`` repeats the whole unit over 201 seeds,
 ``make test-xfs-pairs`` runs every ordered pair of the first 52 plans of the
-list (each size alone and the named partitions in both orders, 2,704 pairs)
-with the plan change at a frame start and ``T_C = 45`` and prints the latest
-deliveries, and
-``make test-xfs-gate`` runs two short cases of the same testbench on the unit's
-synthesized netlist, with the ignored carry inputs left open as in the netlist
+list (each size alone and the named partitions in both orders, 2,704 pairs),
+and every ordered pair of 16 + 16 in two placements and five partitions in
+three placements each, whose loader, sequencer or small sets have no cycle to
+spare (11 + 11 + 7 + 3, 11 + 9 + 3 + 3 + 3 + 3, 14 + 4 + 4 + 4 + 3 + 3,
+16 + 6 + 5 + 5 and 13 + 13 + 1 + 1 + 1 + 1 + 1 + 1, 289 pairs), with the plan
+change at a frame start and ``T_C = 45``, and prints the latest and the
+earliest deliveries. ``make test-xfs-frames``, which ``make test-xfs`` runs,
+puts a new plan in use every frame at cycle 29, as the plan stage does, and
+requires every block to use the plan of its frame for each ``T_C`` from 32 to
+45. With the plan put in use at cycle 0 instead it requires the run at
+``T_C = 40`` to fail. The testbench option ``--widths`` runs one partition
+alone. ``make test-xfs-gate`` runs two short cases of the same testbench on the
+unit's synthesized netlist, with the ignored carry inputs left open as in the netlist
 that nextpnr places (``tools/open_carry_pins.py``), with yosys' ECP5 cell models
 and the project's own ``DP16KD`` and ``MULT18X18D`` models, so that the hand-built carry cells are
 checked as the device computes them. The ``DP16KD`` model follows the way

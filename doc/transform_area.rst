@@ -569,12 +569,21 @@ RAM, so it needs a hold for ``T_C`` below 7, and the hold is built with step 3
 ``16m + 61``, by a due flag set as the set enters and a due step from the
 unit's grid every 16 cycles, so the take stays as short as it was. At
 ``T_C = 45`` every set is due as it enters, so the latest delivery is not
-lengthened. The unit's first set can leave at about ``S + 47`` after steps 5
-and 6, which is ``16m + 48`` at ``T_C = 0``, and the same hold then covers 15
-cycles.
+lengthened.
 
 With step 5 the engine starts two cycles later, and the unit delivers from
 ``16m + T_C + 58``, so the hold acts for ``T_C`` below 5.
+
+Step 6 must be budgeted together with the loader window, and its first
+delivery is not derived. The head of a block picks its first group at
+``S + 30`` and must be done before the sequencer issues entry 0 at ``S + 37``,
+and for some pairs of plans that window has no cycle to spare
+(``make check-xfs-loader``). A pick reads the edge store two cycles later, and
+the block's edges are there in time for a pick at ``S + 30`` today. If step 6
+finishes the edges at about ``S + 40``, the head cannot pick before about
+``S + 38``, so ``ENGINE_OFFSET`` must grow by about eight cycles and every
+delivery of the unit moves later by as much. The first set then leaves later
+than with step 5, not earlier.
 
 The delivery window is not derived here. The history reads start about 16
 cycles after the block starts instead of as channels arrive, the edges are
@@ -587,7 +596,8 @@ unit test must measure it after. The budget is the 32 cycles by which
 Step 5 was measured before its RTL on the unit with the staging store, with the
 list in widest-first order and the engine two cycles later, at ``16m + 129``
 over the 2,704 plan pairs, and the unit with the second input register gives
-the same pair logs, byte for byte. Steps 1 to 5 leave 30 cycles for step 6.
+the same pair logs, byte for byte. Steps 1 to 5 leave 30 cycles for step 6,
+and the cycles by which step 6 moves the loader window come out of them.
 
 The frame schedule term of the latency grows from 384 to 448 samples, so the
 path from the frame grid to the link frame is 993 samples (4,137.5 ns), and
