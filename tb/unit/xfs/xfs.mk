@@ -153,7 +153,7 @@ test-xfs-pairs: $(XFS_BUILD)/unit/Vband_xform_stream
 	  test -f $(XFS_BUILD)/pairs/$$a-$$b.log || run $$a $$b || exit 1; done; done
 	ls $(XFS_BUILD)/pairs/*.log | wc -l
 	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | sed 's/, allowed.*//' | awk '{ print $$NF, $$1 }' | sort -n | tail -3
-	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | awk '{ print $$6, $$1 }' | sort -n | head -1
+	grep -H "delivery window" $(XFS_BUILD)/pairs/*.log | awk '{ print $$6, $$1 }' | sort -n | awk 'NR == 1'
 
 # The carry inputs are opened as in the full flow, so the unit is timed and simulated as placed.
 $(XFS_OOC)/band_xform_stream.json: $(XFS_RTL) tb/unit/xfs/xfs.mk tools/open_carry_pins.py
