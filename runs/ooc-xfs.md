@@ -912,3 +912,18 @@ earliest delivery of `16m + 63`, 63, 63 and 64, so the hold acts below `T_C = 5`
 lint` is clean and `make test-short` passes (17 passed, 0 failed, `TB_JOBS=1`). `make test-long`,
 `make units`, `make four-state` and `make ci` as one command were not run, and the image was not
 synthesized or placed with the step.
+
+## Step 5 with unread carry outputs open (`656efb8`)
+
+The same netlist, with the carry outputs that nothing reads left open as in the image flow
+(`runs/pnr-full-14.md`), packs into 12,867 logic cells instead of 13,411 (4,633 LUT4, 3,086
+CCU2C, 246 TRELLIS_DPR16X4, 11,664 flip-flops and 47 EBRs, the synthesis counts of `90c08e6`)
+and meets 160 MHz on every seed of `make ooc-xfs XFS_SEEDS="1 2 3 4"`:
+
+| Run | Logic cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| step 5 (`90c08e6`) | 13,411 | 159.06 | 166.75 | 164.23 | 169.58 |
+| step 5, unread carry outputs open (`656efb8`) | 12,867 | 174.98 | 174.52 | 166.44 | 173.85 |
+
+The logic is the same, so the gain on seed 1 is placement: the 544 feed-out cells no longer sit
+at the ends of the chains. The worst paths of this run were not read.
