@@ -925,5 +925,5 @@ and meets 160 MHz on every seed of `make ooc-xfs XFS_SEEDS="1 2 3 4"`:
 | step 5 (`90c08e6`) | 13,411 | 159.06 | 166.75 | 164.23 | 169.58 |
 | step 5, unread carry outputs open (`656efb8`) | 12,867 | 174.98 | 174.52 | 166.44 | 173.85 |
 
-The logic is the same, so the gain on seed 1 is placement: the 544 feed-out cells no longer sit
+The logic is the same, so the gain on seed 1 is placement: the feed-out cells (544 logic cells) no longer sit
 at the ends of the chains. The worst paths of this run were not read.
