@@ -383,3 +383,63 @@ loading and the delivery window were not checked.
      - 4.29 us was right. The output stage is 7 samples (29.2 ns), not 12.5 ns, so the latency
        is 4.29 to 4.30 us (``doc/specification.rst``, latency).
      - none needed
+
+Review of widest-first loading
+------------------------------
+
+Step 5 of the transform area plan (sub-bands widest first, two engine input
+registers in place of the staging store, three loader cursors, ``ENGINE_OFFSET``
+8) was reviewed from ``doc/transform.rst`` and ``doc/transform_area.rst`` alone,
+with a cycle model of the stated rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The issue cycle was stated two ways (``S + 37 + B_i`` in the text, ``S + 36`` to
+       ``S + 51`` in the cycle table). Read as the table, 16 + 16 loads three values of the
+       second sub-band into the first. Read as the text, 11 + 11 + 7 + 3 would lose its
+       three-channel sub-band if the sequencer held one entry.
+     - high
+     - The RTL issues at ``S + 37 + B_i`` and keeps the issue and the next entry in separate
+       registers, so neither case fails. The documents now state one issue cycle and the entry
+       reads, and the loader check takes its offsets from the unit's package.
+     - ``make test-xfs-pairs`` with 11 + 11 + 7 + 3 to 16 + 16, 11 + 9 + 3 + 3 + 3 + 3 to
+       14 + 4 + 4 + 4 + 3 + 3 and the other partitions without slack (289 pairs); a copy with
+       ``ENGINE_OFFSET`` 7 stops on the second pair
+   * - 36
+     - In 16 + 6 + 5 + 5 to 13 + 13 + 1 x 6 the sixth one-channel set is picked at ``S + 50``
+       and is in the queue only from ``S + 55``, later than the stated release at ``S + 53``.
+     - low
+     - No data is wrong. The documents give the release as the later of ``S + 53`` and the pick
+       plus 7, and the pair is in the delivery measurement.
+     - ``make test-xfs-pairs``
+   * - 37
+     - The latest delivery of 16 + 11 + 5 was given as about ``S + 84``, above the stated worst
+       case over all pairs, ``S + 83``, while its own path adds to ``S + 79``.
+     - low
+     - One measured figure per case: ``S + 80`` for 16 + 11 + 5, ``S + 79`` for 16 + 16, and
+       ``S + 83`` (``16m + 129``) after a plan change.
+     - ``make test-xfs-pairs``
+   * - 38
+     - The plan's first set at about ``S + 47`` after step 6 cannot hold, because the head
+       cursor's window has no spare cycle and edges done by ``S + 40`` push the engine start
+       about 8 cycles later.
+     - medium
+     - The claim is removed. Step 6, if built, is budgeted with the loader window, and its first
+       delivery is not derived.
+     - not covered, step 6 is not built
+   * - 39
+     - For ``T_C`` of 32 or more a frame could take the new plan a frame early if the plan in use
+       changed at cycle 0 of the frame grid.
+     - open question
+     - The plan stage changes the unit's plan at the end of cycle 28 of frame
+       ``F - L_LINK``, so both blocks of a frame take their own plan for ``T_C`` from 29 to 60.
+     - ``make test-xfs-frames`` for every ``T_C`` from 32 to 45, which fails with the plan
+       changed at cycle 0
