@@ -864,3 +864,22 @@ make four-state            # 574206f, the same lines from the netlist and bench 
 With the model change, `make lint` passes, `make test-io` passes (link serializer and both
 capture runs), and `make test-short TB_JOBS=2` gives 17 passed, 0 failed (5 min 23 s).
 `make four-state-planted` and `make test-relock` were not run after the change.
+
+## Release checks on `bdfa7d0`
+
+The checks outside CI were run again on the image with transform step 5, the capture, host and
+snapshot mends and the open carry outputs (`bdfa7d0`):
+
+| Check | Result |
+|---|---|
+| `make four-state` | passed: 0 unknown in 273,816 samples, 0 of 31,330 in the link data window, 22,128 link data changes |
+| `make four-state-planted` | the planted HyperRAM enable is caught (`HyperRAM data enable is 0000000x` at 24,631 ns) |
+| `make gate-smoke` | `odd_k` on the synthesized netlist passes, every link frame equal to the model, 134 s of simulation |
+| `make gate-smoke-planted` | caught: port 2 frames off the grid with pair 0 inverted |
+| `make test-long` | 38 passed, 0 failed |
+| `make test-relock` | 10 passed, 0 failed |
+
+`make gate-smoke` first failed to build: the testbench's HyperRAM device model was no longer
+compiled in, because the make variable that names it had been renamed in the top-level
+makefile and the netlist makefile still used the old name. With the variable corrected the run
+builds and passes. Line coverage was not run again.
