@@ -50,10 +50,12 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 | `make test-chan`, `test-xfs`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches of the datapath, I/O and host units |
 | `make test-alloc`, `test-alloc-core`, `test-monitor`, `test-snapshot`, `test-hyperram-model` | allocator and plan stages, two plan switches through the core, band monitor, snapshot unit with the HyperRAM controller, the HyperRAM device model |
 | `make test-second` | top-level PPS alarm scenarios on a testbench built with a 4,096-cycle second (in CI) |
+| `make test-io-gap`, `test-io-border`, `test-clock-stop`, `test-snapshot-switch`, `test-reset-drift` | single cases of the CI targets: ADC clock gaps and returns two eighths away, a release on a border followed by drift, host transfers with the core clock stopped, a capture ended by a changed sub-band, drift followed by a board reset |
+| `make test-xfs-frames`, `check-xfs-loader` | transform plan take against the frame grid for every `T_C` from 32 to 45, and the loader schedule over every pair of plan signatures (both in `make test-xfs`) |
 | `make test-relock` | top-level relock sweep over ten board phases with drift, outside CI |
 | `make test-snapshot-long` | 80 ms capture of a six-channel container against the HyperRAM model, outside CI |
 | `make test-*-planted` | planted faults that each check must catch (chan, io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units, xfs-hold, xfs-output, xfs-compile, reasm-early) |
-| `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,704 plan pairs, and its synthesized netlist against the model |
+| `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,989 plan pairs, and its synthesized netlist against the model |
 | `make ooc-xfs`, `ooc-alloc`, `ooc-monitor`, `ooc-snapshot`, `ooc-host` | units alone out of context at 160 MHz (the HyperRAM side at 133 MHz), seeds side by side |
 | `make check-schedule`, `check-schedule-full`, `check-schedule-planted` | read schedule of the transform area plan over every placement class, outside CI; it fails today (`doc/transform_area.rst`, read schedule check) |
 | `make model-test`, `make analysis`, `make model` | bit-exact model tests, filter analysis, Murphi models (needs the rumur package) |
@@ -69,17 +71,18 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 Every unit of the requirements is built, except the per-sub-band gain and power limiter, which
 the requirements place after the first release. The RTL figures below come from `b5cc308`
 unless a row names another commit. The image with every unit does not route, and the core clock
-target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-13.md`). A router
-congestion map puts 52 % of the overuse on the two transform units' nets, so their area must come
-down. The plan for that, `doc/transform_area.rst`, was reviewed (`doc/design_review.rst`, rows 29
-to 34), and five of its changes are built and merged: the engine without its held copy of the
-folded inputs, the derived one-channel filter, the sixteen-channel fold, the tree fields in block
-RAM with a later delivery bound, the plan compiler of the sub-band list and 16-bit channel and
-transform values. With them the transform unit is 14,152 logic cells against 17,274, and the
-image packs into 74.8 % of the logic cells and still does not route (`runs/pnr-full-13.md`,
-`3c6a6d8`). The floorplan now leaves the transform units' hard blocks to the placer, which took a
-trial image at 71.7 % from about 5,800 to about 850 overused wires. The last routed image
-(`runs/pnr-full-10.md`, `410363e`) had no allocator, band monitor or snapshot unit.
+target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-14.md`). Six changes of the
+reviewed transform area plan (`doc/transform_area.rst`, `doc/design_review.rst`, rows 29 to 39)
+are built and merged, the last being widest-first loading with a second engine input register in
+place of the staging store, and the synthesis flow now leaves unread carry outputs open, which
+removes 959 feed-out cells that nextpnr added. The transform unit packs into 12,867 logic cells
+against 17,274 before this work, and the image into 59,281 (70.9 %, `bdfa7d0`,
+`runs/pnr-full-14.md`). The router's overuse did not fall with the last 3,247 logic cells: its
+lowest point is still 9,323 to 14,063 wires on seeds 1 to 4. A trial image at 71.7 % whose edge
+filters had lost their constant sums came down to 814 wires (`runs/pnr-full-13.md`), so the
+routing demand sits in the dense adder nets of the edge filters and engines, and a change there
+is the next step. The last routed image (`runs/pnr-full-10.md`, `410363e`) had no allocator, band
+monitor or snapshot unit.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -88,33 +91,34 @@ trial image at 71.7 % from about 5,800 to about 850 overused wires. The last rou
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
 | top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 34 passed, 0 failed with the 11 protocol scenarios; `make test-second` 1 passed (on `3c6a6d8`); `make test-relock` 10 passed (on the tree-field change, `d661ebc`, before the merge) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
-| latency | met | 993 samples from the frame grid to the link frame with `L_LINK` = 7, about 4.28 us from pin to pin, below 10 us, identical through plan switches, resets and relocks (`doc/specification.rst`, latency) |
+| latency | met | 1,028.75 to 1,032.25 samples (4.29 to 4.30 us) from ADC pin to link pin, below 10 us: `D_CAP` of 14.375 to 16.125 core cycles, 993 samples from the frame grid to the link frame with `L_LINK` = 7 and 7 samples of output stage; the top-level testbench measures 1,030.00 samples with the ADC clock on the reference edge and 1,029.76 samples 1.0 ns later, identical for every sub-band, port and slot and through plan switches, clock losses, resets and relocks (`make test-short`, `doc/specification.rst`, latency) |
 | unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
 | out-of-context timing at 160 MHz | missed on one transform seed | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with the five built steps 172.53, 149.68, 167.39 and 172.38 on seeds 1 to 4 (`3c6a6d8`, seed 2 missed, `runs/ooc-xfs.md`, known issue 4) |
-| fit in the device | met, too full to route | 54,265 LUT4, 57,723 flip-flops, 187 of 208 EBRs, 152 of 156 multipliers; 62,528 of 83,640 logic cells placed (74.8 %) (`3c6a6d8`, `runs/pnr-full-13.md`) |
-| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; with the five built transform steps and the transform units' hard blocks free the lowest overuse is 7,857 to 14,285 wires at iterations 19 to 31 on seeds 1 to 4, after which it rises (`3c6a6d8`, `runs/pnr-full-13.md`, known issue 1) |
-| routed timing | missed | no routed figure for the image with every unit; core estimate 43.6 MHz on seed 1 of `3c6a6d8`, on the allocator spread over 74 rows; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
-| planted faults | met | 5 rows, all caught (`make mutate`, `tests/mutations.tsv`), and a planted fault for each new check (`make test-*-planted`) |
-| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples after the CLKDIVF model stopped rising at time zero (`make four-state` on `574206f`, `runs/release-checks.md`, and 0 unknown again on `f738cce` and `d661ebc`, each before the merge; not run on `3c6a6d8`); `make four-state-planted` caught its planted HyperRAM enable on `a39e2d3` and was not rerun after the model change (known issue 25) |
+| fit in the device | met, too full to route | 54,004 LUT4, 60,036 flip-flops, 187 of 208 EBRs, 152 of 156 multipliers; 59,281 of 83,640 logic cells placed (70.9 %) (`bdfa7d0`, `runs/pnr-full-14.md`) |
+| full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; its lowest overuse is 11,118 to 14,063 wires at iterations 21 to 25, after which it rises (`bdfa7d0`, `runs/pnr-full-14.md`, known issue 1) |
+| routed timing | missed | no routed figure for the image with every unit; core estimate 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator, whose pending map is pulled across the die by the plan stages; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
+| planted faults | met | 8 rows: 5 caught by a check that ran (one in the LPF), 3 do not build and stay listed with their reason (two of them also equivalent), 0 survived (`make mutate`, `tests/mutations.tsv`, about 100 s); a planted fault for each new check (`make test-*-planted`) |
+| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on `bdfa7d0`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (on `bdfa7d0`) |
 | line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
-| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan, 532 link frames and 2,548 container samples equal to the model in 72 s; the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `de37626`, `runs/release-checks.md`); not rerun with 16-bit values |
+| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 134 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `bdfa7d0`) |
 | CI | passes | `.ci/run` on a clean clone of `19bad9a` with an empty HOME: 27 passed, 0 failed, about 11 minutes; the commit after it adds only a heat map to a run record |
 
 ## Known issues
 
 Each item names its cause. `tests/known_misses.txt` lists no CI check at present.
 
-1. **The image with every unit does not route.** With the five built transform steps it packs
-   into 62,528 of 83,640 logic cells (74.8 %) against 56,802 (67.9 %) for the image that routed
-   on two seeds in `runs/pnr-full-10.md`. With the transform units' hard blocks left to the
-   placer its lowest overuse on seeds 1 to 4 is 7,857 to 14,285 wires, after which it rises
-   (`runs/pnr-full-13.md`, `3c6a6d8`). A trial image at 71.7 % (edge filter sums removed, not
-   committed) came down to 814 and 860 wires on seeds 1 and 2 with the same floorplan and then
-   rose, so the image must lose at least another 2,600 logic cells, and most likely more. A
-   router congestion map puts 51.7 % of the overuse on the transform units' nets, so the area has
-   to come out of the transform unit (item 3).
+1. **The image with every unit does not route.** With six transform steps and the open carry
+   outputs it packs into 59,281 of 83,640 logic cells (70.9 %) against 56,802 (67.9 %) for the
+   image that routed on two seeds in `runs/pnr-full-10.md`, and its lowest overuse on seeds 1 to
+   4 is 11,118 to 14,063 wires, after which it rises (`runs/pnr-full-14.md`, `bdfa7d0`). The last
+   3,247 logic cells taken out (959 feed-out cells and the staging store) did not lower the
+   overuse, while a trial image at 71.7 % whose edge filters had lost their constant sums came
+   down to 814 wires (`runs/pnr-full-13.md`). The routing demand therefore sits in the dense adder
+   nets of the edge filters and the engines, which hold 46 % of the placed wire with the rest of
+   the transform units, and the cell count no longer tells how far the image is from routing. The
+   next change has to take those nets out of the transform unit (item 3).
 2. **The core clock does not meet 120 MHz.** The last routed figure is 61.21 MHz
    (`runs/pnr-full-10.md`, image without the allocator, monitors and snapshot unit). Three
    different changes were made for it: the resets and the frame grid reach every unit through
@@ -123,35 +127,40 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    which the placers could not use); and timing-driven placement was measured again. The worst
    paths of the last routed run are gone from the estimates, and each merge that the denser
    netlists showed next (register bus inputs, plan switch copies) was removed. The estimate of the
-   image with every unit is 43.6 MHz on seed 1 of `3c6a6d8`, on the allocator, whose cells the
-   placer spread over 74 rows of the right side because it has no hard block to hold it. A region
-   for the allocator alone did not legalise in 30 minutes. The target stays missed until the
-   image fits with room (item 3).
+   image with every unit is 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator: its step register
+   at one end of the right side reaches the pending map's flip-flops, which the plan stages of
+   every unit pull towards the middle of the die, through three LUTs. A region for the allocator
+   alone did not legalise in 30 minutes, and a registered copy of the pending map for the plan
+   stages was not tried. The target stays missed until the image routes (item 1).
 3. **The transform unit is too large**: 17,274 logic cells per unit out of context before this
    work, against the plan's 4,500 LUTs. The reviewed plan `doc/transform_area.rst` takes about
-   5,600 cells out of each unit in seven steps. Five changes are built and merged (steps 1, 2, 3,
-   7, step 4 without its channel table, and the engine without its held copy), which leave
-   14,152 cells and 10,518 flip-flops (`3c6a6d8`), 3,122 cells fewer against about 3,750
-   estimated. Step 4 saved 112 cells, not about 900, because the sort is far smaller in the flat
-   netlist than with the hierarchy kept, and no channel table cheaper than the compares it
-   replaces was found. Step 5 is not built. The plan's step 6, reading the history on a fixed
+   5,600 cells out of each unit in seven steps. Six changes are built and merged (steps 1, 2, 3, 5,
+   7, step 4 without its channel table, and the engine without its held copy), which leave 12,867
+   logic cells and 11,664 flip-flops with the open carry outputs (`656efb8`, `runs/ooc-xfs.md`).
+   Step 4 saved 112 cells, not about 900, because the sort is far smaller in the flat netlist than
+   with the hierarchy kept, and no channel table cheaper than the compares it replaces was found.
+   Step 5 took 741 cells out against about 640 estimated and added 1,146 flip-flops against 608,
+   because both engine input registers are new. The plan's step 6, reading the history on a fixed
    schedule, does not fit: 3,643,746 of 7,127,746 placement classes have no 16-cycle schedule
-   under its rules (`make check-schedule`, which fails and is outside CI), so its 1,239 cells
-   must come from another rule. The steps left in the plan cannot bring the image to 71.7 %, so
-   the unit needs a further change of its architecture.
-4. **The merged transform unit misses 160 MHz on seed 2 out of context** (149.68 MHz,
-   `3c6a6d8`), on the fold's difference chain into the staging store, placed 49 rows apart when
-   the unit is placed alone. The 16-bit unit missed on the same path on seed 3 (158.23 MHz).
-   Serial ranks for the sort were built and not taken (worst seed 143.45 MHz, `runs/ooc-xfs.md`).
+   under its rules (`make check-schedule`, which fails and is outside CI), and its review row 38
+   shows that its delivery gain was overstated. No step left in the plan takes out the edge
+   filters' constant sums or the engine's adder nets, which item 1 points at, so the unit needs a
+   further change of its architecture, reviewed first.
+4. **Out-of-context misses of the transform unit are gone at `656efb8`** (174.98, 174.52, 166.44
+   and 173.85 MHz on seeds 1 to 4), but step 5 without the open carry outputs missed 160 MHz on
+   seed 1 (159.06 MHz, `90c08e6`) on two chained constant-sum adders of the edge filter, so the
+   margin on that path is small. The worst paths of the last run were not read.
 5. **The transform delivery window is measured, not derived** (`runs/xfs-schedule.md`). With
-   `T_V` = 160 `make test-xfs-pairs` gives a latest delivery of 16m + 127 against 16m + 159, and
-   the output queue holds a set until 16m + 63 for the reassembly history. That the hold never
-   lets a set of block m + 1 enter before block m is due (7 cycles of margin at `T_C` = 0) is
-   checked from the schedule constants when the design is built, not by a simulation assertion.
+   `T_V` = 160 `make test-xfs-pairs` gives a latest delivery of 16m + 129 against 16m + 159 and an
+   earliest of 16m + 103 at `T_C` = 45, and the output queue holds a set until 16m + 63 for the
+   reassembly history when `T_C` is below 5. That the hold never lets a set of block m + 1 enter
+   before block m is due (9 cycles of margin at `T_C` = 0) is checked from the schedule constants
+   when the design is built, not by a simulation assertion.
 6. **Other budgets missed**: reassembly 13 EBRs against 10 and 10 multipliers per unit because
-   B = 8; capture 889 LUT cells against 600; the image 54,265 LUT4 (`3c6a6d8`) against the
-   requirements' 46,400 (the plan's 55,400 is now met), and 187 EBRs against 134. The separate plan switch copies doubled
-   the allocator's share of the placed wire (25,420 to 55,629); a tree of copies was not tried.
+   B = 8; capture about 975 logic cells against 600; the image 54,004 LUT4 (`bdfa7d0`) against the
+   requirements' 46,400 (the plan's 55,400 is met), and 187 EBRs against 134. The separate plan
+   switch copies doubled the allocator's share of the placed wire (25,420 to 55,629); a tree of
+   copies was not tried.
 7. **Region constraints cannot be used.** The static placer did not finish legalisation and HeAP
    found no legal site for a carry cell (`runs/pnr-full-11.md`), so `flow/floorplan.py` only binds
    the hard blocks and checks and draws the regions.
@@ -161,7 +170,11 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
    insertion delay and the I/O buffers. The HyperRAM read capture rests on assumed pad-to-flop
    delays: in a trial placement DQ took 2.8 ns to reach flip-flops placed far away against 1.5 ns
    assumed, so the capture flip-flops must sit next to bank 1 and the DELAYG tap count must be
-   checked on the routed image (`doc/snapshot.rst`).
+   checked on the routed image (`doc/snapshot.rst`). The link port budget (`doc/interface.rst`, link port timing budget) rests on
+   assumed figures for the ODDRX2F output spread, package and board skew, edge clock jitter, the
+   serializer's setup and hold and the bank 2 bridge delay against the core clock at the ODDRX2F
+   of ports 2 and 3. Only a routed image gives the core clock paths into the link ODDRX2F, and
+   nextpnr does not time the I/O cells or the pins, so the pin skews stay assumed even then.
 9. **The ADC 1 word clock miss of routed seed 3** (109.61 MHz on the eye search,
    `runs/pnr-full-10.md`) is removed out of context by a registered search (186.01 to 198.41 MHz,
    `runs/ooc-io.md`), but no routed run has checked it.
@@ -219,12 +232,9 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 24. **The wrong-lane reset tests guard nothing on the present history** (`make test-xfs-lanes`),
     because the history clears its taps behind the block RAM; a reset shorter than 16 cycles that
     the stream follows at once is not covered.
-25. **The four-state run's planted fault was not rerun.** The run failed after lane training
-    because the CLKDIVF model rose at time zero before its input ran, so the capture's stored
-    phase took a half-evaluated value (`runs/release-checks.md`). With the model fixed it passes
-    with 0 unknown, but `make four-state-planted` was not run after the model change, and `make
-    test-relock` only on `d661ebc`, before the last merge. The lane training's tap and shift stores still go unknown at the first word
-    clock edge, before the reset applies, and reach no output.
+25. **The lane training's tap and shift stores go unknown at the first word clock edge**, before
+    the reset applies, in the four-state run, and reach no output (`make four-state` passes with
+    0 unknown on `bdfa7d0`, `runs/release-checks.md`).
 26. **Line coverage of two files is below 90 %**: `snapshot_capture.sv` 89.7 % and
     `adc_capture.sv` 89.6 % (`make coverage` on `62e8430`), on fault paths that no top-level
     scenario provokes (overflow, stop, a HyperRAM reset during a capture, reads too early, capture
@@ -240,7 +250,22 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     again, so a plan that changed more often than every 20 cycles would never be compiled (the
     specification's lead is 16 frames). A switch armed across a reset relies on the sub-band
     list keeping its content through the reset, which the core never asks of it.
-30. **Latency measured 13.6 ns above the specification's table**: the top-level testbench
-    measures about 4.29 us from pin to pin against 4.28 us from the table. The gap predates the
-    change of `L_LINK` and was not traced. Both are far below 10 us, and the latency is
-    identical for every sub-band.
+30. **Planted-fault draws are limited**: the draw has no area for `flow/` files, so the
+    constraint or flow row rests on row 5 (the LPF) alone, and `make test-io` builds and tests in
+    one script, so no row can use it and `rtl/io/` cannot be drawn. A copy that fails to build is
+    judged by the build's exit status only.
+31. **Host bus in a stopped core clock**: a transfer that finds the core still busy with the one
+    before it is not handed over, which rests on the specified 50 MHz SCK and 40 ns CS# high (the
+    core finishes a read within 75 ns, and the next hand-over looks at the done toggle at least
+    120 ns later); this is checked in simulation only. A PLAN_COMMIT that the core took just
+    before its clock stopped is wiped by the reset without a report. No planted fault covers the
+    new SCK-side logic, and the Murphi toggle model does not include the held-back transfers.
+32. **Snapshot map against the framers' maps**: the unit's map and new-container marks now
+    switch with the framers', which `make test-snapshot-switch` and the unit's start sweep check
+    at the ends of a capture, but no simulation check compares the snapshot map with each
+    framer's map in every cycle.
+33. **Capture tests are unit-level for gaps and ties**: `make test-io-gap` and `make
+    test-io-border` run the capture unit with one pair of board phases each, and the top level
+    checks a tie only through the relock and drift scenarios. A gained word clock cycle (an extra
+    clock pulse) was run only in a scratch bench. The Gray pointer's sampling margin after a
+    release on a border cannot show in a zero-delay simulation.
