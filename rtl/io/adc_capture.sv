@@ -100,9 +100,10 @@ module adc_capture import das_pkg::*; #(
     endcase
   end
 
-  // Stored phase in eighths with a wrap count above. It follows drift while the band runs and
-  // stays out of the core reset, and the wrap count enters the restart depth, so neither drift
-  // across the core edge nor a reset moves the delay.
+  // Stored phase in eighths with a wrap count above. It follows the word edge at every release
+  // and drift while the band runs, and the wrap count enters the restart depth, so neither drift
+  // across the core edge nor a reset moves the delay. It has no reset, so core and board resets
+  // keep it, and only a new target from the host reloads it, with the wrap count cleared.
   /* verilator lint_off PROCASSINIT */
   logic signed [5:0] stored = '0;
   logic [2:0] target_seen = '0;
@@ -133,6 +134,10 @@ module adc_capture import das_pkg::*; #(
 
   assign fill_ok = fill == fill_ref;
 
+  logic above;
+  logic below;
+  logic track_above;
+  logic track_end;
   logic tracked_up;
   logic tracked_down;
 
@@ -151,10 +156,12 @@ module adc_capture import das_pkg::*; #(
   logic fill_bad;
   logic [1:0] jump_count;
 
-  assign tracked_up = state == RUN && !core_rst && reading_valid && distance == 3'd1 &&
-                      track_count == 13'(TRACK_CYCLES - 1);
-  assign tracked_down = state == RUN && !core_rst && reading_valid && distance == 3'd7 &&
-                        track_count == 13'(TRACK_CYCLES - 1);
+  // drift tracking counts readings one or two eighths to one side
+  assign above = reading_valid && (distance == 3'd1 || distance == 3'd2);
+  assign below = reading_valid && (distance == 3'd6 || distance == 3'd7);
+  assign track_end = track_count == 13'(TRACK_CYCLES - 1);
+  assign tracked_up = state == RUN && !core_rst && above && track_above && track_end;
+  assign tracked_down = state == RUN && !core_rst && below && !track_above && track_end;
 
   // Window verdict. A steady reading puts the word edge in its eighth and two alternating
   // neighbours put it on their border, and we keep the grouping whose edge is nearer the
@@ -170,6 +177,9 @@ module adc_capture import das_pkg::*; #(
   logic verdict_slip;
   logic verdict_up;
   logic verdict_down;
+  logic signed [2:0] move;
+  logic signed [2:0] verdict_move;
+  logic release_move;
   logic window_end;
   logic tie_moved_up;
   logic tie_moved_down;
@@ -188,6 +198,21 @@ module adc_capture import das_pkg::*; #(
     endcase
   end
 
+  // At a release the stored phase moves to the eighth of the kept word edge, so that the edge
+  // keeps its quarter period from the pointer's sampling edge and drift tracking starts from
+  // it. A border takes the eighth of the pair nearer the stored phase. Always taking the upper
+  // one would leave the stored phase half an eighth above the edge, and a clock that comes
+  // back half an ADC period away and then returns would walk the delay up by a sample.
+  always_comb begin
+    case (seen)
+      8'b0000_0010, 8'b0000_0110: move = 3'sd1;
+      8'b1000_0000, 8'b1100_0000: move = -3'sd1;
+      8'b0000_0100: move = 3'sd2;
+      8'b0100_0000: move = -3'sd2;
+      default: move = 3'sd0;
+    endcase
+  end
+
   // The verdict is registered in two steps to keep the phase compare and the mask decode off
   // the control state's path. The window end then acts on the readings up to two cycles before.
   assign tie_keep = seen[2] == tie_up;
@@ -198,11 +223,13 @@ module adc_capture import das_pkg::*; #(
     verdict_slip <= !mixed && (slip_side || (tie && !tie_keep));
     verdict_up <= !mixed && tie && tie_up;
     verdict_down <= !mixed && tie && !tie_up;
+    verdict_move <= move;
   end
 
   assign window_end = state == MEASURE && !core_rst && count == 21'd63;
-  assign tie_moved_up = window_end && verdict_up && (verdict_keep || !slipped);
-  assign tie_moved_down = window_end && verdict_down && (verdict_keep || !slipped);
+  assign release_move = window_end && verdict_keep;
+  assign tie_moved_up = window_end && verdict_up && !verdict_keep && !slipped;
+  assign tie_moved_down = window_end && verdict_down && !verdict_keep && !slipped;
 
   // The restart passes four registers (restart, read pointer, read data, sample) before the
   // first sample leaves, so it is issued in cycle 28 for a band that starts in cycle 0.
@@ -257,6 +284,7 @@ module adc_capture import das_pkg::*; #(
       slipped <= 1'b0;
       phase <= '0;
       track_count <= '0;
+      track_above <= 1'b0;
       attempts <= '0;
       jump_count <= '0;
       restarted <= 1'b0;
@@ -343,10 +371,14 @@ module adc_capture import das_pkg::*; #(
 
         RUN: begin
           // drift tracking with hysteresis
-          if (reading_valid && (distance == 3'd1 || distance == 3'd7)) begin
-            track_count <= track_count + 13'd1;
-            if (track_count == 13'(TRACK_CYCLES - 1))
+          if (above || below) begin
+            track_above <= above;
+            if (track_count != '0 && above != track_above)
+              track_count <= 13'd1;
+            else if (track_end)
               track_count <= '0;
+            else
+              track_count <= track_count + 13'd1;
           end else begin
             track_count <= '0;
           end
@@ -388,11 +420,14 @@ module adc_capture import das_pkg::*; #(
     end
   end
 
-  // a new calibrated phase from the host replaces the tracked one
+  // A target that differs from the last one loaded replaces the tracked phase. The host
+  // writing the same value again changes nothing.
   always_ff @(posedge core_clk) begin
     target_seen <= target_phase;
     if (target_phase != target_seen)
       stored <= {3'b000, target_phase};
+    else if (release_move)
+      stored <= stored + 6'(verdict_move);
     else if (tie_moved_up)
       stored <= stored + 6'sd2;
     else if (tie_moved_down)
