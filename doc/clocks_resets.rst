@@ -194,8 +194,9 @@ Domain             Reset from                       What a reset of this domain 
 board (all)        ``rst_n`` low                    Both PLLs relock. The core divider is aligned
                                                     again, the core reset is released, and both
                                                     bands relock with their stored training
-                                                    results and rejoin with the same delay. The
-                                                    frames realign to the PPS.
+                                                    results, stored phases and targets and
+                                                    rejoin with the same delay. The frames
+                                                    realign to the PPS.
 core               ``rst_n``, PLL A unlock, core    The frame timer and the host bus restart.
                    divider not yet aligned          Both capture units hold their lanes in reset,
                                                     take the slip decision again, and rejoin in

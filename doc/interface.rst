@@ -52,7 +52,8 @@ Address        Name           Type  Content
 0x0004         PPS_OFFSET     RW    15:0 frame 0 offset from the PPS edge, in core cycles
 0x0005         FRAME          RO    frame counter ``F`` of the frame grid
 0x0006         CAPTURE_PHASE  RW    2:0 and 6:4 target word-clock phase of ADC 0 and 1 in eighths
-                                    (3 after configuration, kept through a core reset),
+                                    (3 after configuration, no reset, so kept through core
+                                    and board resets),
                                     10:8 and 14:12 phase measured by ADC 0 and 1 (read only)
 0x0007         ADC_STATE      RO    per ADC n at bits 8n+7:8n: 1:0 state (0 idle, 1 training,
                                     2 locked, 3 failed), 2 clock present, 3 muted
@@ -273,12 +274,14 @@ reset, and drops it like any other. A ``PLAN_COMMIT`` among the transfers of a
 core reset is reported with error ``dropped`` after the release, whichever
 transfers follow it in the reset.
 
-The registers return to zero after a core reset, except CAPTURE_PHASE, which
-keeps its value so that the capture reloads the same calibrated phase, and the
-PLL lock alarms. A core reset also clears the plan registers and the plan in
-force, so every slot of every port carries zeros until a plan is committed
-again. A reset of the HyperRAM domain alone stops a running capture with error
-``memory not ready`` and keeps the registers of the core side.
+The registers return to zero after a core reset, except the targets of
+CAPTURE_PHASE and the PLL lock alarms. A capture unit reloads its stored phase
+only when its target changes, so a reset followed by a write of the same target
+keeps the drift it has tracked (``doc/capture.rst``, slip decision). A core
+reset also clears the plan registers and the plan in force, so every slot of
+every port carries zeros until a plan is committed again. A reset of the
+HyperRAM domain alone stops a running capture with error ``memory not ready``
+and keeps the registers of the core side.
 
 Link ports
 ----------

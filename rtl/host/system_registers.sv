@@ -181,8 +181,9 @@ module system_registers import das_pkg::*; #(
   always_ff @(posedge clk)
     alarm <= {|alarm_register[5:2], alarm_register[1:0]};
 
-  // Target phases survive a core reset, because the capture reloads its stored phase from
-  // them and a default would move the band by one sample.
+  // Target phases have no reset and keep their value through core and board resets. The
+  // capture reloads its stored phase only when a target changes, so a reset followed by a
+  // write of the same target keeps the phase it has tracked.
   /* verilator lint_off PROCASSINIT */
   logic [N_BANDS-1:0][2:0] target_store = {N_BANDS{3'd3}};
   /* verilator lint_on PROCASSINIT */
