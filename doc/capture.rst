@@ -165,9 +165,13 @@ Slip decision
 
 The host writes a calibrated target phase for each ADC before the first lock (the phase that
 ``phase`` shows on a reference board, or on this board at installation). The stored phase is
-loaded from it whenever the host writes a new value, and is otherwise kept, through core
-resets too, so that drift followed before a reset still counts after it. After the word clock
-appears, the lanes are held in reset, and the unit reads the phase for windows of 64 core
+loaded from the target only when the host writes a target that differs from the one last
+loaded, and the load sets its wrap count (see `Drift tracking`_) to 0, so the stored phase is
+then exactly the written one. A write of the same value changes nothing. The stored phase, its
+wrap count and the target register have no reset and keep their values through core and board
+resets, so drift followed before a reset still counts after it. From configuration the target
+is 3 and the stored phase 0, and the first core clock edge loads the target. After the word
+clock appears, the lanes are held in reset, and the unit reads the phase for windows of 64 core
 cycles. A reading is near when it lies within one eighth of the stored phase and far when it
 lies three to five eighths away.
 
@@ -207,17 +211,38 @@ moved the way the stored phase moves, every sample keeps its cycle on the frame 
 otherwise every sample moves by one place. A rule with a fixed direction would move the delay
 by another 2.08 ns at every change of edge of a clock that comes back on either edge of its
 divider at random, without bound. With the target as the reference, such a clock without drift
-leaves the stored phase at the target or two eighths above it.
+keeps the stored phase between one eighth below and two eighths above the target.
+
+When a window releases the lanes, the stored phase moves to the eighth in which the kept word
+edge lies, counting its wraps. A single reading gives that eighth, which is the tie's move for
+a reading two eighths away. Two readings put the edge on their border, and the stored phase
+takes the one of the two eighths nearer to it, so the pairs 7 and 0, and 0 and 1 leave it where
+it is, 1 and 2 move it up one eighth, and 6 and 7 move it down one eighth. The edge then lies
+in the stored eighth or on one of its borders, a quarter period or more from the core edge that
+samples the buffer's write pointer, and drift tracking starts from there. The move itself does
+not change the delay from the pins. The restart offset and the sampling edge follow the stored
+phase, and every stored phase gives the same read pointer for an edge between two eighths
+below it and three eighths above it, which holds for the old and the new stored phase alike.
+Taking the upper eighth of a pair instead would leave the stored phase half an eighth above
+the edge, and a clock that comes back half an ADC clock period away and then returns to its
+first phase would come back one sample later, and one more at every such pair of returns.
+
+The tie rule has two known limits. A clock whose edge lies near two eighths above the stored
+phase can give a window of 1 and 2, which releases, or of 2 alone, which ties and may slip the
+other way (and likewise two eighths below), so the same clock can come back with delays one
+sample (4.17 ns) apart. A clock that drifted by about two eighths during a loss reads as a tie,
+which is decided towards the target even when the clock moved the other way, and every sample
+then moves by one place.
 
 The same decision is taken at the first lock, after a clock loss, after a core reset and
-after a board reset. A reading error of one step on a border leaves the reading near for the
-right phase and far for the wrong one, so it cannot change the decision.
+after a board reset.
 
 Drift tracking
 ~~~~~~~~~~~~~~
 
-While the band runs, a reading that stays one eighth above or below the stored phase for
-4096 consecutive cycles moves the stored phase one eighth in that direction. The stored phase
+While the band runs, readings that stay one or two eighths above the stored phase (1, 2, or
+the two alternating) for 4096 consecutive cycles move the stored phase up one eighth, and
+readings that stay one or two eighths below it move it down one eighth. The stored phase
 also counts how often it has wrapped past a full period. The count enters the buffer depth at
 the next restart, so a board whose phase drifts across the core clock edge keeps its delay.
 
@@ -285,10 +310,34 @@ delay as after any other loss.
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
 action, whatever phase its clock returns at. The other band is not touched at any point. A band
 also leaves the running state when its reading is far from the stored phase for three cycles in
-a row, or when the lanes drop their ready flag because the host started a new training run. A
-gap of one edge clock period moves the word clock by half its period and the words by one
-sample, and the far reading takes the band down before the first regrouped word reaches the
-core.
+a row, or when the lanes drop their ready flag because the host started a new training run.
+
+A gap of one edge clock period moves the word clock by half its period and regroups the words
+by one sample. The fill need not change, so the far rule alone must take the band down before
+the first regrouped word reaches ``band_sample``. We count in core cycles from the first word
+clock edge after the gap, which writes the first word that can hold the new grouping:
+
+============================  ===============  ==================================================
+Event                         After the edge   Path
+============================  ===============  ==================================================
+first reading of new phase    2 to 3 cycles    the reading in cycle ``c`` comes from the word
+                                               edges in ``c - 3`` to ``c - 2.1``, through the
+                                               toggle sampled on both edges of four clocks, the
+                                               change bit and two synchronizer flops
+third far reading in a row    4 to 5 cycles    jump count
+``band_valid`` low            6 to 7 cycles    the count of three seen, then the control register
+first word after the gap out  10.5 - p cycles  the write pointer's three core registers, the
+                                               buffer fill, the read and sample registers
+============================  ===============  ==================================================
+
+Here ``p`` is the word clock phase in core periods counted with the wrap count ``w`` (from
+about ``w`` to ``w + 1``). The margin is thus 3 or 4 cycles with no wrap and one cycle less per
+wrap of upward drift, and it is gone once the word clock has drifted three and a half core
+periods above its calibrated phase. The rule also needs every reading of the new phase to be
+far, which holds while the readings before the gap are 7, 0 or 1 or alternate between two of
+them. A release leaves the edge there, and drift tracking keeps it there. The gap case of the
+unit testbench has two gaps of one period on ADC 1 that only the far rule sees, and the band
+is muted 73 and 68 ns after the gap's last rising clock edge.
 
 Ports
 -----
