@@ -136,6 +136,8 @@ module adc_capture import das_pkg::*; #(
 
   logic above;
   logic below;
+  logic above_seen;
+  logic below_seen;
   logic track_above;
   logic track_end;
   logic tracked_up;
@@ -156,12 +158,19 @@ module adc_capture import das_pkg::*; #(
   logic fill_bad;
   logic [1:0] jump_count;
 
-  // drift tracking counts readings one or two eighths to one side
+  // Drift tracking counts readings one or two eighths to one side. They are registered to
+  // keep the phase compare off the stored phase's own path, so the reading after a step still
+  // counts once against the old stored phase, which a count of 4096 absorbs.
   assign above = reading_valid && (distance == 3'd1 || distance == 3'd2);
   assign below = reading_valid && (distance == 3'd6 || distance == 3'd7);
   assign track_end = track_count == 13'(TRACK_CYCLES - 1);
-  assign tracked_up = state == RUN && !core_rst && above && track_above && track_end;
-  assign tracked_down = state == RUN && !core_rst && below && !track_above && track_end;
+  assign tracked_up = state == RUN && !core_rst && above_seen && track_above && track_end;
+  assign tracked_down = state == RUN && !core_rst && below_seen && !track_above && track_end;
+
+  always_ff @(posedge core_clk) begin
+    above_seen <= above;
+    below_seen <= below;
+  end
 
   // Window verdict. A steady reading puts the word edge in its eighth and two alternating
   // neighbours put it on their border, and we keep the grouping whose edge is nearer the
@@ -371,9 +380,9 @@ module adc_capture import das_pkg::*; #(
 
         RUN: begin
           // drift tracking with hysteresis
-          if (above || below) begin
-            track_above <= above;
-            if (track_count != '0 && above != track_above)
+          if (above_seen || below_seen) begin
+            track_above <= above_seen;
+            if (track_count != '0 && above_seen != track_above)
               track_count <= 13'd1;
             else if (track_end)
               track_count <= '0;
