@@ -421,9 +421,10 @@ widest-eye           a retraining takes the widest eye of lane 0         the del
 Size and timing
 ---------------
 
-Out of context, one capture unit takes about 950 logic cells, 532 flip-flops and 7 distributed
-RAM blocks, and meets 160 MHz on every clock on three seeds (``runs/ooc-io.md``, gearing
-start-up). The eye search compares the run and best lengths a cycle ahead of each tap step,
+Out of context, one capture unit takes about 975 logic cells, 538 flip-flops and 7 distributed
+RAM blocks, and meets 160 MHz on every clock on three seeds, with the core clock at 174 to
+186 MHz (commands in ``runs/ooc-io.md``). Drift tracking takes its readings a cycle late, so
+that the phase compare does not lie on the path into the stored phase. The eye search compares the run and best lengths a cycle ahead of each tap step,
 which its schedule allows, because the lengths change only at a step. The LUT count is
 above the 600 of the unit budget.
 
