@@ -350,6 +350,22 @@ at its first phase. The 30 µs are the bound that the testbench sets for every r
 clock loss, well above the heartbeat wait, the edge clock restart and all 16 decision windows.
 In both cases the other band stays valid, without alarm and on its delay.
 
+A third case, the border case, follows in both targets and runs alone with ``make
+test-io-border``. It releases a band on a border that a window reads as 1 and 2 or as 6 and 7
+above its stored phase and then lets the clock drift away from it. The targets are 5 for ADC 0
+and 2 for ADC 1, and each stored phase starts at its target. ADC 0 sits on the border of
+readings 4 and 5, and after a loss of 10 µs its clock comes back half an ADC clock period
+later, on the border of 6 and 7, which the window reads as 1 and 2 above the stored phase. ADC
+1 sits in the middle of reading 2 and comes back 1.5 eighths earlier, on the border of 0 and 1,
+read as 6 and 7. The testbench adds a jitter of ±0.05 ns to the ADC clocks so that a window on
+a border sees both readings, and it checks that the readings before the first loss and after
+the return are those of the edge it placed. Each clock then drifts by 1.2 ns in 36 µs away from
+the stored phase (ADC 0 later, ADC 1 earlier), is lost again for 10 µs at the drifted phase,
+and both bands then go through a board reset. From the first word after the return to the end
+of the run a band must keep the grouping of its samples, so its delay from the pins follows the
+clock exactly, and it must not go down other than in the case's own loss and reset, neither by
+the fill check nor by far readings.
+
 ``make test-io-planted`` builds copies with one fault each, and each must fail:
 
 ===================  ==================================================  ======================

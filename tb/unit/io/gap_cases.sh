@@ -1,5 +1,6 @@
 #!/bin/sh
-# ADC capture: clock gaps of one to five periods, and a clock that returns two eighths away
+# ADC capture: clock gaps of one to five periods, a clock that returns two eighths away, and a
+# return on a border two eighths away followed by drift. Case names given as arguments run alone.
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -17,16 +18,21 @@ CAPTURE="rtl/das_pkg.sv $MODELS rtl/io/reset_sync.sv rtl/io/sync_level.sv rtl/io
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module tb_adc_capture -Mdir "$OUT/capture" $CAPTURE > "$OUT/capture_build.log"
 
-# Both cases run even when the first fails, so that one run reports both.
+# Every case runs even when an earlier one fails, so that one run reports all.
+CASES="gap step border"
+[ $# -eq 0 ] || CASES="$*"
 failures=0
-for case in "gap +gap +theta0=0.30 +theta1=2.35" "step +step +theta0=0.55 +theta1=2.60"; do
-  set -- $case
-  name=$1
-  shift
+for name in $CASES; do
+  case $name in
+    gap) set -- +gap +theta0=0.30 +theta1=2.35 ;;
+    step) set -- +step +theta0=0.55 +theta1=2.60 ;;
+    border) set -- +border +target0=5 +target1=2 +jitter=0.05 ;;
+    *) echo "gap_cases: no case $name" >&2; exit 1 ;;
+  esac
   echo "capture case $name: $*"
   if ! timeout 600 "$OUT/capture/Vtb_adc_capture" "$@"; then
     echo "capture case $name: FAIL"
     failures=$((failures + 1))
   fi
 done
-[ "$failures" -eq 0 ] || { echo "gap_cases: $failures of 2 cases failed" >&2; exit 1; }
+[ "$failures" -eq 0 ] || { echo "gap_cases: $failures of $(echo $CASES | wc -w) cases failed" >&2; exit 1; }

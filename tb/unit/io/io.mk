@@ -4,10 +4,13 @@
 test-io: ## LPF check tests, link serializer and ADC capture
 	OUT=$(CURDIR)/$(BUILD)/io/unit sh tb/unit/io/run_tests.sh
 
-.PHONY: test-io-gap
+.PHONY: test-io-gap test-io-border
 
-test-io-gap: ## ADC capture alone: clock gaps of 1 to 5 periods, return two eighths off (in test-io)
+test-io-gap: ## ADC capture alone: clock gaps of 1 to 5 periods, returns two eighths off (in test-io)
 	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh
+
+test-io-border: ## ADC capture alone: return on a border two eighths off, drift, board reset (in test-io)
+	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh border
 
 .PHONY: test-io-planted
 

@@ -25,9 +25,11 @@ module tb_adc_capture;
   logic [1:0] pattern = '0;
   logic [1:0] train = '0;
   logic [1:0][2:0] target = '0;
+  logic [1:0] target_given = '0;
 
   initial begin
     real value;
+    int given;
     if (!$value$plusargs("theta0=%f", value)) value = 0.30;
     theta[0] = value;
     if (!$value$plusargs("theta1=%f", value)) value = 2.35;
@@ -35,6 +37,24 @@ module tb_adc_capture;
     if (!$value$plusargs("drift=%f", drift_total)) drift_total = 2.6;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("jitter=%f", jitter)) jitter = 0.02;
+    // a target phase given here is kept by the calibration below
+    if ($value$plusargs("target0=%d", given)) begin
+      target[0] = 3'(given);
+      target_given[0] = 1'b1;
+    end
+    if ($value$plusargs("target1=%d", given)) begin
+      target[1] = 3'(given);
+      target_given[1] = 1'b1;
+    end
+    // In this clock plan a word clock edge at theta reads floor(8 theta / T_CORE), modulo
+    // four eighths for the two groupings. The border case puts ADC 0 on the lower border of
+    // its target's eighth and ADC 1 in the middle of its target's eighth.
+    if ($test$plusargs("border")) begin
+      theta[0] = target[0] * T_CORE / 8.0;
+      theta[0] = theta[0] - T_SAMPLE * $floor(theta[0] / T_SAMPLE);
+      theta[1] = (target[1] + 0.5) * T_CORE / 8.0;
+      theta[1] = theta[1] - T_SAMPLE * $floor(theta[1] / T_SAMPLE);
+    end
     void'($urandom(seed));
     for (int b = 0; b < 2; b++)
       for (int i = 0; i < LANES; i++)
@@ -301,6 +321,7 @@ module tb_adc_capture;
   // steady band, whose own clock runs on, must stay valid and without alarm.
   logic gap_case = 1'b0;
   logic step_case = 1'b0;
+  logic border_case = 1'b0;
   logic [1:0] watch = '0;
   logic [1:0] steady = '0;
   logic [1:0] gap_open = '0;
@@ -321,9 +342,18 @@ module tb_adc_capture;
   assign stored_now[0] = band[0].capture.stored[2:0];
   assign stored_now[1] = band[1].capture.stored[2:0];
 
+  logic [1:0][2:0] reading_now;
+  logic [1:0] reading_ok;
+
+  assign reading_now[0] = band[0].capture.reading;
+  assign reading_now[1] = band[1].capture.reading;
+  assign reading_ok[0] = band[0].capture.reading_valid;
+  assign reading_ok[1] = band[1].capture.reading_valid;
+
   initial begin
     gap_case = $test$plusargs("gap");
     step_case = $test$plusargs("step");
+    border_case = $test$plusargs("border");
     for (int b = 0; b < 2; b++) begin
       moved[b] = 0.0;
       watch_words[b] = 0;
@@ -363,7 +393,7 @@ module tb_adc_capture;
         end
       end
 
-      if (watch[b] && band_valid[b]) begin
+      if (watch[b] && band_valid[b] && !core_rst) begin
         real period;
         real offset;
         real residual;
@@ -404,6 +434,71 @@ module tb_adc_capture;
       end
       was_watched = watch[b] && band_valid[b];
       was_failed = status[b][1:0] == 2'd3;
+    end
+  end
+
+  // Border case. From the return of its clock on, a followed band must keep the grouping of
+  // its samples, so its delay from the pins follows every later move of the clock exactly, and
+  // it must not go down except for the case's own clock loss and board reset.
+  logic [1:0] follow = '0;
+  logic [1:0] follow_set = '0;
+  logic [1:0] down_due = '0;
+  int follow_shift [2];
+  int follow_words [2];
+  int takedowns [2];
+  int regroups [2];
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      follow_shift[b] = 0;
+      follow_words[b] = 0;
+      takedowns[b] = 0;
+      regroups[b] = 0;
+    end
+
+  // A band still shows its last word in the first core cycle after a board reset stopped the
+  // core clock, in which the core is held in reset and takes no word, so that cycle is skipped.
+  for (genvar b = 0; b < 2; b++) begin : follower
+    logic was_up = 1'b0;
+    logic [3:0] far_cycles = '0;
+    logic [3:0] fill_cycles = '0;
+
+    always @(posedge core_clk) begin
+      logic [2:0] distance;
+      distance = reading_now[b] - stored_now[b];
+      far_cycles = {far_cycles[2:0], reading_ok[b] && distance >= 3'd3 && distance <= 3'd5};
+      fill_cycles = {fill_cycles[2:0], band[b].capture.fill != band[b].capture.fill_ref};
+
+      if (follow[b] && was_up && !band_valid[b] && !down_due[b]) begin
+        if (takedowns[b] < 3)
+          $display("%t band %0d: taken down, stored phase %0d, in the last four cycles %0d far readings and %0d off the expected fill",
+                   $realtime, b, stored_now[b], $countones(far_cycles), $countones(fill_cycles));
+        takedowns[b]++;
+        errors++;
+      end
+
+      if (follow[b] && band_valid[b] && !core_rst) begin
+        real period;
+        real offset;
+        int shift;
+        period = 16384.0 * T_SAMPLE;
+        offset = $realtime - band_sample[b][0] * T_SAMPLE - reference[b];
+        offset = offset - period * $floor(offset / period + 0.5);
+        shift = $rtoi($floor(offset / T_SAMPLE + 0.5));
+        follow_words[b]++;
+        if (!follow_set[b]) begin
+          follow_shift[b] = shift;
+          follow_set[b] = 1'b1;
+        end else if (shift != follow_shift[b]) begin
+          if (regroups[b] < 3)
+            $display("%t band %0d: regrouped, the delay from the pins jumped by %.3f ns",
+                     $realtime, b, (shift - follow_shift[b]) * T_SAMPLE);
+          regroups[b]++;
+          errors++;
+          follow_shift[b] = shift;
+        end
+      end
+      was_up = band_valid[b] && !core_rst;
     end
   end
 
@@ -670,6 +765,116 @@ module tb_adc_capture;
     end
   endtask
 
+  // Readings of band b over a microsecond, folded onto four eighths, against those of an edge
+  // at theta: both neighbours within a tenth of an eighth of a border, else the one eighth.
+  task automatic check_readings(input int b, input string when);
+    logic [3:0] seen;
+    logic [3:0] want;
+    real eighths;
+    int nearest;
+    logic [2:0] reading;
+    seen = '0;
+    for (int i = 0; i < 120; i++) begin
+      @(posedge core_clk);
+      reading = reading_now[b];
+      if (reading_ok[b])
+        seen[reading[1:0]] = 1'b1;
+    end
+    eighths = theta[b] * 8.0 / T_CORE;
+    nearest = $rtoi($floor(eighths + 0.5));
+    if (eighths - nearest < 0.1 && nearest - eighths < 0.1)
+      want = 4'b0001 << (nearest & 3) | 4'b0001 << ((nearest - 1) & 3);
+    else
+      want = 4'b0001 << ($rtoi($floor(eighths)) & 3);
+    if (seen != want) begin
+      $display("%t band %0d: readings %b %s, where the edge at %.3f eighths gives %b", $realtime, b,
+               seen, when, eighths, want);
+      errors++;
+    end
+  endtask
+
+  // A release on a border read as 1 and 2 or as 6 and 7 above the stored phase, then slow drift
+  // away from the stored phase.
+  // The clock of band b is lost for 10 us and comes back stepped by step ns, where the window
+  // reads the border pair, and then drifts by drift ns in 120 steps over 36 us. The band must
+  // come back within the rejoin bound and then keep its grouping through the drift, a hold and
+  // a clock loss at the drifted phase, without being taken down.
+  task automatic border_trial(input int b, input real step, input real drift, input string pair);
+    real back;
+    case_begin(b);
+    check_readings(b, "before the loss");
+    $display("%t ADC %0d clock lost for 10 us, back stepped by %.3f ns onto the border read as %s, stored phase %0d, target %0d",
+             $realtime, b, step, pair, stored_now[b], target[b]);
+    if (stored_now[b] != target[b]) begin
+      $display("%t band %0d: stored phase %0d is not the target %0d", $realtime, b, stored_now[b], target[b]);
+      errors++;
+    end
+    lost[b] = 1'b1;
+    run_for(10000.0);
+    theta[b] = theta[b] + step;
+    moved[b] = moved[b] + step;
+    lost[b] = 1'b0;
+    back = $realtime;
+    wait_back(b, back);
+    run_for(500.0);
+    check_readings(b, "after the return");
+    $display("%t band %0d back %.2f us after its clock, stored phase %0d, drifting by %.2f ns", $realtime,
+             b, ($realtime - back) / 1000.0, stored_now[b], drift);
+    follow_set[b] = 1'b0;
+    follow[b] = 1'b1;
+
+    for (int i = 0; i < 120; i++) begin
+      theta[b] = theta[b] + drift / 120.0;
+      moved[b] = moved[b] + drift / 120.0;
+      run_for(300.0);
+    end
+    run_for(5000.0);
+
+    $display("%t ADC %0d clock lost for 10 us at the drifted phase, stored phase %0d", $realtime, b,
+             stored_now[b]);
+    down_due[b] = 1'b1;
+    lost[b] = 1'b1;
+    run_for(10000.0);
+    lost[b] = 1'b0;
+    back = $realtime;
+    wait_back(b, back);
+    run_for(3000.0);
+    down_due[b] = 1'b0;
+    $display("%t band %0d: %0d words followed, %0d takedowns, %0d regroupings, stored phase %0d, delay from the pins moved by %.3f ns",
+             $realtime, b, follow_words[b], takedowns[b], regroups[b], stored_now[b],
+             follow_shift[b] * T_SAMPLE - moved[b]);
+    if (!band_valid[b] || follow_words[b] < 4000) begin
+      $display("%t band %0d: only %0d words followed", $realtime, b, follow_words[b]);
+      errors++;
+    end
+  endtask
+
+  // ADC 0 comes back half an ADC clock period later on the border read as 1 and 2 above its
+  // stored phase and drifts up, ADC 1 comes back 1.5 eighths earlier on the border read as 6
+  // and 7 and drifts down. A board reset follows, and both bands must keep their groupings.
+  task automatic border_cases();
+    border_trial(0, T_SAMPLE / 2.0, 1.2, "1 and 2");
+    border_trial(1, -1.5 * T_CORE / 8.0, -1.2, "6 and 7");
+
+    $display("%t board reset after the drift, stored phases %0d and %0d", $realtime, stored_now[0],
+             stored_now[1]);
+    steady = '0;
+    down_due = '1;
+    rst_n = 1'b0;
+    run_for(1000.0);
+    rst_n = 1'b1;
+    wait (core_rst);
+    wait (!core_rst);
+    wait_valid(0, 60000.0);
+    wait_valid(1, 60000.0);
+    run_for(3000.0);
+    down_due = '0;
+    run_for(2000.0);
+    for (int b = 0; b < 2; b++)
+      $display("band %0d after the board reset: %0d words followed, %0d takedowns, %0d regroupings, stored phase %0d",
+               b, follow_words[b], takedowns[b], regroups[b], stored_now[b]);
+  endtask
+
   initial begin
     int rejoin_before;
 
@@ -679,8 +884,10 @@ module tb_adc_capture;
 
     // calibration: store the phase each ADC shows, then restart the core with it
     run_for(20000.0);
-    target[0] = phase[0];
-    target[1] = phase[1];
+    if (!target_given[0])
+      target[0] = phase[0];
+    if (!target_given[1])
+      target[1] = phase[1];
     // ADC 1 of the step case starts one eighth off, so drift tracking moves its stored phase
     if (step_case)
       target[1] = phase[1] - 3'd1;
@@ -702,13 +909,15 @@ module tb_adc_capture;
     run_for(5000.0);
 
     // a selected case runs instead of the sequence below and ends the run
-    if (gap_case || step_case) begin
+    if (gap_case || step_case || border_case) begin
       checking = '0;
       watch = '1;
       if (gap_case)
         gap_cases();
       if (step_case)
         step_cases();
+      if (border_case)
+        border_cases();
       if (invalid_cycles[0] != 0 || invalid_cycles[1] != 0) begin
         $display("a band was muted while it was checked");
         errors++;
@@ -718,7 +927,7 @@ module tb_adc_capture;
       $display("tb_adc_capture: PASS");
       $finish;
     end
-    wait (!gap_case && !step_case);
+    wait (!gap_case && !step_case && !border_case);
 
     // clock loss of ADC 0 alone: band 1 must run on untouched
     $display("%t ADC 0 clock lost", $realtime);
