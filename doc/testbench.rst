@@ -117,10 +117,12 @@ slot. The latency from the ADC pin of ``x[0]`` to the pin start of link frame
 
 With ``s0`` known, the harness measures ``D_CAP`` as the time from the rising
 ADC clock edge of ``x[0]`` to the core clock edge that starts cycle 0 of frame
-0 (seen through a probe of the frame timer). Without drift it must not move by
-more than 0.1 ns between alignments. The measured values lie between 14.9 and
-15.3 core cycles over the ADC phases that lock with a target phase of 3 in
-``CAPTURE_PHASE``, inside the range of ``doc/capture.rst``.
+0 (seen through a probe of the frame timer). A drifting ADC clock moves the
+pin edge of ``x[0]`` and ``D_CAP`` with it, so ``D_CAP`` plus the drift of
+that edge must not move by more than 0.1 ns between alignments. The measured
+values lie between 14.9 and 15.3 core cycles over the ADC phases that lock
+with a target phase of 3 in ``CAPTURE_PHASE``, inside the range of
+``doc/capture.rst``.
 
 Host programme
 --------------
@@ -239,7 +241,10 @@ pps timing          frame 0 starts the same time after the aligning PPS edge at 
                     the whole cycles equal the scenario's ``expect pps`` value when given
 pin latency         the ADC pin to link pin latency of each band is the same at every
                     alignment, which makes the sub-band latency identical to the cycle
-capture delay       ``D_CAP`` is the same at every alignment to 0.1 ns, without drift
+capture delay       ``D_CAP`` plus the drift of the ADC clock edge of ``x[0]`` is the
+                    same at every alignment to 0.1 ns
+reset phase         the phase reading of an ADC just before a board or core reset equals
+                    the scenario's ``expect phase`` value, when given
 latency bound       from the ADC pin of ``x[64f]`` to the pin start of link frame
                     ``f + L_LINK`` is under 10 µs. The group delay of the filters comes
                     on top and is the model's figure.
@@ -361,6 +366,8 @@ Keyword                          Meaning
 ``adc B data PS``                data edges after the clock edge of the same bit
 ``adc B skew LANE PS``           lane skew
 ``adc B drift PS US``            triangular phase wander, amplitude and period
+``adc B ramp PS FRAME N``        phase moved by PS evenly over N frames from a frame of the first
+                                 alignment, then kept
 ``adc B loss FRAME N [PS]``      clock stops at a frame for N frames, returns with a step
 ``adc B corrupt LANE``           lane corrupted during the first training
 ``pps offset N``                 ``PPS_OFFSET`` in core cycles
@@ -385,6 +392,7 @@ Keyword                          Meaning
 ``monitor P``                    band monitor period of ``2^P`` blocks
 ``expect failure``               the run must fail (planted fault)
 ``expect pps N``                 whole core cycles from the PPS edge to frame 0
+``expect phase B R``             ADC B reads phase R just before each board or core reset
 ``tamper F W B``                 flip bit B of word W of the model's frame F of port 0
 ===============================  ===========================================================
 
@@ -553,6 +561,11 @@ board_reset_commit         a board reset of 107 cycles with PLAN_COMMIT written 
 pll_loss_traffic           reference stopped twice: ID polled through the first PLL A loss,
                            and PLAN_COMMIT at the start of the second, ID polled behind it and
                            PLAN_STATUS read (``dropped``)
+board_reset_drift          both ADCs drift by 1,850 ps from the middle of reading 3, ADC 0 down
+                           to reading 1 and ADC 1 up to reading 5, so drift tracking moves both
+                           stored phases two eighths, then a board reset after which the host
+                           writes the same target phases. Both bands must keep their grouping
+                           (capture delay)
 adc_training               lane skew, a corrupted lane in the first training, drifting phase
 adc_relock                 ADC 0 on the border of readings 3 and 4 with drift across it loses
                            its clock in frame 50, band 1 drifts too and shares every port
@@ -620,6 +633,7 @@ switch``
                            (hyperram protocol), DQ held driven after a write (idle pins),
                            the power offset 200 units of ``L_FS`` off (monitor power, monitor
                            level) and bit 31 of MONITOR_STATUS never cleared (monitor status)
+``make test-reset-drift``  board_reset_drift alone
 ``make test-relock``       the relock sweep of ten board phases, outside CI (about a minute)
 ``make test-relock-         two copies of the capture unit with planted faults on the CI
 planted``                  relock case, each of which must fail its check

@@ -60,7 +60,7 @@ AdcPins::AdcPins() {
   }
 }
 
-int64_t AdcPins::phase_offset(int64_t half_index) const {
+int64_t AdcPins::drift_offset(int64_t half_index) const {
   int64_t offset = 0;
   if (drift_amplitude && drift_period) {
     int64_t t = half_index * half_period;
@@ -74,6 +74,18 @@ int64_t AdcPins::phase_offset(int64_t half_index) const {
     else
       offset = -drift_amplitude + drift_amplitude * (position - 3 * quarter) / quarter;
   }
+  if (ramp_size && ramp_to > ramp_from) {
+    int64_t nominal = phase + half_index * half_period;
+    if (nominal >= ramp_to)
+      offset += ramp_size;
+    else if (nominal > ramp_from)
+      offset += int64_t(double(ramp_size) * double(nominal - ramp_from) / double(ramp_to - ramp_from));
+  }
+  return offset;
+}
+
+int64_t AdcPins::phase_offset(int64_t half_index) const {
+  int64_t offset = drift_offset(half_index);
   int64_t nominal = phase + half_index * half_period;
   for (const Outage& outage : outages)
     if (nominal >= outage.to) offset += outage.phase_step;

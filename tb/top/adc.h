@@ -54,6 +54,8 @@ class AdcPins {
   int64_t skew[ADC_LANES] = {};         // per lane, added to data_delay
   int64_t drift_amplitude = 0;          // ps, triangular wander of the clock phase
   int64_t drift_period = 0;             // ps
+  int64_t ramp_size = 0;                // ps, phase moved linearly from ramp_from to ramp_to, then kept
+  int64_t ramp_from = 0, ramp_to = 0;   // pin time, ps
   std::vector<Outage> outages;
   std::vector<std::pair<int64_t, int64_t>> pattern_windows;  // test pattern instead of samples
   uint16_t pattern_words[2] = {0x2aaa, 0x0000};  // user pattern of doc/capture.rst
@@ -72,6 +74,8 @@ class AdcPins {
   // Rising edge time of sample s, and the sample whose rising edge is last at or before t.
   int64_t edge_time(int64_t half_index) const;
   int64_t sample_time(int64_t s) const { return edge_time(2 * s); }
+  // the part of an edge's phase offset that comes from the wander and the ramp, not the outages
+  int64_t drift_offset(int64_t half_index) const;
   int64_t sample_at(int64_t t) const;
   uint16_t lane_word(int64_t s) const;
   bool clock_running(int64_t t) const;

@@ -139,6 +139,7 @@ class Bench {
   void host_setup(bool first);
   void schedule_pps(int64_t first);
   void schedule_resets();
+  void check_reset_phase();
   void prepare_toggle();
   void first_cycle_access(bool now);
   void clock_stop_board(int64_t length, bool commit);
@@ -1017,6 +1018,22 @@ void Bench::judge_clock_stop_reads() {
   if (!in_reset) checks_.fail("reset reads", "no ID read was handed over in the core reset");
 }
 
+// The phase reading of each ADC just before a board or core reset, against the scenario's
+// expect phase line, so that a scenario shows it reached the phase it was written for
+void Bench::check_reset_phase() {
+  for (int b = 0; b < 2; b++) {
+    int reading = int(top_->probe_adc_phase >> (3 * b)) & 7;
+    int want = scenario_.expect_phase[b];
+    printf("  ADC %d reads phase %d before the reset\n", b, reading);
+    if (want < 0) continue;
+    if (reading == want)
+      checks_.pass("reset phase");
+    else
+      checks_.fail("reset phase", "ADC " + std::to_string(b) + " reads phase " + std::to_string(reading) +
+                                      " before the reset, expected " + std::to_string(want));
+  }
+}
+
 // resets in mid-traffic
 void Bench::schedule_resets() {
   // each reset counts its frame from the alignment that followed the previous one
@@ -1026,6 +1043,8 @@ void Bench::schedule_resets() {
     int64_t length = int64_t(reset.cycles) * CORE_PERIOD;
     bool access = reset.access_after;
     bool reads = reset.reads, commit = reset.commit;
+    if (reset.domain == "board" || reset.domain == "core")
+      timeline_.push_back({at - CORE_PERIOD, [this](int64_t) { check_reset_phase(); }});
     if (access)
       timeline_.push_back({at - 6 * US, [this](int64_t) { prepare_toggle(); }});
     if (reset.domain == "board" && (reads || commit)) {
@@ -1097,6 +1116,16 @@ void Bench::schedule_resets() {
     std::sort(timeline_.begin() + long(timeline_index_), timeline_.end(),
               [](const auto& a, const auto& b) { return a.first < b.first; });
     return;
+  }
+  for (int b = 0; b < 2; b++) {
+    const AdcSpec& spec = scenario_.adc[b];
+    if (spec.ramp_size) {
+      adc_[b].ramp_size = spec.ramp_size;
+      adc_[b].ramp_from = alignments_.front().frame0 + int64_t(spec.ramp_frame + data_shift()) * FRAME_PERIOD;
+      adc_[b].ramp_to = adc_[b].ramp_from + int64_t(spec.ramp_frames) * FRAME_PERIOD;
+      printf("  ADC %d clock phase moves by %lld ps from %lld ps to %lld ps\n", b, (long long)spec.ramp_size,
+             (long long)adc_[b].ramp_from, (long long)adc_[b].ramp_to);
+    }
   }
   for (int b = 0; b < 2; b++)
     for (const OutageSpec& outage : scenario_.adc[b].outages) {
@@ -1873,15 +1902,20 @@ void Bench::calibrate(int band, uint64_t from, das::Plan in_force) {
     bool inside = 8 * capture >= 115 * CORE_PERIOD && 8 * capture <= 129 * CORE_PERIOD;
     printf("  band %d: D_CAP %lld ps (%.3f core cycles)%s\n", b, (long long)capture, double(capture) / CORE_PERIOD,
            inside ? "" : ", outside the 14.375 to 16.125 cycles of doc/capture.rst");
-    bool drifting = scenario_.adc[b].drift_amplitude != 0;
-    if (capture_delay_[b] != INT64_MIN && !drifting) {
-      if (std::llabs(capture - capture_delay_[b]) > 100)
-        checks_.fail("capture delay", "band " + std::to_string(b) + " D_CAP " + std::to_string(capture) +
+    // A drifting clock moves its pin edges and D_CAP with them, so what must stay is D_CAP
+    // plus the drift of the edge of x[0].
+    int64_t drift = adc_[b].drift_offset(2 * found);
+    int64_t steady = capture + drift;
+    if (drift) printf("  band %d: clock drifted by %lld ps, D_CAP plus the drift %lld ps\n", b, (long long)drift,
+                      (long long)steady);
+    if (capture_delay_[b] != INT64_MIN) {
+      if (std::llabs(steady - capture_delay_[b]) > 100)
+        checks_.fail("capture delay", "band " + std::to_string(b) + " D_CAP plus drift " + std::to_string(steady) +
                                           " ps after realignment, was " + std::to_string(capture_delay_[b]));
       else
         checks_.pass("capture delay");
     }
-    capture_delay_[b] = capture;
+    capture_delay_[b] = steady;
   }
 
   // The requirement's 10 us bound, without the filter group delay that the model adds
@@ -2011,6 +2045,10 @@ void Bench::finish() {
       checks_.fail("coverage", "band " + std::to_string(b) + " lost its clock, but its slots were not compared "
                                                             "through the loss and after the return");
   }
+  // a scenario that expects a phase at its reset is about the delay after that reset
+  if ((scenario_.expect_phase[0] >= 0 || scenario_.expect_phase[1] >= 0) &&
+      (!checks_.passed("reset phase") || !checks_.passed("capture delay")))
+    checks_.fail("coverage", "the phase before a reset or D_CAP after it was not checked");
   for (int b = 0; b < 2; b++)
     if (signal_[b].clipped()) checks_.fail("stimulus", "band " + std::to_string(b) + " clipped " +
                                                           std::to_string(signal_[b].clipped()) + " samples");

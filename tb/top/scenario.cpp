@@ -124,6 +124,11 @@ std::string load_scenario(const std::string& path, Scenario& scenario) {
           ok = integer(3, b) && real(4, x) && x > 0 && w.size() == 5;
           adc.drift_amplitude = b;
           adc.drift_period_us = x;
+        } else if (what == "ramp") {
+          ok = integer(3, b) && integer(4, c) && c >= 0 && integer(5, d) && d > 0 && w.size() == 6;
+          adc.ramp_size = b;
+          adc.ramp_frame = int(c);
+          adc.ramp_frames = int(d);
         } else if (what == "loss") {
           ok = integer(3, b) && integer(4, c) && (w.size() == 5 || (w.size() == 6 && integer(5, d)));
           adc.outages.push_back({int(b), int(c), d});
@@ -211,6 +216,9 @@ std::string load_scenario(const std::string& path, Scenario& scenario) {
         scenario.expect_failure = true;
       else if (w.size() == 3 && w[1] == "pps" && integer(2, a))
         scenario.expect_pps_cycles = int(a);
+      else if (w.size() == 4 && w[1] == "phase" && integer(2, a) && a >= 0 && a < 2 && integer(3, b) && b >= 0 &&
+               b < 8)
+        scenario.expect_phase[a] = int(b);
       else
         ok = false;
     } else if (key == "tamper") {

@@ -39,6 +39,8 @@ struct AdcSpec {
   int64_t skew[7] = {};
   int64_t drift_amplitude = 0;
   double drift_period_us = 0;
+  int64_t ramp_size = 0;   // ps, from link frame ramp_frame of the first alignment over ramp_frames
+  int ramp_frame = 0, ramp_frames = 0;
   std::vector<OutageSpec> outages;
   int corrupt_lane = -1;   // corrupted while the first training runs
 };
@@ -89,6 +91,7 @@ struct Scenario {
   bool random_start = false;     // run twice from different random power-up states   // the checks must catch a planted fault
   int tamper_frame = -1, tamper_word = 0, tamper_bit = 0;
   int expect_pps_cycles = -1;    // PPS edge to link frame 0 on the pins, in core cycles
+  int expect_phase[2] = {-1, -1};  // phase reading of each ADC when a board or core reset begins
   bool register_test = false;    // every system register through the pins, and ADC_STATE in clock losses
   SnapshotSpec snapshot;
   int monitor_exponent = 0;      // band monitor period 2^P blocks, 0 for no monitor check

@@ -74,6 +74,12 @@ test-snapshot-switch: $(TB_TOP) ## a capture ended by a switch that changes its 
 	$(TB_TOP) --jobs 1 --timeout $(TB_SHORT_TIMEOUT) --log $(TB_BUILD)/snapshot-switch \
 	  tests/cases/top/short/snapshot_switch.scn
 
+.PHONY: test-reset-drift
+
+test-reset-drift: $(TB_TOP) ## both ADCs drift two eighths, then a board reset (in test-short)
+	$(TB_TOP) --jobs 1 --timeout $(TB_SHORT_TIMEOUT) --log $(TB_BUILD)/reset-drift \
+	  tests/cases/top/short/board_reset_drift.scn
+
 # A copy of the framer that flips bit 8 of slot 5 in every frame. The scenario must fail on it.
 TB_PLANTED := $(TB_BUILD)/planted
 TB_PLANTED_FRAMER := $(TB_PLANTED)/rtl/framer.sv
