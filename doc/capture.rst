@@ -391,13 +391,13 @@ the core, set its alarm and the ADC_STATE muted bit, and bring the band back in 
 frame within 30 µs of the gap with the delay it had. In the step case each clock is lost for 10
 µs and comes back two eighths of a core period (2.08 ns) from the stored phase, and after a
 second loss at the phase it started from, once in each direction. ADC 1 starts one eighth from
-its calibrated phase, so drift tracking has moved its stored phase to the reading before the
-first step. The band must be valid again within 30 µs of the return, without going to fault on
-the way. Its delay from the pins may then move by no more than the step, which allows either of
-the two word groupings nearest to the old delay, and must be the old one once the clock is back
-at its first phase. The 30 µs are the bound that the testbench sets for every rejoin after a
-clock loss, well above the heartbeat wait, the edge clock restart and all 16 decision windows.
-In both cases the other band stays valid, without alarm and on its delay.
+its calibrated phase, so the release at its first lock has moved its stored phase to the
+reading before the first step. The band must be valid again within 30 µs of the return, without
+going to fault on the way. Its delay from the pins may then move by no more than the step,
+which allows either of the two word groupings nearest to the old delay, and must be the old one
+once the clock is back at its first phase. The 30 µs are the bound that the testbench sets for
+every rejoin after a clock loss, well above the heartbeat wait, the edge clock restart and all
+16 decision windows. In both cases the other band stays valid, without alarm and on its delay.
 
 A third case, the border case, follows in both targets and runs alone with ``make
 test-io-border``. It releases a band on a border that a window reads as 1 and 2 or as 6 and 7
