@@ -97,7 +97,9 @@ ten board phases across the allowed three eighths, four of them on the two inner
 drift across the border and two with a step of 150 ps at the return, with each ADC losing its
 clock in turn. ``make test-relock-planted`` runs the CI case on two copies of the capture
 unit: one that keeps a band valid after its clock stops fails the muted slot comparison, and
-one that starts a band in cycle 16 fails the rejoin check.
+one that starts a band in cycle 16 fails the rejoin check. A third copy, which reloads the stored
+phase from the target at every core reset, runs board_reset_drift and fails the capture delay
+check, because band 0 comes back one sample early.
 
 Mapping pin samples to the model
 --------------------------------
@@ -635,8 +637,10 @@ switch``
                            level) and bit 31 of MONITOR_STATUS never cleared (monitor status)
 ``make test-reset-drift``  board_reset_drift alone
 ``make test-relock``       the relock sweep of ten board phases, outside CI (about a minute)
-``make test-relock-         two copies of the capture unit with planted faults on the CI
-planted``                  relock case, each of which must fail its check
+``make test-relock-         three copies of the capture unit with planted faults, each of
+planted``                  which must fail its check: two on the CI relock case, and one
+                           that reloads the stored phase from the target at every core reset
+                           on board_reset_drift (capture delay)
 =========================  ================================================================
 
 Each scenario runs in its own process, three at a time, with its log in

@@ -1125,6 +1125,9 @@ void Bench::schedule_resets() {
       adc_[b].ramp_to = adc_[b].ramp_from + int64_t(spec.ramp_frames) * FRAME_PERIOD;
       printf("  ADC %d clock phase moves by %lld ps from %lld ps to %lld ps\n", b, (long long)spec.ramp_size,
              (long long)adc_[b].ramp_from, (long long)adc_[b].ramp_to);
+      // pin edges are made 20 ns ahead, so an earlier start would have skipped part of the ramp
+      if (adc_[b].ramp_from < int64_t(context_->time()) + 20000)
+        checks_.fail("stimulus", "ADC " + std::to_string(b) + " ramp starts before its edges are made");
     }
   }
   for (int b = 0; b < 2; b++)
