@@ -888,7 +888,8 @@ module tb_adc_capture;
       target[0] = phase[0];
     if (!target_given[1])
       target[1] = phase[1];
-    // ADC 1 of the step case starts one eighth off, so drift tracking moves its stored phase
+    // ADC 1 of the step case starts one eighth off, so the release at the first lock moves its
+    // stored phase
     if (step_case)
       target[1] = phase[1] - 3'd1;
     $display("%t calibrated phases %0d and %0d", $realtime, target[0], target[1]);

@@ -148,11 +148,17 @@ decision). The same commands at 160 MHz, seeds 1 to 3:
 |---|---|---|---|---|
 | before, `a717446` | 899 | 526 | 184.71, 206.27, 204.33 | 211.86, 203.87, 209.78 |
 | verdict decoded into the control state | | | | 148.99 (fail), 144.53 (fail), passed |
-| verdict registered in two steps (final) | 950 | 532 | 186.67, 192.98, 190.80 | 187.97, 191.53, 181.75 |
+| verdict registered in two steps | 950 | 532 | 186.67, 192.98, 190.80 | 187.97, 191.53, 181.75 |
+| stored phase moved at every release, tracking over one and two eighths | | | | 159.16, 154.63, 155.67 (all fail) |
+| tracking readings registered (final, `18ba332`) | 975 | 538 | 188.08, 172.29, 191.20 | 174.00, 186.29, 181.85 |
 
 The decoded verdict first fed the control state through the phase compare and the mask decode
 in one cycle. Registered in two steps, the window end acts on the readings up to two cycles
 before it, which the 64-cycle window allows.
+
+The move of the stored phase at every release first put the phase compare in front of the
+stored phase's own update, and every seed missed. The tracking count now takes its readings
+registered, which costs one stale count after a step of the stored phase.
 
 ## Link serializer
 
