@@ -443,3 +443,60 @@ with a cycle model of the stated rules.
        ``F - L_LINK``, so both blocks of a frame take their own plan for ``T_C`` from 29 to 60.
      - ``make test-xfs-frames`` for every ``T_C`` from 32 to 45, which fails with the plan
        changed at cycle 0
+
+Review of the capture decision
+------------------------------
+
+The capture unit's changed rules (an exact fill check, three far readings taking a running band
+down, and a decided tie two eighths from the stored phase) were reviewed from
+``doc/capture.rst`` with the requirements and the plan. Phases are in eighths of a core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A release on a border two eighths from the stored phase (readings 1 and 2 above it) left the
+       stored phase there, and tracking counted only steady readings one eighth away. About 1 ns of
+       drift then read three eighths off, took the band down and regrouped it by a sample.
+     - medium
+     - At every release the stored phase moves to the eighth of the kept edge, the nearer eighth of
+       a border pair, and tracking counts readings one or two eighths to a side. The review's rule
+       of the upper eighth was tried and walks the delay by a sample when a clock returns half an
+       ADC period away and comes back.
+     - ``make test-io-border`` (both directions, fails on the unit before the mend), ``make
+       test-io`` step case
+   * - 41
+     - A board reset followed by a host write of the same target would reload the stored phase
+       and lose the drift tracked before it.
+     - medium
+     - The targets and the stored phase have no reset, and only a changed target reloads the
+       stored phase. The design already did this, and the documents now say so.
+     - ``make test-reset-drift`` (drift of two eighths, board reset, same target), and the third
+       copy of ``make test-relock-planted``, which reloads at every reset and fails it
+   * - 42
+     - At the edge of the tie band a reading of 2 alone decides differently from 1 and 2, so two
+       returns 20 ps apart can end a sample apart.
+     - low
+     - Not mended. ``doc/capture.rst`` states it as a limit of the tie rule, and the claim that a
+       reading error of one step never changes the decision is gone.
+     - not covered
+   * - 43
+     - Drift during a loss that ends exactly two eighths off is resolved towards the target even
+       when the clock moved the other way, which moves the samples by one place.
+     - low
+     - Not mended, stated as a limit of the tie rule.
+     - not covered
+   * - 44
+     - The plan did not say what a target write does to the wrap count, and did not budget the far
+       rule against the first word after a lost edge clock cycle.
+     - low
+     - A target load clears the wrap count. The band falls 6 to 7 cycles after the first word clock
+       edge after the gap, and that word reaches the core 10.5 cycles less the phase later, so 3 to
+       4 cycles are left, one less per wrap of upward drift.
+     - ``make test-io-gap`` (a probe measured 6.22 against 10.22 cycles)
