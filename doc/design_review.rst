@@ -499,4 +499,5 @@ down, and a decided tie two eighths from the stored phase) were reviewed from
      - A target load clears the wrap count. The band falls 6 to 7 cycles after the first word clock
        edge after the gap, and that word reaches the core 10.5 cycles less the phase later, so 3 to
        4 cycles are left, one less per wrap of upward drift.
-     - ``make test-io-gap`` (a probe measured 6.22 against 10.22 cycles)
+     - ``make test-io-gap``; the budget was measured once with a probe that is not kept (6.22
+       against 10.22 cycles)

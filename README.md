@@ -89,13 +89,13 @@ monitor or snapshot unit.
 | bit-exact model | met | 10 test programs pass (`make model-test`), with each stage switching plans at its own frame and the allocator's placement |
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | with the derived one-channel filter and 16-bit values: worst rejection -70.83 dB (k = 1, on both tone grids), worst image -72.49 dB, ripple 0.064 dB, rounding noise -74.73 dB, delay 545.000 samples for every sub-band (`make analysis` on `3c6a6d8`, `runs/model-analysis.md`) |
 | plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
-| top-level test, bit-exact on the real pins | met | `make test-short` 17 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, a snapshot capture read back through QSPI, the band monitor against the model, every system register); `make test-long` 34 passed, 0 failed with the 11 protocol scenarios; `make test-second` 1 passed (on `3c6a6d8`); `make test-relock` 10 passed (on the tree-field change, `d661ebc`, before the merge) |
+| top-level test, bit-exact on the real pins | met | `make test-short` 22 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, drift across a board reset, host transfers with the core clock stopped, snapshot captures read back through QSPI, one ended by a changed sub-band, the band monitor against the model, every system register); `make test-long` 38 passed, 0 failed with the 11 protocol scenarios and `make test-relock` 10 passed (on `bdfa7d0`); `make test-second` 1 passed (in CI) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
 | latency | met | 1,028.75 to 1,032.25 samples (4.29 to 4.30 us) from ADC pin to link pin, below 10 us: `D_CAP` of 14.375 to 16.125 core cycles, 993 samples from the frame grid to the link frame with `L_LINK` = 7 and 7 samples of output stage; the top-level testbench measures 1,030.00 samples with the ADC clock on the reference edge and 1,029.76 samples 1.0 ns later, identical for every sub-band, port and slot and through plan switches, clock losses, resets and relocks (`make test-short`, `doc/specification.rst`, latency) |
-| unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117 and 12 checks, HyperRAM model 34, host 37,948, and the earlier units as before (`make units`) |
+| unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117, 12 and 55 checks (with starts swept across a map change), HyperRAM model 34, host 31,171, capture with clock gaps of 1 to 5 periods, returns two eighths away and releases on a border, transform 3,076,516 loader pairs, 201 sweep seeds and 2,989 plan pairs, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
-| out-of-context timing at 160 MHz | missed on one transform seed | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`); capture word clock 186.01 to 198.41, core side 203.79 to 210.84 (`runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with the five built steps 172.53, 149.68, 167.39 and 172.38 on seeds 1 to 4 (`3c6a6d8`, seed 2 missed, `runs/ooc-xfs.md`, known issue 4) |
+| out-of-context timing at 160 MHz | met | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`), register master 373.13 to 415.45 with the stopped-clock mend; capture word clock 172.29 to 191.20, core side 174.00 to 186.29 (`18ba332`, `runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with step 5 and open carry outputs 174.98, 174.52, 166.44 and 173.85 on seeds 1 to 4 (`656efb8`, `runs/ooc-xfs.md`, known issue 4) |
 | fit in the device | met, too full to route | 54,004 LUT4, 60,036 flip-flops, 187 of 208 EBRs, 152 of 156 multipliers; 59,281 of 83,640 logic cells placed (70.9 %) (`bdfa7d0`, `runs/pnr-full-14.md`) |
 | full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; its lowest overuse is 11,118 to 14,063 wires at iterations 21 to 25, after which it rises (`bdfa7d0`, `runs/pnr-full-14.md`, known issue 1) |
 | routed timing | missed | no routed figure for the image with every unit; core estimate 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator, whose pending map is pulled across the die by the plan stages; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |

@@ -27,3 +27,18 @@ several units is not in these figures; das_top has two units, and each further u
 timed out of context; their clocks are 50 and 30 MHz. The crossing from the read value register
 (core clock) into the SCK shift register has more than 90 ns of slack by construction
 (`doc/specification.rst`, host bus turnaround) and was not read from a routed report.
+
+## Host bus with a stopped core clock
+
+The register master now returns zero for reads and reports a PLAN_COMMIT as dropped while the
+core clock is stopped, through a done toggle back to the SCK side and a lost toggle for commits
+held back (`doc/clocks_resets.rst`). `make ooc-host`, seeds 1 to 3:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| register_master, before | 487.33 MHz | 437.45 MHz | 415.80 MHz |
+| register_master, with the toggles | 373.13 MHz | 379.36 MHz | 415.45 MHz |
+| system_registers | unchanged | | |
+
+`host_if` synthesized alone grows from 80 to 94 LUT4 and from 231 to 239 flip-flops. The SCK
+side was not timed out of context.
