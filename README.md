@@ -264,8 +264,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     switch with the framers', which `make test-snapshot-switch` and the unit's start sweep check
     at the ends of a capture, but no simulation check compares the snapshot map with each
     framer's map in every cycle.
-33. **Capture tests are unit-level for gaps and ties**: `make test-io-gap` and `make
-    test-io-border` run the capture unit with one pair of board phases each, and the top level
-    checks a tie only through the relock and drift scenarios. A gained word clock cycle (an extra
-    clock pulse) was run only in a scratch bench. The Gray pointer's sampling margin after a
-    release on a border cannot show in a zero-delay simulation.
+33. **Capture tests and limits**: `make test-io-gap` and `make test-io-border` run the capture unit
+    with one pair of board phases each, and the top level checks the stored phase's moves only
+    through the relock and drift scenarios. A gained word clock cycle (an extra clock pulse) was
+    run only in a scratch bench, and no committed test returns a clock alternately on both sides
+    of a border. The far rule does not fire while the word edge sits on the 1|2 or 6|7 border of
+    a running band, and its margin against the first regrouped word (3 to 4 cycles) is gone after
+    3.5 core periods of upward drift. The two limits of the tie rule (`doc/capture.rst`, review
+    rows 42 and 43) are not mended. The Gray pointer's sampling margin cannot show in a zero-delay
+    simulation.
