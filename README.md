@@ -101,7 +101,7 @@ monitor or snapshot unit.
 | routed timing | missed | no routed figure for the image with every unit; core estimate 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator, whose pending map is pulled across the die by the plan stages; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 8 rows: 5 caught by a check that ran (one in the LPF), 3 do not build and stay listed with their reason (two of them also equivalent), 0 survived (`make mutate`, `tests/mutations.tsv`, about 100 s); a planted fault for each new check (`make test-*-planted`) |
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on `bdfa7d0`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (on `bdfa7d0`) |
-| line coverage | met overall | 96.6 % (3,333 of 3,450 lines) over 34 scenarios on `62e8430`; `snapshot_capture.sv` 89.7 % and `adc_capture.sv` 89.6 % below 90 % (known issue 26) |
+| line coverage | met overall | 96.1 % (3,345 of 3,481 lines, with the 317 lines of the three excluded regions as before) over every top-level scenario on `fcc3a0a`; `adc_capture.sv` 87.5 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 134 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `bdfa7d0`) |
 | CI | passes | `.ci/run` on a clean clone of `19bad9a` with an empty HOME: 27 passed, 0 failed, about 11 minutes; the commit after it adds only a heat map to a run record |
 
@@ -235,11 +235,12 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
 25. **The lane training's tap and shift stores go unknown at the first word clock edge**, before
     the reset applies, in the four-state run, and reach no output (`make four-state` passes with
     0 unknown on `bdfa7d0`, `runs/release-checks.md`).
-26. **Line coverage of two files is below 90 %**: `snapshot_capture.sv` 89.7 % and
-    `adc_capture.sv` 89.6 % (`make coverage` on `62e8430`), on fault paths that no top-level
-    scenario provokes (overflow, stop, a HyperRAM reset during a capture, reads too early, capture
-    faults). The unit tests reach them. Scenarios for stop, early reads and a HyperRAM reset were
-    written but are not in the repository yet, because not all of them were run.
+26. **Line coverage of `adc_capture.sv` is 87.5 %** (168 of 192 lines, `make coverage` on
+    `fcc3a0a`), below the 90 % of the release rule. The lines not reached at the top level are
+    the tie decision and its move of the stored phase, invalid readings, the fault state and its
+    retry, a word clock that stops during the release, and a change of tracking direction. The
+    unit tests reach them (`make test-io`, with the gap, step and border cases), but the figure
+    counts the top level only. Every other file is at 90 % or more.
 27. **A loss of the HyperRAM PLL without a relock** may leave a capture in the running state
     with an overflow error rather than memory not ready; a bench trial showed it once and it was
     not confirmed.
