@@ -103,7 +103,7 @@ monitor or snapshot unit.
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on `bdfa7d0`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (on `bdfa7d0`) |
 | line coverage | met overall | 96.1 % (3,345 of 3,481 lines, with the 317 lines of the three excluded regions as before) over every top-level scenario on `fcc3a0a`; `adc_capture.sv` 87.5 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 134 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `bdfa7d0`) |
-| CI | passes | `.ci/run` on a clean clone of `19bad9a` with an empty HOME: 27 passed, 0 failed, about 11 minutes; the commit after it adds only a heat map to a run record |
+| CI | passes | `.ci/run` on a clean clone of `fcc3a0a` with an empty HOME: 27 passed, 0 failed, 22 minutes on a machine that ran line coverage at the same time; the commits after it change only the README and run records |
 
 ## Known issues
 

@@ -883,3 +883,10 @@ snapshot mends and the open carry outputs (`bdfa7d0`):
 compiled in, because the make variable that names it had been renamed in the top-level
 makefile and the netlist makefile still used the old name. With the variable corrected the run
 builds and passes. Line coverage was not run again.
+
+`make coverage` on `fcc3a0a` (every top-level scenario, 39 runs, all passed): 96.1 % of the
+lines (3,345 of 3,481) with the 317 lines of the three excluded regions, 88.1 % if they were
+counted as not hit, 0 of 50 RTL files not run. `adc_capture.sv` is at 87.5 % (168 of 192), below
+the 90 % of the release rule: the top level never reaches a tie, an invalid reading, the fault
+state and its retry, a word clock that stops during the release, or a change of tracking
+direction, which the unit tests run.
