@@ -71,14 +71,14 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 Every unit of the requirements is built, except the per-sub-band gain and power limiter, which
 the requirements place after the first release. The RTL figures below come from `b5cc308`
 unless a row names another commit. The image with every unit does not route, and the core clock
-target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-14.md`). Six changes of the
+target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-14.md`). Six steps of the
 reviewed transform area plan (`doc/transform_area.rst`, `doc/design_review.rst`, rows 29 to 39)
 are built and merged, the last being widest-first loading with a second engine input register in
 place of the staging store, and the synthesis flow now leaves unread carry outputs open, which
 removes 959 feed-out cells that nextpnr added. The transform unit packs into 12,867 logic cells
 against 17,274 before this work, and the image into 59,281 (70.9 %, `bdfa7d0`,
 `runs/pnr-full-14.md`). The router's overuse did not fall with the last 3,247 logic cells: its
-lowest point is still 9,323 to 14,063 wires on seeds 1 to 4. A trial image at 71.7 % whose edge
+lowest point is still 9,323 to 14,063 wires on seeds 1 to 4 of the two netlists. A trial image at 71.7 % whose edge
 filters had lost their constant sums came down to 814 wires (`runs/pnr-full-13.md`), so the
 routing demand sits in the dense adder nets of the edge filters and engines, and a change there
 is the next step. The last routed image (`runs/pnr-full-10.md`, `410363e`) had no allocator, band
@@ -101,7 +101,7 @@ monitor or snapshot unit.
 | routed timing | missed | no routed figure for the image with every unit; core estimate 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator, whose pending map is pulled across the die by the plan stages; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 8 rows: 5 caught by a check that ran (one in the LPF), 3 do not build and stay listed with their reason (two of them also equivalent), 0 survived (`make mutate`, `tests/mutations.tsv`, about 100 s); a planted fault for each new check (`make test-*-planted`) |
 | four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on `bdfa7d0`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (on `bdfa7d0`) |
-| line coverage | met overall | 96.1 % (3,345 of 3,481 lines, with the 317 lines of the three excluded regions as before) over every top-level scenario on `fcc3a0a`; `adc_capture.sv` 87.5 % below 90 % (known issue 26) |
+| line coverage | met overall | 96.1 % (3,345 of 3,481 lines, 317 lines in three regions excluded as before) over every top-level scenario on `fcc3a0a`; `adc_capture.sv` 87.5 % below 90 % (known issue 26) |
 | netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 134 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `bdfa7d0`) |
 | CI | passes | `.ci/run` on a clean clone of `fcc3a0a` with an empty HOME: 27 passed, 0 failed, 22 minutes on a machine that ran line coverage at the same time; the commits after it change only the README and run records |
 
