@@ -65,6 +65,28 @@ The placement estimate of seed 1 (`make placed-paths`) is 43.0 MHz, on the alloc
 register at (123, 84) reaches the pending map's flip-flops at (67, 14) through three LUTs at x =
 109 to 118, because the pending map is pulled towards the plan stages of every unit.
 
+## Heat map of the image with step 5
+
+Seed 1 of `bdfa7d0` was routed again from its placement with `--router2-heatmap` and the settings
+of `make pnr` until iteration 12. At iteration 10 (16,865 overused wires) `tools/heat_by_unit.py`
+gives:
+
+| Nets of | Overuse | Share |
+|---|---|---|
+| transform units, front: edge filter sums | 2,788 | 7.9 % |
+| transform units, front: history bank outputs into the filter | 2,318 | 6.6 % |
+| transform units, front: rest (interior values, control) | 1,818 | 5.2 % |
+| transform units, engine (leaves, sums, products) | 5,688 | 16.2 % |
+| transform units, fold into the engine's input registers | 1,394 | 3.9 % |
+| transform units, output queue | 2,268 | 6.4 % |
+| channelizers, FFT | 2,633 | 7.5 % |
+| channelizers, polyphase filter | 2,217 | 6.3 % |
+
+Half of the overuse is on the transform units' nets, as in `runs/pnr-full-13.md` (46.6 %), and
+the front and the engine hold 36 % between them. Wires of 6 tiles (H06) and the short vertical
+wires (V02) carry most of it, and a logic tile with 16 or more entering nets has about twice the
+overuse of one with fewer. The run was stopped at iteration 12.
+
 ## Not done
 
 No seed routed, so there is no timing figure. No heat map was made of these runs.
