@@ -193,7 +193,7 @@ an invalid code, or any other set of readings      repeat the window
 =================================================  ======================
 
 A slip moves the word clock by four eighths with ALIGNWD, and the phase is measured again. A
-second slip is never taken. After 16 windows without a decision the band goes to fault, keeps
+second slip is never taken against the same stored phase. After 16 windows without a decision the band goes to fault, keeps
 its lanes in reset for 2^20 core cycles (8.7 ms) and then starts again from the edge clock
 restart. A clock that runs cleanly gives a decision at every phase, so only invalid codes,
 readings that jump, or a reading that is not near after the slip lead to a fault.
@@ -236,6 +236,19 @@ then moves by one place.
 
 The same decision is taken at the first lock, after a clock loss, after a core reset and
 after a board reset.
+
+A new target can arrive at any time, for example when the host calibrates at installation
+and writes the phase it has just read, which may be after the first window has slipped. A new
+target that arrives while the lanes are held for the decision (in the settling wait or in a
+window) loads the stored phase and starts the decision again with the settling wait. It has
+its 16 windows again and may slip once more, because a slip taken against the old stored phase
+may have put the word clock edge four eighths from the new one. A new target that arrives
+after the release and before the band runs waits, and is loaded in the first cycle that the
+band runs or when the band goes down, so the restart depth always follows the stored phase of
+the decision. Loaded into a running band, it leaves the delay as it is. The band goes down
+and takes a new decision when the reading is far from the new stored phase or the fill check
+fails against it (see `Elastic buffer`_), and otherwise drift tracking moves the stored phase
+back to the word clock edge.
 
 Drift tracking
 ~~~~~~~~~~~~~~

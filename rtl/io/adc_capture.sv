@@ -108,6 +108,7 @@ module adc_capture import das_pkg::*; #(
   logic signed [5:0] stored = '0;
   logic [2:0] target_seen = '0;
   /* verilator lint_on PROCASSINIT */
+  logic target_new;
   logic [2:0] distance;
 
   assign distance = reading - stored[2:0];
@@ -157,6 +158,8 @@ module adc_capture import das_pkg::*; #(
   logic [1:0] beat_seen;
   logic fill_bad;
   logic [1:0] jump_count;
+
+  assign target_new = target_phase != target_seen && state != RELEASE && state != ARMED;
 
   // Drift tracking counts readings one or two eighths to one side. They are registered to
   // keep the phase compare off the stored phase's own path, so the reading after a step still
@@ -420,6 +423,17 @@ module adc_capture import das_pkg::*; #(
         default: state <= DOWN;
       endcase
 
+      // A new target during a decision restarts it against the new stored phase, with all its
+      // windows and its slip, because a slip taken against the old one may need another.
+      if ((state == SETTLE || state == MEASURE) && target_new) begin
+        hold <= 1'b1;
+        slip <= 1'b0;
+        slipped <= 1'b0;
+        attempts <= '0;
+        count <= '0;
+        state <= SETTLE;
+      end
+
       // clock loss before the band runs
       if (state != DOWN && state != GEAR && state != RUN && state != FAULT &&
           stall_count >= 3'd2) begin
@@ -430,12 +444,13 @@ module adc_capture import das_pkg::*; #(
   end
 
   // A target that differs from the last one loaded replaces the tracked phase. The host
-  // writing the same value again changes nothing.
+  // writing the same value again changes nothing. Between the release and the start of the
+  // band the load waits, so that the restart depth follows the edge that the decision found.
   always_ff @(posedge core_clk) begin
-    target_seen <= target_phase;
-    if (target_phase != target_seen)
+    if (target_new) begin
+      target_seen <= target_phase;
       stored <= {3'b000, target_phase};
-    else if (release_move)
+    end else if (release_move)
       stored <= stored + 6'(verdict_move);
     else if (tie_moved_up)
       stored <= stored + 6'sd2;

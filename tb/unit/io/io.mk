@@ -42,7 +42,7 @@ test-relock-planted: ## planted capture faults that the relock checks must catch
 	sed 's/frame_restart = grid.cycle == 5'"'"'d28;/frame_restart = grid.cycle == 5'"'"'d12;/; s/frame_start = grid.cycle == 5'"'"'d31;/frame_start = grid.cycle == 5'"'"'d15;/' \
 	  rtl/io/adc_capture.sv > $(RELOCK_PLANTED)/offgrid/rtl/adc_capture.sv
 	! cmp -s rtl/io/adc_capture.sv $(RELOCK_PLANTED)/offgrid/rtl/adc_capture.sv
-	sed 's/^    if (target_phase != target_seen)$$/    if (core_rst || target_phase != target_seen)/' \
+	sed 's/^    if (target_new) begin$$/    if (core_rst || target_new) begin/' \
 	  rtl/io/adc_capture.sv > $(RELOCK_PLANTED)/reload/rtl/adc_capture.sv
 	! cmp -s rtl/io/adc_capture.sv $(RELOCK_PLANTED)/reload/rtl/adc_capture.sv
 	for fault in unmuted offgrid reload; do \
