@@ -103,7 +103,8 @@ Training
 --------
 
 Training starts on a rising edge of ``capture_train`` for the ADC, or at once if the band has
-never been trained and the bit is already set when the lanes leave reset. The lane logic
+never been trained and the bit is already set when the lanes leave reset. A rising edge while
+the lanes are held in reset is dropped. The lane logic
 sweeps the DELAYF of one lane at a time over all 128 taps. At each tap it waits 8 words and
 then checks 16 words. A tap passes when every word of the lane equals the previous one and
 holds exactly one set bit. The centre of the widest run of passing taps is the lane's delay.
@@ -193,7 +194,7 @@ an invalid code, or any other set of readings      repeat the window
 =================================================  ======================
 
 A slip moves the word clock by four eighths with ALIGNWD, and the phase is measured again. A
-second slip is never taken against the same stored phase. After 16 windows without a decision the band goes to fault, keeps
+decision slips at most once, and a new target starts a new decision (see below). After 16 windows without a decision the band goes to fault, keeps
 its lanes in reset for 2^20 core cycles (8.7 ms) and then starts again from the edge clock
 restart. A clock that runs cleanly gives a decision at every phase, so only invalid codes,
 readings that jump, or a reading that is not near after the slip lead to a fault.
@@ -242,13 +243,14 @@ and writes the phase it has just read, which may be after the first window has s
 target that arrives while the lanes are held for the decision (in the settling wait or in a
 window) loads the stored phase and starts the decision again with the settling wait. It has
 its 16 windows again and may slip once more, because a slip taken against the old stored phase
-may have put the word clock edge four eighths from the new one. A new target that arrives
-after the release and before the band runs waits, and is loaded in the first cycle that the
-band runs or when the band goes down, so the restart depth always follows the stored phase of
-the decision. Loaded into a running band, it leaves the delay as it is. The band goes down
-and takes a new decision when the reading is far from the new stored phase or the fill check
-fails against it (see `Elastic buffer`_), and otherwise drift tracking moves the stored phase
-back to the word clock edge.
+may have put the word clock edge four eighths from the new one. A running band goes down when
+a new target arrives and takes a new decision against it, as after a clock loss. A running
+band must not go on with a new stored phase two eighths from its edge, because the far rule
+would then miss a lost edge clock cycle. A new target that arrives after the release and
+before the band runs waits until the lanes are ready, so that a training in progress is not
+cut, and then takes the band down in the same way before it starts. While the lanes stay
+unready (a training that failed), the target waits with them. In the clock restart and in
+fault a new target is loaded at once and used by the next decision.
 
 Drift tracking
 ~~~~~~~~~~~~~~

@@ -239,18 +239,23 @@ CAPTURE start during a pending plan switch            Taken. The capture follows
                                                       read one map, four cycles after the start is taken,
                                                       so a start taken in cycles 28 to 31 of frame
                                                       ``F - 1`` is checked against the map of frame ``F``.
-CAPTURE_PHASE write of a new target of an ADC whose  The stored phase is loaded, and the decision starts
-lanes are held for the slip decision                  again with the settling wait, all 16 windows and one
+CAPTURE_PHASE write of a new target of an ADC         The stored phase is loaded, and the decision starts
+whose lanes are held for the slip decision            again with the settling wait, all 16 windows and one
                                                       slip allowed, whatever slip it took before. A target
                                                       that reaches the unit in the last cycle of a window
                                                       overrides the window's outcome.
-CAPTURE_PHASE write of a new target of an ADC in      Loaded at once. The fault wait goes on, and the next
-fault                                                 decision uses the new phase.
-CAPTURE_PHASE write of a new target between the       The load waits until the band runs or goes down, so
-release of the lanes and the start of the band        the restart depth follows the decision's phase.
-CAPTURE_PHASE write of a new target while the band    Loaded at once. The delay is kept. Far readings or a
-runs                                                  failed fill check against the new phase take the
-                                                      band down for a new decision.
+CAPTURE_PHASE write of a new target while the band    The band goes down in the next cycle and takes a new
+runs                                                  decision against the new target, as after a clock
+                                                      loss.
+CAPTURE_PHASE write of a new target between the       The load waits until the lanes are ready, then takes
+release of the lanes and the start of the band        the band down before it starts, as above. It waits
+                                                      as long as a failed training keeps them unready.
+CAPTURE_PHASE write of a new target in the clock      Loaded at once. The next decision uses it, and the
+restart or in fault                                   fault wait goes on.
+Training bit raised while the ADC's lanes are held    Dropped. After a new target for a trained band, the
+(clock restart, slip decision, fault)                 host waits for state 2 in ADC_STATE before it raises
+                                                      the bit. A band that has never been trained trains
+                                                      at the release if the bit is still set.
 READ_DATA read while a capture is armed or running    Returns zero and sets the read-too-early bit.
 MONITOR_CONTROL written during a period               The period is dropped and the next one starts at the
                                                       next multiple of the new 2^P blocks.

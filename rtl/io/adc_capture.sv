@@ -108,6 +108,7 @@ module adc_capture import das_pkg::*; #(
   logic signed [5:0] stored = '0;
   logic [2:0] target_seen = '0;
   /* verilator lint_on PROCASSINIT */
+  logic target_pending;
   logic target_new;
   logic [2:0] distance;
 
@@ -159,7 +160,8 @@ module adc_capture import das_pkg::*; #(
   logic fill_bad;
   logic [1:0] jump_count;
 
-  assign target_new = target_phase != target_seen && state != RELEASE && state != ARMED;
+  assign target_pending = target_phase != target_seen;
+  assign target_new = target_pending && state != RELEASE && state != ARMED;
 
   // Drift tracking counts readings one or two eighths to one side. They are registered to
   // keep the phase compare off the stored phase's own path, so the reading after a step still
@@ -366,8 +368,11 @@ module adc_capture import das_pkg::*; #(
             state <= ARMED;
         end
 
+        // A target written since the release takes the band down before it starts.
         ARMED: begin
-          if (!ready) begin
+          if (target_pending) begin
+            state <= DOWN;
+          end else if (!ready) begin
             restarted <= 1'b0;
             state <= RELEASE;
           end else if (frame_restart) begin
@@ -403,7 +408,7 @@ module adc_capture import das_pkg::*; #(
             jump_count <= '0;
 
           if (stall_count >= 3'd2 || jump_count == '1 ||
-              fill_bad) begin
+              fill_bad || target_new) begin
             band_valid <= 1'b0;
             state <= DOWN;
           end else if (!ready) begin
@@ -443,9 +448,10 @@ module adc_capture import das_pkg::*; #(
     end
   end
 
-  // A target that differs from the last one loaded replaces the tracked phase. The host
-  // writing the same value again changes nothing. Between the release and the start of the
-  // band the load waits, so that the restart depth follows the edge that the decision found.
+  // A target that differs from the last one loaded replaces the tracked phase, and the host
+  // writing the same value again changes nothing. A running band goes down with the load,
+  // because the far rule needs the edge within an eighth of the stored phase. Between the
+  // release and the band start the load waits for the lanes, so as not to cut a training.
   always_ff @(posedge core_clk) begin
     if (target_new) begin
       target_seen <= target_phase;
