@@ -160,6 +160,29 @@ The move of the stored phase at every release first put the phase compare in fro
 stored phase's own update, and every seed missed. The tracking count now takes its readings
 registered, which costs one stale count after a step of the stored phase.
 
+### New target during a decision
+
+A new target now restarts a slip decision in progress, and takes a running band down for a new
+decision (`doc/capture.rst`, slip decision). The load condition enters the control state and
+the stored phase's enable. The same commands at 160 MHz, seeds 1 to 3:
+
+| Version | Logic cells | FFs | word_clk MHz (seeds 1, 2, 3) | core_clk MHz (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| before, `18ba332` | 975 | 538 | 188.08, 172.29, 191.20 | 174.00, 186.29, 181.85 |
+| target restarts the decision, `7eeac6c` | 985 | 538 | 186.60, 191.57, 173.52 | 175.93, 172.71, 167.03 |
+| target also takes a running band down, `5154b87` | 992 | 538 | 168.52, 160.77, 180.21 | 177.37, 181.72, 175.93 |
+
+On `7eeac6c` the worst core clock path of seed 3 ran from the control timer through the window
+end into the stored phase's enable (six LUT levels, 1.65 ns of logic and 4.33 ns of routing).
+On `5154b87` the word clock logic is unchanged, and its worst path on every seed is still the
+alignment commit of the lanes. Seed 2 keeps 0.77 MHz of margin there, with 4.74 ns of routing
+against 4.05 ns in the run of the final row above it:
+
+```
+Info: Max frequency for clock     'word_clk': 160.77 MHz (PASS at 160.00 MHz)
+Info: 1.48 ns logic, 4.74 ns routing
+```
+
 ## Link serializer
 
 Without the ODDRX2F the serializer is its 64-bit word register and nothing else, with no
