@@ -29,8 +29,10 @@ test-host: $(HOST_BUILD)/system/Vtb_host ## host unit and register bus against d
 # pll     the PLL monitor drops the clear bits and clears both PLL alarms
 # master  the read value is taken one cycle before the replies are due
 # dropped a commit dropped in a core reset is judged on the operands at the release
+# held    the SCK side hands a transfer over while the core is still behind with the one before
+# lost    a PLAN_COMMIT held back on the SCK side never flips the lost toggle
 HOST_PLANTED := $(HOST_BUILD)/planted
-HOST_PLANTS := alarm pll master dropped
+HOST_PLANTS := alarm pll master dropped held lost
 
 $(HOST_PLANTED)/alarm/system_registers.sv: rtl/host/system_registers.sv
 	mkdir -p $(@D)
@@ -53,10 +55,23 @@ $(HOST_PLANTED)/dropped/register_master.sv: rtl/host/register_master.sv
 	  -e 's/commit_dropped <= !rst \&\& missed_commit;/commit_dropped <= !rst \&\& missed_commit \&\& request_write \&\& request_address == PLAN_COMMIT;/' $< > $@
 	! cmp -s $< $@
 
+$(HOST_PLANTED)/held/qspi_slave.sv: rtl/host/qspi_slave.sv
+	mkdir -p $(@D)
+	sed -e 's/if (read_end \&\& !behind) begin/if (read_end) begin/' \
+	  -e 's/end else if (write_end \&\& !behind) begin/end else if (write_end) begin/' $< > $@
+	! cmp -s $< $@
+	test $$(grep -c '_end) begin' $@) -eq 2
+
+$(HOST_PLANTED)/lost/qspi_slave.sv: rtl/host/qspi_slave.sv
+	mkdir -p $(@D)
+	sed 's/lost <= ~lost;/lost <= lost;/' $< > $@
+	! cmp -s $< $@
+
 host_planted_file = $(firstword $(filter-out %.mk,$(wildcard $(HOST_PLANTED)/$(1)/*.sv)))
 
 test-host-planted: $(HOST_PLANTED)/alarm/system_registers.sv $(HOST_PLANTED)/pll/pll_monitor.sv \
-    $(HOST_PLANTED)/master/register_master.sv $(HOST_PLANTED)/dropped/register_master.sv $(HOST_RTL) $(HOST_TB) ## planted host unit faults must fail test-host
+    $(HOST_PLANTED)/master/register_master.sv $(HOST_PLANTED)/dropped/register_master.sv \
+    $(HOST_PLANTED)/held/qspi_slave.sv $(HOST_PLANTED)/lost/qspi_slave.sv $(HOST_RTL) $(HOST_TB) ## planted host unit faults must fail test-host
 	for plant in $(HOST_PLANTS); do \
 	  copy=$$(ls $(HOST_PLANTED)/$$plant/*.sv); \
 	  original=rtl/host/$$(basename $$copy); \

@@ -593,17 +593,17 @@ module tb_host;
 
   // A core reset that stops the core clock, as a board reset or a PLL A loss does in das_top:
   // the reset asserts at once, and no core edge comes until the clock runs again. The host
-  // writes PLAN_COMMIT or not, then reads ID a number of times. Every read in the reset returns
-  // zero, and the commit is dropped once, whatever the reads behind it.
-  task automatic stopped_clock_reset(input bit commit, input int reads);
+  // reads ID first or not, writes PLAN_COMMIT a number of times, then reads ID a number of
+  // times. Every read in the reset returns zero, and the commits are dropped once, whatever the
+  // reads behind them. With a read first, every commit is held back on the SCK side and only
+  // the lost toggle reports it.
+  task automatic stopped_clock_reset(input bit read_first, input int commits, input int reads);
     logic [31:0] value;
     int dropped_before;
     int issued_before;
     string what;
-    if (commit)
-      what = $sformatf("core clock stopped in a reset, PLAN_COMMIT and %0d ID reads", reads);
-    else
-      what = $sformatf("core clock stopped in a reset, %0d ID reads", reads);
+    what = $sformatf("core clock stopped in a reset, %0d PLAN_COMMIT writes and %0d ID reads", commits, reads);
+    if (read_first) what = {what, " behind an ID read"};
     dropped_before = dropped_seen;
     issued_before = commits_issued;
     expect_register(ID, ID_VALUE, "ID before the core clock stops");
@@ -612,7 +612,11 @@ module tb_host;
     #1;
     rst = 1'b1;
     clock_stopped = 1'b1;
-    if (commit) write_register(PLAN_COMMIT, 32'h1);
+    if (read_first) begin
+      read_register(ID, value);
+      check(value === 32'h0, $sformatf("%s: first read returned 0x%08h", what, value));
+    end
+    for (int i = 0; i < commits; i++) write_register(PLAN_COMMIT, 32'h1);
     for (int i = 0; i < reads; i++) begin
       read_register(ID, value);
       check(value === 32'h0, $sformatf("%s: read %0d returned 0x%08h", what, i, value));
@@ -627,7 +631,7 @@ module tb_host;
     core_cycles(20);
     rst = 1'b0;
     core_cycles(8);
-    if (commit)
+    if (commits > 0)
       check(dropped_seen == dropped_before + 1 && commits_issued == issued_before,
             $sformatf("%s: %0d drops, %0d commits issued", what, dropped_seen - dropped_before,
                       commits_issued - issued_before));
@@ -1009,9 +1013,11 @@ module tb_host;
     check(dropped_seen > 0, "no commit was dropped");
 
     // core reset with the core clock stopped
-    stopped_clock_reset(1'b0, 3);
+    stopped_clock_reset(1'b0, 0, 3);
     for (int reads = 0; reads <= 3; reads++)
-      stopped_clock_reset(1'b1, reads);
+      stopped_clock_reset(1'b0, 1, reads);
+    for (int commits = 1; commits <= 2; commits++)
+      stopped_clock_reset(1'b1, commits, 1);
 
     check(replies_seen > 100, $sformatf("only %0d nonzero replies seen on the bus", replies_seen));
     $display("host bus: %0d checks, %0d failed", checks, failures);
