@@ -10,7 +10,7 @@ HOST_RTL ?= rtl/das_pkg.sv rtl/io/reset_sync.sv rtl/io/sync_level.sv rtl/core/co
   $(HOST_UNIT_RTL)
 HOST_TIMEOUT ?= 900
 
-.PHONY: test-host test-host-planted ooc-host
+.PHONY: test-host test-host-restop test-host-planted ooc-host
 
 define host_build
 	rm -rf $(1) && mkdir -p $(1)
@@ -23,6 +23,9 @@ $(HOST_BUILD)/system/Vtb_host: $(HOST_RTL) $(HOST_TB) tb/unit/host/host.mk
 
 test-host: $(HOST_BUILD)/system/Vtb_host ## host unit and register bus against doc/interface.rst
 	timeout $(HOST_TIMEOUT) $(HOST_BUILD)/system/Vtb_host | tee $(HOST_BUILD)/system.txt
+
+test-host-restop: $(HOST_BUILD)/system/Vtb_host ## host bus with the core clock stopped twice in one reset, outside CI
+	timeout $(HOST_TIMEOUT) $(HOST_BUILD)/system/Vtb_host +restop | tee $(HOST_BUILD)/restop.txt
 
 # Planted faults, one copy of the RTL each, every one of which the test must fail:
 # alarm   a clear in the cycle of a rising alarm wins over the alarm (ALARM register)

@@ -643,6 +643,47 @@ module tb_host;
     $display("%s: %0d drops", what, dropped_seen - dropped_before);
   endtask
 
+  // A stopped-clock reset in which the clock runs again for five edges and stops once more, as
+  // when PLL A is lost again during the link start after a lock. An ID read is handed over
+  // first, so the PLAN_COMMIT behind it is held back, and the run starts at a given time before
+  // its rising edge 11. A second ID read and PLAN_COMMIT follow before the clock runs for good.
+  // The commits must be dropped once.
+  task automatic restopped_clock_reset(input int before_edge);
+    logic [31:0] value;
+    int dropped_before;
+    string what;
+    what = $sformatf("five core edges from %0d ps before rising edge 11 of a held-back PLAN_COMMIT",
+                     before_edge);
+    dropped_before = dropped_seen;
+    expect_register(ID, ID_VALUE, "ID before the core clock stops");
+
+    @(negedge clk);
+    #1;
+    rst = 1'b1;
+    clock_stopped = 1'b1;
+    read_register(ID, value);
+    fork
+      write_register(PLAN_COMMIT, 32'h1);
+      begin
+        #(23 * SCK_HALF - before_edge);
+        clock_stopped = 1'b0;
+        repeat (5) @(posedge clk);
+        clock_stopped = 1'b1;
+      end
+    join
+    read_register(ID, value);
+    write_register(PLAN_COMMIT, 32'h1);
+    #(2 * CORE_PERIOD);
+
+    clock_stopped = 1'b0;
+    core_cycles(40);
+    rst = 1'b0;
+    core_cycles(8);
+    check(dropped_seen == dropped_before + 1,
+          $sformatf("%s: %0d drops", what, dropped_seen - dropped_before));
+    expect_register(ID, ID_VALUE, $sformatf("ID after the reset with %s", what));
+  endtask
+
   // PPS pulses every SECOND core cycles while pps_running
   bit pps_running = 1'b0;
 
@@ -677,6 +718,15 @@ module tb_host;
     rst_n = 1'b1;
     rst = 1'b0;
     core_cycles(4);
+
+    // the second stop of the core clock in one reset, alone with +restop (outside CI)
+    if ($test$plusargs("restop")) begin
+      for (int before_edge = 0; before_edge <= 60000; before_edge += 2000)
+        restopped_clock_reset(before_edge);
+      $display("host bus, second clock stop: %0d checks, %0d failed", checks, failures);
+      if (failures > 0) $fatal(1, "host bus test failed");
+      $finish;
+    end
 
     // identity and read-only registers
     expect_register(ID, ID_VALUE, "ID");
