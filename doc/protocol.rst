@@ -417,7 +417,7 @@ Any other line is an error for the replaying testbench.
 Model checking
 ~~~~~~~~~~~~~~
 
-Three Murphi models in ``formal/murphi/`` are checked with rumur by
+Four Murphi models in ``formal/murphi/`` are checked with rumur by
 ``make model``. Each runs to the end of its state space in well under five
 minutes. ``make model BUG_<model>=n`` runs a model with planted fault ``n``,
 and each planted fault makes its model fail.
@@ -435,6 +435,12 @@ allocator       the build pipeline cycle by cycle with its plan, start, free and
                 reset. One port of 4 slots, 3 contexts of width 1 or 2 at two positions.
 toggle          one request and acknowledge pair with both synchronizers and the result
                 register, either clock running at any rate, either reset at any time.
+host_bus        ``qspi_slave`` and ``register_master`` edge by edge, one step per core
+                period. The request, lost and done toggles with their synchronizers, the
+                held operands, the read pipeline and the dropped-commit flag. Reads, writes
+                and ``PLAN_COMMIT`` writes at 50 MHz with CS# gaps, reads cut short after
+                their hand-over, a core reset at any time, and a core clock that stops up
+                to ``STOPS_host_bus`` (2) times in one reset.
 ==============  ==========================================================================
 
 Between them, the plan_switch and allocator models check ownership (the
@@ -447,7 +453,14 @@ remote or the build can always get back to its settled state). A message that
 its receiver does not expect in its current state is an error. The toggle
 model checks that every request is served or dropped exactly once, that no
 request is served that was never made, that the sender learns which of the two
-happened, and that the handshake can always settle.
+happened, and that the handshake can always settle. The host_bus model checks
+that no earlier transfer is taken again, that no transfer is taken that was not
+handed over, that each transfer handed over is taken or dropped, that the
+first transfer of a stopped-clock reset is dropped, that a transfer is held
+back only in a core reset, that a ``PLAN_COMMIT`` among the transfers of a
+reset is reported as dropped exactly once after the release and never
+otherwise, and that a read the core did not finish returns zero rather than
+another value.
 
 The models leave out the following. ``plan_switch`` models one port, because
 the ports share no state beyond the common ``F``, and treats a message as one
@@ -457,6 +470,10 @@ not show two ports built in turn, and 4 slots and 3 contexts instead of 16.
 Host writes to the plan registers are left out of it because the commit
 copies them, and the copy of a unit's map is taken in one step. The frame lead of the model is 2 frames against a reassembly lead
 of 1, the smallest at which the lead can be too short.
+``host_bus`` counts time in core periods, so an SCK period holds two or three
+core edges. It releases a reset 16 core cycles after the clock runs again
+instead of more than a thousand, and it leaves out the register units, the
+host's own reset and an SCK slower than 50 MHz.
 
 ==============  ====  =================================================  ==============================
 Model           n     Planted fault                                      Failure found
@@ -478,6 +495,16 @@ toggle          1     both toggles cleared by their own domain reset     sender 
 toggle          2     receiver reloads at release, sender toggle         sender idle with a request
                       cleared by its reset                               outstanding
 toggle          3     synchronizer flops cleared by their domain reset   dropped request never made
+host_bus        1     hand-over without looking at the done toggle       transfer neither taken nor
+                                                                         dropped
+host_bus        2     a held-back transfer loads the held operands       ``PLAN_COMMIT`` of a reset not
+                                                                         reported as dropped
+host_bus        3     every held-back commit flips the lost toggle       ``PLAN_COMMIT`` of a reset not
+                                                                         reported as dropped
+host_bus        4     read value loaded without looking at the done      read that the core did not
+                      toggle                                             finish returns another value
+host_bus        5     done toggle moves before the read value is         read that the core did not
+                      loaded                                             finish returns another value
 ==============  ====  =================================================  ==============================
 
 What we had to decide, and what the models showed:
@@ -503,3 +530,16 @@ What we had to decide, and what the models showed:
   counterexample is a defragment of a full port, which is kept as a scenario.
 * The switch frame must lie beyond the earliest unit's lead when the units are
   armed (allocator fault 3). The announcement lead covers it many times over.
+* The SCK side must not hand a transfer over while the core is behind, and a
+  read must look at the done toggle before it loads the read value (host_bus
+  faults 1 and 4). The done toggle must wait for the read value (fault 5),
+  because a core reset that stops the clock right after it moved would leave
+  the value of an earlier read for the SCK side to send.
+* ``host_bus`` fails as built. A ``PLAN_COMMIT`` held back while the core clock
+  is stopped flips the lost toggle. If the clock then runs just long enough
+  for the done toggle to catch up and stops again before the core has seen the
+  flip, the next transfer is handed over and clears the SCK side's note of the
+  flip. A second held-back ``PLAN_COMMIT`` then flips the toggle back, and the
+  reset ends with no report. ``make test-host-restop`` replays this case on the
+  RTL and fails in the same way. With one stop per reset
+  (``STOPS_host_bus=1``) the model passes.

@@ -74,3 +74,47 @@ Every counterexample above is kept in `tests/cases/protocol/`. The scenarios use
 ## Not checked
 
 The scenarios have not been replayed, because the top-level testbench and the allocator RTL do not exist yet. Their syntax was checked against the format in the specification with a scratch script only. The plan-switch model trusts the CRC and does not model the frame-number check of control word 0 or the remote's recovery from a contradicting message, which it reports as an error instead. The allocator model has one port, 4 slots and 3 contexts.
+
+## Host bus model
+
+`formal/murphi/host_bus.m` follows `qspi_slave` and `register_master` edge by edge with the core clock stopped and restarted inside a core reset. Same rumur package and build as above, on `bb77f0d`, each run with `make -f formal/model.mk model-host_bus` and the settings in the table. Times are those rumur reports, without the 4 to 5 s of rumur and the C compile. State counts of failing runs vary because the verifier is multi-threaded.
+
+| Run | Result | States | Time |
+|---|---|---|---|
+| `make model` on `7eeac6c`, before the model | exit 0 (plan_switch 198,630, allocator 5,675,380, toggle 249 states) | | 1 min 40 s wall clock |
+| `make -k model` | exit 2, the first three as before, host_bus fails | | 2 min 11 s wall clock |
+| host_bus as committed (`STOPS_host_bus=2`) | `PLAN_COMMIT of a reset not reported as dropped`, 185 steps | 4,245,188 | 10 s |
+| `STOPS_host_bus=7` | the same error | 15,996,989 | 43 s |
+| `STOPS_host_bus=1` | `No error found`, liveness included | 2,807,216 | 12 s |
+
+The counterexample is one core reset with two stops of the clock. An ID read is handed over while the clock is stopped, and a `PLAN_COMMIT` samples the done toggle on rising edge 11 while the core is still behind. The clock then runs for a few core edges, long enough for the done toggle to catch up but not for the lost toggle, which the commit flips on edge 13 after the clock has stopped again. The next ID read finds the core done, is handed over and clears `lost_noted`. A second `PLAN_COMMIT` is held back behind it and flips the lost toggle back. When the clock runs for good the core sees the read dropped and no change of the lost toggle, so the release reports nothing. A scratch copy without the late synchronizer outcomes and with no limit on the stops gives the same error (1,868,192 states).
+
+`make test-host-restop` replays the case on the RTL with five core edges started 0 to 60 ns before rising edge 11, in steps of 2 ns. It fails with `0 drops` at every start from 0 to 40 ns (21 of 31 points) and gives one drop from 42 ns on.
+
+In a scratch copy the SCK side took the core's `lost_seen` back through two SCK flops and flipped the lost toggle only while that matched it. That copy passed with no limit on the stops (6,512,072 states, 34 s). Metastable outcomes on that new path were not modelled, and the RTL was not changed.
+
+### Planted faults
+
+Each fault was run with `BUG_host_bus=n` at `STOPS_host_bus=1`, where the unplanted model passes, and again at 2. Every run failed with exit 2.
+
+| n | Error at one stop | Steps | States | Error at two stops |
+|---|---|---|---|---|
+| 1 | transfer neither taken nor dropped | 45 | 99,737 | the same |
+| 2 | `PLAN_COMMIT` of a reset not reported as dropped | 84 | 332,724 | the same |
+| 3 | `PLAN_COMMIT` of a reset not reported as dropped | 174 | 1,107,845 | the same |
+| 4 | read that the core did not finish returns another value | 74 | 134,653 | the same |
+| 5 | read that the core did not finish returns another value | 98 | 207,351 | the same |
+
+At two stops faults 2 and 3 give the error of the unplanted model, so only the runs at one stop show that the model catches them. `BUG_host_bus=6` fails with `no such planted fault`.
+
+Three more scratch copies, at one stop, show that the other properties can fail. A release 3 core cycles after the clock runs again gives `transfer of a stopped-clock reset not dropped`. With no upper limit on the SCK period, a read samples the done toggle on rising edge 3 while the core is behind, the reset ends before rising edge 5, and the model gives `transfer held back outside a core reset`. So a host that pauses SCK inside a transfer for longer than the reset lasts after the clock restarts (over a thousand core cycles) can lose a transfer outside any reset. A release after 24 core cycles instead of 16 passes (3,702,792 states).
+
+### Host unit test
+
+| Run | Result |
+|---|---|
+| `make test-host` | 31,546 checks, 0 failed, 1 min 9 s |
+| `make test-host-planted` | 6 of 6 caught, 12 min |
+| `make test-host-restop` | 21 of 4,949 checks failed, as above |
+
+The planted copy `held` hands a transfer over whatever the done toggle says. It reads `0x5d450200` in the stopped-clock reads and drops no commit. The copy `lost` never flips the lost toggle and is caught only by the new stopped-clock cases with an ID read before the commits (`0 drops, 0 commits issued`). Before those cases every commit of the stopped-clock test was the first transfer of its reset, so it was handed over and the lost toggle never moved.
