@@ -1,6 +1,7 @@
 #!/bin/sh
 # ADC capture: clock gaps of one to five periods, a clock that returns two eighths away, and a
-# return on a border two eighths away followed by drift. Case names given as arguments run alone.
+# return on a border two eighths away followed by drift, and targets written during the slip
+# decision. Case names given as arguments run alone.
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -19,7 +20,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   --top-module tb_adc_capture -Mdir "$OUT/capture" $CAPTURE > "$OUT/capture_build.log"
 
 # Every case runs even when an earlier one fails, so that one run reports all.
-CASES="gap step border"
+CASES="gap step border target"
 [ $# -eq 0 ] || CASES="$*"
 failures=0
 for name in $CASES; do
@@ -27,6 +28,7 @@ for name in $CASES; do
     gap) set -- +gap +theta0=0.30 +theta1=2.35 ;;
     step) set -- +step +theta0=0.55 +theta1=2.60 ;;
     border) set -- +border +target0=5 +target1=2 +jitter=0.05 ;;
+    target) set -- +retarget +theta0=1.563 +theta1=5.573 ;;
     *) echo "gap_cases: no case $name" >&2; exit 1 ;;
   esac
   echo "capture case $name: $*"

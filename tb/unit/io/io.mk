@@ -4,13 +4,16 @@
 test-io: ## LPF check tests, link serializer and ADC capture
 	OUT=$(CURDIR)/$(BUILD)/io/unit sh tb/unit/io/run_tests.sh
 
-.PHONY: test-io-gap test-io-border
+.PHONY: test-io-gap test-io-border test-io-target
 
 test-io-gap: ## ADC capture alone: clock gaps of 1 to 5 periods, returns two eighths off (in test-io)
 	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh
 
 test-io-border: ## ADC capture alone: return on a border two eighths off, drift, board reset (in test-io)
 	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh border
+
+test-io-target: ## ADC capture alone: targets written during the slip decision and before the band starts (in test-io)
+	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh target
 
 .PHONY: test-io-planted
 

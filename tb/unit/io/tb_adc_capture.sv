@@ -46,6 +46,9 @@ module tb_adc_capture;
       target[1] = 3'(given);
       target_given[1] = 1'b1;
     end
+    // the target register after configuration
+    if ($test$plusargs("retarget"))
+      target = {3'd3, 3'd3};
     // In this clock plan a word clock edge at theta reads floor(8 theta / T_CORE), modulo
     // four eighths for the two groupings. The border case puts ADC 0 on the lower border of
     // its target's eighth and ADC 1 in the middle of its target's eighth.
@@ -502,6 +505,156 @@ module tb_adc_capture;
     end
   end
 
+  // Target case. Every valid word must carry the delay that the board phase gives with the
+  // grouping kept against the target in force at the last release of the lanes, 15.5 core
+  // cycles less that grouping's word clock phase (one cycle more to the following edge). The
+  // extra sample of lane 0's eye is not known ahead, so the first checked word sets it for
+  // the rest of the run.
+  logic retarget_case = 1'b0;
+  logic [1:0] retarget_check = '0;
+  logic [1:0] retarget_steady = '0;
+  logic [1:0] held;
+  logic [1:0][2:0] decision_target = '0;
+  logic [1:0] failed_seen = '0;
+  longint edge_count = 0;
+  longint slip_edge [2];
+  longint release_edge [2];
+  longint window_span [2];
+  longint start_edge [2];
+  longint reload_low [2];
+  longint reload_high [2];
+  logic [1:0][2:0] slip_reading = '0;
+  int eye [2];
+  int retarget_words [2];
+  int retarget_misses [2];
+  int state_misses [2];
+  real core_origin = 0.0;
+  real last_core_edge = 0.0;
+
+  assign held[0] = band[0].capture.hold;
+  assign held[1] = band[1].capture.hold;
+
+  initial begin
+    retarget_case = $test$plusargs("retarget");
+    for (int b = 0; b < 2; b++) begin
+      slip_edge[b] = -1;
+      release_edge[b] = -1;
+      window_span[b] = 0;
+      start_edge[b] = -1;
+      reload_low[b] = 0;
+      reload_high[b] = 2000;
+      eye[b] = -1;
+      retarget_words[b] = 0;
+      retarget_misses[b] = 0;
+      state_misses[b] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    edge_count <= edge_count + 1;
+    last_core_edge = $realtime;
+  end
+
+  // word clock phase in core periods of the grouping kept against a stored phase
+  function automatic real kept_phase(input int b, input logic [2:0] stored);
+    real edge_time;
+    int distance;
+    edge_time = theta[b] - core_origin;
+    edge_time = edge_time - T_SAMPLE * $floor(edge_time / T_SAMPLE);
+    distance = ($rtoi($floor(edge_time * 8.0 / T_CORE)) - int'(stored)) & 7;
+    // within one eighth, or two above on a tie
+    if (distance >= 3 && distance <= 6)
+      edge_time = edge_time + T_SAMPLE;
+    return edge_time / T_CORE;
+  endfunction
+
+  // the reading of the grouping that must not be kept against the present target
+  function automatic logic [2:0] far_reading(input int b);
+    return 3'($rtoi($floor(kept_phase(b, target[b]) * 8.0))) ^ 3'd4;
+  endfunction
+
+  for (genvar b = 0; b < 2; b++) begin : retarget_watch
+    logic slip_before = 1'b0;
+    logic held_before = 1'b0;
+    logic valid_before = 1'b0;
+    logic [2:0] target_before = '0;
+    logic [2:0] phase_before = '0;
+    logic [13:0] next_sample = '0;
+
+    always @(posedge core_clk) begin
+      if (slip[b] && !slip_before) begin
+        slip_edge[b] = edge_count - 1;
+        slip_reading[b] = phase_before;
+      end
+      if (!held[b] && held_before) begin
+        release_edge[b] = edge_count - 1;
+        decision_target[b] = target_before;
+      end
+      // Every start that follows a release bounds the edges from a release to the buffer
+      // restart in cycle 28, four edges before the start.
+      if (band_valid[b] && !valid_before) begin
+        start_edge[b] = edge_count - 1;
+        if (start_edge[b] > release_edge[b] && start_edge[b] - release_edge[b] < 2000) begin
+          if (start_edge[b] - 4 - release_edge[b] - 31 > reload_low[b])
+            reload_low[b] = start_edge[b] - 4 - release_edge[b] - 31;
+          if (start_edge[b] - 4 - release_edge[b] < reload_high[b])
+            reload_high[b] = start_edge[b] - 4 - release_edge[b];
+        end
+      end
+      if (status[b][1:0] == 2'd3)
+        failed_seen[b] = 1'b1;
+      if (retarget_steady[b] && (!band_valid[b] || alarm[b])) begin
+        if (state_misses[b] < 3)
+          $display("%t band %0d: muted or alarmed while only the other band was disturbed",
+                   $realtime, b);
+        state_misses[b]++;
+        errors++;
+      end
+
+      if (band_valid[b] && retarget_check[b]) begin
+        real delay;
+        real expected;
+        logic [13:0] first;
+        first = band_sample[b][0];
+        delay = $realtime - pin_time[b][first];
+        expected = (16.5 - kept_phase(b, decision_target[b])) * T_CORE;
+        retarget_words[b]++;
+        if (eye[b] < 0) begin
+          if (delay - expected < 0.1 && delay - expected > -0.1)
+            eye[b] = 0;
+          else if (delay - expected - T_SAMPLE < 0.1 && delay - expected - T_SAMPLE > -0.1)
+            eye[b] = 1;
+          $display("%t band %0d: first checked word, D_CAP %.3f ns to the following edge (%.3f cycles), target %0d, eye %0d",
+                   $realtime, b, delay, delay / T_CORE, decision_target[b], eye[b]);
+        end
+        expected = expected + (eye[b] > 0 ? T_SAMPLE : 0.0);
+        if (band_sample[b][1] != first + 14'd1 || (valid_before && first != next_sample) ||
+            eye[b] < 0 || delay - expected > 0.1 || delay - expected < -0.1) begin
+          if (retarget_misses[b] < 5)
+            $display("%t band %0d: samples %h %h %.3f ns from the pins, where target %0d gives %.3f ns",
+                     $realtime, b, first, band_sample[b][1], delay, decision_target[b], expected);
+          retarget_misses[b]++;
+          errors++;
+        end
+        // ADC_STATE and the alarm follow band_valid a cycle later
+        if (valid_before && (status[b][1:0] != 2'd2 || alarm[b])) begin
+          if (state_misses[b] < 3)
+            $display("%t band %0d: valid with ADC_STATE %0d and alarm %b", $realtime, b,
+                     status[b][1:0], alarm[b]);
+          state_misses[b]++;
+          errors++;
+        end
+      end
+
+      next_sample = band_sample[b][0] + 14'd2;
+      valid_before = band_valid[b];
+      slip_before = slip[b];
+      held_before = held[b];
+      target_before = target[b];
+      phase_before = phase[b];
+    end
+  end
+
   // state trace with +verbose
   logic verbose = 1'b0;
   initial verbose = $test$plusargs("verbose");
@@ -875,12 +1028,270 @@ module tb_adc_capture;
                b, follow_words[b], takedowns[b], regroups[b], stored_now[b]);
   endtask
 
+  // Target case stimulus. The word clock comes up in either grouping after an edge clock
+  // restart, or after a lost clock returns, so the testbench reads it against the core clock
+  // and, when it came up on the other grouping, stops the ADC clock for one period while the
+  // unit settles, which moves the word clock by four eighths. The unit restarts the edge clock
+  // while the clock is lost, so after a loss there is no restart to wait for.
+  task automatic steer_restart(input int b, input logic [2:0] want, input logic restart);
+    logic [2:0] reading;
+    if (restart)
+      @(negedge eclk_stop[b]);
+    repeat (3) @(posedge word_clk[b]);
+    reading = 3'($rtoi($floor(($realtime - last_core_edge) * 8.0 / T_CORE)));
+    if (reading == (want ^ 3'd4)) begin
+      gap_parity[b] = 0;
+      gap_periods[b] = 1;
+      while (gap_periods[b] != 0)
+        #(1.0);
+    end else if (reading != want) begin
+      $display("%t band %0d: word clock came up at %0d, where the board phase gives %0d or %0d",
+               $realtime, b, reading, want, want ^ 3'd4);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_slip(input int b, input longint previous, input logic [2:0] want);
+    real start;
+    start = $realtime;
+    while (slip_edge[b] == previous && $realtime - start < 20000.0)
+      @(posedge core_clk);
+    if (slip_edge[b] == previous) begin
+      $display("%t band %0d: no slip within 20 us", $realtime, b);
+      errors++;
+    end else if (slip_reading[b] != want) begin
+      $display("%t band %0d: the window before the slip read %0d, not %0d", $realtime, b,
+               slip_reading[b], want);
+      errors++;
+    end
+  endtask
+
+  // The write lands just after the core edge numbered when, so the unit sees the new target
+  // in the cycle after that edge.
+  task automatic write_target(input int b, input longint when, input logic [2:0] value);
+    if (edge_count > when || when - edge_count > 4096) begin
+      $display("%t band %0d: target write due at edge %0d, the clock is at %0d", $realtime, b,
+               when, edge_count);
+      errors++;
+      return;
+    end
+    while (edge_count < when)
+      @(posedge core_clk);
+    #(1.0);
+    target[b] = value;
+  endtask
+
+  // a clock loss after which the first window reads the far grouping, so the decision slips
+  task automatic lose_clock(input int b, output real back);
+    logic [2:0] want;
+    longint previous;
+    failed_seen[b] = 1'b0;
+    retarget_steady[1 - b] = band_valid[1 - b];
+    previous = slip_edge[b];
+    want = far_reading(b);
+    lost[b] = 1'b1;
+    run_for(2000.0);
+    lost[b] = 1'b0;
+    back = $realtime;
+    steer_restart(b, want, 1'b0);
+    wait_slip(b, previous, want);
+  endtask
+
+  // The band must run within limit ns of since on the grouping of its present target, and then
+  // run on for 3 us without fault, with its reading within one eighth of the target.
+  task automatic check_lock(input int b, input string trial, input real since, input real limit);
+    real locked;
+    int words;
+    while (!(band_valid[b] && kept_phase(b, decision_target[b]) == kept_phase(b, target[b])) &&
+           $realtime - since < limit)
+      #(T_CORE);
+    locked = $realtime;
+    words = retarget_words[b];
+    run_for(3000.0);
+    if (!band_valid[b] || failed_seen[b] ||
+        kept_phase(b, decision_target[b]) != kept_phase(b, target[b]) ||
+        ((phase[b] - target[b] + 3'd1) & 3'd7) > 3'd2) begin
+      string outcome;
+      outcome = failed_seen[b] ? "went to fault" : band_valid[b] ? "running" : "not running";
+      $display("%t band %0d, trial %s: %s, reading %0d, released against %0d, target %0d", $realtime,
+               b, trial, outcome, phase[b], decision_target[b], target[b]);
+      errors++;
+      // a fault wait and a new training must end before the next trial
+      while (!(band_valid[b] && kept_phase(b, decision_target[b]) == kept_phase(b, target[b])) &&
+             $realtime - since < limit + 80000.0)
+        #(T_CORE);
+      run_for(1000.0);
+    end else begin
+      $display("%t band %0d, trial %s: running %.2f us after the start, target %0d, reading %0d, %0d words checked",
+               $realtime, b, trial, (locked - since) / 1000.0, target[b], phase[b],
+               retarget_words[b] - words);
+    end
+    retarget_steady = '0;
+  endtask
+
+  // a. First lock against the configured target 3, with the first window two eighths below
+  // it, a tie that slips. The host then writes the reading it saw before the slip.
+  task automatic first_lock_trial(input int b);
+    logic [2:0] want;
+    want = far_reading(b);
+    steer_restart(b, want, 1'b1);
+    wait_slip(b, -1, want);
+    write_target(b, slip_edge[b] + 8, slip_reading[b]);
+    while (!band_valid[b] && $realtime < 450000.0)
+      #(T_CORE);
+  endtask
+
+  // no write, edges from a slip to the release
+  task automatic span_trial(input int b);
+    real back;
+    lose_clock(b, back);
+    while (held[b] && $realtime - back < 20000.0)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    window_span[b] = release_edge[b] - slip_edge[b];
+    $display("%t band %0d: %0d core edges from the slip to the release", $realtime, b,
+             window_span[b]);
+    check_lock(b, "span", back, 30000.0);
+  endtask
+
+  // b and c. The reading before the slip written as the new target, the given number of edges
+  // after the slip, while the window that follows the slip still runs
+  task automatic slip_trial(input int b, input string trial, input longint after);
+    real back;
+    lose_clock(b, back);
+    write_target(b, slip_edge[b] + after, slip_reading[b]);
+    if (release_edge[b] > slip_edge[b]) begin
+      $display("%t band %0d, trial %s: the window had ended before the write", $realtime, b, trial);
+      errors++;
+    end
+    check_lock(b, trial, back, 30000.0);
+  endtask
+
+  // d. A new target between the release and the band start, in the first cycle after the
+  // release, or in cycle 28 of the frame in which the buffer restarts. That frame is taken
+  // from the bounds of the earlier starts, and a miss narrows them for another attempt.
+  task automatic release_trial(input int b, input string trial, input logic restart,
+                               input logic far);
+    real back;
+    longint due;
+    longint written;
+    logic [2:0] value;
+    logic hit;
+    hit = 1'b0;
+    for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+      value = far ? target[b] ^ 3'd4 : target[b] + 3'd1;
+      lose_clock(b, back);
+      due = slip_edge[b] + window_span[b];
+      if (!restart) begin
+        write_target(b, due, value);
+      end else begin
+        while (held[b] && $realtime - back < 20000.0)
+          @(posedge core_clk);
+        @(posedge core_clk);
+        while (edge_count < release_edge[b] + reload_low[b] || grid.cycle != 5'd27)
+          @(posedge core_clk);
+        #(1.0);
+        target[b] = value;
+      end
+      written = edge_count - 1;
+      while (!band_valid[b] && $realtime - back < 20000.0)
+        @(posedge core_clk);
+      @(posedge core_clk);
+      hit = restart ? start_edge[b] - written == 4 : release_edge[b] == due;
+      $display("%t band %0d, trial %s: target %0d written %0d edges after the release, the band started %0d edges after it",
+               $realtime, b, trial, value, written - release_edge[b], start_edge[b] - release_edge[b]);
+      if (held[b] || start_edge[b] <= written || release_edge[b] > written) begin
+        $display("%t band %0d, trial %s: the write did not fall between the release and the band start",
+                 $realtime, b, trial);
+        errors++;
+      end
+      check_lock(b, trial, back, 30000.0);
+    end
+    if (!hit) begin
+      $display("%t band %0d, trial %s: no write reached the unit in the cycle the trial needs",
+               $realtime, b, trial);
+      errors++;
+    end
+  endtask
+
+  // b after a core reset, both bands
+  task automatic reset_trial(input int b);
+    logic [2:0] want;
+    longint previous;
+    previous = slip_edge[b];
+    want = far_reading(b);
+    steer_restart(b, want, 1'b1);
+    wait_slip(b, previous, want);
+    write_target(b, slip_edge[b] + 2, slip_reading[b]);
+  endtask
+
+  task automatic retarget_cases();
+    real start;
+    @(posedge core_clk);
+    core_origin = $realtime - T_CORE * $floor($realtime / T_CORE);
+    start = $realtime;
+    fork
+      first_lock_trial(0);
+      first_lock_trial(1);
+    join
+    train = '0;
+    pattern = '0;
+    run_for(2000.0);
+    retarget_check = '1;
+    for (int b = 0; b < 2; b++)
+      check_lock(b, "a", start, 450000.0);
+
+    for (int b = 0; b < 2; b++) begin
+      span_trial(b);
+      slip_trial(b, "b", window_span[b] - 32);
+      slip_trial(b, "c", window_span[b] - 1);
+      release_trial(b, "d", 1'b0, 1'b1);
+      release_trial(b, "d", 1'b1, 1'b1);
+      release_trial(b, "d", 1'b0, 1'b0);
+    end
+
+    $display("%t core reset", $realtime);
+    failed_seen = '0;
+    tb_core_rst = 1'b1;
+    run_for(300.0);
+    tb_core_rst = 1'b0;
+    start = $realtime;
+    fork
+      reset_trial(0);
+      reset_trial(1);
+    join
+    for (int b = 0; b < 2; b++)
+      check_lock(b, "b after a core reset", start, 30000.0);
+
+    for (int b = 0; b < 2; b++)
+      $display("band %0d: %0d words checked, %0d off the delay of their target, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
+               b, retarget_words[b], retarget_misses[b], slips[b], eye[b], reload_low[b],
+               reload_high[b]);
+    if (retarget_words[0] < 2000 || retarget_words[1] < 2000) begin
+      $display("too few words checked");
+      errors++;
+    end
+  endtask
+
   initial begin
     int rejoin_before;
 
+    // the target case trains at the first lock, so the pattern and request are up from the start
+    if (retarget_case) begin
+      pattern = '1;
+      train = '1;
+    end
     run_for(200.0);
     rst_n = 1'b1;
     wait (!core_rst);
+
+    if (retarget_case) begin
+      retarget_cases();
+      if (errors != 0)
+        $fatal(1, "tb_adc_capture: %0d errors", errors);
+      $display("tb_adc_capture: PASS");
+      $finish;
+    end
 
     // calibration: store the phase each ADC shows, then restart the core with it
     run_for(20000.0);
