@@ -75,5 +75,9 @@ plant first-cycle-request rtl/io/adc_lanes.sv '0,/train_seen <= train_level;/s//
 plant widest-eye rtl/io/adc_lanes.sv 's/assign keep_eye = trained_store \&\& /assign keep_eye = 1'"'"'b0 \&\& /' \
   tb_adc_capture "delay moved by" "+theta0=3.90 +theta1=5.80 +drift=-2.6 +seed=16"
 
+# a new target during the slip decision restarts it but keeps the slip already taken
+plant restart-slip rtl/io/adc_capture.sv '/(state == SETTLE || state == MEASURE) \&\& target_new) begin$/,/state <= SETTLE;/s/slipped <= 1'"'"'b0;/slipped <= slipped;/' \
+  tb_adc_capture "trial a: went to fault" "+retarget +theta0=1.563 +theta1=5.573"
+
 echo "planted: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
