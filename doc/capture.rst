@@ -428,6 +428,23 @@ of the run a band must keep the grouping of its samples, so its delay from the p
 clock exactly, and it must not go down other than in the case's own loss and reset, neither by
 the fill check nor by far readings.
 
+A fourth case, the target case, follows in both targets and runs alone with ``make
+test-io-target``. It writes new targets while a band decides its grouping. Both ADCs sit in
+the middle of an eighth (1.563 and 5.573 ns), so their two groupings read 1 and 5, and the
+testbench makes the first window of every decision slip. When the word clock comes up on the
+grouping that would be kept, the testbench stops the ADC clock for one period while the unit
+settles, which moves the word clock by four eighths. The reading of the window before the slip
+is then written as the new target: at the first lock against the configured target 3, where
+that window is a tie, in the middle of the window after the slip that follows a clock loss, in
+the last cycle of that window, and just after the slip that follows a core reset. Three more
+writes fall between the release and the band start, in the first cycle after the release or in
+cycle 28 of the frame in which the buffer restarts, with a target four eighths from the
+decision's or one eighth above it. After each write the band must run on the grouping of its
+new target without fault, with ``ADC_STATE`` 2 and no alarm, and every valid word must carry
+the delay from the pins that the board phase gives with the target in force at the last
+release of the lanes (see `Delay from the pins`_). Which of its two eyes lane 0 took is not
+known ahead, so the first checked word fixes that sample for the rest of the run.
+
 ``make test-io-planted`` builds copies with one fault each, and each must fail:
 
 ===================  ==================================================  ======================
@@ -445,6 +462,8 @@ first-cycle-request  the lanes take their last-seen request as set in    the fir
                      reset
 widest-eye           a retraining takes the widest eye of lane 0         the delay check, at
                                                                          3.90 ns
+restart-slip         a new target restarts the decision but keeps the    the target case, fault
+                     slip already taken                                  at the first lock
 ===================  ==================================================  ======================
 
 Size and timing
