@@ -524,6 +524,9 @@ module tb_adc_capture;
   longint reload_low [2];
   longint reload_high [2];
   logic [1:0][2:0] slip_reading = '0;
+  longint down_since [2];
+  int early_words [2];
+  int write_early [2];
   int eye [2];
   int retarget_words [2];
   int retarget_misses [2];
@@ -543,6 +546,9 @@ module tb_adc_capture;
       start_edge[b] = -1;
       reload_low[b] = 0;
       reload_high[b] = 2000;
+      down_since[b] = -1;
+      early_words[b] = 0;
+      write_early[b] = 0;
       eye[b] = -1;
       retarget_words[b] = 0;
       retarget_misses[b] = 0;
@@ -603,6 +609,20 @@ module tb_adc_capture;
       end
       if (status[b][1:0] == 2'd3)
         failed_seen[b] = 1'b1;
+
+      // After a target written to a band that runs or is about to start, the band must stay
+      // down from the next cycle until a new decision has released the lanes.
+      if (down_since[b] >= 0 && release_edge[b] > down_since[b])
+        down_since[b] = -1;
+      if (band_valid[b] && down_since[b] >= 0 && edge_count - 1 > down_since[b]) begin
+        if (write_early[b] == 0)
+          $display("%t band %0d: valid %0d cycles after a target write, before a new decision",
+                   $realtime, b, edge_count - 1 - down_since[b]);
+        write_early[b]++;
+        early_words[b]++;
+        errors++;
+      end
+
       if (retarget_steady[b] && (!band_valid[b] || alarm[b])) begin
         if (state_misses[b] < 3)
           $display("%t band %0d: muted or alarmed while only the other band was disturbed",
@@ -1167,14 +1187,34 @@ module tb_adc_capture;
     check_lock(b, trial, back, 30000.0);
   endtask
 
+  // wait for the new decision that a target written in cycle written must start
+  task automatic await_decision(input int b, input string trial, input longint written,
+                                input real since);
+    while (release_edge[b] <= written && $realtime - since < 30000.0)
+      @(posedge core_clk);
+    if (release_edge[b] <= written) begin
+      $display("%t band %0d, trial %s: no new decision within 30 us", $realtime, b, trial);
+      errors++;
+    end
+    if (write_early[b] != 0)
+      $display("%t band %0d, trial %s: %0d valid cycles after the write before a new decision",
+               $realtime, b, trial, write_early[b]);
+  endtask
+
   // d. A new target between the release and the band start, in the first cycle after the
-  // release, or in cycle 28 of the frame in which the buffer restarts. That frame is taken
-  // from the bounds of the earlier starts, and a miss narrows them for another attempt.
-  task automatic release_trial(input int b, input string trial, input logic restart,
+  // release or in a cycle from 28 on of the frame in which the buffer restarts. The
+  // band must stay down from the next cycle until a new decision releases the lanes, and then
+  // run on the grouping of the new target. The restart frame is taken as the first whose cycle
+  // 28 lies at least the upper bound of the earlier starts after the release. The buffer cannot
+  // restart later, so the write is in that frame unless the band started before it, and such a
+  // miss narrows the bounds for another attempt.
+  task automatic release_trial(input int b, input string trial, input int cycle,
                                input logic far);
     real back;
     longint due;
+    longint first;
     longint written;
+    int written_cycle;
     logic [2:0] value;
     logic hit;
     hit = 1'b0;
@@ -1182,29 +1222,34 @@ module tb_adc_capture;
       value = far ? target[b] ^ 3'd4 : target[b] + 3'd1;
       lose_clock(b, back);
       due = slip_edge[b] + window_span[b];
-      if (!restart) begin
+      if (cycle < 0) begin
         write_target(b, due, value);
+        written = edge_count - 1;
+        written_cycle = grid.cycle;
+        down_since[b] = written;
+        write_early[b] = 0;
+        repeat (2) @(posedge core_clk);
+        first = release_edge[b];
+        hit = first == due;
       end else begin
         while (held[b] && $realtime - back < 20000.0)
           @(posedge core_clk);
         @(posedge core_clk);
-        while (edge_count < release_edge[b] + reload_low[b] || grid.cycle != 5'd27)
+        first = release_edge[b];
+        while (edge_count < first + reload_high[b] + cycle - 28 || grid.cycle != 5'(cycle - 1))
           @(posedge core_clk);
         #(1.0);
         target[b] = value;
+        written = edge_count - 1;
+        written_cycle = grid.cycle;
+        down_since[b] = written;
+        write_early[b] = 0;
+        hit = !(start_edge[b] > first && start_edge[b] < written);
       end
-      written = edge_count - 1;
-      while (!band_valid[b] && $realtime - back < 20000.0)
-        @(posedge core_clk);
-      @(posedge core_clk);
-      hit = restart ? start_edge[b] - written == 4 : release_edge[b] == due;
-      $display("%t band %0d, trial %s: target %0d written %0d edges after the release, the band started %0d edges after it",
-               $realtime, b, trial, value, written - release_edge[b], start_edge[b] - release_edge[b]);
-      if (held[b] || start_edge[b] <= written || release_edge[b] > written) begin
-        $display("%t band %0d, trial %s: the write did not fall between the release and the band start",
-                 $realtime, b, trial);
-        errors++;
-      end
+
+      await_decision(b, trial, written, back);
+      $display("%t band %0d, trial %s: target %0d written %0d edges after the release, in cycle %0d",
+               $realtime, b, trial, value, written - first, written_cycle);
       check_lock(b, trial, back, 30000.0);
     end
     if (!hit) begin
@@ -1245,9 +1290,9 @@ module tb_adc_capture;
       span_trial(b);
       slip_trial(b, "b", window_span[b] - 32);
       slip_trial(b, "c", window_span[b] - 1);
-      release_trial(b, "d", 1'b0, 1'b1);
-      release_trial(b, "d", 1'b1, 1'b1);
-      release_trial(b, "d", 1'b0, 1'b0);
+      release_trial(b, "d", -1, 1'b1);
+      release_trial(b, "d", 28, 1'b1);
+      release_trial(b, "d", -1, 1'b0);
     end
 
     $display("%t core reset", $realtime);
@@ -1264,9 +1309,9 @@ module tb_adc_capture;
       check_lock(b, "b after a core reset", start, 30000.0);
 
     for (int b = 0; b < 2; b++)
-      $display("band %0d: %0d words checked, %0d off the delay of their target, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
-               b, retarget_words[b], retarget_misses[b], slips[b], eye[b], reload_low[b],
-               reload_high[b]);
+      $display("band %0d: %0d words checked, %0d off the delay of their target, %0d valid after a target write before a new decision, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
+               b, retarget_words[b], retarget_misses[b], early_words[b], slips[b], eye[b],
+               reload_low[b], reload_high[b]);
     if (retarget_words[0] < 2000 || retarget_words[1] < 2000) begin
       $display("too few words checked");
       errors++;
