@@ -506,15 +506,18 @@ module tb_adc_capture;
   end
 
   // Target case. Every valid word must carry the delay that the board phase gives with the
-  // grouping kept against the target in force at the last release of the lanes, 15.5 core
-  // cycles less that grouping's word clock phase (one cycle more to the following edge). The
-  // extra sample of lane 0's eye is not known ahead, so the first checked word sets it for
-  // the rest of the run.
+  // grouping kept at the last release of the lanes, 15.5 core cycles less that grouping's word
+  // clock phase counted with the wraps of the stored phase (one cycle more to the following
+  // edge). The testbench follows the stored phase from the targets it writes and the groupings
+  // kept. The extra sample of lane 0's eye is not known ahead, so the first checked word sets
+  // it for the rest of the run.
   logic retarget_case = 1'b0;
   logic [1:0] retarget_check = '0;
   logic [1:0] retarget_steady = '0;
   logic [1:0] held;
   logic [1:0][2:0] decision_target = '0;
+  int stored_model [2];
+  real decision_phase [2];
   logic [1:0] failed_seen = '0;
   longint edge_count = 0;
   longint slip_edge [2];
@@ -527,6 +530,8 @@ module tb_adc_capture;
   longint down_since [2];
   int early_words [2];
   int write_early [2];
+  real word_delay [2];
+  real join_delay [2];
   int eye [2];
   int retarget_words [2];
   int retarget_misses [2];
@@ -546,9 +551,13 @@ module tb_adc_capture;
       start_edge[b] = -1;
       reload_low[b] = 0;
       reload_high[b] = 2000;
+      stored_model[b] = 0;
+      decision_phase[b] = 0.0;
       down_since[b] = -1;
       early_words[b] = 0;
       write_early[b] = 0;
+      word_delay[b] = 0.0;
+      join_delay[b] = 0.0;
       eye[b] = -1;
       retarget_words[b] = 0;
       retarget_misses[b] = 0;
@@ -561,22 +570,31 @@ module tb_adc_capture;
     last_core_edge = $realtime;
   end
 
-  // word clock phase in core periods of the grouping kept against a stored phase
-  function automatic real kept_phase(input int b, input logic [2:0] stored);
+  // Word clock phase in core periods of the grouping kept against a stored phase in eighths.
+  // It is counted from the stored phase with its wraps, so a tie that moves the stored phase
+  // across the core clock edge gives a phase above one period or below zero.
+  function automatic real kept_phase(input int b, input int stored);
     real edge_time;
+    real eighths;
     int distance;
     edge_time = theta[b] - core_origin;
     edge_time = edge_time - T_SAMPLE * $floor(edge_time / T_SAMPLE);
-    distance = ($rtoi($floor(edge_time * 8.0 / T_CORE)) - int'(stored)) & 7;
+    distance = ($rtoi($floor(edge_time * 8.0 / T_CORE)) - stored) & 7;
     // within one eighth, or two above on a tie
     if (distance >= 3 && distance <= 6)
       edge_time = edge_time + T_SAMPLE;
-    return edge_time / T_CORE;
+    eighths = edge_time * 8.0 / T_CORE;
+    distance = ($rtoi($floor(eighths)) - stored) & 7;
+    return (stored + (distance == 7 ? -1 : distance) + eighths - $floor(eighths)) / 8.0;
+  endfunction
+
+  function automatic logic [2:0] kept_reading(input int b, input int stored);
+    return 3'($rtoi($floor(kept_phase(b, stored) * 8.0)));
   endfunction
 
   // the reading of the grouping that must not be kept against the present target
   function automatic logic [2:0] far_reading(input int b);
-    return 3'($rtoi($floor(kept_phase(b, target[b]) * 8.0))) ^ 3'd4;
+    return kept_reading(b, int'(target[b])) ^ 3'd4;
   endfunction
 
   for (genvar b = 0; b < 2; b++) begin : retarget_watch
@@ -592,10 +610,16 @@ module tb_adc_capture;
         slip_edge[b] = edge_count - 1;
         slip_reading[b] = phase_before;
       end
+      // The release moves the stored phase to the eighth of the kept edge, counting its wraps,
+      // and a new target loads it with no wraps.
       if (!held[b] && held_before) begin
         release_edge[b] = edge_count - 1;
         decision_target[b] = target_before;
+        decision_phase[b] = kept_phase(b, stored_model[b]);
+        stored_model[b] = $rtoi($floor(decision_phase[b] * 8.0));
       end
+      if (target[b] != target_before)
+        stored_model[b] = int'(target[b]);
       // Every start that follows a release bounds the edges from a release to the buffer
       // restart in cycle 28, four edges before the start.
       if (band_valid[b] && !valid_before) begin
@@ -637,7 +661,7 @@ module tb_adc_capture;
         logic [13:0] first;
         first = band_sample[b][0];
         delay = $realtime - pin_time[b][first];
-        expected = (16.5 - kept_phase(b, decision_target[b])) * T_CORE;
+        expected = (16.5 - decision_phase[b]) * T_CORE;
         retarget_words[b]++;
         if (eye[b] < 0) begin
           if (delay - expected < 0.1 && delay - expected > -0.1)
@@ -648,6 +672,9 @@ module tb_adc_capture;
                    $realtime, b, delay, delay / T_CORE, decision_target[b], eye[b]);
         end
         expected = expected + (eye[b] > 0 ? T_SAMPLE : 0.0);
+        word_delay[b] = delay;
+        if (!valid_before)
+          join_delay[b] = delay;
         if (band_sample[b][1] != first + 14'd1 || (valid_before && first != next_sample) ||
             eye[b] < 0 || delay - expected > 0.1 || delay - expected < -0.1) begin
           if (retarget_misses[b] < 5)
@@ -1118,26 +1145,27 @@ module tb_adc_capture;
   endtask
 
   // The band must run within limit ns of since on the grouping of its present target, and then
-  // run on for 3 us without fault, with its reading within one eighth of the target.
+  // run on for 3 us without fault, reading that grouping's eighth. After a tie that grouping
+  // reads two eighths from the target.
   task automatic check_lock(input int b, input string trial, input real since, input real limit);
     real locked;
     int words;
-    while (!(band_valid[b] && kept_phase(b, decision_target[b]) == kept_phase(b, target[b])) &&
+    while (!(band_valid[b] && kept_reading(b, decision_target[b]) == kept_reading(b, target[b])) &&
            $realtime - since < limit)
       #(T_CORE);
     locked = $realtime;
     words = retarget_words[b];
     run_for(3000.0);
     if (!band_valid[b] || failed_seen[b] ||
-        kept_phase(b, decision_target[b]) != kept_phase(b, target[b]) ||
-        ((phase[b] - target[b] + 3'd1) & 3'd7) > 3'd2) begin
+        kept_reading(b, decision_target[b]) != kept_reading(b, target[b]) ||
+        phase[b] != kept_reading(b, target[b])) begin
       string outcome;
       outcome = failed_seen[b] ? "went to fault" : band_valid[b] ? "running" : "not running";
       $display("%t band %0d, trial %s: %s, reading %0d, released against %0d, target %0d", $realtime,
                b, trial, outcome, phase[b], decision_target[b], target[b]);
       errors++;
       // a fault wait and a new training must end before the next trial
-      while (!(band_valid[b] && kept_phase(b, decision_target[b]) == kept_phase(b, target[b])) &&
+      while (!(band_valid[b] && kept_reading(b, decision_target[b]) == kept_reading(b, target[b])) &&
              $realtime - since < limit + 80000.0)
         #(T_CORE);
       run_for(1000.0);
@@ -1201,8 +1229,8 @@ module tb_adc_capture;
                $realtime, b, trial, write_early[b]);
   endtask
 
-  // d. A new target between the release and the band start, in the first cycle after the
-  // release or in a cycle from 28 on of the frame in which the buffer restarts. The
+  // d and g. A new target between the release and the band start, in the first cycle after
+  // the release (d) or in a cycle from 28 on of the frame in which the buffer restarts (g). The
   // band must stay down from the next cycle until a new decision releases the lanes, and then
   // run on the grouping of the new target. The restart frame is taken as the first whose cycle
   // 28 lies at least the upper bound of the earlier starts after the release. The buffer cannot
@@ -1259,6 +1287,54 @@ module tb_adc_capture;
     end
   endtask
 
+  // e and f. A new target written to a running band, in e followed 40 cycles later by a clock
+  // gap of one period, which regroups the words. The band must be down from the next cycle
+  // until a new decision releases the lanes, and then run on the grouping of the new target. A
+  // target equal to the reading (f) keeps the grouping, and the delay from the pins moves only
+  // by the whole core periods of the wraps that the load clears.
+  task automatic running_trial(input int b, input string trial, input logic [2:0] value,
+                               input int parity);
+    real back;
+    real delay_before;
+    real phase_before;
+    real wrap_move;
+    longint written;
+    failed_seen[b] = 1'b0;
+    retarget_steady[1 - b] = band_valid[1 - b];
+    delay_before = word_delay[b];
+    phase_before = decision_phase[b];
+    if (!band_valid[b] || value == target[b]) begin
+      $display("%t band %0d, trial %s: target %0d needs a running band with another target",
+               $realtime, b, trial, value);
+      errors++;
+    end
+    write_target(b, edge_count + 1, value);
+    written = edge_count - 1;
+    down_since[b] = written;
+    write_early[b] = 0;
+    back = $realtime;
+    if (parity >= 0) begin
+      repeat (40) @(posedge core_clk);
+      gap_parity[b] = parity;
+      gap_periods[b] = 1;
+      while (gap_periods[b] != 0)
+        #(1.0);
+    end
+
+    await_decision(b, trial, written, back);
+    check_lock(b, trial, back, 30000.0);
+    wrap_move = (phase_before - decision_phase[b]) * T_CORE;
+    $display("%t band %0d, trial %s: target %0d, gap after sample %0d, delay from the pins moved by %.3f ns",
+             $realtime, b, trial, value, parity < 0 ? -1 : gap_sample[b], join_delay[b] - delay_before);
+    if (parity < 0 && (join_delay[b] - delay_before - wrap_move > 0.1 ||
+                       join_delay[b] - delay_before - wrap_move < -0.1 ||
+                       kept_reading(b, int'(value)) != value)) begin
+      $display("%t band %0d, trial %s: the target equal to the reading moved the delay by %.3f ns, where the cleared wraps give %.3f ns",
+               $realtime, b, trial, join_delay[b] - delay_before, wrap_move);
+      errors++;
+    end
+  endtask
+
   // b after a core reset, both bands
   task automatic reset_trial(input int b);
     logic [2:0] want;
@@ -1274,6 +1350,8 @@ module tb_adc_capture;
     real start;
     @(posedge core_clk);
     core_origin = $realtime - T_CORE * $floor($realtime / T_CORE);
+    for (int b = 0; b < 2; b++)
+      stored_model[b] = int'(target[b]);
     start = $realtime;
     fork
       first_lock_trial(0);
@@ -1291,7 +1369,7 @@ module tb_adc_capture;
       slip_trial(b, "b", window_span[b] - 32);
       slip_trial(b, "c", window_span[b] - 1);
       release_trial(b, "d", -1, 1'b1);
-      release_trial(b, "d", 28, 1'b1);
+      release_trial(b, "g", 28, 1'b1);
       release_trial(b, "d", -1, 1'b0);
     end
 
@@ -1307,6 +1385,18 @@ module tb_adc_capture;
     join
     for (int b = 0; b < 2; b++)
       check_lock(b, "b after a core reset", start, 30000.0);
+
+    // Each band starts from a target equal to its reading. Targets two eighths above the
+    // reading regroup the words, and those two below keep them.
+    for (int b = 0; b < 2; b++) begin
+      running_trial(b, "e", phase[b] + 3'd2, 0);
+      running_trial(b, "f", phase[b], -1);
+      running_trial(b, "e", phase[b] - 3'd2, 1);
+      running_trial(b, "e", phase[b] + 3'd2, 1);
+      running_trial(b, "f", phase[b], -1);
+      running_trial(b, "e", phase[b] - 3'd2, 0);
+      release_trial(b, "g", 31, 1'b0);
+    end
 
     for (int b = 0; b < 2; b++)
       $display("band %0d: %0d words checked, %0d off the delay of their target, %0d valid after a target write before a new decision, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
