@@ -431,21 +431,33 @@ clock exactly, and it must not go down other than in the case's own loss and res
 the fill check nor by far readings.
 
 A fourth case, the target case, follows in both targets and runs alone with ``make
-test-io-target``. It writes new targets while a band decides its grouping. Both ADCs sit in
-the middle of an eighth (1.563 and 5.573 ns), so their two groupings read 1 and 5, and the
-testbench makes the first window of every decision slip. When the word clock comes up on the
-grouping that would be kept, the testbench stops the ADC clock for one period while the unit
-settles, which moves the word clock by four eighths. The reading of the window before the slip
-is then written as the new target: at the first lock against the configured target 3, where
-that window is a tie, in the middle of the window after the slip that follows a clock loss, in
-the last cycle of that window, and just after the slip that follows a core reset. Three more
-writes fall between the release and the band start, in the first cycle after the release or in
-cycle 28 of the frame in which the buffer restarts, with a target four eighths from the
-decision's or one eighth above it. After each write the band must run on the grouping of its
-new target without fault, with ``ADC_STATE`` 2 and no alarm, and every valid word must carry
-the delay from the pins that the board phase gives with the target in force at the last
-release of the lanes (see `Delay from the pins`_). Which of its two eyes lane 0 took is not
-known ahead, so the first checked word fixes that sample for the rest of the run.
+test-io-target``. It writes new targets while a band decides its grouping, before it starts
+and while it runs. Both ADCs sit in the middle of an eighth (1.563 and 5.573 ns), so their two
+groupings read 1 and 5, and the testbench makes the first window of every decision slip. When
+the word clock comes up on the grouping that would be kept, the testbench stops the ADC clock
+for one period while the unit settles, which moves the word clock by four eighths. The reading
+of the window before the slip is then written as the new target: at the first lock against the
+configured target 3, where that window is a tie, in the middle of the window after the slip
+that follows a clock loss, in the last cycle of that window, and just after the slip that
+follows a core reset. Four more writes fall between the release and the band start, two in the
+first cycle after the release and two in the frame in which the buffer restarts (in cycles 28
+and 31), with a target four eighths from the decision's or one eighth above it.
+
+Each band then takes six writes while it runs, starting from a target equal to its reading.
+Four of them are targets two eighths above or below the reading, each followed 40 cycles later
+by a gap of one ADC clock period after an even or an odd sample, which regroups the words of a
+band that is still running. The other two are targets equal to the reading. After every write
+between the release and the band start, and after every write to a running band, the band must
+not be valid from the next cycle until a new decision has released the lanes. After each write
+the band must run on the grouping of its new target without fault, with ``ADC_STATE`` 2 and no
+alarm, and every valid word must carry the delay from the pins that the board phase gives with
+the grouping kept at the last release of the lanes (see `Delay from the pins`_). The word clock
+phase in that delay counts the wraps of the stored phase, which the testbench follows from its
+own writes. A target of 7 with a reading of 5 or 1 is a tie that moves the stored phase up
+across the core clock edge, so the band then runs one core cycle earlier than without the wrap,
+and a later target equal to the reading clears the wrap and moves the delay back by that cycle.
+Which of its two eyes lane 0 took is not known ahead, so the first checked word fixes that
+sample for the rest of the run.
 
 ``make test-io-planted`` builds copies with one fault each, and each must fail:
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # ADC capture: clock gaps of one to five periods, a clock that returns two eighths away, and a
 # return on a border two eighths away followed by drift, and targets written during the slip
-# decision. Case names given as arguments run alone.
+# decision, before the band starts and while it runs. Case names given as arguments run alone.
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)

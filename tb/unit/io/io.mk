@@ -12,7 +12,7 @@ test-io-gap: ## ADC capture alone: clock gaps of 1 to 5 periods, returns two eig
 test-io-border: ## ADC capture alone: return on a border two eighths off, drift, board reset (in test-io)
 	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh border
 
-test-io-target: ## ADC capture alone: targets written during the slip decision and before the band starts (in test-io)
+test-io-target: ## ADC capture alone: targets written during the slip decision, before the band starts and while it runs (in test-io)
 	OUT=$(CURDIR)/$(BUILD)/io/gap sh tb/unit/io/gap_cases.sh target
 
 .PHONY: test-io-planted
