@@ -23,18 +23,19 @@ module host_if import das_pkg::*; #(
   logic [31:0] request_data;
   logic [31:0] read_value;
   logic        lost_toggle;
+  logic        lost_echo;
   logic        done_toggle;
 
   qspi_slave slave (
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe,
-    .request_toggle, .request_write, .request_address, .request_data, .lost_toggle, .done_toggle,
-    .read_value
+    .request_toggle, .request_write, .request_address, .request_data, .lost_toggle, .lost_echo,
+    .done_toggle, .read_value
   );
 
   register_master #(.UNITS(UNITS)) master (
     .clk, .rst,
-    .request_toggle, .request_write, .request_address, .request_data, .lost_toggle, .done_toggle,
-    .request, .replies, .read_value, .commit_dropped
+    .request_toggle, .request_write, .request_address, .request_data, .lost_toggle, .lost_echo,
+    .done_toggle, .request, .replies, .read_value, .commit_dropped
   );
 
 endmodule

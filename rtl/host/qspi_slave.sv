@@ -3,7 +3,8 @@
 // four bits per SCK edge. The access is handed to the core with a request toggle, and its
 // operands are held until the next hand-over. A read shifts out the value that the core side
 // has fetched during the eight dummy cycles. The core's done toggle tells us whether it has
-// finished the last hand-over, which it has not only while its clock is stopped in a core reset.
+// finished the last hand-over, which it has not only while its clock is stopped in a core reset,
+// and its echo of the lost toggle tells us whether it has seen the last held-back commit.
 module qspi_slave (
   input  logic qspi_sck,
   input  logic qspi_cs_n,
@@ -15,6 +16,7 @@ module qspi_slave (
   output logic [15:0] request_address,
   output logic [31:0] request_data,
   output logic        lost_toggle,
+  input  logic        lost_echo,
   input  logic        done_toggle,
   input  logic [31:0] read_value
 );
@@ -40,8 +42,8 @@ module qspi_slave (
   logic [15:0] held_address = '0;
   logic [31:0] held_data = '0;
   logic        lost = 1'b0;
-  logic        lost_noted = 1'b0;
   (* async_reg = "true" *) logic [1:0] done_sync = '0;
+  (* async_reg = "true" *) logic [1:0] echo_sync = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge qspi_sck or posedge qspi_cs_n) begin
@@ -62,18 +64,25 @@ module qspi_slave (
     end
   end
 
-  // done toggle of the core, through two flops
+  // done toggle and lost echo of the core, through two flops each
   logic behind;
+  logic lost_pending;
 
-  always_ff @(posedge qspi_sck)
+  always_ff @(posedge qspi_sck) begin
     done_sync <= {done_sync[0], done_toggle};
+    echo_sync <= {echo_sync[0], lost_echo};
+  end
 
   assign behind = done_sync[1] != toggle;
+  assign lost_pending = echo_sync[1] != lost;
 
   // Hand over after the address (read) or the data (write). A transfer that finds the core
   // behind is not handed over, because a second flip would hide the first from the core and the
   // operands it has not read yet would be lost. Such a transfer falls in a core reset and has
-  // no effect, but a commit among them flips the lost toggle, once until the next hand-over.
+  // no effect, but a commit among them flips the lost toggle. The same hazard applies to that
+  // toggle, so it flips only once the core has echoed the last flip. A flip still pending is
+  // seen in the reset it was made in, because the core clock must run for more than a thousand
+  // cycles before the release, and the core counts it then.
   logic read_end, write_end;
 
   assign read_end = !qspi_cs_n && edge_count == 6'd5 && command == CMD_READ;
@@ -89,13 +98,8 @@ module qspi_slave (
       held_write <= 1'b1;
       held_address <= address;
       held_data <= {write_data[27:0], qspi_io_in};
-    end
-
-    if ((read_end || write_end) && !behind) begin
-      lost_noted <= 1'b0;
-    end else if (write_end && address == PLAN_COMMIT && !lost_noted) begin
+    end else if (write_end && address == PLAN_COMMIT && !lost_pending) begin
       lost <= ~lost;
-      lost_noted <= 1'b1;
     end
   end
 

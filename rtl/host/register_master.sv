@@ -14,6 +14,7 @@ module register_master import das_pkg::*; #(
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
   input  logic        lost_toggle,
+  output logic        lost_echo,
   output logic        done_toggle,
   output reg_request_t request,
   input  reg_reply_t [UNITS-1:0] replies,
@@ -39,6 +40,10 @@ module register_master import das_pkg::*; #(
     lost_sync <= {lost_sync[0], lost_toggle};
     lost_seen <= lost_sync[1];
   end
+
+  // The SCK side flips the lost toggle again only once this echo has come back, so a second
+  // flip cannot cancel one that we have not counted yet.
+  assign lost_echo = lost_seen;
 
   // After a core reset the last-seen flop takes the synchronized sender level, so an odd
   // number of earlier transfers does not look like a new one.
