@@ -9,6 +9,7 @@ const
   BUG_LOST_EVERY: 3;  -- every held-back commit flips the lost toggle
   BUG_READ_ZERO: 4;   -- a read loads the read value without looking at the done toggle
   BUG_DONE_EARLY: 5;  -- the done toggle follows the last-seen toggle without waiting for the read
+  BUG_NOTE_CLEAR: 6;  -- a hand-over lets the next held-back commit flip, whatever the echo
 
   -- One step is one core period. Every SCK period at 50 MHz holds two or three core edges,
   -- CS# high (40 ns) at least four, and the host's first edge comes one more after CS# falls.
@@ -44,8 +45,9 @@ var
   held_kind: Kind;
   held_owner: Owner;
   lost: boolean;
-  lost_noted: boolean;
+  lost_noted: boolean;  -- changes with fault 6 only
   done_sync: array [0..1] of boolean;
+  echo_sync: array [0..1] of boolean;
 
   -- core side (register_master)
   reset: boolean;
@@ -70,6 +72,7 @@ var
   toggle_fresh: boolean;
   lost_fresh: boolean;
   done_fresh: boolean;
+  seen_fresh: boolean;
 
   -- what became of the transfers
   outstanding: boolean;
@@ -80,7 +83,7 @@ var
 
 startstate
 begin
-  assert BUG <= 5 "no such planted fault";
+  assert BUG <= 6 "no such planted fault";
   selected := false;
   undefine kind;
   undefine last;
@@ -93,6 +96,8 @@ begin
   lost_noted := false;
   done_sync[0] := false;
   done_sync[1] := false;
+  echo_sync[0] := false;
+  echo_sync[1] := false;
   reset := false;
   running := true;
   undefine since_start;
@@ -115,6 +120,7 @@ begin
   toggle_fresh := false;
   lost_fresh := false;
   done_fresh := false;
+  seen_fresh := false;
   outstanding := false;
   undefine outstanding_kind;
   undefine stopped_handover;
@@ -229,6 +235,7 @@ begin
   if !late_toggle then
     toggle_sync[0] := toggle;
   end;
+  seen_fresh := lost_seen != lost_sync[1];
   lost_seen := lost_sync[1];
   lost_sync[1] := lost_sync[0];
   if !late_lost then
@@ -249,6 +256,7 @@ ruleset late_toggle: boolean; late_lost: boolean do
   ==>
   begin
     done_fresh := false;
+    seen_fresh := false;
     if running then
       core_edge(late_toggle, late_lost);
       if reset & since_start < RELEASE then
@@ -324,12 +332,14 @@ ruleset k: Kind; cut: boolean do
   end;
 end;
 
-ruleset late: boolean do
+ruleset late: boolean; late_echo: boolean do
   rule "SCK rising edge"
-    selected & edge < last & gap >= (edge = 0 ? 1 : SCK_MIN) & (!late | done_fresh)
+    selected & edge < last & gap >= (edge = 0 ? 1 : SCK_MIN) & (!late | done_fresh) &
+    (!late_echo | seen_fresh)
   ==>
   var
     behind: boolean;
+    pending: boolean;
     ends: boolean;
     returned: Owner;
   begin
@@ -337,6 +347,7 @@ ruleset late: boolean do
     if BUG = BUG_BEHIND then
       behind := false;
     end;
+    pending := echo_sync[1] != lost;
     ends := (kind = K_READ & edge = 5) | (kind != K_READ & edge = 13);
 
     -- hand-over, or held back while the core is behind
@@ -347,7 +358,9 @@ ruleset late: boolean do
       held_kind := kind;
       held_owner := O_THIS;
       held_back_operands := false;
-      lost_noted := false;
+      if BUG = BUG_NOTE_CLEAR then
+        lost_noted := false;
+      end;
       outstanding := true;
       outstanding_kind := kind;
       stopped_handover := !running;
@@ -355,10 +368,12 @@ ruleset late: boolean do
       assert reset "transfer held back outside a core reset";
       if kind = K_COMMIT then
         commit_missed := true;
-        if !lost_noted | BUG = BUG_LOST_EVERY then
+        if !pending | BUG = BUG_LOST_EVERY | (BUG = BUG_NOTE_CLEAR & !lost_noted) then
           lost := !lost;
           lost_fresh := true;
-          lost_noted := true;
+          if BUG = BUG_NOTE_CLEAR then
+            lost_noted := true;
+          end;
         end;
       end;
       if BUG = BUG_OPERANDS then
@@ -380,6 +395,8 @@ ruleset late: boolean do
 
     done_sync[1] := done_sync[0];
     done_sync[0] := late ? !done : done;
+    echo_sync[1] := echo_sync[0];
+    echo_sync[0] := late_echo ? !lost_seen : lost_seen;
     edge := edge + 1;
     gap := 0;
   end;
