@@ -34,8 +34,9 @@ test-host-restop: $(HOST_BUILD)/system/Vtb_host ## host bus with the core clock 
 # dropped a commit dropped in a core reset is judged on the operands at the release
 # held    the SCK side hands a transfer over while the core is still behind with the one before
 # lost    a PLAN_COMMIT held back on the SCK side never flips the lost toggle
+# echo    every held-back PLAN_COMMIT flips the lost toggle, whatever the core's echo
 HOST_PLANTED := $(HOST_BUILD)/planted
-HOST_PLANTS := alarm pll master dropped held lost
+HOST_PLANTS := alarm pll master dropped held lost echo
 
 $(HOST_PLANTED)/alarm/system_registers.sv: rtl/host/system_registers.sv
 	mkdir -p $(@D)
@@ -70,11 +71,17 @@ $(HOST_PLANTED)/lost/qspi_slave.sv: rtl/host/qspi_slave.sv
 	sed 's/lost <= ~lost;/lost <= lost;/' $< > $@
 	! cmp -s $< $@
 
+$(HOST_PLANTED)/echo/qspi_slave.sv: rtl/host/qspi_slave.sv
+	mkdir -p $(@D)
+	sed 's/assign lost_pending = echo_sync\[1\] != lost;/assign lost_pending = 1'"'"'b0;/' $< > $@
+	! cmp -s $< $@
+
 host_planted_file = $(firstword $(filter-out %.mk,$(wildcard $(HOST_PLANTED)/$(1)/*.sv)))
 
 test-host-planted: $(HOST_PLANTED)/alarm/system_registers.sv $(HOST_PLANTED)/pll/pll_monitor.sv \
     $(HOST_PLANTED)/master/register_master.sv $(HOST_PLANTED)/dropped/register_master.sv \
-    $(HOST_PLANTED)/held/qspi_slave.sv $(HOST_PLANTED)/lost/qspi_slave.sv $(HOST_RTL) $(HOST_TB) ## planted host unit faults must fail test-host
+    $(HOST_PLANTED)/held/qspi_slave.sv $(HOST_PLANTED)/lost/qspi_slave.sv \
+    $(HOST_PLANTED)/echo/qspi_slave.sv $(HOST_RTL) $(HOST_TB) ## planted host unit faults must fail test-host
 	for plant in $(HOST_PLANTS); do \
 	  copy=$$(ls $(HOST_PLANTED)/$$plant/*.sv); \
 	  original=rtl/host/$$(basename $$copy); \
