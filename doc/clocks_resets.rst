@@ -128,8 +128,13 @@ core                      link pins                  ODDRX2F with SCLK from the 
 qspi_sck                  core                       request toggle with held operands,       see ``doc/interface.rst``
                                                      acknowledged by the done toggle
                                                      (qspi_slave to register_master)
-qspi_sck                  core                       lost toggle, flipped for a commit that   flips at most once per core
-                                                     is not handed over: two flops            reset, seen in that reset
+qspi_sck                  core                       lost toggle, flipped for a commit that   flips again only once the echo
+                                                     is not handed over: two flops            is back, and each flip is seen
+                                                                                              in the reset it was made in
+core                      qspi_sck                   lost echo, the core's copy of the lost   moves 3 or 4 core cycles after
+                                                     toggle: two flops on SCK                 the lost toggle. A stale echo
+                                                                                              only holds a flip back, and the
+                                                                                              flip before it is still seen
 core                      qspi_sck                   done toggle: two flops on SCK            moves at most 75 ns after a
                                                                                               hand-over, looked at 120 ns
                                                                                               or more after it
@@ -185,8 +190,8 @@ so may a loss of PLL A. The core units then take their reset copies (see below) 
 clock runs again after the relock, more than a thousand core cycles before the release, and
 keep their last state until then. Nothing in them has to act in that time except the host unit,
 whose SCK side runs on the host's clock. Its reset is therefore asserted with the root at once,
-and its SCK side learns the state of the core only from the done toggle (``doc/interface.rst``,
-reset behaviour).
+and its SCK side learns the state of the core only from the done toggle and the lost echo
+(``doc/interface.rst``, reset behaviour).
 
 =================  ===============================  ==============================================
 Domain             Reset from                       What a reset of this domain alone does

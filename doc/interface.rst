@@ -24,7 +24,10 @@ dummy            8           read only; the image fetches the register here
 read data        8           32-bit value driven by the image (read only)
 ===============  ==========  ==============================================
 
-CS# must stay high for at least 40 ns between transfers. A transfer is taken
+CS# must stay high for at least 40 ns between transfers. Inside a transfer,
+each rising SCK edge must follow the one before it within 4 µs, so SCK may run
+down to 250 kHz but must not pause for longer (see the reset behaviour below).
+A transfer is taken
 when its last address nibble (read) or its last data nibble (write) has been
 clocked in. A transfer cut short by CS# before that point has no effect. The
 image drives the data lines from the last dummy cycle to the end of the
@@ -287,9 +290,27 @@ at all. The SCK side therefore watches the core's done toggle
 finished by rising edge 11 returns zero. A transfer that finds the core still
 behind with the one before it is not handed over at all. The core sees the
 first transfer of a stopped-clock reset when its clock runs again, still in
-reset, and drops it like any other. A ``PLAN_COMMIT`` among the transfers of a
-core reset is reported with error ``dropped`` after the release, whichever
-transfers follow it in the reset.
+reset, and drops it like any other.
+
+A ``PLAN_COMMIT`` that is not handed over flips a lost toggle instead, which
+the core counts as a dropped commit. The core sends its copy of that toggle
+back through two SCK flops, and the SCK side flips the toggle again only when
+the copy has come back equal. Two flips therefore never cancel out before the
+core has counted the first, however often the clock stops and runs again in
+one reset. The core clock runs for more than a thousand cycles before the
+release, so each flip is counted in the reset it was made in. A
+``PLAN_COMMIT`` among the transfers of a core reset is reported with error
+``dropped`` exactly once after the release, whichever transfers follow it in
+the reset.
+
+The SCK side judges the core by the done toggle as it stood two rising edges
+before the hand-over. Those two SCK periods, and about ten core cycles for the
+done toggle to catch up after the clock runs again and for a lost flip to reach
+the core, must fit in the time that the reset lasts after the clock runs
+again, which is more than a thousand core cycles (8.3 µs). The 4 µs limit on
+the SCK period keeps them inside it. A host that pauses SCK for longer can
+have a transfer held back at the end of the reset or after it. That transfer
+has no effect, and a ``PLAN_COMMIT`` among such transfers can go unreported.
 
 The registers return to zero after a core reset, except the targets of
 CAPTURE_PHASE and the PLL lock alarms. A capture unit reloads its stored phase

@@ -355,7 +355,9 @@ In the QSPI unit the request toggle and the held data sit outside the shift
 logic that ``CS#`` clears. The acknowledge is the core's done toggle. A host
 cannot be held busy, so under rule 2 a transfer made while a request is
 outstanding is not handed over and has no effect. A commit among such
-transfers flips a second toggle that the core reads as a dropped request.
+transfers flips a second toggle that the core reads as a dropped request. That
+toggle has its own acknowledge, the core's copy of it sent back, and flips
+again only when the copy agrees.
 
 The earlier rule cleared the request toggle with the sender reset, so after an
 odd number of requests the receiver saw a false request. Loading the
@@ -436,8 +438,9 @@ allocator       the build pipeline cycle by cycle with its plan, start, free and
 toggle          one request and acknowledge pair with both synchronizers and the result
                 register, either clock running at any rate, either reset at any time.
 host_bus        ``qspi_slave`` and ``register_master`` edge by edge, one step per core
-                period. The request, lost and done toggles with their synchronizers, the
-                held operands, the read pipeline and the dropped-commit flag. Reads, writes
+                period. The request, lost and done toggles and the lost echo with their
+                synchronizers, the held operands, the read pipeline and the dropped-commit
+                flag. Reads, writes
                 and ``PLAN_COMMIT`` writes at 50 MHz with CS# gaps, reads cut short after
                 their hand-over, a core reset at any time, and a core clock that stops up
                 to ``STOPS_host_bus`` (2) times in one reset.
@@ -505,6 +508,8 @@ host_bus        4     read value loaded without looking at the done      read th
                       toggle                                             finish returns another value
 host_bus        5     done toggle moves before the read value is         read that the core did not
                       loaded                                             finish returns another value
+host_bus        6     a hand-over lets the next held-back commit flip    ``PLAN_COMMIT`` of a reset not
+                      the lost toggle, whatever the echo                 reported as dropped (two stops)
 ==============  ====  =================================================  ==============================
 
 What we had to decide, and what the models showed:
@@ -535,11 +540,15 @@ What we had to decide, and what the models showed:
   faults 1 and 4). The done toggle must wait for the read value (fault 5),
   because a core reset that stops the clock right after it moved would leave
   the value of an earlier read for the SCK side to send.
-* ``host_bus`` fails as built. A ``PLAN_COMMIT`` held back while the core clock
-  is stopped flips the lost toggle. If the clock then runs just long enough
-  for the done toggle to catch up and stops again before the core has seen the
-  flip, the next transfer is handed over and clears the SCK side's note of the
-  flip. A second held-back ``PLAN_COMMIT`` then flips the toggle back, and the
-  reset ends with no report. ``make test-host-restop`` replays this case on the
-  RTL and fails in the same way. With one stop per reset
-  (``STOPS_host_bus=1``) the model passes.
+* A held-back ``PLAN_COMMIT`` flips the lost toggle, and a second flip before
+  the core has seen the first cancels it. One flip per hand-over is not a safe
+  limit (fault 6). When the core clock stops twice in one reset, it can run
+  just long enough for the done toggle to catch up but not the lost toggle, so
+  the next transfer is handed over and a second held-back commit flips the
+  toggle back, and the reset ends with no report. ``make test-host-restop``
+  replays this case on the RTL. The lost toggle therefore has its own
+  acknowledge. The core echoes its copy back, and the SCK side flips the
+  toggle only when the echo equals it. The model passes with 1, 2 and 7 stops
+  per reset. The rule needs SCK to keep going inside a transfer
+  (``doc/interface.rst``, reset behaviour), because the SCK side sees the core
+  two rising edges late.
