@@ -118,3 +118,36 @@ Three more scratch copies, at one stop, show that the other properties can fail.
 | `make test-host-restop` | 21 of 4,949 checks failed, as above |
 
 The planted copy `held` hands a transfer over whatever the done toggle says. It reads `0x5d450200` in the stopped-clock reads and drops no commit. The copy `lost` never flips the lost toggle and is caught only by the new stopped-clock cases with an ID read before the commits (`0 drops, 0 commits issued`). Before those cases every commit of the stopped-clock test was the first transfer of its reset, so it was handed over and the lost toggle never moved.
+
+### Lost toggle echo
+
+The mend sends the core's `lost_seen` back to the SCK side through two `async_reg` flops, and a held-back `PLAN_COMMIT` flips the lost toggle only when that echo equals it. The model follows it edge by edge, and the echo flops may resolve late in the SCK edge after `lost_seen` changed. Runs on `fc38e90` with the same rumur package and build, the first row on `0d59e90` before the mend.
+
+| Run | Result | States | Time |
+|---|---|---|---|
+| `STOPS_host_bus=2`, before | `PLAN_COMMIT of a reset not reported as dropped` | 3,943,923 | 10 s |
+| `STOPS_host_bus=1` | `No error found` | 2,773,484 | 14 s |
+| `STOPS_host_bus=2` | `No error found` | 7,222,160 | 42 s |
+| `STOPS_host_bus=7` | `No error found`, liveness included | 34,409,128 | 206 s |
+| `make model`, all four | exit 0, host_bus as at two stops | | 2 min 7 s wall clock |
+
+Every planted fault was run at one and two stops, and each failed with exit 2 except fault 6 at one stop. Fault 6 lets a hand-over allow the next flip whatever the echo, which is the SCK side's rule before the mend, so it passes at one stop as that rule did. Steps count the rules in the trace.
+
+| n | Error at one stop | Steps | Error at two stops | Steps |
+|---|---|---|---|---|
+| 1 | transfer neither taken nor dropped | 71 | the same | 45 |
+| 2 | `PLAN_COMMIT` of a reset not reported as dropped | 84 | the same | 84 |
+| 3 | `PLAN_COMMIT` of a reset not reported as dropped | 136 | the same | 137 |
+| 4 | read that the core did not finish returns another value | 69 | the same | 101 |
+| 5 | read that the core did not finish returns another value | 72 | the same | 102 |
+| 6 | none, 3,140,420 states | | `PLAN_COMMIT` of a reset not reported as dropped | 162 |
+
+Scratch copies with a longer SCK period (`SCK_MAX` core cycles between rising edges, the gap counter widened to match) show the limit that `doc/interface.rst` now states for the host. With the release 16 core cycles after the restart, `SCK_MAX` = 4 fails with `PLAN_COMMIT of a reset not reported as dropped` (the commit is held back two cycles before the release), and 5 to 8 fail with `transfer held back outside a core reset`. With the release after 20 cycles `SCK_MAX` = 5 passes (12,081,756 states) and 6 fails, and after 24 cycles 7 passes (18,168,644 states) and 9 fails. So two SCK periods and 8 to 9 core cycles must fit between the restart and the release. The real release comes more than a thousand core cycles (8.3 µs) after the restart, so a rising edge at most every 4 µs is enough. No change of the RTL closes this, because the SCK side cannot learn of the release without an SCK edge.
+
+| Test | Before the mend | After |
+|---|---|---|
+| `make test-host-restop` | 21 of 4,949 checks failed, `0 drops` at 21 of 31 start times | 4,991 checks, 0 failed |
+| `make test-host` | 31,546 checks, 0 failed (host unit test above) | 31,546 checks, 0 failed |
+| `make test-host-planted` | 6 of 6 caught | 7 of 7 caught, 11 min 52 s |
+
+The 42 extra checks of the restop run are the two checks of each dropped-commit pulse at the 21 start times that gave none before. The new planted copy `echo` ignores the echo, so every held-back commit flips the lost toggle. `make test-host` catches it with two commits behind an ID read in a stopped-clock reset (`0 drops, 0 commits issued`).
