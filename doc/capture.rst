@@ -299,7 +299,10 @@ that reads 7 with a stored phase of 0 counts its phase as one eighth below zero,
 reads 0 with a stored phase of 7 as one eighth above a full period. ``D_CAP`` thus lies between
 14.5 and 16.0 core cycles (121 to 133 ns) when the calibrated phase is the board's own reading,
 and between 14.375 and 16.125 core cycles (119.8 to 134.4 ns) when it is one eighth away
-across that border, a case that no testbench runs. Over the 16 board phases of ``tb/unit/io/phase_sweep.sh`` the unit
+across that border, a case that no testbench runs. Whatever the target, the decision keeps the
+grouping whose edge lies at most two eighths from it, so a target two eighths from the board's
+reading gives 14.25 to 16.25 core cycles (118.8 to 135.4 ns). The target case below runs such
+targets across the border and measures 14.31 cycles. Over the 16 board phases of ``tb/unit/io/phase_sweep.sh`` the unit
 testbench measures 14.52 to 15.99 cycles counted this way (it prints the delay to the following
 edge, one cycle more), and the top-level testbench measures 15.00 cycles with the ADC clock
 edge on the reference edge. For one board and one calibrated phase it is fixed: the testbench
