@@ -42,3 +42,21 @@ held back (`doc/clocks_resets.rst`). `make ooc-host`, seeds 1 to 3:
 
 `host_if` synthesized alone grows from 80 to 94 LUT4 and from 231 to 239 flip-flops. The SCK
 side was not timed out of context.
+
+## Lost echo
+
+The core now sends its last-seen lost toggle back to the SCK side through two flip-flops, and a
+held-back PLAN_COMMIT flips the lost toggle only when that echo matches it (`doc/clocks_resets.rst`,
+`runs/model-check.md`). `make ooc-host` on the branch of the change (merged as `63cac6f`), seeds
+1 to 3:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| register_master, with the lost echo | 423.37 MHz | 407.17 MHz | 415.45 MHz |
+| system_registers | 198.81 MHz | 218.34 MHz | 216.87 MHz |
+
+The register master keeps 94 flip-flops and 16 logic cells. The system registers' figures are
+what the unit gives on the same tree before the change too; the older row above was made before
+later register changes. `host_if` synthesized alone stays at 94 LUT4 and has 240 flip-flops
+against 239. The SCK side was again not timed out of context, and the echo crossing was not
+read from a routed report.
