@@ -283,7 +283,10 @@ module adc_capture import das_pkg::*; #(
     else if (stall_count != '1)
       stall_count <= stall_count + 3'd1;
 
-    if (stall_count >= 3'd2)
+    // The heartbeat is counted from the entry into DOWN, so that the edge clock restarts
+    // only after 64 cycles of a running clock, also when the fill check took the band down
+    // before the loss showed in the heartbeat.
+    if (stall_count >= 3'd2 || state != DOWN)
       alive_count <= '0;
     else if (alive_count != '1)
       alive_count <= alive_count + 6'd1;
