@@ -1076,14 +1076,24 @@ module tb_adc_capture;
   endtask
 
   // Target case stimulus. The word clock comes up in either grouping after an edge clock
-  // restart, or after a lost clock returns, so the testbench reads it against the core clock
-  // and, when it came up on the other grouping, stops the ADC clock for one period while the
-  // unit settles, which moves the word clock by four eighths. The unit restarts the edge clock
-  // while the clock is lost, so after a loss there is no restart to wait for.
-  task automatic steer_restart(input int b, input logic [2:0] want, input logic restart);
+  // restart, so the testbench waits for the end of the restart pulse, reads the word clock
+  // against the core clock and, when it came up on the other grouping, stops the ADC clock for
+  // one period while the unit settles, which moves the word clock by four eighths. After a
+  // loss the unit restarts the edge clock only once the clock has been back for the heartbeat
+  // wait, so the restart is taken from the pulse and not from the return.
+  task automatic steer_restart(input int b, input logic [2:0] want);
     logic [2:0] reading;
-    if (restart)
-      @(negedge eclk_stop[b]);
+    int restarts_seen;
+    real start;
+    restarts_seen = restarts[b];
+    start = $realtime;
+    while (restarts[b] == restarts_seen && $realtime - start < 20000.0)
+      #(1.0);
+    if (restarts[b] == restarts_seen) begin
+      $display("%t band %0d: no edge clock restart within 20 us", $realtime, b);
+      errors++;
+      return;
+    end
     repeat (3) @(posedge word_clk[b]);
     reading = 3'($rtoi($floor(($realtime - last_core_edge) * 8.0 / T_CORE)));
     if (reading == (want ^ 3'd4)) begin
@@ -1140,7 +1150,7 @@ module tb_adc_capture;
     run_for(2000.0);
     lost[b] = 1'b0;
     back = $realtime;
-    steer_restart(b, want, 1'b0);
+    steer_restart(b, want);
     wait_slip(b, previous, want);
   endtask
 
@@ -1182,7 +1192,7 @@ module tb_adc_capture;
   task automatic first_lock_trial(input int b);
     logic [2:0] want;
     want = far_reading(b);
-    steer_restart(b, want, 1'b1);
+    steer_restart(b, want);
     wait_slip(b, -1, want);
     write_target(b, slip_edge[b] + 8, slip_reading[b]);
     while (!band_valid[b] && $realtime < 450000.0)
@@ -1341,7 +1351,7 @@ module tb_adc_capture;
     longint previous;
     previous = slip_edge[b];
     want = far_reading(b);
-    steer_restart(b, want, 1'b1);
+    steer_restart(b, want);
     wait_slip(b, previous, want);
     write_target(b, slip_edge[b] + 2, slip_reading[b]);
   endtask
