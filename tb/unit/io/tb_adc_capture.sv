@@ -244,6 +244,83 @@ module tb_adc_capture;
   always @(negedge eclk_stop[0]) restarts[0]++;
   always @(negedge eclk_stop[1]) restarts[1]++;
 
+  // Heartbeat wait. An edge clock restart must not begin while the ADC clock is lost, and only
+  // after 64 core cycles in the down state with the clock running, counted again from the
+  // clock's return. After every loss a restart must begin before the band is valid again.
+  int restarts_checked [2];
+  int restarts_early [2];
+  int losses [2];
+  int restarts_after_loss [2];
+  int fewest_running [2];
+  logic [1:0] restart_due = '0;
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      restarts_checked[b] = 0;
+      restarts_early[b] = 0;
+      losses[b] = 0;
+      restarts_after_loss[b] = 0;
+      fewest_running[b] = -1;
+    end
+
+  for (genvar b = 0; b < 2; b++) begin : heartbeat_wait
+    logic stop_before = 1'b0;
+    logic valid_before = 1'b0;
+    int running_down = 0;
+    logic down = 1'b0;
+
+    always @(band[b].capture.state)
+      down = band[b].capture.state.name() == "DOWN";
+
+    always @(negedge lost[b]) begin
+      losses[b]++;
+      restart_due[b] = 1'b1;
+    end
+
+    always @(posedge core_clk) begin
+      if (eclk_stop[b] && !stop_before) begin
+        restarts_checked[b]++;
+        if (fewest_running[b] < 0 || running_down < fewest_running[b])
+          fewest_running[b] = running_down;
+        if (lost[b] || running_down < 64) begin
+          if (restarts_early[b] < 3)
+            $display("%t band %0d: edge clock restart began %s, after %0d core cycles of a running clock in the down state",
+                     $realtime, b, lost[b] ? "with the ADC clock stopped" : "too early", running_down);
+          restarts_early[b]++;
+          errors++;
+        end else if (restart_due[b]) begin
+          restarts_after_loss[b]++;
+          restart_due[b] = 1'b0;
+        end
+      end
+      if (band_valid[b] && !valid_before && restart_due[b]) begin
+        $display("%t band %0d: valid again without an edge clock restart after its clock's return",
+                 $realtime, b);
+        errors++;
+        restart_due[b] = 1'b0;
+      end
+      if (down && !core_rst && !lost[b])
+        running_down++;
+      else
+        running_down = 0;
+      stop_before = eclk_stop[b];
+      valid_before = band_valid[b];
+    end
+  end
+
+  // The heartbeat wait must have been checked in this run, after every clock loss.
+  task automatic heartbeat_summary();
+    for (int b = 0; b < 2; b++) begin
+      $display("band %0d: %0d edge clock restarts checked, %0d too early, fewest running cycles before one %0d, %0d after the return of %0d clock losses",
+               b, restarts_checked[b], restarts_early[b], fewest_running[b], restarts_after_loss[b],
+               losses[b]);
+      if (restarts_checked[b] == 0 || restart_due[b] || restarts_after_loss[b] != losses[b]) begin
+        $display("band %0d: the heartbeat wait was not checked after every clock loss", b);
+        errors++;
+      end
+    end
+  endtask
+
   // Checks: while checking, every valid cycle carries two consecutive ramp samples, the next
   // cycle follows on, a band turns valid only in cycle 0, and the distance between the core
   // edge and the sample index (in time) never changes.
@@ -1432,6 +1509,7 @@ module tb_adc_capture;
 
     if (retarget_case) begin
       retarget_cases();
+      heartbeat_summary();
       if (errors != 0)
         $fatal(1, "tb_adc_capture: %0d errors", errors);
       $display("tb_adc_capture: PASS");
@@ -1479,6 +1557,7 @@ module tb_adc_capture;
         $display("a band was muted while it was checked");
         errors++;
       end
+      heartbeat_summary();
       if (errors != 0)
         $fatal(1, "tb_adc_capture: %0d errors", errors);
       $display("tb_adc_capture: PASS");
@@ -1622,6 +1701,7 @@ module tb_adc_capture;
       $display("a band was muted while it was checked");
       errors++;
     end
+    heartbeat_summary();
     if (errors != 0)
       $fatal(1, "tb_adc_capture: %0d errors", errors);
     $display("tb_adc_capture: PASS");
