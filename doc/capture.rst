@@ -392,7 +392,10 @@ reset and 2.6 ns of drift, at two pairs of board phases. It checks every valid s
 the ramp the ADC models send, that a band turns valid only in cycle 0, that the delay from the
 pins moves by less than 0.1 ns, that every join followed an edge clock restart, and at every
 tap step of training that the registered eye search flags equal the comparison they stand
-for. The third pair of board phases (3.90 and 5.80 ns) is one where the retraining finds a
+for. In this run and in every case below, no edge clock restart may begin while its ADC clock
+is lost, nor before the band has been down for 64 core cycles with the clock running, counted
+again from the clock's return, and a band that lost its clock must not be valid again before
+such a restart. The third pair of board phases (3.90 and 5.80 ns) is one where the retraining finds a
 wider eye of lane 0 than the stored one. It also checks the ports of each word clock domain around its reset: a band is never
 valid while its lanes are held, a training request raised during the reset is dropped, and
 one that reaches the lanes in the first word clock cycle after the reset is taken in that
@@ -437,8 +440,8 @@ A fourth case, the target case, follows in both targets and runs alone with ``ma
 test-io-target``. It writes new targets while a band decides its grouping, before it starts
 and while it runs. Both ADCs sit in the middle of an eighth (1.563 and 5.573 ns), so their two
 groupings read 1 and 5, and the testbench makes the first window of every decision slip. When
-the word clock comes up on the grouping that would be kept, the testbench stops the ADC clock
-for one period while the unit settles, which moves the word clock by four eighths. The reading
+the word clock comes up from an edge clock restart on the grouping that would be kept, the
+testbench stops the ADC clock for one period while the unit settles, which moves the word clock by four eighths. The reading
 of the window before the slip is then written as the new target: at the first lock against the
 configured target 3, where that window is a tie, in the middle of the window after the slip
 that follows a clock loss, in the last cycle of that window, and just after the slip that
