@@ -316,8 +316,10 @@ Clock loss and rejoin
 The word clock toggle is also a heartbeat. It is synchronized on both core edges, and at
 least one of the two copies moves every cycle or every other cycle while the clock runs. Two
 cycles without movement of either copy mean the clock is lost. The band is muted in the next
-cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbeat, restarts the
-edge clock as above and then measures the phase again. Samples in the buffer lag the write side by about eight words, so
+cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbeat, counted from
+its entry into the down state, restarts the edge clock as above and then measures the phase
+again. The count starts at every entry, so the restart never follows a loss that the fill
+check saw a cycle before the heartbeat did. Samples in the buffer lag the write side by about eight words, so
 no word written after the loss reaches the core before ``band_valid`` falls.
 
 A gap of exactly one word clock cycle stops the heartbeat for one cycle only, which is not a
@@ -484,6 +486,8 @@ widest-eye           a retraining takes the widest eye of lane 0         the del
                                                                          3.90 ns
 restart-slip         a new target restarts the decision but keeps the    the target case, fault
                      slip already taken                                  at the first lock
+heartbeat-wait       the heartbeat count runs on across the entry into   the restart check, with
+                     the down state                                      the clock stopped
 ===================  ==================================================  ======================
 
 Size and timing

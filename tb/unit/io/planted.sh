@@ -79,5 +79,9 @@ plant widest-eye rtl/io/adc_lanes.sv 's/assign keep_eye = trained_store \&\& /as
 plant restart-slip rtl/io/adc_capture.sv '/(state == SETTLE || state == MEASURE) \&\& target_new) begin$/,/state <= SETTLE;/s/slipped <= 1'"'"'b0;/slipped <= slipped;/' \
   tb_adc_capture "trial a: went to fault" "+retarget +theta0=1.563 +theta1=5.573"
 
+# the heartbeat counted across the entry into DOWN, so the edge clock restarts during a loss
+plant heartbeat-wait rtl/io/adc_capture.sv 's/if (stall_count >= 3'"'"'d2 || state != DOWN)$/if (stall_count >= 3'"'"'d2)/' \
+  tb_adc_capture "edge clock restart began with the ADC clock stopped"
+
 echo "planted: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
