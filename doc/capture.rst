@@ -467,6 +467,9 @@ and a later target equal to the reading clears the wrap and moves the delay back
 Which of its two eyes lane 0 took is not known ahead, so the first checked word fixes that
 sample for the rest of the run.
 
+The unit registers the last cycle of a window from the timer a cycle ahead, and a run-time check
+in Verilator stops the simulation when that register and the timer disagree in a window.
+
 ``make test-io-planted`` builds copies with one fault each, and each must fail:
 
 ===================  ==================================================  ======================
@@ -488,6 +491,7 @@ restart-slip         a new target restarts the decision but keeps the    the tar
                      slip already taken                                  at the first lock
 heartbeat-wait       the heartbeat count runs on across the entry into   the restart check, with
                      the down state                                      the clock stopped
+window-end           the registered window end one cycle early           the window end check
 ===================  ==================================================  ======================
 
 Size and timing

@@ -240,7 +240,21 @@ module adc_capture import das_pkg::*; #(
     verdict_move <= move;
   end
 
-  assign window_end = state == MEASURE && !core_rst && count == 21'd63;
+  // The last cycle of a window is registered from cycle 62 to keep the timer compare off the
+  // stored phase's update. A window runs from count 0 to 63 in MEASURE without a jump, and any
+  // change of state in cycle 62 leaves MEASURE, so this equals count 63 in MEASURE.
+  logic window_last;
+
+  always_ff @(posedge core_clk)
+    window_last <= count == 21'd62;
+
+  assign window_end = state == MEASURE && !core_rst && window_last;
+
+`ifdef VERILATOR
+  always_ff @(posedge core_clk)
+    if (state == MEASURE && !core_rst && window_last != (count == 21'd63))
+      $error("adc_capture: registered window end differs from the window timer");
+`endif
   assign release_move = window_end && verdict_keep;
   assign tie_moved_up = window_end && verdict_up && !verdict_keep && !slipped;
   assign tie_moved_down = window_end && verdict_down && !verdict_keep && !slipped;

@@ -83,5 +83,9 @@ plant restart-slip rtl/io/adc_capture.sv '/(state == SETTLE || state == MEASURE)
 plant heartbeat-wait rtl/io/adc_capture.sv 's/if (stall_count >= 3'"'"'d2 || state != DOWN)$/if (stall_count >= 3'"'"'d2)/' \
   tb_adc_capture "edge clock restart began with the ADC clock stopped"
 
+# the registered window end taken a cycle early
+plant window-end rtl/io/adc_capture.sv 's/window_last <= count == 21'"'"'d62;/window_last <= count == 21'"'"'d61;/' \
+  tb_adc_capture "registered window end differs from the window timer"
+
 echo "planted: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
