@@ -147,7 +147,11 @@ module adc_capture import das_pkg::*; #(
 
   typedef enum logic [2:0] {DOWN, GEAR, SETTLE, MEASURE, RELEASE, ARMED, RUN, FAULT} state_t;
 
-  state_t state;
+  // The state starts in DOWN from configuration, because the target load looks at it before
+  // the first core reset.
+  /* verilator lint_off PROCASSINIT */
+  state_t state = DOWN;
+  /* verilator lint_on PROCASSINIT */
   logic [20:0] count;
   logic [12:0] track_count;
   logic [5:0] alive_count;
