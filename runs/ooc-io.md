@@ -160,28 +160,38 @@ The move of the stored phase at every release first put the phase compare in fro
 stored phase's own update, and every seed missed. The tracking count now takes its readings
 registered, which costs one stale count after a step of the stored phase.
 
-### New target during a decision
+### New target during a decision, heartbeat wait and registered window end
 
-A new target now restarts a slip decision in progress, and takes a running band down for a new
-decision (`doc/capture.rst`, slip decision). The load condition enters the control state and
-the stored phase's enable. The same commands at 160 MHz, seeds 1 to 3:
+A new target now restarts a slip decision in progress and takes a running band down for a new
+decision, the edge clock restarts only after 64 cycles of heartbeat counted from the entry into
+DOWN, and the last cycle of a window is registered (`doc/capture.rst`). The same commands at
+160 MHz, seeds 1 to 3:
 
 | Version | Logic cells | FFs | word_clk MHz (seeds 1, 2, 3) | core_clk MHz (seeds 1, 2, 3) |
 |---|---|---|---|---|
 | before, `18ba332` | 975 | 538 | 188.08, 172.29, 191.20 | 174.00, 186.29, 181.85 |
 | target restarts the decision, `7eeac6c` | 985 | 538 | 186.60, 191.57, 173.52 | 175.93, 172.71, 167.03 |
 | target also takes a running band down, `5154b87` | 992 | 538 | 168.52, 160.77, 180.21 | 177.37, 181.72, 175.93 |
+| heartbeat counted from DOWN, `9d09e56` | 994 | 538 | 180.15, 162.76, 171.38 | 168.24, 176.30, 154.46 (fail) |
+| window end registered (final, `f25701a`) | 996 | 539 | 202.31, 199.96, 188.01 | 200.24, 204.29, 198.18 |
 
-On `7eeac6c` the worst core clock path of seed 3 ran from the control timer through the window
-end into the stored phase's enable (six LUT levels, 1.65 ns of logic and 4.33 ns of routing).
-On `5154b87` the word clock logic is unchanged, and its worst path on every seed is still the
-alignment commit of the lanes. Seed 2 keeps 0.77 MHz of margin there, with 4.74 ns of routing
-against 4.05 ns in the run of the final row above it:
+The path that failed on seed 3 of `9d09e56` was already there: the 21-bit timer compare fed the
+window end, the registered verdict and the stored phase's next value in one cycle, eight LUT
+levels, and the heartbeat change only moved the placement:
 
 ```
-Info: Max frequency for clock     'word_clk': 160.77 MHz (PASS at 160.00 MHz)
-Info: 1.48 ns logic, 4.74 ns routing
+ERROR: Max frequency for clock     'core_clk': 154.46 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source count_TRELLIS_FF_Q_18.Q
+Info:      setup  0.00  6.47 Source stored_TRELLIS_FF_Q_2.DI
+Info: 1.84 ns logic, 4.64 ns routing
 ```
+
+The window end now comes from a register loaded at count 62. A window runs from count 0 to 63
+without a jump, and every change of state in its cycle 62 leaves MEASURE, so the register equals
+count 63 in every window; a Verilator check compares the two. The word clock logic did not
+change in any row, and its worst path on every seed starts at the lanes' registered stability or position flags, so
+its spread (160.77 to 202.31 MHz) is placement alone. The initial state of the final row changes
+no cell.
 
 ## Link serializer
 
