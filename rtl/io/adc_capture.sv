@@ -147,7 +147,11 @@ module adc_capture import das_pkg::*; #(
 
   typedef enum logic [2:0] {DOWN, GEAR, SETTLE, MEASURE, RELEASE, ARMED, RUN, FAULT} state_t;
 
-  state_t state;
+  // The state starts in DOWN from configuration, because the target load looks at it before
+  // the first core reset.
+  /* verilator lint_off PROCASSINIT */
+  state_t state = DOWN;
+  /* verilator lint_on PROCASSINIT */
   logic [20:0] count;
   logic [12:0] track_count;
   logic [5:0] alive_count;
@@ -240,7 +244,21 @@ module adc_capture import das_pkg::*; #(
     verdict_move <= move;
   end
 
-  assign window_end = state == MEASURE && !core_rst && count == 21'd63;
+  // The last cycle of a window is registered from cycle 62 to keep the timer compare off the
+  // stored phase's update. A window runs from count 0 to 63 in MEASURE without a jump, and any
+  // change of state in cycle 62 leaves MEASURE, so this equals count 63 in MEASURE.
+  logic window_last;
+
+  always_ff @(posedge core_clk)
+    window_last <= count == 21'd62;
+
+  assign window_end = state == MEASURE && !core_rst && window_last;
+
+`ifdef VERILATOR
+  always_ff @(posedge core_clk)
+    if (state == MEASURE && !core_rst && window_last != (count == 21'd63))
+      $error("adc_capture: registered window end differs from the window timer");
+`endif
   assign release_move = window_end && verdict_keep;
   assign tie_moved_up = window_end && verdict_up && !verdict_keep && !slipped;
   assign tie_moved_down = window_end && verdict_down && !verdict_keep && !slipped;
@@ -283,7 +301,10 @@ module adc_capture import das_pkg::*; #(
     else if (stall_count != '1)
       stall_count <= stall_count + 3'd1;
 
-    if (stall_count >= 3'd2)
+    // The heartbeat is counted from the entry into DOWN, so that the edge clock restarts
+    // only after 64 cycles of a running clock, also when the fill check took the band down
+    // before the loss showed in the heartbeat.
+    if (stall_count >= 3'd2 || state != DOWN)
       alive_count <= '0;
     else if (alive_count != '1)
       alive_count <= alive_count + 6'd1;
