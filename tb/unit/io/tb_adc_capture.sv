@@ -612,6 +612,7 @@ module tb_adc_capture;
   int eye [2];
   int retarget_words [2];
   int retarget_misses [2];
+  int reset_words [2];
   int state_misses [2];
   real core_origin = 0.0;
   real last_core_edge = 0.0;
@@ -638,6 +639,7 @@ module tb_adc_capture;
       eye[b] = -1;
       retarget_words[b] = 0;
       retarget_misses[b] = 0;
+      reset_words[b] = 0;
       state_misses[b] = 0;
     end
   end
@@ -681,6 +683,8 @@ module tb_adc_capture;
     logic [2:0] target_before = '0;
     logic [2:0] phase_before = '0;
     logic [13:0] next_sample = '0;
+    logic stopped = 1'b0;
+    real edge_before = 0.0;
 
     always @(posedge core_clk) begin
       if (slip[b] && !slip_before) begin
@@ -732,7 +736,14 @@ module tb_adc_capture;
         errors++;
       end
 
-      if (band_valid[b] && retarget_check[b]) begin
+      // The first core cycle after a board reset stopped the core clock still shows the last
+      // word, which the core, held in reset, does not take.
+      stopped = core_rst && $realtime - edge_before > 2.0 * T_CORE;
+      edge_before = $realtime;
+      if (band_valid[b] && retarget_check[b] && stopped)
+        reset_words[b]++;
+
+      if (band_valid[b] && retarget_check[b] && !stopped) begin
         real delay;
         real expected;
         logic [13:0] first;
@@ -807,6 +818,19 @@ module tb_adc_capture;
     if (band[0].capture.lanes.sweep_start) trainings[0]++;
   always @(posedge word_clk[1])
     if (band[1].capture.lanes.sweep_start) trainings[1]++;
+
+  // lanes in a training sweep once its first tap is loaded, and lanes running
+  logic [1:0] lanes_sweeping = '0;
+  logic [1:0] lanes_running = '0;
+
+  for (genvar b = 0; b < 2; b++) begin : lanes_state
+    always @(band[b].capture.lanes.state) begin
+      string name;
+      name = band[b].capture.lanes.state.name();
+      lanes_sweeping[b] = name.substr(0, 4) == "SWEEP" && name != "SWEEP_CLEAR";
+      lanes_running[b] = name == "RUN";
+    end
+  end
 
   // The eye search uses its run comparison a cycle after it was registered, so at every step
   // the registered flags must equal the comparison of the present run and best lengths.
@@ -1433,6 +1457,116 @@ module tb_adc_capture;
     write_target(b, slip_edge[b] + 2, slip_reading[b]);
   endtask
 
+  // h. A retraining. With the band running on the test pattern, the training bit rises and a
+  // far target is written while the lanes train, between the release and the band start. The
+  // band must be down with ADC_STATE 1 while the lanes sweep. The training must run to its end,
+  // a single run whose sweeps cover every lane with the lanes out of reset until they run, and
+  // only then may the target take the band down for a new decision. The pattern ends once the
+  // lanes are held again, so every word of the new start is checked.
+  task automatic retrain_trial(input int b);
+    real since;
+    real written_time;
+    real held_time;
+    int trainings_before;
+    int steps_before;
+    int steps;
+    int sweep_valid;
+    int sweep_state;
+    longint written;
+    logic [2:0] value;
+    logic lanes_done;
+    failed_seen[b] = 1'b0;
+    retarget_steady[1 - b] = band_valid[1 - b];
+    if (!band_valid[b] || train[b]) begin
+      $display("%t band %0d, trial h: needs a running band with its training bit low", $realtime, b);
+      errors++;
+    end
+    retarget_check[b] = 1'b0;
+    pattern[b] = 1'b1;
+    run_for(2000.0);
+    trainings_before = trainings[b];
+    steps_before = search_steps[b];
+    since = $realtime;
+    train[b] = 1'b1;
+    while (trainings[b] == trainings_before && $realtime - since < 5000.0)
+      @(posedge core_clk);
+    if (trainings[b] == trainings_before) begin
+      $display("%t band %0d, trial h: no training within 5 us of the rising training bit", $realtime, b);
+      errors++;
+    end
+
+    sweep_valid = 0;
+    sweep_state = 0;
+    while ($realtime - since < 100000.0) begin
+      @(posedge core_clk);
+      if (band_valid[b] && lanes_sweeping[b])
+        sweep_valid++;
+      if (status[b][1:0] != 2'd1 && lanes_sweeping[b])
+        sweep_state++;
+    end
+    value = target[b] ^ 3'd4;
+    write_target(b, edge_count + 1, value);
+    written = edge_count - 1;
+    written_time = $realtime;
+    down_since[b] = written;
+    write_early[b] = 0;
+    if (band_valid[b] || !lanes_sweeping[b]) begin
+      $display("%t band %0d, trial h: target written with the band valid %b, lanes sweeping %b",
+               $realtime, b, band_valid[b], lanes_sweeping[b]);
+      errors++;
+    end
+
+    // the first hold of the lanes after the write must find the training ended
+    lanes_done = 1'b0;
+    while (!held[b] && $realtime - written_time < 200000.0) begin
+      lanes_done = lanes_running[b];
+      @(posedge core_clk);
+      if (band_valid[b] && lanes_sweeping[b])
+        sweep_valid++;
+      if (status[b][1:0] != 2'd1 && lanes_sweeping[b])
+        sweep_state++;
+    end
+    held_time = $realtime;
+    steps = search_steps[b] - steps_before;
+    if (!held[b] || !lanes_done || steps < LANES * 128 || sweep_valid != 0 || sweep_state != 0) begin
+      $display("%t band %0d, trial h: lanes held %b %.2f us after the write, lanes running before %b, %0d eye search steps, in the sweep %0d valid cycles and %0d with ADC_STATE other than 1",
+               $realtime, b, held[b], ($realtime - written_time) / 1000.0, lanes_done, steps,
+               sweep_valid, sweep_state);
+      errors++;
+    end
+    pattern[b] = 1'b0;
+    retarget_check[b] = 1'b1;
+
+    await_decision(b, "h", written, $realtime);
+    $display("%t band %0d, trial h: target %0d written %.2f us after the training started, lanes held %.2f us after the write, %0d eye search steps",
+             $realtime, b, value, (written_time - since) / 1000.0,
+             (held_time - written_time) / 1000.0, steps);
+    check_lock(b, "h", written_time, 200000.0);
+    train[b] = 1'b0;
+    run_for(1000.0);
+    if (trainings[b] != trainings_before + 1) begin
+      $display("%t band %0d, trial h: %0d training runs, where the rising training bit gives one",
+               $realtime, b, trainings[b] - trainings_before);
+      errors++;
+    end
+  endtask
+
+  // i. A board reset. The first window after it slips, and the reading before the slip is
+  // written as the new target in the window that follows, as in b.
+  task automatic board_reset_trial(input int b);
+    logic [2:0] want;
+    longint previous;
+    previous = slip_edge[b];
+    want = far_reading(b);
+    steer_restart(b, want);
+    wait_slip(b, previous, want);
+    write_target(b, slip_edge[b] + window_span[b] - 32, slip_reading[b]);
+    if (release_edge[b] > slip_edge[b]) begin
+      $display("%t band %0d, trial i: the window had ended before the write", $realtime, b);
+      errors++;
+    end
+  endtask
+
   task automatic retarget_cases();
     real start;
     @(posedge core_clk);
@@ -1486,11 +1620,34 @@ module tb_adc_capture;
     end
 
     for (int b = 0; b < 2; b++)
-      $display("band %0d: %0d words checked, %0d off the delay of their target, %0d valid after a target write before a new decision, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
-               b, retarget_words[b], retarget_misses[b], early_words[b], slips[b], eye[b],
-               reload_low[b], reload_high[b]);
+      retrain_trial(b);
+
+    $display("%t board reset", $realtime);
+    failed_seen = '0;
+    rst_n = 1'b0;
+    run_for(1000.0);
+    rst_n = 1'b1;
+    wait (core_rst);
+    wait (!core_rst);
+    start = $realtime;
+    fork
+      board_reset_trial(0);
+      board_reset_trial(1);
+    join
+    for (int b = 0; b < 2; b++)
+      check_lock(b, "i after a board reset", start, 30000.0);
+
+    for (int b = 0; b < 2; b++)
+      $display("band %0d: %0d words checked, %0d off the delay of their target, %0d valid after a target write before a new decision, %0d left in the core reset, %0d slips, eye %0d, buffer restart %0d to %0d edges after a release",
+               b, retarget_words[b], retarget_misses[b], early_words[b], reset_words[b], slips[b],
+               eye[b], reload_low[b], reload_high[b]);
     if (retarget_words[0] < 2000 || retarget_words[1] < 2000) begin
       $display("too few words checked");
+      errors++;
+    end
+    if (reset_words[0] > 1 || reset_words[1] > 1) begin
+      $display("valid words in the core reset: %0d and %0d, where the board reset leaves at most one",
+               reset_words[0], reset_words[1]);
       errors++;
     end
   endtask
