@@ -467,6 +467,18 @@ and a later target equal to the reading clears the wrap and moves the delay back
 Which of its two eyes lane 0 took is not known ahead, so the first checked word fixes that
 sample for the rest of the run.
 
+Two more trials follow on each ADC. In the first, the band runs on the test pattern, its
+training bit rises, and a target four eighths from the present one is written 100 µs into the
+training, after the release and before the band starts. The band must be down with
+``ADC_STATE`` 1 while its lanes sweep, and the training must run to its end (one training run,
+every lane swept and the lanes running) before the lanes are held again. The band must then
+take a new decision and run on the grouping of the new target, while the other band runs on
+untouched. The pattern ends when the lanes are held, so every word of the new start is checked.
+In the second, the first window of each band after a board reset slips, and the reading before
+the slip is written as the new target in the window after it, as after the clock loss above.
+The first core cycle after the board reset has stopped the core clock still shows the band's
+last word, which the core does not take, so that one word is not checked.
+
 The unit registers the last cycle of a window from the timer a cycle ahead, and a run-time check
 in Verilator stops the simulation when that register and the timer disagree in a window.
 
