@@ -269,6 +269,9 @@ module tb_adc_capture;
     int running_down = 0;
     logic down = 1'b0;
 
+    // Icarus gives no event for the state's value from configuration, so it is read once here.
+    initial #1 down = band[b].capture.state.name() == "DOWN";
+
     always @(band[b].capture.state)
       down = band[b].capture.state.name() == "DOWN";
 
@@ -819,9 +822,13 @@ module tb_adc_capture;
   always @(posedge word_clk[1])
     if (band[1].capture.lanes.sweep_start) trainings[1]++;
 
-  // lanes in a training sweep once its first tap is loaded, and lanes running
+  // lanes in a training sweep once its first tap is loaded, lanes running, and ADC_STATE
   logic [1:0] lanes_sweeping = '0;
   logic [1:0] lanes_running = '0;
+  logic [1:0][1:0] adc_state;
+
+  assign adc_state[0] = status[0][1:0];
+  assign adc_state[1] = status[1][1:0];
 
   for (genvar b = 0; b < 2; b++) begin : lanes_state
     always @(band[b].capture.lanes.state) begin
@@ -1501,7 +1508,7 @@ module tb_adc_capture;
       @(posedge core_clk);
       if (band_valid[b] && lanes_sweeping[b])
         sweep_valid++;
-      if (status[b][1:0] != 2'd1 && lanes_sweeping[b])
+      if (adc_state[b] != 2'd1 && lanes_sweeping[b])
         sweep_state++;
     end
     value = target[b] ^ 3'd4;
@@ -1523,7 +1530,7 @@ module tb_adc_capture;
       @(posedge core_clk);
       if (band_valid[b] && lanes_sweeping[b])
         sweep_valid++;
-      if (status[b][1:0] != 2'd1 && lanes_sweeping[b])
+      if (adc_state[b] != 2'd1 && lanes_sweeping[b])
         sweep_state++;
     end
     held_time = $realtime;
