@@ -319,8 +319,8 @@ cycles without movement of either copy mean the clock is lost. The band is muted
 cycle, the lanes are held in reset, and the unit waits for 64 cycles of heartbeat, counted from
 its entry into the down state, restarts the edge clock as above and then measures the phase
 again. The count starts at every entry, so the restart never follows a loss that the fill
-check saw a cycle before the heartbeat did. Samples in the buffer lag the write side by about eight words, so
-no word written after the loss reaches the core before ``band_valid`` falls.
+check saw a cycle before the heartbeat did. Samples in the buffer lag the write side by about
+eight words, so no word written after the loss reaches the core before ``band_valid`` falls.
 
 A gap of exactly one word clock cycle stops the heartbeat for one cycle only, which is not a
 loss by the rule above. The buffer then misses a word, and the fill check takes the band down
@@ -330,7 +330,8 @@ delay as after any other loss.
 The band rejoins in cycle 0 of a frame with its stored delays, shifts and phase, without host
 action, whatever phase its clock returns at. The other band is not touched at any point. A band
 also leaves the running state when its reading is far from the stored phase for three cycles in
-a row, or when the lanes drop their ready flag because the host started a new training run.
+a row, when the host writes a new target (see `Slip decision`_), or when the lanes drop their
+ready flag because the host started a new training run.
 
 A gap of one edge clock period moves the word clock by half its period and regroups the words
 by one sample. The fill need not change, so the far rule alone must take the band down before
@@ -443,8 +444,9 @@ test-io-target``. It writes new targets while a band decides its grouping, befor
 and while it runs. Both ADCs sit in the middle of an eighth (1.563 and 5.573 ns), so their two
 groupings read 1 and 5, and the testbench makes the first window of every decision slip. When
 the word clock comes up from an edge clock restart on the grouping that would be kept, the
-testbench stops the ADC clock for one period while the unit settles, which moves the word clock by four eighths. The reading
-of the window before the slip is then written as the new target: at the first lock against the
+testbench stops the ADC clock for one period while the unit settles, which moves the word
+clock by four eighths. The reading of the window before the slip is then written as the new
+target: at the first lock against the
 configured target 3, where that window is a tie, in the middle of the window after the slip
 that follows a clock loss, in the last cycle of that window, and just after the slip that
 follows a core reset. Four more writes fall between the release and the band start, two in the
