@@ -50,9 +50,10 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 | `make test-chan`, `test-xfs`, `test-reasm`, `test-framer`, `test-timing`, `test-io`, `test-host` | unit testbenches of the datapath, I/O and host units |
 | `make test-alloc`, `test-alloc-core`, `test-monitor`, `test-snapshot`, `test-hyperram-model` | allocator and plan stages, two plan switches through the core, band monitor, snapshot unit with the HyperRAM controller, the HyperRAM device model |
 | `make test-second` | top-level PPS alarm scenarios on a testbench built with a 4,096-cycle second (in CI) |
-| `make test-io-gap`, `test-io-border`, `test-clock-stop`, `test-snapshot-switch`, `test-reset-drift` | single cases of the CI targets: ADC clock gaps and returns two eighths away, a release on a border followed by drift, host transfers with the core clock stopped, a capture ended by a changed sub-band, drift followed by a board reset |
+| `make test-io-gap`, `test-io-border`, `test-io-target`, `test-clock-stop`, `test-snapshot-switch`, `test-reset-drift` | single cases of the CI targets: ADC clock gaps and returns two eighths away, a release on a border followed by drift, new capture targets written during a decision, to a running band and before the band start, host transfers with the core clock stopped, a capture ended by a changed sub-band, drift followed by a board reset |
 | `make test-xfs-frames`, `check-xfs-loader` | transform plan take against the frame grid for every `T_C` from 32 to 45, and the loader schedule over every pair of plan signatures (both in `make test-xfs`) |
 | `make test-relock` | top-level relock sweep over ten board phases with drift, outside CI |
+| `make test-host-restop` | host bus with the core clock stopped twice in one reset, the case that the host_bus model found, outside CI |
 | `make test-snapshot-long` | 80 ms capture of a six-channel container against the HyperRAM model, outside CI |
 | `make test-*-planted` | planted faults that each check must catch (chan, io, host, second, alloc, monitor, snapshot, relock, tb, tb-plan, tb-units, xfs-hold, xfs-output, xfs-compile, reasm-early) |
 | `make test-xfs-sweep`, `make test-xfs-pairs`, `make test-xfs-gate` | transform unit over 201 seeds and 2,989 plan pairs, and its synthesized netlist against the model |
@@ -70,7 +71,9 @@ the planted faults of `tests/mutations.tsv`. It prints a verdict per check and c
 
 Every unit of the requirements is built, except the per-sub-band gain and power limiter, which
 the requirements place after the first release. The RTL figures below come from `b5cc308`
-unless a row names another commit. The image with every unit does not route, and the core clock
+unless a row names another commit. The checks outside CI were run again on `1690ed8`, after
+the capture unit's rules for a new target and its restart after a loss were mended and the host
+bus began to echo its lost toggle (`runs/release-checks.md`). The image with every unit does not route, and the core clock
 target of 120 MHz is not met (`runs/pnr-full-11.md` to `runs/pnr-full-14.md`). Six steps of the
 reviewed transform area plan (`doc/transform_area.rst`, `doc/design_review.rst`, rows 29 to 39)
 are built and merged, the last being widest-first loading with a second engine input register in
@@ -88,22 +91,22 @@ monitor or snapshot unit.
 |---|---|---|
 | bit-exact model | met | 10 test programs pass (`make model-test`), with each stage switching plans at its own frame and the allocator's placement |
 | 70 dB rejection, 0.1 dB ripple, one delay, every k and the four worst partitions | met | with the derived one-channel filter and 16-bit values: worst rejection -70.83 dB (k = 1, on both tone grids), worst image -72.49 dB, ripple 0.064 dB, rounding noise -74.73 dB, delay 545.000 samples for every sub-band (`make analysis` on `3c6a6d8`, `runs/model-analysis.md`) |
-| plan-switch protocol | model-checked | 3 Murphi models pass, 10 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
-| top-level test, bit-exact on the real pins | met | `make test-short` 22 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, drift across a board reset, host transfers with the core clock stopped, snapshot captures read back through QSPI, one ended by a changed sub-band, the band monitor against the model, every system register); `make test-long` 38 passed, 0 failed with the 11 protocol scenarios and `make test-relock` 10 passed (on `bdfa7d0`); `make test-second` 1 passed (in CI) |
+| plan-switch protocol | model-checked | 4 Murphi models pass, the host bus hand-over at 1, 2 and 7 core clock stops in one reset, 16 planted faults found (`make model`, `runs/model-check.md`); the allocator RTL keeps the model's pipeline, one bypass and one stall |
+| top-level test, bit-exact on the real pins | met | `make test-short` 22 passed, 0 failed (plan changes, a full-port defragment, ADC loss and rejoin, drift across a board reset, host transfers with the core clock stopped, snapshot captures read back through QSPI, one ended by a changed sub-band, the band monitor against the model, every system register); `make test-long` 39 passed, 0 failed with the 11 protocol scenarios and `make test-relock` 10 passed (on `1690ed8`); `make test-second` 1 passed (in CI) |
 | hitless plan switch | met in simulation | every unchanged sub-band sample-exact through every switch, new containers muted for 4 frames, checked against the model and the remote depacker of the horizon rule (`make test-short`, `make test-long`) |
 | latency | met | 1,028.75 to 1,032.25 samples (4.29 to 4.30 us) from ADC pin to link pin, below 10 us: `D_CAP` of 14.375 to 16.125 core cycles, 993 samples from the frame grid to the link frame with `L_LINK` = 7 and 7 samples of output stage; the top-level testbench measures 1,030.00 samples with the ADC clock on the reference edge and 1,029.76 samples 1.0 ns later, identical for every sub-band, port and slot and through plan switches, clock losses, resets and relocks (`make test-short`, `doc/specification.rst`, latency) |
-| unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117, 12 and 55 checks (with starts swept across a map change), HyperRAM model 34, host 31,171, capture with clock gaps of 1 to 5 periods, returns two eighths away and releases on a border, transform 3,076,516 loader pairs, 201 sweep seeds and 2,989 plan pairs, and the earlier units as before (`make units`) |
+| unit tests | met | allocator 1,757,373 checks and 477 stage checks, core plan switch 3,794 link-word checks, band monitor 1,485 checks, snapshot 117, 12 and 55 checks (with starts swept across a map change), HyperRAM model 34, host 31,546 and 4,991 in the second-stop case (`make test-host-restop`), capture with clock gaps of 1 to 5 periods, returns two eighths away, releases on a border, and new targets written during a decision, to a running band, before the band start, during a retraining and after a board reset, transform 3,076,516 loader pairs, 201 sweep seeds and 2,989 plan pairs, and the earlier units as before (`make units`) |
 | 80 ms capture | met | 1,800,000 samples, 7,200,000 bytes at 22.50 MS/s and 90.0 MB/s, CS# low 47.8 % of the time (`make test-snapshot-long`, `runs/snapshot-long.md`) |
 | pins and I/O standards | met | every port placed and typed, 16 clocks constrained (`make check-lpf`) |
-| out-of-context timing at 160 MHz | met | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`), register master 373.13 to 415.45 with the stopped-clock mend; capture word clock 172.29 to 191.20, core side 174.00 to 186.29 (`18ba332`, `runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with step 5 and open carry outputs 174.98, 174.52, 166.44 and 173.85 on seeds 1 to 4 (`656efb8`, `runs/ooc-xfs.md`, known issue 4) |
+| out-of-context timing at 160 MHz | met | allocator 170.77, 171.79, 163.69 MHz and framer 177.15, 180.64, 181.16 (`7055722`, `runs/ooc-alloc.md`); band monitor 185.84, 184.43, 180.25 (`runs/ooc-monitor.md`); snapshot core side 170.97, 163.16, 163.24 and HyperRAM side 158.05, 161.79, 157.73 against 133 (`runs/ooc-snapshot.md`); host bus 171.6 to 218.5 (`runs/ooc-host.md`), register master 407.17 to 423.37 with the lost echo (`runs/ooc-host.md`); capture word clock 188.01 to 202.31, core side 198.18 to 204.29 (`f25701a`, `runs/ooc-io.md`); channelizer 166.92 to 176.43, reassembly 163.35 to 171.59; channelizer and reassembly with 16-bit values 168.83 to 172.59 and 163.37 to 168.24 (`runs/ooc-channelizer.md`, `runs/ooc-reasm.md`); transform unit with step 5 and open carry outputs 174.98, 174.52, 166.44 and 173.85 on seeds 1 to 4 (`656efb8`, `runs/ooc-xfs.md`, known issue 4) |
 | fit in the device | met, too full to route | 54,004 LUT4, 60,036 flip-flops, 187 of 208 EBRs, 152 of 156 multipliers; 59,281 of 83,640 logic cells placed (70.9 %) (`bdfa7d0`, `runs/pnr-full-14.md`) |
 | full-size place and route | missed | the image with every unit places on seeds 1 to 4 and does not route; its lowest overuse is 11,118 to 14,063 wires at iterations 21 to 25, after which it rises (`bdfa7d0`, `runs/pnr-full-14.md`, known issue 1) |
 | routed timing | missed | no routed figure for the image with every unit; core estimate 43.0 MHz on seed 1 of `bdfa7d0`, on the allocator, whose pending map is pulled across the die by the plan stages; the last routed core clock is 61.21 MHz on the image without the new units (`runs/pnr-full-10.md`, known issue 2) |
 | planted faults | met | 8 rows: 5 caught by a check that ran (one in the LPF), 3 do not build and stay listed with their reason (two of them also equivalent), 0 survived (`make mutate`, `tests/mutations.tsv`, about 100 s); a planted fault for each new check (`make test-*-planted`) |
-| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on `bdfa7d0`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (on `bdfa7d0`) |
-| line coverage | met overall | 96.1 % (3,345 of 3,481 lines, 317 lines in three regions excluded as before) over every top-level scenario on `fcc3a0a`; `adc_capture.sv` 87.5 % below 90 % (known issue 26) |
-| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 134 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `bdfa7d0`) |
-| CI | passes | `.ci/run` on a clean clone of `fcc3a0a` with an empty HOME: 27 passed, 0 failed, 22 minutes on a machine that ran line coverage at the same time; the commits after it change only the README and run records |
+| four-state run after reset | met | the bench trains both ADCs, commits an 8-context plan on all four ports through the pins and checks every output and the link data from F + N_FRESH: 0 unknown in 273,816 samples (`make four-state` on the RTL of `1690ed8`, `runs/release-checks.md`); `make four-state-planted` catches its planted HyperRAM enable (same RTL) |
+| line coverage | met overall | 95.9 % (3,349 of 3,493 lines, 317 lines in three regions excluded as before) over every top-level scenario on `1690ed8`; `adc_capture.sv` 84.0 % below 90 % (known issue 26) |
+| netlist smoke run | met | the top-level harness on the synthesized netlist runs `odd_k` with a plan and compares every link frame with the model, passing in 68 s, and the planted inverted pair fails it (`make gate-smoke`, `make gate-smoke-planted` on `1690ed8`) |
+| CI | passes | `.ci/run` on a clean clone of `1690ed8` with an empty HOME: 27 passed, 0 failed, 16 minutes on a machine that ran line coverage and the netlist build at the same time; the commits after it change only documents, the README and run records |
 
 ## Known issues
 
@@ -234,13 +237,14 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     the stream follows at once is not covered.
 25. **The lane training's tap and shift stores go unknown at the first word clock edge**, before
     the reset applies, in the four-state run, and reach no output (`make four-state` passes with
-    0 unknown on `bdfa7d0`, `runs/release-checks.md`).
-26. **Line coverage of `adc_capture.sv` is 87.5 %** (168 of 192 lines, `make coverage` on
-    `fcc3a0a`), below the 90 % of the release rule. The lines not reached at the top level are
+    0 unknown on the RTL of `1690ed8`, `runs/release-checks.md`).
+26. **Line coverage of `adc_capture.sv` is 84.0 %** (173 of 206 lines, `make coverage` on
+    `1690ed8`), below the 90 % of the release rule. The lines not reached at the top level are
     the tie decision and its move of the stored phase, invalid readings, the fault state and its
-    retry, a word clock that stops during the release, and a change of tracking direction. The
-    unit tests reach them (`make test-io`, with the gap, step and border cases), but the figure
-    counts the top level only. Every other file is at 90 % or more.
+    retry, a word clock that stops during the release, a change of tracking direction, and every
+    path of a new target, because no top-level scenario writes a target other than 3. The unit
+    tests reach them (`make test-io`, with the gap, step, border and target cases), but the
+    figure counts the top level only. Every other file is at 90 % or more.
 27. **A loss of the HyperRAM PLL without a relock** may leave a capture in the running state
     with an overflow error rather than memory not ready; a bench trial showed it once and it was
     not confirmed.
@@ -259,8 +263,15 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     before it is not handed over, which rests on the specified 50 MHz SCK and 40 ns CS# high (the
     core finishes a read within 75 ns, and the next hand-over looks at the done toggle at least
     120 ns later); this is checked in simulation only. A PLAN_COMMIT that the core took just
-    before its clock stopped is wiped by the reset without a report. No planted fault covers the
-    new SCK-side logic, and the Murphi toggle model does not include the held-back transfers.
+    before its clock stopped is wiped by the reset without a report. The host_bus model covers
+    held-back transfers with the core clock stopping up to seven times in one reset, `make
+    test-host-restop` replays two stops in the RTL, and three planted copies cover the SCK side (`make test-host-planted`,
+    outside CI). A host must not pause SCK for more than 4 µs inside a transfer, a limit that the
+    specification does not state: the SCK side learns of the end of a reset only at its own
+    edges, and a longer pause across the release can lose a transfer or the report of a held-back
+    commit (`doc/interface.rst`, reset behaviour). The limit rests on the reset lasting more than
+    a thousand core cycles after the clock runs again, which was not measured, and the model
+    runs SCK at exactly 50 MHz. The lost echo crossing was not read from a routed report.
 32. **Snapshot map against the framers' maps**: the unit's map and new-container marks now
     switch with the framers', which `make test-snapshot-switch` and the unit's start sweep check
     at the ends of a capture, but no simulation check compares the snapshot map with each
@@ -273,4 +284,16 @@ Each item names its cause. `tests/known_misses.txt` lists no CI check at present
     a running band, and its margin against the first regrouped word (3 to 4 cycles) is gone after
     3.5 core periods of upward drift. The two limits of the tie rule (`doc/capture.rst`, review
     rows 42 and 43) are not mended. The Gray pointer's sampling margin cannot show in a zero-delay
-    simulation.
+    simulation. The target case (`make test-io-target`) runs board phases in the middle of an
+    eighth only, its one-period gap after a write to a running band falls in the heartbeat wait
+    and not in a decision window, and its write in the last cycle of a window is placed from a
+    measured span, not checked in that cycle. A training bit raised while the lanes are held is
+    dropped, so a host that writes a new target to a trained band must wait for state 2 before it
+    trains again, and a target written while a failed training keeps the lanes unready waits
+    with them (`doc/interface.rst`, where requests meet). The restart check reads the unit's
+    down state by name and would flag a correct unit if a loss began in the last few cycles of
+    the 64-cycle wait, a timing that no case produces. When a board reset stops the core clock,
+    `band_valid` keeps its last value until the first core edge of the reset, which the
+    documents do not state; the core is then in reset and takes no word, and the target case
+    skips that one word. `make test-io-target` takes 47 to 57 s, and 75 s once on a loaded
+    machine.

@@ -890,3 +890,45 @@ counted as not hit, 0 of 50 RTL files not run. `adc_capture.sv` is at 87.5 % (16
 the 90 % of the release rule: the top level never reaches a tie, an invalid reading, the fault
 state and its retry, a word clock that stops during the release, or a change of tracking
 direction, which the unit tests run.
+
+## Release checks after the capture target rules (`1690ed8`)
+
+The capture unit now restarts a slip decision when a new target arrives, takes a running band
+down for a new target, waits for 64 cycles of heartbeat after every entry into its down state,
+registers the last cycle of a window and starts in DOWN from configuration. The host bus echoes
+the lost toggle back to the SCK side. The checks outside CI were run on `1690ed8`:
+
+| Check | Result |
+|---|---|
+| `make four-state` | passed: 0 unknown in 273,816 samples, 0 of 31,330 in the link data window, 22,128 link data changes (run on `f25701a`, whose RTL and four-state bench are those of `1690ed8`) |
+| `make four-state-planted` | the planted HyperRAM enable is caught (`HyperRAM data enable is 0000000x` at 24,630 ns), same RTL |
+| `make gate-smoke` | `odd_k` on the synthesized netlist passes, every link frame equal to the model, 68 s of simulation |
+| `make gate-smoke-planted` | caught: port 2 frames off the grid with pair 0 inverted |
+| `make test-long` | 39 passed, 0 failed |
+| `make test-relock` | 10 passed, 0 failed |
+| `make coverage` | 95.9 % (3,349 of 3,493 lines, 317 excluded as before), `adc_capture.sv` 84.0 % (173 of 206) |
+| `make model` | 4 models pass, host_bus with 7,222,160 states at 2 stops (`runs/model-check.md`) |
+| `.ci/run`, clean clone, empty HOME | 27 passed, 0 failed, 16 minutes |
+
+The four-state run first failed after the target changes: every ADC alarm bit and the state
+field of `ADC_STATE` read unknown from the release of the core reset on.
+
+```
+FAIL 24630.000 ns: alarm is 000000xx (3 bits)
+FAIL 26737.712 ns: ADCs not locked, ADC_STATE 0x00000X0X
+66614 samples of 42 output and enable bits from 24629.7 ns to 91243.7 ns, 66654 unknown
+```
+
+A probe of the capture unit showed the target register at `0xx` and the stored phase unknown.
+The target is now loaded only outside the release and armed states, so the load looks at the
+control state, which had no value before the first core reset. In the netlist that yosys writes
+for the run the load is a multiplexer, and an unknown select mixed the target into the register
+as unknown bits wherever the two differed, which no later load could clear. `efb1006`, before
+the change, passes the same run. The control state now starts in DOWN from configuration, which
+is what the device does with every flip-flop at zero, and the run passes again. The unit test's
+restart check then needed to read the state once at start in Icarus, which gives no event for
+an initial value.
+
+`make test-io-target` was also run with the capture unit of `7eeac6c` and of `efb1006` in place
+of the present one, and failed on both, as did the heartbeat check on `f42ec62`
+(`edge clock restart began with the ADC clock stopped`).
